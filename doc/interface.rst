@@ -1,0 +1,674 @@
+Interface
+=========
+
+This is what the block shows at its ports and registers: the top's pins, the
+partition's boundary, the register map, the arithmetic of every result, the
+resets and the rules where two requests meet on one resource. The testbench
+and the reference model are written from this page.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Notes
+   * - ``core_clk``
+     - 7.518 ns (133 MHz)
+     - Register port, remote stream, steering word, all core logic
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 8.0 ns (125 MHz)
+     - Recovered lane clocks, of unknown phase to each other and to ``core_clk``
+   * - ``core_rst_n``
+     - asynchronous, active low
+     - At least 16 ``core_clk`` cycles long
+   * - ``lane_rst_n0`` to ``lane_rst_n3``
+     - asynchronous, active low
+     - At least 8 cycles of its lane clock long
+
+All registers and the state described below start from their reset values
+when the reset of their domain is released. In scan shift, a 40 ns test clock
+drives every clock pin and ``test_mode`` and ``scan_en`` are high.
+
+What a reset clears
+~~~~~~~~~~~~~~~~~~~
+
+A core reset clears every core register of the top and of all four lanes,
+the remote queue and the loop. It also holds the write side of every lane at
+pointer zero until the reset has ended and been seen on the lane clock, so
+the elastic buffers restart empty. Lane words that arrive during a core reset
+and in the first 4 lane cycles after it are dropped and are not counted as
+lost.
+
+A reset of lane N alone clears lane N's capture and write pointer. The core
+side of lane N sees the reset through a synchronizer within 4 core cycles,
+leaves the common step (the lane goes to the state ``out``), and drains. The
+other lanes keep stepping and lose no sample. Lane N rejoins only when
+software writes its bit in ``ALIGN`` again. Its registers, template and
+history are kept.
+
+No port accepts a transfer while the logic behind it is in reset:
+``reg_ack`` and ``rmt_ready`` stay low during a core reset, and a lane word
+is not written while its lane is in reset.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``lane_dataN``
+     - in
+     - 26
+     - ``lane_clkN``
+     - Bits 11:0 first sample, 23:12 second sample (both signed), 24 valid, 25 frame mark on the first sample
+   * - ``reg_req``, ``reg_write``
+     - in
+     - 1
+     - ``core_clk``
+     - Register request and direction
+   * - ``reg_addr``
+     - in
+     - 12
+     - ``core_clk``
+     - Word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``core_clk``
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``core_clk``
+     - One-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``core_clk``
+     - Read data, valid in the cycle of ``reg_ack``
+   * - ``rmt_valid``, ``rmt_data``
+     - in
+     - 1, 64
+     - ``core_clk``
+     - Remote record: bits 63:48 frame number, 47:0 remote peak time
+   * - ``rmt_ready``
+     - out
+     - 1
+     - ``core_clk``
+     - The remote queue has room
+   * - ``steer_word``
+     - out
+     - 80
+     - ``core_clk``
+     - Bits 79:32 frequency word, 31:0 phase word
+   * - ``steer_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - High for one cycle with each new steering word
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - Low in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 14
+     - test clock
+     - Bits 3N+2 to 3N for lane N, bits 13:12 for the top
+
+Register port
+~~~~~~~~~~~~~
+
+The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+``reg_wdata`` and holds all four until it samples ``reg_ack`` high. The block
+raises ``reg_ack`` for exactly one cycle per access, with ``reg_rdata`` valid
+in that cycle for a read (zero for a write). In the cycle after ``reg_ack``
+the master may start the next access or lower ``reg_req``. A request still
+high in the ``reg_ack`` cycle is not taken a second time. Accesses are served
+one at a time, in order. A top register is acknowledged within 4 cycles of
+the request; a lane access within 16 cycles, or later where it waits for an
+SRAM as described below. Unmapped addresses read zero and ignore
+writes.
+
+Remote stream
+~~~~~~~~~~~~~
+
+A record moves when ``rmt_valid`` and ``rmt_ready`` are both high at a rising
+edge of ``core_clk``. ``rmt_ready`` is high whenever the four-entry queue has
+room and the core is out of reset. The remote peak time is signed, in units
+of 2^-16 sample, like the local peak time below.
+
+Steering word
+~~~~~~~~~~~~~
+
+``steer_word`` changes only in a cycle in which ``steer_valid`` is high, and
+holds its value otherwise. It is zero after a core reset.
+
+Partition boundary
+------------------
+
+Every signal is on ``core_clk`` unless stated, and is registered on both
+sides except ``adv_ready`` and ``adv_step``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``lane_clk``, ``lane_rst_n``, ``lane_data``
+     - in
+     - 1, 1, 26
+     - The lane's pins, as at the top
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - Core clock and the top's synchronized core reset
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - in
+     - 1, 1, 9, 32
+     - Forwarded register access, same handshake as the register port
+   * - ``cfg_ack``, ``cfg_rdata``
+     - out
+     - 1, 32
+     - Acknowledge and read data
+   * - ``ctl_run``
+     - in
+     - 1
+     - The top is running (not stopped)
+   * - ``adv_member``
+     - in
+     - 1
+     - The lane is in the common step (``pending`` or ``aligned``); low: the lane drains
+   * - ``adv_ready``
+     - out
+     - 1
+     - One pulse for each word that becomes available to the step (a credit)
+   * - ``adv_step``
+     - in
+     - 1
+     - The common step: a member lane reads one word
+   * - ``adv_frame``
+     - out
+     - 1
+     - The word read at a step carried a frame mark; high exactly 3 cycles after that step
+   * - ``adv_reset``
+     - out
+     - 1
+     - The lane's write side is in reset (synchronized)
+   * - ``fit_valid``
+     - out
+     - 1
+     - The frame gave a result
+   * - ``fit_position``
+     - out
+     - 16
+     - Sample position of the centre lag in the frame
+   * - ``fit_sum_early``, ``fit_sum_peak``, ``fit_sum_late``
+     - out
+     - 28 each
+     - Running sums at the centre lag and its two neighbours, signed
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 3, 3
+     - Scan: chains 0 and 1 on ``core_clk``, chain 2 on ``lane_clk``
+
+The ``fit_`` outputs change only in the cycle exactly 16 cycles after
+``adv_frame`` is high, and hold their values until the next such cycle. So
+every aligned lane presents its result for a frame in the same cycle, and the
+result stays stable for the whole of the next frame.
+
+Elastic buffer and common step
+------------------------------
+
+Capture
+~~~~~~~
+
+Every lane word is registered on ``lane_clk``. A word with valid low is
+dropped. A valid word is written one lane cycle later into the elastic buffer
+at the write pointer, as bits 11:0 first sample, 23:12 second sample, 24 frame
+mark, and the 9-bit write pointer then advances. The pointer crosses to the
+core clock in Gray code through a two-stage synchronizer; the read pointer
+crosses back the same way.
+
+If the buffer holds 256 unread words, a new valid word is not written: it is
+lost, ``LANE_OVERFLOW_COUNT`` counts it and the ``overflow`` status bit is
+set. The lane input is never stalled.
+
+Credits and the step
+~~~~~~~~~~~~~~~~~~~~
+
+A member lane keeps a credit pointer. In each core cycle in which the
+synchronized write pointer is more than ``DESKEW`` words ahead of the credit
+pointer, the credit pointer advances by one and the lane pulses ``adv_ready``.
+So each word is credited once, ``DESKEW`` words after it has been seen. The
+top counts the credits of each member lane (a counter of 0 to 255). In every
+cycle in which each member lane has a credit, counting a pulse that arrives
+in that cycle, the top issues ``adv_step`` in the next cycle and takes one
+credit from each member. A member lane reads one word at each ``adv_step``,
+so no read can pass the write pointer, whatever the deskew and however the
+pointers' delays line up. A read that would pass the synchronized write
+pointer is still detected in the lane and sets the ``underflow`` status bit.
+
+With no member lane the top issues no step. A lane that is not a member
+drains: each cycle its read pointer is set to the synchronized write pointer
+less ``DESKEW`` (or to the write pointer itself, if fewer words are held), and
+the read port of its SRAM stays disabled.
+
+Membership
+~~~~~~~~~~
+
+The top keeps each lane in one of three states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - In the step
+     - Results used
+     - Left by
+   * - ``out``
+     - no (drains)
+     - no
+     - a write of 1 to its ``ALIGN`` bit while enabled
+   * - ``pending``
+     - yes
+     - no
+     - a frame mark on a frame step, or the first mark with no lane aligned: to ``aligned``
+   * - ``aligned``
+     - yes
+     - yes
+     - a mark that disagrees: to ``pending``
+
+Any state goes to ``out`` when the lane's ``LANE_ENABLE`` bit is cleared,
+when ``adv_reset`` is high, or when the lane has had no credit for more than
+``STEP_TIMEOUT`` consecutive cycles while a member (the ``timeout`` bit of the
+lane is then set).
+
+The frame step is a step whose words carry a frame mark in every aligned
+lane. The top sees the marks on ``adv_frame``. When the aligned lanes
+disagree, the lowest-numbered aligned lane decides: a lane whose mark differs
+from it goes to ``pending`` and sets its ``misaligned`` bit. A pending lane
+whose mark falls on a step that is not a frame step also sets
+``misaligned``, and stays pending. With no aligned lane, every pending lane
+that shows a mark at one step becomes aligned, and that step is a frame step.
+
+``FRAME_NUMBER`` advances by one at every frame step, also while stopped.
+
+Correlator, peak and history
+----------------------------
+
+Samples are numbered from the frame mark: the first sample of the word that
+carries the mark is sample 0. ``h[n]`` is template coefficient ``n``, with
+``n`` from 0 to ``TEMPLATE_LENGTH - 1``, stored in template word ``n / 2``,
+bits 15:0 for even ``n`` and 31:16 for odd ``n``. For each lag ``j`` from 0
+to ``LAGS - 1`` (``LAGS`` = 6) the lane forms
+
+``S[j] = sum over n of x[p - LAGS/2 + j + n] * h[n]``
+
+exactly, in 37 bits, where ``p`` is ``PREDICT``. The window is the samples
+from ``p - LAGS/2`` to ``p + LAGS/2 + TEMPLATE_LENGTH - 2``. A lane correlates
+when it is a member and running, from its first frame mark after both became
+true. If the next frame mark arrives before the window has ended, the frame
+gives no result and sets the ``short_frame`` bit.
+
+Each sum is scaled to 20 bits: ``s[j] = sat20(S[j] >>> SUM_SHIFT)``, with an
+arithmetic shift and saturation to the range -2^19 to 2^19 - 1. The frame's
+largest sum is at ``m``, the lowest ``j`` with the largest ``s[j]``.
+
+Averaging
+~~~~~~~~~
+
+The lane keeps a centre lag ``c``, a count ``k`` of frames in the average
+(0 after a restart) and three running sums ``A_e``, ``A_p`` and ``A_l`` of 28
+bits. The history SRAM holds one 64-bit record per frame at address
+``FRAME_INDEX`` (the lane's count of correlated frames, modulo 256):
+bits 19:0 ``s[c-1]``, 39:20 ``s[c]``, 59:40 ``s[c+1]``, 63:60 ``c``.
+
+At the end of each correlated frame, in this order:
+
+#. If ``k`` is 0: when ``m`` is an edge lag (0 or ``LAGS - 1``), ``p`` moves
+   one sample toward it and the frame gives no result. Otherwise ``c``
+   becomes ``m``.
+#. The record for the frame is written. The running sums add ``s[c-1]``,
+   ``s[c]`` and ``s[c+1]``. If ``k`` equals ``AVERAGE_COUNT``, the record
+   written ``AVERAGE_COUNT`` frames earlier is subtracted; otherwise ``k``
+   grows by one.
+#. If ``A_e`` or ``A_l`` is larger than ``A_p``, the centre moves one lag
+   toward the larger of them (toward ``A_e`` on a tie). If the new centre
+   would be an edge lag, ``p`` moves one sample in that direction instead.
+   Either way ``k`` becomes 0.
+#. Every change of ``p`` (by tracking, by the clamp, or by a write to
+   ``PREDICT``) sets ``k`` to 0, so the next frame chooses the centre again.
+   ``p`` is clamped to the range from ``LAGS/2`` to
+   ``2 * FRAME_WORDS - TEMPLATE_LENGTH - LAGS/2 + 1``, and the ``clamp`` bit is
+   set when the clamp acts.
+
+The frame gives a result when ``m`` is not an edge lag, ``k`` is at least 1
+after step 2, and step 3 did not restart the average. The lane then presents
+``fit_valid`` = 1, ``fit_position = p - LAGS/2 + c`` and the three running
+sums. Otherwise it presents ``fit_valid`` = 0, and the other outputs keep
+their previous values.
+
+Fit, weighting and loop (top)
+-----------------------------
+
+Peak time of a lane
+~~~~~~~~~~~~~~~~~~~
+
+For an aligned lane with ``fit_valid`` = 1, with ``a``, ``b``, ``c`` the early,
+peak and late running sums, ``D = a - 2b + c`` and ``N = a - c``. The lane is
+valid for the frame if ``D < 0`` and its weight is not zero. Its offset, in
+units of 2^-16 sample, is
+
+``q = -sign(N) * min(floor(|N| * 2^16 / (2 |D|)), 2^15)``
+
+so ``q`` stays within half a sample. Its peak time is
+``t = fit_position * 2^16 + q``.
+
+Local peak time
+~~~~~~~~~~~~~~~
+
+With no valid lane the frame ends without an update. Otherwise, with ``r`` the
+lowest-numbered valid lane, ``d[i] = t[i] - t[r]`` clamped to
+``±(2^20 - 1)``, ``W`` the sum of the valid lanes' weights and ``S`` the sum of
+``WEIGHT[i] * d[i]`` over them, the local peak time is
+
+``L = t[r] + sign(S) * floor(|S| / W)``
+
+Pairing with remote records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps the local peak times of the last four frames that gave one,
+each with its frame number and a used flag. A remote record is taken from the
+queue when the loop is idle. If its frame number matches an unused local
+entry, the loop updates with that pair and marks the entry used. If its frame
+number is later than the newest local entry (by the signed 16-bit difference),
+the record stays at the head of the queue until that frame's local time
+exists or the record falls behind. Any other record is dropped and counted in
+``RMT_DROPPED``.
+
+Loop update
+~~~~~~~~~~~
+
+For a pair of local time ``L`` and remote time ``R`` (sign-extended to 49
+bits): time of flight ``tau = (L + R) >>> 1`` and clock offset
+``delta = (L - R) >>> 1``. The states are the clock offset ``theta`` (48 bits)
+and the range rate ``rho`` (32 bits), both signed, in 2^-16 sample and 2^-16
+sample per update. With ``mul(x, K) = (x * K) >>> 16``, ``K`` an unsigned
+16-bit gain, and ``x`` saturated to 48 bits first:
+
+* The first update after a restart sets ``theta = delta``, ``rho = 0`` and
+  keeps ``tau`` as ``tau_prev``.
+* Each later update sets ``theta = theta + mul(delta - theta, GAIN_OFFSET)``,
+  ``rho = rho + mul((tau - tau_prev) - rho, GAIN_RATE)`` (saturated to 32
+  bits) and ``tau_prev = tau``.
+* The frequency word is ``FREQ_BASE + mul(theta, GAIN_FREQ_OFFSET) +
+  mul(rho, GAIN_FREQ_RATE)``, modulo 2^48, and the phase word is bits 31:0 of
+  ``theta``.
+
+Every update issues one steering word with a one-cycle ``steer_valid``.
+
+Run and stop
+------------
+
+``CTRL.run`` starts the correlators, history, fit and loop. When it is
+cleared, the block stops at the first frame step after the loop has finished
+a frame (with or without a steering word), or at once when no lane is aligned
+and the loop is idle. ``STATUS.stopped`` then rises and ``ctl_run`` falls.
+While stopped, the remote queue accepts records, counts them in
+``RMT_DISCARDED`` and discards them. When ``CTRL.run`` is set again, the loop
+restarts (its first update is a first update), the queue and the local table
+are emptied, each lane starts at its next frame mark and every average
+restarts.
+
+Register map
+------------
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x7770_0001
+     - Block identifier
+   * - 0x001
+     - ``CTRL``
+     - RW
+     - 0
+     - Bit 0 ``run``
+   * - 0x002
+     - ``STATUS``
+     - R
+     - 0
+     - Bit 0 ``stopped`` (1 after reset), bits 7:4 lanes aligned
+   * - 0x003
+     - ``LANE_ENABLE``
+     - RW
+     - 0
+     - One bit per lane
+   * - 0x004
+     - ``ALIGN``
+     - W
+     - 
+     - Writing 1 to bit N moves an enabled lane N in state ``out`` to ``pending``
+   * - 0x005
+     - ``LANE_STATE``
+     - R
+     - 0
+     - Two bits per lane: 0 ``out``, 1 ``pending``, 2 ``aligned``
+   * - 0x006
+     - ``LANE_FLAGS``
+     - R, W1C
+     - 0
+     - Bits 3:0 ``timeout``, 7:4 ``misaligned``, per lane, sticky
+   * - 0x007
+     - ``STEP_TIMEOUT``
+     - RW
+     - 64
+     - Cycles without a credit before a member leaves the step, 16 bits
+   * - 0x008
+     - ``FRAME_NUMBER``
+     - RW
+     - 0
+     - Local frame number, 16 bits
+   * - 0x010 to 0x013
+     - ``WEIGHT0`` to ``WEIGHT3``
+     - RW
+     - 64
+     - Lane weights, 8 bits
+   * - 0x018
+     - ``GAIN_OFFSET``
+     - RW
+     - 0
+     - 16 bits
+   * - 0x019
+     - ``GAIN_RATE``
+     - RW
+     - 0
+     - 16 bits
+   * - 0x01A
+     - ``GAIN_FREQ_OFFSET``
+     - RW
+     - 0
+     - 16 bits
+   * - 0x01B
+     - ``GAIN_FREQ_RATE``
+     - RW
+     - 0
+     - 16 bits
+   * - 0x020, 0x021
+     - ``FREQ_BASE_LO``, ``FREQ_BASE_HI``
+     - RW
+     - 0
+     - Bits 31:0 and 47:32 of the base frequency word
+   * - 0x028, 0x029
+     - ``LOCAL_TIME_LO``, ``_HI``
+     - R
+     - 0
+     - Last local peak time, bits 31:0 and 33:32 (sign-extended)
+   * - 0x02A, 0x02B
+     - ``THETA_LO``, ``_HI``
+     - R
+     - 0
+     - Clock offset state, bits 31:0 and 47:32 (sign-extended)
+   * - 0x02C
+     - ``RHO``
+     - R
+     - 0
+     - Range rate state
+   * - 0x030
+     - ``RMT_ACCEPTED``
+     - R
+     - 0
+     - Records accepted while running, 16 bits, wrapping
+   * - 0x031
+     - ``RMT_USED``
+     - R
+     - 0
+     - Records used by an update
+   * - 0x032
+     - ``RMT_DROPPED``
+     - R
+     - 0
+     - Records dropped unmatched
+   * - 0x033
+     - ``RMT_DISCARDED``
+     - R
+     - 0
+     - Records accepted while stopped
+   * - 0x034
+     - ``STEER_COUNT``
+     - R
+     - 0
+     - Steering words issued
+   * - 0x035
+     - ``FRAME_DONE_COUNT``
+     - R
+     - 0
+     - Frames finished by the loop, with or without an update
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Lane N's window starts at 0x800 + 0x200 * N. Offsets 0x000 to 0x0FF hold the
+template words; offsets 0x100 and up hold the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000 to 0x0FF
+     - template
+     - RW
+     -
+     - Two coefficients per word
+   * - 0x100
+     - ``DESKEW``
+     - RW
+     - 0
+     - Words, 8 bits; writes above 192 store 192
+   * - 0x101
+     - ``TEMPLATE_LENGTH``
+     - RW
+     - 2
+     - Samples, 10 bits, 2 to 512 (writes outside are clamped)
+   * - 0x102
+     - ``PREDICT``
+     - RW
+     - 256
+     - ``p``, 16 bits
+   * - 0x103
+     - ``AVERAGE_COUNT``
+     - RW
+     - 1
+     - Frames, 9 bits, 1 to 256 (clamped)
+   * - 0x104
+     - ``SUM_SHIFT``
+     - RW
+     - 0
+     - 5 bits, 0 to 17 (clamped)
+   * - 0x105
+     - ``FRAME_WORDS``
+     - RW
+     - 512
+     - Frame length in words, 16 bits, 512 to 32,768 (clamped), for the clamp of ``p``
+   * - 0x106
+     - ``LANE_STATUS``
+     - R, W1C
+     - 0
+     - Sticky bits: 0 ``overflow``, 1 ``underflow``, 2 ``clamp``, 3 ``edge``, 4 ``short_frame``, 5 ``template_rejected``
+   * - 0x107
+     - ``LANE_OVERFLOW_COUNT``
+     - R
+     - 0
+     - Words lost, 16 bits, saturating
+   * - 0x108
+     - ``CENTRE``
+     - R
+     - 0
+     - Bits 3:0 ``c``, 16:8 ``k``
+   * - 0x109
+     - ``HIST_INDEX``
+     - RW
+     - 0
+     - History address for the data registers, 8 bits
+   * - 0x10A
+     - ``HIST_DATA_LO``
+     - R
+     -
+     - Reads record ``HIST_INDEX`` from the SRAM and returns bits 31:0
+   * - 0x10B
+     - ``HIST_DATA_HI``
+     - R
+     -
+     - Bits 63:32 of the record read by the last ``HIST_DATA_LO``
+   * - 0x10C
+     - ``FRAME_INDEX``
+     - R
+     - 0
+     - Correlated frames, 16 bits
+
+Where requests meet
+-------------------
+
+* Template SRAM. The correlator reads the template at each step inside the
+  window. A register read of the template is served in the first cycle in
+  which the correlator does not read it. A template write while the lane is
+  running is acknowledged, not performed, and sets ``template_rejected``.
+  While stopped, writes are performed.
+* History SRAM. The frame's own history access (the read of the oldest
+  record and the write of the new one) comes first; a ``HIST_DATA_LO`` read
+  that meets it waits and then reads the SRAM, so it returns the record as
+  written by that frame.
+* Running sums and ``PREDICT``. A write to ``PREDICT`` in the cycle of the
+  frame-end update wins over tracking, and restarts the average.
+* Remote queue. A record that arrives while the loop takes the head of the
+  queue is queued behind it. With four records queued, ``rmt_ready`` is low.
+* Step. Credits that arrive in the cycle of a step are counted before the
+  step takes its credit.
+* Status bits. A set and a write-one-to-clear of the same bit in one cycle
+  leave it set.

@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assert, synchronous release
+module ttp_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic meta;
+  logic held;
+
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      meta <= 1'b0;
+      held <= 1'b0;
+    end else begin
+      meta <= 1'b1;
+      held <= meta;
+    end
+  end
+
+  // scan shift and capture drive the reset from the pin, so the chains see no internal reset
+  assign rst_n_out = test_mode ? rst_n_in : held;
+
+endmodule
