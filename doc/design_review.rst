@@ -1,0 +1,239 @@
+Design review
+=============
+
+Before design work, the block's plan was reviewed by reviewers who had no
+part in it. They worked concrete cases through it, recomputed its budgets, and
+reported only the faults that they could show with a failing case. The plan
+was then fixed. The changes to the architecture made while the interface
+specification was written got the same review, in the second table. Each row
+gives the failing case, its severity, the fix or the reason for none, and the
+testbench run (by its plusarg) or the timing run that covers it. The status
+column says how far that cover has got.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Ready and step were registered on both sides of the partition
+       boundary, four registers where the latency count had two, and the
+       deskew was added in core cycles instead of lane words. Lane pins to
+       correlator input came to 11.1 core cycles against 10.
+     - serious
+     - ``adv_ready`` and ``adv_step`` are the only boundary signals not
+       registered on both sides, with their own budget. The capture register
+       drives the SRAM write port, and the deskew counts lane words of 8 ns.
+       Planned at 9.13 core cycles.
+     - ``+test=latency``, each lane clock's phase swept in 0.1 ns steps at
+       deskew 0, 1, 64 and 192. Flat timing of both boundary paths.
+     - fixed in the specification; bench run not yet passed
+   * - R2
+     - At deskew 0 a lane whose valid drops for 10 lane cycles stays ready
+       while steps are in flight, reads up to four unwritten words, and then
+       reads stale words for good.
+     - serious
+     - Steps in flight were counted against ready, and a read past the write
+       pointer sets ``underflow``. The credit scheme (row 2 below) replaced
+       this count.
+     - ``+test=gaps``, deskew 0 to 4, valid gaps of 1 to 20 lane cycles,
+       swept phases, every correlator input sample against the model.
+     - fixed in the specification; bench run not yet passed
+   * - R3
+     - Clearing ``run`` in the cycle that ``steer_valid`` was set froze it high
+       for the whole idle period. A frozen ``rmt_ready`` lost records after a
+       completed handshake, and a loop update was left half done.
+     - serious
+     - The stop waits for a frame boundary after the frame in flight is done,
+       and ``STATUS.stopped`` shows it. The remote queue is on the
+       free-running branch and counts and discards records while stopped.
+       Queue and loop restart empty. Row 1 below refines the stop.
+     - ``+test=runstop``, ``run`` cleared at every offset up to 90 cycles
+       after a frame's last sample and at random, with a full, bursty remote
+       stream.
+     - fixed in the specification; bench run not yet passed
+   * - R4
+     - A template could be written only while its lane was stopped, but the
+       stop gated the template SRAM's clock, so no template could ever be
+       loaded. History reads while idle failed the same way.
+     - serious
+     - The template and history SRAMs have clock gates of their own on the
+       free-running branch, enabled while the correlator runs or a register
+       access is pending. A template write while running is acknowledged,
+       not performed, and flagged.
+     - ``+test=template``, all 256 words of every lane loaded and read back
+       while stopped, then correlated. ``+test=idle`` still within 15%.
+     - fixed in the specification; bench run not yet passed
+   * - R5
+     - The running sums mixed frames whose largest lag differed. A pulse at
+       lag 2.5 with noise averaged to an offset of 0, and the fit gave lag 2
+       or 3 in turn, half a sample off.
+     - serious
+     - The centre lag is chosen when an average starts and held for its span.
+       The average restarts when the largest running sum leaves the centre,
+       and ``p`` moves when the new centre would be an edge lag.
+     - ``+test=average``, a pulse at lag 2.5 with noise and a pulse drifting
+       across a lag boundary, averages of 1 and 256 frames, within 0.05
+       sample.
+     - fixed in the specification; bench run not yet passed
+   * - R6
+     - Edge and dark lanes reached the divider. With ``a = b = c`` it divided
+       0 by 0, and an edge frame during acquisition gave offsets of -47 or
+       +2.9 samples that steered the timebase.
+     - serious
+     - A lane counts only with a result and ``a - 2b + c`` negative. An edge
+       frame gives no result, the quotient saturates at half a sample, the
+       weights are renormalized over the valid lanes, and with none valid the
+       loop holds.
+     - ``+test=dark``, one lane dark for 10 frames and a pulse starting 4
+       samples outside the window.
+     - fixed in the specification; bench run not yet passed
+   * - R7
+     - With 1,024-sample frames and a 512-sample template, tracking walked
+       ``p`` until the window crossed the next frame mark. The window never
+       ended and the lane was dead for good.
+     - serious
+     - ``p`` is clamped so that the window lies inside the frame, with a
+       status bit. The top never waits for a lane that gave no result.
+     - ``+test=dark``, a pulse drifting through both ends of the frame,
+       template 512, ``LAGS`` 4, 6 and 8, frames of 1,024 and 65,536 samples.
+     - fixed in the specification; bench run not yet passed
+   * - R8
+     - A lane reset alone left the write side running with the read pointer
+       held, so the buffer overflowed in 2 us and the lane rejoined from
+       corrupt state. One lane with valid low for 1 us stopped the common
+       step, and the other three overflowed at deskew 192.
+     - serious
+     - A lane out of the step drains, with its read pointer following the
+       write pointer less the deskew and the SRAM disabled. A lane without
+       credits past ``STEP_TIMEOUT`` leaves the step with a status bit. It
+       rejoins at a frame mark on the top's frame step.
+     - ``+test=lanereset``, lane 2 reset alone at the minimum length and
+       silent for 1, 10, 100 and 1,000 words, the other lanes against the
+       model with no overflow.
+     - fixed in the specification; bench run not yet passed
+   * - R9
+     - Each lane's 512-word register window held the 256-word template, so
+       the 512 words of history and the lane's own registers did not fit.
+     - serious
+     - The second 256 words hold the lane's registers. The history is read
+       through an index register and two data registers, and a read that
+       meets the frame's own history access waits for it.
+     - ``+test=registers``, every history record and lane register of every
+       lane, including a read that meets the frame's history write.
+     - fixed in the specification; bench run not yet passed
+   * - R10
+     - The lane capture registers on an early 0.8 ns branch, against 2.0 ns
+       for the rest of the lane tree, gave 1.2 ns of skew against the 0.5 ns
+       limit and moved the hold padding onto the SRAM write pins.
+     - serious
+     - One balanced lane tree per partition, about 1.5 ns with 0.3 ns of
+       skew. The 0.6 ns pin hold is met with a delay cell on each lane input
+       bit and the SRAM write hold by hold repair.
+     - Partition timing at slow and fast with OCV, lane skew and hold on
+       ``lane_data`` and the SRAM write pins. The insertion and skew script.
+     - fixed in the specification; timing run not yet passed
+   * - R11
+     - The top's outputs were timed from the clock at the pin. With 4.6 ns of
+       insertion they seemed to miss the 3.0 ns output delay by 1.1 ns.
+     - not a fault
+     - The port budgets count from the mean clock arrival at the port
+       registers, as for a block inside a balanced chip tree. Only the lane
+       inputs are timed at the pin. Port registers stay within 300 ps of
+       their mean arrival.
+     - The sign-off ``sdc``, ``slack`` and ``clocks`` checks at the top.
+     - no change needed; sign-off run not yet passed
+
+Review of the interface changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - The stop waited for the frame in flight to give its steering word.
+       With the link lost every frame is dark and no steering word ever
+       comes, so ``stopped`` never rose, the idle limit was missed and no
+       template could be loaded.
+     - serious
+     - Every frame ends with a done event of the loop, with or without a
+       steering word. Clearing ``run`` stops at the first frame step after a
+       done event, or at once when no lane is aligned and the loop is idle.
+     - ``+test=runstop`` with the link lost and every frame dark,
+       ``+test=idle``.
+     - fixed in the specification; bench run not yet passed
+   * - 2
+     - Two steps for one word. At deskew 0 with a lane going silent, in
+       cycle 1 ready was high and the step register still low, in cycle 2
+       the step was high and ready still high, and cycle 3 gave a second
+       step. The lane read twice, its read pointer passed the write pointer,
+       the 9-bit difference became 511 and the timeout never fired.
+     - serious
+     - ``adv_ready`` is a credit pulse, one per word that becomes available
+       beyond the deskew. The top counts credits per lane, steps when every
+       member has one, and takes the credits in the cycle that it decides.
+     - ``+test=gaps``, no read past the write pointer and every correlator
+       input sample against the model.
+     - fixed in the specification; bench run not yet passed
+   * - 3
+     - The next frame's sums replaced a lane's sums. With 1,024-sample
+       frames, template 16 and ``LAGS`` 6, lane 0 at ``p`` = 1005 and lane 3 at
+       ``p`` = 10, lane 3's sums of frame k+1 reached the top at about cycle 29
+       while its divider slot for frame k started at cycle 50.
+     - serious
+     - Each lane presents its result 16 cycles after its ``adv_frame`` and
+       holds it for the next frame. The top latches all lanes' results into
+       a holding bank in one cycle.
+     - ``+test=frames``, lanes at ``p`` = 1005 and ``p`` = 10 in 1,024-sample
+       frames, each frame's fit against the model.
+     - fixed in the specification; bench run not yet passed
+   * - 4
+     - Local and remote times from different frames. With range motion of
+       0.2 sample per frame at both ends, the newest remote record, from
+       frame 99, was paired with local frame 100, giving 0.1 sample (0.4 ns)
+       of false clock offset.
+     - serious
+     - Remote records are paired with local peak times by frame number, from
+       a table of the last four local frames with used flags. The loop
+       updates only from a record with the same frame number.
+     - ``+test=frames``, both ends moving 0.2 sample per frame, remote
+       records late and missing, ``steer_word`` against the model.
+     - fixed in the specification; bench run not yet passed
+   * - 5
+     - Moving ``p`` without restarting the average. With ``LAGS`` 6, centre 4
+       and an average of 256 frames, ``p`` moved every frame while 255 old
+       records still favoured the late lag, and lock was lost in about five
+       frames.
+     - serious
+     - Every change of ``p`` (tracking, clamp or register write) restarts the
+       average, and the next frame chooses the centre lag again.
+     - ``+test=average``, ``LAGS`` 6 and an average of 256 frames, a pulse
+       drifting past the late lag.
+     - fixed in the specification; bench run not yet passed
+   * - 6
+     - The plan's boundary had no signal to tell a lane that it had left the
+       step, and none to tell the top at once that a lane was in reset. A
+       lane dropped by the top kept its read pointer and overflowed about
+       2 us later (256 words of 8 ns), and a lane reset reached the top only
+       through the step timeout while the other lanes waited.
+     - serious
+     - The top owns membership (``out``, ``pending``, ``aligned``) and drives
+       ``adv_member``. The partition reports ``adv_reset``, and the top takes
+       the lane out in the next cycle.
+     - ``+test=lanereset``, ``+test=resets``.
+     - fixed in the specification; bench run not yet passed
