@@ -252,7 +252,7 @@ A member lane keeps a credit pointer. In each core cycle in which the
 synchronized write pointer is more than ``DESKEW`` words ahead of the credit
 pointer, the credit pointer advances by one and the lane pulses ``adv_ready``.
 So each word is credited once, ``DESKEW`` words after it has been seen. The
-top counts the credits of each member lane (a counter of 0 to 255). In every
+top counts the credits of each member lane (a counter of 0 to 511). In every
 cycle in which each member lane has a credit, counting a pulse that arrives
 in that cycle, the top issues ``adv_step`` in the next cycle and takes one
 credit from each member. A member lane reads one word at each ``adv_step``,
@@ -304,6 +304,13 @@ whose mark falls on a step that is not a frame step also sets
 that shows a mark at one step becomes aligned, and that step is a frame step.
 
 ``FRAME_NUMBER`` advances by one at every frame step, also while stopped.
+Member lanes keep reading their elastic buffers at every step while stopped,
+so the frame marks are still seen.
+
+Software must keep ``STEP_TIMEOUT`` below the time the other lanes' buffers
+can absorb, about ``(256 - DESKEW - 5) * 8 / 7.518 - 3`` core cycles (60 at
+a deskew of 192), or a silent lane makes the others overflow before it
+leaves the step.
 
 Correlator, peak and history
 ----------------------------
@@ -316,7 +323,8 @@ to ``LAGS - 1`` (``LAGS`` = 6) the lane forms
 
 ``S[j] = sum over n of x[p - LAGS/2 + j + n] * h[n]``
 
-exactly, in 37 bits, where ``p`` is ``PREDICT``. The window is the samples
+exactly, in 37 bits, where ``p`` is ``PREDICT`` as it stood at the frame
+mark. ``LAGS`` is even (4, 6 or 8). The window is the samples
 from ``p - LAGS/2`` to ``p + LAGS/2 + TEMPLATE_LENGTH - 2``. A lane correlates
 when it is a member and running, from its first frame mark after both became
 true. If the next frame mark arrives before the window has ended, the frame
@@ -350,6 +358,7 @@ At the end of each correlated frame, in this order:
    Either way ``k`` becomes 0.
 #. Every change of ``p`` (by tracking, by the clamp, or by a write to
    ``PREDICT``) sets ``k`` to 0, so the next frame chooses the centre again.
+   A write to ``PREDICT`` takes effect at the next frame mark.
    ``p`` is clamped to the range from ``LAGS/2`` to
    ``2 * FRAME_WORDS - TEMPLATE_LENGTH - LAGS/2 + 1``, and the ``clamp`` bit is
    set when the clamp acts.
@@ -358,7 +367,9 @@ The frame gives a result when ``m`` is not an edge lag, ``k`` is at least 1
 after step 2, and step 3 did not restart the average. The lane then presents
 ``fit_valid`` = 1, ``fit_position = p - LAGS/2 + c`` and the three running
 sums. Otherwise it presents ``fit_valid`` = 0, and the other outputs keep
-their previous values.
+their previous values. The presentation that follows the first frame mark
+after the lane starts (a join or a rise of ``ctl_run``) closes no frame and
+has ``fit_valid`` = 0.
 
 Fit, weighting and loop (top)
 -----------------------------
@@ -393,10 +404,11 @@ The top keeps the local peak times of the last four frames that gave one,
 each with its frame number and a used flag. A remote record is taken from the
 queue when the loop is idle. If its frame number matches an unused local
 entry, the loop updates with that pair and marks the entry used. If its frame
-number is later than the newest local entry (by the signed 16-bit difference),
-the record stays at the head of the queue until that frame's local time
-exists or the record falls behind. Any other record is dropped and counted in
-``RMT_DROPPED``.
+number is later than the newest frame that the loop has finished (by the
+signed 16-bit difference), the record stays at the head of the queue until
+that frame is finished. Any other record is dropped and counted in
+``RMT_DROPPED``. So a record for a dark frame is dropped once the loop has
+finished that frame.
 
 Loop update
 ~~~~~~~~~~~
@@ -425,9 +437,17 @@ Run and stop
 ``CTRL.run`` starts the correlators, history, fit and loop. When it is
 cleared, the block stops at the first frame step after the loop has finished
 a frame (with or without a steering word), or at once when no lane is aligned
-and the loop is idle. ``STATUS.stopped`` then rises and ``ctl_run`` falls.
-While stopped, the remote queue accepts records, counts them in
-``RMT_DISCARDED`` and discards them. When ``CTRL.run`` is set again, the loop
+and the loop is idle. Once ``run`` is cleared, the loop takes no remote
+record after its next done event, so no update is in flight at the stop.
+``STATUS.stopped`` then rises and ``ctl_run`` falls, and records still in the
+queue are discarded and counted in ``RMT_DISCARDED``. While stopped, the
+remote queue accepts records, counts them in ``RMT_DISCARDED`` and discards
+them.
+
+The frame that ends at the stopping frame step still completes in every lane
+(its record is written, ``FRAME_INDEX`` counts it and its result is
+presented), but the top does not fit it. The frame that starts there is
+abandoned without a trace. When ``CTRL.run`` is set again, the loop
 restarts (its first update is a first update), the queue and the local table
 are emptied, each lane starts at its next frame mark and every average
 restarts.
@@ -484,7 +504,7 @@ Top registers
    * - 0x007
      - ``STEP_TIMEOUT``
      - RW
-     - 64
+     - 32
      - Cycles without a credit before a member leaves the step, 16 bits
    * - 0x008
      - ``FRAME_NUMBER``
