@@ -1,0 +1,36 @@
+include = "signoff/ttp_top.limits.toml"
+design = "designs/ttp_top.json"
+
+[files]
+synth = "build/top/synth/ttp_top.v"
+def = "build/top/final/ttp_top.def"
+gds = "build/top/final/ttp_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ttp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ttp_top.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "ttp_lane"
+lef = "build/lane/views/ttp_lane.lef"
+gds = "build/lane/final/ttp_lane.gds"
+lib = { slow = "build/lane/views/ttp_lane_slow.lib", fast = "build/lane/views/ttp_lane_fast.lib", typical = "build/lane/views/ttp_lane_typ.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
