@@ -1,0 +1,86 @@
+// Four-entry queue of remote records, head in entry 0
+module ttp_top_remote (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        running,
+  input  logic        stop,
+
+  input  logic        rmt_valid,
+  input  logic [63:0] rmt_data,
+  output logic        rmt_ready,
+
+  input  logic        pop,
+  output logic        head_present,
+  output logic [63:0] head_data,
+
+  output logic [15:0] accepted_count,
+  output logic [15:0] discarded_count
+);
+
+  logic [63:0] entry [4];
+  logic [2:0]  count;
+  logic [2:0]  count_next;
+  logic        transfer;
+  logic        enqueue;
+  logic        dequeue;
+  logic [2:0]  write_index;
+
+  assign head_present = (count != 3'd0);
+  assign head_data    = entry[0];
+
+  // records that arrive while stopped, or in the cycle of the stop, are discarded
+  assign transfer    = rmt_valid && rmt_ready;
+  assign enqueue     = transfer && running && !stop;
+  assign dequeue     = pop && head_present;
+  assign write_index = dequeue ? count - 3'd1 : count;
+
+  always_comb begin
+    count_next = count;
+    if (stop) begin
+      count_next = 3'd0;
+    end else if (enqueue && !dequeue) begin
+      count_next = count + 3'd1;
+    end else if (dequeue && !enqueue) begin
+      count_next = count - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count     <= '0;
+      rmt_ready <= 1'b0;
+      for (int i = 0; i < 4; i++) begin
+        entry[i] <= '0;
+      end
+    end else begin
+      count     <= count_next;
+      rmt_ready <= (count_next != 3'd4);
+      for (int i = 0; i < 3; i++) begin
+        if (enqueue && write_index == 3'(i)) begin
+          entry[i] <= rmt_data;
+        end else if (dequeue) begin
+          entry[i] <= entry[i+1];
+        end
+      end
+      if (enqueue && write_index == 3'd3) begin
+        entry[3] <= rmt_data;
+      end
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted_count  <= '0;
+      discarded_count <= '0;
+    end else begin
+      if (enqueue) begin
+        accepted_count <= accepted_count + 16'd1;
+      end
+      if (transfer && !enqueue) begin
+        discarded_count <= discarded_count + 16'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,199 @@
+// Common step of the lanes and their membership
+//
+// We count the credits of every member lane and raise adv_step for one cycle
+// whenever each member holds one, so the members read their elastic buffers
+// in lockstep. The frame marks that return on adv_frame decide the frame step
+// and move lanes between pending and aligned. A lane leaves the step when it
+// is disabled, in reset or without a credit for longer than the timeout.
+module ttp_top_step (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // lanes
+  input  logic [3:0]  adv_ready,
+  input  logic [3:0]  adv_frame,
+  input  logic [3:0]  adv_reset,
+  output logic        adv_step,
+  output logic [3:0]  adv_member,
+
+  // registers
+  input  logic [3:0]  lane_enable,
+  input  logic [15:0] step_timeout,
+  input  logic        align_write,
+  input  logic        flags_write,
+  input  logic        frame_number_write,
+  input  logic [15:0] write_data,
+  input  logic        run_settled,
+
+  output logic [3:0]  aligned,
+  output logic [7:0]  lane_state,
+  output logic [7:0]  lane_flags,
+  output logic [15:0] frame_number,
+
+  // frame step, and the lanes whose results for the frame just ended are used
+  output logic        frame_step,
+  output logic [3:0]  frame_use
+);
+
+  logic [3:0] frame_seen;
+  logic [3:0] reset_seen;
+  logic [3:0] credit_nonzero;
+  logic [3:0] has_credit;
+  logic       step_next;
+  logic [3:0] expired;
+
+  logic [3:0] marks;
+  logic       reference_mark;
+  logic [3:0] disagree;
+  logic [3:0] promote;
+  logic [3:0] stray;
+  logic [3:0] leave;
+  logic [3:0] enter;
+  logic [3:0] member_next;
+  logic [3:0] aligned_next;
+  logic [3:0] armed;
+
+  // step: the late adv_ready passes one OR and one AND before the register
+  assign has_credit = credit_nonzero | adv_ready;
+  assign step_next  = (adv_member != 4'd0) && ((has_credit | ~adv_member) == 4'hF);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adv_step <= 1'b0;
+    end else begin
+      adv_step <= step_next;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [7:0]  credits;
+    logic [7:0]  credits_next;
+    logic        take;
+    logic        nonzero;
+    logic        credit_seen;
+    logic [15:0] idle_cycles;
+
+    // credits, 0 to 255
+    assign take = step_next && adv_member[lane];
+
+    always_comb begin
+      credits_next = credits;
+      if (adv_ready[lane] && !take && credits != 8'd255) begin
+        credits_next = credits + 8'd1;
+      end else if (!adv_ready[lane] && take) begin
+        credits_next = credits - 8'd1;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credits <= '0;
+        nonzero <= 1'b0;
+      end else if (!adv_member[lane]) begin
+        credits <= '0;
+        nonzero <= 1'b0;
+      end else begin
+        credits <= credits_next;
+        nonzero <= (credits_next != 8'd0);
+      end
+    end
+
+    assign credit_nonzero[lane] = nonzero;
+
+    // consecutive cycles without a credit, seen one cycle late
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        credit_seen <= 1'b0;
+        idle_cycles <= '0;
+      end else begin
+        credit_seen <= has_credit[lane];
+        if (!adv_member[lane] || credit_seen) begin
+          idle_cycles <= '0;
+        end else if (!expired[lane]) begin
+          idle_cycles <= idle_cycles + 16'd1;
+        end
+      end
+    end
+
+    assign expired[lane] = adv_member[lane] && !credit_seen && (idle_cycles >= step_timeout);
+  end
+
+  // frame marks, 4 cycles after their step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_seen <= '0;
+      reset_seen <= '0;
+    end else begin
+      frame_seen <= adv_frame;
+      reset_seen <= adv_reset;
+    end
+  end
+
+  assign marks = frame_seen & adv_member;
+
+  // the lowest aligned lane decides
+  always_comb begin
+    if (aligned[0]) begin
+      reference_mark = marks[0];
+    end else if (aligned[1]) begin
+      reference_mark = marks[1];
+    end else if (aligned[2]) begin
+      reference_mark = marks[2];
+    end else begin
+      reference_mark = marks[3];
+    end
+  end
+
+  assign frame_step = (aligned != 4'd0) ? reference_mark : (marks != 4'd0);
+  assign disagree   = aligned & (marks ^ {4{reference_mark}});
+  assign promote    = marks & ~aligned & {4{frame_step}};
+  assign stray      = marks & ~aligned & {4{!frame_step}};
+
+  // membership
+  assign leave        = ~lane_enable | reset_seen | expired;
+  assign enter        = {4{align_write}} & write_data[3:0] & lane_enable & ~adv_member;
+  assign member_next  = ~leave & (adv_member | enter);
+  assign aligned_next = ~leave & adv_member & ((aligned & ~disagree) | promote);
+  assign frame_use    = armed & aligned & marks & ~leave;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adv_member <= '0;
+      aligned    <= '0;
+      armed      <= '0;
+    end else begin
+      adv_member <= member_next;
+      aligned    <= aligned_next;
+      armed      <= aligned_next & {4{run_settled}} & (armed | {4{frame_step}});
+    end
+  end
+
+  // flags: a set wins over a clear in the same cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_flags <= '0;
+    end else if (flags_write) begin
+      lane_flags <= (lane_flags & ~write_data[7:0]) | {disagree | stray, expired};
+    end else begin
+      lane_flags <= lane_flags | {disagree | stray, expired};
+    end
+  end
+
+  // frame number
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= '0;
+    end else if (frame_number_write) begin
+      frame_number <= write_data;
+    end else if (frame_step) begin
+      frame_number <= frame_number + 16'd1;
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      lane_state[2*i +: 2] = {aligned[i], adv_member[i] && !aligned[i]};
+    end
+  end
+
+endmodule
