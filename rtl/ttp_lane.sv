@@ -9,7 +9,9 @@ module ttp_lane #(
 
   // core side
   input  logic        core_clk,
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // register access from the top
   input  logic        cfg_req,
@@ -37,11 +39,348 @@ module ttp_lane #(
   // scan
   input  logic        scan_en,
   input  logic        test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [2:0]  scan_out
 );
 
+  // capture and write side
+  logic        buffer_write_en;
+  logic [7:0]  buffer_write_addr;
+  logic [31:0] buffer_write_data;
+  logic [8:0]  write_gray;
+  logic [3:0]  drop_gray;
+  logic        write_live;
+
+  // read side and step
+  logic [8:0]  read_gray;
+  logic        buffer_read_en;
+  logic [7:0]  buffer_read_addr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] buffer_read_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        member;
+  logic        word_valid;
+  logic [24:0] word;
+  logic        underflow_set;
+  logic [3:0]  drop_delta;
+  logic [14:0] present_delay;
+
+  // settings and run state
+  logic        run;
+  logic        run_delayed;
+  logic        restart;
+  logic        correlate;
+  logic [7:0]  deskew;
+  logic [9:0]  template_length;
+  logic [15:0] predict;
+  logic [15:0] predict_max;
+  logic [8:0]  average_count;
+  logic [4:0]  sum_shift;
+  logic [3:0]  centre;
+  logic [8:0]  count;
+  logic [7:0]  frame_slot;
+
+  // clocks
+  logic        core_gate_en;
+  logic        gated_clk;
+  logic        template_clk;
+  logic        history_clk;
+
+  // template SRAM
+  logic        correlator_read;
+  logic [7:0]  correlator_addr;
+  logic        reg_template_go;
+  logic        reg_template_write;
+  logic [7:0]  reg_template_addr;
+  logic [31:0] reg_template_wdata;
+  logic        template_pending;
+  logic        template_en;
+  logic [7:0]  template_addr;
+  logic [31:0] template_rdata;
+
+  // history SRAM
+  logic        frame_history_read;
+  logic        frame_history_write;
+  logic [7:0]  frame_history_addr;
+  logic [63:0] frame_history_wdata;
+  logic        history_busy;
+  logic        reg_history_go;
+  logic [7:0]  reg_history_addr;
+  logic        history_pending;
+  logic        history_en;
+  logic [7:0]  history_addr;
+  logic [63:0] history_rdata;
+
+  // correlator, peak and update
+  logic [LAGS-1:0][36:0] sums;
+  logic [LAGS-1:0][19:0] scaled;
+  logic        sums_ready;
+  logic        window_end;
+  logic        frame_done;
+  logic [15:0] frame_predict;
+  logic        short_set;
+  logic        peak_ready;
+  logic [3:0]  peak_lag;
+  logic        peak_edge;
+  logic        correlator_active;
+  logic        peak_active;
+  logic        history_active;
+  logic        commit;
+  logic        commit_predict_write;
+  logic [15:0] commit_predict;
+  logic [3:0]  commit_centre;
+  logic [8:0]  commit_count;
+  logic        commit_record;
+  logic        clamp_set;
+  logic        edge_set;
+
   // chains are stitched after placement
   assign scan_out = 3'b000;
+
+  // lane clock side
+  ttp_lane_capture u_capture (
+    .lane_clk   (lane_clk),
+    .lane_rst_n (lane_rst_n),
+    .test_mode  (test_mode),
+    .core_rst_n (core_rst_n),
+    .lane_data  (lane_data),
+    .read_gray  (read_gray),
+    .write_en   (buffer_write_en),
+    .write_addr (buffer_write_addr),
+    .write_data (buffer_write_data),
+    .write_gray (write_gray),
+    .drop_gray  (drop_gray),
+    .write_live (write_live)
+  );
+
+  // elastic buffer
+  ttp_sram_2p256x32 u_buffer_sram (
+    .wr_clk  (lane_clk),
+    .wr_en   (buffer_write_en),
+    .wr_addr (buffer_write_addr),
+    .wr_data (buffer_write_data),
+    .rd_clk  (core_clk),
+    .rd_en   (buffer_read_en),
+    .rd_addr (buffer_read_addr),
+    .rd_data (buffer_read_data)
+  );
+
+  ttp_lane_buffer u_buffer (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .write_gray    (write_gray),
+    .drop_gray     (drop_gray),
+    .write_live    (write_live),
+    .read_gray     (read_gray),
+    .read_en       (buffer_read_en),
+    .read_addr     (buffer_read_addr),
+    .read_data     (buffer_read_data[24:0]),
+    .adv_member    (adv_member),
+    .adv_step      (adv_step),
+    .adv_ready     (adv_ready),
+    .adv_frame     (adv_frame),
+    .adv_reset     (adv_reset),
+    .deskew        (deskew),
+    .member        (member),
+    .word_valid    (word_valid),
+    .word          (word),
+    .underflow_set (underflow_set),
+    .drop_delta    (drop_delta)
+  );
+
+  // fit outputs load 16 cycles after adv_frame
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      present_delay <= '0;
+    end else begin
+      present_delay <= {present_delay[13:0], adv_frame};
+    end
+  end
+
+  // lane registers
+  ttp_lane_regs #(
+    .LAGS (LAGS)
+  ) u_regs (
+    .clk                  (core_clk),
+    .rst_n                (core_rst_n),
+    .cfg_req              (cfg_req),
+    .cfg_write            (cfg_write),
+    .cfg_addr             (cfg_addr),
+    .cfg_wdata            (cfg_wdata),
+    .cfg_ack              (cfg_ack),
+    .cfg_rdata            (cfg_rdata),
+    .ctl_run              (ctl_run),
+    .run                  (run),
+    .run_delayed          (run_delayed),
+    .restart              (restart),
+    .deskew               (deskew),
+    .template_length      (template_length),
+    .predict              (predict),
+    .predict_max          (predict_max),
+    .average_count        (average_count),
+    .sum_shift            (sum_shift),
+    .centre               (centre),
+    .count                (count),
+    .frame_slot           (frame_slot),
+    .drop_delta           (drop_delta),
+    .underflow_set        (underflow_set),
+    .short_set            (short_set),
+    .clamp_set            (clamp_set),
+    .edge_set             (edge_set),
+    .update_busy          (peak_active | history_active),
+    .commit               (commit),
+    .commit_predict_write (commit_predict_write),
+    .commit_predict       (commit_predict),
+    .commit_centre        (commit_centre),
+    .commit_count         (commit_count),
+    .commit_record        (commit_record),
+    .template_busy        (correlator_read),
+    .template_go          (reg_template_go),
+    .template_write       (reg_template_write),
+    .template_addr        (reg_template_addr),
+    .template_wdata       (reg_template_wdata),
+    .template_rdata       (template_rdata),
+    .template_pending     (template_pending),
+    .history_busy         (history_busy),
+    .history_go           (reg_history_go),
+    .history_addr         (reg_history_addr),
+    .history_rdata        (history_rdata),
+    .history_pending      (history_pending)
+  );
+
+  // Clock gates. The core branch stays on for one cycle after run falls, so
+  // the correlator sees it stop, and while any frame-end work or a fit load
+  // is still due. The correlator only starts a cycle after the gate opens.
+  assign core_gate_en = run | run_delayed | correlator_active | peak_active | history_active | present_delay[14];
+  assign correlate    = run & run_delayed & member;
+
+  ttp_clock_gate u_core_gate (
+    .clk         (core_clk),
+    .enable      (core_gate_en),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  ttp_clock_gate u_template_gate (
+    .clk         (core_clk),
+    .enable      (core_gate_en | template_pending),
+    .test_enable (scan_en),
+    .gated_clk   (template_clk)
+  );
+
+  ttp_clock_gate u_history_gate (
+    .clk         (core_clk),
+    .enable      (core_gate_en | history_pending),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  // template SRAM
+  assign template_en   = correlator_read | reg_template_go;
+  assign template_addr = correlator_read ? correlator_addr : reg_template_addr;
+
+  ttp_sram_1p256x32 u_template (
+    .clk   (template_clk),
+    .en    (template_en),
+    .write (reg_template_go & reg_template_write),
+    .addr  (template_addr),
+    .wdata (reg_template_wdata),
+    .rdata (template_rdata)
+  );
+
+  // history SRAM
+  assign history_en   = frame_history_read | frame_history_write | reg_history_go;
+  assign history_addr = (frame_history_read | frame_history_write) ? frame_history_addr : reg_history_addr;
+
+  ttp_sram_1p256x64 u_history (
+    .clk   (history_clk),
+    .en    (history_en),
+    .write (frame_history_write),
+    .addr  (history_addr),
+    .wdata (frame_history_wdata),
+    .rdata (history_rdata)
+  );
+
+  // gated core branch
+  ttp_lane_correlator #(
+    .LAGS (LAGS)
+  ) u_correlator (
+    .clk             (gated_clk),
+    .rst_n           (core_rst_n),
+    .enable          (correlate),
+    .predict         (predict),
+    .template_length (template_length),
+    .word_valid      (word_valid),
+    .word            (word),
+    .template_read   (correlator_read),
+    .template_addr   (correlator_addr),
+    .template_data   (template_rdata),
+    .sums            (sums),
+    .sums_ready      (sums_ready),
+    .window_end      (window_end),
+    .frame_done      (frame_done),
+    .frame_predict   (frame_predict),
+    .short_set       (short_set),
+    .active          (correlator_active)
+  );
+
+  ttp_lane_peak #(
+    .LAGS (LAGS)
+  ) u_peak (
+    .clk        (gated_clk),
+    .rst_n      (core_rst_n),
+    .sums_ready (sums_ready),
+    .sums       (sums),
+    .sum_shift  (sum_shift),
+    .scaled     (scaled),
+    .peak_ready (peak_ready),
+    .peak_lag   (peak_lag),
+    .peak_edge  (peak_edge),
+    .active     (peak_active)
+  );
+
+  ttp_lane_history #(
+    .LAGS (LAGS)
+  ) u_history_update (
+    .clk                  (gated_clk),
+    .rst_n                (core_rst_n),
+    .window_end           (window_end),
+    .frame_done           (frame_done),
+    .frame_predict        (frame_predict),
+    .peak_ready           (peak_ready),
+    .scaled               (scaled),
+    .peak_lag             (peak_lag),
+    .peak_edge            (peak_edge),
+    .centre               (centre),
+    .count                (count),
+    .average_count        (average_count),
+    .frame_index          (frame_slot),
+    .predict              (predict),
+    .predict_max          (predict_max),
+    .history_read         (frame_history_read),
+    .history_write        (frame_history_write),
+    .history_addr         (frame_history_addr),
+    .history_wdata        (frame_history_wdata),
+    .history_rdata        (history_rdata[59:0]),
+    .history_busy         (history_busy),
+    .commit               (commit),
+    .commit_predict_write (commit_predict_write),
+    .commit_predict       (commit_predict),
+    .commit_centre        (commit_centre),
+    .commit_count         (commit_count),
+    .commit_record        (commit_record),
+    .clamp_set            (clamp_set),
+    .edge_set             (edge_set),
+    .present              (present_delay[14]),
+    .restart              (restart),
+    .fit_valid            (fit_valid),
+    .fit_position         (fit_position),
+    .fit_sum_early        (fit_sum_early),
+    .fit_sum_peak         (fit_sum_peak),
+    .fit_sum_late         (fit_sum_late),
+    .active               (history_active)
+  );
 
 endmodule

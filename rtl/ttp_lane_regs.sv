@@ -1,0 +1,344 @@
+// Lane registers and the forwarded register access from the top.
+// Requests are registered on entry and served one at a time. Simple registers
+// answer in the next cycle, template accesses wait for a cycle in which the
+// correlator does not read the template, and a HIST_DATA_LO read waits until
+// the frame's own history access is over. Because the request and the
+// acknowledge are registered on both sides, the request is ignored for two
+// cycles after each acknowledge, so it is never taken twice.
+module ttp_lane_regs #(
+  parameter int LAGS = 6
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // register access
+  input  logic        cfg_req,
+  input  logic        cfg_write,
+  input  logic [8:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+
+  // run state
+  input  logic        ctl_run,
+  output logic        run,
+  output logic        run_delayed,
+  output logic        restart,
+
+  // settings
+  output logic [7:0]  deskew,
+  output logic [9:0]  template_length,
+  output logic [15:0] predict,
+  output logic [15:0] predict_max,
+  output logic [8:0]  average_count,
+  output logic [4:0]  sum_shift,
+  output logic [3:0]  centre,
+  output logic [8:0]  count,
+  output logic [7:0]  frame_slot,
+
+  // events
+  input  logic [3:0]  drop_delta,
+  input  logic        underflow_set,
+  input  logic        short_set,
+  input  logic        clamp_set,
+  input  logic        edge_set,
+
+  // frame-end update
+  input  logic        update_busy,
+  input  logic        commit,
+  input  logic        commit_predict_write,
+  input  logic [15:0] commit_predict,
+  input  logic [3:0]  commit_centre,
+  input  logic [8:0]  commit_count,
+  input  logic        commit_record,
+
+  // template SRAM
+  input  logic        template_busy,
+  output logic        template_go,
+  output logic        template_write,
+  output logic [7:0]  template_addr,
+  output logic [31:0] template_wdata,
+  input  logic [31:0] template_rdata,
+  output logic        template_pending,
+
+  // history SRAM
+  input  logic        history_busy,
+  output logic        history_go,
+  output logic [7:0]  history_addr,
+  input  logic [63:0] history_rdata,
+  output logic        history_pending
+);
+
+  localparam int HALF = LAGS / 2;
+
+  localparam logic [7:0] DESKEW          = 8'h00;
+  localparam logic [7:0] TEMPLATE_LENGTH = 8'h01;
+  localparam logic [7:0] PREDICT         = 8'h02;
+  localparam logic [7:0] AVERAGE_COUNT   = 8'h03;
+  localparam logic [7:0] SUM_SHIFT       = 8'h04;
+  localparam logic [7:0] FRAME_WORDS     = 8'h05;
+  localparam logic [7:0] LANE_STATUS     = 8'h06;
+  localparam logic [7:0] OVERFLOW_COUNT  = 8'h07;
+  localparam logic [7:0] CENTRE          = 8'h08;
+  localparam logic [7:0] HIST_INDEX      = 8'h09;
+  localparam logic [7:0] HIST_DATA_LO    = 8'h0a;
+  localparam logic [7:0] HIST_DATA_HI    = 8'h0b;
+  localparam logic [7:0] FRAME_INDEX     = 8'h0c;
+
+  typedef enum logic [1:0] {
+    OP_NONE,
+    OP_TEMPLATE_READ,
+    OP_TEMPLATE_WRITE,
+    OP_HISTORY_READ
+  } op_t;
+
+  logic        req;
+  logic        write;
+  logic [8:0]  addr;
+  logic [31:0] wdata;
+  logic        ack_d1;
+  logic        ack_d2;
+  op_t         op;
+  logic        fetch_template;
+  logic        fetch_history;
+  logic        take;
+  logic        is_template;
+  logic        is_history_read;
+  logic        reg_access;
+  logic        reg_write;
+  logic [31:0] read_value;
+
+  logic [15:0] frame_words;
+  logic [5:0]  status;
+  logic [5:0]  status_set;
+  logic [5:0]  status_clear;
+  logic [15:0] overflow_count;
+  logic [16:0] overflow_sum;
+  logic [7:0]  history_index;
+  logic [31:0] history_high;
+  logic        rejected_set;
+  logic        predict_written;
+  logic        predict_pending;
+  logic [15:0] frame_index;
+
+  // request registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req   <= 1'b0;
+      write <= 1'b0;
+      addr  <= '0;
+      wdata <= '0;
+    end else begin
+      req   <= cfg_req;
+      write <= cfg_write;
+      addr  <= cfg_addr;
+      wdata <= cfg_wdata;
+    end
+  end
+
+  // decode
+  assign take            = req & (op == OP_NONE) & ~fetch_template & ~fetch_history & ~cfg_ack & ~ack_d1 & ~ack_d2;
+  assign is_template     = ~addr[8];
+  assign is_history_read = addr[8] & (addr[7:0] == HIST_DATA_LO) & ~write;
+  assign reg_access      = take & addr[8] & ~is_history_read;
+  assign reg_write       = reg_access & write;
+  assign rejected_set    = take & is_template & write & run;
+
+  // SRAM accesses
+  assign template_go      = ((op == OP_TEMPLATE_READ) | (op == OP_TEMPLATE_WRITE)) & ~template_busy;
+  assign template_write   = (op == OP_TEMPLATE_WRITE);
+  assign template_addr    = addr[7:0];
+  assign template_wdata   = wdata;
+  assign template_pending = (op == OP_TEMPLATE_READ) | (op == OP_TEMPLATE_WRITE);
+  assign history_go       = (op == OP_HISTORY_READ) & ~history_busy;
+  assign history_addr     = history_index;
+  assign history_pending  = (op == OP_HISTORY_READ);
+
+  // read values
+  always_comb begin
+    read_value = '0;
+    case (addr[7:0])
+      DESKEW:          read_value = {24'd0, deskew};
+      TEMPLATE_LENGTH: read_value = {22'd0, template_length};
+      PREDICT:         read_value = {16'd0, predict};
+      AVERAGE_COUNT:   read_value = {23'd0, average_count};
+      SUM_SHIFT:       read_value = {27'd0, sum_shift};
+      FRAME_WORDS:     read_value = {16'd0, frame_words};
+      LANE_STATUS:     read_value = {26'd0, status};
+      OVERFLOW_COUNT:  read_value = {16'd0, overflow_count};
+      CENTRE:          read_value = {15'd0, count, 4'd0, centre};
+      HIST_INDEX:      read_value = {24'd0, history_index};
+      HIST_DATA_HI:    read_value = history_high;
+      FRAME_INDEX:     read_value = {16'd0, frame_index};
+      default:         read_value = '0;
+    endcase
+  end
+
+  // access sequence
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op             <= OP_NONE;
+      fetch_template <= 1'b0;
+      fetch_history  <= 1'b0;
+      cfg_ack        <= 1'b0;
+      cfg_rdata      <= '0;
+      ack_d1         <= 1'b0;
+      ack_d2         <= 1'b0;
+      history_high   <= '0;
+    end else begin
+      ack_d1         <= cfg_ack;
+      ack_d2         <= ack_d1;
+      cfg_ack        <= 1'b0;
+      fetch_template <= 1'b0;
+      fetch_history  <= 1'b0;
+      if (take) begin
+        if (is_template) begin
+          if (write && run) begin
+            cfg_ack   <= 1'b1;
+            cfg_rdata <= '0;
+          end else begin
+            op <= write ? OP_TEMPLATE_WRITE : OP_TEMPLATE_READ;
+          end
+        end else if (is_history_read) begin
+          op <= OP_HISTORY_READ;
+        end else begin
+          cfg_ack   <= 1'b1;
+          cfg_rdata <= write ? 32'd0 : read_value;
+        end
+      end
+      if (template_go) begin
+        op <= OP_NONE;
+        if (op == OP_TEMPLATE_WRITE) begin
+          cfg_ack   <= 1'b1;
+          cfg_rdata <= '0;
+        end else begin
+          fetch_template <= 1'b1;
+        end
+      end
+      if (history_go) begin
+        op            <= OP_NONE;
+        fetch_history <= 1'b1;
+      end
+      if (fetch_template) begin
+        cfg_ack   <= 1'b1;
+        cfg_rdata <= template_rdata;
+      end
+      if (fetch_history) begin
+        cfg_ack      <= 1'b1;
+        cfg_rdata    <= history_rdata[31:0];
+        history_high <= history_rdata[63:32];
+      end
+    end
+  end
+
+  // run state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run         <= 1'b0;
+      run_delayed <= 1'b0;
+    end else begin
+      run         <= ctl_run;
+      run_delayed <= run;
+    end
+  end
+
+  assign restart = run & ~run_delayed;
+
+  assign frame_slot = frame_index[7:0];
+
+  // settings, clamped on write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      deskew          <= 8'd0;
+      template_length <= 10'd2;
+      average_count   <= 9'd1;
+      sum_shift       <= 5'd0;
+      frame_words     <= 16'd512;
+      history_index   <= 8'd0;
+    end else if (reg_write) begin
+      case (addr[7:0])
+        DESKEW: begin
+          deskew <= (wdata > 32'd192) ? 8'd192 : wdata[7:0];
+        end
+        TEMPLATE_LENGTH: begin
+          template_length <= (wdata < 32'd2) ? 10'd2 : ((wdata > 32'd512) ? 10'd512 : wdata[9:0]);
+        end
+        AVERAGE_COUNT: begin
+          average_count <= (wdata < 32'd1) ? 9'd1 : ((wdata > 32'd256) ? 9'd256 : wdata[8:0]);
+        end
+        SUM_SHIFT: begin
+          sum_shift <= (wdata > 32'd17) ? 5'd17 : wdata[4:0];
+        end
+        FRAME_WORDS: begin
+          frame_words <= (wdata < 32'd512) ? 16'd512 : ((wdata > 32'd32768) ? 16'd32768 : wdata[15:0]);
+        end
+        HIST_INDEX: begin
+          history_index <= wdata[7:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predict_max <= '0;
+    end else begin
+      predict_max <= {frame_words[14:0], 1'b0} - 16'(template_length) - 16'(HALF) + 16'd1;
+    end
+  end
+
+  // PREDICT, centre and count
+  assign predict_written = reg_write & (addr[7:0] == PREDICT);
+
+  // A PREDICT write during the frame-end update wins over the tracking that
+  // the update will commit, and restarts the average.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predict         <= 16'd256;
+      predict_pending <= 1'b0;
+      centre          <= '0;
+      count           <= '0;
+      frame_index     <= '0;
+    end else begin
+      if (commit) begin
+        predict_pending <= 1'b0;
+      end else if (predict_written && update_busy) begin
+        predict_pending <= 1'b1;
+      end
+      if (predict_written) begin
+        predict <= wdata[15:0];
+      end else if (commit && commit_predict_write && !predict_pending) begin
+        predict <= commit_predict;
+      end
+      if (commit) begin
+        centre <= commit_centre;
+      end
+      if (restart || predict_written || (commit && predict_pending)) begin
+        count <= '0;
+      end else if (commit) begin
+        count <= commit_count;
+      end
+      if (commit && commit_record) begin
+        frame_index <= frame_index + 16'd1;
+      end
+    end
+  end
+
+  // status and lost words
+  assign status_set   = {rejected_set, short_set, edge_set, clamp_set, underflow_set, (drop_delta != 4'd0)};
+  assign status_clear = (reg_write && (addr[7:0] == LANE_STATUS)) ? wdata[5:0] : 6'd0;
+  assign overflow_sum = 17'(overflow_count) + 17'(drop_delta);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status         <= '0;
+      overflow_count <= '0;
+    end else begin
+      status         <= (status & ~status_clear) | status_set;
+      overflow_count <= overflow_sum[16] ? 16'hffff : overflow_sum[15:0];
+    end
+  end
+
+endmodule
