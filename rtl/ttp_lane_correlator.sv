@@ -1,11 +1,9 @@
 // Correlator: LAGS sums of the frame's samples against the stored template.
-// Words from the buffer are numbered from the frame mark. Within the window,
-// each step reads one template word and multiplies its two coefficients with
-// LAGS + 1 neighbouring samples, so every step adds two terms to every sum.
-// A template of odd length is handled as one of even length with a leading
-// zero, so the last pair of every window ends exactly on its last sample.
-// Multiplies take two stages (6-bit slices of the sample, then their sum)
-// and the accumulate a third.
+// Within the window, each step reads one template word and multiplies its two
+// coefficients with LAGS + 1 neighbouring samples, so every step adds two
+// terms to every sum. An odd template length runs as the next even one with a
+// leading zero, so every window ends on the second sample of a pair. Each
+// multiply takes two stages (6-bit slices, then their sum) before the accumulate.
 module ttp_lane_correlator #(
   parameter int LAGS = 6
 ) (

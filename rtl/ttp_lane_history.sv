@@ -1,10 +1,9 @@
 // Frame-end update: centre choice, history record, running sums, tracking of
 // PREDICT, and the frame result. The oldest record is read when the window's
 // last word reaches the correlator, so it is at hand when the sums update.
-// The update runs in four cycles after the peak search and commits the lane
-// registers in the last one. A result waits in one of two slots until the
-// fit outputs load it, 16 cycles after the adv_frame of the mark that ends
-// its frame.
+// The update takes four cycles after the peak search and commits the lane
+// registers in the last one. A result then waits in one of two slots until
+// the fit outputs load it, 16 cycles after the adv_frame that ends its frame.
 module ttp_lane_history #(
   parameter int LAGS = 6
 ) (

@@ -1,10 +1,9 @@
 // Lane registers and the forwarded register access from the top.
-// Requests are registered on entry and served one at a time. Simple registers
-// answer in the next cycle, template accesses wait for a cycle in which the
-// correlator does not read the template, and a HIST_DATA_LO read waits until
-// the frame's own history access is over. Because the request and the
-// acknowledge are registered on both sides, the request is ignored for two
-// cycles after each acknowledge, so it is never taken twice.
+// Requests are registered on entry and served one at a time. Template accesses
+// wait for a cycle in which the correlator does not read the template, and a
+// HIST_DATA_LO read waits until the frame's own history access is over. The
+// request is ignored for two cycles after each acknowledge, since it may still
+// be high there through the registers on both sides.
 module ttp_lane_regs #(
   parameter int LAGS = 6
 ) (
