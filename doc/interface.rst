@@ -261,9 +261,9 @@ pointers' delays line up. A read that would pass the synchronized write
 pointer is still detected in the lane and sets the ``underflow`` status bit.
 
 With no member lane the top issues no step. A lane that is not a member
-drains: each cycle its read pointer is set to the synchronized write pointer
-less ``DESKEW`` (or to the write pointer itself, if fewer words are held), and
-the read port of its SRAM stays disabled.
+drains: in each cycle in which it holds more than ``DESKEW`` words, its read
+pointer is set to the synchronized write pointer less ``DESKEW``; otherwise
+the read pointer stays where it is. The read port of its SRAM stays disabled.
 
 Membership
 ~~~~~~~~~~
@@ -323,8 +323,9 @@ to ``LAGS - 1`` (``LAGS`` = 6) the lane forms
 
 ``S[j] = sum over n of x[p - LAGS/2 + j + n] * h[n]``
 
-exactly, in 37 bits, where ``p`` is ``PREDICT`` as it stood at the frame
-mark. ``LAGS`` is even (4, 6 or 8). The window is the samples
+exactly, in 37 bits, with signed samples and signed coefficients, where ``p``
+is ``PREDICT`` as it stood when the frame's window opened. ``LAGS`` is even
+(4, 6 or 8). The window is the samples
 from ``p - LAGS/2`` to ``p + LAGS/2 + TEMPLATE_LENGTH - 2``. A lane correlates
 when it is a member and running, from its first frame mark after both became
 true. If the next frame mark arrives before the window has ended, the frame
@@ -346,8 +347,9 @@ bits 19:0 ``s[c-1]``, 39:20 ``s[c]``, 59:40 ``s[c+1]``, 63:60 ``c``.
 At the end of each correlated frame, in this order:
 
 #. If ``k`` is 0: when ``m`` is an edge lag (0 or ``LAGS - 1``), ``p`` moves
-   one sample toward it and the frame gives no result. Otherwise ``c``
-   becomes ``m``.
+   one sample toward it, the frame gives no result, and steps 2 and 3 are
+   skipped (no record is written and ``FRAME_INDEX`` does not advance).
+   Otherwise ``c`` becomes ``m``.
 #. The record for the frame is written. The running sums add ``s[c-1]``,
    ``s[c]`` and ``s[c+1]``. If ``k`` equals ``AVERAGE_COUNT``, the record
    written ``AVERAGE_COUNT`` frames earlier is subtracted; otherwise ``k``
@@ -358,10 +360,17 @@ At the end of each correlated frame, in this order:
    Either way ``k`` becomes 0.
 #. Every change of ``p`` (by tracking, by the clamp, or by a write to
    ``PREDICT``) sets ``k`` to 0, so the next frame chooses the centre again.
-   A write to ``PREDICT`` takes effect at the next frame mark.
-   ``p`` is clamped to the range from ``LAGS/2`` to
+   ``p`` is clamped to the range from ``LAGS/2 + 32`` to
    ``2 * FRAME_WORDS - TEMPLATE_LENGTH - LAGS/2 + 1``, and the ``clamp`` bit is
-   set when the clamp acts.
+   set when the clamp acts. The clamp is applied at the end of every frame
+   that is not short. The first 32 samples after a mark are a guard band: the
+   previous frame's update is committed within 14 cycles of its last window
+   sample, so it is always in place when the next window opens.
+
+A write to ``PREDICT`` replaces ``p`` at once (as written, unclamped) and
+sets ``k`` to 0. A write that comes between a window's end and that frame's
+update wins over the update. A write to ``AVERAGE_COUNT`` also sets ``k`` to
+0. Register writes are clamped on the whole 32-bit value.
 
 The frame gives a result when ``m`` is not an edge lag, ``k`` is at least 1
 after step 2, and step 3 did not restart the average. The lane then presents
@@ -369,7 +378,8 @@ after step 2, and step 3 did not restart the average. The lane then presents
 sums. Otherwise it presents ``fit_valid`` = 0, and the other outputs keep
 their previous values. The presentation that follows the first frame mark
 after the lane starts (a join or a rise of ``ctl_run``) closes no frame and
-has ``fit_valid`` = 0.
+has ``fit_valid`` = 0. So does the presentation after a frame whose window
+was cut by a fall of ``ctl_run`` or of ``adv_member``.
 
 Fit, weighting and loop (top)
 -----------------------------
@@ -377,7 +387,13 @@ Fit, weighting and loop (top)
 Peak time of a lane
 ~~~~~~~~~~~~~~~~~~~
 
-For an aligned lane with ``fit_valid`` = 1, with ``a``, ``b``, ``c`` the early,
+The top uses a lane's result for a frame only if the lane was aligned and the
+block running at the frame step that started the frame, and still aligned,
+with an agreeing mark, at the frame step that ended it. The top latches the
+results of all lanes in the cycle they are presented. Weights are taken at
+that cycle; gains and ``FREQ_BASE`` are read when the loop uses them.
+
+For such a lane with ``fit_valid`` = 1, with ``a``, ``b``, ``c`` the early,
 peak and late running sums, ``D = a - 2b + c`` and ``N = a - c``. The lane is
 valid for the frame if ``D < 0`` and its weight is not zero. Its offset, in
 units of 2^-16 sample, is
@@ -401,7 +417,8 @@ Pairing with remote records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top keeps the local peak times of the last four frames that gave one,
-each with its frame number and a used flag. A remote record is taken from the
+each with its frame number (the value ``FRAME_NUMBER`` held while the frame
+was received, before the frame step that ended it) and a used flag. A remote record is taken from the
 queue when the loop is idle. If its frame number matches an unused local
 entry, the loop updates with that pair and marks the entry used. If its frame
 number is later than the newest frame that the loop has finished (by the
@@ -495,7 +512,7 @@ Top registers
      - ``LANE_STATE``
      - R
      - 0
-     - Two bits per lane: 0 ``out``, 1 ``pending``, 2 ``aligned``
+     - Bits 2N+1:2N for lane N: 0 ``out``, 1 ``pending``, 2 ``aligned``
    * - 0x006
      - ``LANE_FLAGS``
      - R, W1C
@@ -510,7 +527,7 @@ Top registers
      - ``FRAME_NUMBER``
      - RW
      - 0
-     - Local frame number, 16 bits
+     - Local frame number, 16 bits; a write wins over a frame step in the same cycle
    * - 0x010 to 0x013
      - ``WEIGHT0`` to ``WEIGHT3``
      - RW
@@ -586,6 +603,8 @@ Top registers
      - R
      - 0
      - Frames finished by the loop, with or without an update
+
+The counters from 0x030 to 0x035 are 16 bits wide and wrap.
 
 Lane registers
 ~~~~~~~~~~~~~~
