@@ -1,0 +1,46 @@
+# Lane partition ttp_lane, through detailed placement
+
+export DESIGN_NAME = ttp_lane
+export PLATFORM = ihp-sg13g2
+
+export SYNTH_NETLIST_FILES = build/lane/synth/ttp_lane.v
+export SDC_FILE = build/lane/flow.sdc
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# Floorplan. The SRAM row sets the width: a 40 um halo, 1,904 um of SRAMs and two 40 um gaps fit the
+# 2,030 um core. The area sets the height: 369,000 um2 of cells after the scan swap, 15% more for the
+# tree, hold and repair, and 238,900 um2 of SRAMs make 52% of 167 rows of 3.78 um.
+export DIE_AREA = 0 0 2040.00 638.82
+export CORE_AREA = 4.80 3.78 2035.20 635.04
+export MAKE_TRACKS = flow/scripts/tracks.tcl
+export FASTROUTE_TCL = flow/scripts/fastroute.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/floorplan.tcl
+export ROOT_CLOCK_GATES = u_core_gate.u_cell
+export MACRO_PLACEMENT_TCL = flow/scripts/lane_macros.tcl
+export MACRO_PLACE_HALO = 40 40
+export TAPCELL_TCL = flow/scripts/rows.tcl
+export PDN_TCL = flow/scripts/lane_pdn.tcl
+
+# Placement
+export SCAN_CHAINS = 0 core_clk 1 core_clk 2 lane_clk
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = flow/scripts/lane_pins.tcl
+export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = flow/scripts/write_def.tcl
+
+# Clock tree and routing, for the stages after placement
+export CTS_CLUSTER_SIZE = 8
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = flow/scripts/post_cts.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
