@@ -12,12 +12,14 @@ SRAM_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 CELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-WRAPPERS = rtl/ttp_clock_gate.sv rtl/ttp_sync.sv rtl/ttp_reset_sync.sv \
-  rtl/ttp_sram_2p256x32.sv rtl/ttp_sram_1p256x32.sv rtl/ttp_sram_1p256x64.sv
+# RTL_DIR=folder takes the RTL from elsewhere, such as a snapshot of a commit.
+RTL_DIR ?= rtl
+WRAPPERS = $(addprefix $(RTL_DIR)/,ttp_clock_gate.sv ttp_sync.sv ttp_reset_sync.sv \
+  ttp_sram_2p256x32.sv ttp_sram_1p256x32.sv ttp_sram_1p256x64.sv)
 # LAGS=n overrides the lane's correlator lags for a trial synthesis; the layout takes the RTL's own value.
 LAGS ?=
-LANE_RTL ?= $(WRAPPERS) $(wildcard rtl/ttp_lane*.sv)
-TOP_RTL ?= $(WRAPPERS) $(wildcard rtl/ttp_lane*.sv) $(wildcard rtl/ttp_top*.sv)
+LANE_RTL ?= $(WRAPPERS) $(wildcard $(RTL_DIR)/ttp_lane*.sv)
+TOP_RTL ?= $(WRAPPERS) $(wildcard $(RTL_DIR)/ttp_lane*.sv) $(wildcard $(RTL_DIR)/ttp_top*.sv)
 
 LANE_RESULTS = build/lane/results/ihp-sg13g2/ttp_lane/base
 TOP_RESULTS = build/top/results/ihp-sg13g2/ttp_top/base
@@ -37,6 +39,24 @@ build/lane/synth/ttp_lane.v: export SYNTH_SDC = constraints/ttp_lane.func.sdc
 build/lane/synth/ttp_lane.v: export SYNTH_PARAMETERS = $(if $(LAGS),LAGS=$(LAGS))
 build/lane/synth/ttp_lane.v: export SYNTH_BLACKBOXES =
 build/lane/synth/ttp_lane.v: $(LANE_RTL) constraints/ttp_lane.func.sdc tools/synth.tcl tools/flow.mk
+	mkdir -p $(@D)
+	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
+	flow/scripts/count_cells.py $@ > $(@D)/counts.txt
+	cat $(@D)/counts.txt
+
+# Synthesis of the top, with the partition as a black box timed by its slow view
+synth-top: build/top/synth/ttp_top.v
+
+build/top/synth/ttp_top.v: export DESIGN_NAME = ttp_top
+build/top/synth/ttp_top.v: export SYNTH_NETLIST = build/top/synth/ttp_top.v
+build/top/synth/ttp_top.v: export SYNTH_REPORTS = build/top/synth
+build/top/synth/ttp_top.v: export SYNTH_LIBS = $(CELL_SLOW_LIB) build/lane/views/ttp_lane_slow.lib
+build/top/synth/ttp_top.v: export SYNTH_LEFS = $(TECH_LEFS) build/lane/views/ttp_lane.lef
+build/top/synth/ttp_top.v: export SYNTH_RTL = $(TOP_RTL)
+build/top/synth/ttp_top.v: export SYNTH_SDC = constraints/ttp_top.func.sdc
+build/top/synth/ttp_top.v: export SYNTH_PARAMETERS =
+build/top/synth/ttp_top.v: export SYNTH_BLACKBOXES = ttp_lane
+build/top/synth/ttp_top.v: $(TOP_RTL) constraints/ttp_top.func.sdc tools/synth.tcl tools/flow.mk build/lane/views/ttp_lane_slow.lib
 	mkdir -p $(@D)
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
 	flow/scripts/count_cells.py $@ > $(@D)/counts.txt
@@ -62,9 +82,13 @@ $(LANE_RESULTS)/1_2_yosys.v: build/lane/synth/ttp_lane.v build/lane/flow.sdc flo
 	cp build/lane/synth/ttp_lane.v $@
 	cp build/lane/flow.sdc $(@D)/1_2_yosys.sdc
 
-place-lane: $(LANE_RESULTS)/3_place.odb build/lane/place/timing.rpt
+place-lane: build/lane/place/ttp_lane.def build/lane/place/timing.rpt
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v $(wildcard flow/scripts/*.tcl)
+build/lane/place/ttp_lane.def: $(LANE_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	cp $(LANE_RESULTS)/3_place.def $@
+
+$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v
 	$(LANE_FLOW) place
 
 build/lane/place/timing.rpt: $(LANE_RESULTS)/3_place.odb constraints/ttp_lane.func.sdc flow/scripts/report_timing.tcl
@@ -108,3 +132,33 @@ ci-flow: $(LANE_RESULTS)/1_2_yosys.v
 	  grep -A50 '^ci checks' build/lane/ci_$$mode.log || tail -20 build/lane/ci_$$mode.log; \
 	  test $$status -eq 0 || exit 1; \
 	done
+
+# Top layout, with the partitions placed as macros by their views
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top FLOW_SDC=build/top/flow.sdc \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_STAGES = $(subst $(LANE_RESULTS),$(TOP_RESULTS),$(LANE_STAGES))
+
+build/top/flow.sdc: constraints/ttp_top.func.sdc
+	mkdir -p $(@D)
+	sed '/set_case_analysis/d' $< > $@
+
+$(TOP_RESULTS)/1_2_yosys.v: build/top/synth/ttp_top.v build/top/flow.sdc flow/top/config.mk $(LANE_VIEWS)
+	mkdir -p $(@D)
+	rm -f $(TOP_STAGES)
+	cp build/top/synth/ttp_top.v $@
+	cp build/top/flow.sdc $(@D)/1_2_yosys.sdc
+
+place-top: build/top/place/ttp_top.def build/top/place/timing.rpt
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_FLOW) place
+
+build/top/place/ttp_top.def: $(TOP_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/3_place.def $@
+
+build/top/place/timing.rpt: $(TOP_RESULTS)/3_place.odb constraints/ttp_top.func.sdc flow/scripts/report_timing.tcl
+	mkdir -p $(@D)
+	DESIGN_NAME=ttp_top ODB=$< SDC=constraints/ttp_top.func.sdc LIBS="$(CELL_SLOW_LIB) build/lane/views/ttp_lane_slow.lib" \
+	  REPORT=$@ $(PNR_RUN) flow/scripts/report_timing.tcl > $(@D)/timing.log 2>&1 || (tail -20 $(@D)/timing.log; false)
+	grep -A12 '^clock' $@ | head -20

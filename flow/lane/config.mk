@@ -27,6 +27,9 @@ export ROOT_CLOCK_GATES = u_core_gate.u_cell
 export MACRO_PLACEMENT_TCL = flow/scripts/lane_macros.tcl
 export MACRO_PLACE_HALO = 40 40
 export TAPCELL_TCL = flow/scripts/rows.tcl
+export ROW_HALO_X = 40
+export ROW_HALO_Y = 40
+export POST_TAPCELL_TCL = flow/scripts/root_gates.tcl
 export PDN_TCL = flow/scripts/lane_pdn.tcl
 
 # Placement

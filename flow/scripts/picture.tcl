@@ -1,10 +1,6 @@
-# Picture of a placed DEF, drawn by OpenROAD's viewer
+# Picture of a placed DEF: cells and macros, without the supply grid
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Routing/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -width 2000 $::env(PICTURE)
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE)

@@ -34,6 +34,6 @@ puts $report "setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max
 puts $report "hold WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] (slow corner, before hold repair)"
 close $report
 
-report_checks -path_delay max -group_path_count 5 -format full -fields {fanout cap slew} -digits 3 >> $::env(REPORT)
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full -fields {fanout cap slew} -digits 3 >> $::env(REPORT)
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
 check_setup -verbose >> $::env(REPORT)

@@ -1,2 +1,3 @@
-# Rows stop 40 um short of every macro, which keeps its halo free of cells.
-cut_rows -halo_width_x 40 -halo_width_y 40
+# Rows stop short of every macro by ROW_HALO_X and ROW_HALO_Y um, which keeps halos and channels free of
+# cells.
+cut_rows -halo_width_x $::env(ROW_HALO_X) -halo_width_y $::env(ROW_HALO_Y)

@@ -1,0 +1,21 @@
+# Top grid: Metal1 rails and TopMetal1 straps over the top's own logic, and TopMetal2 straps, which are
+# the top's supply pins, across the whole die and down onto the partitions' TopMetal1 pins
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TopMetal2 straps are 4 um wide, under the 5 um above which the kit asks 5 um between lines that run
+# side by side.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Partitions: their TopMetal1 pins are joined from the TopMetal2 straps that cross them.
+define_pdn_grid -name lanes -macro -cells {ttp_lane} -grid_over_boundary -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}

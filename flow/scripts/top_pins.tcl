@@ -1,0 +1,20 @@
+# Each lane's pins on the west edge beside its partition; the rest on the east edge
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set east {}
+foreach port [get_ports *] {
+  set name [get_name $port]
+  if {![regexp {^lane_(?:clk|rst_n|data)(\d)} $name -> lane]} {
+    if {$name ne "core_clk"} {
+      lappend east $name
+    }
+    continue
+  }
+  dict lappend west $lane $name
+}
+dict for {lane names} $west {
+  set box [[$block findInst u_lane$lane] getBBox]
+  set_io_pin_constraint -pin_names $names \
+    -region left:[expr {[$box yMin] / double($micron) + 10}]-[expr {[$box yMax] / double($micron) - 10}]
+}
+set_io_pin_constraint -pin_names $east -region right:*
