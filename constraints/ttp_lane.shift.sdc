@@ -35,7 +35,7 @@ set_output_delay {*}$lane -min 0.0 [get_ports {scan_out[2]}]
 set_output_delay {*}$lane -max 10.0 [get_ports {scan_out[2]}]
 
 # Core side
-set core_in [get_ports {core_rst_n cfg_* ctl_run adv_member adv_step scan_en test_mode scan_in[0] scan_in[1]}]
+set core_in [get_ports {core_rst_n cfg_req cfg_write cfg_addr* cfg_wdata* ctl_run adv_member adv_step scan_en test_mode scan_in[0] scan_in[1]}]
 set core_out [get_ports {cfg_ack cfg_rdata* adv_ready adv_frame adv_reset fit_* scan_out[0] scan_out[1]}]
 set_input_delay {*}$core -min 0.0 $core_in
 set_input_delay {*}$core -max 10.0 $core_in
