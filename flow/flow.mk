@@ -133,6 +133,16 @@ ci-flow: $(LANE_RESULTS)/1_2_yosys.v
 	  test $$status -eq 0 || exit 1; \
 	done
 
+# The CI gate must refuse a bad input: an unmatched port and outputs with no delay
+.PHONY: ci-flow-bad
+ci-flow-bad: $(LANE_RESULTS)/3_3_place_gp.odb
+	mkdir -p build/tests
+	ODB=$< SDC=tests/cases/ci_bad/ttp_lane.sdc LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+	  $(PNR_RUN) flow/scripts/ci_checks.tcl > build/tests/ci_bad.log 2>&1; test $$? -eq 1
+	grep -q "constraint: .*no_such_port" build/tests/ci_bad.log
+	grep -q "unconstrained endpoint: adv_ready" build/tests/ci_bad.log
+	@echo "the CI gate refused the bad constraints"
+
 # Top layout, with the partitions placed as macros by their views
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top FLOW_SDC=build/top/flow.sdc \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -162,3 +172,21 @@ build/top/place/timing.rpt: $(TOP_RESULTS)/3_place.odb constraints/ttp_top.func.
 	DESIGN_NAME=ttp_top ODB=$< SDC=constraints/ttp_top.func.sdc LIBS="$(CELL_SLOW_LIB) build/lane/views/ttp_lane_slow.lib" \
 	  REPORT=$@ $(PNR_RUN) flow/scripts/report_timing.tcl > $(@D)/timing.log 2>&1 || (tail -20 $(@D)/timing.log; false)
 	grep -A12 '^clock' $@ | head -20
+
+# Floorplan and scan targets of both placed levels, and a bad input that the check must refuse
+LANE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef build/lane/views/ttp_lane.lef
+
+check-floorplan: build/lane/place/ttp_lane.def build/top/place/ttp_top.def check-floorplan-bad
+	scripts/check_floorplan.py partition build/lane/place/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
+	scripts/check_floorplan.py top build/top/place/ttp_top.def flow/top/config.mk $(TOP_LEFS)
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	mkdir -p build/tests
+	scripts/check_floorplan.py partition tests/cases/floorplan_bad/ttp_lane.def tests/cases/floorplan_bad/config.mk \
+	  $(LANE_LEFS) > build/tests/floorplan_bad.log; test $$? -eq 1
+	grep -o '^[A-Z]*  [^:]*' build/tests/floorplan_bad.log | diff - tests/cases/floorplan_bad/expected.txt
+	scripts/check_floorplan.py partition tests/cases/floorplan_unreadable/ttp_lane.def tests/cases/floorplan_bad/config.mk \
+	  $(LANE_LEFS) > build/tests/floorplan_unreadable.log; test $$? -eq 2
+	@echo "check_floorplan.py refused both bad inputs"
