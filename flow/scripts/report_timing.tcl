@@ -35,5 +35,11 @@ puts $report "hold WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]
 close $report
 
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full -fields {fanout cap slew} -digits 3 >> $::env(REPORT)
+set report [open $::env(REPORT) a]
+puts $report "\nSlew, capacitance and fanout violators (none listed if clean):"
+close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $::env(REPORT)
+set report [open $::env(REPORT) a]
+puts $report "\nTiming setup warnings (none listed if clean):"
+close $report
 check_setup -verbose >> $::env(REPORT)
