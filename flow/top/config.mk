@@ -7,10 +7,10 @@ export SYNTH_NETLIST_FILES = build/top/synth/ttp_top.v
 export SDC_FILE = build/top/flow.sdc
 
 export ADDITIONAL_LEFS = build/lane/views/ttp_lane.lef
-export ADDITIONAL_SLOW_LIBS = build/lane/views/ttp_lane_slow.lib
-export ADDITIONAL_FAST_LIBS = build/lane/views/ttp_lane_fast.lib
-export ADDITIONAL_TYP_LIBS = build/lane/views/ttp_lane_typ.lib
 export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/lane/views/ttp_lane_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib build/lane/views/ttp_lane_fast.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib build/lane/views/ttp_lane_typ.lib
 
 # Floorplan. The width is 20 um of margin, a 2,040 um partition, a 20 um channel and the 300 um column
 # of the top's logic. The height is four 638.82 um partitions with 20 um between them and at the edges,
