@@ -63,13 +63,13 @@ The one miss
 The synchronized core reset enters at the east edge, fans out to every core register through the reset
 tree, and also feeds the data input of the lane-side synchronizer that holds the write side in reset
 (``u_capture.u_core_sync``). That synchronizer sits with the capture logic at the west edge, so its input
-(at x 290 um) is at the end of 14 buffers and about 1.8 mm of the tree. Like every crossing it is bounded at 6 ns, and the
-partition's budget gives the top 3.27 ns of it. At the top the same path starts at the ``core_rst_n`` pin
-and runs through the top's reset synchronizer's clear-to-output arc and up to 2.7 mm more, so it will not
-close there either. We did not loosen the bound. The fix belongs in the RTL: the flag that crosses should
-come from a register of its own on ``core_clk`` beside the capture logic (a register without an
-asynchronous clear, so that no reset arc reaches the crossing), so that the crossing starts at a register
-a short way from the synchronizer.
+(at x 290 um) is at the end of 14 buffers and about 1.8 mm of the tree. Like every crossing it is bounded
+at 6 ns, and the partition's budget gives the top 3.27 ns of it. In top-01 the top delivers the reset to
+``u_lane0`` in 2.63 ns from its reset synchronizer, and the same path meets there by 0.40 ns against the
+partition's view, so the miss is one of the budget rather than of the two levels together. We kept the
+budget. The path is left to the RTL: a flag register of its own on ``core_clk`` beside the capture logic,
+without an asynchronous clear, would start the crossing a short way from the synchronizer and take it off
+the reset tree.
 
 Every core path meets. The worst register paths start at the SRAMs, whose read access is 5.3 to 5.5 ns at
 the slow corner (``u_template.u_macro/A_DOUT[11]`` to ``u_regs.cfg_rdata[11]``, +0.74 ns, and
