@@ -1,5 +1,4 @@
-# CI gate on a placed database: every endpoint constrained, every constraint matching something, macros
-# legal and supplies connected. Runs once for each mode's constraints; any finding ends with exit 1.
+# CI gate on a placed database, for one mode's constraints
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -72,6 +71,7 @@ foreach net {VDD VSS} {
   }
 }
 
+# Any finding fails the gate.
 puts "ci checks of [file tail $::env(ODB)] under [file tail $::env(SDC)]: [llength $findings] findings"
 foreach finding [lrange $findings 0 49] {
   puts "  $finding"

@@ -1,5 +1,4 @@
-# SRAM row along the south edge, mirrored so that the pins on their lower edge face north into the logic:
-# elastic buffer west, template in the middle, history east. Each gets a 40 um halo.
+# SRAM row along the south edge: elastic buffer west, template, history east
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -34,6 +33,7 @@ foreach inst $row {
 if {$left - $halo > [$core xMax]} {
   utl::error FLW 905 "The SRAM row is [expr {($left - $halo - [$core xMin]) / double($micron)}] um long, over the core's width."
 }
+# Mirrored about x, so that the pins on their lower edge face north into the logic, with 40 um halos
 foreach inst $row left $x {
   set left [expr {$left - $left % (5 * $micron / 1000)}]
   place_macro -macro_name [$inst getName] -location [list [expr {$left / double($micron)}] [expr {[$core yMin] / double($micron)}]] \

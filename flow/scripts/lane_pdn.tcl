@@ -1,4 +1,4 @@
-# Partition grid: Metal1 rails, Metal5 straps, and TopMetal1 straps, which are the partition's supply pins
+# Partition grid: Metal1 rails, Metal5 straps, TopMetal1 straps as the supply pins
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

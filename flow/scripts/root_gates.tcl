@@ -1,6 +1,8 @@
-# Root clock gates, named in ROOT_CLOCK_GATES, on the row piece nearest the core clock pin, just inside
-# the core, so that the gated branch starts where the clock enters. This runs once the rows are cut,
-# since a row that holds a cell stays whole.
+# Root clock gates beside the core clock pin
+
+# The gates named in ROOT_CLOCK_GATES go just inside the core on the row piece nearest the pin, so that
+# the gated branch starts where the clock enters. This runs once the rows are cut, since a row that holds
+# a cell stays whole.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

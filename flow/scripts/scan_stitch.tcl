@@ -1,8 +1,4 @@
-# Scan chains stitched by location after the first global placement.
-# SCAN_CHAINS lists each chain's scan_in/scan_out bit and clock port, as "0 core_clk 1 core_clk 2 lane_clk".
-# A clock with several chains has its flops split into bands from south to north. Each chain snakes
-# through bands of its flops, starting and ending on the east side where its ports are. No chain ends
-# on a synchronizer's first stage, whose output must reach its second stage alone.
+# Scan chains stitched by location after the first global placement
 
 set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
@@ -74,7 +70,7 @@ foreach inst [dict keys $root] {
   }
 }
 
-# Chains by clock
+# Chains by clock: SCAN_CHAINS pairs each chain's scan_in and scan_out bit with its clock port.
 set chains {}
 foreach {bit clock} $::env(SCAN_CHAINS) {
   dict lappend chains $clock $bit
@@ -83,6 +79,8 @@ if {[lsort [dict keys $chains]] ne [lsort [dict keys $flops]]} {
   utl::error FLW 911 "Chains are asked for [lsort [dict keys $chains]], flops are clocked by [lsort [dict keys $flops]]."
 }
 
+# A clock with several chains has its flops split from south to north. Each chain snakes through bands
+# of its flops and comes back to the east edge, where its ports are.
 set band_height [expr {20 * $micron}]
 dict for {clock bits} $chains {
   set by_height [lsort -integer -index 1 [lmap inst [dict get $flops $clock] {
@@ -111,7 +109,8 @@ dict for {clock bits} $chains {
       }
     }
 
-    # The chain must not end on a first stage: the nearest other flop before it takes the end.
+    # A synchronizer's first stage must feed its second stage alone, so it never ends a chain, where it
+    # would drive scan_out too: the nearest other flop before it takes the end.
     for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [dict exists $first_stage [lindex $order $last]]} {incr last -1} {}
     if {$last < 0} {
       utl::error FLW 912 "Chain $bit holds only synchronizer first stages."

@@ -1,5 +1,4 @@
-# The four partitions stacked along the west edge, u_lane0 at the north, with 20 um channels between them
-# and 20 um margins at the die edge, upright so that their lane pins face the west edge
+# Partitions stacked along the west edge, u_lane0 at the north
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -16,6 +15,7 @@ if {[lsort [lmap lane $lanes {lindex $lane 0}]] ne {u_lane0 u_lane1 u_lane2 u_la
   utl::error FLW 907 "Expected partitions u_lane0 to u_lane3, found [lmap lane $lanes {lindex $lane 0}]."
 }
 
+# 20 um channels between them and 20 um margins at the die edge, upright so that the lane pins face west
 set top [expr {[$die yMax] - $margin}]
 foreach lane [lsort -index 0 $lanes] {
   set inst [lindex $lane 1]

@@ -1,5 +1,4 @@
-# Top grid: Metal1 rails and TopMetal1 straps over the top's own logic, and TopMetal2 straps, which are
-# the top's supply pins, across the whole die and down onto the partitions' TopMetal1 pins
+# Top grid: Metal1 rails, TopMetal1 straps, TopMetal2 straps as the supply pins
 
 # Supplies
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -13,6 +12,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.6 -offset 13.6
+
+# The rows of the west margin, which hold the lane ports' buffers, lie under no strap of the column's
+# pitch, so they get a pair of their own.
+add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 2.0 -pitch 2000 -offset 1.0 -number_of_straps 1
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
