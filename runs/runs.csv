@@ -2,3 +2,4 @@ run,date,commit,level,stage,wns_ns,tns_ns,hold_wns_ns,overflow,drc,cell_area_um2
 lane-s01,2026-12-25,7ed8d04,ttp_lane,synthesis,0.17,0.00,,,,332697,25227
 lane-01,2026-12-25,a586b3b,ttp_lane,detailed placement,-0.234,-0.234,-0.618,0.0998,,388588,27865
 top-01,2026-12-25,a586b3b,ttp_top,detailed placement,-0.025,-0.025,0.268,0.0999,,362704,22498
+top-02,2026-12-25,8062030,ttp_top,detailed placement,-0.007,-0.007,0.268,0.0993,,362684,22493
