@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed level (DEF) and its flow settings to the floorplan and scan targets.
-
-Every check prints PASS or FAIL with its figures. Anything that can't be read or found is an error,
-never a pass, and the exit status is 1 when a check fails and 2 when the input can't be read.
-"""
+"""Holds a placed level (DEF) and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import collections
@@ -547,6 +543,7 @@ def check_top(design, masters, settings, config, report):
 
 
 def main():
+    # Anything that can't be read or found ends the run with status 2, never a pass; a failed check gives 1.
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["partition", "top"])
     parser.add_argument("def_file", metavar="DEF")
