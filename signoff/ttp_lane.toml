@@ -14,6 +14,49 @@ sdc = ["constraints/ttp_lane.func.sdc"]
 name = "shift"
 sdc = ["constraints/ttp_lane.shift.sdc"]
 
+# Partition boundary budgets: the top's half of each path is its own, so the
+# partition keeps 4.0 ns inside for the unregistered step, credit and reset,
+# and gives the top 2.5 ns on the ports registered at both ends.
+[[timing.port]]
+name = ["lane_data*"]
+modes = ["func"]
+input_ns = [0.6, 4.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["adv_ready", "adv_step", "core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 3.268]
+output_ns = [0.0, 3.268]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["cfg_*", "ctl_run", "adv_member", "adv_frame", "adv_reset", "fit_*"]
+modes = ["func"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
