@@ -178,7 +178,7 @@ module ttp_top_regs (
     if (!rst_n) begin
       run_request      <= 1'b0;
       lane_enable      <= '0;
-      step_timeout     <= 16'd64;
+      step_timeout     <= 16'd32;
       weight           <= {4{8'd64}};
       gain_offset      <= '0;
       gain_rate        <= '0;

@@ -66,22 +66,22 @@ module ttp_top_step (
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    logic [7:0]  credits;
-    logic [7:0]  credits_next;
+    logic [8:0]  credits;
+    logic [8:0]  credits_next;
     logic        take;
     logic        nonzero;
     logic        credit_seen;
     logic [15:0] idle_cycles;
 
-    // credits, 0 to 255
+    // credits, 0 to 511
     assign take = step_next && adv_member[lane];
 
     always_comb begin
       credits_next = credits;
-      if (adv_ready[lane] && !take && credits != 8'd255) begin
-        credits_next = credits + 8'd1;
+      if (adv_ready[lane] && !take && credits != 9'd511) begin
+        credits_next = credits + 9'd1;
       end else if (!adv_ready[lane] && take) begin
-        credits_next = credits - 8'd1;
+        credits_next = credits - 9'd1;
       end
     end
 
@@ -94,7 +94,7 @@ module ttp_top_step (
         nonzero <= 1'b0;
       end else begin
         credits <= credits_next;
-        nonzero <= (credits_next != 8'd0);
+        nonzero <= (credits_next != 9'd0);
       end
     end
 
