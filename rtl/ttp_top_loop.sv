@@ -3,9 +3,9 @@
 // The last four local peak times are kept with their frame numbers and used
 // flags, newest first. While idle we take a local time from the fit, or judge
 // the head of the remote queue against the table: a match starts an update, a
-// record for a frame still to come stays, and any other is dropped. An update
-// is a fixed sequence of eleven phases that shares the multiplier with the fit
-// and ends with the steering word.
+// record for a frame later than the newest finished one stays, and any other
+// is dropped. An update is a fixed sequence of eleven phases that shares the
+// multiplier with the fit and ends with the steering word.
 module ttp_top_loop (
   input  logic               clk,
   input  logic               rst_n,
@@ -58,6 +58,8 @@ module ttp_top_loop (
   logic [15:0]        entry_frame [4];
   logic signed [33:0] entry_time [4];
 
+  logic [15:0]        finished_frame;
+  logic               finished_any;
   logic [15:0]        head_frame;
   logic [3:0]         hit;
   logic [1:0]         hit_index;
@@ -108,8 +110,8 @@ module ttp_top_loop (
 
   // judge the head of the queue
   assign head_frame  = head_data[63:48];
-  assign frame_ahead = head_frame - entry_frame[0];
-  assign later       = !entry_valid[0] || (!frame_ahead[15] && frame_ahead != 16'd0);
+  assign frame_ahead = head_frame - finished_frame;
+  assign later       = !finished_any || (!frame_ahead[15] && frame_ahead != 16'd0);
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -141,22 +143,29 @@ module ttp_top_loop (
   assign frame_done = frame_open && ((idle && !start) || phase == 4'(LAST_PHASE));
   assign busy       = !idle || frame_open;
 
-  // table and frame
+  // Table and frame. A frame counts as finished from the cycle it is taken.
+  // Its done event falls on the judgement that follows or at the end of the
+  // update that this judgement starts, and no other record is judged between.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_valid <= '0;
-      entry_used  <= '0;
-      frame_open  <= 1'b0;
+      entry_valid    <= '0;
+      entry_used     <= '0;
+      frame_open     <= 1'b0;
+      finished_any   <= 1'b0;
+      finished_frame <= '0;
       for (int i = 0; i < 4; i++) begin
         entry_frame[i] <= '0;
         entry_time[i]  <= '0;
       end
     end else if (restart) begin
-      entry_valid <= '0;
-      frame_open  <= 1'b0;
+      entry_valid  <= '0;
+      frame_open   <= 1'b0;
+      finished_any <= 1'b0;
     end else begin
       if (take) begin
-        frame_open <= 1'b1;
+        frame_open     <= 1'b1;
+        finished_any   <= 1'b1;
+        finished_frame <= local_frame;
       end else if (frame_done) begin
         frame_open <= 1'b0;
       end
