@@ -87,6 +87,7 @@ module ttp_top (
   logic         restart;
   logic         stop;
   logic         run_settled;
+  logic         records_open;
   logic         capture;
   logic [15:0]  capture_frame;
   logic [3:0]   capture_use;
@@ -340,6 +341,7 @@ module ttp_top (
     .restart       (restart),
     .stop          (stop),
     .run_settled   (run_settled),
+    .records_open  (records_open),
     .capture       (capture),
     .capture_frame (capture_frame),
     .capture_use   (capture_use),
@@ -417,6 +419,7 @@ module ttp_top (
     .rst_n            (core_rst_sync_n),
     .running          (ctl_run),
     .restart          (restart),
+    .records_open     (records_open),
     .local_ready      (local_ready),
     .local_valid      (local_valid),
     .local_time       (local_time),

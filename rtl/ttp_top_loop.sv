@@ -11,6 +11,7 @@ module ttp_top_loop (
   input  logic               rst_n,
   input  logic               running,
   input  logic               restart,
+  input  logic               records_open,
 
   // local peak time from the fit
   input  logic               local_ready,
@@ -67,6 +68,7 @@ module ttp_top_loop (
   logic               later;
   logic               idle;
   logic               take;
+  logic               keep;
   logic               evaluate;
   logic               start;
   logic               drop;
@@ -131,9 +133,12 @@ module ttp_top_loop (
     end
   end
 
+  // A local time that arrives while stopped is taken and thrown away. The fit
+  // then never holds a stale one into the next run.
   assign idle        = (phase == 4'd0);
-  assign take        = idle && running && local_ready;
-  assign evaluate    = idle && running && !local_ready && head_present;
+  assign take        = idle && local_ready;
+  assign keep        = take && running;
+  assign evaluate    = idle && records_open && !local_ready && head_present;
   assign start       = evaluate && (hit != 4'd0);
   assign drop        = evaluate && (hit == 4'd0) && !later;
   assign pop         = start || drop;
@@ -162,14 +167,14 @@ module ttp_top_loop (
       frame_open   <= 1'b0;
       finished_any <= 1'b0;
     end else begin
-      if (take) begin
+      if (keep) begin
         frame_open     <= 1'b1;
         finished_any   <= 1'b1;
         finished_frame <= local_frame;
       end else if (frame_done) begin
         frame_open <= 1'b0;
       end
-      if (take && local_valid) begin
+      if (keep && local_valid) begin
         entry_valid    <= {entry_valid[2:0], 1'b1};
         entry_used     <= {entry_used[2:0], 1'b0};
         entry_frame[0] <= local_frame;

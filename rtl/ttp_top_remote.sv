@@ -24,6 +24,9 @@ module ttp_top_remote (
   logic        enqueue;
   logic        dequeue;
   logic [2:0]  write_index;
+  logic        refused;
+  logic [15:0] refused_count;
+  logic [15:0] flushed_count;
 
   assign head_present = (count != 3'd0);
   assign head_data    = entry[0];
@@ -68,17 +71,27 @@ module ttp_top_remote (
     end
   end
 
-  // counters
+  // Counters. The loop takes no record in the cycle of a stop, and every
+  // record still queued then is discarded. Records refused at the port and
+  // those flushed at a stop are counted apart and added for the read, which
+  // keeps the late rmt_valid off an adder's carry chain.
+  assign refused         = transfer && !enqueue;
+  assign discarded_count = refused_count + flushed_count;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accepted_count  <= '0;
-      discarded_count <= '0;
+      accepted_count <= '0;
+      refused_count  <= '0;
+      flushed_count  <= '0;
     end else begin
       if (enqueue) begin
         accepted_count <= accepted_count + 16'd1;
       end
-      if (transfer && !enqueue) begin
-        discarded_count <= discarded_count + 16'd1;
+      if (refused) begin
+        refused_count <= refused_count + 16'd1;
+      end
+      if (stop) begin
+        flushed_count <= flushed_count + 16'(count);
       end
     end
   end
