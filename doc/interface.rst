@@ -425,7 +425,8 @@ number is later than the newest frame that the loop has finished (by the
 signed 16-bit difference), the record stays at the head of the queue until
 that frame is finished. Any other record is dropped and counted in
 ``RMT_DROPPED``. So a record for a dark frame is dropped once the loop has
-finished that frame.
+finished that frame. After a reset or a restart, until the loop has finished
+its first frame, every record waits at the head.
 
 Loop update
 ~~~~~~~~~~~
