@@ -259,8 +259,8 @@ module ttp_lane_history #(
     end
   end
 
-  // step 4: clamp and commit
-  assign predict_low     = 18'(HALF);
+  // step 4: clamp and commit, above a 32-sample guard band after the mark
+  assign predict_low     = 18'(HALF + 32);
   assign predict_high    = $signed({2'b00, predict_max});
   assign predict_try     = $signed({2'b00, predict}) + (predict_up ? 18'sd1 : 18'sd0) - (predict_down ? 18'sd1 : 18'sd0);
   assign clamp_acts      = (predict_try < predict_low) | (predict_try > predict_high);
@@ -268,7 +268,7 @@ module ttp_lane_history #(
 
   assign commit               = commit_stage;
   assign commit_predict_write = predict_changes;
-  assign commit_predict       = (predict_try < predict_low) ? 16'(HALF)
+  assign commit_predict       = (predict_try < predict_low) ? 16'(HALF + 32)
                               : ((predict_try > predict_high) ? predict_max : predict_try[15:0]);
   assign commit_centre        = centre_final;
   assign commit_count         = (restarts || predict_changes) ? 9'd0 : count_after;
