@@ -117,6 +117,7 @@ module ttp_lane #(
   logic [LAGS-1:0][36:0] sums;
   logic [LAGS-1:0][19:0] scaled;
   logic        sums_ready;
+  logic        window_last;
   logic        window_end;
   logic        frame_done;
   logic [15:0] frame_predict;
@@ -229,7 +230,7 @@ module ttp_lane #(
     .short_set            (short_set),
     .clamp_set            (clamp_set),
     .edge_set             (edge_set),
-    .update_busy          (peak_active | history_active),
+    .update_busy          (window_last | peak_active | history_active),
     .commit               (commit),
     .commit_predict_write (commit_predict_write),
     .commit_predict       (commit_predict),
@@ -319,6 +320,7 @@ module ttp_lane #(
     .template_data   (template_rdata),
     .sums            (sums),
     .sums_ready      (sums_ready),
+    .window_last     (window_last),
     .window_end      (window_end),
     .frame_done      (frame_done),
     .frame_predict   (frame_predict),
@@ -346,6 +348,7 @@ module ttp_lane #(
   ) u_history_update (
     .clk                  (gated_clk),
     .rst_n                (core_rst_n),
+    .window_last          (window_last),
     .window_end           (window_end),
     .frame_done           (frame_done),
     .frame_predict        (frame_predict),

@@ -27,6 +27,7 @@ module ttp_lane_correlator #(
   // sums and frame events
   output logic [LAGS-1:0][36:0] sums,
   output logic                  sums_ready,
+  output logic                  window_last,
   output logic                  window_end,
   output logic                  frame_done,
   output logic [15:0]           frame_predict,
@@ -123,12 +124,13 @@ module ttp_lane_correlator #(
 
   assign template_read = consume;
   assign template_addr = pair_index[7:0];
+  assign window_last   = consume & last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state           <= IDLE;
       word_index      <= '0;
-      pairs_read <= '0;
+      pairs_read      <= '0;
       frame_shifted   <= 1'b0;
       frame_odd       <= 1'b0;
       frame_count     <= 9'd1;
@@ -171,7 +173,7 @@ module ttp_lane_correlator #(
       s1_valid   <= word_valid;
       s1_consume <= consume;
       s1_first   <= starts;
-      s1_last    <= consume & last;
+      s1_last    <= window_last;
     end
   end
 

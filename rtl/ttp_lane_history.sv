@@ -11,6 +11,7 @@ module ttp_lane_history #(
   input  logic                  rst_n,
 
   // from the correlator and peak search
+  input  logic                  window_last,
   input  logic                  window_end,
   input  logic                  frame_done,
   input  logic [15:0]           frame_predict,
@@ -70,6 +71,8 @@ module ttp_lane_history #(
   logic               span;
   logic               old_ready;
   logic [59:0]        old_record;
+  logic [8:0]         frame_count;
+  logic [8:0]         frame_average;
 
   // choice of centre
   logic               count_zero;
@@ -139,10 +142,23 @@ module ttp_lane_history #(
     return 28'($signed(value));
   endfunction
 
+  // The update works on k and AVERAGE_COUNT as they stood at the window's
+  // last word, so a register write during the update leaves its arithmetic
+  // alone and only acts on what the update commits.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count   <= '0;
+      frame_average <= 9'd1;
+    end else if (window_last) begin
+      frame_count   <= count;
+      frame_average <= average_count;
+    end
+  end
+
   // oldest record, read with the last word of the window
   assign history_read  = window_end;
   assign history_write = sums_stage & record_ok;
-  assign history_addr  = window_end ? frame_index - average_count[7:0] : frame_index;
+  assign history_addr  = window_end ? frame_index - frame_average[7:0] : frame_index;
   assign history_wdata = record;
   assign inflight      = window_end | span;
   assign history_busy  = inflight;
@@ -168,7 +184,7 @@ module ttp_lane_history #(
   end
 
   // step 1: centre
-  assign count_zero  = (count == 9'd0);
+  assign count_zero  = (frame_count == 9'd0);
   assign skip        = count_zero & peak_edge;
   assign centre_pick = (count_zero && !peak_edge) ? peak_lag : centre;
   assign pick_early  = pick(scaled, centre_pick - 4'd1);
@@ -191,8 +207,8 @@ module ttp_lane_history #(
       if (peak_ready) begin
         record_ok     <= ~skip;
         zero_before   <= count_zero;
-        full_before   <= (count == average_count);
-        count_before  <= count;
+        full_before   <= (frame_count == frame_average);
+        count_before  <= frame_count;
         edge_seen     <= peak_edge;
         skip_up       <= skip & (peak_lag != 4'd0);
         skip_down     <= skip & (peak_lag == 4'd0);

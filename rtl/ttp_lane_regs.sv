@@ -110,6 +110,7 @@ module ttp_lane_regs #(
   logic [15:0] frame_words;
   logic [5:0]  status;
   logic [5:0]  status_set;
+  logic        clamp_seen;
   logic [5:0]  status_clear;
   logic [15:0] overflow_count;
   logic [16:0] overflow_sum;
@@ -117,7 +118,10 @@ module ttp_lane_regs #(
   logic [31:0] history_high;
   logic        rejected_set;
   logic        predict_written;
+  logic        average_written;
+  logic        count_cleared;
   logic        predict_pending;
+  logic        count_pending;
   logic [15:0] frame_index;
 
   // request registers
@@ -290,21 +294,27 @@ module ttp_lane_regs #(
 
   // PREDICT, centre and count
   assign predict_written = reg_write & (addr[7:0] == PREDICT);
+  assign average_written = reg_write & (addr[7:0] == AVERAGE_COUNT);
+  assign count_cleared   = restart | predict_written | average_written;
 
-  // A PREDICT write during the frame-end update wins over the tracking that
-  // the update will commit, and restarts the average.
+  // A PREDICT write from the window's last word up to the frame-end commit
+  // wins over the p that the update commits. Any restart of the average in
+  // that span also outlasts the commit, so k stays 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       predict         <= 16'd256;
       predict_pending <= 1'b0;
+      count_pending   <= 1'b0;
       centre          <= '0;
       count           <= '0;
       frame_index     <= '0;
     end else begin
       if (commit) begin
         predict_pending <= 1'b0;
-      end else if (predict_written && update_busy) begin
-        predict_pending <= 1'b1;
+        count_pending   <= 1'b0;
+      end else if (update_busy) begin
+        predict_pending <= predict_pending | predict_written;
+        count_pending   <= count_pending | count_cleared;
       end
       if (predict_written) begin
         predict <= wdata[15:0];
@@ -314,7 +324,7 @@ module ttp_lane_regs #(
       if (commit) begin
         centre <= commit_centre;
       end
-      if (restart || predict_written || (commit && predict_pending)) begin
+      if (count_cleared || (commit && count_pending)) begin
         count <= '0;
       end else if (commit) begin
         count <= commit_count;
@@ -326,7 +336,8 @@ module ttp_lane_regs #(
   end
 
   // status and lost words
-  assign status_set   = {rejected_set, short_set, edge_set, clamp_set, underflow_set, (drop_delta != 4'd0)};
+  assign clamp_seen   = clamp_set & ~predict_pending & ~predict_written;
+  assign status_set   = {rejected_set, short_set, edge_set, clamp_seen, underflow_set, (drop_delta != 4'd0)};
   assign status_clear = (reg_write && (addr[7:0] == LANE_STATUS)) ? wdata[5:0] : 6'd0;
   assign overflow_sum = 17'(overflow_count) + 17'(drop_delta);
 
