@@ -51,6 +51,8 @@ module ttp_lane_correlator #(
   logic [15:0]        first_word;
   logic               shifted;
   logic [8:0]         pair_count;
+  logic [15:0]        window_predict;
+  logic               window_odd;
   logic               frame_shifted;
   logic               frame_odd;
   logic [8:0]         frame_count;
@@ -98,18 +100,24 @@ module ttp_lane_correlator #(
 
   assign mark = word[24];
 
-  // window placement from the live settings
+  // Window placement from the live settings, one cycle late. The frame keeps
+  // the same registered p and length parity, so a write in the cycle before
+  // the window opens cannot split them.
   assign align_sum = {1'b0, predict} + 17'(HALF) - 17'(template_length[0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_word <= '0;
-      shifted    <= 1'b0;
-      pair_count <= 9'd1;
+      first_word     <= '0;
+      shifted        <= 1'b0;
+      pair_count     <= 9'd1;
+      window_predict <= '0;
+      window_odd     <= 1'b0;
     end else begin
-      first_word <= align_sum[16:1];
-      shifted    <= ~align_sum[0];
-      pair_count <= 9'((11'(template_length) + 11'd1) >> 1);
+      first_word     <= align_sum[16:1];
+      shifted        <= ~align_sum[0];
+      pair_count     <= 9'((11'(template_length) + 11'd1) >> 1);
+      window_predict <= predict;
+      window_odd     <= template_length[0];
     end
   end
 
@@ -155,9 +163,9 @@ module ttp_lane_correlator #(
       end
       if (starts) begin
         frame_shifted <= shifted;
-        frame_odd     <= template_length[0];
+        frame_odd     <= window_odd;
         frame_count   <= pair_count;
-        frame_predict <= predict;
+        frame_predict <= window_predict;
       end
     end
   end
