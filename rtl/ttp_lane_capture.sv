@@ -4,7 +4,9 @@
 // on the same edge. A word that finds 256 unread words is dropped and counted
 // in a small Gray counter that the core side turns into the overflow count.
 // While the core is in reset, and for four lane cycles after, the write side
-// is held empty and words are dropped without being counted.
+// is held empty and words are dropped without being counted. A lane reset
+// clears write_live at once but the pointers only three or four lane edges
+// later, so the core side sees the lane down before any pointer bit moves.
 module ttp_lane_capture (
   input  logic        lane_clk,
   input  logic        lane_rst_n,
@@ -24,6 +26,8 @@ module ttp_lane_capture (
   logic       core_live;
   logic [1:0] core_live_delay;
   logic       accept;
+  logic       accept_late;
+  logic       pointer_clear;
   logic       capture_valid;
   logic [24:0] capture_word;
   logic [8:0] read_sync;
@@ -69,6 +73,19 @@ module ttp_lane_capture (
 
   assign accept = core_live & core_live_delay[1];
 
+  // The pointers clear only once accept has also fallen through a synchronizer,
+  // so in a lane reset their Gray jump comes well after write_live falls and
+  // the core never takes a half-seen jump for a credit. The synchronizer has
+  // no reset, since the lane reset must reach the pointers late.
+  ttp_sync u_accept_sync (
+    .clk   (lane_clk),
+    .rst_n (1'b1),
+    .d     (accept),
+    .q     (accept_late)
+  );
+
+  assign pointer_clear = ~accept & ~accept_late;
+
   // capture register
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,13 +120,8 @@ module ttp_lane_capture (
   assign write_bin_next = write_bin + 9'd1;
   assign drop_bin_next  = drop_bin + 4'd1;
 
-  always_ff @(posedge lane_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_bin  <= '0;
-      write_gray <= '0;
-      drop_bin   <= '0;
-      drop_gray  <= '0;
-    end else if (!accept) begin
+  always_ff @(posedge lane_clk) begin
+    if (pointer_clear) begin
       write_bin  <= '0;
       write_gray <= '0;
       drop_bin   <= '0;
