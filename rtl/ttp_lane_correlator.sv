@@ -298,6 +298,7 @@ module ttp_lane_correlator #(
     end
   end
 
-  assign active = s1_valid | s2_valid | s3_valid | s4_valid | sums_ready | short_set;
+  // Words that pass while stopped only shift the line, so they do not hold the clock.
+  assign active = s1_consume | s2_valid | s3_valid | s4_valid | sums_ready | short_set;
 
 endmodule
