@@ -319,7 +319,7 @@ Samples are numbered from the frame mark: the first sample of the word that
 carries the mark is sample 0. ``h[n]`` is template coefficient ``n``, with
 ``n`` from 0 to ``TEMPLATE_LENGTH - 1``, stored in template word ``n / 2``,
 bits 15:0 for even ``n`` and 31:16 for odd ``n``. For each lag ``j`` from 0
-to ``LAGS - 1`` (``LAGS`` = 6) the lane forms
+to ``LAGS - 1`` (``LAGS`` = 4) the lane forms
 
 ``S[j] = sum over n of x[p - LAGS/2 + j + n] * h[n]``
 
@@ -368,7 +368,10 @@ At the end of each correlated frame, in this order:
    sample, so it is always in place when the next window opens.
 
 A write to ``PREDICT`` replaces ``p`` at once (as written, unclamped) and
-sets ``k`` to 0. A write that comes between a window's end and that frame's
+sets ``k`` to 0. A write of ``PREDICT`` or ``TEMPLATE_LENGTH`` that lands
+within 4 cycles before a window opens may apply to that window or to the
+next one; software that needs a known outcome writes them while the lane is
+stopped or out of the step. A write that comes between a window's end and that frame's
 update wins over the update. A write to ``AVERAGE_COUNT`` also sets ``k`` to
 0. Register writes are clamped on the whole 32-bit value.
 
@@ -379,7 +382,11 @@ sums. Otherwise it presents ``fit_valid`` = 0, and the other outputs keep
 their previous values. The presentation that follows the first frame mark
 after the lane starts (a join or a rise of ``ctl_run``) closes no frame and
 has ``fit_valid`` = 0. So does the presentation after a frame whose window
-was cut by a fall of ``ctl_run`` or of ``adv_member``.
+was cut by a fall of ``ctl_run`` or of ``adv_member``. A frame whose window
+was complete when the lane stopped or left the step still writes its record,
+counts in ``FRAME_INDEX`` and updates ``p``, but presents ``fit_valid`` = 0.
+A rise of ``ctl_run`` and a rise of ``adv_member`` (a join) both restart the
+average.
 
 Fit, weighting and loop (top)
 -----------------------------
