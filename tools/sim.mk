@@ -1,0 +1,60 @@
+# Simulator command lines for the testbench of ttp_top
+#
+#   make bench-poppy RUN=workload        one run in Poppy (SEED=N for another start)
+#   make bench-poppy                     every run in Poppy
+#   make bench-verilator RUN=gaps        one run in Verilator, built as sign-off builds it
+#   make bench-verilator                 every run in Verilator
+#
+# Logs go to build/bench/logs/RUN.<simulator>.log; a run passes when its last line is BENCH PASS.
+
+BENCH_DIR    ?= build/bench
+BENCH_RUNS   := workload idle latency gaps runstop template average dark lanereset resets registers frames
+BENCH_PERIOD ?= 7.518
+SEED         ?= 1
+RUN          ?= $(BENCH_RUNS)
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+BENCH_KIT := $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
+BENCH_RTL := $(sort $(wildcard rtl/*.sv))
+BENCH_TB  := tb/ttp_model_pkg.sv tb/ttp_source_pkg.sv tb/ttp_tb_if.sv tb/ttp_bench_pkg.sv tb/ttp_tb.sv
+
+# The kit's SRAM models need FUNCTIONAL for their plain behaviour; the clock-gate cell needs the UDP file.
+BENCH_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
+
+.PHONY: bench-files bench-poppy bench-verilator
+
+bench-files: $(BENCH_DIR)/files.f
+
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB)
+	mkdir -p $(BENCH_DIR)/logs
+	printf '%s\n' $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) > $@
+
+bench-poppy: $(BENCH_DIR)/files.f
+	@status=0; for run in $(RUN); do \
+	  poppy sim -f $(BENCH_DIR)/files.f $(BENCH_DEFINES) --top ttp_tb --seed $(SEED) \
+	    +test=$$run +seed=$(SEED) +period_ns=$(BENCH_PERIOD) > $(BENCH_DIR)/logs/$$run.poppy.log 2>&1; \
+	  last=$$(tail -n 1 $(BENCH_DIR)/logs/$$run.poppy.log); \
+	  echo "$$run: $$last"; [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# As sign-off builds it: --binary --timing, unknown values started at random, -O1.
+$(BENCH_DIR)/verilator/bench: $(BENCH_DIR)/files.f
+	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+	  $(BENCH_DEFINES) --top-module ttp_tb --Mdir $(BENCH_DIR)/verilator -o bench -j 4 -O1 \
+	  -f $(BENCH_DIR)/files.f > $(BENCH_DIR)/logs/verilator-build.log 2>&1
+
+bench-verilator: $(BENCH_DIR)/verilator/bench
+	@status=0; for run in $(RUN); do \
+	  $(BENCH_DIR)/verilator/bench +verilator+seed+$(SEED) +test=$$run +seed=$(SEED) +period_ns=$(BENCH_PERIOD) \
+	    > $(BENCH_DIR)/logs/$$run.verilator.log 2>&1; \
+	  last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$run.verilator.log | tail -n 1); \
+	  echo "$$run: $$last $$(grep -o 'cpu [0-9.]* s' $(BENCH_DIR)/logs/$$run.verilator.log)"; \
+	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
