@@ -631,6 +631,7 @@ package ttp_bench_pkg;
           for (int i = 0; i < 4; i++)
             if (data[i] && lane_enabled[i] && lane_state[i] == OUT) begin
               lane_state[i] = PENDING;
+              lane_model[i].count = 0;
             end
         end
         default: ;
@@ -1555,7 +1556,7 @@ package ttp_bench_pkg;
     task test_average();
       setup_t s = varied_setup(512, 16);
       s.noise = 0;
-      // exact ties between lags: 2 and 3 on lanes 0 and 3, 3 and 4 on lane 1, 1 and 2 on lane 2
+      // exact ties between the two middle lags on lanes 0 and 3, one lag later on lane 1 and one earlier on lane 2
       for (int i = 0; i < 4; i++) begin
         s.predict[i] = 80 + 40 * i;
         s.start[i] = s.predict[i] - 0.5;
@@ -1568,7 +1569,7 @@ package ttp_bench_pkg;
 
       // lag 2.5 without noise: the fit is exact
       start_run();
-      average_frames(6, 1, "average lag 2.5, no noise");
+      average_frames(6, 1, "average between two lags, no noise");
       for (int i = 0; i < 4; i++) check_lane(i, "average, ties");
       stop_and_check("average, no noise");
 
@@ -1685,7 +1686,7 @@ package ttp_bench_pkg;
       wait (latest_frame >= g + 2);
       wait_mid_frame(40, 40);
       stop_and_check("frame of 65,536 samples");
-      note("LAGS is the built value, 6; LAGS of 4 and 8 are not run");
+      note($sformatf("LAGS is the built value, %0d; the other even values from 4 to 8 are not run", LAGS));
     endtask
 
     // --------------------------------------------------------------------------
