@@ -115,6 +115,7 @@ package ttp_bench_pkg;
     remote_item_t remote_pending [$];
     bit          remote_hold = 0;
     bit          auto_records = 0;     // a record for every frame, sent early in the frame
+    bit          hold_ports = 0;       // the test drives reg_req and rmt_valid itself
     int          remote_gap_percent = 20;
     bit          remote_transfer = 0;
     int          remote_moved = 0;
@@ -455,6 +456,7 @@ package ttp_bench_pkg;
     // remote stream: records move when valid and ready meet at a rising edge
 
     function void core_step_3();
+      if (hold_ports) return;
       if (remote_transfer) begin
         remote_transfer = 0;
         vif.rmt_valid = 1'b0;
@@ -491,6 +493,7 @@ package ttp_bench_pkg;
     // register master: one access at a time, held until the acknowledge
 
     function void core_step_4();
+      if (hold_ports) return;
       case (reg_phase)
         0: begin
           if (vif.reg_ack === 1'b1 && reset_seen && vif.core_rst_n) fail("reg_ack without a request");
@@ -1018,6 +1021,7 @@ package ttp_bench_pkg;
       reg_expect(A_RMT_DROPPED, top_model.read_register(A_RMT_DROPPED), {what, " RMT_DROPPED"}, 32'h0000_FFFF);
       reg_expect(A_RMT_DISCARDED, top_model.read_register(A_RMT_DISCARDED), {what, " RMT_DISCARDED"}, 32'h0000_FFFF);
       reg_expect(A_STEER_COUNT, top_model.read_register(A_STEER_COUNT), {what, " STEER_COUNT"}, 32'h0000_FFFF);
+      reg_expect(A_FRAME_DONE_COUNT, frame_done, {what, " FRAME_DONE_COUNT"}, 32'h0000_FFFF);
     endtask
 
     // every record the model knows, through HIST_INDEX and the data registers
@@ -1439,7 +1443,8 @@ package ttp_bench_pkg;
         clear_at = edge_index(last_ps) + offsets[n] - 2;
         while (core_cycle < clear_at) @(negedge vif.core_clk);
         stop_run();
-          send_record(random.next(), 64'd3);
+        // discarded while stopped, though its frame number is that of the next run's first frame
+        send_record(frame_number_of(latest_frame) + 3, 64'd3);
         wait_cycles(10);
         reg_expect(A_RMT_ACCEPTED, top_model.accepted, "runstop RMT_ACCEPTED", 32'h0000_FFFF);
         reg_expect(A_RMT_USED, top_model.used, "runstop RMT_USED", 32'h0000_FFFF);
@@ -1567,20 +1572,30 @@ package ttp_bench_pkg;
       for (int i = 1; i < 4; i++) reg_write_word(A_WEIGHT + i, 0);
       set_loop(16'h8000, 16'h4000, 16'h0100, 16'h0100, 48'h0000_0000_0000);
 
-      // lag 2.5 without noise: the fit is exact
+      // ties without noise: the fit is exact
       start_run();
       average_frames(6, 1, "average between two lags, no noise");
       for (int i = 0; i < 4; i++) check_lane(i, "average, ties");
       stop_and_check("average, no noise");
 
-      // with noise, one frame and then 256 frames in the average
+      // ties with noise: one frame in the average, then 16, where the centre keeps moving and the average restarts
       for (int i = 0; i < 4; i++) source[i].noise = 80;
       start_run();
       average_frames(12, 0, "average of 1");
       stop_and_check("average of 1");
-      for (int i = 0; i < 4; i++) lane_write(i, L_AVERAGE_COUNT, 256);
+      for (int i = 0; i < 4; i++) lane_write(i, L_AVERAGE_COUNT, 16);
+      start_run();
+      average_frames(30, 0, "average of 16, ties with noise");
+      stop_and_check("average of 16, ties with noise");
+
+      // 256 frames with noise, 0.3 sample from a lag so the centre holds and the whole average forms
+      for (int i = 0; i < 4; i++) begin
+        lane_write(i, L_AVERAGE_COUNT, 256);
+        source[i].pulse_start = lane_model[i].predict - HALF_LAGS + 1.3;
+      end
       start_run();
       average_frames(262, 1, "average of 256");
+      if (lane_model[0].count != 256) fail($sformatf("bench: lane 0 averaged %0d frames, not 256", lane_model[0].count));
       for (int i = 0; i < 4; i++) check_history(i, "average of 256");
       stop_and_check("average of 256");
 
@@ -1588,9 +1603,8 @@ package ttp_bench_pkg;
       for (int i = 0; i < 4; i++) begin
         lane_write(i, L_AVERAGE_COUNT, 16);
         source[i].noise = 20;
-        source[i].pulse_start = s.predict[i] + 0.3 - source[i].pulse_drift * latest_frame;
         source[i].pulse_drift = 0.03;
-        source[i].pulse_start -= 0.03 * (latest_frame + 2);
+        source[i].pulse_start = lane_model[i].predict + 0.3 - 0.03 * (latest_frame + 2);
       end
       start_run();
       average_frames(60, 0, "average, drift");
@@ -1844,24 +1858,52 @@ package ttp_bench_pkg;
         learn_frame_number();
       end
 
-      // core reset in traffic, with accesses in the first cycle after it
+      // core reset in traffic; a register read and a record are held on the ports through it, and must be taken
+      // only after it ends
       start_run();
       wait_mid_frame(20, 30);
       wait_cycles(random.range(1, 40));
       vif.core_rst_n = 1'b0;
       checks_on = 0;
       for (int i = 0; i < 4; i++) lane_state[i] = OUT;
+      @(negedge vif.core_clk);
+      hold_ports = 1;
+      vif.reg_req = 1'b1;
+      vif.reg_write = 1'b0;
+      vif.reg_addr = A_ID;
+      vif.rmt_valid = 1'b1;
+      vif.rmt_data = {16'h1234, 48'h42};
       repeat (16) @(posedge vif.core_clk);
       #(period_ns * 0.5);
       vif.core_rst_n = 1'b1;
       model_core_reset();
-      send_record(16'h1234, 48'h42);
-      reg_read_word(A_ID, value);
-      if (value !== 32'h7770_0001) fail($sformatf("ID read in the first cycle after reset returned %08h", value));
       checks_on = 1;
+      begin
+        bit acked = 0, moved = 0;
+        for (int n = 0; n < 40 && !(acked && moved); n++) begin
+          @(negedge vif.core_clk);
+          if (acked) vif.reg_req = 1'b0;
+          else if (vif.reg_ack === 1'b1) begin
+            acked = 1;
+            value = vif.reg_rdata;
+          end
+          if (moved) vif.rmt_valid = 1'b0;
+          else if (vif.rmt_ready === 1'b1) begin
+            moved = 1;
+            remote_moved++;
+            remote_accept(vif.rmt_data);
+          end
+        end
+        @(negedge vif.core_clk);
+        vif.reg_req = 1'b0;
+        vif.rmt_valid = 1'b0;
+        hold_ports = 0;
+        if (!acked) fail("a register read held through the core reset was never acknowledged");
+        else if (value !== 32'h7770_0001) fail($sformatf("ID read held through the core reset returned %08h", value));
+        if (!moved) fail("a record held through the core reset was never taken");
+      end
       wait_cycles(10);
-      reg_expect(A_RMT_DISCARDED, 1, "record in the first cycle after reset", 32'h0000_FFFF);
-      top_model.discarded = 1;
+      reg_expect(A_RMT_DISCARDED, 1, "record taken after the core reset", 32'h0000_FFFF);
       check_reset_values("core reset in traffic");
       quick_bring_up("after the core reset in traffic");
 
