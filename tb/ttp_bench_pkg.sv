@@ -1515,6 +1515,7 @@ package ttp_bench_pkg;
         for (int i = 0; i < 4; i++) begin
           lane_write(i, L_TEMPLATE_LENGTH, lengths[n]);
           lane_write(i, L_PREDICT, 100 + 40 * i);
+          if (n == 2) lane_write(i, L_SUM_SHIFT, 0);
         end
         start_run();
         for (int f = 0; f < 3; f++) begin
@@ -1760,6 +1761,13 @@ package ttp_bench_pkg;
         reg_write_word(A_LANE_FLAGS, 32'hFF);
         rejoin_lane_2($sformatf("lane 2 back after %0d words", lengths[n]));
       end
+      // lanes 0 and 1 out: lane 2 is the lowest aligned lane and decides the frame step
+      reg_write_word(A_LANE_ENABLE, 32'hC);
+      wait_frames(3);
+      wait_mid_frame(100, 40);
+      check_lane_states("lanes 2 and 3 alone");
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      align(4'h3);
       wait_mid_frame(40, 40);
       stop_and_check("lanereset");
       read_overflow_counts(total);
@@ -2167,8 +2175,9 @@ package ttp_bench_pkg;
     // +test=frames: far apart windows, and pairing of remote records by frame number
 
     task test_frames();
+      typedef struct { int frame; int at; } late_t;
       setup_t s = default_setup();
-      int sent [$];
+      late_t late [$];
       s.frame_words = 512;
       s.noise = 20;
       for (int i = 0; i < 4; i++) begin
@@ -2209,27 +2218,37 @@ package ttp_bench_pkg;
         next_mid_frame(220, 40);
         g = latest_frame - 1;
         if (local_time_of.exists(g)) begin
+          // missing, late by one to three frames (out of order), duplicated, or far too late
           case (f % 8)
-            2: ;                                            // missing
-            3: sent.push_back(g);                           // late, sent next frame
+            2: ;
+            3: late.push_back('{g, f + 1});
             4: begin
               send_record(frame_number_of(g), local_time_of[g]);
-              send_record(frame_number_of(g), local_time_of[g]);   // duplicate
+              send_record(frame_number_of(g), local_time_of[g]);
             end
+            5: late.push_back('{g, f + 3});
+            0: late.push_back('{g, f + 2});
             default: send_record(frame_number_of(g), local_time_of[g]);
           endcase
-          if (f % 8 == 4 && sent.size() > 0) begin
-            int late = sent.pop_front();
-            send_record(frame_number_of(late), local_time_of[late]);
+          while (late.size() > 0 && late[0].at <= f) begin
+            send_record(frame_number_of(late[0].frame), local_time_of[late[0].frame]);
+            void'(late.pop_front());
           end
           if (f % 8 == 6 && local_time_of.exists(g - 7)) send_record(frame_number_of(g - 7), local_time_of[g - 7]);
         end
       end
-      wait_mid_frame(220, 40);
-      stop_and_check("pairing");
+      next_mid_frame(220, 40);
       reg_expect(A_THETA_LO, 0, "clock offset with matched records");
       reg_expect(A_THETA_HI, 0, "clock offset with matched records");
       if (top_model.dropped == 0) fail("bench: pairing dropped no record");
+
+      // remote times at the ends of their range drive the loop's saturations
+      for (int f = 0; f < 4; f++) begin
+        next_mid_frame(220, 40);
+        send_record(frame_number_of(latest_frame - 1), f % 2 ? -(longint'(1) <<< 47) : (longint'(1) <<< 47) - 1);
+      end
+      next_mid_frame(220, 40);
+      stop_and_check("pairing");
     endtask
 
     // --------------------------------------------------------------------------
