@@ -84,14 +84,8 @@ package ttp_bench_pkg;
     // frames at the top
     longint      frame_step_ps [int];      // model's time of the frame step that starts frame g
     int          latest_frame = -1;
-    typedef struct {
-      int          frame;
-      longint      due_ps;
-    } top_event_t;
-    top_event_t  top_events [$];
     int          deferred_frames [$];
     int          frame_done = 0;
-    int          lanes_at_step [int];
 
     // steering words
     typedef struct {
@@ -104,7 +98,6 @@ package ttp_bench_pkg;
     int          steer_compared = 0;
     int          steer_frame_of [$];     // frame whose end made each expected word, or -1
     longint      steer_cycle_of_frame [int];
-    bit          steer_after_clear_check = 0;
     longint      stop_seen_cycle = -1;
 
     // remote stream
@@ -119,7 +112,6 @@ package ttp_bench_pkg;
     int          remote_gap_percent = 20;
     bit          remote_transfer = 0;
     int          remote_moved = 0;
-    longint      remote_accept_cycle [$];
     int          ready_low_run = 0;
 
     // register port
@@ -136,17 +128,14 @@ package ttp_bench_pkg;
     longint      reg_start_cycle;
     int          reg_phase = 0;
     int          reg_idle_percent = 30;
-    int          reg_max_top_latency = 0;
-    int          reg_max_lane_latency = 0;
 
     // figures
     int          fig_fit = -1;
     int          fig_steer = -1;
     int          fig_lane = -1;
-    int          fig_dropped = 0;
     longint      probe_first [int];      // acknowledge of the first read that showed the frame's number
     longint      probe_old [int];        // acknowledge of the last read before it
-    longint      credit_edge [int];      // core edge after the latest lane's credit of the mark
+    longint      credit_edge [int];      // core edge after the earliest lane's credit of the mark
     int          last_gap [int];         // cycles between the credits of a frame's last word and the next mark
     int          record_latency = -1;
     int          lanes_with_result [int];
@@ -173,14 +162,6 @@ package ttp_bench_pkg;
 
     function longint period_ps();
       return longint'(period_ns * 1000.0);
-    endfunction
-
-    function int ps_to_cycles(longint ps);
-      return int'((ps + period_ps() - 1) / period_ps());
-    endfunction
-
-    function string hex64(bit [63:0] v);
-      return $sformatf("%016h", v);
     endfunction
 
     // --------------------------------------------------------------------------
@@ -378,7 +359,6 @@ package ttp_bench_pkg;
       end
     endfunction
 
-    // a word reaches the correlator once DESKEW later words have arrived, a few cycles after the last of them
     // a word reaches the correlator once DESKEW later words have arrived, a few cycles after the last of them;
     // member lanes read in lockstep, so the step waits for the last of them
     function void core_step_1();
@@ -514,12 +494,10 @@ package ttp_bench_pkg;
             reg_ack_cycle = core_cycle;
             reg_completed++;
             if (vif.reg_write && vif.reg_rdata !== 32'd0) fail($sformatf("reg_rdata %08h on a write to %03h", vif.reg_rdata, vif.reg_addr));
-            if (vif.reg_addr < 12'h800) begin
-              if (latency > 4) fail($sformatf("top register %03h acknowledged after %0d cycles", vif.reg_addr, latency));
-              if (latency > reg_max_top_latency) reg_max_top_latency = latency;
-            end else begin
-              if (latency > reg_max_lane_latency) reg_max_lane_latency = latency;
-            end
+            if (vif.reg_addr < 12'h800 && latency > 4)
+              fail($sformatf("top register %03h acknowledged after %0d cycles", vif.reg_addr, latency));
+            if (vif.reg_addr >= 12'h800 && vif.reg_addr[8] && vif.reg_addr[8:0] != L_HIST_DATA_LO && latency > 16)
+              fail($sformatf("lane register %03h acknowledged after %0d cycles", vif.reg_addr, latency));
             reg_phase = 2;
           end else if (core_cycle - reg_start_cycle > 2000) begin
             fail($sformatf("no acknowledge for register %03h", vif.reg_addr));
@@ -692,7 +670,6 @@ package ttp_bench_pkg;
       fn_current = 0;
       fn_of.delete();
       frame_step_ps.delete();
-      top_events.delete();
       deferred_frames.delete();
       stop_seen_cycle = -1;
       remote_pending.delete();
@@ -728,12 +705,6 @@ package ttp_bench_pkg;
       source[lane].template_centre = centre;
     endtask
 
-    task load_random_template(int lane, int length);
-      lane_write(lane, L_TEMPLATE_LENGTH, length);
-      for (int word = 0; word < 256; word++) lane_write(lane, word, random.next());
-      source[lane].template_centre = 0.0;
-    endtask
-
     // lane sources with the skews that their deskews undo
     function void start_sources(int frame_words, int deskew [4]);
       int most = 0;
@@ -763,15 +734,7 @@ package ttp_bench_pkg;
       return source[i].frame;
     endfunction
 
-    function int current_frame();
-      return latest_frame;
-    endfunction
-
-    function int frame_length_ps();
-      return source[0].frame_words * 8000;
-    endfunction
-
-    // wait until the correlator is at least "after" cycles past a frame step and "earlier" cycles ahead of the next
+    // wait until the correlator is at least "after" cycles past a frame step and "earlier" cycles before the next
     task wait_mid_frame(int after = 40, int earlier = 40);
       forever begin
         @(negedge vif.core_clk);
@@ -1133,19 +1096,19 @@ package ttp_bench_pkg;
       return s;
     endfunction
 
-    // Latency figures. The correlator input and the presentation of lane results are not seen at the pins, so
-    // they are placed from the frame step S, the cycle of the adv_step that reads a frame's mark: the mark is on
-    // adv_frame 3 cycles after S, the top registers it at S+4 and advances FRAME_NUMBER at S+5, and a read returns
-    // the new number with an acknowledge at S+6 at the earliest. Reads come every 3 cycles, so one frame gives S
-    // within 3 cycles. The fit takes a fixed number of cycles F from S to steer_valid when every frame is alike,
-    // and the frames whose read came right after the change give F exactly; S is then steer_valid - F for each
-    // frame. The bench checks that every frame's read bracket agrees, and otherwise keeps to the bounds (the
-    // late end of S for the lane figure, the early end for the others). The mark's word is in the read data
-    // register at the correlator input at S+2; lane results are presented at S+19, 16 cycles after adv_frame.
-    // The lane figure counts from the core edge after the pins captured the word that credits the mark (the mark
-    // itself at deskew 0, DESKEW words later otherwise) on the latest aligned lane. The steering figure counts
-    // from the frame's last word at the correlator input, taken as S+2 less the pin time between its credit and
-    // the mark's, rounded up; when the matching record came after the local peak time, it counts from the record.
+    // Latency figures. The correlator input is not seen at the pins, so times are placed from the frame step S,
+    // the cycle of the adv_step that reads a frame's mark. The mark reaches adv_frame at S+3, the top's input
+    // register at S+4 and FRAME_NUMBER at S+5, and a read returns the new number with its acknowledge at S+6 at
+    // the earliest. Reads come every 3 cycles, so one read brackets S to 3 cycles. The fit takes a fixed time F
+    // from S to steer_valid for a given number of lanes with a result, and the frames whose read came right
+    // after the change give F; S is then steer_valid - F. Where a frame's bracket disagrees, its bounds are kept
+    // (the late end of S for the lane figure, the early end for the others).
+    // The mark's word is in the read data register at the correlator input at S+2, and lane results are
+    // presented at S+19. The lane figure counts from the core edge after the pins captured the word that credits
+    // the mark (the mark itself at deskew 0, DESKEW words later otherwise) on the lane whose word came first.
+    // The steering figure counts from the frame's last word at the correlator input, taken as S+2 less the pin
+    // time between that word's credit and the mark's, rounded up, or from the record when it came after the
+    // local peak time.
     function void compute_figures(int from_step = -1000000);
       int fixed [5];
       bit exact [5];
@@ -1292,9 +1255,8 @@ package ttp_bench_pkg;
       stop_and_check("workload");
       for (int i = 0; i < 4; i++) check_history(i, "workload", lane_model[i].frame_index - 8, 8);
       read_overflow_counts(dropped);
-      fig_dropped = dropped;
       print_figures();
-      $display("FIGURE dropped_samples %0d", 2 * fig_dropped);
+      $display("FIGURE dropped_samples %0d", 2 * dropped);
     endtask
 
     // --------------------------------------------------------------------------
@@ -1634,7 +1596,7 @@ package ttp_bench_pkg;
       wait_mid_frame(40, 40);
       stop_and_check("dark lane");
 
-      // the pulse starts 4 samples earlier the window
+      // the pulse starts 4 samples before the window
       for (int i = 0; i < 4; i++) begin
         source[i].pulse_start = lane_model[i].predict - HALF_LAGS - 4;
         source[i].pulse_drift = 0.0;
@@ -1794,7 +1756,7 @@ package ttp_bench_pkg;
       if (vif.steer_word !== 80'd0) fail({what, ": steer_word not zero after reset"});
     endtask
 
-    // a short frame layout and a one-word template, so each reset is followed by a quick check of the whole path
+    // a one-word template, so each reset is followed by a quick check of the whole path
     task quick_bring_up(string what);
       setup_t s = varied_setup(512, 2);
       s.noise = 0;

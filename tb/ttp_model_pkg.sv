@@ -391,39 +391,6 @@ package ttp_model_pkg;
       end
     endfunction
 
-    function ttp_lane_model clone();
-      ttp_lane_model c = new();
-      c.deskew = deskew;
-      c.template_length = template_length;
-      c.predict = predict;
-      c.average_count = average_count;
-      c.sum_shift = sum_shift;
-      c.frame_words = frame_words;
-      c.template_words = template_words;
-      c.status = status;
-      c.hist_index = hist_index;
-      c.centre = centre;
-      c.count = count;
-      c.sum_early = sum_early;
-      c.sum_peak = sum_peak;
-      c.sum_late = sum_late;
-      c.history = history;
-      c.history_known = history_known;
-      c.frame_index = frame_index;
-      c.fit_valid = fit_valid;
-      c.fit_position = fit_position;
-      c.fit_early = fit_early;
-      c.fit_peak = fit_peak;
-      c.fit_late = fit_late;
-      c.collecting = collecting;
-      c.window_done = window_done;
-      c.window_result = window_result;
-      c.samples = samples;
-      c.frame_predict = frame_predict;
-      c.window_end = window_end;
-      return c;
-    endfunction
-
     function bit [31:0] centre_register();
       return {15'd0, 9'(count), 4'd0, 4'(centre)};
     endfunction
@@ -455,7 +422,6 @@ package ttp_model_pkg;
 
     int          accepted, used, dropped, discarded, flushed, steer_count;
     bit [79:0]   steer_expected[$];
-    int          update_frame[$];    // frame number of each expected word
     string       failure;
 
     function new();
@@ -487,7 +453,6 @@ package ttp_model_pkg;
       flushed = 0;
       steer_count = 0;
       steer_expected.delete();
-      update_frame.delete();
       failure = "";
     endfunction
 
@@ -538,10 +503,6 @@ package ttp_model_pkg;
       if (judging) service();
     endfunction
 
-    function bit queue_blocked();
-      return queue.size() > 0;
-    endfunction
-
     // one judgement of the head: a match updates, a record for a later frame stays, any other is dropped;
     // returns whether the head moved
     function bit judge();
@@ -557,7 +518,7 @@ package ttp_model_pkg;
         table_entries[match].used = 1;
         void'(queue.pop_front());
         used++;
-        update(table_entries[match].local_time, sign_extend(longint'(record[47:0]), 48), number);
+        update(table_entries[match].local_time, sign_extend(longint'(record[47:0]), 48));
         return 1;
       end
       if (!finished_any || $signed(16'(number - newest_finished)) > 0) return 0;
@@ -572,7 +533,7 @@ package ttp_model_pkg;
       while (judge()) ;
     endfunction
 
-    function void update(longint local_time, longint remote_time, int number);
+    function void update(longint local_time, longint remote_time);
       longint tau = (local_time + remote_time) >>> 1;
       longint delta = (local_time - remote_time) >>> 1;
       longint freq;
@@ -588,7 +549,6 @@ package ttp_model_pkg;
       end
       freq = freq_base + loop_mul(theta, gain_freq_offset) + loop_mul(rho, gain_freq_rate);
       steer_expected.push_back({48'(freq), 32'(theta)});
-      update_frame.push_back(number);
       steer_count++;
     endfunction
 

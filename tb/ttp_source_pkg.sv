@@ -40,7 +40,6 @@ package ttp_source_pkg;
     int          drop_length[$];
     int          hold_left;
     int          drop_left;
-    int          dropped_words;
 
     // random holds: one per block, of a length drawn alike on every lane
     ttp_random   shared;
@@ -70,7 +69,6 @@ package ttp_source_pkg;
       dark_to = -1;
       hold_left = 0;
       drop_left = 0;
-      dropped_words = 0;
       gap_block = 0;
       gap_max = 0;
       gap_cycle = -1;
@@ -164,7 +162,6 @@ package ttp_source_pkg;
       end
       if (drop_left > 0) begin
         drop_left--;
-        dropped_words++;
         advance();
         return w;
       end
