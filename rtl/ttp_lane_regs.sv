@@ -5,7 +5,7 @@
 // request is ignored for two cycles after each acknowledge, since it may still
 // be high there through the registers on both sides.
 module ttp_lane_regs #(
-  parameter int LAGS = 6
+  parameter int LAGS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
