@@ -45,7 +45,8 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide eqcheck from the RTL to this netlist, and leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $reports/stages
 
 report_results > $reports/results.txt
 report_cell_usage -flat > $reports/cells.txt
