@@ -54,6 +54,8 @@
       "rtl/ttp_top.sv",
       "tb/ttp_model_pkg.sv",
       "tb/ttp_source_pkg.sv",
+      "tb/ttp_tb_if.sv",
+      "tb/ttp_bench_pkg.sv",
       "tb/ttp_tb.sv"
     ],
     "inc": [],
