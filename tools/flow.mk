@@ -11,8 +11,9 @@ SYNTH_EFFORT ?= medium
 export SYNTH_DONT_USE SYNTH_EFFORT
 SYNTHESIZE = gatesyn tools/synth.tcl
 
-# The stock flow runs on the place-and-route program; PNR_RUN runs one script of our own.
+# The stock flow runs on the place-and-route program, one stage a call; PNR_RUN runs one script of our own.
 PNR_EXE := $(shell command -v laypnr)
+PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
 PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # Versions of the programs, for tools/README.rst
