@@ -12,8 +12,23 @@ SRAM_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 CELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 
-# RTL_DIR=folder takes the RTL from elsewhere, such as a snapshot of a commit.
+# Libraries of each corner, for reports and views that load one corner a session
+CELL_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_fast = fast_1p32V_m55C
+SRAM_CORNER_typ = typ_1p20V_25C
+corner_libs = $(CELL_LIB_$(1)) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
+
+# RTL_DIR=folder takes the RTL from elsewhere. RTL_COMMIT=rev takes that commit's RTL, unpacked once
+# under build/rtl, so that edits in the working copy stay out of the build.
 RTL_DIR ?= rtl
+ifdef RTL_COMMIT
+RTL_TREE := $(shell git rev-parse --short $(RTL_COMMIT):rtl)
+RTL_DIR := build/rtl/$(RTL_TREE)
+$(shell test -d $(RTL_DIR) || (mkdir -p $(RTL_DIR) && git archive $(RTL_TREE) | tar -x -C $(RTL_DIR)))
+endif
 WRAPPERS = $(addprefix $(RTL_DIR)/,ttp_clock_gate.sv ttp_sync.sv ttp_reset_sync.sv \
   ttp_sram_2p256x32.sv ttp_sram_1p256x32.sv ttp_sram_1p256x64.sv)
 # LAGS=n overrides the lane's correlator lags for a trial synthesis; the layout takes the RTL's own value.
@@ -21,13 +36,24 @@ LAGS ?=
 LANE_RTL ?= $(WRAPPERS) $(wildcard $(RTL_DIR)/ttp_lane*.sv)
 TOP_RTL ?= $(WRAPPERS) $(wildcard $(RTL_DIR)/ttp_lane*.sv) $(wildcard $(RTL_DIR)/ttp_top*.sv)
 
+# Every stage has a stamp, the hash of its inputs' content: the netlist or database before it, the
+# level's common settings and those of its own section of config.mk, and the scripts these name. A
+# stamp is rewritten only when that hash changes, so a stage is redone when its inputs change, not their
+# dates, and the flow restarts from there.
+STAMP = flow/scripts/stamp.py
+FORCE:
+
 LANE_RESULTS = build/lane/results/ihp-sg13g2/ttp_lane/base
 TOP_RESULTS = build/top/results/ihp-sg13g2/ttp_top/base
 
-.PHONY: synth-lane place-lane views-lane synth-top place-top check-floorplan ci-flow
+.PHONY: synth-lane place-lane cts-lane grt-lane route-lane gds-lane views-lane
+.PHONY: synth-top place-top cts-top grt-top route-top gds-top layout pictures check-floorplan ci-flow
 
 # Synthesis of the partition
 synth-lane: build/lane/synth/ttp_lane.v
+
+build/lane/stamps/synth: FORCE
+	$(STAMP) $@ --text "LAGS=$(LAGS)" $(LANE_RTL) constraints/ttp_lane.func.sdc tools/synth.tcl tools/flow.mk
 
 build/lane/synth/ttp_lane.v: export DESIGN_NAME = ttp_lane
 build/lane/synth/ttp_lane.v: export SYNTH_NETLIST = build/lane/synth/ttp_lane.v
@@ -38,7 +64,7 @@ build/lane/synth/ttp_lane.v: export SYNTH_RTL = $(LANE_RTL)
 build/lane/synth/ttp_lane.v: export SYNTH_SDC = constraints/ttp_lane.func.sdc
 build/lane/synth/ttp_lane.v: export SYNTH_PARAMETERS = $(if $(LAGS),LAGS=$(LAGS))
 build/lane/synth/ttp_lane.v: export SYNTH_BLACKBOXES =
-build/lane/synth/ttp_lane.v: $(LANE_RTL) constraints/ttp_lane.func.sdc tools/synth.tcl tools/flow.mk
+build/lane/synth/ttp_lane.v: build/lane/stamps/synth
 	mkdir -p $(@D)
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
 	flow/scripts/count_cells.py $@ > $(@D)/counts.txt
@@ -46,6 +72,9 @@ build/lane/synth/ttp_lane.v: $(LANE_RTL) constraints/ttp_lane.func.sdc tools/syn
 
 # Synthesis of the top, with the partition as a black box timed by its slow view
 synth-top: build/top/synth/ttp_top.v
+
+build/top/stamps/synth: build/lane/views/ttp_lane_slow.lib FORCE
+	$(STAMP) $@ $(TOP_RTL) constraints/ttp_top.func.sdc tools/synth.tcl tools/flow.mk build/lane/views/ttp_lane_slow.lib
 
 build/top/synth/ttp_top.v: export DESIGN_NAME = ttp_top
 build/top/synth/ttp_top.v: export SYNTH_NETLIST = build/top/synth/ttp_top.v
@@ -56,76 +85,127 @@ build/top/synth/ttp_top.v: export SYNTH_RTL = $(TOP_RTL)
 build/top/synth/ttp_top.v: export SYNTH_SDC = constraints/ttp_top.func.sdc
 build/top/synth/ttp_top.v: export SYNTH_PARAMETERS =
 build/top/synth/ttp_top.v: export SYNTH_BLACKBOXES = ttp_lane
-build/top/synth/ttp_top.v: $(TOP_RTL) constraints/ttp_top.func.sdc tools/synth.tcl tools/flow.mk build/lane/views/ttp_lane_slow.lib
+build/top/synth/ttp_top.v: build/top/stamps/synth
 	mkdir -p $(@D)
 	$(SYNTHESIZE) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; false)
 	flow/scripts/count_cells.py $@ > $(@D)/counts.txt
 	cat $(@D)/counts.txt
 
-# Layout runs the stock flow with the netlist and constraints copied in; -o keeps it from synthesizing
-# again, and a new netlist or constraint file clears the stages after it.
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
-LANE_FLOW = $(ORFS) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=build/lane FLOW_SDC=build/lane/flow.sdc \
-  -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc
-LANE_STAGES = $(addprefix $(LANE_RESULTS)/,1_synth.odb 2_1_floorplan.odb 2_2_floorplan_macro.odb \
-  2_3_floorplan_tapcell.odb 2_4_floorplan_pdn.odb 2_floorplan.odb 3_1_place_gp_skip_io.odb 3_2_place_iop.odb \
-  3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb)
+# Layout runs the stock flow's stages one by one on the netlist and constraints copied in.
+LANE_FLOW = $(PNR_FLOW) DESIGN_CONFIG=flow/lane/config.mk WORK_HOME=build/lane FLOW_SDC=build/lane/flow.sdc
+TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top FLOW_SDC=build/top/flow.sdc
 
-# The flow's constraints leave scan_en and test_mode free, so that shift paths get hold repair too.
-build/lane/flow.sdc: constraints/ttp_lane.func.sdc
-	mkdir -p $(@D)
-	sed '/set_case_analysis/d' $< > $@
+# The flow's constraints leave scan_en free, so that shift paths get hold repair too. Its own paths are
+# static in both modes and not timed at sign-off, so they are left out here as well. At the top, the
+# lane words may change right at the lane clock's edge in shift, against 0.6 ns later in func, so hold
+# repair works to the shift budget there.
+FLOW_SDC_MORE_lane =
+FLOW_SDC_MORE_top = foreach lane {0 1 2 3} {set_input_delay -clock lane_clk$$lane -min 0.0 [get_ports lane_data$$lane*]}
 
-$(LANE_RESULTS)/1_2_yosys.v: build/lane/synth/ttp_lane.v build/lane/flow.sdc flow/lane/config.mk
+build/%/flow.sdc: FORCE
 	mkdir -p $(@D)
-	rm -f $(LANE_STAGES)
-	cp build/lane/synth/ttp_lane.v $@
+	{ sed '/set_case_analysis.*scan_en/d' constraints/ttp_$*.func.sdc; \
+	  echo 'set_false_path -from [get_ports scan_en]'; echo '$(FLOW_SDC_MORE_$*)'; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Timing of a saved stage at one corner: LEVEL, STAGE (the database's stem), CORNER, PARASITICS, CLOCKS
+report_stage = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/base/$(2).odb \
+  SDC=constraints/ttp_$(1).func.sdc LIBS="$(call $(1)_libs,$(3))" CORNER=$(3) PARASITICS=$(4) CLOCKS=$(5) \
+  REPORT=build/$(1)/timing/$(2)_$(3).rpt $(PNR_RUN) flow/scripts/report_timing.tcl > build/$(1)/timing/$(2)_$(3).log 2>&1 \
+  || (tail -20 build/$(1)/timing/$(2)_$(3).log; false)
+lane_libs = $(call corner_libs,$(1))
+top_libs = $(CELL_LIB_$(1)) build/lane/views/ttp_lane_$(1).lib
+report_both = mkdir -p build/$(1)/timing; $(call report_stage,$(1),$(2),slow,$(3),$(4)); \
+  $(call report_stage,$(1),$(2),fast,$(3),$(4)); head -12 build/$(1)/timing/$(2)_slow.rpt; sed -n 3,6p build/$(1)/timing/$(2)_fast.rpt
+
+# Partition: die size from the netlist
+build/lane/size.mk: build/lane/synth/ttp_lane.v flow/lane/config.mk flow/scripts/size_core.py
+	flow/scripts/size_core.py partition --config flow/lane/config.mk build/lane/synth/ttp_lane.v $(SRAM_LEFS) > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cat $@; fi
+
+# Partition: floorplan, grid, scan swap and stitching, placement
+place-lane: $(LANE_RESULTS)/3_place.odb
+
+build/lane/stamps/place: build/lane/synth/ttp_lane.v build/lane/flow.sdc build/lane/size.mk FORCE
+	$(STAMP) $@ --config flow/lane/config.mk --section Floorplan --section Placement build/lane/synth/ttp_lane.v \
+	  flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
+
+$(LANE_RESULTS)/3_place.odb: build/lane/stamps/place
+	mkdir -p $(@D) build/lane/place
+	cp build/lane/synth/ttp_lane.v $(@D)/1_2_yosys.v
 	cp build/lane/flow.sdc $(@D)/1_2_yosys.sdc
+	$(LANE_FLOW) do-1_synth do-floorplan do-place
+	cp $(LANE_RESULTS)/3_place.def build/lane/place/ttp_lane.def
+	$(call report_both,lane,3_place,placement,ideal)
 
-place-lane: build/lane/place/ttp_lane.def build/lane/place/timing.rpt
+# Partition: clock trees, then timing repair with the constraints read again
+cts-lane: $(LANE_RESULTS)/4_cts.odb
 
-build/lane/place/ttp_lane.def: $(LANE_RESULTS)/3_place.odb
+build/lane/stamps/cts: $(LANE_RESULTS)/3_place.odb FORCE
+	$(STAMP) $@ --config flow/lane/config.mk --section "Clock tree" $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc
+
+$(LANE_RESULTS)/4_cts.odb: build/lane/stamps/cts
+	$(LANE_FLOW) do-cts
+	$(call report_both,lane,4_cts,placement,propagated)
+
+# Partition: global routing with repair and antenna diodes
+grt-lane: $(LANE_RESULTS)/5_1_grt.odb
+
+build/lane/stamps/grt: $(LANE_RESULTS)/4_cts.odb FORCE
+	$(STAMP) $@ --config flow/lane/config.mk --section "Global routing" $(LANE_RESULTS)/4_cts.odb $(LANE_RESULTS)/4_cts.sdc
+
+$(LANE_RESULTS)/5_1_grt.odb: build/lane/stamps/grt
+	$(LANE_FLOW) do-5_1_grt
+	$(call report_both,lane,5_1_grt,global_routing,propagated)
+
+# Partition: detailed routing, antenna repair and fill
+route-lane: $(LANE_RESULTS)/5_route.odb
+
+build/lane/stamps/route: $(LANE_RESULTS)/5_1_grt.odb FORCE
+	$(STAMP) $@ --config flow/lane/config.mk --section "Detailed routing and fill" $(LANE_RESULTS)/5_1_grt.odb \
+	  $(LANE_RESULTS)/5_1_grt.sdc
+
+$(LANE_RESULTS)/5_route.odb: build/lane/stamps/route
+	$(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Partition: extraction, final database, DEF and GDS with the SRAMs merged in
+gds-lane: build/lane/final/ttp_lane.gds
+
+build/lane/stamps/final: $(LANE_RESULTS)/5_route.odb FORCE
+	$(STAMP) $@ --config flow/lane/config.mk $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc
+
+build/lane/final/ttp_lane.gds: build/lane/stamps/final
+	$(LANE_FLOW) do-finish do-gds
 	mkdir -p $(@D)
-	cp $(LANE_RESULTS)/3_place.def $@
+	cp $(LANE_RESULTS)/6_final.def build/lane/final/ttp_lane.def
+	cp $(LANE_RESULTS)/6_final.gds $@
+	$(call report_both,lane,6_final,$(LANE_RESULTS)/6_final.spef,propagated)
 
-$(LANE_RESULTS)/3_place.odb: $(LANE_RESULTS)/1_2_yosys.v
-	$(LANE_FLOW) place
-
-build/lane/place/timing.rpt: $(LANE_RESULTS)/3_place.odb constraints/ttp_lane.func.sdc flow/scripts/report_timing.tcl
-	mkdir -p $(@D)
-	DESIGN_NAME=ttp_lane ODB=$< SDC=constraints/ttp_lane.func.sdc LEFS="$(TECH_LEFS) $(SRAM_LEFS)" \
-	  LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" REPORT=$@ $(PNR_RUN) flow/scripts/report_timing.tcl > $(@D)/timing.log 2>&1 \
-	  || (tail -20 $(@D)/timing.log; false)
-	grep -A12 '^clock' $@ | head -20
-
-# Partition views from the placed database: abstract, and Liberty for each corner in a session of its
+# Partition views from the final database: the abstract, and Liberty for each corner in a session of its
 # own, from constraints without the port drivers, which the model would count into every arc.
-CELL_LIB_slow = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-CELL_LIB_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-CELL_LIB_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-SRAM_CORNER_slow = slow_1p08V_125C
-SRAM_CORNER_fast = fast_1p32V_m55C
-SRAM_CORNER_typ = typ_1p20V_25C
-corner_libs = $(CELL_LIB_$(1)) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
 LANE_VIEWS = $(addprefix build/lane/views/ttp_lane_,slow.lib fast.lib typ.lib)
 
 views-lane: build/lane/views/ttp_lane.lef $(LANE_VIEWS)
 
 build/lane/views/ttp_lane.sdc: build/lane/flow.sdc
 	mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+	sed '/set_driving_cell/d' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/lane/views/ttp_lane_%.lib: $(LANE_RESULTS)/3_place.odb build/lane/views/ttp_lane.sdc flow/scripts/views.tcl
-	DESIGN_NAME=ttp_lane CORNER=$* ODB=$< SDC=build/lane/views/ttp_lane.sdc LIBS="$(call corner_libs,$*)" \
-	  LIBERTY=$@ $(if $(filter slow,$*),ABSTRACT=build/lane/views/ttp_lane.lef) \
+build/lane/stamps/views: build/lane/final/ttp_lane.gds build/lane/views/ttp_lane.sdc FORCE
+	$(STAMP) $@ $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef build/lane/views/ttp_lane.sdc flow/scripts/views.tcl
+
+build/lane/views/ttp_lane_%.lib: build/lane/stamps/views
+	DESIGN_NAME=ttp_lane CORNER=$* ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef \
+	  SDC=build/lane/views/ttp_lane.sdc LIBS="$(call corner_libs,$*)" LIBERTY=$@ \
+	  $(if $(filter slow,$*),ABSTRACT=build/lane/views/ttp_lane.lef) \
 	  $(PNR_RUN) flow/scripts/views.tcl > build/lane/views/$*.log 2>&1 || (tail -20 build/lane/views/$*.log; false)
 
 build/lane/views/ttp_lane.lef: build/lane/views/ttp_lane_slow.lib
 
 # CI: the partition through global placement, failing on an unconstrained endpoint, a constraint that
 # matches nothing, an illegal macro or an unconnected supply, in both modes
-ci-flow: $(LANE_RESULTS)/1_2_yosys.v
-	$(LANE_FLOW) $(LANE_RESULTS)/3_3_place_gp.odb
+ci-flow: $(LANE_RESULTS)/3_place.odb
 	for mode in func shift; do \
 	  ODB=$(LANE_RESULTS)/3_3_place_gp.odb SDC=constraints/ttp_lane.$$mode.sdc LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
 	    $(PNR_RUN) flow/scripts/ci_checks.tcl > build/lane/ci_$$mode.log 2>&1; status=$$?; \
@@ -135,49 +215,101 @@ ci-flow: $(LANE_RESULTS)/1_2_yosys.v
 
 # The CI gate must refuse a bad input: an unmatched port and outputs with no delay
 .PHONY: ci-flow-bad
-ci-flow-bad: $(LANE_RESULTS)/3_3_place_gp.odb
+ci-flow-bad: $(LANE_RESULTS)/3_place.odb
 	mkdir -p build/tests
-	ODB=$< SDC=tests/cases/ci_bad/ttp_lane.sdc LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
+	ODB=$(LANE_RESULTS)/3_3_place_gp.odb SDC=tests/cases/ci_bad/ttp_lane.sdc LIBS="$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)" \
 	  $(PNR_RUN) flow/scripts/ci_checks.tcl > build/tests/ci_bad.log 2>&1; test $$? -eq 1
 	grep -q "constraint: .*no_such_port" build/tests/ci_bad.log
 	grep -q "unconstrained endpoint: adv_ready" build/tests/ci_bad.log
 	@echo "the CI gate refused the bad constraints"
 
-# Top layout, with the partitions placed as macros by their views
-TOP_FLOW = $(ORFS) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top FLOW_SDC=build/top/flow.sdc \
-  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
-TOP_STAGES = $(subst $(LANE_RESULTS),$(TOP_RESULTS),$(LANE_STAGES))
+# Top: die size from the partition's abstract and the top's netlist
+build/top/size.mk: build/top/synth/ttp_top.v build/lane/views/ttp_lane.lef flow/top/config.mk flow/scripts/size_core.py
+	flow/scripts/size_core.py top --config flow/top/config.mk build/top/synth/ttp_top.v ttp_lane build/lane/views/ttp_lane.lef > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; cat $@; fi
 
-build/top/flow.sdc: constraints/ttp_top.func.sdc
-	mkdir -p $(@D)
-	sed '/set_case_analysis/d' $< > $@
+# Top: the partitions placed as macros by their views, then the top's own cells
+TOP_VIEWS = build/lane/views/ttp_lane.lef $(LANE_VIEWS)
 
-$(TOP_RESULTS)/1_2_yosys.v: build/top/synth/ttp_top.v build/top/flow.sdc flow/top/config.mk $(LANE_VIEWS)
-	mkdir -p $(@D)
-	rm -f $(TOP_STAGES)
-	cp build/top/synth/ttp_top.v $@
+place-top: $(TOP_RESULTS)/3_place.odb
+
+build/top/stamps/place: build/top/synth/ttp_top.v build/top/flow.sdc build/top/size.mk $(TOP_VIEWS) FORCE
+	$(STAMP) $@ --config flow/top/config.mk --section Floorplan --section Placement build/top/synth/ttp_top.v \
+	  $(TOP_VIEWS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
+
+$(TOP_RESULTS)/3_place.odb: build/top/stamps/place
+	mkdir -p $(@D) build/top/place
+	cp build/top/synth/ttp_top.v $(@D)/1_2_yosys.v
 	cp build/top/flow.sdc $(@D)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth do-floorplan do-place
+	cp $(TOP_RESULTS)/3_place.def build/top/place/ttp_top.def
+	$(call report_both,top,3_place,placement,ideal)
 
-place-top: build/top/place/ttp_top.def build/top/place/timing.rpt
+# Top: clock tree balanced against the partitions' latency from their views, then repair
+cts-top: $(TOP_RESULTS)/4_cts.odb
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v
-	$(TOP_FLOW) place
+build/top/stamps/cts: $(TOP_RESULTS)/3_place.odb FORCE
+	$(STAMP) $@ --config flow/top/config.mk --section "Clock tree" $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
 
-build/top/place/ttp_top.def: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/4_cts.odb: build/top/stamps/cts
+	$(TOP_FLOW) do-cts
+	$(call report_both,top,4_cts,placement,propagated)
+
+# Top: antenna cells beside the partitions' inputs, global routing and repair
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+
+build/top/stamps/grt: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(STAMP) $@ --config flow/top/config.mk --section "Global routing" $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc
+
+$(TOP_RESULTS)/5_1_grt.odb: build/top/stamps/grt
+	$(TOP_FLOW) do-5_1_grt
+	$(call report_both,top,5_1_grt,global_routing,propagated)
+
+# Top: detailed routing, antenna repair and fill
+route-top: $(TOP_RESULTS)/5_route.odb
+
+build/top/stamps/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
+	$(STAMP) $@ --config flow/top/config.mk --section "Detailed routing and fill" $(TOP_RESULTS)/5_1_grt.odb \
+	  $(TOP_RESULTS)/5_1_grt.sdc
+
+$(TOP_RESULTS)/5_route.odb: build/top/stamps/route
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Top: final database, DEF, and GDS with the partitions' GDS and the SRAMs merged in
+gds-top: build/top/final/ttp_top.gds
+
+build/top/stamps/final: $(TOP_RESULTS)/5_route.odb build/lane/final/ttp_lane.gds FORCE
+	$(STAMP) $@ --config flow/top/config.mk $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+	  build/lane/final/ttp_lane.gds
+
+build/top/final/ttp_top.gds: build/top/stamps/final
+	$(TOP_FLOW) do-finish do-gds
 	mkdir -p $(@D)
-	cp $(TOP_RESULTS)/3_place.def $@
+	cp $(TOP_RESULTS)/6_final.def build/top/final/ttp_top.def
+	cp $(TOP_RESULTS)/6_final.gds $@
+	$(call report_both,top,6_final,$(TOP_RESULTS)/6_final.spef,propagated)
 
-build/top/place/timing.rpt: $(TOP_RESULTS)/3_place.odb constraints/ttp_top.func.sdc flow/scripts/report_timing.tcl
-	mkdir -p $(@D)
-	DESIGN_NAME=ttp_top ODB=$< SDC=constraints/ttp_top.func.sdc LIBS="$(CELL_SLOW_LIB) build/lane/views/ttp_lane_slow.lib" \
-	  REPORT=$@ $(PNR_RUN) flow/scripts/report_timing.tcl > $(@D)/timing.log 2>&1 || (tail -20 $(@D)/timing.log; false)
-	grep -A12 '^clock' $@ | head -20
+# Both levels to GDS, with the partition's views
+layout: gds-lane views-lane gds-top
+
+# Pictures of the routed partition and top, drawn by OpenROAD from their DEF
+PICTURE_LEFS = $(TECH_LEFS) $(SRAM_LEFS)
+pictures: build/lane/final/ttp_lane.png build/top/final/ttp_top.png
+
+build/lane/final/ttp_lane.png: build/lane/final/ttp_lane.gds flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=build/lane/final/ttp_lane.def PICTURE=$@ WIDTH=1600 \
+	  openroad -exit -no_init flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; false)
+
+build/top/final/ttp_top.png: build/top/final/ttp_top.gds build/lane/views/ttp_lane.lef flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEFS) build/lane/views/ttp_lane.lef" DEF=build/top/final/ttp_top.def \
+	  PICTURE=$@ WIDTH=1400 openroad -exit -no_init flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || (tail -20 $(@D)/picture.log; false)
 
 # Floorplan and scan targets of both placed levels, and a bad input that the check must refuse
 LANE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef build/lane/views/ttp_lane.lef
 
-check-floorplan: build/lane/place/ttp_lane.def build/top/place/ttp_top.def check-floorplan-bad
+check-floorplan: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb check-floorplan-bad
 	scripts/check_floorplan.py partition build/lane/place/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
 	scripts/check_floorplan.py top build/top/place/ttp_top.def flow/top/config.mk $(TOP_LEFS)
 

@@ -1,4 +1,4 @@
-# Lane partition ttp_lane, through detailed placement
+# Lane partition ttp_lane
 
 export DESIGN_NAME = ttp_lane
 export PLATFORM = ihp-sg13g2
@@ -17,15 +17,20 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
 
 # Floorplan. The SRAM row sets the width: a 40 um halo, 1,904 um of SRAMs and two 40 um gaps fit the
-# 2,030 um core. The area sets the height: 369,000 um2 of cells after the scan swap, 15% more for the
-# tree, hold and repair, and 238,900 um2 of SRAMs make 52% of 167 rows of 3.78 um.
-export DIE_AREA = 0 0 2040.00 638.82
-export CORE_AREA = 4.80 3.78 2035.20 635.04
+# 2,030 um core. The netlist sets the height: its cells after the scan swap, 15% more for the tree, hold
+# and repair, and the SRAMs make 52% of the core in whole rows of 3.78 um. flow/scripts/size_core.py
+# writes that die and core into the size file from each new netlist.
+export FLOORPLAN_WIDTH = 2040.00
+export FLOORPLAN_UTILIZATION = 0.52
+export FLOORPLAN_MARGIN = 0.15
+include build/lane/size.mk
 export MAKE_TRACKS = flow/scripts/tracks.tcl
 export FASTROUTE_TCL = flow/scripts/fastroute.tcl
-export POST_FLOORPLAN_TCL = flow/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scripts/lane_floorplan.tcl
 export ROOT_CLOCK_GATES = u_core_gate.u_cell
 export MACRO_PLACEMENT_TCL = flow/scripts/lane_macros.tcl
 export MACRO_PLACE_HALO = 40 40
@@ -39,14 +44,22 @@ export PDN_TCL = flow/scripts/lane_pdn.tcl
 export SCAN_CHAINS = 0 core_clk 1 core_clk 2 lane_clk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/lane_pins.tcl
+# The east pins stand 2.5 um apart along the edge, so that the top's wires from them reach its column
+# spread out rather than in two bunches.
+export PLACE_PINS_ARGS = -min_distance 2.5
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = flow/scripts/write_def.tcl
 
-# Clock tree and routing, for the stages after placement
-export CTS_CLUSTER_SIZE = 8
+# Clock tree. Leaves drive 8 sinks at most, the libraries' fanout limit, and the skew bound leaves room
+# for routing within the 0.3 ns planned inside the partition.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 160 \
+  -max_skew 0.25
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+
+# Global routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
+# Detailed routing and fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,40 +1,105 @@
-# Slack of a placed database at the slow corner alone, under the functional constraints
+# Slack, clock insertion and skew of a saved stage at one corner, under the functional constraints
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source $platform/setRC.tcl
+proc ::parasitics {} {
+  switch $::env(PARASITICS) {
+    placement { estimate_parasitics -placement }
+    global_routing { estimate_parasitics -global_routing }
+    default { read_spef $::env(PARASITICS) }
+  }
+}
+
+# The port budgets count from the clock arrival with these parasitics, and the output loads of the
+# constraints take effect once the parasitics are read again.
+::parasitics
+set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+::parasitics
 
 set report [open $::env(REPORT) w]
-puts $report "$::env(DESIGN_NAME), [file tail $::env(ODB)], slow corner, placement parasitics, ideal clocks"
-puts $report ""
-puts $report [format "%-12s %9s %10s %9s %10s" clock "WNS ns" "TNS ns" failing endpoints]
+puts $report "$::env(DESIGN_NAME), [file tail $::env(ODB)], $::env(CORNER) corner, $::env(PARASITICS) parasitics,\
+  $::env(CLOCKS) clocks, [file tail $::env(SDC)]"
 
-# Worst and total negative setup slack by capturing clock
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set slacks [lmap end $ends {
-    if {[$end target_clk] eq "NULL" || [get_name [$end target_clk]] ne $name} continue
-    sta::time_sta_ui [$end slack]
-  }]
-  set failing [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]
-  if {![llength $slacks]} {
-    puts $report [format "%-12s %9s %10s %9d %10d" $name - - 0 0]
-    continue
+# Worst and total negative slack by capturing clock
+puts $report ""
+puts $report [format "%-12s %9s %10s %8s %9s   %9s %10s %8s" clock "setup WNS" TNS failing endpoints "hold WNS" TNS failing]
+foreach side {max min} {
+  set ends [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set slacks [lmap end $ends {
+      if {[$end target_clk] eq "NULL" || [get_name [$end target_clk]] ne $name} continue
+      sta::time_sta_ui [$end slack]
+    }]
+    set failing [lmap slack $slacks {expr {$slack < 0 ? $slack : [continue]}}]
+    set worst -
+    if {[llength $slacks]} {
+      set worst [format %.3f [tcl::mathfunc::min {*}$slacks]]
+    }
+    dict set figures $name $side [list $worst \
+      [tcl::mathop::+ 0.0 {*}$failing] [llength $failing] [llength $slacks]]
   }
-  puts $report [format "%-12s %9.3f %10.3f %9d %10d" $name [tcl::mathfunc::min {*}$slacks] \
-    [tcl::mathop::+ 0.0 {*}$failing] [llength $failing] [llength $slacks]]
+}
+dict for {name sides} $figures {
+  lassign [dict get $sides max] wns tns failing count
+  lassign [dict get $sides min] hold_wns hold_tns hold_failing
+  puts $report [format "%-12s %9s %10.3f %8d %9d   %9s %10.3f %8d" $name $wns $tns $failing $count \
+    $hold_wns $hold_tns $hold_failing]
 }
 puts $report ""
-puts $report "setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
-puts $report "hold WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] (slow corner, before hold repair)"
-close $report
+puts $report "setup WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]\
+  TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+puts $report "hold WNS [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]\
+  TNS [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]"
 
-report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full -fields {fanout cap slew} -digits 3 >> $::env(REPORT)
+# Insertion and skew: the rising clock's arrival at each register's clock pin, midway between early and
+# late, with the macros' clock pins listed apart
+if {$::clock_tree_built} {
+  set block [ord::get_db_block]
+  puts $report ""
+  puts $report [format "%-12s %9s %9s %9s %9s" clock "min ns" "mean ns" "max ns" "skew ns"]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set times {}
+    set macros {}
+    foreach pin [all_registers -rise_clock $clock -clock_pins] {
+      with_output_to_variable text {report_arrival $pin}
+      if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        continue
+      }
+      set time [expr {($early + $late) / 2}]
+      if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
+        lappend macros [format "  %-40s %6.3f" [get_full_name $pin] $time]
+      } else {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    puts $report [format "%-12s %9.3f %9.3f %9.3f %9.3f   (%d registers)" $name $low \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $high [expr {$high - $low}] [llength $times]]
+    foreach line $macros {
+      puts $report $line
+    }
+  }
+}
+
+# Worst paths, design rule violators and setup warnings
+puts $report ""
+close $report
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -format full -fields {fanout cap slew} -digits 3 >> $::env(REPORT)
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -format full -fields {fanout cap slew} -digits 3 >> $::env(REPORT)
 set report [open $::env(REPORT) a]
 puts $report "\nSlew, capacitance and fanout violators (none listed if clean):"
 close $report

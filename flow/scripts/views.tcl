@@ -1,12 +1,17 @@
-# Timing view of a placed partition at one corner, and its abstract
+# Timing view of the routed partition at one corner, and its abstract
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
 read_db $::env(ODB)
+
+# The port budgets count from the clock arrival over the extracted wires, and the constraints' loads
+# take effect once these are read again.
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
 
 # One corner a session: with several loaded, every view would take the slow corner's clock-to-output.
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNER) -cell_name $::env(DESIGN_NAME) $::env(LIBERTY)

@@ -1,4 +1,4 @@
-# Top ttp_top with the four placed partitions, through detailed placement
+# Top ttp_top with the four partitions
 
 export DESIGN_NAME = ttp_top
 export PLATFORM = ihp-sg13g2
@@ -7,23 +7,30 @@ export SYNTH_NETLIST_FILES = build/top/synth/ttp_top.v
 export SDC_FILE = build/top/flow.sdc
 
 export ADDITIONAL_LEFS = build/lane/views/ttp_lane.lef
+export ADDITIONAL_GDS = build/lane/final/ttp_lane.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/lane/views/ttp_lane_slow.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib build/lane/views/ttp_lane_fast.lib
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib build/lane/views/ttp_lane_typ.lib
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
 
-# Floorplan. The width is 20 um of margin, a 2,040 um partition, a 20 um channel and the 300 um column
-# of the top's logic. The height is four 638.82 um partitions with 20 um between them and at the edges,
-# rounded up to whole rows of 3.78 um.
-export DIE_AREA = 0 0 2380.00 2657.34
-export CORE_AREA = 4.80 3.78 2375.20 2653.56
+# Floorplan. The height is the four partitions with 20 um between them and at the edges, in whole rows
+# of 3.78 um. The width is 20 um of margin, the partition, a 20 um channel and the column of the top's
+# logic, whose width follows the netlist: its cells after the scan swap, 15% more for the tree, hold and
+# repair, fill 41% of it. flow/scripts/size_core.py writes that die and core into the size file.
+export FLOORPLAN_PARTITIONS = 4
+export FLOORPLAN_GAP = 20
+export FLOORPLAN_UTILIZATION = 0.41
+export FLOORPLAN_MARGIN = 0.15
+include build/top/size.mk
 export MAKE_TRACKS = flow/scripts/tracks.tcl
-export FASTROUTE_TCL = flow/scripts/fastroute.tcl
+export FASTROUTE_TCL = flow/scripts/top_fastroute.tcl
 export POST_FLOORPLAN_TCL = flow/scripts/floorplan.tcl
 export ROOT_CLOCK_GATES = u_fit_clock_gate.u_cell
 export MACRO_PLACEMENT_TCL = flow/scripts/top_macros.tcl
 export MACRO_PLACE_HALO = 20 20
-export TAPCELL_TCL = flow/scripts/rows.tcl
+export TAPCELL_TCL = flow/scripts/top_rows.tcl
 export ROW_HALO_X = 2
 export ROW_HALO_Y = 20
 export POST_TAPCELL_TCL = flow/scripts/root_gates.tcl
@@ -33,14 +40,22 @@ export PDN_TCL = flow/scripts/top_pdn.tcl
 export SCAN_CHAINS = 12 core_clk 13 core_clk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.50
+# Placement makes room for wires until the routes' demand is 80% of the tracks at the tightest: at its
+# default of 100% the middle of the column, where the step logic meets all four partitions, overflowed.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_DETAIL_PLACE_TCL = flow/scripts/write_def.tcl
 
-# Clock tree and routing, for the stages after placement
-export CTS_CLUSTER_SIZE = 8
+# Clock tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 160 \
+  -max_skew 0.25
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = Metal5
+
+# Global routing
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/top_antennas.tcl
+
+# Detailed routing and fill
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
