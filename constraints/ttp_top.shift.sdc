@@ -18,6 +18,11 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The reset pins stay high while the chains shift (Integration notes, Scan). Held so here, the core
+# reset's pin, 10 ns late, is no crossing into the lane-side synchronizer, which the 6 ns bound of a
+# crossing could never meet.
+set_case_analysis 1 [get_ports {core_rst_n lane_rst_n*}]
+
 # Drivers and loads
 set_load 0.020 [all_outputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
