@@ -225,6 +225,10 @@ def read_settings(path):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
+        # A generated part of the settings, such as the die size, comes in by include.
+        if included := re.fullmatch(r"-?include\s+(\S+)", line):
+            settings.update(read_settings(included[1]))
+            continue
         match = re.fullmatch(r"(?:export\s+)?([A-Z_][A-Z0-9_]*)\s*[:?]?=\s*(.*)", line)
         if not match:
             raise Unreadable(f"{path}:{number}: not a variable setting: {line}")
@@ -435,7 +439,7 @@ def scan_loads(net_name, design, loads, pins_of, flops):
 def scan_chains(design, masters, expected, report):
     driver, loads, pins_of = drivers_and_loads(design, masters)
     flops = {name for name, entry in design["components"].items() if entry["master"].startswith("sg13g2_sdf")}
-    plain = sorted(name for name, entry in design["components"].items() if re.match(r"sg13g2_df|sg13g2_dl", entry["master"]))
+    plain = sorted(name for name, entry in design["components"].items() if re.match(r"sg13g2_df|sg13g2_dl[hl]", entry["master"]))
     report.check("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain registers"
                  + (f", such as {plain[0]}" if plain else ""))
     domain = {flop: clock_root(flop, design, driver, pins_of) for flop in flops}
