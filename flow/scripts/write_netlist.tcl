@@ -1,0 +1,4 @@
+# Verilog netlist of a saved database
+
+read_db $::env(ODB)
+write_verilog $::env(NETLIST)
