@@ -15,8 +15,9 @@ TOP_CHAINS = {12: "core_clk", 13: "core_clk"}
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TOP_CHANNEL_UM = 20.0
 TOP_CHANNEL_LIMIT_UM = 40.0
-# A clock passes a clock gate or a buffer from this input to this output.
-CLOCK_THROUGH = {"CLK": "GCLK", "A": "X"}
+# A clock passes a clock gate, a buffer or an inverter of the tree from this input to this output.
+CLOCK_THROUGH = [(re.compile(r"sg13g2_s?lgcp_"), "CLK", "GCLK"), (re.compile(r"sg13g2_buf_"), "A", "X"),
+                 (re.compile(r"sg13g2_inv_"), "A", "Y")]
 FILL = re.compile(r"sg13g2_(fill|decap)_")
 # Repair puts buffers, delay cells and pairs of inverters on scan paths: input A, output X or Y.
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d|inv)_")
@@ -203,7 +204,8 @@ def net(statement, path):
     while index < len(statement):
         if statement[index] == "(":
             close = statement.index(")", index)
-            if close - index == 3:
+            # A routed net's points, such as ( 1525440 * ), look alike but begin with a number or a star.
+            if close - index == 3 and not re.fullmatch(r"-?\d+|\*", statement[index + 1]):
                 connections.append((statement[index + 1], statement[index + 2]))
             index = close + 1
         elif statement[index] in ("ROUTED", "FIXED", "COVER", "NEW") and index + 1 < len(statement):
@@ -405,13 +407,14 @@ def drivers_and_loads(design, masters):
 
 def clock_root(instance, design, driver, pins_of):
     net_name = pins_of[instance].get("CLK")
-    for _ in range(16):
+    for _ in range(64):
         if net_name is None or net_name not in driver:
             return None
         source, source_pin = driver[net_name]
         if source == "PIN":
             return source_pin
-        through = [inner for inner, outer in CLOCK_THROUGH.items() if outer == source_pin]
+        master = design["components"][source]["master"]
+        through = [inner for kind, inner, outer in CLOCK_THROUGH if kind.match(master) and outer == source_pin]
         if not through:
             return None
         net_name = pins_of[source].get(through[0])
