@@ -297,12 +297,12 @@ PICTURE_LEFS = $(TECH_LEFS) $(SRAM_LEFS)
 pictures: build/lane/final/ttp_lane.png build/top/final/ttp_top.png
 
 build/lane/final/ttp_lane.png: build/lane/final/ttp_lane.gds flow/scripts/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=build/lane/final/ttp_lane.def PICTURE=$@ WIDTH=1600 \
+	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=build/lane/final/ttp_lane.def PICTURE=$@ WIDTH=800 \
 	  openroad -exit -no_init flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; false)
 
 build/top/final/ttp_top.png: build/top/final/ttp_top.gds build/lane/views/ttp_lane.lef flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEFS) build/lane/views/ttp_lane.lef" DEF=build/top/final/ttp_top.def \
-	  PICTURE=$@ WIDTH=1400 openroad -exit -no_init flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 \
+	  PICTURE=$@ WIDTH=800 openroad -exit -no_init flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || (tail -20 $(@D)/picture.log; false)
 
 # Floorplan and scan targets of both placed levels, and a bad input that the check must refuse
@@ -312,6 +312,12 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef build/lane/views/ttp_lane.lef
 check-floorplan: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb check-floorplan-bad
 	scripts/check_floorplan.py partition build/lane/place/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
 	scripts/check_floorplan.py top build/top/place/ttp_top.def flow/top/config.mk $(TOP_LEFS)
+
+# The same targets on both routed levels
+.PHONY: check-final
+check-final: build/lane/final/ttp_lane.gds build/top/final/ttp_top.gds
+	scripts/check_floorplan.py partition build/lane/final/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
+	scripts/check_floorplan.py top build/top/final/ttp_top.def flow/top/config.mk $(TOP_LEFS)
 
 .PHONY: check-floorplan-bad
 check-floorplan-bad:
