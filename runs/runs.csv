@@ -3,3 +3,7 @@ lane-s01,2026-12-25,7ed8d04,ttp_lane,synthesis,0.17,0.00,,,,332697,25227
 lane-01,2026-12-25,a586b3b,ttp_lane,detailed placement,-0.234,-0.234,-0.618,0.0998,,388588,27865
 top-01,2026-12-25,a586b3b,ttp_top,detailed placement,-0.025,-0.025,0.268,0.0999,,362704,22498
 top-02,2026-12-25,8062030,ttp_top,detailed placement,-0.007,-0.007,0.268,0.0993,,362684,22493
+lane-02,2026-12-25,e735cdb,ttp_lane,global routing,0.514,0.000,0.105,17085,,,
+lane-03,2026-12-25,bb5e84b,ttp_lane,GDS and views,0.198,0.000,0.078,0,0,315480,21943
+top-03,2026-12-25,f417ecf,ttp_top,global routing,0.750,0.000,0.070,5,,,
+top-04,2026-12-25,bb5e84b,ttp_top,GDS,0.743,0.000,0.080,5,0,387680,24748
