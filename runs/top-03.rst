@@ -63,8 +63,8 @@ partitions' east pins enter. That channel is now plain, by a placement blockage.
 
 The last route still had 4 tracks over the reduced capacity, on 4 gcell edges at the column's west
 side, which the router reported as having free tracks (GRT-9010), with its tightest area at 103% of
-what detailed routing can fill. Setup met by +0.750 ns and hold by +0.070 ns at global route (slow and
-fast corner). Detailed routing was started on that and ended with no violations (top-04).
+what detailed routing can fill. At global route, setup was met by 0.750 ns at the slow corner and hold
+by 0.070 ns at the fast one. Detailed routing was started on that and ended with no violations (top-04).
 
 .. code-block:: text
 
