@@ -70,6 +70,7 @@ module ttp_lane #(
   // settings and run state
   logic        run;
   logic        run_delayed;
+  logic        member_delayed;
   logic        restart;
   logic        correlate;
   logic [7:0]  deskew;
@@ -213,8 +214,10 @@ module ttp_lane #(
     .cfg_ack              (cfg_ack),
     .cfg_rdata            (cfg_rdata),
     .ctl_run              (ctl_run),
+    .member               (member),
     .run                  (run),
     .run_delayed          (run_delayed),
+    .member_delayed       (member_delayed),
     .restart              (restart),
     .deskew               (deskew),
     .template_length      (template_length),
@@ -253,9 +256,11 @@ module ttp_lane #(
 
   // Clock gates. The core branch stays on for one cycle after run falls, so
   // the correlator sees it stop, and while any frame-end work or a fit load
-  // is still due. The correlator only starts a cycle after the gate opens.
+  // is still due. The correlator only starts a cycle after the gate opens. After
+  // a join it also starts a cycle after the restart, so words still in flight
+  // from before a short absence never reach it.
   assign core_gate_en = run | run_delayed | correlator_active | peak_active | history_active | present_delay[14];
-  assign correlate    = run & run_delayed & member;
+  assign correlate    = run & run_delayed & member & member_delayed;
 
   ttp_clock_gate u_core_gate (
     .clk         (core_clk),

@@ -3,7 +3,8 @@
 // wait for a cycle in which the correlator does not read the template, and a
 // HIST_DATA_LO read waits until the frame's own history access is over. The
 // request is ignored for two cycles after each acknowledge, since it may still
-// be high there through the registers on both sides.
+// be high there through the registers on both sides. A rise of run or of
+// membership restarts the average.
 module ttp_lane_regs #(
   parameter int LAGS = 4
 ) (
@@ -18,10 +19,12 @@ module ttp_lane_regs #(
   output logic        cfg_ack,
   output logic [31:0] cfg_rdata,
 
-  // run state
+  // run and membership state
   input  logic        ctl_run,
+  input  logic        member,
   output logic        run,
   output logic        run_delayed,
+  output logic        member_delayed,
   output logic        restart,
 
   // settings
@@ -234,18 +237,20 @@ module ttp_lane_regs #(
     end
   end
 
-  // run state
+  // run and membership state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run         <= 1'b0;
-      run_delayed <= 1'b0;
+      run            <= 1'b0;
+      run_delayed    <= 1'b0;
+      member_delayed <= 1'b0;
     end else begin
-      run         <= ctl_run;
-      run_delayed <= run;
+      run            <= ctl_run;
+      run_delayed    <= run;
+      member_delayed <= member;
     end
   end
 
-  assign restart = run & ~run_delayed;
+  assign restart = (run & ~run_delayed) | (member & ~member_delayed);
 
   assign frame_slot = frame_index[7:0];
 
