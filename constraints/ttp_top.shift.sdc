@@ -53,10 +53,6 @@ foreach lane {0 1 2 3} {
   set_output_delay {*}$clock -max 10.0 [get_ports scan_out\[$chain\]]
 }
 
-# The synchronized core reset reaches each partition's lane-side synchronizer, the only path from the
-# core clock to a lane clock. The clocks stay unrelated in shift and no chain crosses between them, so
-# the path keeps its functional 6 ns bound and no hold check.
-foreach lane {0 1 2 3} {
-  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
-}
+# The synchronized core reset into each partition's lane-side synchronizer is the only path from the
+# core clock to a lane clock, and with the reset pins held it is constant in shift, so no crossing
+# needs a bound here.
