@@ -29,6 +29,11 @@ once from a fresh clone, where synthesis and placement gave the same placed netl
 
 From the fresh clone, synthesis, placement and both targets took 39 s together.
 
+The lane's RTL changed again while the record was written. A rerun from a fresh clone at commit c951bac,
+which restarts the average when the lane joins the step, proved that placed netlist (21,067 cells with
+2,066 scan flops) equal in 3.6 s and refused its damaged copy in 10.0 s, 29 s in all with synthesis and
+placement.
+
 What was compared
 -----------------
 
