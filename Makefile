@@ -1,0 +1,37 @@
+# dromedary-ttp: build, layout and checks, run from the project's root
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+JOBS ?= 8
+SIGNOFF ?= signoff
+
+include flow/flow.mk
+include tools/sim.mk
+include tools/eq.mk
+
+.PHONY: help ci bench-signoff early-lane early-top lock clean
+
+help:
+	@echo "make ci          the CI gate (the test command)"
+	@echo "make layout      both levels to GDS, with the partition's views"
+	@echo "make signoff     every level from a clean build through sign-off"
+
+ci:
+	scripts/ci.sh
+
+# Sign-off groups that need only the sources
+bench-signoff:
+	$(SIGNOFF) run signoff/ttp_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff-ci/ttp_top
+
+lock:
+	$(SIGNOFF) lock
+
+# Constraints and taps on each level's placed design
+early-lane: place-lane
+	$(SIGNOFF) run signoff/ttp_lane.toml -j $(JOBS) --early build/lane/place/ttp_lane.def --out build/signoff-early/ttp_lane
+
+early-top: place-top
+	$(SIGNOFF) run signoff/ttp_top.toml -j $(JOBS) --early build/top/place/ttp_top.def --out build/signoff-early/ttp_top
+
+clean:
+	rm -rf build/*
