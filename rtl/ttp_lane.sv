@@ -146,6 +146,7 @@ module ttp_lane #(
     .lane_clk   (lane_clk),
     .lane_rst_n (lane_rst_n),
     .test_mode  (test_mode),
+    .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .lane_data  (lane_data),
     .read_gray  (read_gray),

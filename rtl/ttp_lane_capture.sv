@@ -3,14 +3,16 @@
 // elastic buffer one lane cycle later while the Gray write pointer advances
 // on the same edge. A word that finds 256 unread words is dropped and counted
 // in a small Gray counter that the core side turns into the overflow count.
-// While the core is in reset, and for four lane cycles after, the write side
-// is held empty and words are dropped without being counted. A lane reset
-// clears write_live at once but the pointers only three or four lane edges
-// later, so the core side sees the lane down before any pointer bit moves.
+// While the core is in reset, and for four lane cycles after the core logic
+// leaves it, the write side is held empty and words are dropped without being
+// counted. A lane reset clears write_live at once but the pointers only three
+// or four lane edges later, so the core side sees the lane down before any
+// pointer bit moves.
 module ttp_lane_capture (
   input  logic        lane_clk,
   input  logic        lane_rst_n,
   input  logic        test_mode,
+  input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic [25:0] lane_data,
   input  logic [8:0]  read_gray,
@@ -23,6 +25,7 @@ module ttp_lane_capture (
 );
 
   logic       rst_n;
+  logic       core_released;
   logic       core_live;
   logic [1:0] core_live_delay;
   logic       accept;
@@ -53,11 +56,20 @@ module ttp_lane_capture (
     end
   end
 
+  // The core reset is registered on core_clk beside the synchronizer before it
+  // crosses, so the long reset wire becomes an ordinary core_clk path and the
+  // crossing starts close by. The register has no clear, because a clear would
+  // put the wire back on the crossing. It rises at the core logic's first edge
+  // out of reset, and the four dropped lane cycles count from there.
+  always_ff @(posedge core_clk) begin
+    core_released <= core_rst_n;
+  end
+
   // core reset seen on the lane clock
   ttp_sync u_core_sync (
     .clk   (lane_clk),
     .rst_n (rst_n),
-    .d     (core_rst_n),
+    .d     (core_released),
     .q     (core_live)
   );
 
