@@ -38,9 +38,9 @@ What a reset clears
 A core reset clears every core register of the top and of all four lanes,
 the remote queue and the loop. It also holds the write side of every lane at
 pointer zero until the reset has ended and been seen on the lane clock, so
-the elastic buffers restart empty. Lane words that arrive during a core reset
-and in the first 4 lane cycles after it are dropped and are not counted as
-lost.
+the elastic buffers restart empty. Lane words that arrive during a core reset,
+and in the first 4 lane cycles after the core logic leaves reset, are dropped
+and are not counted as lost.
 
 A reset of lane N alone clears lane N's capture and write pointer. The core
 side of lane N sees the reset through a synchronizer within 4 core cycles,
