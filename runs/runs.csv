@@ -7,3 +7,5 @@ lane-02,2026-12-25,e735cdb,ttp_lane,global routing,0.514,0.000,0.105,17085,,,
 lane-03,2026-12-25,bb5e84b,ttp_lane,GDS and views,0.198,0.000,0.078,0,0,315480,21943
 top-03,2026-12-25,f417ecf,ttp_top,global routing,0.750,0.000,0.070,5,,,
 top-04,2026-12-25,bb5e84b,ttp_top,GDS,0.743,0.000,0.080,5,0,387680,24748
+lane-04,2026-12-25,5be3ba2,ttp_lane,GDS and views,0.712,0.000,0.055,0,0,314090,21784
+top-05,2026-12-25,5be3ba2,ttp_top,GDS,0.591,0.000,0.083,2,0,387570,24837
