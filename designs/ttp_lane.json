@@ -63,7 +63,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=latency",
+      "+test=gaps",
+      "+test=runstop",
+      "+test=template",
+      "+test=average",
+      "+test=dark",
+      "+test=lanereset",
+      "+test=resets",
+      "+test=registers",
+      "+test=frames"
     ],
     "timescale": "1ns/1ps"
   },

@@ -71,3 +71,16 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.read_gray", "u_capture.write_gray", "u_capture.drop_gray"]
+reason = "Gray-coded read, write and lost-word pointers, each bit into a two-stage synchronizer; one bit changes per step"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_capture.core_released", "u_capture.write_live"]
+reason = "reset state of one side told to the other: the core's release held on core_clk, the lane write side's live flag"
+
