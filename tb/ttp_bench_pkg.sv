@@ -957,12 +957,16 @@ package ttp_bench_pkg;
       return missing > 80;
     endfunction
 
-    task check_lane(int lane, string what, bit status_too = 1);
+    task wait_lane_quiet(int lane);
       int waited = 0;
       while (!lane_quiet(lane) && waited < 4000) begin
         @(negedge vif.core_clk);
         waited++;
       end
+    endtask
+
+    task check_lane(int lane, string what, bit status_too = 1);
+      wait_lane_quiet(lane);
       lane_read_expect(lane, L_PREDICT, lane_model[lane].predict, {what, " PREDICT"});
       lane_read_expect(lane, L_CENTRE, lane_model[lane].centre_register(), {what, " CENTRE"});
       lane_read_expect(lane, L_FRAME_INDEX, lane_model[lane].frame_index, {what, " FRAME_INDEX"});
@@ -1432,6 +1436,23 @@ package ttp_bench_pkg;
         end
         if (low_cycles < 200) fail($sformatf("runstop: rmt_ready low only %0d of 300 cycles with four records waiting", low_cycles));
         wait (latest_frame >= g + 7);
+
+        // Drops from a full queue. A record for frame g, a copy of it, a long-past record and the record of
+        // the finished frame g - 1 fill the queue while the first waits, and two more wait at the port. When
+        // frame g is finished, the copy and the old record are dropped in consecutive cycles while the port
+        // refills the queue, and the record of g - 1 must still be used.
+        remote_gap_percent = 0;
+        next_mid_frame(150, 60);
+        g = latest_frame;
+        if (!local_time_of.exists(g - 1)) fail($sformatf("bench: frame %0d gave no local peak time", g - 1));
+        record_for_frame(g);
+        record_for_frame(g);
+        send_record(frame_number_of(g) - 100, 64'd11);
+        record_for_frame(g - 1);
+        record_for_frame(g + 1);
+        record_for_frame(g + 2);
+        wait (latest_frame >= g + 4);
+        remote_gap_percent = 30;
       end
       wait_mid_frame(30, 60);
       stop_and_check("runstop, queue full");
@@ -1667,20 +1688,28 @@ package ttp_bench_pkg;
     endtask
 
     // --------------------------------------------------------------------------
-    // +test=lanereset: lane 2 reset, or silent for 1 to 1,000 words, while the others go on
+    // +test=lanereset: lane 2 reset or silent for 1 to 1,000 words, lanes 0 and 3 timed out, while the others go on
 
-    task rejoin_lane_2(string what);
-      reg_write_word(A_LANE_ENABLE, 32'hB);
+    task rejoin_lane(int lane, string what);
+      reg_write_word(A_LANE_ENABLE, 32'hF & ~(32'd1 << lane));
       wait_frames(2);
       reg_write_word(A_LANE_ENABLE, 32'hF);
-      align(4'h4);
+      align(4'(1 << lane));
       learn_frame_number();
       check_lane_states(what);
     endtask
 
+    // ones written to unmapped addresses whose low bits are those of ALIGN, LANE_FLAGS and FRAME_NUMBER
+    task write_aliases();
+      bit [11:0] aliases [9] = '{12'h104, 12'h106, 12'h108, 12'h204, 12'h206, 12'h208, 12'h404, 12'h406, 12'h408};
+      bit [31:0] unused;
+      foreach (aliases[n]) reg_access(1'b1, aliases[n], 32'hFFFF_FFFF, unused);
+    endtask
+
     task test_lanereset();
       setup_t s = varied_setup(512, 32);
-      int lengths [4] = '{1, 10, 100, 1000};
+      int silent [6] = '{2, 2, 2, 2, 0, 3};
+      int lengths [6] = '{1, 10, 100, 1000, 100, 100};
       int total;
       s.noise = 20;
       bring_up(s);
@@ -1694,24 +1723,27 @@ package ttp_bench_pkg;
       wait_frames(1);
       wait_mid_frame(100, 40);
       check_lane_states("lane 2 reset");
-      rejoin_lane_2("lane 2 back after its reset");
+      rejoin_lane(2, "lane 2 back after its reset");
 
-      // lane 2 loses words; short losses misalign it, long ones time it out
+      // Lanes lose words. Short losses misalign lane 2, long ones time out lanes 2, 0 and 3. Writes to the
+      // unmapped aliases then must leave the lane states, flags and frame number alone.
       foreach (lengths[n]) begin
+        int lane = silent[n];
         longint at;
         wait_mid_frame(40, 200);
-          at = common_cycle(random.range(2, 100));
-        source[2].add_drop(at, lengths[n]);
-        while (source[2].cycle < at) @(negedge vif.core_clk);
+        at = common_cycle(random.range(2, 100));
+        source[lane].add_drop(at, lengths[n]);
+        while (source[lane].cycle < at) @(negedge vif.core_clk);
         if (lengths[n] * 8.0 > (step_timeout + 8) * period_ns) begin
           wait_cycles(step_timeout + 12);
-          lane_state[2] = OUT;
-          flags_model[2] = 1;
+          lane_state[lane] = OUT;
+          flags_model[lane] = 1;
         end
         wait_frames(1);
-        wait_mid_frame(100, 40);
-          check_lane_states($sformatf("lane 2 silent for %0d words", lengths[n]));
-        if (flags_model == 0) fail("bench: lane 2 neither timed out nor lost alignment");
+        wait_mid_frame(100, 120);
+        write_aliases();
+        check_lane_states($sformatf("lane %0d silent for %0d words", lane, lengths[n]));
+        if (flags_model == 0) fail($sformatf("bench: lane %0d neither timed out nor lost alignment", lane));
         reg_expect(A_LANE_FLAGS, flags_model, "LANE_FLAGS");
         reg_write_word(A_LANE_FLAGS, flags_model);
         reg_expect(A_LANE_FLAGS, 0, "LANE_FLAGS cleared");
@@ -1721,7 +1753,7 @@ package ttp_bench_pkg;
         wait_mid_frame(100, 40);
         reg_expect(A_LANE_FLAGS, flags_model, "LANE_FLAGS a frame after the clear");
         reg_write_word(A_LANE_FLAGS, 32'hFF);
-        rejoin_lane_2($sformatf("lane 2 back after %0d words", lengths[n]));
+        rejoin_lane(lane, $sformatf("lane %0d back after %0d words", lane, lengths[n]));
       end
       // lanes 0 and 1 out: lane 2 is the lowest aligned lane and decides the frame step
       reg_write_word(A_LANE_ENABLE, 32'hC);
@@ -1925,6 +1957,9 @@ package ttp_bench_pkg;
       bit [31:0] value;
       setup_t s;
       int g;
+      bit restarted [4] = '{default: 0};
+      int cut_predict [4] = '{420, 390, 390, 420};
+      int cut_words [3] = '{200, 212, 190};
       core_reset(16);
 
       // top registers: reset values, widths and read-only words
@@ -2038,10 +2073,20 @@ package ttp_bench_pkg;
       set_loop(16'h3000, 16'h1000, 16'h0200, 16'h0100, 48'h1234_5678_9ABC);
       start_run();
       for (int f = 0; f < 20; f++) begin
+        int lane = f % 4;
         next_mid_frame(30, 60);
         record_for_frame(latest_frame);
-        check_lane(f % 4, "registers in traffic");
+
+        // a write of AVERAGE_COUNT restarts the average, also with the value it holds
+        wait_lane_quiet(lane);
+        if (f >= 8 && lane_model[lane].count > 0) begin
+          lane_write(lane, L_AVERAGE_COUNT, lane_model[lane].average_count);
+          restarted[lane] = 1;
+        end
+        check_lane(lane, "registers in traffic");
       end
+      for (int i = 0; i < 4; i++)
+        if (!restarted[i]) fail($sformatf("bench: lane %0d had no average to restart", i));
 
       // HIST_DATA_LO reads across the window end that writes the indexed record
       for (int n = 0; n < 10; n++) history_collision(n % 4, n % 7);
@@ -2050,14 +2095,37 @@ package ttp_bench_pkg;
       stop_and_check("registers in traffic");
       for (int i = 0; i < 4; i++) check_history(i, "registers");
 
-      // W1C of the lane status and a short frame
-      lane_write(1, L_FRAME_WORDS, 1024);
-      lane_write(1, L_PREDICT, 2 * 512 - 10);
+      // Short frames, with W1C of short_frame after each. A mark that cuts an open window, and one that comes
+      // before the window opens, both leave the lane without a result, so fit_valid is low and the record
+      // of that frame is dropped. The first frame cuts lanes 1 and 2 open, the second lanes 0 and 3, and
+      // the third comes before every window.
+      for (int i = 0; i < 4; i++) begin
+        lane_write(i, L_PREDICT, cut_predict[i]);
+        source[i].pulse_drift = 0.0;
+        source[i].pulse_start = cut_predict[i] + 0.3;
+      end
+      auto_records = 1;
       start_run();
-      wait_frames(2);
+      wait_frames(3);
+      foreach (cut_words[n]) begin
+        bit [3:0] cut = n == 1 ? 4'h9 : 4'hF;
+        wait_mid_frame(30, 60);
+        g = latest_frame;
+        for (int i = 0; i < 4; i++) source[i].frame_words = cut_words[n];
+        wait (latest_frame >= g + 1);
+        for (int i = 0; i < 4; i++) source[i].frame_words = 512;
+        wait (latest_frame >= g + 2);
+        for (int i = 0; i < 4; i++) begin
+          if (lane_model[i].status[ST_SHORT] != cut[i])
+            fail($sformatf("bench: lane %0d %s short in the frame of %0d words", i, cut[i] ? "was not" : "was", cut_words[n]));
+          check_lane(i, $sformatf("frame of %0d words", cut_words[n]));
+          lane_write(i, L_LANE_STATUS, 32'h10);
+        end
+        wait_frames(1);
+      end
       wait_mid_frame(30, 60);
-      stop_and_check("short frame", 0);
-      lane_read_expect(1, L_LANE_STATUS, 32'h10, "short_frame", 32'h10);
+      auto_records = 0;
+      stop_and_check("short frames");
 
       // overflow: lane 3 holds its words while the step waits, so lanes 0 to 2 fill up
       reg_write_word(A_STEP_TIMEOUT, 16'hFFFF);
