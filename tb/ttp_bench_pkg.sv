@@ -2151,6 +2151,7 @@ package ttp_bench_pkg;
     // gives the high word of the record that the last HIST_DATA_LO read.
     task history_collision(int lane, int offset);
       int address, g, latency, plain = 1000;
+      int index_before;
       bit [63:0] old_record, new_record;
       bit old_known, new_seen = 0;
       longint window_end_ps;
@@ -2158,6 +2159,7 @@ package ttp_bench_pkg;
       wait_mid_frame(30, 60);
       while (lane_model[lane].collecting && !lane_model[lane].window_done) @(negedge vif.core_clk);
       address = lane_model[lane].frame_index & 8'hFF;
+      index_before = lane_model[lane].frame_index;
       old_known = lane_model[lane].history_known[address];
       old_record = lane_model[lane].history[address];
       lane_write(lane, L_HIST_INDEX, address);
@@ -2171,7 +2173,7 @@ package ttp_bench_pkg;
         latency = int'(reg_ack_cycle - reg_start_cycle);
         if (latency < plain) plain = latency;
         new_record = lane_model[lane].history[address];
-        if (lane_model[lane].window_done && low === new_record[31:0]) new_seen = 1;
+        if (lane_model[lane].frame_index != index_before && low === new_record[31:0]) new_seen = 1;
         else if (new_seen || latency > plain)
           fail($sformatf("lane %0d history %0d low word %08h, expected the new record's %08h (read took %0d cycles)",
                          lane, address, low, new_record[31:0], latency));
