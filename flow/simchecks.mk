@@ -1,0 +1,175 @@
+# Scan shift, unknown outputs after reset and the idle power ratio, simulated on the routed netlists
+
+ifndef LANE_RESULTS
+include flow/flow.mk
+endif
+ifndef BENCH_KIT
+include tools/sim.mk
+endif
+include tools/simchecks.mk
+
+SIMCHECKS = build/simchecks
+OPENROAD ?= openroad
+
+.PHONY: check-scan check-scan-bad check-x check-x-bad check-idle-power check-idle-power-bad
+.NOTPARALLEL: check-scan check-scan-bad check-x check-x-bad check-idle-power check-idle-power-bad
+
+# Netlists of the final databases, with every cell, so that they match the extracted parasitics
+write_final_netlist = mkdir -p $(@D) && ODB=$< NETLIST=$@ $(PNR_EXE) -exit -no_init -threads $(SIM_THREADS) \
+  flow/scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); false)
+
+$(SIMCHECKS)/netlist/ttp_lane.v: $(LANE_RESULTS)/6_final.odb flow/scripts/write_netlist.tcl
+	$(write_final_netlist)
+
+$(SIMCHECKS)/netlist/ttp_top.v: $(TOP_RESULTS)/6_final.odb flow/scripts/write_netlist.tcl
+	$(write_final_netlist)
+
+FINAL_NETLISTS = $(SIMCHECKS)/netlist/ttp_top.v $(SIMCHECKS)/netlist/ttp_lane.v
+
+# A run passes when its last line is exactly $(2).
+last_line_is = test "$$(tail -n 1 $(1))" = "$(2)" || (tail -n 8 $(1); false)
+
+# --------------------------------------------------------------------------
+# Scan shift through all 17 chains: the partition's three, and the top's 14 of which 12 pass through the
+# partitions. Each chain must give back its patterns after exactly the length that the stitching reported.
+
+SCAN = $(SIMCHECKS)/scan
+LANE_STITCH_LOG = build/lane/logs/ihp-sg13g2/ttp_lane/base/3_1_place_gp_skip_io.log
+TOP_STITCH_LOG = build/top/logs/ihp-sg13g2/ttp_top/base/3_1_place_gp_skip_io.log
+.PRECIOUS: $(SCAN)/bad-%/ttp_lane.v
+
+$(SCAN)/lane.args: $(SIMCHECKS)/netlist/ttp_lane.v $(LANE_STITCH_LOG) scripts/scan_chains.py
+	mkdir -p $(@D)
+	scripts/scan_chains.py lengths --lane-log $(LANE_STITCH_LOG) --lane-netlist $< > $@
+
+$(SCAN)/top.args: $(FINAL_NETLISTS) $(LANE_STITCH_LOG) $(TOP_STITCH_LOG) scripts/scan_chains.py
+	mkdir -p $(@D)
+	scripts/scan_chains.py lengths --lane-log $(LANE_STITCH_LOG) --lane-netlist $(SIMCHECKS)/netlist/ttp_lane.v \
+	  --top-log $(TOP_STITCH_LOG) --top-netlist $(SIMCHECKS)/netlist/ttp_top.v > $@
+
+$(SCAN)/lane.f: $(SIMCHECKS)/netlist/ttp_lane.v tb/ttp_scan_tb.sv
+	mkdir -p $(@D)
+	printf '%s\n' tb/ttp_scan_tb.sv $< $(BENCH_KIT) > $@
+
+$(SCAN)/top.f: $(FINAL_NETLISTS) tb/ttp_scan_tb.sv
+	mkdir -p $(@D)
+	printf '%s\n' tb/ttp_scan_tb.sv $(FINAL_NETLISTS) $(BENCH_KIT) > $@
+
+check-scan: $(SCAN)/lane.f $(SCAN)/top.f $(SCAN)/lane.args $(SCAN)/top.args
+	-$(call sim_gates,$(SCAN)/lane.f,ttp_scan_tb,,$$(cat $(SCAN)/lane.args),$(SCAN)/lane.log)
+	-$(call sim_gates,$(SCAN)/top.f,ttp_scan_tb,SCAN_TOP,$$(cat $(SCAN)/top.args),$(SCAN)/top.log)
+	grep -h '^SCAN' $(SCAN)/lane.log $(SCAN)/top.log
+	$(call last_line_is,$(SCAN)/lane.log,SCAN PASS)
+	$(call last_line_is,$(SCAN)/top.log,SCAN PASS)
+
+# Two damaged copies of the partition's netlist, one flop's scan input tied low and the scan inputs of two
+# neighbouring flops swapped, must both be refused.
+$(SCAN)/bad-%/ttp_lane.v: $(SIMCHECKS)/netlist/ttp_lane.v scripts/scan_chains.py
+	mkdir -p $(@D)
+	scripts/scan_chains.py damage $< $@ --$*
+
+$(SCAN)/bad-%/lane.f: $(SCAN)/bad-%/ttp_lane.v tb/ttp_scan_tb.sv
+	printf '%s\n' tb/ttp_scan_tb.sv $< $(BENCH_KIT) > $@
+
+check-scan-bad: $(SCAN)/bad-cut/lane.f $(SCAN)/bad-swap/lane.f $(SCAN)/lane.args
+	for damage in cut swap; do \
+	  $(call sim_gates,$(SCAN)/bad-$$damage/lane.f,ttp_scan_tb,,$$(cat $(SCAN)/lane.args),$(SCAN)/bad-$$damage/lane.log); \
+	  grep -h '^SCAN' $(SCAN)/bad-$$damage/lane.log; \
+	  tail -n 1 $(SCAN)/bad-$$damage/lane.log | grep -qx 'SCAN FAIL [0-9]* chains' || exit 1; \
+	done
+	@echo "the scan check refused both damaged netlists"
+
+# --------------------------------------------------------------------------
+# Unknown outputs from an all-X start, after each reset at its shortest length, on the RTL, the
+# synthesized netlists and the final netlists. The netlists are taken as built, so that this check never
+# starts synthesis or layout.
+
+XCHECK = $(SIMCHECKS)/x
+SYNTH_NETLISTS = build/top/synth/ttp_top.v build/lane/synth/ttp_lane.v
+
+$(XCHECK)/rtl.f: tb/ttp_xcheck_tb.sv $(wildcard rtl/*.sv)
+	mkdir -p $(@D)
+	printf '%s\n' tb/ttp_xcheck_tb.sv $(sort $(wildcard rtl/*.sv)) $(BENCH_KIT) > $@
+
+$(XCHECK)/synth.f: tb/ttp_xcheck_tb.sv FORCE
+	mkdir -p $(@D)
+	for netlist in $(SYNTH_NETLISTS); do test -f $$netlist || (echo "$$netlist is missing"; false) || exit 1; done
+	printf '%s\n' tb/ttp_xcheck_tb.sv $(SYNTH_NETLISTS) $(BENCH_KIT) > $@
+
+$(XCHECK)/final.f: tb/ttp_xcheck_tb.sv $(FINAL_NETLISTS)
+	mkdir -p $(@D)
+	printf '%s\n' tb/ttp_xcheck_tb.sv $(FINAL_NETLISTS) $(BENCH_KIT) > $@
+
+check-x: $(XCHECK)/rtl.f $(XCHECK)/synth.f $(XCHECK)/final.f
+	-$(call sim_rtl,$(XCHECK)/rtl.f,ttp_xcheck_tb,,,$(XCHECK)/rtl.log)
+	-$(call sim_gates,$(XCHECK)/synth.f,ttp_xcheck_tb,,,$(XCHECK)/synth.log)
+	-$(call sim_gates,$(XCHECK)/final.f,ttp_xcheck_tb,,,$(XCHECK)/final.log)
+	for design in rtl synth final; do echo "$$design: $$(grep -h '^XCHECK' $(XCHECK)/$$design.log | tail -n 2 | head -n 1)"; done
+	$(call last_line_is,$(XCHECK)/rtl.log,XCHECK PASS)
+	$(call last_line_is,$(XCHECK)/synth.log,XCHECK PASS)
+	$(call last_line_is,$(XCHECK)/final.log,XCHECK PASS)
+
+# A copy of the RTL whose remote queue count loses its reset must be refused.
+check-x-bad: $(XCHECK)/rtl.f
+	rm -rf $(XCHECK)/bad
+	mkdir -p $(XCHECK)/bad/rtl
+	cp rtl/*.sv $(XCHECK)/bad/rtl/
+	sed -i "/^ *count *<= '0;$$/d" $(XCHECK)/bad/rtl/ttp_top_remote.sv
+	! cmp -s rtl/ttp_top_remote.sv $(XCHECK)/bad/rtl/ttp_top_remote.sv
+	sed 's#^rtl/#$(XCHECK)/bad/rtl/#' $(XCHECK)/rtl.f > $(XCHECK)/bad/rtl.f
+	-$(call sim_rtl,$(XCHECK)/bad/rtl.f,ttp_xcheck_tb,,,$(XCHECK)/bad/rtl.log)
+	grep -h '^XCHECK' $(XCHECK)/bad/rtl.log | head -n 3
+	tail -n 1 $(XCHECK)/bad/rtl.log | grep -qx 'XCHECK FAIL [0-9]*'
+	@echo "the unknown-value check refused the RTL with a reset removed"
+
+# --------------------------------------------------------------------------
+# Idle power ratio: the bench's idle and workload runs on the final netlists, each from 12 to 172 us of
+# simulated time. With seed 1 the workload sets run at 9.5 us and stops after 187 us, so the window holds
+# only its running part. Power is read at the typical corner with both levels' extracted parasitics, and the
+# standard cells' share (sequential, combinational and clock) must stay within the specification's 15%.
+
+POWER = $(SIMCHECKS)/power
+POWER_FROM_NS = 12000
+POWER_TO_NS = 172000
+POWER_LIMIT_PCT = 15
+POWER_BENCH ?= $(BENCH_TB)
+POWER_SPEF_TOP = $(TOP_RESULTS)/6_final.spef
+POWER_SPEF_LANE = $(LANE_RESULTS)/6_final.spef
+
+$(POWER)/files.f: $(FINAL_NETLISTS) $(POWER_BENCH)
+	mkdir -p $(@D)
+	printf '%s\n' $(POWER_BENCH) $(FINAL_NETLISTS) $(BENCH_KIT) > $@
+
+# Activity of one run, with each net's record copied onto the cell pins on it
+$(POWER)/%.saif: $(POWER)/files.f scripts/saif_pins.py
+	rm -f $(POWER)/$*.net.saif $(POWER)/$*.status
+	-$(call sim_activity,$<,+test=$* +seed=1 +period_ns=$(BENCH_PERIOD),$(POWER)/$*.log,$(POWER_FROM_NS),$(POWER_TO_NS),$(POWER)/$*.net.saif,$(POWER)/$*.status)
+	$(call sim_reached,$(POWER)/$*.status,$(POWER_TO_NS)) || (tail -n 8 $(POWER)/$*.log; false)
+	! grep -E 'MISMATCH|BENCH FAIL' $(POWER)/$*.log
+	scripts/saif_pins.py $(POWER)/$*.net.saif $@ --netlist $(SIMCHECKS)/netlist/ttp_top.v \
+	  --netlist $(SIMCHECKS)/netlist/ttp_lane.v --top ttp_top --scope ttp_tb/dut > $(POWER)/$*.pins
+	cat $(POWER)/$*.pins
+
+# Power of both runs in one session: $(1) report folder, $(2) the idle run's activity
+power_reports = mkdir -p $(1) && LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(call corner_libs,typ)" \
+  NETLISTS="$(SIMCHECKS)/netlist/ttp_lane.v $(SIMCHECKS)/netlist/ttp_top.v" SDC=constraints/ttp_top.func.sdc \
+  TOP_SPEF=$(POWER_SPEF_TOP) LANE_SPEF=$(POWER_SPEF_LANE) ACTIVITY="workload $(POWER)/workload.saif idle $(2)" \
+  REPORTS=$(1) $(OPENROAD) -exit -no_init -threads $(SIM_THREADS) scripts/idle_power.tcl > $(1)/power.log 2>&1 \
+  || (tail -20 $(1)/power.log; false)
+
+# The ratio from those reports, given the pins in each run's activity: $(1) report folder, $(2) the file
+# with the idle run's count. The status of the ratio is left in $status.
+pin_count = $$(grep -o '[0-9]* pins written' $(1) | cut -d' ' -f1)
+power_ratio = scripts/idle_ratio.py $(1) --pins workload=$(call pin_count,$(POWER)/workload.pins) \
+  --pins idle=$(call pin_count,$(2)) --limit $(POWER_LIMIT_PCT) > $(1)/ratio.txt; status=$$?; cat $(1)/ratio.txt
+
+check-idle-power: $(POWER)/workload.saif $(POWER)/idle.saif scripts/idle_power.tcl scripts/idle_ratio.py
+	$(call power_reports,$(POWER)/reports,$(POWER)/idle.saif)
+	$(call power_ratio,$(POWER)/reports,$(POWER)/idle.pins); exit $$status
+
+# The workload's activity given for both runs must give 100% and be refused.
+check-idle-power-bad: $(POWER)/workload.saif scripts/idle_power.tcl scripts/idle_ratio.py
+	$(call power_reports,$(POWER)/bad,$(POWER)/workload.saif)
+	$(call power_ratio,$(POWER)/bad,$(POWER)/workload.pins); test $$status -eq 1
+	grep -qx 'idle_ratio_pct 100.0' $(POWER)/bad/ratio.txt
+	@echo "the idle power check refused the workload's activity given as idle"
