@@ -1,0 +1,124 @@
+# Own checks of the routed levels, for what sign-off does not judge, each with a bad input it must refuse
+
+.PHONY: own-checks check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing
+.PHONY: check-flat-timing-bad check-clock-tree-bad check-gray-buses-bad check-tm2-spacing-bad
+
+CHECKS = build/checks
+CHECK_TIMEOUT = 900
+
+# The timing checks run beside a sign-off run of eight threads, so they keep to four.
+check-flat-timing check-clock-tree check-gray-buses: NUM_CORES = 4
+check-flat-timing-bad check-clock-tree-bad check-gray-buses-bad: NUM_CORES = 4
+
+# Each level's netlist and parasitics come from its last sign-off run where that has written both, and
+# from the flow's final stage otherwise. Sign-off extracts each corner apart; the flow once, at nominal.
+SPEF_CORNER_slow = slow_1p08V_125C
+SPEF_CORNER_fast = fast_1p32V_m40C
+signoff_spef = build/signoff/ttp_$(1)/parasitics/$(SPEF_CORNER_$(2)).spef
+from_signoff = $(and $(wildcard build/signoff/ttp_$(1)/layout/final.v),$(wildcard $(call signoff_spef,$(1),$(2))))
+flow_results = build/$(1)/results/ihp-sg13g2/ttp_$(1)/base
+flat_netlist = $(if $(call from_signoff,$(1),$(2)),build/signoff/ttp_$(1)/layout/final.v,$(call flow_results,$(1))/6_final.v)
+flat_spef = $(if $(call from_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(call flow_results,$(1))/6_final.spef)
+
+# A session on the flat hierarchy: script, mode, corner, report, then any variable to override.
+# CHECK_SDC_DIR=folder takes the top's constraints from elsewhere, such as a copy of a commit's.
+CHECK_SDC_DIR ?= constraints
+flat_check = MODE=$(2) CORNER=$(3) SDC=$(CHECK_SDC_DIR)/ttp_top.$(2).sdc LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(call corner_libs,$(3))" \
+  TOP_NETLIST=$(call flat_netlist,top,$(3)) TOP_SPEF=$(call flat_spef,top,$(3)) \
+  LANE_NETLIST=$(call flat_netlist,lane,$(3)) LANE_SPEF=$(call flat_spef,lane,$(3)) REPORT=$(4) $(5) \
+  timeout $(CHECK_TIMEOUT) $(PNR_RUN) $(1)
+
+# One session: script, report folder, mode, corner, overrides. It prints the verdict lines, and the run's
+# status is kept in status when it is worse.
+flat_session = echo "$(2) in $(3) mode at the $(4) corner"; \
+  $(call flat_check,scripts/$(1),$(3),$(4),$(CHECKS)/$(2)/$(3)_$(4).rpt,$(5)) > $(CHECKS)/$(2)/$(3)_$(4).log 2>&1; \
+  code=$$?; grep -E '^(READ|PASS|FAIL|ERROR|PASSED|FAILED|      )' $(CHECKS)/$(2)/$(3)_$(4).log || tail -5 $(CHECKS)/$(2)/$(3)_$(4).log; \
+  test $$code -le $$status || status=$$code;
+
+# Every mode and corner given, failing with the worst status of them
+flat_sessions = mkdir -p $(CHECKS)/$(2); status=0; \
+  $(foreach mode,$(3),$(foreach corner,$(4),$(call flat_session,$(1),$(2),$(mode),$(corner),$(5)))) exit $$status
+
+# All of them, each run to its end whatever the others give
+own-checks:
+	status=0; for check in check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
+
+# Flat timing: setup and hold in both modes at both corners, with the boundary paths of every partition
+check-flat-timing: check-flat-timing-bad
+	@$(call flat_sessions,check_flat_timing.tcl,flat_timing,func shift,slow fast)
+
+# Clock trees: insertion and skew over both levels in the functional mode, at both corners
+check-clock-tree: check-clock-tree-bad
+	@$(call flat_sessions,check_clock_tree.tcl,clock_tree,func,slow fast)
+
+# Gray pointer buses: delay and spread of every bit in the functional mode, at both corners
+check-gray-buses: check-gray-buses-bad
+	@$(call flat_sessions,check_gray_buses.tcl,gray_buses,func,slow fast)
+
+# TopMetal2 spacing of both routed levels, by the kit's layer table and rule values
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+tm2_check = timeout $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py --layers $(KLAYOUT_TECH)/sg13g2.lyp \
+  --rules $(KLAYOUT_TECH)/drc/rule_decks/sg13g2_tech_default.json
+
+check-tm2-spacing: check-tm2-spacing-bad
+	mkdir -p $(CHECKS)/tm2_spacing
+	status=0; \
+	$(tm2_check) build/top/final/ttp_top.gds > $(CHECKS)/tm2_spacing/ttp_top.log; code=$$?; \
+	cat $(CHECKS)/tm2_spacing/ttp_top.log; test $$code -le $$status || status=$$code; \
+	$(tm2_check) --none-expected build/lane/final/ttp_lane.gds > $(CHECKS)/tm2_spacing/ttp_lane.log; code=$$?; \
+	cat $(CHECKS)/tm2_spacing/ttp_lane.log; test $$code -le $$status || status=$$code; \
+	exit $$status
+
+# Bad inputs: each timing check must refuse a copy of the parasitics with one net made slow, and must
+# stop on a missing file, in the functional mode at the slow corner.
+BAD = $(CHECKS)/bad
+missing_spef = $(call flat_check,scripts/$(1),func,slow,$(BAD)/$(2)_missing.rpt,LANE_SPEF=$(BAD)/missing.spef) \
+  > $(BAD)/$(2)_missing.log 2>&1; test $$? -eq 2 && grep -q "^ERROR  can't be checked: .*missing.spef" $(BAD)/$(2)_missing.log
+
+# The step's net to u_lane0 and u_lane1 at thirty times its load
+check-flat-timing-bad:
+	mkdir -p $(BAD); rm -f $(BAD)/missing.spef
+	scripts/scale_spef_net.py $(call flat_spef,top,slow) $(BAD)/step.spef --pin u_lane0:adv_step --factor 30
+	@$(call flat_check,scripts/check_flat_timing.tcl,func,slow,$(BAD)/flat_timing.rpt,TOP_SPEF=$(BAD)/step.spef) \
+	  > $(BAD)/flat_timing.log 2>&1; test $$? -eq 1
+	grep '^FAIL  setup slack' $(BAD)/flat_timing.log
+	grep '^FAIL  u_lane1 setup, adv_step into the read pointer logic' $(BAD)/flat_timing.log
+	@$(call missing_spef,check_flat_timing.tcl,flat_timing)
+	@echo "check_flat_timing.tcl refused a slow adv_step net and a missing SPEF"
+
+# One leaf net of the core clock in every partition at a hundred times its load
+check-clock-tree-bad:
+	mkdir -p $(BAD); rm -f $(BAD)/missing.spef
+	scripts/scale_spef_net.py $(call flat_spef,lane,slow) $(BAD)/leaf.spef \
+	  --pin 'u_buffer.g_write_sync[0].u_sync.meta$$_DFF_PN0_:CLK' --factor 100
+	@$(call flat_check,scripts/check_clock_tree.tcl,func,slow,$(BAD)/clock_tree.rpt,LANE_SPEF=$(BAD)/leaf.spef) \
+	  > $(BAD)/clock_tree.log 2>&1; test $$? -eq 1
+	grep '^FAIL  core_clk skew' $(BAD)/clock_tree.log
+	@$(call missing_spef,check_clock_tree.tcl,clock_tree)
+	@echo "check_clock_tree.tcl refused a slow clock leaf and a missing SPEF"
+
+# Bit 3 of the write pointer in every partition at thirty times its load, which keeps it under the delay
+# bound but not under the spread, and bit 5 of the read pointer at three hundred times
+check-gray-buses-bad:
+	mkdir -p $(BAD); rm -f $(BAD)/missing.spef
+	scripts/scale_spef_net.py $(call flat_spef,lane,slow) $(BAD)/pointer_write.spef \
+	  --pin 'u_capture.write_gray[3]$$_DFFE_PP_:Q' --factor 30
+	scripts/scale_spef_net.py $(BAD)/pointer_write.spef $(BAD)/pointer.spef --pin 'u_buffer.read_gray[5]$$_DFF_PN0_:Q' --factor 300
+	@$(call flat_check,scripts/check_gray_buses.tcl,func,slow,$(BAD)/gray_buses.rpt,LANE_SPEF=$(BAD)/pointer.spef) \
+	  > $(BAD)/gray_buses.log 2>&1; test $$? -eq 1
+	grep '^PASS  u_lane0/u_buffer.g_write_sync delay' $(BAD)/gray_buses.log
+	grep '^FAIL  u_lane0/u_buffer.g_write_sync spread' $(BAD)/gray_buses.log
+	grep '^FAIL  u_lane0/u_capture.g_read_sync delay' $(BAD)/gray_buses.log
+	@$(call missing_spef,check_gray_buses.tcl,gray_buses)
+	@echo "check_gray_buses.tcl refused two slow pointer bits and a missing SPEF"
+
+# Seven pairs of lines on the rule's edges, two of which break it, and a file that is no GDS
+check-tm2-spacing-bad:
+	mkdir -p $(BAD)
+	$(KLAYOUT_PYTHON) tests/cases/tm2_bad/make_case.py $(KLAYOUT_TECH)/sg13g2.lyp $(BAD)/tm2_bad.gds
+	$(tm2_check) $(BAD)/tm2_bad.gds > $(BAD)/tm2_bad.log; test $$? -eq 1
+	grep '^FAIL' $(BAD)/tm2_bad.log | diff - tests/cases/tm2_bad/expected.txt
+	$(tm2_check) tests/cases/tm2_bad/expected.txt > $(BAD)/tm2_unreadable.log; test $$? -eq 2
+	@echo "check_tm2_spacing.py refused both bad inputs"
