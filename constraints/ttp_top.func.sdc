@@ -63,11 +63,3 @@ foreach lane {0 1 2 3} {
   set_output_delay {*}$clock -min 0.0 [get_ports scan_out\[$chain\]]
   set_output_delay {*}$clock -max 3.0 [get_ports scan_out\[$chain\]]
 }
-
-# The synchronized core reset reaches each partition's lane-side synchronizer, the only path from the
-# core clock to a lane clock. Lane and core clocks are unrelated, so the path is bounded at 6 ns like
-# every crossing, and hold has no meaning on it.
-foreach lane {0 1 2 3} {
-  set_max_delay 6.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane_clk$lane]
-}
