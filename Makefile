@@ -8,6 +8,8 @@ SIGNOFF ?= signoff
 include flow/flow.mk
 include tools/sim.mk
 include tools/eq.mk
+include flow/checks.mk
+include flow/simchecks.mk
 
 .PHONY: help ci bench-signoff early-lane early-top lock clean
 

@@ -21,9 +21,10 @@ flat_netlist = $(if $(call from_signoff,$(1),$(2)),build/signoff/ttp_$(1)/layout
 flat_spef = $(if $(call from_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(call flow_results,$(1))/6_final.spef)
 
 # A session on the flat hierarchy: script, mode, corner, report, then any variable to override.
-# CHECK_SDC_DIR=folder takes the top's constraints from elsewhere, such as a copy of a commit's.
+# CHECK_SDC_DIR=folder takes the top's constraints from elsewhere, such as a copy of a commit's. The
+# partitions' own crossing bounds are read after them.
 CHECK_SDC_DIR ?= constraints
-flat_check = MODE=$(2) CORNER=$(3) SDC=$(CHECK_SDC_DIR)/ttp_top.$(2).sdc LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(call corner_libs,$(3))" \
+flat_check = MODE=$(2) CORNER=$(3) SDC="$(CHECK_SDC_DIR)/ttp_top.$(2).sdc constraints/ttp_top.flat.sdc" LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(call corner_libs,$(3))" \
   TOP_NETLIST=$(call flat_netlist,top,$(3)) TOP_SPEF=$(call flat_spef,top,$(3)) \
   LANE_NETLIST=$(call flat_netlist,lane,$(3)) LANE_SPEF=$(call flat_spef,lane,$(3)) REPORT=$(4) $(5) \
   timeout $(CHECK_TIMEOUT) $(PNR_RUN) $(1)

@@ -63,7 +63,7 @@ proc clock_arrival {pin clock} {
 }
 
 # Design
-foreach file [list {*}$::env(LEFS) {*}$::env(LIBS) $::env(LANE_NETLIST) $::env(TOP_NETLIST) $::env(LANE_SPEF) $::env(TOP_SPEF) $::env(SDC)] {
+foreach file [list {*}$::env(LEFS) {*}$::env(LIBS) $::env(LANE_NETLIST) $::env(TOP_NETLIST) $::env(LANE_SPEF) $::env(TOP_SPEF) {*}$::env(SDC)] {
   if {![file readable $file]} {
     error "can't read $file"
   }
@@ -97,7 +97,9 @@ proc read_parasitics {} {
 }
 read_parasitics
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+foreach file $::env(SDC) {
+  read_sdc $file
+}
 set_propagated_clock [all_clocks]
 read_parasitics
 
