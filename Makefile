@@ -11,7 +11,7 @@ include tools/eq.mk
 include flow/checks.mk
 include flow/simchecks.mk
 
-.PHONY: help ci bench-signoff early-lane early-top lock clean
+.PHONY: help ci signoff bench-signoff early-lane early-top lock clean
 
 help:
 	@echo "make ci          the CI gate (the test command)"
@@ -20,6 +20,10 @@ help:
 
 ci:
 	scripts/ci.sh
+
+# Every level from a clean build through the sign-off command and the own checks; outside CI
+signoff:
+	scripts/signoff.sh
 
 # Sign-off groups that need only the sources
 bench-signoff:
