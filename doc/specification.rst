@@ -13,9 +13,11 @@ timebase synthesizer.
 
 What is seen at the ports and registers, with the arithmetic of every result,
 is given in the interface specification, and this page does not repeat it.
-No synthesis or layout run has been made yet. Every size below is derived
-from the SRAM abstracts, the cell library and the cell estimates, and figures
-that rest on the estimates are marked as such.
+Both levels have been taken to GDS and through the sign-off command on the RTL
+of commit d6cfc45, the partition as lane-04 and the top as top-05. Figures
+below name the run that made them. The plan's figures are kept beside them
+where the comparison matters, and those that rested on cell estimates are
+marked as estimates.
 
 Levels and names
 ----------------
@@ -28,25 +30,52 @@ Levels and names
      - Instances
      - Contents
      - Estimate
+     - After synthesis
    * - Lane partition
      - ``ttp_lane``
      - ``u_lane0`` to ``u_lane3``
      - Capture, elastic and deskew buffer, correlator, peak search,
        averaging and history
      - 16,000 cells, 3 SRAMs
+     - 18,683 cells (lane-04)
    * - Top
      - ``ttp_top``
      -
      - Credits and step, membership, fit, weighting, pairing, loop,
        register port
      - 13,000 cells of its own
+     - 20,548 cells of its own (the top's sign-off run)
 
 The partition is hardened once and placed four times. Its size is set mostly
 by the correlator, through the parameter ``LAGS``, the number of correlator
-lags per lane. ``LAGS`` is planned at 6. After the first synthesis it may be
-set anywhere from 4 to 8 to come nearest 16,000 cells per partition, and the
-tracking window, which is ``LAGS`` samples wide, follows it. The interface
-specification is written for 6, so another value must be carried into it.
+lags per lane, and the tracking window is ``LAGS`` samples wide. The plan
+allowed any even value from 4 to 8 and left the choice to synthesis, aiming
+at 16,000 cells per partition. ``LAGS`` is 4. The first synthesis (lane-s01)
+and its trial syntheses at the other values gave these counts without
+buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LAGS``
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Cells without buffers
+     - 17,918
+     - 21,033
+     - 24,165
+     - 27,129
+     - 30,041
+
+Each lag adds about 3,000 cells, and 4 comes nearest 16,000, still 12% over
+it. The interface specification gives the arithmetic for ``LAGS`` = 4.
+
+The top's own logic came out at about 20,500 cells after synthesis against
+the estimate of 13,000. The estimate was low. Nothing was padded or cut, and
+the top's column was widened to hold the logic (see Floorplan).
 
 The clocks are ``core_clk`` (7.518 ns) and ``lane_clk0`` to ``lane_clk3``
 (8.0 ns) at the top, and ``core_clk`` and ``lane_clk`` in the partition. The
@@ -102,18 +131,21 @@ has seen it.
 
 The top keeps a credit counter for each lane. In a cycle in which every
 member lane has a credit, counting a pulse that arrives in that cycle, the
-top sets its step registers for the next cycle and takes one credit from each
+top sets its step register for the next cycle and takes one credit from each
 member in the same cycle. The decision and the deduction happen together, so
 one credit can never pay for two steps, whatever the delays on the two
 boundary paths. A member lane reads one word at each ``adv_step``, and no
 read can pass the write pointer. The lane still compares each read with the
 synchronized write pointer and flags an underflow, as a check on the scheme.
 
-The top has one step register per lane, all loaded from the same decision and
-each gated with that lane's membership, so that every register drives its own
-``adv_step`` pin with no logic after it. In the lane, ``adv_step`` drives the
-read port's ``B_MEN`` and ``B_REN`` and the increment of the read pointer. The
-credit register drives ``adv_ready`` directly.
+One step register in the top drives ``adv_step`` of all four partitions, with
+no logic after it. The plan had one register per lane, but a single register
+meets timing at every partition (see Boundary paths). Each lane gates the step
+with its registered copy of ``adv_member``. That copy lags the top's membership
+by one cycle, just as ``adv_step`` lags the decision, so a lane takes the
+steps decided while it was a member and no others. In the lane, the gated step
+drives the read port's ``B_MEN`` and ``B_REN`` and the increment of the read
+pointer. The credit register drives ``adv_ready`` directly.
 
 Membership
 ~~~~~~~~~~
@@ -136,8 +168,8 @@ the other three.
 after the top's state changes. A lane that has just joined gives its first
 credit a few cycles later, and the other lanes' counters keep their credits
 meanwhile. A lane that leaves is dropped from the decision and its counter is
-cleared in the same cycle, and its step register stays low from then on, so
-no step reaches it while ``adv_member`` is still on its way.
+cleared in the same cycle. Its copy of ``adv_member`` falls in time to block
+the first step decided without it.
 
 The word read at each step takes its frame mark into the read data register,
 and the lane shows it on ``adv_frame`` three cycles after the step. A frame
@@ -184,25 +216,65 @@ phase of the lane clock.
 
 This leaves 0.87 core cycles (6.5 ns) of margin. The three synchronizer
 cycles assume that a new pointer value reaches the first synchronizer stage
-within one core cycle, which the 6.0 ns limit on the Gray buses ensures.
+within one core cycle, which the 6.0 ns limit on the Gray buses ensures. The
+built buses take at most 0.86 ns (checks-01).
+
+The testbench's ``+test=latency`` sweeps each lane clock's phase in 0.1 ns
+steps at deskews of 0, 1, 64 and 192, and counts in whole core cycles beyond
+the deskew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane pins to correlator input
+     - Core cycles beyond the deskew
+   * - Limit
+     - 10
+   * - Planned count
+     - 9.13
+   * - Bench, worst over all runs (the top's sign-off bench check)
+     - 9, and 8 in some runs
 
 Boundary paths
 ~~~~~~~~~~~~~~
 
 Of the core-clock signals between a partition and the top's logic,
 ``adv_ready`` and ``adv_step`` are the only ones not registered on both sides.
-The synchronized core reset also
-crosses the boundary unregistered, but it is a reset tree, timed for recovery
-and removal. Each of the two paths runs about 2.7 mm for ``u_lane0`` and
-``u_lane3`` (see Floorplan), so the logic between the partition's credit
-register and its pin, and between the top's step registers and the pins, is
-kept to wire and buffers.
+The synchronized core reset also crosses the boundary unregistered, but it is
+a reset tree, timed for recovery and removal. Each of the two paths was
+estimated at about 2.7 mm for ``u_lane0`` and ``u_lane3`` (see Floorplan), so
+the logic between the partition's credit register and its pin, and between
+the top's step register and the pins, is kept to wire and buffers.
 
 Of the 7.27 ns that remain after the setup uncertainty, each path is given
 4.0 ns inside the partition, where about 1.8 mm of it runs, and 3.27 ns in the
 top, which covers about 0.9 mm and the step decision. The partition's
 constraints carry these budgets, and the flat timing of the whole hierarchy
-checks both paths end to end.
+checks both paths end to end. Timed flat on the routed layouts of lane-04 and
+top-05, with sign-off's parasitics, both paths meet at every partition
+(checks-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, worst partition
+     - Setup slack, slow
+     - Hold slack, fast
+   * - ``adv_ready`` into the step register
+     - +4.052 ns
+     - +0.695 ns
+   * - ``adv_ready`` into any register of the top
+     - +1.586 ns
+     - +0.603 ns
+   * - ``adv_step`` into the SRAM read port
+     - +2.746 ns
+     - +0.463 ns
+   * - ``adv_step`` into the read pointer logic
+     - +2.349 ns
+     - +0.640 ns
+
+``u_lane2`` and ``u_lane3``, the farther from the step register, have 1.1 to
+1.3 ns less setup slack on ``adv_step`` than ``u_lane0`` and ``u_lane1``.
 
 Correlator
 ~~~~~~~~~~
@@ -258,8 +330,8 @@ For each aligned lane with a result, the top forms ``N = a - c`` and
 ``D = a - 2b + c`` from the three running sums in the holding bank. The
 sub-sample offset is the quotient of ``N`` and ``2D``, with the rounding and
 sign given in the interface specification (Peak time of a lane). It is
-computed by one divider, used by the four lanes in turn, that retires two quotient bits a cycle (2 setup cycles and 10 iterations, 12
-cycles a lane). A lane without a result, with ``D`` not negative or with zero
+computed by one divider, used by the four lanes in turn, that retires two
+quotient bits a cycle (2 setup cycles and 10 iterations, 12 cycles a lane). A lane without a result, with ``D`` not negative or with zero
 weight is skipped without waiting, and the quotient saturates at half a
 sample, so a dark lane or an edge frame never reaches the loop. The lane's
 peak time is ``fit_position`` plus the offset, in units of 2^-16 sample.
@@ -338,6 +410,29 @@ the limit of 100. The end-to-end figure is 105 cycles against 120. A frame is
 at least 1,024 samples (512 steps) long, so the fit always ends before the next
 frame's results are presented.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Planned count
+     - Bench (the sign-off bench check at both levels)
+   * - Fit and loop, core cycles per frame
+     - 100
+     - 85
+     - 75
+   * - Last sample to steering word, core cycles
+     - 120
+     - 105
+     - 94
+   * - Samples dropped in the workload
+     - 0
+     -
+     - 0
+
+Both measured figures are below the counts. Which steps came out shorter has
+not been traced.
+
 The count assumes that lane words arrive without gaps, as they do in normal
 operation, because the result waits for the next frame mark. It also assumes
 that the matching remote record is already in the queue. When the record is
@@ -369,7 +464,8 @@ credits and step, membership and frame counting, the remote queue and the
 register port, so alignment and frame numbers are kept while stopped. Only
 gates at the root can meet the idle limit, since the tree below a deeper gate
 would keep toggling. The gate's delay comes out of the 3.0 ns planned inside
-the partition.
+the partition. In both levels the gate stands 24 um from the ``core_clk`` pin
+(lane-03, top-04).
 
 Member lanes keep stepping while stopped and keep reading their SRAMs,
 because the frame mark travels in the SRAM word and the top goes on counting
@@ -389,7 +485,35 @@ set again, the loop, the queue and the local table restart empty, each lane
 starts at its next frame mark, and every average restarts.
 
 The standard-cell power of the idle run (``+test=idle``) must be at most 15% of
-the workload run's (``+test=workload``). Neither has been run yet.
+the workload run's (``+test=workload``). On the final netlists of lane-04 and
+top-05 with their parasitics, at the typical corner, the idle run's came to
+28.7% of the workload's (checks-02), so the RTL of commit d6cfc45 misses the
+limit. The root
+gates did close, but 2,563 of the 11,271 clock pins still toggled while idle.
+Most of them were the settings registers of the lanes and the top, the remote
+queue's entries and the elastic buffer's whole word register, which that RTL
+clocks on the free-running branch. Only the word register's mark bit belongs
+there, as described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (checks-02)
+     - Standard cells
+     - Of which clock
+     - SRAMs, not counted
+   * - ``+test=workload``
+     - 92.11 mW
+     - 27.01 mW
+     - 29.51 mW
+   * - ``+test=idle``
+     - 26.42 mW
+     - 9.34 mW
+     - 29.50 mW
+
+The fix is being made in the RTL. The register blocks' clock branches go
+behind root gates, the remote queue's storage is gated, and the word
+register's sample bits are gated. It has not been measured yet.
 
 Resets
 ------
@@ -464,74 +588,101 @@ with ``core_clk`` at its middle.
    :header-rows: 1
 
    * - Item
-     - Figure
+     - Plan
+     - Built (lane-04)
      - Derivation
    * - SRAM area
      - 238,900 um2
+     - 238,900 um2
      - 702.83 x 136.97 + 416.64 x 118.78 + 784.48 x 118.78, from the macro
        abstracts
-   * - Cell area (estimate)
-     - 330,000 um2
-     - About 1,700 scan flops at 65 um2 and 14,300 other cells at about
-       12 um2, plus 15% for the clock tree, hold cells and repair buffers
-   * - Core area at 52%
-     - 1.09 mm2
-     - (238,900 + 330,000) / 0.52 = 1,094,000 um2
+   * - Cell area for sizing
+     - 330,000 um2 (estimate)
+     - 331,200 um2
+     - Plan: about 1,700 scan flops at 65 um2 and 14,300 other cells at
+       about 12 um2, plus 15%. Built: the netlist's 288,040 um2 after the
+       scan swap, plus 15% for the clock tree, hold cells and repair buffers
    * - SRAM row
      - 2,024 um
+     - 2,024 um
      - 1,904 um of macros, a 40 um halo at the west end and two 40 um gaps
-   * - Core
+   * - Outline
      - 2,040 x 535 um
-     - Width set by the row, height by the area (52.1% utilization)
-   * - Logic region density (estimate)
-     - 44%
-     - 330,000 um2 of cells in the 753,000 um2 outside the row and its halos
+     - 2,040 x 548.1 um
+     - Width set by the row, core height by (cells + SRAMs) / 0.52 in whole
+       rows of 3.78 um, 143 rows
+   * - Placed cells without fill
+     -
+     - 21,784 cells, 314,090 um2
+     - After the tree, repair and antenna diodes
+   * - Utilization
+     - 52.1%
+     - 50.4%
+     - Placed cells and SRAMs over the core
 
 The macros stand 40 um apart, so the halos of neighbours overlap into one
-40 um channel, and the history SRAM ends 16 um short of the east edge.
-Utilization counts the macros with the cells. The height is fixed from the
-first full pass at freeze.
+40 um channel, and the history SRAM ends 11 um short of the east edge.
+The flow sizes the height again from each new netlist, which is how the
+outline grew from 535 to 548.1 um. The east pins stand 2.5 um apart along the
+edge, so that the top's wires from them reach its column spread out rather
+than in two bunches (lane-03).
 
 Top
 ~~~
 
 The top stacks the four partitions along its west edge, ``u_lane0`` at the
-north, with 20 um plain channels between them and 20 um margins at the die
-edge. Its own logic fills a column about 300 um wide, 20 um east of the stack.
-The fit and loop sit at the middle of the column, level with the channel
-between ``u_lane1`` and ``u_lane2``. The credit counters and step registers sit
-at the column's west side, about 50 um in, to keep the boundary paths short.
+north, with 20 um channels between them and 20 um margins at the die edge.
+Its own logic fills a column east of the stack, behind a plain 20 um channel.
 The lane ports are on the west edge beside their partition, and everything
 else is on the east edge, with ``core_clk`` at its middle.
+
+The plan's column was 300 um wide, sized for 13,000 cells. With the top's
+logic at about 20,500 cells, the first global routes overflowed by up to
+2,379 tracks, nearly all vertical, in the column (top-03). The column now
+follows the netlist at the plan's 41%, as the partition's height does. The
+channel east of the stack holds no rows, because cells placed there sat right
+where the partitions' east pins enter. Placement chose where the top's logic
+goes inside the column. It put the ``adv_step`` register near the column's
+east side, level with ``u_lane0``, rather than at the west side as planned, and
+the boundary paths still meet (see Boundary paths).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure
-     - Derivation
+     - Plan
+     - Built (top-05)
+     - Derivation of the built figure
+   * - Column
+     - 300 um
+     - 440 um
+     - 350,944 um2 of the top's cells after the scan swap, plus 15%, at 41%
    * - Width
      - 2,380 um
-     - 20 + 2,040 + 20 + 300
+     - 2,520 um
+     - 20 + 2,040 + 20 + 440
    * - Height
      - 2,240 um
-     - 20 + 4 x 535 + 3 x 20 + 20
+     - 2,294.5 um
+     - 20 + 4 x 548.1 + 3 x 20 + 20 = 2,292.4, in whole rows of 3.78 um
    * - Die area
      - 5.33 mm2
-     - 4.37 mm2 of it in the partitions
-   * - Top's own cells (estimate)
-     - 268,000 um2
-     - 13,000 cells at the partition's 20.6 um2 a cell, 41% of the
-       300 x 2,200 um column
+     - 5.78 mm2
+     - 4.47 mm2 of it in the partitions
+   * - Top's own cells
+     - 268,000 um2 (estimate)
+     - 24,837 cells, 387,570 um2
+     - Placed, without fill, about 39% of the column's rows (top-04)
 
-The longest boundary paths are those of ``u_lane0`` and ``u_lane3``. They run
-from the read port's control pins, 333 um from the west end of the elastic
-buffer's pin edge, to the partition's east pin and on to the step logic.
+The plan estimated the longest boundary paths, those of ``u_lane0`` and
+``u_lane3``, on the planned outline. They run from the read port's control
+pins, 333 um from the west end of the elastic buffer's pin edge, to the
+partition's east pin and on to the step logic.
 
 .. list-table::
    :header-rows: 1
 
-   * - Segment of ``adv_ready`` or ``adv_step``, ``u_lane0``
+   * - Segment of ``adv_ready`` or ``adv_step``, ``u_lane0`` (estimate)
      - Length
    * - Read-port control pins east to the partition's east edge
      - 1,670 um
@@ -544,8 +695,8 @@ buffer's pin edge, to the partition's east pin and on to the step logic.
    * - Total
      - 2.7 mm
 
-For ``u_lane1`` and ``u_lane2`` the vertical run in the top is 280 um, and the
-paths are about 2.15 mm.
+For ``u_lane1`` and ``u_lane2`` the estimate of the vertical run in the top is
+280 um, and the paths are about 2.15 mm.
 
 Clock trees
 -----------
@@ -556,78 +707,139 @@ Clock trees
    * - Clock
      - Insertion limit
      - Planned
+     - Built, slow
      - Skew limit
      - Planned
+     - Built
    * - ``core_clk``, top pin to partition pin
      -
      - 1.6 ns
+     - 1.35 to 1.37 ns (top-05)
+     -
      -
      -
    * - ``core_clk``, partition pin to register, root gate included
      -
      - 3.0 ns
+     - 1.88 ns, 0.81 ns fast
      -
      - 0.3 ns
+     - 0.06 ns
+   * - ``core_clk``, top pin to the top's registers
+     -
+     -
+     - 3.04 to 3.20 ns (top-05)
+     -
+     -
+     - 0.16 ns
    * - ``core_clk``, whole
      - 5.1 ns
      - 4.6 ns
+     - 3.30 ns (checks-01)
      - 0.6 ns
      - 0.5 ns
+     - 0.23 ns (checks-01)
    * - ``lane_clkN``
      - 4.6 ns
      - 1.5 ns
+     - 0.47 ns, 0.20 ns fast
      - 0.5 ns
      - 0.3 ns
+     - 0.005 ns
+
+Built figures without a run named come from the sign-off runs of commit
+d6cfc45 at each level, which time with 5% OCV. The whole-tree figures of
+checks-01 take each sink midway between its early and late arrival, over the
+top's 2,990 registers and the 1,988 registers and 3 SRAM clock pins of each
+partition.
 
 The core tree enters each partition at the middle of its east edge and runs a
 balanced trunk west, since the farthest registers are about 2 mm away. Both
-branches start at the pin. The root clock gate sits within 50 um of it, and
-the free-running branch is balanced to the gated one, because data passes
-between them every cycle (the step into the correlator, for instance). The
-top runs its tree from ``core_clk`` at the middle of its east edge and balances
-its own registers and the four partition pins against the partition's
-insertion as given in the partition's timing views. That leaves 0.5 ns of
-insertion and 0.1 ns of skew in hand.
+branches start at the pin. The root clock gate sits 24 um from it, and the
+free-running branch is balanced to the gated one, because data passes between
+them every cycle (the step into the correlator, for instance). The top runs
+its tree from ``core_clk`` at the middle of its east edge and balances its own
+registers and the four partition pins against the partition's insertion as
+given in the partition's timing views. The plan left 0.5 ns of insertion and
+0.1 ns of skew in hand. The built tree leaves 1.8 ns and 0.37 ns.
 
 The lane tree is one balanced tree per partition, with no early branch for
 the capture registers, since such a branch would break the skew limit. It
 reaches the capture registers at the west edge, the SRAM's ``A_CLK`` and the
-lane-side pointer logic, all within about 750 um of the ``lane_clk`` pin.
+lane-side pointer logic. Its 0.005 ns of skew is over the registers. The SRAM's
+``A_CLK`` is reached about 0.16 ns before the latest register (checks-01).
 Because the lane inputs are timed at the pin, their 0.6 ns input hold must
-cover the whole 1.5 ns tree. Each lane input bit gets a delay cell
+cover the whole tree. Each lane input bit gets a delay cell
 (``sg13g2_dlygate4sd3_1``, about 0.7 ns at the slow corner) and hold repair adds
 whatever is still missing. The SRAM's write-port hold is about 1.0 ns in the
 slow library (0.96 to 1.20 ns on ``A_DIN`` over the characterized slews) and is
 met by hold repair on the short paths from the capture and pointer registers.
+At the partition's sign-off, hold is met from ``lane_data`` by +0.84 ns slow
+and +0.67 ns fast, and at the SRAM's write pins by +0.22 ns slow and +0.09 ns
+fast.
 
-Each partition has two 9-bit Gray buses, the write pointer into ``core_clk``
-and the read pointer into ``lane_clk``. The launching registers of a bus and
-the first stage of its synchronizer are placed as compact groups, each group
-on a single clock leaf net, so the bits differ only in their wires. Each bus
-is bounded by a maximum delay of 6.0 ns from launch to capture, and the
-arrival spread of its bits must stay within 1.0 ns. The 6.0 ns keeps a new
-pointer value within one core cycle of the first synchronizer stage, and the
-1.0 ns is far below the 7.5 ns between two pointer changes, so a capture edge
-sees at most one changing bit. The worst spread of all eight buses is
-reported with the results.
+Each partition has three Gray buses, the 9-bit write pointer and the 4-bit
+count of dropped words into ``core_clk``, and the 9-bit read pointer into
+``lane_clk``. Each bus is bounded by a maximum delay of 6.0 ns from launch to
+capture, and the arrival spread of its bits must stay within 1.0 ns. The
+6.0 ns keeps a new pointer value within one core cycle of the first
+synchronizer stage, and the 1.0 ns is far below the 7.5 ns between two pointer
+changes, so a capture edge sees at most one changing bit. The plan placed each
+bus's launching registers and first synchronizer stage as compact groups on
+single leaf nets. The flow does not constrain their placement, and the built
+buses meet both bounds by a wide margin over all 12 buses (checks-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus, worst of the four partitions
+     - Delay, slow / fast
+     - Spread, slow / fast
+   * - Write pointer
+     - 0.855 / 0.337 ns
+     - 0.487 / 0.203 ns
+   * - Count of dropped words
+     - 0.765 / 0.302 ns
+     - 0.452 / 0.184 ns
+   * - Read pointer
+     - 0.863 / 0.334 ns
+     - 0.481 / 0.197 ns
+
+The spread is a bound that includes the derates on both clock trees. The late
+arrivals alone differ by at most 0.07 ns between the bits of a bus.
 
 Power grid
 ----------
 
-Signals route on Metal1 to Metal5 at both levels. The partition's grid has
-Metal1 rails along the rows, horizontal Metal5 straps that also cross the
-SRAMs' vertical Metal4 supply bars, and vertical TopMetal1 straps, which are
-the partition's supply pins. The SRAMs' array supply (``VDDARRAY!``) is joined
-to ``VDD``, so the block has one supply pair. The top's grid is TopMetal1 and
-TopMetal2 over its own logic, and its horizontal TopMetal2 straps run across
-the partitions and drop onto their TopMetal1 pins. Wide TopMetal2 lines keep
-5 um apart where they run side by side for more than 50 um (the kit's
-``TM2.bR``), in the straps and at the die edge alike.
+Signals are routed on Metal2 to Metal5 at both levels. The partition's grid
+has Metal1 rails along the rows and vertical TopMetal1 straps, 4 um wide at a
+pitch of 75.6 um, which are the partition's supply pins. The rails join the
+TopMetal1 straps by via stacks where they cross, so a rail carries its cells'
+current at most about 38 um. Metal5 straps, 1.8 um wide at a pitch of 25.2 um,
+run only over the SRAMs, across their vertical Metal4 supply pins, and join
+TopMetal1 above. The SRAMs' array supply (``VDDARRAY!``) is joined to ``VDD``, so
+the block has one supply pair.
+
+The plan also had Metal5 straps over the logic, each joined to the Metal1
+rail beneath it along its length. Every such strap became a row of via stacks
+from Metal1 to Metal5, a wall every 26 um that no vertical wire on Metal2 or
+Metal4 could cross, and the first global route of the partition overflowed by
+17,085 tracks (lane-02). Without them the same route overflowed by 1 track,
+and the routed partitions since have none.
+
+The top's grid is Metal1 rails, TopMetal1 straps and horizontal TopMetal2
+straps, both 4 um wide at a pitch of 75.6 um, with a pair of TopMetal1 straps
+of its own down the west margin (top-02). The TopMetal2 straps are the block's
+supply pins, and where they cross a partition they join its TopMetal1 pins.
+No TopMetal2 line is wider than 5 um, so the kit's ``TM2.bR`` (5 um between
+lines run side by side for more than 50 um where one is wider than 5 um) does
+not bind inside the block (checks-01).
 
 The drops of the two levels add, so the static limit of 3% per rail is split
 into 1.5% inside the partition, from its TopMetal1 pins, and 1.5% in the top,
 from the top's supply pins to the partition pins. At 1.08 V each share is
-16 mV.
+16 mV. The sign-off runs found 0.048% (0.57 mV) in the partition and 0.051%
+(0.61 mV) in the top, static, with the supplies ideal at the pins.
 
 Scan
 ----
@@ -640,11 +852,33 @@ location after the first global placement, so that chain order follows
 placement. In shift, a 40 ns test clock drives every clock root, ``scan_en``
 and ``test_mode`` are high, ``scan_en`` holds the root clock gates open and the
 reset synchronizers pass the reset pins through. The bits of ``scan_in`` and
-``scan_out`` are assigned in the interface specification (Top ports). A shift
-simulation through every chain checks the stitching.
+``scan_out`` are assigned in the interface specification (Top ports).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length (checks-02)
+   * - Partition, chains 0 and 1
+     - ``core_clk``
+     - 994 each
+   * - Partition, chain 2
+     - ``lane_clk``
+     - 79
+   * - Top, chains 12 and 13
+     - ``core_clk``
+     - 1,495 each
+
+A shift simulation of the final netlists (checks-02) passed through all
+chains, those of the partition alone and all 14 of the top, each giving its
+patterns back after its stitched length.
 
 Targets
 -------
+
+Figures in the last column come from the sign-off runs of commit d6cfc45 at
+both levels unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -652,75 +886,116 @@ Targets
    * - Target
      - Limit
      - Planned
+     - Built or measured
      - Checked by
    * - ``core_clk``
      - 133 MHz, 250 ps setup and 50 ps hold uncertainty, insertion 5.1 ns,
        skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
+     - Setup +0.712 ns in the partition and +0.591 ns in the top, hold
+       +0.055 and +0.083 ns. Insertion 3.30 ns, skew 0.23 ns (checks-01)
      - Sign-off timing and clocks, insertion and skew script over all levels
    * - ``lane_clk0`` to ``lane_clk3``
      - 125 MHz, 250 and 50 ps, insertion 4.6 ns, skew 0.5 ns
      - 1.5 ns, 0.3 ns
+     - Insertion 0.47 ns, skew 0.005 ns
      - As above
    * - Modes
      - Functional, and scan shift at 25 MHz with the test clock at every root
      - ``func`` and ``shift`` constraints
+     - Both modes met at three corners. Shift passed through all chains
+       (checks-02)
      - Sign-off timing, scan shift simulation
    * - Lane inputs
      - Valid at most 4.0 ns and held at least 0.6 ns after ``lane_clk`` at the
        pin
      - Delay cell on each bit
+     - Hold met by +0.67 ns at the fast corner
      - Sign-off timing at slow and fast
    * - Register port and remote stream
      - 3.4 ns input and 3.0 ns output delay
      - Port registers within 300 ps of the mean clock arrival
+     - Met, port registers within 103 ps
      - Sign-off sdc, slack and clocks
    * - Steering word
      - 3.0 ns output delay
      - As above
      - As above
+     - As above
    * - Gray pointer buses
      - 6.0 ns launch to capture, 1.0 ns arrival spread
      - Compact groups on single leaf nets
+     - 0.863 ns, 0.487 ns (checks-01)
      - Sign-off timing, Gray spread script
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
+     - 28.7%, missed (checks-02). The fix is in progress
      - ``+test=idle`` against ``+test=workload``
    * - Lane throughput
      - Two samples per lane cycle without stalls
      - 6% spare read cycles
+     - No sample dropped
      - ``+test=workload``, ``bench_max_dropped_samples``
    * - Lane pins to correlator input
      - 10 core cycles plus the deskew
      - 9.13
+     - 9
      - ``+test=latency``, ``bench_max_lane_latency_cycles``
    * - Fit and loop
      - 100 core cycles per frame
      - 85
+     - 75
      - ``bench_max_fit_cycles``
    * - Last sample to steering word
      - 120 core cycles
      - 105
+     - 94
      - ``bench_max_steer_latency_cycles``
    * - Partitions
-     - Rectangles at 52% utilization, lane pins west, signals on Metal1 to
-       Metal5, grid on Metal5 and TopMetal1
+     - Rectangles at 52% utilization, lane pins west, signals on Metal2 to
+       Metal5, grid on Metal1 and TopMetal1 with Metal5 over the SRAMs
      - 2,040 x 535 um, 52.1%
+     - 2,040 x 548.1 um, 50.4% (lane-04)
      - Floorplan check script
    * - Top
      - Partitions stacked along the west edge, ports east, signals up to
        Metal5, grid on TopMetal1 and TopMetal2, plain channels at most 40 um
      - 2,380 x 2,240 um, 20 um channels
+     - 2,520 x 2,294.5 um, 20 um channels (top-05)
      - Floorplan check script
    * - Static IR drop
      - 3% per rail
      - 1.5% partition and 1.5% top
+     - 0.048% and 0.051%
      - Sign-off ir at each level
 
 ``ttp_lane`` and ``ttp_top`` each have a sign-off configuration. The top's
 testbench tests the partitions where they stand. Our own scripts measure what
 sign-off does not judge: flat timing across the hierarchy (which covers
 ``adv_ready`` and ``adv_step``), insertion and skew over all levels, the Gray
-bus spread, the idle power ratio, scan shift through every chain, clock-pin
-slew, TopMetal2 spacing, and the floorplan and scan targets.
+bus spread, the idle power ratio, scan shift through every chain, TopMetal2
+spacing, and the floorplan and scan targets. No constraint sets a clock-pin
+slew, so sign-off's clocks check holds it to 150 ps at the typical corner
+(worst 63 ps in the partition and 59 ps in the top), and we wrote no script
+for it.
+
+The floorplan check passed on both routed levels (lane-04, top-05). The flat
+timing of checks-01 meets setup by +0.554 ns and meets hold everywhere but on
+the 56 first synchronizer stages from the lane clocks to ``core_clk``. Read
+flat, these crossings lie inside the top's timing, whose constraints were
+written for the partition's views and carry no exception for them. That check
+fails until the top's constraints gain the exception.
+
+The sign-off command judged both runs of commit d6cfc45 as failed, though
+not on slack or layout. The layout, slack, clocks, power, IR, DRC, LVS and
+equivalence checks passed at both levels, as did the top's bench, coverage and
+mutation checks. The partition's run ran only the workload run of the bench,
+so its coverage came to 82.5% of lines and 85.6% of branches against 90%, it
+caught 80% of the mutants against 85%, and it failed on 24 crossings that its
+configuration did not list. The top's run failed its exceptions check on two
+exceptions that match no path, and on the partition's verdict. Neither run
+was recorded. Commits
+04ab0a1 and 0d00619 since list the partition's crossings, run all twelve bench
+runs at the partition and drop the two exceptions, and sign-off has not been
+run again on them.
