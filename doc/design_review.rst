@@ -7,8 +7,15 @@ reported only the faults that they could show with a failing case. The plan
 was then fixed. The changes to the architecture made while the interface
 specification was written got the same review, in the second table. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
-testbench run (by its plusarg) or the timing run that covers it. The status
-column says how far that cover has got.
+testbench run (by its plusarg) or the timing run that covers it. Two faults
+found later by our own runs are in the third table.
+
+The status column is taken from the sign-off runs of commit d6cfc45 at both
+levels, with the bench of commit 896f43f. All twelve bench runs passed in the
+top's sign-off bench check, with the four partitions in place, and again on
+the synthesized and final netlists from four seeds each. The partition's own
+sign-off ran the workload run, which passed too. Bench runs exercise the
+built ``LAGS`` of 4 only.
 
 Review of the plan
 ------------------
@@ -35,7 +42,8 @@ Review of the plan
        Planned at 9.13 core cycles.
      - ``+test=latency``, each lane clock's phase swept in 0.1 ns steps at
        deskew 0, 1, 64 and 192. Flat timing of both boundary paths.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. The bench run passes at 9 cycles, and
+       both paths meet flat with at least +1.586 ns (checks-01)
    * - R2
      - At deskew 0 a lane whose valid drops for 10 lane cycles stays ready
        while steps are in flight, reads up to four unwritten words, and then
@@ -46,7 +54,7 @@ Review of the plan
        this count.
      - ``+test=gaps``, deskew 0 to 4, valid gaps of 1 to 20 lane cycles,
        swept phases, every correlator input sample against the model.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. The bench run passes
    * - R3
      - Clearing ``run`` in the cycle that ``steer_valid`` was set froze it high
        for the whole idle period. A frozen ``rmt_ready`` lost records after a
@@ -59,7 +67,7 @@ Review of the plan
      - ``+test=runstop``, ``run`` cleared at every offset up to 90 cycles
        after a frame's last sample and at random, with a full, bursty remote
        stream.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. The bench run passes
    * - R4
      - A template could be written only while its lane was stopped, but the
        stop gated the template SRAM's clock, so no template could ever be
@@ -71,7 +79,8 @@ Review of the plan
        not performed, and flagged.
      - ``+test=template``, all 256 words of every lane loaded and read back
        while stopped, then correlated. ``+test=idle`` still within 15%.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. Both bench runs pass. The idle power
+       ratio misses 15%, see F1
    * - R5
      - The running sums mixed frames whose largest lag differed. A pulse at
        lag 2.5 with noise averaged to an offset of 0, and the fit gave lag 2
@@ -83,7 +92,7 @@ Review of the plan
      - ``+test=average``, a pulse at lag 2.5 with noise and a pulse drifting
        across a lag boundary, averages of 1 and 256 frames, within 0.05
        sample.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. The bench run passes
    * - R6
      - Edge and dark lanes reached the divider. With ``a = b = c`` it divided
        0 by 0, and an edge frame during acquisition gave offsets of -47 or
@@ -95,7 +104,7 @@ Review of the plan
        loop holds.
      - ``+test=dark``, one lane dark for 10 frames and a pulse starting 4
        samples outside the window.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. The bench run passes
    * - R7
      - With 1,024-sample frames and a 512-sample template, tracking walked
        ``p`` until the window crossed the next frame mark. The window never
@@ -104,8 +113,8 @@ Review of the plan
      - ``p`` is clamped so that the window lies inside the frame, with a
        status bit. The top never waits for a lane that gave no result.
      - ``+test=dark``, a pulse drifting through both ends of the frame,
-       template 512, ``LAGS`` 4, 6 and 8, frames of 1,024 and 65,536 samples.
-     - fixed in the specification; bench run not yet passed
+       template 512, frames of 1,024 and 65,536 samples.
+     - fixed in the specification. The bench run passes
    * - R8
      - A lane reset alone left the write side running with the read pointer
        held, so the buffer overflowed in 2 us and the lane rejoined from
@@ -119,7 +128,7 @@ Review of the plan
      - ``+test=lanereset``, lane 2 reset alone at the minimum length and
        silent for 1, 10, 100 and 1,000 words, the other lanes against the
        model with no overflow.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. The bench run passes
    * - R9
      - Each lane's 512-word register window held the 256-word template, so
        the 512 words of history and the lane's own registers did not fit.
@@ -129,7 +138,7 @@ Review of the plan
        meets the frame's own history access waits for it.
      - ``+test=registers``, every history record and lane register of every
        lane, including a read that meets the frame's history write.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. The bench run passes
    * - R10
      - The lane capture registers on an early 0.8 ns branch, against 2.0 ns
        for the rest of the lane tree, gave 1.2 ns of skew against the 0.5 ns
@@ -140,7 +149,10 @@ Review of the plan
        bit and the SRAM write hold by hold repair.
      - Partition timing at slow and fast with OCV, lane skew and hold on
        ``lane_data`` and the SRAM write pins. The insertion and skew script.
-     - fixed in the specification; timing run not yet passed
+     - fixed in the specification. The partition's sign-off slack and
+       clocks checks pass at slow and fast with 5% OCV. Lane tree 0.47 ns,
+       skew 0.005 ns, hold met by +0.67 ns from ``lane_data`` and +0.09 ns
+       at the SRAM write pins. The script passes (checks-01)
    * - R11
      - The top's outputs were timed from the clock at the pin. With 4.6 ns of
        insertion they seemed to miss the 3.0 ns output delay by 1.1 ns.
@@ -150,7 +162,8 @@ Review of the plan
        inputs are timed at the pin. Port registers stay within 300 ps of
        their mean arrival.
      - The sign-off ``sdc``, ``slack`` and ``clocks`` checks at the top.
-     - no change needed; sign-off run not yet passed
+     - no change needed. The top's ``sdc``, ``slack`` and ``clocks`` checks
+       pass, with outputs met and port registers within 0.10 ns
 
 Review of the interface changes
 -------------------------------
@@ -176,7 +189,8 @@ Review of the interface changes
        done event, or at once when no lane is aligned and the loop is idle.
      - ``+test=runstop`` with the link lost and every frame dark,
        ``+test=idle``.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. Both bench runs pass. The idle power
+       ratio misses 15%, see F1
    * - 2
      - Two steps for one word. At deskew 0 with a lane going silent, in
        cycle 1 ready was high and the step register still low, in cycle 2
@@ -189,7 +203,7 @@ Review of the interface changes
        member has one, and takes the credits in the cycle that it decides.
      - ``+test=gaps``, no read past the write pointer and every correlator
        input sample against the model.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. The bench run passes
    * - 3
      - The next frame's sums replaced a lane's sums. With 1,024-sample
        frames, template 16 and ``LAGS`` 6, lane 0 at ``p`` = 1005 and lane 3 at
@@ -199,9 +213,10 @@ Review of the interface changes
      - Each lane presents its result 16 cycles after its ``adv_frame`` and
        holds it for the next frame. The top latches all lanes' results into
        a holding bank in one cycle.
-     - ``+test=frames``, lanes at ``p`` = 1005 and ``p`` = 10 in 1,024-sample
-       frames, each frame's fit against the model.
-     - fixed in the specification; bench run not yet passed
+     - ``+test=frames``, lane 0 at ``p`` = 994, whose window ends at the
+       frame's end, and lane 3 at ``p`` = 36, near the clamp's lower limit, in
+       1,024-sample frames, each frame's fit against the model.
+     - fixed in the specification. The bench run passes
    * - 4
      - Local and remote times from different frames. With range motion of
        0.2 sample per frame at both ends, the newest remote record, from
@@ -213,7 +228,7 @@ Review of the interface changes
        updates only from a record with the same frame number.
      - ``+test=frames``, both ends moving 0.2 sample per frame, remote
        records late and missing, ``steer_word`` against the model.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. The bench run passes
    * - 5
      - Moving ``p`` without restarting the average. With ``LAGS`` 6, centre 4
        and an average of 256 frames, ``p`` moved every frame while 255 old
@@ -222,9 +237,9 @@ Review of the interface changes
      - serious
      - Every change of ``p`` (tracking, clamp or register write) restarts the
        average, and the next frame chooses the centre lag again.
-     - ``+test=average``, ``LAGS`` 6 and an average of 256 frames, a pulse
-       drifting past the late lag.
-     - fixed in the specification; bench run not yet passed
+     - ``+test=average`` at ``LAGS`` 4, a pulse drifting across a lag
+       boundary, and an average of 256 frames.
+     - fixed in the specification. The bench run passes
    * - 6
      - The plan's boundary had no signal to tell a lane that it had left the
        step, and none to tell the top at once that a lane was in reset. A
@@ -236,4 +251,45 @@ Review of the interface changes
        ``adv_member``. The partition reports ``adv_reset``, and the top takes
        the lane out in the next cycle.
      - ``+test=lanereset``, ``+test=resets``.
-     - fixed in the specification; bench run not yet passed
+     - fixed in the specification. Both bench runs pass
+
+Findings from the runs
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - The idle run's standard-cell power came to 28.7% of the workload's
+       against the limit of 15% (checks-02). The root gates closed, but the
+       settings registers, the remote queue and the elastic buffer's word
+       register were clocked on the free-running branch, and 2,563 clock
+       pins still toggled while idle.
+     - serious
+     - The register blocks' clock branches go behind root gates, the remote
+       queue's storage is gated, and the word register's sample bits are
+       gated.
+     - The idle power check, ``+test=idle`` against ``+test=workload`` on the
+       final netlists with parasitics.
+     - open; fix in progress
+   * - F2
+     - The first global route of the partition overflowed by 17,085 tracks,
+       nearly all vertical on Metal2 and Metal4, with the layers 28% used.
+       Each Metal5 strap over the logic was joined to the Metal1 rail beneath
+       it along its length, which built a wall of via stacks every 26 um
+       that no vertical wire could cross (lane-02).
+     - serious
+     - The logic has no Metal5 straps. Its rails join the TopMetal1 straps
+       directly where they cross, and the SRAMs keep Metal5 straps across
+       their Metal4 supply pins.
+     - Global routing of the partition, and sign-off's grid and ir checks.
+     - fixed in the specification. The route overflowed by 1 track in
+       lane-02 and by none in lane-03 and lane-04. Sign-off's grid and ir
+       checks pass with a drop of 0.048%
