@@ -76,7 +76,7 @@ module ttp_lane #(
   logic [7:0]  deskew;
   logic [9:0]  template_length;
   logic [15:0] predict;
-  logic [15:0] predict_max;
+  logic [15:0] frame_words;
   logic [8:0]  average_count;
   logic [4:0]  sum_shift;
   logic [3:0]  centre;
@@ -86,6 +86,10 @@ module ttp_lane #(
   // clocks
   logic        core_gate_en;
   logic        gated_clk;
+  logic        register_load;
+  logic        register_clk;
+  logic        word_gate_en;
+  logic        word_clk;
   logic        template_clk;
   logic        history_clk;
 
@@ -172,6 +176,7 @@ module ttp_lane #(
 
   ttp_lane_buffer u_buffer (
     .clk           (core_clk),
+    .word_clk      (word_clk),
     .rst_n         (core_rst_n),
     .write_gray    (write_gray),
     .drop_gray     (drop_gray),
@@ -194,7 +199,7 @@ module ttp_lane #(
   );
 
   // fit outputs load 16 cycles after adv_frame
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge word_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       present_delay <= '0;
     end else begin
@@ -203,11 +208,11 @@ module ttp_lane #(
   end
 
   // lane registers
-  ttp_lane_regs #(
-    .LAGS (LAGS)
-  ) u_regs (
+  ttp_lane_regs u_regs (
     .clk                  (core_clk),
+    .register_clk         (register_clk),
     .rst_n                (core_rst_n),
+    .register_load        (register_load),
     .cfg_req              (cfg_req),
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
@@ -223,7 +228,7 @@ module ttp_lane #(
     .deskew               (deskew),
     .template_length      (template_length),
     .predict              (predict),
-    .predict_max          (predict_max),
+    .frame_words          (frame_words),
     .average_count        (average_count),
     .sum_shift            (sum_shift),
     .centre               (centre),
@@ -268,6 +273,29 @@ module ttp_lane #(
     .enable      (core_gate_en),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+  );
+
+  // The register branch runs only in the cycles that load a setting, a request,
+  // read data or the averaging state.
+  ttp_clock_gate u_register_gate (
+    .clk         (core_clk),
+    .enable      (register_load),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  // The word's samples only need loading when the core branch can take them a
+  // cycle later, so this gate opens on the core enable and on its terms one
+  // cycle ahead: ctl_run, which run copies, and the fit-load delay line. The
+  // delay line shares the gate, which opens from each frame mark until it is
+  // empty.
+  assign word_gate_en = core_gate_en | ctl_run | adv_frame | (present_delay != 15'd0);
+
+  ttp_clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (word_gate_en),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
   );
 
   ttp_clock_gate u_template_gate (
@@ -367,7 +395,8 @@ module ttp_lane #(
     .average_count        (average_count),
     .frame_index          (frame_slot),
     .predict              (predict),
-    .predict_max          (predict_max),
+    .frame_words          (frame_words),
+    .template_length      (template_length),
     .history_read         (frame_history_read),
     .history_write        (frame_history_write),
     .history_addr         (frame_history_addr),

@@ -4,8 +4,11 @@
 // reads one word at each adv_step, and the word reaches the correlator input
 // register two cycles later. A lane that is not a member keeps its read
 // pointer DESKEW words behind the write pointer with its read port disabled.
+// Only the frame mark of each word is needed while the correlator is stopped,
+// so the sample bits are loaded on a clock of their own.
 module ttp_lane_buffer (
   input  logic        clk,
+  input  logic        word_clk,
   input  logic        rst_n,
 
   // from the lane clock
@@ -176,7 +179,13 @@ module ttp_lane_buffer (
 
   always_ff @(posedge clk) begin
     if (step_d1) begin
-      word <= read_data[24:0];
+      word[24] <= read_data[24];
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (step_d1) begin
+      word[23:0] <= read_data[23:0];
     end
   end
 

@@ -26,7 +26,8 @@ module ttp_lane_history #(
   input  logic [8:0]            average_count,
   input  logic [7:0]            frame_index,
   input  logic [15:0]           predict,
-  input  logic [15:0]           predict_max,
+  input  logic [15:0]           frame_words,
+  input  logic [9:0]            template_length,
 
   // history SRAM, frame side
   output logic                  history_read,
@@ -112,6 +113,7 @@ module ttp_lane_history #(
   logic [3:0]         centre_final;
   logic               restarts;
   logic               result_ok;
+  logic [15:0]        predict_max;
   logic signed [17:0] predict_low;
   logic signed [17:0] predict_high;
   logic signed [17:0] predict_try;
@@ -272,6 +274,16 @@ module ttp_lane_history #(
         restarts     <= ~record_ok | moves;
         result_ok    <= record_ok & ~edge_seen & ~moves;
       end
+    end
+  end
+
+  // Upper bound of p from the settings of the cycle before. It is only read
+  // at the commit, so it can follow the settings on this branch's clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      predict_max <= '0;
+    end else begin
+      predict_max <= {frame_words[14:0], 1'b0} - 16'(template_length) - 16'(HALF) + 16'd1;
     end
   end
 

@@ -4,12 +4,14 @@
 // HIST_DATA_LO read waits until the frame's own history access is over. The
 // request is ignored for two cycles after each acknowledge, since it may still
 // be high there through the registers on both sides. A rise of run or of
-// membership restarts the average.
-module ttp_lane_regs #(
-  parameter int LAGS = 4
-) (
+// membership restarts the average. The settings, the request fields, the read
+// data and the averaging state sit on a register branch whose clock only runs
+// in the cycles that can load one of them.
+module ttp_lane_regs (
   input  logic        clk,
+  input  logic        register_clk,
   input  logic        rst_n,
+  output logic        register_load,
 
   // register access
   input  logic        cfg_req,
@@ -31,7 +33,7 @@ module ttp_lane_regs #(
   output logic [7:0]  deskew,
   output logic [9:0]  template_length,
   output logic [15:0] predict,
-  output logic [15:0] predict_max,
+  output logic [15:0] frame_words,
   output logic [8:0]  average_count,
   output logic [4:0]  sum_shift,
   output logic [3:0]  centre,
@@ -71,8 +73,6 @@ module ttp_lane_regs #(
   output logic        history_pending
 );
 
-  localparam int HALF = LAGS / 2;
-
   localparam logic [7:0] DESKEW          = 8'h00;
   localparam logic [7:0] TEMPLATE_LENGTH = 8'h01;
   localparam logic [7:0] PREDICT         = 8'h02;
@@ -95,6 +95,7 @@ module ttp_lane_regs #(
   } op_t;
 
   logic        req;
+  logic        request_start;
   logic        write;
   logic [8:0]  addr;
   logic [31:0] wdata;
@@ -109,8 +110,9 @@ module ttp_lane_regs #(
   logic        reg_access;
   logic        reg_write;
   logic [31:0] read_value;
+  logic        respond;
+  logic [31:0] response;
 
-  logic [15:0] frame_words;
   logic [5:0]  status;
   logic [5:0]  status_set;
   logic        clamp_seen;
@@ -126,16 +128,27 @@ module ttp_lane_regs #(
   logic        predict_pending;
   logic        count_pending;
   logic [15:0] frame_index;
+  logic        status_event;
 
   // request registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      req   <= 1'b0;
+      req <= 1'b0;
+    end else begin
+      req <= cfg_req;
+    end
+  end
+
+  // The top holds the fields from the rise of cfg_req until the acknowledge,
+  // so they are taken once, in the first cycle of the request.
+  assign request_start = cfg_req & ~req;
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
       write <= 1'b0;
       addr  <= '0;
       wdata <= '0;
-    end else begin
-      req   <= cfg_req;
+    end else if (request_start) begin
       write <= cfg_write;
       addr  <= cfg_addr;
       wdata <= cfg_wdata;
@@ -180,6 +193,31 @@ module ttp_lane_regs #(
     endcase
   end
 
+  // acknowledge and read data, at most one source a cycle
+  always_comb begin
+    respond  = 1'b0;
+    response = '0;
+    if (take) begin
+      if (is_template) begin
+        respond = write & run;
+      end else if (!is_history_read) begin
+        respond  = 1'b1;
+        response = write ? 32'd0 : read_value;
+      end
+    end
+    if (template_go && (op == OP_TEMPLATE_WRITE)) begin
+      respond = 1'b1;
+    end
+    if (fetch_template) begin
+      respond  = 1'b1;
+      response = template_rdata;
+    end
+    if (fetch_history) begin
+      respond  = 1'b1;
+      response = history_rdata[31:0];
+    end
+  end
+
   // access sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,51 +225,43 @@ module ttp_lane_regs #(
       fetch_template <= 1'b0;
       fetch_history  <= 1'b0;
       cfg_ack        <= 1'b0;
-      cfg_rdata      <= '0;
       ack_d1         <= 1'b0;
       ack_d2         <= 1'b0;
-      history_high   <= '0;
     end else begin
       ack_d1         <= cfg_ack;
       ack_d2         <= ack_d1;
-      cfg_ack        <= 1'b0;
+      cfg_ack        <= respond;
       fetch_template <= 1'b0;
       fetch_history  <= 1'b0;
       if (take) begin
         if (is_template) begin
-          if (write && run) begin
-            cfg_ack   <= 1'b1;
-            cfg_rdata <= '0;
-          end else begin
+          if (!(write && run)) begin
             op <= write ? OP_TEMPLATE_WRITE : OP_TEMPLATE_READ;
           end
         end else if (is_history_read) begin
           op <= OP_HISTORY_READ;
-        end else begin
-          cfg_ack   <= 1'b1;
-          cfg_rdata <= write ? 32'd0 : read_value;
         end
       end
       if (template_go) begin
-        op <= OP_NONE;
-        if (op == OP_TEMPLATE_WRITE) begin
-          cfg_ack   <= 1'b1;
-          cfg_rdata <= '0;
-        end else begin
-          fetch_template <= 1'b1;
-        end
+        op             <= OP_NONE;
+        fetch_template <= (op == OP_TEMPLATE_READ);
       end
       if (history_go) begin
         op            <= OP_NONE;
         fetch_history <= 1'b1;
       end
-      if (fetch_template) begin
-        cfg_ack   <= 1'b1;
-        cfg_rdata <= template_rdata;
+    end
+  end
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata    <= '0;
+      history_high <= '0;
+    end else begin
+      if (respond) begin
+        cfg_rdata <= response;
       end
       if (fetch_history) begin
-        cfg_ack      <= 1'b1;
-        cfg_rdata    <= history_rdata[31:0];
         history_high <= history_rdata[63:32];
       end
     end
@@ -255,7 +285,7 @@ module ttp_lane_regs #(
   assign frame_slot = frame_index[7:0];
 
   // settings, clamped on write
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       deskew          <= 8'd0;
       template_length <= 10'd2;
@@ -289,14 +319,6 @@ module ttp_lane_regs #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      predict_max <= '0;
-    end else begin
-      predict_max <= {frame_words[14:0], 1'b0} - 16'(template_length) - 16'(HALF) + 16'd1;
-    end
-  end
-
   // PREDICT, centre and count
   assign predict_written = reg_write & (addr[7:0] == PREDICT);
   assign average_written = reg_write & (addr[7:0] == AVERAGE_COUNT);
@@ -305,7 +327,7 @@ module ttp_lane_regs #(
   // A PREDICT write from the window's last word up to the frame-end commit
   // wins over the p that the update commits. Any restart of the average in
   // that span also outlasts the commit, so k stays 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       predict         <= 16'd256;
       predict_pending <= 1'b0;
@@ -346,7 +368,7 @@ module ttp_lane_regs #(
   assign status_clear = (reg_write && (addr[7:0] == LANE_STATUS)) ? wdata[5:0] : 6'd0;
   assign overflow_sum = 17'(overflow_count) + 17'(drop_delta);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       status         <= '0;
       overflow_count <= '0;
@@ -355,5 +377,13 @@ module ttp_lane_regs #(
       overflow_count <= overflow_sum[16] ? 16'hffff : overflow_sum[15:0];
     end
   end
+
+  // Register branch clock: a request starting, an access taken or answered,
+  // a restart or frame-end commit, or a status event. Every term is a register
+  // or a short decode of registers, but for cfg_req, which comes straight from
+  // the top's register.
+  assign status_event  = underflow_set | short_set | (drop_delta != 4'd0);
+  assign register_load = request_start | take | (op == OP_TEMPLATE_WRITE) | fetch_template | fetch_history
+                       | restart | commit | status_event;
 
 endmodule
