@@ -42,6 +42,10 @@ module ttp_top (
 
   logic        core_rst_sync_n;
   logic        fit_clk;
+  logic        register_load;
+  logic        register_clk;
+  logic        queue_load;
+  logic        queue_clk;
 
   // lane boundary, lane N in bits N
   logic [3:0]   cfg_req;
@@ -260,7 +264,9 @@ module ttp_top (
   // register port
   ttp_top_regs u_regs (
     .clk                (core_clk),
+    .register_clk       (register_clk),
     .rst_n              (core_rst_sync_n),
+    .register_load      (register_load),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
@@ -329,6 +335,7 @@ module ttp_top (
   // run and stop
   ttp_top_control u_control (
     .clk           (core_clk),
+    .fit_clk       (fit_clk),
     .rst_n         (core_rst_sync_n),
     .run_request   (run_request),
     .frame_step    (frame_step),
@@ -351,7 +358,9 @@ module ttp_top (
   // remote records
   ttp_top_remote u_remote (
     .clk             (core_clk),
+    .queue_clk       (queue_clk),
     .rst_n           (core_rst_sync_n),
+    .queue_load      (queue_load),
     .running         (ctl_run),
     .stop            (stop),
     .rmt_valid       (rmt_valid),
@@ -362,6 +371,21 @@ module ttp_top (
     .head_data       (head_data),
     .accepted_count  (accepted_count),
     .discarded_count (discarded_count)
+  );
+
+  // register and remote queue branches, clocked in the cycles that load them
+  ttp_clock_gate u_register_gate (
+    .clk         (core_clk),
+    .enable      (register_load),
+    .test_enable (scan_en),
+    .gated_clk   (register_clk)
+  );
+
+  ttp_clock_gate u_queue_gate (
+    .clk         (core_clk),
+    .enable      (queue_load),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
   );
 
   // fit and loop branch, clocked only while running or busy

@@ -8,6 +8,7 @@
 // after the step is seen, the cycle in which they appear.
 module ttp_top_control (
   input  logic        clk,
+  input  logic        fit_clk,
   input  logic        rst_n,
 
   input  logic        run_request,
@@ -78,10 +79,12 @@ module ttp_top_control (
 
   // Result capture. A frame step that comes while a capture is still counting
   // is not captured. Frames of under 15 cycles then still reach the fit, and
-  // the loop keeps giving the done events that a stop waits for.
+  // the loop keeps giving the done events that a stop waits for. Every change
+  // here needs running, and the stop clears the count, so the capture registers
+  // sit on the fit and loop clock.
   assign capture_free = (capture_wait[3:1] == 3'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge fit_clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_wait  <= '0;
       capture_frame <= '0;

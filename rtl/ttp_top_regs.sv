@@ -4,10 +4,13 @@
 // top address is served in the next cycle. A lane address raises that lane's
 // cfg_req, which falls in the cycle after the lane's cfg_ack. The acknowledge
 // and read data leave from registers, and a request still high in the
-// acknowledge cycle is not taken again.
+// acknowledge cycle is not taken again. The holding register, the read data
+// and the control registers are clocked only in the cycles that load them.
 module ttp_top_regs (
   input  logic         clk,
+  input  logic         register_clk,
   input  logic         rst_n,
+  output logic         register_load,
 
   // register port
   input  logic         reg_req,
@@ -93,6 +96,7 @@ module ttp_top_regs (
   localparam logic [31:0] BLOCK_ID = 32'h7770_0001;
 
   logic        pending;
+  logic        request_take;
   logic        request_write;
   logic [11:0] request_addr;
   logic [31:0] request_wdata;
@@ -112,19 +116,27 @@ module ttp_top_regs (
   assign lane_acked = ((cfg_req & cfg_ack) != 4'd0);
 
   // request holding register
+  assign request_take = reg_req && !pending && !reg_ack;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pending       <= 1'b0;
+      pending <= 1'b0;
+    end else if (request_take) begin
+      pending <= 1'b1;
+    end else if (top_access || lane_acked) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
       request_write <= 1'b0;
       request_addr  <= '0;
       request_wdata <= '0;
-    end else if (reg_req && !pending && !reg_ack) begin
-      pending       <= 1'b1;
+    end else if (request_take) begin
       request_write <= reg_write;
       request_addr  <= reg_addr;
       request_wdata <= reg_wdata;
-    end else if (top_access || lane_acked) begin
-      pending <= 1'b0;
     end
   end
 
@@ -153,10 +165,16 @@ module ttp_top_regs (
   // acknowledge and read data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      reg_ack   <= 1'b0;
-      reg_rdata <= '0;
+      reg_ack <= 1'b0;
     end else begin
       reg_ack <= top_access || lane_acked;
+    end
+  end
+
+  always_ff @(posedge register_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else begin
       if (top_access) begin
         reg_rdata <= request_write ? 32'd0 : read_value;
       end else if (lane_acked) begin
@@ -174,7 +192,7 @@ module ttp_top_regs (
   assign frame_number_write = write_enable && (offset == ADDR_FRAME_NUMBER);
   assign write_data         = request_wdata[15:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge register_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_request      <= 1'b0;
       lane_enable      <= '0;
@@ -231,6 +249,9 @@ module ttp_top_regs (
       endcase
     end
   end
+
+  // register branch clock: a request taken, or an access answered
+  assign register_load = request_take || top_access || lane_acked;
 
   // read multiplexer
   always_comb begin

@@ -1,7 +1,9 @@
 // Four-entry queue of remote records, head in entry 0
 module ttp_top_remote (
   input  logic        clk,
+  input  logic        queue_clk,
   input  logic        rst_n,
+  output logic        queue_load,
   input  logic        running,
   input  logic        stop,
 
@@ -52,12 +54,19 @@ module ttp_top_remote (
     if (!rst_n) begin
       count     <= '0;
       rmt_ready <= 1'b0;
+    end else begin
+      count     <= count_next;
+      rmt_ready <= (count_next != 3'd4);
+    end
+  end
+
+  // storage
+  always_ff @(posedge queue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int i = 0; i < 4; i++) begin
         entry[i] <= '0;
       end
     end else begin
-      count     <= count_next;
-      rmt_ready <= (count_next != 3'd4);
       for (int i = 0; i < 3; i++) begin
         if (enqueue && write_index == 3'(i)) begin
           entry[i] <= rmt_data;
@@ -78,7 +87,7 @@ module ttp_top_remote (
   assign refused         = transfer && !enqueue;
   assign discarded_count = refused_count + flushed_count;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       accepted_count <= '0;
       refused_count  <= '0;
@@ -95,5 +104,10 @@ module ttp_top_remote (
       end
     end
   end
+
+  // Storage and counters are clocked for a record at the port and while one is
+  // queued. A dequeue and the flush at a stop both need a record queued, and
+  // the loop only takes one while running.
+  assign queue_load = (rmt_valid && rmt_ready) || (running && head_present);
 
 endmodule
