@@ -25,9 +25,9 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# Sign-off groups that need only the sources
+# Sign-off checks that need only the sources, mutants included
 bench-signoff:
-	$(SIGNOFF) run signoff/ttp_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff-ci/ttp_top
+	$(SIGNOFF) run signoff/ttp_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-ci/ttp_top
 
 lock:
 	$(SIGNOFF) lock
