@@ -65,6 +65,7 @@ module ttp_lane #(
   logic [24:0] word;
   logic        underflow_set;
   logic [3:0]  drop_delta;
+  logic        drop_event;
   logic [14:0] present_delay;
 
   // settings and run state
@@ -177,6 +178,8 @@ module ttp_lane #(
   ttp_lane_buffer u_buffer (
     .clk           (core_clk),
     .word_clk      (word_clk),
+    .word_open     (word_gate_en),
+    .status_clk    (register_clk),
     .rst_n         (core_rst_n),
     .write_gray    (write_gray),
     .drop_gray     (drop_gray),
@@ -195,7 +198,8 @@ module ttp_lane #(
     .word_valid    (word_valid),
     .word          (word),
     .underflow_set (underflow_set),
-    .drop_delta    (drop_delta)
+    .drop_delta    (drop_delta),
+    .drop_event    (drop_event)
   );
 
   // fit outputs load 16 cycles after adv_frame
@@ -235,6 +239,7 @@ module ttp_lane #(
     .count                (count),
     .frame_slot           (frame_slot),
     .drop_delta           (drop_delta),
+    .drop_event           (drop_event),
     .underflow_set        (underflow_set),
     .short_set            (short_set),
     .clamp_set            (clamp_set),
@@ -276,7 +281,7 @@ module ttp_lane #(
   );
 
   // The register branch runs only in the cycles that load a setting, a request,
-  // read data or the averaging state.
+  // read data, the averaging state, a status bit or the lost-word count.
   ttp_clock_gate u_register_gate (
     .clk         (core_clk),
     .enable      (register_load),

@@ -5,10 +5,13 @@
 // register two cycles later. A lane that is not a member keeps its read
 // pointer DESKEW words behind the write pointer with its read port disabled.
 // Only the frame mark of each word is needed while the correlator is stopped,
-// so the sample bits are loaded on a clock of their own.
+// so the sample bits are loaded on a clock of their own. The lost-word count
+// runs on the register branch's clock, opened by drop_event.
 module ttp_lane_buffer (
   input  logic        clk,
   input  logic        word_clk,
+  input  logic        word_open,
+  input  logic        status_clk,
   input  logic        rst_n,
 
   // from the lane clock
@@ -37,7 +40,8 @@ module ttp_lane_buffer (
 
   // status
   output logic        underflow_set,
-  output logic [3:0]  drop_delta
+  output logic [3:0]  drop_delta,
+  output logic        drop_event
 );
 
   logic [8:0] write_sync;
@@ -60,6 +64,7 @@ module ttp_lane_buffer (
   logic       step_d2;
   logic [3:0] drop_bin;
   logic [3:0] drop_seen;
+  logic [3:0] drop_now;
 
   function automatic logic [8:0] gray_to_bin9(input logic [8:0] gray);
     logic [8:0] bin;
@@ -183,9 +188,11 @@ module ttp_lane_buffer (
     end
   end
 
+  // The samples are held at zero in front of the registers while their clock
+  // is closed, so the reads while stopped do not toggle their inputs.
   always_ff @(posedge word_clk) begin
     if (step_d1) begin
-      word[23:0] <= read_data[23:0];
+      word[23:0] <= read_data[23:0] & {24{word_open}};
     end
   end
 
@@ -193,13 +200,16 @@ module ttp_lane_buffer (
 
   // Lost words: the count path has one more register than the reset flag,
   // so the jump of the lane counter to zero in a lane reset is never counted.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign drop_now   = gray_to_bin4(drop_sync);
+  assign drop_event = (drop_now != drop_bin) | (drop_bin != drop_seen) | (drop_delta != 4'd0);
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_bin   <= '0;
       drop_seen  <= '0;
       drop_delta <= '0;
     end else begin
-      drop_bin   <= gray_to_bin4(drop_sync);
+      drop_bin   <= drop_now;
       drop_seen  <= drop_bin;
       drop_delta <= lane_down ? 4'd0 : drop_bin - drop_seen;
     end

@@ -42,6 +42,7 @@ module ttp_lane_regs (
 
   // events
   input  logic [3:0]  drop_delta,
+  input  logic        drop_event,
   input  logic        underflow_set,
   input  logic        short_set,
   input  logic        clamp_set,
@@ -382,7 +383,7 @@ module ttp_lane_regs (
   // a restart or frame-end commit, or a status event. Every term is a register
   // or a short decode of registers, but for cfg_req, which comes straight from
   // the top's register.
-  assign status_event  = underflow_set | short_set | (drop_delta != 4'd0);
+  assign status_event  = underflow_set | short_set | drop_event;
   assign register_load = request_start | take | (op == OP_TEMPLATE_WRITE) | fetch_template | fetch_history
                        | restart | commit | status_event;
 

@@ -46,6 +46,8 @@ module ttp_top (
   logic        register_clk;
   logic        queue_load;
   logic        queue_clk;
+  logic        step_load;
+  logic        step_clk;
 
   // lane boundary, lane N in bits N
   logic [3:0]   cfg_req;
@@ -311,7 +313,9 @@ module ttp_top (
   // common step and membership
   ttp_top_step u_step (
     .clk                (core_clk),
+    .event_clk          (step_clk),
     .rst_n              (core_rst_sync_n),
+    .event_load         (step_load),
     .adv_ready          (adv_ready),
     .adv_frame          (adv_frame),
     .adv_reset          (adv_reset),
@@ -373,7 +377,7 @@ module ttp_top (
     .discarded_count (discarded_count)
   );
 
-  // register and remote queue branches, clocked in the cycles that load them
+  // register, remote queue and step event branches, clocked in the cycles that load them
   ttp_clock_gate u_register_gate (
     .clk         (core_clk),
     .enable      (register_load),
@@ -386,6 +390,13 @@ module ttp_top (
     .enable      (queue_load),
     .test_enable (scan_en),
     .gated_clk   (queue_clk)
+  );
+
+  ttp_clock_gate u_step_gate (
+    .clk         (core_clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
   );
 
   // fit and loop branch, clocked only while running or busy

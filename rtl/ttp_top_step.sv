@@ -4,10 +4,14 @@
 // whenever each member holds one, so the members read their elastic buffers
 // in lockstep. The frame marks that return on adv_frame decide the frame step
 // and move lanes between pending and aligned. A lane leaves the step when it
-// is disabled, in reset or without a credit for longer than the timeout.
+// is disabled, in reset or without a credit for longer than the timeout. The
+// timeout counters, the flags and the frame number change only on a missing
+// credit, a mark or a write, so they run on a clock of their own.
 module ttp_top_step (
   input  logic        clk,
+  input  logic        event_clk,
   input  logic        rst_n,
+  output logic        event_load,
 
   // lanes
   input  logic [3:0]  adv_ready,
@@ -41,6 +45,8 @@ module ttp_top_step (
   logic [3:0] has_credit;
   logic       step_next;
   logic [3:0] expired;
+  logic [3:0] missing;
+  logic [3:0] counting;
 
   logic [3:0] marks;
   logic       reference_mark;
@@ -104,9 +110,15 @@ module ttp_top_step (
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credit_seen <= 1'b0;
-        idle_cycles <= '0;
       end else begin
         credit_seen <= has_credit[lane];
+      end
+    end
+
+    always_ff @(posedge event_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        idle_cycles <= '0;
+      end else begin
         if (!adv_member[lane] || credit_seen) begin
           idle_cycles <= '0;
         end else if (!expired[lane]) begin
@@ -115,7 +127,9 @@ module ttp_top_step (
       end
     end
 
-    assign expired[lane] = adv_member[lane] && !credit_seen && (idle_cycles >= step_timeout);
+    assign missing[lane]  = adv_member[lane] && !credit_seen;
+    assign counting[lane] = (idle_cycles != 16'd0);
+    assign expired[lane]  = missing[lane] && (idle_cycles >= step_timeout);
   end
 
   // frame marks, 4 cycles after their step
@@ -169,7 +183,7 @@ module ttp_top_step (
   end
 
   // flags: a set wins over a clear in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_flags <= '0;
     end else if (flags_write) begin
@@ -180,7 +194,7 @@ module ttp_top_step (
   end
 
   // frame number
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_number <= '0;
     end else if (frame_number_write) begin
@@ -195,5 +209,10 @@ module ttp_top_step (
       lane_state[2*i +: 2] = {aligned[i], adv_member[i] && !aligned[i]};
     end
   end
+
+  // Event clock: a member without a credit or a counter to clear, a mark (the
+  // frame step, a disagreement or a stray mark), or a write of the flags or
+  // the frame number.
+  assign event_load = (missing != 4'd0) || (counting != 4'd0) || (marks != 4'd0) || flags_write || frame_number_write;
 
 endmodule
