@@ -122,7 +122,9 @@ module ttp_lane_buffer (
     end
   end
 
+  // pointers in binary, the read pointer being held in Gray code only
   assign write_bin = gray_to_bin9(write_sync);
+  assign read_bin  = gray_to_bin9(read_gray);
 
   // credits
   assign credit_ahead = write_bin - credit_bin;
@@ -142,12 +144,10 @@ module ttp_lane_buffer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_bin   <= '0;
       read_gray  <= '0;
       credit_bin <= '0;
       adv_ready  <= 1'b0;
     end else begin
-      read_bin  <= read_next;
       read_gray <= read_next ^ (read_next >> 1);
       adv_ready <= credit;
       if (lane_down || !member) begin
