@@ -281,10 +281,13 @@ module ttp_lane #(
   );
 
   // The register branch runs only in the cycles that load a setting, a request,
-  // read data, the averaging state, a status bit or the lost-word count.
+  // read data, the averaging state, a status bit or the lost-word count. It
+  // also runs while the core reset is low, so that settings with a reset value
+  // other than zero take it at a clock edge too: a simulator that starts every
+  // register at zero sees no falling reset edge to act on.
   ttp_clock_gate u_register_gate (
     .clk         (core_clk),
-    .enable      (register_load),
+    .enable      (register_load | ~core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (register_clk)
   );

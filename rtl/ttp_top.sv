@@ -377,10 +377,14 @@ module ttp_top (
     .discarded_count (discarded_count)
   );
 
-  // register, remote queue and step event branches, clocked in the cycles that load them
+  // Register, remote queue and step event branches, clocked in the cycles that
+  // load them. The register branch also runs while the core reset is low, so
+  // that settings with a reset value other than zero take it at a clock edge
+  // too: a simulator that starts every register at zero sees no falling reset
+  // edge to act on.
   ttp_clock_gate u_register_gate (
     .clk         (core_clk),
-    .enable      (register_load),
+    .enable      (register_load | ~core_rst_sync_n),
     .test_enable (scan_en),
     .gated_clk   (register_clk)
   );
