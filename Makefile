@@ -10,12 +10,15 @@ include tools/sim.mk
 include tools/eq.mk
 include flow/checks.mk
 include flow/simchecks.mk
+include flow/handoff.mk
 
 .PHONY: help ci signoff bench-signoff early-lane early-top lock clean
 
 help:
 	@echo "make ci          the CI gate (the test command)"
 	@echo "make layout      both levels to GDS, with the partition's views"
+	@echo "make views-top   the top's abstract and Liberty views"
+	@echo "make handoff     every level's views for integration, under build/handoff"
 	@echo "make signoff     every level from a clean build through sign-off"
 
 ci:

@@ -47,7 +47,7 @@ LANE_RESULTS = build/lane/results/ihp-sg13g2/ttp_lane/base
 TOP_RESULTS = build/top/results/ihp-sg13g2/ttp_top/base
 
 .PHONY: synth-lane place-lane cts-lane grt-lane route-lane gds-lane views-lane
-.PHONY: synth-top place-top cts-top grt-top route-top gds-top layout pictures check-floorplan ci-flow
+.PHONY: synth-top place-top cts-top grt-top route-top gds-top views-top layout pictures check-floorplan ci-flow
 
 # Synthesis of the partition
 synth-lane: build/lane/synth/ttp_lane.v
@@ -288,6 +288,30 @@ build/top/final/ttp_top.gds: build/top/stamps/final
 	cp $(TOP_RESULTS)/6_final.def build/top/final/ttp_top.def
 	cp $(TOP_RESULTS)/6_final.gds $@
 	$(call report_both,top,6_final,$(TOP_RESULTS)/6_final.spef,propagated)
+
+# Top views from the final database, by the partition's method. They take the functional constraints
+# as written, less the drivers, because the flow's copy lowers the lane inputs' hold budget for repair
+# alone. Functional mode holds scan_en and test_mode, so these two ports get no arcs.
+TOP_OWN_VIEWS = $(addprefix build/top/views/ttp_top_,slow.lib fast.lib typ.lib)
+
+views-top: build/top/views/ttp_top.lef $(TOP_OWN_VIEWS)
+
+build/top/views/ttp_top.sdc: constraints/ttp_top.func.sdc
+	mkdir -p $(@D)
+	sed '/set_driving_cell/d' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/top/stamps/views: build/top/final/ttp_top.gds build/top/views/ttp_top.sdc $(LANE_VIEWS) FORCE
+	$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef build/top/views/ttp_top.sdc flow/scripts/views.tcl \
+	  $(LANE_VIEWS)
+
+build/top/views/ttp_top_%.lib: build/top/stamps/views
+	DESIGN_NAME=ttp_top CORNER=$* ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+	  SDC=build/top/views/ttp_top.sdc LIBS="$(call top_libs,$*)" LIBERTY=$@ \
+	  $(if $(filter slow,$*),ABSTRACT=build/top/views/ttp_top.lef) \
+	  $(PNR_RUN) flow/scripts/views.tcl > build/top/views/$*.log 2>&1 || (tail -20 build/top/views/$*.log; false)
+
+build/top/views/ttp_top.lef: build/top/views/ttp_top_slow.lib
 
 # Both levels to GDS, with the partition's views
 layout: gds-lane views-lane gds-top

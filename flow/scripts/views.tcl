@@ -1,4 +1,4 @@
-# Timing view of the routed partition at one corner, and its abstract
+# Timing view of a routed level at one corner, and its abstract
 
 foreach lib $::env(LIBS) {
   read_liberty $lib
