@@ -65,6 +65,13 @@ are relative to the project's root.
      - ``ttp_top``
      - ``constraints/ttp_top.func.sdc``, ``constraints/ttp_top.shift.sdc``
      - Clocks and port budgets as below
+   * - LEF abstract and Liberty timing model
+     - ``ttp_top``
+     - ``build/top/views/ttp_top.lef``, ``ttp_top_slow.lib``,
+       ``ttp_top_typ.lib``, ``ttp_top_fast.lib``
+     - Written by ``make views-top`` as the partition's are. ``make handoff``
+       collects every view of both levels, with sign-off's SPEF of each
+       corner, in ``build/handoff``
    * - GDS and DEF
      - ``ttp_lane``
      - ``build/lane/final/ttp_lane.gds``, ``build/lane/final/ttp_lane.def``
@@ -84,9 +91,6 @@ are relative to the project's root.
      - ``6_final.v`` and ``6_final.spef`` in
        ``build/lane/results/ihp-sg13g2/ttp_lane/base/``
      - The SPEF is read once for each instance path
-
-The abstract and the Liberty model of ``ttp_top`` itself, which the chip's
-layout and timing will need, are not written yet.
 
 Pins
 ----
