@@ -40,6 +40,24 @@ module ttp_lane_capture (
   logic [3:0] drop_bin;
   logic [3:0] drop_bin_next;
 
+  function automatic logic [8:0] gray_to_bin9(input logic [8:0] gray);
+    logic [8:0] bin;
+    bin[8] = gray[8];
+    for (int i = 7; i >= 0; i--) begin
+      bin[i] = bin[i+1] ^ gray[i];
+    end
+    return bin;
+  endfunction
+
+  function automatic logic [3:0] gray_to_bin4(input logic [3:0] gray);
+    logic [3:0] bin;
+    bin[3] = gray[3];
+    for (int i = 2; i >= 0; i--) begin
+      bin[i] = bin[i+1] ^ gray[i];
+    end
+    return bin;
+  endfunction
+
   // lane reset
   ttp_reset_sync u_reset_sync (
     .clk       (lane_clk),
@@ -128,23 +146,22 @@ module ttp_lane_capture (
   assign write_addr = write_bin[7:0];
   assign write_data = {7'd0, capture_word};
 
-  // write pointer and lost words
+  // Write pointer and lost words, held in Gray code only. Each is decoded
+  // where it counts rather than kept twice, to save the registers' clock.
+  assign write_bin      = gray_to_bin9(write_gray);
   assign write_bin_next = write_bin + 9'd1;
+  assign drop_bin       = gray_to_bin4(drop_gray);
   assign drop_bin_next  = drop_bin + 4'd1;
 
   always_ff @(posedge lane_clk) begin
     if (pointer_clear) begin
-      write_bin  <= '0;
       write_gray <= '0;
-      drop_bin   <= '0;
       drop_gray  <= '0;
     end else begin
       if (write_en) begin
-        write_bin  <= write_bin_next;
         write_gray <= write_bin_next ^ (write_bin_next >> 1);
       end
       if (capture_valid && full) begin
-        drop_bin  <= drop_bin_next;
         drop_gray <= drop_bin_next ^ (drop_bin_next >> 1);
       end
     end
