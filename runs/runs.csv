@@ -10,3 +10,4 @@ top-04,2026-12-25,bb5e84b,ttp_top,GDS,0.743,0.000,0.080,5,0,387680,24748
 lane-04,2026-12-25,5be3ba2,ttp_lane,GDS and views,0.712,0.000,0.055,0,0,314090,21784
 top-05,2026-12-25,5be3ba2,ttp_top,GDS,0.591,0.000,0.083,2,0,387570,24837
 checks-01,2026-12-25,e5231fd,ttp_top,GDS timed flat with the partitions,0.554,0.000,-2.481,,,,
+power-01,2026-12-25,8ad1f65,ttp_top,GDS with the register branches gated,0.694,0.000,0.073,4,0,387380,24757
