@@ -194,7 +194,7 @@ All ran at commit 8ad1f65 on the layouts of the final ``make layout``.
 
    * - Check
      - Result
-   * - ``make -f tools/sim.mk bench-poppy``, and ``bench-verilator``
+   * - The testbench in the simulator and in Verilator (``tools/sim.mk``)
      - 12 of 12 runs pass in each
    * - ``signoff run signoff/ttp_top.toml --only lock,design,bench,mutants``
      - Passes: lock 2 of 2, design 14 of 14, bench 19 of 19, mutants 27 of 30 caught (90%) and 19 of 20
