@@ -28,9 +28,9 @@ ci:
 signoff:
 	scripts/signoff.sh
 
-# Sign-off checks that need only the sources, mutants included
+# Sign-off checks that need only the sources: coverage and mutants included from RTL freeze on
 bench-signoff:
-	$(SIGNOFF) run signoff/ttp_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-ci/ttp_top
+	$(SIGNOFF) run signoff/ttp_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-ci/ttp_top
 
 lock:
 	$(SIGNOFF) lock
