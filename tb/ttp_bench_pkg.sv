@@ -1481,7 +1481,7 @@ package ttp_bench_pkg;
 
     task test_template();
       setup_t s = varied_setup(512, 512);
-      int lengths [3] = '{512, 511, 100};
+      int lengths [4] = '{512, 511, 100, 5};
       bit [31:0] value;
       s.sum_shift = 12;
       s.noise = 200;
@@ -1498,7 +1498,7 @@ package ttp_bench_pkg;
         for (int i = 0; i < 4; i++) begin
           lane_write(i, L_TEMPLATE_LENGTH, lengths[n]);
           lane_write(i, L_PREDICT, 100 + 40 * i);
-          if (n == 2) lane_write(i, L_SUM_SHIFT, 0);
+          if (n >= 2) lane_write(i, L_SUM_SHIFT, (n == 2) ? 0 : 12);
         end
         start_run();
         for (int f = 0; f < 3; f++) begin
