@@ -1940,6 +1940,57 @@ package ttp_bench_pkg;
       for (int i = 0; i < 4; i++) lane_read_expect(i, L_LANE_STATUS, 0, "after a lane reset", 32'h3);
       read_overflow_counts(total);
       if (total != 0) fail("resets: words lost to overflow");
+
+      // The first window after a core reset starts two samples before its mark, while the lanes' first word
+      // since the reset is that mark, so samples -2 and -1 come from the cleared sample line and must read 0.
+      // The lanes correlate noise up to the reset, so that the line holds other samples before it.
+      for (int i = 0; i < 4; i++) source[i].noise = 300;
+      start_run();
+      wait_frames(1);
+      wait_mid_frame(20, 30);
+      core_reset(16);
+      for (int i = 0; i < 4; i++) begin
+        source[i].pulse_start = -0.5;
+        source[i].pulse_sigma = 1.0;
+        source[i].pulse_drift = 0.0;
+        source[i].noise = 0;
+        load_template(i, 2, 1.0, 12000.0);
+        lane_write(i, L_SUM_SHIFT, 8);
+        lane_write(i, L_PREDICT, 0);
+      end
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      start_run();
+      align_at_mark(4'hF);
+      learn_frame_number();
+      wait_frames(1);
+      wait_mid_frame(20, 30);
+      stop_and_check("first window after a core reset");
+      for (int i = 0; i < 4; i++) check_history(i, "first window after a core reset", 0, 1);
+    endtask
+
+    // Lanes join during a hold that ends on every source's next mark, so the mark is the first word they read.
+    // FRAME_NUMBER is still at its reset value when the first frame step comes.
+    task align_at_mark(bit [3:0] lanes);
+      longint at [4];
+      longint first, last;
+      int hold = 24;
+      wait_mid_frame(60, 120);
+      for (int i = 0; i < 4; i++) begin
+        at[i] = source[i].cycle + 1 + source[i].current_words - source[i].word;
+        source[i].add_hold(at[i], hold);
+        if (i == 0 || at[i] < first) first = at[i];
+        if (i == 0 || at[i] > last) last = at[i];
+      end
+      if (last - first > 2) fail($sformatf("bench: sources reach their marks %0d lane cycles apart", last - first));
+      fn_current = 0;
+      fn_current_frame = source[0].frame;
+      fn_of[source[0].frame] = 0;
+      fn_known = 1;
+      while (source_cycle_min() < last + 12) @(negedge vif.core_clk);
+      reg_write_word(A_ALIGN, {28'd0, lanes});
+      wait_frames(1);
+      wait_mid_frame(60, 40);
+      check_lane_states("after ALIGN at a mark");
     endtask
 
     // --------------------------------------------------------------------------
