@@ -278,7 +278,8 @@ Findings from the runs
        gated.
      - The idle power check, ``+test=idle`` against ``+test=workload`` on the
        final netlists with parasitics.
-     - open; fix in progress
+     - fixed: 14.3% at commit 8ad1f65 (power-01), with the step's counters
+       and the pointers' binary copies also taken off the free-running clock
    * - F2
      - The first global route of the partition overflowed by 17,085 tracks,
        nearly all vertical on Metal2 and Metal4, with the layers 28% used.

@@ -461,17 +461,27 @@ the correlator, peak search, averaging and history control in each lane, and
 the holding bank, divider, multiplier, pairing and loop in the top. The
 free-running branch carries capture, both sides of the elastic buffers, the
 credits and step, membership and frame counting, the remote queue and the
-register port, so alignment and frame numbers are kept while stopped. Only
-gates at the root can meet the idle limit, since the tree below a deeper gate
-would keep toggling. The gate's delay comes out of the 3.0 ns planned inside
-the partition. In both levels the gate stands 24 um from the ``core_clk`` pin
+register port, so alignment and frame numbers are kept while stopped. The
+gate's delay comes out of the 3.0 ns planned inside the partition.
+
+The free-running branch is itself split further, because a register that is
+clocked in every cycle costs about 6 uW plus its share of the tree whether it
+changes or not. The settings, request and read-data registers of each level
+sit on a register branch whose gate opens only in the cycles that load one of
+them. The remote queue's entries open their gate only for a record at the
+port or one queued while running, and the step's timeout counters, flags and
+frame number open theirs on a missing credit, a frame mark or a write. The
+pointers crossing between the clocks are kept in Gray code only, and decoded
+where they are used. The gates' enables meet setup with at least 1.20 ns to
+spare at the slow corner (power-01). In both levels the gate stands 24 um from the ``core_clk`` pin
 (lane-03, top-04).
 
 Member lanes keep stepping while stopped and keep reading their SRAMs,
 because the frame mark travels in the SRAM word and the top goes on counting
 frames and checking alignment. Only the mark bit of the read data register is
-on the free-running branch. Lanes out of the step drain with the read port
-disabled. The SRAMs' own power is not part of the standard-cell ratio.
+on the free-running branch; the sample bits sit behind a gate of their own
+and are held at zero while it is closed. Lanes out of the step drain with the
+read port disabled. The SRAMs' own power is not part of the standard-cell ratio.
 
 A lane closes its gate once ``ctl_run`` is low and the work of a frame that
 has already ended is finished. The top closes its gate once the loop is idle.
@@ -485,15 +495,18 @@ set again, the loop, the queue and the local table restart empty, each lane
 starts at its next frame mark, and every average restarts.
 
 The standard-cell power of the idle run (``+test=idle``) must be at most 15% of
-the workload run's (``+test=workload``). On the final netlists of lane-04 and
-top-05 with their parasitics, at the typical corner, the idle run's came to
-28.7% of the workload's (checks-02), so the RTL of commit d6cfc45 misses the
-limit. The root
-gates did close, but 2,563 of the 11,271 clock pins still toggled while idle.
-Most of them were the settings registers of the lanes and the top, the remote
-queue's entries and the elastic buffer's whole word register, which that RTL
-clocks on the free-running branch. Only the word register's mark bit belongs
-there, as described above.
+the workload run's (``+test=workload``). With the root gates alone, on the
+final netlists of lane-04 and top-05 with their parasitics at the typical
+corner, the ratio came to 28.7% (checks-02): 2,563 of the 11,271 clock pins
+still toggled while idle. With the register branches, the queue and step gates
+and the Gray-only pointers described above, it is 14.3% (power-01, RTL of
+commit 8ad1f65): 11.63 mW idle against 81.46 mW, with 636 clock pins still
+toggling. What remains is the free-running part of the clock trees (about
+5.1 mW), capture on the lane clocks (1.8 mW), the read side of the elastic
+buffers and the step (1.7 mW) and the lane data's input and hold buffers
+(1.5 mW), all of which the function needs while stopped. The ratio moves by
+up to 0.8 points from one layout to the next with the clock trees alone, so
+the margin is thin.
 
 .. list-table::
    :header-rows: 1
