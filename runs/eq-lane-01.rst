@@ -5,7 +5,7 @@ The equivalence checker proved the netlist of the placed ``ttp_lane`` equal to i
 written from the database that detailed placement saves, so it holds the scan flops of the swap, the
 three stitched chains and the buffers and resized cells of placement. The reference is elaborated from
 the RTL of commit 51be0be (``LAGS`` = 4), the same files that synthesis read, and the search is guided by
-synthesis's inner stages. Both targets ran at commit 1a90820 on 4 threads, once on the shared build and
+synthesis's inner stages. Both targets ran at commit 1a90820 on 4 threads, once on the common build folder and
 once from a fresh clone, where synthesis and placement gave the same placed netlist byte for byte.
 
 .. list-table::

@@ -1074,7 +1074,7 @@ package ttp_bench_pkg;
     endtask
 
     // --------------------------------------------------------------------------
-    // helpers of the runs
+    // common steps of the runs
 
     // a remote record for frame g, near the true position seen by lane 0
     function void record_for_frame(int g, longint not_before = 0);

@@ -13,7 +13,7 @@ package ttp_model_pkg;
   localparam int ST_SHORT     = 4;
   localparam int ST_REJECTED  = 5;
 
-  // arithmetic helpers
+  // arithmetic
   function automatic longint sign_extend(longint value, int bits);
     longint mask = (longint'(1) <<< bits) - 1;
     longint v = value & mask;
