@@ -11,5 +11,5 @@ lane-04,2026-12-25,5be3ba2,ttp_lane,GDS and views,0.712,0.000,0.055,0,0,314090,2
 top-05,2026-12-25,5be3ba2,ttp_top,GDS,0.591,0.000,0.083,2,0,387570,24837
 checks-01,2026-12-25,e5231fd,ttp_top,GDS timed flat with the partitions,0.554,0.000,-2.481,,,,
 power-01,2026-12-25,8ad1f65,ttp_top,GDS with the register branches gated,0.694,0.000,0.073,4,0,387380,24757
-signoff-02,2026-12-25,9738fef,ttp_lane,sign-off,0.865,0.000,0.064,0,0,314601,21945
-signoff-02,2026-12-25,9738fef,ttp_top,sign-off,0.694,0.000,0.073,,0,387380,24757
+signoff-02,2026-12-25,2244199,ttp_lane,sign-off,0.865,0.000,0.064,0,0,314601,21945
+signoff-02,2026-12-25,2244199,ttp_top,sign-off,0.694,0.000,0.073,,0,387380,24757
