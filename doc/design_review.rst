@@ -4,18 +4,19 @@ Design review
 Before design work, the block's plan was reviewed by reviewers who had no
 part in it. They worked concrete cases through it, recomputed its budgets, and
 reported only the faults that they could show with a failing case. The plan
-was then fixed. The changes to the architecture made while the interface
-specification was written got the same review, in the second table. Each row
+was then fixed. The second table holds the cases of a second review of the
+plan, each worked the same way, and the one change of the partition boundary
+made while the interface specification was written. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
 testbench run (by its plusarg) or the timing run that covers it. Two faults
 found later by our own runs are in the third table.
 
-The status column is taken from the sign-off runs of commit d6cfc45 at both
-levels, with the bench of commit 896f43f. All twelve bench runs passed in the
-top's sign-off bench check, with the four partitions in place, and again on
-the synthesized and final netlists from four seeds each. The partition's own
-sign-off ran the workload run, which passed too. Bench runs exercise the
-built ``LAGS`` of 4 only.
+The status column was first taken from the sign-off runs of commit d6cfc45,
+and still holds at RTL freeze: in run signoff-02 (RTL of commit 8ad1f65, bench
+of commit 9738fef) all twelve bench runs passed in the sign-off bench check at
+both levels, with the four partitions in place, and again on the synthesized
+and final netlists from four starts each, and both levels gave SIGNOFF PASS.
+Bench runs exercise the built ``LAGS`` of 4 only.
 
 Review of the plan
 ------------------
