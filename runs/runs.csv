@@ -14,3 +14,4 @@ power-01,2026-12-25,8ad1f65,ttp_top,GDS with the register branches gated,0.694,0
 signoff-02,2026-12-25,2244199,ttp_lane,sign-off,0.865,0.000,0.064,0,0,314601,21945
 signoff-02,2026-12-25,2244199,ttp_top,sign-off,0.694,0.000,0.073,,0,387380,24757
 ci-02,2026-12-25,bb920a2,ttp_lane,global placement (CI),,,,,,,
+signoff-03,2026-12-25,8da0f4d,ttp_top,sign-off from a clean clone (make signoff),0.694,0.000,0.073,,0,387380,24757

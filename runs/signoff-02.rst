@@ -94,6 +94,13 @@ requirements ask for where the constraints limit clock-path transition is not ne
 ``set_max_transition``, and sign-off's clocks check holds clock-pin slew to 150 ps at the typical corner
 (54 ps in the partition, 61 ps in the top).
 
-Not run or not checked: the kit's stricter antenna deck on the top's GDS; power at the slow and fast
-corners; ``make signoff`` chained end to end from a clean clone in one go (its steps ran one by one on
-the same build).
+signoff-03 repeated all of it in one go: ``make signoff`` in a fresh clone of commit 8da0f4d rebuilt
+both levels, whose final DEF files were byte-identical to those above, gave SIGNOFF PASS on both levels
+again and passed every own check, 11 steps in 27 minutes on 8 threads.
+
+.. code-block:: text
+
+   signoff: 11 passed, 0 failed
+
+Not run or not checked: the kit's stricter antenna deck on the top's GDS, and power at the slow and
+fast corners.
