@@ -35,3 +35,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 553,536 um2 of cells and SRAMs at 52% of a core 2,030.4 um wide is 139 rows of
+# 3.78 um, so the partition is 2,040 x 532.98 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1088000

@@ -97,3 +97,9 @@ max = 10
 [[goal]]
 figure = "bench_max_dropped_samples"
 max = 0
+
+# Outline at RTL freeze: four 532.98 um partitions stacked with 20 um channels and margins, in whole rows
+# of 3.78 um, and the 440 um logic column beside them make a die of about 2,520 x 2,234 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5650000
