@@ -340,13 +340,13 @@ check-floorplan: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb check-fl
 # The same targets on both routed levels
 .PHONY: check-final
 check-final: build/lane/final/ttp_lane.gds build/top/final/ttp_top.gds
-	scripts/check_floorplan.py partition build/lane/final/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
-	scripts/check_floorplan.py top build/top/final/ttp_top.def flow/top/config.mk $(TOP_LEFS)
+	scripts/check_floorplan.py partition --routed build/lane/final/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
+	scripts/check_floorplan.py top --routed build/top/final/ttp_top.def flow/top/config.mk $(TOP_LEFS)
 
 .PHONY: check-floorplan-bad
 check-floorplan-bad:
 	mkdir -p build/tests
-	scripts/check_floorplan.py partition tests/cases/floorplan_bad/ttp_lane.def tests/cases/floorplan_bad/config.mk \
+	scripts/check_floorplan.py partition --routed tests/cases/floorplan_bad/ttp_lane.def tests/cases/floorplan_bad/config.mk \
 	  $(LANE_LEFS) > build/tests/floorplan_bad.log; test $$? -eq 1
 	grep -o '^[A-Z]*  [^:]*' build/tests/floorplan_bad.log | diff - tests/cases/floorplan_bad/expected.txt
 	scripts/check_floorplan.py partition tests/cases/floorplan_unreadable/ttp_lane.def tests/cases/floorplan_bad/config.mk \

@@ -8,6 +8,7 @@ import sys
 
 PARTITION_UTILIZATION = 0.52
 HALO_UM = 40.0
+ROW_UM = 3.78
 ROOT_GATE_REACH_UM = 50.0
 SRAM_ROW = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"]
 PARTITION_CHAINS = {0: "core_clk", 1: "core_clk", 2: "lane_clk"}
@@ -286,13 +287,20 @@ def placed(design, masters, report):
                  + (f", such as {unplaced[0]}" if unplaced else ""))
 
 
-def utilization(design, masters, core, limit, report):
+def utilization(design, masters, core, target, routed, report):
+    """Cells and macros at the target share of the core within one row: the rows that the target needs for
+    the area found differ from the core's rows by one at most. Before routing, the tree, hold repair and
+    the diodes are still to come, so only the upper side is held there."""
     area = sum(masters[entry["master"]]["size"][0] * masters[entry["master"]]["size"][1]
                for entry in design["components"].values() if not FILL.match(entry["master"]))
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
-    share = area / core_area
-    report.check("utilization", share <= limit, f"{share:.1%} of the core ({area:,.0f} of {core_area:,.0f} um2, cells and macros, "
-                 f"fill left out), limit {limit:.0%}")
+    core_width, core_height = core[2] - core[0], core[3] - core[1]
+    share = area / (core_width * core_height)
+    rows = core_height / ROW_UM
+    needed = area / target / (core_width * ROW_UM)
+    passed = needed - rows <= 1 and (not routed or rows - needed <= 1)
+    side = "both sides held" if routed else "upper side held before routing"
+    report.check("utilization", passed, f"{share:.1%} of the core ({area:,.0f} um2 of cells and macros, fill left out, in "
+                 f"{rows:.0f} rows); {target:.0%} needs {needed:.2f} rows, within one row wanted ({side})")
 
 
 def partition_macros(design, masters, core, report):
@@ -439,6 +447,15 @@ def scan_loads(net_name, design, loads, pins_of, flops):
     return found
 
 
+def has_reset(flop, design, driver, pins_of):
+    """A register has a reset when its RESET_B is driven, by a port or a cell other than a tie cell."""
+    net_name = pins_of[flop].get("RESET_B")
+    source = driver.get(net_name) if net_name else None
+    if source is None:
+        return False
+    return source[0] == "PIN" or not design["components"][source[0]]["master"].startswith("sg13g2_tie")
+
+
 def scan_chains(design, masters, expected, report):
     driver, loads, pins_of = drivers_and_loads(design, masters)
     flops = {name for name, entry in design["components"].items() if entry["master"].startswith("sg13g2_sdf")}
@@ -483,9 +500,11 @@ def scan_chains(design, masters, expected, report):
                 hops += 1
         clocks = collections.Counter(domain[flop] for flop in chain)
         found[bit] = chain
-        report.check(f"chain {bit}", bool(chain) and reaches and set(clocks) == {clock} and ends not in first_stages,
+        reset = ends is not None and has_reset(ends, design, driver, pins_of)
+        report.check(f"chain {bit}", bool(chain) and reaches and set(clocks) == {clock} and ends not in first_stages and reset,
                      f"{len(chain)} flops from {port} to scan_out[{bit}] ({'reached' if reaches else 'not reached'}), clocks {dict(clocks)}, "
-                     f"wanted {clock}; last {unescape(ends or 'none')}{' is a synchronizer first stage' if ends in first_stages else ''}")
+                     f"wanted {clock}; last {unescape(ends or 'none')}{' is a synchronizer first stage' if ends in first_stages else ''}"
+                     f"{'' if reset else ', which has no reset'}")
     left = sorted(flops - seen)
     report.check("chain cover", not left, f"{len(flops) - len(left)} of {len(flops)} scan flops in the {len(expected)} chains"
                  + (f"; not in a chain: {unescape(left[0])}" if left else ""))
@@ -493,10 +512,10 @@ def scan_chains(design, masters, expected, report):
 
 # Levels
 
-def check_partition(design, masters, settings, config, report):
+def check_partition(design, masters, settings, config, routed, report):
     core = [float(value) for value in setting(settings, "CORE_AREA", config, 4)]
     placed(design, masters, report)
-    utilization(design, masters, core, PARTITION_UTILIZATION, report)
+    utilization(design, masters, core, PARTITION_UTILIZATION, routed, report)
     partition_macros(design, masters, core, report)
     pin_sides(design, design["die"], lambda name: name.startswith("lane_"), report)
     root_gates(design, masters, settings, config, report)
@@ -508,7 +527,7 @@ def check_partition(design, masters, settings, config, report):
     scan_chains(design, masters, PARTITION_CHAINS, report)
 
 
-def check_top(design, masters, settings, config, report):
+def check_top(design, masters, settings, config, routed, report):
     placed(design, masters, report)
     lanes = {name: entry for name, entry in design["components"].items() if entry["master"] == "ttp_lane"}
     report.check("partitions", sorted(lanes) == [f"u_lane{n}" for n in range(4)], f"found {sorted(lanes)}")
@@ -556,13 +575,14 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("config", help="the level's flow settings (config.mk)")
     parser.add_argument("lefs", nargs="+", help="LEF files of every master in the DEF")
+    parser.add_argument("--routed", action="store_true", help="the DEF is the routed layout: hold utilization from both sides")
     args = parser.parse_args()
     report = Report()
     try:
         masters = read_lef(args.lefs)
         design = read_def(args.def_file)
         settings = read_settings(args.config)
-        (check_partition if args.level == "partition" else check_top)(design, masters, settings, args.config, report)
+        (check_partition if args.level == "partition" else check_top)(design, masters, settings, args.config, args.routed, report)
     except (Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"ERROR  {args.def_file}: can't be checked: {type(error).__name__}: {error}")
         return 2

@@ -70,6 +70,20 @@ foreach inst [dict keys $root] {
   }
 }
 
+# Registers without a reset: RESET_B held by a tie cell or left open. Such a register holds an unknown
+# value after reset, so it never ends a chain, where scan_out would show it.
+proc ::scan_has_reset {inst} {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [::scan_driver [$pin getNet]]
+  if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    return 0
+  }
+  return [expr {$driver ne "" || [llength [[$pin getNet] getBTerms]] > 0}]
+}
+
 # Chains by clock: SCAN_CHAINS pairs each chain's scan_in and scan_out bit with its clock port.
 set chains {}
 foreach {bit clock} $::env(SCAN_CHAINS) {
@@ -109,11 +123,13 @@ dict for {clock bits} $chains {
       }
     }
 
-    # A synchronizer's first stage must feed its second stage alone, so it never ends a chain, where it
-    # would drive scan_out too: the nearest other flop before it takes the end.
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0 && [dict exists $first_stage [lindex $order $last]]} {incr last -1} {}
+    # A chain ends on a register with reset that is not a synchronizer's first stage: a first stage must
+    # feed its second stage alone, and an unreset register would make scan_out unknown after reset. The
+    # nearest such register before the end takes the end.
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0 && ([dict exists $first_stage [lindex $order $last]]
+        || ![::scan_has_reset [lindex $order $last]])} {incr last -1} {}
     if {$last < 0} {
-      utl::error FLW 912 "Chain $bit holds only synchronizer first stages."
+      utl::error FLW 912 "Chain $bit holds no register with reset other than synchronizer first stages."
     }
     set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN ttp_lane ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2040000 638820 ) ;
-COMPONENTS 13 ;
+COMPONENTS 14 ;
     - u_buffer_sram.u_macro RM_IHPSG13_2P_256x32_c2_bm_bist + FIXED ( 44800 3780 ) FS + HALO 40000 40000 40000 40000 ;
     - u_template.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 787630 3780 ) N + HALO 40000 40000 40000 40000 ;
     - u_history.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 1244270 3780 ) FS ;
@@ -18,6 +18,7 @@ COMPONENTS 13 ;
     - stray sg13g2_buf_1 + PLACED ( 500160 154980 ) N ;
     - scan_out0_buffer sg13g2_buf_1 + PLACED ( 1520160 400680 ) N ;
     - scan_out1_buffer sg13g2_buf_1 + PLACED ( 1610400 400680 ) N ;
+    - reset_tie sg13g2_tiehi + PLACED ( 1530240 400680 ) N ;
 END COMPONENTS
 PINS 10 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL + PORT + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + PLACED ( 2039640 100000 ) W ;
@@ -31,7 +32,7 @@ PINS 10 ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER Metal3 ( -360 -100 ) ( 360 100 ) + PLACED ( 2039640 400000 ) W ;
     - lane_data[0] + NET lane_data[0] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER TopMetal1 ( -360 -100 ) ( 360 100 ) + PLACED ( 360 300000 ) E ;
 END PINS
-NETS 15 ;
+NETS 16 ;
     - core_clk ( PIN core_clk ) ( u_core_gate.u_cell CLK ) ( core_a CLK ) ( core_c CLK ) ( lane_b CLK ) ;
     - gated ( u_core_gate.u_cell GCLK ) ( core_b CLK ) ( u_sync.meta$_DFF_PP0_ CLK ) ;
     - lane_clk ( PIN lane_clk ) ( lane_a CLK ) ;
@@ -47,5 +48,6 @@ NETS 15 ;
     - scan_in[2] ( PIN scan_in[2] ) ( lane_a SCD ) ;
     - qla ( lane_a Q ) ( lane_b SCD ) ;
     - qlb ( lane_b Q ) ( PIN scan_out[2] ) ;
+    - unreset ( reset_tie L_HI ) ( core_b RESET_B ) ;
 END NETS
 END DESIGN
