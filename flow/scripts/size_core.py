@@ -80,7 +80,7 @@ def partition(args):
     core_width = given["width"] - 2 * MARGIN_X_UM
     needed = (cells * (1 + given["margin"]) + macro_area) / given["utilization"]
     rows = math.ceil(needed / core_width / ROW_UM)
-    areas_out(f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.0%} more, and {macro_area:.0f} um2 of macros "
+    areas_out(f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, and {macro_area:.0f} um2 of macros "
               f"at {given['utilization']:.0%} need {rows} rows", given["width"], rows * ROW_UM + 2 * MARGIN_Y_UM)
 
 
@@ -97,7 +97,7 @@ def top(args):
     column = cells * (1 + given["margin"]) / given["utilization"] / (rows * ROW_UM) + MARGIN_X_UM
     column = math.ceil(column / 10) * 10
     areas_out(f"{count} partitions of {width:.2f} x {height:.2f} um with {gap:g} um between them and at the edges, and "
-              f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.0%} more, at {given['utilization']:.0%} "
+              f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, at {given['utilization']:.0%} "
               f"of a column {column:g} um wide", gap + width + gap + column, rows * ROW_UM + 2 * MARGIN_Y_UM)
 
 

@@ -17,12 +17,13 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Floorplan. The height is the four partitions with 20 um between them and at the edges, in whole rows
 # of 3.78 um. The width is 20 um of margin, the partition, a 20 um channel and the column of the top's
-# logic, whose width follows the netlist: its cells after the scan swap, 15% more for the tree, hold and
-# repair, fill 41% of it. flow/scripts/size_core.py writes that die and core into the size file.
+# logic, whose width follows the netlist: its cells after the scan swap, grown by what the tree, hold
+# repair, buffering and diodes added in run signoff-02 (351,236 to 387,380 um2, 10.3%), fill 41% of it.
+# flow/scripts/size_core.py writes that die and core into the size file.
 export FLOORPLAN_PARTITIONS = 4
 export FLOORPLAN_GAP = 20
 export FLOORPLAN_UTILIZATION = 0.41
-export FLOORPLAN_MARGIN = 0.15
+export FLOORPLAN_MARGIN = 0.103
 include build/top/size.mk
 export MAKE_TRACKS = flow/scripts/tracks.tcl
 export FASTROUTE_TCL = flow/scripts/top_fastroute.tcl
