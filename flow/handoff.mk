@@ -32,7 +32,7 @@ $(call extraction_spefs,%): $(HANDOFF)/stamps/extract-%
 	  > $(EXTRACTION)/ttp_$*.log 2>&1 || (tail -20 $(EXTRACTION)/ttp_$*.log; false)
 
 # Plain constraints
-# The committed constraints count port budgets from the clock arrival that a helper of the sign-off
+# The committed constraints count port budgets from the clock arrival that a procedure of the sign-off
 # command measures on the layout. The hand-off gets one SDC for each mode and corner with those arrivals
 # written in as numbers, from the final database and the corner's SPEF. The inputs default to this
 # checkout's layouts and can point at a copy of earlier ones:
@@ -103,7 +103,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 # Bad inputs, on the partition in the functional mode at the slow corner. The generator must stop on a
 # missing layout, on a clock that the layout lacks and on a clock that gives no arrival. The comparison
 # must refuse the constraints with every budget counted from the clock's edge, as they would be with the
-# helper's reference registers left out, and a report that lacks a figure.
+# reference registers of at_mean_arrival left out, and a report that lacks a figure.
 HANDOFF_BAD = $(HANDOFF)/bad
 bad_generator = $(call handoff_session,handoff_sdc.tcl,lane,func,slow,OUT=$(HANDOFF_BAD)/$(1).sdc $(2)) \
   > $(HANDOFF_BAD)/$(1).log 2>&1; test $$? -eq 1 && grep '^handoff_sdc: $(3)' $(HANDOFF_BAD)/$(1).log

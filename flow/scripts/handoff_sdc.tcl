@@ -99,7 +99,7 @@ foreach clock [all_clocks] {
 
 # Second reading
 # The same file runs again in a second interpreter whose SDC commands only print themselves, each under
-# the comment block above its line, with the arrivals measured above in place of the helper.
+# the comment block above its line, with the arrivals measured above in place of at_mean_arrival.
 set lines {}
 set shown {}
 
@@ -187,7 +187,7 @@ proc create_clock {line args} {
   emit $line create_clock {*}$args
 }
 
-# The helper also propagates every clock that has been created.
+# at_mean_arrival also propagates every clock that has been created.
 proc arrival {line clock} {
   set new [lmap name $::created {expr {$name in $::propagated ? [continue] : $name}}]
   if {[llength $new]} {
