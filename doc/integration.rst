@@ -1,96 +1,86 @@
 Integration notes
 =================
 
-dromedary-ttp goes to chip integration as one hard block, ``ttp_top``. It is a
-rectangle of 2,520 by 2,294.5 um that holds four placed copies of the lane
-partition ``ttp_lane``, 12 SRAMs and the top's own logic. It runs on the core
-clock and four recovered lane clocks, and has one supply pair. The figures
-here come from the layouts lane-04 and top-05 and from the sign-off runs of
-both levels, all on the RTL of commit d6cfc45.
+dromedary-ttp goes to chip integration as one hard block, ``ttp_top``. It
+holds four placed copies of the lane partition ``ttp_lane``, each with three
+SRAMs, and the top's own logic. It runs on the core clock and four recovered
+lane clocks, and has one supply pair. The RTL is frozen at commit 8ad1f65.
+
+The layouts of both levels are being rebuilt on the specified outline, so
+every figure that depends on them is marked "to be filled from the release
+layout". Where a figure of the previous signed-off layouts (run signoff-03) is
+given instead, the text says so. Those layouts had a partition 548.1 um high
+and a die of 2,520 by 2,294.5 um.
 
 Layout
 ------
 
-The four partitions, 2,040 by 548.1 um each, are stacked along the west edge
-with ``u_lane0`` at the north, 20 um apart and 20 um from the die edge. The
-top's own logic fills a column about 440 um wide along the east edge, behind a
-plain 20 um channel east of the stack.
+The four partitions are stacked along the west edge with ``u_lane0`` at the
+north, 20 um apart and 20 um from the die edge. The top's own logic fills a
+column along the east edge, behind a plain 20 um channel east of the stack.
+A partition is 2,040 by 532.98 um (139 rows of 3.78 um). The die is
+20 + 2,040 + 20 um plus the column wide, and 20 + 4 x 532.98 + 3 x 20 + 20 =
+2,231.92 um high before it is rounded up to whole rows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Instance
-     - Lower left corner
-   * - ``u_lane0``
-     - 20.0, 1,726.36 um
-   * - ``u_lane1``
-     - 20.0, 1,158.26 um
-   * - ``u_lane2``
-     - 20.0, 590.16 um
-   * - ``u_lane3``
-     - 20.0, 22.06 um
+   * - Item
+     - Value
+   * - Die outline
+     - To be filled from the release layout
+   * - Column width
+     - To be filled from the release layout
+   * - ``u_lane0`` lower left corner
+     - 20.0 um, y to be filled from the release layout
+   * - ``u_lane1`` lower left corner
+     - 20.0 um, y to be filled from the release layout
+   * - ``u_lane2`` lower left corner
+     - 20.0 um, y to be filled from the release layout
+   * - ``u_lane3`` lower left corner
+     - 20.0 um, y to be filled from the release layout
 
 Hand-off views
 --------------
 
-``make layout`` builds the views below from a clean checkout, and none of them
-is kept in the repository. The run records in ``runs/`` go with them. Paths
-are relative to the project's root.
+``make handoff`` collects the views of each level under ``build/handoff/lane``
+and ``build/handoff/top``, with a ``MANIFEST.txt`` that gives every file's size
+and SHA-256. None of them is kept in the repository. The top's files are
+listed below, and the partition's folder holds the same set under its own
+name.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
      - File
      - Notes
    * - GDS
-     - ``ttp_top``
-     - ``build/top/final/ttp_top.gds``
+     - ``ttp_top.gds``
      - Partitions and SRAMs merged in
-   * - DEF
-     - ``ttp_top``
-     - ``build/top/final/ttp_top.def``
-     - Routed and filled
-   * - Netlist (Verilog)
-     - ``ttp_top``
-     - ``build/top/results/ihp-sg13g2/ttp_top/base/6_final.v``
-     - Scan stitched, with the partitions as instances. Synthesis's netlist
-       is ``build/top/synth/ttp_top.v``
-   * - SPEF
-     - ``ttp_top``
-     - ``build/top/results/ihp-sg13g2/ttp_top/base/6_final.spef``
-     - The flow's extraction. Sign-off extracts each corner again
-   * - SDC
-     - ``ttp_top``
-     - ``constraints/ttp_top.func.sdc``, ``constraints/ttp_top.shift.sdc``
-     - Clocks and port budgets as below
-   * - LEF abstract and Liberty timing model
-     - ``ttp_top``
-     - ``build/top/views/ttp_top.lef``, ``ttp_top_slow.lib``,
-       ``ttp_top_typ.lib``, ``ttp_top_fast.lib``
-     - Written by ``make views-top`` as the partition's are. ``make handoff``
-       collects every view of both levels, with sign-off's SPEF of each
-       corner, in ``build/handoff``
-   * - GDS and DEF
-     - ``ttp_lane``
-     - ``build/lane/final/ttp_lane.gds``, ``build/lane/final/ttp_lane.def``
-     - SRAMs merged in
    * - LEF abstract
-     - ``ttp_lane``
-     - ``build/lane/views/ttp_lane.lef``
-     - Read by the top's layout and sign-off
+     - ``ttp_top.lef``
+     - Signal and supply pins, and obstructions
    * - Liberty timing model
-     - ``ttp_lane``
-     - ``build/lane/views/ttp_lane_slow.lib``, ``ttp_lane_typ.lib``,
-       ``ttp_lane_fast.lib``
-     - One corner per file, from the final database with its parasitics and
-       the constraints of ``build/lane/views/ttp_lane.sdc``
-   * - Netlist and SPEF
-     - ``ttp_lane``
-     - ``6_final.v`` and ``6_final.spef`` in
-       ``build/lane/results/ihp-sg13g2/ttp_lane/base/``
-     - The SPEF is read once for each instance path
+     - ``ttp_top_slow.lib``, ``ttp_top_typ.lib``, ``ttp_top_fast.lib``
+     - One corner per file, each written from the final database with that
+       corner's parasitics
+   * - Netlist (Verilog)
+     - ``ttp_top.v``
+     - Scan stitched, with the partitions as instances and without the
+       physical-only cells
+   * - SPEF
+     - ``ttp_top_slow.spef``, ``ttp_top_typ.spef``, ``ttp_top_fast.spef``
+     - Sign-off's extraction of the final layout, one for each corner
+   * - SDC
+     - ``ttp_top.MODE.CORNER.sdc`` for the modes ``func`` and ``shift`` and
+       the corners ``slow``, ``typ`` and ``fast``
+     - Plain SDC with the clock arrivals of that corner written in as numbers
+       (see Port timing)
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C). ``make handoff`` collects the SDC files only after
+``make handoff-sdc-check`` has passed on the same layouts.
 
 Pins
 ----
@@ -105,61 +95,84 @@ Pins
      - ``lane_clkN``, ``lane_rst_nN``, ``lane_dataN[25:0]``
      - 28 per lane, 112
    * - East
-     - ``core_clk`` (at the middle, 1,147.4 um up), ``core_rst_n``, register
-       port, remote stream, steering word, ``scan_en``, ``test_mode``,
-       ``scan_in[13:0]``, ``scan_out[13:0]``
+     - ``core_clk``, ``core_rst_n``, register port, remote stream, steering
+       word, ``scan_en``, ``test_mode``, ``scan_in[13:0]``, ``scan_out[13:0]``
      - 258
    * - Supply
-     - ``VDD`` and ``VSS`` on the horizontal TopMetal2 straps, 4 um wide at a
-       pitch of 75.6 um
-     - 30 and 31
+     - ``VDD`` and ``VSS`` on the horizontal TopMetal2 straps
+     - To be filled from the release layout
 
 Every signal pin is on Metal3. A lane's pins lie within its partition's height,
-10 um in from either end. The block routes its signals on Metal2 to Metal5 and
-its grid on TopMetal1 and TopMetal2, so the chip should route nothing across
-it. What each port carries is given in the interface specification (Top
-ports).
+10 um in from either end. ``core_clk`` is at the middle of the east edge (its
+position is to be filled from the release layout). The block routes its
+signals on Metal2 to Metal5 and its grid on TopMetal1 and TopMetal2, so the
+chip should route nothing across it. What each port carries is given in the
+interface specification (Top ports).
 
 Clocks
 ------
 
 ``core_clk`` is the 133 MHz clock from the terminal's synthesizer. Inside the
-block it reaches every register of the top and of the four partitions. The
-limits are 5.1 ns of insertion and 0.6 ns of skew. At the slow corner the
-built tree reaches the partitions' clock pins at 1.35 to 1.37 ns and the
-top's registers at 3.04 to 3.20 ns (top-05), and over both levels it comes to
-3.30 ns with 0.23 ns of skew (checks-01). The top balances its own registers
-and the four partition clock pins against the partition's insertion from the
-partition's timing views, so the chip sees a single clock pin.
+block it reaches every register of the top and of the four partitions, with
+limits of 5.1 ns of insertion and 0.6 ns of skew. The top balances its own
+registers and the four partition clock pins against the partition's
+insertion, which it takes from the partition's timing views, so the chip sees
+a single clock pin.
 
-The chip's tree must reach ``core_clk`` early by the block's insertion, so that
-the block's port registers are clocked together with the chip's registers
-that talk to them. Until the block's Liberty model carries it, the figure to
-use is the mean arrival at the port registers from the top's sign-off:
+``lane_clk0`` to ``lane_clk3`` are the 125 MHz recovered clocks of the four
+receivers. Their phase is unknown and they are asynchronous to ``core_clk`` and
+to each other. Each goes through a short wire of the top to one balanced tree
+inside its partition (limits 4.6 ns of insertion and 0.5 ns of skew). The
+lane inputs are timed at the pin against their own clock, so each lane's
+clock and data must be routed from the receiver as one group.
+
+The chip's tree should reach each clock pin early by the block's insertion,
+so that the block's port registers are clocked together with the chip's
+registers that talk to them. The table gives the mean arrival at the
+registers from each clock pin, which is also where the block's port budgets
+count from. The figures are from the previous layouts (run handoff-sdc-01 on
+the layouts of signoff-03) and are replaced by those of the release layout
+when it is handed off. For ``core_clk`` the mean is over the top's own
+registers, and the partitions' clock pins are reached earlier by the
+partition's own insertion. For a lane clock it is the arrival at the
+partition's clock pin, midway between early and late, plus the partition's
+mean arrival from that pin.
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Mean arrival at the port registers
-     - Farthest port register from the mean
-   * - slow (1.08 V, 125 C)
-     - 3.22 ns
-     - 0.10 ns
-   * - typical (1.20 V, 25 C)
-     - 2.01 ns
-     - 0.08 ns
-   * - fast (1.32 V, -40 C)
-     - 1.34 ns
-     - 0.08 ns
+   * - Clock pin
+     - Corner
+     - Mean arrival at the registers
+     - Arrival at the partitions' clock pins, early to late
+   * - ``core_clk``
+     - slow
+     - 2.896 ns
+     - 1.119 to 1.257 ns
+   * - ``core_clk``
+     - typical
+     - 1.823 ns
+     - 0.713 to 0.800 ns
+   * - ``core_clk``
+     - fast
+     - 1.242 ns
+     - 0.497 to 0.557 ns
+   * - ``lane_clk0`` to ``lane_clk3``
+     - slow
+     - 0.808 ns
+     - 0.040 to 0.044 ns
+   * - ``lane_clk0`` to ``lane_clk3``
+     - typical
+     - 0.519 ns
+     - 0.026 to 0.029 ns
+   * - ``lane_clk0`` to ``lane_clk3``
+     - fast
+     - 0.360 ns
+     - 0.018 to 0.020 ns
 
-``lane_clk0`` to ``lane_clk3`` are the 125 MHz recovered clocks of the four
-receivers. Their phase is unknown and they are asynchronous to ``core_clk`` and
-to each other. Each goes to one balanced tree inside its partition, of 0.47 ns
-at the slow corner and 0.20 ns at the fast one with 0.005 ns of skew over the
-registers (limit 4.6 ns, skew within 0.5 ns). The lane inputs are timed at the
-pin against their own clock, so each lane's clock and data must be routed
-from the receiver as one group.
+Each hand-off SDC lists the same figures for its corner in its header: the
+mean arrival, the register nearest that mean with its early and late
+arrival, and the arrival at every partition clock pin.
 
 Port timing
 -----------
@@ -181,7 +194,7 @@ Port timing
      - ``core_clk``
      - 3.4 ns
      -
-     - Mean clock arrival at the port registers
+     - Mean clock arrival at the registers
    * - ``reg_ack``, ``reg_rdata``
      - ``core_clk``
      -
@@ -202,19 +215,44 @@ Port timing
      -
      - 3.0 ns
      - As above
-   * - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
-     - test clock, in ``shift``
-     - 10 ns
-     - 10 ns
+   * - ``core_rst_n``, ``scan_en``, ``test_mode``, top's ``scan_in`` and
+       ``scan_out``
+     - ``core_clk``
+     - 3.4 ns
+     - 3.0 ns
      - As above
+   * - ``lane_rst_nN``, lane N's ``scan_in`` and ``scan_out``
+     - ``lane_clkN``
+     - 3.4 ns
+     - 3.0 ns
+     - The clock edge at the pin, since the top has no register on a lane
+       clock
+   * - Every port, in ``shift``
+     - test clock on each root
+     - 10 ns
+     - 10 ns
+     - As in the functional mode
 
 The budgets assume an ``sg13g2_buf_4`` driving every input and a 20 fF load on
 every output. The setup uncertainty is 250 ps and the hold uncertainty 50 ps
-on every clock. Every port of the register port, remote stream and steering
-word goes straight to or from a register, and no path runs combinationally
-from an input to an output. The top's sign-off met all of them at three
-corners in both modes. The worst setup path is an input, ``reg_req`` into the
-register port's holding register, with +0.591 ns at the slow corner.
+on every clock, with 5% derates early and late on cells and wires. Every port
+of the register port, remote stream and steering word goes straight to or
+from a register, and no path runs combinationally from an input to an output.
+
+The hand-off SDC gives each budget from the clock's edge at the port, with the
+mean arrival already added. An input's maximum delay is the budget plus the
+late arrival, for example 3.4 + 3.040 = 6.440 ns for ``reg_req`` at the slow
+corner on the previous layout, and its minimum delay is the early arrival. An
+output's maximum delay is the budget less the early arrival. Sign-off's timer
+also credits an output path with the pessimism of the clock path that its
+launching register shares with the register it counts from, which was 0.047
+to 0.246 ns at the top's outputs at the slow corner. That credit is written
+into each output's delay as well, so the SDC of a corner holds for that
+corner only. On the previous layouts both SDCs gave the same worst setup and
+hold slack within 0.1 ps in every mode and corner, over all paths and port by
+port (run handoff-sdc-01). The worst port path there ran from ``rmt_valid``
+into the remote queue's refusal count, with +0.985 ns of setup slack at the
+slow corner.
 
 Resets
 ------
@@ -234,13 +272,21 @@ Resets
 
 Both may be asserted and released at any time, because the block synchronizes
 the release in every domain. The clocks must run during the reset for at least
-the minimum length. A core reset clears each lane's write side through that
-lane's clock, so a lane whose clock is stopped must get its own reset too.
-Each ``lane_rst_nN`` should be held low while its recovered clock is missing
-or unlocked, and released only after the clock has run for the minimum
-length. A reset of one lane alone leaves the other lanes running without a
-lost sample. What each reset clears is given in the interface specification
-(What a reset clears).
+the minimum length. At power-up the chip should:
+
+#. start ``core_clk`` and hold ``core_rst_n`` and every ``lane_rst_nN`` low,
+#. release ``core_rst_n`` after at least 16 core cycles,
+#. release each ``lane_rst_nN`` once its recovered clock is locked and has
+   run for at least 8 of its cycles with the reset low,
+#. and then configure the block through the register port, which
+   acknowledges no access while the core reset is in effect.
+
+A core reset clears each lane's write side through that lane's clock, so a
+lane whose clock is stopped must get its own reset too. Each ``lane_rst_nN``
+should be held low while its recovered clock is missing or unlocked. A reset
+of one lane alone leaves the other lanes running without a lost sample. What
+each reset clears is given in the interface specification (What a reset
+clears).
 
 Register port
 -------------
@@ -284,56 +330,78 @@ belong to lane N, whose chains 0 and 1 run on ``core_clk`` and chain 2 on
 ``lane_clkN``, and bits 13 and 12 belong to the top's two chains on
 ``core_clk``. In shift, the chip drives a 40 ns (25 MHz) test clock onto
 ``core_clk`` and all four lane clocks and holds ``scan_en`` and ``test_mode``
-high. ``scan_en`` holds the root clock gates open, and ``test_mode`` connects
-the reset pins straight to the registers, so the reset pins must stay high
-while shifting. Only shift is constrained. The SRAMs have no test access, and
-their BIST ports are tied off.
+high. ``scan_en`` holds the root clock gates open. ``test_mode`` connects the
+reset pins straight to the registers past their synchronizers, so the reset
+pins must stay high while shifting. In the functional mode both must be low.
+Only shift is constrained. The SRAMs have no test access, and their BIST ports
+are tied off.
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
      - Clock
-     - Flops (checks-02)
+     - Flops
    * - 3N and 3N+1, lane N
      - ``core_clk``
-     - 994 each
+     - To be filled from the release layout
    * - 3N+2, lane N
      - ``lane_clkN``
-     - 79
+     - To be filled from the release layout
    * - 12 and 13, the top
      - ``core_clk``
-     - 1,495 each
+     - To be filled from the release layout
 
-The lengths follow placement, since the chains are stitched after the first
-global placement, and they change with every new layout. The longest chain
-takes 1,495 shift cycles, 59.8 us at 40 ns. A shift simulation of the final
-netlists passed through all 14 chains (checks-02).
+The chains are stitched by location after the first global placement, so
+their lengths change with every layout. The longest chain sets the shift
+length, at 40 ns a cycle.
 
 Supply and grid
 ---------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, and joins the SRAMs' array
 supply to ``VDD`` inside. Its supply pins are the top's horizontal TopMetal2
-straps. Inside, the top's grid is TopMetal1 and TopMetal2, and each
-partition's is Metal1 rails and TopMetal1 straps, with Metal5 straps over its
-SRAMs alone. The static drop limit of 3% per rail is used up by the block
-itself, 1.5% in each partition and 1.5% in the top, counted from the top's
-supply pins. Sign-off found 0.048% in the partition and 0.051% in the top,
-with the supplies ideal at the pins. The chip's own drop up to those pins must
-come out of the chip's budget.
+straps, 4 um wide at a pitch of 75.6 um for each net, with ``VDD`` and ``VSS``
+alternating 37.8 um apart. They run across the whole block and stop a few
+microns inside the west and east die edges (on the previous layout 4.8 um from
+the east edge, and 4.8 um for ``VDD`` and 4.3 um for ``VSS`` from the west
+edge). The chip's grid joins them on TopMetal2, by
+straps that continue them at the same height and width and overlap their ends
+at the west and east edges, or by straps laid over them. Their heights and
+count are to be filled from the release layout. Inside, the top's grid is
+TopMetal1 and TopMetal2, and each partition's is Metal1 rails and TopMetal1
+straps, with Metal5 straps over its SRAMs alone.
+
+The static drop limit of 3% per rail is used up by the block itself, 1.5% in
+each partition and 1.5% in the top, counted from the top's supply pins. The
+drop of the release layout is to be filled from its sign-off, and the
+previous layouts had 0.051% in the partition and 0.057% in the top
+(signoff-02), with the supplies ideal at the pins. The chip's own drop up to
+those pins must come out of the chip's budget.
 
 The block's TopMetal2 straps are 4 um wide. Where chip TopMetal2 wider than
 5 um runs beside them for more than 50 um, the two must keep 5 um apart (the
 kit's ``TM2.bR``).
 
+What was not checked
+--------------------
+
+* Power was measured at the typical corner only (run power-01). Neither the
+  idle and workload power nor the static drop has been measured at the slow
+  or fast corner.
+* The hand-off SDC files were read only by the project's own timing sessions.
+  No other timer has read them.
+* The equivalence of the hand-off SDC with the sign-off constraints was shown
+  on the previous layouts, and ``make handoff`` has not yet run on the release
+  layout.
+
 What the chip provides
 ----------------------
 
 * A ``core_clk`` tap of the chip's tree that arrives early by the block's
-  insertion (3.22 ns slow, 1.34 ns fast), at 133 MHz.
+  insertion, at 133 MHz (see Clocks for the figures of each corner).
 * Four recovered lane clocks, with each lane's data meeting the valid and hold
-  times at the pin at both corners.
+  times at the pin at every corner.
 * The resets, for at least their minimum lengths with the clocks running, and
   each lane's reset held while its clock is missing.
 * Input drivers at least as strong as ``sg13g2_buf_4`` and output loads within
