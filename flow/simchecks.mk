@@ -173,3 +173,58 @@ check-idle-power-bad: $(POWER)/workload.saif scripts/idle_power.tcl scripts/idle
 	$(call power_ratio,$(POWER)/bad,$(POWER)/workload.pins); test $$status -eq 1
 	grep -qx 'idle_ratio_pct 100.0' $(POWER)/bad/ratio.txt
 	@echo "the idle power check refused the workload's activity given as idle"
+
+# --------------------------------------------------------------------------
+# The idle power check's two runs split by clock branch and by unit. A session on the check's netlists,
+# parasitics and activity writes the power of every instance, and the sums must equal the figures in the
+# check's reports. Each SPLIT_ variable can point at the files of an earlier layout.
+
+SPLIT = $(SIMCHECKS)/split
+SPLIT_POWER = $(POWER)
+SPLIT_LANE_NETLIST = $(SIMCHECKS)/netlist/ttp_lane.v
+SPLIT_TOP_NETLIST = $(SIMCHECKS)/netlist/ttp_top.v
+
+.PHONY: idle-power-split idle-power-split-bad
+.NOTPARALLEL: idle-power-split idle-power-split-bad
+
+$(SPLIT)/session.done: $(SPLIT_POWER)/workload.saif $(SPLIT_POWER)/idle.saif $(SPLIT_LANE_NETLIST) \
+  $(SPLIT_TOP_NETLIST) $(POWER_SPEF_TOP) $(POWER_SPEF_LANE) scripts/idle_power_split.tcl
+	rm -f $@
+	mkdir -p $(@D)
+	LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(call corner_libs,typ)" \
+	  NETLISTS="$(SPLIT_LANE_NETLIST) $(SPLIT_TOP_NETLIST)" SDC=constraints/ttp_top.func.sdc \
+	  TOP_SPEF=$(POWER_SPEF_TOP) LANE_SPEF=$(POWER_SPEF_LANE) REPORTS=$(@D) \
+	  ACTIVITY="workload $(SPLIT_POWER)/workload.saif idle $(SPLIT_POWER)/idle.saif" \
+	  $(OPENROAD) -exit -no_init -threads $(SIM_THREADS) scripts/idle_power_split.tcl > $(@D)/session.log 2>&1 \
+	  || (tail -20 $(@D)/session.log; false)
+	touch $@
+
+# The tables from the session as $(3).txt and $(3).csv: $(1) the check's report folder, $(2) the partition's
+# netlist. The status is left in $status.
+split_tables = scripts/idle_power_split.py $(SPLIT) --check $(1) --lane-netlist $(2) \
+  --top-netlist $(SPLIT_TOP_NETLIST) $(addprefix --liberty ,$(call corner_libs,typ)) --csv $(3).csv > $(3).txt; \
+  status=$$?; cat $(3).txt
+
+idle-power-split: $(SPLIT)/session.done scripts/idle_power_split.py
+	$(call split_tables,$(SPLIT_POWER)/reports,$(SPLIT_LANE_NETLIST),$(SPLIT)/tables); exit $$status
+
+# Two bad inputs must be refused: the partition's netlist with the clock pin of its first clocked cell moved
+# onto the output of a NAND, and the check's reports with the two runs swapped.
+first_nand_output = awk '/^ *sg13g2_nand2_1 / { found = 1 } found && /\.Y\(/ { sub(/.*\.Y\(/, ""); sub(/\).*/, ""); \
+  print; exit }' $(1)
+
+idle-power-split-bad: $(SPLIT)/session.done scripts/idle_power_split.py
+	rm -rf $(SPLIT)/bad
+	mkdir -p $(SPLIT)/bad/swapped
+	net=$$($(call first_nand_output,$(SPLIT_LANE_NETLIST))); \
+	  sed "0,/\.CLK(clknet[^)]*)/s//.CLK($$net)/" $(SPLIT_LANE_NETLIST) > $(SPLIT)/bad/ttp_lane.v
+	! cmp -s $(SPLIT_LANE_NETLIST) $(SPLIT)/bad/ttp_lane.v
+	$(call split_tables,$(SPLIT_POWER)/reports,$(SPLIT)/bad/ttp_lane.v,$(SPLIT)/bad/clock); test $$status -eq 1
+	grep -q 'clock net .* is driven by .*sg13g2_nand2_1' $(SPLIT)/bad/clock.txt
+	for file in json annotation; do \
+	  cp $(SPLIT_POWER)/reports/idle.$$file $(SPLIT)/bad/swapped/workload.$$file; \
+	  cp $(SPLIT_POWER)/reports/workload.$$file $(SPLIT)/bad/swapped/idle.$$file; \
+	done
+	$(call split_tables,$(SPLIT)/bad/swapped,$(SPLIT_LANE_NETLIST),$(SPLIT)/bad/swapped); test $$status -eq 1
+	grep -q "in the check's report" $(SPLIT)/bad/swapped.txt
+	@echo "the power split refused a clock pin on a logic net and the check's runs swapped"
