@@ -223,6 +223,19 @@ class Level:
                     self.branch[instance] = self.root(self.net(instance, pin))
                     self.part[instance] = kind + "s"
 
+        # The SRAMs' clock pins too, since a gate may feed an SRAM alone through a tree of its own. The
+        # BIST clocks are tied off.
+        for instance, kind in self.kinds.items():
+            if kind == "macro":
+                for pin in self.library[self.cells[instance]]["clock_pins"]:
+                    if not self.connections[instance].get(pin):
+                        continue
+                    net = self.net(instance, pin)
+                    source = self.driver.get(net, (None, None))[0]
+                    if source not in (None, "port") and self.cells[source].startswith("sg13g2_tie"):
+                        continue
+                    self.root(net)
+
         # Buffers and inverters on those nets, also where they feed no register; the sinks under each
         below = {}
         for net in list(self.roots):
