@@ -371,9 +371,20 @@ A write to ``PREDICT`` replaces ``p`` at once (as written, unclamped) and
 sets ``k`` to 0. A write of ``PREDICT`` or ``TEMPLATE_LENGTH`` that lands
 within 4 cycles before a window opens may apply to that window or to the
 next one; software that needs a known outcome writes them while the lane is
-stopped or out of the step. A write that comes between a window's end and that frame's
-update wins over the update. A write to ``AVERAGE_COUNT`` also sets ``k`` to
+stopped or out of the step. A write to ``AVERAGE_COUNT`` also sets ``k`` to
 0. Register writes are clamped on the whole 32-bit value.
+
+A write of ``PREDICT`` or ``AVERAGE_COUNT`` that lands after a window's last
+sample, before that frame's update, leaves the update's own arithmetic alone.
+The frame chooses its centre, writes its record, adds to the running sums and
+decides its result with ``k`` and ``AVERAGE_COUNT`` as they stood at its last
+window sample. The write then wins over what the update commits: ``p`` keeps
+the written value and ``k`` is 0 after the update. Such a ``PREDICT`` write
+also keeps that frame's clamp from acting, so the frame does not set the
+``clamp`` bit. For example, with ``k`` at 3 and ``c`` at 1, a ``PREDICT``
+write just after a window whose own sums peak at lag 2 does not make lag 2
+the centre. ``c`` stays 1 unless step 3 moves it, and the next frame chooses
+the centre again at the written ``p``.
 
 The frame gives a result when ``m`` is not an edge lag, ``k`` is at least 1
 after step 2, and step 3 did not restart the average. The lane then presents
