@@ -80,6 +80,8 @@ package ttp_bench_pkg;
     int          fn_of [int];
     longint      local_time_of [int];
     bit [7:0]    flags_model = 0;
+    int          predict_frame [4] = '{default: -1};   // a PREDICT write that the model takes at this frame's mark
+    int          predict_value [4];
 
     // frames at the top
     longint      frame_step_ps [int];      // model's time of the frame step that starts frame g
@@ -213,6 +215,10 @@ package ttp_bench_pkg;
     function void lane_word(int i, lane_entry_t e);
       if (e.w.word == 0) begin
         if (lane_frame[i] >= 0) lane_result[i][lane_frame[i]] = lane_model[i].end_frame();
+        if (e.w.frame == predict_frame[i]) begin
+          lane_model[i].write_predict(predict_value[i]);
+          predict_frame[i] = -1;
+        end
         lane_model[i].start_frame(lanes_running);
         lane_frame[i] = e.w.frame;
       end
@@ -2194,6 +2200,114 @@ package ttp_bench_pkg;
       end
       lane_read_expect(3, L_OVERFLOW_COUNT, 0, "lane 3 held its words");
       for (int i = 0; i < 4; i++) lane_read_expect(i, L_LANE_STATUS, 0, "no underflow", 32'h2);
+
+      predict_after_window();
+      lane_reset_after_losses();
+    endtask
+
+    // A PREDICT write that lands between a window's last word and its frame's update. Lane 0 is alone in the
+    // step, its window ends on the frame's last word, and DESKEW falling from 128 to 0 makes the steps come
+    // in every cycle for about 2,000 cycles. The written p of 12 then puts the next window's only word 8 steps
+    // later, in the cycle of the frame's peak result. The frame's own sum peaks one lag after the centre
+    // that its average holds, so a centre taken from the next frame's k would show.
+    task predict_after_window();
+      setup_t s = default_setup();
+      int g, reads = 0;
+      int last_word = s.frame_words - 1;
+      longint old_ack, new_ack, step_early, step_late, issue;
+      bit [31:0] earlier, value;
+      s.noise = 0;
+      s.template_length[0] = 2;
+      s.deskew[0] = 128;
+      s.predict[0] = 2 * s.frame_words - 2 - HALF_LAGS + 1;
+      s.start[0] = s.predict[0] - 0.8;
+
+      // The next window's read of its oldest record comes in the cycle of this frame's record write and
+      // takes the address, which is the right one only at an AVERAGE_COUNT of 256.
+      s.average_count = 256;
+      bring_up(s, 4'h1);
+
+      // Weight 0 keeps lane 0 out of the fit. When the next window opens before the frame's update, that
+      // frame's fit_position is formed from the written p.
+      reg_write_word(A_WEIGHT, 0);
+      start_run();
+      wait_frames(4);
+
+      // lane 0 reads the frame before, 128 words behind its source
+      while (source[0].word < 20 || source[0].word >= 60) @(negedge vif.core_clk);
+      g = source[0].frame;
+      source[0].pulse_start += 1.0;
+      predict_frame[0] = g + 1;
+      predict_value[0] = 12;
+      reg_idle_percent = 0;
+      lane_write(0, L_DESKEW, 0);
+
+      // frame step of g to within 3 cycles
+      reg_read_word(A_FRAME_NUMBER, earlier);
+      do begin
+        old_ack = reg_ack_cycle;
+        reg_read_word(A_FRAME_NUMBER, value);
+        reads++;
+      end while (value == earlier && reads < 200);
+      new_ack = reg_ack_cycle;
+      step_early = old_ack - 5;
+      step_late = new_ack - 6;
+      if (value[15:0] != 16'(frame_number_of(g)) || step_late - step_early > 2)
+        fail($sformatf("bench: frame step of frame %0d not found (FRAME_NUMBER %0d, acknowledges at %0d and %0d)",
+                       g, value[15:0], old_ack, new_ack));
+
+      // The last word reaches the correlator 2 cycles after its step. A lane write queued in cycle n is
+      // performed in cycle n + 3, so this one lands 2 to 4 cycles after the last word.
+      issue = step_late + last_word + 2 + 2 - 3;
+      while (core_cycle < issue) begin
+        @(posedge vif.core_clk);
+        #(period_ns / 4.0);
+      end
+      reg_access(1'b1, lane_address(0, L_PREDICT), 12, value);
+      note($sformatf("frame %0d: step between cycles %0d and %0d, PREDICT written at cycle %0d", g, step_early,
+                     step_late, issue));
+      reg_idle_percent = 30;
+      wait_cycles(2600);
+      wait_frames(1);
+      if (!lane_result[0].exists(g) || !lane_result[0][g].result || lane_result[0][g].peak_lag == lane_model[0].centre)
+        fail($sformatf("bench: frame %0d of lane 0 did not peak off its centre", g));
+      check_lane(0, "PREDICT after a window");
+      check_history(0, "PREDICT after a window", lane_model[0].frame_index - 2, 2);
+      stop_and_check("PREDICT after a window");
+    endtask
+
+    // A lane reset clears the lane's count of lost words, four bits of Gray code, in one jump, which the core
+    // side must not count. At 8 lost words modulo 16 the jump is a change of bit 3 alone. Lane 3 fills while
+    // lane 0's source holds the step, and once its count is read, its source sends the words that are still
+    // needed, each of which is lost. Nothing reaches lane 3's registers during its reset.
+    task lane_reset_after_losses();
+      bit [31:0] lost;
+      int more;
+      reg_write_word(A_STEP_TIMEOUT, 16'hFFFF);
+      reg_write_word(A_LANE_ENABLE, 32'h9);
+      reg_write_word(A_ALIGN, 32'h8);
+      wait_mid_frame(30, 60);
+      source[0].add_hold(source[0].cycle + 2, 100000);
+      source[3].add_hold(source[3].cycle + 320, 100000);
+      wait_cycles(400);
+      lane_read(3, L_OVERFLOW_COUNT, lost);
+      if (lost == 0) fail("bench: lane 3 lost no word while the step was held");
+      more = (8 - lost) & 15;
+      source[3].hold_left = 0;
+      source[3].add_hold(source[3].cycle + 1 + more, 100000);
+      wait_cycles(40);
+      lane_read(3, L_OVERFLOW_COUNT, lost);
+      if (lost % 16 != 8) fail($sformatf("bench: lane 3 lost %0d words, not 8 modulo 16", lost));
+      lane_write(3, L_LANE_STATUS, 32'h1);
+      lane_read_expect(3, L_LANE_STATUS, 0, "overflow bit cleared before the lane reset", 32'h1);
+      lane_reset(3, 8);
+      wait_cycles(30);
+
+      // The first access opens lane 3's register branch again, so the second read shows any count left behind.
+      lane_read_expect(3, L_OVERFLOW_COUNT, lost, "LANE_OVERFLOW_COUNT after a lane reset");
+      lane_read_expect(3, L_OVERFLOW_COUNT, lost, "LANE_OVERFLOW_COUNT after a lane reset");
+      lane_read_expect(3, L_LANE_STATUS, 0, "overflow bit after a lane reset", 32'h1);
+      note($sformatf("lane 3 reset with %0d words lost", lost));
     endtask
 
     // HIST_DATA_LO reads back to back across the window end that writes the indexed record, starting offset
