@@ -1,7 +1,7 @@
 # Own checks of the routed levels, for what sign-off does not judge, each with a bad input it must refuse
 
-.PHONY: own-checks check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing
-.PHONY: check-flat-timing-bad check-clock-tree-bad check-gray-buses-bad check-tm2-spacing-bad
+.PHONY: own-checks check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing check-antenna
+.PHONY: check-flat-timing-bad check-clock-tree-bad check-gray-buses-bad check-tm2-spacing-bad check-antenna-bad
 
 CHECKS = build/checks
 CHECK_TIMEOUT = 900
@@ -42,7 +42,7 @@ flat_sessions = mkdir -p $(CHECKS)/$(2); status=0; \
 
 # All of them, each run to its end whatever the others give
 own-checks:
-	status=0; for check in check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing; do \
+	status=0; for check in check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing check-antenna; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
 # Flat timing: setup and hold in both modes at both corners, with the boundary paths of every partition
@@ -71,6 +71,19 @@ check-tm2-spacing: check-tm2-spacing-bad
 	$(tm2_check) --none-expected build/lane/final/ttp_lane.gds > $(CHECKS)/tm2_spacing/ttp_lane.log; code=$$?; \
 	cat $(CHECKS)/tm2_spacing/ttp_lane.log; test $$code -le $$status || status=$$code; \
 	exit $$status
+
+# Antenna ratios of the top's merged GDS by a stricter copy of the kit's deck, which counts a diffusion
+# only from the metal that joins it. ANTENNA_GDS=file checks another top layout, such as an older one.
+ANTENNA = build/antenna
+ANTENNA_GDS ?= build/top/final/ttp_top.gds
+ANTENNA_TIMEOUT = 7200
+antenna_check = scripts/check_antenna.py --deck $(KLAYOUT_TECH)/drc/rule_decks/antenna.drc --threads 4 \
+  --timeout $(ANTENNA_TIMEOUT)
+
+check-antenna: check-antenna-bad
+	mkdir -p $(ANTENNA)/ttp_top
+	$(antenna_check) --top ttp_top --work $(ANTENNA)/ttp_top $(ANTENNA_GDS) > $(ANTENNA)/ttp_top/check.txt; \
+	code=$$?; cat $(ANTENNA)/ttp_top/check.txt; exit $$code
 
 # Bad inputs: each timing check must refuse a copy of the parasitics with one net made slow, and must
 # stop on a missing file, in the functional mode at the slow corner.
@@ -123,3 +136,22 @@ check-tm2-spacing-bad:
 	grep '^FAIL' $(BAD)/tm2_bad.log | diff - tests/cases/tm2_bad/expected.txt
 	$(tm2_check) tests/cases/tm2_bad/expected.txt > $(BAD)/tm2_unreadable.log; test $$? -eq 2
 	@echo "check_tm2_spacing.py refused both bad inputs"
+
+# Five gates on long wires, three of which break the rules, one only because its diode joins above the
+# wire; then a file that is no GDS, and the case's report with a section renamed
+ANTENNA_BAD = $(ANTENNA)/bad
+
+check-antenna-bad:
+	mkdir -p $(ANTENNA_BAD)
+	$(KLAYOUT_PYTHON) tests/cases/antenna_bad/make_case.py $(KLAYOUT_TECH)/sg13g2.lyp $(ANTENNA_BAD)/antenna_bad.gds
+	$(antenna_check) --top antenna_bad --work $(ANTENNA_BAD)/case $(ANTENNA_BAD)/antenna_bad.gds \
+	  > $(ANTENNA_BAD)/case.txt; test $$? -eq 1
+	grep -E '^(FAIL|Markers)' $(ANTENNA_BAD)/case.txt | diff - tests/cases/antenna_bad/expected.txt
+	$(antenna_check) --top antenna_bad --work $(ANTENNA_BAD)/unreadable tests/cases/antenna_bad/expected.txt \
+	  > $(ANTENNA_BAD)/unreadable.txt; test $$? -eq 2
+	grep "^ERROR .*Stream has unknown format" $(ANTENNA_BAD)/unreadable.txt
+	sed 's|<name>Ant.g</name>|<name>Ant.g_renamed</name>|' $(ANTENNA_BAD)/case/antenna_bad.lyrdb > $(ANTENNA_BAD)/no_section.lyrdb
+	$(antenna_check) --top antenna_bad --work $(ANTENNA_BAD)/case --from-report $(ANTENNA_BAD)/no_section.lyrdb \
+	  $(ANTENNA_BAD)/antenna_bad.gds > $(ANTENNA_BAD)/no_section.txt; test $$? -eq 2
+	grep "^ERROR .*no section for Ant.g$$" $(ANTENNA_BAD)/no_section.txt
+	@echo "check_antenna.py refused three bad gates, a file that is no GDS and a report without Ant.g"
