@@ -14,6 +14,7 @@ steps=(
   "clock-tree:make check-clock-tree"
   "gray-buses:make check-gray-buses"
   "tm2-spacing:make check-tm2-spacing"
+  "antenna:make check-antenna"
   "scan-shift:make check-scan check-scan-bad"
   "unknown-outputs:make check-x check-x-bad"
   "idle-power:make check-idle-power check-idle-power-bad"
