@@ -295,3 +295,52 @@ Findings from the runs
      - fixed in the specification. The route overflowed by 1 track in
        lane-02 and by none in lane-03 and lane-04. Sign-off's grid and ir
        checks pass with a drop of 0.048%
+   * - F3
+     - The partition came to 50.4% of its core where the specification asks
+       for 52%. The flow sized the core from the scan netlist plus a flat
+       15%, while the routed layout grew only 9.2% (signoff-03).
+     - minor
+     - The core is sized from the growth measured in signoff-02 (9.2% for
+       the partition, 10.3% for the top), and the floorplan check holds the
+       routed utilization within one row of 52% from both sides.
+     - The floorplan check on the routed partition, and sign-off's goal on
+       die area at both levels.
+     - fixed: 51.9% in 139 rows, 2,040 x 532.98 um (signoff-04)
+   * - F4
+     - The scan stitcher could end a chain on a register without reset, so
+       ``scan_out`` would be unknown after reset in gate simulation whenever
+       a layout ordered such a register last. Trial layouts did.
+     - minor
+     - The stitcher ends every chain on a register whose ``RESET_B`` is
+       driven by logic, never on a tied or open one and never on a
+       synchronizer's first stage. The floorplan check refuses a chain that
+       ends otherwise, and its bad input has such a chain.
+     - The floorplan and scan check, the unknown-output check on the final
+       netlists.
+     - fixed (signoff-04: all 17 chains end on reset registers)
+   * - F5
+     - The partition's abstract carries no antenna areas, so sign-off's
+       antenna check and the kit's standard deck can pass a net that
+       crosses a partition edge and breaks the antenna rule in the merged
+       GDS. The kit's deck also counts a driver that only a higher metal
+       joins as protection.
+     - serious
+     - The top places a diode beside every partition input and beside every
+       top gate that a partition drives. A stricter copy of the kit's deck
+       runs on the top's merged GDS in ``make signoff``. With the diodes
+       taken out of a copy of the top, it fails 148 gate areas in 73 cells
+       (ratios 203 to 338), where the kit's deck fails 24.
+     - The antenna check on the top's merged GDS (``make check-antenna``).
+     - fixed: no gate over the ratio of 200 on the previous layout
+   * - F6
+     - The committed constraints source a procedure of the sign-off command
+       for the mean clock arrival, so the hand-off SDC could not be read by
+       the integrator's timing tool.
+     - serious
+     - ``make handoff`` writes plain SDC for each level, mode and corner,
+       with the arrivals and each output's removed clock pessimism as
+       numbers from the final layout. The committed constraints stay for
+       sign-off.
+     - ``make handoff-sdc-check``: the same worst setup and hold slack as
+       the sign-off SDC within 5 ps, per mode and corner.
+     - fixed (handoff-sdc-01)

@@ -13,9 +13,11 @@ timebase synthesizer.
 
 What is seen at the ports and registers, with the arithmetic of every result,
 is given in the interface specification, and this page does not repeat it.
-Both levels have been taken to GDS and through the sign-off command on the RTL
-of commit d6cfc45, the partition as lane-04 and the top as top-05. Figures
-below name the run that made them. The plan's figures are kept beside them
+Both levels have been taken to GDS and through the sign-off command at the
+specified outline in run signoff-04 (layouts of commit 30e1069, RTL of commit
+8ad1f65). Figures below name the run that made them, and those of earlier
+runs (lane-04, top-05, checks-01 on the RTL of commit d6cfc45) are kept where
+they explain a decision. The plan's figures are kept beside them
 where the comparison matters, and those that rested on cell estimates are
 marked as estimates.
 
@@ -501,7 +503,9 @@ corner, the ratio came to 28.7% (checks-02): 2,563 of the 11,271 clock pins
 still toggled while idle. With the register branches, the queue and step gates
 and the Gray-only pointers described above, it is 14.3% (power-01, RTL of
 commit 8ad1f65): 11.63 mW idle against 81.46 mW, with 636 clock pins still
-toggling. What remains is the free-running part of the clock trees (about
+toggling. On the layouts at the specified outline it is 14.0% (signoff-04:
+11.58 mW against 82.65 mW), and power-02 splits it by clock branch and unit.
+What remains is the free-running part of the clock trees (about
 5.1 mW), capture on the lane clocks (1.8 mW), the read side of the elastic
 buffers and the step (1.7 mW) and the lane data's input and hold buffers
 (1.5 mW), all of which the function needs while stopped. The ratio moves by
@@ -602,7 +606,7 @@ with ``core_clk`` at its middle.
 
    * - Item
      - Plan
-     - Built (lane-04)
+     - Built (signoff-04)
      - Derivation
    * - SRAM area
      - 238,900 um2
@@ -611,32 +615,37 @@ with ``core_clk`` at its middle.
        abstracts
    * - Cell area for sizing
      - 330,000 um2 (estimate)
-     - 331,200 um2
+     - 314,576 um2
      - Plan: about 1,700 scan flops at 65 um2 and 14,300 other cells at
-       about 12 um2, plus 15%. Built: the netlist's 288,040 um2 after the
-       scan swap, plus 15% for the clock tree, hold cells and repair buffers
+       about 12 um2, plus 15%. Built: the netlist's 288,073 um2 after the
+       scan swap, plus 9.2% for the clock tree, hold cells, repair buffers
+       and diodes, the growth from netlist to routed layout in signoff-02
+       (288,073 to 314,601 um2)
    * - SRAM row
      - 2,024 um
      - 2,024 um
      - 1,904 um of macros, a 40 um halo at the west end and two 40 um gaps
    * - Outline
      - 2,040 x 535 um
-     - 2,040 x 548.1 um
-     - Width set by the row, core height by (cells + SRAMs) / 0.52 in whole
-       rows of 3.78 um, 143 rows
+     - 2,040 x 532.98 um
+     - Width set by the row. Core height (314,576 + 238,936) / 0.52 =
+       1,064,446 um2 over the 2,030.4 um core is 138.7 rows of 3.78 um, so
+       139 rows, plus a row of margin at each edge
    * - Placed cells without fill
      -
-     - 21,784 cells, 314,090 um2
+     - 21,981 cells, 314,726 um2
      - After the tree, repair and antenna diodes
    * - Utilization
      - 52.1%
-     - 50.4%
-     - Placed cells and SRAMs over the core
+     - 51.9%
+     - Placed cells and SRAMs over the core, held within one row of 52% by
+       the floorplan check
 
 The macros stand 40 um apart, so the halos of neighbours overlap into one
 40 um channel, and the history SRAM ends 11 um short of the east edge.
-The flow sizes the height again from each new netlist, which is how the
-outline grew from 535 to 548.1 um. The east pins stand 2.5 um apart along the
+The flow sizes the height again from each new netlist. With a flat 15% for
+growth, the outline came to 548.1 um and 50.4% (signoff-03), because the
+routed layout grew less than that. The east pins stand 2.5 um apart along the
 edge, so that the top's wires from them reach its column spread out rather
 than in two bunches (lane-03).
 
@@ -664,28 +673,29 @@ the boundary paths still meet (see Boundary paths).
 
    * - Item
      - Plan
-     - Built (top-05)
+     - Built (signoff-04)
      - Derivation of the built figure
    * - Column
      - 300 um
-     - 440 um
-     - 350,944 um2 of the top's cells after the scan swap, plus 15%, at 41%
+     - 430 um
+     - 351,726 um2 of the top's cells after the scan swap, plus 10.3% (the
+       growth measured in signoff-02), at 41% of the column's rows
    * - Width
      - 2,380 um
-     - 2,520 um
-     - 20 + 2,040 + 20 + 440
+     - 2,510 um
+     - 20 + 2,040 + 20 + 430
    * - Height
      - 2,240 um
-     - 2,294.5 um
-     - 20 + 4 x 548.1 + 3 x 20 + 20 = 2,292.4, in whole rows of 3.78 um
+     - 2,233.98 um
+     - 20 + 4 x 532.98 + 3 x 20 + 20 = 2,231.9, in whole rows of 3.78 um
    * - Die area
      - 5.33 mm2
-     - 5.78 mm2
-     - 4.47 mm2 of it in the partitions
+     - 5.61 mm2
+     - 4.35 mm2 of it in the partitions
    * - Top's own cells
      - 268,000 um2 (estimate)
-     - 24,837 cells, 387,570 um2
-     - Placed, without fill, about 39% of the column's rows (top-04)
+     - 24,829 cells, 388,930 um2
+     - Placed, without fill, about 41% of the column's rows
 
 The plan estimated the longest boundary paths, those of ``u_lane0`` and
 ``u_lane3``, on the planned outline. They run from the read port's control
@@ -890,8 +900,9 @@ patterns back after its stitched length.
 Targets
 -------
 
-Figures in the last column come from the sign-off runs of commit d6cfc45 at
-both levels unless another run is named.
+Figures in the last column come from run signoff-04 (layouts of commit
+30e1069, RTL of 8ad1f65), where both levels passed sign-off and every own
+check, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -905,46 +916,43 @@ both levels unless another run is named.
      - 133 MHz, 250 ps setup and 50 ps hold uncertainty, insertion 5.1 ns,
        skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
-     - Setup +0.712 ns in the partition and +0.591 ns in the top, hold
-       +0.055 and +0.083 ns. Insertion 3.30 ns, skew 0.23 ns (checks-01)
-     - Sign-off timing and clocks, insertion and skew script over all levels
+     - Setup +0.751 ns in the partition and +0.649 ns in the top, hold
+       +0.079 and +0.067 ns. Flat over the hierarchy +0.578 and +0.002 ns.
+       Insertion 2.886 ns, skew 0.217 ns
+     - Sign-off timing and clocks, flat timing and the insertion and skew
+       script over all levels
    * - ``lane_clk0`` to ``lane_clk3``
      - 125 MHz, 250 and 50 ps, insertion 4.6 ns, skew 0.5 ns
      - 1.5 ns, 0.3 ns
-     - Insertion 0.47 ns, skew 0.005 ns
+     - Insertion 0.840 ns, skew 0.181 ns
      - As above
    * - Modes
      - Functional, and scan shift at 25 MHz with the test clock at every root
      - ``func`` and ``shift`` constraints
-     - Both modes met at three corners. Shift passed through all chains
-       (checks-02)
+     - Both modes met at the slow and fast corners. Shift passed through
+       all 17 chains
      - Sign-off timing, scan shift simulation
    * - Lane inputs
      - Valid at most 4.0 ns and held at least 0.6 ns after ``lane_clk`` at the
        pin
      - Delay cell on each bit
-     - Hold met by +0.67 ns at the fast corner
+     - Met at both corners
      - Sign-off timing at slow and fast
-   * - Register port and remote stream
+   * - Register port, remote stream and steering word
      - 3.4 ns input and 3.0 ns output delay
      - Port registers within 300 ps of the mean clock arrival
-     - Met, port registers within 103 ps
+     - Met
      - Sign-off sdc, slack and clocks
-   * - Steering word
-     - 3.0 ns output delay
-     - As above
-     - As above
-     - As above
    * - Gray pointer buses
      - 6.0 ns launch to capture, 1.0 ns arrival spread
      - Compact groups on single leaf nets
-     - 0.863 ns, 0.487 ns (checks-01)
-     - Sign-off timing, Gray spread script
+     - 1.073 ns, 0.656 ns (worst of the twelve buses)
+     - Gray bus script
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 28.7%, missed (checks-02). The fix is in progress
-     - ``+test=idle`` against ``+test=workload``
+     - 14.0% (11.58 of 82.65 mW, typical corner)
+     - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls
      - 6% spare read cycles
@@ -969,46 +977,31 @@ both levels unless another run is named.
      - Rectangles at 52% utilization, lane pins west, signals on Metal2 to
        Metal5, grid on Metal1 and TopMetal1 with Metal5 over the SRAMs
      - 2,040 x 535 um, 52.1%
-     - 2,040 x 548.1 um, 50.4% (lane-04)
-     - Floorplan check script
+     - 2,040 x 532.98 um, 51.9%
+     - Floorplan check, sign-off goal on die area (at most 1,088,000 um2)
    * - Top
      - Partitions stacked along the west edge, ports east, signals up to
        Metal5, grid on TopMetal1 and TopMetal2, plain channels at most 40 um
      - 2,380 x 2,240 um, 20 um channels
-     - 2,520 x 2,294.5 um, 20 um channels (top-05)
-     - Floorplan check script
+     - 2,510 x 2,233.98 um, 20 um channels
+     - Floorplan check, sign-off goal on die area (at most 5,650,000 um2)
    * - Static IR drop
      - 3% per rail
      - 1.5% partition and 1.5% top
-     - 0.048% and 0.051%
+     - 0.045% and 0.071%
      - Sign-off ir at each level
 
 ``ttp_lane`` and ``ttp_top`` each have a sign-off configuration. The top's
 testbench tests the partitions where they stand. Our own scripts measure what
 sign-off does not judge: flat timing across the hierarchy (which covers
 ``adv_ready`` and ``adv_step``), insertion and skew over all levels, the Gray
-bus spread, the idle power ratio, scan shift through every chain, TopMetal2
-spacing, and the floorplan and scan targets. No constraint sets a clock-pin
-slew, so sign-off's clocks check holds it to 150 ps at the typical corner
-(worst 63 ps in the partition and 59 ps in the top), and we wrote no script
-for it.
+bus spread, the idle power ratio, scan shift through every chain, unknown
+outputs after reset, TopMetal2 spacing, antennas in the top's merged GDS, and
+the floorplan and scan targets. No constraint sets a clock-pin slew, so
+sign-off's clocks check holds it to 150 ps at the typical corner, and we
+wrote no script for it.
 
-The floorplan check passed on both routed levels (lane-04, top-05). The flat
-timing of checks-01 meets setup by +0.554 ns and meets hold everywhere but on
-the 56 first synchronizer stages from the lane clocks to ``core_clk``. Read
-flat, these crossings lie inside the top's timing, whose constraints were
-written for the partition's views and carry no exception for them. That check
-fails until the top's constraints gain the exception.
-
-The sign-off command judged both runs of commit d6cfc45 as failed, though
-not on slack or layout. The layout, slack, clocks, power, IR, DRC, LVS and
-equivalence checks passed at both levels, as did the top's bench, coverage and
-mutation checks. The partition's run ran only the workload run of the bench,
-so its coverage came to 82.5% of lines and 85.6% of branches against 90%, it
-caught 80% of the mutants against 85%, and it failed on 24 crossings that its
-configuration did not list. The top's run failed its exceptions check on two
-exceptions that match no path, and on the partition's verdict. Neither run
-was recorded. Commits
-04ab0a1 and 0d00619 since list the partition's crossings, run all twelve bench
-runs at the partition and drop the two exceptions, and sign-off has not been
-run again on them.
+The flat hold figure is read against the mean clock arrival over every
+register of the hierarchy, so it sits lower than the top's own sign-off
+figure. Its worst endpoint is the output ``steer_word[71]`` at the fast
+corner, inside the limit with 2 ps to spare.
