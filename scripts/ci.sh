@@ -12,6 +12,7 @@ steps=(
   "early-lane:make early-lane"
   "early-top:make early-top"
   "floorplan:make check-floorplan"
+  "antenna-refuses-bad:make check-antenna-bad"
 )
 
 passed=0
