@@ -1,14 +1,14 @@
-handoff-sdc-01: plain hand-off SDC against the sign-off SDC (draft, previous layouts)
-=====================================================================================
+handoff-sdc-01: plain hand-off SDC against the sign-off SDC (previous layouts)
+==============================================================================
 
-This is a draft on the previous signed-off layouts, those of run signoff-03 (recorded at commit
-52e47f1), and is to be run again on the release layouts. ``make -j2 handoff-sdc-check`` ran at commit
-5d5938d with the hand-off inputs pointed at a copy of those layouts: both levels' final databases,
-sign-off's extraction of each corner from its last run on them, and the partition's Liberty views for
-the top. Every session ran in the router on 4 threads, and the whole target took 11 s with all twelve
-SDC files written afresh. The plain SDC gave the same worst setup and hold slack as the sign-off SDC in
-both modes, at all three corners and on both levels, within 0.1 ps, over all paths, over the port paths
-and port by port.
+This run used the previous signed-off layouts, those of run signoff-03 (recorded at commit 52e47f1).
+handoff-sdc-02 repeats it on the layouts of signoff-04, which the release rebuilds, and its figures
+replace these in the integration notes. ``make -j2 handoff-sdc-check`` ran at commit 5d5938d with the
+hand-off inputs pointed at a copy of those layouts: both levels' final databases, sign-off's extraction
+of each corner from its last run on them, and the partition's Liberty views for the top. Every session
+ran in the router on 4 threads, and the whole target took 11 s with all twelve SDC files written afresh.
+The plain SDC gave the same worst setup and hold slack as the sign-off SDC in both modes, at all three
+corners and on both levels, within 0.1 ps, over all paths, over the port paths and port by port.
 
 The make line was ``make -j2 handoff-sdc-check HANDOFF=build/handoff-dev`` with ``HANDOFF_FINAL_lane``,
 ``HANDOFF_FINAL_top``, ``HANDOFF_SPEF_lane``, ``HANDOFF_SPEF_top`` and ``HANDOFF_LANE_VIEWS`` set to the
@@ -179,6 +179,7 @@ corner.
 Not run
 -------
 
-``make handoff`` did not run, since it collects the release layouts' files, so the manifest with the
-generated SDC files is untested. The SPEF files came from the last sign-off run on these layouts, not
-from ``make handoff``'s own extraction. The hand-off SDC was read only by the router, not by another timer.
+``make handoff`` did not run here, since it collects the current layouts' files, so the manifest with the
+generated SDC files was untested (handoff-sdc-02 ran it). The SPEF files came from the last sign-off run
+on these layouts, not from ``make handoff``'s own extraction. The hand-off SDC was read only by the
+router, not by another timer.

@@ -18,3 +18,5 @@ signoff-03,2026-12-25,8da0f4d,ttp_top,sign-off from a clean clone (make signoff)
 signoff-04,2026-12-25,30e1069,ttp_lane,sign-off at the specified outline,0.751,0.000,0.079,1,0,314726,21981
 signoff-04,2026-12-25,30e1069,ttp_top,sign-off at the specified outline,0.649,0.000,0.067,19,0,388930,24829
 power-02,2026-12-25,2f64ff2,ttp_top,idle power split on the layouts of signoff-04,,,,,,,
+handoff-sdc-02,2026-12-25,aa811dd,ttp_lane,hand-off SDC on the layouts of signoff-04,0.745,0.000,0.079,,,,
+handoff-sdc-02,2026-12-25,aa811dd,ttp_top,hand-off SDC on the layouts of signoff-04,0.648,0.000,0.067,,,,
