@@ -6,11 +6,10 @@ holds four placed copies of the lane partition ``ttp_lane``, each with three
 SRAMs, and the top's own logic. It runs on the core clock and four recovered
 lane clocks, and has one supply pair. The RTL is frozen at commit 8ad1f65.
 
-The layouts of both levels are being rebuilt on the specified outline, so
-every figure that depends on them is marked "to be filled from the release
-layout". Where a figure of the previous signed-off layouts (run signoff-03) is
-given instead, the text says so. Those layouts had a partition 548.1 um high
-and a die of 2,520 by 2,294.5 um.
+Every figure that depends on the layout comes from the layouts of run
+signoff-04 (commit 30e1069), which passed sign-off at both levels on the
+specified outline, and from ``make handoff`` on them (run handoff-sdc-02). The
+release run rebuilds these layouts from a clean clone.
 
 Layout
 ------
@@ -20,7 +19,9 @@ north, 20 um apart and 20 um from the die edge. The top's own logic fills a
 column along the east edge, behind a plain 20 um channel east of the stack.
 A partition is 2,040 by 532.98 um (139 rows of 3.78 um). The die is
 20 + 2,040 + 20 um plus the column wide, and 20 + 4 x 532.98 + 3 x 20 + 20 =
-2,231.92 um high before it is rounded up to whole rows.
+2,231.92 um high before it is rounded up to 591 rows of 3.78 um. The 2.06 um
+added by the rounding lies below ``u_lane3``, so the south margin is 22.06 um.
+Every partition is placed unrotated (orientation N).
 
 .. list-table::
    :header-rows: 1
@@ -28,17 +29,17 @@ A partition is 2,040 by 532.98 um (139 rows of 3.78 um). The die is
    * - Item
      - Value
    * - Die outline
-     - To be filled from the release layout
+     - 2,510 x 2,233.98 um (5.607 mm2)
    * - Column width
-     - To be filled from the release layout
+     - 430 um, from x = 2,080 um to the east edge
    * - ``u_lane0`` lower left corner
-     - 20.0 um, y to be filled from the release layout
+     - (20.00, 1,681.00) um
    * - ``u_lane1`` lower left corner
-     - 20.0 um, y to be filled from the release layout
+     - (20.00, 1,128.02) um
    * - ``u_lane2`` lower left corner
-     - 20.0 um, y to be filled from the release layout
+     - (20.00, 575.04) um
    * - ``u_lane3`` lower left corner
-     - 20.0 um, y to be filled from the release layout
+     - (20.00, 22.06) um
 
 Hand-off views
 --------------
@@ -64,7 +65,10 @@ name.
    * - Liberty timing model
      - ``ttp_top_slow.lib``, ``ttp_top_typ.lib``, ``ttp_top_fast.lib``
      - One corner per file, each written from the final database with that
-       corner's parasitics
+       corner's cells. The wires are the flow's own extraction with the
+       kit's nominal rules at every corner, while sign-off's SPEF raises
+       the capacitance by 12% at the slow corner and lowers it by 12% at the
+       fast one.
    * - Netlist (Verilog)
      - ``ttp_top.v``
      - Scan stitched, with the partitions as instances and without the
@@ -100,14 +104,34 @@ Pins
      - 258
    * - Supply
      - ``VDD`` and ``VSS`` on the horizontal TopMetal2 straps
-     - To be filled from the release layout
+     - 29 ``VDD`` and 30 ``VSS`` straps
 
-Every signal pin is on Metal3. A lane's pins lie within its partition's height,
-10 um in from either end. ``core_clk`` is at the middle of the east edge (its
-position is to be filled from the release layout). The block routes its
-signals on Metal2 to Metal5 and its grid on TopMetal1 and TopMetal2, so the
-chip should route nothing across it. What each port carries is given in the
-interface specification (Top ports).
+Every signal pin is a shape of 0.72 by 0.2 um on Metal3 at the die edge. A
+lane's pins were held to its partition's height less 10 um at either end, and
+the pin placer put each lane's 28 pins in one group at a pitch of 2.52 um, with
+``lane_clkN`` at the north end and ``lane_rst_nN`` at the south end. The east
+pins lie between y = 184.38 um (``test_mode``) and 2,199.54 um, at least
+0.84 um apart. ``core_clk`` is fixed at the middle of the east edge, at
+y = 1,117.20 um. The LEF abstract gives every pin's position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Pin centres on the west edge
+   * - 0
+     - y = 1,836.66 to 1,904.70 um
+   * - 1
+     - y = 1,283.10 to 1,351.14 um
+   * - 2
+     - y = 730.38 to 798.42 um
+   * - 3
+     - y = 177.66 to 245.70 um
+
+The block routes its signals on Metal2 to Metal5 and its grid on TopMetal1
+and TopMetal2, and its abstract blocks every layer from Metal1 to TopMetal2
+over the whole outline, so the chip should route nothing across it. What each
+port carries is given in the interface specification (Top ports).
 
 Clocks
 ------
@@ -117,26 +141,28 @@ block it reaches every register of the top and of the four partitions, with
 limits of 5.1 ns of insertion and 0.6 ns of skew. The top balances its own
 registers and the four partition clock pins against the partition's
 insertion, which it takes from the partition's timing views, so the chip sees
-a single clock pin.
+a single clock pin. Our clock tree check on these layouts found 2.886 ns of
+insertion and 0.217 ns of skew over all levels at the slow corner, and 1.286
+and 0.169 ns at the fast corner.
 
 ``lane_clk0`` to ``lane_clk3`` are the 125 MHz recovered clocks of the four
 receivers. Their phase is unknown and they are asynchronous to ``core_clk`` and
 to each other. Each goes through a short wire of the top to one balanced tree
 inside its partition (limits 4.6 ns of insertion and 0.5 ns of skew). The
-lane inputs are timed at the pin against their own clock, so each lane's
-clock and data must be routed from the receiver as one group.
+same check found 0.841 ns of insertion and 0.181 ns of skew at the slow corner,
+and 0.360 and 0.075 ns at the fast corner. The lane inputs are timed at the
+pin against their own clock, so each lane's clock and data must be routed from
+the receiver as one group.
 
 The chip's tree should reach each clock pin early by the block's insertion,
 so that the block's port registers are clocked together with the chip's
 registers that talk to them. The table gives the mean arrival at the
 registers from each clock pin, which is also where the block's port budgets
-count from. The figures are from the previous layouts (run handoff-sdc-01 on
-the layouts of signoff-03) and are replaced by those of the release layout
-when it is handed off. For ``core_clk`` the mean is over the top's own
-registers, and the partitions' clock pins are reached earlier by the
-partition's own insertion. For a lane clock it is the arrival at the
-partition's clock pin, midway between early and late, plus the partition's
-mean arrival from that pin.
+count from. For ``core_clk`` the mean is over the top's own registers, and
+the partitions' clock pins are reached earlier by the partition's own
+insertion. For a lane clock it is the arrival at the partition's clock pin,
+midway between early and late, plus the partition's mean arrival from that
+pin.
 
 .. list-table::
    :header-rows: 1
@@ -147,32 +173,33 @@ mean arrival from that pin.
      - Arrival at the partitions' clock pins, early to late
    * - ``core_clk``
      - slow
-     - 2.896 ns
-     - 1.119 to 1.257 ns
+     - 2.756 ns
+     - 0.941 to 1.057 ns
    * - ``core_clk``
      - typical
-     - 1.823 ns
-     - 0.713 to 0.800 ns
+     - 1.729 ns
+     - 0.593 to 0.672 ns
    * - ``core_clk``
      - fast
-     - 1.242 ns
-     - 0.497 to 0.557 ns
+     - 1.168 ns
+     - 0.407 to 0.465 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - slow
-     - 0.808 ns
-     - 0.040 to 0.044 ns
+     - 0.853 ns
+     - 0.029 to 0.032 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - typical
-     - 0.519 ns
-     - 0.026 to 0.029 ns
+     - 0.538 ns
+     - 0.019 to 0.021 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - fast
-     - 0.360 ns
-     - 0.018 to 0.020 ns
+     - 0.367 ns
+     - 0.013 to 0.014 ns
 
-Each hand-off SDC lists the same figures for its corner in its header: the
-mean arrival, the register nearest that mean with its early and late
-arrival, and the arrival at every partition clock pin.
+The four lane clocks agree within 0.3 ps. Each hand-off SDC lists the same
+figures for its corner in its header: the mean arrival, the register nearest
+that mean with its early and late arrival, and the arrival at every partition
+clock pin.
 
 Port timing
 -----------
@@ -241,18 +268,22 @@ from a register, and no path runs combinationally from an input to an output.
 
 The hand-off SDC gives each budget from the clock's edge at the port, with the
 mean arrival already added. An input's maximum delay is the budget plus the
-late arrival, for example 3.4 + 3.040 = 6.440 ns for ``reg_req`` at the slow
-corner on the previous layout, and its minimum delay is the early arrival. An
-output's maximum delay is the budget less the early arrival. Sign-off's timer
-also credits an output path with the pessimism of the clock path that its
-launching register shares with the register it counts from, which was 0.047
-to 0.246 ns at the top's outputs at the slow corner. That credit is written
-into each output's delay as well, so the SDC of a corner holds for that
-corner only. On the previous layouts both SDCs gave the same worst setup and
-hold slack within 0.1 ps in every mode and corner, over all paths and port by
-port (run handoff-sdc-01). The worst port path there ran from ``rmt_valid``
-into the remote queue's refusal count, with +0.985 ns of setup slack at the
-slow corner.
+late arrival, for example 3.4 + 2.894 = 6.294 ns for ``reg_req`` at the slow
+corner, and its minimum delay is the early arrival. An output's maximum delay
+is the budget less the early arrival. Sign-off's timer also credits an output
+path with the pessimism of the clock path that its launching register shares
+with the register it counts from, which is 0.037 to 0.203 ns at the top's
+outputs at the slow corner and 0.016 to 0.087 ns at the fast corner. That
+credit is written into each output's delay as well, so the SDC of a corner
+holds for that corner only. Both SDCs give the same worst setup and hold slack
+within 0.1 ps in every mode and corner, over all paths and port by port (run
+handoff-sdc-02).
+
+The worst port path runs from ``reg_req`` into the register port's write data
+capture (``u_regs.request_wdata[20]``), with +0.648 ns of setup slack at the
+slow corner, and it is also the top's worst path. The least hold slack at a
+port is +0.067 ns at the fast corner, from ``scan_in[11]`` into lane 3's chain
+2, and +0.080 ns at an output (``reg_ack``).
 
 Resets
 ------
@@ -342,19 +373,24 @@ are tied off.
    * - Chain
      - Clock
      - Flops
-   * - 3N and 3N+1, lane N
+   * - 3N, lane N
      - ``core_clk``
-     - To be filled from the release layout
+     - 989
+   * - 3N+1, lane N
+     - ``core_clk``
+     - 990
    * - 3N+2, lane N
      - ``lane_clkN``
-     - To be filled from the release layout
+     - 66
    * - 12 and 13, the top
      - ``core_clk``
-     - To be filled from the release layout
+     - 1,495 each
 
-The chains are stitched by location after the first global placement, so
-their lengths change with every layout. The longest chain sets the shift
-length, at 40 ns a cycle.
+The chains hold 11,170 flops in all. They are stitched by location after the
+first global placement, so their lengths change with every layout. The
+lengths above were shifted through on the final netlists in signoff-04. The
+longest chain sets the shift length, 1,495 cycles or 59.8 us at 40 ns a
+cycle.
 
 Supply and grid
 ---------------
@@ -363,21 +399,37 @@ The block has one supply pair, ``VDD`` and ``VSS``, and joins the SRAMs' array
 supply to ``VDD`` inside. Its supply pins are the top's horizontal TopMetal2
 straps, 4 um wide at a pitch of 75.6 um for each net, with ``VDD`` and ``VSS``
 alternating 37.8 um apart. They run across the whole block and stop a few
-microns inside the west and east die edges (on the previous layout 4.8 um from
-the east edge, and 4.8 um for ``VDD`` and 4.3 um for ``VSS`` from the west
-edge). The chip's grid joins them on TopMetal2, by
-straps that continue them at the same height and width and overlap their ends
-at the west and east edges, or by straps laid over them. Their heights and
-count are to be filled from the release layout. Inside, the top's grid is
-TopMetal1 and TopMetal2, and each partition's is Metal1 rails and TopMetal1
-straps, with Metal5 straps over its SRAMs alone.
+microns inside the west and east die edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Centre lines
+     - Extent
+   * - ``VSS``
+     - 30
+     - y = 17.38 to 2,209.78 um
+     - x = 4.30 to 2,505.12 um
+   * - ``VDD``
+     - 29
+     - y = 55.18 to 2,171.98 um
+     - x = 4.80 to 2,505.12 um
+
+The chip's grid joins them on TopMetal2, by straps that continue them at the
+same height and width and overlap their ends at the west and east edges, or by
+straps laid over them. Inside, the top's grid is TopMetal1 and TopMetal2, and
+each partition's is Metal1 rails and TopMetal1 straps, with Metal5 straps over
+its SRAMs alone.
 
 The static drop limit of 3% per rail is used up by the block itself, 1.5% in
-each partition and 1.5% in the top, counted from the top's supply pins. The
-drop of the release layout is to be filled from its sign-off, and the
-previous layouts had 0.051% in the partition and 0.057% in the top
-(signoff-02), with the supplies ideal at the pins. The chip's own drop up to
-those pins must come out of the chip's budget.
+each partition and 1.5% in the top, counted from the top's supply pins.
+Sign-off (signoff-04) found 0.045% in the partition (0.54 mV on ``VDD``) and
+0.071% in the top (0.847 mV on ``VSS``), with the supplies ideal at the pins.
+The chip's own drop up to those pins must come out of the chip's budget.
+Sign-off's workload run drew 102.6 mW at the typical corner, with activity
+from a simulation without cell delays, so glitch power is left out.
 
 The block's TopMetal2 straps are 4 um wide. Where chip TopMetal2 wider than
 5 um runs beside them for more than 50 um, the two must keep 5 um apart (the
@@ -386,14 +438,21 @@ kit's ``TM2.bR``).
 What was not checked
 --------------------
 
-* Power was measured at the typical corner only (run power-01). Neither the
-  idle and workload power nor the static drop has been measured at the slow
-  or fast corner.
-* The hand-off SDC files were read only by the project's own timing sessions.
-  No other timer has read them.
-* The equivalence of the hand-off SDC with the sign-off constraints was shown
-  on the previous layouts, and ``make handoff`` has not yet run on the release
-  layout.
+* Power was measured at the typical corner only (sign-off of signoff-04 and
+  run power-02). Neither the idle and workload power nor the static drop has
+  been measured at the slow or fast corner.
+* The hand-off SDC files were read only by our own timing sessions, which run
+  in the router. No other timer has read them. Sign-off's own timer picks
+  other registers near the mean arrival, and on the same constraints it gave
+  the top's outputs up to 101 ps more setup slack and 88 ps more hold slack
+  than our sessions (handoff-sdc-02).
+* The Liberty views were not compared with a timing of the layout on each
+  corner's own SPEF.
+* The stricter antenna check on the top's merged GDS is run in
+  ``make signoff``. Its result on these layouts is not given here.
+* The release run rebuilds the layouts. Its manifests can be compared with
+  those of handoff-sdc-02, and the figures here hold for it only where they
+  match.
 
 What the chip provides
 ----------------------
