@@ -20,3 +20,5 @@ signoff-04,2026-12-25,30e1069,ttp_top,sign-off at the specified outline,0.649,0.
 power-02,2026-12-25,2f64ff2,ttp_top,idle power split on the layouts of signoff-04,,,,,,,
 handoff-sdc-02,2026-12-25,aa811dd,ttp_lane,hand-off SDC on the layouts of signoff-04,0.745,0.000,0.079,,,,
 handoff-sdc-02,2026-12-25,aa811dd,ttp_top,hand-off SDC on the layouts of signoff-04,0.648,0.000,0.067,,,,
+mutants-02,2026-12-25,850872b,ttp_lane,bench and mutants on the sources,,,,,,,
+mutants-02,2026-12-25,850872b,ttp_top,bench and mutants on the sources,,,,,,,
