@@ -367,10 +367,11 @@ At the end of each correlated frame, in this order:
    previous frame's update is committed within 14 cycles of its last window
    sample, so it is always in place when the next window opens.
 
-A write to ``PREDICT`` replaces ``p`` at once (as written, unclamped) and
-sets ``k`` to 0. A write of ``PREDICT`` or ``TEMPLATE_LENGTH`` that lands
-within 4 cycles before a window opens may apply to that window or to the
-next one; software that needs a known outcome writes them while the lane is
+A write to ``PREDICT`` replaces ``p`` at once and sets ``k`` to 0. Writes
+below ``LAGS/2 + 32`` store ``LAGS/2 + 32``, so a window never opens inside
+the guard band, and writes above 65,535 store 65,535. A write of ``PREDICT``
+or ``TEMPLATE_LENGTH`` that lands within 4 cycles before a window opens may
+apply to that window or to the next one; software that needs a known outcome writes them while the lane is
 stopped or out of the step. A write to ``AVERAGE_COUNT`` also sets ``k`` to
 0. Register writes are clamped on the whole 32-bit value.
 
@@ -658,7 +659,7 @@ template words; offsets 0x100 and up hold the registers.
      - ``PREDICT``
      - RW
      - 256
-     - ``p``, 16 bits
+     - ``p``, 16 bits, ``LAGS/2 + 32`` to 65,535 (writes outside are clamped)
    * - 0x103
      - ``AVERAGE_COUNT``
      - RW
