@@ -212,7 +212,9 @@ module ttp_lane #(
   end
 
   // lane registers
-  ttp_lane_regs u_regs (
+  ttp_lane_regs #(
+    .LAGS (LAGS)
+  ) u_regs (
     .clk                  (core_clk),
     .register_clk         (register_clk),
     .rst_n                (core_rst_n),

@@ -7,7 +7,9 @@
 // membership restarts the average. The settings, the request fields, the read
 // data and the averaging state sit on a register branch whose clock only runs
 // in the cycles that can load one of them.
-module ttp_lane_regs (
+module ttp_lane_regs #(
+  parameter int LAGS = 4
+) (
   input  logic        clk,
   input  logic        register_clk,
   input  logic        rst_n,
@@ -320,7 +322,11 @@ module ttp_lane_regs (
     end
   end
 
-  // PREDICT, centre and count
+  // PREDICT, centre and count. A written p stays out of the guard band after
+  // the mark, so a window never opens before the previous frame's update is
+  // committed.
+  localparam logic [31:0] PREDICT_LOW = 32'(LAGS / 2 + 32);
+
   assign predict_written = reg_write & (addr[7:0] == PREDICT);
   assign average_written = reg_write & (addr[7:0] == AVERAGE_COUNT);
   assign count_cleared   = restart | predict_written | average_written;
@@ -345,7 +351,7 @@ module ttp_lane_regs (
         count_pending   <= count_pending | count_cleared;
       end
       if (predict_written) begin
-        predict <= wdata[15:0];
+        predict <= (wdata < PREDICT_LOW) ? 16'(PREDICT_LOW) : ((wdata > 32'hffff) ? 16'hffff : wdata[15:0]);
       end else if (commit && commit_predict_write && !predict_pending) begin
         predict <= commit_predict;
       end
