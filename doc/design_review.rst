@@ -331,7 +331,7 @@ Findings from the runs
        taken out of a copy of the top, it fails 148 gate areas in 73 cells
        (ratios 203 to 338), where the kit's deck fails 24.
      - The antenna check on the top's merged GDS (``make check-antenna``).
-     - fixed: no gate over the ratio of 200 on the previous layout
+     - fixed: no gate over the ratio of 200 on the top of signoff-04
    * - F6
      - The committed constraints source a procedure of the sign-off command
        for the mean clock arrival, so the hand-off SDC could not be read by
@@ -344,3 +344,20 @@ Findings from the runs
      - ``make handoff-sdc-check``: the same worst setup and hold slack as
        the sign-off SDC within 5 ps, per mode and corner.
      - fixed (handoff-sdc-01)
+   * - F7
+     - A mutant of the centre choice (the peak-ready condition held at 1)
+       survived every run. It shows only when the next frame's window ends
+       in the cycle of the peak result, which a ``PREDICT`` write below
+       ``LAGS/2 + 32`` allowed. The directed test that reached that cycle
+       found two faults there: the frame before the write took its
+       ``fit_position`` from the written ``p``, and its history record was
+       written at the next window's read address.
+     - serious
+     - ``PREDICT`` writes are clamped to ``LAGS/2 + 32`` and up (and to
+       65,535), as the frame-end clamp already did for tracking, so a
+       window never opens inside the guard band. The specification states
+       what a write landing between a window's last sample and its frame's
+       update does.
+     - ``+test=registers``: the clamp at both ends, a write placed within a
+       few cycles of the peak result, and the case that exposed both faults.
+     - fixed in the RTL and the specification (commit 3ab7077)
