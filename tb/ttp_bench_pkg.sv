@@ -216,7 +216,7 @@ package ttp_bench_pkg;
       if (e.w.word == 0) begin
         if (lane_frame[i] >= 0) lane_result[i][lane_frame[i]] = lane_model[i].end_frame();
         if (e.w.frame == predict_frame[i]) begin
-          lane_model[i].write_predict(predict_value[i]);
+          lane_model[i].write_predict_in_update(predict_value[i]);
           predict_frame[i] = -1;
         end
         lane_model[i].start_frame(lanes_running);
@@ -2094,6 +2094,10 @@ package ttp_bench_pkg;
         bit [31:0] averages [6] = '{0, 1, 77, 256, 512, 32'h0001_0001};
         bit [31:0] shifts [5] = '{0, 17, 18, 32, 32'h0000_0100};
         bit [31:0] frames [7] = '{0, 511, 512, 4000, 32768, 65536, 32'h0001_0200};
+        bit [31:0] predicts [8] = '{0, 12, HALF_LAGS + 31, HALF_LAGS + 32, 16'hBEEF, 65535, 32'h0001_0005,
+                                    32'hFFFF_FFFF};
+        bit [31:0] predict_reads [8] = '{HALF_LAGS + 32, HALF_LAGS + 32, HALF_LAGS + 32, HALF_LAGS + 32, 16'hBEEF,
+                                         65535, 65535, 65535};
         foreach (deskews[n]) begin
           lane_write(i, L_DESKEW, deskews[n]);
           lane_read_expect(i, L_DESKEW, lane_model[i].deskew, "DESKEW clamp");
@@ -2114,8 +2118,12 @@ package ttp_bench_pkg;
           lane_write(i, L_FRAME_WORDS, frames[n]);
           lane_read_expect(i, L_FRAME_WORDS, lane_model[i].frame_words, "FRAME_WORDS clamp");
         end
-        lane_write(i, L_PREDICT, 16'hBEEF);
-        lane_read_expect(i, L_PREDICT, 16'hBEEF, "PREDICT");
+        foreach (predicts[n]) begin
+          lane_write(i, L_PREDICT, predicts[n]);
+          if (lane_model[i].predict != predict_reads[n])
+            fail($sformatf("bench: model stores PREDICT %0d for a write of %08h", lane_model[i].predict, predicts[n]));
+          lane_read_expect(i, L_PREDICT, predict_reads[n], "PREDICT clamp");
+        end
         lane_write(i, L_HIST_INDEX, 32'h1A5);
         lane_read_expect(i, L_HIST_INDEX, 32'hA5, "HIST_INDEX");
         lane_access_read_only(i);
@@ -2205,11 +2213,13 @@ package ttp_bench_pkg;
       lane_reset_after_losses();
     endtask
 
-    // A PREDICT write that lands between a window's last word and its frame's update. Lane 0 is alone in the
-    // step, its window ends on the frame's last word, and DESKEW falling from 128 to 0 makes the steps come
-    // in every cycle for about 2,000 cycles. The written p of 12 then puts the next window's only word 8 steps
-    // later, in the cycle of the frame's peak result. The frame's own sum peaks one lag after the centre
-    // that its average holds, so a centre taken from the next frame's k would show.
+    // A PREDICT write of 12 that lands between a window's last word and its frame's update, 4 to 6 cycles
+    // before the peak result. Lane 0 is alone in the step, its window ends on the frame's last word, and DESKEW
+    // falling from 128 to 0 makes the steps come in every cycle for about 2,000 cycles. The write stores
+    // LAGS/2 + 32, so the next window's only word comes 19 steps after the last word, after the update has
+    // committed. The frame's own sum peaks one lag after the centre that its average holds, so a centre taken
+    // from the next frame's k would show. The frame must still give its result at the p of its own window, and
+    // its record must land at its own FRAME_INDEX while the next window reads the record 8 frames back.
     task predict_after_window();
       setup_t s = default_setup();
       int g, reads = 0;
@@ -2221,21 +2231,18 @@ package ttp_bench_pkg;
       s.deskew[0] = 128;
       s.predict[0] = 2 * s.frame_words - 2 - HALF_LAGS + 1;
       s.start[0] = s.predict[0] - 0.8;
-
-      // The next window's read of its oldest record comes in the cycle of this frame's record write and
-      // takes the address, which is the right one only at an AVERAGE_COUNT of 256.
-      s.average_count = 256;
+      s.average_count = 8;
       bring_up(s, 4'h1);
-
-      // Weight 0 keeps lane 0 out of the fit. When the next window opens before the frame's update, that
-      // frame's fit_position is formed from the written p.
-      reg_write_word(A_WEIGHT, 0);
       start_run();
-      wait_frames(4);
+
+      // a full average, so the frame subtracts its oldest record
+      wait_frames(10);
 
       // lane 0 reads the frame before, 128 words behind its source
       while (source[0].word < 20 || source[0].word >= 60) @(negedge vif.core_clk);
       g = source[0].frame;
+      if (lane_model[0].count != s.average_count)
+        fail($sformatf("bench: lane 0 holds %0d frames in its average before frame %0d", lane_model[0].count, g));
       source[0].pulse_start += 1.0;
       predict_frame[0] = g + 1;
       predict_value[0] = 12;
@@ -2271,8 +2278,23 @@ package ttp_bench_pkg;
       wait_frames(1);
       if (!lane_result[0].exists(g) || !lane_result[0][g].result || lane_result[0][g].peak_lag == lane_model[0].centre)
         fail($sformatf("bench: frame %0d of lane 0 did not peak off its centre", g));
+      if (lane_model[0].count != 0 || lane_model[0].predict != HALF_LAGS + 32)
+        fail($sformatf("bench: lane 0 has k %0d and p %0d after the write", lane_model[0].count, lane_model[0].predict));
+
+      // The windows after the write see no pulse and end on an edge lag, so they give no result and the
+      // local time stays that of frame g.
+      if (!local_time_of.exists(g)) begin
+        fail($sformatf("bench: frame %0d gave no local time", g));
+      end else begin
+        reg_expect(A_LOCAL_TIME_LO, local_time_of[g][31:0], $sformatf("frame %0d LOCAL_TIME_LO", g));
+        reg_expect(A_LOCAL_TIME_HI, {{30{local_time_of[g][33]}}, local_time_of[g][33:32]},
+                   $sformatf("frame %0d LOCAL_TIME_HI", g));
+        note($sformatf("frame %0d: position %0d from p %0d, record at %0d, local time %09h", g,
+                       lane_result[0][g].position, lane_result[0][g].predict_used, lane_result[0][g].record_address,
+                       local_time_of[g]));
+      end
       check_lane(0, "PREDICT after a window");
-      check_history(0, "PREDICT after a window", lane_model[0].frame_index - 2, 2);
+      check_history(0, "PREDICT after a window");
       stop_and_check("PREDICT after a window");
     endtask
 

@@ -172,6 +172,7 @@ package ttp_model_pkg;
     int          samples[$];
     int          frame_predict;
     int          window_end;
+    bit          clamp_before_update;
 
     function new();
       reset();
@@ -185,6 +186,7 @@ package ttp_model_pkg;
       sum_shift = 0;
       frame_words = 512;
       status = 0;
+      clamp_before_update = 0;
       hist_index = 0;
       centre = 0;
       count = 0;
@@ -225,10 +227,19 @@ package ttp_model_pkg;
       frame_words = value < 512 ? 512 : (value > 32768 ? 32768 : int'(value));
     endfunction
 
-    // a write to PREDICT replaces p at once, as written, and restarts the average
+    // a write to PREDICT replaces p at once and restarts the average
     function void write_predict(bit [31:0] value);
-      predict = value[15:0];
+      if (value < predict_low()) predict = predict_low();
+      else if (value > 65535) predict = 65535;
+      else predict = int'(value);
       count = 0;
+    endfunction
+
+    // A PREDICT write between a window's last sample and its update leaves the update's arithmetic alone and
+    // wins over what it commits. It also keeps that frame's clamp from setting the clamp bit.
+    function void write_predict_in_update(bit [31:0] value);
+      status[ST_CLAMP] = clamp_before_update;
+      write_predict(value);
     endfunction
 
     function int coefficient(int n);
@@ -316,6 +327,7 @@ package ttp_model_pkg;
       bit [63:0] record;
 
       r.done = 1;
+      clamp_before_update = status[ST_CLAMP];
       for (int j = 0; j < LAGS; j++)
         r.scaled[j] = int'(saturate(r.sums[j] >>> sum_shift, 20));
       for (int j = 1; j < LAGS; j++)
