@@ -23,3 +23,5 @@ handoff-sdc-02,2026-12-25,aa811dd,ttp_top,hand-off SDC on the layouts of signoff
 mutants-02,2026-12-25,850872b,ttp_lane,bench and mutants on the sources,,,,,,,
 mutants-02,2026-12-25,850872b,ttp_top,bench and mutants on the sources,,,,,,,
 antenna-01,2026-12-25,405ffeb,ttp_top,strict antenna deck on the merged GDS of signoff-04,,,,,0,,
+mutants-03,2026-12-25,033e394,ttp_lane,bench and mutants on the sources,,,,,,,
+mutants-03,2026-12-25,033e394,ttp_top,bench and mutants on the sources,,,,,,,
