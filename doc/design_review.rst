@@ -8,15 +8,18 @@ was then fixed. The second table holds the cases of a second review of the
 plan, each worked the same way, and the one change of the partition boundary
 made while the interface specification was written. Each row
 gives the failing case, its severity, the fix or the reason for none, and the
-testbench run (by its plusarg) or the timing run that covers it. Two faults
-found later by our own runs are in the third table.
+testbench run (by its plusarg) or the timing run that covers it. Faults
+found later, by our own runs and by a review of the frozen design, are in the
+third table.
 
 The status column was first taken from the sign-off runs of commit d6cfc45,
 and still holds at RTL freeze: in run signoff-02 (RTL of commit 8ad1f65, bench
 of commit 9738fef) all twelve bench runs passed in the sign-off bench check at
 both levels, with the four partitions in place, and again on the synthesized
 and final netlists from four starts each, and both levels gave SIGNOFF PASS.
-Bench runs exercise the built ``LAGS`` of 4 only.
+It holds again after the one later change of the RTL (F7): in run signoff-05
+(RTL of commit 3ab7077, bench of commit 033e394) both levels gave SIGNOFF
+PASS. Bench runs exercise the built ``LAGS`` of 4 only.
 
 Review of the plan
 ------------------

@@ -14,8 +14,8 @@ timebase synthesizer.
 What is seen at the ports and registers, with the arithmetic of every result,
 is given in the interface specification, and this page does not repeat it.
 Both levels have been taken to GDS and through the sign-off command at the
-specified outline in run signoff-04 (layouts of commit 30e1069, RTL of commit
-8ad1f65). Figures below name the run that made them, and those of earlier
+specified outline in run signoff-05 (layouts of commit 033e394, RTL of commit
+3ab7077). Figures below name the run that made them, and those of earlier
 runs (lane-04, top-05, checks-01 on the RTL of commit d6cfc45) are kept where
 they explain a decision. The plan's figures are kept beside them
 where the comparison matters, and those that rested on cell estimates are
@@ -39,14 +39,14 @@ Levels and names
      - Capture, elastic and deskew buffer, correlator, peak search,
        averaging and history
      - 16,000 cells, 3 SRAMs
-     - 18,683 cells (lane-04)
+     - 19,005 cells (signoff-05)
    * - Top
      - ``ttp_top``
      -
      - Credits and step, membership, fit, weighting, pairing, loop,
        register port
      - 13,000 cells of its own
-     - 20,548 cells of its own (the top's sign-off run)
+     - 20,648 cells of its own (signoff-05)
 
 The partition is hardened once and placed four times. Its size is set mostly
 by the correlator, through the parameter ``LAGS``, the number of correlator
@@ -504,7 +504,8 @@ still toggled while idle. With the register branches, the queue and step gates
 and the Gray-only pointers described above, it is 14.3% (power-01, RTL of
 commit 8ad1f65): 11.63 mW idle against 81.46 mW, with 636 clock pins still
 toggling. On the layouts at the specified outline it is 14.0% (signoff-04:
-11.58 mW against 82.65 mW), and power-02 splits it by clock branch and unit.
+11.58 mW against 82.65 mW), split by clock branch and unit in power-02, and
+13.9% with the ``PREDICT`` clamp (signoff-05: 11.34 mW against 81.52 mW).
 What remains is the free-running part of the clock trees (about
 5.1 mW), capture on the lane clocks (1.8 mW), the read side of the elastic
 buffers and the step (1.7 mW) and the lane data's input and hold buffers
@@ -606,7 +607,7 @@ with ``core_clk`` at its middle.
 
    * - Item
      - Plan
-     - Built (signoff-04)
+     - Built (signoff-05)
      - Derivation
    * - SRAM area
      - 238,900 um2
@@ -615,9 +616,9 @@ with ``core_clk`` at its middle.
        abstracts
    * - Cell area for sizing
      - 330,000 um2 (estimate)
-     - 314,576 um2
+     - 315,554 um2
      - Plan: about 1,700 scan flops at 65 um2 and 14,300 other cells at
-       about 12 um2, plus 15%. Built: the netlist's 288,073 um2 after the
+       about 12 um2, plus 15%. Built: the netlist's 288,969 um2 after the
        scan swap, plus 9.2% for the clock tree, hold cells, repair buffers
        and diodes, the growth from netlist to routed layout in signoff-02
        (288,073 to 314,601 um2)
@@ -628,12 +629,12 @@ with ``core_clk`` at its middle.
    * - Outline
      - 2,040 x 535 um
      - 2,040 x 532.98 um
-     - Width set by the row. Core height (314,576 + 238,936) / 0.52 =
-       1,064,446 um2 over the 2,030.4 um core is 138.7 rows of 3.78 um, so
+     - Width set by the row. Core height (315,554 + 238,936) / 0.52 =
+       1,066,327 um2 over the 2,030.4 um core is 138.9 rows of 3.78 um, so
        139 rows, plus a row of margin at each edge
    * - Placed cells without fill
      -
-     - 21,981 cells, 314,726 um2
+     - 22,124 cells, 314,490 um2
      - After the tree, repair and antenna diodes
    * - Utilization
      - 52.1%
@@ -673,12 +674,12 @@ the boundary paths still meet (see Boundary paths).
 
    * - Item
      - Plan
-     - Built (signoff-04)
+     - Built (signoff-05)
      - Derivation of the built figure
    * - Column
      - 300 um
      - 430 um
-     - 351,726 um2 of the top's cells after the scan swap, plus 10.3% (the
+     - 351,525 um2 of the top's cells after the scan swap, plus 10.3% (the
        growth measured in signoff-02), at 41% of the column's rows
    * - Width
      - 2,380 um
@@ -694,7 +695,7 @@ the boundary paths still meet (see Boundary paths).
      - 4.35 mm2 of it in the partitions
    * - Top's own cells
      - 268,000 um2 (estimate)
-     - 24,829 cells, 388,930 um2
+     - 24,930 cells, 390,890 um2
      - Placed, without fill, about 41% of the column's rows
 
 The plan estimated the longest boundary paths, those of ``u_lane0`` and
@@ -900,8 +901,8 @@ patterns back after its stitched length.
 Targets
 -------
 
-Figures in the last column come from run signoff-04 (layouts of commit
-30e1069, RTL of 8ad1f65), where both levels passed sign-off and every own
+Figures in the last column come from run signoff-05 (layouts of commit
+033e394, RTL of 3ab7077), where both levels passed sign-off and every own
 check, unless another run is named.
 
 .. list-table::
@@ -916,15 +917,15 @@ check, unless another run is named.
      - 133 MHz, 250 ps setup and 50 ps hold uncertainty, insertion 5.1 ns,
        skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
-     - Setup +0.751 ns in the partition and +0.649 ns in the top, hold
-       +0.079 and +0.067 ns. Flat over the hierarchy +0.578 and +0.002 ns.
-       Insertion 2.886 ns, skew 0.217 ns
+     - Setup +0.710 ns in the partition and +0.748 ns in the top, hold
+       +0.052 and +0.091 ns. Flat over the hierarchy +0.774 and +0.010 ns.
+       Insertion 3.169 ns, skew 0.276 ns
      - Sign-off timing and clocks, flat timing and the insertion and skew
        script over all levels
    * - ``lane_clk0`` to ``lane_clk3``
      - 125 MHz, 250 and 50 ps, insertion 4.6 ns, skew 0.5 ns
      - 1.5 ns, 0.3 ns
-     - Insertion 0.840 ns, skew 0.181 ns
+     - Insertion 0.751 ns, skew 0.174 ns
      - As above
    * - Modes
      - Functional, and scan shift at 25 MHz with the test clock at every root
@@ -946,12 +947,12 @@ check, unless another run is named.
    * - Gray pointer buses
      - 6.0 ns launch to capture, 1.0 ns arrival spread
      - Compact groups on single leaf nets
-     - 1.073 ns, 0.656 ns (worst of the twelve buses)
+     - 1.464 ns, 0.836 ns (worst of the twelve buses)
      - Gray bus script
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 14.0% (11.58 of 82.65 mW, typical corner)
+     - 13.9% (11.34 of 81.52 mW, typical corner)
      - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls
@@ -988,7 +989,7 @@ check, unless another run is named.
    * - Static IR drop
      - 3% per rail
      - 1.5% partition and 1.5% top
-     - 0.045% and 0.071%
+     - 0.042% and 0.057%
      - Sign-off ir at each level
 
 ``ttp_lane`` and ``ttp_top`` each have a sign-off configuration. The top's
@@ -1003,5 +1004,5 @@ wrote no script for it.
 
 The flat hold figure is read against the mean clock arrival over every
 register of the hierarchy, so it sits lower than the top's own sign-off
-figure. Its worst endpoint is the output ``steer_word[71]`` at the fast
-corner, inside the limit with 2 ps to spare.
+figure. Its worst endpoint is the output ``steer_word[78]`` at the fast
+corner, inside the limit with 10 ps to spare.
