@@ -1,12 +1,13 @@
 handoff-sdc-02: plain hand-off SDC against the sign-off SDC on signoff-04's layouts
 ===================================================================================
 
-This repeats handoff-sdc-01 on the layouts of signoff-04 (commit 30e1069, RTL of 8ad1f65), which the
-release rebuilds. ``make handoff`` ran on them with the hand-off make file and scripts of commit
-aa811dd, unchanged since. It extracted both levels again with sign-off's parasitics check alone, wrote
-the twelve SDC files, refused the bad inputs, compared both SDCs in 24 sessions, wrote the top's timing
-views again from the same final database (their stamp saw changed inputs) and collected both folders
-with their manifests, all in 1 min 27 s. Every session ran in the router on 8 threads.
+This repeats handoff-sdc-01 on the layouts of signoff-04 (commit 30e1069, RTL of 8ad1f65). It is
+superseded by handoff-sdc-03, which repeats it on the layouts of signoff-05. ``make handoff`` ran on the
+layouts of signoff-04 with the hand-off make file and scripts of commit aa811dd, unchanged since. It
+extracted both levels again with sign-off's parasitics check alone, wrote the twelve SDC files, refused
+the bad inputs, compared both SDCs in 24 sessions, wrote the top's timing views again from the same final
+database (their stamp saw changed inputs) and collected both folders with their manifests, all in 1 min
+27 s. Every session ran in the router on 8 threads.
 
 The plain SDC gave the same worst setup and hold slack as the sign-off SDC within 0.1 ps in both modes,
 at all three corners and on both levels, over all paths, over the port paths and port by port. The
