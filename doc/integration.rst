@@ -4,12 +4,12 @@ Integration notes
 dromedary-ttp goes to chip integration as one hard block, ``ttp_top``. It
 holds four placed copies of the lane partition ``ttp_lane``, each with three
 SRAMs, and the top's own logic. It runs on the core clock and four recovered
-lane clocks, and has one supply pair. The RTL is frozen at commit 8ad1f65.
+lane clocks, and has one supply pair. Its RTL is that of commit 3ab7077.
 
 Every figure that depends on the layout comes from the layouts of run
-signoff-04 (commit 30e1069), which passed sign-off at both levels on the
-specified outline, and from ``make handoff`` on them (run handoff-sdc-02). The
-release run rebuilds these layouts from a clean clone.
+signoff-05 (commit 033e394), which passed sign-off at both levels on the
+specified outline, and from ``make handoff`` on them (run handoff-sdc-03). The
+release run will rebuild these layouts from a clean clone.
 
 Layout
 ------
@@ -84,7 +84,9 @@ name.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). ``make handoff`` collects the SDC files only after
-``make handoff-sdc-check`` has passed on the same layouts.
+``make handoff-sdc-check`` has passed on the same layouts. The top's merged
+GDS also passed the stricter antenna check of ``make signoff`` on these layouts
+(644 s), which covers the nets that cross a partition edge.
 
 Pins
 ----
@@ -109,9 +111,9 @@ Pins
 Every signal pin is a shape of 0.72 by 0.2 um on Metal3 at the die edge. A
 lane's pins were held to its partition's height less 10 um at either end, and
 the pin placer put each lane's 28 pins in one group at a pitch of 2.52 um, with
-``lane_clkN`` at the north end and ``lane_rst_nN`` at the south end. The east
-pins lie between y = 184.38 um (``test_mode``) and 2,199.54 um, at least
-0.84 um apart. ``core_clk`` is fixed at the middle of the east edge, at
+``lane_clkN`` at the north end and ``lane_rst_nN`` second from the south end.
+The east pins lie between y = 193.62 um (``test_mode``) and 2,202.06 um, at
+least 0.84 um apart. ``core_clk`` is fixed at the middle of the east edge, at
 y = 1,117.20 um. The LEF abstract gives every pin's position.
 
 .. list-table::
@@ -141,16 +143,16 @@ block it reaches every register of the top and of the four partitions, with
 limits of 5.1 ns of insertion and 0.6 ns of skew. The top balances its own
 registers and the four partition clock pins against the partition's
 insertion, which it takes from the partition's timing views, so the chip sees
-a single clock pin. Our clock tree check on these layouts found 2.886 ns of
-insertion and 0.217 ns of skew over all levels at the slow corner, and 1.286
-and 0.169 ns at the fast corner.
+a single clock pin. Our clock tree check on these layouts found 3.169 ns of
+insertion and 0.276 ns of skew over all levels at the slow corner, and 1.370
+and 0.166 ns at the fast corner.
 
 ``lane_clk0`` to ``lane_clk3`` are the 125 MHz recovered clocks of the four
 receivers. Their phase is unknown and they are asynchronous to ``core_clk`` and
 to each other. Each goes through a short wire of the top to one balanced tree
 inside its partition (limits 4.6 ns of insertion and 0.5 ns of skew). The
-same check found 0.841 ns of insertion and 0.181 ns of skew at the slow corner,
-and 0.360 and 0.075 ns at the fast corner. The lane inputs are timed at the
+same check found 0.751 ns of insertion and 0.174 ns of skew at the slow corner,
+and 0.337 and 0.076 ns at the fast corner. The lane inputs are timed at the
 pin against their own clock, so each lane's clock and data must be routed from
 the receiver as one group.
 
@@ -173,30 +175,30 @@ pin.
      - Arrival at the partitions' clock pins, early to late
    * - ``core_clk``
      - slow
-     - 2.756 ns
-     - 0.941 to 1.057 ns
+     - 3.115 ns
+     - 1.247 to 1.418 ns
    * - ``core_clk``
      - typical
-     - 1.729 ns
-     - 0.593 to 0.672 ns
+     - 1.942 ns
+     - 0.783 to 0.881 ns
    * - ``core_clk``
      - fast
-     - 1.168 ns
-     - 0.407 to 0.465 ns
+     - 1.302 ns
+     - 0.531 to 0.590 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - slow
-     - 0.853 ns
-     - 0.029 to 0.032 ns
+     - 0.775 ns
+     - 0.043 to 0.047 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - typical
-     - 0.538 ns
-     - 0.019 to 0.021 ns
+     - 0.498 ns
+     - 0.028 to 0.031 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - fast
-     - 0.367 ns
-     - 0.013 to 0.014 ns
+     - 0.346 ns
+     - 0.019 to 0.021 ns
 
-The four lane clocks agree within 0.3 ps. Each hand-off SDC lists the same
+The four lane clocks agree within 0.2 ps. Each hand-off SDC lists the same
 figures for its corner in its header: the mean arrival, the register nearest
 that mean with its early and late arrival, and the arrival at every partition
 clock pin.
@@ -268,22 +270,23 @@ from a register, and no path runs combinationally from an input to an output.
 
 The hand-off SDC gives each budget from the clock's edge at the port, with the
 mean arrival already added. An input's maximum delay is the budget plus the
-late arrival, for example 3.4 + 2.894 = 6.294 ns for ``reg_req`` at the slow
+late arrival, for example 3.4 + 3.271 = 6.671 ns for ``reg_req`` at the slow
 corner, and its minimum delay is the early arrival. An output's maximum delay
 is the budget less the early arrival. Sign-off's timer also credits an output
 path with the pessimism of the clock path that its launching register shares
-with the register it counts from, which is 0.037 to 0.203 ns at the top's
-outputs at the slow corner and 0.016 to 0.087 ns at the fast corner. That
+with the register it counts from, which is 0.039 to 0.236 ns at the top's
+outputs at the slow corner and 0.017 to 0.105 ns at the fast corner. That
 credit is written into each output's delay as well, so the SDC of a corner
 holds for that corner only. Both SDCs give the same worst setup and hold slack
 within 0.1 ps in every mode and corner, over all paths and port by port (run
-handoff-sdc-02).
+handoff-sdc-03).
 
-The worst port path runs from ``reg_req`` into the register port's write data
-capture (``u_regs.request_wdata[20]``), with +0.648 ns of setup slack at the
-slow corner, and it is also the top's worst path. The least hold slack at a
-port is +0.067 ns at the fast corner, from ``scan_in[11]`` into lane 3's chain
-2, and +0.080 ns at an output (``reg_ack``).
+The worst port path runs from ``rmt_valid`` into the remote record buffer
+(``u_remote.entry[3][61]``), with +0.748 ns of setup slack at the slow corner,
+and it is also the top's worst path in both modes and at every corner. The
+least hold slack at a port is +0.090 ns at the fast corner, at the output
+``steer_word[78]``, and +0.091 ns at an input, from ``scan_in[11]`` into lane
+3's chain 2.
 
 Resets
 ------
@@ -388,7 +391,7 @@ are tied off.
 
 The chains hold 11,170 flops in all. They are stitched by location after the
 first global placement, so their lengths change with every layout. The
-lengths above were shifted through on the final netlists in signoff-04. The
+lengths above were shifted through on the final netlists in signoff-05. The
 longest chain sets the shift length, 1,495 cycles or 59.8 us at 40 ns a
 cycle.
 
@@ -425,10 +428,10 @@ its SRAMs alone.
 
 The static drop limit of 3% per rail is used up by the block itself, 1.5% in
 each partition and 1.5% in the top, counted from the top's supply pins.
-Sign-off (signoff-04) found 0.045% in the partition (0.54 mV on ``VDD``) and
-0.071% in the top (0.847 mV on ``VSS``), with the supplies ideal at the pins.
+Sign-off (signoff-05) found 0.042% in the partition (0.503 mV on ``VSS``) and
+0.057% in the top (0.683 mV on ``VSS``), with the supplies ideal at the pins.
 The chip's own drop up to those pins must come out of the chip's budget.
-Sign-off's workload run drew 102.6 mW at the typical corner, with activity
+Sign-off's workload run drew 101.5 mW at the typical corner, with activity
 from a simulation without cell delays, so glitch power is left out.
 
 The block's TopMetal2 straps are 4 um wide. Where chip TopMetal2 wider than
@@ -438,21 +441,19 @@ kit's ``TM2.bR``).
 What was not checked
 --------------------
 
-* Power was measured at the typical corner only (sign-off of signoff-04 and
-  run power-02). Neither the idle and workload power nor the static drop has
-  been measured at the slow or fast corner.
+* Power was measured at the typical corner only (sign-off and the idle power
+  split of signoff-05). Neither the idle and workload power nor the static
+  drop has been measured at the slow or fast corner.
 * The hand-off SDC files were read only by our own timing sessions, which run
   in the router. No other timer has read them. Sign-off's own timer picks
   other registers near the mean arrival, and on the same constraints it gave
-  the top's outputs up to 101 ps more setup slack and 88 ps more hold slack
-  than our sessions (handoff-sdc-02).
+  the top's outputs up to 273 ps more setup slack and 273 ps more hold slack
+  than our sessions (handoff-sdc-03).
 * The Liberty views were not compared with a timing of the layout on each
   corner's own SPEF.
-* The stricter antenna check on the top's merged GDS is run in
-  ``make signoff``. Its result on these layouts is not given here.
-* The release run rebuilds the layouts. Its manifests can be compared with
-  those of handoff-sdc-02, and the figures here hold for it only where they
-  match.
+* The release run, which rebuilds the layouts, has not run yet. Its manifests
+  can be compared with those of handoff-sdc-03, and the figures here hold for
+  it only where they match.
 
 What the chip provides
 ----------------------
