@@ -33,12 +33,41 @@ def swap_first(text, old, new):
     return text[: match.start()] + match.group(1) + new + match.group(2) + match.group(3) + text[match.end() :]
 
 
+# Cells with the same pins and another function, for a damaged copy
+OPPOSITE = {"nand2": "nor2", "and2": "or2", "o21ai": "a21oi", "nand3": "nor3", "and3": "or3"}
+OPPOSITE.update({value: key for key, value in OPPOSITE.items()})
+
+
+def swap_driver(text, register):
+    """The cell that drives the D pin of the register whose name holds REGISTER becomes its opposite."""
+    cells = list(re.finditer(r"^(\s*)(sg13g2_\w+)(\s+)(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S))
+    targets = [match for match in cells if register in match.group(4)]
+    if len(targets) != 1:
+        sys.exit(f"{len(targets)} instances named like {register} found, 1 expected")
+    pins = dict((pin, net.strip()) for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", targets[0].group(5)))
+    if "D" not in pins:
+        sys.exit(f"{targets[0].group(4)} has no D pin")
+    drivers = [match for match in cells
+               if any(pin in ("X", "Y") and net.strip() == pins["D"]
+                      for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(5)))]
+    kind = re.fullmatch(r"sg13g2_(\w+?)_(\d+)", drivers[0].group(2)) if len(drivers) == 1 else None
+    if not kind or kind.group(1) not in OPPOSITE:
+        found = ", ".join(f"{match.group(4)} ({match.group(2)})" for match in drivers) or "nothing"
+        sys.exit(f"the D pin of {targets[0].group(4)} is driven by {found}, which has no opposite here")
+    match = drivers[0]
+    new = f"sg13g2_{OPPOSITE[kind.group(1)]}_1"
+    print(f"{match.group(4)}: {match.group(2)} swapped for {new}, ahead of {targets[0].group(4)}")
+    return text[: match.start(2)] + new + text[match.end(2) :]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--drop-output", action="append", default=[], metavar="PORT")
     parser.add_argument("--swap-first", nargs=2, metavar=("OLD", "NEW"), help="the first instance of cell OLD becomes NEW")
+    parser.add_argument("--swap-driver", metavar="REGISTER",
+                        help="the cell that drives the D pin of REGISTER becomes one of another function")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -48,6 +77,8 @@ def main():
         print(f"{port} is a wire in the copy")
     if args.swap_first:
         text = swap_first(text, *args.swap_first)
+    if args.swap_driver:
+        text = swap_driver(text, args.swap_driver)
     with open(args.copy, "w") as copy:
         copy.write(text)
 
