@@ -62,8 +62,10 @@ eq-lane: build/eq/netlist/ttp_lane.v
 	$(call eq_lane_job,build/eq/lane)
 	test "$$(cat build/eq/lane/status)" -eq 0
 
-# A copy with one NAND made a NOR, which the check must refuse with a difference (exit 1)
+# A copy with one gate of another function, which the check must refuse with a difference (exit 1). The
+# gate is the one ahead of a read data register, so the difference reaches a port one cycle after a read.
+# The netlist's first NAND made a NOR, which fed the frame update, left the checker without an answer.
 eq-lane-bad: build/eq/netlist/ttp_lane.v
-	$(call eq_lane_job,build/eq/lane-bad,--swap-first sg13g2_nand2_1 sg13g2_nor2_1)
+	$(call eq_lane_job,build/eq/lane-bad,--swap-driver 'u_regs.cfg_rdata[0]$$')
 	test "$$(cat build/eq/lane-bad/status)" -eq 1
 	@echo "the equivalence check refused the damaged netlist"
