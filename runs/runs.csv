@@ -29,3 +29,5 @@ signoff-05,2026-12-25,033e394,ttp_lane,sign-off with the PREDICT write clamp,0.7
 signoff-05,2026-12-25,033e394,ttp_top,sign-off with the PREDICT write clamp,0.748,0.000,0.091,2,0,390890,24930
 handoff-sdc-03,2026-12-25,aa811dd,ttp_lane,hand-off SDC on the layouts of signoff-05,0.710,0.000,0.052,,,,
 handoff-sdc-03,2026-12-25,aa811dd,ttp_top,hand-off SDC on the layouts of signoff-05,0.748,0.000,0.090,,,,
+ci-03,2026-12-25,8df4445,ttp_lane,CI gate from a clean clone (failed: equivalence bad copy undecided),,,,,,,
+ci-03,2026-12-25,95fe63e,ttp_lane,CI gate from a clean clone,,,,,,,
