@@ -8,8 +8,10 @@ lane clocks, and has one supply pair. Its RTL is that of commit 3ab7077.
 
 Every figure that depends on the layout comes from the layouts of run
 signoff-05 (commit 033e394), which passed sign-off at both levels on the
-specified outline, and from ``make handoff`` on them (run handoff-sdc-03). The
-release run will rebuild these layouts from a clean clone.
+specified outline, and from ``make handoff`` on them (run handoff-sdc-03).
+Release 1.0 (commit fdf4c49) rebuilt these layouts exactly from a clean clone
+and handed them off in run release-1.0, whose manifests list the files as
+delivered.
 
 Layout
 ------
@@ -451,9 +453,6 @@ What was not checked
   than our sessions (handoff-sdc-03).
 * The Liberty views were not compared with a timing of the layout on each
   corner's own SPEF.
-* The release run, which rebuilds the layouts, has not run yet. Its manifests
-  can be compared with those of handoff-sdc-03, and the figures here hold for
-  it only where they match.
 
 What the chip provides
 ----------------------
