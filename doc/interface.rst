@@ -371,8 +371,8 @@ A write to ``PREDICT`` replaces ``p`` at once and sets ``k`` to 0. Writes
 below ``LAGS/2 + 32`` store ``LAGS/2 + 32``, so a window never opens inside
 the guard band, and writes above 65,535 store 65,535. A write of ``PREDICT``
 or ``TEMPLATE_LENGTH`` that lands within 4 cycles before a window opens may
-apply to that window or to the next one; software that needs a known outcome writes them while the lane is
-stopped or out of the step. A write to ``AVERAGE_COUNT`` also sets ``k`` to
+apply to that window or to the next one; software that needs a known outcome
+writes them while the lane is stopped or out of the step. A write to ``AVERAGE_COUNT`` also sets ``k`` to
 0. Register writes are clamped on the whole 32-bit value.
 
 A write of ``PREDICT`` or ``AVERAGE_COUNT`` that lands after a window's last
