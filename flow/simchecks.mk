@@ -14,14 +14,20 @@ OPENROAD ?= openroad
 .PHONY: check-scan check-scan-bad check-x check-x-bad check-idle-power check-idle-power-bad
 .NOTPARALLEL: check-scan check-scan-bad check-x check-x-bad check-idle-power check-idle-power-bad
 
-# Netlists of the final databases, with every cell, so that they match the extracted parasitics
+# Netlists of the final databases, with every cell, so that they match the extracted parasitics. FINAL_lane
+# and FINAL_top are the folders that hold each level's 6_final.odb and 6_final.spef. They can point at a copy
+# of earlier layouts for the idle power check, whose other inputs then come from the same copy. The scan
+# check still reads this checkout's stitching logs.
+FINAL_lane ?= $(LANE_RESULTS)
+FINAL_top ?= $(TOP_RESULTS)
+
 write_final_netlist = mkdir -p $(@D) && ODB=$< NETLIST=$@ $(PNR_EXE) -exit -no_init -threads $(SIM_THREADS) \
   flow/scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); false)
 
-$(SIMCHECKS)/netlist/ttp_lane.v: $(LANE_RESULTS)/6_final.odb flow/scripts/write_netlist.tcl
+$(SIMCHECKS)/netlist/ttp_lane.v: $(FINAL_lane)/6_final.odb flow/scripts/write_netlist.tcl
 	$(write_final_netlist)
 
-$(SIMCHECKS)/netlist/ttp_top.v: $(TOP_RESULTS)/6_final.odb flow/scripts/write_netlist.tcl
+$(SIMCHECKS)/netlist/ttp_top.v: $(FINAL_top)/6_final.odb flow/scripts/write_netlist.tcl
 	$(write_final_netlist)
 
 FINAL_NETLISTS = $(SIMCHECKS)/netlist/ttp_top.v $(SIMCHECKS)/netlist/ttp_lane.v
@@ -125,16 +131,35 @@ check-x-bad: $(XCHECK)/rtl.f
 # --------------------------------------------------------------------------
 # Idle power ratio: the bench's idle and workload runs on the final netlists, each from 12 to 172 us of
 # simulated time. With seed 1 the workload sets run at 9.5 us and stops after 187 us, so the window holds
-# only its running part. Power is read at the typical corner with both levels' extracted parasitics, and the
-# standard cells' share (sequential, combinational and clock) must stay within the specification's 15%.
+# only its running part. The same two activity files are read at the slow, typical and fast corners, and
+# the standard cells' share (sequential, combinational and clock) must stay within the specification's 15%
+# at each of them.
+#
+# The typical corner reads the flow's extraction of both levels, as release 1.0 did, so that its figure
+# stays comparable. The slow and fast corners read sign-off's extraction of that corner, from the hand-off's
+# run of the parasitics check alone. The typical corner is also read with sign-off's typical extraction
+# (typ-signoff), which is printed for information and not held to the limit. POWER_PARASITICS_lane and
+# POWER_PARASITICS_top are the folders of sign-off's SPEF files, named as sign-off names them, and can point
+# at a copy of earlier ones together with FINAL_lane and FINAL_top.
 
 POWER = $(SIMCHECKS)/power
 POWER_FROM_NS = 12000
 POWER_TO_NS = 172000
 POWER_LIMIT_PCT = 15
 POWER_BENCH ?= $(BENCH_TB)
-POWER_SPEF_TOP = $(TOP_RESULTS)/6_final.spef
-POWER_SPEF_LANE = $(LANE_RESULTS)/6_final.spef
+POWER_CORNERS = slow typ fast
+POWER_PARASITICS_lane ?= $(EXTRACTION)/ttp_lane/parasitics
+POWER_PARASITICS_top ?= $(EXTRACTION)/ttp_top/parasitics
+
+# Liberty corner and SPEF of a level for each report: $(1) level, $(2) report (a corner, or typ-signoff)
+power_corner = $(firstword $(subst -, ,$(1)))
+power_signoff_spef = $(POWER_PARASITICS_$(1))/$(EXTRACTION_CORNER_$(call power_corner,$(2))).spef
+power_spef = $(if $(filter typ,$(2)),$(FINAL_$(1))/6_final.spef,$(call power_signoff_spef,$(1),$(2)))
+power_spefs = $(foreach report,$(1),$(call power_spef,lane,$(report)) $(call power_spef,top,$(report)))
+
+# The hand-off's extraction is included after this file, so the SPEF prerequisites are expanded a second
+# time, when the rules are run.
+.SECONDEXPANSION:
 
 $(POWER)/files.f: $(FINAL_NETLISTS) $(POWER_BENCH)
 	mkdir -p $(@D)
@@ -150,50 +175,63 @@ $(POWER)/%.saif: $(POWER)/files.f scripts/saif_pins.py
 	  --netlist $(SIMCHECKS)/netlist/ttp_lane.v --top ttp_top --scope ttp_tb/dut > $(POWER)/$*.pins
 	cat $(POWER)/$*.pins
 
-# Power of both runs in one session: $(1) report folder, $(2) the idle run's activity
-power_reports = mkdir -p $(1) && LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(call corner_libs,typ)" \
-  NETLISTS="$(SIMCHECKS)/netlist/ttp_lane.v $(SIMCHECKS)/netlist/ttp_top.v" SDC=constraints/ttp_top.func.sdc \
-  TOP_SPEF=$(POWER_SPEF_TOP) LANE_SPEF=$(POWER_SPEF_LANE) ACTIVITY="workload $(POWER)/workload.saif idle $(2)" \
-  REPORTS=$(1) $(OPENROAD) -exit -no_init -threads $(SIM_THREADS) scripts/idle_power.tcl > $(1)/power.log 2>&1 \
-  || (tail -20 $(1)/power.log; false)
+# Power of both runs in one session: $(1) report folder, $(2) report, $(3) the idle run's activity
+power_session = rm -rf $(1) && mkdir -p $(1) && LEFS="$(TECH_LEFS) $(SRAM_LEFS)" \
+  LIBS="$(call corner_libs,$(call power_corner,$(2)))" SDC=constraints/ttp_top.func.sdc \
+  NETLISTS="$(SIMCHECKS)/netlist/ttp_lane.v $(SIMCHECKS)/netlist/ttp_top.v" \
+  TOP_SPEF=$(call power_spef,top,$(2)) LANE_SPEF=$(call power_spef,lane,$(2)) \
+  ACTIVITY="workload $(POWER)/workload.saif idle $(3)" REPORTS=$(1) \
+  $(OPENROAD) -exit -no_init -threads $(SIM_THREADS) scripts/idle_power.tcl > $(1)/power.log 2>&1 \
+  || { echo "$(2): the power session failed"; tail -20 $(1)/power.log; }
 
-# The ratio from those reports, given the pins in each run's activity: $(1) report folder, $(2) the file
-# with the idle run's count. The status of the ratio is left in $status.
+# The sessions of several reports side by side: $(1) folder, $(2) reports, $(3) the idle run's activity. A
+# session that fails leaves its reports incomplete, and the ratio then fails.
+power_sessions = $(foreach report,$(2),($(call power_session,$(1)/$(report),$(report),$(3))) &) wait
+
+# The ratio of each report, given the pins in each run's activity: $(1) folder, $(2) reports held to the
+# limit, $(3) reports for information, $(4) the file with the idle run's count. The status of the ratio is
+# left in $status.
 pin_count = $$(grep -o '[0-9]* pins written' $(1) | cut -d' ' -f1)
-power_ratio = scripts/idle_ratio.py $(1) --pins workload=$(call pin_count,$(POWER)/workload.pins) \
-  --pins idle=$(call pin_count,$(2)) --limit $(POWER_LIMIT_PCT) > $(1)/ratio.txt; status=$$?; cat $(1)/ratio.txt
+power_ratio = scripts/idle_ratio.py $(foreach report,$(2),--corner $(report)=$(1)/$(report)) \
+  $(foreach report,$(3),--info $(report)=$(1)/$(report)) --pins workload=$(call pin_count,$(POWER)/workload.pins) \
+  --pins idle=$(call pin_count,$(4)) --limit $(POWER_LIMIT_PCT) > $(1)/ratio.txt; status=$$?; cat $(1)/ratio.txt
 
-check-idle-power: $(POWER)/workload.saif $(POWER)/idle.saif scripts/idle_power.tcl scripts/idle_ratio.py
-	$(call power_reports,$(POWER)/reports,$(POWER)/idle.saif)
-	$(call power_ratio,$(POWER)/reports,$(POWER)/idle.pins); exit $$status
+check-idle-power: $(POWER)/workload.saif $(POWER)/idle.saif scripts/idle_power.tcl scripts/idle_ratio.py \
+  $$(call power_spefs,$(POWER_CORNERS) typ-signoff)
+	$(call power_sessions,$(POWER),$(POWER_CORNERS) typ-signoff,$(POWER)/idle.saif)
+	$(call power_ratio,$(POWER),$(POWER_CORNERS),typ-signoff,$(POWER)/idle.pins); exit $$status
 
-# The workload's activity given for both runs must give 100% and be refused.
-check-idle-power-bad: $(POWER)/workload.saif scripts/idle_power.tcl scripts/idle_ratio.py
-	$(call power_reports,$(POWER)/bad,$(POWER)/workload.saif)
-	$(call power_ratio,$(POWER)/bad,$(POWER)/workload.pins); test $$status -eq 1
-	grep -qx 'idle_ratio_pct 100.0' $(POWER)/bad/ratio.txt
-	@echo "the idle power check refused the workload's activity given as idle"
+# The workload's activity given for both runs must give 100% at every corner and be refused.
+check-idle-power-bad: $(POWER)/workload.saif scripts/idle_power.tcl scripts/idle_ratio.py \
+  $$(call power_spefs,$(POWER_CORNERS))
+	$(call power_sessions,$(POWER)/bad,$(POWER_CORNERS),$(POWER)/workload.saif)
+	$(call power_ratio,$(POWER)/bad,$(POWER_CORNERS),,$(POWER)/workload.pins); test $$status -eq 1
+	for corner in $(POWER_CORNERS); do grep -qx "idle_ratio_pct $$corner 100.0" $(POWER)/bad/ratio.txt || exit 1; done
+	@echo "the idle power check refused the workload's activity given as idle at every corner"
 
 # --------------------------------------------------------------------------
 # The idle power check's two runs split by clock branch and by unit. A session on the check's netlists,
 # parasitics and activity writes the power of every instance, and the sums must equal the figures in the
-# check's reports. Each SPLIT_ variable can point at the files of an earlier layout.
+# check's reports. SPLIT_CORNER picks one of the check's reports (slow, typ, fast or typ-signoff), and each
+# other SPLIT_ variable can point at the files of an earlier layout.
 
-SPLIT = $(SIMCHECKS)/split
+SPLIT_CORNER ?= typ
+SPLIT = $(SIMCHECKS)/split/$(SPLIT_CORNER)
 SPLIT_POWER = $(POWER)
 SPLIT_LANE_NETLIST = $(SIMCHECKS)/netlist/ttp_lane.v
 SPLIT_TOP_NETLIST = $(SIMCHECKS)/netlist/ttp_top.v
+SPLIT_LIBS = $(call corner_libs,$(call power_corner,$(SPLIT_CORNER)))
 
 .PHONY: idle-power-split idle-power-split-bad
 .NOTPARALLEL: idle-power-split idle-power-split-bad
 
 $(SPLIT)/session.done: $(SPLIT_POWER)/workload.saif $(SPLIT_POWER)/idle.saif $(SPLIT_LANE_NETLIST) \
-  $(SPLIT_TOP_NETLIST) $(POWER_SPEF_TOP) $(POWER_SPEF_LANE) scripts/idle_power_split.tcl
+  $(SPLIT_TOP_NETLIST) $$(call power_spefs,$(SPLIT_CORNER)) scripts/idle_power_split.tcl
 	rm -f $@
 	mkdir -p $(@D)
-	LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(call corner_libs,typ)" \
+	LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(SPLIT_LIBS)" \
 	  NETLISTS="$(SPLIT_LANE_NETLIST) $(SPLIT_TOP_NETLIST)" SDC=constraints/ttp_top.func.sdc \
-	  TOP_SPEF=$(POWER_SPEF_TOP) LANE_SPEF=$(POWER_SPEF_LANE) REPORTS=$(@D) \
+	  TOP_SPEF=$(call power_spef,top,$(SPLIT_CORNER)) LANE_SPEF=$(call power_spef,lane,$(SPLIT_CORNER)) REPORTS=$(@D) \
 	  ACTIVITY="workload $(SPLIT_POWER)/workload.saif idle $(SPLIT_POWER)/idle.saif" \
 	  $(OPENROAD) -exit -no_init -threads $(SIM_THREADS) scripts/idle_power_split.tcl > $(@D)/session.log 2>&1 \
 	  || (tail -20 $(@D)/session.log; false)
@@ -202,11 +240,11 @@ $(SPLIT)/session.done: $(SPLIT_POWER)/workload.saif $(SPLIT_POWER)/idle.saif $(S
 # The tables from the session as $(3).txt and $(3).csv: $(1) the check's report folder, $(2) the partition's
 # netlist. The status is left in $status.
 split_tables = scripts/idle_power_split.py $(SPLIT) --check $(1) --lane-netlist $(2) \
-  --top-netlist $(SPLIT_TOP_NETLIST) $(addprefix --liberty ,$(call corner_libs,typ)) --csv $(3).csv > $(3).txt; \
+  --top-netlist $(SPLIT_TOP_NETLIST) $(addprefix --liberty ,$(SPLIT_LIBS)) --csv $(3).csv > $(3).txt; \
   status=$$?; cat $(3).txt
 
 idle-power-split: $(SPLIT)/session.done scripts/idle_power_split.py
-	$(call split_tables,$(SPLIT_POWER)/reports,$(SPLIT_LANE_NETLIST),$(SPLIT)/tables); exit $$status
+	$(call split_tables,$(SPLIT_POWER)/$(SPLIT_CORNER),$(SPLIT_LANE_NETLIST),$(SPLIT)/tables); exit $$status
 
 # Two bad inputs must be refused: the partition's netlist with the clock pin of its first clocked cell moved
 # onto the output of a NAND, and the check's reports with the two runs swapped.
@@ -219,12 +257,37 @@ idle-power-split-bad: $(SPLIT)/session.done scripts/idle_power_split.py
 	net=$$($(call first_nand_output,$(SPLIT_LANE_NETLIST))); \
 	  sed "0,/\.CLK(clknet[^)]*)/s//.CLK($$net)/" $(SPLIT_LANE_NETLIST) > $(SPLIT)/bad/ttp_lane.v
 	! cmp -s $(SPLIT_LANE_NETLIST) $(SPLIT)/bad/ttp_lane.v
-	$(call split_tables,$(SPLIT_POWER)/reports,$(SPLIT)/bad/ttp_lane.v,$(SPLIT)/bad/clock); test $$status -eq 1
+	$(call split_tables,$(SPLIT_POWER)/$(SPLIT_CORNER),$(SPLIT)/bad/ttp_lane.v,$(SPLIT)/bad/clock); test $$status -eq 1
 	grep -q 'clock net .* is driven by .*sg13g2_nand2_1' $(SPLIT)/bad/clock.txt
 	for file in json annotation; do \
-	  cp $(SPLIT_POWER)/reports/idle.$$file $(SPLIT)/bad/swapped/workload.$$file; \
-	  cp $(SPLIT_POWER)/reports/workload.$$file $(SPLIT)/bad/swapped/idle.$$file; \
+	  cp $(SPLIT_POWER)/$(SPLIT_CORNER)/idle.$$file $(SPLIT)/bad/swapped/workload.$$file; \
+	  cp $(SPLIT_POWER)/$(SPLIT_CORNER)/workload.$$file $(SPLIT)/bad/swapped/idle.$$file; \
 	done
 	$(call split_tables,$(SPLIT)/bad/swapped,$(SPLIT_LANE_NETLIST),$(SPLIT)/bad/swapped); test $$status -eq 1
 	grep -q "in the check's report" $(SPLIT)/bad/swapped.txt
 	@echo "the power split refused a clock pin on a logic net and the check's runs swapped"
+
+# --------------------------------------------------------------------------
+# Register branch gates in RTL runs of the idle power check's two tests, over the same window and seed:
+# the edges that each register gate lets through, by term of its enable and by kind of register access, and
+# the bits of the branch's registers that change at those edges, by group. The runs stop at the window's
+# end. The count fails when a run ends short of it, or when a register of the branch changes while its
+# gate is closed.
+
+GATE_COUNT = $(SIMCHECKS)/gates
+
+.PHONY: register-gate-count
+.NOTPARALLEL: register-gate-count
+
+$(GATE_COUNT)/rtl.f: $(BENCH_RTL) $(BENCH_TB) scripts/register_gate_count.sv
+	mkdir -p $(@D)
+	printf '%s\n' $(BENCH_RTL) $(BENCH_TB) scripts/register_gate_count.sv $(BENCH_KIT) > $@
+
+register-gate-count: $(GATE_COUNT)/rtl.f
+	for run in workload idle; do \
+	  $(call sim_rtl,$<,ttp_tb,,+test=$$run +seed=1 +period_ns=$(BENCH_PERIOD) +gate_from_ns=$(POWER_FROM_NS) \
+	    +gate_to_ns=$(POWER_TO_NS),$(GATE_COUNT)/$$run.log) || { tail -n 8 $(GATE_COUNT)/$$run.log; exit 1; }; \
+	  grep -h '^GATE' $(GATE_COUNT)/$$run.log | sed "s/^GATE/$$run/"; \
+	  test $$(grep -c '^GATE .* edges open from' $(GATE_COUNT)/$$run.log) -eq 5 || exit 1; \
+	  ! grep -E 'with the gate closed|MISMATCH|BENCH FAIL' $(GATE_COUNT)/$$run.log || exit 1; \
+	done
