@@ -33,3 +33,4 @@ ci-03,2026-12-25,8df4445,ttp_lane,CI gate from a clean clone (failed: equivalenc
 ci-03,2026-12-25,95fe63e,ttp_lane,CI gate from a clean clone,,,,,,,
 release-1.0,2026-12-25,fdf4c49,ttp_lane,release from a clean clone (make signoff; signoff --release; make handoff),0.710,0.000,0.052,1,0,314490,22124
 release-1.0,2026-12-25,fdf4c49,ttp_top,release from a clean clone (make signoff; signoff --release; make handoff),0.748,0.000,0.091,2,0,390890,24930
+power-03,2026-12-25,e55c61a,ttp_top,idle power at three corners on the layouts of release 1.0,,,,,,,
