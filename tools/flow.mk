@@ -11,6 +11,12 @@ SYNTH_EFFORT ?= medium
 export SYNTH_DONT_USE SYNTH_EFFORT
 SYNTHESIZE = gatesyn tools/synth.tcl
 
+# Options of the place-and-route program's own tree builder, which the levels' CTS_ARGS take in: the skew
+# bound leaves room for routing within the 0.3 ns planned inside the partition, and the clock slew aimed at
+# the slow corner (0.15 ns) keeps the typical corner well under sign-off's 150 ps, with leaves small enough
+# that they cost little while the block is idle.
+export CTS_TOOL_ARGS = -max_skew 0.25 -max_slew 0.15
+
 # The stock flow runs on the place-and-route program, one stage a call; PNR_RUN runs one script of our own.
 PNR_EXE := $(shell command -v laypnr)
 PNR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES)
