@@ -98,8 +98,11 @@ TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top FLOW
 # The flow's constraints leave scan_en free, so that shift paths get hold repair too. Its own paths are
 # static in both modes and not timed at sign-off, so they are left out here as well. At the top, the
 # lane words may change right at the lane clock's edge in shift, against 0.6 ns later in func, so hold
-# repair works to the shift budget there.
-FLOW_SDC_MORE_lane =
+# repair works to the shift budget there. In the partition, every path between the lane and core clocks
+# is held to 1.5 ns in place of the 6 ns that sign-off checks, so that the bits of each Gray pointer stay
+# short and alike whatever the tree and placement do.
+FLOW_SDC_MORE_lane = foreach {from to} {lane_clk core_clk core_clk lane_clk} {set_max_delay 1.5 -ignore_clock_latency \
+  -from [get_clocks $$from] -to [get_clocks $$to]}
 FLOW_SDC_MORE_top = foreach lane {0 1 2 3} {set_input_delay -clock lane_clk$$lane -min 0.0 [get_ports lane_data$$lane*]}
 
 build/%/flow.sdc: FORCE
@@ -142,7 +145,7 @@ $(LANE_RESULTS)/3_place.odb: build/lane/stamps/place
 cts-lane: $(LANE_RESULTS)/4_cts.odb
 
 build/lane/stamps/cts: $(LANE_RESULTS)/3_place.odb FORCE
-	$(STAMP) $@ --config flow/lane/config.mk --section "Clock tree" $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc
+	$(STAMP) $@ --config flow/lane/config.mk --section "Clock tree" --text="$(CTS_TOOL_ARGS)" $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc
 
 $(LANE_RESULTS)/4_cts.odb: build/lane/stamps/cts
 	$(LANE_FLOW) do-cts
@@ -249,7 +252,7 @@ $(TOP_RESULTS)/3_place.odb: build/top/stamps/place
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 build/top/stamps/cts: $(TOP_RESULTS)/3_place.odb FORCE
-	$(STAMP) $@ --config flow/top/config.mk --section "Clock tree" $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
+	$(STAMP) $@ --config flow/top/config.mk --section "Clock tree" --text="$(CTS_TOOL_ARGS)" $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
 
 $(TOP_RESULTS)/4_cts.odb: build/top/stamps/cts
 	$(TOP_FLOW) do-cts

@@ -236,6 +236,14 @@ class Level:
                         continue
                     self.root(net)
 
+        # The partitions' clock pins, since the top may buffer a lane clock on its way to a partition
+        # with no register of its own on it
+        for instance, kind in self.kinds.items():
+            if kind == "partition":
+                for pin in ("core_clk", "lane_clk"):
+                    if self.connections[instance].get(pin):
+                        self.root(self.net(instance, pin))
+
         # Buffers and inverters on those nets, also where they feed no register; the sinks under each
         below = {}
         for net in list(self.roots):

@@ -35,6 +35,11 @@ export POST_FLOORPLAN_TCL = flow/scripts/lane_floorplan.tcl
 export ROOT_CLOCK_GATES = u_core_gate.u_cell
 export MACRO_PLACEMENT_TCL = flow/scripts/lane_macros.tcl
 export MACRO_PLACE_HALO = 40 40
+# The crossing region, from 250 um into the buffer SRAM, covers its clock and address pins (at 316 to
+# 387 um) with room for the capture and elastic buffer logic.
+export CLUSTER_X_UM = 250
+export CLUSTER_WIDTH_UM = 300
+export CLUSTER_HEIGHT_UM = 100
 export TAPCELL_TCL = flow/scripts/rows.tcl
 export ROW_HALO_X = 40
 export ROW_HALO_Y = 40
@@ -51,10 +56,14 @@ export PLACE_PINS_ARGS = -min_distance 2.5
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = flow/scripts/write_def.tcl
 
-# Clock tree. Leaves drive 8 sinks at most, the libraries' fanout limit, and the skew bound leaves room
-# for routing within the 0.3 ns planned inside the partition.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -distance_between_buffers 160 \
-  -max_skew 0.25
+# Clock tree. Leaves drive 8 sinks at most, the libraries' fanout limit. The free-running branches are
+# most of the idle power, so the tree is built from cells up to the 8x drive: with the 16x cells
+# the tree builder put them at leaves of six to eight registers and on branches to a single gate, where
+# each cost about 19 uW at the typical corner whatever it drove. Without a fixed distance between its
+# cells the tree crosses the partition on fewer of them. CTS_TOOL_ARGS adds the router's own bounds on
+# skew and clock slew.
+export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8} \
+  $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl

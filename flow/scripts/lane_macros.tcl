@@ -40,3 +40,25 @@ foreach inst $row left $x {
     -orientation MX -exact
   odb::dbBox_create $inst $halo $halo $halo $halo
 }
+
+# Crossing cluster
+# The capture and elastic buffer registers, with both Gray pointers' launch registers and synchronizers,
+# are held in one region above the buffer SRAM's clock and address pins. Their clock trees then stay short,
+# and each pointer's bits travel equal short ways between their two clocks.
+set buffer [lindex $row 0]
+set box [$buffer getBBox]
+set cluster_x [expr {[$box xMin] + $::env(CLUSTER_X_UM) * $micron}]
+set cluster_y [expr {[$box yMax] + $halo}]
+set region [odb::dbRegion_create $block crossing]
+odb::dbBox_create $region $cluster_x $cluster_y \
+  [expr {$cluster_x + $::env(CLUSTER_WIDTH_UM) * $micron}] [expr {$cluster_y + $::env(CLUSTER_HEIGHT_UM) * $micron}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region crossing]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(u_capture|u_buffer)\.} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 916 "Crossing region holds $members cells."
