@@ -87,8 +87,10 @@ module ttp_lane #(
   // clocks
   logic        core_gate_en;
   logic        gated_clk;
-  logic        register_load;
-  logic        register_clk;
+  logic        access_load;
+  logic        access_clk;
+  logic        settings_load;
+  logic        settings_clk;
   logic        word_gate_en;
   logic        word_clk;
   logic        template_clk;
@@ -179,7 +181,7 @@ module ttp_lane #(
     .clk           (core_clk),
     .word_clk      (word_clk),
     .word_open     (word_gate_en),
-    .status_clk    (register_clk),
+    .status_clk    (settings_clk),
     .rst_n         (core_rst_n),
     .write_gray    (write_gray),
     .drop_gray     (drop_gray),
@@ -216,9 +218,11 @@ module ttp_lane #(
     .LAGS (LAGS)
   ) u_regs (
     .clk                  (core_clk),
-    .register_clk         (register_clk),
+    .access_clk           (access_clk),
+    .settings_clk         (settings_clk),
     .rst_n                (core_rst_n),
-    .register_load        (register_load),
+    .access_load          (access_load),
+    .settings_load        (settings_load),
     .cfg_req              (cfg_req),
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
@@ -282,16 +286,25 @@ module ttp_lane #(
     .gated_clk   (gated_clk)
   );
 
-  // The register branch runs only in the cycles that load a setting, a request,
-  // read data, the averaging state, a status bit or the lost-word count. It
-  // also runs while the core reset is low, so that settings with a reset value
-  // other than zero take it at a clock edge too: a simulator that starts every
-  // register at zero sees no falling reset edge to act on.
-  ttp_clock_gate u_register_gate (
+  // The register block's two branches run only in the cycles that load one of
+  // their registers: the access branch for the request fields and read data,
+  // the settings branch for the settings, the averaging state, the status bits
+  // and the lost-word count. Both also run while the core reset is low, so that
+  // registers with a reset value other than zero take it at a clock edge too: a
+  // simulator that starts every register at zero sees no falling reset edge to
+  // act on.
+  ttp_clock_gate u_access_gate (
     .clk         (core_clk),
-    .enable      (register_load | ~core_rst_n),
+    .enable      (access_load | ~core_rst_n),
     .test_enable (scan_en),
-    .gated_clk   (register_clk)
+    .gated_clk   (access_clk)
+  );
+
+  ttp_clock_gate u_settings_gate (
+    .clk         (core_clk),
+    .enable      (settings_load | ~core_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
   );
 
   // The word's samples only need loading when the core branch can take them a

@@ -6,7 +6,7 @@
 // pointer DESKEW words behind the write pointer with its read port disabled.
 // Only the frame mark of each word is needed while the correlator is stopped,
 // so the sample bits are loaded on a clock of their own. The lost-word count
-// runs on the register branch's clock, opened by drop_event.
+// runs on the settings branch's clock, opened by drop_event.
 module ttp_lane_buffer (
   input  logic        clk,
   input  logic        word_clk,

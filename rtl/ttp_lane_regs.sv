@@ -4,16 +4,19 @@
 // HIST_DATA_LO read waits until the frame's own history access is over. The
 // request is ignored for two cycles after each acknowledge, since it may still
 // be high there through the registers on both sides. A rise of run or of
-// membership restarts the average. The settings, the request fields, the read
-// data and the averaging state sit on a register branch whose clock only runs
-// in the cycles that can load one of them.
+// membership restarts the average. The request fields and the read data sit on
+// an access branch that runs only in the cycles of an access. The settings, the
+// averaging state and the status sit on a settings branch that runs only on a
+// register write, a restart, a frame-end commit or a status event.
 module ttp_lane_regs #(
   parameter int LAGS = 4
 ) (
   input  logic        clk,
-  input  logic        register_clk,
+  input  logic        access_clk,
+  input  logic        settings_clk,
   input  logic        rst_n,
-  output logic        register_load,
+  output logic        access_load,
+  output logic        settings_load,
 
   // register access
   input  logic        cfg_req,
@@ -146,7 +149,7 @@ module ttp_lane_regs #(
   // so they are taken once, in the first cycle of the request.
   assign request_start = cfg_req & ~req;
 
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       write <= 1'b0;
       addr  <= '0;
@@ -256,7 +259,7 @@ module ttp_lane_regs #(
     end
   end
 
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_rdata    <= '0;
       history_high <= '0;
@@ -288,7 +291,7 @@ module ttp_lane_regs #(
   assign frame_slot = frame_index[7:0];
 
   // settings, clamped on write
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       deskew          <= 8'd0;
       template_length <= 10'd2;
@@ -334,7 +337,7 @@ module ttp_lane_regs #(
   // A PREDICT write from the window's last word up to the frame-end commit
   // wins over the p that the update commits. Any restart of the average in
   // that span also outlasts the commit, so k stays 0.
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       predict         <= 16'd256;
       predict_pending <= 1'b0;
@@ -375,7 +378,7 @@ module ttp_lane_regs #(
   assign status_clear = (reg_write && (addr[7:0] == LANE_STATUS)) ? wdata[5:0] : 6'd0;
   assign overflow_sum = 17'(overflow_count) + 17'(drop_delta);
 
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       status         <= '0;
       overflow_count <= '0;
@@ -385,12 +388,18 @@ module ttp_lane_regs #(
     end
   end
 
-  // Register branch clock: a request starting, an access taken or answered,
-  // a restart or frame-end commit, or a status event. Every term is a register
-  // or a short decode of registers, but for cfg_req, which comes straight from
-  // the top's register.
+  // Access branch clock: a request starting, or a cycle that can answer one.
+  // A template write waits for its SRAM cycle with the branch open, so that the
+  // enable never depends on the correlator's read. Every term is a register or
+  // a short decode of registers, but for cfg_req, which comes straight from the
+  // top's register.
+  assign access_load = request_start | reg_access | rejected_set | (op == OP_TEMPLATE_WRITE)
+                     | fetch_template | fetch_history;
+
+  // Settings branch clock: a register write or a rejected template write, a
+  // restart or frame-end commit, or a status event. The clamp and edge bits
+  // are only set at a commit.
   assign status_event  = underflow_set | short_set | drop_event;
-  assign register_load = request_start | take | (op == OP_TEMPLATE_WRITE) | fetch_template | fetch_history
-                       | restart | commit | status_event;
+  assign settings_load = reg_write | rejected_set | restart | commit | status_event;
 
 endmodule

@@ -42,8 +42,10 @@ module ttp_top (
 
   logic        core_rst_sync_n;
   logic        fit_clk;
-  logic        register_load;
-  logic        register_clk;
+  logic        access_load;
+  logic        access_clk;
+  logic        settings_load;
+  logic        settings_clk;
   logic        queue_load;
   logic        queue_clk;
   logic        step_load;
@@ -266,9 +268,11 @@ module ttp_top (
   // register port
   ttp_top_regs u_regs (
     .clk                (core_clk),
-    .register_clk       (register_clk),
+    .access_clk         (access_clk),
+    .settings_clk       (settings_clk),
     .rst_n              (core_rst_sync_n),
-    .register_load      (register_load),
+    .access_load        (access_load),
+    .settings_load      (settings_load),
     .reg_req            (reg_req),
     .reg_write          (reg_write),
     .reg_addr           (reg_addr),
@@ -377,16 +381,23 @@ module ttp_top (
     .discarded_count (discarded_count)
   );
 
-  // Register, remote queue and step event branches, clocked in the cycles that
-  // load them. The register branch also runs while the core reset is low, so
-  // that settings with a reset value other than zero take it at a clock edge
-  // too: a simulator that starts every register at zero sees no falling reset
-  // edge to act on.
-  ttp_clock_gate u_register_gate (
+  // Register access, settings, remote queue and step event branches, clocked
+  // in the cycles that load them. The access and settings branches also run
+  // while the core reset is low, so that registers with a reset value other
+  // than zero take it at a clock edge too: a simulator that starts every
+  // register at zero sees no falling reset edge to act on.
+  ttp_clock_gate u_access_gate (
     .clk         (core_clk),
-    .enable      (register_load | ~core_rst_sync_n),
+    .enable      (access_load | ~core_rst_sync_n),
     .test_enable (scan_en),
-    .gated_clk   (register_clk)
+    .gated_clk   (access_clk)
+  );
+
+  ttp_clock_gate u_settings_gate (
+    .clk         (core_clk),
+    .enable      (settings_load | ~core_rst_sync_n),
+    .test_enable (scan_en),
+    .gated_clk   (settings_clk)
   );
 
   ttp_clock_gate u_queue_gate (

@@ -4,13 +4,16 @@
 // top address is served in the next cycle. A lane address raises that lane's
 // cfg_req, which falls in the cycle after the lane's cfg_ack. The acknowledge
 // and read data leave from registers, and a request still high in the
-// acknowledge cycle is not taken again. The holding register, the read data
-// and the control registers are clocked only in the cycles that load them.
+// acknowledge cycle is not taken again. The holding register and the read
+// data are clocked only in the cycles of an access, and the control registers
+// only on a write to a top register.
 module ttp_top_regs (
   input  logic         clk,
-  input  logic         register_clk,
+  input  logic         access_clk,
+  input  logic         settings_clk,
   input  logic         rst_n,
-  output logic         register_load,
+  output logic         access_load,
+  output logic         settings_load,
 
   // register port
   input  logic         reg_req,
@@ -128,7 +131,7 @@ module ttp_top_regs (
     end
   end
 
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_write <= 1'b0;
       request_addr  <= '0;
@@ -171,7 +174,7 @@ module ttp_top_regs (
     end
   end
 
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_rdata <= '0;
     end else begin
@@ -192,7 +195,7 @@ module ttp_top_regs (
   assign frame_number_write = write_enable && (offset == ADDR_FRAME_NUMBER);
   assign write_data         = request_wdata[15:0];
 
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_request      <= 1'b0;
       lane_enable      <= '0;
@@ -250,8 +253,9 @@ module ttp_top_regs (
     end
   end
 
-  // register branch clock: a request taken, or an access answered
-  assign register_load = request_take || top_access || lane_acked;
+  // branch clocks: a request taken or answered, and a top register written
+  assign access_load   = request_take || top_access || lane_acked;
+  assign settings_load = write_enable;
 
   // read multiplexer
   always_comb begin
