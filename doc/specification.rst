@@ -468,15 +468,54 @@ gate's delay comes out of the 3.0 ns planned inside the partition.
 
 The free-running branch is itself split further, because a register that is
 clocked in every cycle costs about 6 uW plus its share of the tree whether it
-changes or not. The settings, request and read-data registers of each level
-sit on a register branch whose gate opens only in the cycles that load one of
-them. The remote queue's entries open their gate only for a record at the
-port or one queued while running, and the step's timeout counters, flags and
-frame number open theirs on a missing credit, a frame mark or a write. The
-pointers crossing between the clocks are kept in Gray code only, and decoded
-where they are used. The gates' enables meet setup with at least 1.20 ns to
-spare at the slow corner (power-01). In both levels the gate stands 24 um from the ``core_clk`` pin
-(lane-03, top-04).
+changes or not. The register block of each level sits on two branches, split
+by what loads its registers, and each of their gates opens only in the cycles
+that can load one of its registers. The remote queue's entries open their
+gate only for a record at the port or one queued while running, and the
+step's timeout counters, flags and frame number open theirs on a missing
+credit, a frame mark or a write. The pointers crossing between the clocks are
+kept in Gray code only, and decoded where they are used. In both levels the
+root gate stands 24 um from the ``core_clk`` pin (lane-03, top-04).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Registers
+     - Gate opens for
+   * - Partition, ``u_access_gate``
+     - Request fields, read data and the upper half of the last history
+       record read (106)
+     - The start of a request, a register access or a refused template
+       write as it is taken, a template write until its SRAM cycle,
+       template and history read data
+   * - Partition, ``u_settings_gate``
+     - Settings, ``HIST_INDEX``, ``p``, centre, count, ``FRAME_INDEX``,
+       status bits, the lost-word count and its pointer registers (137)
+     - A write to a lane register, a refused template write, a restart of
+       the average, a frame-end commit, an underflow, a short frame, a
+       change of the lost-word pointer
+   * - Top, ``u_access_gate``
+     - Holding register and read data (77)
+     - A request being taken, a top register served, a lane's acknowledge
+   * - Top, ``u_settings_gate``
+     - Control registers from ``CTRL`` to ``FREQ_BASE`` (165)
+     - A write to a top register
+
+Up to release 1.0 each level had a single register branch, opened by every
+access for several cycles, so that a template load or a status read clocked
+all of its 243 registers in a partition and 242 in the top. With the register
+traffic of the idle run, those branches took 0.84 mW against 0.15 mW in the
+workload (power-02). Now an access clocks only the access branch, and the
+settings branch stays shut through reads and template loads. Both gates also
+open while the core reset is low, so that the registers with a reset value
+other than zero take it at a clock edge.
+
+Every enable term is a register or a short decode of registers, except the
+start of a request, which comes from ``cfg_req`` in the partition and from
+``reg_req`` in the top, as it did before the split. With one register branch
+a level, the enables met setup with at least 1.20 ns to spare at the slow
+corner (power-01). The split branches have not been laid out yet.
 
 Member lanes keep stepping while stopped and keep reading their SRAMs,
 because the frame mark travels in the SRAM word and the top goes on counting
