@@ -47,7 +47,7 @@ export PLACE_DENSITY = 0.50
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_DETAIL_PLACE_TCL = flow/scripts/write_def.tcl
 
-# Clock tree, built as in the partition
+# Clock tree. Built as in the partition.
 export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8} \
   $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN = 0.1
