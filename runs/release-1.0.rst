@@ -1,10 +1,13 @@
 release-1.0: sign-off and hand-off from a clean clone
 ======================================================
 
-Release 1.0 is commit fdf4c49, tagged ``v1.0``. It was cloned afresh, given an empty ``build/``, and
+Release 1.0 is commit fdf4c49. It was cloned afresh, given an empty ``build/``, and
 run in this order on the 15-core machine with 8 threads: ``make signoff``, then
 ``signoff run signoff/ttp_lane.toml --release`` and ``signoff run signoff/ttp_top.toml --release``, then
 ``make handoff``. Everything passed. The whole run took 61 minutes and 41 seconds.
+
+This record first said that the commit was tagged ``v1.0``. The repository keeps no tags, so releases
+are named by their commit, in the release table of the README.
 
 .. list-table::
    :header-rows: 1

@@ -65,6 +65,10 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/write_def.tcl
 export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8} \
   $(CTS_TOOL_ARGS)
 export HOLD_SLACK_MARGIN = 0.1
+# Repair after the tree and at global routing aims at 0.5 ns of setup slack. The flow's own timing reads
+# about 0.2 ns better than sign-off's, and without a margin the partition's read data path came out at
+# +0.26 ns in sign-off, against +0.71 ns in release 1.0.
+export SETUP_SLACK_MARGIN = 0.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 
