@@ -91,14 +91,15 @@ BAD = $(CHECKS)/bad
 missing_spef = $(call flat_check,scripts/$(1),func,slow,$(BAD)/$(2)_missing.rpt,LANE_SPEF=$(BAD)/missing.spef) \
   > $(BAD)/$(2)_missing.log 2>&1; test $$? -eq 2 && grep -q "^ERROR  can't be checked: .*missing.spef" $(BAD)/$(2)_missing.log
 
-# The step's net to u_lane0 and u_lane1 at thirty times its load
+# The step's net at u_lane0's pin at thirty times its load. Which partitions share that net depends on the
+# top's buffering, so any partition's read pointer logic may report it.
 check-flat-timing-bad:
 	mkdir -p $(BAD); rm -f $(BAD)/missing.spef
 	scripts/scale_spef_net.py $(call flat_spef,top,slow) $(BAD)/step.spef --pin u_lane0:adv_step --factor 30
 	@$(call flat_check,scripts/check_flat_timing.tcl,func,slow,$(BAD)/flat_timing.rpt,TOP_SPEF=$(BAD)/step.spef) \
 	  > $(BAD)/flat_timing.log 2>&1; test $$? -eq 1
 	grep '^FAIL  setup slack' $(BAD)/flat_timing.log
-	grep '^FAIL  u_lane1 setup, adv_step into the read pointer logic' $(BAD)/flat_timing.log
+	grep '^FAIL  u_lane[0-3] setup, adv_step into the read pointer logic' $(BAD)/flat_timing.log
 	@$(call missing_spef,check_flat_timing.tcl,flat_timing)
 	@echo "check_flat_timing.tcl refused a slow adv_step net and a missing SPEF"
 

@@ -22,12 +22,12 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Floorplan. The SRAM row sets the width: a 40 um halo, 1,904 um of SRAMs and two 40 um gaps fit the
 # 2,030 um core. The netlist sets the height: its cells after the scan swap, grown by what the tree, hold
-# repair, buffering and diodes added in run signoff-02 (288,073 to 314,601 um2, 9.2%), and the SRAMs make
+# repair, buffering and diodes added in run signoff-06 (288,399 to 310,966 um2, 7.8%), and the SRAMs make
 # 52% of the core in whole rows of 3.78 um. flow/scripts/size_core.py writes that die and core into the
 # size file from each new netlist.
 export FLOORPLAN_WIDTH = 2040.00
 export FLOORPLAN_UTILIZATION = 0.52
-export FLOORPLAN_MARGIN = 0.092
+export FLOORPLAN_MARGIN = 0.078
 include build/lane/size.mk
 export MAKE_TRACKS = flow/scripts/tracks.tcl
 export FASTROUTE_TCL = flow/scripts/fastroute.tcl
