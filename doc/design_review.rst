@@ -17,9 +17,11 @@ and still holds at RTL freeze: in run signoff-02 (RTL of commit 8ad1f65, bench
 of commit 9738fef) all twelve bench runs passed in the sign-off bench check at
 both levels, with the four partitions in place, and again on the synthesized
 and final netlists from four starts each, and both levels gave SIGNOFF PASS.
-It holds again after the one later change of the RTL (F7): in run signoff-05
-(RTL of commit 3ab7077, bench of commit 033e394) both levels gave SIGNOFF
-PASS. Bench runs exercise the built ``LAGS`` of 4 only.
+It holds again after the two later changes of the RTL, the ``PREDICT`` clamp
+(F7) and the split register branches of release 1.1: in run signoff-07 (RTL of
+commit 19140ab, with the bench of commit 033e394, which is locked since
+release 1.0) both levels gave SIGNOFF PASS. Bench runs exercise the built
+``LAGS`` of 4 only.
 
 Review of the plan
 ------------------
@@ -364,3 +366,30 @@ Findings from the runs
      - ``+test=registers``: the clamp at both ends, a write placed within a
        few cycles of the peak result, and the case that exposed both faults.
      - fixed in the RTL and the specification (commit 3ab7077)
+   * - F8
+     - Nothing in the flow held a Gray pointer's bits together. The
+       constraints bound only launch to capture (6.0 ns), and the placer put
+       each bus's registers where their other loads pulled them, in
+       signoff-05 some 0.6 mm east of the buffer SRAM's clock pins.
+       Between signoff-04 and signoff-05, with only the ``PREDICT`` clamp
+       between them, the write pointers' spread went from 0.656 to
+       0.836 ns of the 1.0 ns allowed, so the next clock tree could break
+       it.
+     - serious
+     - The partition's capture and elastic buffer registers, among them
+       every pointer's launch registers and synchronizers, are held in one
+       placement region above the buffer SRAM's clock and address pins, and
+       the flow bounds every path between the lane and core clocks at
+       1.5 ns. Sign-off still checks the specification's 6.0 ns and 1.0 ns.
+     - The Gray bus check on every layout (``make check-gray-buses``, in
+       ``make signoff``).
+     - fixed: worst spread SPREAD_SLOW ns over the twelve buses at the slow
+       corner (signoff-07)
+   * - F9
+     - The README and the release record said that release 1.0 was tagged
+       ``v1.0``, but the repository keeps no tags, only the branch.
+     - minor
+     - Each release is named by its commit in the README's release table,
+       and no tag is claimed. The release 1.0 record says so.
+     - The release table of the README.
+     - fixed
