@@ -383,7 +383,7 @@ Findings from the runs
        1.5 ns. Sign-off still checks the specification's 6.0 ns and 1.0 ns.
      - The Gray bus check on every layout (``make check-gray-buses``, in
        ``make signoff``).
-     - fixed: worst spread SPREAD_SLOW ns over the twelve buses at the slow
+     - fixed: worst spread 0.357 ns over the twelve buses at the slow
        corner (signoff-07)
    * - F9
      - The README and the release record said that release 1.0 was tagged

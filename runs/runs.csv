@@ -34,3 +34,9 @@ ci-03,2026-12-25,95fe63e,ttp_lane,CI gate from a clean clone,,,,,,,
 release-1.0,2026-12-25,fdf4c49,ttp_lane,release from a clean clone (make signoff; signoff --release; make handoff),0.710,0.000,0.052,1,0,314490,22124
 release-1.0,2026-12-25,fdf4c49,ttp_top,release from a clean clone (make signoff; signoff --release; make handoff),0.748,0.000,0.091,2,0,390890,24930
 power-03,2026-12-25,e55c61a,ttp_top,idle power at three corners on the layouts of release 1.0,,,,,,,
+signoff-06,2026-12-25,483ce05,ttp_lane,sign-off and own checks (floorplan check failed: 51.5% in 139 rows),0.649,0.000,0.064,,0,310970,
+signoff-06,2026-12-25,483ce05,ttp_top,sign-off and own checks,1.021,0.000,0.093,,0,379810,
+power-04,2026-12-25,e38e6d6,ttp_top,idle power at three corners on signoff-07 (11.3/11.0/11.0%),,,,,,,
+signoff-07,2026-12-25,e38e6d6,ttp_lane,sign-off and every own check,0.735,0.000,0.070,,0,310970,21986
+signoff-07,2026-12-25,e38e6d6,ttp_top,sign-off and every own check,1.034,0.000,0.089,,0,378040,24207
+ci-04,2026-12-25,1988efe,ttp_lane,CI gate from a clean clone with the locked testbench,,,,,,,
