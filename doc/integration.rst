@@ -4,14 +4,13 @@ Integration notes
 dromedary-ttp goes to chip integration as one hard block, ``ttp_top``. It
 holds four placed copies of the lane partition ``ttp_lane``, each with three
 SRAMs, and the top's own logic. It runs on the core clock and four recovered
-lane clocks, and has one supply pair. Its RTL is that of commit 3ab7077.
+lane clocks, and has one supply pair. Its RTL is that of commit 19140ab.
 
-Every figure that depends on the layout comes from the layouts of run
-signoff-05 (commit 033e394), which passed sign-off at both levels on the
-specified outline, and from ``make handoff`` on them (run handoff-sdc-03).
-Release 1.0 (commit fdf4c49) rebuilt these layouts exactly from a clean clone
-and handed them off in run release-1.0, whose manifests list the files as
-delivered.
+Every figure that depends on the layout comes from the layouts of release
+1.1, those of run signoff-07 (commit e38e6d6), which passed sign-off at both
+levels on the specified outline, and from the hand-off SDC written from them.
+Release 1.0 (commit fdf4c49) had the layouts of signoff-05 and was handed off
+in run release-1.0.
 
 Layout
 ------
@@ -19,11 +18,12 @@ Layout
 The four partitions are stacked along the west edge with ``u_lane0`` at the
 north, 20 um apart and 20 um from the die edge. The top's own logic fills a
 column along the east edge, behind a plain 20 um channel east of the stack.
-A partition is 2,040 by 532.98 um (139 rows of 3.78 um). The die is
-20 + 2,040 + 20 um plus the column wide, and 20 + 4 x 532.98 + 3 x 20 + 20 =
-2,231.92 um high before it is rounded up to 591 rows of 3.78 um. The 2.06 um
-added by the rounding lies below ``u_lane3``, so the south margin is 22.06 um.
-Every partition is placed unrotated (orientation N).
+A partition is 2,040 by 529.20 um (138 rows of 3.78 um and a row of margin at
+each edge). The die is 20 + 2,040 + 20 um plus the column wide, and
+20 + 4 x 529.20 + 3 x 20 + 20 = 2,216.80 um high before it is rounded up to
+587 rows of 3.78 um. The 2.06 um added by the rounding lies below ``u_lane3``,
+so the south margin is 22.06 um. Every partition is placed unrotated
+(orientation N).
 
 .. list-table::
    :header-rows: 1
@@ -31,15 +31,15 @@ Every partition is placed unrotated (orientation N).
    * - Item
      - Value
    * - Die outline
-     - 2,510 x 2,233.98 um (5.607 mm2)
+     - 2,520 x 2,218.86 um (5.592 mm2)
    * - Column width
-     - 430 um, from x = 2,080 um to the east edge
+     - 440 um, from x = 2,080 um to the east edge
    * - ``u_lane0`` lower left corner
-     - (20.00, 1,681.00) um
+     - (20.00, 1,669.66) um
    * - ``u_lane1`` lower left corner
-     - (20.00, 1,128.02) um
+     - (20.00, 1,120.46) um
    * - ``u_lane2`` lower left corner
-     - (20.00, 575.04) um
+     - (20.00, 571.26) um
    * - ``u_lane3`` lower left corner
      - (20.00, 22.06) um
 
@@ -88,7 +88,7 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). ``make handoff`` collects the SDC files only after
 ``make handoff-sdc-check`` has passed on the same layouts. The top's merged
 GDS also passed the stricter antenna check of ``make signoff`` on these layouts
-(644 s), which covers the nets that cross a partition edge.
+(655 s), which covers the nets that cross a partition edge.
 
 Pins
 ----
@@ -111,12 +111,14 @@ Pins
      - 29 ``VDD`` and 30 ``VSS`` straps
 
 Every signal pin is a shape of 0.72 by 0.2 um on Metal3 at the die edge. A
-lane's pins were held to its partition's height less 10 um at either end, and
-the pin placer put each lane's 28 pins in one group at a pitch of 2.52 um, with
-``lane_clkN`` at the north end and ``lane_rst_nN`` second from the south end.
-The east pins lie between y = 193.62 um (``test_mode``) and 2,202.06 um, at
-least 0.84 um apart. ``core_clk`` is fixed at the middle of the east edge, at
-y = 1,117.20 um. The LEF abstract gives every pin's position.
+lane's pins are held to its partition's height less 10 um at either end. In
+these layouts the pin placer put each lane's 28 pins within 148.68 um, at
+least 2.52 um apart, with ``lane_clkN`` and ``lane_rst_nN`` side by side near
+the middle of the group. The east pins lie between y = 217.98 um
+(``scan_in[12]``) and 2,185.26 um (``scan_out[1]``), at least 0.84 um apart.
+``core_clk`` is fixed at the middle of the east edge, at y = 1,109.64 um. The
+pin placer chooses the other positions afresh on every layout, and the LEF
+abstract gives every pin's position.
 
 .. list-table::
    :header-rows: 1
@@ -124,13 +126,13 @@ y = 1,117.20 um. The LEF abstract gives every pin's position.
    * - Lane
      - Pin centres on the west edge
    * - 0
-     - y = 1,836.66 to 1,904.70 um
+     - y = 1,840.02 to 1,988.70 um
    * - 1
-     - y = 1,283.10 to 1,351.14 um
+     - y = 1,290.66 to 1,439.34 um
    * - 2
-     - y = 730.38 to 798.42 um
+     - y = 742.14 to 890.82 um
    * - 3
-     - y = 177.66 to 245.70 um
+     - y = 192.78 to 341.46 um
 
 The block routes its signals on Metal2 to Metal5 and its grid on TopMetal1
 and TopMetal2, and its abstract blocks every layer from Metal1 to TopMetal2
@@ -145,16 +147,16 @@ block it reaches every register of the top and of the four partitions, with
 limits of 5.1 ns of insertion and 0.6 ns of skew. The top balances its own
 registers and the four partition clock pins against the partition's
 insertion, which it takes from the partition's timing views, so the chip sees
-a single clock pin. Our clock tree check on these layouts found 3.169 ns of
-insertion and 0.276 ns of skew over all levels at the slow corner, and 1.370
-and 0.166 ns at the fast corner.
+a single clock pin. Our clock tree check on these layouts found 1.861 ns of
+insertion and 0.310 ns of skew over all levels at the slow corner, and 0.784
+and 0.125 ns at the fast corner.
 
 ``lane_clk0`` to ``lane_clk3`` are the 125 MHz recovered clocks of the four
 receivers. Their phase is unknown and they are asynchronous to ``core_clk`` and
 to each other. Each goes through a short wire of the top to one balanced tree
 inside its partition (limits 4.6 ns of insertion and 0.5 ns of skew). The
-same check found 0.751 ns of insertion and 0.174 ns of skew at the slow corner,
-and 0.337 and 0.076 ns at the fast corner. The lane inputs are timed at the
+same check found 0.473 ns of insertion and 0.152 ns of skew at the slow corner,
+and 0.192 and 0.071 ns at the fast corner. The lane inputs are timed at the
 pin against their own clock, so each lane's clock and data must be routed from
 the receiver as one group.
 
@@ -177,30 +179,30 @@ pin.
      - Arrival at the partitions' clock pins, early to late
    * - ``core_clk``
      - slow
-     - 3.115 ns
-     - 1.247 to 1.418 ns
+     - 1.773 ns
+     - 0.478 to 0.547 ns
    * - ``core_clk``
      - typical
-     - 1.942 ns
-     - 0.783 to 0.881 ns
+     - 1.098 ns
+     - 0.298 to 0.346 ns
    * - ``core_clk``
      - fast
-     - 1.302 ns
-     - 0.531 to 0.590 ns
+     - 0.716 ns
+     - 0.202 to 0.236 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - slow
-     - 0.775 ns
-     - 0.043 to 0.047 ns
+     - 0.555 ns
+     - 0.089 to 0.100 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - typical
-     - 0.498 ns
-     - 0.028 to 0.031 ns
+     - 0.347 ns
+     - 0.058 to 0.065 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - fast
-     - 0.346 ns
-     - 0.019 to 0.021 ns
+     - 0.225 ns
+     - 0.039 to 0.043 ns
 
-The four lane clocks agree within 0.2 ps. Each hand-off SDC lists the same
+The four lane clocks agree within 1 ps. Each hand-off SDC lists the same
 figures for its corner in its header: the mean arrival, the register nearest
 that mean with its early and late arrival, and the arrival at every partition
 clock pin.
@@ -272,23 +274,24 @@ from a register, and no path runs combinationally from an input to an output.
 
 The hand-off SDC gives each budget from the clock's edge at the port, with the
 mean arrival already added. An input's maximum delay is the budget plus the
-late arrival, for example 3.4 + 3.271 = 6.671 ns for ``reg_req`` at the slow
+late arrival, for example 3.4 + 1.862 = 5.262 ns for ``reg_req`` at the slow
 corner, and its minimum delay is the early arrival. An output's maximum delay
 is the budget less the early arrival. Sign-off's timer also credits an output
 path with the pessimism of the clock path that its launching register shares
-with the register it counts from, which is 0.039 to 0.236 ns at the top's
-outputs at the slow corner and 0.017 to 0.105 ns at the fast corner. That
+with the register it counts from, which is 0.023 to 0.124 ns at the top's
+outputs at the slow corner and 0.008 to 0.059 ns at the fast corner. That
 credit is written into each output's delay as well, so the SDC of a corner
-holds for that corner only. Both SDCs give the same worst setup and hold slack
-within 0.1 ps in every mode and corner, over all paths and port by port (run
-handoff-sdc-03).
+holds for that corner only. On the layouts of release 1.0 both SDCs gave the
+same worst setup and hold slack within 0.1 ps in every mode and corner, over
+all paths and port by port (run handoff-sdc-03). That comparison has not been
+run on the layouts of signoff-07.
 
-The worst port path runs from ``rmt_valid`` into the remote record buffer
-(``u_remote.entry[3][61]``), with +0.748 ns of setup slack at the slow corner,
-and it is also the top's worst path in both modes and at every corner. The
-least hold slack at a port is +0.090 ns at the fast corner, at the output
-``steer_word[78]``, and +0.091 ns at an input, from ``scan_in[11]`` into lane
-3's chain 2.
+In sign-off's timing of signoff-07, the worst port path runs from
+``rmt_valid`` into the count of discarded records
+(``u_remote.refused_count[15]``), with +1.425 ns of setup slack at the slow
+corner. The top's worst path, +1.034 ns, lies inside the loop. The least hold
+slack at a port is +0.103 ns at the fast corner, from ``reg_wdata[14]`` into
+the request register, and +0.166 ns at an output, ``rmt_ready``.
 
 Resets
 ------
@@ -393,7 +396,7 @@ are tied off.
 
 The chains hold 11,170 flops in all. They are stitched by location after the
 first global placement, so their lengths change with every layout. The
-lengths above were shifted through on the final netlists in signoff-05. The
+lengths above were shifted through on the final netlists in signoff-07. The
 longest chain sets the shift length, 1,495 cycles or 59.8 us at 40 ns a
 cycle.
 
@@ -416,11 +419,11 @@ microns inside the west and east die edges.
    * - ``VSS``
      - 30
      - y = 17.38 to 2,209.78 um
-     - x = 4.30 to 2,505.12 um
+     - x = 4.30 to 2,515.20 um
    * - ``VDD``
      - 29
      - y = 55.18 to 2,171.98 um
-     - x = 4.80 to 2,505.12 um
+     - x = 4.80 to 2,515.20 um
 
 The chip's grid joins them on TopMetal2, by straps that continue them at the
 same height and width and overlap their ends at the west and east edges, or by
@@ -430,11 +433,13 @@ its SRAMs alone.
 
 The static drop limit of 3% per rail is used up by the block itself, 1.5% in
 each partition and 1.5% in the top, counted from the top's supply pins.
-Sign-off (signoff-05) found 0.042% in the partition (0.503 mV on ``VSS``) and
-0.057% in the top (0.683 mV on ``VSS``), with the supplies ideal at the pins.
+Sign-off (signoff-07) found 0.049% in the partition (0.591 mV on ``VDD``) and
+0.036% in the top (0.432 mV on ``VDD``), with the supplies ideal at the pins.
 The chip's own drop up to those pins must come out of the chip's budget.
-Sign-off's workload run drew 101.5 mW at the typical corner, with activity
-from a simulation without cell delays, so glitch power is left out.
+Sign-off's workload run drew 94.1 mW at the typical corner, with activity
+from a simulation without cell delays, so glitch power is left out. The idle
+power check's runs give the standard cells 73.9 mW in the workload and 8.1 mW
+while idle at the typical corner, with 29.5 mW more in the SRAMs (power-04).
 
 The block's TopMetal2 straps are 4 um wide. Where chip TopMetal2 wider than
 5 um runs beside them for more than 50 um, the two must keep 5 um apart (the
@@ -443,9 +448,11 @@ kit's ``TM2.bR``).
 What was not checked
 --------------------
 
-* Power was measured at the typical corner only (sign-off and the idle power
-  split of signoff-05). Neither the idle and workload power nor the static
-  drop has been measured at the slow or fast corner.
+* The idle and workload runs' power was read at the slow, typical and fast
+  corners (power-04), but sign-off's power, the static drop and the idle power
+  split at the typical corner only.
+* ``make handoff-sdc-check``, which compares the plain SDC with the sign-off
+  SDC, has not been run on the layouts of signoff-07.
 * The hand-off SDC files were read only by our own timing sessions, which run
   in the router. No other timer has read them. Sign-off's own timer picks
   other registers near the mean arrival, and on the same constraints it gave

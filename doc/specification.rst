@@ -12,14 +12,14 @@ peak time for the same frame and drives the 80-bit steering word of the
 timebase synthesizer.
 
 What is seen at the ports and registers, with the arithmetic of every result,
-is given in the interface specification, and this page does not repeat it.
-Both levels have been taken to GDS and through the sign-off command at the
-specified outline in run signoff-05 (layouts of commit 033e394, RTL of commit
-3ab7077). Figures below name the run that made them, and those of earlier
-runs (lane-04, top-05, checks-01 on the RTL of commit d6cfc45) are kept where
-they explain a decision. The plan's figures are kept beside them
-where the comparison matters, and those that rested on cell estimates are
-marked as estimates.
+is given in the interface specification, and this page does not repeat it. Both
+levels have been taken to GDS and through the sign-off command at the specified
+outline in run signoff-07 (layouts of commit e38e6d6, RTL of commit 19140ab),
+the layouts of release 1.1. Figures below name the run that made them, and
+those of earlier runs (lane-04, top-05, checks-01 on the RTL of commit d6cfc45,
+and signoff-05 of release 1.0) are kept where they explain a decision. The
+plan's figures are kept beside them where the comparison matters, and those
+that rested on cell estimates are marked as estimates.
 
 Levels and names
 ----------------
@@ -39,14 +39,14 @@ Levels and names
      - Capture, elastic and deskew buffer, correlator, peak search,
        averaging and history
      - 16,000 cells, 3 SRAMs
-     - 19,005 cells (signoff-05)
+     - 18,924 cells (signoff-07)
    * - Top
      - ``ttp_top``
      -
      - Credits and step, membership, fit, weighting, pairing, loop,
        register port
      - 13,000 cells of its own
-     - 20,648 cells of its own (signoff-05)
+     - 20,612 cells of its own (signoff-07)
 
 The partition is hardened once and placed four times. Its size is set mostly
 by the correlator, through the parameter ``LAGS``, the number of correlator
@@ -94,10 +94,10 @@ Data flow
 Capture
 ~~~~~~~
 
-Each lane word carries two 12-bit samples, a valid bit and a frame mark. It
-is registered on ``lane_clk`` at the partition's west edge, and a word with
-valid low is dropped. A valid word is written into the elastic buffer on the
-next lane edge, and the 9-bit write pointer advances on that same edge. The
+Each lane word carries two 12-bit samples, a valid bit and a frame mark. It is
+registered on ``lane_clk`` beside the elastic buffer's write port, and a word
+with valid low is dropped. A valid word is written into the elastic buffer on
+the next lane edge, and the 9-bit write pointer advances on that same edge. The
 capture register drives the SRAM's write port directly, because one more
 register stage would use up most of the latency margin.
 
@@ -219,7 +219,7 @@ phase of the lane clock.
 This leaves 0.87 core cycles (6.5 ns) of margin. The three synchronizer
 cycles assume that a new pointer value reaches the first synchronizer stage
 within one core cycle, which the 6.0 ns limit on the Gray buses ensures. The
-built buses take at most 0.86 ns (checks-01).
+built buses take at most 0.87 ns (signoff-07).
 
 The testbench's ``+test=latency`` sweeps each lane clock's phase in 0.1 ns
 steps at deskews of 0, 1, 64 and 192, and counts in whole core cycles beyond
@@ -252,9 +252,8 @@ Of the 7.27 ns that remain after the setup uncertainty, each path is given
 4.0 ns inside the partition, where about 1.8 mm of it runs, and 3.27 ns in the
 top, which covers about 0.9 mm and the step decision. The partition's
 constraints carry these budgets, and the flat timing of the whole hierarchy
-checks both paths end to end. Timed flat on the routed layouts of lane-04 and
-top-05, with sign-off's parasitics, both paths meet at every partition
-(checks-01):
+checks both paths end to end. Timed flat on the layouts of signoff-07, with
+sign-off's parasitics, both paths meet at every partition:
 
 .. list-table::
    :header-rows: 1
@@ -263,20 +262,20 @@ top-05, with sign-off's parasitics, both paths meet at every partition
      - Setup slack, slow
      - Hold slack, fast
    * - ``adv_ready`` into the step register
-     - +4.052 ns
-     - +0.695 ns
+     - +3.783 ns
+     - +0.753 ns
    * - ``adv_ready`` into any register of the top
-     - +1.586 ns
-     - +0.603 ns
+     - +0.967 ns
+     - +0.633 ns
    * - ``adv_step`` into the SRAM read port
-     - +2.746 ns
-     - +0.463 ns
+     - +2.209 ns
+     - +0.664 ns
    * - ``adv_step`` into the read pointer logic
-     - +2.349 ns
-     - +0.640 ns
+     - +1.681 ns
+     - +0.744 ns
 
-``u_lane2`` and ``u_lane3``, the farther from the step register, have 1.1 to
-1.3 ns less setup slack on ``adv_step`` than ``u_lane0`` and ``u_lane1``.
+``u_lane0`` and ``u_lane1``, the farther from the step register, have 1.0 to
+1.4 ns less setup slack on ``adv_step`` than ``u_lane2`` and ``u_lane3``.
 
 Correlator
 ~~~~~~~~~~
@@ -474,8 +473,9 @@ that can load one of its registers. The remote queue's entries open their
 gate only for a record at the port or one queued while running, and the
 step's timeout counters, flags and frame number open theirs on a missing
 credit, a frame mark or a write. The pointers crossing between the clocks are
-kept in Gray code only, and decoded where they are used. In both levels the
-root gate stands 24 um from the ``core_clk`` pin (lane-03, top-04).
+kept in Gray code only, and decoded where they are used. The root gate
+stands 22.4 um from the ``core_clk`` pin in the partition and 24.1 um in the
+top (signoff-07).
 
 .. list-table::
    :header-rows: 1
@@ -507,15 +507,24 @@ access for several cycles, so that a template load or a status read clocked
 all of its 243 registers in a partition and 242 in the top. With the register
 traffic of the idle run, those branches took 0.84 mW against 0.15 mW in the
 workload (power-02). Now an access clocks only the access branch, and the
-settings branch stays shut through reads and template loads. Both gates also
+settings branch stays shut through reads and template loads. In the idle run
+on the layouts of signoff-07, the register branches with their trees take
+0.15 mW in the four partitions and 0.11 mW in the top, against 0.48 and
+0.37 mW with one branch a level in release 1.0 (power-04). Both gates also
 open while the core reset is low, so that the registers with a reset value
 other than zero take it at a clock edge.
 
 Every enable term is a register or a short decode of registers, except the
 start of a request, which comes from ``cfg_req`` in the partition and from
-``reg_req`` in the top, as it did before the split. With one register branch
-a level, the enables met setup with at least 1.20 ns to spare at the slow
-corner (power-01). The split branches have not been laid out yet.
+``reg_req`` in the top, as it did before the split. In sign-off's timing of
+the layouts of signoff-07, the enables of the four split gates meet setup
+with at least 1.09 ns to spare at the slow corner and hold with at least
+0.46 ns at the fast corner. The least setup slack, 1.09 ns, is on the reset
+term from ``core_rst_n`` into the partition's settings gate. In the top it is
+1.20 ns, from a lane's acknowledge into the access gate. The least hold slack
+is on the start of a request, from ``cfg_req`` and ``reg_req``. With one
+register branch a level, the enables had met setup with at least 1.20 ns to
+spare (power-01).
 
 Member lanes keep stepping while stopped and keep reading their SRAMs,
 because the frame mark travels in the SRAM word and the top goes on counting
@@ -536,41 +545,48 @@ set again, the loop, the queue and the local table restart empty, each lane
 starts at its next frame mark, and every average restarts.
 
 The standard-cell power of the idle run (``+test=idle``) must be at most 15% of
-the workload run's (``+test=workload``). With the root gates alone, on the
-final netlists of lane-04 and top-05 with their parasitics at the typical
-corner, the ratio came to 28.7% (checks-02): 2,563 of the 11,271 clock pins
-still toggled while idle. With the register branches, the queue and step gates
-and the Gray-only pointers described above, it is 14.3% (power-01, RTL of
-commit 8ad1f65): 11.63 mW idle against 81.46 mW, with 636 clock pins still
-toggling. On the layouts at the specified outline it is 14.0% (signoff-04:
-11.58 mW against 82.65 mW), split by clock branch and unit in power-02, and
-13.9% with the ``PREDICT`` clamp (signoff-05: 11.34 mW against 81.52 mW).
-What remains is the free-running part of the clock trees (about
-5.1 mW), capture on the lane clocks (1.8 mW), the read side of the elastic
-buffers and the step (1.7 mW) and the lane data's input and hold buffers
-(1.5 mW), all of which the function needs while stopped. The ratio moves by
-up to 0.8 points from one layout to the next with the clock trees alone, so
-the margin is thin.
+the workload run's (``+test=workload``) at every corner. Release 1.1 aimed at
+12% at every corner. That aim is the team's own, and the specification's limit
+stays at 15%. The ratio is read at the slow, typical and fast corners from the
+same two activity files on the final netlists. The typical corner takes the
+flow's extraction, as the earlier runs did, so that its figures compare, and
+the slow and fast corners take sign-off's extraction of their corner. On the
+layouts of signoff-07 (power-04):
 
 .. list-table::
    :header-rows: 1
 
-   * - Run (checks-02)
-     - Standard cells
-     - Of which clock
-     - SRAMs, not counted
-   * - ``+test=workload``
-     - 92.11 mW
-     - 27.01 mW
-     - 29.51 mW
-   * - ``+test=idle``
-     - 26.42 mW
-     - 9.34 mW
-     - 29.50 mW
+   * - Corner
+     - ``+test=idle``
+     - ``+test=workload``
+     - Ratio
+   * - Slow
+     - 6.767 mW
+     - 59.962 mW
+     - 11.3%
+   * - Typical
+     - 8.120 mW
+     - 73.912 mW
+     - 11.0%
+   * - Fast
+     - 9.685 mW
+     - 87.892 mW
+     - 11.0%
 
-The fix is being made in the RTL. The register blocks' clock branches go
-behind root gates, the remote queue's storage is gated, and the word
-register's sample bits are gated. It has not been measured yet.
+Release 1.0 had 14.1%, 13.9% and 14.0% (power-03), with 11.336 mW against
+81.524 mW at the typical corner. Before that, the root gates alone gave 28.7%
+(checks-02), and the register branches, the queue and step gates and the
+Gray-only pointers brought it to 14.3% (power-01). Release 1.1 takes 3.22 mW
+off the idle run at the typical corner (power-04). Of that, 2.45 mW is in the
+free-running clock trees, which the crossing region and the tree settings made
+smaller (see Clock trees), and 0.58 mW is in the split register branches.
+
+What remains is what the function needs while stopped: the 612 free-running
+registers (3.81 mW at the typical corner), their clock trees and gate cells
+(2.31 mW), and the partitions' logic buffers and delay cells, which switch with
+the lane data (0.81 mW in the four). Two placements that differed by one
+constraint gave trees 0.6 mW apart (power-04), so the ratio is read on every
+layout.
 
 Resets
 ------
@@ -634,9 +650,12 @@ Partition
 The partition follows its data from west to east. Its three SRAMs stand in
 one row along the south edge, mirrored so that their pins face north into the
 logic, with the elastic buffer at the west, the template in the middle and the
-history at the east. Capture and the lane-side pointer logic sit at the west
-edge beside the lane pins. The correlator sits above the elastic buffer and
-the template, and the peak, averaging and history logic above the history
+history at the east. Capture and the elastic buffer's logic, with both Gray
+pointers and their synchronizers, sit in the crossing region, a placement
+region of 300 by 100 um just above the buffer SRAM's clock and address pins,
+from 250 um east of the SRAM's west end. Their clock trees then stay short
+(see Clock trees). The correlator sits above the elastic buffer and the
+template, and the peak, averaging and history logic above the history
 SRAM, next to the east pins. Lane pins (``lane_clk``, ``lane_rst_n``,
 ``lane_data``) are on the west edge and every other pin is on the east edge,
 with ``core_clk`` at its middle.
@@ -646,7 +665,7 @@ with ``core_clk`` at its middle.
 
    * - Item
      - Plan
-     - Built (signoff-05)
+     - Built (signoff-07)
      - Derivation
    * - SRAM area
      - 238,900 um2
@@ -655,25 +674,25 @@ with ``core_clk`` at its middle.
        abstracts
    * - Cell area for sizing
      - 330,000 um2 (estimate)
-     - 315,554 um2
+     - 310,894 um2
      - Plan: about 1,700 scan flops at 65 um2 and 14,300 other cells at
-       about 12 um2, plus 15%. Built: the netlist's 288,969 um2 after the
-       scan swap, plus 9.2% for the clock tree, hold cells, repair buffers
-       and diodes, the growth from netlist to routed layout in signoff-02
-       (288,073 to 314,601 um2)
+       about 12 um2, plus 15%. Built: the netlist's 288,399 um2 after the
+       scan swap, plus 7.8% for the clock tree, hold cells, repair buffers
+       and diodes, the growth from netlist to routed layout in signoff-06
+       (288,399 to 310,966 um2)
    * - SRAM row
      - 2,024 um
      - 2,024 um
      - 1,904 um of macros, a 40 um halo at the west end and two 40 um gaps
    * - Outline
      - 2,040 x 535 um
-     - 2,040 x 532.98 um
-     - Width set by the row. Core height (315,554 + 238,936) / 0.52 =
-       1,066,327 um2 over the 2,030.4 um core is 138.9 rows of 3.78 um, so
-       139 rows, plus a row of margin at each edge
+     - 2,040 x 529.20 um
+     - Width set by the row. Core height (310,894 + 238,936) / 0.52 =
+       1,057,366 um2 over the 2,030.4 um core is 137.8 rows of 3.78 um, so
+       138 rows, plus a row of margin at each edge
    * - Placed cells without fill
      -
-     - 22,124 cells, 314,490 um2
+     - 21,986 cells, 310,974 um2
      - After the tree, repair and antenna diodes
    * - Utilization
      - 52.1%
@@ -681,13 +700,15 @@ with ``core_clk`` at its middle.
      - Placed cells and SRAMs over the core, held within one row of 52% by
        the floorplan check
 
-The macros stand 40 um apart, so the halos of neighbours overlap into one
-40 um channel, and the history SRAM ends 11 um short of the east edge.
-The flow sizes the height again from each new netlist. With a flat 15% for
-growth, the outline came to 548.1 um and 50.4% (signoff-03), because the
-routed layout grew less than that. The east pins stand 2.5 um apart along the
-edge, so that the top's wires from them reach its column spread out rather
-than in two bunches (lane-03).
+The macros stand 40 um apart, so the halos of neighbours overlap into one 40 um
+channel, and the history SRAM ends 11 um short of the east edge. The flow sizes
+the height again from each new netlist. With a flat 15% for growth, the outline
+came to 548.1 um and 50.4% (signoff-03), because the routed layout grew less
+than that. The growth of signoff-02 (9.2%) then sized the core until the
+layouts of release 1.1 grew by only 7.8% and filled 51.5% of 139 rows, more
+than a row short of 52% (signoff-06). The core is now sized from that 7.8%. The
+east pins stand 2.5 um apart along the edge, so that the top's wires from them
+reach its column spread out rather than in two bunches (lane-03).
 
 Top
 ~~~
@@ -704,38 +725,39 @@ logic at about 20,500 cells, the first global routes overflowed by up to
 follows the netlist at the plan's 41%, as the partition's height does. The
 channel east of the stack holds no rows, because cells placed there sat right
 where the partitions' east pins enter. Placement chose where the top's logic
-goes inside the column. It put the ``adv_step`` register near the column's
-east side, level with ``u_lane0``, rather than at the west side as planned, and
-the boundary paths still meet (see Boundary paths).
+goes inside the column. It put the ``adv_step`` register at the column's west
+side, as planned, but level with ``u_lane3`` rather than at the middle of the
+die, and the boundary paths still meet (see Boundary paths).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Plan
-     - Built (signoff-05)
+     - Built (signoff-07)
      - Derivation of the built figure
    * - Column
      - 300 um
-     - 430 um
-     - 351,525 um2 of the top's cells after the scan swap, plus 10.3% (the
-       growth measured in signoff-02), at 41% of the column's rows
+     - 440 um
+     - 351,349 um2 of the top's cells after the scan swap, plus 10.3% (the
+       growth measured in signoff-02), at 41% of the column's rows,
+       rounded up to 10 um
    * - Width
      - 2,380 um
-     - 2,510 um
-     - 20 + 2,040 + 20 + 430
+     - 2,520 um
+     - 20 + 2,040 + 20 + 440
    * - Height
      - 2,240 um
-     - 2,233.98 um
-     - 20 + 4 x 532.98 + 3 x 20 + 20 = 2,231.9, in whole rows of 3.78 um
+     - 2,218.86 um
+     - 20 + 4 x 529.20 + 3 x 20 + 20 = 2,216.8, in whole rows of 3.78 um
    * - Die area
      - 5.33 mm2
-     - 5.61 mm2
-     - 4.35 mm2 of it in the partitions
+     - 5.59 mm2
+     - 4.32 mm2 of it in the partitions
    * - Top's own cells
      - 268,000 um2 (estimate)
-     - 24,930 cells, 390,890 um2
-     - Placed, without fill, about 41% of the column's rows
+     - 24,207 cells, 378,039 um2
+     - Placed, without fill, about 39% of the column's rows
 
 The plan estimated the longest boundary paths, those of ``u_lane0`` and
 ``u_lane3``, on the planned outline. They run from the read port's control
@@ -777,69 +799,91 @@ Clock trees
    * - ``core_clk``, top pin to partition pin
      -
      - 1.6 ns
-     - 1.35 to 1.37 ns (top-05)
+     - 0.48 to 0.55 ns
      -
      -
      -
    * - ``core_clk``, partition pin to register, root gate included
      -
      - 3.0 ns
-     - 1.88 ns, 0.81 ns fast
+     - 1.32 ns, 0.56 ns fast
      -
      - 0.3 ns
-     - 0.06 ns
+     - 0.12 ns
    * - ``core_clk``, top pin to the top's registers
      -
      -
-     - 3.04 to 3.20 ns (top-05)
+     - 1.74 to 1.86 ns
      -
      -
-     - 0.16 ns
+     - 0.12 ns
    * - ``core_clk``, whole
      - 5.1 ns
      - 4.6 ns
-     - 3.30 ns (checks-01)
+     - 1.86 ns, 0.78 ns fast
      - 0.6 ns
      - 0.5 ns
-     - 0.23 ns (checks-01)
+     - 0.31 ns
    * - ``lane_clkN``
      - 4.6 ns
      - 1.5 ns
-     - 0.47 ns, 0.20 ns fast
+     - 0.47 ns, 0.19 ns fast
      - 0.5 ns
      - 0.3 ns
-     - 0.005 ns
+     - 0.15 ns
 
-Built figures without a run named come from the sign-off runs of commit
-d6cfc45 at each level, which time with 5% OCV. The whole-tree figures of
-checks-01 take each sink midway between its early and late arrival, over the
-top's 2,990 registers and the 1,988 registers and 3 SRAM clock pins of each
-partition.
+The built figures are those of the layouts of signoff-07, timed with 5% OCV.
+The partition's and the top's own rows come from each level's sign-off
+timing, over its registers, and the arrival at the partition pins from the
+hand-off SDC of the same layouts, early to late over the four partitions. The
+whole-tree and lane rows come from our clock tree check over all levels, which
+takes each sink midway between its early and late arrival, over the top's
+2,990 registers and the 1,979 registers and 3 SRAM clock pins of each
+partition on ``core_clk``, and the 66 registers and the SRAM's ``A_CLK`` on
+each lane clock.
+
+Both levels build their trees with the same settings. A leaf drives at most
+8 sinks, the libraries' fanout limit. The trees are built from buffers and
+inverters of up to 8x drive, because the free-running branches are most of
+the idle power. With the 16x cells allowed, the tree builder put them at
+leaves of six to eight registers and on branches to a single gate, where each
+cost about 19 uW at the typical corner whatever it drove. No fixed distance is
+set between the tree's cells, so a tree crosses the partition on fewer of
+them. The tree builder's own bounds are 0.25 ns of skew, which leaves room for
+routing within the 0.3 ns planned inside the partition, and a clock slew of
+0.15 ns at the slow corner, which keeps the typical corner well under
+sign-off's 150 ps. After the tree, a leaf of a free-running branch whose loads
+are all register clock pins within 120 um takes the 4x buffer in place of an
+8x or 16x one. It still meets the slew aim and costs about half as much. In
+the layouts of signoff-07 that resized 18 leaves in each partition and one in
+the top.
 
 The core tree enters each partition at the middle of its east edge and runs a
 balanced trunk west, since the farthest registers are about 2 mm away. Both
-branches start at the pin. The root clock gate sits 24 um from it, and the
+branches start at the pin. The root clock gate sits 22 um from it, and the
 free-running branch is balanced to the gated one, because data passes between
 them every cycle (the step into the correlator, for instance). The top runs
 its tree from ``core_clk`` at the middle of its east edge and balances its own
 registers and the four partition pins against the partition's insertion as
 given in the partition's timing views. The plan left 0.5 ns of insertion and
-0.1 ns of skew in hand. The built tree leaves 1.8 ns and 0.37 ns.
+0.1 ns of skew in hand. The built tree leaves 3.2 ns and 0.29 ns. Release
+1.0's tree had 3.17 ns of insertion and 0.28 ns of skew (signoff-05). The
+whole tree's skew is set by the buffer SRAM's read clock (``B_CLK``), which is
+reached 0.31 ns before the latest register of the top.
 
 The lane tree is one balanced tree per partition, with no early branch for
 the capture registers, since such a branch would break the skew limit. It
-reaches the capture registers at the west edge, the SRAM's ``A_CLK`` and the
-lane-side pointer logic. Its 0.005 ns of skew is over the registers. The SRAM's
-``A_CLK`` is reached about 0.16 ns before the latest register (checks-01).
-Because the lane inputs are timed at the pin, their 0.6 ns input hold must
-cover the whole tree. Each lane input bit gets a delay cell
-(``sg13g2_dlygate4sd3_1``, about 0.7 ns at the slow corner) and hold repair adds
-whatever is still missing. The SRAM's write-port hold is about 1.0 ns in the
-slow library (0.96 to 1.20 ns on ``A_DIN`` over the characterized slews) and is
-met by hold repair on the short paths from the capture and pointer registers.
-At the partition's sign-off, hold is met from ``lane_data`` by +0.84 ns slow
-and +0.67 ns fast, and at the SRAM's write pins by +0.22 ns slow and +0.09 ns
-fast.
+reaches the lane clock's 66 registers and the SRAM's ``A_CLK``, all of them in
+the crossing region. Its skew over the registers is 0.016 ns, and the SRAM's
+``A_CLK`` is reached 0.15 ns before the latest register. Because the lane
+inputs are timed at the pin, their 0.6 ns input hold must cover the whole
+tree. Each lane input bit gets a delay cell (``sg13g2_dlygate4sd3_1``, about
+0.7 ns at the slow corner) and hold repair adds whatever is still missing.
+The SRAM's write-port hold is about 1.0 ns in the slow library (0.96 to
+1.20 ns on ``A_DIN`` over the characterized slews) and is met by hold repair on
+the short paths from the capture and pointer registers. At the partition's
+sign-off, hold is met from ``lane_data`` by +0.95 ns slow and +0.72 ns fast,
+and at the SRAM's write pins by +0.23 ns slow and +0.10 ns fast.
 
 Each partition has three Gray buses, the 9-bit write pointer and the 4-bit
 count of dropped words into ``core_clk``, and the 9-bit read pointer into
@@ -847,10 +891,19 @@ count of dropped words into ``core_clk``, and the 9-bit read pointer into
 capture, and the arrival spread of its bits must stay within 1.0 ns. The
 6.0 ns keeps a new pointer value within one core cycle of the first
 synchronizer stage, and the 1.0 ns is far below the 7.5 ns between two pointer
-changes, so a capture edge sees at most one changing bit. The plan placed each
-bus's launching registers and first synchronizer stage as compact groups on
-single leaf nets. The flow does not constrain their placement, and the built
-buses meet both bounds by a wide margin over all 12 buses (checks-01):
+changes, so a capture edge sees at most one changing bit.
+
+The plan placed each bus's launching registers and first synchronizer stage
+as compact groups on single leaf nets. Up to release 1.0 nothing in the flow
+held them together, and the write pointers' spread went from 0.66 to 0.84 ns
+between two layouts with no change near them (signoff-04, signoff-05). The
+buses are now held by construction. Every register of ``u_capture`` and
+``u_buffer``, among them each bus's launching registers and synchronizers,
+is placed in the crossing region (see Floorplan). The flow also bounds every
+path between the lane and core clocks at 1.5 ns from the launching register's
+clock pin, without the clock trees, so that placement and repair keep each
+bit's wire short. Sign-off and our Gray bus check still hold the buses to the
+specification's 6.0 ns and 1.0 ns. On the layouts of signoff-07:
 
 .. list-table::
    :header-rows: 1
@@ -859,17 +912,17 @@ buses meet both bounds by a wide margin over all 12 buses (checks-01):
      - Delay, slow / fast
      - Spread, slow / fast
    * - Write pointer
-     - 0.855 / 0.337 ns
-     - 0.487 / 0.203 ns
+     - 0.866 / 0.341 ns
+     - 0.357 / 0.147 ns
    * - Count of dropped words
-     - 0.765 / 0.302 ns
-     - 0.452 / 0.184 ns
+     - 0.815 / 0.326 ns
+     - 0.302 / 0.128 ns
    * - Read pointer
-     - 0.863 / 0.334 ns
-     - 0.481 / 0.197 ns
+     - 0.707 / 0.282 ns
+     - 0.300 / 0.124 ns
 
 The spread is a bound that includes the derates on both clock trees. The late
-arrivals alone differ by at most 0.07 ns between the bits of a bus.
+arrivals alone differ by at most 0.08 ns between the bits of a bus.
 
 Power grid
 ----------
@@ -901,8 +954,9 @@ not bind inside the block (checks-01).
 The drops of the two levels add, so the static limit of 3% per rail is split
 into 1.5% inside the partition, from its TopMetal1 pins, and 1.5% in the top,
 from the top's supply pins to the partition pins. At 1.08 V each share is
-16 mV. The sign-off runs found 0.048% (0.57 mV) in the partition and 0.051%
-(0.61 mV) in the top, static, with the supplies ideal at the pins.
+16 mV. Sign-off found 0.049% (0.59 mV) in the partition and 0.036%
+(0.43 mV) in the top, static, on ``VDD`` at both levels, with the supplies
+ideal at the pins (signoff-07).
 
 Scan
 ----
@@ -922,26 +976,26 @@ reset synchronizers pass the reset pins through. The bits of ``scan_in`` and
 
    * - Chains
      - Clock
-     - Length (checks-02)
+     - Length (signoff-07)
    * - Partition, chains 0 and 1
      - ``core_clk``
-     - 994 each
+     - 989 and 990
    * - Partition, chain 2
      - ``lane_clk``
-     - 79
+     - 66
    * - Top, chains 12 and 13
      - ``core_clk``
      - 1,495 each
 
-A shift simulation of the final netlists (checks-02) passed through all
+A shift simulation of the final netlists (signoff-07) passed through all
 chains, those of the partition alone and all 14 of the top, each giving its
 patterns back after its stitched length.
 
 Targets
 -------
 
-Figures in the last column come from run signoff-05 (layouts of commit
-033e394, RTL of 3ab7077), where both levels passed sign-off and every own
+Figures in the last column come from run signoff-07 (layouts of commit
+e38e6d6, RTL of 19140ab), where both levels passed sign-off and every own
 check, unless another run is named.
 
 .. list-table::
@@ -956,15 +1010,15 @@ check, unless another run is named.
      - 133 MHz, 250 ps setup and 50 ps hold uncertainty, insertion 5.1 ns,
        skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
-     - Setup +0.710 ns in the partition and +0.748 ns in the top, hold
-       +0.052 and +0.091 ns. Flat over the hierarchy +0.774 and +0.010 ns.
-       Insertion 3.169 ns, skew 0.276 ns
+     - Setup +0.735 ns in the partition and +1.034 ns in the top, hold
+       +0.070 and +0.089 ns. Flat over the hierarchy +0.732 and +0.067 ns.
+       Insertion 1.861 ns, skew 0.310 ns
      - Sign-off timing and clocks, flat timing and the insertion and skew
        script over all levels
    * - ``lane_clk0`` to ``lane_clk3``
      - 125 MHz, 250 and 50 ps, insertion 4.6 ns, skew 0.5 ns
      - 1.5 ns, 0.3 ns
-     - Insertion 0.751 ns, skew 0.174 ns
+     - Insertion 0.473 ns, skew 0.152 ns
      - As above
    * - Modes
      - Functional, and scan shift at 25 MHz with the test clock at every root
@@ -986,12 +1040,14 @@ check, unless another run is named.
    * - Gray pointer buses
      - 6.0 ns launch to capture, 1.0 ns arrival spread
      - Compact groups on single leaf nets
-     - 1.464 ns, 0.836 ns (worst of the twelve buses)
+     - Crossing region and a 1.5 ns bound in the flow. 0.866 ns, 0.357 ns
+       (worst of the twelve buses)
      - Gray bus script
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 13.9% (11.34 of 81.52 mW, typical corner)
+     - 11.3%, 11.0% and 11.0% at the slow, typical and fast corners (8.120
+       of 73.912 mW typical)
      - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls
@@ -1017,18 +1073,18 @@ check, unless another run is named.
      - Rectangles at 52% utilization, lane pins west, signals on Metal2 to
        Metal5, grid on Metal1 and TopMetal1 with Metal5 over the SRAMs
      - 2,040 x 535 um, 52.1%
-     - 2,040 x 532.98 um, 51.9%
+     - 2,040 x 529.20 um, 51.9%
      - Floorplan check, sign-off goal on die area (at most 1,088,000 um2)
    * - Top
      - Partitions stacked along the west edge, ports east, signals up to
        Metal5, grid on TopMetal1 and TopMetal2, plain channels at most 40 um
      - 2,380 x 2,240 um, 20 um channels
-     - 2,510 x 2,233.98 um, 20 um channels
+     - 2,520 x 2,218.86 um, 20 um channels
      - Floorplan check, sign-off goal on die area (at most 5,650,000 um2)
    * - Static IR drop
      - 3% per rail
      - 1.5% partition and 1.5% top
-     - 0.042% and 0.057%
+     - 0.049% and 0.036%
      - Sign-off ir at each level
 
 ``ttp_lane`` and ``ttp_top`` each have a sign-off configuration. The top's
@@ -1039,9 +1095,11 @@ bus spread, the idle power ratio, scan shift through every chain, unknown
 outputs after reset, TopMetal2 spacing, antennas in the top's merged GDS, and
 the floorplan and scan targets. No constraint sets a clock-pin slew, so
 sign-off's clocks check holds it to 150 ps at the typical corner, and we
-wrote no script for it.
+wrote no script for it. It measured 85 ps in the partition and 83 ps in the
+top.
 
 The flat hold figure is read against the mean clock arrival over every
-register of the hierarchy, so it sits lower than the top's own sign-off
-figure. Its worst endpoint is the output ``steer_word[78]`` at the fast
-corner, inside the limit with 10 ps to spare.
+register of the hierarchy. Its worst endpoint is now inside a partition, the
+history SRAM's write data (``u_lane0/u_history.u_macro/A_DIN[23]``) at the fast
+corner, close to the partition's own sign-off figure. In release 1.0 it was
+the output ``steer_word[78]``, with 10 ps to spare (signoff-05).
