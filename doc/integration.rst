@@ -9,8 +9,10 @@ lane clocks, and has one supply pair. Its RTL is that of commit 19140ab.
 Every figure that depends on the layout comes from the layouts of release
 1.1, those of run signoff-07 (commit e38e6d6), which passed sign-off at both
 levels on the specified outline, and from the hand-off SDC written from them.
-Release 1.0 (commit fdf4c49) had the layouts of signoff-05 and was handed off
-in run release-1.0.
+Release 1.1 (commit 028970c) rebuilt these layouts exactly from a clean clone
+and handed them off in run release-1.1, whose manifests list the files as
+delivered. Release 1.0 (commit fdf4c49) had the layouts of signoff-05 and was
+handed off in run release-1.0.
 
 Layout
 ------
@@ -281,10 +283,9 @@ path with the pessimism of the clock path that its launching register shares
 with the register it counts from, which is 0.023 to 0.124 ns at the top's
 outputs at the slow corner and 0.008 to 0.059 ns at the fast corner. That
 credit is written into each output's delay as well, so the SDC of a corner
-holds for that corner only. On the layouts of release 1.0 both SDCs gave the
-same worst setup and hold slack within 0.1 ps in every mode and corner, over
-all paths and port by port (run handoff-sdc-03). That comparison has not been
-run on the layouts of signoff-07.
+holds for that corner only. Both SDCs give the same worst setup and hold
+slack within 0.1 ps in every mode and corner, over all paths and port by port
+(``make handoff`` in run release-1.1, as in handoff-sdc-03 for release 1.0).
 
 In sign-off's timing of signoff-07, the worst port path runs from
 ``rmt_valid`` into the count of discarded records
@@ -451,8 +452,6 @@ What was not checked
 * The idle and workload runs' power was read at the slow, typical and fast
   corners (power-04), but sign-off's power, the static drop and the idle power
   split at the typical corner only.
-* ``make handoff-sdc-check``, which compares the plain SDC with the sign-off
-  SDC, has not been run on the layouts of signoff-07.
 * The hand-off SDC files were read only by our own timing sessions, which run
   in the router. No other timer has read them. Sign-off's own timer picks
   other registers near the mean arrival, and on the same constraints it gave
