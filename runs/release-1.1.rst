@@ -116,6 +116,23 @@ deck, 565 s), scan shift through all 17 chains, unknown outputs after reset on t
 final netlists, and the idle power ratio at three corners. Each check also refused its bad inputs in the
 same run.
 
+Idle power split
+----------------
+
+The release run does not split the idle power. Its layouts are those of signoff-07, whose split at the
+typical corner gives (power in mW, partitions summed, power-04 branch by branch):
+
+=================================  =========  =========  =============  =============
+Part                               Idle, 1.0  Idle, 1.1  Workload, 1.0  Workload, 1.1
+=================================  =========  =========  =============  =============
+Free-running trees and gate cells  4.750      2.305      4.815          2.378
+Free-running registers             3.803      3.805      3.803          3.810
+Register branches, trees included  0.845      0.263      0.155          0.052
+Other gated branches               0.330      0.309      69.918         64.947
+Logic                              1.607      1.438      2.834          2.725
+All standard cells                 11.336     8.120      81.523         73.911
+=================================  =========  =========  =============  =============
+
 Not run
 -------
 

@@ -49,4 +49,22 @@ The own checks on these layouts:
   and unknown outputs after reset passed.
 - Idle power (``make check-idle-power``): 11.7% slow, 11.4% typical (8.369 against 73.543 mW), 11.4% fast.
 
+Idle power split
+----------------
+
+The split by branch at the typical corner (the split's session on these layouts' final netlists and the
+same two activity files as the check, power in mW, partitions summed), against power-03's split of
+release 1.0:
+
+=================================  =========  ================  =============  ====================
+Part                               Idle, 1.0  Idle, signoff-06  Workload, 1.0  Workload, signoff-06
+=================================  =========  ================  =============  ====================
+Free-running trees and gate cells  4.750      2.597             4.815          2.670
+Free-running registers             3.803      3.818             3.803          3.818
+Register branches, trees included  0.845      0.268             0.155          0.059
+Other gated branches               0.330      0.303             69.918         64.306
+Logic                              1.607      1.384             2.834          2.690
+All standard cells                 11.336     8.369             81.523         73.543
+=================================  =========  ================  =============  ====================
+
 The next layouts (signoff-07) therefore differ by the core height and by the leaf buffers of power-04.

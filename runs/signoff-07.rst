@@ -100,6 +100,23 @@ for each timing check, the TopMetal2 and antenna cases, two damaged scan netlist
 removed, and the workload's activity given as idle at every corner. The twelve Gray buses, bus by bus,
 are in the README.
 
+Idle power split
+----------------
+
+``make idle-power-split`` at the typical corner, against power-03's split of release 1.0 (power in mW,
+partitions summed). power-04 gives it branch by branch:
+
+=================================  =========  ================  =============  ====================
+Part                               Idle, 1.0  Idle, signoff-07  Workload, 1.0  Workload, signoff-07
+=================================  =========  ================  =============  ====================
+Free-running trees and gate cells  4.750      2.305             4.815          2.378
+Free-running registers             3.803      3.805             3.803          3.810
+Register branches, trees included  0.845      0.263             0.155          0.052
+Other gated branches               0.330      0.309             69.918         64.947
+Logic                              1.607      1.438             2.834          2.725
+All standard cells                 11.336     8.120             81.523         73.911
+=================================  =========  ================  =============  ====================
+
 Mutants
 -------
 
