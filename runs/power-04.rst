@@ -59,17 +59,22 @@ Steps
 Each step was laid out in full and measured as the check's typical corner measures it (flow extraction,
 typical Liberty, the same two simulation runs).
 
-=====================================================  ==============  ==================  =====
-Layout                                                 Idle, mW        Workload, mW        Ratio
-=====================================================  ==============  ==================  =====
-Release 1.0 (signoff-05)                               11.336          81.524              13.9%
-Crossing region, slew aim, no fixed distance           8.900           74.651              11.9%
-and the 1.5 ns bound between the clocks in the flow    9.509           75.374              12.6%
-and no 16x cells in the trees                          8.664           74.488              11.6%
-and the split register branches (RTL 19140ab)          8.301           73.669              11.3%
-and 0.5 ns setup margin in repair (signoff-06)         8.369           73.543              11.4%
-and 138 rows and the 4x leaves (signoff-07)            8.120           73.912              11.0%
-=====================================================  ==============  ==================  =====
+===================================================  ========  ============  =====  ===============
+Layout                                               Idle, mW  Workload, mW  Ratio  Gray spread, ns
+===================================================  ========  ============  =====  ===============
+Release 1.0 (signoff-05)                             11.336    81.524        13.9%  0.836
+Crossing region, slew aim, no fixed distance         8.900     74.651        11.9%  0.524
+and the 1.5 ns bound between the clocks in the flow  9.509     75.374        12.6%  0.442
+and no 16x cells in the trees                        8.664     74.488        11.6%  0.366
+and the split register branches (RTL 19140ab)        8.301     73.669        11.3%  not read
+and 0.5 ns setup margin in repair (signoff-06)       8.369     73.543        11.4%  0.380
+and 138 rows and the 4x leaves (signoff-07)          8.120     73.912        11.0%  0.357
+===================================================  ========  ============  =====  ===============
+
+The last column is the worst bit spread of the twelve Gray buses at the slow corner (``make
+check-gray-buses``). For the three layouts after release 1.0 it was read with the flow's extraction, for
+signoff-06 and signoff-07 with sign-off's. On the layout with the split register branches the check read
+a partition netlist of the layout before it, so its figure is left out.
 
 The second and third rows differ by a constraint that changed the placement a little, and the trees
 came out 0.6 mW apart. That is about how far the tree builder's result moves between placements, which
