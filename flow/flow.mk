@@ -131,7 +131,7 @@ place-lane: $(LANE_RESULTS)/3_place.odb
 
 build/lane/stamps/place: build/lane/synth/ttp_lane.v build/lane/flow.sdc build/lane/size.mk FORCE
 	$(STAMP) $@ --config flow/lane/config.mk --section Floorplan --section Placement build/lane/synth/ttp_lane.v \
-	  flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
+	  flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl
 
 $(LANE_RESULTS)/3_place.odb: build/lane/stamps/place
 	mkdir -p $(@D) build/lane/place
@@ -238,7 +238,7 @@ place-top: $(TOP_RESULTS)/3_place.odb
 
 build/top/stamps/place: build/top/synth/ttp_top.v build/top/flow.sdc build/top/size.mk $(TOP_VIEWS) FORCE
 	$(STAMP) $@ --config flow/top/config.mk --section Floorplan --section Placement build/top/synth/ttp_top.v \
-	  $(TOP_VIEWS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl
+	  $(TOP_VIEWS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl
 
 $(TOP_RESULTS)/3_place.odb: build/top/stamps/place
 	mkdir -p $(@D) build/top/place

@@ -7,12 +7,18 @@ if {[catch {
   source [file join [file dirname [info script]] flat_session.tcl]
 
   # The arrival of a sink is taken midway between early and late, which leaves the derates out.
+  # Spare registers have their clock pins tied, and are left out.
   set unclocked {}
+  set spares 0
   set sinks {}
   foreach pin [all_registers -clock_pins] {
     set clocks [lsort -unique [lmap row [arrivals $pin] {expr {[lindex $row 4] ? [lindex $row 0] : [continue]}}]]
     if {![llength $clocks]} {
-      lappend unclocked [get_full_name $pin]
+      if {[regexp {(^|/)spare_[^/]*$} [get_full_name [get_cells -of_objects $pin]]]} {
+        incr spares
+      } else {
+        lappend unclocked [get_full_name $pin]
+      }
       continue
     }
     set name [get_full_name $pin]
@@ -24,7 +30,7 @@ if {[catch {
     }
   }
   result "clocked sinks" [expr {![llength $unclocked]}] "[llength $unclocked] register or SRAM clock pins reached by no clock[expr {
-    [llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]"
+    [llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]; $spares spare registers left out"
 
   dict for {clock limit} $limits {
     lassign $limit insertion_limit skew_limit

@@ -20,6 +20,7 @@ TOP_CHANNEL_LIMIT_UM = 40.0
 CLOCK_THROUGH = [(re.compile(r"sg13g2_s?lgcp_"), "CLK", "GCLK"), (re.compile(r"sg13g2_buf_"), "A", "X"),
                  (re.compile(r"sg13g2_inv_"), "A", "Y")]
 FILL = re.compile(r"sg13g2_(fill|decap)_")
+SPARE_PREFIX = "spare_"
 # Repair puts buffers, delay cells and pairs of inverters on scan paths: input A, output X or Y.
 BUFFER = re.compile(r"sg13g2_(buf|dlygate4sd\d|inv)_")
 
@@ -459,9 +460,12 @@ def has_reset(flop, design, driver, pins_of):
 def scan_chains(design, masters, expected, report):
     driver, loads, pins_of = drivers_and_loads(design, masters)
     flops = {name for name, entry in design["components"].items() if entry["master"].startswith("sg13g2_sdf")}
-    plain = sorted(name for name, entry in design["components"].items() if re.match(r"sg13g2_df|sg13g2_dl[hl]", entry["master"]))
+    registers = [name for name, entry in design["components"].items() if re.match(r"sg13g2_df|sg13g2_dl[hl]", entry["master"])]
+    # Spare registers stay out of the chains, and check_spares.py holds them to that.
+    spares = [name for name in registers if name.startswith(SPARE_PREFIX)]
+    plain = sorted(name for name in registers if not name.startswith(SPARE_PREFIX))
     report.check("scan flops", not plain and flops, f"{len(flops)} scan flops, {len(plain)} plain registers"
-                 + (f", such as {plain[0]}" if plain else ""))
+                 + (f", such as {plain[0]}" if plain else "") + f", {len(spares)} spare registers left out")
     domain = {flop: clock_root(flop, design, driver, pins_of) for flop in flops}
     first_stages = set()
     for flop in flops:

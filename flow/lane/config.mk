@@ -22,9 +22,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # Floorplan. The SRAM row sets the width: a 40 um halo, 1,904 um of SRAMs and two 40 um gaps fit the
 # 2,030 um core. The netlist sets the height: its cells after the scan swap, grown by what the tree, hold
-# repair, buffering and diodes added in run signoff-06 (288,399 to 310,966 um2, 7.8%), and the SRAMs make
-# 52% of the core in whole rows of 3.78 um. flow/scripts/size_core.py writes that die and core into the
-# size file from each new netlist.
+# repair, buffering and diodes added in run signoff-06 (288,399 to 310,966 um2, 7.8%), the most spare
+# islands that placement may add and the SRAMs make 52% of the core in whole rows of 3.78 um.
+# flow/scripts/size_core.py writes that die and core into the size file from each new netlist.
 export FLOORPLAN_WIDTH = 2040.00
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_MARGIN = 0.078
@@ -55,6 +55,19 @@ export PRE_IO_PLACEMENT_TCL = flow/scripts/lane_pins.tcl
 export PLACE_PINS_ARGS = -min_distance 2.5
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = flow/scripts/write_def.tcl
+# Spare cells for metal-only changes, placed after the scan stitching (flow/scripts/spares.tcl). Each
+# island holds what a late fix to decode, an enable, a flag or a select takes: a reset flop, a mux, an
+# XOR, two inverters, two NANDs, a NOR, an AOI, an OAI and a 2x buffer, with their inputs on three ties.
+export SPARE_ISLAND = sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_inv_1 2 sg13g2_nand2_1 2 \
+  sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1 sg13g2_tielo 3
+# One island beside each unit that a change is most likely to touch, at its cells' centre
+export SPARE_UNITS = regs=u_regs.* correlator=u_correlator.* peak=u_peak.* history=u_history_update.* \
+  crossing=u_capture.*,u_buffer.*
+# Three lines along the band, 320 um apart along each, leave only the east end beyond the reach.
+export SPARE_LATTICE = 320 3
+export SPARE_REACH_UM = 180
+# The size file counts this many islands, and placement stops if the reach needs more.
+export SPARE_ISLANDS_MAX = 28
 
 # Clock tree. Leaves drive 8 sinks at most, the libraries' fanout limit. The free-running branches are
 # most of the idle power, so the tree is built from cells up to the 8x drive: with the 16x cells

@@ -175,3 +175,6 @@ dict for {clock bits} $chains {
     utl::info FLW 914 "Chain $bit on $clock: [llength $order] flops, from [[lindex $order 0] getName] to [$end getName]."
   }
 }
+
+# Spare islands go in after the chains are stitched, so that the stitching never sees them.
+source [file join [file dirname [info script]] spares.tcl]

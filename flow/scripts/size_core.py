@@ -43,6 +43,23 @@ def settings(config, names):
     return found
 
 
+def spares(config):
+    """Area of the most spare islands that placement may add: SPARE_ISLAND's cells times SPARE_ISLANDS_MAX."""
+    text = open(config).read().replace("\\\n", " ")
+    found = dict(re.findall(r"^\s*export\s+(SPARE_ISLAND|SPARE_ISLANDS_MAX)\s*=\s*(.*)$", text, re.M))
+    if len(found) != 2:
+        sys.exit(f"{config}: no setting of SPARE_ISLAND or SPARE_ISLANDS_MAX")
+    size = areas(LIBRARY)
+    words = found["SPARE_ISLAND"].split()
+    island = 0.0
+    for master, count in zip(words[::2], words[1::2]):
+        if master not in size:
+            sys.exit(f"{config}: SPARE_ISLAND names {master}, which has no area in {LIBRARY}")
+        island += int(count) * size[master]
+    islands = int(found["SPARE_ISLANDS_MAX"])
+    return islands * island, f"{islands * island:.0f} um2 of spares ({islands} islands at most)"
+
+
 def areas_out(note, die_width, die_height):
     print("# Written by flow/scripts/size_core.py")
     print(f"# {note}")
@@ -74,14 +91,16 @@ def partition(args):
     given = settings(args.config, ["width", "utilization", "margin"])
     macros = lef_sizes(args.lefs)
     cells, counts = cell_area(args.netlist, macros)
+    spare_area, spare_note = spares(args.config)
     macro_area = sum(count * macros[master][0] * macros[master][1] for master, count in counts.items() if master in macros)
     if not macro_area:
         sys.exit(f"{args.netlist}: no macros of {', '.join(args.lefs)} found")
     core_width = given["width"] - 2 * MARGIN_X_UM
-    needed = (cells * (1 + given["margin"]) + macro_area) / given["utilization"]
+    needed = (cells * (1 + given["margin"]) + spare_area + macro_area) / given["utilization"]
     rows = math.ceil(needed / core_width / ROW_UM)
-    areas_out(f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, and {macro_area:.0f} um2 of macros "
-              f"at {given['utilization']:.0%} need {rows} rows", given["width"], rows * ROW_UM + 2 * MARGIN_Y_UM)
+    areas_out(f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, {spare_note} and "
+              f"{macro_area:.0f} um2 of macros at {given['utilization']:.0%} need {rows} rows", given["width"],
+              rows * ROW_UM + 2 * MARGIN_Y_UM)
 
 
 def top(args):
@@ -94,11 +113,13 @@ def top(args):
     stack = count * height + (count + 1) * gap
     rows = math.ceil((stack - 2 * MARGIN_Y_UM) / ROW_UM)
     cells, _ = cell_area(args.netlist, {args.partition})
-    column = cells * (1 + given["margin"]) / given["utilization"] / (rows * ROW_UM) + MARGIN_X_UM
+    spare_area, spare_note = spares(args.config)
+    column = (cells * (1 + given["margin"]) + spare_area) / given["utilization"] / (rows * ROW_UM) + MARGIN_X_UM
     column = math.ceil(column / 10) * 10
     areas_out(f"{count} partitions of {width:.2f} x {height:.2f} um with {gap:g} um between them and at the edges, and "
-              f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, at {given['utilization']:.0%} "
-              f"of a column {column:g} um wide", gap + width + gap + column, rows * ROW_UM + 2 * MARGIN_Y_UM)
+              f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, with {spare_note} at "
+              f"{given['utilization']:.0%} of a column {column:g} um wide", gap + width + gap + column,
+              rows * ROW_UM + 2 * MARGIN_Y_UM)
 
 
 def main():

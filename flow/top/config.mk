@@ -18,8 +18,9 @@ export MAX_ROUTING_LAYER = Metal5
 # Floorplan. The height is the four partitions with 20 um between them and at the edges, in whole rows
 # of 3.78 um. The width is 20 um of margin, the partition, a 20 um channel and the column of the top's
 # logic, whose width follows the netlist: its cells after the scan swap, grown by what the tree, hold
-# repair, buffering and diodes added in run signoff-02 (351,236 to 387,380 um2, 10.3%), fill 41% of it.
-# flow/scripts/size_core.py writes that die and core into the size file.
+# repair, buffering and diodes added in run signoff-02 (351,236 to 387,380 um2, 10.3%), and the most spare
+# islands that placement may add fill 41% of it. flow/scripts/size_core.py writes that die and core into
+# the size file.
 export FLOORPLAN_PARTITIONS = 4
 export FLOORPLAN_GAP = 20
 export FLOORPLAN_UTILIZATION = 0.41
@@ -46,6 +47,16 @@ export PLACE_DENSITY = 0.50
 # default of 100% the middle of the column, where the step logic meets all four partitions, overflowed.
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
 export POST_DETAIL_PLACE_TCL = flow/scripts/write_def.tcl
+# Spare cells as in the partition, over the column alone: the margin beside the partitions holds only the
+# lane pins' buffers and diodes.
+export SPARE_ISLAND = sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_inv_1 2 sg13g2_nand2_1 2 \
+  sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1 sg13g2_tielo 3
+# The steering word's islands sit at the registers that drive its outputs.
+export SPARE_UNITS = regs=u_regs.* loop=u_loop.* remote=u_remote.* steer=port:steer_word*
+# Three lines up the column, 290 um apart along each, leave only its north corners beyond the reach.
+export SPARE_LATTICE = 290 3
+export SPARE_REACH_UM = 180
+export SPARE_ISLANDS_MAX = 32
 
 # Clock tree. Built as in the partition.
 export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8} \
