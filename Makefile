@@ -10,6 +10,7 @@ include tools/sim.mk
 include tools/eq.mk
 include flow/checks.mk
 include flow/simchecks.mk
+include flow/spares.mk
 include flow/handoff.mk
 
 .PHONY: help ci signoff bench-signoff early-lane early-top lock clean
