@@ -14,6 +14,7 @@ from saif_pins import read_netlist, unescape
 RUNS = ("idle", "workload")
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro")
 LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+SPARE_PREFIX = "spare_"
 
 # The check prints mW to three places, and the power report adds up each group in single precision, which
 # came out up to 0.0004 mW (7 ppm) off the exact sum of the same instances.
@@ -216,9 +217,11 @@ class Level:
         self.branch = {}
         self.part = {}
 
-        # Registers and gates from their clock pins
+        # Registers and gates from their clock pins. Spare registers have theirs tied.
         for instance, kind in self.kinds.items():
-            if kind in ("register", "gate"):
+            if instance.startswith(SPARE_PREFIX):
+                self.part[instance] = "spares"
+            elif kind in ("register", "gate"):
                 for pin in self.library[self.cells[instance]]["clock_pins"]:
                     self.branch[instance] = self.root(self.net(instance, pin))
                     self.part[instance] = kind + "s"
@@ -249,7 +252,7 @@ class Level:
         for net in list(self.roots):
             self.sinks(net, below)
         for instance, kind in self.kinds.items():
-            if instance in self.branch:
+            if instance in self.branch or instance.startswith(SPARE_PREFIX):
                 continue
             if kind in ("register", "gate"):
                 raise Failure(f"{self.name}: {instance} ({self.cells[instance]}) is in no branch")
@@ -290,6 +293,8 @@ class Level:
         ends = {}
 
         def own(instance):
+            if instance.startswith(SPARE_PREFIX):
+                return "spares"
             if "." in instance:
                 return instance.split(".", 1)[0]
             kind = self.kinds[instance]
@@ -442,6 +447,8 @@ class Split:
                 key = (short, level.branch[local], part)
             elif part == "logic":
                 key = (short, "logic", "buffers, inverters" if kind == "buffer" else "other cells")
+            elif part == "spares":
+                key = (short, "spares", "")
             else:
                 key = (short, "fill, decap and antenna cells", "")
             self.branches[key][(where, run)] += power
@@ -513,7 +520,7 @@ class Split:
             for key in keys:
                 by_branch[key[1]] += self.figures(self.branches[key], level)[0]
             order = {"gates": 0, "registers": 9}
-            keys.sort(key=lambda key: (key[1] in ("logic", "fill, decap and antenna cells"), -by_branch[key[1]],
+            keys.sort(key=lambda key: (key[1] in ("logic", "spares", "fill, decap and antenna cells"), -by_branch[key[1]],
                                        order.get(key[2], 1), key[2]))
             rows += rows_of("branch", self.branches, keys, level)
         print_table(f"Power by clock branch, {title}",
