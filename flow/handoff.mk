@@ -142,9 +142,14 @@ $(HANDOFF)/stamps/collect-lane: $(call handoff_sources,lane) handoff-sdc-check
 $(HANDOFF)/stamps/collect-top: $(call handoff_sources,top) handoff-sdc-check
 
 $(HANDOFF)/stamps/collect-%: FORCE
-	$(STAMP) $@ $(call handoff_sources,$*) build/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v flow/scripts/manifest.py
+	$(STAMP) $@ $(call handoff_sources,$*) build/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v build/$*/final/ttp_$*.def \
+	  flow/scripts/manifest.py scripts/check_spares.py
 
-# The netlist is the one written from the final database, without the physical-only cells.
+# The netlist is the one written from the final database, without the physical-only cells. The spare list
+# gives each spare cell's kind, master, place and island, for metal-only changes.
+handoff_spares = scripts/check_spares.py list $(if $(filter lane,$(1)),partition build/lane/final/ttp_lane.def $(LANE_LEFS),\
+  top build/top/final/ttp_top.def $(TOP_LEFS)) --out $(2)
+
 $(HANDOFF)/%/MANIFEST.txt: $(HANDOFF)/stamps/collect-%
 	rm -rf $(@D)
 	mkdir -p $(@D)
@@ -152,7 +157,9 @@ $(HANDOFF)/%/MANIFEST.txt: $(HANDOFF)/stamps/collect-%
 	cp build/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v $(@D)/ttp_$*.v
 	$(foreach corner,$(HANDOFF_CORNERS),cp build/$*/views/ttp_$*_$(corner).lib $(@D); \
 	  cp $(EXTRACTION)/ttp_$*/parasitics/$(EXTRACTION_CORNER_$(corner)).spef $(@D)/ttp_$*_$(corner).spef;)
+	$(call handoff_spares,$*,$(@D)/ttp_$*_spares.csv)
 	flow/scripts/manifest.py $(@D) --title "ttp_$* for chip integration: file, bytes, SHA-256" \
 	  --note "The SPEF files are sign-off's extraction of the final layout, one for each corner." \
-	  --note "The SDC files are plain, one for each mode and corner, with the clock arrivals of that corner."
+	  --note "The SDC files are plain, one for each mode and corner, with the clock arrivals of that corner." \
+	  --note "The spare list gives every spare cell's kind, master, lower left corner (um), orientation and island."
 	cat $@

@@ -290,7 +290,6 @@ def listing(args):
                 raise Unreadable(f"{name}: {entry['master']} is no spare kind")
             rows.append((label, name, kind, entry["master"], entry["at"][0], entry["at"][1], entry["orient"]))
     with open(args.out, "w") as out:
-        out.write(f"# Spare cells of the {args.level} in {args.def_file}: lower left corner in um, orientation as in DEF\n")
         out.write("name,kind,master,x_um,y_um,orientation,island\n")
         for label, name, kind, master, x, y, orient in sorted(rows):
             out.write(f"{name},{kind},{master},{x:.3f},{y:.3f},{orient},{label}\n")
