@@ -42,3 +42,5 @@ signoff-07,2026-12-25,e38e6d6,ttp_top,sign-off and every own check,1.034,0.000,0
 ci-04,2026-12-25,1988efe,ttp_lane,CI gate from a clean clone with the locked testbench,,,,,,,
 release-1.1,2026-12-25,028970c,ttp_lane,release from a clean clone (make signoff; signoff --release; make handoff),0.735,0.000,0.070,,0,310970,21986
 release-1.1,2026-12-25,028970c,ttp_top,release from a clean clone (make signoff; signoff --release; make handoff),1.034,0.000,0.089,,0,378040,24207
+spares-01,2026-12-25,41cbe7e,ttp_lane,spare islands: layout and own checks,0.697,0.000,0.082,,,315682,22377
+spares-01,2026-12-25,41cbe7e,ttp_top,spare islands: layout and own checks,0.964,0.000,0.108,,,384745,24889
