@@ -9,6 +9,7 @@ include flow/flow.mk
 include tools/sim.mk
 include tools/eq.mk
 include flow/checks.mk
+include flow/corr.mk
 include flow/simchecks.mk
 include flow/spares.mk
 include flow/handoff.mk
@@ -21,6 +22,7 @@ help:
 	@echo "make views-top   the top's abstract and Liberty views"
 	@echo "make handoff     every level's views for integration, under build/handoff"
 	@echo "make signoff     every level from a clean build through sign-off"
+	@echo "make corr        the flow's timing against a sign-off run, endpoint by endpoint (CORR_SIGNOFF=folder)"
 
 ci:
 	scripts/ci.sh
