@@ -11,14 +11,14 @@ check-flat-timing check-clock-tree check-gray-buses: NUM_CORES = 4
 check-flat-timing-bad check-clock-tree-bad check-gray-buses-bad: NUM_CORES = 4
 
 # Each level's netlist and parasitics come from its last sign-off run where that has written both, and
-# from the flow's final stage otherwise. Sign-off extracts each corner apart; the flow once, at nominal.
+# from the flow's final stage otherwise, whose corner copies scale the nominal extraction as sign-off does.
 SPEF_CORNER_slow = slow_1p08V_125C
 SPEF_CORNER_fast = fast_1p32V_m40C
 signoff_spef = build/signoff/ttp_$(1)/parasitics/$(SPEF_CORNER_$(2)).spef
 from_signoff = $(and $(wildcard build/signoff/ttp_$(1)/layout/final.v),$(wildcard $(call signoff_spef,$(1),$(2))))
 flow_results = build/$(1)/results/ihp-sg13g2/ttp_$(1)/base
 flat_netlist = $(if $(call from_signoff,$(1),$(2)),build/signoff/ttp_$(1)/layout/final.v,$(call flow_results,$(1))/6_final.v)
-flat_spef = $(if $(call from_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(call flow_results,$(1))/6_final.spef)
+flat_spef = $(if $(call from_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(call flow_results,$(1))/6_final_$(2).spef)
 
 # A session on the flat hierarchy: script, mode, corner, report, then any variable to override.
 # CHECK_SDC_DIR=folder takes the top's constraints from elsewhere, such as a copy of a commit's. The

@@ -111,9 +111,23 @@ build/%/flow.sdc: FORCE
 	  echo 'set_false_path -from [get_ports scan_en]'; echo '$(FLOW_SDC_MORE_$*)'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Timing of a saved stage at one corner: LEVEL, STAGE (the database's stem), CORNER, PARASITICS, CLOCKS
+# Final parasitics: OpenROAD extracts the routed DEF with the kit's rules at nominal, as sign-off does,
+# since the router's own extraction reads 2 to 6% more capacitance on short nets. Each corner's copy
+# scales the capacitance by the SPEF's unit as sign-off's extraction does: 12% more at the slow corner
+# and 12% less at the fast one. LEVEL, results folder, LEF files
+SPEF_CAP_slow = 1.12
+SPEF_CAP_fast = 0.88
+SPEF_CAP_typ = 1.0
+corner_spefs = LEFS="$(3)" DEF=$(2)/6_final.def RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules SPEF=$(2)/6_extracted.spef \
+  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/extract.tcl > build/$(1)/final/extract.log 2>&1 \
+  || (tail -20 build/$(1)/final/extract.log; false); \
+  $(foreach corner,slow fast typ,awk -v scale=$(SPEF_CAP_$(corner)) \
+  '!scaled && /^\*C_UNIT / {$$2 = $$2 * scale; scaled = 1} 1' $(2)/6_extracted.spef > $(2)/6_final_$(corner).spef;)
+
+# Timing of a saved stage at one corner: LEVEL, STAGE (the database's stem), CORNER, PARASITICS (CORNER
+# in a file name stands for the corner), CLOCKS
 report_stage = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/base/$(2).odb \
-  SDC=constraints/ttp_$(1).func.sdc LIBS="$(call $(1)_libs,$(3))" CORNER=$(3) PARASITICS=$(4) CLOCKS=$(5) \
+  SDC=constraints/ttp_$(1).func.sdc LIBS="$(call $(1)_libs,$(3))" CORNER=$(3) PARASITICS=$(subst CORNER,$(3),$(4)) CLOCKS=$(5) \
   REPORT=build/$(1)/timing/$(2)_$(3).rpt $(PNR_RUN) flow/scripts/report_timing.tcl > build/$(1)/timing/$(2)_$(3).log 2>&1 \
   || (tail -20 build/$(1)/timing/$(2)_$(3).log; false)
 lane_libs = $(call corner_libs,$(1))
@@ -175,14 +189,15 @@ $(LANE_RESULTS)/5_route.odb: build/lane/stamps/route
 gds-lane: build/lane/final/ttp_lane.gds
 
 build/lane/stamps/final: $(LANE_RESULTS)/5_route.odb FORCE
-	$(STAMP) $@ --config flow/lane/config.mk $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc
+	$(STAMP) $@ --config flow/lane/config.mk $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route.sdc flow/scripts/extract.tcl
 
 build/lane/final/ttp_lane.gds: build/lane/stamps/final
 	$(LANE_FLOW) do-finish do-gds
 	mkdir -p $(@D)
 	cp $(LANE_RESULTS)/6_final.def build/lane/final/ttp_lane.def
 	cp $(LANE_RESULTS)/6_final.gds $@
-	$(call report_both,lane,6_final,$(LANE_RESULTS)/6_final.spef,propagated)
+	$(call corner_spefs,lane,$(LANE_RESULTS),$(TECH_LEFS) $(SRAM_LEFS))
+	$(call report_both,lane,6_final,$(LANE_RESULTS)/6_final_CORNER.spef,propagated)
 
 # Partition views from the final database: the abstract, and Liberty for each corner in a session of its
 # own, from constraints without the port drivers, which the model would count into every arc.
@@ -196,10 +211,11 @@ build/lane/views/ttp_lane.sdc: build/lane/flow.sdc
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/lane/stamps/views: build/lane/final/ttp_lane.gds build/lane/views/ttp_lane.sdc FORCE
-	$(STAMP) $@ $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.spef build/lane/views/ttp_lane.sdc flow/scripts/views.tcl
+	$(STAMP) $@ $(LANE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final_slow.spef $(LANE_RESULTS)/6_final_fast.spef \
+	  $(LANE_RESULTS)/6_final_typ.spef build/lane/views/ttp_lane.sdc flow/scripts/views.tcl
 
 build/lane/views/ttp_lane_%.lib: build/lane/stamps/views
-	DESIGN_NAME=ttp_lane CORNER=$* ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final.spef \
+	DESIGN_NAME=ttp_lane CORNER=$* ODB=$(LANE_RESULTS)/6_final.odb SPEF=$(LANE_RESULTS)/6_final_$*.spef \
 	  SDC=build/lane/views/ttp_lane.sdc LIBS="$(call corner_libs,$*)" LIBERTY=$@ \
 	  $(if $(filter slow,$*),ABSTRACT=build/lane/views/ttp_lane.lef) \
 	  $(PNR_RUN) flow/scripts/views.tcl > build/lane/views/$*.log 2>&1 || (tail -20 build/lane/views/$*.log; false)
@@ -282,7 +298,7 @@ $(TOP_RESULTS)/5_route.odb: build/top/stamps/route
 gds-top: build/top/final/ttp_top.gds
 
 build/top/stamps/final: $(TOP_RESULTS)/5_route.odb build/lane/final/ttp_lane.gds FORCE
-	$(STAMP) $@ --config flow/top/config.mk $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
+	$(STAMP) $@ --config flow/top/config.mk $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc flow/scripts/extract.tcl \
 	  build/lane/final/ttp_lane.gds
 
 build/top/final/ttp_top.gds: build/top/stamps/final
@@ -290,7 +306,8 @@ build/top/final/ttp_top.gds: build/top/stamps/final
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def build/top/final/ttp_top.def
 	cp $(TOP_RESULTS)/6_final.gds $@
-	$(call report_both,top,6_final,$(TOP_RESULTS)/6_final.spef,propagated)
+	$(call corner_spefs,top,$(TOP_RESULTS),$(TECH_LEFS) build/lane/views/ttp_lane.lef)
+	$(call report_both,top,6_final,$(TOP_RESULTS)/6_final_CORNER.spef,propagated)
 
 # Top views from the final database, by the partition's method. They take the functional constraints
 # as written, less the drivers, because the flow's copy lowers the lane inputs' hold budget for repair
@@ -305,11 +322,12 @@ build/top/views/ttp_top.sdc: constraints/ttp_top.func.sdc
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/top/stamps/views: build/top/final/ttp_top.gds build/top/views/ttp_top.sdc $(LANE_VIEWS) FORCE
-	$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef build/top/views/ttp_top.sdc flow/scripts/views.tcl \
+	$(STAMP) $@ $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_slow.spef $(TOP_RESULTS)/6_final_fast.spef \
+	  $(TOP_RESULTS)/6_final_typ.spef build/top/views/ttp_top.sdc flow/scripts/views.tcl \
 	  $(LANE_VIEWS)
 
 build/top/views/ttp_top_%.lib: build/top/stamps/views
-	DESIGN_NAME=ttp_top CORNER=$* ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final.spef \
+	DESIGN_NAME=ttp_top CORNER=$* ODB=$(TOP_RESULTS)/6_final.odb SPEF=$(TOP_RESULTS)/6_final_$*.spef \
 	  SDC=build/top/views/ttp_top.sdc LIBS="$(call top_libs,$*)" LIBERTY=$@ \
 	  $(if $(filter slow,$*),ABSTRACT=build/top/views/ttp_top.lef) \
 	  $(PNR_RUN) flow/scripts/views.tcl > build/top/views/$*.log 2>&1 || (tail -20 build/top/views/$*.log; false)

@@ -19,6 +19,8 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# The final database and the router's own extraction take the technology LEF's resistance.
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 
 # Floorplan. The SRAM row sets the width: a 40 um halo, 1,904 um of SRAMs and two 40 um gaps fit the
 # 2,030 um core. The netlist sets the height: its cells after the scan swap, grown by what the tree, hold

@@ -14,6 +14,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib b
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib build/lane/views/ttp_lane_typ.lib
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# The final database and the router's own extraction take the technology LEF's resistance.
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 
 # Floorplan. The height is the four partitions with 20 um between them and at the edges, in whole rows
 # of 3.78 um. The width is 20 um of margin, the partition, a 20 um channel and the column of the top's
