@@ -19,6 +19,8 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Estimates take layer values fitted to sign-off's extraction, scaled at each corner as it scales them.
+export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
 # The final database and the router's own extraction take the technology LEF's resistance.
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 
