@@ -100,10 +100,13 @@ TOP_FLOW = $(PNR_FLOW) DESIGN_CONFIG=flow/top/config.mk WORK_HOME=build/top FLOW
 # lane words may change right at the lane clock's edge in shift, against 0.6 ns later in func, so hold
 # repair works to the shift budget there. In the partition, every path between the lane and core clocks
 # is held to 1.5 ns in place of the 6 ns that sign-off checks, so that the bits of each Gray pointer stay
-# short and alike whatever the tree and placement do.
+# short and alike whatever the tree and placement do. At the top, slews are held to 1 ns: the partitions'
+# outputs and weak cells drove wires of up to 490 fF across the column at 1.4 to 1.9 ns, where the
+# global-route estimate read up to 440 ps kinder than sign-off.
 FLOW_SDC_MORE_lane = foreach {from to} {lane_clk core_clk core_clk lane_clk} {set_max_delay 1.5 -ignore_clock_latency \
   -from [get_clocks $$from] -to [get_clocks $$to]}
-FLOW_SDC_MORE_top = foreach lane {0 1 2 3} {set_input_delay -clock lane_clk$$lane -min 0.0 [get_ports lane_data$$lane*]}
+FLOW_SDC_MORE_top = foreach lane {0 1 2 3} {set_input_delay -clock lane_clk$$lane -min 0.0 [get_ports lane_data$$lane*]}; \
+  set_max_transition 1.0 [current_design]
 
 build/%/flow.sdc: FORCE
 	mkdir -p $(@D)

@@ -81,11 +81,12 @@ export SPARE_ISLANDS_MAX = 28
 # skew and clock slew.
 export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8} \
   $(CTS_TOOL_ARGS)
+# Repair margins cover how much kinder the global-route estimate, on which repair last decides, reads
+# than sign-off's final figures (run corr-01). Over endpoints that it put under 1 ns of setup slack it
+# read up to 242 ps kinder, on the SRAM read buses of release 1.1, and over those under 0.2 ns of hold
+# slack at the fast corner up to 32 ps.
+export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
-# Repair after the tree and at global routing aims at 0.5 ns of setup slack. The flow's own timing reads
-# about 0.2 ns better than sign-off's, and without a margin the partition's read data path came out at
-# +0.26 ns in sign-off, against +0.71 ns in release 1.0.
-export SETUP_SLACK_MARGIN = 0.5
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
 

@@ -65,6 +65,10 @@ export SPARE_ISLANDS_MAX = 32
 # Clock tree. Built as in the partition.
 export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8} \
   $(CTS_TOOL_ARGS)
+# Repair margins cover how much kinder the global-route estimate, on which repair last decides, reads
+# than sign-off's final figures (run corr-01): up to 69 ps over endpoints that it put under 1 ns of
+# setup slack, and up to 61 ps over those under 0.2 ns of hold slack at the fast corner.
+export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
