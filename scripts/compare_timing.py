@@ -245,9 +245,10 @@ def main():
             for part, value in result[0].items():
                 totals[part] = totals.get(part, 0.0) + value
         if traced:
+            effects = [f"{part} {value / traced * 1000:+.1f}" for part, value in totals.items()
+                       if abs(value / traced) >= 0.00005]
             print(f"  mean effect on slack over {traced} traced endpoints, against sign-off's parasitics (ps): "
-                  + ", ".join(f"{part} {value / traced * 1000:+.1f}" for part, value in totals.items()
-                              if abs(value / traced) >= 0.00005))
+                  + (", ".join(effects) or "none over 0.05"))
         for pin in ranked[:args.top]:
             result = breakdown(side, flow, detail, pin)
             if result is None:
