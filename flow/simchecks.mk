@@ -15,7 +15,7 @@ OPENROAD ?= openroad
 .NOTPARALLEL: check-scan check-scan-bad check-x check-x-bad check-idle-power check-idle-power-bad
 
 # Netlists of the final databases, with every cell, so that they match the extracted parasitics. FINAL_lane
-# and FINAL_top are the folders that hold each level's 6_final.odb and 6_final.spef. They can point at a copy
+# and FINAL_top are the folders that hold each level's 6_final.odb and 6_final_typ.spef. They can point at a copy
 # of earlier layouts for the idle power check, whose other inputs then come from the same copy. The scan
 # check still reads this checkout's stitching logs.
 FINAL_lane ?= $(LANE_RESULTS)
@@ -135,9 +135,9 @@ check-x-bad: $(XCHECK)/rtl.f
 # the standard cells' share (sequential, combinational and clock) must stay within the specification's 15%
 # at each of them.
 #
-# The typical corner reads the flow's extraction of both levels, as release 1.0 did, so that its figure
-# stays comparable. The slow and fast corners read sign-off's extraction of that corner, from the hand-off's
-# run of the parasitics check alone. The typical corner is also read with sign-off's typical extraction
+# The typical corner reads the flow's final extraction of both levels at nominal, which follows sign-off's
+# rules and method since run corr-01. The slow and fast corners read sign-off's extraction of that corner,
+# from the hand-off's run of the parasitics check alone. The typical corner is also read with sign-off's typical extraction
 # (typ-signoff), which is printed for information and not held to the limit. POWER_PARASITICS_lane and
 # POWER_PARASITICS_top are the folders of sign-off's SPEF files, named as sign-off names them, and can point
 # at a copy of earlier ones together with FINAL_lane and FINAL_top.
@@ -154,7 +154,7 @@ POWER_PARASITICS_top ?= $(EXTRACTION)/ttp_top/parasitics
 # Liberty corner and SPEF of a level for each report: $(1) level, $(2) report (a corner, or typ-signoff)
 power_corner = $(firstword $(subst -, ,$(1)))
 power_signoff_spef = $(POWER_PARASITICS_$(1))/$(EXTRACTION_CORNER_$(call power_corner,$(2))).spef
-power_spef = $(if $(filter typ,$(2)),$(FINAL_$(1))/6_final.spef,$(call power_signoff_spef,$(1),$(2)))
+power_spef = $(if $(filter typ,$(2)),$(FINAL_$(1))/6_final_typ.spef,$(call power_signoff_spef,$(1),$(2)))
 power_spefs = $(foreach report,$(1),$(call power_spef,lane,$(report)) $(call power_spef,top,$(report)))
 
 # The hand-off's extraction is included after this file, so the SPEF prerequisites are expanded a second
