@@ -18,6 +18,7 @@ steps=(
   "scan-shift:make check-scan check-scan-bad"
   "unknown-outputs:make check-x check-x-bad"
   "idle-power:make check-idle-power check-idle-power-bad"
+  "timing-agreement:make corr corr-bad"
   "spares:make check-spares check-spares-bad"
 )
 
