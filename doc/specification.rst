@@ -14,12 +14,14 @@ timebase synthesizer.
 What is seen at the ports and registers, with the arithmetic of every result,
 is given in the interface specification, and this page does not repeat it. Both
 levels have been taken to GDS and through the sign-off command at the specified
-outline in run signoff-07 (layouts of commit e38e6d6, RTL of commit 19140ab),
-the layouts of release 1.1. Figures below name the run that made them, and
-those of earlier runs (lane-04, top-05, checks-01 on the RTL of commit d6cfc45,
-and signoff-05 of release 1.0) are kept where they explain a decision. The
-plan's figures are kept beside them where the comparison matters, and those
-that rested on cell estimates are marked as estimates.
+outline in run signoff-08 (layouts of commit XXXXXXX, RTL of commit 19140ab),
+the layouts of release 1.2. They add spare cells to release 1.1 and were laid
+out by a flow whose timing agrees with sign-off's. Figures below name the run
+that made them, and those of earlier runs (lane-04, top-05, checks-01 on the
+RTL of commit d6cfc45, signoff-05 of release 1.0 and signoff-07 of release 1.1)
+are kept where they explain a decision. The plan's figures are kept beside
+them where the comparison matters, and those that rested on cell estimates are
+marked as estimates.
 
 Levels and names
 ----------------
@@ -39,14 +41,14 @@ Levels and names
      - Capture, elastic and deskew buffer, correlator, peak search,
        averaging and history
      - 16,000 cells, 3 SRAMs
-     - 18,924 cells (signoff-07)
+     - 18,924 cells (signoff-08)
    * - Top
      - ``ttp_top``
      -
      - Credits and step, membership, fit, weighting, pairing, loop,
        register port
      - 13,000 cells of its own
-     - 20,612 cells of its own (signoff-07)
+     - 20,663 cells of its own (signoff-08)
 
 The partition is hardened once and placed four times. Its size is set mostly
 by the correlator, through the parameter ``LAGS``, the number of correlator
@@ -219,7 +221,7 @@ phase of the lane clock.
 This leaves 0.87 core cycles (6.5 ns) of margin. The three synchronizer
 cycles assume that a new pointer value reaches the first synchronizer stage
 within one core cycle, which the 6.0 ns limit on the Gray buses ensures. The
-built buses take at most 0.87 ns (signoff-07).
+built buses take at most 0.84 ns (signoff-08).
 
 The testbench's ``+test=latency`` sweeps each lane clock's phase in 0.1 ns
 steps at deskews of 0, 1, 64 and 192, and counts in whole core cycles beyond
@@ -252,7 +254,7 @@ Of the 7.27 ns that remain after the setup uncertainty, each path is given
 4.0 ns inside the partition, where about 1.8 mm of it runs, and 3.27 ns in the
 top, which covers about 0.9 mm and the step decision. The partition's
 constraints carry these budgets, and the flat timing of the whole hierarchy
-checks both paths end to end. Timed flat on the layouts of signoff-07, with
+checks both paths end to end. Timed flat on the layouts of signoff-08, with
 sign-off's parasitics, both paths meet at every partition:
 
 .. list-table::
@@ -262,20 +264,20 @@ sign-off's parasitics, both paths meet at every partition:
      - Setup slack, slow
      - Hold slack, fast
    * - ``adv_ready`` into the step register
-     - +3.783 ns
-     - +0.753 ns
+     - +3.691 ns
+     - +0.844 ns
    * - ``adv_ready`` into any register of the top
-     - +0.967 ns
-     - +0.633 ns
+     - +1.431 ns
+     - +0.604 ns
    * - ``adv_step`` into the SRAM read port
-     - +2.209 ns
-     - +0.664 ns
+     - +3.567 ns
+     - +0.399 ns
    * - ``adv_step`` into the read pointer logic
-     - +1.681 ns
-     - +0.744 ns
+     - +3.101 ns
+     - +0.589 ns
 
-``u_lane0`` and ``u_lane1``, the farther from the step register, have 1.0 to
-1.4 ns less setup slack on ``adv_step`` than ``u_lane2`` and ``u_lane3``.
+``u_lane0`` and ``u_lane1``, the farther from the step register, have 0.6 to
+1.1 ns less setup slack on ``adv_step`` than ``u_lane2`` and ``u_lane3``.
 
 Correlator
 ~~~~~~~~~~
@@ -474,8 +476,7 @@ gate only for a record at the port or one queued while running, and the
 step's timeout counters, flags and frame number open theirs on a missing
 credit, a frame mark or a write. The pointers crossing between the clocks are
 kept in Gray code only, and decoded where they are used. The root gate
-stands 22.4 um from the ``core_clk`` pin in the partition and 24.1 um in the
-top (signoff-07).
+stands 24.1 um from the ``core_clk`` pin in both levels (signoff-08).
 
 .. list-table::
    :header-rows: 1
@@ -549,9 +550,11 @@ the workload run's (``+test=workload``) at every corner. Release 1.1 aimed at
 12% at every corner. That aim is the team's own, and the specification's limit
 stays at 15%. The ratio is read at the slow, typical and fast corners from the
 same two activity files on the final netlists. The typical corner takes the
-flow's extraction, as the earlier runs did, so that its figures compare, and
-the slow and fast corners take sign-off's extraction of their corner. On the
-layouts of signoff-07 (power-04):
+flow's final extraction, as the earlier runs did, and the slow and fast
+corners take sign-off's extraction of their corner. Since release 1.2 the
+flow's extraction follows sign-off's rules and method (see Flow timing against
+sign-off), and on these layouts the typical corner reads the same with
+sign-off's extraction. On the layouts of signoff-08:
 
 .. list-table::
    :header-rows: 1
@@ -561,17 +564,17 @@ layouts of signoff-07 (power-04):
      - ``+test=workload``
      - Ratio
    * - Slow
-     - 6.767 mW
-     - 59.962 mW
-     - 11.3%
+     - 7.172 mW
+     - 60.813 mW
+     - 11.8%
    * - Typical
-     - 8.120 mW
-     - 73.912 mW
-     - 11.0%
+     - 8.573 mW
+     - 74.545 mW
+     - 11.5%
    * - Fast
-     - 9.685 mW
-     - 87.892 mW
-     - 11.0%
+     - 10.288 mW
+     - 89.173 mW
+     - 11.5%
 
 Release 1.0 had 14.1%, 13.9% and 14.0% (power-03), with 11.336 mW against
 81.524 mW at the typical corner. Before that, the root gates alone gave 28.7%
@@ -580,9 +583,13 @@ Gray-only pointers brought it to 14.3% (power-01). Release 1.1 takes 3.22 mW
 off the idle run at the typical corner (power-04). Of that, 2.45 mW is in the
 free-running clock trees, which the crossing region and the tree settings made
 smaller (see Clock trees), and 0.58 mW is in the split register branches.
+Release 1.1 read 11.3%, 11.0% and 11.0% (power-04). Against its typical corner
+read with sign-off's extraction (8.071 of 73.519 mW), release 1.2's idle run
+is 0.50 mW higher, 0.45 mW of it in the clock trees. The spare cells draw
+0.2 uW (spares-01).
 
-What remains is what the function needs while stopped: the 612 free-running
-registers (3.81 mW at the typical corner), their clock trees and gate cells
+What remained in release 1.1 is what the function needs while stopped (power-04):
+the 612 free-running registers (3.81 mW at the typical corner), their clock trees and gate cells
 (2.31 mW), and the partitions' logic buffers and delay cells, which switch with
 the lane data (0.81 mW in the four). Two placements that differed by one
 constraint gave trees 0.6 mW apart (power-04), so the ratio is read on every
@@ -665,7 +672,7 @@ with ``core_clk`` at its middle.
 
    * - Item
      - Plan
-     - Built (signoff-07)
+     - Built (signoff-08)
      - Derivation
    * - SRAM area
      - 238,900 um2
@@ -674,29 +681,30 @@ with ``core_clk`` at its middle.
        abstracts
    * - Cell area for sizing
      - 330,000 um2 (estimate)
-     - 310,894 um2
+     - 315,466 um2
      - Plan: about 1,700 scan flops at 65 um2 and 14,300 other cells at
        about 12 um2, plus 15%. Built: the netlist's 288,399 um2 after the
        scan swap, plus 7.8% for the clock tree, hold cells, repair buffers
-       and diodes, the growth from netlist to routed layout in signoff-06
-       (288,399 to 310,966 um2)
+       and diodes (the growth from netlist to routed layout in signoff-06,
+       288,399 to 310,966 um2), plus 4,572 um2 for the most spare islands
+       that placement may add (28 of 163.3 um2)
    * - SRAM row
      - 2,024 um
      - 2,024 um
      - 1,904 um of macros, a 40 um halo at the west end and two 40 um gaps
    * - Outline
      - 2,040 x 535 um
-     - 2,040 x 529.20 um
-     - Width set by the row. Core height (310,894 + 238,936) / 0.52 =
-       1,057,366 um2 over the 2,030.4 um core is 137.8 rows of 3.78 um, so
-       138 rows, plus a row of margin at each edge
+     - 2,040 x 532.98 um
+     - Width set by the row. Core height (315,466 + 238,936) / 0.52 =
+       1,066,158 um2 over the 2,030.4 um core is 138.9 rows of 3.78 um, so
+       139 rows, plus a row of margin at each edge
    * - Placed cells without fill
      -
-     - 21,986 cells, 310,974 um2
-     - After the tree, repair and antenna diodes
+     - 22,504 cells, 319,431 um2
+     - After the spares, the tree, repair and antenna diodes
    * - Utilization
      - 52.1%
-     - 51.9%
+     - 52.3%
      - Placed cells and SRAMs over the core, held within one row of 52% by
        the floorplan check
 
@@ -706,7 +714,10 @@ the height again from each new netlist. With a flat 15% for growth, the outline
 came to 548.1 um and 50.4% (signoff-03), because the routed layout grew less
 than that. The growth of signoff-02 (9.2%) then sized the core until the
 layouts of release 1.1 grew by only 7.8% and filled 51.5% of 139 rows, more
-than a row short of 52% (signoff-06). The core is now sized from that 7.8%. The
+than a row short of 52% (signoff-06). The core is now sized from that 7.8%,
+which gave 138 rows in release 1.1 (2,040 x 529.20 um, signoff-07). Release 1.2
+also counts the spare islands, at the most that placement may add, and is back
+at 139 rows (see Spare cells). The
 east pins stand 2.5 um apart along the edge, so that the top's wires from them
 reach its column spread out rather than in two bunches (lane-03).
 
@@ -734,13 +745,14 @@ die, and the boundary paths still meet (see Boundary paths).
 
    * - Item
      - Plan
-     - Built (signoff-07)
+     - Built (signoff-08)
      - Derivation of the built figure
    * - Column
      - 300 um
      - 440 um
-     - 351,349 um2 of the top's cells after the scan swap, plus 10.3% (the
-       growth measured in signoff-02), at 41% of the column's rows,
+     - 352,303 um2 of the top's cells after the scan swap, plus 10.3% (the
+       growth measured in signoff-02), plus 5,225 um2 for the most spare
+       islands that placement may add (32), at 41% of the column's rows,
        rounded up to 10 um
    * - Width
      - 2,380 um
@@ -748,16 +760,16 @@ die, and the boundary paths still meet (see Boundary paths).
      - 20 + 2,040 + 20 + 440
    * - Height
      - 2,240 um
-     - 2,218.86 um
-     - 20 + 4 x 529.20 + 3 x 20 + 20 = 2,216.8, in whole rows of 3.78 um
+     - 2,233.98 um
+     - 20 + 4 x 532.98 + 3 x 20 + 20 = 2,231.92, in whole rows of 3.78 um
    * - Die area
      - 5.33 mm2
-     - 5.59 mm2
-     - 4.32 mm2 of it in the partitions
+     - 5.63 mm2
+     - 4.35 mm2 of it in the partitions
    * - Top's own cells
      - 268,000 um2 (estimate)
-     - 24,207 cells, 378,039 um2
-     - Placed, without fill, about 39% of the column's rows
+     - 25,656 cells, 398,894 um2
+     - Placed, without fill, about 41% of the column's rows
 
 The plan estimated the longest boundary paths, those of ``u_lane0`` and
 ``u_lane3``, on the planned outline. They run from the read port's control
@@ -799,40 +811,40 @@ Clock trees
    * - ``core_clk``, top pin to partition pin
      -
      - 1.6 ns
-     - 0.48 to 0.55 ns
+     - 0.60 to 0.72 ns
      -
      -
      -
    * - ``core_clk``, partition pin to register, root gate included
      -
      - 3.0 ns
-     - 1.32 ns, 0.56 ns fast
+     - 1.39 ns, 0.56 ns fast
      -
      - 0.3 ns
-     - 0.12 ns
+     - 0.17 ns
    * - ``core_clk``, top pin to the top's registers
      -
      -
-     - 1.74 to 1.86 ns
+     - 1.92 to 2.03 ns
      -
      -
-     - 0.12 ns
+     - 0.11 ns
    * - ``core_clk``, whole
      - 5.1 ns
      - 4.6 ns
-     - 1.86 ns, 0.78 ns fast
+     - 2.03 ns, 0.86 ns fast
      - 0.6 ns
      - 0.5 ns
-     - 0.31 ns
+     - 0.23 ns
    * - ``lane_clkN``
      - 4.6 ns
      - 1.5 ns
-     - 0.47 ns, 0.19 ns fast
+     - 0.52 ns, 0.22 ns fast
      - 0.5 ns
      - 0.3 ns
-     - 0.15 ns
+     - 0.14 ns
 
-The built figures are those of the layouts of signoff-07, timed with 5% OCV.
+The built figures are those of the layouts of signoff-08, timed with 5% OCV.
 The partition's and the top's own rows come from each level's sign-off
 timing, over its registers, and the arrival at the partition pins from the
 hand-off SDC of the same layouts, early to late over the four partitions. The
@@ -840,7 +852,7 @@ whole-tree and lane rows come from our clock tree check over all levels, which
 takes each sink midway between its early and late arrival, over the top's
 2,990 registers and the 1,979 registers and 3 SRAM clock pins of each
 partition on ``core_clk``, and the 66 registers and the SRAM's ``A_CLK`` on
-each lane clock.
+each lane clock. The spare registers are left out.
 
 Both levels build their trees with the same settings. A leaf drives at most
 8 sinks, the libraries' fanout limit. The trees are built from buffers and
@@ -855,8 +867,8 @@ routing within the 0.3 ns planned inside the partition, and a clock slew of
 sign-off's 150 ps. After the tree, a leaf of a free-running branch whose loads
 are all register clock pins within 120 um takes the 4x buffer in place of an
 8x or 16x one. It still meets the slew aim and costs about half as much. In
-the layouts of signoff-07 that resized 18 leaves in each partition and one in
-the top.
+the layouts of signoff-08 that resized 6 leaves in each partition and 4 in the
+top (18 and one in signoff-07).
 
 The core tree enters each partition at the middle of its east edge and runs a
 balanced trunk west, since the farthest registers are about 2 mm away. Both
@@ -866,24 +878,26 @@ them every cycle (the step into the correlator, for instance). The top runs
 its tree from ``core_clk`` at the middle of its east edge and balances its own
 registers and the four partition pins against the partition's insertion as
 given in the partition's timing views. The plan left 0.5 ns of insertion and
-0.1 ns of skew in hand. The built tree leaves 3.2 ns and 0.29 ns. Release
-1.0's tree had 3.17 ns of insertion and 0.28 ns of skew (signoff-05). The
-whole tree's skew is set by the buffer SRAM's read clock (``B_CLK``), which is
-reached 0.31 ns before the latest register of the top.
+0.1 ns of skew in hand. The built tree leaves 3.1 ns and 0.37 ns. Release
+1.0's tree had 3.17 ns of insertion and 0.28 ns of skew (signoff-05), and
+release 1.1's 1.86 ns and 0.31 ns (signoff-07). The whole tree's skew is set
+by the template SRAM's clock (``A_CLK``) in ``u_lane0``, which is reached
+0.23 ns before the latest register of the top.
 
 The lane tree is one balanced tree per partition, with no early branch for
 the capture registers, since such a branch would break the skew limit. It
 reaches the lane clock's 66 registers and the SRAM's ``A_CLK``, all of them in
-the crossing region. Its skew over the registers is 0.016 ns, and the SRAM's
-``A_CLK`` is reached 0.15 ns before the latest register. Because the lane
+the crossing region. The partition's sign-off timing reaches the registers
+within 0.05 ns of each other, and the SRAM's ``A_CLK`` is reached 0.14 ns
+before the latest register. Because the lane
 inputs are timed at the pin, their 0.6 ns input hold must cover the whole
 tree. Each lane input bit gets a delay cell (``sg13g2_dlygate4sd3_1``, about
 0.7 ns at the slow corner) and hold repair adds whatever is still missing.
 The SRAM's write-port hold is about 1.0 ns in the slow library (0.96 to
 1.20 ns on ``A_DIN`` over the characterized slews) and is met by hold repair on
 the short paths from the capture and pointer registers. At the partition's
-sign-off, hold is met from ``lane_data`` by +0.95 ns slow and +0.72 ns fast,
-and at the SRAM's write pins by +0.23 ns slow and +0.10 ns fast.
+sign-off, hold is met from ``lane_data`` by +0.96 ns slow and +0.72 ns fast,
+and at the SRAM's write pins by +0.20 ns slow and +0.08 ns fast.
 
 Each partition has three Gray buses, the 9-bit write pointer and the 4-bit
 count of dropped words into ``core_clk``, and the 9-bit read pointer into
@@ -903,7 +917,7 @@ is placed in the crossing region (see Floorplan). The flow also bounds every
 path between the lane and core clocks at 1.5 ns from the launching register's
 clock pin, without the clock trees, so that placement and repair keep each
 bit's wire short. Sign-off and our Gray bus check still hold the buses to the
-specification's 6.0 ns and 1.0 ns. On the layouts of signoff-07:
+specification's 6.0 ns and 1.0 ns. On the layouts of signoff-08:
 
 .. list-table::
    :header-rows: 1
@@ -912,17 +926,21 @@ specification's 6.0 ns and 1.0 ns. On the layouts of signoff-07:
      - Delay, slow / fast
      - Spread, slow / fast
    * - Write pointer
-     - 0.866 / 0.341 ns
-     - 0.357 / 0.147 ns
+     - 0.838 / 0.337 ns
+     - 0.534 / 0.208 ns
    * - Count of dropped words
-     - 0.815 / 0.326 ns
-     - 0.302 / 0.128 ns
+     - 0.696 / 0.279 ns
+     - 0.300 / 0.138 ns
    * - Read pointer
-     - 0.707 / 0.282 ns
-     - 0.300 / 0.124 ns
+     - 0.735 / 0.290 ns
+     - 0.352 / 0.146 ns
 
-The spread is a bound that includes the derates on both clock trees. The late
-arrivals alone differ by at most 0.08 ns between the bits of a bus.
+The spread is a bound that includes the derates on both clock trees. In
+release 1.1 the late arrivals alone differed by at most 0.08 ns between the
+bits of a bus (signoff-07). The write pointer's spread has grown from
+0.357 ns in release 1.1 to 0.534 ns, between bit 4 and bit 3 in every
+partition. It is still about half the limit, and our Gray bus check reads it
+on every layout.
 
 Power grid
 ----------
@@ -954,14 +972,15 @@ not bind inside the block (checks-01).
 The drops of the two levels add, so the static limit of 3% per rail is split
 into 1.5% inside the partition, from its TopMetal1 pins, and 1.5% in the top,
 from the top's supply pins to the partition pins. At 1.08 V each share is
-16 mV. Sign-off found 0.049% (0.59 mV) in the partition and 0.036%
-(0.43 mV) in the top, static, on ``VDD`` at both levels, with the supplies
-ideal at the pins (signoff-07).
+16 mV. Sign-off found at most 0.077% (0.93 mV, on ``VDD``) in the partition
+and 0.045% (0.54 mV, on ``VSS``) in the top, static, with the supplies ideal at
+the pins (signoff-08).
 
 Scan
 ----
 
-Every register is a scan flop. Each partition has three chains, two on
+Every register of the design is a scan flop, and only the spare registers
+(see Spare cells) stay out of the chains. Each partition has three chains, two on
 ``core_clk`` and one on ``lane_clk``, and the top has two on ``core_clk``, 14 in
 all. No chain crosses a clock domain, and none ends on the first stage of a
 synchronizer. The flops are swapped after the floorplan and stitched by
@@ -976,7 +995,7 @@ reset synchronizers pass the reset pins through. The bits of ``scan_in`` and
 
    * - Chains
      - Clock
-     - Length (signoff-07)
+     - Length (signoff-08)
    * - Partition, chains 0 and 1
      - ``core_clk``
      - 989 and 990
@@ -987,15 +1006,261 @@ reset synchronizers pass the reset pins through. The bits of ``scan_in`` and
      - ``core_clk``
      - 1,495 each
 
-A shift simulation of the final netlists (signoff-07) passed through all
+A shift simulation of the final netlists (signoff-08) passed through all
 chains, those of the partition alone and all 14 of the top, each giving its
 patterns back after its stitched length.
+
+Spare cells
+-----------
+
+Each level carries islands of spare cells, so that a late fix can be made by
+a change of the metal layers alone. An island is two rows of 21.6 um. It holds
+one reset flop of the design's own kind (``sg13g2_dfrbpq_1``), one 2-input mux,
+one XOR, two inverters, two 2-input NANDs, one 2-input NOR, one AND-OR-invert,
+one OR-AND-invert and one 2x buffer, 14 cells in all, and every input is on
+one of three tie-low cells.
+
+The mix follows what a late fix to this block usually needs. Decode and enable
+terms take the NANDs, the NOR, the AOI, the OAI and the inverters, which also
+give either polarity. A select or a load enable takes the mux in front of the
+flop. A flag or an extra pipeline bit takes the flop, which sits at 0 because
+its reset is held asserted. A compare or parity bit takes the XOR, and the
+buffer drives a longer new wire. The NANDs and inverters are doubled because
+decode changes use them most.
+
+The islands lie on a staggered lattice of three lines along the rows, 320 um
+apart along each line in the partition and 290 um in the top, with each line
+shifted by half that from the last. One more island stands beside each unit
+that a change is most likely to touch, at the centre of its cells after the
+first global placement. In the partition these are the register block, the
+correlator, the peak search, the history update and the crossing region, and
+in the top the register block, the loop, the remote queue and the registers
+that drive ``steer_word``. Where a row location is still more than 180 um
+(x plus y) from an island's centre, the flow adds an island beside it. The
+sizing counts 28 islands at most in the partition and 32 in the top, and
+placement stops with an error if the reach needs more. In the top only the
+column holds islands, since the margin beside the partitions holds only the
+buffers, delay cells and diodes of the lane pins. The check leaves those cells
+out and lists them, 116 on the layouts of signoff-08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spare cells
+     - Area
+     - Share of the standard-cell area
+     - Farthest register or gate from a complete island (x plus y)
+   * - ``ttp_lane``
+     - 26
+     - 364
+     - 4,246 um2
+     - 1.33% of 319,431 um2
+     - 169.2 um
+   * - ``ttp_top``
+     - 30
+     - 420
+     - 4,899 um2
+     - 1.23% of 398,894 um2
+     - 176.9 um
+
+Every spare cell's name begins with ``spare_``, then its island, its kind and
+an index, for example ``spare_regs_nand2_1`` in the island beside the register
+block or ``spare_grid05_dfrbpq_0`` on the lattice. The tie nets are named
+``spare_ISLAND_tie_N``. A tie drives at most 8 inputs, the libraries' fanout
+limit. A spare register has its data, clock and reset pins on ties, so its
+reset is held asserted and its output sits at 0. Every spare output is left
+open.
+
+The islands are placed right after the scan chains are stitched, so the
+stitcher never sees them, and the spare registers are plain reset flops that
+stay out of the chains. They are placed as firm cells and stay where they were
+put through the clock tree, repair, routing and fill. The gates and ties are
+also marked dont_touch, so repair neither resizes them nor uses them. The
+spare registers are left without that mark, because a dont_touch flop stops
+the clock tree build. The tree builder passes them by anyway, since their
+clock pins are on a tie. The floorplan check and the clock tree check leave the
+spare registers out of their counts of scan flops and clocked sinks.
+
+``make check-spares``, a step of ``make signoff``, reads the final DEF of each
+level and fails unless every island holds exactly the mix above, every spare
+input is on a spare tie of at most 8 pins, no spare net reaches another cell,
+a port or a scan chain, no spare output is connected, and every spare cell
+has the master, place and orientation that it had after placement and is
+fixed. It also holds every register and gate to 200 um (x plus y) from the
+nearest complete island, and finds each spare net without a toggle in the
+idle and workload runs of the final netlists. ``make check-spares-bad`` gives
+it a copy of the partition with one island moved 400 um east, a copy with one
+spare input taken off its tie, and a missing activity file, and each must be
+refused.
+
+To use a spare register, its clock pin is moved from the tie to the nearest
+``core_clk`` leaf with fewer than eight sinks, its reset pin to the nearest
+core reset net, and D and Q to the patched logic. The new clock wire delays
+the leaf that it joins, and the farther the spare, the more. On the layout of
+spares-01 we took the spare register farthest from any leaf buffer in the
+partition onto a leaf 370 um away (slow corner, parasitics estimated from
+placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Arrival at the leaf's registers
+     - 1.190 ns
+     - 1.330 to 1.365 ns
+   * - ``core_clk`` skew over the partition
+     - 0.165 ns
+     - 0.340 ns
+   * - Worst recovery slack on the reset net taken
+     - +0.862 ns
+     - +0.528 ns
+
+The wire alone makes that leaf 0.14 ns later, and the partition's skew goes
+over the 0.3 ns planned inside it. A change should therefore use the island
+nearest the logic that it patches.
+
+Flow timing against sign-off
+----------------------------
+
+Repair decides on the flow's own timing, so that timing must read the layout
+as sign-off does, or a margin must cover the difference. Up to release 1.1 the
+flow's parasitics differed from sign-off's. Its final extraction took the
+platform's via resistance of 2 ohms a cut, where the technology LEF has 20,
+and was read at nominal at both corners. The estimates that repair decides on
+priced Metal5 at 0.086 fF/um, where sign-off's extraction of the routes
+averages 0.11 to 0.13 fF/um. On release 1.1's partition the global-route
+estimate read the SRAM read path into ``u_regs.history_high[28]`` 316 ps kinder
+than sign-off did, and the 0.5 ns setup margin in the partition covered that
+without a known cause (corr-01).
+
+The flow now times the routed layout with sign-off's rules and method. The
+final DEF is extracted with the kit's extraction rules at nominal, and each
+corner takes a copy with 12% more capacitance at the slow corner and 12% less
+at the fast one, as sign-off's extraction does. The stage reports, the views
+of both levels and our own checks read these copies. The estimates that
+repair decides on use layer values fitted to sign-off's extraction of release
+1.1's routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Release 1.1
+     - Release 1.2
+   * - Via resistance, Via1 to Via4
+     - 2 ohms a cut
+     - 20 ohms a cut, as in the technology LEF
+   * - Wire resistance, Metal2 to Metal5
+     - 2.5 ohm/um
+     - 0.44 ohm/um, the extraction rules' value for a minimum-width wire
+   * - Capacitance, Metal2 / Metal3 / Metal4 / Metal5
+     - The platform's, 0.086 fF/um on Metal5
+     - 0.130 / 0.146 / 0.137 / 0.112 fF/um
+   * - Placement estimates
+     - The platform's
+     - The fitted values with 16% more capacitance, because placement's
+       estimate of a net is shorter than its route
+   * - Corners
+     - Nominal
+     - Scaled as sign-off scales each corner
+
+The top's flow constraints also hold every slew to 1.0 ns. In release 1.1 the
+partitions' outputs drove up to 490 fF of the top's wire with 1.4 to 1.9 ns of
+slew, and the estimate put the wire delay from ``u_lane0/adv_ready`` at
+0.17 ns where sign-off read 0.54 ns. The limit is the flow's alone, and the
+constraints that sign-off reads are unchanged.
+
+Even so, the global-route estimate, where repair last decides, still reads
+some paths kinder than sign-off's final figures, and more so on paths with
+more slack. The margins are therefore set from the endpoints that it puts
+near the edge, under 1 ns of setup slack and under 0.2 ns of hold slack at the
+fast corner (corr-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair margin
+     - Release 1.1
+     - Release 1.2
+     - Estimate kinder than sign-off by at most
+     - Guard
+   * - Setup, partition
+     - 0.5 ns
+     - 0.3 ns
+     - 242 ps, release 1.1's SRAM read path
+     - 58 ps
+   * - Setup, top
+     - none
+     - 0.15 ns
+     - 69 ps
+     - 81 ps
+   * - Hold, partition
+     - 0.1 ns
+     - 0.1 ns
+     - 38 ps
+     - 62 ps
+   * - Hold, top
+     - 0.1 ns
+     - 0.1 ns
+     - 61 ps
+     - 39 ps
+
+At the slow corner the hold estimate reads up to 106 ps kinder, but hold
+slack there has been 0.18 ns or more on every layout (0.203 ns in signoff-08). The smaller setup margin in the partition gave
+back no area that we could measure. The new estimates and the slew limit cost
+1.0% of cell area in the partition and 1.5% in the top, because repair at global
+routing now sees the long wires that the old estimates priced low (corr-01).
+
+``make corr``, a step of ``make signoff``, times both levels' final layouts at
+the slow and fast corners in the functional mode with the flow's extraction,
+pairs the worst 200 setup and 200 hold endpoints with sign-off's own slacks,
+and fails where a worst slack differs from sign-off's by more than 50 ps. It
+traces the largest differences stage by stage with the flow's timer on
+sign-off's parasitics and constraints. ``make corr-bad`` must see it refuse a
+limit of 1 ps and a file cut short. On the layouts of signoff-08, the flow's
+worst slack less sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, corner
+     - Setup
+     - Hold
+     - Largest difference at one endpoint
+   * - Partition, slow
+     - 0.758 against 0.761 ns (-3.3 ps)
+     - 0.203 against 0.203 ns (+0.1 ps)
+     - -60.7 ps, hold at the output ``fit_sum_late[17]``
+   * - Partition, fast
+     - 2.837 against 2.837 ns (-0.3 ps)
+     - 0.072 against 0.072 ns (-0.1 ps)
+     - -27.1 ps, hold at the output ``fit_sum_peak[5]``
+   * - Top, slow
+     - 0.874 against 0.874 ns (0.0 ps)
+     - 0.308 against 0.315 ns (-6.7 ps)
+     - -58.9 ps, hold at the output ``steer_word[58]``
+   * - Top, fast
+     - 2.744 against 2.744 ns (-0.1 ps)
+     - 0.086 against 0.086 ns (-0.3 ps)
+     - -47.4 ps, hold at the output ``reg_ack``
+
+Two differences of the timers remain, and both lie on the safe side (corr-01).
+For hold at an output, whose delay counts from a register's clock pin, the
+flow takes that pin's late clock arrival where sign-off takes the early one.
+Those outputs are the largest differences in the table, and sign-off gives
+them at least 0.16 ns of hold slack at the fast corner and 0.47 ns at the slow
+one. The flow also reads the SRAMs' data outputs with a slower edge, which
+costs about 15 ps on the partition's read paths.
 
 Targets
 -------
 
-Figures in the last column come from run signoff-07 (layouts of commit
-e38e6d6, RTL of 19140ab), where both levels passed sign-off and every own
+Figures in the last column come from run signoff-08 (layouts of commit
+XXXXXXX, RTL of 19140ab), where both levels passed sign-off and every own
 check, unless another run is named.
 
 .. list-table::
@@ -1010,15 +1275,15 @@ check, unless another run is named.
      - 133 MHz, 250 ps setup and 50 ps hold uncertainty, insertion 5.1 ns,
        skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
-     - Setup +0.735 ns in the partition and +1.034 ns in the top, hold
-       +0.070 and +0.089 ns. Flat over the hierarchy +0.732 and +0.067 ns.
-       Insertion 1.861 ns, skew 0.310 ns
+     - Setup +0.761 ns in the partition and +0.874 ns in the top, hold
+       +0.072 and +0.086 ns. Flat over the hierarchy +0.759 and +0.071 ns.
+       Insertion 2.030 ns, skew 0.234 ns
      - Sign-off timing and clocks, flat timing and the insertion and skew
        script over all levels
    * - ``lane_clk0`` to ``lane_clk3``
      - 125 MHz, 250 and 50 ps, insertion 4.6 ns, skew 0.5 ns
      - 1.5 ns, 0.3 ns
-     - Insertion 0.473 ns, skew 0.152 ns
+     - Insertion 0.518 ns, skew 0.138 ns
      - As above
    * - Modes
      - Functional, and scan shift at 25 MHz with the test clock at every root
@@ -1040,14 +1305,14 @@ check, unless another run is named.
    * - Gray pointer buses
      - 6.0 ns launch to capture, 1.0 ns arrival spread
      - Compact groups on single leaf nets
-     - Crossing region and a 1.5 ns bound in the flow. 0.866 ns, 0.357 ns
+     - Crossing region and a 1.5 ns bound in the flow. 0.838 ns, 0.534 ns
        (worst of the twelve buses)
      - Gray bus script
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 11.3%, 11.0% and 11.0% at the slow, typical and fast corners (8.120
-       of 73.912 mW typical)
+     - 11.8%, 11.5% and 11.5% at the slow, typical and fast corners (8.573
+       of 74.545 mW typical)
      - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls
@@ -1073,33 +1338,49 @@ check, unless another run is named.
      - Rectangles at 52% utilization, lane pins west, signals on Metal2 to
        Metal5, grid on Metal1 and TopMetal1 with Metal5 over the SRAMs
      - 2,040 x 535 um, 52.1%
-     - 2,040 x 529.20 um, 51.9%
+     - 2,040 x 532.98 um, 52.3%
      - Floorplan check, sign-off goal on die area (at most 1,088,000 um2)
    * - Top
      - Partitions stacked along the west edge, ports east, signals up to
        Metal5, grid on TopMetal1 and TopMetal2, plain channels at most 40 um
      - 2,380 x 2,240 um, 20 um channels
-     - 2,520 x 2,218.86 um, 20 um channels
+     - 2,520 x 2,233.98 um, 20 um channels
      - Floorplan check, sign-off goal on die area (at most 5,650,000 um2)
    * - Static IR drop
      - 3% per rail
      - 1.5% partition and 1.5% top
-     - 0.049% and 0.036%
+     - 0.077% and 0.045%
      - Sign-off ir at each level
+   * - Spare cells
+     - Every register and gate within 200 um (x plus y) of a complete
+       island, spares fixed, tied and apart from the design
+     - Not planned
+     - 26 islands in the partition and 30 in the top's column. Farthest
+       register or gate 169.2 and 176.9 um
+     - Spare cell check
+   * - Flow timing against sign-off
+     - Worst setup and hold slack of each level within 50 ps of sign-off's
+       at the slow and fast corners
+     - Not planned
+     - Worst slack within 3.3 ps of sign-off's in the partition and 6.7 ps
+       in the top
+     - Timing agreement check (``make corr``)
 
 ``ttp_lane`` and ``ttp_top`` each have a sign-off configuration. The top's
 testbench tests the partitions where they stand. Our own scripts measure what
 sign-off does not judge: flat timing across the hierarchy (which covers
 ``adv_ready`` and ``adv_step``), insertion and skew over all levels, the Gray
 bus spread, the idle power ratio, scan shift through every chain, unknown
-outputs after reset, TopMetal2 spacing, antennas in the top's merged GDS, and
-the floorplan and scan targets. No constraint sets a clock-pin slew, so
-sign-off's clocks check holds it to 150 ps at the typical corner, and we
-wrote no script for it. It measured 85 ps in the partition and 83 ps in the
-top.
+outputs after reset, TopMetal2 spacing, antennas in the top's merged GDS, the
+floorplan and scan targets, the spare islands and the agreement of the flow's
+timing with sign-off's. No constraint sets a clock-pin slew, so sign-off's
+clocks check holds it to 150 ps at the typical corner, and we wrote no script
+for it. It measured 88 ps in the partition and 91 ps in the top.
 
 The flat hold figure is read against the mean clock arrival over every
-register of the hierarchy. Its worst endpoint is now inside a partition, the
-history SRAM's write data (``u_lane0/u_history.u_macro/A_DIN[23]``) at the fast
-corner, close to the partition's own sign-off figure. In release 1.0 it was
-the output ``steer_word[78]``, with 10 ps to spare (signoff-05).
+register of the hierarchy. Its worst endpoint is the top's request register
+(``u_regs.request_wdata[25]``) at the fast corner, on the path from the input
+``reg_wdata[25]``, which the top's own sign-off reads at +0.109 ns against the
+mean arrival over the top's registers alone. In release 1.1 it was inside a
+partition, the history SRAM's write data (signoff-07), and in release 1.0 the
+output ``steer_word[78]``, with 10 ps to spare (signoff-05).
