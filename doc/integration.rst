@@ -7,12 +7,13 @@ SRAMs, and the top's own logic. It runs on the core clock and four recovered
 lane clocks, and has one supply pair. Its RTL is that of commit 19140ab.
 
 Every figure that depends on the layout comes from the layouts of release
-1.1, those of run signoff-07 (commit e38e6d6), which passed sign-off at both
+1.2, those of run signoff-08 (commit XXXXXXX), which passed sign-off at both
 levels on the specified outline, and from the hand-off SDC written from them.
-Release 1.1 (commit 028970c) rebuilt these layouts exactly from a clean clone
-and handed them off in run release-1.1, whose manifests list the files as
-delivered. Release 1.0 (commit fdf4c49) had the layouts of signoff-05 and was
-handed off in run release-1.0.
+Release 1.2 adds spare cells for metal-only changes (see Spare cells) and
+changes no function. Release 1.1 (commit 028970c) had the layouts of
+signoff-07 and was handed off in run release-1.1, whose manifests list the
+files as delivered. Release 1.0 (commit fdf4c49) had the layouts of signoff-05
+and was handed off in run release-1.0.
 
 Layout
 ------
@@ -20,12 +21,13 @@ Layout
 The four partitions are stacked along the west edge with ``u_lane0`` at the
 north, 20 um apart and 20 um from the die edge. The top's own logic fills a
 column along the east edge, behind a plain 20 um channel east of the stack.
-A partition is 2,040 by 529.20 um (138 rows of 3.78 um and a row of margin at
+A partition is 2,040 by 532.98 um (139 rows of 3.78 um and a row of margin at
 each edge). The die is 20 + 2,040 + 20 um plus the column wide, and
-20 + 4 x 529.20 + 3 x 20 + 20 = 2,216.80 um high before it is rounded up to
-587 rows of 3.78 um. The 2.06 um added by the rounding lies below ``u_lane3``,
+20 + 4 x 532.98 + 3 x 20 + 20 = 2,231.92 um high before it is rounded up to
+591 rows of 3.78 um. The 2.06 um added by the rounding lies below ``u_lane3``,
 so the south margin is 22.06 um. Every partition is placed unrotated
-(orientation N).
+(orientation N). Release 1.1's partition was one row lower, and its die
+2,218.86 um high.
 
 .. list-table::
    :header-rows: 1
@@ -33,15 +35,15 @@ so the south margin is 22.06 um. Every partition is placed unrotated
    * - Item
      - Value
    * - Die outline
-     - 2,520 x 2,218.86 um (5.592 mm2)
+     - 2,520 x 2,233.98 um (5.630 mm2)
    * - Column width
      - 440 um, from x = 2,080 um to the east edge
    * - ``u_lane0`` lower left corner
-     - (20.00, 1,669.66) um
+     - (20.00, 1,681.00) um
    * - ``u_lane1`` lower left corner
-     - (20.00, 1,120.46) um
+     - (20.00, 1,128.02) um
    * - ``u_lane2`` lower left corner
-     - (20.00, 571.26) um
+     - (20.00, 575.04) um
    * - ``u_lane3`` lower left corner
      - (20.00, 22.06) um
 
@@ -69,10 +71,9 @@ name.
    * - Liberty timing model
      - ``ttp_top_slow.lib``, ``ttp_top_typ.lib``, ``ttp_top_fast.lib``
      - One corner per file, each written from the final database with that
-       corner's cells. The wires are the flow's own extraction with the
-       kit's nominal rules at every corner, while sign-off's SPEF raises
-       the capacitance by 12% at the slow corner and lowers it by 12% at the
-       fast one.
+       corner's cells and wires. The wires are extracted by sign-off's rules
+       and method, with 12% more capacitance at the slow corner and 12% less
+       at the fast one, as in sign-off's SPEF.
    * - Netlist (Verilog)
      - ``ttp_top.v``
      - Scan stitched, with the partitions as instances and without the
@@ -85,6 +86,9 @@ name.
        the corners ``slow``, ``typ`` and ``fast``
      - Plain SDC with the clock arrivals of that corner written in as numbers
        (see Port timing)
+   * - Spare cells
+     - ``ttp_top_spares.csv``
+     - Every spare cell of the level (see Spare cells)
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C). ``make handoff`` collects the SDC files only after
@@ -114,11 +118,11 @@ Pins
 
 Every signal pin is a shape of 0.72 by 0.2 um on Metal3 at the die edge. A
 lane's pins are held to its partition's height less 10 um at either end. In
-these layouts the pin placer put each lane's 28 pins within 148.68 um, at
+these layouts the pin placer put each lane's 28 pins within 115.92 um, at
 least 2.52 um apart, with ``lane_clkN`` and ``lane_rst_nN`` side by side near
-the middle of the group. The east pins lie between y = 217.98 um
-(``scan_in[12]``) and 2,185.26 um (``scan_out[1]``), at least 0.84 um apart.
-``core_clk`` is fixed at the middle of the east edge, at y = 1,109.64 um. The
+the middle of the group. The east pins lie between y = 232.26 um
+(``rmt_data[55]``) and 2,199.54 um (``scan_out[1]``), at least 0.84 um apart.
+``core_clk`` is fixed at the middle of the east edge, at y = 1,117.20 um. The
 pin placer chooses the other positions afresh on every layout, and the LEF
 abstract gives every pin's position.
 
@@ -128,13 +132,13 @@ abstract gives every pin's position.
    * - Lane
      - Pin centres on the west edge
    * - 0
-     - y = 1,840.02 to 1,988.70 um
+     - y = 1,851.78 to 1,967.70 um
    * - 1
-     - y = 1,290.66 to 1,439.34 um
+     - y = 1,298.22 to 1,414.14 um
    * - 2
-     - y = 742.14 to 890.82 um
+     - y = 745.50 to 861.42 um
    * - 3
-     - y = 192.78 to 341.46 um
+     - y = 192.78 to 308.70 um
 
 The block routes its signals on Metal2 to Metal5 and its grid on TopMetal1
 and TopMetal2, and its abstract blocks every layer from Metal1 to TopMetal2
@@ -149,16 +153,16 @@ block it reaches every register of the top and of the four partitions, with
 limits of 5.1 ns of insertion and 0.6 ns of skew. The top balances its own
 registers and the four partition clock pins against the partition's
 insertion, which it takes from the partition's timing views, so the chip sees
-a single clock pin. Our clock tree check on these layouts found 1.861 ns of
-insertion and 0.310 ns of skew over all levels at the slow corner, and 0.784
-and 0.125 ns at the fast corner.
+a single clock pin. Our clock tree check on these layouts found 2.030 ns of
+insertion and 0.234 ns of skew over all levels at the slow corner, and 0.860
+and 0.152 ns at the fast corner.
 
 ``lane_clk0`` to ``lane_clk3`` are the 125 MHz recovered clocks of the four
 receivers. Their phase is unknown and they are asynchronous to ``core_clk`` and
 to each other. Each goes through a short wire of the top to one balanced tree
 inside its partition (limits 4.6 ns of insertion and 0.5 ns of skew). The
-same check found 0.473 ns of insertion and 0.152 ns of skew at the slow corner,
-and 0.192 and 0.071 ns at the fast corner. The lane inputs are timed at the
+same check found 0.518 ns of insertion and 0.138 ns of skew at the slow corner,
+and 0.223 and 0.053 ns at the fast corner. The lane inputs are timed at the
 pin against their own clock, so each lane's clock and data must be routed from
 the receiver as one group.
 
@@ -181,28 +185,28 @@ pin.
      - Arrival at the partitions' clock pins, early to late
    * - ``core_clk``
      - slow
-     - 1.773 ns
-     - 0.478 to 0.547 ns
+     - 1.998 ns
+     - 0.603 to 0.716 ns
    * - ``core_clk``
      - typical
-     - 1.098 ns
-     - 0.298 to 0.346 ns
+     - 1.245 ns
+     - 0.364 to 0.449 ns
    * - ``core_clk``
      - fast
-     - 0.716 ns
-     - 0.202 to 0.236 ns
+     - 0.823 ns
+     - 0.240 to 0.307 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - slow
-     - 0.555 ns
-     - 0.089 to 0.100 ns
+     - 0.650 ns
+     - 0.162 to 0.180 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - typical
-     - 0.347 ns
-     - 0.058 to 0.065 ns
+     - 0.404 ns
+     - 0.101 to 0.113 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - fast
-     - 0.225 ns
-     - 0.039 to 0.043 ns
+     - 0.264 ns
+     - 0.068 to 0.075 ns
 
 The four lane clocks agree within 1 ps. Each hand-off SDC lists the same
 figures for its corner in its header: the mean arrival, the register nearest
@@ -276,23 +280,26 @@ from a register, and no path runs combinationally from an input to an output.
 
 The hand-off SDC gives each budget from the clock's edge at the port, with the
 mean arrival already added. An input's maximum delay is the budget plus the
-late arrival, for example 3.4 + 1.862 = 5.262 ns for ``reg_req`` at the slow
+late arrival, for example 3.4 + 2.098 = 5.498 ns for ``reg_req`` at the slow
 corner, and its minimum delay is the early arrival. An output's maximum delay
 is the budget less the early arrival. Sign-off's timer also credits an output
 path with the pessimism of the clock path that its launching register shares
-with the register it counts from, which is 0.023 to 0.124 ns at the top's
-outputs at the slow corner and 0.008 to 0.059 ns at the fast corner. That
+with the register it counts from, which is 0.036 to 0.141 ns at the top's
+outputs at the slow corner and 0.012 to 0.082 ns at the fast corner. That
 credit is written into each output's delay as well, so the SDC of a corner
 holds for that corner only. Both SDCs give the same worst setup and hold
 slack within 0.1 ps in every mode and corner, over all paths and port by port
-(``make handoff`` in run release-1.1, as in handoff-sdc-03 for release 1.0).
+(``make handoff`` on the layouts of signoff-08, as for release 1.1 in run
+release-1.1 and for release 1.0 in handoff-sdc-03).
 
-In sign-off's timing of signoff-07, the worst port path runs from
-``rmt_valid`` into the count of discarded records
-(``u_remote.refused_count[15]``), with +1.425 ns of setup slack at the slow
-corner. The top's worst path, +1.034 ns, lies inside the loop. The least hold
-slack at a port is +0.103 ns at the fast corner, from ``reg_wdata[14]`` into
-the request register, and +0.166 ns at an output, ``rmt_ready``.
+In sign-off's timing of signoff-08, the worst port path runs from
+``rmt_valid`` into an entry of the remote queue
+(``u_remote.entry[2][33]``), with +1.126 ns of setup slack at the slow
+corner. The top's worst path, +0.874 ns, lies inside the fit. The least hold
+slack at an input is +0.103 ns at the fast corner, from ``scan_in[5]`` to the
+chain input of ``u_lane1``, and +0.109 ns on the register port, from
+``reg_wdata[25]`` into the request register. At an output it is +0.163 ns,
+``reg_ack``.
 
 Resets
 ------
@@ -397,9 +404,82 @@ are tied off.
 
 The chains hold 11,170 flops in all. They are stitched by location after the
 first global placement, so their lengths change with every layout. The
-lengths above were shifted through on the final netlists in signoff-07. The
+lengths above were shifted through on the final netlists in signoff-08. The
 longest chain sets the shift length, 1,495 cycles or 59.8 us at 40 ns a
 cycle.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for changes of the metal layers
+alone. An island holds a reset flop (``sg13g2_dfrbpq_1``), a 2-input mux, an
+XOR, two inverters, two 2-input NANDs, a 2-input NOR, an AND-OR-invert, an
+OR-AND-invert and a 2x buffer, with every input on one of three tie-low cells.
+Every spare output is open, and the spare registers are outside the scan
+chains. The specification's Spare cells section gives the mix and where the
+islands stand. On the layouts of signoff-08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spare cells, ties included
+     - Farthest register or gate from a complete island (x plus y)
+   * - ``ttp_lane``, each partition
+     - 26
+     - 364
+     - 169.2 um
+   * - ``ttp_top``, the column
+     - 30
+     - 420
+     - 176.9 um
+
+``make handoff`` lists them in ``ttp_lane_spares.csv`` and
+``ttp_top_spares.csv``, in each level's folder under ``build/handoff``, and
+the manifest gives their sizes and hashes. Each row is one cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``name``
+     - Instance name, such as ``spare_grid05_dfrbpq_0``
+   * - ``kind``
+     - ``register``, ``mux2``, ``xor``, ``inverter``, ``nand2``, ``nor2``,
+       ``and-or-invert``, ``or-and-invert``, ``buffer`` or ``tie``
+   * - ``master``
+     - Library cell
+   * - ``x_um``, ``y_um``
+     - Lower left corner in the level's own coordinates, in um
+   * - ``orientation``
+     - As in the DEF
+   * - ``island``
+     - The island's label, as it stands in the name after ``spare_``
+
+The partition's list is in the partition's coordinates. The partition is
+hardened once, so a change inside it is made once in ``ttp_lane`` and shows
+in all four copies, each at its lower left corner from the Layout section.
+Every spare cell's name begins with ``spare_``, so an ECO script can select
+them by that prefix, and a sign-off comparison of the changed layout with its
+start can name ``spare_*`` among the cells that it lets change (the
+``except`` list of the sign-off command's ``[frozen]`` check, with a reason).
+
+A spare gate is used by moving its inputs from the tie to the patched logic
+and joining its output. To use a spare register, its clock pin is moved from
+the tie to the nearest ``core_clk`` leaf with fewer than eight sinks, its reset
+pin to the nearest core reset net, and D and Q to the patched logic. Its
+reset is then released with the rest of the core. The new clock wire delays
+the leaf that it joins, so the island nearest the logic should be used. On
+the layout of spares-01, the farthest spare register of the partition, taken
+onto a leaf 370 um away, made that leaf 0.14 ns later and the partition's
+``core_clk`` skew 0.340 ns in place of 0.165 ns at the slow corner.
+
+The spares draw no switching power. No spare net toggled in the idle or the
+workload run of the final netlists (signoff-08), and all spare cells of both
+levels together take 0.2 uW at the typical corner (spares-01), which is
+leakage.
 
 Supply and grid
 ---------------
@@ -434,13 +514,14 @@ its SRAMs alone.
 
 The static drop limit of 3% per rail is used up by the block itself, 1.5% in
 each partition and 1.5% in the top, counted from the top's supply pins.
-Sign-off (signoff-07) found 0.049% in the partition (0.591 mV on ``VDD``) and
-0.036% in the top (0.432 mV on ``VDD``), with the supplies ideal at the pins.
-The chip's own drop up to those pins must come out of the chip's budget.
-Sign-off's workload run drew 94.1 mW at the typical corner, with activity
-from a simulation without cell delays, so glitch power is left out. The idle
-power check's runs give the standard cells 73.9 mW in the workload and 8.1 mW
-while idle at the typical corner, with 29.5 mW more in the SRAMs (power-04).
+Sign-off (signoff-08) found at most 0.077% in the partition (0.925 mV on
+``VDD``) and 0.045% in the top (0.541 mV on ``VSS``, 0.407 mV on ``VDD``), with
+the supplies ideal at the pins. The chip's own drop up to those pins must come
+out of the chip's budget. Sign-off's workload run drew 95.2 mW at the typical
+corner, with activity from a simulation without cell delays, so glitch power
+is left out. The idle power check's runs give the standard cells 74.5 mW in
+the workload and 8.6 mW while idle at the typical corner, with 29.5 mW more in
+the SRAMs (signoff-08).
 
 The block's TopMetal2 straps are 4 um wide. Where chip TopMetal2 wider than
 5 um runs beside them for more than 50 um, the two must keep 5 um apart (the
@@ -450,8 +531,13 @@ What was not checked
 --------------------
 
 * The idle and workload runs' power was read at the slow, typical and fast
-  corners (power-04), but sign-off's power, the static drop and the idle power
-  split at the typical corner only.
+  corners (signoff-08), but sign-off's power and the static drop at the
+  typical corner only. The idle power split by branch was not run on these
+  layouts. It was last read, at the typical corner, on the layouts of
+  spares-01.
+* No spare cell has been used in a trial change of the released layouts. The
+  cost of taking a spare register onto a clock leaf was measured once, on the
+  layout of spares-01 with parasitics estimated from placement.
 * The hand-off SDC files were read only by our own timing sessions, which run
   in the router. No other timer has read them. Sign-off's own timer picks
   other registers near the mean arrival, and on the same constraints it gave
