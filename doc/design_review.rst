@@ -20,8 +20,10 @@ and final netlists from four starts each, and both levels gave SIGNOFF PASS.
 It holds again after the two later changes of the RTL, the ``PREDICT`` clamp
 (F7) and the split register branches of release 1.1: in run signoff-07 (RTL of
 commit 19140ab, with the bench of commit 033e394, which is locked since
-release 1.0) both levels gave SIGNOFF PASS. Bench runs exercise the built
-``LAGS`` of 4 only.
+release 1.0) both levels gave SIGNOFF PASS. Release 1.2 changes no RTL, and the
+status holds again in run signoff-08 on its layouts (RTL unchanged since
+commit 19140ab, the same locked bench), where both levels gave SIGNOFF PASS.
+Bench runs exercise the built ``LAGS`` of 4 only.
 
 Review of the plan
 ------------------
@@ -393,3 +395,54 @@ Findings from the runs
        and no tag is claimed. The release 1.0 record says so.
      - The release table of the README.
      - fixed
+   * - F10
+     - Neither level had spare cells, so a late fix, however small, could
+       only be made by a new full layout of the level and of the top above
+       it.
+     - serious
+     - Islands of 14 spare cells on three tie-low cells, on a lattice over
+       the rows and beside the units that a change is most likely to touch,
+       placed after the scan stitching and held from there on. The sizing
+       counts them, and every register and gate lies within 200 um of a
+       complete island. The specification's Spare cells section gives the
+       mix and how a spare register reaches a clock leaf and the reset.
+     - The spare cell check on both routed levels (``make check-spares``,
+       in ``make signoff``).
+     - fixed: 26 islands in the partition and 30 in the top's column,
+       with every register and gate within 169.2 and 176.9 um of one
+       (signoff-08)
+   * - F11
+     - The flow's timing and sign-off's differed by about 0.2 ns on the
+       partition's read data path, and a 0.5 ns setup margin in repair
+       covered it without a known cause.
+     - minor
+     - The cause was the flow's parasitics (corr-01). Its final extraction
+       took a tenth of the LEF's via resistance and ignored the corners'
+       capacitance, and the estimates that repair decides on priced Metal5
+       at 0.086 fF/um, where the SRAM read buses extract at about
+       0.25 fF/um. The final extraction now follows sign-off's rules and
+       method with a copy for each corner, the estimates use layer values
+       fitted to sign-off's extraction, the top's flow constraints hold
+       slews to 1.0 ns, and the repair margins are set from what the
+       estimates leave (0.3 ns setup in the partition, 0.15 ns in the top,
+       0.1 ns hold).
+     - The timing agreement check, the worst 200 setup and hold endpoints
+       of each level at the slow and fast corners against sign-off's
+       (``make corr``, in ``make signoff``).
+     - fixed: the flow's worst setup and hold slack within 3.3 ps of
+       sign-off's in the partition and 6.7 ps in the top, at the slow and
+       fast corners (signoff-08)
+   * - F12
+     - Two mutants that survive release 1.1 change behaviour in cases that
+       the locked bench does not reach: ``predict_written`` inverted where it
+       sets ``predict_pending`` (partition), and a bit of the lost-word
+       pointer inverted in the settings branch's enable (top). Both show
+       only in cases that the bench stopped reaching when reads no longer
+       opened the settings branch.
+     - minor
+     - None in release 1.2, which changes no function, so the two stay
+       listed as survivors. A release that changes function should give
+       them tests.
+     - The sign-off command's mutant runs, and the survivors' list in the
+       README.
+     - open
