@@ -44,3 +44,7 @@ release-1.1,2026-12-25,028970c,ttp_lane,release from a clean clone (make signoff
 release-1.1,2026-12-25,028970c,ttp_top,release from a clean clone (make signoff; signoff --release; make handoff),1.034,0.000,0.089,,0,378040,24207
 spares-01,2026-12-25,41cbe7e,ttp_lane,spare islands: layout and own checks,0.697,0.000,0.082,,,315682,22377
 spares-01,2026-12-25,41cbe7e,ttp_top,spare islands: layout and own checks,0.964,0.000,0.108,,,384745,24889
+corr-01,2026-12-25,5d4c304,ttp_lane,flow timing against sign-off (worst 200 endpoints; flow less sign-off within 3.3 ps on release 1.2),0.758,0.000,0.072,,,,
+corr-01,2026-12-25,5d4c304,ttp_top,flow timing against sign-off (worst 200 endpoints; flow less sign-off within 6.7 ps on release 1.2),0.874,0.000,0.086,,,,
+signoff-08,2026-12-25,75c9270,ttp_lane,sign-off with --record and every own check (spares; flow timing from corr-01),0.761,0.000,0.072,,0,319431,22504
+signoff-08,2026-12-25,75c9270,ttp_top,sign-off with --record and every own check (spares; flow timing from corr-01),0.874,0.000,0.086,,0,398894,25656
