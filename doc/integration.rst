@@ -7,7 +7,7 @@ SRAMs, and the top's own logic. It runs on the core clock and four recovered
 lane clocks, and has one supply pair. Its RTL is that of commit 19140ab.
 
 Every figure that depends on the layout comes from the layouts of release
-1.2, those of run signoff-08 (commit XXXXXXX), which passed sign-off at both
+1.2, those of run signoff-08 (commit 75c9270), which passed sign-off at both
 levels on the specified outline, and from the hand-off SDC written from them.
 Release 1.2 adds spare cells for metal-only changes (see Spare cells) and
 changes no function. Release 1.1 (commit 028970c) had the layouts of

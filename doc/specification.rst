@@ -14,7 +14,7 @@ timebase synthesizer.
 What is seen at the ports and registers, with the arithmetic of every result,
 is given in the interface specification, and this page does not repeat it. Both
 levels have been taken to GDS and through the sign-off command at the specified
-outline in run signoff-08 (layouts of commit XXXXXXX, RTL of commit 19140ab),
+outline in run signoff-08 (layouts of commit 75c9270, RTL of commit 19140ab),
 the layouts of release 1.2. They add spare cells to release 1.1 and were laid
 out by a flow whose timing agrees with sign-off's. Figures below name the run
 that made them, and those of earlier runs (lane-04, top-05, checks-01 on the
@@ -1260,7 +1260,7 @@ Targets
 -------
 
 Figures in the last column come from run signoff-08 (layouts of commit
-XXXXXXX, RTL of 19140ab), where both levels passed sign-off and every own
+75c9270, RTL of 19140ab), where both levels passed sign-off and every own
 check, unless another run is named.
 
 .. list-table::
