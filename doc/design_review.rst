@@ -406,6 +406,9 @@ Findings from the runs
        counts them, and every register and gate lies within 200 um of a
        complete island. The specification's Spare cells section gives the
        mix and how a spare register reaches a clock leaf and the reset.
+       Sign-off reports nothing for the spares and refuses an
+       ``[[allow]]`` entry that names no finding, so its configurations
+       list none.
      - The spare cell check on both routed levels (``make check-spares``,
        in ``make signoff``).
      - fixed: 26 islands in the partition and 30 in the top's column,

@@ -1081,7 +1081,9 @@ also marked dont_touch, so repair neither resizes them nor uses them. The
 spare registers are left without that mark, because a dont_touch flop stops
 the clock tree build. The tree builder passes them by anyway, since their
 clock pins are on a tie. The floorplan check and the clock tree check leave the
-spare registers out of their counts of scan flops and clocked sinks.
+spare registers out of their counts of scan flops and clocked sinks. Sign-off
+reports nothing for the spares, so its configurations hold no ``[[allow]]``
+entry for them. It refuses an entry that names no finding (signoff-08).
 
 ``make check-spares``, a step of ``make signoff``, reads the final DEF of each
 level and fails unless every island holds exactly the mix above, every spare

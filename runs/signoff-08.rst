@@ -92,6 +92,17 @@ ratio rose by half a point at each corner. The spares draw nothing while idle (n
 either run), and the idle rise is in the clock trees, whose power moves between placements (power-04).
 The slow corner sits 0.2 points under the 12% aim.
 
+Sign-off names no spare cell in any check: ``structure``, ``equiv``, ``rtl``, ``placement`` and the rest
+pass with the islands in the final netlist and layout, so no ``[[allow]]`` entry lists them. An entry
+needs a finding to name. On these layouts we tried one in a scratch copy of the partition's
+configuration, ``names = ["spare_*"]`` with each of ``constant_output``, ``unread_input``, ``undriven``
+and ``latch``, with ``--only structure``, and sign-off refused every one:
+
+.. code-block:: text
+
+   FAIL  structure    6 of 7 items passed, 6 s
+           fail listed: 1 [[allow]] names that match no finding: constant_output spare_*
+
 Not run here: the kit's extra DRC rules, which sign-off leaves out above 10,000 cells, and a simulation
 with ``LAGS`` of 6 or 8.
 
