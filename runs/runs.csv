@@ -49,3 +49,5 @@ corr-01,2026-12-25,5d4c304,ttp_top,flow timing against sign-off (worst 200 endpo
 signoff-08,2026-12-25,75c9270,ttp_lane,sign-off with --record and every own check (spares; flow timing from corr-01),0.761,0.000,0.072,,0,319431,22504
 signoff-08,2026-12-25,75c9270,ttp_top,sign-off with --record and every own check (spares; flow timing from corr-01),0.874,0.000,0.086,,0,398894,25656
 ci-05,2026-12-25,4af01b8,ttp_lane,CI gate from a clean clone with the locked testbench (8 of 8 in 452 s on 4 threads),,,,,,,
+release-1.2,2026-12-25,4af01b8,ttp_lane,release from a clean clone (make signoff; signoff --release; make handoff),0.761,0.000,0.072,,0,319431,22504
+release-1.2,2026-12-25,4af01b8,ttp_top,release from a clean clone (make signoff; signoff --release; make handoff),0.874,0.000,0.086,,0,398894,25656
