@@ -9,7 +9,9 @@ lane clocks, and has one supply pair. Its RTL is that of commit 19140ab.
 Every figure that depends on the layout comes from the layouts of release
 1.2, those of run signoff-08 (commit 75c9270), which passed sign-off at both
 levels on the specified outline, and from the hand-off SDC written from them.
-Release 1.2 adds spare cells for metal-only changes (see Spare cells) and
+Release 1.2 (commit 4af01b8) rebuilt the same layouts from a clean clone and
+was handed off in run release-1.2, whose manifests list the files as
+delivered. It adds spare cells for metal-only changes (see Spare cells) and
 changes no function. Release 1.1 (commit 028970c) had the layouts of
 signoff-07 and was handed off in run release-1.1, whose manifests list the
 files as delivered. Release 1.0 (commit fdf4c49) had the layouts of signoff-05
@@ -289,8 +291,9 @@ outputs at the slow corner and 0.012 to 0.082 ns at the fast corner. That
 credit is written into each output's delay as well, so the SDC of a corner
 holds for that corner only. Both SDCs give the same worst setup and hold
 slack within 0.1 ps in every mode and corner, over all paths and port by port
-(``make handoff`` on the layouts of signoff-08, as for release 1.1 in run
-release-1.1 and for release 1.0 in handoff-sdc-03).
+(``make handoff`` on the layouts of signoff-08 and again in run release-1.2,
+as for release 1.1 in run release-1.1 and for release 1.0 in
+handoff-sdc-03).
 
 In sign-off's timing of signoff-08, the worst port path runs from
 ``rmt_valid`` into an entry of the remote queue
