@@ -517,7 +517,7 @@ Top registers
      - ``STATUS``
      - R
      - 0
-     - Bit 0 ``stopped`` (1 after reset), bits 7:4 lanes aligned
+     - Bit 0 ``stopped`` (1 after reset), bit 1 ``lane_flags`` (1 while any bit of ``LANE_FLAGS`` is set; no state of its own), bits 7:4 lanes aligned
    * - 0x003
      - ``LANE_ENABLE``
      - RW
@@ -679,7 +679,7 @@ template words; offsets 0x100 and up hold the registers.
      - ``LANE_STATUS``
      - R, W1C
      - 0
-     - Sticky bits: 0 ``overflow``, 1 ``underflow``, 2 ``clamp``, 3 ``edge``, 4 ``short_frame``, 5 ``template_rejected``
+     - Sticky bits: 0 ``overflow``, 1 ``underflow``, 2 ``clamp``, 3 ``edge``, 4 ``short_frame``, 5 ``template_rejected``, 6 ``deskew_clamped``
    * - 0x107
      - ``LANE_OVERFLOW_COUNT``
      - R
@@ -710,6 +710,25 @@ template words; offsets 0x100 and up hold the registers.
      - R
      - 0
      - Correlated frames, 16 bits
+
+Status bits added in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``LANE_STATUS`` bit 6 ``deskew_clamped``. Sticky, cleared by writing 1 to
+  it like the other bits, 0 after reset. It is set in the cycle in which a
+  write to ``DESKEW`` stores 192 for a written value above 192. The whole
+  32-bit value is compared, as in every clamped register write, so a value
+  with only bits above bit 7 set (0x100, say) sets it too. A write of
+  exactly 192, or of any value up to 192, does not set it, and does not clear
+  it either. Writing 0 to bit 6 leaves it as it is.
+* ``STATUS`` bit 1 ``lane_flags``. Read only: 1 while any bit of
+  ``LANE_FLAGS`` is set, with no state of its own. It follows each of the
+  eight flags as they are set and as they are cleared by a write of 1 to
+  ``LANE_FLAGS``; a write to ``STATUS`` changes nothing.
+
+Both bits were added by a change in the metal layers alone, on release
+1.2's layouts: the specification's section on the change by spare cells
+says how they are built.
 
 Where requests meet
 -------------------

@@ -119,10 +119,11 @@ module ttp_lane_regs #(
   logic        respond;
   logic [31:0] response;
 
-  logic [5:0]  status;
-  logic [5:0]  status_set;
+  logic [6:0]  status;
+  logic [6:0]  status_set;
   logic        clamp_seen;
-  logic [5:0]  status_clear;
+  logic        deskew_clamped_set;
+  logic [6:0]  status_clear;
   logic [15:0] overflow_count;
   logic [16:0] overflow_sum;
   logic [7:0]  history_index;
@@ -189,7 +190,7 @@ module ttp_lane_regs #(
       AVERAGE_COUNT:   read_value = {23'd0, average_count};
       SUM_SHIFT:       read_value = {27'd0, sum_shift};
       FRAME_WORDS:     read_value = {16'd0, frame_words};
-      LANE_STATUS:     read_value = {26'd0, status};
+      LANE_STATUS:     read_value = {25'd0, status};
       OVERFLOW_COUNT:  read_value = {16'd0, overflow_count};
       CENTRE:          read_value = {15'd0, count, 4'd0, centre};
       HIST_INDEX:      read_value = {24'd0, history_index};
@@ -373,9 +374,12 @@ module ttp_lane_regs #(
   end
 
   // status and lost words
-  assign clamp_seen   = clamp_set & ~predict_pending & ~predict_written;
-  assign status_set   = {rejected_set, short_set, edge_set, clamp_seen, underflow_set, (drop_delta != 4'd0)};
-  assign status_clear = (reg_write && (addr[7:0] == LANE_STATUS)) ? wdata[5:0] : 6'd0;
+  // A DESKEW write that stores 192 for a larger value sets deskew_clamped.
+  assign clamp_seen         = clamp_set & ~predict_pending & ~predict_written;
+  assign deskew_clamped_set = reg_write & (addr[7:0] == DESKEW) & (wdata > 32'd192);
+  assign status_set   = {deskew_clamped_set, rejected_set, short_set, edge_set, clamp_seen, underflow_set,
+                         (drop_delta != 4'd0)};
+  assign status_clear = (reg_write && (addr[7:0] == LANE_STATUS)) ? wdata[6:0] : 7'd0;
   assign overflow_sum = 17'(overflow_count) + 17'(drop_delta);
 
   always_ff @(posedge settings_clk or negedge rst_n) begin

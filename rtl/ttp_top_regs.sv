@@ -262,7 +262,7 @@ module ttp_top_regs (
     case (offset)
       ADDR_ID:               read_value = BLOCK_ID;
       ADDR_CTRL:             read_value = {31'd0, run_request};
-      ADDR_STATUS:           read_value = {24'd0, aligned, 3'd0, !running};
+      ADDR_STATUS:           read_value = {24'd0, aligned, 2'd0, |lane_flags, !running};
       ADDR_LANE_ENABLE:      read_value = {28'd0, lane_enable};
       ADDR_LANE_STATE:       read_value = {24'd0, lane_state};
       ADDR_LANE_FLAGS:       read_value = {24'd0, lane_flags};
