@@ -13,6 +13,7 @@ include flow/corr.mk
 include flow/simchecks.mk
 include flow/spares.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 .PHONY: help ci signoff bench-signoff early-lane early-top lock clean
 

@@ -21,13 +21,14 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 SRAM_CORNER_typ = typ_1p20V_25C
 corner_libs = $(CELL_LIB_$(1)) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
 
-# RTL_DIR=folder takes the RTL from elsewhere. RTL_COMMIT=rev takes that commit's RTL, unpacked once
-# under build/rtl, so that edits in the working copy stay out of the build.
-RTL_DIR ?= rtl
-ifdef RTL_COMMIT
-RTL_TREE := $(shell git rev-parse --short $(RTL_COMMIT):rtl)
-RTL_DIR := build/rtl/$(RTL_TREE)
-$(shell test -d $(RTL_DIR) || (mkdir -p $(RTL_DIR) && git archive $(RTL_TREE) | tar -x -C $(RTL_DIR)))
+# The base layout is release 1.2's, so it is built from that release's RTL, unpacked once under
+# build/rtl from the release commit. The RTL in rtl/ reaches the layout only through the metal-only
+# patch (flow/eco.mk). RTL_COMMIT=rev takes another commit's RTL, and RTL_DIR=folder any folder's.
+RTL_COMMIT ?= 4af01b8
+ifndef RTL_DIR
+RTL_TREE := $(shell git rev-parse --short $(RTL_COMMIT):rtl 2>/dev/null)
+RTL_DIR := build/rtl/$(if $(RTL_TREE),$(RTL_TREE),missing-$(RTL_COMMIT))
+$(if $(RTL_TREE),$(shell test -d $(RTL_DIR) || (mkdir -p $(RTL_DIR) && git archive $(RTL_TREE) | tar -x -C $(RTL_DIR))))
 endif
 WRAPPERS = $(addprefix $(RTL_DIR)/,ttp_clock_gate.sv ttp_sync.sv ttp_reset_sync.sv \
   ttp_sram_2p256x32.sv ttp_sram_1p256x32.sv ttp_sram_1p256x64.sv)
