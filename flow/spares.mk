@@ -13,11 +13,21 @@ spare_check = scripts/check_spares.py check $(if $(filter lane,$(1)),partition $
 SPARE_SCOPE_lane = ttp_tb/dut/u_lane*
 SPARE_SCOPE_top = ttp_tb/dut
 
+# A level with a metal-only patch is checked on the ECO stage's DEF, against the final one as its base.
+SPARE_PATCH_lane ?= flow/eco/ttp_lane.patch
+SPARE_PATCH_top ?= flow/eco/ttp_top.patch
+SPARE_DEF_lane ?= $(if $(wildcard $(SPARE_PATCH_lane)),build/lane/eco/ttp_lane.def,build/lane/final/ttp_lane.def)
+SPARE_DEF_top ?= $(if $(wildcard $(SPARE_PATCH_top)),build/top/eco/ttp_top.def,build/top/final/ttp_top.def)
+spare_patch = $(if $(wildcard $(SPARE_PATCH_$(1))),--patch $(SPARE_PATCH_$(1)))
+spare_patched = $(if $(wildcard $(SPARE_PATCH_$(1))),$(SPARE_PATCH_$(1)) $(SPARE_DEF_$(1)))
+
 # Each level is checked whatever the other gives, and the worse status is kept.
-spare_level = $(call spare_check,$(1),build/$(1)/final/ttp_$(1).def,$(SPARE_SCOPE_$(1))) > $(SPARES)/ttp_$(1).txt; \
+spare_level = $(call spare_check,$(1),$(SPARE_DEF_$(1)),$(SPARE_SCOPE_$(1)),$(call spare_patch,$(1)) \
+  $(if $(call spare_patch,$(1)),--base build/$(1)/final/ttp_$(1).def)) > $(SPARES)/ttp_$(1).txt; \
   code=$$?; cat $(SPARES)/ttp_$(1).txt; test $$code -le $$status || status=$$code;
 
-check-spares: build/lane/final/ttp_lane.gds build/top/final/ttp_top.gds $(SPARE_RUNS) scripts/check_spares.py
+check-spares: build/lane/final/ttp_lane.gds build/top/final/ttp_top.gds $(call spare_patched,lane) $(call spare_patched,top) \
+  $(SPARE_RUNS) scripts/check_spares.py
 	mkdir -p $(SPARES)
 	status=0; $(call spare_level,lane) $(call spare_level,top) exit $$status
 
@@ -27,7 +37,17 @@ SPARES_BAD = $(SPARES)/bad
 SPARES_BAD_ISLAND = grid12
 SPARES_BAD_INPUT = spare_regs_nand2_0/A
 
-check-spares-bad: build/lane/final/ttp_lane.gds $(SPARE_RUNS) scripts/check_spares.py tests/cases/spares_bad/make_case.py
+# The same DEF, patched by a small change that puts a spare NAND of grid09 on two design nets and its output on two
+# registers' data inputs, must pass, and the cells that only grid09 reached are listed. It must be refused with one
+# pin of the NAND on another net, with a patch that names a pin the NAND lacks or has a row without a net, and as the
+# patched copy of the moved island, whose cells were out of reach before the change.
+SPARES_PATCH = tests/cases/spares_patch
+SPARES_PATCH_STRAY = spare_grid09_nand2_0/B _07376_
+patched_check = $(call spare_check,lane,$(SPARES_BAD)/$(1).def,$(SPARE_SCOPE_lane),--patch $(SPARES_PATCH)/$(2).patch \
+  --base $(3))
+
+check-spares-bad: build/lane/final/ttp_lane.gds $(SPARE_RUNS) scripts/check_spares.py tests/cases/spares_bad/make_case.py \
+  $(SPARES_PATCH)/make_case.py $(wildcard $(SPARES_PATCH)/*.patch)
 	rm -rf $(SPARES_BAD)
 	mkdir -p $(SPARES_BAD)
 	tests/cases/spares_bad/make_case.py build/lane/final/ttp_lane.def $(SPARES_BAD) --island $(SPARES_BAD_ISLAND) \
@@ -39,4 +59,23 @@ check-spares-bad: build/lane/final/ttp_lane.gds $(SPARE_RUNS) scripts/check_spar
 	$(call spare_check,lane,build/lane/final/ttp_lane.def,$(SPARE_SCOPE_lane),--saif idle=$(SPARES_BAD)/missing.saif) \
 	  > $(SPARES_BAD)/missing.txt; test $$? -eq 2
 	grep "^ERROR .*can't be checked: .*missing.saif" $(SPARES_BAD)/missing.txt
-	@echo "check_spares.py refused a moved island, a floating spare input and a missing activity file"
+	$(SPARES_PATCH)/make_case.py build/lane/final/ttp_lane.def $(SPARES_PATCH)/good.patch $(SPARES_BAD)/patched.def
+	$(SPARES_PATCH)/make_case.py build/lane/final/ttp_lane.def $(SPARES_PATCH)/good.patch $(SPARES_BAD)/stray.def \
+	  --stray $(SPARES_PATCH_STRAY)
+	$(SPARES_PATCH)/make_case.py $(SPARES_BAD)/moved.def $(SPARES_PATCH)/good.patch $(SPARES_BAD)/moved_patched.def
+	$(call patched_check,patched,good,build/lane/final/ttp_lane.def) > $(SPARES_BAD)/patched.txt; test $$? -eq 0
+	grep -A2 '^PASS  reach: ' $(SPARES_BAD)/patched.txt
+	grep '^      beyond 200 um since the change, [0-9]* registers and gates that only islands grid09 covered' \
+	  $(SPARES_BAD)/patched.txt
+	$(call patched_check,stray,good,build/lane/final/ttp_lane.def) > $(SPARES_BAD)/stray.txt; test $$? -eq 1
+	grep '^FAIL  patch: ' $(SPARES_BAD)/stray.txt
+	grep '^      not as patched: line 5: spare_grid09_nand2_0 pin B on _07376_, expected _07378_$$' $(SPARES_BAD)/stray.txt
+	$(call patched_check,patched,no_pin,build/lane/final/ttp_lane.def) > $(SPARES_BAD)/no_pin.txt; test $$? -eq 1
+	grep '^      not as patched: line 5: spare_grid09_nand2_0 (sg13g2_nand2_1) has no pin C$$' $(SPARES_BAD)/no_pin.txt
+	$(call patched_check,patched,unparsed,build/lane/final/ttp_lane.def) > $(SPARES_BAD)/unparsed.txt; test $$? -eq 2
+	grep "^ERROR .*can't be checked: .*unparsed.patch:4: not a row of instance, pin and net" $(SPARES_BAD)/unparsed.txt
+	$(call patched_check,moved_patched,good,$(SPARES_BAD)/moved.def) > $(SPARES_BAD)/moved_patched.txt; test $$? -eq 1
+	grep '^FAIL  reach: .* [0-9]* beyond it, [0-9]* beyond it only since the change' $(SPARES_BAD)/moved_patched.txt
+	@echo "check_spares.py refused a moved island, a floating spare input and a missing activity file, passed a"
+	@echo "correct patch, and refused a pin off the patch's net, a pin that the cell lacks, a short row in the patch"
+	@echo "and a patched layout with cells out of reach before the change"
