@@ -1092,10 +1092,39 @@ a port or a scan chain, no spare output is connected, and every spare cell
 has the master, place and orientation that it had after placement and is
 fixed. It also holds every register and gate to 200 um (x plus y) from the
 nearest complete island, and finds each spare net without a toggle in the
-idle and workload runs of the final netlists. ``make check-spares-bad`` gives
-it a copy of the partition with one island moved 400 um east, a copy with one
-spare input taken off its tie, and a missing activity file, and each must be
-refused.
+idle and workload runs of the final netlists.
+
+A metal-only change is written as a patch for each level
+(``flow/eco/ttp_lane.patch`` and ``flow/eco/ttp_top.patch``). Each row names
+an instance, one of its pins and the net that the pin moves to, which is
+either a net of the final layout or a new net whose name begins with ``eco_``.
+Where a level has a patch, the check reads the ECO stage's DEF
+(``build/lane/eco/ttp_lane.def`` for the partition) and compares it with the
+final one. The make variables ``SPARE_PATCH_lane`` and ``SPARE_DEF_lane``, and
+the same for ``top``, can name other files. Every pin that the patch names
+must be on exactly its net, and every other pin of a used spare must keep the
+net it had before, so an unused input of a used AOI stays on its tie. A used
+spare also keeps its master, place and orientation. The rules above still hold
+for every spare pin that the patch leaves alone, tie nets that lost pins to
+the patch included. The nets that the patch names are exempt from the
+isolation and activity checks, because the new logic is meant to connect and
+toggle them, and the check lists them. An island with a used cell no longer
+counts as complete. Registers and gates that only such an island kept within
+200 um are listed with their distances, for the release notes, and do not fail
+the check. A cell that was already farther away before the change still fails
+it. Given the patch, the check's spare list marks each used cell in a last
+column, ``used``, with its new connections (``A=_07376_;B=_07378_;Y=eco_case_nand``).
+
+``make check-spares-bad`` gives the check a copy of the partition with one
+island moved 400 um east, a copy with one spare input taken off its tie, and a
+missing activity file, and each must be refused. It then patches the
+partition's final DEF with a small test change, a spare NAND of grid09 fed by
+two design nets and driving the data inputs of two registers. The patched
+layout must pass, with the cells that only grid09 reached listed. The check
+must refuse the same layout with one NAND input on another net than the patch
+gives, a patch that names a pin the NAND lacks, a patch row without a net, and
+the patched copy of the moved island, whose cells were out of reach before the
+change.
 
 To use a spare register, its clock pin is moved from the tie to the nearest
 ``core_clk`` leaf with fewer than eight sinks, its reset pin to the nearest
