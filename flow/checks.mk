@@ -16,7 +16,7 @@ SPEF_CORNER_slow = slow_1p08V_125C
 SPEF_CORNER_fast = fast_1p32V_m40C
 signoff_spef = build/signoff/ttp_$(1)/parasitics/$(SPEF_CORNER_$(2)).spef
 from_signoff = $(and $(wildcard build/signoff/ttp_$(1)/layout/final.v),$(wildcard $(call signoff_spef,$(1),$(2))))
-flow_results = build/$(1)/results/ihp-sg13g2/ttp_$(1)/base
+flow_results = build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco
 flat_netlist = $(if $(call from_signoff,$(1),$(2)),build/signoff/ttp_$(1)/layout/final.v,$(call flow_results,$(1))/6_final.v)
 flat_spef = $(if $(call from_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(call flow_results,$(1))/6_final_$(2).spef)
 
@@ -66,16 +66,16 @@ tm2_check = timeout $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/check_tm2_spacing
 check-tm2-spacing: check-tm2-spacing-bad
 	mkdir -p $(CHECKS)/tm2_spacing
 	status=0; \
-	$(tm2_check) build/top/final/ttp_top.gds > $(CHECKS)/tm2_spacing/ttp_top.log; code=$$?; \
+	$(tm2_check) build/top/eco/ttp_top.gds > $(CHECKS)/tm2_spacing/ttp_top.log; code=$$?; \
 	cat $(CHECKS)/tm2_spacing/ttp_top.log; test $$code -le $$status || status=$$code; \
-	$(tm2_check) --none-expected build/lane/final/ttp_lane.gds > $(CHECKS)/tm2_spacing/ttp_lane.log; code=$$?; \
+	$(tm2_check) --none-expected build/lane/eco/ttp_lane.gds > $(CHECKS)/tm2_spacing/ttp_lane.log; code=$$?; \
 	cat $(CHECKS)/tm2_spacing/ttp_lane.log; test $$code -le $$status || status=$$code; \
 	exit $$status
 
 # Antenna ratios of the top's merged GDS by a stricter copy of the kit's deck, which counts a diffusion
 # only from the metal that joins it. ANTENNA_GDS=file checks another top layout, such as an older one.
 ANTENNA = build/antenna
-ANTENNA_GDS ?= build/top/final/ttp_top.gds
+ANTENNA_GDS ?= build/top/eco/ttp_top.gds
 ANTENNA_TIMEOUT = 7200
 antenna_check = scripts/check_antenna.py --deck $(KLAYOUT_TECH)/drc/rule_decks/antenna.drc --threads 4 \
   --timeout $(ANTENNA_TIMEOUT)

@@ -18,11 +18,11 @@ corr_level = $(word 1,$(subst ., ,$(1)))
 corr_corner = $(word 2,$(subst ., ,$(1)))
 corr_timing = $(CORR_SIGNOFF)/ttp_$(call corr_level,$(1))/timing/func/$(SPEF_CORNER_$(call corr_corner,$(1)))
 corr_spef = $(CORR_SIGNOFF)/ttp_$(call corr_level,$(1))/parasitics/$(SPEF_CORNER_$(call corr_corner,$(1))).spef
-corr_results = build/$(call corr_level,$(1))/results/ihp-sg13g2/ttp_$(call corr_level,$(1))/base
+corr_results = build/$(call corr_level,$(1))/results/ihp-sg13g2/ttp_$(call corr_level,$(1))/eco
 corr_sdc = constraints/ttp_$(call corr_level,$(1)).func.sdc
 
 # A session of flow/scripts/corr_paths.tcl: stem, database, parasitics, constraints, output, more settings
-corr_session = LIBS="$(call $(call corr_level,$(1))_libs,$(call corr_corner,$(1)))" \
+corr_session = LIBS="$(call $(call corr_level,$(1))_released_libs,$(call corr_corner,$(1)))" \
   ODB=$(call corr_results,$(1))/$(2).odb CORNER=$(call corr_corner,$(1)) PARASITICS=$(3) SDC="$(4)" \
   COUNT=$(CORR_COUNT) ENDPOINTS=$(CORR)/$(1).endpoints TSV=$(5).new $(6) \
   $(PNR_RUN) flow/scripts/corr_paths.tcl > $(5).log 2>&1 || (tail -20 $(5).log; false); mv $(5).new $(5)

@@ -4,13 +4,11 @@
 # its routed database, connects the spare cells that flow/eco/ttp_LEVEL.patch names, routes the changed
 # nets on Metal2 to Metal4 with every other net held, and runs the final report and GDS stages on it.
 
-.PHONY: resynth-lane resynth-top eco-lane eco-top eco-views-lane eco-views-top eco
+.PHONY: resynth-lane resynth-top eco-lane eco-top eco-views-lane eco-views-top eco eco-pictures
 
 ECO_LAYERS = Metal2-Metal4
 # Other nets' Via1 and Metal2 within this distance of a spare output are let go and routed again.
 ECO_PIN_HALO_UM = 0.2
-LANE_ECO = build/lane/results/ihp-sg13g2/ttp_lane/eco
-TOP_ECO = build/top/results/ihp-sg13g2/ttp_top/eco
 NEW_WRAPPERS = $(addprefix rtl/,ttp_clock_gate.sv ttp_sync.sv ttp_reset_sync.sv \
   ttp_sram_2p256x32.sv ttp_sram_1p256x32.sv ttp_sram_1p256x64.sv)
 NEW_LANE_RTL = $(NEW_WRAPPERS) $(wildcard rtl/ttp_lane*.sv)
@@ -99,6 +97,8 @@ build/lane/eco/ttp_lane.gds: build/lane/stamps/eco
 	$(call eco_report,lane,fast,$(call corner_libs,fast))
 	head -12 build/lane/eco/timing_slow.rpt; sed -n 3,6p build/lane/eco/timing_fast.rpt
 
+build/lane/eco/ttp_lane.def: build/lane/eco/ttp_lane.gds
+
 # Partition views of the patched layout, for the patched top. The abstract must equal the base's, which
 # stays the one that the top and the hand-off take.
 ECO_LANE_VIEWS = $(addprefix build/lane/eco/views/ttp_lane_,slow.lib fast.lib typ.lib)
@@ -128,6 +128,8 @@ ECO_TOP_SETTINGS = ADDITIONAL_GDS=build/lane/eco/ttp_lane.gds \
   FAST_LIB_FILES="$(CELL_LIB_fast) build/lane/eco/views/ttp_lane_fast.lib" \
   TYP_LIB_FILES="$(CELL_LIB_typ) build/lane/eco/views/ttp_lane_typ.lib"
 eco_top_libs = $(CELL_LIB_$(1)) build/lane/eco/views/ttp_lane_$(1).lib
+lane_released_libs = $(call corner_libs,$(1))
+top_released_libs = $(call eco_top_libs,$(1))
 
 build/top/stamps/eco: build/top/final/ttp_top.gds build/lane/eco/ttp_lane.gds $(ECO_LANE_VIEWS) build/lane/eco/views/ttp_lane.lef FORCE
 	$(STAMP) $@ build/top/final/ttp_top.def flow/eco/ttp_top.patch flow/scripts/eco_def.py flow/scripts/eco_route.tcl \
@@ -141,4 +143,36 @@ build/top/eco/ttp_top.gds: build/top/stamps/eco
 	$(call eco_report,top,fast,$(call eco_top_libs,fast))
 	head -12 build/top/eco/timing_slow.rpt; sed -n 3,6p build/top/eco/timing_fast.rpt
 
-eco: eco-views-lane eco-top
+build/top/eco/ttp_top.def: build/top/eco/ttp_top.gds
+
+# Top views of the patched layout, by the base's method
+ECO_TOP_VIEWS = $(addprefix build/top/eco/views/ttp_top_,slow.lib fast.lib typ.lib)
+
+eco-views-top: build/top/eco/views/ttp_top.lef $(ECO_TOP_VIEWS)
+
+build/top/stamps/eco-views: build/top/eco/ttp_top.gds build/top/views/ttp_top.sdc $(ECO_LANE_VIEWS) FORCE
+	$(STAMP) $@ $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final_slow.spef $(TOP_ECO)/6_final_fast.spef \
+	  $(TOP_ECO)/6_final_typ.spef build/top/views/ttp_top.sdc flow/scripts/views.tcl $(ECO_LANE_VIEWS)
+
+build/top/eco/views/ttp_top_%.lib: build/top/stamps/eco-views
+	mkdir -p $(@D)
+	DESIGN_NAME=ttp_top CORNER=$* ODB=$(TOP_ECO)/6_final.odb SPEF=$(TOP_ECO)/6_final_$*.spef \
+	  SDC=build/top/views/ttp_top.sdc LIBS="$(call eco_top_libs,$*)" LIBERTY=$@ \
+	  $(if $(filter slow,$*),ABSTRACT=build/top/eco/views/ttp_top.lef) \
+	  $(PNR_RUN) flow/scripts/views.tcl > $(@D)/$*.log 2>&1 || (tail -20 $(@D)/$*.log; false)
+
+build/top/eco/views/ttp_top.lef: build/top/eco/views/ttp_top_slow.lib
+
+# Pictures of the released levels
+eco-pictures: build/lane/eco/ttp_lane.png build/top/eco/ttp_top.png
+
+build/lane/eco/ttp_lane.png: build/lane/eco/ttp_lane.gds flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=build/lane/eco/ttp_lane.def PICTURE=$@ WIDTH=800 \
+	  openroad -exit -no_init flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 || (tail -20 $(@D)/picture.log; false)
+
+build/top/eco/ttp_top.png: build/top/eco/ttp_top.gds flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEFS) build/lane/views/ttp_lane.lef" DEF=build/top/eco/ttp_top.def \
+	  PICTURE=$@ WIDTH=800 openroad -exit -no_init flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || (tail -20 $(@D)/picture.log; false)
+
+eco: eco-views-lane eco-top eco-views-top

@@ -46,6 +46,10 @@ FORCE:
 
 LANE_RESULTS = build/lane/results/ihp-sg13g2/ttp_lane/base
 TOP_RESULTS = build/top/results/ihp-sg13g2/ttp_top/base
+# The released layouts: the base changed in the metal layers alone (flow/eco.mk), which the own checks,
+# sign-off and the hand-off read
+LANE_ECO = build/lane/results/ihp-sg13g2/ttp_lane/eco
+TOP_ECO = build/top/results/ihp-sg13g2/ttp_top/eco
 
 .PHONY: synth-lane place-lane cts-lane grt-lane route-lane gds-lane views-lane
 .PHONY: synth-top place-top cts-top grt-top route-top gds-top views-top layout pictures check-floorplan ci-flow
@@ -338,8 +342,8 @@ build/top/views/ttp_top_%.lib: build/top/stamps/views
 
 build/top/views/ttp_top.lef: build/top/views/ttp_top_slow.lib
 
-# Both levels to GDS, with the partition's views
-layout: gds-lane views-lane gds-top
+# Both levels to GDS, with the partition's views, then the metal-only change of each
+layout: gds-lane views-lane gds-top eco
 
 # Pictures of the routed partition and top, drawn by OpenROAD from their DEF
 PICTURE_LEFS = $(TECH_LEFS) $(SRAM_LEFS)
@@ -362,11 +366,11 @@ check-floorplan: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb check-fl
 	scripts/check_floorplan.py partition build/lane/place/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
 	scripts/check_floorplan.py top build/top/place/ttp_top.def flow/top/config.mk $(TOP_LEFS)
 
-# The same targets on both routed levels
+# The same targets on both released levels
 .PHONY: check-final
-check-final: build/lane/final/ttp_lane.gds build/top/final/ttp_top.gds
-	scripts/check_floorplan.py partition --routed build/lane/final/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
-	scripts/check_floorplan.py top --routed build/top/final/ttp_top.def flow/top/config.mk $(TOP_LEFS)
+check-final: build/lane/eco/ttp_lane.gds build/top/eco/ttp_top.gds
+	scripts/check_floorplan.py partition --routed build/lane/eco/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
+	scripts/check_floorplan.py top --routed build/top/eco/ttp_top.def flow/top/config.mk $(TOP_LEFS)
 
 .PHONY: check-floorplan-bad
 check-floorplan-bad:

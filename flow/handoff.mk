@@ -20,11 +20,11 @@ EXTRACTION_CORNER_typ = typ_1p20V_25C
 EXTRACTION_CORNER_fast = fast_1p32V_m40C
 extraction_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(EXTRACTION)/ttp_$(1)/parasitics/$(EXTRACTION_CORNER_$(corner)).spef)
 
-$(HANDOFF)/stamps/extract-lane: build/lane/final/ttp_lane.gds
-$(HANDOFF)/stamps/extract-top: build/top/final/ttp_top.gds build/lane/views/ttp_lane.lef
+$(HANDOFF)/stamps/extract-lane: build/lane/eco/ttp_lane.gds
+$(HANDOFF)/stamps/extract-top: build/top/eco/ttp_top.gds build/lane/eco/ttp_lane.gds build/lane/views/ttp_lane.lef
 
 $(HANDOFF)/stamps/extract-%: FORCE
-	$(STAMP) $@ build/$*/final/ttp_$*.def signoff/ttp_$*.toml $(if $(filter top,$*),build/lane/views/ttp_lane.lef)
+	$(STAMP) $@ build/$*/eco/ttp_$*.def signoff/ttp_$*.toml $(if $(filter top,$*),build/lane/views/ttp_lane.lef build/lane/eco/ttp_lane.def)
 
 $(call extraction_spefs,%): $(HANDOFF)/stamps/extract-%
 	mkdir -p $(EXTRACTION)
@@ -39,11 +39,11 @@ $(call extraction_spefs,%): $(HANDOFF)/stamps/extract-%
 #   HANDOFF_FINAL_lane, HANDOFF_FINAL_top  folders holding 6_final.odb
 #   HANDOFF_SPEF_lane, HANDOFF_SPEF_top    folders holding each corner's SPEF, named as sign-off names it
 #   HANDOFF_LANE_VIEWS                     folder of the partition's Liberty views, for the top
-HANDOFF_FINAL_lane ?= build/lane/results/ihp-sg13g2/ttp_lane/base
-HANDOFF_FINAL_top ?= build/top/results/ihp-sg13g2/ttp_top/base
+HANDOFF_FINAL_lane ?= $(LANE_ECO)
+HANDOFF_FINAL_top ?= $(TOP_ECO)
 HANDOFF_SPEF_lane ?= $(EXTRACTION)/ttp_lane/parasitics
 HANDOFF_SPEF_top ?= $(EXTRACTION)/ttp_top/parasitics
-HANDOFF_LANE_VIEWS ?= build/lane/views
+HANDOFF_LANE_VIEWS ?= build/lane/eco/views
 HANDOFF_SDC = $(HANDOFF)/sdc
 
 # Timing sessions are small, so they keep to four threads and can run side by side.
@@ -133,8 +133,11 @@ handoff-sdc-bad: $(call handoff_inputs,lane,func,slow) flow/scripts/handoff_sdc.
 
 # Files of each level: layout, abstract, timing views, netlist, parasitics and plain constraints
 handoff_level_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/ttp_$(1).$(mode).$(corner).sdc))
-handoff_sources = build/$(1)/final/ttp_$(1).gds build/$(1)/views/ttp_$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/ttp_$(1)_$(corner).lib) \
+# The partition's abstract is the base's, which the patched one equals block by block; the top's is its own.
+handoff_lef = $(if $(filter lane,$(1)),build/lane/views/ttp_lane.lef,build/top/eco/views/ttp_top.lef)
+
+handoff_sources = build/$(1)/eco/ttp_$(1).gds $(call handoff_lef,$(1)) build/$(1)/eco/views/ttp_$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/eco/views/ttp_$(1)_$(corner).lib) \
   $(call extraction_spefs,$(1)) $(call handoff_level_sdcs,$(1))
 
 # Only constraints that have passed the equivalence check are collected.
@@ -142,20 +145,21 @@ $(HANDOFF)/stamps/collect-lane: $(call handoff_sources,lane) handoff-sdc-check
 $(HANDOFF)/stamps/collect-top: $(call handoff_sources,top) handoff-sdc-check
 
 $(HANDOFF)/stamps/collect-%: FORCE
-	$(STAMP) $@ $(call handoff_sources,$*) build/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v build/$*/final/ttp_$*.def \
+	$(STAMP) $@ $(call handoff_sources,$*) build/$*/results/ihp-sg13g2/ttp_$*/eco/6_final.v build/$*/eco/ttp_$*.def \
 	  flow/scripts/manifest.py scripts/check_spares.py
 
 # The netlist is the one written from the final database, without the physical-only cells. The spare list
 # gives each spare cell's kind, master, place and island, for metal-only changes.
-handoff_spares = scripts/check_spares.py list $(if $(filter lane,$(1)),partition build/lane/final/ttp_lane.def $(LANE_LEFS),\
-  top build/top/final/ttp_top.def $(TOP_LEFS)) --out $(2)
+handoff_spares = scripts/check_spares.py list $(if $(filter lane,$(1)),partition $(SPARE_DEF_lane) $(LANE_LEFS),\
+  top $(SPARE_DEF_top) $(TOP_LEFS)) $(call spare_patch,$(1)) $(if $(call spare_patch,$(1)),--base build/$(1)/final/ttp_$(1).def) \
+  --out $(2)
 
 $(HANDOFF)/%/MANIFEST.txt: $(HANDOFF)/stamps/collect-%
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp build/$*/final/ttp_$*.gds build/$*/views/ttp_$*.lef $(call handoff_level_sdcs,$*) $(@D)
-	cp build/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v $(@D)/ttp_$*.v
-	$(foreach corner,$(HANDOFF_CORNERS),cp build/$*/views/ttp_$*_$(corner).lib $(@D); \
+	cp build/$*/eco/ttp_$*.gds $(call handoff_lef,$*) $(call handoff_level_sdcs,$*) $(@D)
+	cp build/$*/results/ihp-sg13g2/ttp_$*/eco/6_final.v $(@D)/ttp_$*.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp build/$*/eco/views/ttp_$*_$(corner).lib $(@D); \
 	  cp $(EXTRACTION)/ttp_$*/parasitics/$(EXTRACTION_CORNER_$(corner)).spef $(@D)/ttp_$*_$(corner).spef;)
 	$(call handoff_spares,$*,$(@D)/ttp_$*_spares.csv)
 	flow/scripts/manifest.py $(@D) --title "ttp_$* for chip integration: file, bytes, SHA-256" \

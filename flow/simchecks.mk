@@ -18,8 +18,8 @@ OPENROAD ?= openroad
 # and FINAL_top are the folders that hold each level's 6_final.odb and 6_final_typ.spef. They can point at a copy
 # of earlier layouts for the idle power check, whose other inputs then come from the same copy. The scan
 # check still reads this checkout's stitching logs.
-FINAL_lane ?= $(LANE_RESULTS)
-FINAL_top ?= $(TOP_RESULTS)
+FINAL_lane ?= $(LANE_ECO)
+FINAL_top ?= $(TOP_ECO)
 
 write_final_netlist = mkdir -p $(@D) && ODB=$< NETLIST=$@ $(PNR_EXE) -exit -no_init -threads $(SIM_THREADS) \
   flow/scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); false)
