@@ -584,7 +584,7 @@ package ttp_bench_pkg;
             L_AVERAGE_COUNT: lane_model[lane].write_average_count(data);
             L_SUM_SHIFT: lane_model[lane].write_sum_shift(data);
             L_FRAME_WORDS: lane_model[lane].write_frame_words(data);
-            L_LANE_STATUS: lane_model[lane].status &= ~data[5:0];
+            L_LANE_STATUS: lane_model[lane].write_status(data);
             L_HIST_INDEX: lane_model[lane].hist_index = data[7:0];
             default: ;
           endcase
@@ -779,14 +779,19 @@ package ttp_bench_pkg;
 
     task check_lane_states(string what);
       bit [31:0] expected = 0;
-      bit [31:0] status_expected = 0;
-      for (int i = 0; i < 4; i++) begin
-        expected[2 * i +: 2] = 2'(lane_state[i]);
-        status_expected[4 + i] = (lane_state[i] == ALIGNED);
-      end
+      for (int i = 0; i < 4; i++) expected[2 * i +: 2] = 2'(lane_state[i]);
       reg_expect(A_LANE_STATE, expected, {what, ", LANE_STATE"});
-      reg_expect(A_STATUS, status_expected, {what, ", STATUS lanes aligned"}, 32'h0000_00F0);
+      reg_expect(A_STATUS, status_register(), {what, ", STATUS lanes aligned and lane_flags"}, 32'h0000_00F2);
     endtask
+
+    // STATUS as the model holds it; bit 0 is known only outside a stop
+    function bit [31:0] status_register();
+      bit [31:0] value = 0;
+      value[0] = run_phase != RUNNING;
+      value[1] = flags_model != 0;
+      for (int i = 0; i < 4; i++) value[4 + i] = lane_state[i] == ALIGNED;
+      return value;
+    endfunction
 
     // FRAME_NUMBER read in the middle of a frame names that frame
     task learn_frame_number();
@@ -2101,6 +2106,7 @@ package ttp_bench_pkg;
         foreach (deskews[n]) begin
           lane_write(i, L_DESKEW, deskews[n]);
           lane_read_expect(i, L_DESKEW, lane_model[i].deskew, "DESKEW clamp");
+          lane_read_expect(i, L_LANE_STATUS, lane_model[i].status, "LANE_STATUS after a DESKEW write");
         end
         foreach (lengths[n]) begin
           lane_write(i, L_TEMPLATE_LENGTH, lengths[n]);

@@ -12,6 +12,7 @@ package ttp_model_pkg;
   localparam int ST_EDGE      = 3;
   localparam int ST_SHORT     = 4;
   localparam int ST_REJECTED  = 5;
+  localparam int ST_DESKEW_CLAMPED = 6;
 
   // arithmetic
   function automatic longint sign_extend(longint value, int bits);
@@ -149,7 +150,7 @@ package ttp_model_pkg;
     int          sum_shift;
     int          frame_words;
     bit [31:0]   template_words[256];
-    bit [5:0]    status;
+    bit [6:0]    status;
     int          hist_index;
 
     // averaging state
@@ -207,7 +208,13 @@ package ttp_model_pkg;
 
     // register writes, clamped on the whole 32-bit value
     function void write_deskew(bit [31:0] value);
+      if (value > 192) status[ST_DESKEW_CLAMPED] = 1;
       deskew = value > 192 ? 192 : int'(value);
+    endfunction
+
+    // sticky bits, cleared by a one
+    function void write_status(bit [31:0] value);
+      status &= ~value[6:0];
     endfunction
 
     function void write_template_length(bit [31:0] value);
