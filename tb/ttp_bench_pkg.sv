@@ -2005,7 +2005,8 @@ package ttp_bench_pkg;
     endtask
 
     // --------------------------------------------------------------------------
-    // +test=registers: the register map, history records and where accesses meet the frame's own work
+    // +test=registers: the register map, history records, where accesses meet the frame's own work, and the
+    // status bits
 
     typedef struct {
       bit [11:0] addr;
@@ -2132,6 +2133,7 @@ package ttp_bench_pkg;
         end
         lane_write(i, L_HIST_INDEX, 32'h1A5);
         lane_read_expect(i, L_HIST_INDEX, 32'hA5, "HIST_INDEX");
+        deskew_clamped_edges(i);
         lane_access_read_only(i);
       end
 
@@ -2159,12 +2161,19 @@ package ttp_bench_pkg;
       for (int i = 0; i < 4; i++)
         if (!restarted[i]) fail($sformatf("bench: lane %0d had no average to restart", i));
 
+      // refused template writes, so that every lane holds a status bit beside deskew_clamped below
+      for (int i = 0; i < 4; i++) begin
+        lane_write(i, 7 * i, ~lane_model[i].template_words[7 * i]);
+        lane_model[i].status[ST_REJECTED] = 1;
+      end
+
       // HIST_DATA_LO reads across the window end that writes the indexed record
       for (int n = 0; n < 10; n++) history_collision(n % 4, n % 7);
       note($sformatf("%0d HIST_DATA_LO reads waited for the frame's history access", history_waits));
       wait_mid_frame(30, 60);
       stop_and_check("registers in traffic");
       for (int i = 0; i < 4; i++) check_history(i, "registers");
+      deskew_clamped_beside(s);
 
       // Short frames, with W1C of short_frame after each. A mark that cuts an open window, and one that comes
       // before the window opens, both leave the lane without a result, so fit_valid is low and the record
@@ -2217,6 +2226,8 @@ package ttp_bench_pkg;
 
       predict_after_window();
       lane_reset_after_losses();
+      lane_flags_each();
+      status_bits_after_reset();
     endtask
 
     // A PREDICT write of 12 that lands between a window's last word and its frame's update, 4 to 6 cycles
@@ -2384,6 +2395,152 @@ package ttp_bench_pkg;
                        lane_model[lane].history[address]));
     endtask
 
+    // --------------------------------------------------------------------------
+    // status bits: deskew_clamped in LANE_STATUS, lane_flags in STATUS
+
+    // Only a DESKEW write above 192, compared on the whole word, sets deskew_clamped, and only a one in bit 6
+    // clears it.
+    task deskew_clamped_edges(int lane);
+      bit [31:0] values [8] = '{0, 191, 192, 193, 32'h0000_0100, 32'h8000_0000, 32'h0001_00C0, 32'hFFFF_FFFF};
+      bit [31:0] keeping [4] = '{32'h0, 32'hFFFF_FFBF, 192, 0};
+      int keeping_offset [4] = '{L_LANE_STATUS, L_LANE_STATUS, L_DESKEW, L_DESKEW};
+      string keeping_name [4] = '{"LANE_STATUS", "LANE_STATUS", "DESKEW", "DESKEW"};
+      foreach (values[n]) begin
+        lane_write(lane, L_LANE_STATUS, 32'h40);
+        lane_write(lane, L_DESKEW, values[n]);
+        if (lane_model[lane].status[ST_DESKEW_CLAMPED] != (values[n] > 192))
+          fail($sformatf("bench: the model's deskew_clamped is %0d after a DESKEW write of %08h",
+                         lane_model[lane].status[ST_DESKEW_CLAMPED], values[n]));
+        lane_read_expect(lane, L_DESKEW, lane_model[lane].deskew, "DESKEW clamp");
+        lane_read_expect(lane, L_LANE_STATUS, lane_model[lane].status,
+                         $sformatf("LANE_STATUS after a DESKEW write of %08h", values[n]));
+      end
+
+      // writes of zero to bit 6, of ones to the other bits and of DESKEW values up to 192 keep it
+      lane_write(lane, L_DESKEW, 193);
+      foreach (keeping[n]) begin
+        lane_write(lane, keeping_offset[n], keeping[n]);
+        lane_read_expect(lane, L_LANE_STATUS, lane_model[lane].status,
+                         $sformatf("deskew_clamped after a %s write of %08h", keeping_name[n], keeping[n]));
+      end
+      if (!lane_model[lane].status[ST_DESKEW_CLAMPED]) fail("bench: the model cleared deskew_clamped without a one");
+      lane_write(lane, L_LANE_STATUS, 32'h40);
+      lane_read_expect(lane, L_LANE_STATUS, lane_model[lane].status, "deskew_clamped cleared");
+    endtask
+
+    // Lanes out of the step hold the bits that the run left. deskew_clamped is set and cleared beside them,
+    // and DESKEW goes back to its value before the lanes join again.
+    task deskew_clamped_beside(setup_t s);
+      reg_write_word(A_LANE_ENABLE, 0);
+      for (int i = 0; i < 4; i++) begin
+        if ((lane_model[i].status & 7'h3F) == 0) fail($sformatf("bench: lane %0d holds no other status bit", i));
+        lane_read_expect(i, L_LANE_STATUS, lane_model[i].status, "LANE_STATUS before deskew_clamped");
+        lane_write(i, L_DESKEW, 32'h0000_0200);
+        lane_read_expect(i, L_LANE_STATUS, lane_model[i].status, "deskew_clamped beside other bits");
+        lane_write(i, L_LANE_STATUS, 32'h40);
+        lane_read_expect(i, L_LANE_STATUS, lane_model[i].status, "deskew_clamped cleared beside other bits");
+        lane_write(i, L_DESKEW, s.deskew[i]);
+        lane_read_expect(i, L_LANE_STATUS, lane_model[i].status, "other bits after DESKEW is restored");
+      end
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      wait_cycles(40);
+      align(4'hF);
+      learn_frame_number();
+    endtask
+
+    task check_flags(string what);
+      reg_expect(A_LANE_FLAGS, flags_model, {what, ", LANE_FLAGS"});
+      reg_expect(A_STATUS, status_register(), {what, ", STATUS"}, 32'h0000_00F3);
+    endtask
+
+    // Writes to STATUS and ones to the other flags leave a flag and lane_flags alone; a one clears the flag.
+    task clear_flag(int index, string what);
+      bit [31:0] unused;
+      if (flags_model != 8'(1 << index))
+        fail($sformatf("bench: %s, LANE_FLAGS holds %02h in the model", what, flags_model));
+      check_flags({what, ", set"});
+      reg_access(1'b1, A_STATUS, 32'hFFFF_FFFF, unused);
+      reg_access(1'b1, A_STATUS, 32'h0, unused);
+      reg_write_word(A_LANE_FLAGS, ~(32'd1 << index));
+      check_flags({what, ", after writes to STATUS and to the other flags"});
+      reg_write_word(A_LANE_FLAGS, 32'd1 << index);
+      check_flags({what, ", cleared"});
+    endtask
+
+    // the lane loses 100 words, more than STEP_TIMEOUT cycles' worth, and leaves the step
+    task flag_timeout(int lane);
+      string what = $sformatf("lane %0d timeout", lane);
+      longint at;
+      wait_mid_frame(40, 200);
+      check_flags({what, ", before"});
+      at = common_cycle(random.range(2, 20));
+      source[lane].add_drop(at, 100);
+      while (source[lane].cycle < at) @(negedge vif.core_clk);
+      wait_cycles(step_timeout + 12);
+      lane_state[lane] = OUT;
+      flags_model[lane] = 1;
+      wait_frames(1);
+      wait_mid_frame(100, 120);
+      check_lane_states(what);
+      clear_flag(lane, what);
+      rejoin_lane(lane, {what, ", back"});
+    endtask
+
+    // The lane joins as align does, then loses three words before its next mark, which comes off the frame
+    // step and leaves it pending. It leaves the step before the flag is cleared, or its next mark would set
+    // the flag again.
+    task flag_misaligned(int lane);
+      string what = $sformatf("lane %0d misaligned", lane);
+      longint at;
+      reg_write_word(A_LANE_ENABLE, 32'hF & ~(32'd1 << lane));
+      wait_frames(1);
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      check_flags({what, ", before"});
+      wait_mid_frame(60, 120);
+      at = common_cycle(4);
+      for (int i = 0; i < 4; i++) source[i].add_hold(at, 24);
+      source[lane].add_drop(at + 40, 3);
+      while (source_cycle_min() < at + 12) @(negedge vif.core_clk);
+      reg_write_word(A_ALIGN, 32'd1 << lane);
+      wait_frames(1);
+      wait_mid_frame(60, 40);
+      check_lane_states(what);
+      if (lane_state[lane] != PENDING) fail($sformatf("bench: %s, the lane is not pending", what));
+      reg_write_word(A_LANE_ENABLE, 32'hF & ~(32'd1 << lane));
+      clear_flag(4 + lane, what);
+      rejoin_lane(lane, {what, ", back"});
+    endtask
+
+    task lane_flags_each();
+      bring_up(varied_setup(512, 24));
+      for (int lane = 0; lane < 4; lane++) begin
+        flag_timeout(lane);
+        flag_misaligned(lane);
+      end
+    endtask
+
+    // a core reset clears deskew_clamped and every lane flag, and so lane_flags
+    task status_bits_after_reset();
+      longint at;
+      wait_mid_frame(40, 200);
+      at = common_cycle(2);
+      source[3].add_drop(at, 100);
+      while (source[3].cycle < at) @(negedge vif.core_clk);
+      wait_cycles(step_timeout + 12);
+      lane_state[3] = OUT;
+      flags_model[3] = 1;
+      check_flags("lane 3 timeout before a core reset");
+      reg_write_word(A_LANE_ENABLE, 0);
+      for (int i = 0; i < 4; i++) begin
+        lane_write(i, L_DESKEW, 32'h0000_0100);
+        lane_read_expect(i, L_LANE_STATUS, lane_model[i].status, "deskew_clamped before a core reset");
+      end
+      core_reset(16);
+      reg_expect(A_STATUS, 32'h1, "STATUS after a core reset");
+      reg_expect(A_LANE_FLAGS, 0, "LANE_FLAGS after a core reset");
+      for (int i = 0; i < 4; i++) lane_read_expect(i, L_LANE_STATUS, 0, "LANE_STATUS after a core reset");
+    endtask
+
     task lane_access_read_only(int i);
       bit [31:0] value;
       lane_write(i, L_CENTRE, 32'hFFFF_FFFF);
@@ -2491,7 +2648,7 @@ package ttp_bench_pkg;
         "dark": limit_us = 1200;
         "lanereset": limit_us = 600;
         "resets": limit_us = 600;
-        "registers": limit_us = 600;
+        "registers": limit_us = 1000;
         "frames": limit_us = 600;
         default: limit_us = 100;
       endcase
