@@ -2226,6 +2226,7 @@ package ttp_bench_pkg;
 
       predict_after_window();
       lane_reset_after_losses();
+      settings_writes_in_update();
       lane_flags_each();
       status_bits_after_reset();
     endtask
@@ -2346,6 +2347,11 @@ package ttp_bench_pkg;
       lane_read_expect(3, L_OVERFLOW_COUNT, lost, "LANE_OVERFLOW_COUNT after a lane reset");
       lane_read_expect(3, L_OVERFLOW_COUNT, lost, "LANE_OVERFLOW_COUNT after a lane reset");
       lane_read_expect(3, L_LANE_STATUS, 0, "overflow bit after a lane reset", 32'h1);
+
+      // A write opens the settings branch, which must not take the jump either.
+      lane_write(3, L_LANE_STATUS, 0);
+      lane_read_expect(3, L_OVERFLOW_COUNT, lost, "LANE_OVERFLOW_COUNT after a lane reset and a write");
+      lane_read_expect(3, L_LANE_STATUS, 0, "overflow bit after a lane reset and a write", 32'h1);
       note($sformatf("lane 3 reset with %0d words lost", lost));
     endtask
 
@@ -2446,6 +2452,51 @@ package ttp_bench_pkg;
       wait_cycles(40);
       align(4'hF);
       learn_frame_number();
+    endtask
+
+    // Each frame's update moves p one sample toward an edge peak, since the pulse drifts a sample a frame and
+    // stays ahead of the window. Writes that change nothing open the settings branch back to back across one
+    // lane's window end, so some land between its last sample and the commit, which must keep the moved p.
+    task settings_writes_in_update();
+      setup_t s = varied_setup(512, 24);
+      int frames = 8;
+      int moved = 0;
+      s.noise = 10;
+      for (int i = 0; i < 4; i++) begin
+        s.predict[i] = 200 + 60 * i;
+        s.start[i] = s.predict[i] + 0.3;
+      end
+      bring_up(s);
+      start_run();
+      for (int i = 0; i < 4; i++) begin
+        source[i].pulse_drift = 1.0;
+        source[i].pulse_start = s.predict[i] + 2.4 - (latest_frame + 1);
+      end
+      wait_frames(2);
+      for (int f = 0; f < frames; f++) begin
+        int lane = f % 4;
+        int g = latest_frame;
+        int predict_before;
+        longint window_end_ps;
+        while (latest_frame <= g) @(negedge vif.core_clk);
+        g = latest_frame;
+        predict_before = lane_model[lane].predict;
+        window_end_ps = frame_step_ps[g] + longint'(lane_model[lane].window_end + 1) * 4000;
+        while (now_ps() < window_end_ps - 20 * period_ps()) @(negedge vif.core_clk);
+        reg_idle_percent = 0;
+        for (int n = 0; now_ps() < window_end_ps + 30 * period_ps(); n++)
+          case (n % 3)
+            0: lane_write(lane, L_HIST_INDEX, lane_model[lane].hist_index);
+            1: lane_write(lane, L_LANE_STATUS, 0);
+            default: lane_write(lane, L_DESKEW, lane_model[lane].deskew);
+          endcase
+        reg_idle_percent = 30;
+        if (lane_model[lane].predict != predict_before) moved++;
+        check_lane(lane, "settings writes across the update");
+      end
+      if (moved < frames) fail($sformatf("bench: p moved in %0d of %0d frames", moved, frames));
+      wait_mid_frame(30, 60);
+      stop_and_check("settings writes across the update");
     endtask
 
     task check_flags(string what);
