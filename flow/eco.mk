@@ -67,7 +67,7 @@ define eco_level
 	grep -q '^antenna violations: 0$$' build/$(1)/eco/route.log || (echo "antenna violations after the patch"; false)
 	test ! -s build/$(1)/eco/work/eco_route_drc.rpt || (echo "routing violations after the patch"; false)
 	flow/scripts/eco_def.py splice build/$(1)/final/ttp_$(1).def flow/eco/ttp_$(1).patch build/$(1)/eco/work/routed.def \
-	  build/$(1)/eco/work/patched.def --released build/$(1)/eco/work/eco_released.txt
+	  build/$(1)/eco/work/patched.def --released build/$(1)/eco/work/eco_released.txt --summary build/$(1)/eco/nets.tsv
 	LEFS="$(2)" DEF=build/$(1)/eco/work/patched.def ODB=$(3)/6_1_fill.odb $(PNR_RUN) flow/scripts/eco_db.tcl \
 	  > build/$(1)/eco/db.log 2>&1 || (tail -20 build/$(1)/eco/db.log; false)
 	cp build/$(1)/results/ihp-sg13g2/ttp_$(1)/base/6_final.sdc $(3)/6_1_fill.sdc
@@ -83,18 +83,26 @@ eco_report = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco
   REPORT=build/$(1)/eco/timing_$(2).rpt $(PNR_RUN) flow/scripts/report_timing.tcl > build/$(1)/eco/timing_$(2).log 2>&1 \
   || (tail -20 build/$(1)/eco/timing_$(2).log; false)
 
+# Worst slack through each net of the patch: level, corner, libraries
+eco_paths = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco/6_final.odb SDC=constraints/ttp_$(1).func.sdc \
+  LIBS="$(3)" CORNER=$(2) PARASITICS=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco/6_final_$(2).spef PATCH=flow/eco/ttp_$(1).patch \
+  REPORT=build/$(1)/eco/paths_$(2).rpt $(PNR_RUN) flow/scripts/eco_paths.tcl > build/$(1)/eco/paths_$(2).log 2>&1 \
+  || (tail -20 build/$(1)/eco/paths_$(2).log; false)
+
 # Partition
 eco-lane: build/lane/eco/ttp_lane.gds
 
 build/lane/stamps/eco: build/lane/final/ttp_lane.gds FORCE
 	$(STAMP) $@ build/lane/final/ttp_lane.def flow/eco/ttp_lane.patch flow/scripts/eco_def.py flow/scripts/eco_route.tcl \
-	  flow/scripts/eco_db.tcl flow/lane/config.mk --text "$(ECO_LAYERS) $(ECO_PIN_HALO_UM)"
+	  flow/scripts/eco_db.tcl flow/scripts/eco_paths.tcl flow/lane/config.mk --text "$(ECO_LAYERS) $(ECO_PIN_HALO_UM)"
 
 build/lane/eco/ttp_lane.gds: build/lane/stamps/eco
 	$(call eco_level,lane,$(TECH_LEFS) $(SRAM_LEFS),$(LANE_ECO),)
 	$(call corner_spefs,lane,$(LANE_ECO),$(TECH_LEFS) $(SRAM_LEFS))
 	$(call eco_report,lane,slow,$(call corner_libs,slow))
 	$(call eco_report,lane,fast,$(call corner_libs,fast))
+	$(call eco_paths,lane,slow,$(call corner_libs,slow))
+	$(call eco_paths,lane,fast,$(call corner_libs,fast))
 	head -12 build/lane/eco/timing_slow.rpt; sed -n 3,6p build/lane/eco/timing_fast.rpt
 
 build/lane/eco/ttp_lane.def: build/lane/eco/ttp_lane.gds
@@ -133,7 +141,7 @@ top_released_libs = $(call eco_top_libs,$(1))
 
 build/top/stamps/eco: build/top/final/ttp_top.gds build/lane/eco/ttp_lane.gds $(ECO_LANE_VIEWS) build/lane/eco/views/ttp_lane.lef FORCE
 	$(STAMP) $@ build/top/final/ttp_top.def flow/eco/ttp_top.patch flow/scripts/eco_def.py flow/scripts/eco_route.tcl \
-	  flow/scripts/eco_db.tcl flow/top/config.mk build/lane/eco/ttp_lane.gds $(ECO_LANE_VIEWS) \
+	  flow/scripts/eco_db.tcl flow/scripts/eco_paths.tcl flow/top/config.mk build/lane/eco/ttp_lane.gds $(ECO_LANE_VIEWS) \
 	  --text "$(ECO_LAYERS) $(ECO_PIN_HALO_UM)"
 
 build/top/eco/ttp_top.gds: build/top/stamps/eco
@@ -141,6 +149,8 @@ build/top/eco/ttp_top.gds: build/top/stamps/eco
 	$(call corner_spefs,top,$(TOP_ECO),$(TECH_LEFS) build/lane/views/ttp_lane.lef)
 	$(call eco_report,top,slow,$(call eco_top_libs,slow))
 	$(call eco_report,top,fast,$(call eco_top_libs,fast))
+	$(call eco_paths,top,slow,$(call eco_top_libs,slow))
+	$(call eco_paths,top,fast,$(call eco_top_libs,fast))
 	head -12 build/top/eco/timing_slow.rpt; sed -n 3,6p build/top/eco/timing_fast.rpt
 
 build/top/eco/ttp_top.def: build/top/eco/ttp_top.gds
@@ -175,4 +185,4 @@ build/top/eco/ttp_top.png: build/top/eco/ttp_top.gds flow/scripts/picture.tcl
 	  PICTURE=$@ WIDTH=800 openroad -exit -no_init flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || (tail -20 $(@D)/picture.log; false)
 
-eco: eco-views-lane eco-top eco-views-top
+eco: eco-views-lane eco-top eco-views-top resynth-lane resynth-top

@@ -10,6 +10,7 @@ if {[catch {
   # Spare registers have their clock pins tied, and are left out.
   set unclocked {}
   set spares 0
+  set used_spares {}
   set sinks {}
   foreach pin [all_registers -clock_pins] {
     set clocks [lsort -unique [lmap row [arrivals $pin] {expr {[lindex $row 4] ? [lindex $row 0] : [continue]}}]]
@@ -22,6 +23,9 @@ if {[catch {
       continue
     }
     set name [get_full_name $pin]
+    if {[regexp {(^|/)spare_[^/]*$} [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend used_spares $pin
+    }
     set level [expr {[regexp {^(u_lane\d)/} $name -> partition] ? $partition : "top"}]
     set sram [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
     foreach clock $clocks {
@@ -31,6 +35,14 @@ if {[catch {
   }
   result "clocked sinks" [expr {![llength $unclocked]}] "[llength $unclocked] register or SRAM clock pins reached by no clock[expr {
     [llength $unclocked] ? ", such as [lindex $unclocked 0]" : ""}]; $spares spare registers left out"
+
+  # Spare registers that a metal-only change put on the tree count as sinks like any other.
+  foreach pin $used_spares {
+    foreach clock [lsort -unique [lmap row [arrivals $pin] {expr {[lindex $row 4] ? [lindex $row 0] : [continue]}}]] {
+      lassign [clock_arrival $pin $clock] early late
+      note [format "spare register on the tree: %s, %s at %.3f ns" [get_full_name $pin] $clock [expr {($early + $late) / 2}]]
+    }
+  }
 
   dict for {clock limit} $limits {
     lassign $limit insertion_limit skew_limit

@@ -99,6 +99,21 @@ def parse_net(text):
     return connections, attributes
 
 
+def layers(text):
+    """The routing layers and via layers that a net's wiring uses, in the stack's order"""
+    used = set()
+    for statement in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+        words = statement.replace("(", " ").replace(")", " ").split()
+        via = next((word for word in words[1:] if re.match(r"(?i)via\d", word)), None)
+        if via:
+            used.add("Via" + via[3])
+        if not via or len(re.findall(r"\(", statement)) > 1:
+            used.add(words[0])
+    order = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+             "TopVia2", "TopMetal2"]
+    return " ".join(layer for layer in order if layer in used) or "-"
+
+
 def net_text(name, connections, attributes):
     pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
     return f"    - {name} {pins} {' '.join(attributes or ['+ USE SIGNAL'])} ;\n"
@@ -187,6 +202,13 @@ def splice(args):
             raise Unreadable(f"{args.routed}: released net {name} changed its connections")
         out[name] = routed[name]
     write(args.out, head, out, tail)
+    if args.summary:
+        with open(args.summary, "w") as summary:
+            summary.write("net\tkind\tpins\tlayers before\tlayers after\n")
+            for name in sorted(changed) + released:
+                kind = "released" if name in released else ("new" if name not in nets else "patched")
+                before = layers(nets[name]) if name in nets else "-"
+                summary.write(f"{name}\t{kind}\t{len(parse_net(out[name])[0])}\t{before}\t{layers(out[name])}\n")
     kept = len(nets) - len(set(changed) & set(nets)) - len(released)
     print(f"{args.out}: {len(changed)} patched and {len(released)} released nets spliced from {args.routed}, {kept} kept")
 
@@ -206,6 +228,7 @@ def main():
     second.add_argument("routed")
     second.add_argument("out")
     second.add_argument("--released", help="nets that the router let go to reach a spare output")
+    second.add_argument("--summary", help="table of the nets routed again, with their layers before and after")
     second.set_defaults(run=splice)
     args = parser.parse_args()
     try:
