@@ -1,0 +1,39 @@
+# The metal change's merged top against release 1.2's, layer by layer, with a moved cell that it must refuse
+
+.PHONY: check-gds-compare check-gds-compare-bad
+
+GDS_COMPARE = build/gds_compare
+GDS_COMPARE_NEW ?= build/top/eco/ttp_top.gds
+GDS_COMPARE_BASE ?= build/top/final/ttp_top.gds
+GDS_COMPARE_TIMEOUT = 1800
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech
+gds_compare = timeout $(GDS_COMPARE_TIMEOUT) $(KLAYOUT_PYTHON) scripts/compare_gds.py \
+  --layers $(KLAYOUT_TECH)/sg13g2.lyp --top ttp_top --threads 4
+
+# Release 1.3 may change Via1 to Metal4, so Via4 and every layer above it are held as well.
+GDS_COMPARE_FORBID = Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+
+# Neither GDS is a prerequisite, so that the check never rebuilds the base it compares against.
+check-gds-compare: scripts/compare_gds.py
+	mkdir -p $(GDS_COMPARE)
+	$(gds_compare) --forbid $(GDS_COMPARE_FORBID) --report $(GDS_COMPARE)/ttp_top.txt $(GDS_COMPARE_BASE) $(GDS_COMPARE_NEW)
+
+# A copy of the base with the top cell's lowest inverter moved 0.48 um east must fail on Metal1 and the
+# layers below it, and a missing file must stop the check.
+GDS_COMPARE_BAD = $(GDS_COMPARE)/bad
+
+check-gds-compare-bad: scripts/compare_gds.py tests/cases/gds_bad/make_case.py
+	@rm -rf $(GDS_COMPARE_BAD)
+	@mkdir -p $(GDS_COMPARE_BAD)
+	@$(KLAYOUT_PYTHON) tests/cases/gds_bad/make_case.py $(GDS_COMPARE_BASE) $(GDS_COMPARE_BAD)/moved.gds \
+	  --master sg13g2_inv_1 --move 0.48 0 > $(GDS_COMPARE_BAD)/make_case.log
+	@$(gds_compare) --forbid $(GDS_COMPARE_FORBID) --report $(GDS_COMPARE_BAD)/moved.txt \
+	  $(GDS_COMPARE_BASE) $(GDS_COMPARE_BAD)/moved.gds > /dev/null; \
+	  test $$? -eq 1 && grep -q '^FAIL  Metal1.drawing 8/0: .*, below Via1$$' $(GDS_COMPARE_BAD)/moved.txt \
+	  && grep -q '^FAIL  Activ.drawing 1/0: .*, below Via1$$' $(GDS_COMPARE_BAD)/moved.txt \
+	  || { cat $(GDS_COMPARE_BAD)/moved.txt; exit 1; }
+	@$(gds_compare) --report $(GDS_COMPARE_BAD)/missing.txt $(GDS_COMPARE_BASE) $(GDS_COMPARE_BAD)/missing.gds > /dev/null; \
+	  test $$? -eq 2 && grep -q "^ERROR  can't be checked: .*missing.gds: no such file" $(GDS_COMPARE_BAD)/missing.txt \
+	  || { cat $(GDS_COMPARE_BAD)/missing.txt; exit 1; }
+	@echo "compare_gds.py refused a moved inverter on Metal1 and the device layers, and stopped on a missing file"
