@@ -14,6 +14,7 @@ include flow/simchecks.mk
 include flow/spares.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/gds_compare.mk
 
 .PHONY: help ci signoff bench-signoff early-lane early-top lock clean
 

@@ -142,7 +142,7 @@ handoff_sources = build/$(1)/eco/ttp_$(1).gds $(call handoff_lef,$(1)) build/$(1
 
 # Only constraints that have passed the equivalence check are collected.
 $(HANDOFF)/stamps/collect-lane: $(call handoff_sources,lane) handoff-sdc-check
-$(HANDOFF)/stamps/collect-top: $(call handoff_sources,top) handoff-sdc-check
+$(HANDOFF)/stamps/collect-top: $(call handoff_sources,top) handoff-sdc-check check-gds-compare
 
 $(HANDOFF)/stamps/collect-%: FORCE
 	$(STAMP) $@ $(call handoff_sources,$*) build/$*/results/ihp-sg13g2/ttp_$*/eco/6_final.v build/$*/eco/ttp_$*.def \
@@ -162,8 +162,10 @@ $(HANDOFF)/%/MANIFEST.txt: $(HANDOFF)/stamps/collect-%
 	$(foreach corner,$(HANDOFF_CORNERS),cp build/$*/eco/views/ttp_$*_$(corner).lib $(@D); \
 	  cp $(EXTRACTION)/ttp_$*/parasitics/$(EXTRACTION_CORNER_$(corner)).spef $(@D)/ttp_$*_$(corner).spef;)
 	$(call handoff_spares,$*,$(@D)/ttp_$*_spares.csv)
+	$(if $(filter top,$*),cp $(GDS_COMPARE)/ttp_top.txt $(@D)/ttp_top_layers_changed.txt)
 	flow/scripts/manifest.py $(@D) --title "ttp_$* for chip integration: file, bytes, SHA-256" \
 	  --note "The SPEF files are sign-off's extraction of the final layout, one for each corner." \
 	  --note "The SDC files are plain, one for each mode and corner, with the clock arrivals of that corner." \
-	  --note "The spare list gives every spare cell's kind, master, lower left corner (um), orientation and island."
+	  --note "The spare list gives every spare cell's kind, master, lower left corner (um), orientation and island, and the patch's connections of each used one." \
+	  $(if $(filter top,$*),--note "ttp_top_layers_changed.txt compares the merged GDS with release 1.2's, layer by layer: only the masks it lists changed.")
 	cat $@

@@ -20,6 +20,7 @@ steps=(
   "idle-power:make check-idle-power check-idle-power-bad"
   "timing-agreement:make corr corr-bad"
   "spares:make check-spares check-spares-bad"
+  "masks:make check-gds-compare check-gds-compare-bad"
 )
 
 passed=0
