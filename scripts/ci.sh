@@ -4,6 +4,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
+# The layout's base is built from release 1.2's RTL, taken from the repository's history. CI takes the
+# RTL in rtl/ through synthesis, placement and the equivalence proof instead, so it needs no history.
+export RTL_DIR=rtl
+
 steps=(
   "sources:make bench-signoff"
   "flow:make ci-flow"
