@@ -443,9 +443,45 @@ Findings from the runs
        only in cases that the bench stopped reaching when reads no longer
        opened the settings branch.
      - minor
-     - None in release 1.2, which changes no function, so the two stay
-       listed as survivors. A release that changes function should give
-       them tests.
-     - The sign-off command's mutant runs, and the survivors' list in the
-       README.
-     - open
+     - Release 1.3 changes function, and the bench is no longer locked, so
+       the ``registers`` run gained both cases. Harmless register writes
+       land back to back across a lane's window end in eight frames whose
+       update moves ``p``, and ``PREDICT`` must keep the moved value. After
+       a lane reset with 72 words lost (8 modulo 16), a write to that lane
+       comes before ``LANE_OVERFLOW_COUNT`` and the overflow bit are read
+       again.
+     - The sign-off command's mutant runs on the new RTL, and copies of the
+       RTL with each mutant, which fail the ``registers`` run at seeds 1 to
+       3.
+     - fixed: both killed, survivors 6 in place of 8 (signoff-09)
+   * - F13
+     - The spare islands and the metal-only change path had never been
+       used, so the change stage, the comparison with the base layout and a
+       spare register's way onto a clock leaf stood only in the
+       specification, and a spare register's skew cost was measured only in
+       a scratch session.
+     - serious
+     - Release 1.3 makes a real change in both levels by the metal layers
+       alone: a patch file per level, applied by a scripted stage to
+       release 1.2's routed layouts, with every other net held. The
+       partition's new flag is a spare register on a leaf of the settings
+       branch.
+     - Sign-off's ``equiv`` against the new RTL's synthesis and ``frozen``
+       against the base DEF, the clock tree check over all levels with the
+       spare register on the tree, the spare cell check with the patch
+       (eco-01, signoff-09).
+     - fixed: 0 cells added, removed, resized or moved at both levels,
+       skew over all levels measured on the release layout (eco-01)
+   * - F14
+     - A metal-only claim rested on the database alone. The masks that a
+       chip team orders follow from the merged GDS, which nothing compared
+       with the base.
+     - serious
+     - An own check compares the top's merged GDS with release 1.2's on
+       every layer of the kit's layer table. It fails on any difference in
+       Metal1 or below and on Via4 and above, and lists the area of change
+       of every other layer.
+     - ``make check-gds-compare``, in ``make signoff`` and the hand-off,
+       with a copy that has one inverter moved, which it must refuse.
+     - fixed: only Via1, Metal2, Via2, Metal3, Via3 and Metal4 differ
+       (signoff-09)

@@ -4,12 +4,17 @@ Integration notes
 dromedary-ttp goes to chip integration as one hard block, ``ttp_top``. It
 holds four placed copies of the lane partition ``ttp_lane``, each with three
 SRAMs, and the top's own logic. It runs on the core clock and four recovered
-lane clocks, and has one supply pair. Its RTL is that of commit 19140ab.
+lane clocks, and has one supply pair. Its RTL is that of commit e7bef85, which
+adds two status bits to that of commit 19140ab.
 
-Every figure that depends on the layout comes from the layouts of release
-1.2, those of run signoff-08 (commit 75c9270), which passed sign-off at both
-levels on the specified outline, and from the hand-off SDC written from them.
-Release 1.2 (commit 4af01b8) rebuilt the same layouts from a clean clone and
+Release 1.3 (commit 83c9ed0) is release 1.2 changed in the metal layers alone
+(see Release 1.3 below). Its layouts passed sign-off at both levels in run
+signoff-09 and were rebuilt and handed off from a clean clone in run
+release-1.3, whose manifests list the files as delivered. The change keeps
+every cell, pin, port and the outline of release 1.2, so the figures of
+placement, pins, clock trees and the grid below come from the layouts of
+release 1.2, those of run signoff-08 (commit 75c9270), and still hold. Figures
+of timing are release 1.3's where a section says so. Release 1.2 (commit 4af01b8) rebuilt the same layouts from a clean clone and
 was handed off in run release-1.2, whose manifests list the files as
 delivered. It adds spare cells for metal-only changes (see Spare cells) and
 changes no function. Release 1.1 (commit 028970c) had the layouts of
@@ -291,14 +296,17 @@ outputs at the slow corner and 0.012 to 0.082 ns at the fast corner. That
 credit is written into each output's delay as well, so the SDC of a corner
 holds for that corner only. Both SDCs give the same worst setup and hold
 slack within 0.1 ps in every mode and corner, over all paths and port by port
-(``make handoff`` on the layouts of signoff-08 and again in run release-1.2,
-as for release 1.1 in run release-1.1 and for release 1.0 in
+(``make handoff`` on the layouts of signoff-08 and again in runs release-1.2
+and release-1.3, as for release 1.1 in run release-1.1 and for release 1.0 in
 handoff-sdc-03).
 
 In sign-off's timing of signoff-08, the worst port path runs from
 ``rmt_valid`` into an entry of the remote queue
 (``u_remote.entry[2][33]``), with +1.126 ns of setup slack at the slow
-corner. The top's worst path, +0.874 ns, lies inside the fit. The least hold
+corner. The top's worst path, +0.874 ns, lay inside the fit. In release 1.3
+(signoff-09) it is +0.836 ns, from a partition's ``cfg_ack`` into the top's
+read data register ``u_regs.reg_rdata[1]``, through the spare mux of the
+change. The least hold
 slack at an input is +0.103 ns at the fast corner, from ``scan_in[5]`` to the
 chain input of ``u_lane1``, and +0.109 ns on the register port, from
 ``reg_wdata[25]`` into the request register. At an output it is +0.163 ns,
@@ -432,11 +440,12 @@ islands stand. On the layouts of signoff-08:
    * - ``ttp_lane``, each partition
      - 26
      - 364
-     - 169.2 um
+     - 169.2 um, also after release 1.3's change
    * - ``ttp_top``, the column
      - 30
      - 420
-     - 176.9 um
+     - 176.9 um, and 316.7 um after release 1.3's change, which used two
+       islands
 
 ``make handoff`` lists them in ``ttp_lane_spares.csv`` and
 ``ttp_top_spares.csv``, in each level's folder under ``build/handoff``, and
@@ -483,6 +492,52 @@ The spares draw no switching power. No spare net toggled in the idle or the
 workload run of the final netlists (signoff-08), and all spare cells of both
 levels together take 0.2 uW at the typical corner (spares-01), which is
 leakage.
+
+Release 1.3: status bits by a metal-only change
+-----------------------------------------------
+
+Release 1.3 adds ``LANE_STATUS`` bit 6 ``deskew_clamped`` in every partition
+and ``STATUS`` bit 1 ``lane_flags`` in the top (interface specification,
+Status bits added in release 1.3). Nothing else changes in function. Both
+bits were made in the metal layers alone on release 1.2's routed layouts, by
+rewiring spare cells of the islands beside the register blocks (and one more
+island in the top). No cell was added, removed, resized or moved at either
+level.
+
+* Masks. The comparison of the merged top GDS with release 1.2's finds
+  changes on Via1, Metal2, Via2, Metal3, Via3 and Metal4 only, and none on
+  Metal1 or the layers below it, nor on Via4 and the layers above it. The hand-off
+  carries that report as ``ttp_top_layers_changed.txt``.
+* Partition. Its pins and abstract are unchanged: the abstract written from
+  the patched partition equals release 1.2's block by block, and the hand-off
+  carries release 1.2's file. The partition's timing views, GDS, netlist,
+  parasitics and spare list are new, since its internal wiring and the read
+  path of ``LANE_STATUS`` changed.
+* Top. Every view of ``ttp_top`` is new: GDS, netlist, Liberty of each
+  corner, abstract, parasitics, plain SDC and the spare list. The outline,
+  the pins and their order are those of release 1.2.
+
+A chip team that integrated release 1.2 therefore takes again the GDS and
+every timing view, and orders new masks from Via1 to Metal4. The used spare
+cells are marked in the spare lists, in a column ``used`` with the patch's
+connections.
+
+Repeating a metal-only change
+-----------------------------
+
+A change is a patch file of rows, each an instance, a pin and the net that the
+pin moves to, applied by ``make eco`` on each level's routed base, release 1.2 rebuilt
+(the specification's section on the metal-only change gives the steps). A
+further change adds its rows to the level's patch file, which then holds
+every change since release 1.2, and the stage routes all of its nets again
+with every other net held. The
+spare list of the hand-off gives each free spare cell, its kind and place, and
+the cells already used. We expect a change to take the island nearest to the
+logic that it patches, because a far spare register delays the clock leaf it
+joins (see Spare cells). A new net's name must begin with ``eco_``. After the
+stage, sign-off's equivalence check against the new RTL's synthesis and its
+``frozen`` comparison with the base, our GDS comparison and ``make
+check-spares`` show whether the change is right and metal-only.
 
 Supply and grid
 ---------------

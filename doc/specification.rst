@@ -1287,12 +1287,157 @@ them at least 0.16 ns of hold slack at the fast corner and 0.47 ns at the slow
 one. The flow also reads the SRAMs' data outputs with a slower edge, which
 costs about 15 ps on the partition's read paths.
 
+Metal-only change of release 1.3
+--------------------------------
+
+Release 1.3 adds two status bits, ``LANE_STATUS.deskew_clamped`` in the
+partition and ``STATUS.lane_flags`` in the top (interface specification,
+Status bits added in release 1.3), by a change of the metal layers alone on
+release 1.2's routed layouts. No cell is added, removed, resized or moved, and
+only the masks from Via1 to Metal4 change.
+
+The base of each level is release 1.2 itself. ``make layout`` builds it with
+the flow as before from release 1.2's RTL, which it unpacks once from the
+release commit (4af01b8) under ``build/rtl``, so the new RTL in ``rtl/``
+reaches the layout only through the change. The base DEFs equal those of
+signoff-08 byte for byte. ``make eco`` then takes each level's routed base
+and applies its patch. The new RTL is synthesized on its own as well
+(``build/LEVEL/resynth``), and sign-off's equivalence check proves each patched
+netlist equal to that synthesis.
+
+The patch
+~~~~~~~~~
+
+Each level's change is a file of rows, each naming an instance, a pin and the
+net that the pin moves to (``flow/eco/ttp_lane.patch`` and
+``flow/eco/ttp_top.patch``). A spare input leaves its tie, a spare output
+joins its net, and a design cell's input may move to a new net, whose name
+begins with ``eco_``. The stage applies any such file, so the next change
+needs only a new patch.
+
+We wrote both patches from the new RTL by hand. The changed logic was put on
+nets that the base netlist already has, found by simulating the candidate
+nets of the register block against the RTL's decodes, and mapped onto the
+island nearest to them. In the partition, ``_16210_`` is low for a ``DESKEW``
+write, ``_16211_`` is then low for a value above 192, ``_00730_`` is low for a
+``LANE_STATUS`` write, ``_07323_`` is the inverted write data bit 6,
+``_00729_`` decodes address 0x06 and ``_16079_`` is bit 6 of the other
+registers' read data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell (island ``regs``)
+     - Function
+     - Inputs
+     - Output
+   * - ``spare_regs_dfrbpq_0``
+     - The ``deskew_clamped`` register
+     - D, clock leaf ``clknet_leaf_5__00170_``, reset ``net3784``
+     - ``eco_deskew_clamped``
+   * - ``spare_regs_o21ai_0``
+     - Hold unless cleared
+     - ``_00730_``, ``_07323_``, the flag
+     - ``eco_deskew_clamped_hold_n``
+   * - ``spare_regs_mux2_0``
+     - OR: no clamping write
+     - ``_16210_`` (select and 1 input), ``_16211_``
+     - ``eco_deskew_clamped_set_n``
+   * - ``spare_regs_nand2_0``
+     - Next state
+     - set and hold terms
+     - ``eco_deskew_clamped_d``
+   * - ``spare_regs_a21oi_0``, ``spare_regs_inv_0``
+     - Read data bit 6
+     - ``_00729_`` and the flag, ``_16079_``
+     - ``eco_read_6`` into ``_32950_`` (A1)
+
+In the top, a NOR, an AOI used as a NOR and a NAND on each of two islands
+gather the eight flags (``regs`` takes flags 0, 1, 3 and 4, ``grid06`` flags
+2, 5, 6 and 7). The OAI of ``regs`` combines them with ``_01056_``, which
+decodes offset 0x002, an inverter and a NAND add the read strobe ``net1869``,
+and a second inverter and the mux, used as an OR, put the result into the D
+pin of ``u_regs.reg_rdata[1]`` beside the other sources of bit 1 (``_01222_``).
+
+The register is a spare register of the partition's ``regs`` island. Its
+clock pin joins ``clknet_leaf_5__00170_``, a leaf of the settings branch in
+which the RTL puts the status bits, with 7 sinks and so room for an eighth,
+driven from 65 um away. Its reset pin joins ``net3784``, a core reset net of
+the register block with 7 loads. The top's change needs no register.
+
+The stage
+~~~~~~~~~
+
+#. The patch's rows are applied to the connectivity of the base DEF, and the
+   changed nets lose their wiring. A net that the patch names but does not
+   hold in the base must be new (``eco_``), and every row is read back from
+   the router's database before routing.
+#. In a session of the router on that DEF, every other net becomes special
+   wiring made of its own shapes, so the router can neither move nor rip it
+   up. A spare output was left open in the base, so other nets may cover it.
+   Nets with Via1 or Metal2 within 0.2 um of such a pin are let go and
+   routed again, and listed (one in the partition, four in the top).
+#. The changed nets are routed on Metal2 to Metal4 only, the pins reached by
+   Via1. The stage stops on any routing violation or antenna violation of
+   the router's checks.
+#. The new routes are spliced into the base DEF, whose every other line
+   stays as it was, and the database read back from it goes through the
+   final report and GDS stages of the eco variant, then extraction, the
+   stage reports and the views, as the base does. The partition's new
+   abstract must equal the base's block by block, and the base's file stays
+   the one that the top and the hand-off take.
+
+Sign-off's ``frozen`` check compares each level with its base DEF. It keeps
+the ports, the placement, the base layers, the pins, their order, the outline
+and the clock tree, and lets only the partition's spare register join the
+tree. The check holds the layers that its ``layers`` list names unchanged, so
+the configurations list Via4 and every layer above it. A first run that listed
+Via1 to Metal4 there failed each of them with the patch's changes. Our own
+``make check-gds-compare`` compares the top's merged GDS with release 1.2's
+on every layer of the kit's layer table. It fails on any difference in Metal1
+or below, and on Via4 and above, and lists the area of change on each other
+layer. ``make check-gds-compare-bad`` gives it a copy with one inverter moved
+0.48 um, which it must refuse on Metal1 and the device layers, and a missing
+file.
+
+The results on release 1.3's layouts (eco-01, signoff-09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ttp_lane``
+     - ``ttp_top``
+   * - Spare cells used
+     - 6 of 364, one island
+     - 11 of 420, two islands
+   * - Cells added, removed, resized, moved
+     - 0
+     - 0
+   * - Nets routed again, new ones included
+     - 18 (1 let go over a spare output)
+     - 32 (4 let go)
+   * - Layers changed in the merged top GDS
+     - Via1, Metal2, Via2, Metal3, Via3, Metal4
+     - As the partition
+   * - Worst setup / hold slack through the patch's nets
+     - +2.139 / +0.152 ns
+     - +0.835 / +0.493 ns
+   * - Farthest register or gate from a complete island
+     - 169.2 um, as before
+     - 316.7 um (176.9 um before), 648 cells beyond 200 um
+
+The four spare registers reach the clock at 1.955 to 2.003 ns at the slow
+corner, inside the spread of the other sinks, so the ``core_clk`` skew over
+all levels stays 0.234 ns. Their leaf buffer stands 65 um from the island,
+where the spares-01 case above took a leaf 370 um away.
+
 Targets
 -------
 
-Figures in the last column come from run signoff-08 (layouts of commit
-75c9270, RTL of 19140ab), where both levels passed sign-off and every own
-check, unless another run is named.
+Figures in the last column come from run signoff-09 (release 1.3's layouts,
+release 1.2's changed in metal only, commit 83c9ed0), where both levels passed
+sign-off and every own check, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -1306,9 +1451,10 @@ check, unless another run is named.
      - 133 MHz, 250 ps setup and 50 ps hold uncertainty, insertion 5.1 ns,
        skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
-     - Setup +0.761 ns in the partition and +0.874 ns in the top, hold
-       +0.072 and +0.086 ns. Flat over the hierarchy +0.759 and +0.071 ns.
-       Insertion 2.030 ns, skew 0.234 ns
+     - Setup +0.761 ns in the partition and +0.836 ns in the top, hold
+       +0.072 and +0.090 ns. Flat over the hierarchy +0.759 and +0.071 ns.
+       Insertion 2.031 ns, skew 0.234 ns, with the partition's spare
+       register on the tree
      - Sign-off timing and clocks, flat timing and the insertion and skew
        script over all levels
    * - ``lane_clk0`` to ``lane_clk3``
@@ -1342,8 +1488,8 @@ check, unless another run is named.
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 11.8%, 11.5% and 11.5% at the slow, typical and fast corners (8.573
-       of 74.545 mW typical)
+     - 11.8%, 11.5% and 11.5% at the slow, typical and fast corners (8.574
+       of 74.547 mW typical)
      - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls
@@ -1387,7 +1533,9 @@ check, unless another run is named.
        island, spares fixed, tied and apart from the design
      - Not planned
      - 26 islands in the partition and 30 in the top's column. Farthest
-       register or gate 169.2 and 176.9 um
+       register or gate 169.2 and 176.9 um before the change. After it,
+       169.2 um in the partition, and 316.7 um in the top, with 648 cells
+       beyond 200 um around the two used islands
      - Spare cell check
    * - Flow timing against sign-off
      - Worst setup and hold slack of each level within 50 ps of sign-off's
@@ -1396,6 +1544,14 @@ check, unless another run is named.
      - Worst slack within 3.3 ps of sign-off's in the partition and 6.7 ps
        in the top
      - Timing agreement check (``make corr``)
+   * - Metal-only change of release 1.3
+     - No cell added, removed, resized or moved, masks from Via1 to Metal4
+       at most, base layers, placement, pins and outline unchanged
+     - Not planned
+     - 0 cells changed at both levels. Via1, Metal2, Via2, Metal3, Via3 and
+       Metal4 changed in the merged GDS
+     - Sign-off's frozen and equiv, GDS comparison (``make
+       check-gds-compare``)
 
 ``ttp_lane`` and ``ttp_top`` each have a sign-off configuration. The top's
 testbench tests the partitions where they stand. Our own scripts measure what
@@ -1403,8 +1559,8 @@ sign-off does not judge: flat timing across the hierarchy (which covers
 ``adv_ready`` and ``adv_step``), insertion and skew over all levels, the Gray
 bus spread, the idle power ratio, scan shift through every chain, unknown
 outputs after reset, TopMetal2 spacing, antennas in the top's merged GDS, the
-floorplan and scan targets, the spare islands and the agreement of the flow's
-timing with sign-off's. No constraint sets a clock-pin slew, so sign-off's
+floorplan and scan targets, the spare islands, the agreement of the flow's
+timing with sign-off's and the layers that the metal-only change touched. No constraint sets a clock-pin slew, so sign-off's
 clocks check holds it to 150 ps at the typical corner, and we wrote no script
 for it. It measured 88 ps in the partition and 91 ps in the top.
 

@@ -11,11 +11,11 @@ ttp_lane,exceptions,13
 ttp_lane,hold_slack_ns,0.072456
 ttp_lane,max_delays_ns,6
 ttp_lane,period_ns,7.518
-ttp_lane,power_mw,19.5871
-ttp_lane,setup_slack_ns,0.761021
-ttp_lane,synth_cells,18924
-ttp_lane,timed_endpoints,9572
-ttp_lane,wire_length_um,1.0559e+06
+ttp_lane,power_mw,19.5873
+ttp_lane,setup_slack_ns,0.761025
+ttp_lane,synth_cells,18928
+ttp_lane,timed_endpoints,9575
+ttp_lane,wire_length_um,1.05637e+06
 ttp_top,bench_dropped_samples,0
 ttp_top,bench_fit_cycles,75
 ttp_top,bench_lane_latency_cycles,9
@@ -25,10 +25,10 @@ ttp_top,core_area_um2,5.5892e+06
 ttp_top,die_area_um2,5.62963e+06
 ttp_top,excepted_endpoints,0
 ttp_top,exceptions,5
-ttp_top,hold_slack_ns,0.086496
+ttp_top,hold_slack_ns,0.089816
 ttp_top,period_ns,7.518
-ttp_top,power_mw,95.2225
-ttp_top,setup_slack_ns,0.874346
-ttp_top,synth_cells,20663
+ttp_top,power_mw,95.2247
+ttp_top,setup_slack_ns,0.835608
+ttp_top,synth_cells,20606
 ttp_top,timed_endpoints,15824
-ttp_top,wire_length_um,1.55044e+06
+ttp_top,wire_length_um,1.55198e+06
