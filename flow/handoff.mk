@@ -151,8 +151,7 @@ $(HANDOFF)/stamps/collect-%: FORCE
 # The netlist is the one written from the final database, without the physical-only cells. The spare list
 # gives each spare cell's kind, master, place and island, for metal-only changes.
 handoff_spares = scripts/check_spares.py list $(if $(filter lane,$(1)),partition $(SPARE_DEF_lane) $(LANE_LEFS),\
-  top $(SPARE_DEF_top) $(TOP_LEFS)) $(call spare_patch,$(1)) $(if $(call spare_patch,$(1)),--base build/$(1)/final/ttp_$(1).def) \
-  --out $(2)
+  top $(SPARE_DEF_top) $(TOP_LEFS)) $(call spare_patch,$(1)) --out $(2)
 
 $(HANDOFF)/%/MANIFEST.txt: $(HANDOFF)/stamps/collect-%
 	rm -rf $(@D)
@@ -167,5 +166,5 @@ $(HANDOFF)/%/MANIFEST.txt: $(HANDOFF)/stamps/collect-%
 	  --note "The SPEF files are sign-off's extraction of the final layout, one for each corner." \
 	  --note "The SDC files are plain, one for each mode and corner, with the clock arrivals of that corner." \
 	  --note "The spare list gives every spare cell's kind, master, lower left corner (um), orientation and island, and the patch's connections of each used one." \
-	  $(if $(filter top,$*),--note "ttp_top_layers_changed.txt compares the merged GDS with release 1.2's, layer by layer: only the masks it lists changed.")
+	  $(if $(filter top,$*),--note "ttp_top_layers_changed.txt compares the merged GDS with release 1.2's layer by layer: only the masks it lists changed.")
 	cat $@
