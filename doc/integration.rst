@@ -469,6 +469,10 @@ the manifest gives their sizes and hashes. Each row is one cell:
      - As in the DEF
    * - ``island``
      - The island's label, as it stands in the name after ``spare_``
+   * - ``used``
+     - Empty for a free cell. For a cell that a metal-only change used, its
+       connections as the patch gives them, such as
+       ``CLK=clknet_leaf_5__00170_;RESET_B=net3784;D=eco_deskew_clamped_d;Q=eco_deskew_clamped``
 
 The partition's list is in the partition's coordinates. The partition is
 hardened once, so a change inside it is made once in ``ttp_lane`` and shows
