@@ -7,7 +7,7 @@ SRAMs, and the top's own logic. It runs on the core clock and four recovered
 lane clocks, and has one supply pair. Its RTL is that of commit e7bef85, which
 adds two status bits to that of commit 19140ab.
 
-Release 1.3 (commit 83c9ed0) is release 1.2 changed in the metal layers alone
+Release 1.3 (commit d991c4e) is release 1.2 changed in the metal layers alone
 (see Release 1.3 below). Its layouts passed sign-off at both levels in run
 signoff-09 and were rebuilt and handed off from a clean clone in run
 release-1.3, whose manifests list the files as delivered. The change keeps
