@@ -726,9 +726,9 @@ Status bits added in release 1.3
   eight flags as they are set and as they are cleared by a write of 1 to
   ``LANE_FLAGS``; a write to ``STATUS`` changes nothing.
 
-Both bits were added by a change in the metal layers alone, on release
-1.2's layouts: the specification's section on the change by spare cells
-says how they are built.
+Both bits were added by a change of the metal layers alone on release 1.2's
+layouts, which the design specification describes in its section Metal-only
+change of release 1.3.
 
 Where requests meet
 -------------------
