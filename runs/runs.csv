@@ -56,3 +56,5 @@ eco-01,2026-12-25,a602491,ttp_top,metal-only change on release 1.2's routed layo
 ci-06,2026-12-25,c482717,ttp_lane,CI gate from a clean clone on the new RTL and bench (8 of 8 in 415 s on 4 threads),,,,,,,
 signoff-09,2026-12-25,83c9ed0,ttp_lane,sign-off with --record and every own check (metal-only change; frozen against release 1.2),0.761,0.000,0.072,,0,319431,22504
 signoff-09,2026-12-25,83c9ed0,ttp_top,sign-off with --record and every own check (metal-only change; frozen against release 1.2),0.836,0.000,0.090,,0,398894,25656
+release-1.3,2026-12-25,d991c4e,ttp_lane,release from a clean clone (make signoff; signoff --release; make handoff),0.761,0.000,0.072,,0,319431,22504
+release-1.3,2026-12-25,d991c4e,ttp_top,release from a clean clone (make signoff; signoff --release; make handoff),0.836,0.000,0.090,,0,398894,25656
