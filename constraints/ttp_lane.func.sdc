@@ -1,7 +1,9 @@
 # Lane partition, functional mode
 
-# Clocks
-create_clock -name core_clk -period 7.518 [get_ports core_clk]
+# Clocks. The core period is that of the 133 MHz grade, 7.518 ns, unless the run sets CORE_PERIOD_NS
+# (6.25 for the 160 MHz grade); the lane clocks stay at 125 MHz in both grades.
+if {[info exists ::env(CORE_PERIOD_NS)]} {set core_period $::env(CORE_PERIOD_NS)} else {set core_period 7.518}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name lane_clk -period 8.0 [get_ports lane_clk]
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -43,13 +45,15 @@ set_input_delay {*}$core -max 2.5 $boundary_in
 set_output_delay {*}$core -min 0.0 $boundary_out
 set_output_delay {*}$core -max 2.5 $boundary_out
 
-# Common step and the synchronized core reset are not registered at the partition's end. Of the 7.27 ns
-# after the uncertainty, 4.0 ns stay inside, where the step runs about 1.8 mm to the SRAM's read port and
-# the reset fans out to every core register, and 3.27 ns go to the top's wire and step decision.
+# Common step and the synchronized core reset are not registered at the partition's end. At 7.518 ns, of
+# the 7.27 ns after the uncertainty, 4.0 ns stay inside, where the step runs about 1.8 mm to the SRAM's
+# read port and the reset fans out to every core register, and 3.27 ns go to the top's wire and step
+# decision. The 160 MHz grade splits its 6.0 ns again (STEP_BUDGET_NS, the top's share).
+if {[info exists ::env(STEP_BUDGET_NS)]} {set step_budget $::env(STEP_BUDGET_NS)} else {set step_budget 3.268}
 set_output_delay {*}$core -min 0.0 [get_ports adv_ready]
-set_output_delay {*}$core -max 3.268 [get_ports adv_ready]
+set_output_delay {*}$core -max $step_budget [get_ports adv_ready]
 set_input_delay {*}$core -min 0.0 [get_ports {adv_step core_rst_n}]
-set_input_delay {*}$core -max 3.268 [get_ports {adv_step core_rst_n}]
+set_input_delay {*}$core -max $step_budget [get_ports {adv_step core_rst_n}]
 
 # Scan and test ports
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en test_mode scan_in[0] scan_in[1]}]

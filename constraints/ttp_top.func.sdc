@@ -1,7 +1,10 @@
 # Top, functional mode
 
-# Clocks
-create_clock -name core_clk -period 7.518 [get_ports core_clk]
+# Clocks. The core period is that of the 133 MHz grade, 7.518 ns, unless the run sets CORE_PERIOD_NS
+# (6.25 for the 160 MHz grade); the lane clocks and the port budgets stay as they are in both grades, since
+# the logic outside the block does not speed up.
+if {[info exists ::env(CORE_PERIOD_NS)]} {set core_period $::env(CORE_PERIOD_NS)} else {set core_period 7.518}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 foreach lane {0 1 2 3} {
   create_clock -name lane_clk$lane -period 8.0 [get_ports lane_clk$lane]
 }

@@ -1,19 +1,10 @@
 include = "signoff/ttp_lane.limits.toml"
 design = "designs/ttp_lane.json"
 
-# Release 1.3 is release 1.2's layout changed in the metal layers alone by a patch of spare cells
-# (flow/eco/ttp_lane.patch), so equivalence takes the synthesis of the new RTL.
 [files]
-synth = "build/lane/resynth/ttp_lane.v"
-def = "build/lane/eco/ttp_lane.def"
-gds = "build/lane/eco/ttp_lane.gds"
-
-[frozen]
-start = "build/lane/final/ttp_lane.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_regs_dfrbpq_0"]
-reason = "The patch changes wires and vias from Via1 to Metal4 only, so the layers above are held. The spare register of the register block's island joins a leaf of the settings branch as the deskew_clamped flag, so it is the one new sink of the clock tree."
+synth = "build/lane/synth/ttp_lane.v"
+def = "build/lane/final/ttp_lane.def"
+gds = "build/lane/final/ttp_lane.gds"
 
 [[mode]]
 name = "func"
