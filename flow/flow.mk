@@ -21,15 +21,8 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 SRAM_CORNER_typ = typ_1p20V_25C
 corner_libs = $(CELL_LIB_$(1)) $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_$(SRAM_CORNER_$(1)).lib)
 
-# The base layout is release 1.2's, so it is built from that release's RTL, unpacked once under
-# build/rtl from the release commit. The RTL in rtl/ reaches the layout only through the metal-only
-# patch (flow/eco.mk). RTL_COMMIT=rev takes another commit's RTL, and RTL_DIR=folder any folder's.
-RTL_COMMIT ?= 4af01b8
-ifndef RTL_DIR
-RTL_TREE := $(shell git rev-parse --short $(RTL_COMMIT):rtl 2>/dev/null)
-RTL_DIR := build/rtl/$(if $(RTL_TREE),$(RTL_TREE),missing-$(RTL_COMMIT))
-$(if $(RTL_TREE),$(shell test -d $(RTL_DIR) || (mkdir -p $(RTL_DIR) && git archive $(RTL_TREE) | tar -x -C $(RTL_DIR))))
-endif
+# The layout is built from the RTL in rtl/; RTL_DIR=folder takes another folder's.
+RTL_DIR ?= rtl
 WRAPPERS = $(addprefix $(RTL_DIR)/,ttp_clock_gate.sv ttp_sync.sv ttp_reset_sync.sv \
   ttp_sram_2p256x32.sv ttp_sram_1p256x32.sv ttp_sram_1p256x64.sv)
 # LAGS=n overrides the lane's correlator lags for a trial synthesis; the layout takes the RTL's own value.
@@ -57,8 +50,8 @@ TOP_ECO = build/top/results/ihp-sg13g2/ttp_top/eco
 # Synthesis of the partition
 synth-lane: build/lane/synth/ttp_lane.v
 
-build/lane/stamps/synth: FORCE
-	$(STAMP) $@ --text "LAGS=$(LAGS)" $(LANE_RTL) constraints/ttp_lane.func.sdc tools/synth.tcl tools/flow.mk
+build/lane/stamps/synth: build/lane/grade.sdc FORCE
+	$(STAMP) $@ --text "LAGS=$(LAGS)" $(LANE_RTL) build/lane/grade.sdc tools/synth.tcl tools/flow.mk
 
 build/lane/synth/ttp_lane.v: export DESIGN_NAME = ttp_lane
 build/lane/synth/ttp_lane.v: export SYNTH_NETLIST = build/lane/synth/ttp_lane.v
@@ -66,7 +59,7 @@ build/lane/synth/ttp_lane.v: export SYNTH_REPORTS = build/lane/synth
 build/lane/synth/ttp_lane.v: export SYNTH_LIBS = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 build/lane/synth/ttp_lane.v: export SYNTH_LEFS = $(TECH_LEFS) $(SRAM_LEFS)
 build/lane/synth/ttp_lane.v: export SYNTH_RTL = $(LANE_RTL)
-build/lane/synth/ttp_lane.v: export SYNTH_SDC = constraints/ttp_lane.func.sdc
+build/lane/synth/ttp_lane.v: export SYNTH_SDC = build/lane/grade.sdc
 build/lane/synth/ttp_lane.v: export SYNTH_PARAMETERS = $(if $(LAGS),LAGS=$(LAGS))
 build/lane/synth/ttp_lane.v: export SYNTH_BLACKBOXES =
 build/lane/synth/ttp_lane.v: build/lane/stamps/synth
@@ -78,8 +71,8 @@ build/lane/synth/ttp_lane.v: build/lane/stamps/synth
 # Synthesis of the top, with the partition as a black box timed by its slow view
 synth-top: build/top/synth/ttp_top.v
 
-build/top/stamps/synth: build/lane/views/ttp_lane_slow.lib FORCE
-	$(STAMP) $@ $(TOP_RTL) constraints/ttp_top.func.sdc tools/synth.tcl tools/flow.mk build/lane/views/ttp_lane_slow.lib
+build/top/stamps/synth: build/lane/views/ttp_lane_slow.lib build/top/grade.sdc FORCE
+	$(STAMP) $@ $(TOP_RTL) build/top/grade.sdc tools/synth.tcl tools/flow.mk build/lane/views/ttp_lane_slow.lib
 
 build/top/synth/ttp_top.v: export DESIGN_NAME = ttp_top
 build/top/synth/ttp_top.v: export SYNTH_NETLIST = build/top/synth/ttp_top.v
@@ -87,7 +80,7 @@ build/top/synth/ttp_top.v: export SYNTH_REPORTS = build/top/synth
 build/top/synth/ttp_top.v: export SYNTH_LIBS = $(CELL_SLOW_LIB) build/lane/views/ttp_lane_slow.lib
 build/top/synth/ttp_top.v: export SYNTH_LEFS = $(TECH_LEFS) build/lane/views/ttp_lane.lef
 build/top/synth/ttp_top.v: export SYNTH_RTL = $(TOP_RTL)
-build/top/synth/ttp_top.v: export SYNTH_SDC = constraints/ttp_top.func.sdc
+build/top/synth/ttp_top.v: export SYNTH_SDC = build/top/grade.sdc
 build/top/synth/ttp_top.v: export SYNTH_PARAMETERS =
 build/top/synth/ttp_top.v: export SYNTH_BLACKBOXES = ttp_lane
 build/top/synth/ttp_top.v: build/top/stamps/synth
@@ -113,9 +106,23 @@ FLOW_SDC_MORE_lane = foreach {from to} {lane_clk core_clk core_clk lane_clk} {se
 FLOW_SDC_MORE_top = foreach lane {0 1 2 3} {set_input_delay -clock lane_clk$$lane -min 0.0 [get_ports lane_data$$lane*]}; \
   set_max_transition 1.0 [current_design]
 
-build/%/flow.sdc: FORCE
+# The layout is built at the 160 MHz grade's core period, and both grades sign off the same layout. Its
+# constraints are the functional ones with the period, and in the partition the split of the step and
+# reset paths with the top, set ahead of them (grade.sdc); synthesis and the flow's reports take them too.
+LAYOUT_CORE_PERIOD_NS = 6.25
+LANE_STEP_BUDGET_NS = 2.7
+GRADE_SDC_lane = set ::env(CORE_PERIOD_NS) $(LAYOUT_CORE_PERIOD_NS); set ::env(STEP_BUDGET_NS) $(LANE_STEP_BUDGET_NS)
+GRADE_SDC_top = set ::env(CORE_PERIOD_NS) $(LAYOUT_CORE_PERIOD_NS)
+
+build/%/grade.sdc: FORCE
 	mkdir -p $(@D)
-	{ sed '/set_case_analysis.*scan_en/d' constraints/ttp_$*.func.sdc; \
+	{ echo '# Functional constraints at the grade of the layout, written by flow/flow.mk'; echo '$(GRADE_SDC_$*)'; \
+	  cat constraints/ttp_$*.func.sdc; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/%/flow.sdc: build/%/grade.sdc FORCE
+	mkdir -p $(@D)
+	{ sed '/set_case_analysis.*scan_en/d' build/$*/grade.sdc; \
 	  echo 'set_false_path -from [get_ports scan_en]'; echo '$(FLOW_SDC_MORE_$*)'; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -135,7 +142,7 @@ corner_spefs = LEFS="$(3)" DEF=$(2)/6_final.def RCX_RULES=$(PLATFORM_DIR)/rcx_pa
 # Timing of a saved stage at one corner: LEVEL, STAGE (the database's stem), CORNER, PARASITICS (CORNER
 # in a file name stands for the corner), CLOCKS
 report_stage = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/base/$(2).odb \
-  SDC=constraints/ttp_$(1).func.sdc LIBS="$(call $(1)_libs,$(3))" CORNER=$(3) PARASITICS=$(subst CORNER,$(3),$(4)) CLOCKS=$(5) \
+  SDC=build/$(1)/grade.sdc LIBS="$(call $(1)_libs,$(3))" CORNER=$(3) PARASITICS=$(subst CORNER,$(3),$(4)) CLOCKS=$(5) \
   REPORT=build/$(1)/timing/$(2)_$(3).rpt $(PNR_RUN) flow/scripts/report_timing.tcl > build/$(1)/timing/$(2)_$(3).log 2>&1 \
   || (tail -20 build/$(1)/timing/$(2)_$(3).log; false)
 lane_libs = $(call corner_libs,$(1))
@@ -324,7 +331,7 @@ TOP_OWN_VIEWS = $(addprefix build/top/views/ttp_top_,slow.lib fast.lib typ.lib)
 
 views-top: build/top/views/ttp_top.lef $(TOP_OWN_VIEWS)
 
-build/top/views/ttp_top.sdc: constraints/ttp_top.func.sdc
+build/top/views/ttp_top.sdc: build/top/grade.sdc
 	mkdir -p $(@D)
 	sed '/set_driving_cell/d' $< > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -343,7 +350,7 @@ build/top/views/ttp_top_%.lib: build/top/stamps/views
 build/top/views/ttp_top.lef: build/top/views/ttp_top_slow.lib
 
 # Both levels to GDS, with the partition's views, then the metal-only change of each
-layout: gds-lane views-lane gds-top eco
+layout: gds-lane views-lane gds-top
 
 # Pictures of the routed partition and top, drawn by OpenROAD from their DEF
 PICTURE_LEFS = $(TECH_LEFS) $(SRAM_LEFS)

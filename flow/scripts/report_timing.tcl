@@ -108,3 +108,43 @@ set report [open $::env(REPORT) a]
 puts $report "\nTiming setup warnings (none listed if clean):"
 close $report
 check_setup -verbose >> $::env(REPORT)
+
+# Worst setup paths by class: every endpoint under 0.5 ns of setup slack, grouped by the unit that
+# launches and the unit that captures (the first level of the hierarchy; an SRAM by its wrapper, a port by
+# its name without the bit), with the count and the worst slack of each class.
+proc ::path_unit {pin} {
+  if {[$pin is_top_level_port]} {
+    regsub {\[[0-9]+\]$} [get_full_name $pin] {} name
+    return "port $name"
+  }
+  set name [get_full_name [$pin instance]]
+  set parts [split $name .]
+  if {[llength $parts] == 1} {
+    regsub {(\[[0-9]+\])?\$.*$} $name {} name
+    regsub {\[[0-9]+\]$} $name {} name
+    return "top $name"
+  }
+  if {[lindex $parts end] eq "u_macro"} {
+    return "[join [lrange $parts 0 end-1] .] (SRAM)"
+  }
+  return [lindex $parts 0]
+}
+set classes [dict create]
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.5] {
+  set slack [sta::time_sta_ui [$end slack]]
+  set key "[::path_unit [$end startpoint]] -> [::path_unit [$end endpoint]]"
+  if {![dict exists $classes $key] || $slack < [lindex [dict get $classes $key] 0]} {
+    set example "[get_full_name [$end startpoint]] -> [get_full_name [$end endpoint]]"
+    set count [expr {[dict exists $classes $key] ? [lindex [dict get $classes $key] 1] : 0}]
+    dict set classes $key [list $slack $count $example]
+  }
+  dict set classes $key [lreplace [dict get $classes $key] 1 1 [expr {[lindex [dict get $classes $key] 1] + 1}]]
+}
+set report [open $::env(REPORT) a]
+puts $report "\nSetup paths under 0.5 ns of slack by class (launching unit -> capturing unit):"
+puts $report [format "%8s %6s  %s" "worst ns" count class]
+foreach item [lsort -real -index 1 [lmap {key value} $classes {list $key [lindex $value 0] [lindex $value 1] [lindex $value 2]}]] {
+  lassign $item key slack count example
+  puts $report [format "%8.3f %6d  %s\n                  e.g. %s" $slack $count $key $example]
+}
+close $report
