@@ -180,9 +180,9 @@ module ttp_lane #(
   ttp_lane_buffer u_buffer (
     .clk           (core_clk),
     .word_clk      (word_clk),
-    .word_open     (word_gate_en),
     .status_clk    (settings_clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .write_gray    (write_gray),
     .drop_gray     (drop_gray),
     .write_live    (write_live),
@@ -218,6 +218,7 @@ module ttp_lane #(
     .LAGS (LAGS)
   ) u_regs (
     .clk                  (core_clk),
+    .test_enable          (scan_en),
     .access_clk           (access_clk),
     .settings_clk         (settings_clk),
     .rst_n                (core_rst_n),
@@ -367,6 +368,7 @@ module ttp_lane #(
   ) u_correlator (
     .clk             (gated_clk),
     .rst_n           (core_rst_n),
+    .test_enable     (scan_en),
     .enable          (correlate),
     .predict         (predict),
     .template_length (template_length),
@@ -405,6 +407,7 @@ module ttp_lane #(
   ) u_history_update (
     .clk                  (gated_clk),
     .rst_n                (core_rst_n),
+    .test_enable          (scan_en),
     .window_last          (window_last),
     .window_end           (window_end),
     .frame_done           (frame_done),

@@ -5,14 +5,16 @@
 // register two cycles later. A lane that is not a member keeps its read
 // pointer DESKEW words behind the write pointer with its read port disabled.
 // Only the frame mark of each word is needed while the correlator is stopped,
-// so the sample bits are loaded on a clock of their own. The lost-word count
-// runs on the settings branch's clock, opened by drop_event.
+// so the sample bits are loaded on a clock of their own. The word register
+// takes the read data with no logic in front of it: each half has a clock gate
+// that opens for the load alone. The lost-word count runs on the settings
+// branch's clock, opened by drop_event.
 module ttp_lane_buffer (
   input  logic        clk,
   input  logic        word_clk,
-  input  logic        word_open,
   input  logic        status_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
 
   // from the lane clock
   input  logic [8:0]  write_gray,
@@ -62,6 +64,8 @@ module ttp_lane_buffer (
   logic       empty;
   logic       step_d1;
   logic       step_d2;
+  logic       mark_clk;
+  logic       sample_clk;
   logic [3:0] drop_bin;
   logic [3:0] drop_seen;
   logic [3:0] drop_now;
@@ -182,18 +186,28 @@ module ttp_lane_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_d1) begin
-      word[24] <= read_data[24];
-    end
+  // The buffer's read data arrives late in the cycle at 6.25 ns, so the word's
+  // clocks open for the load instead of a multiplexer in front of its D pins.
+  ttp_clock_gate u_mark_gate (
+    .clk         (clk),
+    .enable      (step_d1),
+    .test_enable (test_enable),
+    .gated_clk   (mark_clk)
+  );
+
+  ttp_clock_gate u_sample_gate (
+    .clk         (word_clk),
+    .enable      (step_d1),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge mark_clk) begin
+    word[24] <= read_data[24];
   end
 
-  // The samples are held at zero in front of the registers while their clock
-  // is closed, so the reads while stopped do not toggle their inputs.
-  always_ff @(posedge word_clk) begin
-    if (step_d1) begin
-      word[23:0] <= read_data[23:0] & {24{word_open}};
-    end
+  always_ff @(posedge sample_clk) begin
+    word[23:0] <= read_data[23:0];
   end
 
   assign word_valid = step_d2;

@@ -9,6 +9,7 @@ module ttp_lane_correlator #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   // lane state and settings
   input  logic                  enable,
@@ -78,7 +79,12 @@ module ttp_lane_correlator #(
   logic [LAGS:0][11:0]   sample;
   logic signed [15:0] coef_a;
   logic signed [15:0] coef_b;
-  logic signed [15:0] prev_high;
+  logic signed [15:0] template_low;
+  logic signed [15:0] template_high;
+  logic signed [15:0] high_before;
+  logic               operand_odd;
+  logic               operand_first;
+  logic               consume_clk;
   logic               s2_valid;
   logic               s2_first;
   logic               s2_last;
@@ -218,16 +224,29 @@ module ttp_lane_correlator #(
       for (int i = 0; i <= LAGS; i++) begin
         sample[i] <= frame_shifted ? line_next[i+1] : line_next[i];
       end
-      if (frame_odd) begin
-        coef_a <= s1_first ? 16'sd0 : prev_high;
-        coef_b <= template_data[15:0];
-      end else begin
-        coef_a <= template_data[15:0];
-        coef_b <= template_data[31:16];
-      end
-      prev_high <= template_data[31:16];
     end
   end
+
+  // The template word arrives late in the cycle at 6.25 ns, so it goes straight
+  // into registers on a clock that opens for each consumed word, and the
+  // coefficient selection follows them.
+  ttp_clock_gate u_consume_gate (
+    .clk         (clk),
+    .enable      (s1_consume),
+    .test_enable (test_enable),
+    .gated_clk   (consume_clk)
+  );
+
+  always_ff @(posedge consume_clk) begin
+    template_low  <= template_data[15:0];
+    template_high <= template_data[31:16];
+    high_before   <= template_high;
+    operand_odd   <= frame_odd;
+    operand_first <= s1_first;
+  end
+
+  assign coef_a = operand_odd ? (operand_first ? 16'sd0 : high_before) : template_low;
+  assign coef_b = operand_odd ? template_low : template_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

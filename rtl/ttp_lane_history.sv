@@ -9,6 +9,7 @@ module ttp_lane_history #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
 
   // from the correlator and peak search
   input  logic                  window_last,
@@ -71,6 +72,7 @@ module ttp_lane_history #(
 
   logic               span;
   logic               old_ready;
+  logic               old_clk;
   logic [59:0]        old_record;
   logic [8:0]         frame_count;
   logic [8:0]         frame_average;
@@ -179,10 +181,17 @@ module ttp_lane_history #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (old_ready) begin
-      old_record <= history_rdata;
-    end
+  // The record arrives late in the cycle at 6.25 ns, so its register has a
+  // clock that opens for the load instead of a multiplexer in front of it.
+  ttp_clock_gate u_old_gate (
+    .clk         (clk),
+    .enable      (old_ready),
+    .test_enable (test_enable),
+    .gated_clk   (old_clk)
+  );
+
+  always_ff @(posedge old_clk) begin
+    old_record <= history_rdata;
   end
 
   // step 1: centre

@@ -5,13 +5,16 @@
 // request is ignored for two cycles after each acknowledge, since it may still
 // be high there through the registers on both sides. A rise of run or of
 // membership restarts the average. The request fields and the read data sit on
-// an access branch that runs only in the cycles of an access. The settings, the
+// an access branch that runs only in the cycles of an access. A template or
+// history read lands in a register of its own first, on a clock that opens for
+// that load, and answers a cycle later. The settings, the
 // averaging state and the status sit on a settings branch that runs only on a
 // register write, a restart, a frame-end commit or a status event.
 module ttp_lane_regs #(
   parameter int LAGS = 4
 ) (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        access_clk,
   input  logic        settings_clk,
   input  logic        rst_n,
@@ -110,6 +113,12 @@ module ttp_lane_regs #(
   op_t         op;
   logic        fetch_template;
   logic        fetch_history;
+  logic        deliver_template;
+  logic        deliver_history;
+  logic        template_fetch_clk;
+  logic        history_fetch_clk;
+  logic [31:0] template_hold;
+  logic [31:0] history_low;
   logic        take;
   logic        is_template;
   logic        is_history_read;
@@ -163,7 +172,8 @@ module ttp_lane_regs #(
   end
 
   // decode
-  assign take            = req & (op == OP_NONE) & ~fetch_template & ~fetch_history & ~cfg_ack & ~ack_d1 & ~ack_d2;
+  assign take            = req & (op == OP_NONE) & ~fetch_template & ~fetch_history & ~deliver_template
+                         & ~deliver_history & ~cfg_ack & ~ack_d1 & ~ack_d2;
   assign is_template     = ~addr[8];
   assign is_history_read = addr[8] & (addr[7:0] == HIST_DATA_LO) & ~write;
   assign reg_access      = take & addr[8] & ~is_history_read;
@@ -215,31 +225,35 @@ module ttp_lane_regs #(
     if (template_go && (op == OP_TEMPLATE_WRITE)) begin
       respond = 1'b1;
     end
-    if (fetch_template) begin
+    if (deliver_template) begin
       respond  = 1'b1;
-      response = template_rdata;
+      response = template_hold;
     end
-    if (fetch_history) begin
+    if (deliver_history) begin
       respond  = 1'b1;
-      response = history_rdata[31:0];
+      response = history_low;
     end
   end
 
   // access sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      op             <= OP_NONE;
-      fetch_template <= 1'b0;
-      fetch_history  <= 1'b0;
-      cfg_ack        <= 1'b0;
-      ack_d1         <= 1'b0;
-      ack_d2         <= 1'b0;
+      op               <= OP_NONE;
+      fetch_template   <= 1'b0;
+      fetch_history    <= 1'b0;
+      deliver_template <= 1'b0;
+      deliver_history  <= 1'b0;
+      cfg_ack          <= 1'b0;
+      ack_d1           <= 1'b0;
+      ack_d2           <= 1'b0;
     end else begin
-      ack_d1         <= cfg_ack;
-      ack_d2         <= ack_d1;
-      cfg_ack        <= respond;
-      fetch_template <= 1'b0;
-      fetch_history  <= 1'b0;
+      ack_d1           <= cfg_ack;
+      ack_d2           <= ack_d1;
+      cfg_ack          <= respond;
+      fetch_template   <= 1'b0;
+      fetch_history    <= 1'b0;
+      deliver_template <= fetch_template;
+      deliver_history  <= fetch_history;
       if (take) begin
         if (is_template) begin
           if (!(write && run)) begin
@@ -262,15 +276,40 @@ module ttp_lane_regs #(
 
   always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_rdata    <= '0;
+      cfg_rdata <= '0;
+    end else if (respond) begin
+      cfg_rdata <= response;
+    end
+  end
+
+  // SRAM read data, straight from the macros' outputs
+  ttp_clock_gate u_template_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_template),
+    .test_enable (test_enable),
+    .gated_clk   (template_fetch_clk)
+  );
+
+  ttp_clock_gate u_history_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_history),
+    .test_enable (test_enable),
+    .gated_clk   (history_fetch_clk)
+  );
+
+  always_ff @(posedge template_fetch_clk) begin
+    template_hold <= template_rdata;
+  end
+
+  always_ff @(posedge history_fetch_clk) begin
+    history_low <= history_rdata[31:0];
+  end
+
+  always_ff @(posedge history_fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
       history_high <= '0;
     end else begin
-      if (respond) begin
-        cfg_rdata <= response;
-      end
-      if (fetch_history) begin
-        history_high <= history_rdata[63:32];
-      end
+      history_high <= history_rdata[63:32];
     end
   end
 
@@ -398,7 +437,7 @@ module ttp_lane_regs #(
   // a short decode of registers, but for cfg_req, which comes straight from the
   // top's register.
   assign access_load = request_start | reg_access | rejected_set | (op == OP_TEMPLATE_WRITE)
-                     | fetch_template | fetch_history;
+                     | deliver_template | deliver_history;
 
   // Settings branch clock: a register write or a rejected template write, a
   // restart or frame-end commit, or a status event. The clamp and edge bits
