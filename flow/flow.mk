@@ -50,8 +50,8 @@ TOP_ECO = build/top/results/ihp-sg13g2/ttp_top/eco
 # Synthesis of the partition
 synth-lane: build/lane/synth/ttp_lane.v
 
-build/lane/stamps/synth: build/lane/grade.sdc FORCE
-	$(STAMP) $@ --text "LAGS=$(LAGS)" $(LANE_RTL) build/lane/grade.sdc tools/synth.tcl tools/flow.mk
+build/lane/stamps/synth: build/lane/synth.sdc FORCE
+	$(STAMP) $@ --text "LAGS=$(LAGS)" $(LANE_RTL) build/lane/synth.sdc tools/synth.tcl tools/flow.mk
 
 build/lane/synth/ttp_lane.v: export DESIGN_NAME = ttp_lane
 build/lane/synth/ttp_lane.v: export SYNTH_NETLIST = build/lane/synth/ttp_lane.v
@@ -59,7 +59,7 @@ build/lane/synth/ttp_lane.v: export SYNTH_REPORTS = build/lane/synth
 build/lane/synth/ttp_lane.v: export SYNTH_LIBS = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 build/lane/synth/ttp_lane.v: export SYNTH_LEFS = $(TECH_LEFS) $(SRAM_LEFS)
 build/lane/synth/ttp_lane.v: export SYNTH_RTL = $(LANE_RTL)
-build/lane/synth/ttp_lane.v: export SYNTH_SDC = build/lane/grade.sdc
+build/lane/synth/ttp_lane.v: export SYNTH_SDC = build/lane/synth.sdc
 build/lane/synth/ttp_lane.v: export SYNTH_PARAMETERS = $(if $(LAGS),LAGS=$(LAGS))
 build/lane/synth/ttp_lane.v: export SYNTH_BLACKBOXES =
 build/lane/synth/ttp_lane.v: build/lane/stamps/synth
@@ -71,8 +71,8 @@ build/lane/synth/ttp_lane.v: build/lane/stamps/synth
 # Synthesis of the top, with the partition as a black box timed by its slow view
 synth-top: build/top/synth/ttp_top.v
 
-build/top/stamps/synth: build/lane/views/ttp_lane_slow.lib build/top/grade.sdc FORCE
-	$(STAMP) $@ $(TOP_RTL) build/top/grade.sdc tools/synth.tcl tools/flow.mk build/lane/views/ttp_lane_slow.lib
+build/top/stamps/synth: build/lane/views/ttp_lane_slow.lib build/top/synth.sdc FORCE
+	$(STAMP) $@ $(TOP_RTL) build/top/synth.sdc tools/synth.tcl tools/flow.mk build/lane/views/ttp_lane_slow.lib
 
 build/top/synth/ttp_top.v: export DESIGN_NAME = ttp_top
 build/top/synth/ttp_top.v: export SYNTH_NETLIST = build/top/synth/ttp_top.v
@@ -80,7 +80,7 @@ build/top/synth/ttp_top.v: export SYNTH_REPORTS = build/top/synth
 build/top/synth/ttp_top.v: export SYNTH_LIBS = $(CELL_SLOW_LIB) build/lane/views/ttp_lane_slow.lib
 build/top/synth/ttp_top.v: export SYNTH_LEFS = $(TECH_LEFS) build/lane/views/ttp_lane.lef
 build/top/synth/ttp_top.v: export SYNTH_RTL = $(TOP_RTL)
-build/top/synth/ttp_top.v: export SYNTH_SDC = build/top/grade.sdc
+build/top/synth/ttp_top.v: export SYNTH_SDC = build/top/synth.sdc
 build/top/synth/ttp_top.v: export SYNTH_PARAMETERS =
 build/top/synth/ttp_top.v: export SYNTH_BLACKBOXES = ttp_lane
 build/top/synth/ttp_top.v: build/top/stamps/synth
@@ -118,6 +118,16 @@ build/%/grade.sdc: FORCE
 	mkdir -p $(@D)
 	{ echo '# Functional constraints at the grade of the layout, written by flow/flow.mk'; echo '$(GRADE_SDC_$*)'; \
 	  cat constraints/ttp_$*.func.sdc; } > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis maps at the 133 MHz grade's period, and placement and repair take the paths that 6.25 ns
+# tightens. Mapped at 6.25 ns, the partition's netlist took 4.9% more cell area and outgrew the outline.
+SYNTH_CORE_PERIOD_NS = 7.518
+
+build/%/synth.sdc: FORCE
+	mkdir -p $(@D)
+	{ echo '# Functional constraints for synthesis, written by flow/flow.mk'; \
+	  echo 'set ::env(CORE_PERIOD_NS) $(SYNTH_CORE_PERIOD_NS)'; cat constraints/ttp_$*.func.sdc; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/%/flow.sdc: build/%/grade.sdc FORCE
@@ -160,7 +170,7 @@ place-lane: $(LANE_RESULTS)/3_place.odb
 
 build/lane/stamps/place: build/lane/synth/ttp_lane.v build/lane/flow.sdc build/lane/size.mk FORCE
 	$(STAMP) $@ --config flow/lane/config.mk --section Floorplan --section Placement build/lane/synth/ttp_lane.v \
-	  flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl
+	  flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl flow/scripts/capture_regs.tcl
 
 $(LANE_RESULTS)/3_place.odb: build/lane/stamps/place
 	mkdir -p $(@D) build/lane/place
@@ -174,7 +184,8 @@ $(LANE_RESULTS)/3_place.odb: build/lane/stamps/place
 cts-lane: $(LANE_RESULTS)/4_cts.odb
 
 build/lane/stamps/cts: $(LANE_RESULTS)/3_place.odb FORCE
-	$(STAMP) $@ --config flow/lane/config.mk --section "Clock tree" --text="$(CTS_TOOL_ARGS)" $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc
+	$(STAMP) $@ --config flow/lane/config.mk --section "Clock tree" --text="$(CTS_TOOL_ARGS)" $(LANE_RESULTS)/3_place.odb $(LANE_RESULTS)/3_place.sdc \
+	  flow/scripts/post_cts.tcl
 
 $(LANE_RESULTS)/4_cts.odb: build/lane/stamps/cts
 	$(LANE_FLOW) do-cts
@@ -283,7 +294,8 @@ $(TOP_RESULTS)/3_place.odb: build/top/stamps/place
 cts-top: $(TOP_RESULTS)/4_cts.odb
 
 build/top/stamps/cts: $(TOP_RESULTS)/3_place.odb FORCE
-	$(STAMP) $@ --config flow/top/config.mk --section "Clock tree" --text="$(CTS_TOOL_ARGS)" $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc
+	$(STAMP) $@ --config flow/top/config.mk --section "Clock tree" --text="$(CTS_TOOL_ARGS)" $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+	  flow/scripts/post_cts.tcl
 
 $(TOP_RESULTS)/4_cts.odb: build/top/stamps/cts
 	$(TOP_FLOW) do-cts

@@ -25,13 +25,15 @@ export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 
 # Floorplan. The SRAM row sets the width: a 40 um halo, 1,904 um of SRAMs and two 40 um gaps fit the
-# 2,030 um core. The netlist sets the height: its cells after the scan swap, grown by what the tree, hold
-# repair, buffering and diodes added in run signoff-06 (288,399 to 310,966 um2, 7.8%), the most spare
-# islands that placement may add and the SRAMs make 52% of the core in whole rows of 3.78 um.
-# flow/scripts/size_core.py writes that die and core into the size file from each new netlist.
+# 2,030 um core. The height is the specification's outline, 2,040 x 532.98 um in 139 rows, which its
+# die-area goal holds. flow/scripts/size_core.py writes that die and core into the size file and reports
+# how full the netlist leaves it: its cells after the scan swap, grown by what the tree, hold repair,
+# buffering and diodes added in run signoff-06 (7.8%), the most spare islands that placement may add and
+# the SRAMs. The 52% is the utilization that release 1.0 sized the outline at.
 export FLOORPLAN_WIDTH = 2040.00
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_MARGIN = 0.078
+export FLOORPLAN_ROWS = 139
 include build/lane/size.mk
 export MAKE_TRACKS = flow/scripts/tracks.tcl
 export FASTROUTE_TCL = flow/scripts/fastroute.tcl
@@ -58,6 +60,7 @@ export PRE_IO_PLACEMENT_TCL = flow/scripts/lane_pins.tcl
 # spread out rather than in two bunches.
 export PLACE_PINS_ARGS = -min_distance 2.5
 export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = flow/scripts/capture_regs.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/write_def.tcl
 # Spare cells for metal-only changes, placed after the scan stitching (flow/scripts/spares.tcl). Each
 # island holds what a late fix to decode, an enable, a flag or a select takes: a reset flop, a mux, an
@@ -89,6 +92,9 @@ export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
+# Each SRAM's clock pin leads the registers that take its read data by this much (post_cts.tcl), since
+# the read takes 5.3 to 5.9 ns of the 6.0 ns left at 6.25 ns.
+export SRAM_CLOCK_LEAD_NS = 0.3
 
 # Global routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

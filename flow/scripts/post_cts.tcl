@@ -56,5 +56,113 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM clock lead
+# An SRAM's read takes most of the 6.25 ns period, so each macro's clock pin must come well ahead of the
+# registers that take its outputs. The tree builder balances the macros with every other sink, so here
+# the macro's clock pin, or the clock gate in front of it, is moved up the tree by a buffer or a pair of
+# inverters at a time until it leads its read registers' mean clock arrival by SRAM_CLOCK_LEAD_NS. A
+# tree cell left without loads goes.
+proc ::clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc ::read_registers_arrival {macro port} {
+  set times {}
+  foreach pin [$macro getITerms] {
+    if {![$pin isOutputSignal] || [$pin getNet] eq "NULL" || ![string match ${port}_DOUT* [[$pin getMTerm] getName]]} {
+      continue
+    }
+    foreach sink [[$pin getNet] getITerms] {
+      set inst [$sink getInst]
+      if {$inst ne $macro && [[$inst getMaster] isSequential] && [[$sink getMTerm] getName] eq "D"} {
+        lappend times [::clock_arrival [$inst getName]/CLK]
+      }
+    }
+  }
+  if {![llength $times]} {
+    return {}
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# The net one buffer, or two inverters, above a tree net, or none at the root
+proc ::net_above {net} {
+  set inverted 0
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set master [[$driver getInst] getMaster]
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} {
+      return NULL
+    }
+    set input [[$driver getInst] findITerm A]
+    set net [$input getNet]
+    if {[string match sg13g2_inv_* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted} {
+      return $net
+    }
+  }
+}
+
+proc ::drop_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# Each port's clock pin (A_CLK, B_CLK) against the registers on that port's outputs
+set macros {}
+foreach inst [$block getInsts] {
+  if {[info exists ::env(SRAM_CLOCK_LEAD_NS)] && [[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach macro $macros {
+  foreach clock [$macro getITerms] {
+    if {![regexp {^([A-Z])_CLK$} [[$clock getMTerm] getName] -> port] || [$clock getNet] eq "NULL"} {
+      continue
+    }
+    set registers [::read_registers_arrival $macro $port]
+    if {$registers eq {}} {
+      continue
+    }
+    set pin [$macro getName]/${port}_CLK
+    set mover $clock
+    set driver [[$clock getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] findITerm GATE] ne "NULL"} {
+      set mover [[$driver getInst] findITerm CLK]
+    }
+    set before [::clock_arrival $pin]
+    set steps 0
+    while {[::clock_arrival $pin] > $registers - $::env(SRAM_CLOCK_LEAD_NS)} {
+      set old [$mover getNet]
+      set above [::net_above $old]
+      if {$above eq "NULL"} {
+        break
+      }
+      $mover disconnect
+      $mover connect $above
+      ::drop_unloaded $old
+      estimate_parasitics -placement
+      incr steps
+    }
+    utl::info FLW 919 [format "%s: clock %.3f ns, now %.3f ns after %d steps up, read registers at %.3f ns" \
+      $pin $before [::clock_arrival $pin] $steps $registers]
+  }
+}
+
 repair_timing_helper
 detailed_placement

@@ -96,11 +96,16 @@ def partition(args):
     if not macro_area:
         sys.exit(f"{args.netlist}: no macros of {', '.join(args.lefs)} found")
     core_width = given["width"] - 2 * MARGIN_X_UM
-    needed = (cells * (1 + given["margin"]) + spare_area + macro_area) / given["utilization"]
-    rows = math.ceil(needed / core_width / ROW_UM)
-    areas_out(f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, {spare_note} and "
-              f"{macro_area:.0f} um2 of macros at {given['utilization']:.0%} need {rows} rows", given["width"],
-              rows * ROW_UM + 2 * MARGIN_Y_UM)
+    content = cells * (1 + given["margin"]) + spare_area + macro_area
+    note = (f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, {spare_note} and "
+            f"{macro_area:.0f} um2 of macros")
+    if "rows" in given:
+        rows = int(given["rows"])
+        note += f" fill {content / (rows * ROW_UM * core_width):.1%} of the {rows} rows given"
+    else:
+        rows = math.ceil(content / given["utilization"] / core_width / ROW_UM)
+        note += f" at {given['utilization']:.0%} need {rows} rows"
+    areas_out(note, given["width"], rows * ROW_UM + 2 * MARGIN_Y_UM)
 
 
 def top(args):
