@@ -92,6 +92,8 @@ export SETUP_SLACK_MARGIN = 0.3
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
+# After repair, cells with slack to spare are made smaller again (post_cts.tcl).
+export RECOVER_AREA_PERCENT = 100
 # Each SRAM's clock pin leads the registers that take its read data by this much (post_cts.tcl), since
 # the read takes 5.3 to 5.9 ns of the 6.0 ns left at 6.25 ns.
 export SRAM_CLOCK_LEAD_NS = 0.3

@@ -165,4 +165,12 @@ foreach macro $macros {
 }
 
 repair_timing_helper
+
+# Area recovery
+# At 6.25 ns, repair and the tree leave the partition over its planned utilization. Cells on paths with
+# more than the repair margin of slack are taken down in size again (RECOVER_AREA_PERCENT of them).
+if {[info exists ::env(RECOVER_AREA_PERCENT)]} {
+  repair_timing -recover_power $::env(RECOVER_AREA_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -hold_margin $::env(HOLD_SLACK_MARGIN)
+}
 detailed_placement
