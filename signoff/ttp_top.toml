@@ -26,6 +26,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "ttp_lane"
 lef = "build/lane/views/ttp_lane.lef"
+report = "build/signoff/ttp_lane/report.json"
 gds = "build/lane/final/ttp_lane.gds"
 lib = { slow = "build/lane/views/ttp_lane_slow.lib", fast = "build/lane/views/ttp_lane_fast.lib", typical = "build/lane/views/ttp_lane_typ.lib" }
 
