@@ -32,7 +32,27 @@ come from delays that the bench counts in core cycles and that were set for 7.51
        words when the count (51) is read, the top-up to 8 modulo 16 is worked out from it, and the
        count ends at 60. The RTL counts one lost word per lane cycle throughout.
 
-Probe, lane 0, seed 1:
+A third case fails in sign-off's gate simulation of the 160 MHz configurations, ``average`` started
+with every register at one, and in the simulator with seeds 2, 3 and 5 from zeros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mismatch
+     - Case
+     - Cause
+   * - ``average of 256: lane 0 history 60 is 14b3664c74147de8, expected 14c9024dc6748f7a``
+     - The history sweep while the lanes run
+     - The bench reads each record (``HIST_DATA_LO``, then ``HIST_DATA_HI``) and compares it with the
+       model's record as it stands when the second read returns. The model writes a frame's record at
+       its window end, up to 14 cycles before the lane does. At 6.25 ns the read of record 60 reaches
+       the SRAM 10 cycles before that frame's own history access (cycle 210494 against 210505) and
+       returns the old record, as the interface specification allows, while the model has already
+       replaced it. The clock's starting level changes the bench's random gaps, which is why the start
+       from ones shows it. With release 1.3's lane registers the same mismatch appears when the sweep
+       starts 78 cycles later; a read that meets the frame's access waits and returns the new record.
+
+Probe, lane 0, seed 1, ``registers``:
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +70,7 @@ Probe, lane 0, seed 1:
      - 41447, 4 cycles after the last word, in the update
      - 46055, 6 cycles before the window
 
-Both rows stand on the pending list of the 160 MHz configurations (``bench``, and ``coverage`` and
-``mutants``, which replay the same run), since the bench is locked. The mutants are judged at 7.518 ns
+These rows stand on the pending list of the 160 MHz configurations (``bench``, ``coverage`` and
+``mutants``, which replay the registers run, and ``gatesim`` for both runs), since the bench is locked. The mutants are judged at 7.518 ns
 on the same RTL. Not run: a bench with the two delays taken from the lane rate, which would need the
 bench opened.
