@@ -1,10 +1,35 @@
 # Own checks of the routed levels, for what sign-off does not judge, each with a bad input it must refuse
 
-.PHONY: own-checks check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing check-antenna
+.PHONY: own-checks check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing check-antenna check-routed
 .PHONY: check-flat-timing-bad check-clock-tree-bad check-gray-buses-bad check-tm2-spacing-bad check-antenna-bad
 
 CHECKS = build/checks
 CHECK_TIMEOUT = 900
+
+# Core-clock grades
+# One layout is signed off at 133 MHz, the constraints' own core period of 7.518 ns, and at 160 MHz. A
+# check that depends on the period runs at GRADE, with its reports in folders ending in _160 at the
+# faster grade, and the Makefile gives each such target a twin for it (check-flat-timing-160). The
+# constraints take their variables from the grade's sign-off configuration, ttp_LEVEL or ttp_LEVEL_160.
+GRADES = 133 160
+GRADE ?= 133
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is none of $(GRADES))
+endif
+grade_suffix = $(if $(filter 133,$(1)),,_$(1))
+GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
+
+# Variables of each configuration and mode, as NAME=value words (VARS_ttp_lane_160.func). A mode that
+# sets none reads the constraints' defaults, so the same names are never passed on from the caller.
+CONFIGS = $(foreach level,lane top,$(foreach grade,$(GRADES),ttp_$(level)$(call grade_suffix,$(grade))))
+$(foreach config,$(CONFIGS),$(foreach mode,func shift,\
+  $(eval VARS_$(config).$(mode) := $(shell scripts/mode_vars.py signoff/$(config).toml $(mode)))\
+  $(if $(filter 0,$(.SHELLSTATUS)),,$(error reading the variables of signoff/$(config).toml failed))))
+unexport $(sort $(foreach config,$(CONFIGS),$(foreach mode,func shift,\
+  $(foreach word,$(VARS_$(config).$(mode)),$(firstword $(subst =, ,$(word)))))))
+
+# The variables of a level and mode at GRADE
+grade_vars = $(VARS_ttp_$(1)$(GRADE_SUFFIX).$(2))
 
 # The timing checks run beside a sign-off run of eight threads, so they keep to four.
 check-flat-timing check-clock-tree check-gray-buses: NUM_CORES = 4
@@ -12,42 +37,53 @@ check-flat-timing-bad check-clock-tree-bad check-gray-buses-bad: NUM_CORES = 4
 
 # Each level's netlist and parasitics come from its last sign-off run where that has written both, and
 # from the flow's final stage otherwise, whose corner copies scale the nominal extraction as sign-off does.
+# Both grades sign off the same layout, so the 133 MHz run serves either.
 SPEF_CORNER_slow = slow_1p08V_125C
 SPEF_CORNER_fast = fast_1p32V_m40C
 signoff_spef = build/signoff/ttp_$(1)/parasitics/$(SPEF_CORNER_$(2)).spef
 from_signoff = $(and $(wildcard build/signoff/ttp_$(1)/layout/final.v),$(wildcard $(call signoff_spef,$(1),$(2))))
-flow_results = build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco
+flow_results = build/$(1)/results/ihp-sg13g2/ttp_$(1)/base
 flat_netlist = $(if $(call from_signoff,$(1),$(2)),build/signoff/ttp_$(1)/layout/final.v,$(call flow_results,$(1))/6_final.v)
 flat_spef = $(if $(call from_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(call flow_results,$(1))/6_final_$(2).spef)
 
-# A session on the flat hierarchy: script, mode, corner, report, then any variable to override.
+# A session on the flat hierarchy at GRADE: script, mode, corner, report, then any variable to override.
 # CHECK_SDC_DIR=folder takes the top's constraints from elsewhere, such as a copy of a commit's. The
 # partitions' own crossing bounds are read after them.
 CHECK_SDC_DIR ?= constraints
-flat_check = MODE=$(2) CORNER=$(3) SDC="$(CHECK_SDC_DIR)/ttp_top.$(2).sdc constraints/ttp_top.flat.sdc" LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(call corner_libs,$(3))" \
+flat_check = $(call grade_vars,top,$(2)) MODE=$(2) CORNER=$(3) \
+  SDC="$(CHECK_SDC_DIR)/ttp_top.$(2).sdc constraints/ttp_top.flat.sdc" LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(call corner_libs,$(3))" \
   TOP_NETLIST=$(call flat_netlist,top,$(3)) TOP_SPEF=$(call flat_spef,top,$(3)) \
   LANE_NETLIST=$(call flat_netlist,lane,$(3)) LANE_SPEF=$(call flat_spef,lane,$(3)) REPORT=$(4) $(5) \
   timeout $(CHECK_TIMEOUT) $(PNR_RUN) $(1)
 
-# One session: script, report folder, mode, corner, overrides. It prints the verdict lines, and the run's
-# status is kept in status when it is worse.
-flat_session = echo "$(2) in $(3) mode at the $(4) corner"; \
-  $(call flat_check,scripts/$(1),$(3),$(4),$(CHECKS)/$(2)/$(3)_$(4).rpt,$(5)) > $(CHECKS)/$(2)/$(3)_$(4).log 2>&1; \
-  code=$$?; grep -E '^(READ|PASS|FAIL|ERROR|PASSED|FAILED|      )' $(CHECKS)/$(2)/$(3)_$(4).log || tail -5 $(CHECKS)/$(2)/$(3)_$(4).log; \
-  test $$code -le $$status || status=$$code;
+# One session: script, report folder (the grade's suffix is added), mode, corner, overrides. It prints the
+# verdict lines, and the run's status is kept in status when it is worse.
+flat_session = echo "$(2) in $(3) mode at the $(4) corner, $(GRADE) MHz grade"; \
+  $(call flat_check,scripts/$(1),$(3),$(4),$(CHECKS)/$(2)$(GRADE_SUFFIX)/$(3)_$(4).rpt,$(5)) \
+  > $(CHECKS)/$(2)$(GRADE_SUFFIX)/$(3)_$(4).log 2>&1; code=$$?; \
+  grep -E '^(READ|PASS|FAIL|ERROR|PASSED|FAILED|      )' $(CHECKS)/$(2)$(GRADE_SUFFIX)/$(3)_$(4).log \
+  || tail -5 $(CHECKS)/$(2)$(GRADE_SUFFIX)/$(3)_$(4).log; test $$code -le $$status || status=$$code;
 
 # Every mode and corner given, failing with the worst status of them
-flat_sessions = mkdir -p $(CHECKS)/$(2); status=0; \
+flat_sessions = mkdir -p $(CHECKS)/$(2)$(GRADE_SUFFIX); status=0; \
   $(foreach mode,$(3),$(foreach corner,$(4),$(call flat_session,$(1),$(2),$(mode),$(corner),$(5)))) exit $$status
 
 # All of them, each run to its end whatever the others give
 own-checks:
-	status=0; for check in check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing check-antenna; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
+	status=0; for check in check-flat-timing check-flat-timing-160 check-clock-tree check-gray-buses check-tm2-spacing \
+	  check-antenna; do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
-# Flat timing: setup and hold in both modes at both corners, with the boundary paths of every partition
+# Floorplan and scan targets of both routed levels
+check-routed: build/lane/final/ttp_lane.gds build/top/final/ttp_top.gds
+	scripts/check_floorplan.py partition --routed build/lane/final/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
+	scripts/check_floorplan.py top --routed build/top/final/ttp_top.def flow/top/config.mk $(TOP_LEFS)
+
+# Flat timing: setup and hold at both corners, with the boundary paths of every partition. Shift mode runs
+# at 40 ns in either grade, so the 160 MHz grade times the functional mode alone.
+FLAT_TIMING_MODES = $(if $(GRADE_SUFFIX),func,func shift)
+
 check-flat-timing: check-flat-timing-bad
-	@$(call flat_sessions,check_flat_timing.tcl,flat_timing,func shift,slow fast)
+	@$(call flat_sessions,check_flat_timing.tcl,flat_timing,$(FLAT_TIMING_MODES),slow fast)
 
 # Clock trees: insertion and skew over both levels in the functional mode, at both corners
 check-clock-tree: check-clock-tree-bad
@@ -66,16 +102,16 @@ tm2_check = timeout $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/check_tm2_spacing
 check-tm2-spacing: check-tm2-spacing-bad
 	mkdir -p $(CHECKS)/tm2_spacing
 	status=0; \
-	$(tm2_check) build/top/eco/ttp_top.gds > $(CHECKS)/tm2_spacing/ttp_top.log; code=$$?; \
+	$(tm2_check) build/top/final/ttp_top.gds > $(CHECKS)/tm2_spacing/ttp_top.log; code=$$?; \
 	cat $(CHECKS)/tm2_spacing/ttp_top.log; test $$code -le $$status || status=$$code; \
-	$(tm2_check) --none-expected build/lane/eco/ttp_lane.gds > $(CHECKS)/tm2_spacing/ttp_lane.log; code=$$?; \
+	$(tm2_check) --none-expected build/lane/final/ttp_lane.gds > $(CHECKS)/tm2_spacing/ttp_lane.log; code=$$?; \
 	cat $(CHECKS)/tm2_spacing/ttp_lane.log; test $$code -le $$status || status=$$code; \
 	exit $$status
 
 # Antenna ratios of the top's merged GDS by a stricter copy of the kit's deck, which counts a diffusion
 # only from the metal that joins it. ANTENNA_GDS=file checks another top layout, such as an older one.
 ANTENNA = build/antenna
-ANTENNA_GDS ?= build/top/eco/ttp_top.gds
+ANTENNA_GDS ?= build/top/final/ttp_top.gds
 ANTENNA_TIMEOUT = 7200
 antenna_check = scripts/check_antenna.py --deck $(KLAYOUT_TECH)/drc/rule_decks/antenna.drc --threads 4 \
   --timeout $(ANTENNA_TIMEOUT)
@@ -87,7 +123,7 @@ check-antenna: check-antenna-bad
 
 # Bad inputs: each timing check must refuse a copy of the parasitics with one net made slow, and must
 # stop on a missing file, in the functional mode at the slow corner.
-BAD = $(CHECKS)/bad
+BAD = $(CHECKS)/bad$(GRADE_SUFFIX)
 missing_spef = $(call flat_check,scripts/$(1),func,slow,$(BAD)/$(2)_missing.rpt,LANE_SPEF=$(BAD)/missing.spef) \
   > $(BAD)/$(2)_missing.log 2>&1; test $$? -eq 2 && grep -q "^ERROR  can't be checked: .*missing.spef" $(BAD)/$(2)_missing.log
 

@@ -2,7 +2,9 @@
 
 .PHONY: corr corr-bad corr-stages
 
-CORR ?= build/corr
+# At GRADE: sign-off's runs of that grade's configurations, and the flow's sessions with its constraint
+# variables, so that at 133 MHz the flow's timing is taken at 7.518 ns too.
+CORR ?= build/corr$(GRADE_SUFFIX)
 CORR_SIGNOFF ?= build/signoff
 CORR_LIMIT ?= 0.05
 CORR_COUNT ?= 200
@@ -16,15 +18,17 @@ corr corr-bad corr-stages: NUM_CORES = 4
 # parasitics. The flow's results and constraints of the level.
 corr_level = $(word 1,$(subst ., ,$(1)))
 corr_corner = $(word 2,$(subst ., ,$(1)))
-corr_timing = $(CORR_SIGNOFF)/ttp_$(call corr_level,$(1))/timing/func/$(SPEF_CORNER_$(call corr_corner,$(1)))
-corr_spef = $(CORR_SIGNOFF)/ttp_$(call corr_level,$(1))/parasitics/$(SPEF_CORNER_$(call corr_corner,$(1))).spef
-corr_results = build/$(call corr_level,$(1))/results/ihp-sg13g2/ttp_$(call corr_level,$(1))/eco
+corr_run = $(CORR_SIGNOFF)/ttp_$(call corr_level,$(1))$(GRADE_SUFFIX)
+corr_timing = $(call corr_run,$(1))/timing/func/$(SPEF_CORNER_$(call corr_corner,$(1)))
+corr_spef = $(call corr_run,$(1))/parasitics/$(SPEF_CORNER_$(call corr_corner,$(1))).spef
+corr_results = build/$(call corr_level,$(1))/results/ihp-sg13g2/ttp_$(call corr_level,$(1))/base
 corr_sdc = constraints/ttp_$(call corr_level,$(1)).func.sdc
 
 # A session of flow/scripts/corr_paths.tcl: stem, database, parasitics, constraints, output, more settings
-corr_session = LIBS="$(call $(call corr_level,$(1))_released_libs,$(call corr_corner,$(1)))" \
-  ODB=$(call corr_results,$(1))/$(2).odb CORNER=$(call corr_corner,$(1)) PARASITICS=$(3) SDC="$(4)" \
-  COUNT=$(CORR_COUNT) ENDPOINTS=$(CORR)/$(1).endpoints TSV=$(5).new $(6) \
+corr_session = $(call grade_vars,$(call corr_level,$(1)),func) \
+  LIBS="$(call $(call corr_level,$(1))_libs,$(call corr_corner,$(1)))" ODB=$(call corr_results,$(1))/$(2).odb \
+  CORNER=$(call corr_corner,$(1)) PARASITICS=$(3) SDC="$(4)" COUNT=$(CORR_COUNT) ENDPOINTS=$(CORR)/$(1).endpoints \
+  TSV=$(5).new $(6) \
   $(PNR_RUN) flow/scripts/corr_paths.tcl > $(5).log 2>&1 || (tail -20 $(5).log; false); mv $(5).new $(5)
 
 # Sign-off's worst endpoints, which every session traces besides its own
@@ -56,7 +60,7 @@ corr_pairs = $(foreach level,$(CORR_LEVELS),$(foreach corner,$(CORR_CORNERS),$(l
 # One comparison: pair, run, more options. Its status is kept in status when it is worse.
 corr_compare = scripts/compare_timing.py compare $(CORR)/$(1).$(2).tsv $(call corr_timing,$(1))/sta.tsv \
   --detail $(CORR)/$(1).signoff.tsv \
-  --count $(CORR_COUNT) --label "ttp_$(call corr_level,$(1)) $(call corr_corner,$(1)) $(2)" $(3) \
+  --count $(CORR_COUNT) --label "ttp_$(call corr_level,$(1))$(GRADE_SUFFIX) $(call corr_corner,$(1)) $(2)" $(3) \
   > $(CORR)/$(1).$(2).txt; code=$$?; cat $(CORR)/$(1).$(2).txt; test $$code -le $$status || status=$$code;
 
 # Final layouts of both levels at both corners, failing where a worst slack is more than CORR_LIMIT ns

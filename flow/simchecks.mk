@@ -18,8 +18,8 @@ OPENROAD ?= openroad
 # and FINAL_top are the folders that hold each level's 6_final.odb and 6_final_typ.spef. They can point at a copy
 # of earlier layouts for the idle power check, whose other inputs then come from the same copy. The scan
 # check still reads this checkout's stitching logs.
-FINAL_lane ?= $(LANE_ECO)
-FINAL_top ?= $(TOP_ECO)
+FINAL_lane ?= $(LANE_RESULTS)
+FINAL_top ?= $(TOP_RESULTS)
 
 write_final_netlist = mkdir -p $(@D) && ODB=$< NETLIST=$@ $(PNR_EXE) -exit -no_init -threads $(SIM_THREADS) \
   flow/scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); false)
@@ -135,6 +135,10 @@ check-x-bad: $(XCHECK)/rtl.f
 # the standard cells' share (sequential, combinational and clock) must stay within the specification's 15%
 # at each of them.
 #
+# Both runs clock the core at the period of GRADE, and the power sessions read the constraints at that
+# grade, with the 160 MHz grade's files in power_160. The workload's frames follow the lane clocks, so at
+# 160 MHz it still runs from 9.3 to 186 us.
+#
 # The typical corner reads the flow's final extraction of both levels at nominal, which follows sign-off's
 # rules and method since run corr-01. The slow and fast corners read sign-off's extraction of that corner,
 # from the hand-off's run of the parasitics check alone. The typical corner is also read with sign-off's typical extraction
@@ -142,7 +146,8 @@ check-x-bad: $(XCHECK)/rtl.f
 # POWER_PARASITICS_top are the folders of sign-off's SPEF files, named as sign-off names them, and can point
 # at a copy of earlier ones together with FINAL_lane and FINAL_top.
 
-POWER = $(SIMCHECKS)/power
+POWER = $(SIMCHECKS)/power$(GRADE_SUFFIX)
+POWER_PERIOD_NS = $(or $(patsubst CORE_PERIOD_NS=%,%,$(filter CORE_PERIOD_NS=%,$(call grade_vars,top,func))),$(BENCH_PERIOD))
 POWER_FROM_NS = 12000
 POWER_TO_NS = 172000
 POWER_LIMIT_PCT = 15
@@ -168,7 +173,7 @@ $(POWER)/files.f: $(FINAL_NETLISTS) $(POWER_BENCH)
 # Activity of one run, with each net's record copied onto the cell pins on it
 $(POWER)/%.saif: $(POWER)/files.f scripts/saif_pins.py
 	rm -f $(POWER)/$*.net.saif $(POWER)/$*.status
-	-$(call sim_activity,$<,+test=$* +seed=1 +period_ns=$(BENCH_PERIOD),$(POWER)/$*.log,$(POWER_FROM_NS),$(POWER_TO_NS),$(POWER)/$*.net.saif,$(POWER)/$*.status)
+	-$(call sim_activity,$<,+test=$* +seed=1 +period_ns=$(POWER_PERIOD_NS),$(POWER)/$*.log,$(POWER_FROM_NS),$(POWER_TO_NS),$(POWER)/$*.net.saif,$(POWER)/$*.status)
 	$(call sim_reached,$(POWER)/$*.status,$(POWER_TO_NS)) || (tail -n 8 $(POWER)/$*.log; false)
 	! grep -E 'MISMATCH|BENCH FAIL' $(POWER)/$*.log
 	scripts/saif_pins.py $(POWER)/$*.net.saif $@ --netlist $(SIMCHECKS)/netlist/ttp_top.v \
@@ -176,7 +181,7 @@ $(POWER)/%.saif: $(POWER)/files.f scripts/saif_pins.py
 	cat $(POWER)/$*.pins
 
 # Power of both runs in one session: $(1) report folder, $(2) report, $(3) the idle run's activity
-power_session = rm -rf $(1) && mkdir -p $(1) && LEFS="$(TECH_LEFS) $(SRAM_LEFS)" \
+power_session = rm -rf $(1) && mkdir -p $(1) && $(call grade_vars,top,func) LEFS="$(TECH_LEFS) $(SRAM_LEFS)" \
   LIBS="$(call corner_libs,$(call power_corner,$(2)))" SDC=constraints/ttp_top.func.sdc \
   NETLISTS="$(SIMCHECKS)/netlist/ttp_lane.v $(SIMCHECKS)/netlist/ttp_top.v" \
   TOP_SPEF=$(call power_spef,top,$(2)) LANE_SPEF=$(call power_spef,lane,$(2)) \
@@ -199,6 +204,7 @@ power_ratio = scripts/idle_ratio.py $(foreach report,$(2),--corner $(report)=$(1
 check-idle-power: $(POWER)/workload.saif $(POWER)/idle.saif scripts/idle_power.tcl scripts/idle_ratio.py \
   $$(call power_spefs,$(POWER_CORNERS) typ-signoff)
 	$(call power_sessions,$(POWER),$(POWER_CORNERS) typ-signoff,$(POWER)/idle.saif)
+	@echo "$(GRADE) MHz grade: core clock at $(POWER_PERIOD_NS) ns in both runs and in the constraints"
 	$(call power_ratio,$(POWER),$(POWER_CORNERS),typ-signoff,$(POWER)/idle.pins); exit $$status
 
 # The workload's activity given for both runs must give 100% at every corner and be refused.
@@ -216,7 +222,7 @@ check-idle-power-bad: $(POWER)/workload.saif scripts/idle_power.tcl scripts/idle
 # other SPLIT_ variable can point at the files of an earlier layout.
 
 SPLIT_CORNER ?= typ
-SPLIT = $(SIMCHECKS)/split/$(SPLIT_CORNER)
+SPLIT = $(SIMCHECKS)/split$(GRADE_SUFFIX)/$(SPLIT_CORNER)
 SPLIT_POWER = $(POWER)
 SPLIT_LANE_NETLIST = $(SIMCHECKS)/netlist/ttp_lane.v
 SPLIT_TOP_NETLIST = $(SIMCHECKS)/netlist/ttp_top.v
@@ -229,7 +235,7 @@ $(SPLIT)/session.done: $(SPLIT_POWER)/workload.saif $(SPLIT_POWER)/idle.saif $(S
   $(SPLIT_TOP_NETLIST) $$(call power_spefs,$(SPLIT_CORNER)) scripts/idle_power_split.tcl
 	rm -f $@
 	mkdir -p $(@D)
-	LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(SPLIT_LIBS)" \
+	$(call grade_vars,top,func) LEFS="$(TECH_LEFS) $(SRAM_LEFS)" LIBS="$(SPLIT_LIBS)" \
 	  NETLISTS="$(SPLIT_LANE_NETLIST) $(SPLIT_TOP_NETLIST)" SDC=constraints/ttp_top.func.sdc \
 	  TOP_SPEF=$(call power_spef,top,$(SPLIT_CORNER)) LANE_SPEF=$(call power_spef,lane,$(SPLIT_CORNER)) REPORTS=$(@D) \
 	  ACTIVITY="workload $(SPLIT_POWER)/workload.saif idle $(SPLIT_POWER)/idle.saif" \

@@ -126,8 +126,10 @@ if {[llength $loaded] || $partly} {
 }
 
 note "ttp_top flat, $::env(MODE) mode, $::env(CORNER) corner"
+set period [format %.3f [get_property [get_clocks core_clk] period]]
 foreach line [list "top $::env(TOP_NETLIST) with $::env(TOP_SPEF)" \
-    "partitions $::env(LANE_NETLIST) with $::env(LANE_SPEF), by path in $::partitions" "constraints $::env(SDC)"] {
+    "partitions $::env(LANE_NETLIST) with $::env(LANE_SPEF), by path in $::partitions" "constraints $::env(SDC)" \
+    "core_clk period $period ns"] {
   puts "READ  $line"
   note "READ  $line"
 }
