@@ -1,10 +1,20 @@
-# Release 1.3: release 1.2's routed layouts changed in the metal layers alone
+# Metal-only changes of the routed layouts
 #
-# The base variant of each level is release 1.2, rebuilt from the release's RTL. The eco variant takes
-# its routed database, connects the spare cells that flow/eco/ttp_LEVEL.patch names, routes the changed
-# nets on Metal2 to Metal4 with every other net held, and runs the final report and GDS stages on it.
+# The eco variant of a level takes the base's routed database, connects the spare cells that
+# flow/eco/ttp_LEVEL.patch names, routes the changed nets on Metal2 to Metal4 with every other net held,
+# and runs the final report and GDS stages on it. The base is then the layout of the released RTL, built
+# with RTL_DIR pointing at it, and rtl/ holds the changed RTL.
+#
+# A level whose patch file is missing or holds no row has no metal-only change: its targets here only say
+# so, and the top's change takes the base partition.
 
 .PHONY: resynth-lane resynth-top eco-lane eco-top eco-views-lane eco-views-top eco eco-pictures
+
+# A level's patch file where it holds a row, or nothing
+eco_patch = $(if $(shell grep -s -v -E '^[[:space:]]*(\#|$$)' flow/eco/ttp_$(1).patch),flow/eco/ttp_$(1).patch)
+ECO_PATCH_lane := $(call eco_patch,lane)
+ECO_PATCH_top := $(call eco_patch,top)
+no_eco = @echo "flow/eco/ttp_$(1).patch holds no change, so ttp_$(1) has no metal-only stage"
 
 ECO_LAYERS = Metal2-Metal4
 # Other nets' Via1 and Metal2 within this distance of a spare output are let go and routed again.
@@ -15,8 +25,12 @@ NEW_LANE_RTL = $(NEW_WRAPPERS) $(wildcard rtl/ttp_lane*.sv)
 NEW_TOP_RTL = $(NEW_WRAPPERS) $(wildcard rtl/ttp_lane*.sv) $(wildcard rtl/ttp_top*.sv)
 
 # Synthesis of the new RTL, which equivalence takes as the reference of the patched netlists
+ifneq ($(ECO_PATCH_lane),)
 resynth-lane: build/lane/resynth/ttp_lane.v
+endif
+ifneq ($(ECO_PATCH_top),)
 resynth-top: build/top/resynth/ttp_top.v
+endif
 
 build/lane/stamps/resynth: FORCE
 	$(STAMP) $@ $(NEW_LANE_RTL) constraints/ttp_lane.func.sdc tools/synth.tcl tools/flow.mk
@@ -90,7 +104,12 @@ eco_paths = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco/
   || (tail -20 build/$(1)/eco/paths_$(2).log; false)
 
 # Partition
+ifneq ($(ECO_PATCH_lane),)
 eco-lane: build/lane/eco/ttp_lane.gds
+else
+eco-lane eco-views-lane resynth-lane:
+	$(call no_eco,lane)
+endif
 
 build/lane/stamps/eco: build/lane/final/ttp_lane.gds FORCE
 	$(STAMP) $@ build/lane/final/ttp_lane.def flow/eco/ttp_lane.patch flow/scripts/eco_def.py flow/scripts/eco_route.tcl \
@@ -111,7 +130,9 @@ build/lane/eco/ttp_lane.def: build/lane/eco/ttp_lane.gds
 # stays the one that the top and the hand-off take.
 ECO_LANE_VIEWS = $(addprefix build/lane/eco/views/ttp_lane_,slow.lib fast.lib typ.lib)
 
+ifneq ($(ECO_PATCH_lane),)
 eco-views-lane: build/lane/eco/views/ttp_lane.lef $(ECO_LANE_VIEWS)
+endif
 
 build/lane/stamps/eco-views: build/lane/eco/ttp_lane.gds build/lane/views/ttp_lane.sdc FORCE
 	$(STAMP) $@ $(LANE_ECO)/6_final.odb $(LANE_ECO)/6_final_slow.spef $(LANE_ECO)/6_final_fast.spef \
@@ -128,20 +149,26 @@ build/lane/eco/views/ttp_lane_%.lib: build/lane/stamps/eco-views
 build/lane/eco/views/ttp_lane.lef: build/lane/eco/views/ttp_lane_slow.lib
 	flow/scripts/same_abstract.py build/lane/views/ttp_lane.lef $@
 
-# Top, on the patched partition's views and GDS
+# Top, on the patched partition's views and GDS, or on the base's where the partition has no change
+ifneq ($(ECO_PATCH_top),)
 eco-top: build/top/eco/ttp_top.gds
+else
+eco-top eco-views-top resynth-top:
+	$(call no_eco,top)
+endif
 
-ECO_TOP_SETTINGS = ADDITIONAL_GDS=build/lane/eco/ttp_lane.gds \
-  SLOW_LIB_FILES="$(CELL_LIB_slow) build/lane/eco/views/ttp_lane_slow.lib" \
-  FAST_LIB_FILES="$(CELL_LIB_fast) build/lane/eco/views/ttp_lane_fast.lib" \
-  TYP_LIB_FILES="$(CELL_LIB_typ) build/lane/eco/views/ttp_lane_typ.lib"
-eco_top_libs = $(CELL_LIB_$(1)) build/lane/eco/views/ttp_lane_$(1).lib
-lane_released_libs = $(call corner_libs,$(1))
-top_released_libs = $(call eco_top_libs,$(1))
+ECO_TOP_LANE_GDS = $(if $(ECO_PATCH_lane),build/lane/eco/ttp_lane.gds,build/lane/final/ttp_lane.gds)
+ECO_TOP_LANE_VIEWS = $(if $(ECO_PATCH_lane),build/lane/eco/views,build/lane/views)
+ECO_TOP_SETTINGS = ADDITIONAL_GDS=$(ECO_TOP_LANE_GDS) \
+  SLOW_LIB_FILES="$(CELL_LIB_slow) $(ECO_TOP_LANE_VIEWS)/ttp_lane_slow.lib" \
+  FAST_LIB_FILES="$(CELL_LIB_fast) $(ECO_TOP_LANE_VIEWS)/ttp_lane_fast.lib" \
+  TYP_LIB_FILES="$(CELL_LIB_typ) $(ECO_TOP_LANE_VIEWS)/ttp_lane_typ.lib"
+eco_top_libs = $(CELL_LIB_$(1)) $(ECO_TOP_LANE_VIEWS)/ttp_lane_$(1).lib
+ECO_TOP_LANE_LIBS = $(addprefix $(ECO_TOP_LANE_VIEWS)/ttp_lane_,slow.lib fast.lib typ.lib)
 
-build/top/stamps/eco: build/top/final/ttp_top.gds build/lane/eco/ttp_lane.gds $(ECO_LANE_VIEWS) build/lane/eco/views/ttp_lane.lef FORCE
+build/top/stamps/eco: build/top/final/ttp_top.gds $(ECO_TOP_LANE_GDS) $(ECO_TOP_LANE_LIBS) $(ECO_TOP_LANE_VIEWS)/ttp_lane.lef FORCE
 	$(STAMP) $@ build/top/final/ttp_top.def flow/eco/ttp_top.patch flow/scripts/eco_def.py flow/scripts/eco_route.tcl \
-	  flow/scripts/eco_db.tcl flow/scripts/eco_paths.tcl flow/top/config.mk build/lane/eco/ttp_lane.gds $(ECO_LANE_VIEWS) \
+	  flow/scripts/eco_db.tcl flow/scripts/eco_paths.tcl flow/top/config.mk $(ECO_TOP_LANE_GDS) $(ECO_TOP_LANE_LIBS) \
 	  --text "$(ECO_LAYERS) $(ECO_PIN_HALO_UM)"
 
 build/top/eco/ttp_top.gds: build/top/stamps/eco
@@ -158,11 +185,13 @@ build/top/eco/ttp_top.def: build/top/eco/ttp_top.gds
 # Top views of the patched layout, by the base's method
 ECO_TOP_VIEWS = $(addprefix build/top/eco/views/ttp_top_,slow.lib fast.lib typ.lib)
 
+ifneq ($(ECO_PATCH_top),)
 eco-views-top: build/top/eco/views/ttp_top.lef $(ECO_TOP_VIEWS)
+endif
 
-build/top/stamps/eco-views: build/top/eco/ttp_top.gds build/top/views/ttp_top.sdc $(ECO_LANE_VIEWS) FORCE
+build/top/stamps/eco-views: build/top/eco/ttp_top.gds build/top/views/ttp_top.sdc $(ECO_TOP_LANE_LIBS) FORCE
 	$(STAMP) $@ $(TOP_ECO)/6_final.odb $(TOP_ECO)/6_final_slow.spef $(TOP_ECO)/6_final_fast.spef \
-	  $(TOP_ECO)/6_final_typ.spef build/top/views/ttp_top.sdc flow/scripts/views.tcl $(ECO_LANE_VIEWS)
+	  $(TOP_ECO)/6_final_typ.spef build/top/views/ttp_top.sdc flow/scripts/views.tcl $(ECO_TOP_LANE_LIBS)
 
 build/top/eco/views/ttp_top_%.lib: build/top/stamps/eco-views
 	mkdir -p $(@D)
@@ -173,8 +202,8 @@ build/top/eco/views/ttp_top_%.lib: build/top/stamps/eco-views
 
 build/top/eco/views/ttp_top.lef: build/top/eco/views/ttp_top_slow.lib
 
-# Pictures of the released levels
-eco-pictures: build/lane/eco/ttp_lane.png build/top/eco/ttp_top.png
+# Pictures of the changed levels
+eco-pictures: $(if $(ECO_PATCH_lane),build/lane/eco/ttp_lane.png) $(if $(ECO_PATCH_top),build/top/eco/ttp_top.png)
 
 build/lane/eco/ttp_lane.png: build/lane/eco/ttp_lane.gds flow/scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LEFS="$(PICTURE_LEFS)" DEF=build/lane/eco/ttp_lane.def PICTURE=$@ WIDTH=800 \
@@ -185,4 +214,4 @@ build/top/eco/ttp_top.png: build/top/eco/ttp_top.gds flow/scripts/picture.tcl
 	  PICTURE=$@ WIDTH=800 openroad -exit -no_init flow/scripts/picture.tcl > $(@D)/picture.log 2>&1 \
 	  || (tail -20 $(@D)/picture.log; false)
 
-eco: eco-views-lane eco-top eco-views-top resynth-lane resynth-top
+eco: $(if $(ECO_PATCH_lane),eco-views-lane resynth-lane,eco-lane) $(if $(ECO_PATCH_top),eco-top eco-views-top resynth-top,eco-top)

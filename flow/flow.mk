@@ -349,7 +349,7 @@ build/top/views/ttp_top_%.lib: build/top/stamps/views
 
 build/top/views/ttp_top.lef: build/top/views/ttp_top_slow.lib
 
-# Both levels to GDS, with the partition's views, then the metal-only change of each
+# Both levels to GDS, with the partition's views
 layout: gds-lane views-lane gds-top
 
 # Pictures of the routed partition and top, drawn by OpenROAD from their DEF

@@ -14,8 +14,8 @@ SPARE_SCOPE_lane = ttp_tb/dut/u_lane*
 SPARE_SCOPE_top = ttp_tb/dut
 
 # A level with a metal-only patch is checked on the ECO stage's DEF, against the final one as its base.
-SPARE_PATCH_lane ?= flow/eco/ttp_lane.patch
-SPARE_PATCH_top ?= flow/eco/ttp_top.patch
+SPARE_PATCH_lane ?= $(ECO_PATCH_lane)
+SPARE_PATCH_top ?= $(ECO_PATCH_top)
 SPARE_DEF_lane ?= $(if $(wildcard $(SPARE_PATCH_lane)),build/lane/eco/ttp_lane.def,build/lane/final/ttp_lane.def)
 SPARE_DEF_top ?= $(if $(wildcard $(SPARE_PATCH_top)),build/top/eco/ttp_top.def,build/top/final/ttp_top.def)
 spare_patch = $(if $(wildcard $(SPARE_PATCH_$(1))),--patch $(SPARE_PATCH_$(1)))
