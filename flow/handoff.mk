@@ -7,24 +7,29 @@ HANDOFF_LEVELS = lane top
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
 
+# The plain constraints and their check go by sign-off configuration, that is by level and grade
+# (lane_160 is the partition at 160 MHz). Both grades share the layout, views and parasitics.
+HANDOFF_CONFIGS = $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(GRADES),$(level)$(call grade_suffix,$(grade))))
+config_level = $(firstword $(subst _, ,$(1)))
+
 handoff: $(HANDOFF)/lane/MANIFEST.txt $(HANDOFF)/top/MANIFEST.txt
 
 # Parasitics of each corner
 # The flow extracts once, with the kit's nominal rules, while sign-off writes a SPEF for each corner,
 # with the capacitance raised at the slow corner and lowered at the fast one. The hand-off takes
-# sign-off's, from a run of its parasitics check alone on the final layout. That run gets a folder of
-# its own, since every sign-off run empties its folder first.
+# sign-off's, from a run of its parasitics check alone on the final layout, by the 133 MHz configuration.
+# That run gets a folder of its own, since every sign-off run empties its folder first.
 EXTRACTION = $(HANDOFF)/extraction
 EXTRACTION_CORNER_slow = slow_1p08V_125C
 EXTRACTION_CORNER_typ = typ_1p20V_25C
 EXTRACTION_CORNER_fast = fast_1p32V_m40C
 extraction_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(EXTRACTION)/ttp_$(1)/parasitics/$(EXTRACTION_CORNER_$(corner)).spef)
 
-$(HANDOFF)/stamps/extract-lane: build/lane/eco/ttp_lane.gds
-$(HANDOFF)/stamps/extract-top: build/top/eco/ttp_top.gds build/lane/eco/ttp_lane.gds build/lane/views/ttp_lane.lef
+$(HANDOFF)/stamps/extract-lane: build/lane/final/ttp_lane.gds
+$(HANDOFF)/stamps/extract-top: build/top/final/ttp_top.gds build/lane/final/ttp_lane.gds build/lane/views/ttp_lane.lef
 
 $(HANDOFF)/stamps/extract-%: FORCE
-	$(STAMP) $@ build/$*/eco/ttp_$*.def signoff/ttp_$*.toml $(if $(filter top,$*),build/lane/views/ttp_lane.lef build/lane/eco/ttp_lane.def)
+	$(STAMP) $@ build/$*/final/ttp_$*.def signoff/ttp_$*.toml $(if $(filter top,$*),build/lane/views/ttp_lane.lef build/lane/final/ttp_lane.def)
 
 $(call extraction_spefs,%): $(HANDOFF)/stamps/extract-%
 	mkdir -p $(EXTRACTION)
@@ -33,72 +38,76 @@ $(call extraction_spefs,%): $(HANDOFF)/stamps/extract-%
 
 # Plain constraints
 # The committed constraints count port budgets from the clock arrival that a procedure of the sign-off
-# command measures on the layout. The hand-off gets one SDC for each mode and corner with those arrivals
-# written in as numbers, from the final database and the corner's SPEF. The inputs default to this
-# checkout's layouts and can point at a copy of earlier ones:
+# command measures on the layout. The hand-off gets one SDC for each grade, mode and corner with those
+# arrivals written in as numbers, from the final database and the corner's SPEF, and with the core period
+# of the grade. The inputs default to this checkout's layouts and can point at a copy of earlier ones:
 #   HANDOFF_FINAL_lane, HANDOFF_FINAL_top  folders holding 6_final.odb
 #   HANDOFF_SPEF_lane, HANDOFF_SPEF_top    folders holding each corner's SPEF, named as sign-off names it
 #   HANDOFF_LANE_VIEWS                     folder of the partition's Liberty views, for the top
-HANDOFF_FINAL_lane ?= $(LANE_ECO)
-HANDOFF_FINAL_top ?= $(TOP_ECO)
+HANDOFF_FINAL_lane ?= $(LANE_RESULTS)
+HANDOFF_FINAL_top ?= $(TOP_RESULTS)
 HANDOFF_SPEF_lane ?= $(EXTRACTION)/ttp_lane/parasitics
 HANDOFF_SPEF_top ?= $(EXTRACTION)/ttp_top/parasitics
-HANDOFF_LANE_VIEWS ?= build/lane/eco/views
+HANDOFF_LANE_VIEWS ?= build/lane/views
 HANDOFF_SDC = $(HANDOFF)/sdc
 
 # Timing sessions are small, so they keep to four threads and can run side by side.
-handoff-sdc handoff-sdc-check handoff-sdc-bad: NUM_CORES = 4
+handoff-sdc handoff-sdc-check handoff-sdc-bad $(HANDOFF_SDC)/%.sdc $(HANDOFF)/sdc-check/%.rpt: NUM_CORES = 4
 
 handoff_odb = $(HANDOFF_FINAL_$(1))/6_final.odb
 handoff_spef = $(HANDOFF_SPEF_$(1))/$(EXTRACTION_CORNER_$(2)).spef
 handoff_libs = $(if $(filter lane,$(1)),$(call corner_libs,$(2)),$(CELL_LIB_$(2)) $(HANDOFF_LANE_VIEWS)/ttp_lane_$(2).lib)
 handoff_inputs = $(call handoff_odb,$(1)) $(call handoff_spef,$(1),$(3)) $(call handoff_libs,$(1),$(3)) \
-  constraints/ttp_$(1).$(2).sdc
+  constraints/ttp_$(1).$(2).sdc signoff/ttp_$(4).toml
 
-# One session of the router on a level, mode and corner: script, level, mode, corner, then variables
-handoff_session = DESIGN_NAME=ttp_$(2) MODE=$(3) CORNER=$(4) LIBS="$(call handoff_libs,$(2),$(4))" \
-  ODB=$(call handoff_odb,$(2)) SPEF=$(call handoff_spef,$(2),$(4)) SDC=constraints/ttp_$(2).$(3).sdc $(5) \
+# One session of the router on a configuration, mode and corner: script, configuration, mode, corner, then
+# variables. The configuration's variables of the mode go first, as sign-off gives them.
+handoff_session = $(VARS_ttp_$(2).$(3)) DESIGN_NAME=ttp_$(call config_level,$(2)) MODE=$(3) CORNER=$(4) \
+  LIBS="$(call handoff_libs,$(call config_level,$(2)),$(4))" ODB=$(call handoff_odb,$(call config_level,$(2))) \
+  SPEF=$(call handoff_spef,$(call config_level,$(2)),$(4)) SDC=constraints/ttp_$(call config_level,$(2)).$(3).sdc $(5) \
   $(PNR_RUN) flow/scripts/$(1)
 
-handoff_sdcs = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_SDC)/ttp_$(level).$(mode).$(corner).sdc)))
+handoff_sdcs = $(foreach config,$(HANDOFF_CONFIGS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_SDC)/ttp_$(config).$(mode).$(corner).sdc)))
 
 handoff-sdc: $(handoff_sdcs)
 
+# Rules of one configuration, mode and corner: configuration, mode, corner
 define handoff_sdc_rule
-$(HANDOFF_SDC)/ttp_$(1).$(2).$(3).sdc: $(call handoff_inputs,$(1),$(2),$(3)) flow/scripts/handoff_sdc.tcl
+$(HANDOFF_SDC)/ttp_$(1).$(2).$(3).sdc: $(call handoff_inputs,$(call config_level,$(1)),$(2),$(3),$(1)) flow/scripts/handoff_sdc.tcl
 	mkdir -p $$(@D)
 	$$(call handoff_session,handoff_sdc.tcl,$(1),$(2),$(3),OUT=$$@) > $$@.log 2>&1 || (tail -5 $$@.log; false)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
+$(foreach config,$(HANDOFF_CONFIGS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_sdc_rule,$(config),$(mode),$(corner))))))
 
 # Equivalence of the plain constraints with sign-off's: worst setup and hold slack over all paths, the
 # paths from the inputs and those to the outputs, and each port, under either SDC in its own session, must
-# agree within HANDOFF_SDC_TOLERANCE (ns) at every mode and corner.
+# agree within HANDOFF_SDC_TOLERANCE (ns) at every grade, mode and corner.
 HANDOFF_SDC_CHECK = $(HANDOFF)/sdc-check
 HANDOFF_SDC_TOLERANCE = 0.005
 compare_slack = flow/scripts/compare_slack.py --levels $(1) --modes $(2) --corners $(3) \
   --tolerance $(HANDOFF_SDC_TOLERANCE)
 
-handoff-sdc-check: handoff-sdc-bad $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,signoff handoff,$(HANDOFF_SDC_CHECK)/$(level).$(mode).$(corner).$(sdc).rpt))))
-	$(call compare_slack,$(HANDOFF_LEVELS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)) --table $(HANDOFF_SDC_CHECK)/table.rst \
+handoff-sdc-check: handoff-sdc-bad $(foreach config,$(HANDOFF_CONFIGS),$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(HANDOFF_CORNERS),$(foreach sdc,signoff handoff,$(HANDOFF_SDC_CHECK)/$(config).$(mode).$(corner).$(sdc).rpt))))
+	$(call compare_slack,$(HANDOFF_CONFIGS),$(HANDOFF_MODES),$(HANDOFF_CORNERS)) --table $(HANDOFF_SDC_CHECK)/table.rst \
 	  $(HANDOFF_SDC_CHECK) | tee $(HANDOFF_SDC_CHECK)/summary.txt; exit $${PIPESTATUS[0]}
 
 define handoff_check_rule
-$(HANDOFF_SDC_CHECK)/$(1).$(2).$(3).signoff.rpt: $(call handoff_inputs,$(1),$(2),$(3)) flow/scripts/sdc_slack.tcl
+$(HANDOFF_SDC_CHECK)/$(1).$(2).$(3).signoff.rpt: $(call handoff_inputs,$(call config_level,$(1)),$(2),$(3),$(1)) \
+  flow/scripts/sdc_slack.tcl
 	mkdir -p $$(@D)
 	$$(call handoff_session,sdc_slack.tcl,$(1),$(2),$(3),REPORT=$$@) > $$@.log 2>&1 || (tail -5 $$@.log; false)
 
-$(HANDOFF_SDC_CHECK)/$(1).$(2).$(3).handoff.rpt: $(call handoff_inputs,$(1),$(2),$(3)) \
+$(HANDOFF_SDC_CHECK)/$(1).$(2).$(3).handoff.rpt: $(call handoff_inputs,$(call config_level,$(1)),$(2),$(3),$(1)) \
   $(HANDOFF_SDC)/ttp_$(1).$(2).$(3).sdc flow/scripts/sdc_slack.tcl
 	mkdir -p $$(@D)
 	$$(call handoff_session,sdc_slack.tcl,$(1),$(2),$(3),REPORT=$$@ SDC=$(HANDOFF_SDC)/ttp_$(1).$(2).$(3).sdc) \
 	  > $$@.log 2>&1 || (tail -5 $$@.log; false)
 endef
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(eval $(call handoff_check_rule,$(level),$(mode),$(corner))))))
+$(foreach config,$(HANDOFF_CONFIGS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_check_rule,$(config),$(mode),$(corner))))))
 
 # Bad inputs, on the partition in the functional mode at the slow corner. The generator must stop on a
 # missing layout, on a clock that the layout lacks and on a clock that gives no arrival. The comparison
@@ -109,7 +118,7 @@ bad_generator = $(call handoff_session,handoff_sdc.tcl,lane,func,slow,OUT=$(HAND
   > $(HANDOFF_BAD)/$(1).log 2>&1; test $$? -eq 1 && grep '^handoff_sdc: $(3)' $(HANDOFF_BAD)/$(1).log
 edge_budgets = proc at_mean_arrival {clock} {set_propagated_clock [all_clocks]; list -clock $$clock}
 
-handoff-sdc-bad: $(call handoff_inputs,lane,func,slow) flow/scripts/handoff_sdc.tcl flow/scripts/sdc_slack.tcl
+handoff-sdc-bad: $(call handoff_inputs,lane,func,slow,lane) flow/scripts/handoff_sdc.tcl flow/scripts/sdc_slack.tcl
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)/check
 	$(call bad_generator,layout,ODB=$(HANDOFF_BAD)/missing.odb,.*missing.odb not found)
@@ -131,40 +140,39 @@ handoff-sdc-bad: $(call handoff_inputs,lane,func,slow) flow/scripts/handoff_sdc.
 	@echo "The generator refused a missing layout, a missing clock and a clock without an arrival, and the"
 	@echo "comparison refused budgets counted from the clock's edge and a report without a figure."
 
-# Files of each level: layout, abstract, timing views, netlist, parasitics and plain constraints
-handoff_level_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SDC)/ttp_$(1).$(mode).$(corner).sdc))
-# The partition's abstract is the base's, which the patched one equals block by block; the top's is its own.
-handoff_lef = $(if $(filter lane,$(1)),build/lane/views/ttp_lane.lef,build/top/eco/views/ttp_top.lef)
+# Files of each level: layout, abstract, timing views, netlist, parasitics and plain constraints of both grades
+handoff_level_sdcs = $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_SDC)/ttp_$(1)$(call grade_suffix,$(grade)).$(mode).$(corner).sdc)))
 
-handoff_sources = build/$(1)/eco/ttp_$(1).gds $(call handoff_lef,$(1)) build/$(1)/eco/views/ttp_$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/eco/views/ttp_$(1)_$(corner).lib) \
+handoff_sources = build/$(1)/final/ttp_$(1).gds build/$(1)/views/ttp_$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/ttp_$(1)_$(corner).lib) \
   $(call extraction_spefs,$(1)) $(call handoff_level_sdcs,$(1))
 
 # Only constraints that have passed the equivalence check are collected.
 $(HANDOFF)/stamps/collect-lane: $(call handoff_sources,lane) handoff-sdc-check
-$(HANDOFF)/stamps/collect-top: $(call handoff_sources,top) handoff-sdc-check check-gds-compare
+$(HANDOFF)/stamps/collect-top: $(call handoff_sources,top) handoff-sdc-check
 
 $(HANDOFF)/stamps/collect-%: FORCE
-	$(STAMP) $@ $(call handoff_sources,$*) build/$*/results/ihp-sg13g2/ttp_$*/eco/6_final.v build/$*/eco/ttp_$*.def \
+	$(STAMP) $@ $(call handoff_sources,$*) build/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v build/$*/final/ttp_$*.def \
 	  flow/scripts/manifest.py scripts/check_spares.py
 
 # The netlist is the one written from the final database, without the physical-only cells. The spare list
 # gives each spare cell's kind, master, place and island, for metal-only changes.
-handoff_spares = scripts/check_spares.py list $(if $(filter lane,$(1)),partition $(SPARE_DEF_lane) $(LANE_LEFS),\
-  top $(SPARE_DEF_top) $(TOP_LEFS)) $(call spare_patch,$(1)) --out $(2)
+handoff_spares = scripts/check_spares.py list $(if $(filter lane,$(1)),partition build/lane/final/ttp_lane.def $(LANE_LEFS),\
+  top build/top/final/ttp_top.def $(TOP_LEFS)) --out $(2)
 
 $(HANDOFF)/%/MANIFEST.txt: $(HANDOFF)/stamps/collect-%
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp build/$*/eco/ttp_$*.gds $(call handoff_lef,$*) $(call handoff_level_sdcs,$*) $(@D)
-	cp build/$*/results/ihp-sg13g2/ttp_$*/eco/6_final.v $(@D)/ttp_$*.v
-	$(foreach corner,$(HANDOFF_CORNERS),cp build/$*/eco/views/ttp_$*_$(corner).lib $(@D); \
+	cp build/$*/final/ttp_$*.gds build/$*/views/ttp_$*.lef $(call handoff_level_sdcs,$*) $(@D)
+	cp build/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v $(@D)/ttp_$*.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp build/$*/views/ttp_$*_$(corner).lib $(@D); \
 	  cp $(EXTRACTION)/ttp_$*/parasitics/$(EXTRACTION_CORNER_$(corner)).spef $(@D)/ttp_$*_$(corner).spef;)
 	$(call handoff_spares,$*,$(@D)/ttp_$*_spares.csv)
-	$(if $(filter top,$*),cp $(GDS_COMPARE)/ttp_top.txt $(@D)/ttp_top_layers_changed.txt)
 	flow/scripts/manifest.py $(@D) --title "ttp_$* for chip integration: file, bytes, SHA-256" \
+	  --note "One layout serves both core-clock grades, 133 MHz (core clock 7.518 ns) and 160 MHz (6.25 ns)." \
 	  --note "The SPEF files are sign-off's extraction of the final layout, one for each corner." \
-	  --note "The SDC files are plain, one for each mode and corner, with the clock arrivals of that corner." \
-	  --note "The spare list gives every spare cell's kind, master, lower left corner (um), orientation and island, and the patch's connections of each used one." \
-	  $(if $(filter top,$*),--note "ttp_top_layers_changed.txt compares the merged GDS with release 1.2's layer by layer: only the masks it lists changed.")
+	  --note "The SDC files are plain, one for each grade, mode and corner, with the clock arrivals of that corner." \
+	  --note "ttp_$*.MODE.CORNER.sdc are the 133 MHz grade's and ttp_$*_160.MODE.CORNER.sdc the 160 MHz grade's." \
+	  --note "The spare list gives every spare cell's kind, master, lower left corner (um), orientation and island."
 	cat $@
