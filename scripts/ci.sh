@@ -4,17 +4,17 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# The layout's base is built from release 1.2's RTL, taken from the repository's history. CI takes the
-# RTL in rtl/ through synthesis, placement and the equivalence proof instead, so it needs no history.
-export RTL_DIR=rtl
-
+# Sign-off's source checks and early checks run for both core-clock grades, 133 and 160 MHz.
 steps=(
   "sources:make bench-signoff"
+  "sources-160:make bench-signoff-160"
   "flow:make ci-flow"
   "equivalence:make eq-lane"
   "equivalence-refuses-bad:make eq-lane-bad"
   "early-lane:make early-lane"
+  "early-lane-160:make early-lane-160"
   "early-top:make early-top"
+  "early-top-160:make early-top-160"
   "floorplan:make check-floorplan"
   "antenna-refuses-bad:make check-antenna-bad"
 )
