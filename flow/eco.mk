@@ -91,14 +91,15 @@ define eco_level
 endef
 upper = $(if $(filter lane,$(1)),LANE,TOP)
 
-# Timing of the patched level at one corner: level, corner, libraries
-eco_report = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco/6_final.odb SDC=constraints/ttp_$(1).func.sdc LIBS="$(3)" \
+# Timing of the patched level at one corner, at the layout's grade as in the stage reports: level, corner,
+# libraries
+eco_report = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco/6_final.odb SDC=build/$(1)/grade.sdc LIBS="$(3)" \
   CORNER=$(2) PARASITICS=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco/6_final_$(2).spef CLOCKS=propagated \
   REPORT=build/$(1)/eco/timing_$(2).rpt $(PNR_RUN) flow/scripts/report_timing.tcl > build/$(1)/eco/timing_$(2).log 2>&1 \
   || (tail -20 build/$(1)/eco/timing_$(2).log; false)
 
 # Worst slack through each net of the patch: level, corner, libraries
-eco_paths = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco/6_final.odb SDC=constraints/ttp_$(1).func.sdc \
+eco_paths = DESIGN_NAME=ttp_$(1) ODB=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco/6_final.odb SDC=build/$(1)/grade.sdc \
   LIBS="$(3)" CORNER=$(2) PARASITICS=build/$(1)/results/ihp-sg13g2/ttp_$(1)/eco/6_final_$(2).spef PATCH=flow/eco/ttp_$(1).patch \
   REPORT=build/$(1)/eco/paths_$(2).rpt $(PNR_RUN) flow/scripts/eco_paths.tcl > build/$(1)/eco/paths_$(2).log 2>&1 \
   || (tail -20 build/$(1)/eco/paths_$(2).log; false)
@@ -111,8 +112,8 @@ eco-lane eco-views-lane resynth-lane:
 	$(call no_eco,lane)
 endif
 
-build/lane/stamps/eco: build/lane/final/ttp_lane.gds FORCE
-	$(STAMP) $@ build/lane/final/ttp_lane.def flow/eco/ttp_lane.patch flow/scripts/eco_def.py flow/scripts/eco_route.tcl \
+build/lane/stamps/eco: build/lane/final/ttp_lane.gds build/lane/grade.sdc FORCE
+	$(STAMP) $@ build/lane/final/ttp_lane.def build/lane/grade.sdc flow/eco/ttp_lane.patch flow/scripts/eco_def.py flow/scripts/eco_route.tcl \
 	  flow/scripts/eco_db.tcl flow/scripts/eco_paths.tcl flow/lane/config.mk --text "$(ECO_LAYERS) $(ECO_PIN_HALO_UM)"
 
 build/lane/eco/ttp_lane.gds: build/lane/stamps/eco
@@ -166,8 +167,9 @@ ECO_TOP_SETTINGS = ADDITIONAL_GDS=$(ECO_TOP_LANE_GDS) \
 eco_top_libs = $(CELL_LIB_$(1)) $(ECO_TOP_LANE_VIEWS)/ttp_lane_$(1).lib
 ECO_TOP_LANE_LIBS = $(addprefix $(ECO_TOP_LANE_VIEWS)/ttp_lane_,slow.lib fast.lib typ.lib)
 
-build/top/stamps/eco: build/top/final/ttp_top.gds $(ECO_TOP_LANE_GDS) $(ECO_TOP_LANE_LIBS) $(ECO_TOP_LANE_VIEWS)/ttp_lane.lef FORCE
-	$(STAMP) $@ build/top/final/ttp_top.def flow/eco/ttp_top.patch flow/scripts/eco_def.py flow/scripts/eco_route.tcl \
+build/top/stamps/eco: build/top/final/ttp_top.gds build/top/grade.sdc $(ECO_TOP_LANE_GDS) $(ECO_TOP_LANE_LIBS) \
+  $(ECO_TOP_LANE_VIEWS)/ttp_lane.lef FORCE
+	$(STAMP) $@ build/top/final/ttp_top.def build/top/grade.sdc flow/eco/ttp_top.patch flow/scripts/eco_def.py flow/scripts/eco_route.tcl \
 	  flow/scripts/eco_db.tcl flow/scripts/eco_paths.tcl flow/top/config.mk $(ECO_TOP_LANE_GDS) $(ECO_TOP_LANE_LIBS) \
 	  --text "$(ECO_LAYERS) $(ECO_PIN_HALO_UM)"
 
