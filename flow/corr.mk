@@ -76,14 +76,19 @@ corr-stages: $(foreach pair,$(corr_pairs),$(CORR)/$(pair).cts.tsv $(CORR)/$(pair
 	$(foreach pair,$(corr_pairs),$(foreach stage,cts grt,$(call corr_compare,$(pair),$(stage),--summary $(CORR)/stages.tsv))) \
 	exit $$status
 
-# The comparison must refuse a limit of 1 ps, and a copy of the flow's file cut short
+# The comparison must refuse a copy of the flow's file whose worst setup slack is 100 ps lower, and a
+# copy cut short. A limit of 1 ps no longer serves as a bad input, since the flow's timing of the merged
+# layout came within 0.2 ps of sign-off's on the partition at the slow corner.
 corr-bad: $(CORR)/lane.slow.flow.tsv $(CORR)/lane.slow.signoff.tsv
 	mkdir -p $(CORR)/bad
-	scripts/compare_timing.py compare $(CORR)/lane.slow.flow.tsv $(call corr_timing,lane.slow)/sta.tsv \
-	  --limit 0.001 > $(CORR)/bad/limit.txt; test $$? -eq 1
-	grep -q '^FAIL ' $(CORR)/bad/limit.txt
+	awk -F '\t' -v OFS='\t' '$$1 == "worst" && $$2 == "max" {$$3 = sprintf("%.4f", $$3 - 0.1)} 1' \
+	  $(CORR)/lane.slow.flow.tsv > $(CORR)/bad/lane.slow.worse.tsv
+	! cmp -s $(CORR)/lane.slow.flow.tsv $(CORR)/bad/lane.slow.worse.tsv
+	scripts/compare_timing.py compare $(CORR)/bad/lane.slow.worse.tsv $(call corr_timing,lane.slow)/sta.tsv \
+	  --limit $(CORR_LIMIT) > $(CORR)/bad/worse.txt; test $$? -eq 1
+	grep '^FAIL ' $(CORR)/bad/worse.txt
 	head -n 3000 $(CORR)/lane.slow.flow.tsv > $(CORR)/bad/lane.slow.cut.tsv
 	scripts/compare_timing.py compare $(CORR)/bad/lane.slow.cut.tsv $(call corr_timing,lane.slow)/sta.tsv \
 	  --limit $(CORR_LIMIT) 2> $(CORR)/bad/cut.txt; test $$? -eq 2
 	grep -q 'cut short' $(CORR)/bad/cut.txt
-	@echo "compare_timing.py refused a 1 ps limit and a file cut short"
+	@echo "compare_timing.py refused a worst setup slack 100 ps from sign-off's and a file cut short"
