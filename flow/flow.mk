@@ -39,8 +39,7 @@ FORCE:
 
 LANE_RESULTS = build/lane/results/ihp-sg13g2/ttp_lane/base
 TOP_RESULTS = build/top/results/ihp-sg13g2/ttp_top/base
-# The released layouts: the base changed in the metal layers alone (flow/eco.mk), which the own checks,
-# sign-off and the hand-off read
+# A metal-only change of the base, when a patch is given (flow/eco.mk)
 LANE_ECO = build/lane/results/ihp-sg13g2/ttp_lane/eco
 TOP_ECO = build/top/results/ihp-sg13g2/ttp_top/eco
 
@@ -384,12 +383,6 @@ TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef build/lane/views/ttp_lane.lef
 check-floorplan: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb check-floorplan-bad
 	scripts/check_floorplan.py partition build/lane/place/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
 	scripts/check_floorplan.py top build/top/place/ttp_top.def flow/top/config.mk $(TOP_LEFS)
-
-# The same targets on both released levels
-.PHONY: check-final
-check-final: build/lane/eco/ttp_lane.gds build/top/eco/ttp_top.gds
-	scripts/check_floorplan.py partition --routed build/lane/eco/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
-	scripts/check_floorplan.py top --routed build/top/eco/ttp_top.def flow/top/config.mk $(TOP_LEFS)
 
 .PHONY: check-floorplan-bad
 check-floorplan-bad:

@@ -36,6 +36,8 @@ def swap_first(text, old, new):
 # Cells with the same pins and another function, for a damaged copy
 OPPOSITE = {"nand2": "nor2", "and2": "or2", "o21ai": "a21oi", "nand3": "nor3", "and3": "or3"}
 OPPOSITE.update({value: key for key, value in OPPOSITE.items()})
+# An AND-OR has no OR-AND twin in the library, so it becomes its inverse.
+OPPOSITE["a21o"] = "a21oi"
 
 
 def swap_driver(text, register):

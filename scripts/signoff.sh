@@ -4,16 +4,18 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-all
 jobs=${JOBS:-8}
+# SIGNOFF_ARGS adds options to every sign-off run, such as --record
+extra=${SIGNOFF_ARGS:-}
 
 # One layout is signed off at both core-clock grades, 133 MHz (ttp_LEVEL) and 160 MHz (ttp_LEVEL_160).
 # The sign-off runs go one after another, and the top's 160 MHz run reads the partition's of that grade.
 # The checks that depend on the core period run at both grades.
 steps=(
   "layout:make layout"
-  "signoff-ttp_lane:signoff run signoff/ttp_lane.toml -j $jobs"
-  "signoff-ttp_lane_160:signoff run signoff/ttp_lane_160.toml -j $jobs"
-  "signoff-ttp_top:signoff run signoff/ttp_top.toml -j $jobs"
-  "signoff-ttp_top_160:signoff run signoff/ttp_top_160.toml -j $jobs"
+  "signoff-ttp_lane:signoff run signoff/ttp_lane.toml -j $jobs $extra"
+  "signoff-ttp_lane_160:signoff run signoff/ttp_lane_160.toml -j $jobs $extra"
+  "signoff-ttp_top:signoff run signoff/ttp_top.toml -j $jobs $extra"
+  "signoff-ttp_top_160:signoff run signoff/ttp_top_160.toml -j $jobs $extra"
   "floorplan:make check-routed"
   "flat-timing:make check-flat-timing"
   "flat-timing-160:make check-flat-timing-160"

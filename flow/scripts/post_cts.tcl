@@ -61,8 +61,8 @@ estimate_parasitics -placement
 # An SRAM's read takes most of the 6.25 ns period, so each macro's clock pin must come well ahead of the
 # registers that take its outputs. The tree builder balances the macros with every other sink, so here
 # the macro's clock pin, or the clock gate in front of it, is moved up the tree by a buffer or a pair of
-# inverters at a time until it leads its read registers' mean clock arrival by SRAM_CLOCK_LEAD_NS. A
-# tree cell left without loads goes.
+# inverters at a time until it leads its read registers' mean clock arrival by SRAM_CLOCK_LEAD_NS, or
+# comes nearest to that. A tree cell left without loads goes.
 proc ::clock_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
@@ -146,8 +146,10 @@ foreach macro $macros {
       set mover [[$driver getInst] findITerm CLK]
     }
     set before [::clock_arrival $pin]
+    set target [expr {$registers - $::env(SRAM_CLOCK_LEAD_NS)}]
     set steps 0
-    while {[::clock_arrival $pin] > $registers - $::env(SRAM_CLOCK_LEAD_NS)} {
+    while {[::clock_arrival $pin] > $target} {
+      set was [::clock_arrival $pin]
       set old [$mover getNet]
       set above [::net_above $old]
       if {$above eq "NULL"} {
@@ -155,8 +157,16 @@ foreach macro $macros {
       }
       $mover disconnect
       $mover connect $above
-      ::drop_unloaded $old
       estimate_parasitics -placement
+      # A step that overshoots the target by more than it was short goes back, since every ns of lead
+      # adds to the skew over all levels.
+      if {$target - [::clock_arrival $pin] > $was - $target} {
+        $mover disconnect
+        $mover connect $old
+        estimate_parasitics -placement
+        break
+      }
+      ::drop_unloaded $old
       incr steps
     }
     utl::info FLW 919 [format "%s: clock %.3f ns, now %.3f ns after %d steps up, read registers at %.3f ns" \
