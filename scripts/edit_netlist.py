@@ -59,7 +59,16 @@ def swap_driver(text, register):
     match = drivers[0]
     new = f"sg13g2_{OPPOSITE[kind.group(1)]}_1"
     print(f"{match.group(4)}: {match.group(2)} swapped for {new}, ahead of {targets[0].group(4)}")
-    return text[: match.start(2)] + new + text[match.end(2) :]
+    pins_text = match.group(5)
+    # Inverting cells drive Y, the others X.
+    old_out, new_out = (output_pin(kind.group(1)), output_pin(OPPOSITE[kind.group(1)]))
+    if old_out != new_out:
+        pins_text = pins_text.replace(f".{old_out}(", f".{new_out}(")
+    return text[: match.start(2)] + new + text[match.end(2) : match.start(5)] + pins_text + text[match.end(5) :]
+
+
+def output_pin(kind):
+    return "Y" if kind.endswith("i") or kind.startswith(("nand", "nor", "inv")) else "X"
 
 
 def main():
