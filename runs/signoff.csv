@@ -3,32 +3,65 @@ ttp_lane,bench_dropped_samples,0
 ttp_lane,bench_fit_cycles,75
 ttp_lane,bench_lane_latency_cycles,9
 ttp_lane,bench_steer_latency_cycles,94
-ttp_lane,cell_area_um2,319431
+ttp_lane,cell_area_um2,341804
 ttp_lane,core_area_um2,736792
 ttp_lane,die_area_um2,1.08728e+06
 ttp_lane,excepted_endpoints,96
 ttp_lane,exceptions,13
-ttp_lane,hold_slack_ns,0.072456
+ttp_lane,hold_slack_ns,0.088028
 ttp_lane,max_delays_ns,6
 ttp_lane,period_ns,7.518
-ttp_lane,power_mw,19.5873
-ttp_lane,setup_slack_ns,0.761025
-ttp_lane,synth_cells,18928
-ttp_lane,timed_endpoints,9575
-ttp_lane,wire_length_um,1.05637e+06
+ttp_lane,power_mw,18.9035
+ttp_lane,setup_slack_ns,1.46677
+ttp_lane,synth_cells,19541
+ttp_lane,timed_endpoints,9863
+ttp_lane,wire_length_um,1.14622e+06
+ttp_lane_160,bench_dropped_samples,0
+ttp_lane_160,bench_fit_cycles,75
+ttp_lane_160,bench_lane_latency_cycles,8
+ttp_lane_160,bench_steer_latency_cycles,94
+ttp_lane_160,cell_area_um2,341804
+ttp_lane_160,core_area_um2,736792
+ttp_lane_160,die_area_um2,1.08728e+06
+ttp_lane_160,excepted_endpoints,96
+ttp_lane_160,exceptions,13
+ttp_lane_160,hold_slack_ns,0.088028
+ttp_lane_160,max_delays_ns,6
+ttp_lane_160,period_ns,6.25
+ttp_lane_160,power_mw,20.6248
+ttp_lane_160,setup_slack_ns,0.222519
+ttp_lane_160,synth_cells,19541
+ttp_lane_160,timed_endpoints,9863
+ttp_lane_160,wire_length_um,1.14622e+06
 ttp_top,bench_dropped_samples,0
 ttp_top,bench_fit_cycles,75
 ttp_top,bench_lane_latency_cycles,9
 ttp_top,bench_steer_latency_cycles,94
-ttp_top,cell_area_um2,398894
+ttp_top,cell_area_um2,405457
 ttp_top,core_area_um2,5.5892e+06
 ttp_top,die_area_um2,5.62963e+06
 ttp_top,excepted_endpoints,0
 ttp_top,exceptions,5
-ttp_top,hold_slack_ns,0.089816
+ttp_top,hold_slack_ns,0.10688
 ttp_top,period_ns,7.518
-ttp_top,power_mw,95.2247
-ttp_top,setup_slack_ns,0.835608
-ttp_top,synth_cells,20606
+ttp_top,power_mw,92.4837
+ttp_top,setup_slack_ns,1.56868
+ttp_top,synth_cells,20640
 ttp_top,timed_endpoints,15824
-ttp_top,wire_length_um,1.55198e+06
+ttp_top,wire_length_um,1.59993e+06
+ttp_top_160,bench_dropped_samples,0
+ttp_top_160,bench_fit_cycles,75
+ttp_top_160,bench_lane_latency_cycles,8
+ttp_top_160,bench_steer_latency_cycles,94
+ttp_top_160,cell_area_um2,405457
+ttp_top_160,core_area_um2,5.5892e+06
+ttp_top_160,die_area_um2,5.62963e+06
+ttp_top_160,excepted_endpoints,0
+ttp_top_160,exceptions,5
+ttp_top_160,hold_slack_ns,0.10688
+ttp_top_160,period_ns,6.25
+ttp_top_160,power_mw,103.538
+ttp_top_160,setup_slack_ns,0.300681
+ttp_top_160,synth_cells,20640
+ttp_top_160,timed_endpoints,15824
+ttp_top_160,wire_length_um,1.59993e+06
