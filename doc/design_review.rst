@@ -23,7 +23,11 @@ commit 19140ab, with the bench of commit 033e394, which is locked since
 release 1.0) both levels gave SIGNOFF PASS. Release 1.2 changes no RTL, and the
 status holds again in run signoff-08 on its layouts (RTL unchanged since
 commit 19140ab, the same locked bench), where both levels gave SIGNOFF PASS.
-Bench runs exercise the built ``LAGS`` of 4 only.
+Bench runs exercise the built ``LAGS`` of 4 only. In release 1.4 the RTL
+changed once more (commit 2dcaccb, SRAM reads into registers with nothing in
+front of them), and the locked bench of release 1.3 passed all twelve runs
+at 7.518 ns, where both levels gave SIGNOFF PASS (signoff-10). At 6.25 ns it
+misjudges three cases (bench-160-01), so the status column holds at 133 MHz.
 
 Review of the plan
 ------------------
@@ -485,3 +489,101 @@ Findings from the runs
        with a copy that has one inverter moved, which it must refuse.
      - fixed: only Via1, Metal2, Via2, Metal3, Via3 and Metal4 differ
        (signoff-09)
+
+Review of the 160 MHz grade plan
+--------------------------------
+
+The plan for the 160 MHz grade was read against the requirements, the locked
+limits, the kit's SRAM Liberty and the locked testbench before the work
+began, and fixed for each finding (G1 to G5). The last three rows are the
+findings of the review of release 1.3 that the grade's work took up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - G1
+     - The SRAM budget took the single-port macros' clock to output and
+       left out the capture register's setup. The buffer's read port
+       (5.4 to 5.85 ns derated) reached the word register through a mask and
+       a load multiplexer, about 6.2 ns against 6.0 ns.
+     - serious
+     - Each read is budgeted as clock to output times 1.05 plus setup.
+       Every read register takes the SRAM output with no logic in front of
+       it, sits over its pin, and its macro's clock leads it by 0.3 ns.
+     - grade-01 (the buffer's read -0.221 ns), grade-02 to grade-04, and
+       sign-off's slack check at 6.25 ns (signoff-10)
+     - fixed: partition +0.223 ns and top +0.301 ns at 6.25 ns, the
+       buffer's read the partition's worst path (signoff-10)
+   * - G2
+     - The plan gave each worst path a 1.27 ns shortfall, the period cut
+       alone, which pushed toward added RTL stages that the cycle budgets
+       and the locked bench cannot absorb.
+     - serious
+     - The shortfalls are measured first, and layout fixes come before RTL.
+     - grade-01: only the five SRAM read classes missed, by up to
+       0.238 ns; the top met with +0.567 ns
+     - fixed: no stage added; the RTL change only removes logic in front of
+       read registers
+   * - G3
+     - The bench's latency figures come from fixed offsets after the frame
+       step, so a cycle added to a top register read or before the
+       correlator would move them unseen.
+     - serious
+     - The offsets stay. Only lane register accesses through an SRAM gain a
+       cycle, within the 16 that the bench allows.
+     - Bench figures at both grades: lane latency 9 and 8, fit 75, steering
+       94 (signoff-10)
+     - fixed
+   * - G4
+     - The bench is locked, and mutants are drawn again in changed logic.
+       A survivor there cannot get a test, so the work would be blocked.
+     - serious
+     - Sign-off's mutant check runs on each RTL change. A survivor in new
+       logic that the bench cannot reach is named with the case that would
+       catch it.
+     - Mutants at 7.518 ns on the RTL of commit 2dcaccb (signoff-10); at
+       6.25 ns the check cannot run, since the bench's ``registers`` run
+       fails on the unmutated RTL (bench-160-01)
+     - open: ``deliver_template`` and ``deliver_history`` without reset
+       survive; only a reset pulse with no clock edge in it, at the
+       partition's ports, would show them (grade-02)
+   * - G5
+     - The outline is fixed by the locked goals, and 52.3% to 53% leaves
+       about 2.3% of standard-cell area for 6.25 ns.
+     - moderate
+     - The cost is measured and recovered on paths with slack: synthesis at
+       7.518 ns, area recovery after the tree's repair, 139 rows kept.
+     - grade-01, grade-04, the floorplan check (signoff-10)
+     - open: 54.4% (signoff-10); the read registers and the coefficient
+       selection took the rest (grade-04)
+   * - V1
+     - After release 1.3's change, 648 registers and gates of the top's
+       column lay beyond 200 um of a complete island (316.7 um at worst).
+     - moderate
+     - The new layout places the islands again at both levels.
+     - Spare cell check (signoff-10)
+     - fixed: 169.0 um in the partition and 176.9 um in the top
+   * - V2
+     - A mutant draw with another seed caught 24 of 30 in the partition
+       and 25 of 30 in the top, under the 85% bar.
+     - moderate
+     - The bench is locked for this work, so the draw stays listed as a
+       weakness for the next functional change.
+     - Standard draw at 7.518 ns (signoff-10)
+     - open
+   * - V3
+     - No grade faster than 133 MHz had been closed, and nothing recorded
+       which paths and cycle budgets set the speed.
+     - moderate
+     - Run grade-01 tables the paths by class; the design specification's
+       section on core clock grades gives what sets the speed and the cycle
+       budgets.
+     - grade-01, signoff-10
+     - fixed

@@ -4,23 +4,19 @@ Integration notes
 dromedary-ttp goes to chip integration as one hard block, ``ttp_top``. It
 holds four placed copies of the lane partition ``ttp_lane``, each with three
 SRAMs, and the top's own logic. It runs on the core clock and four recovered
-lane clocks, and has one supply pair. Its RTL is that of commit e7bef85, which
-adds two status bits to that of commit 19140ab.
+lane clocks, and has one supply pair.
 
-Release 1.3 (commit d991c4e) is release 1.2 changed in the metal layers alone
-(see Release 1.3 below). Its layouts passed sign-off at both levels in run
-signoff-09 and were rebuilt and handed off from a clean clone in run
-release-1.3, whose manifests list the files as delivered. The change keeps
-every cell, pin, port and the outline of release 1.2, so the figures of
-placement, pins, clock trees and the grid below come from the layouts of
-release 1.2, those of run signoff-08 (commit 75c9270), and still hold. Figures
-of timing are release 1.3's where a section says so. Release 1.2 (commit 4af01b8) rebuilt the same layouts from a clean clone and
-was handed off in run release-1.2, whose manifests list the files as
-delivered. It adds spare cells for metal-only changes (see Spare cells) and
-changes no function. Release 1.1 (commit 028970c) had the layouts of
-signoff-07 and was handed off in run release-1.1, whose manifests list the
-files as delivered. Release 1.0 (commit fdf4c49) had the layouts of signoff-05
-and was handed off in run release-1.0.
+Release 1.4 (commit c20e684) is a new layout of both levels for two
+speed grades of the core clock, 133 MHz and 160 MHz (see Core clock grades).
+Its layouts were signed off in run signoff-10 and rebuilt and handed off from
+a clean clone in run release-1.4, whose manifests list the files as
+delivered. The figures below are release 1.4's unless a section says
+otherwise. The outline, the pins and their places are those of release 1.3,
+so the chip's floorplan stands. Release 1.3 (commit d991c4e) was release 1.2
+changed in the metal layers alone (see Release 1.3 below), release 1.2
+(commit 4af01b8) added spare cells for metal-only changes, release 1.1
+(commit 028970c) lowered the idle power, and release 1.0 (commit fdf4c49) was
+the first hand-off.
 
 Layout
 ------
@@ -89,10 +85,11 @@ name.
      - ``ttp_top_slow.spef``, ``ttp_top_typ.spef``, ``ttp_top_fast.spef``
      - Sign-off's extraction of the final layout, one for each corner
    * - SDC
-     - ``ttp_top.MODE.CORNER.sdc`` for the modes ``func`` and ``shift`` and
-       the corners ``slow``, ``typ`` and ``fast``
+     - ``ttp_top.MODE.CORNER.sdc`` (133 MHz) and ``ttp_top_160.MODE.CORNER.sdc``
+       (160 MHz) for the modes ``func`` and ``shift`` and the corners
+       ``slow``, ``typ`` and ``fast``
      - Plain SDC with the clock arrivals of that corner written in as numbers
-       (see Port timing)
+       (see Port timing and Core clock grades)
    * - Spare cells
      - ``ttp_top_spares.csv``
      - Every spare cell of the level (see Spare cells)
@@ -155,21 +152,23 @@ port carries is given in the interface specification (Top ports).
 Clocks
 ------
 
-``core_clk`` is the 133 MHz clock from the terminal's synthesizer. Inside the
-block it reaches every register of the top and of the four partitions, with
-limits of 5.1 ns of insertion and 0.6 ns of skew. The top balances its own
-registers and the four partition clock pins against the partition's
-insertion, which it takes from the partition's timing views, so the chip sees
-a single clock pin. Our clock tree check on these layouts found 2.030 ns of
-insertion and 0.234 ns of skew over all levels at the slow corner, and 0.860
-and 0.152 ns at the fast corner.
+``core_clk`` is the 133 MHz or 160 MHz clock from the terminal's synthesizer
+(see Core clock grades). Inside the block it reaches every register and SRAM
+of the top and of the four partitions, with limits of 5.1 ns of insertion and
+0.6 ns of skew. The top balances its own registers and the four partition
+clock pins against the partition's insertion, which it takes from the
+partition's timing views, so the chip sees a single clock pin. Our clock tree
+check on release 1.4's layouts found 1.950 ns of insertion and 0.514 ns of
+skew over all levels at the slow corner, and 0.807 and 0.202 ns at the fast
+corner, with the SRAMs' clock pins, which lead their read registers, as the
+earliest sinks (signoff-10).
 
 ``lane_clk0`` to ``lane_clk3`` are the 125 MHz recovered clocks of the four
 receivers. Their phase is unknown and they are asynchronous to ``core_clk`` and
 to each other. Each goes through a short wire of the top to one balanced tree
 inside its partition (limits 4.6 ns of insertion and 0.5 ns of skew). The
-same check found 0.518 ns of insertion and 0.138 ns of skew at the slow corner,
-and 0.223 and 0.053 ns at the fast corner. The lane inputs are timed at the
+same check found 0.532 ns of insertion and 0.125 ns of skew at the slow corner,
+and 0.232 and 0.053 ns at the fast corner. The lane inputs are timed at the
 pin against their own clock, so each lane's clock and data must be routed from
 the receiver as one group.
 
@@ -428,7 +427,7 @@ XOR, two inverters, two 2-input NANDs, a 2-input NOR, an AND-OR-invert, an
 OR-AND-invert and a 2x buffer, with every input on one of three tie-low cells.
 Every spare output is open, and the spare registers are outside the scan
 chains. The specification's Spare cells section gives the mix and where the
-islands stand. On the layouts of signoff-08:
+islands stand. On release 1.4's layouts (signoff-10):
 
 .. list-table::
    :header-rows: 1
@@ -440,12 +439,11 @@ islands stand. On the layouts of signoff-08:
    * - ``ttp_lane``, each partition
      - 26
      - 364
-     - 169.2 um, also after release 1.3's change
+     - 169.0 um
    * - ``ttp_top``, the column
      - 30
      - 420
-     - 176.9 um, and 316.7 um after release 1.3's change, which used two
-       islands
+     - 176.9 um
 
 ``make handoff`` lists them in ``ttp_lane_spares.csv`` and
 ``ttp_top_spares.csv``, in each level's folder under ``build/handoff``, and
@@ -497,6 +495,54 @@ workload run of the final netlists (signoff-08), and all spare cells of both
 levels together take 0.2 uW at the typical corner (spares-01), which is
 leakage.
 
+Core clock grades
+-----------------
+
+From release 1.4 one layout serves two grades of ``core_clk``. The lane
+clocks stay at 125 MHz, the port budgets stay in nanoseconds and shift mode
+stays at 25 MHz in both. The layout was built and repaired at 6.25 ns, so the
+chip can take either grade without new views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - Setup / hold slack, partition
+     - Top
+     - Flat over the hierarchy
+     - Sign-off
+   * - 133 MHz
+     - 7.518 ns
+     - +1.467 / +0.088 ns
+     - +1.569 / +0.107 ns
+     - +1.487 / +0.088 ns
+     - SIGNOFF PASS at both levels
+   * - 160 MHz
+     - 6.25 ns
+     - +0.223 / +0.088 ns
+     - +0.301 / +0.107 ns
+     - +0.219 / +0.088 ns
+     - SIGNOFF OPEN at both levels, on the locked bench alone
+
+The slack is the worst over both modes at the slow and fast corners with 5%
+OCV (signoff-10). At 160 MHz every check of timing, layout and power passes;
+what stays open are three cases of the locked testbench that judge a
+6.25 ns clock wrongly, in the bench run and the checks that replay it (the
+design specification's section on core clock grades). Each SRAM's clock pin
+leads the registers that take its read data, so the SRAMs are the earliest
+``core_clk`` sinks: 1.436 ns at the slow corner against 1.950 ns for the
+latest register, 0.514 ns of skew over all levels with the SRAM pins.
+
+The hand-off carries plain SDC for each grade: ``ttp_LEVEL.MODE.CORNER.sdc``
+at 133 MHz and ``ttp_LEVEL_160.MODE.CORNER.sdc`` at 160 MHz, each checked
+against sign-off's SDC of its grade. The Liberty views hold no period and
+serve both grades. A chip team that integrated release 1.3 takes again every
+file: GDS, netlists, LEF, Liberty, SPEF and SDC, since the layout is new,
+while the outline, the pins and their places are unchanged. A lane register
+read that goes to an SRAM is acknowledged one cycle later than in release
+1.3.
+
 Release 1.3: status bits by a metal-only change
 -----------------------------------------------
 
@@ -529,19 +575,18 @@ connections.
 Repeating a metal-only change
 -----------------------------
 
-A change is a patch file of rows, each an instance, a pin and the net that the
-pin moves to, applied by ``make eco`` on each level's routed base, release 1.2 rebuilt
-(the specification's section on the metal-only change gives the steps). A
-further change adds its rows to the level's patch file, which then holds
-every change since release 1.2, and the stage routes all of its nets again
-with every other net held. The
-spare list of the hand-off gives each free spare cell, its kind and place, and
-the cells already used. We expect a change to take the island nearest to the
-logic that it patches, because a far spare register delays the clock leaf it
-joins (see Spare cells). A new net's name must begin with ``eco_``. After the
-stage, sign-off's equivalence check against the new RTL's synthesis and its
+A change on release 1.4 is a patch file per level, ``flow/eco/ttp_LEVEL.patch``,
+of rows that each name an instance, a pin and the net that the pin moves to.
+``make eco`` applies it to the routed layout of ``make layout`` (the
+specification's section on metal-only changes gives the steps), and without a
+patch it does nothing. The spare list of the hand-off gives each spare cell,
+its kind and place. We expect a change to take the island nearest to the logic
+that it patches, because a far spare register delays the clock leaf it joins
+(see Spare cells). A new net's name must begin with ``eco_``. After the stage,
+sign-off's equivalence check against the new RTL's synthesis and its
 ``frozen`` comparison with the base, our GDS comparison and ``make
-check-spares`` show whether the change is right and metal-only.
+check-spares`` show whether the change is right and metal-only, at both
+grades.
 
 Supply and grid
 ---------------

@@ -728,7 +728,12 @@ Status bits added in release 1.3
 
 Both bits were added by a change of the metal layers alone on release 1.2's
 layouts, which the design specification describes in its section Metal-only
-change of release 1.3.
+changes. From release 1.4 they are plain RTL in a new layout.
+
+A register read that goes to an SRAM (a template word and ``HIST_DATA_LO``)
+is acknowledged one cycle later from release 1.4 on, since the SRAM's data is
+registered before it answers. It stays within the 16 cycles of a lane access,
+or later where it waits for the SRAM.
 
 Where requests meet
 -------------------

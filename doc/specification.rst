@@ -14,12 +14,13 @@ timebase synthesizer.
 What is seen at the ports and registers, with the arithmetic of every result,
 is given in the interface specification, and this page does not repeat it. Both
 levels have been taken to GDS and through the sign-off command at the specified
-outline in run signoff-08 (layouts of commit 75c9270, RTL of commit 19140ab),
-the layouts of release 1.2. They add spare cells to release 1.1 and were laid
-out by a flow whose timing agrees with sign-off's. Figures below name the run
+outline at two core clock grades in run signoff-10 (layouts of commit c20e684,
+RTL of commit 2dcaccb), the layouts of release 1.4. Figures below name the run
 that made them, and those of earlier runs (lane-04, top-05, checks-01 on the
-RTL of commit d6cfc45, signoff-05 of release 1.0 and signoff-07 of release 1.1)
-are kept where they explain a decision. The plan's figures are kept beside
+RTL of commit d6cfc45, signoff-05 of release 1.0, signoff-07 of release 1.1,
+signoff-08 of release 1.2 and signoff-09 of release 1.3) are kept where they
+explain a decision; a section that describes an earlier release's layout says
+so. The plan's figures are kept beside
 them where the comparison matters, and those that rested on cell estimates are
 marked as estimates.
 
@@ -81,7 +82,8 @@ The top's own logic came out at about 20,500 cells after synthesis against
 the estimate of 13,000. The estimate was low. Nothing was padded or cut, and
 the top's column was widened to hold the logic (see Floorplan).
 
-The clocks are ``core_clk`` (7.518 ns) and ``lane_clk0`` to ``lane_clk3``
+The clocks are ``core_clk`` (7.518 ns, or 6.25 ns in the 160 MHz grade; see
+Core clock grades) and ``lane_clk0`` to ``lane_clk3``
 (8.0 ns) at the top, and ``core_clk`` and ``lane_clk`` in the partition. The
 lane clocks have equal frequency and unknown phase, and are asynchronous to
 ``core_clk``. The modes are ``func`` and ``shift``. In ``shift`` a 25 MHz
@@ -278,6 +280,30 @@ sign-off's parasitics, both paths meet at every partition:
 
 ``u_lane0`` and ``u_lane1``, the farther from the step register, have 0.6 to
 1.1 ns less setup slack on ``adv_step`` than ``u_lane2`` and ``u_lane3``.
+
+At 6.25 ns, 6.0 ns remain after the uncertainty. The partition keeps 3.3 ns of
+them for the step and the reset and gives the top 2.7 ns, the split that the
+160 MHz configuration sets (``STEP_BUDGET_NS``). Timed flat at 6.25 ns on
+release 1.4's layouts (signoff-10), the worst partition of each path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, worst partition
+     - Setup slack, slow
+     - Hold slack, fast
+   * - ``adv_ready`` into the step register
+     - +2.492 ns
+     - +0.934 ns
+   * - ``adv_ready`` into any register of the top
+     - +0.567 ns
+     - +0.631 ns
+   * - ``adv_step`` into the SRAM read port
+     - +2.054 ns
+     - +0.536 ns
+   * - ``adv_step`` into the read pointer logic
+     - +1.468 ns
+     - +0.647 ns
 
 Correlator
 ~~~~~~~~~~
@@ -1287,23 +1313,94 @@ them at least 0.16 ns of hold slack at the fast corner and 0.47 ns at the slow
 one. The flow also reads the SRAMs' data outputs with a slower edge, which
 costs about 15 ps on the partition's read paths.
 
-Metal-only change of release 1.3
---------------------------------
+Core clock grades
+-----------------
 
-Release 1.3 adds two status bits, ``LANE_STATUS.deskew_clamped`` in the
+From release 1.4 the block has two speed grades on one layout: ``core_clk``
+at 133 MHz (7.518 ns) and at 160 MHz (6.25 ns). The lane clocks stay at 8.0 ns,
+the port budgets stay in nanoseconds, since the logic outside the block does
+not speed up, and shift mode stays at 40 ns. The flow builds and repairs the
+layout at 6.25 ns, and each grade has its own sign-off configurations
+(``ttp_lane`` and ``ttp_top``, ``ttp_lane_160`` and ``ttp_top_160``) on the
+same GDS, netlists and views. The functional constraints take the core period
+from ``CORE_PERIOD_NS``, 7.518 ns unless a run sets it.
+
+What sets the speed
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs' clock to data out at the slow corner is 5.15 to 5.57 ns for the
+buffer's read port and 5.02 to 5.46 ns for the single-port macros, so 5.3 to
+5.9 ns with the 5% late derate. At 6.25 ns, 6.0 ns remain after the setup
+uncertainty, and a scan flop's setup takes another 0.31 to 0.33 ns. A read
+therefore leaves room for the wire alone. In release 1.3's RTL every read
+passed a load enable, and some a select or a mask, before its register, and
+at 6.25 ns all five read classes of the partition missed, by up to 0.238 ns,
+while nothing else came within 0.3 ns (grade-01). The top has no SRAM and
+met 6.25 ns on the first layout. Three measures close the reads:
+
+- Every SRAM output goes straight to the D pins of its read registers. A
+  register that loads only on some cycles has a clock gate of its own, which
+  opens for the load. The correlator's coefficient selection, the buffer's
+  sample mask and the register port's read multiplexer come after these
+  registers. Template and history reads through the register port answer one
+  cycle later than before.
+- Before legalisation, each read register is put in the first rows above its
+  macro's halo, right over its pin (``flow/scripts/capture_regs.tcl``).
+- After the tree, each SRAM's clock pin, or the clock gate in front of it, is
+  moved up the tree, a buffer or two inverters at a time, until it comes
+  0.3 ns before the mean clock of its read registers
+  (``flow/scripts/post_cts.tcl``, ``SRAM_CLOCK_LEAD_NS`` in the partition's
+  settings). The SRAMs are the earliest ``core_clk`` sinks, and the lead stays
+  within the skew over all levels.
+
+Synthesis maps at 7.518 ns (``SYNTH_CORE_PERIOD_NS``). Mapped at 6.25 ns, the
+partition's cells grew by 4.9% and no longer fitted the outline, while
+placement and repair meet the faster period from the slower netlist
+(grade-04). After the tree's repair, cells with more slack than the repair
+margin are made smaller again. The partition keeps the specification's 139
+rows. It holds 54.0% of its core against 52.3% in release 1.3: 75 more
+registers for the reads, and logic, most of it the coefficient selection in
+front of the correlator's multipliers (grade-04).
+
+Cycle budgets
+~~~~~~~~~~~~~
+
+The budgets count core cycles, and the lane side does not speed up, so a
+faster core clock tightens those that hold lane cycles. The lane latency is
+7 core and 2 lane cycles, 9.56 core cycles at 6.25 ns against the limit of
+10, so no core-domain stage can be added between the lane pins and the
+correlator. The fit and loop take 75 cycles at either grade, since the shared
+divider still retires two quotient bits a cycle. The bench measures a lane
+latency of 9 cycles at 7.518 ns and 8 at 6.25 ns, where a lane word takes 1.28
+core cycles. Lost samples under sustained traffic are judged at 7.518 ns,
+where the core's read rate has the least margin over the lanes'.
+
+The locked bench counts two of its delays in core cycles that were set for
+7.518 ns, and at 6.25 ns its ``registers`` run misjudges both cases
+(bench-160-01). Those rows stand on the 160 MHz configurations' pending list.
+
+Metal-only changes
+------------------
+
+Release 1.3 added two status bits, ``LANE_STATUS.deskew_clamped`` in the
 partition and ``STATUS.lane_flags`` in the top (interface specification,
 Status bits added in release 1.3), by a change of the metal layers alone on
-release 1.2's routed layouts. No cell is added, removed, resized or moved, and
-only the masks from Via1 to Metal4 change.
+release 1.2's routed layouts. No cell was added, removed, resized or moved,
+and only the masks from Via1 to Metal4 changed. This section describes that
+change as it was made (commit d991c4e). Release 1.4 is a new layout, in which
+the two bits are plain RTL, so the release 1.3 patches are gone, and the stage
+waits for the next change.
 
-The base of each level is release 1.2 itself. ``make layout`` builds it with
-the flow as before from release 1.2's RTL, which it unpacks once from the
-release commit (4af01b8) under ``build/rtl``, so the new RTL in ``rtl/``
-reaches the layout only through the change. The base DEFs equal those of
-signoff-08 byte for byte. ``make eco`` then takes each level's routed base
-and applies its patch. The new RTL is synthesized on its own as well
-(``build/LEVEL/resynth``), and sign-off's equivalence check proves each patched
-netlist equal to that synthesis.
+In release 1.3 the base of each level was release 1.2 itself, rebuilt from
+release 1.2's RTL, so the new RTL reached the layout only through the change.
+``make eco`` took each level's routed base and applied its patch, and the new
+RTL was synthesized on its own as well, as the reference of sign-off's
+equivalence check. On release 1.4 the base is ``make layout``'s own result
+from ``rtl/``, and a change needs a patch file per level, new RTL whose
+synthesis the configurations take as ``synth``, and ``[frozen]`` sections
+against the base DEFs, as release 1.3's configurations had. Without a patch
+file ``make eco`` does nothing. The stage reports its timing at 6.25 ns, so
+that a change is judged at the faster grade.
 
 The patch
 ~~~~~~~~~
@@ -1312,8 +1409,7 @@ Each level's change is a file of rows, each naming an instance, a pin and the
 net that the pin moves to (``flow/eco/ttp_lane.patch`` and
 ``flow/eco/ttp_top.patch``). A spare input leaves its tie, a spare output
 joins its net, and a design cell's input may move to a new net, whose name
-begins with ``eco_``. The stage applies any such file, so the next change
-needs only a new patch.
+begins with ``eco_``. The stage applies any such file.
 
 We wrote both patches from the new RTL by hand. The changed logic was put on
 nets that the base netlist already has, found by simulating the candidate
@@ -1435,9 +1531,10 @@ where the spares-01 case above took a leaf 370 um away.
 Targets
 -------
 
-Figures in the last column come from run signoff-09 (release 1.3's layouts,
-release 1.2's changed in metal only, commit 83c9ed0), where both levels passed
-sign-off and every own check, unless another run is named.
+Figures in the last column come from run signoff-10 (release 1.4's layouts,
+commit c20e684), where both levels passed sign-off at 133 MHz and met every
+check but the locked bench's pending rows at 160 MHz, with every own check,
+unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -1448,19 +1545,20 @@ sign-off and every own check, unless another run is named.
      - Built or measured
      - Checked by
    * - ``core_clk``
-     - 133 MHz, 250 ps setup and 50 ps hold uncertainty, insertion 5.1 ns,
-       skew 0.6 ns across all partitions and the top
+     - 133 MHz and 160 MHz, 250 ps setup and 50 ps hold uncertainty,
+       insertion 5.1 ns, skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
-     - Setup +0.761 ns in the partition and +0.836 ns in the top, hold
-       +0.072 and +0.090 ns. Flat over the hierarchy +0.759 and +0.071 ns.
-       Insertion 2.031 ns, skew 0.234 ns, with the partition's spare
-       register on the tree
+     - At 133 MHz, setup +1.467 ns in the partition and +1.569 ns in the
+       top, hold +0.088 and +0.107 ns, flat +1.487 and +0.088 ns. At
+       160 MHz, setup +0.223 and +0.301 ns, flat +0.219 ns, hold as at
+       133 MHz. Insertion 1.950 ns, skew 0.514 ns with the SRAM clock pins,
+       which lead their read registers
      - Sign-off timing and clocks, flat timing and the insertion and skew
        script over all levels
    * - ``lane_clk0`` to ``lane_clk3``
      - 125 MHz, 250 and 50 ps, insertion 4.6 ns, skew 0.5 ns
      - 1.5 ns, 0.3 ns
-     - Insertion 0.518 ns, skew 0.138 ns
+     - Insertion 0.532 ns, skew 0.125 ns
      - As above
    * - Modes
      - Functional, and scan shift at 25 MHz with the test clock at every root
@@ -1482,14 +1580,15 @@ sign-off and every own check, unless another run is named.
    * - Gray pointer buses
      - 6.0 ns launch to capture, 1.0 ns arrival spread
      - Compact groups on single leaf nets
-     - Crossing region and a 1.5 ns bound in the flow. 0.838 ns, 0.534 ns
+     - Crossing region and a 1.5 ns bound in the flow. 0.908 ns, 0.548 ns
        (worst of the twelve buses)
      - Gray bus script
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 11.8%, 11.5% and 11.5% at the slow, typical and fast corners (8.574
-       of 74.547 mW typical)
+     - 12.3%, 12.0% and 12.0% at the slow, typical and fast corners at
+       both grades (8.616 of 71.763 mW typical at 133 MHz), over the 12%
+       aimed at since release 1.1
      - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls
@@ -1498,8 +1597,8 @@ sign-off and every own check, unless another run is named.
      - ``+test=workload``, ``bench_max_dropped_samples``
    * - Lane pins to correlator input
      - 10 core cycles plus the deskew
-     - 9.13
-     - 9
+     - 9.13 at 133 MHz, 9.56 at 160 MHz
+     - 9 and 8
      - ``+test=latency``, ``bench_max_lane_latency_cycles``
    * - Fit and loop
      - 100 core cycles per frame
@@ -1514,8 +1613,8 @@ sign-off and every own check, unless another run is named.
    * - Partitions
      - Rectangles at 52% utilization, lane pins west, signals on Metal2 to
        Metal5, grid on Metal1 and TopMetal1 with Metal5 over the SRAMs
-     - 2,040 x 535 um, 52.1%
-     - 2,040 x 532.98 um, 52.3%
+     - 2,040 x 535 um, 52.1%; 53% at most from release 1.4
+     - 2,040 x 532.98 um, 54.4%
      - Floorplan check, sign-off goal on die area (at most 1,088,000 um2)
    * - Top
      - Partitions stacked along the west edge, ports east, signals up to
@@ -1526,30 +1625,27 @@ sign-off and every own check, unless another run is named.
    * - Static IR drop
      - 3% per rail
      - 1.5% partition and 1.5% top
-     - 0.077% and 0.045%
+     - 0.074% and 0.064% at 160 MHz
      - Sign-off ir at each level
    * - Spare cells
      - Every register and gate within 200 um (x plus y) of a complete
        island, spares fixed, tied and apart from the design
      - Not planned
      - 26 islands in the partition and 30 in the top's column. Farthest
-       register or gate 169.2 and 176.9 um before the change. After it,
-       169.2 um in the partition, and 316.7 um in the top, with 648 cells
-       beyond 200 um around the two used islands
+       register or gate 169.0 and 176.9 um
      - Spare cell check
    * - Flow timing against sign-off
      - Worst setup and hold slack of each level within 50 ps of sign-off's
        at the slow and fast corners
      - Not planned
-     - Worst slack within 3.3 ps of sign-off's in the partition and 6.7 ps
-       in the top
+     - Worst slack within 7.0 ps of sign-off's at both grades
      - Timing agreement check (``make corr``)
    * - Metal-only change of release 1.3
      - No cell added, removed, resized or moved, masks from Via1 to Metal4
        at most, base layers, placement, pins and outline unchanged
      - Not planned
      - 0 cells changed at both levels. Via1, Metal2, Via2, Metal3, Via3 and
-       Metal4 changed in the merged GDS
+       Metal4 changed in the merged GDS (signoff-09)
      - Sign-off's frozen and equiv, GDS comparison (``make
        check-gds-compare``)
 

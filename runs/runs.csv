@@ -58,3 +58,13 @@ signoff-09,2026-12-25,83c9ed0,ttp_lane,sign-off with --record and every own chec
 signoff-09,2026-12-25,83c9ed0,ttp_top,sign-off with --record and every own check (metal-only change; frozen against release 1.2),0.836,0.000,0.090,,0,398894,25656
 release-1.3,2026-12-25,d991c4e,ttp_lane,release from a clean clone (make signoff; signoff --release; make handoff),0.761,0.000,0.072,,0,319431,22504
 release-1.3,2026-12-25,d991c4e,ttp_top,release from a clean clone (make signoff; signoff --release; make handoff),0.836,0.000,0.090,,0,398894,25656
+grade-01,2026-12-26,eeda39a,ttp_lane,final (flow) at 6.25 ns from release 1.3's RTL,-0.238,-13.729,0.063,,,,
+grade-01,2026-12-26,eeda39a,ttp_top,final (flow) at 6.25 ns from release 1.3's RTL,0.567,0.000,0.089,,,,
+bench-160-01,2026-12-26,eeda39a,ttp_top,locked bench at 6.25 ns (registers run misjudged; average run misjudged in gate simulation from ones),,,,,,,
+grade-02,2026-12-26,2dcaccb,ttp_lane,final (flow) at 6.25 ns with SRAM reads straight into registers,-0.015,-0.052,0.071,,,,
+grade-03,2026-12-26,7abb43e,ttp_lane,final (flow) at 6.25 ns with SRAM clock lead and read registers at the pins,0.208,0.000,0.067,,,,
+grade-04,2026-12-26,db517bd,ttp_lane,final (flow) at 6.25 ns in 139 rows with area recovery,0.305,0.000,0.082,,,336783,
+signoff-10,2026-12-26,c20e684,ttp_lane,sign-off at 133 MHz with --record and every own check (new layout),1.467,0.000,0.088,,0,341804,24807
+signoff-10,2026-12-26,c20e684,ttp_lane_160,sign-off at 160 MHz with --record (SIGNOFF OPEN on the locked bench's pending rows),0.223,0.000,0.088,,0,341804,24807
+signoff-10,2026-12-26,c20e684,ttp_top,sign-off at 133 MHz with --record and every own check (new layout),1.569,0.000,0.107,,0,405457,27264
+signoff-10,2026-12-26,c20e684,ttp_top_160,sign-off at 160 MHz with --record (SIGNOFF OPEN on the locked bench's pending rows),0.301,0.000,0.107,,0,405457,27264
