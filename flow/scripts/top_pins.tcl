@@ -1,4 +1,9 @@
-# Each lane's pins on the west edge beside its partition; the rest on the east edge
+# Each lane's pins on the west edge beside its partition; the rest on the east edge. Where TOP_PIN_PLACES
+# names a file of places, every pin keeps its place from there, and the placer has nothing left to move.
+if {[info exists ::env(TOP_PIN_PLACES)] && $::env(TOP_PIN_PLACES) ne ""} {
+  source $::env(TOP_PIN_PLACES)
+  return
+}
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set east {}
