@@ -275,11 +275,21 @@ build/top/size.mk: build/top/synth/ttp_top.v build/lane/views/ttp_lane.lef flow/
 # Top: the partitions placed as macros by their views, then the top's own cells
 TOP_VIEWS = build/lane/views/ttp_lane.lef $(LANE_VIEWS)
 
+# The router's copy of the partition's abstract. The abstract gives each input's gate area from Metal5
+# up, where the partition's own wiring reaches the gate, but the kit's deck on the merged GDS counts the
+# top's wire from the pin's layer up. In the copy the gate area holds on every layer, so that the
+# router's antenna check and repair see the partitions' inputs (the first top of release 1.4 with release
+# 1.3's pins had two nets over the ratio there, on Metal4).
+build/top/ttp_lane_routing.lef: build/lane/views/ttp_lane.lef
+	mkdir -p $(@D)
+	sed -E 's/ANTENNAGATEAREA ([0-9.]+) LAYER [A-Za-z0-9]+ ;/ANTENNAGATEAREA \1 ;/' $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 place-top: $(TOP_RESULTS)/3_place.odb
 
-build/top/stamps/place: build/top/synth/ttp_top.v build/top/flow.sdc build/top/size.mk $(TOP_VIEWS) FORCE
+build/top/stamps/place: build/top/synth/ttp_top.v build/top/flow.sdc build/top/size.mk $(TOP_VIEWS) build/top/ttp_lane_routing.lef FORCE
 	$(STAMP) $@ --config flow/top/config.mk --section Floorplan --section Placement build/top/synth/ttp_top.v \
-	  $(TOP_VIEWS) flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl \
+	  $(TOP_VIEWS) build/top/ttp_lane_routing.lef flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl \
 	  flow/scripts/top_pins.tcl flow/top/pin_places.tcl
 
 $(TOP_RESULTS)/3_place.odb: build/top/stamps/place

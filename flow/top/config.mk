@@ -6,7 +6,8 @@ export PLATFORM = ihp-sg13g2
 export SYNTH_NETLIST_FILES = build/top/synth/ttp_top.v
 export SDC_FILE = build/top/flow.sdc
 
-export ADDITIONAL_LEFS = build/lane/views/ttp_lane.lef
+# The partition's abstract with its inputs' gate areas on every layer (flow/flow.mk)
+export ADDITIONAL_LEFS = build/top/ttp_lane_routing.lef
 export ADDITIONAL_GDS = build/lane/final/ttp_lane.gds
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/lane/views/ttp_lane_slow.lib
