@@ -37,31 +37,31 @@ ttp_top,bench_dropped_samples,0
 ttp_top,bench_fit_cycles,75
 ttp_top,bench_lane_latency_cycles,9
 ttp_top,bench_steer_latency_cycles,94
-ttp_top,cell_area_um2,405457
+ttp_top,cell_area_um2,402131
 ttp_top,core_area_um2,5.5892e+06
 ttp_top,die_area_um2,5.62963e+06
 ttp_top,excepted_endpoints,0
 ttp_top,exceptions,5
-ttp_top,hold_slack_ns,0.10688
+ttp_top,hold_slack_ns,0.081684
 ttp_top,period_ns,7.518
-ttp_top,power_mw,92.4837
-ttp_top,setup_slack_ns,1.56868
+ttp_top,power_mw,92.5717
+ttp_top,setup_slack_ns,1.68438
 ttp_top,synth_cells,20640
 ttp_top,timed_endpoints,15824
-ttp_top,wire_length_um,1.59993e+06
+ttp_top,wire_length_um,1.60954e+06
 ttp_top_160,bench_dropped_samples,0
 ttp_top_160,bench_fit_cycles,75
 ttp_top_160,bench_lane_latency_cycles,8
 ttp_top_160,bench_steer_latency_cycles,94
-ttp_top_160,cell_area_um2,405457
+ttp_top_160,cell_area_um2,402131
 ttp_top_160,core_area_um2,5.5892e+06
 ttp_top_160,die_area_um2,5.62963e+06
 ttp_top_160,excepted_endpoints,0
 ttp_top_160,exceptions,5
-ttp_top_160,hold_slack_ns,0.10688
+ttp_top_160,hold_slack_ns,0.081684
 ttp_top_160,period_ns,6.25
-ttp_top_160,power_mw,103.538
-ttp_top_160,setup_slack_ns,0.300681
+ttp_top_160,power_mw,103.637
+ttp_top_160,setup_slack_ns,0.566319
 ttp_top_160,synth_cells,20640
 ttp_top_160,timed_endpoints,15824
-ttp_top_160,wire_length_um,1.59993e+06
+ttp_top_160,wire_length_um,1.60954e+06
