@@ -519,8 +519,9 @@ findings of the review of release 1.3 that the grade's work took up.
        it, sits over its pin, and its macro's clock leads it by 0.3 ns.
      - grade-01 (the buffer's read -0.221 ns), grade-02 to grade-04, and
        sign-off's slack check at 6.25 ns (signoff-10)
-     - fixed: partition +0.223 ns and top +0.301 ns at 6.25 ns, the
-       buffer's read the partition's worst path (signoff-10)
+     - fixed: partition +0.223 ns (signoff-10) and top +0.566 ns
+       (signoff-11) at 6.25 ns, the buffer's read the partition's worst
+       path
    * - G2
      - The plan gave each worst path a 1.27 ns shortfall, the period cut
        alone, which pushed toward added RTL stages that the cycle budgets
@@ -561,14 +562,14 @@ findings of the review of release 1.3 that the grade's work took up.
      - The cost is measured and recovered on paths with slack: synthesis at
        7.518 ns, area recovery after the tree's repair, 139 rows kept.
      - grade-01, grade-04, the floorplan check (signoff-10)
-     - open: 54.4% (signoff-10); the read registers and the coefficient
+     - open: 54.4% (signoff-11); the read registers and the coefficient
        selection took the rest (grade-04)
    * - V1
      - After release 1.3's change, 648 registers and gates of the top's
        column lay beyond 200 um of a complete island (316.7 um at worst).
      - moderate
      - The new layout places the islands again at both levels.
-     - Spare cell check (signoff-10)
+     - Spare cell check (signoff-11)
      - fixed: 169.0 um in the partition and 176.9 um in the top
    * - V2
      - A mutant draw with another seed caught 24 of 30 in the partition

@@ -6,11 +6,11 @@ holds four placed copies of the lane partition ``ttp_lane``, each with three
 SRAMs, and the top's own logic. It runs on the core clock and four recovered
 lane clocks, and has one supply pair.
 
-Release 1.4 (commit c20e684) is a new layout of both levels for two
+Release 1.4 (commit 08f4137) is a new layout of both levels for two
 speed grades of the core clock, 133 MHz and 160 MHz (see Core clock grades).
-Its layouts were signed off in run signoff-10 and rebuilt and handed off from
-a clean clone in run release-1.4, whose manifests list the files as
-delivered. The figures below are release 1.4's unless a section says
+Its layouts were signed off in runs signoff-10 (partition) and signoff-11
+(top), and are rebuilt and handed off from a clean clone in run release-1.4,
+whose manifests list the files as delivered. The figures below are release 1.4's unless a section says
 otherwise. The outline, the pins and their places are those of release 1.3,
 so the chip's floorplan stands. Release 1.3 (commit d991c4e) was release 1.2
 changed in the metal layers alone (see Release 1.3 below), release 1.2
@@ -158,10 +158,10 @@ of the top and of the four partitions, with limits of 5.1 ns of insertion and
 0.6 ns of skew. The top balances its own registers and the four partition
 clock pins against the partition's insertion, which it takes from the
 partition's timing views, so the chip sees a single clock pin. Our clock tree
-check on release 1.4's layouts found 1.950 ns of insertion and 0.514 ns of
-skew over all levels at the slow corner, and 0.807 and 0.202 ns at the fast
+check on release 1.4's layouts found 2.040 ns of insertion and 0.498 ns of
+skew over all levels at the slow corner, and 0.821 and 0.195 ns at the fast
 corner, with the SRAMs' clock pins, which lead their read registers, as the
-earliest sinks (signoff-10).
+earliest sinks (signoff-11).
 
 ``lane_clk0`` to ``lane_clk3`` are the 125 MHz recovered clocks of the four
 receivers. Their phase is unknown and they are asynchronous to ``core_clk`` and
@@ -427,7 +427,7 @@ XOR, two inverters, two 2-input NANDs, a 2-input NOR, an AND-OR-invert, an
 OR-AND-invert and a 2x buffer, with every input on one of three tie-low cells.
 Every spare output is open, and the spare registers are outside the scan
 chains. The specification's Spare cells section gives the mix and where the
-islands stand. On release 1.4's layouts (signoff-10):
+islands stand. On release 1.4's layouts (signoff-11):
 
 .. list-table::
    :header-rows: 1
@@ -515,24 +515,24 @@ chip can take either grade without new views.
    * - 133 MHz
      - 7.518 ns
      - +1.467 / +0.088 ns
-     - +1.569 / +0.107 ns
-     - +1.487 / +0.088 ns
+     - +1.684 / +0.082 ns
+     - +1.487 / +0.067 ns
      - SIGNOFF PASS at both levels
    * - 160 MHz
      - 6.25 ns
      - +0.223 / +0.088 ns
-     - +0.301 / +0.107 ns
-     - +0.219 / +0.088 ns
+     - +0.566 / +0.082 ns
+     - +0.219 / +0.067 ns
      - SIGNOFF OPEN at both levels, on the locked bench alone
 
 The slack is the worst over both modes at the slow and fast corners with 5%
-OCV (signoff-10). At 160 MHz every check of timing, layout and power passes;
+OCV (signoff-10 for the partition, signoff-11 for the top and flat). At 160 MHz every check of timing, layout and power passes;
 what stays open are three cases of the locked testbench that judge a
 6.25 ns clock wrongly, in the bench run and the checks that replay it (the
 design specification's section on core clock grades). Each SRAM's clock pin
 leads the registers that take its read data, so the SRAMs are the earliest
-``core_clk`` sinks: 1.436 ns at the slow corner against 1.950 ns for the
-latest register, 0.514 ns of skew over all levels with the SRAM pins.
+``core_clk`` sinks: 1.541 ns at the slow corner against 2.040 ns for the
+latest register, 0.498 ns of skew over all levels with the SRAM pins.
 
 The hand-off carries plain SDC for each grade: ``ttp_LEVEL.MODE.CORNER.sdc``
 at 133 MHz and ``ttp_LEVEL_160.MODE.CORNER.sdc`` at 160 MHz, each checked

@@ -14,8 +14,8 @@ timebase synthesizer.
 What is seen at the ports and registers, with the arithmetic of every result,
 is given in the interface specification, and this page does not repeat it. Both
 levels have been taken to GDS and through the sign-off command at the specified
-outline at two core clock grades in run signoff-10 (layouts of commit c20e684,
-RTL of commit 2dcaccb), the layouts of release 1.4. Figures below name the run
+outline at two core clock grades in runs signoff-10 and signoff-11 (layouts of
+commit 08f4137, RTL of commit 2dcaccb), the layouts of release 1.4. Figures below name the run
 that made them, and those of earlier runs (lane-04, top-05, checks-01 on the
 RTL of commit d6cfc45, signoff-05 of release 1.0, signoff-07 of release 1.1,
 signoff-08 of release 1.2 and signoff-09 of release 1.3) are kept where they
@@ -284,7 +284,7 @@ sign-off's parasitics, both paths meet at every partition:
 At 6.25 ns, 6.0 ns remain after the uncertainty. The partition keeps 3.3 ns of
 them for the step and the reset and gives the top 2.7 ns, the split that the
 160 MHz configuration sets (``STEP_BUDGET_NS``). Timed flat at 6.25 ns on
-release 1.4's layouts (signoff-10), the worst partition of each path:
+release 1.4's layouts (signoff-11), the worst partition of each path:
 
 .. list-table::
    :header-rows: 1
@@ -293,17 +293,17 @@ release 1.4's layouts (signoff-10), the worst partition of each path:
      - Setup slack, slow
      - Hold slack, fast
    * - ``adv_ready`` into the step register
-     - +2.492 ns
-     - +0.934 ns
+     - +2.885 ns
+     - +0.812 ns
    * - ``adv_ready`` into any register of the top
      - +0.567 ns
-     - +0.631 ns
+     - +0.616 ns
    * - ``adv_step`` into the SRAM read port
-     - +2.054 ns
-     - +0.536 ns
+     - +1.827 ns
+     - +0.535 ns
    * - ``adv_step`` into the read pointer logic
-     - +1.468 ns
-     - +0.647 ns
+     - +1.249 ns
+     - +0.646 ns
 
 Correlator
 ~~~~~~~~~~
@@ -1531,10 +1531,10 @@ where the spares-01 case above took a leaf 370 um away.
 Targets
 -------
 
-Figures in the last column come from run signoff-10 (release 1.4's layouts,
-commit c20e684), where both levels passed sign-off at 133 MHz and met every
-check but the locked bench's pending rows at 160 MHz, with every own check,
-unless another run is named.
+Figures in the last column come from runs signoff-10 (partition) and
+signoff-11 (top and the own checks) on release 1.4's layouts (commit
+08f4137), where both levels passed sign-off at 133 MHz and met every check
+but the locked bench's pending rows at 160 MHz, unless another run is named.
 
 .. list-table::
    :header-rows: 1
@@ -1549,9 +1549,9 @@ unless another run is named.
        insertion 5.1 ns, skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
      - At 133 MHz, setup +1.467 ns in the partition and +1.569 ns in the
-       top, hold +0.088 and +0.107 ns, flat +1.487 and +0.088 ns. At
-       160 MHz, setup +0.223 and +0.301 ns, flat +0.219 ns, hold as at
-       133 MHz. Insertion 1.950 ns, skew 0.514 ns with the SRAM clock pins,
+       top, hold +0.088 and +0.082 ns, flat +1.487 and +0.067 ns. At
+       160 MHz, setup +0.223 and +0.566 ns, flat +0.219 ns, hold as at
+       133 MHz. Insertion 2.040 ns, skew 0.498 ns with the SRAM clock pins,
        which lead their read registers
      - Sign-off timing and clocks, flat timing and the insertion and skew
        script over all levels
@@ -1580,15 +1580,16 @@ unless another run is named.
    * - Gray pointer buses
      - 6.0 ns launch to capture, 1.0 ns arrival spread
      - Compact groups on single leaf nets
-     - Crossing region and a 1.5 ns bound in the flow. 0.908 ns, 0.548 ns
+     - Crossing region and a 1.5 ns bound in the flow. 0.908 ns, 0.555 ns
        (worst of the twelve buses)
      - Gray bus script
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 12.3%, 12.0% and 12.0% at the slow, typical and fast corners at
-       both grades (8.616 of 71.763 mW typical at 133 MHz), over the 12%
-       aimed at since release 1.1
+     - 12.2%, 11.9% and 12.0% at the slow, typical and fast corners at
+       133 MHz (8.572 of 71.853 mW typical), 12.2%, 11.9% and 11.9% at
+       160 MHz, over the 12% aimed at since release 1.1 at the slow
+       corner
      - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls
@@ -1625,7 +1626,7 @@ unless another run is named.
    * - Static IR drop
      - 3% per rail
      - 1.5% partition and 1.5% top
-     - 0.074% and 0.064% at 160 MHz
+     - 0.074% and 0.061% at 160 MHz
      - Sign-off ir at each level
    * - Spare cells
      - Every register and gate within 200 um (x plus y) of a complete
@@ -1638,7 +1639,7 @@ unless another run is named.
      - Worst setup and hold slack of each level within 50 ps of sign-off's
        at the slow and fast corners
      - Not planned
-     - Worst slack within 7.0 ps of sign-off's at both grades
+     - Worst slack within 5.7 ps of sign-off's at both grades
      - Timing agreement check (``make corr``)
    * - Metal-only change of release 1.3
      - No cell added, removed, resized or moved, masks from Via1 to Metal4

@@ -69,3 +69,5 @@ signoff-10,2026-12-26,c20e684,ttp_lane_160,sign-off at 160 MHz with --record (SI
 signoff-10,2026-12-26,c20e684,ttp_top,sign-off at 133 MHz with --record and every own check (new layout),1.569,0.000,0.107,,0,405457,27264
 signoff-10,2026-12-26,c20e684,ttp_top_160,sign-off at 160 MHz with --record (SIGNOFF OPEN on the locked bench's pending rows),0.301,0.000,0.107,,0,405457,27264
 ci-07,2026-12-26,c20e684,ttp_lane,CI gate from a clean clone at both grades (11 of 11 in 542 s on 4 threads),,,,,,,
+signoff-11,2026-12-26,08f4137,ttp_top,sign-off at 133 MHz with --record and every own check (release 1.3's pin places; new route),1.684,0.000,0.082,,0,402131,26658
+signoff-11,2026-12-26,08f4137,ttp_top_160,sign-off at 160 MHz with --record (SIGNOFF OPEN on the locked bench's pending rows),0.566,0.000,0.082,,0,402131,26658
