@@ -180,7 +180,8 @@ count from. For ``core_clk`` the mean is over the top's own registers, and
 the partitions' clock pins are reached earlier by the partition's own
 insertion. For a lane clock it is the arrival at the partition's clock pin,
 midway between early and late, plus the partition's mean arrival from that
-pin.
+pin. The figures come from the hand-off SDC of release 1.4's layouts
+(``make handoff`` after signoff-11).
 
 .. list-table::
    :header-rows: 1
@@ -191,27 +192,27 @@ pin.
      - Arrival at the partitions' clock pins, early to late
    * - ``core_clk``
      - slow
-     - 1.998 ns
-     - 0.603 to 0.716 ns
+     - 1.946 ns
+     - 0.541 to 0.661 ns
    * - ``core_clk``
      - typical
-     - 1.245 ns
-     - 0.364 to 0.449 ns
+     - 1.193 ns
+     - 0.330 to 0.396 ns
    * - ``core_clk``
      - fast
-     - 0.823 ns
-     - 0.240 to 0.307 ns
+     - 0.779 ns
+     - 0.215 to 0.259 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - slow
-     - 0.650 ns
+     - 0.665 ns
      - 0.162 to 0.180 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - typical
-     - 0.404 ns
-     - 0.101 to 0.113 ns
+     - 0.416 ns
+     - 0.101 to 0.112 ns
    * - ``lane_clk0`` to ``lane_clk3``
      - fast
-     - 0.264 ns
+     - 0.275 ns
      - 0.068 to 0.075 ns
 
 The four lane clocks agree within 1 ps. Each hand-off SDC lists the same
@@ -286,30 +287,28 @@ from a register, and no path runs combinationally from an input to an output.
 
 The hand-off SDC gives each budget from the clock's edge at the port, with the
 mean arrival already added. An input's maximum delay is the budget plus the
-late arrival, for example 3.4 + 2.098 = 5.498 ns for ``reg_req`` at the slow
+late arrival, for example 3.4 + 2.043 = 5.443 ns for ``reg_req`` at the slow
 corner, and its minimum delay is the early arrival. An output's maximum delay
 is the budget less the early arrival. Sign-off's timer also credits an output
 path with the pessimism of the clock path that its launching register shares
-with the register it counts from, which is 0.036 to 0.141 ns at the top's
-outputs at the slow corner and 0.012 to 0.082 ns at the fast corner. That
+with the register it counts from, which is 0.027 to 0.169 ns at the top's
+outputs at the slow corner and 0.008 to 0.049 ns at the fast corner. That
 credit is written into each output's delay as well, so the SDC of a corner
 holds for that corner only. Both SDCs give the same worst setup and hold
 slack within 0.1 ps in every mode and corner, over all paths and port by port
-(``make handoff`` on the layouts of signoff-08 and again in runs release-1.2
-and release-1.3, as for release 1.1 in run release-1.1 and for release 1.0 in
+(``make handoff`` on release 1.4's layouts after signoff-11, at both grades,
+as for release 1.3 in run release-1.3 and for release 1.0 in
 handoff-sdc-03).
 
-In sign-off's timing of signoff-08, the worst port path runs from
-``rmt_valid`` into an entry of the remote queue
-(``u_remote.entry[2][33]``), with +1.126 ns of setup slack at the slow
-corner. The top's worst path, +0.874 ns, lay inside the fit. In release 1.3
-(signoff-09) it is +0.836 ns, from a partition's ``cfg_ack`` into the top's
-read data register ``u_regs.reg_rdata[1]``, through the spare mux of the
-change. The least hold
-slack at an input is +0.103 ns at the fast corner, from ``scan_in[5]`` to the
-chain input of ``u_lane1``, and +0.109 ns on the register port, from
-``reg_wdata[25]`` into the request register. At an output it is +0.163 ns,
-``reg_ack``.
+In release 1.4 the top's worst setup path at 6.25 ns runs from a partition's
+``adv_ready`` into the step logic (``u_step.g_lane[3].nonzero``), with
++0.566 ns of slack at the slow corner (+1.684 ns at 7.518 ns, signoff-11).
+The worst port path follows at +0.724 ns, from ``rmt_valid`` into the remote
+queue, against its 3.4 ns input budget.
+The least hold slack over the whole hierarchy is +0.067 ns at the fast
+corner, from ``reg_wdata[6]`` into the top's request register. In release
+1.3 (signoff-09) the top's worst setup path was +0.836 ns, from a partition's
+``cfg_ack`` into ``u_regs.reg_rdata[1]``.
 
 Resets
 ------
@@ -621,14 +620,15 @@ its SRAMs alone.
 
 The static drop limit of 3% per rail is used up by the block itself, 1.5% in
 each partition and 1.5% in the top, counted from the top's supply pins.
-Sign-off (signoff-08) found at most 0.077% in the partition (0.925 mV on
-``VDD``) and 0.045% in the top (0.541 mV on ``VSS``, 0.407 mV on ``VDD``), with
-the supplies ideal at the pins. The chip's own drop up to those pins must come
-out of the chip's budget. Sign-off's workload run drew 95.2 mW at the typical
-corner, with activity from a simulation without cell delays, so glitch power
-is left out. The idle power check's runs give the standard cells 74.5 mW in
-the workload and 8.6 mW while idle at the typical corner, with 29.5 mW more in
-the SRAMs (signoff-08).
+Sign-off found at most 0.074% in the partition and 0.061% in the top at
+160 MHz (0.069% and 0.050% at 133 MHz; signoff-10 and signoff-11), with the
+supplies ideal at the pins. The chip's own drop up to those pins must come
+out of the chip's budget. Sign-off's workload run of the top drew 92.6 mW at
+133 MHz and 103.6 mW at 160 MHz at the typical corner, with activity from a
+simulation without cell delays, so glitch power is left out. The idle power
+check's runs give the standard cells 71.9 mW in the workload and 8.6 mW while
+idle at the typical corner at 133 MHz, 86.2 and 10.3 mW at 160 MHz, with 29.5
+and 27.5 mW more in the SRAMs (signoff-11).
 
 The block's TopMetal2 straps are 4 um wide. Where chip TopMetal2 wider than
 5 um runs beside them for more than 50 um, the two must keep 5 um apart (the
@@ -638,13 +638,15 @@ What was not checked
 --------------------
 
 * The idle and workload runs' power was read at the slow, typical and fast
-  corners (signoff-08), but sign-off's power and the static drop at the
-  typical corner only. The idle power split by branch was not run on these
-  layouts. It was last read, at the typical corner, on the layouts of
-  spares-01.
-* No spare cell has been used in a trial change of the released layouts. The
-  cost of taking a spare register onto a clock leaf was measured once, on the
-  layout of spares-01 with parasitics estimated from placement.
+  corners at both grades (signoff-11), but sign-off's power and the static
+  drop at the typical corner only. The idle power split by branch was not
+  run on these layouts. It was last read, at the typical corner, on the
+  layouts of spares-01.
+* Release 1.3's change used spare cells of release 1.2's layouts. On release
+  1.4's layouts a trial patch of one spare NAND in the partition went through
+  ``make eco`` with no routing or antenna violation, and was not kept. The
+  cost of taking a spare register onto a clock leaf was measured on the
+  layout of spares-01 and in release 1.3.
 * The hand-off SDC files were read only by our own timing sessions, which run
   in the router. No other timer has read them. Sign-off's own timer picks
   other registers near the mean arrival, and on the same constraints it gave

@@ -64,5 +64,6 @@ signoff-10, unchanged, so its two runs stand:
      - 176.9 um
 
 The flat hold minimum moved to the top's request register (``u_regs.request_wdata[6]``, +0.067 ns at the
-fast corner), on the path from ``reg_wdata`` at its pin. The top's worst setup path at 6.25 ns is still
-the remote stream's input into its queue. Every bad input of the own checks was refused again.
+fast corner), on the path from ``reg_wdata`` at its pin. The top's worst setup path at 6.25 ns is now from
+``u_lane0`` (its ``adv_ready``, timed through the partition's view) into the step logic
+(``u_step.g_lane[3].nonzero``), +0.566 ns; the remote stream's input into its queue follows at +0.724 ns. Every bad input of the own checks was refused again.
