@@ -71,6 +71,6 @@ Probe, lane 0, seed 1, ``registers``:
      - 46055, 6 cycles before the window
 
 These rows stand on the pending list of the 160 MHz configurations (``bench``, ``coverage`` and
-``mutants``, which replay the registers run, and ``gatesim`` for both runs), since the bench is locked. The mutants are judged at 7.518 ns
-on the same RTL. Not run: a bench with the two delays taken from the lane rate, which would need the
-bench opened.
+``mutants``, which replay the registers run, and ``gatesim`` for both runs), since the bench is locked.
+The mutants are judged at 7.518 ns on the same RTL. Not run: a bench with the two delays taken from the
+lane rate, which would need the bench opened.
