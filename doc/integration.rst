@@ -9,8 +9,8 @@ lane clocks, and has one supply pair.
 Release 1.4 (commit 08f4137) is a new layout of both levels for two
 speed grades of the core clock, 133 MHz and 160 MHz (see Core clock grades).
 Its layouts were signed off in runs signoff-10 (partition) and signoff-11
-(top), and are rebuilt and handed off from a clean clone in run release-1.4,
-whose manifests list the files as delivered. The figures below are release 1.4's unless a section says
+(top), and were rebuilt and handed off from a clean clone in run
+release-1.4, whose manifests list the files as delivered. The figures below are release 1.4's unless a section says
 otherwise. The outline, the pins and their places are those of release 1.3,
 so the chip's floorplan stands. Release 1.3 (commit d991c4e) was release 1.2
 changed in the metal layers alone (see Release 1.3 below), release 1.2

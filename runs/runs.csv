@@ -71,3 +71,5 @@ signoff-10,2026-12-26,c20e684,ttp_top_160,sign-off at 160 MHz with --record (SIG
 ci-07,2026-12-26,c20e684,ttp_lane,CI gate from a clean clone at both grades (11 of 11 in 542 s on 4 threads),,,,,,,
 signoff-11,2026-12-26,08f4137,ttp_top,sign-off at 133 MHz with --record and every own check (release 1.3's pin places; new route),1.684,0.000,0.082,,0,402131,26658
 signoff-11,2026-12-26,08f4137,ttp_top_160,sign-off at 160 MHz with --record (SIGNOFF OPEN on the locked bench's pending rows),0.566,0.000,0.082,,0,402131,26658
+release-1.4,2026-12-26,08f4137,ttp_lane,release from a clean clone (make signoff; signoff --release PASS at 133 MHz; FAIL at 160 MHz on the locked bench's rows; make handoff),1.467,0.000,0.088,,0,341804,24807
+release-1.4,2026-12-26,08f4137,ttp_top,release from a clean clone (make signoff; signoff --release PASS at 133 MHz; FAIL at 160 MHz on the locked bench's rows; make handoff),1.684,0.000,0.082,,0,402131,26658
