@@ -747,6 +747,18 @@ Where requests meet
   record and the write of the new one) comes first; a ``HIST_DATA_LO`` read
   that meets it waits and then reads the SRAM, so it returns the record as
   written by that frame.
+
+  A ``HIST_DATA_LO`` read that reaches the SRAM before the frame's access
+  returns the record as it stood before that frame. The access starts at most
+  9 core cycles after the first ``core_clk`` edge at or after the capture, at
+  the lane pins, of the word that credits the window's last word (``DESKEW``
+  words after it), taken in the member lane that captures it last. The bound
+  counts one metastable cycle in the pointer synchronizer. A read reaches the
+  SRAM 4 cycles after its request rises at the register port, so a read
+  requested 5 or more cycles after that edge returns the record that the
+  frame leaves. Each step still queued at that edge (after ``DESKEW`` falls,
+  or while the step catches up after a hold) delays the access by one cycle
+  more.
 * Running sums and ``PREDICT``. A write to ``PREDICT`` in the cycle of the
   frame-end update wins over tracking, and restarts the average.
 * Remote queue. A record that arrives while the loop takes the head of the

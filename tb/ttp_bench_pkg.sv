@@ -9,6 +9,11 @@ package ttp_bench_pkg;
   localparam real LANE_PERIOD_NS = 8.0;
   localparam int  EST_CYCLES = 8;          // model's lane latency, for ordering its events only
 
+  // a frame's history access starts within this many cycles of the core edge that follows the capture of the
+  // word crediting its window's last word, and a HIST_DATA_LO read reaches the SRAM this long after its request
+  localparam int  HISTORY_ACCESS_CYCLES = 9;
+  localparam int  HISTORY_READ_CYCLES = 4;
+
   // register map
   localparam bit [11:0] A_ID = 12'h000, A_CTRL = 12'h001, A_STATUS = 12'h002, A_LANE_ENABLE = 12'h003,
                         A_ALIGN = 12'h004, A_LANE_STATE = 12'h005, A_LANE_FLAGS = 12'h006,
@@ -82,6 +87,13 @@ package ttp_bench_pkg;
     bit [7:0]    flags_model = 0;
     int          predict_frame [4] = '{default: -1};   // a PREDICT write that the model takes at this frame's mark
     int          predict_value [4];
+
+    // steps the block still owes, one a cycle, and the last request cycle of a HIST_DATA_LO read that may
+    // return a record as it stood before its frame's access
+    int          step_queue = 0;
+    longint      step_credit_edge;
+    longint      old_record_until [4][256];
+    int          old_records_read = 0;
 
     // frames at the top
     longint      frame_step_ps [int];      // model's time of the frame step that starts frame g
@@ -226,7 +238,12 @@ package ttp_bench_pkg;
         bit done = lane_model[i].window_done;
         lane_model[i].push_sample(int'($signed(e.w.data[11:0])));
         lane_model[i].push_sample(int'($signed(e.w.data[23:12])));
-        if (!done && lane_model[i].window_done) window_done_ps[i] = now_ps();
+        if (!done && lane_model[i].window_done) begin
+          window_done_ps[i] = now_ps();
+          if (lane_model[i].window_result.record_written)
+            old_record_until[i][lane_model[i].window_result.record_address]
+              = step_credit_edge + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES - 1;
+        end
       end
     endfunction
 
@@ -369,6 +386,7 @@ package ttp_bench_pkg;
     // member lanes read in lockstep, so the step waits for the last of them
     function void core_step_1();
       longint now = now_ps();
+      int steps = 0;
       if (run_phase == RUNNING) service_queue();
       for (int i = 0; i < 4; i++)
         if (lane_state[i] == OUT)
@@ -378,6 +396,7 @@ package ttp_bench_pkg;
         bit member [4];
         int members = 0;
         bit ready = 1;
+        longint credit_ps = 0;
         for (int i = 0; i < 4; i++) begin
           member[i] = lane_state[i] != OUT;
           if (member[i]) begin
@@ -386,9 +405,17 @@ package ttp_bench_pkg;
           end
         end
         if (members == 0 || !ready) break;
+
+        // the block takes one step a cycle, so steps that become due together queue behind each other
+        for (int i = 0; i < 4; i++)
+          if (member[i] && lane_fifo[i][lane_model[i].deskew].capture_ps > credit_ps)
+            credit_ps = lane_fifo[i][lane_model[i].deskew].capture_ps;
+        step_credit_edge = edge_index(credit_ps) + step_queue + steps;
+        steps++;
         for (int i = 0; i < 4; i++) if (member[i]) e[i] = lane_fifo[i].pop_front();
         common_step(e, member);
       end
+      step_queue = step_queue + steps > 0 ? step_queue + steps - 1 : 0;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -680,6 +707,7 @@ package ttp_bench_pkg;
       stop_seen_cycle = -1;
       remote_pending.delete();
       frame_done = 0;
+      step_queue = 0;
     endfunction
 
     task lane_reset(int lane, int lane_cycles = 8);
@@ -1002,18 +1030,31 @@ package ttp_bench_pkg;
       reg_expect(A_FRAME_DONE_COUNT, frame_done, {what, " FRAME_DONE_COUNT"}, 32'h0000_FFFF);
     endtask
 
-    // every record the model knows, through HIST_INDEX and the data registers
+    // Every record the model knows, through HIST_INDEX and the data registers. While the lanes run, a read
+    // that reaches the SRAM before its frame's own access returns the record before it, and the model has
+    // already written the new one, so the old record passes only for a request within the access bound.
     task check_history(int lane, string what, int first = 0, int count = 256);
       for (int n = first; n < first + count; n++) begin
         int address = n & 8'hFF;
         bit [31:0] low, high;
+        longint request;
+        bit [63:0] expected;
         if (!lane_model[lane].history_known[address]) continue;
         lane_write(lane, L_HIST_INDEX, address);
         lane_read(lane, L_HIST_DATA_LO, low);
+        request = reg_start_cycle;
         lane_read(lane, L_HIST_DATA_HI, high);
-        if ({high, low} !== lane_model[lane].history[address])
-          fail($sformatf("%s: lane %0d history %0d is %016h, expected %016h", what, lane, address,
-                         {high, low}, lane_model[lane].history[address]));
+        expected = lane_model[lane].history[address];
+        if ({high, low} === expected) continue;
+        if (lane_model[lane].history_before_known[address] && {high, low} === lane_model[lane].history_before[address]
+            && request <= old_record_until[lane][address]) begin
+          old_records_read++;
+          note($sformatf("%s: lane %0d history %0d requested at cycle %0d, by %0d, gave the record before its frame",
+                         what, lane, address, request, old_record_until[lane][address]));
+        end else begin
+          fail($sformatf("%s: lane %0d history %0d is %016h, expected %016h (requested at cycle %0d, old record until %0d)",
+                         what, lane, address, {high, low}, expected, request, old_record_until[lane][address]));
+        end
       end
     endtask
 
@@ -2362,6 +2403,7 @@ package ttp_bench_pkg;
     task history_collision(int lane, int offset);
       int address, g, latency, plain = 1000;
       int index_before;
+      longint request;
       bit [63:0] old_record, new_record;
       bit old_known, new_seen = 0;
       longint window_end_ps;
@@ -2380,6 +2422,7 @@ package ttp_bench_pkg;
       unwritten_read = !old_known;
       while (now_ps() < window_end_ps + 30 * period_ps()) begin
         lane_read(lane, L_HIST_DATA_LO, low);
+        request = reg_start_cycle;
         latency = int'(reg_ack_cycle - reg_start_cycle);
         if (latency < plain) plain = latency;
         new_record = lane_model[lane].history[address];
@@ -2390,6 +2433,9 @@ package ttp_bench_pkg;
         else if (old_known && low !== old_record[31:0])
           fail($sformatf("lane %0d history %0d low word %08h: neither the old record's %08h nor the new one's",
                          lane, address, low, old_record[31:0]));
+        else if (lane_model[lane].frame_index != index_before && request > old_record_until[lane][address])
+          fail($sformatf("lane %0d history %0d gave its old low word %08h for a read requested at cycle %0d, after %0d",
+                         lane, address, low, request, old_record_until[lane][address]));
         if (latency > plain) history_waits++;
       end
       lane_read(lane, L_HIST_DATA_HI, high);

@@ -159,6 +159,8 @@ package ttp_model_pkg;
     longint      sum_early, sum_peak, sum_late;
     bit [63:0]   history[256];
     bit          history_known[256];
+    bit [63:0]   history_before[256];     // each record as it stood before its latest write
+    bit          history_before_known[256];
     int          frame_index;
 
     // presented result
@@ -204,6 +206,7 @@ package ttp_model_pkg;
       window_done = 0;
       samples.delete();
       foreach (history_known[i]) history_known[i] = 0;
+      foreach (history_before_known[i]) history_before_known[i] = 0;
     endfunction
 
     // register writes, clamped on the whole 32-bit value
@@ -373,6 +376,8 @@ package ttp_model_pkg;
       end else begin
         count++;
       end
+      history_before[address] = history[address];
+      history_before_known[address] = history_known[address];
       history[address] = record;
       history_known[address] = 1;
       r.record_written = 1;
