@@ -2272,18 +2272,18 @@ package ttp_bench_pkg;
       status_bits_after_reset();
     endtask
 
-    // A PREDICT write of 12 that lands between a window's last word and its frame's update, 4 to 6 cycles
-    // before the peak result. Lane 0 is alone in the step, its window ends on the frame's last word, and DESKEW
-    // falling from 128 to 0 makes the steps come in every cycle for about 2,000 cycles. The write stores
-    // LAGS/2 + 32, so the next window's only word comes 19 steps after the last word, after the update has
-    // committed. The frame's own sum peaks one lag after the centre that its average holds, so a centre taken
-    // from the next frame's k would show. The frame must still give its result at the p of its own window, and
-    // its record must land at its own FRAME_INDEX while the next window reads the record 8 frames back.
+    // A PREDICT write of 12 that lands between a window's last word and its frame's update. Lane 0 is alone in
+    // the step, its window ends on the frame's last word, and DESKEW falling from 128 to 0 makes the steps come
+    // in every cycle until the backlog has drained. The write stores LAGS/2 + 32, so the next window's only
+    // word comes 19 steps after the last word, after the update has committed. The frame's own sum peaks one
+    // lag after the centre that its average holds, so a centre taken from the next frame's k would show. The
+    // frame must still give its result at the p of its own window, and its record must land at its own
+    // FRAME_INDEX while the next window reads the record 8 frames back.
     task predict_after_window();
       setup_t s = default_setup();
       int g, reads = 0;
       int last_word = s.frame_words - 1;
-      longint old_ack, new_ack, step_early, step_late, issue;
+      longint old_ack, new_ack, step_early, step_late, credit_edge, last_early, last_late, issue, landed;
       bit [31:0] earlier, value;
       s.noise = 0;
       s.template_length[0] = 2;
@@ -2322,16 +2322,29 @@ package ttp_bench_pkg;
         fail($sformatf("bench: frame step of frame %0d not found (FRAME_NUMBER %0d, acknowledges at %0d and %0d)",
                        g, value[15:0], old_ack, new_ack));
 
-      // The last word reaches the correlator 2 cycles after its step. A lane write queued in cycle n is
-      // performed in cycle n + 3, so this one lands 2 to 4 cycles after the last word.
-      issue = step_late + last_word + 2 + 2 - 3;
+      // The last word is stepped one step a cycle after the frame step while the backlog lasts, or 6 to 8
+      // cycles after the core edge that follows its capture at the pins once the lane has caught up, and it
+      // reaches the correlator 2 cycles after its step. At 7.518 ns the backlog still lasts at the frame's end,
+      // at 6.25 ns it has drained some 40 words before. A lane write requested in cycle n is performed in
+      // cycle n + 3, so this one lands 1 to 3 cycles after the last word.
+      while (!last_credit_ps[0].exists(g)) @(negedge vif.core_clk);
+      credit_edge = edge_index(last_credit_ps[0][g]);
+      last_early = step_early + last_word + 2;
+      last_late = step_late + last_word + 2;
+      if (credit_edge + 6 > last_early) last_early = credit_edge + 6;
+      if (credit_edge + 8 > last_late) last_late = credit_edge + 8;
+      issue = last_late + 1 - 3;
       while (core_cycle < issue) begin
         @(posedge vif.core_clk);
         #(period_ns / 4.0);
       end
       reg_access(1'b1, lane_address(0, L_PREDICT), 12, value);
-      note($sformatf("frame %0d: step between cycles %0d and %0d, PREDICT written at cycle %0d", g, step_early,
-                     step_late, issue));
+      landed = reg_start_cycle + 3;
+      note($sformatf("frame %0d: step between cycles %0d and %0d, last word at the correlator between %0d and %0d, PREDICT written at cycle %0d",
+                     g, step_early, step_late, last_early, last_late, landed));
+      if (landed <= last_late || landed > last_early + 4)
+        fail($sformatf("PREDICT written at cycle %0d, not 1 to 4 cycles after frame %0d's last word (cycle %0d to %0d)",
+                       landed, g, last_early, last_late));
       reg_idle_percent = 30;
       wait_cycles(2600);
       wait_frames(1);
