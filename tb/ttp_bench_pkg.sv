@@ -2064,6 +2064,7 @@ package ttp_bench_pkg;
       bit restarted [4] = '{default: 0};
       int cut_predict [4] = '{420, 390, 390, 420};
       int cut_words [3] = '{200, 212, 190};
+      longint hold_at;
       core_reset(16);
 
       // top registers: reset values, widths and read-only words
@@ -2251,8 +2252,10 @@ package ttp_bench_pkg;
       // overflow: lane 3 holds its words while the step waits, so lanes 0 to 2 fill up
       reg_write_word(A_STEP_TIMEOUT, 16'hFFFF);
       wait_mid_frame(30, 60);
-      source[3].add_hold(common_cycle(2), 300);
-      wait_cycles(400);
+      hold_at = common_cycle(2);
+      source[3].add_hold(hold_at, 300);
+      while (source_cycle_min() < hold_at + 300 + 4) @(negedge vif.core_clk);
+      wait_cycles(20);
       for (int i = 0; i < 3; i++) begin
         lane_read(i, L_OVERFLOW_COUNT, value);
         if (value < 30 || value > 90) fail($sformatf("lane %0d LANE_OVERFLOW_COUNT %0d after a hold of 300 words", i, value));
@@ -2377,19 +2380,28 @@ package ttp_bench_pkg;
     task lane_reset_after_losses();
       bit [31:0] lost;
       int more;
+      longint quiet_at;
       reg_write_word(A_STEP_TIMEOUT, 16'hFFFF);
       reg_write_word(A_LANE_ENABLE, 32'h9);
       reg_write_word(A_ALIGN, 32'h8);
       wait_mid_frame(30, 60);
       source[0].add_hold(source[0].cycle + 2, 100000);
-      source[3].add_hold(source[3].cycle + 320, 100000);
-      wait_cycles(400);
+
+      // Lane 3's losses end with its hold, which counts lane cycles, so the count is read a few lane cycles
+      // after the hold has begun and some core cycles more for the count to cross. The words that top it up
+      // are waited for the same way.
+      quiet_at = source[3].cycle + 320;
+      source[3].add_hold(quiet_at, 100000);
+      while (source[3].cycle < quiet_at + 4) @(negedge vif.core_clk);
+      wait_cycles(12);
       lane_read(3, L_OVERFLOW_COUNT, lost);
       if (lost == 0) fail("bench: lane 3 lost no word while the step was held");
       more = (8 - lost) & 15;
       source[3].hold_left = 0;
-      source[3].add_hold(source[3].cycle + 1 + more, 100000);
-      wait_cycles(40);
+      quiet_at = source[3].cycle + 1 + more;
+      source[3].add_hold(quiet_at, 100000);
+      while (source[3].cycle < quiet_at + 4) @(negedge vif.core_clk);
+      wait_cycles(12);
       lane_read(3, L_OVERFLOW_COUNT, lost);
       if (lost % 16 != 8) fail($sformatf("bench: lane 3 lost %0d words, not 8 modulo 16", lost));
       lane_write(3, L_LANE_STATUS, 32'h1);
