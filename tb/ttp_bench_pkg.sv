@@ -2325,11 +2325,11 @@ package ttp_bench_pkg;
         fail($sformatf("bench: frame step of frame %0d not found (FRAME_NUMBER %0d, acknowledges at %0d and %0d)",
                        g, value[15:0], old_ack, new_ack));
 
-      // The last word is stepped one step a cycle after the frame step while the backlog lasts, or 6 to 8
-      // cycles after the core edge that follows its capture at the pins once the lane has caught up, and it
-      // reaches the correlator 2 cycles after its step. At 7.518 ns the backlog still lasts at the frame's end,
-      // at 6.25 ns it has drained some 40 words before. A lane write requested in cycle n is performed in
-      // cycle n + 3, so this one lands 1 to 3 cycles after the last word.
+      // While the backlog lasts, the last word is stepped one step a cycle after the frame step and reaches the
+      // correlator 2 cycles after its step. Once the lane has caught up, it reaches the correlator 6 to 8
+      // cycles after the core edge that follows its capture at the pins. The backlog still lasts at the
+      // frame's end at 7.518 ns and has drained some 40 words before it at 6.25 ns. A lane write requested in
+      // cycle n is performed in cycle n + 3, so this one lands 1 to 3 cycles after the last word.
       while (!last_credit_ps[0].exists(g)) @(negedge vif.core_clk);
       credit_edge = edge_index(last_credit_ps[0][g]);
       last_early = step_early + last_word + 2;
