@@ -228,6 +228,45 @@ The ``fit_`` outputs change only in the cycle exactly 16 cycles after
 every aligned lane presents its result for a frame in the same cycle, and the
 result stays stable for the whole of the next frame.
 
+Core reset pulses within one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's reset synchronizer keeps the partition's ``core_rst_n`` low over at
+least two core clock edges. Where the partition's ports are driven directly,
+a pulse can also fall and rise between two edges. It still clears every core
+register of the partition at the fall, and the ports then behave as follows.
+
+The access in progress is dropped, in whichever of its cycles the pulse
+falls, from the cycle in which ``cfg_req`` rises to the cycle of its
+``cfg_ack``. ``cfg_ack`` is low from the fall on, so an acknowledge in the
+pulse's own cycle is withdrawn before the master samples it. ``cfg_rdata``
+reads zero until the next acknowledge. The top clears ``cfg_req`` with the
+same reset, and the dropped access then gets no acknowledge at all. A
+template write is performed at the edge that raises its ``cfg_ack``, so a
+pulse in the acknowledge's cycle leaves the word written, and a pulse in an
+earlier cycle leaves it as it was. A write to a lane register is lost either
+way, because the register takes its reset value. A
+``cfg_req`` that is still high after the pulse is taken as a new request. Its
+fields are sampled again at the first core clock edge after the pulse, and it
+is acknowledged once, within the 16 cycles of a lane access.
+
+The lane registers read their reset values after the pulse, and the template
+and history SRAMs keep their contents. ``HIST_INDEX`` is then 0, so the next
+``HIST_DATA_LO`` read returns record 0, and ``HIST_DATA_HI`` reads zero until
+that read has completed. For example, a template read while the lane is
+stopped raises ``cfg_ack`` at the fifth core clock edge after ``cfg_req``
+rises. A pulse just before that edge leaves ``cfg_ack`` low, and a read of the
+same word afterwards returns the word as written.
+
+``adv_reset`` is high from the fall until the third core clock edge after it.
+The lane's write side samples the core reset only at core clock edges, so it
+does not see the pulse. The elastic buffer keeps its write pointer while the
+read and credit pointers restart at word zero. A member lane therefore
+credits every word written since the last core reset of full length again,
+at one ``adv_ready`` pulse per cycle, and its steps read those words again
+from word zero. Only a core reset of the specified length restarts the buffer
+empty.
+
 Elastic buffer and common step
 ------------------------------
 
