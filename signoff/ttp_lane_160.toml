@@ -89,3 +89,9 @@ modes = ["func"]
 from = ["u_capture.core_released", "u_capture.write_live"]
 reason = "reset state of one side told to the other: the core's release held on core_clk, the lane write side's live flag"
 
+
+# Partition bench: the register port across short and full core resets, and the elastic buffer across both
+[[extra_bench]]
+top = "ttp_lane_tb"
+files = ["tests/ttp_lane_tb.sv"]
+plusargs = ["+test=access", "+test=reset", "+test=template", "+test=history", "+test=buffer"]
