@@ -58,3 +58,27 @@ bench-verilator: $(BENCH_DIR)/verilator/bench
 	  echo "$$run: $$last $$(grep -o 'cpu [0-9.]* s' $(BENCH_DIR)/logs/$$run.verilator.log)"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
+
+# Partition testbench of ttp_lane, every run at both core-clock grades
+#
+#   make bench-lane                      in Poppy; LANE_PERIODS="7.518" for one grade
+
+LANE_BENCH_DIR  ?= build/bench-lane
+LANE_BENCH_RUNS := access reset template history buffer
+LANE_PERIODS    ?= 7.518 6.25
+LANE_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ttp_lane.json"))["files"]))')
+
+.PHONY: bench-lane
+
+$(LANE_BENCH_DIR)/files.f: $(LANE_RTL) tests/ttp_lane_tb.sv
+	mkdir -p $(LANE_BENCH_DIR)/logs
+	printf '%s\n' $(LANE_RTL) tests/ttp_lane_tb.sv $(BENCH_KIT) > $@
+
+bench-lane: $(LANE_BENCH_DIR)/files.f
+	@status=0; for period in $(LANE_PERIODS); do for run in $(LANE_BENCH_RUNS); do \
+	  log=$(LANE_BENCH_DIR)/logs/$$run-$$period.poppy.log; \
+	  poppy sim -f $(LANE_BENCH_DIR)/files.f $(BENCH_DEFINES) --timescale 1ns/1ps --top ttp_lane_tb --seed $(SEED) \
+	    +test=$$run +period_ns=$$period > $$log 2>&1; \
+	  last=$$(tail -n 1 $$log); \
+	  echo "$$run at $$period ns: $$last"; [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; done; exit $$status
