@@ -4,10 +4,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# Sign-off's source checks and early checks run for both core-clock grades, 133 and 160 MHz.
+# Sign-off's source checks and early checks run for both core-clock grades, 133 and 160 MHz, and the
+# partition's own testbench at both.
 steps=(
   "sources:make bench-signoff"
   "sources-160:make bench-signoff-160"
+  "partition-bench:make bench-lane"
   "flow:make ci-flow"
   "equivalence:make eq-lane"
   "equivalence-refuses-bad:make eq-lane-bad"
