@@ -1530,6 +1530,7 @@ package ttp_bench_pkg;
         for (int i = 0; i < 4; i++) lane_write(i, L_LANE_STATUS, 32'h3F);
         for (int i = 0; i < 4; i++) lane_read_expect(i, L_LANE_STATUS, lane_model[i].status, "template status cleared");
       end
+      lane_cases_template();
     endtask
 
     // --------------------------------------------------------------------------
@@ -1918,6 +1919,7 @@ package ttp_bench_pkg;
       wait_cycles(10);
       reg_expect(A_RMT_DISCARDED, 1, "record taken after the core reset", 32'h0000_FFFF);
       check_reset_values("core reset in traffic");
+      lane_cases_reset_in_template_write();
       quick_bring_up("after the core reset in traffic");
 
       // every reset together at its shortest, released at points across a lane word and the synchronizers
@@ -2226,6 +2228,7 @@ package ttp_bench_pkg;
 
       predict_after_window();
       lane_reset_after_losses();
+      lane_cases_lane_reset_latency();
       settings_writes_in_update();
       lane_flags_each();
       status_bits_after_reset();
@@ -2763,6 +2766,8 @@ package ttp_bench_pkg;
       for (int i = 0; i < 4; i++) vif.lane_rst_n[i] = 1'b1;
       run_test();
     endtask
+
+`include "ttp_bench_lane_cases.svh"
 
   endclass
 
