@@ -53,6 +53,19 @@ No port accepts a transfer while the logic behind it is in reset:
 ``reg_ack`` and ``rmt_ready`` stay low during a core reset, and a lane word
 is not written while its lane is in reset.
 
+Lane reset release and template contents
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``lane_rst_nN`` rises, lane N drops the words sampled at the first six
+rising edges of ``lane_clkN``, whether valid or not, and none of them is
+counted as lost. The first word that can be written is the one sampled at the
+seventh rising edge. This assumes the core is out of reset, and a core reset
+adds its own delay as described above.
+
+A core reset keeps the template words. A template write that a core reset
+cuts short before its ``reg_ack`` may or may not have been performed, and no
+other template word changes.
+
 Top ports
 ---------
 
@@ -374,6 +387,10 @@ or ``TEMPLATE_LENGTH`` that lands within 4 cycles before a window opens may
 apply to that window or to the next one; software that needs a known outcome
 writes them while the lane is stopped or out of the step. A write to ``AVERAGE_COUNT`` also sets ``k`` to
 0. Register writes are clamped on the whole 32-bit value.
+
+A write of ``TEMPLATE_LENGTH`` that lands while a window is open leaves that
+window alone. Its sums run over the length that stood when it opened, and the
+new length applies from the next window.
 
 A write of ``PREDICT`` or ``AVERAGE_COUNT`` that lands after a window's last
 sample, before that frame's update, leaves the update's own arithmetic alone.
