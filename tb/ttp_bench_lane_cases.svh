@@ -26,7 +26,6 @@
     task lane_cases_peak();
       int first;
       int p [4];
-      bit [31:0] unused;
       for (int i = 0; i < 4; i++) begin
         real offset = (i % 2 == 0) ? 0.5 : 0.7;
         p[i] = 300 + 50 * i;
