@@ -75,3 +75,5 @@ release-1.4,2026-12-26,08f4137,ttp_lane,release from a clean clone (make signoff
 release-1.4,2026-12-26,08f4137,ttp_top,release from a clean clone (make signoff; signoff --release PASS at 133 MHz; FAIL at 160 MHz on the locked bench's rows; make handoff),1.684,0.000,0.082,,0,402131,26658
 bench-02,2026-12-26,0e04e1f,ttp_top,block bench at 6.25 and 6.9 and 7.518 ns (12 runs x seeds 1 to 8 pass; gate simulation of the four configurations from random starts and ones and zeros),,,,,,,
 lanetb-01,2026-12-26,2306f11,ttp_lane,partition bench and mutants on the sources (reset mutants 29 and 93 caught; 28 of 30 and 19 of 20 at 133 MHz),,,,,,,
+mutants-04,2026-12-26,3561de3,ttp_lane,lane cases for surviving mutants of the lane datapath; draws s1 to s3 again with --only mutants,,,,,,,
+mutants-04,2026-12-26,3561de3,ttp_top,lane cases for surviving mutants of the lane datapath; draws s1 to s3 again with --only mutants,,,,,,,
