@@ -23,6 +23,7 @@ BENCH_KIT := $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
 BENCH_RTL := $(sort $(wildcard rtl/*.sv))
 BENCH_TB  := tb/ttp_model_pkg.sv tb/ttp_source_pkg.sv tb/ttp_tb_if.sv tb/ttp_bench_pkg.sv tb/ttp_tb.sv
+BENCH_INC := $(wildcard tb/*.svh)
 
 # The kit's SRAM models need FUNCTIONAL for their plain behaviour; the clock-gate cell needs the UDP file.
 BENCH_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
@@ -31,9 +32,9 @@ BENCH_DEFINES := -DFUNCTIONAL -DUNIT_DELAY=
 
 bench-files: $(BENCH_DIR)/files.f
 
-$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB)
+$(BENCH_DIR)/files.f: $(BENCH_RTL) $(BENCH_TB) $(BENCH_INC)
 	mkdir -p $(BENCH_DIR)/logs
-	printf '%s\n' $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) > $@
+	printf '%s\n' +incdir+tb $(BENCH_RTL) $(BENCH_TB) $(BENCH_KIT) > $@
 
 bench-poppy: $(BENCH_DIR)/files.f
 	@status=0; for run in $(RUN); do \
