@@ -58,7 +58,7 @@
       "tb/ttp_bench_pkg.sv",
       "tb/ttp_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_lane0",

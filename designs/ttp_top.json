@@ -88,7 +88,7 @@
       "tb/ttp_bench_pkg.sv",
       "tb/ttp_tb.sv"
     ],
-    "inc": [],
+    "inc": ["tb"],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -2160,6 +2160,7 @@ package ttp_bench_pkg;
       end
       for (int i = 0; i < 4; i++)
         if (!restarted[i]) fail($sformatf("bench: lane %0d had no average to restart", i));
+      average_count_in_update();
 
       // refused template writes, so that every lane holds a status bit beside deskew_clamped below
       for (int i = 0; i < 4; i++) begin
@@ -2682,6 +2683,7 @@ package ttp_bench_pkg;
       end
       next_mid_frame(220, 40);
       stop_and_check("pairing");
+      frames_end_after_commit();
     endtask
 
     // --------------------------------------------------------------------------
@@ -2763,6 +2765,8 @@ package ttp_bench_pkg;
       for (int i = 0; i < 4; i++) vif.lane_rst_n[i] = 1'b1;
       run_test();
     endtask
+
+    `include "ttp_bench_top_cases.svh"
 
   endclass
 
