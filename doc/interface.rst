@@ -489,6 +489,14 @@ restarts (its first update is a first update), the queue and the local table
 are emptied, each lane starts at its next frame mark and every average
 restarts.
 
+Frames may be shorter than the time the fit takes from a frame step to its
+local time, about 80 core cycles with four lanes. The fit can then still be
+working on the frame before the stopping one when the block stops. That
+frame's local time still replaces ``LOCAL_TIME``, but the loop drops it: it is
+not kept for pairing, and ``FRAME_DONE_COUNT`` does not count the frame. A
+write of 1 to ``CTRL.run`` in that time takes effect once the fit and the loop
+are idle, so the new run still starts with an empty table.
+
 Register map
 ------------
 
