@@ -1467,6 +1467,7 @@ package ttp_bench_pkg;
       end
       wait_mid_frame(30, 60);
       stop_and_check("runstop, queue full");
+      restart_while_fit_busy();
 
       // link lost: every lane dark, so no lane is valid and no steering word comes
       for (int i = 0; i < 4; i++) begin

@@ -90,3 +90,62 @@
       reg_write_word(A_WEIGHT + 1, 64);
       check_lane(2, "AVERAGE_COUNT in the update");
     endtask
+
+    // Frames of 62 words, a few cycles longer than the fit at 7.518 ns. Run is cleared early in frame g + 1,
+    // so the loop finishes g after the next step and the block stops at the step after that, while the fit
+    // may still work on g + 1. Its local time is then dropped, and the loop does not count that frame.
+    // CTRL.run is set again as soon as STATUS.stopped shows, but the new run waits for the fit, so its
+    // table starts empty: a record for g + 1 waits at the head until the new run's first frame and is then
+    // dropped. Whether the fit of g + 1 was still busy at the stop depends on the period, so
+    // FRAME_DONE_COUNT, read before the new run finishes a frame, tells the model which case it was.
+    task restart_while_fit_busy();
+      int g;
+      bit [31:0] count;
+      for (int i = 0; i < 4; i++) begin
+        lane_write(i, L_PREDICT, 40 + 4 * i);
+        source[i].pulse_drift = 0.0;
+        source[i].pulse_start = 40 + 4 * i + 0.3;
+        source[i].frame_words = 62;
+      end
+      wait_frames(3);
+
+      // start_run waits for the middle of a longer frame
+      g = latest_frame;
+      while (latest_frame <= g) @(negedge vif.core_clk);
+      wait_cycles(20);
+      reg_write_word(A_CTRL, 32'd1);
+      top_model.start();
+      for (int i = 0; i < 4; i++) lane_model[i].count = 0;
+      lanes_running = 1;
+      run_phase = RUNNING;
+      stop_seen_cycle = -1;
+      wait_frames(4);
+
+      g = latest_frame;
+      while (latest_frame <= g) @(negedge vif.core_clk);
+      wait_cycles(12);
+      reg_idle_percent = 0;
+      stop_run();
+      reg_write_word(A_CTRL, 32'd1);
+      reg_idle_percent = 30;
+      g = latest_frame - 3;
+      if (!local_time_of.exists(g + 1)) fail($sformatf("bench: frame %0d gave no local time", g + 1));
+      top_model.start();
+      for (int i = 0; i < 4; i++) lane_model[i].count = 0;
+      lanes_running = 1;
+      run_phase = RUNNING;
+      stop_seen_cycle = -1;
+      send_record(frame_number_of(g + 1), local_time_of[g + 1], core_cycle + 30);
+      wait_cycles(20);
+      reg_read_word(A_FRAME_DONE_COUNT, count);
+      if (count[15:0] == 16'(frame_done - 1)) begin
+        note($sformatf("the fit of frame %0d was still busy at the stop", g + 1));
+        frame_done--;
+      end
+
+      wait_frames(3);
+      for (int i = 0; i < 4; i++) source[i].frame_words = 512;
+      wait_frames(2);
+      wait_mid_frame(30, 60);
+      stop_and_check("restart while the fit works");
+    endtask
