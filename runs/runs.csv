@@ -73,3 +73,5 @@ signoff-11,2026-12-26,08f4137,ttp_top,sign-off at 133 MHz with --record and ever
 signoff-11,2026-12-26,08f4137,ttp_top_160,sign-off at 160 MHz with --record (SIGNOFF OPEN on the locked bench's pending rows),0.566,0.000,0.082,,0,402131,26658
 release-1.4,2026-12-26,08f4137,ttp_lane,release from a clean clone (make signoff; signoff --release PASS at 133 MHz; FAIL at 160 MHz on the locked bench's rows; make handoff),1.467,0.000,0.088,,0,341804,24807
 release-1.4,2026-12-26,08f4137,ttp_top,release from a clean clone (make signoff; signoff --release PASS at 133 MHz; FAIL at 160 MHz on the locked bench's rows; make handoff),1.684,0.000,0.082,,0,402131,26658
+mutants-04,2026-12-26,6ebfb55,ttp_lane,bench and mutants on the sources (history and top logic),,,,,,,
+mutants-04,2026-12-26,6ebfb55,ttp_top,bench and mutants on the sources (history and top logic),,,,,,,
