@@ -1,4 +1,4 @@
-// Cases of the frame-end slots, the pairing table and the fit's multiplier requests
+// Bench cases of the frame-end slots, the loop's table, the fit's multiplier requests and a restart after a stop
 
     // Windows that end 11 and 12 words before the frame's end, so the next mark reaches a lane close to
     // the cycle after the frame-end commit, where the result moves from the next slot to the due one. The
