@@ -1508,6 +1508,7 @@ package ttp_bench_pkg;
       end
       wait_mid_frame(30, 60);
       stop_and_check("runstop, queue full");
+      restart_while_fit_busy();
 
       // link lost: every lane dark, so no lane is valid and no steering word comes
       for (int i = 0; i < 4; i++) begin
@@ -2204,6 +2205,7 @@ package ttp_bench_pkg;
       end
       for (int i = 0; i < 4; i++)
         if (!restarted[i]) fail($sformatf("bench: lane %0d had no average to restart", i));
+      average_count_in_update();
 
       // refused template writes, so that every lane holds a status bit beside deskew_clamped below
       for (int i = 0; i < 4; i++) begin
@@ -2756,6 +2758,7 @@ package ttp_bench_pkg;
       end
       next_mid_frame(220, 40);
       stop_and_check("pairing");
+      frames_end_after_commit();
     endtask
 
     // --------------------------------------------------------------------------
@@ -2838,7 +2841,8 @@ package ttp_bench_pkg;
       run_test();
     endtask
 
-`include "ttp_bench_lane_cases.svh"
+    `include "ttp_bench_lane_cases.svh"
+    `include "ttp_bench_top_cases.svh"
 
   endclass
 
