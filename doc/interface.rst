@@ -241,6 +241,9 @@ The ``fit_`` outputs change only in the cycle exactly 16 cycles after
 every aligned lane presents its result for a frame in the same cycle, and the
 result stays stable for the whole of the next frame.
 
+``cfg_rdata`` is zero in the cycle of a write's ``cfg_ack``, for a template
+word as for a lane register, whatever the access before it read.
+
 Core reset pulses within one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -261,7 +264,10 @@ earlier cycle leaves it as it was. A write to a lane register is lost either
 way, because the register takes its reset value. A
 ``cfg_req`` that is still high after the pulse is taken as a new request. Its
 fields are sampled again at the first core clock edge after the pulse, and it
-is acknowledged once, within the 16 cycles of a lane access.
+is acknowledged once, within the 16 cycles of a lane access. A request that
+rises at the first edge after a pulse takes exactly as many cycles to its
+``cfg_ack`` as after a reset of full length, also when the pulse falls in one
+of the four cycles after an earlier ``cfg_ack``.
 
 The lane registers read their reset values after the pulse, and the template
 and history SRAMs keep their contents. ``HIST_INDEX`` is then 0, so the next
@@ -311,6 +317,10 @@ credit from each member. A member lane reads one word at each ``adv_step``,
 so no read can pass the write pointer, whatever the deskew and however the
 pointers' delays line up. A read that would pass the synchronized write
 pointer is still detected in the lane and sets the ``underflow`` status bit.
+A step while the lane's write side is in reset passes no word on and never
+sets ``underflow``, although the buffer is then empty. The core side sees
+that reset one cycle before ``adv_reset`` rises until one cycle before it
+falls, so this holds in every cycle of high ``adv_reset`` but the last.
 
 With no member lane the top issues no step. A lane that is not a member
 drains: in each cycle in which it holds more than ``DESKEW`` words, its read
