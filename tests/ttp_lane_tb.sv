@@ -313,6 +313,40 @@ module ttp_lane_tb;
     end
   endtask
 
+  // A pulse in one of the four cycles after an acknowledge, then a new request
+  // at the first edge after the pulse, which must take its usual time.
+  task automatic pulse_after_ack(input int after, input real from, input int usual);
+    logic [31:0] rdata;
+    int latency;
+    string name = $sformatf("template read after a pulse in cycle %0d after an acknowledge at %0.2f of the period",
+                            after, from);
+    trials++;
+    next_cycle();
+    cfg_req   = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr  = 9'h05A;
+    latency   = 0;
+    sample();
+    while (cfg_ack !== 1'b1 && latency <= ACCESS_LIMIT) begin
+      latency++;
+      next_cycle();
+      sample();
+    end
+    next_cycle();
+    cfg_req = 1'b0;
+    cycles(after);
+    at(from);
+    core_rst_n = 1'b0;
+    at(from + 0.2);
+    core_rst_n = 1'b1;
+
+    access(1'b0, 9'h05A, 32'd0, rdata, latency);
+    expect_value({name, ": read data"}, rdata, 32'hC001_D00D);
+    checks++;
+    if (latency != usual) fail($sformatf("%s: acknowledged at edge %0d, expected %0d", name, latency, usual));
+    expect_lane_up("after a short core reset pulse");
+  endtask
+
   task automatic expect_quiet_ack(input string what, input int count);
     for (int i = 0; i < count; i++) begin
       sample();
@@ -330,6 +364,7 @@ module ttp_lane_tb;
   int          words = 0;
   int          credits = 0;
   logic        credit_seen = 1'b0;
+  bit          extra_step = 0;
 
   always @(posedge lane_clk) begin
     if (feed) begin
@@ -343,7 +378,7 @@ module ttp_lane_tb;
   // one lane in the step: a step in the cycle after each credit
   always @(posedge core_clk) begin
     #(period_ns * 0.1);
-    adv_step = adv_member & credit_seen;
+    adv_step = adv_member & (credit_seen | extra_step);
   end
 
   always @(posedge core_clk) begin
@@ -402,6 +437,12 @@ module ttp_lane_tb;
       expect_value($sformatf("template word %0d", n * 36), rdata, 32'hA5C3_0000 ^ (n * 32'h0101_1111));
     end
     check_reg("template word 255", 9'h0FF, 32'h0BAD_F00D);
+
+    // writes straight after reads of nonzero data
+    write_reg(9'h0FE, 32'h1111_2222);
+    check_reg("template word 254", 9'h0FE, 32'h1111_2222);
+    write_reg(DESKEW, 32'd9);
+    check_reg("DESKEW after a template read", DESKEW, 32'd9);
 
     // history data through HIST_INDEX
     read_reg(HIST_DATA_LO, history_low);
@@ -526,6 +567,12 @@ module ttp_lane_tb;
     end
     if (history) return;
 
+    // pulses just after an acknowledge
+    for (int after = 0; after < 4; after++) begin
+      pulse_after_ack(after, 0.2, latency);
+      pulse_after_ack(after, 0.55, latency);
+    end
+
     // A template write reaches the SRAM at the edge that raises its cfg_ack,
     // so only a pulse in the acknowledge's cycle finds the word written.
     access(1'b1, 9'h0A5, 32'h600D_0001, rdata, latency);
@@ -549,6 +596,7 @@ module ttp_lane_tb;
     int credits_from;
     int credits_before;
     int expected;
+    int count;
 
     write_reg(DESKEW, 32'd4);
     next_cycle();
@@ -604,6 +652,36 @@ module ttp_lane_tb;
              words - words_from);
     check_reg("LANE_STATUS after a short pulse with words arriving", LANE_STATUS, 32'd0);
     check_reg("LANE_OVERFLOW_COUNT after a short pulse with words arriving", OVERFLOW_COUNT, 32'd0);
+
+    // Single steps while the lane's write side is in reset. Each one meets an
+    // empty buffer, because both pointers are back at zero.
+    next_cycle();
+    lane_rst_n = 1'b0;
+    count = 0;
+    sample();
+    while (adv_reset !== 1'b1 && count <= 8) begin
+      count++;
+      next_cycle();
+      sample();
+    end
+    checks++;
+    if (adv_reset !== 1'b1) fail("adv_reset low 8 cycles into a lane reset");
+    cycles(8);
+    for (int i = 0; i < 4; i++) begin
+      at(0.5);
+      extra_step = 1'b1;
+      next_cycle();
+      at(0.5);
+      extra_step = 1'b0;
+      checks++;
+      if (adv_reset !== 1'b1) fail("adv_reset low at a step in a lane reset");
+      cycles(3);
+    end
+    lane_rst_n = 1'b1;
+    #(LANE_PERIOD_NS * 4.0);
+    expect_lane_up("after a lane reset with steps");
+    cycles(8);
+    check_reg("LANE_STATUS after steps in a lane reset", LANE_STATUS, 32'd0);
   endtask
 
   // watchdog
