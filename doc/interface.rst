@@ -277,6 +277,11 @@ stopped raises ``cfg_ack`` at the fifth core clock edge after ``cfg_req``
 rises. A pulse just before that edge leaves ``cfg_ack`` low, and a read of the
 same word afterwards returns the word as written.
 
+A pulse while the correlator runs leaves no frame update pending, also when
+it falls in the cycles in which a window ends and its update follows.
+``FRAME_INDEX`` then stays at 0, and the next ``HIST_DATA_LO`` read is
+acknowledged within the 16 cycles of a lane access.
+
 ``adv_reset`` is high from the fall until the third core clock edge after it.
 The lane's write side samples the core reset only at core clock edges, so it
 does not see the pulse. The elastic buffer keeps its write pointer while the
