@@ -366,9 +366,16 @@ module ttp_lane_tb;
   logic        credit_seen = 1'b0;
   bit          extra_step = 0;
 
+  bit          mark_next = 0;
+  int          steps = 0;
+  int          steps_d1 = 0;
+  int          steps_d2 = 0;
+  int          steps_d3 = 0;
+
   always @(posedge lane_clk) begin
     if (feed) begin
-      lane_data <= {2'b01, 12'(words), 12'(~words)};
+      lane_data <= {mark_next, 1'b1, 12'(words), 12'(~words)};
+      mark_next = 1'b0;
       words++;
     end else begin
       lane_data <= '0;
@@ -379,6 +386,14 @@ module ttp_lane_tb;
   always @(posedge core_clk) begin
     #(period_ns * 0.1);
     adv_step = adv_member & (credit_seen | extra_step);
+  end
+
+  // steps counted up to each of the last three edges
+  always @(posedge core_clk) begin
+    if (adv_step === 1'b1) steps++;
+    steps_d3 = steps_d2;
+    steps_d2 = steps_d1;
+    steps_d1 = steps;
   end
 
   always @(posedge core_clk) begin
@@ -684,6 +699,83 @@ module ttp_lane_tb;
     check_reg("LANE_STATUS after steps in a lane reset", LANE_STATUS, 32'd0);
   endtask
 
+  // A frame from a full reset, up to the step that reads its one-word window
+  // (word 18 after the mark for PREDICT 34 and an even template length).
+  task automatic frame_to_window(input string name);
+    localparam int WINDOW_WORD = 18;
+    int count;
+    int window_step;
+
+    core_reset(16);
+    expect_lane_up("after a core reset");
+    write_reg(PREDICT, 32'd34);
+    next_cycle();
+    adv_member = 1'b1;
+    ctl_run    = 1'b1;
+    feed       = 1'b1;
+    cycles(12);
+    mark_next = 1'b1;
+
+    // adv_frame follows the mark's step by 3 cycles
+    count = 0;
+    sample();
+    while (adv_frame !== 1'b1 && count < 64) begin
+      count++;
+      next_cycle();
+      sample();
+    end
+    checks++;
+    if (adv_frame !== 1'b1) fail({name, ": no adv_frame for the mark"});
+    window_step = steps_d3 + WINDOW_WORD;
+    count = 0;
+    while (steps < window_step && count < 64) begin
+      count++;
+      next_cycle();
+    end
+    checks++;
+    if (steps != window_step) fail($sformatf("%s: step count %0d, expected %0d", name, steps, window_step));
+  endtask
+
+  // A pulse in each cycle around the end of the window, with the correlator
+  // running. The top stops the lane and drops its membership with the same
+  // reset. No update may then follow, and HIST_DATA_LO is served as usual.
+  task automatic run_window();
+    logic [31:0] record_low;
+    logic [31:0] rdata;
+    string       name;
+    real         from;
+
+    frame_to_window("window without a pulse");
+    cycles(40);
+    ctl_run    = 1'b0;
+    adv_member = 1'b0;
+    feed       = 1'b0;
+    check_reg("FRAME_INDEX after a window without a pulse", FRAME_INDEX, 32'd1);
+    read_reg(HIST_DATA_LO, record_low);
+
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        from = variant[0] ? 0.55 : 0.2;
+        name = $sformatf("window, pulse %0d cycles after the window word's step at %0.2f of the period", offset, from);
+        trials++;
+        frame_to_window(name);
+        cycles(offset);
+        at(from);
+        core_rst_n = 1'b0;
+        ctl_run    = 1'b0;
+        adv_member = 1'b0;
+        at(from + 0.2);
+        core_rst_n = 1'b1;
+        feed = 1'b0;
+        expect_lane_up("after a short core reset pulse");
+        check_reg({name, ": HIST_DATA_LO"}, HIST_DATA_LO, record_low);
+        check_reg({name, ": FRAME_INDEX"}, FRAME_INDEX, 32'd0);
+        cycles(40);
+        check_reg({name, ": FRAME_INDEX later"}, FRAME_INDEX, 32'd0);
+      end
+    end
+  endtask
+
   // watchdog
   initial begin
     wait (started);
@@ -713,6 +805,7 @@ module ttp_lane_tb;
       "template": run_pulses(1'b0);
       "history":  run_pulses(1'b1);
       "buffer":   run_buffer();
+      "window":   run_window();
       default:    fail({"unknown test ", test_name});
     endcase
 
