@@ -279,8 +279,8 @@ same word afterwards returns the word as written.
 
 A pulse while the correlator runs leaves no frame update pending, also when
 it falls in the cycles in which a window ends and its update follows.
-``FRAME_INDEX`` then stays at 0, and the next ``HIST_DATA_LO`` read is
-acknowledged within the 16 cycles of a lane access.
+``FRAME_INDEX`` and ``LANE_STATUS`` then stay at 0, and the next
+``HIST_DATA_LO`` read is acknowledged within the 16 cycles of a lane access.
 
 ``adv_reset`` is high from the fall until the third core clock edge after it.
 The lane's write side samples the core reset only at core clock edges, so it

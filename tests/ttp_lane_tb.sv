@@ -741,16 +741,19 @@ module ttp_lane_tb;
   // reset. No update may then follow, and HIST_DATA_LO is served as usual.
   task automatic run_window();
     logic [31:0] record_low;
-    logic [31:0] rdata;
     string       name;
     real         from;
 
+    write_reg(9'h000, 32'h0100_0100);
     frame_to_window("window without a pulse");
     cycles(40);
     ctl_run    = 1'b0;
     adv_member = 1'b0;
     feed       = 1'b0;
-    check_reg("FRAME_INDEX after a window without a pulse", FRAME_INDEX, 32'd1);
+
+    // The peak falls on an edge lag, so the update records nothing and only
+    // its clamp and edge bits show that it ran.
+    check_reg("LANE_STATUS after a window without a pulse", LANE_STATUS, 32'h0C);
     read_reg(HIST_DATA_LO, record_low);
 
     for (int offset = 0; offset < 16; offset++) begin
@@ -771,7 +774,7 @@ module ttp_lane_tb;
         check_reg({name, ": HIST_DATA_LO"}, HIST_DATA_LO, record_low);
         check_reg({name, ": FRAME_INDEX"}, FRAME_INDEX, 32'd0);
         cycles(40);
-        check_reg({name, ": FRAME_INDEX later"}, FRAME_INDEX, 32'd0);
+        check_reg({name, ": LANE_STATUS later"}, LANE_STATUS, 32'd0);
       end
     end
   endtask
