@@ -89,4 +89,4 @@ reason = "reset state of one side told to the other: the core's release held on 
 [[extra_bench]]
 top = "ttp_lane_tb"
 files = ["tests/ttp_lane_tb.sv"]
-plusargs = ["+test=access", "+test=reset", "+test=template", "+test=history", "+test=buffer"]
+plusargs = ["+test=access", "+test=reset", "+test=template", "+test=history", "+test=buffer", "+test=window"]
