@@ -65,7 +65,7 @@ bench-verilator: $(BENCH_DIR)/verilator/bench
 #   make bench-lane                      in Poppy; LANE_PERIODS="7.518" for one grade
 
 LANE_BENCH_DIR  ?= build/bench-lane
-LANE_BENCH_RUNS := access reset template history buffer
+LANE_BENCH_RUNS := access reset template history buffer window
 LANE_PERIODS    ?= 7.518 6.25
 LANE_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ttp_lane.json"))["files"]))')
 
