@@ -313,6 +313,40 @@ module ttp_lane_tb;
     end
   endtask
 
+  // A pulse in one of the four cycles after an acknowledge, then a new request
+  // at the first edge after the pulse, which must take its usual time.
+  task automatic pulse_after_ack(input int after, input real from, input int usual);
+    logic [31:0] rdata;
+    int latency;
+    string name = $sformatf("template read after a pulse in cycle %0d after an acknowledge at %0.2f of the period",
+                            after, from);
+    trials++;
+    next_cycle();
+    cfg_req   = 1'b1;
+    cfg_write = 1'b0;
+    cfg_addr  = 9'h05A;
+    latency   = 0;
+    sample();
+    while (cfg_ack !== 1'b1 && latency <= ACCESS_LIMIT) begin
+      latency++;
+      next_cycle();
+      sample();
+    end
+    next_cycle();
+    cfg_req = 1'b0;
+    cycles(after);
+    at(from);
+    core_rst_n = 1'b0;
+    at(from + 0.2);
+    core_rst_n = 1'b1;
+
+    access(1'b0, 9'h05A, 32'd0, rdata, latency);
+    expect_value({name, ": read data"}, rdata, 32'hC001_D00D);
+    checks++;
+    if (latency != usual) fail($sformatf("%s: acknowledged at edge %0d, expected %0d", name, latency, usual));
+    expect_lane_up("after a short core reset pulse");
+  endtask
+
   task automatic expect_quiet_ack(input string what, input int count);
     for (int i = 0; i < count; i++) begin
       sample();
@@ -330,10 +364,18 @@ module ttp_lane_tb;
   int          words = 0;
   int          credits = 0;
   logic        credit_seen = 1'b0;
+  bit          extra_step = 0;
+
+  bit          mark_next = 0;
+  int          steps = 0;
+  int          steps_d1 = 0;
+  int          steps_d2 = 0;
+  int          steps_d3 = 0;
 
   always @(posedge lane_clk) begin
     if (feed) begin
-      lane_data <= {2'b01, 12'(words), 12'(~words)};
+      lane_data <= {mark_next, 1'b1, 12'(words), 12'(~words)};
+      mark_next = 1'b0;
       words++;
     end else begin
       lane_data <= '0;
@@ -343,7 +385,15 @@ module ttp_lane_tb;
   // one lane in the step: a step in the cycle after each credit
   always @(posedge core_clk) begin
     #(period_ns * 0.1);
-    adv_step = adv_member & credit_seen;
+    adv_step = adv_member & (credit_seen | extra_step);
+  end
+
+  // steps counted up to each of the last three edges
+  always @(posedge core_clk) begin
+    if (adv_step === 1'b1) steps++;
+    steps_d3 = steps_d2;
+    steps_d2 = steps_d1;
+    steps_d1 = steps;
   end
 
   always @(posedge core_clk) begin
@@ -402,6 +452,12 @@ module ttp_lane_tb;
       expect_value($sformatf("template word %0d", n * 36), rdata, 32'hA5C3_0000 ^ (n * 32'h0101_1111));
     end
     check_reg("template word 255", 9'h0FF, 32'h0BAD_F00D);
+
+    // writes straight after reads of nonzero data
+    write_reg(9'h0FE, 32'h1111_2222);
+    check_reg("template word 254", 9'h0FE, 32'h1111_2222);
+    write_reg(DESKEW, 32'd9);
+    check_reg("DESKEW after a template read", DESKEW, 32'd9);
 
     // history data through HIST_INDEX
     read_reg(HIST_DATA_LO, history_low);
@@ -526,6 +582,12 @@ module ttp_lane_tb;
     end
     if (history) return;
 
+    // pulses just after an acknowledge
+    for (int after = 0; after < 4; after++) begin
+      pulse_after_ack(after, 0.2, latency);
+      pulse_after_ack(after, 0.55, latency);
+    end
+
     // A template write reaches the SRAM at the edge that raises its cfg_ack,
     // so only a pulse in the acknowledge's cycle finds the word written.
     access(1'b1, 9'h0A5, 32'h600D_0001, rdata, latency);
@@ -549,6 +611,7 @@ module ttp_lane_tb;
     int credits_from;
     int credits_before;
     int expected;
+    int count;
 
     write_reg(DESKEW, 32'd4);
     next_cycle();
@@ -604,6 +667,116 @@ module ttp_lane_tb;
              words - words_from);
     check_reg("LANE_STATUS after a short pulse with words arriving", LANE_STATUS, 32'd0);
     check_reg("LANE_OVERFLOW_COUNT after a short pulse with words arriving", OVERFLOW_COUNT, 32'd0);
+
+    // Single steps while the lane's write side is in reset. Each one meets an
+    // empty buffer, because both pointers are back at zero.
+    next_cycle();
+    lane_rst_n = 1'b0;
+    count = 0;
+    sample();
+    while (adv_reset !== 1'b1 && count <= 8) begin
+      count++;
+      next_cycle();
+      sample();
+    end
+    checks++;
+    if (adv_reset !== 1'b1) fail("adv_reset low 8 cycles into a lane reset");
+    cycles(8);
+    for (int i = 0; i < 4; i++) begin
+      at(0.5);
+      extra_step = 1'b1;
+      next_cycle();
+      at(0.5);
+      extra_step = 1'b0;
+      checks++;
+      if (adv_reset !== 1'b1) fail("adv_reset low at a step in a lane reset");
+      cycles(3);
+    end
+    lane_rst_n = 1'b1;
+    #(LANE_PERIOD_NS * 4.0);
+    expect_lane_up("after a lane reset with steps");
+    cycles(8);
+    check_reg("LANE_STATUS after steps in a lane reset", LANE_STATUS, 32'd0);
+  endtask
+
+  // A frame from a full reset, up to the step that reads its one-word window
+  // (word 18 after the mark for PREDICT 34 and an even template length).
+  task automatic frame_to_window(input string name);
+    localparam int WINDOW_WORD = 18;
+    int count;
+    int window_step;
+
+    core_reset(16);
+    expect_lane_up("after a core reset");
+    write_reg(PREDICT, 32'd34);
+    next_cycle();
+    adv_member = 1'b1;
+    ctl_run    = 1'b1;
+    feed       = 1'b1;
+    cycles(12);
+    mark_next = 1'b1;
+
+    // adv_frame follows the mark's step by 3 cycles
+    count = 0;
+    sample();
+    while (adv_frame !== 1'b1 && count < 64) begin
+      count++;
+      next_cycle();
+      sample();
+    end
+    checks++;
+    if (adv_frame !== 1'b1) fail({name, ": no adv_frame for the mark"});
+    window_step = steps_d3 + WINDOW_WORD;
+    count = 0;
+    while (steps < window_step && count < 64) begin
+      count++;
+      next_cycle();
+    end
+    checks++;
+    if (steps != window_step) fail($sformatf("%s: step count %0d, expected %0d", name, steps, window_step));
+  endtask
+
+  // A pulse in each cycle around the end of the window, with the correlator
+  // running. The top stops the lane and drops its membership with the same
+  // reset. No update may then follow, and HIST_DATA_LO is served as usual.
+  task automatic run_window();
+    logic [31:0] record_low;
+    string       name;
+    real         from;
+
+    write_reg(9'h000, 32'h0100_0100);
+    frame_to_window("window without a pulse");
+    cycles(40);
+    ctl_run    = 1'b0;
+    adv_member = 1'b0;
+    feed       = 1'b0;
+
+    // The peak falls on an edge lag, so the update records nothing and only
+    // its clamp and edge bits show that it ran.
+    check_reg("LANE_STATUS after a window without a pulse", LANE_STATUS, 32'h0C);
+    read_reg(HIST_DATA_LO, record_low);
+
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        from = variant[0] ? 0.55 : 0.2;
+        name = $sformatf("window, pulse %0d cycles after the window word's step at %0.2f of the period", offset, from);
+        trials++;
+        frame_to_window(name);
+        cycles(offset);
+        at(from);
+        core_rst_n = 1'b0;
+        ctl_run    = 1'b0;
+        adv_member = 1'b0;
+        at(from + 0.2);
+        core_rst_n = 1'b1;
+        feed = 1'b0;
+        expect_lane_up("after a short core reset pulse");
+        check_reg({name, ": HIST_DATA_LO"}, HIST_DATA_LO, record_low);
+        check_reg({name, ": FRAME_INDEX"}, FRAME_INDEX, 32'd0);
+        cycles(40);
+        check_reg({name, ": LANE_STATUS later"}, LANE_STATUS, 32'd0);
+      end
+    end
   endtask
 
   // watchdog
@@ -635,6 +808,7 @@ module ttp_lane_tb;
       "template": run_pulses(1'b0);
       "history":  run_pulses(1'b1);
       "buffer":   run_buffer();
+      "window":   run_window();
       default:    fail({"unknown test ", test_name});
     endcase
 
