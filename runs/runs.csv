@@ -77,6 +77,4 @@ bench-02,2026-12-26,0e04e1f,ttp_top,block bench at 6.25 and 6.9 and 7.518 ns (12
 lanetb-01,2026-12-26,2306f11,ttp_lane,partition bench and mutants on the sources (reset mutants 29 and 93 caught; 28 of 30 and 19 of 20 at 133 MHz),,,,,,,
 mutants-04,2026-12-26,6ebfb55,ttp_lane,bench cases for surviving mutants of the lane datapath and of the history and top logic; draws s1 to s3 again with --only mutants at 7.518 ns,,,,,,,
 mutants-04,2026-12-26,6ebfb55,ttp_top,bench cases for surviving mutants of the lane datapath and of the history and top logic; draws s1 to s3 again with --only mutants at 7.518 ns,,,,,,,
-mutants-04,2026-12-26,3561de3,ttp_lane,lane cases for surviving mutants of the lane datapath; draws s1 to s3 again with --only mutants,,,,,,,
-mutants-04,2026-12-26,3561de3,ttp_top,lane cases for surviving mutants of the lane datapath; draws s1 to s3 again with --only mutants,,,,,,,
 lanetb-02,2026-12-26,7e3942e,ttp_lane,partition bench cases for surviving mutants and a window run (lane-s2 97 and the s1_last copy caught; lane-s2 26 of 30 and 18 of 20),,,,,,,
