@@ -1,20 +1,29 @@
 // Bench cases of the frame-end slots, the loop's table, the fit's multiplier requests and a restart after a stop
 
-    // Windows that end 11 and 12 words before the frame's end, so the next mark reaches a lane close to
-    // the cycle after the frame-end commit, where the result moves from the next slot to the due one. The
-    // pulse moves by a sample every frame, so each lane's average restarts in every other frame and the
-    // lane gives a result only in the frames between. The odd lanes' pulse stands still for the first
-    // frame, which puts them a frame behind the even ones, so every frame has a local time. The frame's records arrive late: during
-    // the fit of the next frame at a swept offset, so that the loop's update takes the multiplier while
-    // the fit asks for it, and then after the fit, for the oldest of the four local times kept.
+    // Windows that end so that the next mark reaches a lane in the cycle after its frame-end commit, where
+    // the result moves from the next slot to the due one. That happens when the mark is captured 12 core
+    // edges after the window's last word, so lane 1 ends its window round(12 * period / 8 ns) words before
+    // the frame's end, and lanes 0 and 2 a word later. The lane clocks drift against core_clk, so the count
+    // is 11, 12 or 13 from frame to frame, and the case counts the frames with 12 whose result differs
+    // from the one before. The pulse moves by a sample every frame, so each lane's average restarts in
+    // every other frame and the lane gives a result only in the frames between. The odd lanes' pulse stands
+    // still for the first frame, which puts them a frame behind the even ones, so every frame has a local
+    // time. The frame's records arrive late: for 20 frames the record of h - 3 goes in 24 to 43 cycles after
+    // the step that starts h, a cycle later each frame. The loop issues to the multiplier 4, 5, 8 and 9
+    // cycles after it takes a record, and the fit of h - 1 asks for it for its second lane in the cycle
+    // that a record taken 33 to 38 cycles after the step reaches. The first lane's product is always zero.
+    // Then the records come after the fit, for the oldest of the four local times kept.
     task frames_end_after_commit();
-      int last_word [4] = '{501, 501, 500, 500};
+      int before_end = int'(12.0 * period_ns / LANE_PERIOD_NS);
+      int last_word [4];
       int predict [4];
-      int offset = 20;
       int first;
+      int hits = 0;
       bit sent [int];
+      bit taken [int];
 
       for (int i = 0; i < 4; i++) begin
+        last_word[i] = 512 - before_end + (i % 2 == 0);
         predict[i] = 2 * last_word[i] - 16 + i % 2;
         lane_write(i, L_PREDICT, predict[i]);
         source[i].pulse_drift = 0.0;
@@ -32,21 +41,33 @@
 
         // first 20 frames: the record of frame h - 3 while the fit of h - 1 runs
         if (n < 20) begin
-          while (now_ps() < frame_step_ps[h] + longint'(offset) * period_ps()) @(negedge vif.core_clk);
-          offset += 3;
+          while (now_ps() < frame_step_ps[h] + longint'(24 + n) * period_ps()) @(negedge vif.core_clk);
           late = h - 3;
         end else begin
           while (now_ps() < frame_step_ps[h] + 150 * period_ps()) @(negedge vif.core_clk);
           late = h - 4;
         end
         if (n != 20 && late >= first && local_time_of.exists(late) && !sent.exists(late)) begin
+          int moved = remote_moved;
           send_record(frame_number_of(late), local_time_of[late] + 64'(random.range(-2048, 2048)));
           sent[late] = 1;
+          if (n < 20) begin
+            while (remote_moved == moved) @(negedge vif.core_clk);
+            if (core_cycle - edge_index(frame_step_ps[h]) inside {[33:38]}) taken[int'(core_cycle - edge_index(frame_step_ps[h]))] = 1;
+          end
         end
+
+        // mark of lane 1 in the cycle after its commit
+        if (h > first && lane_result[1].exists(h - 2) && lane_result[1].exists(h - 1)
+            && lane_result[1][h - 2].result != lane_result[1][h - 1].result && mark_credit_ps[1].exists(h)
+            && edge_index(mark_credit_ps[1][h]) - edge_index(mark_credit_ps[1][h] - longint'(before_end) * 8000) == 12)
+          hits++;
       end
       wait_mid_frame(30, 60);
       remote_gap_percent = 20;
       if (sent.num() < 16) fail($sformatf("bench: only %0d late records had a local time to pair with", sent.num()));
+      if (taken.num() < 3) fail($sformatf("bench: late records met the fit's second request at only %0d cycles", taken.num()));
+      if (hits < 3) fail($sformatf("bench: lane 1's mark came 12 edges after its window only %0d times", hits));
       stop_and_check("windows ending at the frame end");
     endtask
 
@@ -91,21 +112,22 @@
       check_lane(2, "AVERAGE_COUNT in the update");
     endtask
 
-    // Frames of 62 words, a few cycles longer than the fit at 7.518 ns. Run is cleared early in frame g + 1,
-    // so the loop finishes g after the next step and the block stops at the step after that, while the fit
-    // may still work on g + 1. Its local time is then dropped, and the loop does not count that frame.
+    // Frames of 66 core cycles, a few cycles longer than the fit (62 words at 7.518 ns, 52 at 6.25 ns). Run
+    // is cleared early in frame g + 1, so the loop finishes g after the next step and the block stops at the
+    // step after that, while the fit still works on g + 1. Its local time is then dropped, and the loop does not count that frame.
     // CTRL.run is set again as soon as STATUS.stopped shows, but the new run waits for the fit, so its
     // table starts empty: a record for g + 1 waits at the head until the new run's first frame and is then
-    // dropped. Whether the fit of g + 1 was still busy at the stop depends on the period, so
-    // FRAME_DONE_COUNT, read before the new run finishes a frame, tells the model which case it was.
+    // dropped. FRAME_DONE_COUNT, read before the new run finishes a frame, must show that the fit of g + 1
+    // was still busy at the stop.
     task restart_while_fit_busy();
+      int words = int'(66.0 * period_ns / LANE_PERIOD_NS);
       int g;
       bit [31:0] count;
       for (int i = 0; i < 4; i++) begin
         lane_write(i, L_PREDICT, 40 + 4 * i);
         source[i].pulse_drift = 0.0;
         source[i].pulse_start = 40 + 4 * i + 0.3;
-        source[i].frame_words = 62;
+        source[i].frame_words = words;
       end
       wait_frames(3);
 
@@ -138,10 +160,8 @@
       send_record(frame_number_of(g + 1), local_time_of[g + 1], core_cycle + 30);
       wait_cycles(20);
       reg_read_word(A_FRAME_DONE_COUNT, count);
-      if (count[15:0] == 16'(frame_done - 1)) begin
-        note($sformatf("the fit of frame %0d was still busy at the stop", g + 1));
-        frame_done--;
-      end
+      if (count[15:0] == 16'(frame_done - 1)) frame_done--;
+      else fail($sformatf("bench: the fit of frame %0d was idle at the stop, with frames of %0d words", g + 1, words));
 
       wait_frames(3);
       for (int i = 0; i < 4; i++) source[i].frame_words = 512;
