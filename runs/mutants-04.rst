@@ -508,3 +508,58 @@ in the quiet measurement that is about 1.0 s (0.60, 0.34 and 0.09 s), so about 3
 Not run: gate simulation of the new cases, the other runs at seeds 2 to 8, and any layout check. The new
 cases were seen to fail on the mutants they catch, each replayed from sign-off's build of its draw with
 this bench before the draws were run again.
+
+Cases at 6.25 ns
+~~~~~~~~~~~~~~~~
+
+Three of the cases above caught their mutants at 7.518 ns but not in sign-off's mutant check of
+ttp_top_160, which runs the same draws with the bench at 6.25 ns. Each had a timing in core cycles that
+only held at 7.518 ns.
+
+* top-s2 17 (restart while the fit works). A 62-word frame is 66 cycles at 7.518 ns but 79 at 6.25 ns,
+  so the fit of the stopping frame had finished before the stop and the restart never had to wait. The
+  source frame is now ``int'(66 * period / 8 ns)`` words (52 at 6.25 ns), and the case fails the run
+  unless ``FRAME_DONE_COUNT`` shows that the fit was still busy at the stop.
+* top-s3 93 (the fit's request held for one cycle). The reference lane's product is always zero, so only
+  a loop issue in the first cycle of the second lane's request shows the mutant. The old sweep of 20 to
+  77 cycles in steps of 3 reached that cycle once at 7.518 ns and never at 6.25 ns. Records now go in 24
+  to 43 cycles after the step, one cycle later each frame, and the case fails unless records were taken
+  at three or more of the cycles 33 to 38 after the step, which meet that request.
+* top-s3 99 (``slot_next`` loaded outside the commit). The windows ended 11 and 12 words before the frame's
+  end, which put lane 1's mark 0 or 1 cycle after its commit at 7.518 ns but 3 or 4 at 6.25 ns. Lane 1's
+  window now ends ``round(12 * period / 8 ns)`` words before the end (9 at 6.25 ns, 11 at 7.518 ns), and
+  the case counts the frames whose mark is captured 12 core edges after the window's last word with a
+  result that differs from the frame before. It fails below three.
+
+We found the causes by tracing the multiplier's requests and issues, the control's start and stop and
+lane 1's commit and frame end in a copy of the bench with monitors, at 6.25 and 7.518 ns.
+
+Each mutant was replayed by hand from its draw's mutated design (the same for both periods) with this
+bench, using the draw's build command and the ``.cmd`` line of the mutant (seed 1, unknown values at 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - 6.25 ns
+     - 7.518 ns
+   * - top-s2 17
+     - runstop
+     - caught (fit idle at the stop, then ``THETA_LO``)
+     - caught (fit idle at the stop, then ``THETA_LO``)
+   * - top-s3 93
+     - frames
+     - caught (steering word 34)
+     - caught (steering word 32)
+   * - top-s3 99
+     - frames
+     - caught (steering word 29)
+     - caught (steering word 28)
+
+The frames and runstop runs passed with the RTL at seeds 1 to 8 at 6.25, 6.9 and 7.518 ns in
+Verilator. The restart case's shorter frames at 6.25 ns shorten the runstop run a little, and the frames
+case simulates the same number of frames as before.
+
+Not run: sign-off's mutant check of ttp_top and ttp_top_160 with ``--seed 2`` and ``--seed 3``, the
+other ten runs at seeds 1 to 8, the time of the twelve runs together, and the simulator.
