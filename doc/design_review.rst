@@ -27,7 +27,11 @@ Bench runs exercise the built ``LAGS`` of 4 only. In release 1.4 the RTL
 changed once more (commit 2dcaccb, SRAM reads into registers with nothing in
 front of them), and the locked bench of release 1.3 passed all twelve runs
 at 7.518 ns, where both levels gave SIGNOFF PASS (signoff-10). At 6.25 ns it
-misjudges three cases (bench-160-01), so the status column holds at 133 MHz.
+misjudged three cases (bench-160-01). Release 1.5 opened the bench, fixed those
+cases at their cause and added cases for surviving mutants, with the RTL and
+layouts of release 1.4 unchanged. In run release-1.5 (commit be68ba2) all four
+configurations, at 133 and 160 MHz, gave SIGNOFF PASS, so the status column
+holds at both grades.
 
 Review of the plan
 ------------------
@@ -552,9 +556,7 @@ findings of the review of release 1.3 that the grade's work took up.
      - Mutants at 7.518 ns on the RTL of commit 2dcaccb (signoff-10); at
        6.25 ns the check cannot run, since the bench's ``registers`` run
        fails on the unmutated RTL (bench-160-01)
-     - open: ``deliver_template`` and ``deliver_history`` without reset
-       survive; only a reset pulse with no clock edge in it, at the
-       partition's ports, would show them (grade-02)
+     - fixed in release 1.5: a partition bench catches both (R1 below)
    * - G5
      - The outline is fixed by the locked goals, and 52.3% to 53% leaves
        about 2.3% of standard-cell area for 6.25 ns.
@@ -575,10 +577,12 @@ findings of the review of release 1.3 that the grade's work took up.
      - A mutant draw with another seed caught 24 of 30 in the partition
        and 25 of 30 in the top, under the 85% bar.
      - moderate
-     - The bench is locked for this work, so the draw stays listed as a
-       weakness for the next functional change.
-     - Standard draw at 7.518 ns (signoff-10)
-     - open
+     - In release 1.5 the draws with ``--seed 2`` and ``--seed 3`` were
+       run at both levels and both grades. Each survivor in reachable
+       logic got a case, and each one left standing has its reason in
+       mutants-04 and mutants-05.
+     - mutants-04, mutants-05
+     - fixed: every draw meets both bars at both levels and grades
    * - V3
      - No grade faster than 133 MHz had been closed, and nothing recorded
        which paths and cycle budgets set the speed.
@@ -588,3 +592,225 @@ findings of the review of release 1.3 that the grade's work took up.
        budgets.
      - grade-01, signoff-10
      - fixed
+
+Review of release 1.4's verification
+------------------------------------
+
+Release 1.4 left the 160 MHz grade open on the locked bench, and two of its
+mutants without a test. Release 1.5 opened the bench and took each finding
+up. The rows below give each case of bench-160-01, the two reset mutants,
+the survivors of release 1.3 that were still standing, and the other draws
+(V2 above). The RTL and the layouts did not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - B1
+     - The ``PREDICT`` write after a window was placed 513 core cycles
+       after the frame step. At 6.25 ns the deskew backlog drains before
+       the frame ends, so the write landed 6 cycles before the window and
+       moved it, and the model's expectation no longer applied.
+     - serious
+     - The write is placed from lane 0's own timing, after the later of
+       513 steps and the core edge that follows the pins' capture of the
+       window's last word. The run fails unless the write lands 1 to 4
+       cycles after that word.
+     - ``registers``; bench-02 shows it failing with the old placement at
+       6.25 ns
+     - fixed
+   * - B2
+     - Lane 3's lost-word count was read 400 core cycles after a hold
+       scheduled 320 lane cycles ahead, which is before the hold at
+       6.25 ns, so the top-up to 8 modulo 16 came from a stale count.
+     - serious
+     - The count is read by lane time, a few lane cycles after the hold
+       starts, plus the cycles for it to cross. The overflow check before
+       it is timed the same way.
+     - ``registers`` (72 words lost at both grades, bench-02)
+     - fixed
+   * - B3
+     - The history sweep compared each record with the model's, which
+       writes a frame's record up to 14 cycles before the lane does. A
+       read that reached the SRAM in between returned the old record, as
+       the interface specification allows.
+     - serious
+     - The bench accepts the old record only for a read requested within
+       a bound that the interface specification now states (Where
+       requests meet, History SRAM), and fails any later read. Moving the
+       model's write would need a tolerance of its own, since the lane's
+       access follows a pointer synchronizer of unknown phase.
+     - ``average`` and ``registers`` (bench-02); the bound made shorter
+       fails both
+     - fixed
+   * - B4
+     - Other delays in the bench might be counted in core cycles for
+       events that the lane times.
+     - moderate
+     - Every such delay of the bench and model was read and is listed in
+       bench-02, changed or with the reason it holds from 6.25 to
+       7.518 ns. All twelve runs pass with seeds 1 to 8 at 6.25, 6.9 and
+       7.518 ns, and on the netlists from zeros, ones and random starts
+       at both grades.
+     - bench-02, release-1.5
+     - fixed
+   * - R1
+     - ``u_regs.deliver_template`` and ``u_regs.deliver_history`` without
+       their reset survive (G4). Only a core reset with no clock edge in it
+       shows them, and at the top's ports the partition's reset always
+       spans two edges.
+     - moderate
+     - The interface specification states what the partition's ports do
+       after such a pulse (Core reset pulses within one cycle). A
+       partition bench drives ``ttp_lane`` alone and pulses the reset in
+       every cycle of a template and a history read. It is an extra bench
+       of both partition configurations, which sign-off counts outside a
+       release only.
+     - Partition bench runs ``template`` and ``history`` (lanetb-01),
+       mutant check of ``ttp_lane`` and ``ttp_lane_160`` (mutants-05)
+     - fixed: both caught at both grades
+   * - O1
+     - Release 1.3's survivor: ``centre_chosen[3]`` stuck at 0 in the
+       partition.
+     - minor
+     - None. With ``LAGS`` = 4 the chosen centre is at most 2, so bit 3 is
+       never set.
+     - mutants-04
+     - stands
+   * - O2
+     - Release 1.3's survivor: the peak-ready condition of the centre
+       choice stuck at 1.
+     - minor
+     - None. Tracking reads the chosen centre two cycles after the peak
+       result, and its inputs do not change in between, since the next
+       window ends 19 cycles or more later.
+     - mutants-04
+     - stands
+   * - O3
+     - Release 1.3's survivor: the lane reset synchronizer's first flop
+       stuck at 1, whose latency the specification left open.
+     - moderate
+     - The interface specification now states that the words sampled at
+       the first six lane clock edges after ``lane_rst_nN`` rises are
+       dropped, and the registers run checks the count of lost words
+       after a lane reset to the word.
+     - ``registers`` (mutants-04)
+     - fixed: caught
+   * - O4
+     - Release 1.3's survivor: ``member_delayed`` without reset in the
+       top's draw.
+     - minor
+     - None. It is used only together with ``member``, which the same
+       reset clears, and it loads the cleared ``member`` at the first edge.
+       A pulse with no edge in it while ``adv_member`` changes gave
+       identical traces at the partition's ports.
+     - lanetb-01
+     - stands
+   * - O5
+     - Release 1.3's survivor: the reset term of a partition's settings
+       branch enable stuck in the top's draw.
+     - minor
+     - None. The gate then opens more often, and every register on the
+       branch loads only under a condition that opens it anyway, or takes
+       back its own value.
+     - mutants-04
+     - stands
+   * - O6
+     - Release 1.3's survivor: bit 62 of a top history record stuck at 0.
+     - minor
+     - None. It is bit 2 of the record's centre, at most 2 with ``LAGS`` =
+       4.
+     - mutants-04
+     - stands
+   * - S1
+     - Draws with ``--seed 2`` and ``3``: the history SRAM's read enable
+       held high during its writes (lane-s2 12, lane-s3 10, top-s3 21).
+     - minor
+     - None. The macro then passes the written record to its output, which
+       is loaded only in the cycle after a read, and the frame writes its
+       record several cycles after its own read while every register read
+       is held off.
+     - mutants-04
+     - stands
+   * - S2
+     - Clock-gate enables stuck open: the core branch (lane-s2 105,
+       lane-s3 104) and the settings branch (lane-s3 96).
+     - minor
+     - None. The extra edges shift the sample line while stopped, which is
+       refilled before any window, and every settings register loads only
+       under a condition that opens the gate anyway.
+     - mutants-04
+     - stands
+   * - S3
+     - Registers without reset whose input the reset clears at every edge:
+       ``ack_d2`` (lane-s2 15), ``s1_last`` (top-s2 30), ``old_ready``
+       (top-s2 34) and the step's ``credit_seen`` (top-s2 94).
+     - minor
+     - None at the top's ports, where the core reset spans at least two
+       edges. At the partition's ports, ``s1_last`` shows under a pulse
+       with no edge in it, and the partition bench's ``window`` run
+       catches it on a copy of the RTL; ``ack_d2`` does not show, since
+       the request that it gates is cleared by the same reset.
+     - lanetb-02, mutants-04
+     - stands in the top's draws
+   * - S4
+     - The frame-end slot flag ``next_full`` kept at 1 or set on the
+       inverted condition (lane-s2 25, top-s2 105).
+     - minor
+     - None. The next slot is read only at a mark that ends a complete
+       window with no update in flight, where ``next_full`` is 1 in both
+       designs.
+     - mutants-04
+     - stands
+   * - S5
+     - A lane's fit outputs and peak-edge flag loaded on the inverted or
+       held presentation condition (top-s3 100, 104 and 107).
+     - minor
+     - None at the top's ports. The outputs then take the presented values
+       a few cycles early, and the top captures them only in the cycle
+       after the presentation. The peak-edge flag is read only after both
+       designs have loaded it.
+     - mutants-04
+     - stands
+   * - S6
+     - The fit's ``s2_negative`` loaded with stage 1 empty (top-s2 107),
+       and the lane reset's pointer clear at the first lane edge instead
+       of the third (top-s3 1).
+     - minor
+     - None. The stale sign is read only with ``s2_valid``, which falls with
+       it. The core side sees the lane down no later than either pointer
+       jump and ignores both from then on.
+     - mutants-04
+     - stands
+   * - S7
+     - The lane reset synchronizer's test-mode multiplexer (top-s2 14).
+     - minor
+     - None in functional operation: it changes the lane reset only while
+       ``test_mode`` is high, for which the specification defines scan
+       shift alone.
+     - mutants-04
+     - stands
+   * - S8
+     - ``FRAME_INDEX`` bit 10 stuck at 0 in its increment (lane-s2 14).
+     - minor
+     - None in the bench's time. A run would need 1,025 recorded frames,
+       about 4.2 ms simulated and 21 s of bench time, and the twelve runs
+       take about 36 s of their 40.
+     - mutants-04
+     - stands
+   * - S9
+     - ``end_seen`` set by a restart instead of cleared (lane-s3 105).
+     - moderate
+     - At the partition's ports the RTL clears the due slot and presents no
+       result when ``ctl_run`` falls at a mark that ends a complete window
+       and rises again within 12 cycles, and the mutant presents it. The
+       specification does not say what so fast a restart does, and the top
+       cannot restart that fast, so no case was written.
+     - mutants-04
+     - open: the rule would have to be stated first

@@ -516,19 +516,22 @@ chip can take either grade without new views.
      - +1.467 / +0.088 ns
      - +1.684 / +0.082 ns
      - +1.487 / +0.067 ns
-     - SIGNOFF PASS at both levels
+     - SIGNOFF PASS at both levels (release 1.4 and 1.5)
    * - 160 MHz
      - 6.25 ns
      - +0.223 / +0.088 ns
      - +0.566 / +0.082 ns
      - +0.219 / +0.067 ns
-     - SIGNOFF OPEN at both levels, on the locked bench alone
+     - SIGNOFF PASS at both levels (release 1.5)
 
 The slack is the worst over both modes at the slow and fast corners with 5%
-OCV (signoff-10 for the partition, signoff-11 for the top and flat). At 160 MHz every check of timing, layout and power passes;
-what stays open are three cases of the locked testbench that judge a
-6.25 ns clock wrongly, in the bench run and the checks that replay it (the
-design specification's section on core clock grades). Each SRAM's clock pin
+OCV (signoff-10 for the partition, signoff-11 for the top and flat).
+Release 1.4 left the 160 MHz grade open on three cases that its testbench
+judged wrongly at 6.25 ns. Release 1.5 changes only the testbench and adds a
+partition bench, and both grades pass sign-off on release 1.4's files
+(release-1.5). Its hand-off equals release 1.4's file for file, apart from
+the dates in the GDS and SPEF headers, so a chip team that took release 1.4
+needs no new file. Each SRAM's clock pin
 leads the registers that take its read data, so the SRAMs are the earliest
 ``core_clk`` sinks: 1.541 ns at the slow corner against 2.040 ns for the
 latest register, 0.498 ns of skew over all levels with the SRAM pins.

@@ -1375,9 +1375,10 @@ latency of 9 cycles at 7.518 ns and 8 at 6.25 ns, where a lane word takes 1.28
 core cycles. Lost samples under sustained traffic are judged at 7.518 ns,
 where the core's read rate has the least margin over the lanes'.
 
-The locked bench counts two of its delays in core cycles that were set for
-7.518 ns, and at 6.25 ns its ``registers`` run misjudges both cases
-(bench-160-01). Those rows stand on the 160 MHz configurations' pending list.
+The testbench times every event of the lane side by the lane clock or by an
+event at the block's ports, so it judges any core period from 6.25 to
+7.518 ns (bench-02). Release 1.4's bench counted two such delays in core
+cycles set for 7.518 ns and misjudged them at 6.25 ns (bench-160-01).
 
 Metal-only changes
 ------------------
@@ -1533,8 +1534,9 @@ Targets
 
 Figures in the last column come from runs signoff-10 (partition) and
 signoff-11 (top and the own checks) on release 1.4's layouts (commit
-08f4137), where both levels passed sign-off at 133 MHz and met every check
-but the locked bench's pending rows at 160 MHz, unless another run is named.
+08f4137), unless another run is named. Release 1.5 keeps those layouts, and
+its release run (release-1.5) gave SIGNOFF PASS for both levels at both
+grades with the same figures.
 
 .. list-table::
    :header-rows: 1

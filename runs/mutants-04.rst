@@ -6,7 +6,9 @@ Sign-off's mutant check was run on the release 1.4 sources at 7.518 ns with the 
 sit: the lane's datapath, registers and clocking in the first part, the lane's frame-end update and the
 top's logic in the second. Both parts were worked on side by side, each with its cases in its own
 include file of the bench, and each part's counts below were taken with its own cases alone. The counts
-with every case of release 1.5 together are in run signoff-12.
+with every case of release 1.5 together are in run mutants-05. The survivors that the first part left
+open or passed to the partition bench (lane-s2 15 and 97, lane-s3 18, top-s2 30) were taken up by the
+partition bench in run lanetb-02.
 
 Lane datapath, registers and clocking
 -------------------------------------

@@ -78,3 +78,10 @@ lanetb-01,2026-12-26,2306f11,ttp_lane,partition bench and mutants on the sources
 mutants-04,2026-12-26,6ebfb55,ttp_lane,bench cases for surviving mutants of the lane datapath and of the history and top logic; draws s1 to s3 again with --only mutants at 7.518 ns,,,,,,,
 mutants-04,2026-12-26,6ebfb55,ttp_top,bench cases for surviving mutants of the lane datapath and of the history and top logic; draws s1 to s3 again with --only mutants at 7.518 ns,,,,,,,
 lanetb-02,2026-12-26,7e3942e,ttp_lane,partition bench cases for surviving mutants and a window run (lane-s2 97 and the s1_last copy caught; lane-s2 26 of 30 and 18 of 20),,,,,,,
+ci-08,2026-12-26,be68ba2,ttp_top,CI gate from a clean clone with the bench of release 1.5 at both grades and the partition bench (12 of 12 in 871 s on 4 threads),,,,,,,
+mutants-05,2026-12-26,be68ba2,ttp_lane,mutant draws standard and --seed 2 and 3 at both grades with the bench of release 1.5 (28/20; 26/19; 29/17; block bench alone 27/19; 26/18; 28/17),,,,,,,
+mutants-05,2026-12-26,be68ba2,ttp_top,mutant draws standard and --seed 2 and 3 at both grades with the bench of release 1.5 (28/19; 27/17; 28/17),,,,,,,
+release-1.5,2026-12-26,be68ba2,ttp_lane,release from a clean clone (make signoff with --record; signoff --release PASS at 133 MHz; make handoff),1.467,0.000,0.088,,0,341804,24807
+release-1.5,2026-12-26,be68ba2,ttp_lane_160,release from a clean clone (signoff --release PASS at 160 MHz),0.223,0.000,0.088,,0,341804,24807
+release-1.5,2026-12-26,be68ba2,ttp_top,release from a clean clone (make signoff with --record; signoff --release PASS at 133 MHz; make handoff),1.684,0.000,0.082,,0,402131,26658
+release-1.5,2026-12-26,be68ba2,ttp_top_160,release from a clean clone (signoff --release PASS at 160 MHz),0.566,0.000,0.082,,0,402131,26658
