@@ -50,6 +50,13 @@ committed ``runs/signoff.csv``, which the run left unchanged.
    PASS  record       18 of 18 items passed (ttp_top, ttp_top_160)
    PASS  record       19 of 19 items passed (ttp_lane, ttp_lane_160)
 
+Beside the release run, the bench of commit be68ba2 passed all twelve runs with seeds 1 to 8 at 6.25,
+6.9 and 7.518 ns in Verilator as sign-off builds it (288 of 288), taking 36.0, 35.4 and 34.2 s for the
+twelve runs of seed 1 at the three periods. After the run, the gate-simulation binaries of the four
+configurations' final netlists, which sign-off built in this run, ran every run from all zeros
+(``+verilator+rand+reset+0``, seed 1, each configuration's period): 48 of 48 printed BENCH PASS with
+no failure line.
+
 Both grades are released. At a release sign-off counts the design's own bench alone, so the partition's
 mutant figures there leave out the partition bench's two catches (``deliver_template`` and
 ``deliver_history``), and still meet both bars.
