@@ -95,6 +95,8 @@ module ttp_lane #(
   logic        word_clk;
   logic        template_clk;
   logic        history_clk;
+  logic        template_word_clk;
+  logic        record_clk;
 
   // template SRAM
   logic        correlator_read;
@@ -107,6 +109,9 @@ module ttp_lane #(
   logic        template_en;
   logic [7:0]  template_addr;
   logic [31:0] template_rdata;
+  logic        correlator_load;
+  logic        reg_template_fetch;
+  logic [31:0] template_word;
 
   // history SRAM
   logic        frame_history_read;
@@ -120,6 +125,9 @@ module ttp_lane #(
   logic        history_en;
   logic [7:0]  history_addr;
   logic [63:0] history_rdata;
+  logic        update_load;
+  logic        reg_history_fetch;
+  logic [31:0] record_low;
 
   // correlator, peak and update
   logic [LAGS-1:0][36:0] sums;
@@ -263,12 +271,15 @@ module ttp_lane #(
     .template_write       (reg_template_write),
     .template_addr        (reg_template_addr),
     .template_wdata       (reg_template_wdata),
-    .template_rdata       (template_rdata),
+    .template_fetch       (reg_template_fetch),
+    .template_word        (template_word),
     .template_pending     (template_pending),
     .history_busy         (history_busy),
     .history_go           (reg_history_go),
     .history_addr         (reg_history_addr),
-    .history_rdata        (history_rdata),
+    .history_rdata        (history_rdata[63:32]),
+    .history_fetch        (reg_history_fetch),
+    .record_low           (record_low),
     .history_pending      (history_pending)
   );
 
@@ -362,6 +373,31 @@ module ttp_lane #(
     .rdata (history_rdata)
   );
 
+  // SRAM read registers. Each SRAM's read data lands in one register with no
+  // logic before it, loaded for the correlator or the update and for the
+  // register port, which never read the same SRAM in one cycle.
+  ttp_clock_gate u_template_word_gate (
+    .clk         (core_clk),
+    .enable      (correlator_load | reg_template_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (template_word_clk)
+  );
+
+  always_ff @(posedge template_word_clk) begin
+    template_word <= template_rdata;
+  end
+
+  ttp_clock_gate u_record_gate (
+    .clk         (core_clk),
+    .enable      (update_load | reg_history_fetch),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_low <= history_rdata[31:0];
+  end
+
   // gated core branch
   ttp_lane_correlator #(
     .LAGS (LAGS)
@@ -376,7 +412,8 @@ module ttp_lane #(
     .word            (word),
     .template_read   (correlator_read),
     .template_addr   (correlator_addr),
-    .template_data   (template_rdata),
+    .template_load   (correlator_load),
+    .template_word   (template_word),
     .sums            (sums),
     .sums_ready      (sums_ready),
     .window_last     (window_last),
@@ -427,7 +464,9 @@ module ttp_lane #(
     .history_write        (frame_history_write),
     .history_addr         (frame_history_addr),
     .history_wdata        (frame_history_wdata),
-    .history_rdata        (history_rdata[59:0]),
+    .history_rdata        (history_rdata[59:32]),
+    .record_load          (update_load),
+    .record_low           (record_low),
     .history_busy         (history_busy),
     .commit               (commit),
     .commit_predict_write (commit_predict_write),

@@ -20,10 +20,11 @@ module ttp_lane_correlator #(
   input  logic                  word_valid,
   input  logic [24:0]           word,
 
-  // template SRAM
+  // template SRAM, whose read data the lane registers
   output logic                  template_read,
   output logic [7:0]            template_addr,
-  input  logic [31:0]           template_data,
+  output logic                  template_load,
+  input  logic [31:0]           template_word,
 
   // sums and frame events
   output logic [LAGS-1:0][36:0] sums,
@@ -77,14 +78,16 @@ module ttp_lane_correlator #(
   logic [LAGS-1:0][11:0] line;
   logic [LAGS+1:0][11:0] line_next;
   logic [LAGS:0][11:0]   sample;
-  logic signed [15:0] coef_a;
-  logic signed [15:0] coef_b;
+  // Synthesis folded the selection into each of the eight multipliers that
+  // read a coefficient, at about 9,000 um2, so the selected values stay nets.
+  (* keep *) logic signed [15:0] coef_a;
+  (* keep *) logic signed [15:0] coef_b;
   logic signed [15:0] template_low;
   logic signed [15:0] template_high;
   logic signed [15:0] high_before;
   logic               operand_odd;
   logic               operand_first;
-  logic               consume_clk;
+  logic               before_clk;
   logic               s2_valid;
   logic               s2_first;
   logic               s2_last;
@@ -227,22 +230,31 @@ module ttp_lane_correlator #(
     end
   end
 
-  // The template word arrives late in the cycle at 6.25 ns, so it goes straight
-  // into registers on a clock that opens for each consumed word, and the
-  // coefficient selection follows them.
-  ttp_clock_gate u_consume_gate (
+  // The template word arrives late in the cycle at 6.25 ns, so the lane takes
+  // it straight into a register that the register port shares, and the
+  // coefficient selection follows that register. A port read may load it
+  // between two words of a window, so the high half that an odd template
+  // needs from the word before is kept once the word has been multiplied.
+  assign template_load = s1_consume;
+  assign template_low  = template_word[15:0];
+  assign template_high = template_word[31:16];
+
+  always_ff @(posedge clk) begin
+    if (s1_consume) begin
+      operand_odd   <= frame_odd;
+      operand_first <= s1_first;
+    end
+  end
+
+  ttp_clock_gate u_before_gate (
     .clk         (clk),
-    .enable      (s1_consume),
+    .enable      (s2_valid),
     .test_enable (test_enable),
-    .gated_clk   (consume_clk)
+    .gated_clk   (before_clk)
   );
 
-  always_ff @(posedge consume_clk) begin
-    template_low  <= template_data[15:0];
-    template_high <= template_data[31:16];
-    high_before   <= template_high;
-    operand_odd   <= frame_odd;
-    operand_first <= s1_first;
+  always_ff @(posedge before_clk) begin
+    high_before <= template_high;
   end
 
   assign coef_a = operand_odd ? (operand_first ? 16'sd0 : high_before) : template_low;

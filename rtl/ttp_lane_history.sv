@@ -35,7 +35,9 @@ module ttp_lane_history #(
   output logic                  history_write,
   output logic [7:0]            history_addr,
   output logic [63:0]           history_wdata,
-  input  logic [59:0]           history_rdata,
+  input  logic [59:32]          history_rdata,
+  output logic                  record_load,
+  input  logic [31:0]           record_low,
   output logic                  history_busy,
 
   // update of the lane registers
@@ -73,6 +75,7 @@ module ttp_lane_history #(
   logic               span;
   logic               old_ready;
   logic               old_clk;
+  logic [59:32]       old_high;
   logic [59:0]        old_record;
   logic [8:0]         frame_count;
   logic [8:0]         frame_average;
@@ -183,6 +186,9 @@ module ttp_lane_history #(
 
   // The record arrives late in the cycle at 6.25 ns, so its register has a
   // clock that opens for the load instead of a multiplexer in front of it.
+  // The low half is the lane's register that the register port shares, which
+  // cannot load again before the update has used it, as the port's history
+  // reads wait for the update.
   ttp_clock_gate u_old_gate (
     .clk         (clk),
     .enable      (old_ready),
@@ -190,9 +196,13 @@ module ttp_lane_history #(
     .gated_clk   (old_clk)
   );
 
+  assign record_load = old_ready;
+
   always_ff @(posedge old_clk) begin
-    old_record <= history_rdata;
+    old_high <= history_rdata;
   end
+
+  assign old_record = {old_high, record_low};
 
   // step 1: centre
   assign count_zero  = (frame_count == 9'd0);

@@ -71,14 +71,17 @@ module ttp_lane_regs #(
   output logic        template_write,
   output logic [7:0]  template_addr,
   output logic [31:0] template_wdata,
-  input  logic [31:0] template_rdata,
+  output logic        template_fetch,
+  input  logic [31:0] template_word,
   output logic        template_pending,
 
   // history SRAM
   input  logic        history_busy,
   output logic        history_go,
   output logic [7:0]  history_addr,
-  input  logic [63:0] history_rdata,
+  input  logic [63:32] history_rdata,
+  output logic        history_fetch,
+  input  logic [31:0] record_low,
   output logic        history_pending
 );
 
@@ -115,10 +118,7 @@ module ttp_lane_regs #(
   logic        fetch_history;
   logic        deliver_template;
   logic        deliver_history;
-  logic        template_fetch_clk;
   logic        history_fetch_clk;
-  logic [31:0] template_hold;
-  logic [31:0] history_low;
   logic        take;
   logic        is_template;
   logic        is_history_read;
@@ -227,11 +227,11 @@ module ttp_lane_regs #(
     end
     if (deliver_template) begin
       respond  = 1'b1;
-      response = template_hold;
+      response = template_word;
     end
     if (deliver_history) begin
       respond  = 1'b1;
-      response = history_low;
+      response = record_low;
     end
   end
 
@@ -282,13 +282,10 @@ module ttp_lane_regs #(
     end
   end
 
-  // SRAM read data, straight from the macros' outputs
-  ttp_clock_gate u_template_fetch_gate (
-    .clk         (clk),
-    .enable      (fetch_template),
-    .test_enable (test_enable),
-    .gated_clk   (template_fetch_clk)
-  );
+  // SRAM read data. The template word and the low half of a history record
+  // land in the lane's registers that the correlator and the update share.
+  assign template_fetch = fetch_template;
+  assign history_fetch  = fetch_history;
 
   ttp_clock_gate u_history_fetch_gate (
     .clk         (clk),
@@ -296,14 +293,6 @@ module ttp_lane_regs #(
     .test_enable (test_enable),
     .gated_clk   (history_fetch_clk)
   );
-
-  always_ff @(posedge template_fetch_clk) begin
-    template_hold <= template_rdata;
-  end
-
-  always_ff @(posedge history_fetch_clk) begin
-    history_low <= history_rdata[31:0];
-  end
 
   always_ff @(posedge history_fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
