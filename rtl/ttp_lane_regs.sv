@@ -119,6 +119,8 @@ module ttp_lane_regs #(
   logic        deliver_template;
   logic        deliver_history;
   logic        history_fetch_clk;
+  logic        control_load;
+  logic        control_clk;
   logic        take;
   logic        is_template;
   logic        is_history_read;
@@ -146,8 +148,23 @@ module ttp_lane_regs #(
   logic [15:0] frame_index;
   logic        status_event;
 
+  // The request sequence and the run and membership state load only while a
+  // request is up or under way, or while run, member or their copies differ,
+  // so their clock stops between accesses. In every other cycle each of these
+  // registers would load the value it holds.
+  assign control_load = cfg_req | req | (op != OP_NONE) | fetch_template | fetch_history | deliver_template
+                      | deliver_history | cfg_ack | ack_d1 | ack_d2 | (ctl_run ^ run) | (run ^ run_delayed)
+                      | (member ^ member_delayed) | ~rst_n;
+
+  ttp_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_load),
+    .test_enable (test_enable),
+    .gated_clk   (control_clk)
+  );
+
   // request registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       req <= 1'b0;
     end else begin
@@ -236,7 +253,7 @@ module ttp_lane_regs #(
   end
 
   // access sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       op               <= OP_NONE;
       fetch_template   <= 1'b0;
@@ -303,7 +320,7 @@ module ttp_lane_regs #(
   end
 
   // run and membership state
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       run            <= 1'b0;
       run_delayed    <= 1'b0;
