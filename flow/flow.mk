@@ -119,14 +119,17 @@ build/%/grade.sdc: FORCE
 	  cat constraints/ttp_$*.func.sdc; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Synthesis maps at the 133 MHz grade's period, and placement and repair take the paths that 6.25 ns
-# tightens. Mapped at 6.25 ns, the partition's netlist took 4.9% more cell area and outgrew the outline.
-SYNTH_CORE_PERIOD_NS = 7.518
+# The partition is mapped at the layout's period. Mapped at 7.518 ns, its correlator and update paths
+# came out slow, and repair at 6.25 ns sized up some 1,500 cells on them, which took 4,100 um2 more
+# than mapping at 6.25 ns does once the coefficient selection is built once (area-02). The top is
+# mapped at the 133 MHz grade's period, as before.
+SYNTH_CORE_PERIOD_NS_lane = $(LAYOUT_CORE_PERIOD_NS)
+SYNTH_CORE_PERIOD_NS_top = 7.518
 
 build/%/synth.sdc: FORCE
 	mkdir -p $(@D)
 	{ echo '# Functional constraints for synthesis, written by flow/flow.mk'; \
-	  echo 'set ::env(CORE_PERIOD_NS) $(SYNTH_CORE_PERIOD_NS)'; cat constraints/ttp_$*.func.sdc; } > $@.new
+	  echo 'set ::env(CORE_PERIOD_NS) $(SYNTH_CORE_PERIOD_NS_$*)'; cat constraints/ttp_$*.func.sdc; } > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/%/flow.sdc: build/%/grade.sdc FORCE

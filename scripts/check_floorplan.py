@@ -6,10 +6,10 @@ import collections
 import re
 import sys
 
-# The partition keeps the specification's outline, 139 rows, and its cells and macros aim at 53% of the core
-# at most (release 1.4; release 1.0 sized the rows for 52%).
+# The partition keeps the specification's outline, 139 rows, and its cells and macros fill 52% of the core
+# within one row, as release 1.0 sized it.
 PARTITION_ROWS = 139
-PARTITION_UTILIZATION = 0.53
+PARTITION_UTILIZATION = 0.52
 HALO_UM = 40.0
 ROW_UM = 3.78
 ROOT_GATE_REACH_UM = 50.0
@@ -292,17 +292,19 @@ def placed(design, masters, report):
 
 
 def utilization(design, masters, core, rows_wanted, target, routed, report):
-    """The core in the outline's rows, with cells and macros at the target share of it at most. Before
-    routing, the tree, hold repair and the diodes are still to come."""
+    """The core in the outline's rows, with cells and macros at the target share of it within one row: the
+    rows that the target needs for the area found differ from the core's rows by one at most. Before
+    routing, the tree, hold repair and the diodes are still to come, so only the upper side is held there."""
     area = sum(masters[entry["master"]]["size"][0] * masters[entry["master"]]["size"][1]
                for entry in design["components"].values() if not FILL.match(entry["master"]))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     share = area / (core_width * core_height)
     rows = round(core_height / ROW_UM)
-    passed = rows == rows_wanted and share <= target
-    stage = "routed" if routed else "before routing"
-    report.check("utilization", passed, f"{share:.1%} of the core ({area:,.0f} um2 of cells and macros, fill left out, "
-                 f"{stage}) in {rows} rows; {rows_wanted} rows and {target:.0%} at most wanted")
+    needed = area / target / (core_width * ROW_UM)
+    passed = rows == rows_wanted and needed - rows <= 1 and (not routed or rows - needed <= 1)
+    side = "both sides held, routed" if routed else "upper side held before routing"
+    report.check("utilization", passed, f"{share:.1%} of the core ({area:,.0f} um2 of cells and macros, fill left out) "
+                 f"in {rows} rows; {target:.0%} needs {needed:.2f} rows, {rows_wanted} rows within one wanted ({side})")
 
 
 def partition_macros(design, masters, core, report):

@@ -85,10 +85,12 @@ export SPARE_ISLANDS_MAX = 28
 export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8} \
   $(CTS_TOOL_ARGS)
 # Repair margins cover how much kinder the global-route estimate, on which repair last decides, reads
-# than sign-off's final figures (run corr-01). Over endpoints that it put under 1 ns of setup slack it
-# read up to 242 ps kinder, on the SRAM read buses of release 1.1, and over those under 0.2 ns of hold
-# slack at the fast corner up to 32 ps.
-export SETUP_SLACK_MARGIN = 0.3
+# than sign-off's final figures. In run corr-01, on release 1.1, it read up to 242 ps kinder on the SRAM
+# read buses. With the wire values fitted since then, it read at most 52 ps kinder at the registers of
+# the partition with under 0.6 ns left, and at most 263 ps at its output ports, which the top times with
+# their own budgets (area-02). Over endpoints under 0.2 ns of hold slack at the fast corner it read up to
+# 32 ps kinder (corr-01).
+export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl

@@ -44,7 +44,9 @@ foreach inst $row left $x {
 # Crossing cluster
 # The capture and elastic buffer registers, with both Gray pointers' launch registers and synchronizers,
 # are held in one region above the buffer SRAM's clock and address pins. Their clock trees then stay short,
-# and each pointer's bits travel equal short ways between their two clocks.
+# and each pointer's bits travel equal short ways between their two clocks. The word gate and the fit
+# delay line behind it join them: the free-running tree reaches the region anyway, and a gate placed
+# apart took a branch of its own across the partition that ran in the idle run (power-05).
 set buffer [lindex $row 0]
 set box [$buffer getBBox]
 set cluster_x [expr {[$box xMin] + $::env(CLUSTER_X_UM) * $micron}]
@@ -56,7 +58,7 @@ $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region crossing]
 set members 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(u_capture|u_buffer)\.} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+  if {[regexp {^(u_capture\.|u_buffer\.|u_word_gate\.|present_delay\\?\[)} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
     $group addInst $inst
     incr members
   }

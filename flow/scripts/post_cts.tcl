@@ -174,6 +174,66 @@ foreach macro $macros {
   }
 }
 
+# Gates at the root of their branches
+# The tree builder balances each clock gate with the rest of the tree, and a gate whose own branch is
+# short gets its delay from a chain of buffers in front of it, on the free-running side, where the chain
+# switches in every cycle. Each such chain moves behind its gate, so that it runs only while the gate is
+# open and the gate stands at the root of its branch. The delay to the registers stays. Gates in front
+# of an SRAM's clock pin keep their place, which sets the macro's lead above.
+proc ::padding_above {gate} {
+  set chain {}
+  set net [[$gate findITerm CLK] getNet]
+  while {[llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 2} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    lappend chain [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $chain
+}
+
+set hoisted 0
+set chained 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set branch [[$gate findITerm GCLK] getNet]
+  if {$branch eq "NULL" || [llength [set chain [::padding_above $gate]]] == 0} {
+    continue
+  }
+  set macro 0
+  foreach sink [$branch getITerms] {
+    if {[[[$sink getInst] getMaster] isBlock]} {
+      set macro 1
+    }
+  }
+  if {$macro} {
+    continue
+  }
+  set nearest [lindex $chain 0]
+  set farthest [lindex $chain end]
+  set into [[$nearest findITerm X] getNet]
+  set root [[$farthest findITerm A] getNet]
+  set behind [odb::dbNet_create $block "clknet_behind_$hoisted"]
+  $behind setSigType CLOCK
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $root
+  [$gate findITerm GCLK] disconnect
+  [$gate findITerm GCLK] connect $behind
+  [$farthest findITerm A] disconnect
+  [$farthest findITerm A] connect $behind
+  [$nearest findITerm X] disconnect
+  [$nearest findITerm X] connect $branch
+  odb::dbNet_destroy $into
+  incr hoisted
+  incr chained [llength $chain]
+}
+utl::info FLW 920 "$hoisted clock gates moved ahead of the $chained buffers in front of them."
+estimate_parasitics -placement
+
 repair_timing_helper
 
 # Area recovery
