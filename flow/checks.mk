@@ -194,3 +194,22 @@ check-antenna-bad:
 	  $(ANTENNA_BAD)/antenna_bad.gds > $(ANTENNA_BAD)/no_section.txt; test $$? -eq 2
 	grep "^ERROR .*no section for Ant.g$$" $(ANTENNA_BAD)/no_section.txt
 	@echo "check_antenna.py refused three bad gates, a file that is no GDS and a report without Ant.g"
+
+# Standard-cell area of a routed partition by unit and kind: AREA_DEF=file (the flow's final DEF unless
+# given). It must first refuse a copy of that DEF cut off inside its nets.
+AREA_DEF ?= build/lane/final/ttp_lane.def
+AREA = build/area
+LANE_AREA_LEFS = $(TECH_LEFS) $(SRAM_LEFS)
+
+.PHONY: area-split area-split-bad
+area-split: area-split-bad
+	flow/scripts/area_split.py $(AREA_DEF) $(LANE_AREA_LEFS)
+
+area-split-bad:
+	mkdir -p $(AREA)
+	head -c $$(( $$(stat -c %s $(AREA_DEF)) * 9 / 10 )) $(AREA_DEF) > $(AREA)/truncated.def
+	flow/scripts/area_split.py $(AREA)/truncated.def $(LANE_AREA_LEFS) > $(AREA)/truncated.log; test $$? -eq 2
+	grep '^ERROR .*NETS has no END' $(AREA)/truncated.log
+	flow/scripts/area_split.py $(AREA_DEF) $(TECH_LEFS) > $(AREA)/no_sram_lef.log; test $$? -eq 2
+	grep '^ERROR .*no LEF holds RM_IHPSG13_' $(AREA)/no_sram_lef.log
+	@echo "area_split.py refused a cut DEF and a DEF with masters missing from its LEFs"
