@@ -29,3 +29,26 @@ tool-versions:
 	@laypnr -version
 	@poppy --version
 	@eqcheck --version
+
+# The partition's synthesized area by module, at UNITS_PERIOD_NS and from the RTL in RTL_DIR, under
+# build/lane/units. Logic is optimised over the module borders as in synth-lane, so the total can be
+# held against synth-lane's at the same period.
+UNITS_PERIOD_NS ?= $(SYNTH_CORE_PERIOD_NS)
+UNITS_OUT = build/lane/units/$(subst /,_,$(RTL_DIR))_$(UNITS_PERIOD_NS)
+# The simulator's include fixes LANE_RTL to rtl/, so the files are taken by name from RTL_DIR.
+UNITS_RTL = $(addprefix $(RTL_DIR)/,$(notdir $(LANE_RTL)))
+
+.PHONY: synth-units
+synth-units: export DESIGN_NAME = ttp_lane
+synth-units: export SYNTH_REPORTS = $(UNITS_OUT)
+synth-units: export SYNTH_LIBS = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+synth-units: export SYNTH_LEFS = $(TECH_LEFS) $(SRAM_LEFS)
+synth-units: export SYNTH_RTL = $(UNITS_RTL)
+synth-units: export SYNTH_SDC = $(UNITS_OUT)/synth.sdc
+synth-units: export SYNTH_PARAMETERS = $(if $(LAGS),LAGS=$(LAGS))
+synth-units:
+	mkdir -p $(UNITS_OUT)
+	{ echo '# Functional constraints for synthesis by module, written by tools/flow.mk'; \
+	  echo 'set ::env(CORE_PERIOD_NS) $(UNITS_PERIOD_NS)'; cat constraints/ttp_lane.func.sdc; } > $(UNITS_OUT)/synth.sdc
+	gatesyn tools/synth_units.tcl > $(UNITS_OUT)/synth.log 2>&1 || (tail -30 $(UNITS_OUT)/synth.log; false)
+	grep -iE '^ *(area|cells|wns|tns)' $(UNITS_OUT)/results.txt || cat $(UNITS_OUT)/results.txt
