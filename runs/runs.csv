@@ -85,3 +85,4 @@ release-1.5,2026-12-26,be68ba2,ttp_lane,release from a clean clone (make signoff
 release-1.5,2026-12-26,be68ba2,ttp_lane_160,release from a clean clone (signoff --release PASS at 160 MHz),0.223,0.000,0.088,,0,341804,24807
 release-1.5,2026-12-26,be68ba2,ttp_top,release from a clean clone (make signoff with --record; signoff --release PASS at 133 MHz; make handoff),1.684,0.000,0.082,,0,402131,26658
 release-1.5,2026-12-26,be68ba2,ttp_top_160,release from a clean clone (signoff --release PASS at 160 MHz),0.566,0.000,0.082,,0,402131,26658
+area-01,2026-12-26,1f6b765,ttp_lane,area split of the routed partitions of releases 1.3 and 1.5 and synthesis by unit,,,,,,341804,24807
