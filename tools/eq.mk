@@ -8,12 +8,14 @@ EQ_THREADS ?= 4
 EQ_WALL_S ?= 900
 EQ_LIBS = $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
 EQ_STAGES = build/lane/synth/stages
+EQ_NETLIST = build/eq/netlist/ttp_lane.v
+EQ_REF_RTL = $(LANE_RTL)
 comma := ,
 empty :=
 space := $(empty) $(empty)
 eq_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
 
-.PHONY: eq-lane eq-lane-bad
+.PHONY: eq-lane eq-lane-bad eq-lane-ref
 
 # Placed netlist, after scan stitching and detailed placement
 build/eq/netlist/ttp_lane.v: $(LANE_RESULTS)/3_place.odb flow/scripts/write_netlist.tcl
@@ -33,8 +35,8 @@ define eq_lane_job
 	test -f $(EQ_STAGES)/ladder.txt || (echo "$(EQ_STAGES) is missing: synthesize again"; false)
 	cp -r $(EQ_STAGES) $(1)/in/stages
 	gatesyn ref --top ttp_lane $(addprefix --lib ,$(EQ_LIBS)) $(if $(LAGS),-G LAGS=$(LAGS)) --remove-port scan_out \
-	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(LANE_RTL) > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; false)
-	scripts/edit_netlist.py build/eq/netlist/ttp_lane.v $(1)/in/net.v --drop-output scan_out $(2)
+	  --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(EQ_REF_RTL) > $(1)/ref.log 2>&1 || (tail -20 $(1)/ref.log; false)
+	scripts/edit_netlist.py $(EQ_NETLIST) $(1)/in/net.v --drop-output scan_out $(2)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
@@ -69,3 +71,15 @@ eq-lane-bad: build/eq/netlist/ttp_lane.v
 	$(call eq_lane_job,build/eq/lane-bad,--swap-driver 'u_regs.cfg_rdata[0]$$')
 	test "$$(cat build/eq/lane-bad/status)" -eq 1
 	@echo "the equivalence check refused the damaged netlist"
+
+# A synthesized netlist of the partition against the RTL of another commit, for an RTL change that must
+# keep every register, such as an added attribute. SYNTH_DIR holds the netlist and the stages that
+# synthesis wrote beside it, REF_DIR the reference commit's rtl folder.
+eq-lane-ref: EQ_NETLIST = $(SYNTH_DIR)/ttp_lane.v
+eq-lane-ref: EQ_STAGES = $(SYNTH_DIR)/stages
+eq-lane-ref: EQ_REF_RTL = $(patsubst $(RTL_DIR)/%,$(REF_DIR)/%,$(LANE_RTL))
+eq-lane-ref:
+	test -n "$(SYNTH_DIR)" -a -n "$(REF_DIR)" || (echo "give SYNTH_DIR and REF_DIR"; false)
+	test -f $(EQ_NETLIST) || (echo "$(EQ_NETLIST) is missing"; false)
+	$(call eq_lane_job,build/eq/lane-ref)
+	test "$$(cat build/eq/lane-ref/status)" -eq 0
