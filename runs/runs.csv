@@ -85,3 +85,4 @@ release-1.5,2026-12-26,be68ba2,ttp_lane,release from a clean clone (make signoff
 release-1.5,2026-12-26,be68ba2,ttp_lane_160,release from a clean clone (signoff --release PASS at 160 MHz),0.223,0.000,0.088,,0,341804,24807
 release-1.5,2026-12-26,be68ba2,ttp_top,release from a clean clone (make signoff with --record; signoff --release PASS at 133 MHz; make handoff),1.684,0.000,0.082,,0,402131,26658
 release-1.5,2026-12-26,be68ba2,ttp_top_160,release from a clean clone (signoff --release PASS at 160 MHz),0.566,0.000,0.082,,0,402131,26658
+rtl-area-01,2026-12-26,7d6f5b2,ttp_lane,shared read registers judged by the release 1.5 bench (288 of 288 and 12 of 12 pass) and the keep attributes proved equal to release 1.5,,,,,,,
