@@ -85,3 +85,13 @@ release-1.5,2026-12-26,be68ba2,ttp_lane,release from a clean clone (make signoff
 release-1.5,2026-12-26,be68ba2,ttp_lane_160,release from a clean clone (signoff --release PASS at 160 MHz),0.223,0.000,0.088,,0,341804,24807
 release-1.5,2026-12-26,be68ba2,ttp_top,release from a clean clone (make signoff with --record; signoff --release PASS at 133 MHz; make handoff),1.684,0.000,0.082,,0,402131,26658
 release-1.5,2026-12-26,be68ba2,ttp_top_160,release from a clean clone (signoff --release PASS at 160 MHz),0.566,0.000,0.082,,0,402131,26658
+mutants-06,2026-12-26,7d6f5b2,ttp_lane,mutant check standard draw on the shared read registers (28/20; block bench alone 27/19; no survivor in the changed logic),,,,,,,
+mutants-06,2026-12-26,7d6f5b2,ttp_lane,mutant check --seed 2 on the shared read registers (26/19; block bench alone 26/18; no survivor in the changed logic),,,,,,,
+mutants-06,2026-12-26,7d6f5b2,ttp_lane,mutant check --seed 3 on the shared read registers (29/17; block bench alone 28/17; no survivor in the changed logic),,,,,,,
+mutants-06,2026-12-26,7d6f5b2,ttp_lane_160,mutant check standard draw on the shared read registers (28/20; block bench alone 27/19; same verdicts as at 133 MHz),,,,,,,
+mutants-06,2026-12-26,7d6f5b2,ttp_lane_160,mutant check --seed 2 on the shared read registers (26/19; block bench alone 26/18; same verdicts as at 133 MHz),,,,,,,
+mutants-06,2026-12-26,7d6f5b2,ttp_lane_160,mutant check --seed 3 on the shared read registers (29/17; block bench alone 28/17; same verdicts as at 133 MHz),,,,,,,
+mutants-06,2026-12-26,7d6f5b2,ttp_top,mutant check standard draw on the shared read registers (27/19; one new survivor: lane 0's settings gate test pin),,,,,,,
+mutants-06,2026-12-26,7d6f5b2,ttp_top,mutant check --seed 2 on the shared read registers (27/17; survivors as in mutants-05),,,,,,,
+mutants-06,2026-12-26,7d6f5b2,ttp_top_160,mutant check standard draw on the shared read registers (27/19; same verdicts as at 133 MHz),,,,,,,
+mutants-06,2026-12-26,7d6f5b2,ttp_top_160,mutant check --seed 2 on the shared read registers (27/17; same verdicts as at 133 MHz),,,,,,,
