@@ -24,10 +24,15 @@ FINAL_top ?= $(TOP_RESULTS)
 write_final_netlist = mkdir -p $(@D) && ODB=$< NETLIST=$@ $(PNR_EXE) -exit -no_init -threads $(SIM_THREADS) \
   flow/scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 || (tail -20 $(@:.v=.log); false)
 
-$(SIMCHECKS)/netlist/ttp_lane.v: $(FINAL_lane)/6_final.odb flow/scripts/write_netlist.tcl
+# A netlist of this checkout's layout waits for its level's final stage, so that a layout that its stamps
+# rebuild is written out after the rebuild and not before: a check once wrote the top's netlist, rebuilt
+# the top for another of its inputs and then read the new parasitics against the old netlist.
+$(SIMCHECKS)/netlist/ttp_lane.v: $(FINAL_lane)/6_final.odb flow/scripts/write_netlist.tcl \
+  $(if $(filter $(LANE_RESULTS),$(FINAL_lane)),build/lane/final/ttp_lane.gds)
 	$(write_final_netlist)
 
-$(SIMCHECKS)/netlist/ttp_top.v: $(FINAL_top)/6_final.odb flow/scripts/write_netlist.tcl
+$(SIMCHECKS)/netlist/ttp_top.v: $(FINAL_top)/6_final.odb flow/scripts/write_netlist.tcl \
+  $(if $(filter $(TOP_RESULTS),$(FINAL_top)),build/top/final/ttp_top.gds)
 	$(write_final_netlist)
 
 FINAL_NETLISTS = $(SIMCHECKS)/netlist/ttp_top.v $(SIMCHECKS)/netlist/ttp_lane.v
