@@ -283,7 +283,10 @@ TOP_VIEWS = build/lane/views/ttp_lane.lef $(LANE_VIEWS)
 # top's wire from the pin's layer up. In the copy the gate area holds on every layer, so that the
 # router's antenna check and repair see the partitions' inputs (the first top of release 1.4 with release
 # 1.3's pins had two nets over the ratio there, on Metal4).
-build/top/ttp_lane_routing.lef: build/lane/views/ttp_lane.lef
+# The abstract comes from the slow view's session, and make does not look at its date again once that
+# session has run, so the copy also waits for the slow view. Without it, a layout of the top read the copy
+# of the partition's previous abstract and routed to the old places of its pins.
+build/top/ttp_lane_routing.lef: build/lane/views/ttp_lane.lef build/lane/views/ttp_lane_slow.lib
 	mkdir -p $(@D)
 	sed -E 's/ANTENNAGATEAREA ([0-9.]+) LAYER [A-Za-z0-9]+ ;/ANTENNAGATEAREA \1 ;/' $< > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
