@@ -97,3 +97,10 @@ mutants-06,2026-12-26,7d6f5b2,ttp_top,mutant check standard draw on the shared r
 mutants-06,2026-12-26,7d6f5b2,ttp_top,mutant check --seed 2 on the shared read registers (27/17; survivors as in mutants-05),,,,,,,
 mutants-06,2026-12-26,7d6f5b2,ttp_top_160,mutant check standard draw on the shared read registers (27/19; same verdicts as at 133 MHz),,,,,,,
 mutants-06,2026-12-26,7d6f5b2,ttp_top_160,mutant check --seed 2 on the shared read registers (27/17; same verdicts as at 133 MHz),,,,,,,
+mutants-07,2026-12-26,0ef0fb4,ttp_lane,mutant check --seed 2 on the control clock gate (27/19; block bench alone 27/18; no survivor in the changed logic),,,,,,,
+mutants-07,2026-12-26,0ef0fb4,ttp_lane,mutant check --seed 3 on the control clock gate (29/17; block bench alone 28/17; no survivor in the changed logic),,,,,,,
+mutants-07,2026-12-26,0ef0fb4,ttp_lane_160,mutant check --seed 2 on the control clock gate (27/19; block bench alone 27/18; same verdicts as at 133 MHz),,,,,,,
+mutants-07,2026-12-26,0ef0fb4,ttp_lane_160,mutant check --seed 3 on the control clock gate (29/17; block bench alone 28/17; same verdicts as at 133 MHz),,,,,,,
+mutants-07,2026-12-26,0ef0fb4,ttp_top,mutant check --seed 2 on the control clock gate (27/17; survivors as in mutants-06; none in the changed logic),,,,,,,
+mutants-07,2026-12-26,0ef0fb4,ttp_top_160,mutant check --seed 2 on the control clock gate (27/17; same verdicts as at 133 MHz),,,,,,,
+mutants-07,2026-12-26,0ef0fb4,ttp_lane,equivalence of the synthesized partition with 7d6f5b2's RTL (eq-lane-ref equivalent in 15 s; one way with registers unpaired; a copy with the gate's enable damaged refused),,,,,,258836,18864
