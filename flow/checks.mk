@@ -151,14 +151,15 @@ check-clock-tree-bad:
 	@echo "check_clock_tree.tcl refused a slow clock leaf and a missing SPEF"
 
 # Bit 3 of the write pointer in every partition at thirty times its load, which keeps it under the delay
-# bound but not under the spread, and bit 5 of the read pointer at a thousand times. The first layouts
+# bound but not under the spread, and bit 5 of the read pointer at two thousand times. The first layouts
 # with spare cells needed sixty times, which on the layouts of release 1.4 breaks the delay bound as well
-# (7.466 ns, where thirty times gives 4.175 ns and a spread of 3.125 ns).
+# (7.466 ns, where thirty times gives 4.175 ns and a spread of 3.125 ns). On release 1.6's layouts a
+# thousand times left the read pointer's bit at 4.745 ns, under its bound, and two thousand give 8.645 ns.
 check-gray-buses-bad:
 	mkdir -p $(BAD); rm -f $(BAD)/missing.spef
 	scripts/scale_spef_net.py $(call flat_spef,lane,slow) $(BAD)/pointer_write.spef \
 	  --pin 'u_capture.write_gray[3]$$_DFFE_PP_:Q' --factor 30
-	scripts/scale_spef_net.py $(BAD)/pointer_write.spef $(BAD)/pointer.spef --pin 'u_buffer.read_gray[5]$$_DFF_PN0_:Q' --factor 1000
+	scripts/scale_spef_net.py $(BAD)/pointer_write.spef $(BAD)/pointer.spef --pin 'u_buffer.read_gray[5]$$_DFF_PN0_:Q' --factor 2000
 	@$(call flat_check,scripts/check_gray_buses.tcl,func,slow,$(BAD)/gray_buses.rpt,LANE_SPEF=$(BAD)/pointer.spef) \
 	  > $(BAD)/gray_buses.log 2>&1; test $$? -eq 1
 	grep '^PASS  u_lane0/u_buffer.g_write_sync delay' $(BAD)/gray_buses.log
