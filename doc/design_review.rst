@@ -814,3 +814,244 @@ the survivors of release 1.3 that were still standing, and the other draws
        cannot restart that fast, so no case was written.
      - mutants-04
      - open: the rule would have to be stated first
+
+Review of release 1.5's area and idle power
+-------------------------------------------
+
+Release 1.5 filled 54.4% of the partition's core against the 52% that the
+outline was sized for, and its idle power ratio read 12.2% at the slow
+corner against the 12% aimed at since release 1.1. Release 1.6 took each
+cause up on a new layout of both levels, with the locked bench judging
+every RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - A1
+     - Synthesis folded the coefficient selection after the template
+       registers into each of the eight multipliers that read a
+       coefficient: 151,339 um2 for the correlator alone against 141,772 um2
+       with release 1.3's registered coefficients, at every period tried.
+     - serious
+     - A keep attribute on ``coef_a`` and ``coef_b``, so that the selection
+       is built once (141,079 um2). Proved equal to release 1.5's RTL.
+     - area-01, area-02, rtl-area-01
+     - fixed
+   * - A2
+     - Mapped at 7.518 ns and repaired at 6.25 ns, the partition's
+       correlator and update paths took 1,519 upsized cells in the
+       global-route repair, which kept 0.3 ns in hand. That margin came
+       from release 1.1's estimates (corr-01), which now read at most
+       52 ps kinder than the final extraction at the partition's registers.
+     - moderate
+     - The partition is mapped at the layout's period, and repair keeps
+       0.15 ns in hand. Output ports, where the estimate read up to 263 ps
+       kinder, are timed at the top with their own budgets.
+     - area-02; sign-off's slack check at both grades
+     - fixed
+   * - A3
+     - Each SRAM read landed in registers of its own for the correlator or
+       the update and again for the register port: 64 more registers than
+       one set needs.
+     - moderate
+     - One register for each SRAM's read data that both users load. The
+       port waits for the correlator's and the update's accesses, so the
+       two never load it in one cycle. The odd template's high half is kept
+       once the word has been multiplied, since a port read may now load
+       the register inside a window.
+     - The bench's ``template``, ``average`` and ``registers`` runs, which
+       rtl-area-01 shows reaching each new path; mutants-06
+     - fixed; judged by the bench alone, since the registers differ from
+       release 1.5's
+   * - A4
+     - The floorplan check had been eased to 53% at most in release 1.4.
+     - minor
+     - The check holds 52% within one row again, on both sides once
+       routed.
+     - ``make check-routed``
+     - fixed
+   * - P1
+     - Idle power stayed at 8.57 mW typical while the workload fell. The
+       free-running trees took 2.68 mW against 2.31 mW in release 1.1: the
+       read registers' own gates hang on the free-running tree, and the
+       tree reached each with a branch of its own, or with a chain of
+       buffers in front of the gate for its delay.
+     - moderate
+     - After the tree, the buffers in front of each clock gate move behind
+       it, so that the gate stands at the root of its branch and the
+       delay runs only while it is open. The word gate and the fit delay
+       line behind it join the crossing region, where the free-running
+       tree goes anyway.
+     - power-05, ``make check-idle-power`` at both grades
+     - fixed
+   * - P2
+     - Thirteen registers of the register block (the request sequence and
+       the run and membership state) ran on the free-running branch and
+       loaded their own value in almost every cycle of the idle run, each
+       behind its own chain of the tree.
+     - moderate
+     - A clock gate that opens only while a request is up or under way, or
+       while run, member or their copies differ.
+     - power-05; the bench at both grades, mutants-07
+     - fixed
+   * - P3
+     - Gates placed beside the core clock pin, tried first for P1, took
+       the tree builder's delay chains in front of each of them on the
+       free-running side and raised the idle power (12.3% at the slow
+       corner).
+     - minor
+     - None kept: only the root gate of the gated branch stands at the
+       pin, and P1's step puts every other gate at the root of its own
+       branch.
+     - power-05
+     - closed
+   * - P4
+     - The tree builder's result moves with small changes of placement: two
+       layouts that differed only in the root gate's row read 12.0% and
+       12.8% at the slow corner.
+     - moderate
+     - None in the flow. The ratio is read on every layout, and the figure
+       of the released layout is the one that counts.
+     - power-05
+     - open
+
+Review of the release 1.5 testbench
+-----------------------------------
+
+The testbench of release 1.5 was read again after it was locked for the
+area and power work of release 1.6. Nothing below was run. Each row was
+checked against the bench's code, and where the finding as first raised
+differed from the code, the row gives what the code does. The rows stay
+open while the bench is locked. Rows T1 to T4 mean that the locked bench
+judges a change that moves a history access, a template write or a
+frame-end update less strictly than it reads; release 1.6's RTL changes
+move none of these (rtl-area-01).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix wanted
+     - Covered by
+     - Status
+   * - T1
+     - The history sweep of the ``average`` run (``check_history``) accepts
+       a frame's old record for a read requested up to 4 cycles after the
+       core edge that follows the capture of the word crediting the
+       window's last word. That is the 9-cycle access bound of the interface
+       specification (Where requests meet, History SRAM) less the 4-cycle
+       read path, and ``history_collision`` in the ``registers`` run uses
+       the same bound. The 9 cycles count a metastable synchronizer cycle
+       that simulation never shows, and every queued step adds a cycle,
+       counted from the model and with no cap. A lane whose history access
+       came one cycle late passes.
+     - serious
+     - In simulation the bench's bound is the stated bound less the
+       metastable cycle. The queued-step term gets a stated maximum in the
+       interface specification, and the bench asserts it.
+     - ``average`` and ``registers`` at 6.25, 6.9 and 7.518 ns. A copy of
+       the RTL with the history access one cycle late fails them.
+     - open: the bench is locked
+   * - T2
+     - ``lane_cases_reset_in_template_write`` in the ``resets`` run cuts
+       lane 3's template write with a full core reset at 8 points and
+       accepts the old or the new word at each of them, without noting
+       whether ``reg_ack`` had risen. The points fall from the first to the
+       fourth core edge after ``reg_req`` rises, while the write is
+       performed at the fifth and ``reg_ack`` rises at the sixth, so no
+       point reaches the acknowledge. A design that acknowledges a write
+       and then loses it passes.
+     - serious
+     - The sweep runs on past ``reg_ack``. The case records whether the
+       acknowledge came before the reset fell and then requires the new
+       word, and keeps old or new for the earlier points.
+     - ``resets`` at both grades. A copy of the RTL that commits the write
+       one cycle after its acknowledge fails it.
+     - open: the bench is locked
+   * - T3
+     - The partition bench's ``buffer`` run (``run_buffer``) allows up to
+       6 fewer credits than words after a full core reset, where the
+       interface specification (What a reset clears) drops the words of
+       4 lane cycles. It allows 6 fewer again after a short pulse, where
+       the count is exact. A credit pointer that restarts at word 2 passes.
+     - serious
+     - At most 5 words dropped after a full reset (4 lane cycles and the
+       phase of the release). After the pulse the count must equal the
+       credits of the first phase, and it is taken at the pulse, because
+       the count taken a cycle earlier can hold one credit from before it.
+     - Partition bench ``buffer`` run at both grades
+     - open: the bench is locked
+   * - T4
+     - ``frames_end_after_commit`` in the ``frames`` run aims at cycles
+       read from this RTL's traces. It puts lane 1's mark 12 core edges
+       after its window's last word, from the 11-cycle commit, and counts
+       records taken 33 to 38 cycles after the step, where they meet the
+       fit's multiplier request for its second lane. The lane clocks'
+       drift spreads the mark over 11 to 13 edges, so a design that
+       commits at 13 cycles, within the 14 of the interface specification
+       (Averaging), is never exercised at its edge.
+       ``average_count_in_update`` in the ``registers`` run times its
+       ``AVERAGE_COUNT`` write from the model's window end and never checks
+       that it lands between the window's last word and the commit.
+     - serious
+     - The mark is swept over the whole stated commit range, and the
+       landing cycle of each write is checked against the ports, as
+       ``predict_after_window`` already does for its ``PREDICT`` write.
+     - ``frames`` and ``registers`` at 6.25, 6.9 and 7.518 ns
+     - open: the bench is locked
+   * - T5
+     - The interface specification (Core reset pulses within one cycle)
+       makes a partition's replay of every word written since the last
+       full core reset required behaviour after a pulse between two edges,
+       and the partition bench's ``buffer`` run asserts it. This is an
+       artefact of this RTL. It cannot hold past 256 words, since a lane
+       credits only while its credit pointer is at most 256 words behind
+       the write pointer, and it sits badly with "the elastic buffers
+       restart empty" (What a reset clears). The top's reset synchronizer
+       keeps the partition's reset low over at least two edges, so the
+       chip never sees such a pulse.
+     - moderate
+     - The specification states what a partition-level pulse shorter than
+       the minimum may do (no port transfer accepted, replay bounded to
+       the words still held), and the bench tests only that.
+     - Partition bench ``buffer`` run
+     - open: the bench is locked
+   * - T6
+     - For a frame without a steering word, the lane latency figure
+       (``compute_figures``, from the reads of ``probe_frame_step``) places
+       the frame step between two ``FRAME_NUMBER`` reads acknowledged 3 or
+       4 cycles apart and takes the late end. With seed 8 at 6.25 ns the
+       ``workload`` run reads 11 against the limit of 10, where a probe at
+       the correlator input saw 8. The figure's error is larger than its
+       margin.
+     - serious
+     - A method whose error at the block's ports is below one cycle, or
+       the bracket stated and subtracted, with the figure within the limit
+       at every seed and period.
+     - ``workload`` and ``latency``, seeds 1 to 8 at 6.25, 6.9 and
+       7.518 ns
+     - open: the bench is locked
+   * - T7
+     - The partition bench's ``window`` run (``run_window``) checks that
+       ``FRAME_INDEX`` stays 0 after each pulse. The frame without a pulse
+       peaks on an edge lag and records nothing either, so this check
+       cannot show whether an update ran. The ``HIST_DATA_LO`` value cannot
+       either, because record 0 is never written. Only ``LANE_STATUS``,
+       read 40 cycles on, and the acknowledge of the ``HIST_DATA_LO`` read
+       tell the cases apart.
+     - minor
+     - The ``FRAME_INDEX`` check is no longer counted as evidence, or the
+       run gets a frame that does record, so that an update left pending
+       after the pulse would move ``FRAME_INDEX``.
+     - Partition bench ``window`` run, on a copy of the RTL that fails it
+     - open: the bench is locked

@@ -504,18 +504,42 @@ credit, a frame mark or a write. The pointers crossing between the clocks are
 kept in Gray code only, and decoded where they are used. The root gate
 stands 24.1 um from the ``core_clk`` pin in both levels (signoff-08).
 
+Every other gate stands at the root of its own branch. The tree builder
+balances each gate with the rest of the tree, and a gate whose branch is
+short gets a chain of buffers in front of it for the delay. After the tree,
+each such chain moves behind its gate, so that it switches only while the
+gate is open (``flow/scripts/post_cts.tcl``). Gates in front of an SRAM's
+clock pin keep their place, which sets the macro's lead. The word gate and
+the fit delay line behind it stand in the crossing region with the
+elastic buffer's registers, where the free-running tree goes anyway
+(power-05).
+
 .. list-table::
    :header-rows: 1
 
    * - Branch
      - Registers
      - Gate opens for
+   * - Partition, ``u_regs.u_control_gate``
+     - Request sequence, run and membership state (13)
+     - A request that is up or under way, a change of ``ctl_run`` or of
+       membership until both copies follow it
    * - Partition, ``u_access_gate``
-     - Request fields, read data and the upper half of the last history
-       record read (106)
+     - Request fields and read data (74)
      - The start of a request, a register access or a refused template
        write as it is taken, a template write until its SRAM cycle,
        template and history read data
+   * - Partition, ``u_template_word_gate``
+     - The template SRAM's read word, which the correlator and the
+       register port share (32)
+     - A word that the correlator or the port reads
+   * - Partition, ``u_record_gate``
+     - The low half of a history record, which the update and the
+       register port share (32)
+     - The update's read of the oldest record, or a port read
+   * - Partition, ``u_regs.u_history_fetch_gate``
+     - The upper half of the last history record that the port read (32)
+     - A port read
    * - Partition, ``u_settings_gate``
      - Settings, ``HIST_INDEX``, ``p``, centre, count, ``FRAME_INDEX``,
        status bits, the lost-word count and its pointer registers (137)
@@ -613,6 +637,13 @@ Release 1.1 read 11.3%, 11.0% and 11.0% (power-04). Against its typical corner
 read with sign-off's extraction (8.071 of 73.519 mW), release 1.2's idle run
 is 0.50 mW higher, 0.45 mW of it in the clock trees. The spare cells draw
 0.2 uW (spares-01).
+
+Release 1.5 read 12.2%, 11.9% and 12.0%: the read registers' own gates,
+new in release 1.4, hung on the free-running tree by branches and delay
+chains of their own. On release 1.6's layouts, with the gates at the root
+of their branches and the register block's request and run state behind a
+gate, the ratio reads 11.6%, 11.3% and 11.3% at both grades, 8.162 of
+72.237 mW at the typical corner at 133 MHz (power-05).
 
 What remained in release 1.1 is what the function needs while stopped (power-04):
 the 612 free-running registers (3.81 mW at the typical corner), their clock trees and gate cells
@@ -1343,7 +1374,10 @@ met 6.25 ns on the first layout. Three measures close the reads:
   opens for the load. The correlator's coefficient selection, the buffer's
   sample mask and the register port's read multiplexer come after these
   registers. Template and history reads through the register port answer one
-  cycle later than before.
+  cycle later than before. The template word and the low half of a history
+  record land in one register each, which the correlator or the update and
+  the register port share, since the port's access to either SRAM waits for
+  theirs.
 - Before legalisation, each read register is put in the first rows above its
   macro's halo, right over its pin (``flow/scripts/capture_regs.tcl``).
 - After the tree, each SRAM's clock pin, or the clock gate in front of it, is
@@ -1353,14 +1387,13 @@ met 6.25 ns on the first layout. Three measures close the reads:
   settings). The SRAMs are the earliest ``core_clk`` sinks, and the lead stays
   within the skew over all levels.
 
-Synthesis maps at 7.518 ns (``SYNTH_CORE_PERIOD_NS``). Mapped at 6.25 ns, the
-partition's cells grew by 4.9% and no longer fitted the outline, while
-placement and repair meet the faster period from the slower netlist
-(grade-04). After the tree's repair, cells with more slack than the repair
-margin are made smaller again. The partition keeps the specification's 139
-rows. It holds 54.0% of its core against 52.3% in release 1.3: 75 more
-registers for the reads, and logic, most of it the coefficient selection in
-front of the correlator's multipliers (grade-04).
+Synthesis maps the partition at 6.25 ns and the top at 7.518 ns
+(``SYNTH_CORE_PERIOD_NS_lane`` and ``_top``), and repair keeps 0.15 ns of
+setup in hand. The selected coefficients in front of the correlator's
+multipliers carry a keep attribute, since synthesis otherwise builds the
+selection into each of the eight multipliers that read one. The partition
+keeps the specification's 139 rows at 52.1% of its core, as release 1.3 did
+at 52.3%, where release 1.5 held 54.4% (area-01, area-02).
 
 Cycle budgets
 ~~~~~~~~~~~~~
@@ -1550,17 +1583,17 @@ grades with the same figures.
      - 133 MHz and 160 MHz, 250 ps setup and 50 ps hold uncertainty,
        insertion 5.1 ns, skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
-     - At 133 MHz, setup +1.467 ns in the partition and +1.569 ns in the
-       top, hold +0.088 and +0.082 ns, flat +1.487 and +0.067 ns. At
-       160 MHz, setup +0.223 and +0.566 ns, flat +0.219 ns, hold as at
-       133 MHz. Insertion 2.040 ns, skew 0.498 ns with the SRAM clock pins,
-       which lead their read registers
+     - At 133 MHz, setup +1.083 ns in the partition and +1.641 ns in the
+       top, hold +0.069 and +0.089 ns, flat +1.525 and +0.061 ns. At
+       160 MHz, setup +0.257 ns in the partition, flat +0.257 ns, hold as
+       at 133 MHz (signoff-12, release-1.6). Insertion 2.068 ns, skew
+       0.596 ns with the SRAM clock pins, which lead their read registers
      - Sign-off timing and clocks, flat timing and the insertion and skew
        script over all levels
    * - ``lane_clk0`` to ``lane_clk3``
      - 125 MHz, 250 and 50 ps, insertion 4.6 ns, skew 0.5 ns
      - 1.5 ns, 0.3 ns
-     - Insertion 0.532 ns, skew 0.125 ns
+     - Insertion 0.542 ns, skew 0.176 ns
      - As above
    * - Modes
      - Functional, and scan shift at 25 MHz with the test clock at every root
@@ -1582,16 +1615,15 @@ grades with the same figures.
    * - Gray pointer buses
      - 6.0 ns launch to capture, 1.0 ns arrival spread
      - Compact groups on single leaf nets
-     - Crossing region and a 1.5 ns bound in the flow. 0.908 ns, 0.555 ns
+     - Crossing region and a 1.5 ns bound in the flow. 1.116 ns, 0.598 ns
        (worst of the twelve buses)
      - Gray bus script
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 12.2%, 11.9% and 12.0% at the slow, typical and fast corners at
-       133 MHz (8.572 of 71.853 mW typical), 12.2%, 11.9% and 11.9% at
-       160 MHz, over the 12% aimed at since release 1.1 at the slow
-       corner
+     - 11.6%, 11.3% and 11.3% at the slow, typical and fast corners at
+       both grades (8.162 of 72.237 mW typical at 133 MHz), within the 12%
+       aimed at since release 1.1 (power-05)
      - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls
@@ -1616,8 +1648,8 @@ grades with the same figures.
    * - Partitions
      - Rectangles at 52% utilization, lane pins west, signals on Metal2 to
        Metal5, grid on Metal1 and TopMetal1 with Metal5 over the SRAMs
-     - 2,040 x 535 um, 52.1%; 53% at most from release 1.4
-     - 2,040 x 532.98 um, 54.4%
+     - 2,040 x 535 um, 52.1%; 52% within one row
+     - 2,040 x 532.98 um, 52.1% (area-02)
      - Floorplan check, sign-off goal on die area (at most 1,088,000 um2)
    * - Top
      - Partitions stacked along the west edge, ports east, signals up to
