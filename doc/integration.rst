@@ -6,8 +6,11 @@ holds four placed copies of the lane partition ``ttp_lane``, each with three
 SRAMs, and the top's own logic. It runs on the core clock and four recovered
 lane clocks, and has one supply pair.
 
-Release 1.4 (commit 08f4137) is a new layout of both levels for two
-speed grades of the core clock, 133 MHz and 160 MHz (see Core clock grades).
+Release 1.6 (commit 383a248) is a new layout of both levels in the same
+outlines and with the same pins, for less area in the partition and less
+idle power (see Release 1.6 below). Release 1.4 (commit 08f4137) was a new
+layout of both levels for two speed grades of the core clock, 133 MHz and
+160 MHz (see Core clock grades).
 Its layouts were signed off in runs signoff-10 (partition) and signoff-11
 (top), and were rebuilt and handed off from a clean clone in run
 release-1.4, whose manifests list the files as delivered. The figures below are release 1.4's unless a section says
@@ -17,6 +20,46 @@ changed in the metal layers alone (see Release 1.3 below), release 1.2
 (commit 4af01b8) added spare cells for metal-only changes, release 1.1
 (commit 028970c) lowered the idle power, and release 1.0 (commit fdf4c49) was
 the first hand-off.
+
+Release 1.6
+-----------
+
+For the chip, release 1.6 changes the files and the figures, not the
+interface. The top's outline (2,520 x 2,233.98 um), its 372 pins with their
+names, layers and places, the supply pins and the blockages of the abstract
+are those of release 1.5, so the floorplan and the chip's routing stand.
+Every hand-off file is new: GDS, netlists, SPEF, the abstract's antenna
+figures and the Liberty timing of each corner, and the list of spare cells,
+whose islands hold the same cells in new places. The register map and the
+behaviour at the ports are unchanged; the testbench of release 1.5 passed
+unchanged on the new RTL at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Release 1.6
+   * - Partition's cells and SRAMs in its core
+     - 54.4%
+     - 52.1%
+   * - Workload power, standard cells, typical corner, 133 / 160 MHz
+     - 71.853 / 86.206 mW
+     - 72.237 / 86.694 mW
+   * - Idle power, standard cells, typical corner, 133 / 160 MHz
+     - 8.572 / 10.277 mW
+     - 8.162 / 9.820 mW
+   * - ``core_clk`` insertion, skew over all levels with the SRAM pins
+     - 2.040 ns, 0.498 ns
+     - 2.068 ns, 0.596 ns
+   * - Partition setup slack at 133 / 160 MHz
+     - +1.467 / +0.223 ns
+     - +1.083 / +0.257 ns
+
+The skew over all levels is 4 ps under the block's limit of 0.6 ns. The
+figures come from runs signoff-12 and
+release-1.6; the sections below give release 1.4's figures unless they say
+otherwise.
 
 Layout
 ------

@@ -104,3 +104,8 @@ mutants-07,2026-12-26,0ef0fb4,ttp_lane_160,mutant check --seed 3 on the control 
 mutants-07,2026-12-26,0ef0fb4,ttp_top,mutant check --seed 2 on the control clock gate (27/17; survivors as in mutants-06; none in the changed logic),,,,,,,
 mutants-07,2026-12-26,0ef0fb4,ttp_top_160,mutant check --seed 2 on the control clock gate (27/17; same verdicts as at 133 MHz),,,,,,,
 mutants-07,2026-12-26,0ef0fb4,ttp_lane,equivalence of the synthesized partition with 7d6f5b2's RTL (eq-lane-ref equivalent in 15 s; one way with registers unpaired; a copy with the gate's enable damaged refused),,,,,,258836,18864
+area-02,2026-12-26,a66ddfa,ttp_lane,final (flow) at 6.25 ns with the coefficients kept and shared read registers and synthesis at 6.25 ns (52.1% of the core),0.257,0.000,0.069,,,316428,22179
+power-05,2026-12-26,6583177,ttp_top,idle power split of release 1.5 and the steps to 11.6/11.3/11.3% at both grades,,,,,,,
+signoff-12,2026-12-26,3424324,ttp_lane,sign-off at 133 MHz without --record (fails on the record of release 1.5's figures only),1.083,0.000,0.069,,0,316430,22179
+signoff-12,2026-12-26,3424324,ttp_lane_160,sign-off at 160 MHz without --record (fails on the record only),0.257,0.000,0.069,,0,316430,22179
+signoff-12,2026-12-26,0a36080,ttp_top,sign-off at 133 MHz after the top was routed again on the partition's new abstract (fails on levels only),1.641,0.000,0.089,,0,404907,26726
