@@ -1,4 +1,9 @@
 # Lane pins on the west edge, beside the capture registers and the elastic buffer; the rest on the east edge
+# Where LANE_PIN_PLACES names a file of places, every pin keeps its place from there.
+if {[info exists ::env(LANE_PIN_PLACES)] && $::env(LANE_PIN_PLACES) ne ""} {
+  source $::env(LANE_PIN_PLACES)
+  return
+}
 set west {}
 set east {}
 foreach port [get_ports *] {
