@@ -109,3 +109,4 @@ power-05,2026-12-26,6583177,ttp_top,idle power split of release 1.5 and the step
 signoff-12,2026-12-26,3424324,ttp_lane,sign-off at 133 MHz without --record (fails on the record of release 1.5's figures only),1.083,0.000,0.069,,0,316430,22179
 signoff-12,2026-12-26,3424324,ttp_lane_160,sign-off at 160 MHz without --record (fails on the record only),0.257,0.000,0.069,,0,316430,22179
 signoff-12,2026-12-26,0a36080,ttp_top,sign-off at 133 MHz after the top was routed again on the partition's new abstract (fails on levels only),1.641,0.000,0.089,,0,404907,26726
+ci-10,2026-12-26,1effe12,ttp_top,CI gate from a clean clone on release 1.6 (12 of 12 in 695 s on 4 threads),,,,,,,
