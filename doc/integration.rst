@@ -6,7 +6,7 @@ holds four placed copies of the lane partition ``ttp_lane``, each with three
 SRAMs, and the top's own logic. It runs on the core clock and four recovered
 lane clocks, and has one supply pair.
 
-Release 1.6 (commit 383a248) is a new layout of both levels in the same
+Release 1.6 (commit 65b8af9) is a new layout of both levels in the same
 outlines and with the same pins, for less area in the partition and less
 idle power (see Release 1.6 below). Release 1.4 (commit 08f4137) was a new
 layout of both levels for two speed grades of the core clock, 133 MHz and
@@ -45,21 +45,19 @@ unchanged on the new RTL at both grades.
      - 52.1%
    * - Workload power, standard cells, typical corner, 133 / 160 MHz
      - 71.853 / 86.206 mW
-     - 72.237 / 86.694 mW
+     - 71.675 / 85.992 mW
    * - Idle power, standard cells, typical corner, 133 / 160 MHz
      - 8.572 / 10.277 mW
-     - 8.162 / 9.820 mW
+     - 7.915 / 9.532 mW
    * - ``core_clk`` insertion, skew over all levels with the SRAM pins
      - 2.040 ns, 0.498 ns
-     - 2.068 ns, 0.596 ns
+     - 1.915 ns, 0.464 ns
    * - Partition setup slack at 133 / 160 MHz
      - +1.467 / +0.223 ns
-     - +1.083 / +0.257 ns
+     - +1.427 / +0.248 ns
 
-The skew over all levels is 4 ps under the block's limit of 0.6 ns. The
-figures come from runs signoff-12 and
-release-1.6; the sections below give release 1.4's figures unless they say
-otherwise.
+The figures come from run release-1.6; the sections below give release
+1.4's figures unless they say otherwise.
 
 Layout
 ------
@@ -556,28 +554,26 @@ chip can take either grade without new views.
      - Sign-off
    * - 133 MHz
      - 7.518 ns
-     - +1.467 / +0.088 ns
-     - +1.684 / +0.082 ns
-     - +1.487 / +0.067 ns
-     - SIGNOFF PASS at both levels (release 1.4 and 1.5)
+     - +1.427 / +0.076 ns
+     - +1.808 / +0.086 ns
+     - +1.516 / +0.068 ns
+     - SIGNOFF PASS at both levels (releases 1.4 to 1.6)
    * - 160 MHz
      - 6.25 ns
-     - +0.223 / +0.088 ns
-     - +0.566 / +0.082 ns
-     - +0.219 / +0.067 ns
-     - SIGNOFF PASS at both levels (release 1.5)
+     - +0.248 / +0.076 ns
+     - +0.584 / +0.086 ns
+     - +0.248 / +0.068 ns
+     - SIGNOFF PASS at both levels (releases 1.5 and 1.6)
 
 The slack is the worst over both modes at the slow and fast corners with 5%
-OCV (signoff-10 for the partition, signoff-11 for the top and flat).
-Release 1.4 left the 160 MHz grade open on three cases that its testbench
-judged wrongly at 6.25 ns. Release 1.5 changes only the testbench and adds a
-partition bench, and both grades pass sign-off on release 1.4's files
-(release-1.5). Its hand-off equals release 1.4's file for file, apart from
-the dates in the GDS and SPEF headers, so a chip team that took release 1.4
-needs no new file. Each SRAM's clock pin
-leads the registers that take its read data, so the SRAMs are the earliest
-``core_clk`` sinks: 1.541 ns at the slow corner against 2.040 ns for the
-latest register, 0.498 ns of skew over all levels with the SRAM pins.
+OCV (release-1.6). Release 1.4 left the 160 MHz grade open on three cases
+that its testbench judged wrongly at 6.25 ns. Release 1.5 changed only the
+testbench and added a partition bench, and both grades passed sign-off on
+release 1.4's files. Release 1.6 is a new layout, so a chip team takes every
+hand-off file again. Each SRAM's clock pin leads the registers that take its
+read data, so the SRAMs are the earliest ``core_clk`` sinks: 1.451 ns at the
+slow corner against 1.915 ns for the latest register, 0.464 ns of skew over
+all levels with the SRAM pins.
 
 The hand-off carries plain SDC for each grade: ``ttp_LEVEL.MODE.CORNER.sdc``
 at 133 MHz and ``ttp_LEVEL_160.MODE.CORNER.sdc`` at 160 MHz, each checked

@@ -642,8 +642,9 @@ Release 1.5 read 12.2%, 11.9% and 12.0%: the read registers' own gates,
 new in release 1.4, hung on the free-running tree by branches and delay
 chains of their own. On release 1.6's layouts, with the gates at the root
 of their branches and the register block's request and run state behind a
-gate, the ratio reads 11.6%, 11.3% and 11.3% at both grades, 8.162 of
-72.237 mW at the typical corner at 133 MHz (power-05).
+gate, the ratio reads 11.4%, 11.0% and 11.0% at 133 MHz, 7.915 of
+71.675 mW at the typical corner, and 11.4%, 11.1% and 11.1% at 160 MHz
+(power-05, release-1.6).
 
 What remained in release 1.1 is what the function needs while stopped (power-04):
 the 612 free-running registers (3.81 mW at the typical corner), their clock trees and gate cells
@@ -1583,17 +1584,17 @@ grades with the same figures.
      - 133 MHz and 160 MHz, 250 ps setup and 50 ps hold uncertainty,
        insertion 5.1 ns, skew 0.6 ns across all partitions and the top
      - 4.6 ns, 0.5 ns
-     - At 133 MHz, setup +1.083 ns in the partition and +1.641 ns in the
-       top, hold +0.069 and +0.089 ns, flat +1.525 and +0.061 ns. At
-       160 MHz, setup +0.257 ns in the partition, flat +0.257 ns, hold as
-       at 133 MHz (signoff-12, release-1.6). Insertion 2.068 ns, skew
-       0.596 ns with the SRAM clock pins, which lead their read registers
+     - At 133 MHz, setup +1.427 ns in the partition and +1.808 ns in the
+       top, hold +0.076 and +0.086 ns, flat +1.516 and +0.068 ns. At
+       160 MHz, setup +0.248 and +0.584 ns, flat +0.248 ns, hold as at
+       133 MHz (release-1.6). Insertion 1.915 ns, skew 0.464 ns with the
+       SRAM clock pins, which lead their read registers
      - Sign-off timing and clocks, flat timing and the insertion and skew
        script over all levels
    * - ``lane_clk0`` to ``lane_clk3``
      - 125 MHz, 250 and 50 ps, insertion 4.6 ns, skew 0.5 ns
      - 1.5 ns, 0.3 ns
-     - Insertion 0.542 ns, skew 0.176 ns
+     - Insertion 0.457 ns, skew 0.134 ns
      - As above
    * - Modes
      - Functional, and scan shift at 25 MHz with the test clock at every root
@@ -1615,15 +1616,15 @@ grades with the same figures.
    * - Gray pointer buses
      - 6.0 ns launch to capture, 1.0 ns arrival spread
      - Compact groups on single leaf nets
-     - Crossing region and a 1.5 ns bound in the flow. 1.116 ns, 0.598 ns
+     - Crossing region and a 1.5 ns bound in the flow. 1.036 ns, 0.579 ns
        (worst of the twelve buses)
      - Gray bus script
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 11.6%, 11.3% and 11.3% at the slow, typical and fast corners at
-       both grades (8.162 of 72.237 mW typical at 133 MHz), within the 12%
-       aimed at since release 1.1 (power-05)
+     - 11.4%, 11.0% and 11.0% at the slow, typical and fast corners at
+       133 MHz (7.915 of 71.675 mW typical), 11.4%, 11.1% and 11.1% at
+       160 MHz, within the 12% aimed at since release 1.1 (release-1.6)
      - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls

@@ -6,7 +6,8 @@ within one row allows 559,100 um2 at most. Run area-01 put the growth over relea
 (19,350 of 22,373 um2), in repair and sizing for 6.25 ns (about 13,100 um2), in the coefficient selection
 as synthesis builds it (about 8,400 um2) and in 69 more registers (4,372 um2). We fixed each at its cause
 and laid the partition out after each step, in a work tree on the way to commits 7d6f5b2, 6583177 and
-a66ddfa. Every figure below is from the flow's routed partition at 6.25 ns (slow corner for setup, fast
+a66ddfa, and last with the partition's pins held at release 1.5's places (1effe12), which the first
+layouts of this work had moved. Every figure below is from the flow's routed partition at 6.25 ns (slow corner for setup, fast
 for hold), and the utilization is the floorplan check's.
 
 Causes and fixes
@@ -74,6 +75,11 @@ Steps
      - 52.1%
      - 139.16
      - +0.257, +0.069
+   * - and the partition's pins at release 1.5's places (1effe12, release 1.6)
+     - 317,095
+     - 52.1%
+     - 139.32
+     - +0.248, +0.076
 
 Two other ideas were laid out and left. Synthesis at its high effort gave 490 um2 less netlist but
 333,989 um2 after routing, against 329,087. The 0.15 ns margin with the netlist still mapped at
@@ -83,7 +89,8 @@ found 0.27 ns misses in the update's sums.
 Area by kind
 ------------
 
-``flow/scripts/area_split.py`` on release 1.5's routed partition and on the last row's:
+``flow/scripts/area_split.py`` on release 1.5's routed partition and on that of commit a66ddfa (the
+row before the last; the last differs from it by 667 um2):
 
 .. list-table::
    :header-rows: 1

@@ -62,7 +62,7 @@ Steps
 -----
 
 Each step is a full layout of both levels from the work tree on the way to commits a66ddfa and
-6583177, measured by ``make check-idle-power`` at 133 MHz. A check run that found the top being rebuilt
+6583177, and last from commit 1effe12, which holds the partition's pins at release 1.5's places, measured by ``make check-idle-power`` at 133 MHz. A check run that found the top being rebuilt
 under it was run again (see below). Ratios at the slow, typical and fast corners:
 
 .. list-table::
@@ -90,6 +90,9 @@ under it was run again (see below). Ratios at the slow, typical and fast corners
    * - and the control gate of the register block (RTL 6583177)
      - 6.825
      - 11.6 / 11.3 / 11.3%
+   * - and the partition's pins at release 1.5's places (1effe12, release 1.6)
+     - 6.631
+     - 11.4 / 11.0 / 11.0%
 
 Gates beside the pin (second row) made it worse: the tree builder balances each gate with the rest of
 the tree, and gates whose branches are short got chains of delay buffers in front of them, on the
@@ -112,8 +115,8 @@ out:
 Result
 ------
 
-The layouts of commit a66ddfa with RTL 6583177, as signed off in signoff-12 (``make check-idle-power``
-and ``make check-idle-power-160``; the same layouts as release 1.6):
+Release 1.6's layouts (commit 65b8af9), in the release run release-1.6 (``make check-idle-power`` and
+``make check-idle-power-160``):
 
 .. list-table::
    :header-rows: 1
@@ -124,23 +127,23 @@ and ``make check-idle-power-160``; the same layouts as release 1.6):
      - 160 MHz, idle / workload, mW
      - Ratio
    * - Slow
-     - 6.825 / 58.864
-     - 11.6%
-     - 8.204 / 70.577
-     - 11.6%
+     - 6.631 / 58.401
+     - 11.4%
+     - 7.979 / 69.998
+     - 11.4%
    * - Typical
-     - 8.162 / 72.237
-     - 11.3%
-     - 9.820 / 86.694
-     - 11.3%
+     - 7.915 / 71.675
+     - 11.0%
+     - 9.532 / 85.992
+     - 11.1%
    * - Fast
-     - 9.789 / 86.485
-     - 11.3%
-     - 11.768 / 103.776
-     - 11.3%
+     - 9.482 / 85.829
+     - 11.0%
+     - 11.411 / 102.956
+     - 11.1%
 
-The split at the typical corner on these layouts, against release 1.5's (mW, the four partitions and
-the top; the register branches now include the register block's control branch):
+The split at the typical corner on release 1.6's layouts, against release 1.5's (mW, the four
+partitions and the top; the register branches now include the register block's control branch):
 
 .. list-table::
    :header-rows: 1
@@ -151,36 +154,35 @@ the top; the register branches now include the register block's control branch):
      - Workload, 1.6
    * - Free-running trees and gate cells
      - 2.679
-     - 2.557
-     - 2.640
+     - 2.356
+     - 2.422
    * - Free-running registers
      - 3.793
-     - 3.469
-     - 3.504
+     - 3.476
+     - 3.509
    * - Register branches, trees included
      - 0.222
-     - 0.302
+     - 0.296
      - 0.053
    * - Read registers' branches
      - 0.120
-     - 0.108
-     - 1.734
+     - 0.120
+     - 1.673
    * - Other gated branches
      - 0.219
-     - 0.222
-     - 61.645
+     - 0.225
+     - 61.388
    * - Logic
      - 1.535
-     - 1.502
-     - 2.660
+     - 1.444
+     - 2.628
    * - All standard cells
      - 8.568
-     - 8.160
-     - 72.236
+     - 7.917
+     - 71.673
 
-Most of the gain is the 13 registers that stopped (0.32 mW with their share of the tree), and 0.12 mW
-is in the free-running trees. In each partition's free-running ``core_clk`` tree the cells that feed
-only gates now take 0.105 mW and those that feed both gates and registers 0.106 mW.
+The 13 registers that stopped take 0.32 mW off the free-running registers, and the free-running
+trees are 0.32 mW lower. The control branch that now holds the 13 registers costs 0.07 mW while idle.
 
 The check refused its bad input (the workload's activity given as idle) with 100.0% at every corner, at
 both grades.

@@ -110,3 +110,7 @@ signoff-12,2026-12-26,3424324,ttp_lane,sign-off at 133 MHz without --record (fai
 signoff-12,2026-12-26,3424324,ttp_lane_160,sign-off at 160 MHz without --record (fails on the record only),0.257,0.000,0.069,,0,316430,22179
 signoff-12,2026-12-26,0a36080,ttp_top,sign-off at 133 MHz after the top was routed again on the partition's new abstract (fails on levels only),1.641,0.000,0.089,,0,404907,26726
 ci-10,2026-12-26,1effe12,ttp_top,CI gate from a clean clone on release 1.6 (12 of 12 in 695 s on 4 threads),,,,,,,
+release-1.6,2026-12-26,65b8af9,ttp_lane,release from a clean clone (make signoff with --record 20 of 20; signoff --release PASS at 133 MHz; make handoff),1.427,0.000,0.076,,0,317095,22219
+release-1.6,2026-12-26,65b8af9,ttp_lane_160,release from a clean clone (signoff --release PASS at 160 MHz),0.248,0.000,0.076,,0,317095,22219
+release-1.6,2026-12-26,65b8af9,ttp_top,release from a clean clone (make signoff with --record; signoff --release PASS at 133 MHz; make handoff),1.808,0.000,0.086,,0,408342,27092
+release-1.6,2026-12-26,65b8af9,ttp_top_160,release from a clean clone (signoff --release PASS at 160 MHz),0.584,0.000,0.086,,0,408342,27092
