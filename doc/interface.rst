@@ -837,7 +837,12 @@ Where requests meet
   requested 5 or more cycles after that edge returns the record that the
   frame leaves. Each step still queued at that edge (after ``DESKEW`` falls,
   or while the step catches up after a hold) delays the access by one cycle
-  more.
+  more. At most 256 - ``DESKEW`` steps can be queued there, with the
+  ``DESKEW`` of that member lane. Every queued step reads a word that the
+  lane's buffer still holds at that edge, and the buffer holds at most 256
+  unread words, all captured before the crediting word. ``DESKEW`` of them
+  are the window's last word and the words that follow it, which no queued
+  step reads.
 * Running sums and ``PREDICT``. A write to ``PREDICT`` in the cycle of the
   frame-end update wins over tracking, and restarts the average.
 * Remote queue. A record that arrives while the loop takes the head of the

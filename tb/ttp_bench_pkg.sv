@@ -11,8 +11,13 @@ package ttp_bench_pkg;
 
   // a frame's history access starts within this many cycles of the core edge that follows the capture of the
   // word crediting its window's last word, and a HIST_DATA_LO read reaches the SRAM this long after its request
-  localparam int  HISTORY_ACCESS_CYCLES = 9;
+  // The stated access bound is 9 cycles, one of which is a metastable synchronizer cycle that simulation never
+  // shows, so the bench holds the access to 8.
+  localparam int  HISTORY_ACCESS_CYCLES = 8;
   localparam int  HISTORY_READ_CYCLES = 4;
+
+  // a member lane's buffer holds at most this many unread words, which bounds the steps queued at that edge
+  localparam int  BUFFER_WORDS = 256;
 
   // register map
   localparam bit [11:0] A_ID = 12'h000, A_CTRL = 12'h001, A_STATUS = 12'h002, A_LANE_ENABLE = 12'h003,
@@ -91,9 +96,11 @@ package ttp_bench_pkg;
     // steps the block still owes, one a cycle, and the last request cycle of a HIST_DATA_LO read that may
     // return a record as it stood before its frame's access
     int          step_queue = 0;
+    int          most_queued = 0;
     longint      step_credit_edge;
     longint      old_record_until [4][256];
     int          old_records_read = 0;
+    int          reads_at_bound = 0;
 
     // frames at the top
     longint      frame_step_ps [int];      // model's time of the frame step that starts frame g
@@ -397,6 +404,7 @@ package ttp_bench_pkg;
         int members = 0;
         bit ready = 1;
         longint credit_ps = 0;
+        int last_lane = 0;
         for (int i = 0; i < 4; i++) begin
           member[i] = lane_state[i] != OUT;
           if (member[i]) begin
@@ -408,9 +416,17 @@ package ttp_bench_pkg;
 
         // the block takes one step a cycle, so steps that become due together queue behind each other
         for (int i = 0; i < 4; i++)
-          if (member[i] && lane_fifo[i][lane_model[i].deskew].capture_ps > credit_ps)
+          if (member[i] && lane_fifo[i][lane_model[i].deskew].capture_ps > credit_ps) begin
             credit_ps = lane_fifo[i][lane_model[i].deskew].capture_ps;
+            last_lane = i;
+          end
         step_credit_edge = edge_index(credit_ps) + step_queue + steps;
+
+        // every queued step reads a word that the last lane's buffer still holds ahead of its crediting word
+        if (step_queue + steps > most_queued) most_queued = step_queue + steps;
+        if (step_queue + steps > BUFFER_WORDS - lane_model[last_lane].deskew)
+          fail($sformatf("bench: %0d steps queued at a crediting edge, above the %0d that lane %0d's buffer allows",
+                         step_queue + steps, BUFFER_WORDS - lane_model[last_lane].deskew, last_lane));
         steps++;
         for (int i = 0; i < 4; i++) if (member[i]) e[i] = lane_fifo[i].pop_front();
         common_step(e, member);
@@ -1033,29 +1049,88 @@ package ttp_bench_pkg;
     // Every record the model knows, through HIST_INDEX and the data registers. While the lanes run, a read
     // that reaches the SRAM before its frame's own access returns the record before it, and the model has
     // already written the new one, so the old record passes only for a request within the access bound.
+    // Between records, the record that the lane's running frame is about to write is read at that bound.
     task check_history(int lane, string what, int first = 0, int count = 256);
       for (int n = first; n < first + count; n++) begin
         int address = n & 8'hFF;
         bit [31:0] low, high;
         longint request;
-        bit [63:0] expected;
         if (!lane_model[lane].history_known[address]) continue;
+        history_read_at_bound(lane, what);
         lane_write(lane, L_HIST_INDEX, address);
         lane_read(lane, L_HIST_DATA_LO, low);
         request = reg_start_cycle;
         lane_read(lane, L_HIST_DATA_HI, high);
-        expected = lane_model[lane].history[address];
-        if ({high, low} === expected) continue;
-        if (lane_model[lane].history_before_known[address] && {high, low} === lane_model[lane].history_before[address]
-            && request <= old_record_until[lane][address]) begin
-          old_records_read++;
-          note($sformatf("%s: lane %0d history %0d requested at cycle %0d, by %0d, gave the record before its frame",
-                         what, lane, address, request, old_record_until[lane][address]));
-        end else begin
-          fail($sformatf("%s: lane %0d history %0d is %016h, expected %016h (requested at cycle %0d, old record until %0d)",
-                         what, lane, address, {high, low}, expected, request, old_record_until[lane][address]));
-        end
+        judge_record(lane, address, {high, low}, request, what);
       end
+      if (lanes_running)
+        note($sformatf("%s: lane %0d history checked, %0d reads so far at the access bound, at most %0d steps queued",
+                       what, lane, reads_at_bound, most_queued));
+    endtask
+
+    function void judge_record(int lane, int address, bit [63:0] seen, longint request, string what);
+      if (seen === lane_model[lane].history[address]) return;
+      if (lane_model[lane].history_before_known[address] && seen === lane_model[lane].history_before[address]
+          && request <= old_record_until[lane][address]) begin
+        old_records_read++;
+        note($sformatf("%s: lane %0d history %0d requested at cycle %0d, by %0d, gave the record before its frame",
+                       what, lane, address, request, old_record_until[lane][address]));
+      end else begin
+        fail($sformatf("%s: lane %0d history %0d is %016h, expected %016h (requested at cycle %0d, old record until %0d)",
+                       what, lane, address, seen, lane_model[lane].history[address], request,
+                       old_record_until[lane][address]));
+      end
+    endfunction
+
+    // The core edge after the last member lane has captured the word that credits the lane's window's last
+    // word, or -1 without an open window. Words not yet captured are placed one lane cycle apart after the
+    // last one seen, which holds while no source holds or drops.
+    function longint window_credit_edge(int lane);
+      int last = lane_model[lane].window_end / 2 - lane_model[lane].samples.size() / 2;
+      longint credit_ps = 0;
+      if (!lane_model[lane].collecting || lane_model[lane].window_done || last < 0) return -1;
+      for (int i = 0; i < 4; i++) begin
+        int word = last + lane_model[i].deskew;
+        int held = lane_fifo[i].size();
+        longint capture_ps;
+        if (lane_state[i] == OUT) continue;
+        if (held == 0) return -1;
+        if (word < held) capture_ps = lane_fifo[i][word].capture_ps;
+        else capture_ps = lane_fifo[i][held - 1].capture_ps + longint'(word - held + 1) * longint'(LANE_PERIOD_NS * 1000.0);
+        if (capture_ps > credit_ps) credit_ps = capture_ps;
+      end
+      return edge_index(credit_ps);
+    endfunction
+
+    // wait for a cycle and take the register port in it
+    task wait_request_cycle(longint cycle);
+      while (core_cycle < cycle) begin
+        @(posedge vif.core_clk);
+        #(period_ns / 4.0);
+      end
+    endtask
+
+    // A HIST_DATA_LO read of the record that the lane's running frame is about to write, requested in the first
+    // cycle past the access bound. Without queued steps it must return the new record. It runs only while that
+    // cycle is 14 to 60 cycles away, which leaves time for the HIST_INDEX write.
+    task history_read_at_bound(int lane, string what);
+      int address = lane_model[lane].frame_index & 8'hFF;
+      longint credit_edge_at = window_credit_edge(lane);
+      longint target = credit_edge_at + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES;
+      longint request;
+      int idle = reg_idle_percent;
+      bit [31:0] low, high;
+      if (!lanes_running || lane_state[lane] == OUT || credit_edge_at < 0 || !lane_model[lane].history_known[address]) return;
+      if (target < core_cycle + 14 || target > core_cycle + 60) return;
+      lane_write(lane, L_HIST_INDEX, address);
+      wait_request_cycle(target);
+      reg_idle_percent = 0;
+      lane_read(lane, L_HIST_DATA_LO, low);
+      request = reg_start_cycle;
+      reg_idle_percent = idle;
+      lane_read(lane, L_HIST_DATA_HI, high);
+      judge_record(lane, address, {high, low}, request, {what, ", read at the access bound"});
+      if (request == old_record_until[lane][address] + 1) reads_at_bound++;
     endtask
 
     // --------------------------------------------------------------------------
@@ -2426,14 +2501,16 @@ package ttp_bench_pkg;
       note($sformatf("lane 3 reset with %0d words lost", lost));
     endtask
 
-    // HIST_DATA_LO reads back to back across the window end that writes the indexed record, starting offset
-    // cycles later on each call. Each read gives the old record's low word or the new one's, and the new one
-    // once it has been seen; a read that waits for the frame's own access gives the new one. HIST_DATA_HI then
-    // gives the high word of the record that the last HIST_DATA_LO read.
+    // HIST_DATA_LO reads back to back across the window end that writes the indexed record, the first one
+    // 9 + offset cycles before the first cycle past the access bound and the second in that cycle, the rest a
+    // cycle after each acknowledge. Each read gives the old record's low word or the new
+    // one's, and the new one once it has been seen; a read that waits for the frame's own access gives the new
+    // one. HIST_DATA_HI then gives the high word of the record that the last HIST_DATA_LO read.
     task history_collision(int lane, int offset);
       int address, g, latency, plain = 1000;
       int index_before;
-      longint request;
+      int idle = reg_idle_percent;
+      longint request, target, at_bound = -1;
       bit [63:0] old_record, new_record;
       bit old_known, new_seen = 0;
       longint window_end_ps;
@@ -2448,11 +2525,19 @@ package ttp_bench_pkg;
       g = latest_frame;
       while (latest_frame <= g) @(negedge vif.core_clk);
       window_end_ps = frame_step_ps[latest_frame] + longint'(lane_model[lane].window_end + 1) * 4000;
-      while (now_ps() < window_end_ps - (14 - offset) * period_ps()) @(negedge vif.core_clk);
+      while (now_ps() < window_end_ps - 30 * period_ps()) @(negedge vif.core_clk);
+      target = window_credit_edge(lane) + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES;
+      if (target - 9 - offset <= core_cycle)
+        fail($sformatf("bench: lane %0d history %0d, the read at the access bound comes too late", lane, address));
+      request = target - 9 - offset;
       unwritten_read = !old_known;
+      reg_idle_percent = 0;
       while (now_ps() < window_end_ps + 30 * period_ps()) begin
+        if (at_bound < 0 && request + (plain < 1000 ? plain : 8) + 1 > target) request = target;
+        wait_request_cycle(request);
         lane_read(lane, L_HIST_DATA_LO, low);
         request = reg_start_cycle;
+        if (request == target) at_bound = request;
         latency = int'(reg_ack_cycle - reg_start_cycle);
         if (latency < plain) plain = latency;
         new_record = lane_model[lane].history[address];
@@ -2467,7 +2552,9 @@ package ttp_bench_pkg;
           fail($sformatf("lane %0d history %0d gave its old low word %08h for a read requested at cycle %0d, after %0d",
                          lane, address, low, request, old_record_until[lane][address]));
         if (latency > plain) history_waits++;
+        request = reg_ack_cycle + 1;
       end
+      reg_idle_percent = idle;
       lane_read(lane, L_HIST_DATA_HI, high);
       wait_cycles(2);
       unwritten_read = 0;
@@ -2475,6 +2562,8 @@ package ttp_bench_pkg;
       else if ({high, low} !== lane_model[lane].history[address])
         fail($sformatf("lane %0d history %0d read %016h, expected %016h", lane, address, {high, low},
                        lane_model[lane].history[address]));
+      if (at_bound < 0) fail($sformatf("bench: lane %0d history %0d had no read at the access bound", lane, address));
+      else if (at_bound == old_record_until[lane][address] + 1) reads_at_bound++;
     endtask
 
     // --------------------------------------------------------------------------
