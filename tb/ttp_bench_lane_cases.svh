@@ -195,14 +195,17 @@
     // --------------------------------------------------------------------------
     // core reset against a template write
 
-    // Lane 3's template write to word 5 is cut by a core reset at swept points, from before the lane takes it to
-    // after its acknowledge. Word 5 then holds its old or its new value, and word 0 keeps its own.
+    // Lane 3's template write to word 5 is cut by a core reset at swept points, from the first core edge after
+    // reg_req rises to two edges past reg_ack. Word 5 must hold the new value where reg_ack rose before the reset
+    // fell, and its old or new value at the earlier points. Word 0 keeps its own.
     task lane_cases_reset_in_template_write();
       bit [31:0] value;
-      for (int point = 0; point < 8; point++) begin
+      int acked_points = 0;
+      for (int point = 0; point < 16; point++) begin
         bit [31:0] word_zero = random.next();
         bit [31:0] old = random.next();
         bit [31:0] fresh = ~old;
+        int ack_edge = 0;
         lane_write(3, 0, word_zero);
         lane_write(3, 5, old);
         wait_cycles(4);
@@ -212,8 +215,15 @@
         vif.reg_write = 1'b1;
         vif.reg_addr = lane_address(3, 5);
         vif.reg_wdata = fresh;
-        repeat (1 + point / 2) @(posedge vif.core_clk);
-        #(period_ns * ((point % 2) ? 0.7 : 0.2));
+
+        // reg_ack is looked at just after each edge, and reg_req falls in the cycle after it
+        for (int edges = 1; edges <= 1 + point / 2; edges++) begin
+          @(posedge vif.core_clk);
+          #(period_ns * 0.1);
+          if (ack_edge > 0) vif.reg_req = 1'b0;
+          if (vif.reg_ack === 1'b1) ack_edge = edges;
+        end
+        #(period_ns * ((point % 2) ? 0.6 : 0.1));
         vif.core_rst_n = 1'b0;
         checks_on = 0;
         for (int i = 0; i < 4; i++) lane_state[i] = OUT;
@@ -228,9 +238,17 @@
         checks_on = 1;
         lane_read_expect(3, 0, word_zero, $sformatf("template word 0 after a core reset cut a write, point %0d", point));
         lane_read(3, 5, value);
-        if (value !== old && value !== fresh)
+        if (ack_edge > 0) begin
+          acked_points++;
+          if (value !== fresh)
+            fail($sformatf("template word 5 is %08h after a core reset %0d edges after reg_req, reg_ack at edge %0d, point %0d (new %08h)",
+                           value, 1 + point / 2, ack_edge, point, fresh));
+        end else if (value !== old && value !== fresh) begin
           fail($sformatf("template word 5 is %08h after a core reset cut its write, point %0d (old %08h, new %08h)",
                          value, point, old, fresh));
+        end
         lane_model[3].template_words[5] = value;
       end
+      note($sformatf("template write cut by a core reset: %0d of 16 points after reg_ack", acked_points));
+      if (acked_points < 4) fail($sformatf("bench: only %0d reset points came after reg_ack", acked_points));
     endtask
