@@ -1,29 +1,32 @@
 // Bench cases of the frame-end slots, the loop's table, the fit's multiplier requests and a restart after a stop
 
-    // Windows that end so that the next mark reaches a lane in the cycle after its frame-end commit, where
-    // the result moves from the next slot to the due one. That happens when the mark is captured 12 core
-    // edges after the window's last word, so lane 1 ends its window round(12 * period / 8 ns) words before
-    // the frame's end, and lanes 0 and 2 a word later. The lane clocks drift against core_clk, so the count
-    // is 11, 12 or 13 from frame to frame, and the case counts the frames with 12 whose result differs
-    // from the one before. The pulse moves by a sample every frame, so each lane's average restarts in
-    // every other frame and the lane gives a result only in the frames between. The odd lanes' pulse stands
-    // still for the first frame, which puts them a frame behind the even ones, so every frame has a local
-    // time. The frame's records arrive late: for 20 frames the record of h - 3 goes in 24 to 43 cycles after
-    // the step that starts h, a cycle later each frame. The loop issues to the multiplier 4, 5, 8 and 9
-    // cycles after it takes a record, and the fit of h - 1 asks for it for its second lane in the cycle
-    // that a record taken 33 to 38 cycles after the step reaches. The first lane's product is always zero.
+    // Windows whose next mark reaches the lane anywhere in its frame-end update, also in the cycle after the
+    // commit, where the result moves from the next slot to the due one. Lane 1 ends its window 16 words before
+    // the end of a 512-word frame, lanes 0 and 2 a word earlier, and the frame lengths change from frame to
+    // frame, so that lane 1's next mark is captured 1 to 16 core edges after its window's last word. That
+    // covers the 14 cycles in which the update may commit and the cycle after them. The case counts the
+    // distances, in capture edges, of the frames whose result differs from the one before. After the first 16
+    // frames it aims at the distances from 1 to 15 not yet seen, and runs on, up to 48 frames, until every one
+    // of them has been seen. The pulse moves by a sample every frame, so
+    // each lane's average restarts in every other frame and the lane gives a result only in the frames between.
+    // The odd lanes' pulse stands still for the first frame, which puts them a frame behind the even ones, so
+    // every frame has a local time. The frame's records arrive late: for 20 frames the record of h - 3 goes in
+    // 24 to 43 cycles after the step that starts h, a cycle later each frame. The loop issues to the multiplier
+    // 4, 5, 8 and 9 cycles after it takes a record, and the fit of h - 1 asks for it for its second lane in the
+    // cycle that a record taken 33 to 38 cycles after the step reaches. The first lane's product is always zero.
     // Then the records come after the fit, for the oldest of the four local times kept.
     task frames_end_after_commit();
-      int before_end = int'(12.0 * period_ns / LANE_PERIOD_NS);
       int last_word [4];
       int predict [4];
+      int frame_length [int];
       int first;
-      int hits = 0;
       bit sent [int];
       bit taken [int];
+      bit reached [int];
+      string distances = "";
 
       for (int i = 0; i < 4; i++) begin
-        last_word[i] = 512 - before_end + (i % 2 == 0);
+        last_word[i] = 512 - 16 - (i % 2 == 0);
         predict[i] = 2 * last_word[i] - 16 + i % 2;
         lane_write(i, L_PREDICT, predict[i]);
         source[i].pulse_drift = 0.0;
@@ -32,12 +35,24 @@
       start_run();
       first = latest_frame + 2;
 
-      for (int n = 0; n < 26; n++) begin
+      for (int n = 0, missing = 15; n < 48 && (n < 26 || missing > 0); n++) begin
         int h = latest_frame;
         int late;
+        int edges;
         while (latest_frame <= h) @(negedge vif.core_clk);
         h = latest_frame;
         for (int i = 0; i < 4; i++) source[i].pulse_start = predict[i] - ((n + 1 - (i % 2) * (n > 0)) % 2);
+
+        // frame h + 1 ends its lane 1 window 1 to 16 edges before its end, in turn, then at the missing ones
+        edges = 1 + n % 16;
+        missing = 0;
+        for (int d = 15; d >= 1; d--)
+          if (!reached.exists(d)) begin
+            missing++;
+            if (n >= 16) edges = d;
+          end
+        frame_length[h + 1] = last_word[1] + 1 + $rtoi(real'(edges) * period_ns / LANE_PERIOD_NS - 0.5);
+        for (int i = 0; i < 4; i++) source[i].frame_words = frame_length[h + 1];
 
         // first 20 frames: the record of frame h - 3 while the fit of h - 1 runs
         if (n < 20) begin
@@ -57,25 +72,35 @@
           end
         end
 
-        // mark of lane 1 in the cycle after its commit
+        // lane 1's mark of frame h against the capture of its window's last word in frame h - 1
         if (h > first && lane_result[1].exists(h - 2) && lane_result[1].exists(h - 1)
             && lane_result[1][h - 2].result != lane_result[1][h - 1].result && mark_credit_ps[1].exists(h)
-            && edge_index(mark_credit_ps[1][h]) - edge_index(mark_credit_ps[1][h] - longint'(before_end) * 8000) == 12)
-          hits++;
+            && frame_length.exists(h - 1)) begin
+          longint mark_ps = mark_credit_ps[1][h];
+          int distance = int'(edge_index(mark_ps) - edge_index(mark_ps - longint'(frame_length[h - 1] - last_word[1]) * 8000));
+          if (!reached.exists(distance)) distances = {distances, $sformatf(" %0d", distance)};
+          reached[distance] = 1;
+        end
       end
+      for (int i = 0; i < 4; i++) source[i].frame_words = 512;
       wait_mid_frame(30, 60);
       remote_gap_percent = 20;
+      note($sformatf("lane 1's mark came after its window's last word by these capture edges:%s", distances));
       if (sent.num() < 16) fail($sformatf("bench: only %0d late records had a local time to pair with", sent.num()));
       if (taken.num() < 3) fail($sformatf("bench: late records met the fit's second request at only %0d cycles", taken.num()));
-      if (hits < 3) fail($sformatf("bench: lane 1's mark came 12 edges after its window only %0d times", hits));
-      stop_and_check("windows ending at the frame end");
+      for (int d = 1; d <= 15; d++)
+        if (!reached.exists(d)) fail($sformatf("bench: lane 1's mark never came %0d edges after its window", d));
+      stop_and_check("windows ending across the frame-end update");
     endtask
 
     // AVERAGE_COUNT written between a window's last word and its frame's update, on lane 2's full average.
-    // The update must subtract the oldest record as the count stood at the window's last word. The model's
-    // update runs at its own last word, so the write goes out then and lands a few cycles after the lane's.
-    // Lanes 0 and 1 weigh nothing meanwhile, so lane 2 is the reference and its peak time is the local time:
-    // as any other lane, it would sit more than 16 samples from the reference and be clamped away.
+    // The update must subtract the oldest record as the count stood at the window's last word. The last word
+    // reaches the correlator 6 or 7 cycles after the core edge that follows the last capture of the words that
+    // credit it (the access bound less the access's own cycle), so the write is requested to land 8 cycles
+    // after that edge, and the run fails unless it lands 1 to 4 cycles after the last word. A lane write
+    // requested in cycle n is performed in cycle n + 3. Lanes 0 and 1 weigh nothing meanwhile, so lane 2 is the
+    // reference and its peak time is the local time: as any other lane, it would sit more than 16 samples from
+    // the reference and be clamped away.
     task average_count_in_update();
       int writes = 0;
       wait_mid_frame(40, 40);
@@ -88,17 +113,32 @@
       for (int f = 0; f < 14; f++) begin
         int g = latest_frame;
         int value;
+        longint credit_edge_at, last_early, last_late, landed;
+        bit [31:0] unused;
         while (latest_frame <= g) @(negedge vif.core_clk);
         g = latest_frame;
         record_for_frame(g);
         if (lane_model[2].collecting && !lane_model[2].window_done
             && lane_model[2].count == lane_model[2].average_count) begin
           value = lane_model[2].average_count == 3 ? 2 : 3;
-          while (!lane_model[2].window_done && latest_frame == g) @(negedge vif.core_clk);
-          if (latest_frame == g) begin
+          while (window_credit_edge(2) > core_cycle + 30 && latest_frame == g) @(negedge vif.core_clk);
+          credit_edge_at = window_credit_edge(2);
+          last_early = credit_edge_at + HISTORY_ACCESS_CYCLES - 2;
+          last_late = credit_edge_at + HISTORY_ACCESS_CYCLES - 1;
+          if (latest_frame == g && credit_edge_at > core_cycle + 8) begin
+            wait_request_cycle(last_late + 1 - 3);
             reg_idle_percent = 0;
-            lane_write(2, L_AVERAGE_COUNT, value);
+            reg_access(1'b1, lane_address(2, L_AVERAGE_COUNT), value, unused);
             reg_idle_percent = 30;
+            landed = reg_start_cycle + 3;
+            if (!lane_model[2].window_done)
+              fail($sformatf("bench: AVERAGE_COUNT write of frame %0d acknowledged before the model's window end", g));
+            update_shadow(lane_address(2, L_AVERAGE_COUNT), value);
+            note($sformatf("frame %0d: lane 2's last word at the correlator between cycles %0d and %0d, AVERAGE_COUNT written at cycle %0d",
+                           g, last_early, last_late, landed));
+            if (landed <= last_late || landed > last_early + 4)
+              fail($sformatf("AVERAGE_COUNT written at cycle %0d, not 1 to 4 cycles after lane 2's last word of frame %0d (cycle %0d to %0d)",
+                             landed, g, last_early, last_late));
             writes++;
           end
         end
