@@ -100,6 +100,7 @@ package ttp_bench_pkg;
     longint      step_credit_edge;
     longint      old_record_until [4][256];
     int          old_records_read = 0;
+    int          reads_aimed = 0;
     int          reads_at_bound = 0;
 
     // frames at the top
@@ -1049,8 +1050,11 @@ package ttp_bench_pkg;
     // Every record the model knows, through HIST_INDEX and the data registers. While the lanes run, a read
     // that reaches the SRAM before its frame's own access returns the record before it, and the model has
     // already written the new one, so the old record passes only for a request within the access bound.
-    // Between records, the record that the lane's running frame is about to write is read at that bound.
+    // Between records, the record that the lane's running frame is about to write is read at that bound, and a
+    // sweep that spans two frames of a running lane without such a read fails.
     task check_history(int lane, string what, int first = 0, int count = 256);
+      longint start = core_cycle;
+      int aimed = reads_aimed;
       for (int n = first; n < first + count; n++) begin
         int address = n & 8'hFF;
         bit [31:0] low, high;
@@ -1063,6 +1067,10 @@ package ttp_bench_pkg;
         lane_read(lane, L_HIST_DATA_HI, high);
         judge_record(lane, address, {high, low}, request, what);
       end
+      if (lanes_running && lane_state[lane] != OUT && reads_aimed == aimed
+          && (core_cycle - start) * period_ps() > 2 * longint'(source[0].current_words) * 8000)
+        fail($sformatf("bench: %s, lane %0d history checked over %0d cycles with no read at the access bound",
+                       what, lane, core_cycle - start));
       if (lanes_running)
         note($sformatf("%s: lane %0d history checked, %0d reads so far at the access bound, at most %0d steps queued",
                        what, lane, reads_at_bound, most_queued));
@@ -1122,6 +1130,7 @@ package ttp_bench_pkg;
       bit [31:0] low, high;
       if (!lanes_running || lane_state[lane] == OUT || credit_edge_at < 0 || !lane_model[lane].history_known[address]) return;
       if (target < core_cycle + 14 || target > core_cycle + 60) return;
+      reads_aimed++;
       lane_write(lane, L_HIST_INDEX, address);
       wait_request_cycle(target);
       reg_idle_percent = 0;
