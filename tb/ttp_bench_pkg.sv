@@ -9,9 +9,9 @@ package ttp_bench_pkg;
   localparam real LANE_PERIOD_NS = 8.0;
   localparam int  EST_CYCLES = 8;          // model's lane latency, for ordering its events only
 
-  // a frame's history access starts within this many cycles of the core edge that follows the capture of the
-  // word crediting its window's last word, and a HIST_DATA_LO read reaches the SRAM this long after its request
-  // The stated access bound is 9 cycles, one of which is a metastable synchronizer cycle that simulation never
+  // A frame's history access starts within this many cycles of the core edge that follows the capture of the
+  // word crediting its window's last word, and a HIST_DATA_LO read reaches the SRAM this long after its
+  // request. The stated bound is 9 cycles, one of them a metastable synchronizer cycle that simulation never
   // shows, so the bench holds the access to 8.
   localparam int  HISTORY_ACCESS_CYCLES = 8;
   localparam int  HISTORY_READ_CYCLES = 4;
@@ -2511,10 +2511,10 @@ package ttp_bench_pkg;
     endtask
 
     // HIST_DATA_LO reads back to back across the window end that writes the indexed record, the first one
-    // 9 + offset cycles before the first cycle past the access bound and the second in that cycle, the rest a
-    // cycle after each acknowledge. Each read gives the old record's low word or the new
-    // one's, and the new one once it has been seen; a read that waits for the frame's own access gives the new
-    // one. HIST_DATA_HI then gives the high word of the record that the last HIST_DATA_LO read.
+    // 9 + offset cycles before the first cycle past the access bound, the second in that cycle, and the rest
+    // a cycle after each acknowledge. Each read gives the old record's low word or the new one's, and the new
+    // one once it has been seen; a read that waits for the frame's own access gives the new one. HIST_DATA_HI
+    // then gives the high word of the record that the last HIST_DATA_LO read.
     task history_collision(int lane, int offset);
       int address, g, latency, plain = 1000;
       int index_before;
