@@ -366,7 +366,12 @@ module ttp_lane_tb;
   logic        credit_seen = 1'b0;
   bit          extra_step = 0;
 
+  // Samples count from the last mark, so a frame's sums and record do not
+  // depend on how many words came before it. A nonzero frame_length puts a
+  // mark on every frame_length-th word.
   bit          mark_next = 0;
+  int          frame_length = 0;
+  int          frame_word = 0;
   int          steps = 0;
   int          steps_d1 = 0;
   int          steps_d2 = 0;
@@ -374,8 +379,11 @@ module ttp_lane_tb;
 
   always @(posedge lane_clk) begin
     if (feed) begin
-      lane_data <= {mark_next, 1'b1, 12'(words), 12'(~words)};
+      if (frame_length != 0 && frame_word >= frame_length) mark_next = 1'b1;
+      if (mark_next) frame_word = 0;
+      lane_data <= {mark_next, 1'b1, 12'(frame_word), 12'(~frame_word)};
       mark_next = 1'b0;
+      frame_word++;
       words++;
     end else begin
       lane_data <= '0;
@@ -396,10 +404,26 @@ module ttp_lane_tb;
     steps_d1 = steps;
   end
 
+  // credits, marks and the fit outputs 16 cycles after each mark
+  typedef struct packed {
+    logic        valid;
+    logic [15:0] position;
+    logic [27:0] early;
+    logic [27:0] peak;
+    logic [27:0] late;
+  } shown_t;
+
+  int          frames_seen = 0;
+  logic [15:0] frame_history = '0;
+  shown_t      shown [$];
+
   always @(posedge core_clk) begin
     #(period_ns * 0.85);
     credit_seen = adv_ready;
     if (adv_ready === 1'b1) credits++;
+    if (adv_frame === 1'b1) frames_seen++;
+    if (frame_history[15]) shown.push_back('{fit_valid, fit_position, fit_sum_early, fit_sum_peak, fit_sum_late});
+    frame_history = {frame_history[14:0], adv_frame === 1'b1};
   end
 
   // runs
@@ -604,13 +628,39 @@ module ttp_lane_tb;
     end
   endtask
 
-  // Words flow into a member lane across a full core reset and a short pulse.
+  // A pulse between two edges, at 0.3 of the cycle. Returns the credit count
+  // at the fall, after the sample of the cycle before and ahead of the next.
+  task automatic short_pulse(output int credits_at_fall);
+    next_cycle();
+    at(0.3);
+    credits_at_fall = credits;
+    core_rst_n = 1'b0;
+    at(0.5);
+    core_rst_n = 1'b1;
+  endtask
+
+  // until no credit has come for 16 cycles, or 600 cycles at most
+  task automatic drain();
+    int quiet = 0;
+    for (int i = 0; i < 600 && quiet < 16; i++) begin
+      int seen = credits;
+      next_cycle();
+      quiet = (credits == seen) ? quiet + 1 : 0;
+    end
+  endtask
+
+  // Words flow into a member lane across a full core reset and two pulses.
   task automatic run_buffer();
-    localparam int DRAIN = 120;
+    localparam int DEPTH     = 256;
+    localparam int MAX_DROPS = 5;
     int words_from;
     int credits_from;
-    int credits_before;
-    int expected;
+    int frames_from;
+    int written;
+    int dropped;
+    int held;
+    int words_at_fall;
+    int credits_at_fall;
     int count;
 
     write_reg(DESKEW, 32'd4);
@@ -621,34 +671,43 @@ module ttp_lane_tb;
     checks++;
     if (credits < words - 4 - 8) fail($sformatf("%0d credits for %0d words before the reset", credits, words));
 
-    // a full reset restarts the buffer empty
+    // A full reset restarts the buffer empty, and only the words of 4 lane
+    // cycles and of the release's phase may be dropped. DESKEW is 0 from the
+    // reset on, so the last word is credited as well, and its mark shows
+    // that it was read.
     core_reset(16);
     words_from = words;
     credits_from = credits;
     expect_lane_up("after a core reset with words arriving");
     cycles(60);
+    frames_from = frames_seen;
+    mark_next = 1'b1;
+    @(posedge lane_clk);
+    #1.0;
     feed = 1'b0;
-    cycles(DRAIN);
-    expected = words - words_from;
-    checks++;
-    if (credits - credits_from > expected || credits - credits_from < expected - 6)
-      fail($sformatf("%0d credits for %0d words after a core reset, expected %0d less up to 6 dropped",
-                     credits - credits_from, words - words_from, expected));
-    $display("NOTE %0d credits for %0d words after a core reset", credits - credits_from, words - words_from);
+    drain();
+    written = credits - credits_from;
+    dropped = words - words_from - written;
+    checks += 2;
+    if (dropped < 0 || dropped > MAX_DROPS)
+      fail($sformatf("%0d credits for %0d words after a core reset: %0d dropped, expected 0 to %0d", written,
+                     words - words_from, dropped, MAX_DROPS));
+    if (frames_seen != frames_from + 1)
+      fail($sformatf("%0d adv_frame pulses for the last word before the drain, expected 1", frames_seen - frames_from));
+    $display("NOTE %0d credits for %0d words after a core reset, %0d dropped", written, words - words_from, dropped);
     check_reg("LANE_STATUS after a core reset with words arriving", LANE_STATUS, 32'd0);
     check_reg("LANE_OVERFLOW_COUNT after a core reset with words arriving", OVERFLOW_COUNT, 32'd0);
 
-    // A short pulse is not seen by the write side: the read side starts
-    // again at word zero and credits every word since the full reset again.
-    // DESKEW is 0 from the reset on.
+    // The write side does not see a pulse, so every word fed from here on is
+    // written and the buffer then holds all the words written since the full
+    // reset. The lane may credit those again, and the words that follow the
+    // pulse, but no more.
+    words_at_fall = words;
     feed = 1'b1;
     cycles(30);
-    credits_before = credits;
-    next_cycle();
-    at(0.3);
-    core_rst_n = 1'b0;
-    at(0.5);
-    core_rst_n = 1'b1;
+    short_pulse(credits_at_fall);
+    held = written + words - words_at_fall;
+    words_at_fall = words;
     for (int i = 0; i < 4; i++) begin
       sample();
       checks++;
@@ -657,16 +716,37 @@ module ttp_lane_tb;
     end
     cycles(40);
     feed = 1'b0;
-    cycles(DRAIN);
-    expected = words - words_from;
+    drain();
     checks++;
-    if (credits - credits_before > expected || credits - credits_before < expected - 6)
-      fail($sformatf("%0d credits after a short pulse for %0d words since the full reset, expected %0d less up to 6",
-                     credits - credits_before, words - words_from, expected));
-    $display("NOTE %0d credits after a short pulse, %0d words since the core reset", credits - credits_before,
-             words - words_from);
+    if (credits - credits_at_fall > held + words - words_at_fall)
+      fail($sformatf("%0d credits after a short pulse, with %0d words held and %0d fed after it: at most %0d allowed",
+                     credits - credits_at_fall, held, words - words_at_fall, held + words - words_at_fall));
+    $display("NOTE %0d credits after a short pulse, %0d words held at it and %0d fed after it",
+             credits - credits_at_fall, held, words - words_at_fall);
     check_reg("LANE_STATUS after a short pulse with words arriving", LANE_STATUS, 32'd0);
     check_reg("LANE_OVERFLOW_COUNT after a short pulse with words arriving", OVERFLOW_COUNT, 32'd0);
+
+    // A second pulse once more words have been written since the full reset
+    // than the buffer holds. Words that it has written over may not be
+    // credited again.
+    feed = 1'b1;
+    count = 0;
+    while (words - words_from < DEPTH + 48 && count < 400) begin
+      count++;
+      next_cycle();
+    end
+    short_pulse(credits_at_fall);
+    words_at_fall = words;
+    cycles(40);
+    feed = 1'b0;
+    drain();
+    checks++;
+    if (credits - credits_at_fall > DEPTH + words - words_at_fall)
+      fail($sformatf("%0d credits after a pulse with %0d words written since the full reset and %0d fed after it: at most %0d allowed",
+                     credits - credits_at_fall, words_at_fall - words_from, words - words_at_fall,
+                     DEPTH + words - words_at_fall));
+    $display("NOTE %0d credits after a pulse with %0d words written since the full reset and %0d fed after it",
+             credits - credits_at_fall, words_at_fall - words_from, words - words_at_fall);
 
     // Single steps while the lane's write side is in reset. Each one meets an
     // empty buffer, because both pointers are back at zero.
@@ -736,47 +816,201 @@ module ttp_lane_tb;
     if (steps != window_step) fail($sformatf("%s: step count %0d, expected %0d", name, steps, window_step));
   endtask
 
-  // A pulse in each cycle around the end of the window, with the correlator
-  // running. The top stops the lane and drops its membership with the same
-  // reset. No update may then follow, and HIST_DATA_LO is served as usual.
-  task automatic run_window();
-    logic [31:0] record_low;
-    string       name;
-    real         from;
+  // Template word 0 holds {scale, 0}, so h[0] is 0 and h[1] is scale. With
+  // PREDICT 34 and the samples counted from the mark, the sums are scale times
+  // 16, -18, 17 and -19: the peak is at lag 2, and every frame records and
+  // gives a result.
+  function automatic logic [63:0] record_for(input int scale);
+    return {4'd2, 20'(-19 * scale), 20'(17 * scale), 20'(-18 * scale)};
+  endfunction
 
-    write_reg(9'h000, 32'h0100_0100);
-    frame_to_window("window without a pulse");
-    cycles(40);
+  task automatic read_record(input logic [7:0] index, output logic [63:0] record);
+    write_reg(HIST_INDEX, 32'(index));
+    read_reg(HIST_DATA_LO, record[31:0]);
+    read_reg(HIST_DATA_HI, record[63:32]);
+  endtask
+
+  task automatic start_lane(input int length);
+    frame_length = length;
+    shown.delete();
+    next_cycle();
+    adv_member = 1'b1;
+    ctl_run    = 1'b1;
+    feed       = 1'b1;
+  endtask
+
+  task automatic stop_lane();
+    next_cycle();
+    ctl_run      = 1'b0;
+    adv_member   = 1'b0;
+    feed         = 1'b0;
+    frame_length = 0;
+  endtask
+
+  task automatic wait_marks(input string name, input int count);
+    int waited = 0;
+    while (frames_seen < count && waited < 200) begin
+      waited++;
+      next_cycle();
+    end
+    checks++;
+    if (frames_seen < count) fail($sformatf("%s: adv_frame missing after %0d cycles", name, waited));
+  endtask
+
+  task automatic wait_shown(input string name, input int count);
+    int waited = 0;
+    while (shown.size() < count && waited < 40) begin
+      waited++;
+      next_cycle();
+    end
+    checks++;
+    if (shown.size() < count) fail($sformatf("%s: %0d presentations, expected %0d", name, shown.size(), count));
+  endtask
+
+  // A presentation with no result (scale 0) or with the result of a frame
+  function automatic void expect_shown(input string name, input int index, input int scale);
+    logic [63:0] record = record_for(scale);
+    shown_t      wanted = '{1'b1, 16'd34, 28'($signed(record[19:0])), 28'($signed(record[39:20])),
+                            28'($signed(record[59:40]))};
+    checks++;
+    if (index >= shown.size()) return;
+    if (scale == 0) begin
+      if (shown[index].valid !== 1'b0) fail($sformatf("%s: fit_valid %b, expected 0", name, shown[index].valid));
+    end else if (shown[index] !== wanted) begin
+      fail($sformatf("%s: fit_valid %b, position %0d, sums %0d %0d %0d, expected 1, 34, %0d %0d %0d", name,
+                     shown[index].valid, shown[index].position, $signed(shown[index].early),
+                     $signed(shown[index].peak), $signed(shown[index].late), $signed(wanted.early),
+                     $signed(wanted.peak), $signed(wanted.late)));
+    end
+  endfunction
+
+  // Two frames from a start of the lane after a reset. The first mark closes no frame, and
+  // the next two present the frame before them. The lane stops at the third
+  // mark, which cuts that frame's window.
+  task automatic record_frames(input string name, input int scale);
+    int first = frames_seen;
+    write_reg(PREDICT, 32'd34);
+    start_lane(24);
+    wait_marks(name, first + 3);
+    stop_lane();
+    wait_shown(name, 3);
+    expect_shown({name, ", first frame after the start"}, 0, 0);
+    expect_shown({name, ", next frame"}, 1, scale);
+    expect_shown({name, ", second frame"}, 2, scale);
+    check_reg({name, ": FRAME_INDEX after two frames"}, FRAME_INDEX, 32'd2);
+    check_reg({name, ": LANE_STATUS after two frames"}, LANE_STATUS, 32'd0);
+  endtask
+
+  // A reset with the correlator running, offset cycles after the step that
+  // reads the window's word. The top stops the lane and drops its membership
+  // with the same reset. No update may follow, so FRAME_INDEX and CENTRE stay
+  // 0, and record 0 is either the one before the frame or the frame's own.
+  // Around the record's write the next two frames must record as usual.
+  localparam int WRITE_OFFSET = 10;
+
+  task automatic window_trial(input int offset, input real from, input bit full);
+    logic [63:0] old_record;
+    logic [63:0] new_record;
+    logic [63:0] record;
+    int          scale = 64 + trials;
+    string       name = $sformatf("window, %s %0d cycles after the window word's step at %0.2f of the period",
+                                  full ? "core reset" : "pulse", offset, from);
+
+    trials++;
+    write_reg(9'h000, 32'(scale) << 16);
+    read_record(8'd0, old_record);
+    new_record = record_for(scale);
+    frame_to_window(name);
+    cycles(offset);
+    at(from);
+    core_rst_n = 1'b0;
     ctl_run    = 1'b0;
     adv_member = 1'b0;
-    feed       = 1'b0;
+    if (full) begin
+      cycles(16);
+    end else begin
+      at(from + 0.2);
+    end
+    core_rst_n = 1'b1;
+    feed = 1'b0;
+    expect_lane_up("after a reset in a window");
 
-    // The peak falls on an edge lag, so the update records nothing and only
-    // its clamp and edge bits show that it ran.
-    check_reg("LANE_STATUS after a window without a pulse", LANE_STATUS, 32'h0C);
-    read_reg(HIST_DATA_LO, record_low);
+    read_reg(HIST_DATA_LO, record[31:0]);
+    read_reg(HIST_DATA_HI, record[63:32]);
+    checks++;
+    if (record !== new_record && record !== old_record)
+      fail($sformatf("%s: record 0 reads 0x%016h, neither the old 0x%016h nor the new 0x%016h", name, record,
+                     old_record, new_record));
+    $display("NOTE %s: record 0 is the %s one", name, (record === new_record) ? "new" : "old");
+    check_reg({name, ": FRAME_INDEX"}, FRAME_INDEX, 32'd0);
+    check_reg({name, ": CENTRE"}, CENTRE, 32'd0);
+    if (offset >= WRITE_OFFSET - 1 && offset <= WRITE_OFFSET + 2) begin
+      record_frames(name, scale);
+    end else begin
+      cycles(40);
+      check_reg({name, ": LANE_STATUS later"}, LANE_STATUS, 32'd0);
+    end
+  endtask
+
+  // ctl_run falls at the mark that ends a complete window and rises again
+  // delay cycles later. A rise up to the 13th cycle after that mark's
+  // adv_frame drops the frame's result, and a later one leaves it presented.
+  task automatic restart_trial(input int delay);
+    localparam int SCALE        = 200;
+    localparam int LAST_RESTART = 13;
+    int    first;
+    bit    presented = (2 + delay > LAST_RESTART);
+    string name = $sformatf("ctl_run high again %0d cycles after adv_frame at a window's end", 2 + delay);
+
+    trials++;
+    core_reset(16);
+    expect_lane_up("after a core reset");
+    write_reg(PREDICT, 32'd34);
+    first = frames_seen;
+    start_lane(20);
+    wait_marks(name, first + 2);
+    next_cycle();
+    ctl_run = 1'b0;
+    cycles(delay);
+    ctl_run = 1'b1;
+    wait_marks(name, first + 4);
+    stop_lane();
+    wait_shown(name, 4);
+    expect_shown({name, ", stopped frame"}, 1, presented ? SCALE : 0);
+    expect_shown({name, ", first frame after the restart"}, 2, 0);
+    expect_shown({name, ", next frame"}, 3, SCALE);
+    check_reg({name, ": FRAME_INDEX"}, FRAME_INDEX, 32'd2);
+  endtask
+
+  task automatic run_window();
+    localparam int FIRST_SCALE = 256;
+    logic [63:0] record;
+
+    // a frame without a reset, which records
+    write_reg(9'h000, 32'(FIRST_SCALE) << 16);
+    frame_to_window("window without a pulse");
+    cycles(40);
+    stop_lane();
+    check_reg("FRAME_INDEX after a window without a pulse", FRAME_INDEX, 32'd1);
+    check_reg("CENTRE after a window without a pulse", CENTRE, 32'h102);
+    check_reg("LANE_STATUS after a window without a pulse", LANE_STATUS, 32'd0);
+    read_record(8'd0, record);
+    expect_value("HIST_DATA_LO after a window without a pulse", record[31:0], record_for(FIRST_SCALE)[31:0]);
+    expect_value("HIST_DATA_HI after a window without a pulse", record[63:32], record_for(FIRST_SCALE)[63:32]);
 
     for (int offset = 0; offset < 16; offset++) begin
-      for (int variant = 0; variant < 2; variant++) begin
-        from = variant[0] ? 0.55 : 0.2;
-        name = $sformatf("window, pulse %0d cycles after the window word's step at %0.2f of the period", offset, from);
-        trials++;
-        frame_to_window(name);
-        cycles(offset);
-        at(from);
-        core_rst_n = 1'b0;
-        ctl_run    = 1'b0;
-        adv_member = 1'b0;
-        at(from + 0.2);
-        core_rst_n = 1'b1;
-        feed = 1'b0;
-        expect_lane_up("after a short core reset pulse");
-        check_reg({name, ": HIST_DATA_LO"}, HIST_DATA_LO, record_low);
-        check_reg({name, ": FRAME_INDEX"}, FRAME_INDEX, 32'd0);
-        cycles(40);
-        check_reg({name, ": LANE_STATUS later"}, LANE_STATUS, 32'd0);
-      end
+      window_trial(offset, 0.2, 1'b0);
+      window_trial(offset, 0.55, 1'b0);
     end
+
+    // The record is written between offsets 10 and 11 at both grades.
+    for (int offset = WRITE_OFFSET - 1; offset <= WRITE_OFFSET + 2; offset++) begin
+      window_trial(offset, 0.2, 1'b1);
+      window_trial(offset, 0.55, 1'b1);
+    end
+
+    write_reg(9'h000, 32'(200) << 16);
+    for (int delay = 1; delay <= 12; delay++) restart_trial(delay);
   endtask
 
   // watchdog
