@@ -249,8 +249,10 @@ Core reset pulses within one cycle
 
 The top's reset synchronizer keeps the partition's ``core_rst_n`` low over at
 least two core clock edges. Where the partition's ports are driven directly,
-a pulse can also fall and rise between two edges. It still clears every core
-register of the partition at the fall, and the ports then behave as follows.
+a pulse can also fall and rise between two edges. Such a pulse is shorter than
+the specified minimum, and the partition gives no more than this subsection
+states. It still clears every core register of the partition at the fall, and
+the register port accepts no access that was in progress at the fall.
 
 The access in progress is dropped, in whichever of its cycles the pulse
 falls, from the cycle in which ``cfg_req`` rises to the cycle of its
@@ -284,12 +286,21 @@ it falls in the cycles in which a window ends and its update follows.
 
 ``adv_reset`` is high from the fall until the third core clock edge after it.
 The lane's write side samples the core reset only at core clock edges, so it
-does not see the pulse. The elastic buffer keeps its write pointer while the
-read and credit pointers restart at word zero. A member lane therefore
-credits every word written since the last core reset of full length again,
-at one ``adv_ready`` pulse per cycle, and its steps read those words again
-from word zero. Only a core reset of the specified length restarts the buffer
-empty.
+does not see the pulse and keeps its write pointer, while the read and credit
+pointers restart at word zero. The elastic buffer is therefore not emptied,
+and its credits are bounded but not exact. A member lane may credit again the
+words that the buffer still holds, which are those written since the last core
+reset of full length and not written over since (256 at most). Besides these
+it credits at most the words written after the pulse. It never credits a word
+that the buffer no longer holds, and words written after the pulse can go
+uncredited without being counted as lost. Only a core reset of the specified
+length restarts the buffer empty.
+
+For example, with fewer than 256 words written since the last full reset,
+the present design credits all of them again from word zero, one per cycle,
+and then the words that follow. With more, it credits nothing until its write
+pointer has come round to word zero, and the words written until then are
+lost.
 
 Elastic buffer and common step
 ------------------------------
@@ -470,6 +481,15 @@ was complete when the lane stopped or left the step still writes its record,
 counts in ``FRAME_INDEX`` and updates ``p``, but presents ``fit_valid`` = 0.
 A rise of ``ctl_run`` and a rise of ``adv_member`` (a join) both restart the
 average.
+
+A restart also drops a result that is still waiting to be presented. When
+``ctl_run`` falls after the ``adv_frame`` of a mark that ends a complete
+window, that frame's result is presented 16 cycles after the ``adv_frame``,
+as at any stop. If ``ctl_run`` is high again in the 13th cycle after the
+``adv_frame`` or earlier, the restart drops the result, and that presentation
+has ``fit_valid`` = 0 with the other ``fit_`` outputs unchanged. A later rise
+leaves the result presented. The top cannot restart so soon after a stop, so
+only a bench at the partition's ports sees this.
 
 Fit, weighting and loop (top)
 -----------------------------
