@@ -10,6 +10,13 @@ sim_rtl = poppy sim -f $(1) --timescale 1ns/1ps $(SIM_CELL_DEFINES) $(addprefix 
 sim_gates = poppy sim -f $(1) --timescale 1ns/1ps -nospecify $(SIM_CELL_DEFINES) $(addprefix -D,$(3)) --top $(2) \
   --seed 1 --threads $(SIM_THREADS) $(4) > $(5) 2>&1
 
+# A netlist run from a known start: the modules named in $(7), a list that the shell expands, run in two states
+# from $(6) (0 or 1), so that their flip-flops, latches and memory words start at that value instead of X.
+# The simulator's start value for sequential tables covers no memory, and it cannot be combined with this.
+sim_gates_from = poppy sim -f $(1) --timescale 1ns/1ps -nospecify $(SIM_CELL_DEFINES) $(addprefix -D,$(3)) --top $(2) \
+  --seed 1 --threads $(SIM_THREADS) --two-state=$(6) $$(for module in $(7); do printf ' --two-state-module %s' $$module; done) \
+  $(4) > $(5) 2>&1
+
 # A bench run on the netlists that writes the activity of ttp_tb.dut from $(4) to $(5) ns into the SAIF $(6)
 # and stops at $(5): $(1) file list, $(2) plusargs, $(3) log, $(7) status. The stop exits 1, so the status
 # file tells how the run ended.
