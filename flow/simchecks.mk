@@ -302,3 +302,59 @@ register-gate-count: $(GATE_COUNT)/rtl.f
 	  test $$(grep -c '^GATE .* edges open from' $(GATE_COUNT)/$$run.log) -eq 5 || exit 1; \
 	  ! grep -E 'with the gate closed|MISMATCH|BENCH FAIL' $(GATE_COUNT)/$$run.log || exit 1; \
 	done
+
+# --------------------------------------------------------------------------
+# The partition bench on the partition's final netlist, which serves both grades: every run at both core
+# periods, once with every flip-flop, clock-gate latch and SRAM word at zero and once at one. The synthesized
+# netlist takes the same runs without a layout, for CI.
+
+.PHONY: check-lane-gates check-lane-gates-bad check-lane-gates-synth
+.NOTPARALLEL: check-lane-gates check-lane-gates-bad check-lane-gates-synth
+
+LANE_GATES = $(SIMCHECKS)/lane-gates
+LANE_GATES_PERIODS = 7.518 6.25
+LANE_SYNTH_NETLIST ?= build/lane/synth/ttp_lane.v
+
+# The kit's SRAM models hold their words in these modules.
+SRAM_STATE_MODULES = SRAM_1P_behavioral_bm_bist SRAM_2P_behavioral_bm_bist
+state_cells = $$(grep -ohE '^ *sg13g2_(s?df|dl[hl]|s?lgcp|sighold)[a-z0-9_]*' $(1) | sort -u)
+
+# One run of the partition bench from a start: $(1) file list, $(2) netlist, $(3) plusargs, $(4) log, $(5) 0 or 1
+lane_gate_run = cells="$(call state_cells,$(2))"; test -n "$$cells" || { echo "no sequential cells in $(2)"; exit 1; }; \
+  $(call sim_gates_from,$(1),ttp_lane_tb,,$(3),$(4),$(5),$$cells $(SRAM_STATE_MODULES))
+
+# Every run from both starts at both periods into folder $(3); fails unless every log ends with the pass line.
+lane_gate_runs = mkdir -p $(3); status=0; \
+  for period in $(LANE_GATES_PERIODS); do for start in 0 1; do for run in $(LANE_BENCH_RUNS); do \
+    log=$(3)/$$run-$$period-$$start.log; \
+    $(call lane_gate_run,$(1),$(2),+test=$$run +period_ns=$$period,$$log,$$start); \
+    last=$$(tail -n 1 $$log); echo "$$run at $$period ns from all $$start: $$last"; \
+    [ "$$last" = "BENCH PASS" ] || status=1; \
+  done; done; done; exit $$status
+
+$(LANE_GATES)/final.f: $(SIMCHECKS)/netlist/ttp_lane.v tests/ttp_lane_tb.sv
+	mkdir -p $(@D)
+	printf '%s\n' tests/ttp_lane_tb.sv $< $(BENCH_KIT) > $@
+
+$(LANE_GATES)/synth.f: tests/ttp_lane_tb.sv FORCE
+	mkdir -p $(@D)
+	test -f $(LANE_SYNTH_NETLIST) || (echo "$(LANE_SYNTH_NETLIST) is missing"; false)
+	printf '%s\n' tests/ttp_lane_tb.sv $(LANE_SYNTH_NETLIST) $(BENCH_KIT) > $@
+
+check-lane-gates: $(LANE_GATES)/final.f
+	$(call lane_gate_runs,$<,$(SIMCHECKS)/netlist/ttp_lane.v,$(LANE_GATES)/final)
+
+check-lane-gates-synth: $(LANE_GATES)/synth.f
+	$(call lane_gate_runs,$<,$(LANE_SYNTH_NETLIST),$(LANE_GATES)/synth)
+
+# A copy of the final netlist whose acknowledge register takes its D pin from a cell of another function must
+# fail the access run.
+check-lane-gates-bad: $(SIMCHECKS)/netlist/ttp_lane.v scripts/edit_netlist.py tests/ttp_lane_tb.sv
+	rm -rf $(LANE_GATES)/bad
+	mkdir -p $(LANE_GATES)/bad
+	scripts/edit_netlist.py $< $(LANE_GATES)/bad/ttp_lane.v --swap-driver u_regs.cfg_ack
+	printf '%s\n' tests/ttp_lane_tb.sv $(LANE_GATES)/bad/ttp_lane.v $(BENCH_KIT) > $(LANE_GATES)/bad/files.f
+	-$(call lane_gate_run,$(LANE_GATES)/bad/files.f,$(LANE_GATES)/bad/ttp_lane.v,+test=access +period_ns=7.518,$(LANE_GATES)/bad/access.log,0)
+	grep -m 3 '^ERROR' $(LANE_GATES)/bad/access.log
+	tail -n 1 $(LANE_GATES)/bad/access.log | grep -qx 'BENCH FAIL'
+	@echo "the partition bench refused the final netlist with the acknowledge's driver swapped"

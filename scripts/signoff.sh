@@ -25,6 +25,7 @@ steps=(
   "antenna:make check-antenna"
   "scan-shift:make check-scan check-scan-bad"
   "unknown-outputs:make check-x check-x-bad"
+  "partition-bench-gates:make check-lane-gates check-lane-gates-bad"
   "idle-power:make check-idle-power check-idle-power-bad"
   "idle-power-160:make check-idle-power-160 check-idle-power-bad-160"
   "timing-agreement:make corr corr-bad"
