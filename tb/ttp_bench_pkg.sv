@@ -158,6 +158,17 @@ package ttp_bench_pkg;
     longint      probe_first [int];      // acknowledge of the first read that showed the frame's number
     longint      probe_old [int];        // acknowledge of the last read before it
     longint      credit_edge [int];      // core edge after the earliest lane's credit of the mark
+    longint      aimed_ack [int];        // acknowledge of the read aimed at the largest latency so far
+    longint      local_old [int];        // LOCAL_TIME_LO reads after the step, as probe_old and probe_first
+    longint      local_new [int];
+    longint      foreign_steer [int];    // another steering word near the step: the fit may have waited
+    longint      step_low [int];         // frame step bounds that the ports allow
+    longint      step_high [int];
+    longint      steer_low [5], steer_high [5];   // frame step to steer_valid, by lanes with a result
+    longint      local_low [5], local_high [5];   // frame step to the first LOCAL_TIME_LO read with the new value
+    bit          steps_consistent = 1;
+    int          lane_aim = -1;          // largest lane bound of the recent steps, where the probes aim
+    longint      lane_negedge_ps [4];     // a recent falling edge of each lane clock, exact
     int          last_gap [int];         // cycles between the credits of a frame's last word and the next mark
     int          record_latency = -1;
     int          lanes_with_result [int];
@@ -1143,12 +1154,17 @@ package ttp_bench_pkg;
     endtask
 
     // --------------------------------------------------------------------------
-    // frame step probe: FRAME_NUMBER is read back to back across the step
+    // frame step probe: FRAME_NUMBER is read back to back across the step, then LOCAL_TIME_LO across the
+    // frame's fit
 
     task probe_frame_step(int g);
       bit [31:0] value;
       longint last_old = -1;
       int reads = 0;
+      int idle = reg_idle_percent;
+      reg_idle_percent = 0;
+      aim_frame_reads(g);
+      watch_steering(g);
       forever begin
         reg_read_word(A_FRAME_NUMBER, value);
         reads++;
@@ -1156,13 +1172,18 @@ package ttp_bench_pkg;
         last_old = reg_ack_cycle;
         if (reads > 400) begin
           fail($sformatf("FRAME_NUMBER did not reach frame %0d", g));
+          reg_idle_percent = idle;
           return;
         end
       end
-      if (last_old < 0) return;
-      probe_first[g] = reg_ack_cycle;
-      probe_old[g] = last_old;
-      note_credits(g);
+      if (last_old >= 0) begin
+        probe_first[g] = reg_ack_cycle;
+        probe_old[g] = last_old;
+        time_lane_edges();
+        note_credits(g);
+        probe_local_time(g);
+      end
+      reg_idle_percent = idle;
     endtask
 
     // the lane figure is the worst lane's, the one whose credit came first
@@ -1170,7 +1191,8 @@ package ttp_bench_pkg;
       longint credit_ps = 0, last_ps = 0, earliest_ps = 0;
       for (int i = 0; i < 4; i++) begin
         if (lane_state[i] != ALIGNED || !mark_credit_ps[i].exists(g)) continue;
-        if (earliest_ps == 0 || mark_credit_ps[i][g] < earliest_ps) earliest_ps = mark_credit_ps[i][g];
+        if (earliest_ps == 0 || exact_capture_ps(i, mark_credit_ps[i][g]) < earliest_ps)
+          earliest_ps = exact_capture_ps(i, mark_credit_ps[i][g]);
         if (mark_credit_ps[i][g] > credit_ps) begin
           credit_ps = mark_credit_ps[i][g];
           last_ps = last_credit_ps[i].exists(g - 1) ? last_credit_ps[i][g - 1] : credit_ps - 8000;
@@ -1179,6 +1201,149 @@ package ttp_bench_pkg;
       if (credit_ps == 0) return;
       credit_edge[g] = edge_index(earliest_ps);
       last_gap[g - 1] = int'((credit_ps - last_ps + period_ps() - 1) / period_ps());
+    endfunction
+
+    function bit earliest_credit(int g, output longint earliest_ps);
+      earliest_ps = 0;
+      for (int i = 0; i < 4; i++) begin
+        longint credit_ps;
+        if (lane_state[i] != ALIGNED) continue;
+        if (!mark_credit_ps[i].exists(g)) return 0;
+        credit_ps = exact_capture_ps(i, mark_credit_ps[i][g]);
+        if (earliest_ps == 0 || credit_ps < earliest_ps) earliest_ps = credit_ps;
+      end
+      return earliest_ps != 0;
+    endfunction
+
+    // In Verilator, now_ps() comes out in whole nanoseconds, which can put a capture just after a core edge
+    // before it. Each lane clock's next falling edge is timed exactly, and a capture that lies a whole number of
+    // lane cycles before it, to within that nanosecond, takes its exact time. The runs that give the lane figure
+    // stretch no lane clock between a mark's credit and its probe.
+    task time_lane_edges();
+      int done = 0;
+      for (int i = 0; i < 4; i++)
+        fork
+          automatic int lane = i;
+          begin
+            real t;
+            lane_edge(lane, 0);
+            t = $realtime;
+            lane_negedge_ps[lane] = longint'(t * 1000.0);
+            done++;
+          end
+        join_none
+      wait (done == 4);
+    endtask
+
+    function longint exact_capture_ps(int lane, longint capture_ps);
+      longint offset = lane_negedge_ps[lane] - (capture_ps - 4000);
+      if (offset < 0 || offset % 8000 >= 1000) return capture_ps;
+      return capture_ps + offset % 8000;
+    endfunction
+
+    // the next register request goes out at the falling edge of cycle n, so it is acknowledged in cycle n + 2
+    task wait_request_cycle(longint n);
+      while (core_cycle < n) begin
+        @(posedge vif.core_clk);
+        #(period_ns / 4.0);
+      end
+    endtask
+
+    // the read grid's first acknowledge at or after "earliest" that falls on target's grid
+    function longint grid_start(longint earliest, longint target);
+      if (target < earliest) return earliest;
+      return target - 3 * ((target - earliest) / 3);
+    endfunction
+
+    // Once the pins have credited the mark, the reads are placed so that one is acknowledged at S + 6 for the
+    // step S that would give the latency aimed at. That read and the LOCAL_TIME_LO read placed after it then
+    // settle a latency within a cycle of the aim. Every other frame whose record is already queued aims one
+    // cycle lower, so that the steps lie at either end of their brackets and the steering and LOCAL_TIME_LO
+    // delays are found to the cycle from both sides.
+    task aim_frame_reads(int g);
+      longint earliest_ps, target;
+      int waited = 0;
+      update_lane_aim(g);
+      if (lane_aim < 0) return;
+      while (!earliest_credit(g, earliest_ps) && waited < 30) begin
+        @(negedge vif.core_clk);
+        waited++;
+      end
+      if (!earliest_credit(g, earliest_ps)) return;
+      time_lane_edges();
+      void'(earliest_credit(g, earliest_ps));
+      target = edge_index(earliest_ps) + lane_aim - 2 + 6;
+      if (g % 2 == 1 && record_queued(g)) target--;
+      if (target < core_cycle + 3) return;
+      aimed_ack[g] = target;
+      wait_request_cycle(grid_start(core_cycle + 3, target) - 2);
+    endtask
+
+    // A loop update holds the shared multiplier and delays the fit, and every update ends in a steering word.
+    // One other than the frame's own within 150 cycles of the reads marks the frame's fit as possibly late.
+    task watch_steering(int g);
+      fork
+        automatic int step = g;
+        begin
+          repeat (150) begin
+            @(negedge vif.core_clk);
+            if (vif.steer_valid === 1'b1) begin
+              if (foreign_steer.exists(step)) foreign_steer[step] = -1;
+              else foreign_steer[step] = core_cycle;
+            end
+          end
+          if (foreign_steer.exists(step) && steer_cycle_of_frame.exists(step - 1)
+              && foreign_steer[step] == steer_cycle_of_frame[step - 1])
+            foreign_steer.delete(step);
+        end
+      join_none
+    endtask
+
+    // LOCAL_TIME_LO takes the frame's local time a fixed number of cycles D after the step. The reads are
+    // placed so that one tests the step against the cycle next to the aimed read, or cuts the bracket, for the
+    // smallest D that the frames so far allow.
+    task probe_local_time(int g);
+      bit [31:0] previous, value;
+      longint test, start;
+      longint last_old;
+      int n;
+      int reads = 0;
+      if (!local_time_of.exists(g - 1) || !lanes_with_result.exists(g - 1)) return;
+      n = lanes_with_result[g - 1];
+      test = probe_first[g] - 7;
+      if (aimed_ack.exists(g) && aimed_ack[g] == probe_old[g]) test = probe_old[g] - 5;
+      start = core_cycle + 3;
+      if (local_low[n] > 0 && local_high[n] < UNBOUNDED) start = grid_start(start, test + local_low[n]);
+      else start += g % 3;
+      wait_request_cycle(start - 2);
+      reg_read_word(A_LOCAL_TIME_LO, previous);
+      last_old = reg_ack_cycle;
+      if (previous == local_time_of[g - 1][31:0]) return;
+      do begin
+        reg_read_word(A_LOCAL_TIME_LO, value);
+        reads++;
+        if (value == previous) last_old = reg_ack_cycle;
+      end while (value == previous && reads < 100);
+      if (value != local_time_of[g - 1][31:0]) return;
+      local_old[g] = last_old;
+      local_new[g] = reg_ack_cycle;
+    endtask
+
+    // The aim is the largest latency of the last 40 probed steps, each taken at the middle of its bounds, so
+    // that it lies within a cycle of the largest true latency even while some steps are known only to 3.
+    function void update_lane_aim(int g);
+      solve_frame_steps(g - 40);
+      lane_aim = -1;
+      foreach (step_high[step])
+        if (credit_edge.exists(step) && (step_low[step] + step_high[step]) / 2 + 2 - credit_edge[step] > lane_aim)
+          lane_aim = int'((step_low[step] + step_high[step]) / 2 + 2 - credit_edge[step]);
+    endfunction
+
+    // the loop already holds the record of the frame that ends at this step, so its steering word will time it
+    function bit record_queued(int g);
+      foreach (top_model.queue[n])
+        if (top_model.queue[n][63:48] == 16'(frame_number_of(g - 1))) return 1;
+      return 0;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -1238,72 +1403,149 @@ package ttp_bench_pkg;
 
     // Latency figures. The correlator input is not seen at the pins, so times are placed from the frame step S,
     // the cycle of the adv_step that reads a frame's mark. The mark reaches adv_frame at S+3, the top's input
-    // register at S+4 and FRAME_NUMBER at S+5, and a read returns the new number with its acknowledge at S+6 at
-    // the earliest. Reads come every 3 cycles, so one read brackets S to 3 cycles. The fit takes a fixed time F
-    // from S to steer_valid for a given number of lanes with a result, and the frames whose read came right
-    // after the change give F; S is then steer_valid - F. Where a frame's bracket disagrees, its bounds are kept
-    // (the late end of S for the lane figure, the early end for the others).
-    // The mark's word is in the read data register at the correlator input at S+2, and lane results are
-    // presented at S+19. The lane figure counts from the core edge after the pins captured the word that credits
-    // the mark (the mark itself at deskew 0, DESKEW words later otherwise) on the lane whose word came first.
-    // The steering figure counts from the frame's last word at the correlator input, taken as S+2 less the pin
-    // time between that word's credit and the mark's, rounded up, or from the record when it came after the
-    // local peak time.
-    function void compute_figures(int from_step = -1000000);
-      int fixed [5];
-      bit exact [5];
+    // register at S+4 and FRAME_NUMBER at S+5, so a FRAME_NUMBER read acknowledged in cycle c shows the new
+    // number if and only if S <= c - 6. The mark's word is in the read data register at the correlator input at
+    // S+2, and lane results are presented at S+19. The lane figure counts from the core edge after the pins
+    // captured the word that credits the mark (the mark itself at deskew 0, DESKEW words later otherwise) on the
+    // lane whose word came first, to S+2 at the latest S that the ports allow. The steering figure counts from
+    // the frame's last word at the correlator input, taken as S+2 less the pin time between that word's credit
+    // and the mark's, rounded up, or from the record when it came after the local peak time. The fit and
+    // steering figures take the earliest S.
+
+    localparam longint UNBOUNDED = 64'd1 << 40;
+
+    // Bounds of each probed step from its FRAME_NUMBER bracket, its own steering word (S + F) and its first
+    // LOCAL_TIME_LO read with the new value (S + D). F and D are fixed for a given number of lanes with a
+    // result, unless a loop update delays the fit, and are narrowed together with the steps. A frame whose fit
+    // may have waited only bounds them from above and its step from below.
+    function void solve_frame_steps(int first_step = -1000000);
+      for (int n = 0; n < 5; n++) begin
+        steer_low[n] = 0;
+        steer_high[n] = UNBOUNDED;
+        local_low[n] = 0;
+        local_high[n] = UNBOUNDED;
+      end
+      step_low.delete();
+      step_high.delete();
+      foreach (probe_first[step]) begin
+        if (step < first_step) continue;
+        step_low[step] = probe_old[step] - 5;
+        step_high[step] = probe_first[step] - 6;
+      end
+
+      repeat (4) begin
+        foreach (step_low[step]) begin
+          int g = step - 1;
+          int n;
+          bit clean = !foreign_steer.exists(step);
+          if (!lanes_with_result.exists(g)) continue;
+          n = lanes_with_result[g];
+          if (steer_cycle_of_frame.exists(g)) begin
+            longint steer = steer_cycle_of_frame[g];
+            if (steer - step_low[step] < steer_high[n]) steer_high[n] = steer - step_low[step];
+            if (clean && steer - step_high[step] > steer_low[n]) steer_low[n] = steer - step_high[step];
+          end
+          if (local_new.exists(step)) begin
+            if (local_new[step] - step_low[step] < local_high[n]) local_high[n] = local_new[step] - step_low[step];
+            if (clean && local_old[step] + 1 - step_high[step] > local_low[n]) local_low[n] = local_old[step] + 1 - step_high[step];
+          end
+        end
+        foreach (step_low[step]) begin
+          int g = step - 1;
+          int n;
+          bit clean = !foreign_steer.exists(step);
+          if (!lanes_with_result.exists(g)) continue;
+          n = lanes_with_result[g];
+          if (steer_cycle_of_frame.exists(g) && steer_low[n] > 0) begin
+            longint steer = steer_cycle_of_frame[g];
+            if (steer - steer_low[n] < step_high[step]) step_high[step] = steer - steer_low[n];
+            if (clean && steer_high[n] < UNBOUNDED && steer - steer_high[n] > step_low[step]) step_low[step] = steer - steer_high[n];
+          end
+          if (local_new.exists(step) && local_low[n] > 0) begin
+            if (local_new[step] - local_low[n] < step_high[step]) step_high[step] = local_new[step] - local_low[n];
+            if (clean && local_high[n] < UNBOUNDED && local_old[step] + 1 - local_high[n] > step_low[step])
+              step_low[step] = local_old[step] + 1 - local_high[n];
+          end
+        end
+      end
+
+      // constant F and D must leave every step some cycle; otherwise only the FRAME_NUMBER brackets stand
+      steps_consistent = 1;
+      for (int n = 0; n < 5; n++)
+        if (steer_low[n] > steer_high[n] || local_low[n] > local_high[n]) steps_consistent = 0;
+      foreach (step_low[step]) if (step_low[step] > step_high[step]) steps_consistent = 0;
+      if (!steps_consistent)
+        foreach (step_low[step]) begin
+          step_low[step] = probe_old[step] - 5;
+          step_high[step] = probe_first[step] - 6;
+        end
+    endfunction
+
+    function string delay_text(longint low [5], longint high [5]);
       string text = "";
+      for (int n = 1; n < 5; n++) begin
+        if (high[n] >= UNBOUNDED) continue;
+        if (low[n] == high[n]) text = {text, $sformatf(" %0d lanes %0d", n, low[n])};
+        else text = {text, $sformatf(" %0d lanes %0d to %0d", n, low[n], high[n])};
+      end
+      return text == "" ? " none" : text;
+    endfunction
+
+    function void compute_figures(int from_step = -1000000, bit lane_too = 1);
+      int widths [4] = '{default: 0};
+      bit frame_notes = lane_too && $test$plusargs("lane_notes");
       fig_lane = -1;
       fig_fit = -1;
       fig_steer = -1;
-      for (int n = 0; n < 5; n++) begin
-        fixed[n] = -1000;
-        exact[n] = 1;
-      end
+      solve_frame_steps();
+      note({"frame step to steer_valid by lanes with a result:", delay_text(steer_low, steer_high),
+            ", to LOCAL_TIME_LO:", delay_text(local_low, local_high),
+            steps_consistent ? "" : " (inconsistent, FRAME_NUMBER brackets kept)"});
 
-      // the fit time for each number of lanes with a result
-      foreach (probe_first[step]) begin
+      foreach (step_low[step]) begin
         int g = step - 1;
-        int n;
-        if (step < from_step || !steer_cycle_of_frame.exists(g) || !lanes_with_result.exists(g)) continue;
-        n = lanes_with_result[g];
-        if (steer_cycle_of_frame[g] - probe_first[step] + 6 > fixed[n]) fixed[n] = int'(steer_cycle_of_frame[g] - probe_first[step] + 6);
-      end
-      foreach (probe_first[step]) begin
-        int g = step - 1;
-        longint s_exact;
-        if (step < from_step || !steer_cycle_of_frame.exists(g) || !lanes_with_result.exists(g)) continue;
-        s_exact = steer_cycle_of_frame[g] - fixed[lanes_with_result[g]];
-        if (s_exact > probe_first[step] - 6 || s_exact < probe_old[step] - 5) exact[lanes_with_result[g]] = 0;
-      end
-      for (int n = 1; n < 5; n++)
-        if (fixed[n] > -1000) begin
-          text = {text, $sformatf(" %0d lanes %0d cycles", n, fixed[n])};
-          if (!exact[n]) text = {text, " (varies, bounds kept)"};
-        end
-      note({"frame step to steer_valid by lanes with a result:", text});
-
-      foreach (probe_first[step]) begin
-        int g = step - 1;
-        longint s_late = probe_first[step] - 6;
-        longint s_early = probe_old[step] - 5;
         if (step < from_step) continue;
-        if (steer_cycle_of_frame.exists(g) && lanes_with_result.exists(g) && exact[lanes_with_result[g]]) begin
-          s_late = steer_cycle_of_frame[g] - fixed[lanes_with_result[g]];
-          s_early = s_late;
+        if (credit_edge.exists(step)) begin
+          int lane = int'(step_high[step] + 2 - credit_edge[step]);
+          int width = int'(step_high[step] - step_low[step]);
+          widths[width > 3 ? 3 : width]++;
+          if (lane > fig_lane) fig_lane = lane;
+          if (frame_notes)
+            note($sformatf("lane figure of frame %0d: step %0d to %0d, credit edge %0d, at most %0d cycles (FRAME_NUMBER %0d/%0d aimed %0d, LOCAL_TIME_LO %0d/%0d, steering %0d, other steering %0d)",
+                           step, step_low[step], step_high[step], credit_edge[step], lane, probe_old[step], probe_first[step],
+                           aimed_ack.exists(step) ? aimed_ack[step] : -1,
+                           local_old.exists(step) ? local_old[step] : -1, local_new.exists(step) ? local_new[step] : -1,
+                           steer_cycle_of_frame.exists(g) ? steer_cycle_of_frame[g] : -1, foreign_steer.exists(step)));
         end
-        if (credit_edge.exists(step) && s_late + 2 - credit_edge[step] > fig_lane)
-          fig_lane = int'(s_late + 2 - credit_edge[step]);
         if (steer_cycle_of_frame.exists(g)) begin
-          int fit = int'(steer_cycle_of_frame[g] - (s_early + 19));
+          int fit = int'(steer_cycle_of_frame[g] - (step_low[step] + 19));
           int gap = last_gap.exists(g) ? last_gap[g] : 2;
-          int steer = int'(steer_cycle_of_frame[g] - (s_early + 2 - gap));
+          int steer = int'(steer_cycle_of_frame[g] - (step_low[step] + 2 - gap));
           if (fit > fig_fit) fig_fit = fit;
           if (steer > fig_steer) fig_steer = steer;
         end
       end
       if (record_latency > fig_steer) fig_steer = record_latency;
+      if (lane_too)
+        note($sformatf("lane figure %0d over %0d frame steps, each step known to 1, 2, 3 and more cycles in %0d, %0d, %0d and %0d",
+                       fig_lane, widths.sum(), widths[0], widths[1], widths[2], widths[3]));
     endfunction
+
+    // A lane clock clears its stretch at the end of its high phase, so a stretch set while the clock is high is
+    // lost and that lane falls behind the others. Each lane takes its stretch after its own falling edge.
+    task stretch_lane_clocks(real ns);
+      int done = 0;
+      for (int i = 0; i < 4; i++)
+        fork
+          automatic int lane = i;
+          begin
+            lane_edge(lane, 0);
+            lane_stretch_ns[lane] = ns;
+            done++;
+          end
+        join_none
+      wait (done == 4);
+    endtask
 
     // wait for the frame step that starts frame g + 1 and probe it
     task probe_next_step(int lead_cycles = 12);
@@ -1322,8 +1564,8 @@ package ttp_bench_pkg;
       end
     endtask
 
-    task print_figures(bit lane_too = 1);
-      compute_figures();
+    task print_figures(bit lane_too = 1, int from_step = -1000000);
+      compute_figures(from_step, lane_too);
       if (fig_fit >= 0) $display("FIGURE fit_cycles %0d", fig_fit);
       if (fig_steer >= 0) $display("FIGURE steer_latency_cycles %0d", fig_steer);
       if (fig_lane >= 0 && lane_too) $display("FIGURE lane_latency_cycles %0d", fig_lane);
@@ -1356,6 +1598,7 @@ package ttp_bench_pkg;
       int frames = 40;
       int next_record;
       int dropped;
+      int first;
       s.frame_words = 512;
       s.average_count = 4;
       s.noise = 30;
@@ -1372,6 +1615,7 @@ package ttp_bench_pkg;
       set_loop(16'h3000, 16'h1000, 16'h0200, 16'h0100, {16'h0123, random.next()});
       start_run();
       next_record = latest_frame + 1;
+      first = latest_frame + 2;
       for (int f = 0; f < frames; f++) begin
         int g;
         wait_mid_frame(200, 80);
@@ -1395,7 +1639,7 @@ package ttp_bench_pkg;
       stop_and_check("workload");
       for (int i = 0; i < 4; i++) check_history(i, "workload", lane_model[i].frame_index - 8, 8);
       read_overflow_counts(dropped);
-      print_figures();
+      print_figures(1, first);
       $display("FIGURE dropped_samples %0d", 2 * dropped);
     endtask
 
@@ -1461,7 +1705,7 @@ package ttp_bench_pkg;
         for (int point = 0; point < points; point++) begin
           wait_mid_frame(40, 60);
           record_for_frame(latest_frame);
-          shift_lane_phases(step);
+          stretch_lane_clocks(step);
           probe_next_step(10);
         end
         wait_mid_frame(200, 40);
