@@ -1,6 +1,7 @@
 {
   "top": "ttp_top",
   "files": [
+    "rtl/ttp_lane_pkg.sv",
     "rtl/ttp_clock_gate.sv",
     "rtl/ttp_sync.sv",
     "rtl/ttp_reset_sync.sv",

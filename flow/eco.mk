@@ -21,8 +21,10 @@ ECO_LAYERS = Metal2-Metal4
 ECO_PIN_HALO_UM = 0.2
 NEW_WRAPPERS = $(addprefix rtl/,ttp_clock_gate.sv ttp_sync.sv ttp_reset_sync.sv \
   ttp_sram_2p256x32.sv ttp_sram_1p256x32.sv ttp_sram_1p256x64.sv)
-NEW_LANE_RTL = $(NEW_WRAPPERS) $(wildcard rtl/ttp_lane*.sv)
-NEW_TOP_RTL = $(NEW_WRAPPERS) $(wildcard rtl/ttp_lane*.sv) $(wildcard rtl/ttp_top*.sv)
+NEW_PACKAGES = $(wildcard rtl/ttp_lane_pkg.sv)
+NEW_LANE_RTL = $(NEW_PACKAGES) $(NEW_WRAPPERS) $(filter-out $(NEW_PACKAGES),$(wildcard rtl/ttp_lane*.sv))
+NEW_TOP_RTL = $(NEW_PACKAGES) $(NEW_WRAPPERS) $(filter-out $(NEW_PACKAGES),$(wildcard rtl/ttp_lane*.sv)) \
+  $(wildcard rtl/ttp_top*.sv)
 
 # Synthesis of the new RTL, which equivalence takes as the reference of the patched netlists
 ifneq ($(ECO_PATCH_lane),)

@@ -27,8 +27,9 @@ WRAPPERS = $(addprefix $(RTL_DIR)/,ttp_clock_gate.sv ttp_sync.sv ttp_reset_sync.
   ttp_sram_2p256x32.sv ttp_sram_1p256x32.sv ttp_sram_1p256x64.sv)
 # LAGS=n overrides the lane's correlator lags for a trial synthesis; the layout takes the RTL's own value.
 LAGS ?=
-LANE_RTL ?= $(WRAPPERS) $(wildcard $(RTL_DIR)/ttp_lane*.sv)
-TOP_RTL ?= $(WRAPPERS) $(wildcard $(RTL_DIR)/ttp_lane*.sv) $(wildcard $(RTL_DIR)/ttp_top*.sv)
+PACKAGES = $(wildcard $(RTL_DIR)/ttp_lane_pkg.sv)
+LANE_RTL ?= $(PACKAGES) $(WRAPPERS) $(filter-out $(PACKAGES),$(wildcard $(RTL_DIR)/ttp_lane*.sv))
+TOP_RTL ?= $(PACKAGES) $(WRAPPERS) $(filter-out $(PACKAGES),$(wildcard $(RTL_DIR)/ttp_lane*.sv)) $(wildcard $(RTL_DIR)/ttp_top*.sv)
 
 # Every stage has a stamp, the hash of its inputs' content: the netlist or database before it, the
 # level's common settings and those of its own section of config.mk, and the scripts these name. A

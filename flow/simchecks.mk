@@ -100,7 +100,7 @@ SYNTH_NETLISTS = build/top/synth/ttp_top.v build/lane/synth/ttp_lane.v
 
 $(XCHECK)/rtl.f: tb/ttp_xcheck_tb.sv $(wildcard rtl/*.sv)
 	mkdir -p $(@D)
-	printf '%s\n' tb/ttp_xcheck_tb.sv $(sort $(wildcard rtl/*.sv)) $(BENCH_KIT) > $@
+	printf '%s\n' tb/ttp_xcheck_tb.sv $(BENCH_RTL) $(BENCH_KIT) > $@
 
 $(XCHECK)/synth.f: tb/ttp_xcheck_tb.sv FORCE
 	mkdir -p $(@D)

@@ -1,6 +1,6 @@
 // Lane partition: capture, elastic buffer, correlator, peak and history
 module ttp_lane #(
-  parameter int LAGS = 4
+  parameter int LAGS = ttp_lane_pkg::LAGS
 ) (
   // lane side
   input  logic        lane_clk,

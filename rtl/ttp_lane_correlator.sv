@@ -5,7 +5,7 @@
 // leading zero, so every window ends on the second sample of a pair. Each
 // multiply takes two stages (6-bit slices, then their sum) before the accumulate.
 module ttp_lane_correlator #(
-  parameter int LAGS = 4
+  parameter int LAGS = ttp_lane_pkg::LAGS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -5,7 +5,7 @@
 // registers in the last one. A result then waits in one of two slots until
 // the fit outputs load it, 16 cycles after the adv_frame that ends its frame.
 module ttp_lane_history #(
-  parameter int LAGS = 4
+  parameter int LAGS = ttp_lane_pkg::LAGS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

@@ -4,7 +4,7 @@
 // tree has room for eight lags, unused leaves never win, and a tie keeps the
 // lower lag. It takes three cycles from sums_ready to peak_ready.
 module ttp_lane_peak #(
-  parameter int LAGS = 4
+  parameter int LAGS = ttp_lane_pkg::LAGS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

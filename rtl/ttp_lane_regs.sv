@@ -11,7 +11,7 @@
 // averaging state and the status sit on a settings branch that runs only on a
 // register write, a restart, a frame-end commit or a status event.
 module ttp_lane_regs #(
-  parameter int LAGS = 4
+  parameter int LAGS = ttp_lane_pkg::LAGS
 ) (
   input  logic        clk,
   input  logic        test_enable,

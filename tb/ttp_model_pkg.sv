@@ -1,7 +1,7 @@
 // Reference model of the time-transfer processor, bit-exact at its registers and steering word
 package ttp_model_pkg;
 
-  localparam int LAGS      = 4;
+  localparam int LAGS      = ttp_lane_pkg::LAGS;
   localparam int HALF_LAGS = LAGS / 2;
   localparam int LANES     = 4;
 
