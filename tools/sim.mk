@@ -21,7 +21,8 @@ BENCH_KIT := $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
-BENCH_RTL := $(sort $(wildcard rtl/*.sv))
+# The lane package goes first, since the lane's modules take LAGS from it.
+BENCH_RTL := rtl/ttp_lane_pkg.sv $(filter-out rtl/ttp_lane_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB  := tb/ttp_model_pkg.sv tb/ttp_source_pkg.sv tb/ttp_tb_if.sv tb/ttp_bench_pkg.sv tb/ttp_tb.sv
 BENCH_INC := $(wildcard tb/*.svh)
 
