@@ -298,13 +298,13 @@ module ttp_lane #(
     .gated_clk   (gated_clk)
   );
 
-  // The register block's two branches run only in the cycles that load one of
-  // their registers: the access branch for the request fields and read data,
-  // the settings branch for the settings, the averaging state, the status bits
-  // and the lost-word count. Both also run while the core reset is low, so that
-  // registers with a reset value other than zero take it at a clock edge too: a
-  // simulator that starts every register at zero sees no falling reset edge to
-  // act on.
+  // The register block has three gated branches, each running only in the
+  // cycles that load one of its registers: access (request fields and read
+  // data), settings (settings, averaging state, status bits and lost-word
+  // count) and, inside the block, control (request sequence, run and
+  // membership state). All three also run while the core reset is low, so
+  // that registers with a nonzero reset value take it at a clock edge, since a
+  // simulator that starts every register at zero sees no falling reset edge.
   ttp_clock_gate u_access_gate (
     .clk         (core_clk),
     .enable      (access_load | ~core_rst_n),
@@ -373,9 +373,10 @@ module ttp_lane #(
     .rdata (history_rdata)
   );
 
-  // SRAM read registers. Each SRAM's read data lands in one register with no
-  // logic before it, loaded for the correlator or the update and for the
-  // register port, which never read the same SRAM in one cycle.
+  // SRAM read registers, with no logic before them. The template word and the
+  // low half of a history record land in one register each, which the
+  // correlator or the update shares with the register port. The high half still
+  // lands in two, old_high in the update and history_high in the register block.
   ttp_clock_gate u_template_word_gate (
     .clk         (core_clk),
     .enable      (correlator_load | reg_template_fetch),

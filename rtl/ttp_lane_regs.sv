@@ -4,12 +4,12 @@
 // HIST_DATA_LO read waits until the frame's own history access is over. The
 // request is ignored for two cycles after each acknowledge, since it may still
 // be high there through the registers on both sides. A rise of run or of
-// membership restarts the average. The request fields and the read data sit on
-// an access branch that runs only in the cycles of an access. A template or
-// history read lands in a register of its own first, on a clock that opens for
-// that load, and answers a cycle later. The settings, the
-// averaging state and the status sit on a settings branch that runs only on a
-// register write, a restart, a frame-end commit or a status event.
+// membership restarts the average. The request sequence and the run state sit
+// on a control branch, the request fields and read data on an access branch,
+// and the settings, averaging state and status on a settings branch, each
+// clocked only in the cycles that can load it. A template word or the low half
+// of a history record lands in the lane's register that the correlator or the
+// update shares, the high half in history_high, and the port answers a cycle later.
 module ttp_lane_regs #(
   parameter int LAGS = ttp_lane_pkg::LAGS
 ) (
