@@ -399,6 +399,19 @@ module ttp_lane #(
     record_low <= history_rdata[31:0];
   end
 
+  // The shared read registers are only correct while the register block waits
+  // for the correlator and the update. Simulation checks that here, and
+  // synthesis leaves it out.
+`ifndef SYNTHESIS
+  template_word_turns: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    !(correlator_load && reg_template_fetch))
+    else $error("template_word loaded by the correlator and the register port at one edge");
+
+  record_low_turns: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    reg_history_fetch |-> !update_load && !u_history_update.span)
+    else $error("record_low loaded by the register port in the update's span or on its load edge");
+`endif
+
   // gated core branch
   ttp_lane_correlator #(
     .LAGS (LAGS)
