@@ -567,15 +567,39 @@ other than zero take it at a clock edge.
 
 Every enable term is a register or a short decode of registers, except the
 start of a request, which comes from ``cfg_req`` in the partition and from
-``reg_req`` in the top, as it did before the split. In sign-off's timing of
-the layouts of signoff-07, the enables of the four split gates meet setup
-with at least 1.09 ns to spare at the slow corner and hold with at least
-0.46 ns at the fast corner. The least setup slack, 1.09 ns, is on the reset
-term from ``core_rst_n`` into the partition's settings gate. In the top it is
-1.20 ns, from a lane's acknowledge into the access gate. The least hold slack
-is on the start of a request, from ``cfg_req`` and ``reg_req``. With one
-register branch a level, the enables had met setup with at least 1.20 ns to
-spare (power-01).
+``reg_req`` in the top, as it did before the split. The register block's
+control gate (``u_regs.u_control_gate``) adds two more exceptions: a change
+of ``ctl_run``, which comes across the boundary from the top's run register,
+and the core reset ``core_rst_n``, which also opens the access and settings
+gates. In sign-off's timing of the layouts of signoff-07, the enables of the
+four split gates meet setup with at least 1.09 ns to spare at the slow
+corner and hold with at least 0.46 ns at the fast corner. The least setup
+slack, 1.09 ns, is on the reset term from ``core_rst_n`` into the
+partition's settings gate. In the top it is 1.20 ns, from a lane's
+acknowledge into the access gate. The least hold slack is on the start of a
+request, from ``cfg_req`` and ``reg_req``. With one register branch a level,
+the enables had met setup with at least 1.20 ns to spare (power-01).
+
+Those layouts came before the control gate. In sign-off's timing of release
+1.6 (run release-1.6, functional mode), the control gate's enable pin has this
+slack, with the start point of the worst path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup, slow corner
+     - Hold, fast corner
+   * - 133 MHz
+     - 1.994 ns, from ``core_rst_n``
+     - 0.348 ns, from ``cfg_req``
+   * - 160 MHz
+     - 1.073 ns, from ``ctl_run``
+     - 0.348 ns, from ``cfg_req``
+
+The run term takes over at 160 MHz because the reset's input delay drops from
+3.268 to 2.7 ns with the period, while that of ``ctl_run`` stays at 2.5 ns.
+The hold slack is less than the 0.46 ns of the split gates on signoff-07.
 
 Member lanes keep stepping while stopped and keep reading their SRAMs,
 because the frame mark travels in the SRAM word and the top goes on counting
