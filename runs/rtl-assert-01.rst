@@ -1,5 +1,5 @@
 rtl-assert-01: assertions on the shared read registers, and the RTL comments of release 1.6
-==========================================================================================
+===========================================================================================
 
 Since release 1.6 the template SRAM's read word lands in ``template_word``, which the correlator and the
 register port share, and the low half of a history record lands in ``record_low``, which the update and
