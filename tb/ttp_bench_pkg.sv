@@ -1121,7 +1121,7 @@ package ttp_bench_pkg;
       return edge_index(credit_ps);
     endfunction
 
-    // wait for a cycle and take the register port in it
+    // the next register request goes out at the falling edge of the cycle, so it is acknowledged two cycles on
     task wait_request_cycle(longint cycle);
       while (core_cycle < cycle) begin
         @(posedge vif.core_clk);
@@ -1240,14 +1240,6 @@ package ttp_bench_pkg;
       if (offset < 0 || offset % 8000 >= 1000) return capture_ps;
       return capture_ps + offset % 8000;
     endfunction
-
-    // the next register request goes out at the falling edge of cycle n, so it is acknowledged in cycle n + 2
-    task wait_request_cycle(longint n);
-      while (core_cycle < n) begin
-        @(posedge vif.core_clk);
-        #(period_ns / 4.0);
-      end
-    endtask
 
     // the read grid's first acknowledge at or after "earliest" that falls on target's grid
     function longint grid_start(longint earliest, longint target);
