@@ -3,7 +3,10 @@
 
 module ttp_lane_tb;
 
+  import ttp_lane_pkg::LAGS;
+
   localparam real LANE_PERIOD_NS = 8.0;
+  localparam int  LOWEST_PREDICT = LAGS / 2 + 32;
   localparam int  ACCESS_LIMIT   = 16;
 
   localparam logic [8:0] DESKEW          = 9'h100;
@@ -447,7 +450,7 @@ module ttp_lane_tb;
     write_check("TEMPLATE_LENGTH", TEMPLATE_LENGTH, 32'd0, 32'd2);
     write_check("TEMPLATE_LENGTH", TEMPLATE_LENGTH, 32'h8000_0000, 32'd512);
     write_check("PREDICT", PREDICT, 32'd1000, 32'd1000);
-    write_check("PREDICT", PREDICT, 32'd5, 32'd34);
+    write_check("PREDICT", PREDICT, 32'd5, 32'(LOWEST_PREDICT));
     write_check("PREDICT", PREDICT, 32'h12345, 32'hFFFF);
     write_check("AVERAGE_COUNT", AVERAGE_COUNT, 32'd7, 32'd7);
     write_check("AVERAGE_COUNT", AVERAGE_COUNT, 32'd0, 32'd1);
@@ -780,15 +783,15 @@ module ttp_lane_tb;
   endtask
 
   // A frame from a full reset, up to the step that reads its one-word window
-  // (word 18 after the mark for PREDICT 34 and an even template length).
+  // (word 18 after the mark at LAGS 4, for the lowest PREDICT and an even template length).
   task automatic frame_to_window(input string name);
-    localparam int WINDOW_WORD = 18;
+    localparam int WINDOW_WORD = (LOWEST_PREDICT + LAGS / 2) / 2;
     int count;
     int window_step;
 
     core_reset(16);
     expect_lane_up("after a core reset");
-    write_reg(PREDICT, 32'd34);
+    write_reg(PREDICT, 32'(LOWEST_PREDICT));
     next_cycle();
     adv_member = 1'b1;
     ctl_run    = 1'b1;
@@ -817,7 +820,7 @@ module ttp_lane_tb;
   endtask
 
   // Template word 0 holds {scale, 0}, so h[0] is 0 and h[1] is scale. With
-  // PREDICT 34 and the samples counted from the mark, the sums are scale times
+  // PREDICT 34 and the samples counted from the mark, the sums at LAGS 4 are scale times
   // 16, -18, 17 and -19: the peak is at lag 2, and every frame records and
   // gives a result.
   function automatic logic [63:0] record_for(input int scale);
@@ -870,17 +873,17 @@ module ttp_lane_tb;
   // A presentation with no result (scale 0) or with the result of a frame
   function automatic void expect_shown(input string name, input int index, input int scale);
     logic [63:0] record = record_for(scale);
-    shown_t      wanted = '{1'b1, 16'd34, 28'($signed(record[19:0])), 28'($signed(record[39:20])),
+    shown_t      wanted = '{1'b1, 16'(LOWEST_PREDICT), 28'($signed(record[19:0])), 28'($signed(record[39:20])),
                             28'($signed(record[59:40]))};
     checks++;
     if (index >= shown.size()) return;
     if (scale == 0) begin
       if (shown[index].valid !== 1'b0) fail($sformatf("%s: fit_valid %b, expected 0", name, shown[index].valid));
     end else if (shown[index] !== wanted) begin
-      fail($sformatf("%s: fit_valid %b, position %0d, sums %0d %0d %0d, expected 1, 34, %0d %0d %0d", name,
+      fail($sformatf("%s: fit_valid %b, position %0d, sums %0d %0d %0d, expected 1, %0d, %0d %0d %0d", name,
                      shown[index].valid, shown[index].position, $signed(shown[index].early),
-                     $signed(shown[index].peak), $signed(shown[index].late), $signed(wanted.early),
-                     $signed(wanted.peak), $signed(wanted.late)));
+                     $signed(shown[index].peak), $signed(shown[index].late), LOWEST_PREDICT,
+                     $signed(wanted.early), $signed(wanted.peak), $signed(wanted.late)));
     end
   endfunction
 
@@ -889,7 +892,7 @@ module ttp_lane_tb;
   // mark, which cuts that frame's window.
   task automatic record_frames(input string name, input int scale);
     int first = frames_seen;
-    write_reg(PREDICT, 32'd34);
+    write_reg(PREDICT, 32'(LOWEST_PREDICT));
     start_lane(24);
     wait_marks(name, first + 3);
     stop_lane();
@@ -965,7 +968,7 @@ module ttp_lane_tb;
     trials++;
     core_reset(16);
     expect_lane_up("after a core reset");
-    write_reg(PREDICT, 32'd34);
+    write_reg(PREDICT, 32'(LOWEST_PREDICT));
     first = frames_seen;
     start_lane(20);
     wait_marks(name, first + 2);
