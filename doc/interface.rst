@@ -66,6 +66,10 @@ A core reset keeps the template words. A template write that a core reset
 cuts short before its ``reg_ack`` may or may not have been performed, and no
 other template word changes.
 
+A core reset also keeps the history records. A reset that falls while a frame
+writes its record leaves that record either as it was or as the frame writes
+it, never a mix of the two, and the frames after the reset record as usual.
+
 Top ports
 ---------
 

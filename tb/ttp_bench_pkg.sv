@@ -1734,7 +1734,7 @@ package ttp_bench_pkg;
           next_mid_frame(30, 60);
           record_for_frame(latest_frame);
           for (int i = 0; i < 4; i++) check_lane(i, $sformatf("gaps round %0d", round));
-          shift_lane_phases(real'(random.range(0, 7500)) / 1000.0);
+          stretch_lane_clocks(real'(random.range(0, 7500)) / 1000.0);
           if (round == 2) begin
             // every buffer runs empty, each lane sees one word, then lane 2 stays silent
             longint at = common_cycle(2);
