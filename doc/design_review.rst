@@ -811,9 +811,12 @@ the survivors of release 1.3 that were still standing, and the other draws
        result when ``ctl_run`` falls at a mark that ends a complete window
        and rises again within 12 cycles, and the mutant presents it. The
        specification does not say what so fast a restart does, and the top
-       cannot restart that fast, so no case was written.
-     - mutants-04
-     - open: the rule would have to be stated first
+       cannot restart that fast. Release 1.7 states the rule in the interface
+       specification (Averaging) and the partition bench checks both sides
+       of it.
+     - mutants-04, lanetb-03: the copy with ``end_seen`` set by a restart
+       fails the ``window`` run, and the ``--seed 3`` draw catches lane-s3 105
+     - fixed
 
 Review of release 1.5's area and idle power
 -------------------------------------------
@@ -926,13 +929,13 @@ Review of the release 1.5 testbench
 -----------------------------------
 
 The testbench of release 1.5 was read again after it was locked for the
-area and power work of release 1.6. Nothing below was run. Each row was
-checked against the bench's code, and where the finding as first raised
-differed from the code, the row gives what the code does. The rows stay
-open while the bench is locked. Rows T1 to T4 mean that the locked bench
-judges a change that moves a history access, a template write or a
-frame-end update less strictly than it reads; release 1.6's RTL changes
-move none of these (rtl-area-01).
+area and power work of release 1.6. The findings were raised by reading
+alone, each checked against the bench's code, and where the finding as
+first raised differed from the code, the row gives what the code does.
+Release 1.7 opened the bench again and answered every row. Each new or
+tightened check was seen to fail on a copy of the RTL with the fault it
+aims at, and passes on release 1.6's RTL, whose netlists release 1.7 keeps
+byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -959,9 +962,13 @@ move none of these (rtl-area-01).
      - In simulation the bench's bound is the stated bound less the
        metastable cycle. The queued-step term gets a stated maximum in the
        interface specification, and the bench asserts it.
-     - ``average`` and ``registers`` at 6.25, 6.9 and 7.518 ns. A copy of
-       the RTL with the history access one cycle late fails them.
-     - open: the bench is locked
+     - ``average`` and ``registers`` with seeds 1 to 3 at 6.25, 6.9 and
+       7.518 ns, and every run with seeds 1 to 8 (bench-03, release-1.7).
+       A copy of the RTL with the history access one cycle late fails both
+       at 6.25 and 7.518 ns.
+     - fixed: the bound is 8 cycles, the interface specification caps the
+       queued steps at 256 - ``DESKEW`` and the model fails above it, and
+       both sweeps aim a read at the first cycle past the bound
    * - T2
      - ``lane_cases_reset_in_template_write`` in the ``resets`` run cuts
        lane 3's template write with a full core reset at 8 points and
@@ -975,9 +982,11 @@ move none of these (rtl-area-01).
      - The sweep runs on past ``reg_ack``. The case records whether the
        acknowledge came before the reset fell and then requires the new
        word, and keeps old or new for the earlier points.
-     - ``resets`` at both grades. A copy of the RTL that commits the write
-       one cycle after its acknowledge fails it.
-     - open: the bench is locked
+     - ``resets`` with seeds 1 to 3 at 6.25, 6.9 and 7.518 ns (bench-03).
+       Six of the 16 reset points fall after ``reg_ack``. A copy of the RTL
+       that performs the write one cycle after ``reg_ack`` fails it at both
+       grades.
+     - fixed
    * - T3
      - The partition bench's ``buffer`` run (``run_buffer``) allows up to
        6 fewer credits than words after a full core reset, where the
@@ -989,8 +998,12 @@ move none of these (rtl-area-01).
        phase of the release). After the pulse the count must equal the
        credits of the first phase, and it is taken at the pulse, because
        the count taken a cycle earlier can hold one credit from before it.
-     - Partition bench ``buffer`` run at both grades
-     - open: the bench is locked
+     - Partition bench ``buffer`` run at both grades (lanetb-03). Copies
+       whose credit pointer restarts at word 1 or 2 fail it.
+     - fixed after a full reset. After a pulse the count taken at the pulse
+       bounds the credits from above but is not required exactly, because
+       T5 makes the replay a bound (what a design that credits late only
+       after a pulse would do is not caught)
    * - T4
      - ``frames_end_after_commit`` in the ``frames`` run aims at cycles
        read from this RTL's traces. It puts lane 1's mark 12 core edges
@@ -1007,8 +1020,14 @@ move none of these (rtl-area-01).
      - The mark is swept over the whole stated commit range, and the
        landing cycle of each write is checked against the ports, as
        ``predict_after_window`` already does for its ``PREDICT`` write.
-     - ``frames`` and ``registers`` at 6.25, 6.9 and 7.518 ns
-     - open: the bench is locked
+     - ``frames`` and ``registers`` with seeds 1 to 3 at 6.25, 6.9 and
+       7.518 ns (bench-03). Lane 1's next mark is swept over 1 to 16
+       capture edges after its window's last word, and each
+       ``AVERAGE_COUNT`` write must land 1 to 4 cycles after the last word.
+       A copy that commits 3 cycles later fails ``frames``, and one that
+       takes ``k`` and ``AVERAGE_COUNT`` 2 cycles late fails ``registers``.
+     - fixed. A copy that takes them one cycle late is not caught, and
+       the late-latch copy passes at 6.9 ns with seed 1 (bench-03)
    * - T5
      - The interface specification (Core reset pulses within one cycle)
        makes a partition's replay of every word written since the last
@@ -1024,8 +1043,11 @@ move none of these (rtl-area-01).
      - The specification states what a partition-level pulse shorter than
        the minimum may do (no port transfer accepted, replay bounded to
        the words still held), and the bench tests only that.
-     - Partition bench ``buffer`` run
-     - open: the bench is locked
+     - Interface specification (Core reset pulses within one cycle),
+       partition bench ``buffer``, ``template`` and ``history`` runs
+       (lanetb-03). Copies without the 256-word credit term, and with
+       ``req`` without reset, fail them.
+     - fixed
    * - T6
      - For a frame without a steering word, the lane latency figure
        (``compute_figures``, from the reads of ``probe_frame_step``) places
@@ -1039,8 +1061,11 @@ move none of these (rtl-area-01).
        the bracket stated and subtracted, with the figure within the limit
        at every seed and period.
      - ``workload`` and ``latency``, seeds 1 to 8 at 6.25, 6.9 and
-       7.518 ns
-     - open: the bench is locked
+       7.518 ns, against a probe at the correlator input in every frame
+       (latency-01). Figures 7 and 8, never below the probe and at most a
+       cycle above it. One more register stage before the correlator
+       input raises the figure by one, three put ``workload`` at 11.
+     - fixed
    * - T7
      - The partition bench's ``window`` run (``run_window``) checks that
        ``FRAME_INDEX`` stays 0 after each pulse. The frame without a pulse
@@ -1053,5 +1078,68 @@ move none of these (rtl-area-01).
      - The ``FRAME_INDEX`` check is no longer counted as evidence, or the
        run gets a frame that does record, so that an update left pending
        after the pulse would move ``FRAME_INDEX``.
-     - Partition bench ``window`` run, on a copy of the RTL that fails it
-     - open: the bench is locked
+     - Partition bench ``window`` run, whose frames now record
+       (lanetb-03). A copy with ``u_peak.half_ready`` without reset fails it
+       on ``FRAME_INDEX``, where ``LANE_STATUS`` reads 0.
+     - fixed
+
+Review of the release 1.6 RTL change
+------------------------------------
+
+The partition's RTL change of release 1.6 (the selected coefficients kept
+as nets, the template word and the low half of a history record in one
+read register that the correlator or the update shares with the register
+port, and the register block's request and run state behind a clock gate of
+its own) was read against the design and interface specifications. No
+serious fault was found. Release 1.7 answers the three rows below without
+a change to the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L1
+     - The shared read registers are correct only because the register
+       block starts a template read only when the correlator does not read
+       in that cycle, and a history read only outside the window end and
+       the update's span. Nothing asserted it, so a change that moved the
+       correlator's load by a cycle, or ended the history's busy term before
+       the update had used the record, would be seen only by the
+       ``template`` run or the ``average`` sweep, if at all.
+     - moderate
+     - Two assertions in ``ttp_lane``, left out of synthesis:
+       ``template_word_turns`` (the correlator's and the port's loads of
+       ``template_word`` never share an edge) and ``record_low_turns`` (a
+       port load of ``record_low`` never falls in the update's span or on
+       its load edge).
+     - rtl-assert-01: both benches pass at 7.518 and 6.25 ns with the
+       assertions in, and each fires on a copy with the register block's
+       wait removed. The partition bench never reaches either.
+     - fixed; both netlists byte-identical to release 1.6's
+   * - L2
+     - Three comments in the partition's RTL still described release 1.5:
+       the register block's reads in a register of their own, two
+       register-block clock branches where there are three, and one read
+       register per SRAM where the high half of a history record lands in
+       two.
+     - minor
+     - Reworded.
+     - Reading
+     - fixed
+   * - L3
+     - The design specification said that every clock-gate enable is a
+       register or a short decode of registers, except the start of a
+       request. The register block's control gate also takes the top's run
+       control across the boundary and the core reset, and the enable
+       figures quoted there came from a layout before that gate.
+     - minor
+     - Both terms added to the exception, with the control gate's enable
+       slack from release 1.6's sign-off.
+     - Design specification (Run, stop and idle), from run release-1.6
+     - fixed
