@@ -185,10 +185,11 @@ $(POWER)/%.saif: $(POWER)/files.f scripts/saif_pins.py
 	  --netlist $(SIMCHECKS)/netlist/ttp_lane.v --top ttp_top --scope ttp_tb/dut > $(POWER)/$*.pins
 	cat $(POWER)/$*.pins
 
-# Power of both runs in one session: $(1) report folder, $(2) report, $(3) the idle run's activity
+# Power of both runs in one session: $(1) report folder, $(2) report, $(3) the idle run's activity, $(4) the
+# top's netlist if not the final one
 power_session = rm -rf $(1) && mkdir -p $(1) && $(call grade_vars,top,func) LEFS="$(TECH_LEFS) $(SRAM_LEFS)" \
   LIBS="$(call corner_libs,$(call power_corner,$(2)))" SDC=constraints/ttp_top.func.sdc \
-  NETLISTS="$(SIMCHECKS)/netlist/ttp_lane.v $(SIMCHECKS)/netlist/ttp_top.v" \
+  NETLISTS="$(SIMCHECKS)/netlist/ttp_lane.v $(or $(4),$(SIMCHECKS)/netlist/ttp_top.v)" \
   TOP_SPEF=$(call power_spef,top,$(2)) LANE_SPEF=$(call power_spef,lane,$(2)) \
   ACTIVITY="workload $(POWER)/workload.saif idle $(3)" REPORTS=$(1) \
   $(OPENROAD) -exit -no_init -threads $(SIM_THREADS) scripts/idle_power.tcl > $(1)/power.log 2>&1 \
@@ -206,19 +207,43 @@ power_ratio = scripts/idle_ratio.py $(foreach report,$(2),--corner $(report)=$(1
   $(foreach report,$(3),--info $(report)=$(1)/$(report)) --pins workload=$(call pin_count,$(POWER)/workload.pins) \
   --pins idle=$(call pin_count,$(4)) --limit $(POWER_LIMIT_PCT) > $(1)/ratio.txt; status=$$?; cat $(1)/ratio.txt
 
+# Every driver that a session leaves without parasitics must be one that the netlists predict: an open
+# output, a net with no load, or a partition's driver of its own output port, whose net the top's SPEF
+# holds. A netlist read with the parasitics of another layout adds the drivers whose nets the SPEF does not
+# know. $(1) folder, $(2) reports, $(3) netlists. The status is left in $drivers.
+power_drivers = scripts/idle_power_drivers.py $(foreach report,$(2),--report $(report)=$(1)/$(report)) \
+  $(addprefix --netlist ,$(3)) --top ttp_top $(addprefix --liberty ,$(call corner_libs,typ)) \
+  > $(1)/drivers.txt; drivers=$$?; cat $(1)/drivers.txt
+
 check-idle-power: $(POWER)/workload.saif $(POWER)/idle.saif scripts/idle_power.tcl scripts/idle_ratio.py \
-  $$(call power_spefs,$(POWER_CORNERS) typ-signoff)
+  scripts/idle_power_drivers.py $$(call power_spefs,$(POWER_CORNERS) typ-signoff)
 	$(call power_sessions,$(POWER),$(POWER_CORNERS) typ-signoff,$(POWER)/idle.saif)
 	@echo "$(GRADE) MHz grade: core clock at $(POWER_PERIOD_NS) ns in both runs and in the constraints"
-	$(call power_ratio,$(POWER),$(POWER_CORNERS),typ-signoff,$(POWER)/idle.pins); exit $$status
+	$(call power_drivers,$(POWER),$(POWER_CORNERS) typ-signoff,$(FINAL_NETLISTS)); \
+	  $(call power_ratio,$(POWER),$(POWER_CORNERS),typ-signoff,$(POWER)/idle.pins); \
+	  test $$drivers -eq 0 && exit $$status || exit $$drivers
 
-# The workload's activity given for both runs must give 100% at every corner and be refused.
+# The top's netlist from its clock tree stage, before the router's repairs, for a pair of layouts that
+# do not match
+$(SIMCHECKS)/netlist/ttp_top_cts.v: $(FINAL_top)/4_cts.odb flow/scripts/write_netlist.tcl \
+  $(if $(filter $(TOP_RESULTS),$(FINAL_top)),build/top/final/ttp_top.gds)
+	$(write_final_netlist)
+
+# Two bad inputs must be refused. The workload's activity given for both runs must give 100% at every
+# corner. The top's netlist after its clock tree, read with the final parasitics at the typical corner, must
+# leave drivers without parasitics that the netlists do not predict.
 check-idle-power-bad: $(POWER)/workload.saif scripts/idle_power.tcl scripts/idle_ratio.py \
-  $$(call power_spefs,$(POWER_CORNERS))
-	$(call power_sessions,$(POWER)/bad,$(POWER_CORNERS),$(POWER)/workload.saif)
+  scripts/idle_power_drivers.py $(SIMCHECKS)/netlist/ttp_top_cts.v $$(call power_spefs,$(POWER_CORNERS))
+	rm -rf $(POWER)/bad
+	($(call power_session,$(POWER)/bad/stale/typ,typ,$(POWER)/workload.saif,$(SIMCHECKS)/netlist/ttp_top_cts.v)) & \
+	  $(call power_sessions,$(POWER)/bad,$(POWER_CORNERS),$(POWER)/workload.saif)
 	$(call power_ratio,$(POWER)/bad,$(POWER_CORNERS),,$(POWER)/workload.pins); test $$status -eq 1
 	for corner in $(POWER_CORNERS); do grep -qx "idle_ratio_pct $$corner 100.0" $(POWER)/bad/ratio.txt || exit 1; done
-	@echo "the idle power check refused the workload's activity given as idle at every corner"
+	$(call power_drivers,$(POWER)/bad/stale,typ,$(SIMCHECKS)/netlist/ttp_lane.v $(SIMCHECKS)/netlist/ttp_top_cts.v); \
+	  test $$drivers -eq 1
+	grep -q "^typ: [0-9]* not predicted" $(POWER)/bad/stale/drivers.txt
+	@echo "the idle power check refused the workload's activity given as idle at every corner, and the top's"
+	@echo "netlist after its clock tree read with its final parasitics"
 
 # --------------------------------------------------------------------------
 # The idle power check's two runs split by clock branch and by unit. A session on the check's netlists,

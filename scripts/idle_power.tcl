@@ -18,7 +18,7 @@ read_spef $::env(TOP_SPEF)
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   read_spef -path $lane $::env(LANE_SPEF)
 }
-report_parasitic_annotation > $::env(REPORTS)/parasitics
+report_parasitic_annotation -report_unannotated > $::env(REPORTS)/parasitics
 
 # Each run's file annotates every standard-cell pin, so the second run replaces all of the first.
 foreach {run activity} $::env(ACTIVITY) {
