@@ -252,3 +252,83 @@
       note($sformatf("template write cut by a core reset: %0d of 16 points after reg_ack", acked_points));
       if (acked_points < 4) fail($sformatf("bench: only %0d reset points came after reg_ack", acked_points));
     endtask
+
+    // --------------------------------------------------------------------------
+    // skipped frame, HIST_INDEX and a move toward the late lag
+
+    // Lanes 2 and 3 correlate with h = {1, 0} at SUM_SHIFT 0, so s[j] is the sample x[p - 2 + j] itself. Lane 2's
+    // pulse sits on lag 0, so its first frame after the start skips its record and moves p down one sample, and
+    // the slot at FRAME_INDEX must read the same before and after that frame. Lane 2's last access before the
+    // start is a HIST_INDEX read with other write data, which the lane still holds when the restart and the
+    // commit open its settings clock, and HIST_INDEX must keep its value. Lane 3's pulse drifts 0.3 sample a frame from lag 0.7, one frame in the average, so after a few
+    // frames the late sum (694) beats the peak (686) with the early one at 607, and the centre moves from 1 to 2.
+    task lane_cases_skip_and_track();
+      int slot;
+      int first;
+      int moved = 0;
+      int p_skip = 120;
+      int p_track = 200;
+      bit [31:0] index_value;
+      bit [31:0] low_before, high_before, low_after, high_after;
+
+      for (int i = 2; i < 4; i++) begin
+        source[i].noise = 0;
+        source[i].template_centre = 0.0;
+        lane_write(i, L_TEMPLATE_LENGTH, 2);
+        lane_write(i, 0, 32'h0000_0001);
+        lane_write(i, L_SUM_SHIFT, 0);
+        lane_write(i, L_AVERAGE_COUNT, 1);
+      end
+      source[2].pulse_drift = 0.0;
+      source[2].pulse_sigma = 2.0;
+      source[2].pulse_height = 1000.0;
+      source[2].pulse_start = p_skip - HALF_LAGS;
+      lane_write(2, L_PREDICT, p_skip);
+      source[3].pulse_drift = 0.3;
+      source[3].pulse_sigma = 3.0;
+      source[3].pulse_height = 700.0;
+      source[3].pulse_start = p_track - HALF_LAGS + 0.7 - 0.3 * (latest_frame + 1);
+      lane_write(3, L_PREDICT, p_track);
+
+      // lane 2: the slot before the run, and HIST_INDEX read last
+      slot = lane_model[2].frame_index & 8'hFF;
+      lane_write(2, L_HIST_INDEX, slot);
+      unwritten_read = !lane_model[2].history_known[slot];
+      lane_read(2, L_HIST_DATA_LO, low_before);
+      lane_read(2, L_HIST_DATA_HI, high_before);
+      wait_cycles(2);
+      unwritten_read = 0;
+      reg_access(1'b0, lane_address(2, L_HIST_INDEX), 32'(slot ^ 8'hA5), index_value);
+      if (index_value !== slot) fail($sformatf("lane 2 HIST_INDEX read %0d, expected %0d", index_value, slot));
+
+      start_run();
+      first = latest_frame + 1;
+      while (lane_model[2].predict == p_skip && latest_frame < first + 3) @(negedge vif.core_clk);
+      if (lane_model[2].predict != p_skip - 1 || (lane_model[2].frame_index & 8'hFF) != slot)
+        fail("bench: lane 2's first frame did not skip its record");
+      wait_lane_quiet(2);
+      unwritten_read = !lane_model[2].history_known[slot];
+      lane_read(2, L_HIST_DATA_LO, low_after);
+      lane_read(2, L_HIST_DATA_HI, high_after);
+      wait_cycles(2);
+      unwritten_read = 0;
+      if ({high_after, low_after} !== {high_before, low_before})
+        fail($sformatf("lane 2 history %0d is %016h after a skipped frame, %016h before", slot,
+                       {high_after, low_after}, {high_before, low_before}));
+      lane_read_expect(2, L_HIST_INDEX, slot, "HIST_INDEX after a restart and a commit");
+
+      // lane 3: the centre moves from 1 to 2 on the late sum
+      for (int f = 0; f < 5; f++) begin
+        int centre_before = lane_model[3].centre;
+        int count_before = lane_model[3].count;
+        next_mid_frame(40, 40);
+        if (centre_before == 1 && count_before > 0 && lane_model[3].centre == 2 && lane_model[3].predict == p_track)
+          moved++;
+      end
+      check_lane(2, "skipped frame");
+      check_lane(3, "move toward the late lag");
+      if (moved == 0) fail("bench: lane 3's centre never moved from 1 to 2");
+      wait_mid_frame(40, 40);
+      stop_and_check("skipped frame and a move toward the late lag");
+      check_history(2, "skipped frame", lane_model[2].frame_index - 2, 2);
+    endtask

@@ -1967,6 +1967,7 @@ package ttp_bench_pkg;
       start_run();
       average_frames(60, 0, "average, drift");
       stop_and_check("average, drift");
+      lane_cases_skip_and_track();
     endtask
 
     // --------------------------------------------------------------------------
