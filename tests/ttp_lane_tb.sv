@@ -1014,6 +1014,41 @@ module ttp_lane_tb;
 
     write_reg(9'h000, 32'(200) << 16);
     for (int delay = 1; delay <= 12; delay++) restart_trial(delay);
+    run_stop_before_mark();
+  endtask
+
+  // A frame whose window is complete when run falls presents fit_valid = 0
+  // at its mark. The same frame is first let run to its mark, where it must
+  // present its result.
+  task automatic run_stop_before_mark();
+    localparam int SCALE = 96;
+    int count;
+
+    write_reg(9'h000, 32'(SCALE) << 16);
+    for (int stop = 0; stop < 2; stop++) begin
+      string name = stop ? "run cleared before the mark" : "run kept to the mark";
+      frame_to_window(name);
+      cycles(30);
+      if (stop) ctl_run = 1'b0;
+      cycles(4);
+      mark_next = 1'b1;
+      count = 0;
+      sample();
+      while (adv_frame !== 1'b1 && count < 64) begin
+        count++;
+        next_cycle();
+        sample();
+      end
+      checks++;
+      if (adv_frame !== 1'b1) fail({name, ": no adv_frame for the next mark"});
+      cycles(20);
+      sample();
+      checks++;
+      if (fit_valid !== !stop || (!stop && fit_position !== 16'(LOWEST_PREDICT)))
+        fail($sformatf("%s: fit_valid %b, fit_position %0d", name, fit_valid, fit_position));
+      stop_lane();
+      cycles(4);
+    end
   endtask
 
   // watchdog
