@@ -20,7 +20,8 @@ buffer SRAMs and 1,474 spare cell outputs.
 
 Each session now writes the list of unannotated drivers (``report_parasitic_annotation
 -report_unannotated``), and ``scripts/idle_power_drivers.py`` compares the names with the prediction,
-which also fixes the count. It prints the first names that differ. The ratio is still printed when the
+which also fixes the count. It prints the first names that differ, and exits 1 for a mismatch and 2
+for a report that it cannot read. The ratio is still printed when the
 comparison fails, so a failing run shows both.
 
 Runs
@@ -61,7 +62,9 @@ files and ``files.f``, so that only the parasitics came from release 1.5.
      - both refused, target passes
 
 With release 1.6 on both sides the ratios are those of power-05, and the guard found the same 2,190
-drivers by name in all four reports.
+drivers by name in all four reports. The same two targets at 160 MHz (``check-idle-power-160`` and
+``check-idle-power-bad-160``) gave 11.4, 11.1 and 11.1% with the same 2,190 drivers, and refused both
+bad inputs in the same way.
 
 With release 1.5's parasitics the sessions warned about thousands of nets they could not find, but the
 ratios came out plausible and the old guard saw the same 18,715 drivers at every corner, so it would
@@ -88,8 +91,7 @@ names.
 Not run or not checked
 ----------------------
 
-- Only the 133 MHz grade was run. ``check-idle-power-160`` and ``check-idle-power-bad-160`` use the same
-  rules and scripts and were not run.
+- The mismatched pair was run at 133 MHz only.
 - The bad target's second case depends on the router changing some drivers after the clock tree. It did
   on release 1.6. A layout in which it changed none would make the target fail, and the case would then
   need another pair.

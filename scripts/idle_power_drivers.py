@@ -38,7 +38,9 @@ def predict(module, prefix, modules, ports, library, nested, found):
                 raise Failure(f"{module}: {cell} has no pin {pin} ({instance})")
             nets = expression_nets(expression)
             if directions[pin] == "output":
-                if len(nets) == 1:
+                if not nets:
+                    outputs.append((f"{instance}/{pin}", None))
+                elif len(nets) == 1:
                     outputs.append((f"{instance}/{pin}", nets[0]))
                 else:
                     outputs += [(f"{instance}/{pin}[{len(nets) - 1 - bit}]", net) for bit, net in enumerate(nets)]
@@ -83,6 +85,7 @@ def main():
     args = parser.parse_args()
 
     failed = []
+    unreadable = []
     try:
         library = read_liberty(args.liberty)
         modules = read_netlist(args.netlist)
@@ -102,7 +105,7 @@ def main():
             found = read_unannotated(f"{folder}/parasitics")
         except Failure as failure:
             print(f"{name}: {failure}")
-            failed.append(name)
+            unreadable.append(name)
             continue
         print(f"{name}: {len(found)} drivers without parasitics")
         if found != expected:
@@ -113,6 +116,10 @@ def main():
                     print(f"{name}: {len(names)} {label}, such as {shown}")
     if failed:
         print(f"the parasitics of {', '.join(failed)} do not match the netlists")
+    if unreadable:
+        print(f"no comparison for {', '.join(unreadable)}")
+        sys.exit(2)
+    if failed:
         sys.exit(1)
 
 
