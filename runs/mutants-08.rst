@@ -121,9 +121,12 @@ run at 7.518 and 6.25 ns with seed 1. The same builds passed without a mutant.
        ``adv_member`` for four cycles after ``adv_frame``. At the top the lane must leave after the frame
        step, which the top takes a cycle after ``adv_frame``, and the join must reach the lane at least one
        cycle before the presentation. That takes a ``LANE_ENABLE`` write, a second one and an ``ALIGN``
-       write within about 11 cycles, which we did not try. The top keeps the lane's result for that
-       frame, since it was aligned at the frame step that ended it. The interface specification does not
-       say what a join does to a presentation still due from before it, so no case was written.
+       write. A top register access takes 3 cycles from request to request, so by our count the first
+       request must rise 3 to 8 cycles after the step that reads the mark. The top keeps the lane's
+       result for that frame, since the lane was aligned at the frame step that ended it, so the mutant
+       would change the local time. We did not simulate this at the top. The interface specification
+       does not say what a join does to a presentation still due from before it, so no case was
+       written.
 
 Other survivors
 ---------------
