@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 # Sign-off's source checks and early checks run for both core-clock grades, 133 and 160 MHz, and the
-# partition's own testbench at both.
+# partition's own testbench at both, in RTL and on the synthesized netlist.
 steps=(
   "sources:make bench-signoff"
   "sources-160:make bench-signoff-160"
@@ -14,6 +14,7 @@ steps=(
   "equivalence:make eq-lane"
   "equivalence-refuses-bad:make eq-lane-bad"
   "early-lane:make early-lane"
+  "partition-bench-gates:make check-lane-gates-synth"
   "early-lane-160:make early-lane-160"
   "early-top:make early-top"
   "early-top-160:make early-top-160"
