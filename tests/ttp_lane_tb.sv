@@ -1015,6 +1015,7 @@ module ttp_lane_tb;
     write_reg(9'h000, 32'(200) << 16);
     for (int delay = 1; delay <= 12; delay++) restart_trial(delay);
     run_stop_before_mark();
+    run_join_before_presentation();
   endtask
 
   // A frame whose window is complete when run falls presents fit_valid = 0
@@ -1049,6 +1050,47 @@ module ttp_lane_tb;
       stop_lane();
       cycles(4);
     end
+  endtask
+
+  // adv_member falls in the cycle after the adv_frame of a mark that ends a
+  // complete window and rises again delay cycles later. A join up to the 13th
+  // cycle after that adv_frame drops the frame's result, like a restart of
+  // ctl_run, and a later one leaves it presented. Delay 0 keeps the lane in
+  // the step throughout.
+  task automatic join_trial(input int delay);
+    localparam int SCALE     = 160;
+    localparam int LAST_JOIN = 13;
+    int    first;
+    bit    presented = (delay == 0 || 2 + delay > LAST_JOIN);
+    string name = (delay == 0) ? "adv_member kept high"
+                               : $sformatf("adv_member high again %0d cycles after adv_frame at a window's end",
+                                           2 + delay);
+
+    trials++;
+    core_reset(16);
+    expect_lane_up("after a core reset");
+    write_reg(PREDICT, 32'(LOWEST_PREDICT));
+    first = frames_seen;
+    start_lane(20);
+    wait_marks(name, first + 2);
+    if (delay != 0) begin
+      next_cycle();
+      adv_member = 1'b0;
+      cycles(delay);
+      adv_member = 1'b1;
+    end
+    wait_marks(name, first + 4);
+    stop_lane();
+    wait_shown(name, 4);
+    expect_shown({name, ", left frame"}, 1, presented ? SCALE : 0);
+    expect_shown({name, ", first frame after the join"}, 2, (delay == 0) ? SCALE : 0);
+    expect_shown({name, ", next frame"}, 3, SCALE);
+    check_reg({name, ": FRAME_INDEX"}, FRAME_INDEX, (delay == 0) ? 32'd3 : 32'd2);
+  endtask
+
+  task automatic run_join_before_presentation();
+    write_reg(9'h000, 32'(160) << 16);
+    for (int delay = 0; delay <= 12; delay++) join_trial(delay);
   endtask
 
   // watchdog
