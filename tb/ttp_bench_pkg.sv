@@ -2130,6 +2130,7 @@ package ttp_bench_pkg;
         reg_write_word(A_LANE_FLAGS, 32'hFF);
         rejoin_lane(lane, $sformatf("lane %0d back after %0d words", lane, lengths[n]));
       end
+      join_before_presentation();
       // lanes 0 and 1 out: lane 2 is the lowest aligned lane and decides the frame step
       reg_write_word(A_LANE_ENABLE, 32'hC);
       wait_frames(3);

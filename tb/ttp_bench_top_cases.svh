@@ -209,3 +209,71 @@
       wait_mid_frame(30, 60);
       stop_and_check("restart while the fit works");
     endtask
+
+    // Lane 0 leaves the step just after the frame step that ends frame h and joins again before h's results are
+    // presented. The join drops lane 0's result, so the fit of h goes without it, although the lane was aligned
+    // at both frame steps of h. The mark of h + 1 is read at the step S, which is E + 4 or E + 5 with E the core
+    // edge after the last member lane captured the word that credits that mark. The first of the three writes
+    // must be requested from S + 3, so that the lane is still aligned at the frame step, to S + 8, so that the
+    // ALIGN write brings it back by the 13th cycle after adv_frame. We request it at E + 10. The lane drained
+    // without a hold, so it may come back a word off the others: it leaves again before its next mark, and
+    // stays out at the end.
+    task join_before_presentation();
+      int idle = reg_idle_percent;
+      bit dropped = 0;
+
+      for (int trial = 0; trial < 4 && !dropped; trial++) begin
+        int h;
+        bit known;
+        longint credit_ps, credit_edge, first_request;
+
+        if (trial > 0) rejoin_lane(0, "lane 0 back for another join");
+        wait_mid_frame(60, 120);
+        h = latest_frame;
+        if (lane_state[0] != ALIGNED || !aligned_at_start[0].exists(h)) begin
+          fail($sformatf("bench: lane 0 is not aligned in frame %0d before a join", h));
+          return;
+        end
+        aligned_at_start[0].delete(h);
+
+        // the crediting words of mark h + 1
+        do begin
+          @(negedge vif.core_clk);
+          known = 1;
+          credit_ps = 0;
+          for (int i = 0; i < 4; i++) begin
+            if (lane_state[i] == OUT) continue;
+            if (!mark_credit_ps[i].exists(h + 1)) known = 0;
+            else if (mark_credit_ps[i][h + 1] > credit_ps) credit_ps = mark_credit_ps[i][h + 1];
+          end
+        end while (!known);
+        credit_edge = edge_index(credit_ps);
+
+        // leave, enable and align back to back
+        wait_request_cycle(credit_edge + 10);
+        reg_idle_percent = 0;
+        reg_write_word(A_LANE_ENABLE, 32'hE);
+        first_request = reg_start_cycle;
+        if (latest_frame != h + 1) fail($sformatf("bench: frame step of %0d not modelled before lane 0 left", h + 1));
+        reg_write_word(A_LANE_ENABLE, 32'hF);
+        reg_write_word(A_ALIGN, 32'h1);
+        reg_idle_percent = idle;
+        if (first_request != credit_edge + 10 || reg_start_cycle != first_request + 6)
+          fail($sformatf("bench: join writes requested at cycles %0d and %0d, for %0d and %0d", first_request,
+                         reg_start_cycle, credit_edge + 10, credit_edge + 16));
+
+        if (lane_result[0].exists(h) && lane_result[0][h].result) begin
+          if (lanes_with_result.exists(h)) lanes_with_result[h]--;
+          dropped = 1;
+        end
+        note($sformatf("lane 0 left after the frame step of %0d and joined again, its result %s", h + 1,
+                       (lane_result[0].exists(h) && lane_result[0][h].result) ? "dropped" : "absent"));
+
+        wait_mid_frame(100, 40);
+        reg_expect(A_LOCAL_TIME_LO, top_model.read_register(A_LOCAL_TIME_LO),
+                   $sformatf("LOCAL_TIME_LO of frame %0d after lane 0 joined before the presentation", h));
+        check_lane_states("lane 0 joined before the presentation");
+        reg_write_word(A_LANE_ENABLE, 32'hE);
+      end
+      if (!dropped) fail("bench: lane 0 had no result to drop in four joins");
+    endtask
