@@ -336,3 +336,87 @@ partition bench at both periods, all passing. Not run: sign-off's standard draw 
 ``--seed 3`` draws, the 160 MHz configurations' draws, other seeds than 1, gate simulation, and a time of
 the bench on an idle machine. The partition case was not run inside a mutant draw, and the damaged copies
 of the block bench ran in Verilator only. The survivors outside the history logic were not analysed.
+
+Top 105 closed: a join before a presentation
+--------------------------------------------
+
+The interface specification now states what a join does to a result still waiting to be presented
+(section "Averaging"). It drops it as a restart of ``ctl_run`` does: when ``adv_member`` falls after the
+``adv_frame`` of a mark that ends a complete window and is high again in the 13th cycle after that
+``adv_frame`` or earlier, the presentation has ``fit_valid`` = 0. A later join leaves the result presented.
+This is what the RTL does, and both benches now check it.
+
+The partition bench's ``window`` run ends with thirteen trials. In twelve of them ``adv_member`` falls two
+cycles after the ``adv_frame`` of the second mark and rises again 3 to 14 cycles after it, and in the last one
+it stays high. The frame must present ``fit_valid`` = 0 up to the 13th cycle and its result afterwards.
+
+The block bench's ``lanereset`` run now takes lane 0 out of the step just after a frame step and brings it
+back before that frame's presentation. Three writes go back to back (``LANE_ENABLE`` 0xE, ``LANE_ENABLE`` 0xF,
+``ALIGN`` 0x1), the first requested at E + 10, where E is the core edge after the last member lane has
+captured the word that credits the next mark. The lane was aligned at both frame steps of the frame, so the
+top fits it with ``fit_valid`` = 0, and the model leaves lane 0 out of that frame's local time. The case
+then checks ``LOCAL_TIME_LO`` and the lane states, and the bench compares the steering words as usual. The
+lane drained without a hold, so it may come back a word off the other lanes, and it leaves the step again
+before its next mark. In the run we saw it come back pending and a word off the other lanes. A scratch copy
+of the case moved the first request from E + 6 to E + 14 at seed 1 and 7.518, 6.9 and 6.25 ns. The unchanged
+RTL passed from E + 6 to E + 12, and the damaged copy below failed from E + 7 to E + 14. So the writes reach
+the rule in a window of six request cycles, and E + 10 lies two cycles inside its late end.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Copy
+     - Change
+     - First failure (seed 1, the same at 6.25 ns)
+   * - ``bad-t105``
+     - ``restart = run & ~run_delayed`` in ``ttp_lane_regs.sv`` 335
+     - ``adv_member high again 3 cycles after adv_frame at a window's end, left frame: fit_valid 1,
+       expected 0`` (partition ``window``, 11 errors), and ``steering word 34: expected freq ffffffff7054
+       phase ffb8d80f, seen freq ffffffffbd2e phase ffd9c7cc``, then ``LOCAL_TIME_LO of frame 38 after lane 0
+       joined before the presentation: register 028 read 02eb01f1, expected 018baf68`` (block ``lanereset``
+       at 7.518 ns)
+
+The copy drops the join from every user of the lane's restart, while the drawn mutant drops it only from
+the history's restart in lane 0. A new draw ``signoff run signoff/ttp_top.toml --only mutants --seed 1 -j 4
+--out build/mut-top-s1`` (538 s) lists the drawn one as caught:
+
+.. code-block:: text
+
+   105,control,caught,test=lanereset,"rtl/ttp_lane_regs.sv:335: '~member_delayed' stuck at 0, in the logic of u_lane0.u_history_update.restart"
+
+The top's counts go from 24 / 16 to 24 / 17. The control draw now reaches 85% against its bar of 70%, and
+the draw over all modules stays at 80% against 85%, with the survivors listed above.
+
+The unchanged RTL passed ``lanereset`` in Verilator at seeds 1, 2 and 3 and at 7.518, 6.9 and 6.25 ns, and
+in the simulator at seed 1 at 7.518 and 6.25 ns. It also passed the partition bench's six runs at the three
+periods in the simulator, and the ``window`` run in Verilator at 7.518 and 6.25 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, seed 1
+     - 7.518 ns, before
+     - After
+     - 6.25 ns, before
+     - After
+   * - ``lanereset``, simulated
+     - 172 us
+     - 176 us
+     - 171 us
+     - 175 us
+   * - ``lanereset``, CPU s (three runs)
+     - 1.07 to 1.51
+     - 0.99 to 1.35
+     - 1.29 to 1.74
+     - 1.26 to 1.93
+   * - partition ``window``, simulated
+     - 80.1 us
+     - 93.4 us
+     - 70.2 us
+     - 82.6 us
+
+The load on the machine was about 14, so the CPU times move more than the case costs. The case adds 4 us to
+``lanereset``, 0.05% of the block bench, which is about 0.03 s at that run's own rate. The partition case
+costs about 0.01 s. Not run: the whole block bench, the lane's draw, seeds other than 1 to 3, the other
+runs in the simulator, and the block bench's damaged copy in the simulator.
