@@ -357,7 +357,8 @@ captured the word that credits the next mark. The lane was aligned at both frame
 top fits it with ``fit_valid`` = 0, and the model leaves lane 0 out of that frame's local time. The case
 then checks ``LOCAL_TIME_LO`` and the lane states, and the bench compares the steering words as usual. The
 lane drained without a hold, so it may come back a word off the other lanes, and it leaves the step again
-before its next mark. In the run we saw it come back pending and a word off the other lanes. A scratch copy
+before its next mark. A first version of the case left it in, and at seed 1 it stayed pending and set its
+``misaligned`` bit at that mark. A scratch copy
 of the case moved the first request from E + 6 to E + 14 at seed 1 and 7.518, 6.9 and 6.25 ns. The unchanged
 RTL passed from E + 6 to E + 12, and the damaged copy below failed from E + 7 to E + 14. So the writes reach
 the rule in a window of six request cycles, and E + 10 lies two cycles inside its late end.
