@@ -1,12 +1,13 @@
 mutants-08: the ``--seed 1`` draw's survivors in the history logic
 ===================================================================
 
-Run mutants-04 ran sign-off's mutant check with ``--seed 1`` at both levels by mistake and left the
-survivors in the history logic unread. We ran that draw again on this RTL (release 1.6's, commit 65b8af9)
+Run mutants-04 also ran sign-off's mutant check with ``--seed 1`` at both levels, a draw of its own
+beside the standard one, and left the survivors in the history logic unread. We ran that draw again on this RTL (release 1.6's, commit 65b8af9)
 and went through every survivor in ``ttp_lane_history.sv`` and in the history paths of
 ``ttp_lane_regs.sv`` and ``ttp_lane.sv``. Of those nine, three are now caught by new cases in the block
-bench, five cannot be shown at their level's ports, and one (top 105) is left open because the interface
-specification does not say what the RTL should do. No RTL was changed, and no case showed the RTL
+bench, five cannot be shown at their level's ports, and one (top 105) needed a rule in the interface
+specification first. The rule is now stated and two cases catch it (section "Top 105 closed: a join
+before a presentation" below). No RTL was changed, and no case showed the RTL
 departing from the specification.
 
 Run mutants-04 recorded only the numbers of those survivors (partition 22, 26, 96 and 103, top 25 and 28),
@@ -114,7 +115,8 @@ run at 7.518 and 6.25 ns with seed 1. The same builds passed without a mutant.
        same change (``build/bad-end-seen``).
    * - top-s1: 105
      - ``ttp_lane_regs.sv`` 335, lane 0's result slots not restarted by a join
-     - Open. The slots are then cleared by a rise of run only. A lane that leaves the step after a frame's
+     - Caught now by the ``lanereset`` run's join case (see the last section). Before that case it stood
+       open, for the reason that follows. The slots are then cleared by a rise of run only. A lane that leaves the step after a frame's
        mark and joins again before that frame's presentation, 16 cycles after ``adv_frame``, presents
        ``fit_valid`` = 0 for the frame in the RTL, because the join empties the due slot. The mutant
        presents the result. We saw both in the simulator with a copy of the partition bench that lowers
