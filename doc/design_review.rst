@@ -1143,3 +1143,62 @@ a change to the netlists.
        slack from release 1.6's sign-off.
      - Design specification (Run, stop and idle), from run release-1.6
      - fixed
+
+Survivors of the ``--seed 1`` draw in the history logic
+-------------------------------------------------------
+
+The ``--seed 1`` draw is not the standard one. Run mutants-04 left its survivors in the history logic
+unread, and release 1.7 drew it again on release 1.6's RTL at both levels (mutants-08). Each row is one
+survivor as drawn on that RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - H1
+     - lane 25: ``record_ok`` stuck at 1 in ``history_write``, so a frame skipped on an edge peak writes
+       a record.
+     - moderate
+     - A skipped frame's slot at ``FRAME_INDEX`` is read before and after that frame.
+     - ``average`` (mutants-08)
+     - fixed
+   * - H2
+     - lane 105: ``history_index`` loads without ``reg_write``.
+     - moderate
+     - ``HIST_INDEX`` must survive a restart and a commit after a ``HIST_INDEX`` read with other write
+       data.
+     - ``average`` (mutants-08)
+     - fixed
+   * - H3
+     - top 25: lane 3's ``sum_late[9]`` stuck at 0 in ``toward_early``.
+     - moderate
+     - A move toward a late sum of 694 against an early one of 607.
+     - ``average`` (mutants-08)
+     - fixed
+   * - H4
+     - top 105: lane 0's result slots not restarted by a join.
+     - moderate
+     - The interface specification (Averaging) now states what a join does to a presentation still
+       due, and a join before the presentation is made at both levels.
+     - ``lanereset`` and the partition bench's ``window`` run (mutants-08)
+     - fixed
+   * - H5
+     - top 28: lane 0's ``end_seen`` set in every cycle but the commit.
+     - minor
+     - None at the top's pins, which stop a lane only at a frame step. The partition bench shows it.
+     - Partition bench ``window`` run (mutants-08)
+     - closed
+   * - H6
+     - lane 13, 20, 96 and 103: ``count_after[3]`` inverted after its enable, ``next_full`` kept at 1,
+       ``count_before`` loaded at every other edge, ``inflight`` dropped from the due slot's load.
+     - minor
+     - None: no sequence at the partition's ports shows them (the reason for each in mutants-08; lane
+       20 as S4).
+     - mutants-08
+     - closed
