@@ -799,11 +799,14 @@ the survivors of release 1.3 that were still standing, and the other draws
    * - S8
      - ``FRAME_INDEX`` bit 10 stuck at 0 in its increment (lane-s2 14).
      - minor
-     - None in the bench's time. A run would need 1,025 recorded frames,
-       about 4.2 ms simulated and 21 s of bench time, and the twelve runs
-       take about 36 s of their 40.
-     - mutants-04
-     - stands
+     - None in the bench's time, on the reading that a run would need
+       1,025 recorded frames of 512 words, about 4.2 ms simulated. Frames
+       of about 20 words still record at the lowest ``PREDICT`` with a
+       two-coefficient template, so 1,025 of them take about 0.16 ms, near
+       a second of bench time (mutants-09, by reading, not simulated). A
+       case for it is left to the next bench change.
+     - mutants-04, mutants-09
+     - open: reachable in the bench's time
    * - S9
      - ``end_seen`` set by a restart instead of cleared (lane-s3 105).
      - moderate
@@ -816,7 +819,11 @@ the survivors of release 1.3 that were still standing, and the other draws
        of it.
      - mutants-04, lanetb-03: the copy with ``end_seen`` set by a restart
        fails the ``window`` run, and the ``--seed 3`` draw catches lane-s3 105
-     - fixed
+       with the partition bench. The block bench alone does not: a join at
+       the top whose restart reaches the lane before the commit of a window
+       that ends on the frame's last words might show it, by one cycle on
+       a reading of the RTL (mutants-09), and no block case tries it.
+     - fixed at the partition's ports; open for the block bench
 
 Review of release 1.5's area and idle power
 -------------------------------------------

@@ -6,7 +6,9 @@ holds four placed copies of the lane partition ``ttp_lane``, each with three
 SRAMs, and the top's own logic. It runs on the core clock and four recovered
 lane clocks, and has one supply pair.
 
-Release 1.6 (commit 65b8af9) is a new layout of both levels in the same
+Release 1.7 hands off release 1.6's layouts with a stricter testbench and
+a fuller interface specification (see Release 1.7 below). Release 1.6
+(commit 65b8af9) is a new layout of both levels in the same
 outlines and with the same pins, for less area in the partition and less
 idle power (see Release 1.6 below). Release 1.4 (commit 08f4137) was a new
 layout of both levels for two speed grades of the core clock, 133 MHz and
@@ -20,6 +22,29 @@ changed in the metal layers alone (see Release 1.3 below), release 1.2
 (commit 4af01b8) added spare cells for metal-only changes, release 1.1
 (commit 028970c) lowered the idle power, and release 1.0 (commit fdf4c49) was
 the first hand-off.
+
+Release 1.7
+-----------
+
+Release 1.7 hands off release 1.6's layouts unchanged. Its RTL adds only
+assertions, which synthesis leaves out, reworded comments and a package
+that sets ``LAGS``, so the synthesized netlists of both levels are
+byte-identical to release 1.6's, and so are the DEFs that the release run
+built from a clean clone. The testbench was opened again and made exact
+where it had been loose, and the interface specification now states five
+behaviours that the RTL already had and that the top or software meets only
+outside normal operation:
+
+- at most 256 - ``DESKEW`` steps are queued at a lane's history access
+  (Where requests meet)
+- a core reset shorter than the minimum, at a partition's own pin, accepts
+  no access in progress and replays at most the words that the buffer
+  still holds (Core reset pulses within one cycle)
+- a restart, or a join of the lane's membership, by the 13th cycle after
+  the ``adv_frame`` of a window-ending mark drops that frame's result
+  (Averaging)
+- a core reset during a history record's write leaves the old or the new
+  record (What a reset clears)
 
 Release 1.6
 -----------

@@ -495,10 +495,12 @@ has ``fit_valid`` = 0 with the other ``fit_`` outputs unchanged. A later rise
 leaves the result presented. The top cannot restart so soon after a stop, so
 only a bench at the partition's ports sees this.
 
-A join drops the result in the same way. When ``adv_member`` falls after that
-``adv_frame`` and is high again in the 13th cycle after it or earlier, the
-presentation has ``fit_valid`` = 0, and a later join leaves the result
-presented. The top can do this: a ``LANE_ENABLE`` write that clears the
+A join drops the result in the same way while ``ctl_run`` stays high. When
+``adv_member`` falls after that ``adv_frame`` and is high again in the 13th
+cycle after it or earlier, the presentation has ``fit_valid`` = 0, and a
+later join leaves the result presented. While ``ctl_run`` is low the lane's
+core clock runs down, and a join before the presentation may drop the result
+or leave it. The top can do this: a ``LANE_ENABLE`` write that clears the
 lane's bit, one that sets it again and an ``ALIGN`` write, requested back to
 back with the first 3 to 8 cycles after the step that read the mark. The lane
 was aligned at the frame step that ended the frame, so the fit of that frame
