@@ -37,6 +37,10 @@ $(SIMCHECKS)/netlist/ttp_top.v: $(FINAL_top)/6_final.odb flow/scripts/write_netl
 
 FINAL_NETLISTS = $(SIMCHECKS)/netlist/ttp_top.v $(SIMCHECKS)/netlist/ttp_lane.v
 
+# The testbenches take LAGS from the lane package, which a netlist does not carry, so netlist runs of a
+# testbench read it first.
+LANE_PACKAGE = rtl/ttp_lane_pkg.sv
+
 # A run passes when its last line is exactly $(2).
 last_line_is = test "$$(tail -n 1 $(1))" = "$(2)" || (tail -n 8 $(1); false)
 
@@ -171,9 +175,9 @@ power_spefs = $(foreach report,$(1),$(call power_spef,lane,$(report)) $(call pow
 # time, when the rules are run.
 .SECONDEXPANSION:
 
-$(POWER)/files.f: $(FINAL_NETLISTS) $(POWER_BENCH)
+$(POWER)/files.f: $(FINAL_NETLISTS) $(LANE_PACKAGE) $(POWER_BENCH)
 	mkdir -p $(@D)
-	printf '%s\n' $(POWER_BENCH) $(FINAL_NETLISTS) $(BENCH_KIT) > $@
+	printf '%s\n' $(LANE_PACKAGE) $(POWER_BENCH) $(FINAL_NETLISTS) $(BENCH_KIT) > $@
 
 # Activity of one run, with each net's record copied onto the cell pins on it
 $(POWER)/%.saif: $(POWER)/files.f scripts/saif_pins.py
@@ -357,14 +361,14 @@ lane_gate_runs = mkdir -p $(3); status=0; \
     [ "$$last" = "BENCH PASS" ] || status=1; \
   done; done; done; exit $$status
 
-$(LANE_GATES)/final.f: $(SIMCHECKS)/netlist/ttp_lane.v tests/ttp_lane_tb.sv
+$(LANE_GATES)/final.f: $(SIMCHECKS)/netlist/ttp_lane.v $(LANE_PACKAGE) tests/ttp_lane_tb.sv
 	mkdir -p $(@D)
-	printf '%s\n' tests/ttp_lane_tb.sv $< $(BENCH_KIT) > $@
+	printf '%s\n' $(LANE_PACKAGE) tests/ttp_lane_tb.sv $< $(BENCH_KIT) > $@
 
 $(LANE_GATES)/synth.f: tests/ttp_lane_tb.sv FORCE
 	mkdir -p $(@D)
 	test -f $(LANE_SYNTH_NETLIST) || (echo "$(LANE_SYNTH_NETLIST) is missing"; false)
-	printf '%s\n' tests/ttp_lane_tb.sv $(LANE_SYNTH_NETLIST) $(BENCH_KIT) > $@
+	printf '%s\n' $(LANE_PACKAGE) tests/ttp_lane_tb.sv $(LANE_SYNTH_NETLIST) $(BENCH_KIT) > $@
 
 check-lane-gates: $(LANE_GATES)/final.f
 	$(call lane_gate_runs,$<,$(SIMCHECKS)/netlist/ttp_lane.v,$(LANE_GATES)/final)
@@ -378,7 +382,7 @@ check-lane-gates-bad: $(SIMCHECKS)/netlist/ttp_lane.v scripts/edit_netlist.py te
 	rm -rf $(LANE_GATES)/bad
 	mkdir -p $(LANE_GATES)/bad
 	scripts/edit_netlist.py $< $(LANE_GATES)/bad/ttp_lane.v --swap-driver u_regs.cfg_ack
-	printf '%s\n' tests/ttp_lane_tb.sv $(LANE_GATES)/bad/ttp_lane.v $(BENCH_KIT) > $(LANE_GATES)/bad/files.f
+	printf '%s\n' $(LANE_PACKAGE) tests/ttp_lane_tb.sv $(LANE_GATES)/bad/ttp_lane.v $(BENCH_KIT) > $(LANE_GATES)/bad/files.f
 	-$(call lane_gate_run,$(LANE_GATES)/bad/files.f,$(LANE_GATES)/bad/ttp_lane.v,+test=access +period_ns=7.518,$(LANE_GATES)/bad/access.log,0)
 	grep -m 3 '^ERROR' $(LANE_GATES)/bad/access.log
 	tail -n 1 $(LANE_GATES)/bad/access.log | grep -qx 'BENCH FAIL'
