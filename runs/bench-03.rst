@@ -3,10 +3,10 @@ bench-03: history bound, template write cut by a reset, and the frame-end update
 
 Three findings of the design review's section Review of the release 1.5 testbench (rows T1, T2 and T4)
 are fixed in the block bench. The RTL is release 1.6's (commit 65b8af9, unchanged). The bench commits are
-6f337e2 and a236d80 (T1), 2da7418 (T2) and 90e1831 (T4). Every changed run (``average``, ``registers``,
+b7edc68 and 24f0862 (T1), 935bc9f (T2) and c2e576a (T4). Every changed run (``average``, ``registers``,
 ``resets``, ``frames`` and ``template``, which shares the history sweep) passes with seeds 1 to 3 at 6.25,
 6.9 and 7.518 ns in Verilator as sign-off builds it, and once at 7.518 ns in the simulator. Sign-off's
-``design`` and ``bench`` checks pass on commit a236d80.
+``design`` and ``bench`` checks pass on commit 24f0862.
 
 Each damaged copy below is all of ``rtl/*.sv`` with one fault edited in, built outside the repository. Each
 fails the new bench and passes the bench of commit 41fc59d at the same seed and periods.
@@ -190,7 +190,7 @@ Bench time
 ----------
 
 The cpu seconds below come from ``make bench-verilator`` with seed 1, before (commit 41fc59d) and after
-(commit a236d80). The machine was shared with other jobs, so each figure is the least of four passes, run
+(commit 24f0862). The machine was shared with other jobs, so each figure is the least of four passes, run
 side by side with the other commit, and the same unchanged run still differs by up to 0.9 s between the
 two columns. The simulated time is exact and grows by 0.6% at 7.518 ns and 0.2% at 6.25 ns, almost all of it
 in ``average`` and ``frames``.

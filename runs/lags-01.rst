@@ -1,17 +1,17 @@
 lags-01: the partition and both benches at LAGS 6 and 8
 =======================================================
 
-``LAGS`` now has one home, the lane package ``rtl/ttp_lane_pkg.sv`` (commit 03c4e2d). ``ttp_lane`` and
+``LAGS`` now has one home, the lane package ``rtl/ttp_lane_pkg.sv`` (commit d63051d). ``ttp_lane`` and
 its units take their default from it, the top instantiates the partition with that default, and the
 reference model imports it, so the block bench and the partition bench judge a build at another value
 with the same files and no parameter override. The package comes first in every RTL file list.
 
 We built the partition at 6 and 8 to see what a derivative would meet. ``make -f flow/lags.mk lags``
-(commit 5a28261) copies ``rtl/`` to ``build/lags-N/rtl`` for N = 4, 6 and 8, edits the package there,
+(commit 376dc8a) copies ``rtl/`` to ``build/lags-N/rtl`` for N = 4, 6 and 8, edits the package there,
 runs the block bench (all twelve runs, Verilator as sign-off builds it) and the partition bench (all six
 runs, in the simulator) at 7.518 and 6.25 ns with seed 1, and synthesizes the partition as the flow maps
 it (at 6.25 ns, 8 threads). It writes the table below to ``build/lags/summary.txt`` and fails if any run
-failed or any result is missing. These runs are outside sign-off, and ran on the RTL and benches of commit 5a28261.
+failed or any result is missing. These runs are outside sign-off, and ran on the RTL and benches of commit 376dc8a.
 
 Results
 -------

@@ -3,9 +3,9 @@ lanetb-03: exact buffer counts, recording frames and gate runs of the partition 
 
 The design review of the release 1.5 testbench left three rows open on the partition bench (T3, T5 and
 T7) and one mutant row without a rule (S9). We tightened the ``buffer`` and ``window`` runs
-(``tests/ttp_lane_tb.sv``, commit 7f1e24f), changed the interface specification for T5 and S9 (commit
-ded9d21), added a sweep of resets over a history record's write, and added gate simulation of the bench
-on the partition's netlists (commits ad377fe and e52a737). No RTL was changed, and the RTL as it stands
+(``tests/ttp_lane_tb.sv``, commit 9d43fe4), changed the interface specification for T5 and S9 (commit
+f8707cb), added a sweep of resets over a history record's write, and added gate simulation of the bench
+on the partition's netlists (commits a56e0af and 4c56b8d). No RTL was changed, and the RTL as it stands
 passes every new check.
 
 Buffer run

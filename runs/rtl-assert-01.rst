@@ -8,7 +8,7 @@ cycle in which the correlator does not read the template (``template_busy``), an
 outside the window end and the update's span (``history_busy``). Nothing checked that arbitration
 directly. The bench only sees it where a wrong word reaches a register or a result (rtl-area-01).
 
-We added two concurrent assertions to ``ttp_lane`` (commit c89b326), after the two read registers. They
+We added two concurrent assertions to ``ttp_lane`` (commit 44dee4c), after the two read registers. They
 sample on ``core_clk`` and are off while the core reset is low. ``span`` is the update's own register,
 high from the cycle after the window end until the commit::
 
@@ -22,18 +22,18 @@ high from the cycle after the window end until the commit::
        else $error("record_low loaded by the register port in the update's span or on its load edge");
    `endif
 
-Commit 76ee285 rewords three comments of the partition that still described release 1.5: the register
+Commit 7543bc8 rewords three comments of the partition that still described release 1.5: the register
 block's reads landing "in a register of its own", two register-block clock branches where the control
 branch makes three, and one read register per SRAM where the high half of a history record still lands in
 two (``old_high`` in the update and ``history_high`` in the register block). The lane package of run
-lags-01 came just before them (commits 03c4e2d and ec24064).
+lags-01 came just before them (commits d63051d and 854c86c).
 
 Synthesis
 ---------
 
 Synthesis drops the assertions, since it defines ``SYNTHESIS``, and sign-off's own reading of the RTL
 leaves assertions out. Both levels were synthesized as the flow does it (``make synth-lane synth-top``, 8
-threads) at commit 770456b, which holds the assertions, the comments and the lane package. The netlists
+threads) at commit 502ad7f, which holds the assertions, the comments and the lane package. The netlists
 are byte-identical to those of run release-1.6, whose build folder is ``RELEASE`` here:
 
 .. code-block:: text
