@@ -1,12 +1,15 @@
 mutants-09: survivors of the ``--seed 2`` and ``--seed 3`` draws on release 1.7
 ===============================================================================
 
-Sign-off's mutant check ran with ``--seed 2`` and ``--seed 3`` on commit a1fe5a6, the release 1.7
-commit, at both levels and both grades. Every run passed both bars (26 of 30 over all modules, 14 of 20
+Sign-off's mutant check ran with ``--seed 2`` and ``--seed 3`` on commit dbf6c10, at both levels and
+both grades. Its RTL is release 1.7's. Its testbench is release 1.7's but for the two join cases that
+came after it (mutants-08, last section), which can only catch more. Every run passed both bars (26 of 30 over all modules, 14 of 20
 in control logic), with the block bench alone too. We read each survivor at its place in ``rtl/`` and
 checked the reason that the design review gives for it against the RTL as it stands, since rows S1 to S8
 were written on release 1.4's RTL and the partition has changed twice since. No RTL, bench or document
-was changed, and nothing was simulated for this record.
+was changed for this record, and nothing was simulated for it but one scratch run of the partition
+bench with ``ctl_run`` low at a join, whose outcome the join rule of the interface specification now
+states.
 
 All but one of the reasons still hold at the level whose bench binds at a release. The exception is S8.
 Its reason assumes 512-word frames, and with the shortest frames that hold a window the mutant shows in
@@ -243,9 +246,11 @@ The interface specification's join rule (section "Averaging") says that such a j
 = 0, and it does not limit the rule to a running lane. By our reading, then, the RTL departs from the
 rule's wording in this case, and the mutants follow it. The top never fits the frame that ends at its
 stopping step, so the chip does not see it. We did not simulate the case, wrote no test, and left the
-RTL alone. The wording must be settled first, either by limiting the join rule to a lane whose
-``ctl_run`` is high or by deciding that the RTL is wrong at the partition's pins. Until then, the
-partition bench cannot use this case to catch the two mutants.
+RTL alone. The wording had to be settled first. A scratch copy of the partition bench's join case with
+``ctl_run`` low from the 2nd cycle after ``adv_frame`` then showed, at 7.518 ns, a join by the 7th cycle
+dropping the result and a later one leaving it presented. The interface specification now limits the
+join rule to a lane whose ``ctl_run`` stays high and says that with ``ctl_run`` low a join before the
+presentation may drop the result or leave it, so this case cannot catch the two mutants.
 
 ``end_seen`` set by a restart, at the top's pins
 ------------------------------------------------
@@ -260,8 +265,8 @@ The lane then presents it, and the top fits a lane that the specification's join
 The margin is small by our count. With the window's last word directly before the mark word, the commit
 comes 9 cycles after ``adv_frame``. By the count in mutants-08, a join whose first write is requested 3
 cycles after the step that reads the mark, which is the earliest that still leaves after the frame step,
-reaches the lane about 8 cycles after ``adv_frame``. The draw shows that the ``lanereset`` run's join
-case does not meet this timing, and we did not check where it puts lane 0's window. A case in a later
+reaches the lane about 8 cycles after ``adv_frame``. The ``lanereset`` run's join case came after these
+draws, and we did not check whether it meets this timing or where it puts lane 0's window. A case in a later
 release would put the window on the frame's last words and sweep the first write over the earliest
 cycles. If no cycle reaches
 the lane before the commit, the mutant is out of reach at the top's pins, and S9's reason holds.
@@ -269,7 +274,7 @@ the lane before the commit, the mutant is out of reach at the top's pins, and S9
 Not done
 --------
 
-Nothing was simulated for this record, and no test was written. The reasons above come from reading the
+Nothing was simulated for this record but the scratch run above, and no test was written. The reasons above come from reading the
 RTL, the interface specification and the earlier records. The last two sections in particular rest on
 cycle counts that no run has confirmed. We did not run the standard draws or other seeds, the draws at
 the period between the grades, or the partition bench's cases inside the top's draws.

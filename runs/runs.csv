@@ -114,3 +114,18 @@ release-1.6,2026-12-26,65b8af9,ttp_lane,release from a clean clone (make signoff
 release-1.6,2026-12-26,65b8af9,ttp_lane_160,release from a clean clone (signoff --release PASS at 160 MHz),0.248,0.000,0.076,,0,317095,22219
 release-1.6,2026-12-26,65b8af9,ttp_top,release from a clean clone (make signoff with --record; signoff --release PASS at 133 MHz; make handoff),1.808,0.000,0.086,,0,408342,27092
 release-1.6,2026-12-26,65b8af9,ttp_top_160,release from a clean clone (signoff --release PASS at 160 MHz),0.584,0.000,0.086,,0,408342,27092
+bench-03,2026-12-26,a2d9a0f,ttp_top,block bench T1 T2 T4: history bound 8 cycles with aimed reads; template write swept past reg_ack; frame-end mark swept over the commit range; AVERAGE_COUNT landing checked (four damaged copies fail; changed runs pass seeds 1 to 3 at three periods),,,,,,,
+latency-01,2026-12-26,a63f36a,ttp_top,lane latency within one cycle of a probe at the correlator input (workload and latency seeds 1 to 8 at three periods read 7 or 8; 8127 of 8136 frames exact; three extra stages read 11),,,,,,,
+lanetb-03,2026-12-26,a2e8345,ttp_lane,partition bench T3 T5 T7 S9 and resets over a history write (seven damaged copies fail); 24 of 24 on the final and synthesized netlists from zeros and ones,,,,,,,
+rtl-assert-01,2026-12-26,458accf,ttp_lane,assertions on the shared read registers (both benches pass at both grades; each fires on a damaged copy; both netlists byte-identical to release 1.6),,,,,,258836,18864
+lags-01,2026-12-26,458accf,ttp_lane,partition at LAGS 6 and 8 (block template run and partition access run fail on checks set for LAGS 4),,,,,,336959,25401
+mutants-08,2026-12-26,93ef65a,ttp_top,the --seed 1 draw's history survivors (lane 25 and 105 and top 25 and 105 caught by new cases; five unreachable; lane 26/17 top 24/17),,,,,,,
+power-06,2026-12-26,5dd3571,ttp_top,idle power check compares unannotated drivers with the netlists (release 1.6 pair 2190 of 2190; release 1.6 netlists with release 1.5 parasitics refused),,,,,,,
+mutants-09,2026-12-26,dbf6c10,ttp_lane,mutant check --seed 2 on the release 1.7 bench before the join cases (27/19; every survivor mapped to a design review row),,,,,,,
+mutants-09,2026-12-26,dbf6c10,ttp_lane,mutant check --seed 3 on the release 1.7 bench before the join cases (29/18; every survivor mapped to a design review row),,,,,,,
+mutants-09,2026-12-26,dbf6c10,ttp_lane_160,mutant check --seed 2 on the release 1.7 bench before the join cases (27/19; every survivor mapped to a design review row),,,,,,,
+mutants-09,2026-12-26,dbf6c10,ttp_lane_160,mutant check --seed 3 on the release 1.7 bench before the join cases (29/18; every survivor mapped to a design review row),,,,,,,
+mutants-09,2026-12-26,dbf6c10,ttp_top,mutant check --seed 2 on the release 1.7 bench before the join cases (27/17; every survivor mapped to a design review row),,,,,,,
+mutants-09,2026-12-26,dbf6c10,ttp_top,mutant check --seed 3 on the release 1.7 bench before the join cases (28/17; every survivor mapped to a design review row),,,,,,,
+mutants-09,2026-12-26,dbf6c10,ttp_top_160,mutant check --seed 2 on the release 1.7 bench before the join cases (27/17; every survivor mapped to a design review row),,,,,,,
+mutants-09,2026-12-26,dbf6c10,ttp_top_160,mutant check --seed 3 on the release 1.7 bench before the join cases (28/17; every survivor mapped to a design review row),,,,,,,
