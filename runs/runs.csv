@@ -129,3 +129,4 @@ mutants-09,2026-12-26,dbf6c10,ttp_top,mutant check --seed 2 on the release 1.7 b
 mutants-09,2026-12-26,dbf6c10,ttp_top,mutant check --seed 3 on the release 1.7 bench before the join cases (28/17; every survivor mapped to a design review row),,,,,,,
 mutants-09,2026-12-26,dbf6c10,ttp_top_160,mutant check --seed 2 on the release 1.7 bench before the join cases (27/17; every survivor mapped to a design review row),,,,,,,
 mutants-09,2026-12-26,dbf6c10,ttp_top_160,mutant check --seed 3 on the release 1.7 bench before the join cases (28/17; every survivor mapped to a design review row),,,,,,,
+ci-11,2026-12-26,75711cc,ttp_top,CI gate from a clean clone on release 1.7 (13 of 13 in 1011 s on 4 threads),,,,,,,
