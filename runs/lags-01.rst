@@ -135,9 +135,10 @@ stimulus that was set for ``LAGS`` = 4, and none on a fault that 4 has too:
   the window-ending mark places lane 1's window from the window length at 4, so at 6 and 8 the window
   ends a step or two later and the nearest distances are never reached.
 - ``window`` (partition): ``CENTRE after a window without a pulse: read 0x00000104, expected
-  0x00000102`` at 6, and ``0x00000106`` at 8. ``CENTRE`` holds the peak lag of the recorded frame, and the
-  run expects lag 2, the centre at 4. The frame peaks on the centre lag at every value, so the expected
-  value is ``0x100 + LAGS / 2``.
+  0x00000102`` at 6, and ``0x00000106`` at 8. The run's expected ``CENTRE`` comes from the
+  sums of its sample pattern at four lags (peak at lag 2). With more lags the same pattern peaks
+  further on (lag 4 at 6, lag 6 at 8, as read), so the expected value must be worked out from ``LAGS``.
+  We did not check the rest of the run's expectations at those values.
 
 The derivative at 6 needs these three checks to follow ``LAGS``. They are left for it, as is the
 interface specification's arithmetic.
