@@ -130,3 +130,7 @@ mutants-09,2026-12-26,dbf6c10,ttp_top,mutant check --seed 3 on the release 1.7 b
 mutants-09,2026-12-26,dbf6c10,ttp_top_160,mutant check --seed 2 on the release 1.7 bench before the join cases (27/17; every survivor mapped to a design review row),,,,,,,
 mutants-09,2026-12-26,dbf6c10,ttp_top_160,mutant check --seed 3 on the release 1.7 bench before the join cases (28/17; every survivor mapped to a design review row),,,,,,,
 ci-11,2026-12-26,75711cc,ttp_top,CI gate from a clean clone on release 1.7 (13 of 13 in 1011 s on 4 threads),,,,,,,
+release-1.7,2026-12-26,75711cc,ttp_lane,release from a clean clone (make signoff with --record 21 of 21; signoff --release PASS at 133 MHz; make handoff; DEFs and netlists byte-identical to release 1.6),1.427,0.000,0.076,,0,317095,22219
+release-1.7,2026-12-26,75711cc,ttp_lane_160,release from a clean clone (signoff --release PASS at 160 MHz),0.248,0.000,0.076,,0,317095,22219
+release-1.7,2026-12-26,75711cc,ttp_top,release from a clean clone (make signoff with --record; signoff --release PASS at 133 MHz; make handoff),1.808,0.000,0.086,,0,408342,27092
+release-1.7,2026-12-26,75711cc,ttp_top_160,release from a clean clone (signoff --release PASS at 160 MHz),0.584,0.000,0.086,,0,408342,27092

@@ -1,7 +1,7 @@
 name,figure,value
 ttp_lane,bench_dropped_samples,0
 ttp_lane,bench_fit_cycles,75
-ttp_lane,bench_lane_latency_cycles,9
+ttp_lane,bench_lane_latency_cycles,7
 ttp_lane,bench_steer_latency_cycles,94
 ttp_lane,cell_area_um2,317095
 ttp_lane,core_area_um2,736792
@@ -11,14 +11,14 @@ ttp_lane,exceptions,13
 ttp_lane,hold_slack_ns,0.076001
 ttp_lane,max_delays_ns,6
 ttp_lane,period_ns,7.518
-ttp_lane,power_mw,18.8707
+ttp_lane,power_mw,18.8698
 ttp_lane,setup_slack_ns,1.4266
 ttp_lane,synth_cells,18864
 ttp_lane,timed_endpoints,9611
 ttp_lane,wire_length_um,1.07131e+06
 ttp_lane_160,bench_dropped_samples,0
 ttp_lane_160,bench_fit_cycles,75
-ttp_lane_160,bench_lane_latency_cycles,8
+ttp_lane_160,bench_lane_latency_cycles,7
 ttp_lane_160,bench_steer_latency_cycles,94
 ttp_lane_160,cell_area_um2,317095
 ttp_lane_160,core_area_um2,736792
@@ -28,14 +28,14 @@ ttp_lane_160,exceptions,13
 ttp_lane_160,hold_slack_ns,0.076001
 ttp_lane_160,max_delays_ns,6
 ttp_lane_160,period_ns,6.25
-ttp_lane_160,power_mw,20.585
+ttp_lane_160,power_mw,20.5845
 ttp_lane_160,setup_slack_ns,0.247919
 ttp_lane_160,synth_cells,18864
 ttp_lane_160,timed_endpoints,9611
 ttp_lane_160,wire_length_um,1.07131e+06
 ttp_top,bench_dropped_samples,0
 ttp_top,bench_fit_cycles,75
-ttp_top,bench_lane_latency_cycles,9
+ttp_top,bench_lane_latency_cycles,7
 ttp_top,bench_steer_latency_cycles,94
 ttp_top,cell_area_um2,408342
 ttp_top,core_area_um2,5.5892e+06
@@ -44,14 +44,14 @@ ttp_top,excepted_endpoints,0
 ttp_top,exceptions,5
 ttp_top,hold_slack_ns,0.086321
 ttp_top,period_ns,7.518
-ttp_top,power_mw,92.314
+ttp_top,power_mw,92.2809
 ttp_top,setup_slack_ns,1.80814
 ttp_top,synth_cells,20626
 ttp_top,timed_endpoints,15824
 ttp_top,wire_length_um,1.80858e+06
 ttp_top_160,bench_dropped_samples,0
 ttp_top_160,bench_fit_cycles,75
-ttp_top_160,bench_lane_latency_cycles,8
+ttp_top_160,bench_lane_latency_cycles,7
 ttp_top_160,bench_steer_latency_cycles,94
 ttp_top_160,cell_area_um2,408342
 ttp_top_160,core_area_um2,5.5892e+06
@@ -60,7 +60,7 @@ ttp_top_160,excepted_endpoints,0
 ttp_top_160,exceptions,5
 ttp_top_160,hold_slack_ns,0.086321
 ttp_top_160,period_ns,6.25
-ttp_top_160,power_mw,103.341
+ttp_top_160,power_mw,102.945
 ttp_top_160,setup_slack_ns,0.584114
 ttp_top_160,synth_cells,20626
 ttp_top_160,timed_endpoints,15824
