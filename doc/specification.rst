@@ -1429,8 +1429,10 @@ faster core clock tightens those that hold lane cycles. The lane latency is
 10, so no core-domain stage can be added between the lane pins and the
 correlator. The fit and loop take 75 cycles at either grade, since the shared
 divider still retires two quotient bits a cycle. The bench measures a lane
-latency of 9 cycles at 7.518 ns and 8 at 6.25 ns, where a lane word takes 1.28
-core cycles. Lost samples under sustained traffic are judged at 7.518 ns,
+latency of 7 cycles at both grades with seed 1, and 7 or 8 with seeds 1 to 8
+at 6.25, 6.9 and 7.518 ns. Its figure bounds each frame step from the block's
+ports and was never below a probe at the correlator input, nor more than a
+cycle above it (latency-01). Lost samples under sustained traffic are judged at 7.518 ns,
 where the core's read rate has the least margin over the lanes'.
 
 The testbench times every event of the lane side by the lane clock or by an
@@ -1646,9 +1648,9 @@ grades with the same figures.
    * - Idle power
      - Standard-cell idle power at most 15% of the workload's
      - Root clock gates
-     - 11.4%, 11.0% and 11.0% at the slow, typical and fast corners at
-       133 MHz (7.915 of 71.675 mW typical), 11.4%, 11.1% and 11.1% at
-       160 MHz, within the 12% aimed at since release 1.1 (release-1.6)
+     - 11.3%, 11.0% and 11.0% at the slow, typical and fast corners at
+       133 MHz (7.915 of 72.039 mW typical), 11.4%, 11.1% and 11.1% at
+       160 MHz, within the 12% aimed at since release 1.1 (release-1.7)
      - ``+test=idle`` against ``+test=workload`` on the final netlists
    * - Lane throughput
      - Two samples per lane cycle without stalls
@@ -1658,7 +1660,7 @@ grades with the same figures.
    * - Lane pins to correlator input
      - 10 core cycles plus the deskew
      - 9.13 at 133 MHz, 9.56 at 160 MHz
-     - 9 and 8
+     - 7 and 7 (release-1.7); 7 or 8 over seeds 1 to 8
      - ``+test=latency``, ``bench_max_lane_latency_cycles``
    * - Fit and loop
      - 100 core cycles per frame
