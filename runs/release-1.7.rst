@@ -75,6 +75,13 @@ at 7.518 and 6.25 ns in the simulator (36 of 36). The lane latency figure of ``w
 ``latency`` read 7 or 8 in every one of those 48 runs (latency-01 gives each beside a probe). The CI gate
 passed on the release commit in 16.9 minutes (ci-11).
 
+Sign-off's gate simulation starts every run from three random states and from all ones. After the
+release run, the same four builds that it made (``ttp_lane`` and ``ttp_top``, on the synthesized and the
+final netlist) ran each of the twelve runs again at 7.518 and 6.25 ns with every register, memory word
+and bench variable started at zero (``+verilator+rand+reset+0`` on the command of each run's ``.cmd``
+file). All 96 logs hold ``BENCH PASS`` and no mismatch, error or failed assertion. This is an own run
+beside sign-off, not a sign-off check.
+
 Release 1.6 against release 1.7
 -------------------------------
 
