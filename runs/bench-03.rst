@@ -289,3 +289,41 @@ The aimed reads find such frames at both grades, but not in every run by constru
 B of T4 is caught only where a write lands in the cycle right after the last word, which happened at 6.25 and
 7.518 ns but not at 6.9 ns with seed 1. The new runs were not
 tried with seeds above 3, and the simulator ran each changed run once, at 7.518 ns.
+
+The other rows
+--------------
+
+The damaged copies for the other rows of the same review are listed in the records of their runs, and
+each failed there as stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Copy of the RTL
+     - Failing run
+     - Record
+   * - T3
+     - credit pointer restarting at word 2, and at word 1
+     - partition ``buffer``, both grades
+     - lanetb-03
+   * - T5
+     - 256-word credit term removed; ``u_regs.req`` without reset
+     - partition ``buffer``; ``template`` and ``history``
+     - lanetb-03
+   * - T6
+     - one and three register stages more before the correlator input
+     - ``workload`` and ``latency`` read one and three cycles more (11 with three)
+     - latency-01
+   * - T7
+     - ``u_peak.half_ready`` without reset
+     - partition ``window``
+     - lanetb-03
+   * - S9
+     - ``end_seen`` set by a restart
+     - partition ``window``
+     - lanetb-03
+   * - L1
+     - register block's template and history waits removed, history span cut short
+     - ``template``, ``average`` and ``registers`` with the assertions firing
+     - rtl-assert-01
