@@ -21,8 +21,10 @@ BENCH_KIT := $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v
-# The lane package goes first, since the lane's modules take LAGS from it.
-BENCH_RTL := rtl/ttp_lane_pkg.sv $(filter-out rtl/ttp_lane_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The lane package goes first, since the lane's modules take LAGS from it. The six-lag derivative names
+# its own (flow/lags6/variant.mk).
+LANE_PACKAGE ?= rtl/ttp_lane_pkg.sv
+BENCH_RTL := $(LANE_PACKAGE) $(filter-out rtl/ttp_lane_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_TB  := tb/ttp_model_pkg.sv tb/ttp_source_pkg.sv tb/ttp_tb_if.sv tb/ttp_bench_pkg.sv tb/ttp_tb.sv
 BENCH_INC := $(wildcard tb/*.svh)
 
@@ -68,7 +70,7 @@ bench-verilator: $(BENCH_DIR)/verilator/bench
 LANE_BENCH_DIR  ?= build/bench-lane
 LANE_BENCH_RUNS := access reset template history buffer window
 LANE_PERIODS    ?= 7.518 6.25
-LANE_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ttp_lane.json"))["files"]))')
+LANE_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ttp_lane$(CONFIG_SUFFIX).json"))["files"]))')
 
 .PHONY: bench-lane
 
