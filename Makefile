@@ -28,7 +28,14 @@ help:
 	@echo "make corr-160          the same at the 160 MHz grade, against the ttp_LEVEL_160 runs"
 	@echo "make check-flat-timing-160, check-idle-power-160"
 	@echo "                       the core-clock checks at the 160 MHz grade, reported in folders ending in _160"
+	@echo "make layout-lags6, signoff-lags6, handoff-lags6"
+	@echo "                       the same for the six-lag derivative, under build/lags6"
 	@echo "make eco               a metal-only change from flow/eco/ttp_LEVEL.patch, where one holds a change"
+
+# The six-lag derivative: each target ending in -lags6 is the target of that name on the derivative
+# (flow/lags6/variant.mk), such as layout-lags6, signoff-lags6 and handoff-lags6.
+%-lags6:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $* VARIANT=lags6
 
 # The checks that depend on the core period, at the 160 MHz grade
 GRADED_TARGETS = check-flat-timing check-flat-timing-bad check-idle-power check-idle-power-bad corr corr-bad corr-stages \
@@ -54,11 +61,11 @@ lock:
 
 # Constraints and taps on each level's placed design, at GRADE
 early-lane: place-lane
-	$(SIGNOFF) run signoff/ttp_lane$(GRADE_SUFFIX).toml -j $(JOBS) --early build/lane/place/ttp_lane.def \
+	$(SIGNOFF) run signoff/ttp_lane$(GRADE_SUFFIX).toml -j $(JOBS) --early $(BUILD_ROOT)/lane/place/ttp_lane.def \
 	  --out build/signoff-early/ttp_lane$(GRADE_SUFFIX)
 
 early-top: place-top
-	$(SIGNOFF) run signoff/ttp_top$(GRADE_SUFFIX).toml -j $(JOBS) --early build/top/place/ttp_top.def \
+	$(SIGNOFF) run signoff/ttp_top$(GRADE_SUFFIX).toml -j $(JOBS) --early $(BUILD_ROOT)/top/place/ttp_top.def \
 	  --out build/signoff-early/ttp_top$(GRADE_SUFFIX)
 
 clean:

@@ -3,7 +3,7 @@
 .PHONY: own-checks check-flat-timing check-clock-tree check-gray-buses check-tm2-spacing check-antenna check-routed
 .PHONY: check-flat-timing-bad check-clock-tree-bad check-gray-buses-bad check-tm2-spacing-bad check-antenna-bad
 
-CHECKS = build/checks
+CHECKS = $(BUILD_ROOT)/checks
 CHECK_TIMEOUT = 900
 
 # Core-clock grades
@@ -11,17 +11,17 @@ CHECK_TIMEOUT = 900
 # check that depends on the period runs at GRADE, with its reports in folders ending in _160 at the
 # faster grade, and the Makefile gives each such target a twin for it (check-flat-timing-160). The
 # constraints take their variables from the grade's sign-off configuration, ttp_LEVEL or ttp_LEVEL_160.
-GRADES = 133 160
+GRADES ?= 133 160
 GRADE ?= 133
 ifeq ($(filter $(GRADE),$(GRADES)),)
 $(error GRADE=$(GRADE) is none of $(GRADES))
 endif
 grade_suffix = $(if $(filter 133,$(1)),,_$(1))
-GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
+GRADE_SUFFIX := $(CONFIG_SUFFIX)$(call grade_suffix,$(GRADE))
 
 # Variables of each configuration and mode, as NAME=value words (VARS_ttp_lane_160.func). A mode that
 # sets none reads the constraints' defaults, so the same names are never passed on from the caller.
-CONFIGS = $(foreach level,lane top,$(foreach grade,$(GRADES),ttp_$(level)$(call grade_suffix,$(grade))))
+CONFIGS = $(foreach level,lane top,$(foreach grade,$(GRADES),ttp_$(level)$(CONFIG_SUFFIX)$(call grade_suffix,$(grade))))
 $(foreach config,$(CONFIGS),$(foreach mode,func shift,\
   $(eval VARS_$(config).$(mode) := $(shell scripts/mode_vars.py signoff/$(config).toml $(mode)))\
   $(if $(filter 0,$(.SHELLSTATUS)),,$(error reading the variables of signoff/$(config).toml failed))))
@@ -40,10 +40,10 @@ check-flat-timing-bad check-clock-tree-bad check-gray-buses-bad: NUM_CORES = 4
 # Both grades sign off the same layout, so the 133 MHz run serves either.
 SPEF_CORNER_slow = slow_1p08V_125C
 SPEF_CORNER_fast = fast_1p32V_m40C
-signoff_spef = build/signoff/ttp_$(1)/parasitics/$(SPEF_CORNER_$(2)).spef
-from_signoff = $(and $(wildcard build/signoff/ttp_$(1)/layout/final.v),$(wildcard $(call signoff_spef,$(1),$(2))))
-flow_results = build/$(1)/results/ihp-sg13g2/ttp_$(1)/base
-flat_netlist = $(if $(call from_signoff,$(1),$(2)),build/signoff/ttp_$(1)/layout/final.v,$(call flow_results,$(1))/6_final.v)
+signoff_spef = build/signoff/ttp_$(1)$(CONFIG_SUFFIX)/parasitics/$(SPEF_CORNER_$(2)).spef
+from_signoff = $(and $(wildcard build/signoff/ttp_$(1)$(CONFIG_SUFFIX)/layout/final.v),$(wildcard $(call signoff_spef,$(1),$(2))))
+flow_results = $(BUILD_ROOT)/$(1)/results/ihp-sg13g2/ttp_$(1)/base
+flat_netlist = $(if $(call from_signoff,$(1),$(2)),build/signoff/ttp_$(1)$(CONFIG_SUFFIX)/layout/final.v,$(call flow_results,$(1))/6_final.v)
 flat_spef = $(if $(call from_signoff,$(1),$(2)),$(call signoff_spef,$(1),$(2)),$(call flow_results,$(1))/6_final_$(2).spef)
 
 # A session on the flat hierarchy at GRADE: script, mode, corner, report, then any variable to override.
@@ -74,13 +74,13 @@ own-checks:
 	  check-antenna; do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; done; exit $$status
 
 # Floorplan and scan targets of both routed levels
-check-routed: build/lane/final/ttp_lane.gds build/top/final/ttp_top.gds
-	scripts/check_floorplan.py partition --routed build/lane/final/ttp_lane.def flow/lane/config.mk $(LANE_LEFS)
-	scripts/check_floorplan.py top --routed build/top/final/ttp_top.def flow/top/config.mk $(TOP_LEFS)
+check-routed: $(BUILD_ROOT)/lane/final/ttp_lane.gds $(BUILD_ROOT)/top/final/ttp_top.gds
+	scripts/check_floorplan.py partition --routed $(BUILD_ROOT)/lane/final/ttp_lane.def $(FLOW_DIR)/lane/config.mk $(LANE_LEFS)
+	scripts/check_floorplan.py top --routed $(BUILD_ROOT)/top/final/ttp_top.def $(FLOW_DIR)/top/config.mk $(TOP_LEFS)
 
 # Flat timing: setup and hold at both corners, with the boundary paths of every partition. Shift mode runs
 # at 40 ns in either grade, so the 160 MHz grade times the functional mode alone.
-FLAT_TIMING_MODES = $(if $(GRADE_SUFFIX),func,func shift)
+FLAT_TIMING_MODES = $(if $(filter 133,$(GRADE)),func shift,func)
 
 check-flat-timing: check-flat-timing-bad
 	@$(call flat_sessions,check_flat_timing.tcl,flat_timing,$(FLAT_TIMING_MODES),slow fast)
@@ -102,16 +102,16 @@ tm2_check = timeout $(CHECK_TIMEOUT) $(KLAYOUT_PYTHON) scripts/check_tm2_spacing
 check-tm2-spacing: check-tm2-spacing-bad
 	mkdir -p $(CHECKS)/tm2_spacing
 	status=0; \
-	$(tm2_check) build/top/final/ttp_top.gds > $(CHECKS)/tm2_spacing/ttp_top.log; code=$$?; \
+	$(tm2_check) $(BUILD_ROOT)/top/final/ttp_top.gds > $(CHECKS)/tm2_spacing/ttp_top.log; code=$$?; \
 	cat $(CHECKS)/tm2_spacing/ttp_top.log; test $$code -le $$status || status=$$code; \
-	$(tm2_check) --none-expected build/lane/final/ttp_lane.gds > $(CHECKS)/tm2_spacing/ttp_lane.log; code=$$?; \
+	$(tm2_check) --none-expected $(BUILD_ROOT)/lane/final/ttp_lane.gds > $(CHECKS)/tm2_spacing/ttp_lane.log; code=$$?; \
 	cat $(CHECKS)/tm2_spacing/ttp_lane.log; test $$code -le $$status || status=$$code; \
 	exit $$status
 
 # Antenna ratios of the top's merged GDS by a stricter copy of the kit's deck, which counts a diffusion
 # only from the metal that joins it. ANTENNA_GDS=file checks another top layout, such as an older one.
-ANTENNA = build/antenna
-ANTENNA_GDS ?= build/top/final/ttp_top.gds
+ANTENNA = $(BUILD_ROOT)/antenna
+ANTENNA_GDS ?= $(BUILD_ROOT)/top/final/ttp_top.gds
 ANTENNA_TIMEOUT = 7200
 antenna_check = scripts/check_antenna.py --deck $(KLAYOUT_TECH)/drc/rule_decks/antenna.drc --threads 4 \
   --timeout $(ANTENNA_TIMEOUT)
@@ -199,8 +199,8 @@ check-antenna-bad:
 
 # Standard-cell area of a routed partition by unit and kind: AREA_DEF=file (the flow's final DEF unless
 # given). It must first refuse a copy of that DEF cut off inside its nets.
-AREA_DEF ?= build/lane/final/ttp_lane.def
-AREA = build/area
+AREA_DEF ?= $(BUILD_ROOT)/lane/final/ttp_lane.def
+AREA = $(BUILD_ROOT)/area
 LANE_AREA_LEFS = $(TECH_LEFS) $(SRAM_LEFS)
 
 .PHONY: area-split area-split-bad
@@ -215,3 +215,30 @@ area-split-bad:
 	flow/scripts/area_split.py $(AREA_DEF) $(TECH_LEFS) > $(AREA)/no_sram_lef.log; test $$? -eq 2
 	grep '^ERROR .*no LEF holds RM_IHPSG13_' $(AREA)/no_sram_lef.log
 	@echo "area_split.py refused a cut DEF and a DEF with masters missing from its LEFs"
+
+# Four-lag release
+# The four-lag design keeps building release 1.7's synthesized netlists and routed DEFs byte for byte
+# while the six-lag derivative is added beside it. flow/release_hashes.txt holds their hashes, written by
+# make release-hashes from a clean build of release 1.7 (commit 75711cc).
+RELEASE_HASHES = flow/release_hashes.txt
+RELEASE_FILES = build/lane/synth/ttp_lane.v build/top/synth/ttp_top.v build/lane/final/ttp_lane.def build/top/final/ttp_top.def
+
+.PHONY: release-hashes check-release-hashes check-release-hashes-bad
+release-hashes: $(RELEASE_FILES)
+	{ echo "# SHA-256 of the four-lag design's netlists and DEFs, written by make release-hashes"; \
+	  echo "# from a clean build of release 1.7 (commit 75711cc)"; sha256sum $(RELEASE_FILES); } > $(RELEASE_HASHES)
+
+check-release-hashes: check-release-hashes-bad $(RELEASE_FILES)
+	scripts/check_hashes.py $(RELEASE_HASHES)
+
+# A copy of the partition's netlist with one cell renamed, and a list with a line cut short
+check-release-hashes-bad: build/lane/synth/ttp_lane.v
+	mkdir -p $(CHECKS)/hashes_bad
+	sed '0,/^  sg13g2_/s//  sg13g2_changed_/' build/lane/synth/ttp_lane.v > $(CHECKS)/hashes_bad/ttp_lane.v
+	scripts/check_hashes.py $(RELEASE_HASHES) --instead build/lane/synth/ttp_lane.v=$(CHECKS)/hashes_bad/ttp_lane.v \
+	  > $(CHECKS)/hashes_bad/changed.log; test $$? -eq 1
+	grep '^FAIL  build/lane/synth/ttp_lane.v' $(CHECKS)/hashes_bad/changed.log
+	sed '3s/  .*//' $(RELEASE_HASHES) > $(CHECKS)/hashes_bad/cut.txt
+	scripts/check_hashes.py $(CHECKS)/hashes_bad/cut.txt > $(CHECKS)/hashes_bad/cut.log; test $$? -eq 2
+	grep '^ERROR .*unparsed line' $(CHECKS)/hashes_bad/cut.log
+	@echo "check_hashes.py refused a changed netlist and a list with a line cut short"

@@ -4,7 +4,7 @@
 
 # At GRADE: sign-off's runs of that grade's configurations, and the flow's sessions with its constraint
 # variables, so that at 133 MHz the flow's timing is taken at 7.518 ns too.
-CORR ?= build/corr$(GRADE_SUFFIX)
+CORR ?= $(BUILD_ROOT)/corr$(GRADE_SUFFIX)
 CORR_SIGNOFF ?= build/signoff
 CORR_LIMIT ?= 0.05
 CORR_COUNT ?= 200
@@ -21,7 +21,7 @@ corr_corner = $(word 2,$(subst ., ,$(1)))
 corr_run = $(CORR_SIGNOFF)/ttp_$(call corr_level,$(1))$(GRADE_SUFFIX)
 corr_timing = $(call corr_run,$(1))/timing/func/$(SPEF_CORNER_$(call corr_corner,$(1)))
 corr_spef = $(call corr_run,$(1))/parasitics/$(SPEF_CORNER_$(call corr_corner,$(1))).spef
-corr_results = build/$(call corr_level,$(1))/results/ihp-sg13g2/ttp_$(call corr_level,$(1))/base
+corr_results = $(BUILD_ROOT)/$(call corr_level,$(1))/results/ihp-sg13g2/ttp_$(call corr_level,$(1))/base
 corr_sdc = constraints/ttp_$(call corr_level,$(1)).func.sdc
 
 # A session of flow/scripts/corr_paths.tcl: stem, database, parasitics, constraints, output, more settings

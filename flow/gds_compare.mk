@@ -5,9 +5,9 @@
 
 # The changed top is the ECO stage's where flow/eco/ttp_top.patch holds a change. GDS_COMPARE_NEW=file and
 # GDS_COMPARE_BASE=file compare any two merged tops.
-GDS_COMPARE = build/gds_compare
-GDS_COMPARE_NEW ?= $(if $(ECO_PATCH_top),build/top/eco/ttp_top.gds)
-GDS_COMPARE_BASE ?= build/top/final/ttp_top.gds
+GDS_COMPARE = $(BUILD_ROOT)/gds_compare
+GDS_COMPARE_NEW ?= $(if $(ECO_PATCH_top),$(BUILD_ROOT)/top/eco/ttp_top.gds)
+GDS_COMPARE_BASE ?= $(BUILD_ROOT)/top/final/ttp_top.gds
 GDS_COMPARE_TIMEOUT = 1800
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech

@@ -2,14 +2,15 @@
 
 .PHONY: handoff handoff-sdc handoff-sdc-check handoff-sdc-bad
 
-HANDOFF ?= build/handoff
+HANDOFF ?= $(BUILD_ROOT)/handoff
 HANDOFF_LEVELS = lane top
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typ fast
 
 # The plain constraints and their check go by sign-off configuration, that is by level and grade
-# (lane_160 is the partition at 160 MHz). Both grades share the layout, views and parasitics.
-HANDOFF_CONFIGS = $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(GRADES),$(level)$(call grade_suffix,$(grade))))
+# (lane_160 is the partition at 160 MHz, lane_lags6 the six-lag derivative's). Both grades share the layout,
+# views and parasitics.
+HANDOFF_CONFIGS = $(foreach level,$(HANDOFF_LEVELS),$(foreach grade,$(GRADES),$(level)$(CONFIG_SUFFIX)$(call grade_suffix,$(grade))))
 config_level = $(firstword $(subst _, ,$(1)))
 
 handoff: $(HANDOFF)/lane/MANIFEST.txt $(HANDOFF)/top/MANIFEST.txt
@@ -25,15 +26,15 @@ EXTRACTION_CORNER_typ = typ_1p20V_25C
 EXTRACTION_CORNER_fast = fast_1p32V_m40C
 extraction_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(EXTRACTION)/ttp_$(1)/parasitics/$(EXTRACTION_CORNER_$(corner)).spef)
 
-$(HANDOFF)/stamps/extract-lane: build/lane/final/ttp_lane.gds
-$(HANDOFF)/stamps/extract-top: build/top/final/ttp_top.gds build/lane/final/ttp_lane.gds build/lane/views/ttp_lane.lef
+$(HANDOFF)/stamps/extract-lane: $(BUILD_ROOT)/lane/final/ttp_lane.gds
+$(HANDOFF)/stamps/extract-top: $(BUILD_ROOT)/top/final/ttp_top.gds $(BUILD_ROOT)/lane/final/ttp_lane.gds $(BUILD_ROOT)/lane/views/ttp_lane.lef
 
 $(HANDOFF)/stamps/extract-%: FORCE
-	$(STAMP) $@ build/$*/final/ttp_$*.def signoff/ttp_$*.toml $(if $(filter top,$*),build/lane/views/ttp_lane.lef build/lane/final/ttp_lane.def)
+	$(STAMP) $@ $(BUILD_ROOT)/$*/final/ttp_$*.def signoff/ttp_$*$(CONFIG_SUFFIX).toml $(if $(filter top,$*),$(BUILD_ROOT)/lane/views/ttp_lane.lef $(BUILD_ROOT)/lane/final/ttp_lane.def)
 
 $(call extraction_spefs,%): $(HANDOFF)/stamps/extract-%
 	mkdir -p $(EXTRACTION)
-	$(SIGNOFF) run signoff/ttp_$*.toml -j $(NUM_CORES) --only parasitics --out $(EXTRACTION)/ttp_$* \
+	$(SIGNOFF) run signoff/ttp_$*$(CONFIG_SUFFIX).toml -j $(NUM_CORES) --only parasitics --out $(EXTRACTION)/ttp_$* \
 	  > $(EXTRACTION)/ttp_$*.log 2>&1 || (tail -20 $(EXTRACTION)/ttp_$*.log; false)
 
 # Plain constraints
@@ -48,7 +49,7 @@ HANDOFF_FINAL_lane ?= $(LANE_RESULTS)
 HANDOFF_FINAL_top ?= $(TOP_RESULTS)
 HANDOFF_SPEF_lane ?= $(EXTRACTION)/ttp_lane/parasitics
 HANDOFF_SPEF_top ?= $(EXTRACTION)/ttp_top/parasitics
-HANDOFF_LANE_VIEWS ?= build/lane/views
+HANDOFF_LANE_VIEWS ?= $(BUILD_ROOT)/lane/views
 HANDOFF_SDC = $(HANDOFF)/sdc
 
 # Timing sessions are small, so they keep to four threads and can run side by side.
@@ -140,12 +141,14 @@ handoff-sdc-bad: $(call handoff_inputs,lane,func,slow,lane) flow/scripts/handoff
 	@echo "The generator refused a missing layout, a missing clock and a clock without an arrival, and the"
 	@echo "comparison refused budgets counted from the clock's edge and a report without a figure."
 
+HANDOFF_GRADE_NOTE ?= One layout serves both core-clock grades, 133 MHz (core clock 7.518 ns) and 160 MHz (6.25 ns).
+
 # Files of each level: layout, abstract, timing views, netlist, parasitics and plain constraints of both grades
 handoff_level_sdcs = $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_SDC)/ttp_$(1)$(call grade_suffix,$(grade)).$(mode).$(corner).sdc)))
+  $(HANDOFF_SDC)/ttp_$(1)$(CONFIG_SUFFIX)$(call grade_suffix,$(grade)).$(mode).$(corner).sdc)))
 
-handoff_sources = build/$(1)/final/ttp_$(1).gds build/$(1)/views/ttp_$(1).lef \
-  $(foreach corner,$(HANDOFF_CORNERS),build/$(1)/views/ttp_$(1)_$(corner).lib) \
+handoff_sources = $(BUILD_ROOT)/$(1)/final/ttp_$(1).gds $(BUILD_ROOT)/$(1)/views/ttp_$(1).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/$(1)/views/ttp_$(1)_$(corner).lib) \
   $(call extraction_spefs,$(1)) $(call handoff_level_sdcs,$(1))
 
 # Only constraints that have passed the equivalence check are collected.
@@ -153,26 +156,26 @@ $(HANDOFF)/stamps/collect-lane: $(call handoff_sources,lane) handoff-sdc-check
 $(HANDOFF)/stamps/collect-top: $(call handoff_sources,top) handoff-sdc-check
 
 $(HANDOFF)/stamps/collect-%: FORCE
-	$(STAMP) $@ $(call handoff_sources,$*) build/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v build/$*/final/ttp_$*.def \
+	$(STAMP) $@ $(call handoff_sources,$*) $(BUILD_ROOT)/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v $(BUILD_ROOT)/$*/final/ttp_$*.def \
 	  flow/scripts/manifest.py scripts/check_spares.py
 
 # The netlist is the one written from the final database, without the physical-only cells. The spare list
 # gives each spare cell's kind, master, place and island, for metal-only changes.
-handoff_spares = scripts/check_spares.py list $(if $(filter lane,$(1)),partition build/lane/final/ttp_lane.def $(LANE_LEFS),\
-  top build/top/final/ttp_top.def $(TOP_LEFS)) --out $(2)
+handoff_spares = scripts/check_spares.py list $(if $(filter lane,$(1)),partition $(BUILD_ROOT)/lane/final/ttp_lane.def $(LANE_LEFS),\
+  top $(BUILD_ROOT)/top/final/ttp_top.def $(TOP_LEFS)) --out $(2)
 
 $(HANDOFF)/%/MANIFEST.txt: $(HANDOFF)/stamps/collect-%
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp build/$*/final/ttp_$*.gds build/$*/views/ttp_$*.lef $(call handoff_level_sdcs,$*) $(@D)
-	cp build/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v $(@D)/ttp_$*.v
-	$(foreach corner,$(HANDOFF_CORNERS),cp build/$*/views/ttp_$*_$(corner).lib $(@D); \
+	cp $(BUILD_ROOT)/$*/final/ttp_$*.gds $(BUILD_ROOT)/$*/views/ttp_$*.lef $(call handoff_level_sdcs,$*) $(@D)
+	cp $(BUILD_ROOT)/$*/results/ihp-sg13g2/ttp_$*/base/6_final.v $(@D)/ttp_$*.v
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD_ROOT)/$*/views/ttp_$*_$(corner).lib $(@D); \
 	  cp $(EXTRACTION)/ttp_$*/parasitics/$(EXTRACTION_CORNER_$(corner)).spef $(@D)/ttp_$*_$(corner).spef;)
 	$(call handoff_spares,$*,$(@D)/ttp_$*_spares.csv)
 	flow/scripts/manifest.py $(@D) --title "ttp_$* for chip integration: file, bytes, SHA-256" \
-	  --note "One layout serves both core-clock grades, 133 MHz (core clock 7.518 ns) and 160 MHz (6.25 ns)." \
+	  --note "$(HANDOFF_GRADE_NOTE)" \
 	  --note "The SPEF files are sign-off's extraction of the final layout, one for each corner." \
 	  --note "The SDC files are plain, one for each grade, mode and corner, with the clock arrivals of that corner." \
-	  --note "ttp_$*.MODE.CORNER.sdc are the 133 MHz grade's and ttp_$*_160.MODE.CORNER.sdc the 160 MHz grade's." \
+	  $(if $(CONFIG_SUFFIX),,--note "ttp_$*.MODE.CORNER.sdc are the 133 MHz grade's and ttp_$*_160.MODE.CORNER.sdc the 160 MHz grade's.") \
 	  --note "The spare list gives every spare cell's kind, master, lower left corner (um), orientation and island."
 	cat $@

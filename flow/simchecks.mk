@@ -8,7 +8,7 @@ include tools/sim.mk
 endif
 include tools/simchecks.mk
 
-SIMCHECKS = build/simchecks
+SIMCHECKS = $(BUILD_ROOT)/simchecks
 OPENROAD ?= openroad
 
 .PHONY: check-scan check-scan-bad check-x check-x-bad check-idle-power check-idle-power-bad
@@ -28,18 +28,17 @@ write_final_netlist = mkdir -p $(@D) && ODB=$< NETLIST=$@ $(PNR_EXE) -exit -no_i
 # rebuild is written out after the rebuild and not before: a check once wrote the top's netlist, rebuilt
 # the top for another of its inputs and then read the new parasitics against the old netlist.
 $(SIMCHECKS)/netlist/ttp_lane.v: $(FINAL_lane)/6_final.odb flow/scripts/write_netlist.tcl \
-  $(if $(filter $(LANE_RESULTS),$(FINAL_lane)),build/lane/final/ttp_lane.gds)
+  $(if $(filter $(LANE_RESULTS),$(FINAL_lane)),$(BUILD_ROOT)/lane/final/ttp_lane.gds)
 	$(write_final_netlist)
 
 $(SIMCHECKS)/netlist/ttp_top.v: $(FINAL_top)/6_final.odb flow/scripts/write_netlist.tcl \
-  $(if $(filter $(TOP_RESULTS),$(FINAL_top)),build/top/final/ttp_top.gds)
+  $(if $(filter $(TOP_RESULTS),$(FINAL_top)),$(BUILD_ROOT)/top/final/ttp_top.gds)
 	$(write_final_netlist)
 
 FINAL_NETLISTS = $(SIMCHECKS)/netlist/ttp_top.v $(SIMCHECKS)/netlist/ttp_lane.v
 
-# The testbenches take LAGS from the lane package, which a netlist does not carry, so netlist runs of a
-# testbench read it first.
-LANE_PACKAGE = rtl/ttp_lane_pkg.sv
+# The testbenches take LAGS from the lane package (LANE_PACKAGE, flow/flow.mk), which a netlist does not
+# carry, so netlist runs of a testbench read it first.
 
 # A run passes when its last line is exactly $(2).
 last_line_is = test "$$(tail -n 1 $(1))" = "$(2)" || (tail -n 8 $(1); false)
@@ -49,8 +48,8 @@ last_line_is = test "$$(tail -n 1 $(1))" = "$(2)" || (tail -n 8 $(1); false)
 # partitions. Each chain must give back its patterns after exactly the length that the stitching reported.
 
 SCAN = $(SIMCHECKS)/scan
-LANE_STITCH_LOG = build/lane/logs/ihp-sg13g2/ttp_lane/base/3_1_place_gp_skip_io.log
-TOP_STITCH_LOG = build/top/logs/ihp-sg13g2/ttp_top/base/3_1_place_gp_skip_io.log
+LANE_STITCH_LOG = $(BUILD_ROOT)/lane/logs/ihp-sg13g2/ttp_lane/base/3_1_place_gp_skip_io.log
+TOP_STITCH_LOG = $(BUILD_ROOT)/top/logs/ihp-sg13g2/ttp_top/base/3_1_place_gp_skip_io.log
 .PRECIOUS: $(SCAN)/bad-%/ttp_lane.v
 
 $(SCAN)/lane.args: $(SIMCHECKS)/netlist/ttp_lane.v $(LANE_STITCH_LOG) scripts/scan_chains.py
@@ -100,9 +99,9 @@ check-scan-bad: $(SCAN)/bad-cut/lane.f $(SCAN)/bad-swap/lane.f $(SCAN)/lane.args
 # starts synthesis or layout.
 
 XCHECK = $(SIMCHECKS)/x
-SYNTH_NETLISTS = build/top/synth/ttp_top.v build/lane/synth/ttp_lane.v
+SYNTH_NETLISTS = $(BUILD_ROOT)/top/synth/ttp_top.v $(BUILD_ROOT)/lane/synth/ttp_lane.v
 
-$(XCHECK)/rtl.f: tb/ttp_xcheck_tb.sv $(wildcard rtl/*.sv)
+$(XCHECK)/rtl.f: tb/ttp_xcheck_tb.sv $(BENCH_RTL)
 	mkdir -p $(@D)
 	printf '%s\n' tb/ttp_xcheck_tb.sv $(BENCH_RTL) $(BENCH_KIT) > $@
 
@@ -128,7 +127,7 @@ check-x: $(XCHECK)/rtl.f $(XCHECK)/synth.f $(XCHECK)/final.f
 check-x-bad: $(XCHECK)/rtl.f
 	rm -rf $(XCHECK)/bad
 	mkdir -p $(XCHECK)/bad/rtl
-	cp rtl/*.sv $(XCHECK)/bad/rtl/
+	cp -r rtl/* $(XCHECK)/bad/rtl/
 	sed -i "/^ *count *<= '0;$$/d" $(XCHECK)/bad/rtl/ttp_top_remote.sv
 	! cmp -s rtl/ttp_top_remote.sv $(XCHECK)/bad/rtl/ttp_top_remote.sv
 	sed 's#^rtl/#$(XCHECK)/bad/rtl/#' $(XCHECK)/rtl.f > $(XCHECK)/bad/rtl.f
@@ -230,7 +229,7 @@ check-idle-power: $(POWER)/workload.saif $(POWER)/idle.saif scripts/idle_power.t
 # The top's netlist from its clock tree stage, before the router's repairs, for a pair of layouts that
 # do not match
 $(SIMCHECKS)/netlist/ttp_top_cts.v: $(FINAL_top)/4_cts.odb flow/scripts/write_netlist.tcl \
-  $(if $(filter $(TOP_RESULTS),$(FINAL_top)),build/top/final/ttp_top.gds)
+  $(if $(filter $(TOP_RESULTS),$(FINAL_top)),$(BUILD_ROOT)/top/final/ttp_top.gds)
 	$(write_final_netlist)
 
 # Two bad inputs must be refused. The workload's activity given for both runs must give 100% at every
@@ -341,8 +340,8 @@ register-gate-count: $(GATE_COUNT)/rtl.f
 .NOTPARALLEL: check-lane-gates check-lane-gates-bad check-lane-gates-synth
 
 LANE_GATES = $(SIMCHECKS)/lane-gates
-LANE_GATES_PERIODS = 7.518 6.25
-LANE_SYNTH_NETLIST ?= build/lane/synth/ttp_lane.v
+LANE_GATES_PERIODS ?= 7.518 6.25
+LANE_SYNTH_NETLIST ?= $(BUILD_ROOT)/lane/synth/ttp_lane.v
 
 # The kit's SRAM models hold their words in these modules.
 SRAM_STATE_MODULES = SRAM_1P_behavioral_bm_bist SRAM_2P_behavioral_bm_bist
