@@ -52,8 +52,9 @@ signoff:
 	scripts/signoff.sh
 
 # Sign-off checks that need only the sources: coverage and mutants included from RTL freeze on
+BENCH_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 bench-signoff:
-	$(SIGNOFF) run signoff/ttp_top$(GRADE_SUFFIX).toml -j $(JOBS) --only lock,design,bench,coverage,mutants \
+	$(SIGNOFF) run signoff/ttp_top$(GRADE_SUFFIX).toml -j $(JOBS) --only $(BENCH_SIGNOFF_CHECKS) \
 	  --out build/signoff-ci/ttp_top$(GRADE_SUFFIX)
 
 lock:

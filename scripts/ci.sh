@@ -5,7 +5,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
 # Sign-off's source checks and early checks run for both core-clock grades, 133 and 160 MHz, and the
-# partition's own testbench at both, in RTL and on the synthesized netlist.
+# partition's own testbench at both, in RTL and on the synthesized netlist. The six-lag derivative adds its
+# lock, design and bench checks and the partition bench in RTL.
 steps=(
   "sources:make bench-signoff"
   "sources-160:make bench-signoff-160"
@@ -20,6 +21,8 @@ steps=(
   "early-top-160:make early-top-160"
   "floorplan:make check-floorplan"
   "antenna-refuses-bad:make check-antenna-bad"
+  "sources-lags6:make bench-signoff-lags6"
+  "partition-bench-lags6:make bench-lane-lags6"
 )
 
 passed=0

@@ -10,3 +10,8 @@ LAYOUT_CORE_PERIOD_NS = 7.518
 LANE_STEP_BUDGET_NS = 3.268
 HANDOFF_GRADE_NOTE = The six-lag derivative (LAGS = 6), signed off at the 133 MHz grade alone (core clock 7.518 ns).
 LANE_GATES_PERIODS = 7.518
+# CI takes the derivative's lock, design and bench checks; coverage and mutants run in make signoff-lags6.
+BENCH_SIGNOFF_CHECKS = lock,design,bench
+# The simulators' runs of the derivative keep their file lists and logs apart from the four-lag ones.
+BENCH_DIR = build/lags6/bench
+LANE_BENCH_DIR = build/lags6/bench-lane
