@@ -119,12 +119,18 @@ def top(args):
     rows = math.ceil((stack - 2 * MARGIN_Y_UM) / ROW_UM)
     cells, _ = cell_area(args.netlist, {args.partition})
     spare_area, spare_note = spares(args.config)
-    column = (cells * (1 + given["margin"]) + spare_area) / given["utilization"] / (rows * ROW_UM) + MARGIN_X_UM
-    column = math.ceil(column / 10) * 10
+    content = cells * (1 + given["margin"]) + spare_area
+    if "column" in given:
+        # A column of the width given, with the utilization that its cells reach
+        column = given["column"]
+        fill = f"fill {content / ((column - MARGIN_X_UM) * rows * ROW_UM):.0%} of a column {column:g} um wide, as given"
+    else:
+        column = content / given["utilization"] / (rows * ROW_UM) + MARGIN_X_UM
+        column = math.ceil(column / 10) * 10
+        fill = f"at {given['utilization']:.0%} of a column {column:g} um wide"
     areas_out(f"{count} partitions of {width:.2f} x {height:.2f} um with {gap:g} um between them and at the edges, and "
-              f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, with {spare_note} at "
-              f"{given['utilization']:.0%} of a column {column:g} um wide", gap + width + gap + column,
-              rows * ROW_UM + 2 * MARGIN_Y_UM)
+              f"{cells:.0f} um2 of cells after the scan swap, {given['margin']:.1%} more, with {spare_note} {fill}",
+              gap + width + gap + column, rows * ROW_UM + 2 * MARGIN_Y_UM)
 
 
 def main():
