@@ -310,7 +310,7 @@ place-top: $(TOP_RESULTS)/3_place.odb
 $(BUILD_ROOT)/top/stamps/place: $(BUILD_ROOT)/top/synth/ttp_top.v $(BUILD_ROOT)/top/flow.sdc $(BUILD_ROOT)/top/size.mk $(TOP_VIEWS) $(BUILD_ROOT)/top/ttp_lane_routing.lef FORCE
 	$(STAMP) $@ --config $(FLOW_DIR)/top/config.mk --section Floorplan --section Placement $(BUILD_ROOT)/top/synth/ttp_top.v \
 	  $(TOP_VIEWS) $(BUILD_ROOT)/top/ttp_lane_routing.lef flow/scripts/floorplan.tcl flow/scripts/scan_swap.tcl flow/scripts/spares.tcl \
-	  flow/scripts/top_pins.tcl $(FLOW_DIR)/top/pin_places.tcl
+	  flow/scripts/top_pins.tcl $(wildcard $(FLOW_DIR)/top/pin_places.tcl)
 
 $(TOP_RESULTS)/3_place.odb: $(BUILD_ROOT)/top/stamps/place
 	mkdir -p $(@D) $(BUILD_ROOT)/top/place

@@ -54,8 +54,9 @@ export PDN_TCL = flow/scripts/lane_pdn.tcl
 export SCAN_CHAINS = 0 core_clk 1 core_clk 2 lane_clk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/lane_pins.tcl
-# The pins are placed by the flow within the edges above.
-export LANE_PIN_PLACES =
+# The partition's pins keep the places that the flow's pin placement gave the derivative's first layout,
+# where the top's wiring meets them.
+export LANE_PIN_PLACES = flow/lags6/lane/pin_places.tcl
 # The east pins stand 2.5 um apart along the edge, so that the top's wires from them reach its column
 # spread out rather than in two bunches.
 export PLACE_PINS_ARGS = -min_distance 2.5
