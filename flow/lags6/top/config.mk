@@ -61,10 +61,12 @@ export SPARE_ISLAND = sg13g2_dfrbpq_1 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_i
   sg13g2_nor2_1 1 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_buf_2 1 sg13g2_tielo 3
 # The steering word's islands sit at the registers that drive its outputs.
 export SPARE_UNITS = regs=u_regs.* loop=u_loop.* remote=u_remote.* steer=port:steer_word*
-# Three lines up the column, 290 um apart along each, leave only its north corners beyond the reach.
+# Three lines up the column, 290 um apart along each, leave only its north corners beyond the reach. The
+# derivative's column is 348 um taller, where 32 islands left its north-east corner 279 um from the
+# nearest: room for up to 40.
 export SPARE_LATTICE = 290 3
 export SPARE_REACH_UM = 180
-export SPARE_ISLANDS_MAX = 32
+export SPARE_ISLANDS_MAX = 40
 
 # Clock tree. Built as in the partition.
 export CTS_ARGS = -sink_clustering_size 8 -buf_list {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8} \
