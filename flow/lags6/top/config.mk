@@ -48,8 +48,8 @@ export PDN_TCL = flow/scripts/top_pdn.tcl
 export SCAN_CHAINS = 12 core_clk 13 core_clk
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = flow/scripts/top_pins.tcl
-# The pins are placed by the flow within the edges above.
-export TOP_PIN_PLACES =
+# The pins keep the places that the flow's pin placement gave the derivative's first layout.
+export TOP_PIN_PLACES = flow/lags6/top/pin_places.tcl
 export PLACE_DENSITY = 0.50
 # Placement makes room for wires until the routes' demand is 80% of the tracks at the tightest: at its
 # default of 100% the middle of the column, where the step logic meets all four partitions, overflowed.
