@@ -158,6 +158,7 @@ package ttp_bench_pkg;
     longint      probe_first [int];      // acknowledge of the first read that showed the frame's number
     longint      probe_old [int];        // acknowledge of the last read before it
     longint      credit_edge [int];      // core edge after the earliest lane's credit of the mark
+    longint      credit_capture_ps [int];  // that credit's capture at the pins, exact
     longint      aimed_ack [int];        // acknowledge of the read aimed at the largest latency so far
     longint      local_old [int];        // LOCAL_TIME_LO reads after the step, as probe_old and probe_first
     longint      local_new [int];
@@ -1200,6 +1201,7 @@ package ttp_bench_pkg;
       end
       if (credit_ps == 0) return;
       credit_edge[g] = edge_index(earliest_ps);
+      credit_capture_ps[g] = earliest_ps;
       last_gap[g - 1] = int'((credit_ps - last_ps + period_ps() - 1) / period_ps());
     endfunction
 
@@ -1397,14 +1399,22 @@ package ttp_bench_pkg;
     // the cycle of the adv_step that reads a frame's mark. The mark reaches adv_frame at S+3, the top's input
     // register at S+4 and FRAME_NUMBER at S+5, so a FRAME_NUMBER read acknowledged in cycle c shows the new
     // number if and only if S <= c - 6. The mark's word is in the read data register at the correlator input at
-    // S+2, and lane results are presented at S+19. The lane figure counts from the core edge after the pins
-    // captured the word that credits the mark (the mark itself at deskew 0, DESKEW words later otherwise) on the
-    // lane whose word came first, to S+2 at the latest S that the ports allow. The steering figure counts from
+    // S+2, and lane results are presented at S+19. The lane figure counts from the capture at the pins of the
+    // word that credits the mark (the mark itself at deskew 0, DESKEW words later otherwise) on the lane whose
+    // word came first, to S+2 at the latest S that the ports allow, rounded up to whole core cycles, plus the
+    // metastable synchronizer cycle that simulation never shows. The steering figure counts from
     // the frame's last word at the correlator input, taken as S+2 less the pin time between that word's credit
     // and the mark's, rounded up, or from the record when it came after the local peak time. The fit and
     // steering figures take the earliest S.
 
     localparam longint UNBOUNDED = 64'd1 << 40;
+    localparam int     METASTABLE_CYCLES = 1;
+
+    // core edge n is at (n - 1/2) periods
+    function int lane_cycles(longint capture_ps, longint load_edge);
+      longint half_periods = (2 * load_edge - 1) * period_ps() - 2 * capture_ps;
+      return int'((half_periods + 2 * period_ps() - 1) / (2 * period_ps())) + METASTABLE_CYCLES;
+    endfunction
 
     // Bounds of each probed step from its FRAME_NUMBER bracket, its own steering word (S + F) and its first
     // LOCAL_TIME_LO read with the new value (S + D). F and D are fixed for a given number of lanes with a
@@ -1498,13 +1508,14 @@ package ttp_bench_pkg;
         int g = step - 1;
         if (step < from_step) continue;
         if (credit_edge.exists(step)) begin
-          int lane = int'(step_high[step] + 2 - credit_edge[step]);
+          int lane = lane_cycles(credit_capture_ps[step], step_high[step] + 2);
           int width = int'(step_high[step] - step_low[step]);
           widths[width > 3 ? 3 : width]++;
           if (lane > fig_lane) fig_lane = lane;
           if (frame_notes)
-            note($sformatf("lane figure of frame %0d: step %0d to %0d, credit edge %0d, at most %0d cycles (FRAME_NUMBER %0d/%0d aimed %0d, LOCAL_TIME_LO %0d/%0d, steering %0d, other steering %0d)",
-                           step, step_low[step], step_high[step], credit_edge[step], lane, probe_old[step], probe_first[step],
+            note($sformatf("lane figure of frame %0d: step %0d to %0d, capture %0d ps, credit edge %0d, at most %0d cycles (lanes with a result %0d, FRAME_NUMBER %0d/%0d aimed %0d, LOCAL_TIME_LO %0d/%0d, steering %0d, other steering %0d)",
+                           step, step_low[step], step_high[step], credit_capture_ps[step], credit_edge[step], lane,
+                           lanes_with_result.exists(g) ? lanes_with_result[g] : -1, probe_old[step], probe_first[step],
                            aimed_ack.exists(step) ? aimed_ack[step] : -1,
                            local_old.exists(step) ? local_old[step] : -1, local_new.exists(step) ? local_new[step] : -1,
                            steer_cycle_of_frame.exists(g) ? steer_cycle_of_frame[g] : -1, foreign_steer.exists(step)));
