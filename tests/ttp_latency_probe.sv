@@ -13,10 +13,15 @@ module ttp_latency_probe (
   input logic        word_valid
 );
 
+  localparam int METASTABLE_CYCLES = 1;
+
   longint  core_edges = 0;
   realtime core_edge_time = -1.0;
-  longint  capture_edge = -1;
-  longint  credit_edge [256];
+  longint  edge_ps = -1;
+  longint  load_ps;
+  longint  period_ps;
+  realtime capture_time = -1.0;
+  longint  credit_ps [256];
   bit      mark [256];
   longint  stepped [$];
   longint  credit;
@@ -24,30 +29,36 @@ module ttp_latency_probe (
   int      worst = -1;
   int      marks = 0;
 
-  // first core edge at or after each capture at the pins; the word is written one lane edge later
+  // Times go through a realtime variable, which keeps its picoseconds in Verilator. Each capture at the pins
+  // is written one lane edge later.
   always @(posedge lane_clk) begin
-    if (write_en && capture_edge >= 0) begin
-      credit_edge[write_addr] = capture_edge;
+    if (write_en && capture_time >= 0.0) begin
+      credit_ps[write_addr] = longint'(capture_time * 1000.0);
       mark[write_addr] = write_mark;
     end
-    capture_edge = (core_edge_time == $realtime) ? core_edges : core_edges + 1;
+    capture_time = $realtime;
   end
 
-  // Edges are numbered as the testbench numbers its cycles. A stepped word leaves its credit edge in order,
-  // or -1 for a word without a mark, and word_valid high before this edge means it was loaded at the last one.
+  // Edges are numbered as the testbench numbers its cycles. A stepped word leaves its credit's capture in
+  // order, or -1 for a word without a mark, and word_valid high before this edge means it was loaded at the
+  // last one. The latency is rounded up to whole core cycles and takes the metastable cycle as the bench does.
   always @(posedge core_clk) begin
+    load_ps = edge_ps;
     core_edges++;
     core_edge_time = $realtime;
+    edge_ps = longint'(core_edge_time * 1000.0);
+    period_ps = edge_ps - load_ps;
     if (word_valid && stepped.size() > 0) begin
       credit = stepped.pop_front();
       if (credit >= 0) begin
-        latency = int'(core_edges - 1 - credit);
+        latency = int'((load_ps - credit + period_ps - 1) / period_ps) + METASTABLE_CYCLES;
         marks++;
         if (latency > worst) worst = latency;
-        $display("PROBE %m load %0d latency %0d credit %0d", core_edges - 1, latency, credit);
+        $display("PROBE %m load %0d latency %0d capture %0d time %0d period %0d", core_edges - 1, latency, credit,
+                 load_ps - credit, period_ps);
       end
     end
-    if (step) stepped.push_back(mark[read_addr] ? credit_edge[8'(read_addr + deskew)] : -1);
+    if (step) stepped.push_back(mark[read_addr] ? credit_ps[8'(read_addr + deskew)] : -1);
   end
 
   final $display("PROBE %m worst %0d over %0d marks", worst, marks);
