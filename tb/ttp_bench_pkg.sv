@@ -1253,7 +1253,9 @@ package ttp_bench_pkg;
     // step S that would give the latency aimed at. That read and the LOCAL_TIME_LO read placed after it then
     // settle a latency within a cycle of the aim. Every other frame whose record is already queued aims one
     // cycle lower, so that the steps lie at either end of their brackets and the steering and LOCAL_TIME_LO
-    // delays are found to the cycle from both sides.
+    // delays are found to the cycle from both sides. A low aim leaves the step's upper end open by two cycles
+    // until one of those delays is known, so a lane count that is rare in the recent frames, such as 3 lanes
+    // with a result in workload, aims low only once it has one pinned.
     task aim_frame_reads(int g);
       longint earliest_ps, target;
       int waited = 0;
@@ -1267,7 +1269,7 @@ package ttp_bench_pkg;
       time_lane_edges();
       void'(earliest_credit(g, earliest_ps));
       target = edge_index(earliest_ps) + lane_aim - 2 + 6;
-      if (g % 2 == 1 && record_queued(g)) target--;
+      if (g % 2 == 1 && record_queued(g) && aim_low_allowed(lanes_due(g))) target--;
       if (target < core_cycle + 3) return;
       aimed_ack[g] = target;
       wait_request_cycle(grid_start(core_cycle + 3, target) - 2);
@@ -1331,6 +1333,31 @@ package ttp_bench_pkg;
       foreach (step_high[step])
         if (credit_edge.exists(step) && (step_low[step] + step_high[step]) / 2 + 2 - credit_edge[step] > lane_aim)
           lane_aim = int'((step_low[step] + step_high[step]) / 2 + 2 - credit_edge[step]);
+    endfunction
+
+    // lanes with a result in the frame that ends at step g, foreseen from the lane models before that step
+    function int lanes_due(int g);
+      int n = 0;
+      if (lanes_with_result.exists(g - 1)) return lanes_with_result[g - 1];
+      for (int i = 0; i < 4; i++) begin
+        if (lane_state[i] != ALIGNED) continue;
+        if (lane_frame[i] != g - 1) return -1;
+        if (lane_model[i].window_done && lane_model[i].window_result.result) n++;
+      end
+      return n;
+    endfunction
+
+    // after update_lane_aim, which solves the last 40 steps; a lane count is common in at least half of them
+    function bit aim_low_allowed(int n);
+      int frames = 0, counted = 0;
+      if (n < 0 || n > 4) return 0;
+      if (steer_low[n] == steer_high[n] || local_low[n] == local_high[n]) return 1;
+      foreach (step_low[step])
+        if (lanes_with_result.exists(step - 1)) begin
+          counted++;
+          if (lanes_with_result[step - 1] == n) frames++;
+        end
+      return 2 * frames >= counted;
     endfunction
 
     // the loop already holds the record of the frame that ends at this step, so its steering word will time it
