@@ -1577,6 +1577,25 @@ package ttp_bench_pkg;
       wait (done == 4);
     endtask
 
+    // The step waits for the member lane whose word comes last, up to a lane cycle after the first. Before the
+    // sources start, the lane clock with the latest phase is held back until it captures each word spread_ns
+    // after the earliest one, so that the swept phases reach that worst case.
+    task spread_lane_phases(real spread_ns);
+      int earliest = 0, latest = 0;
+      real stretch;
+      for (int i = 1; i < 4; i++) begin
+        if (lane_phase_ns[i] < lane_phase_ns[earliest]) earliest = i;
+        if (lane_phase_ns[i] > lane_phase_ns[latest]) latest = i;
+      end
+      stretch = lane_phase_ns[earliest] + spread_ns - lane_phase_ns[latest];
+      if (stretch <= 0.0) return;
+      lane_edge(latest, 0);
+      lane_stretch_ns[latest] = stretch;
+      lane_edge(latest, 0);
+      lane_phase_ns[latest] += stretch;
+      note($sformatf("lane %0d held back %0.3f ns, %0.1f ns after lane %0d", latest, stretch, spread_ns, earliest));
+    endtask
+
     // wait for the frame step that starts frame g + 1 and probe it
     task probe_next_step(int lead_cycles = 12);
       int g = latest_frame;
@@ -1718,6 +1737,7 @@ package ttp_bench_pkg;
         s.start[i] = 300.0 + 20 * i + 0.25;
         s.predict[i] = 300 + 20 * i;
       end
+      spread_lane_phases(LANE_PERIOD_NS - 0.1);
       bring_up(s);
       set_loop(16'h3000, 16'h1000, 16'h0200, 16'h0100, 48'h0000_0010_0000);
       foreach (deskews[d]) begin
