@@ -347,6 +347,25 @@ drains: in each cycle in which it holds more than ``DESKEW`` words, its read
 pointer is set to the synchronized write pointer less ``DESKEW``; otherwise
 the read pointer stays where it is. The read port of its SRAM stays disabled.
 
+Lane latency
+~~~~~~~~~~~~
+
+The lane latency of a frame mark runs from the rising ``lane_clk`` edge that
+captures, at ``lane_data``, the word that credits the mark to the
+``core_clk`` edge that loads the mark's word into the correlator input
+register. That load is two cycles after the ``adv_step`` that reads the word.
+The crediting word is the mark's own word at a ``DESKEW`` of 0 and the word
+``DESKEW`` words later otherwise, so the deskew itself is not counted. The
+time is taken in the aligned lane that captures its crediting word first,
+rounded up to whole core cycles, and one cycle is added for a metastable
+first stage in the write pointer's synchronizer. A simulation never shows that
+cycle, so this count bounds from above the latency in silicon at the same
+clock phases.
+
+For example, at 7.518 ns a word captured 3.0 ns before a core edge, whose mark
+is loaded at the seventh edge after that one, took 55.6 ns (7.4 cycles). Its
+lane latency is 8 + 1 = 9 cycles.
+
 Membership
 ~~~~~~~~~~
 

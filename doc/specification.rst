@@ -225,9 +225,16 @@ cycles assume that a new pointer value reaches the first synchronizer stage
 within one core cycle, which the 6.0 ns limit on the Gray buses ensures. The
 built buses take at most 0.84 ns (signoff-08).
 
-The testbench's ``+test=latency`` sweeps each lane clock's phase in 0.1 ns
-steps at deskews of 0, 1, 64 and 192, and counts in whole core cycles beyond
-the deskew.
+The testbench counts each frame as the interface specification defines the
+lane latency (Elastic buffer and common step, Lane latency): from the capture
+at the pins, rounded up to whole core cycles, with the metastable cycle
+added. Rounded up in the same way, the count above gives 10 at 7.518, 6.9 and
+6.25 ns (9.13, 9.32 and 9.56 cycles), so the design reads 10 at its worst
+phase and never more.
+``+test=latency`` holds one lane clock back until the lanes capture each word
+7.9 ns apart, then sweeps all four against ``core_clk`` in 0.1 ns steps at
+deskews of 0, 1, 64 and 192. Its simulated time plus the metastable cycle
+reaches the count to within 0.02 cycles (latency-02).
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +246,8 @@ the deskew.
    * - Planned count
      - 9.13
    * - Bench, worst over all runs (the top's sign-off bench check)
-     - 9, and 8 in some runs
+     - 10, from ``latency`` at every seed and period; ``workload`` reads 9
+       or 10 (latency-02)
 
 Boundary paths
 ~~~~~~~~~~~~~~
