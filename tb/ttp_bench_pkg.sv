@@ -158,6 +158,7 @@ package ttp_bench_pkg;
     longint      probe_first [int];      // acknowledge of the first read that showed the frame's number
     longint      probe_old [int];        // acknowledge of the last read before it
     longint      credit_edge [int];      // core edge after the earliest lane's credit of the mark
+    longint      credit_capture_ps [int];  // that credit's capture at the pins, exact
     longint      aimed_ack [int];        // acknowledge of the read aimed at the largest latency so far
     longint      local_old [int];        // LOCAL_TIME_LO reads after the step, as probe_old and probe_first
     longint      local_new [int];
@@ -1200,6 +1201,7 @@ package ttp_bench_pkg;
       end
       if (credit_ps == 0) return;
       credit_edge[g] = edge_index(earliest_ps);
+      credit_capture_ps[g] = earliest_ps;
       last_gap[g - 1] = int'((credit_ps - last_ps + period_ps() - 1) / period_ps());
     endfunction
 
@@ -1251,7 +1253,9 @@ package ttp_bench_pkg;
     // step S that would give the latency aimed at. That read and the LOCAL_TIME_LO read placed after it then
     // settle a latency within a cycle of the aim. Every other frame whose record is already queued aims one
     // cycle lower, so that the steps lie at either end of their brackets and the steering and LOCAL_TIME_LO
-    // delays are found to the cycle from both sides.
+    // delays are found to the cycle from both sides. A low aim leaves the step's upper end open by two cycles
+    // until one of those delays is known, so a lane count that is rare in the recent frames, such as 3 lanes
+    // with a result in workload, aims low only once it has one pinned.
     task aim_frame_reads(int g);
       longint earliest_ps, target;
       int waited = 0;
@@ -1265,7 +1269,7 @@ package ttp_bench_pkg;
       time_lane_edges();
       void'(earliest_credit(g, earliest_ps));
       target = edge_index(earliest_ps) + lane_aim - 2 + 6;
-      if (g % 2 == 1 && record_queued(g)) target--;
+      if (g % 2 == 1 && record_queued(g) && aim_low_allowed(lanes_due(g))) target--;
       if (target < core_cycle + 3) return;
       aimed_ack[g] = target;
       wait_request_cycle(grid_start(core_cycle + 3, target) - 2);
@@ -1329,6 +1333,31 @@ package ttp_bench_pkg;
       foreach (step_high[step])
         if (credit_edge.exists(step) && (step_low[step] + step_high[step]) / 2 + 2 - credit_edge[step] > lane_aim)
           lane_aim = int'((step_low[step] + step_high[step]) / 2 + 2 - credit_edge[step]);
+    endfunction
+
+    // lanes with a result in the frame that ends at step g, foreseen from the lane models before that step
+    function int lanes_due(int g);
+      int n = 0;
+      if (lanes_with_result.exists(g - 1)) return lanes_with_result[g - 1];
+      for (int i = 0; i < 4; i++) begin
+        if (lane_state[i] != ALIGNED) continue;
+        if (lane_frame[i] != g - 1) return -1;
+        if (lane_model[i].window_done && lane_model[i].window_result.result) n++;
+      end
+      return n;
+    endfunction
+
+    // after update_lane_aim, which solves the last 40 steps; a lane count is common in at least half of them
+    function bit aim_low_allowed(int n);
+      int frames = 0, counted = 0;
+      if (n < 0 || n > 4) return 0;
+      if (steer_low[n] == steer_high[n] || local_low[n] == local_high[n]) return 1;
+      foreach (step_low[step])
+        if (lanes_with_result.exists(step - 1)) begin
+          counted++;
+          if (lanes_with_result[step - 1] == n) frames++;
+        end
+      return 2 * frames >= counted;
     endfunction
 
     // the loop already holds the record of the frame that ends at this step, so its steering word will time it
@@ -1397,14 +1426,22 @@ package ttp_bench_pkg;
     // the cycle of the adv_step that reads a frame's mark. The mark reaches adv_frame at S+3, the top's input
     // register at S+4 and FRAME_NUMBER at S+5, so a FRAME_NUMBER read acknowledged in cycle c shows the new
     // number if and only if S <= c - 6. The mark's word is in the read data register at the correlator input at
-    // S+2, and lane results are presented at S+19. The lane figure counts from the core edge after the pins
-    // captured the word that credits the mark (the mark itself at deskew 0, DESKEW words later otherwise) on the
-    // lane whose word came first, to S+2 at the latest S that the ports allow. The steering figure counts from
+    // S+2, and lane results are presented at S+19. The lane figure counts from the capture at the pins of the
+    // word that credits the mark (the mark itself at deskew 0, DESKEW words later otherwise) on the lane whose
+    // word came first, to S+2 at the latest S that the ports allow, rounded up to whole core cycles, plus the
+    // metastable synchronizer cycle that simulation never shows. The steering figure counts from
     // the frame's last word at the correlator input, taken as S+2 less the pin time between that word's credit
     // and the mark's, rounded up, or from the record when it came after the local peak time. The fit and
     // steering figures take the earliest S.
 
     localparam longint UNBOUNDED = 64'd1 << 40;
+    localparam int     METASTABLE_CYCLES = 1;
+
+    // core edge n is at (n - 1/2) periods
+    function int lane_cycles(longint capture_ps, longint load_edge);
+      longint half_periods = (2 * load_edge - 1) * period_ps() - 2 * capture_ps;
+      return int'((half_periods + 2 * period_ps() - 1) / (2 * period_ps())) + METASTABLE_CYCLES;
+    endfunction
 
     // Bounds of each probed step from its FRAME_NUMBER bracket, its own steering word (S + F) and its first
     // LOCAL_TIME_LO read with the new value (S + D). F and D are fixed for a given number of lanes with a
@@ -1498,13 +1535,14 @@ package ttp_bench_pkg;
         int g = step - 1;
         if (step < from_step) continue;
         if (credit_edge.exists(step)) begin
-          int lane = int'(step_high[step] + 2 - credit_edge[step]);
+          int lane = lane_cycles(credit_capture_ps[step], step_high[step] + 2);
           int width = int'(step_high[step] - step_low[step]);
           widths[width > 3 ? 3 : width]++;
           if (lane > fig_lane) fig_lane = lane;
           if (frame_notes)
-            note($sformatf("lane figure of frame %0d: step %0d to %0d, credit edge %0d, at most %0d cycles (FRAME_NUMBER %0d/%0d aimed %0d, LOCAL_TIME_LO %0d/%0d, steering %0d, other steering %0d)",
-                           step, step_low[step], step_high[step], credit_edge[step], lane, probe_old[step], probe_first[step],
+            note($sformatf("lane figure of frame %0d: step %0d to %0d, capture %0d ps, credit edge %0d, at most %0d cycles (lanes with a result %0d, FRAME_NUMBER %0d/%0d aimed %0d, LOCAL_TIME_LO %0d/%0d, steering %0d, other steering %0d)",
+                           step, step_low[step], step_high[step], credit_capture_ps[step], credit_edge[step], lane,
+                           lanes_with_result.exists(g) ? lanes_with_result[g] : -1, probe_old[step], probe_first[step],
                            aimed_ack.exists(step) ? aimed_ack[step] : -1,
                            local_old.exists(step) ? local_old[step] : -1, local_new.exists(step) ? local_new[step] : -1,
                            steer_cycle_of_frame.exists(g) ? steer_cycle_of_frame[g] : -1, foreign_steer.exists(step)));
@@ -1537,6 +1575,25 @@ package ttp_bench_pkg;
           end
         join_none
       wait (done == 4);
+    endtask
+
+    // The step waits for the member lane whose word comes last, up to a lane cycle after the first. Before the
+    // sources start, the lane clock with the latest phase is held back until it captures each word spread_ns
+    // after the earliest one, so that the swept phases reach that worst case.
+    task spread_lane_phases(real spread_ns);
+      int earliest = 0, latest = 0;
+      real stretch;
+      for (int i = 1; i < 4; i++) begin
+        if (lane_phase_ns[i] < lane_phase_ns[earliest]) earliest = i;
+        if (lane_phase_ns[i] > lane_phase_ns[latest]) latest = i;
+      end
+      stretch = lane_phase_ns[earliest] + spread_ns - lane_phase_ns[latest];
+      if (stretch <= 0.0) return;
+      lane_edge(latest, 0);
+      lane_stretch_ns[latest] = stretch;
+      lane_edge(latest, 0);
+      lane_phase_ns[latest] += stretch;
+      note($sformatf("lane %0d held back %0.3f ns, %0.1f ns after lane %0d", latest, stretch, spread_ns, earliest));
     endtask
 
     // wait for the frame step that starts frame g + 1 and probe it
@@ -1680,6 +1737,7 @@ package ttp_bench_pkg;
         s.start[i] = 300.0 + 20 * i + 0.25;
         s.predict[i] = 300 + 20 * i;
       end
+      spread_lane_phases(LANE_PERIOD_NS - 0.1);
       bring_up(s);
       set_loop(16'h3000, 16'h1000, 16'h0200, 16'h0100, 48'h0000_0010_0000);
       foreach (deskews[d]) begin
