@@ -75,7 +75,7 @@ own-checks:
 
 # Floorplan and scan targets of both routed levels
 check-routed: $(BUILD_ROOT)/lane/final/ttp_lane.gds $(BUILD_ROOT)/top/final/ttp_top.gds
-	scripts/check_floorplan.py partition --routed $(BUILD_ROOT)/lane/final/ttp_lane.def $(FLOW_DIR)/lane/config.mk $(LANE_LEFS)
+	scripts/check_floorplan.py partition --routed $(PARTITION_FLOORPLAN_ARGS) $(BUILD_ROOT)/lane/final/ttp_lane.def $(FLOW_DIR)/lane/config.mk $(LANE_LEFS)
 	scripts/check_floorplan.py top --routed $(BUILD_ROOT)/top/final/ttp_top.def $(FLOW_DIR)/top/config.mk $(TOP_LEFS)
 
 # Flat timing: setup and hold at both corners, with the boundary paths of every partition. Shift mode runs

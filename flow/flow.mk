@@ -430,15 +430,18 @@ LANE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
 TOP_LEFS = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(BUILD_ROOT)/lane/views/ttp_lane.lef
 
 check-floorplan: $(LANE_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.odb check-floorplan-bad
-	scripts/check_floorplan.py partition $(BUILD_ROOT)/lane/place/ttp_lane.def $(FLOW_DIR)/lane/config.mk $(LANE_LEFS)
+	scripts/check_floorplan.py partition $(PARTITION_FLOORPLAN_ARGS) $(BUILD_ROOT)/lane/place/ttp_lane.def $(FLOW_DIR)/lane/config.mk $(LANE_LEFS)
 	scripts/check_floorplan.py top $(BUILD_ROOT)/top/place/ttp_top.def $(FLOW_DIR)/top/config.mk $(TOP_LEFS)
 
 .PHONY: check-floorplan-bad
-check-floorplan-bad:
+check-floorplan-bad: $(LANE_RESULTS)/3_place.odb
 	mkdir -p $(BUILD_ROOT)/tests
 	scripts/check_floorplan.py partition --routed tests/cases/floorplan_bad/ttp_lane.def tests/cases/floorplan_bad/config.mk \
 	  $(LANE_LEFS) > $(BUILD_ROOT)/tests/floorplan_bad.log; test $$? -eq 1
 	grep -o '^[A-Z]*  [^:]*' $(BUILD_ROOT)/tests/floorplan_bad.log | diff - tests/cases/floorplan_bad/expected.txt
 	scripts/check_floorplan.py partition tests/cases/floorplan_unreadable/ttp_lane.def tests/cases/floorplan_bad/config.mk \
 	  $(LANE_LEFS) > $(BUILD_ROOT)/tests/floorplan_unreadable.log; test $$? -eq 2
-	@echo "check_floorplan.py refused both bad inputs"
+	scripts/check_floorplan.py partition --rows-at-most 138 $(BUILD_ROOT)/lane/place/ttp_lane.def $(FLOW_DIR)/lane/config.mk \
+	  $(LANE_LEFS) > $(BUILD_ROOT)/tests/floorplan_rows.log; test $$? -eq 1
+	grep -q '^FAIL  utilization: .* at most 138 rows' $(BUILD_ROOT)/tests/floorplan_rows.log
+	@echo "check_floorplan.py refused both bad inputs and a partition over its bound of rows"

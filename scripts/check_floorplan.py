@@ -291,20 +291,23 @@ def placed(design, masters, report):
                  + (f", such as {unplaced[0]}" if unplaced else ""))
 
 
-def utilization(design, masters, core, rows_wanted, target, routed, report):
+def utilization(design, masters, core, rows_wanted, target, routed, report, rows_at_most=None):
     """The core in the outline's rows, with cells and macros at the target share of it within one row: the
     rows that the target needs for the area found differ from the core's rows by one at most. Before
-    routing, the tree, hold repair and the diodes are still to come, so only the upper side is held there."""
+    routing, the tree, hold repair and the diodes are still to come, so only the upper side is held there.
+    A design sized from its own netlist gives a bound on its rows in place of a fixed count."""
     area = sum(masters[entry["master"]]["size"][0] * masters[entry["master"]]["size"][1]
                for entry in design["components"].values() if not FILL.match(entry["master"]))
     core_width, core_height = core[2] - core[0], core[3] - core[1]
     share = area / (core_width * core_height)
     rows = round(core_height / ROW_UM)
     needed = area / target / (core_width * ROW_UM)
-    passed = rows == rows_wanted and needed - rows <= 1 and (not routed or rows - needed <= 1)
+    outline = rows <= rows_at_most if rows_at_most else rows == rows_wanted
+    passed = outline and needed - rows <= 1 and (not routed or rows - needed <= 1)
     side = "both sides held, routed" if routed else "upper side held before routing"
+    wanted = f"at most {rows_at_most} rows" if rows_at_most else f"{rows_wanted} rows"
     report.check("utilization", passed, f"{share:.1%} of the core ({area:,.0f} um2 of cells and macros, fill left out) "
-                 f"in {rows} rows; {target:.0%} needs {needed:.2f} rows, {rows_wanted} rows within one wanted ({side})")
+                 f"in {rows} rows; {target:.0%} needs {needed:.2f} rows, {wanted} within one wanted ({side})")
 
 
 def partition_macros(design, masters, core, report):
@@ -519,10 +522,10 @@ def scan_chains(design, masters, expected, report):
 
 # Levels
 
-def check_partition(design, masters, settings, config, routed, report):
+def check_partition(design, masters, settings, config, routed, report, rows_at_most=None):
     core = [float(value) for value in setting(settings, "CORE_AREA", config, 4)]
     placed(design, masters, report)
-    utilization(design, masters, core, PARTITION_ROWS, PARTITION_UTILIZATION, routed, report)
+    utilization(design, masters, core, PARTITION_ROWS, PARTITION_UTILIZATION, routed, report, rows_at_most)
     partition_macros(design, masters, core, report)
     pin_sides(design, design["die"], lambda name: name.startswith("lane_"), report)
     root_gates(design, masters, settings, config, report)
@@ -583,13 +586,18 @@ def main():
     parser.add_argument("config", help="the level's flow settings (config.mk)")
     parser.add_argument("lefs", nargs="+", help="LEF files of every master in the DEF")
     parser.add_argument("--routed", action="store_true", help="the DEF is the routed layout: hold utilization from both sides")
+    parser.add_argument("--rows-at-most", type=int, metavar="N",
+                        help="a partition sized from its own netlist: at most N rows in place of the outline's 139")
     args = parser.parse_args()
     report = Report()
     try:
         masters = read_lef(args.lefs)
         design = read_def(args.def_file)
         settings = read_settings(args.config)
-        (check_partition if args.level == "partition" else check_top)(design, masters, settings, args.config, args.routed, report)
+        if args.level == "partition":
+            check_partition(design, masters, settings, args.config, args.routed, report, args.rows_at_most)
+        else:
+            check_top(design, masters, settings, args.config, args.routed, report)
     except (Unreadable, ValueError, IndexError, KeyError) as error:
         print(f"ERROR  {args.def_file}: can't be checked: {type(error).__name__}: {error}")
         return 2

@@ -15,3 +15,5 @@ BENCH_SIGNOFF_CHECKS = lock,design,bench
 # The simulators' runs of the derivative keep their file lists and logs apart from the four-lag ones.
 BENCH_DIR = build/lags6/bench
 LANE_BENCH_DIR = build/lags6/bench-lane
+# The partition's rows come from its own netlist, within the outline's bound of 165 rows.
+PARTITION_FLOORPLAN_ARGS = --rows-at-most 165
