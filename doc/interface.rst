@@ -401,16 +401,17 @@ Samples are numbered from the frame mark: the first sample of the word that
 carries the mark is sample 0. ``h[n]`` is template coefficient ``n``, with
 ``n`` from 0 to ``TEMPLATE_LENGTH - 1``, stored in template word ``n / 2``,
 bits 15:0 for even ``n`` and 31:16 for odd ``n``. For each lag ``j`` from 0
-to ``LAGS - 1`` (``LAGS`` = 4) the lane forms
+to ``LAGS - 1`` the lane forms
 
 ``S[j] = sum over n of x[p - LAGS/2 + j + n] * h[n]``
 
 exactly, in 37 bits, with signed samples and signed coefficients, where ``p``
-is ``PREDICT`` as it stood when the frame's window opened. ``LAGS`` is even
-(4, 6 or 8). The window is the samples
-from ``p - LAGS/2`` to ``p + LAGS/2 + TEMPLATE_LENGTH - 2``. A lane correlates
-when it is a member and running, from its first frame mark after both became
-true. If the next frame mark arrives before the window has ended, the frame
+is ``PREDICT`` as it stood when the frame's window opened. ``LAGS`` is a
+build setting of the partition, an even number from 4 to 8, and every rule
+on this page holds for each such value (see Number of lags below). The
+window is the samples from ``p - LAGS/2`` to
+``p + LAGS/2 + TEMPLATE_LENGTH - 2``. A lane correlates when it is a member
+and running, from its first frame mark after both became true. If the next frame mark arrives before the window has ended, the frame
 gives no result and sets the ``short_frame`` bit.
 
 Each sum is scaled to 20 bits: ``s[j] = sat20(S[j] >>> SUM_SHIFT)``, with an
@@ -505,6 +506,60 @@ lane's bit, one that sets it again and an ``ALIGN`` write, requested back to
 back with the first 3 to 8 cycles after the step that read the mark. The lane
 was aligned at the frame step that ended the frame, so the fit of that frame
 takes its ``fit_valid`` = 0 and leaves the lane out of the local time.
+
+Number of lags
+~~~~~~~~~~~~~~
+
+``LAGS`` is 4 in the four-lag design and 6 in the six-lag derivative, and 8
+is the largest value that the peak search serves. These values follow from
+it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LAGS``
+     - Edge lags
+     - Centres ``c``
+     - Lowest ``p``
+     - Window
+     - ``fit_position``
+   * - 4
+     - 0 and 3
+     - 1 and 2
+     - 34
+     - ``p - 2`` to ``p + TEMPLATE_LENGTH``
+     - ``p - 2 + c``
+   * - 6
+     - 0 and 5
+     - 1 to 4
+     - 35
+     - ``p - 3`` to ``p + TEMPLATE_LENGTH + 1``
+     - ``p - 3 + c``
+   * - 8
+     - 0 and 7
+     - 1 to 6
+     - 36
+     - ``p - 4`` to ``p + TEMPLATE_LENGTH + 2``
+     - ``p - 4 + c``
+
+The window holds ``LAGS + TEMPLATE_LENGTH - 1`` samples, and the highest
+``p`` is ``2 * FRAME_WORDS - TEMPLATE_LENGTH - LAGS/2 + 1``. The record,
+``CENTRE`` and the ``fit_`` outputs keep their widths, since ``c`` fits in
+four bits at every value. No timing at the ports depends on ``LAGS``. The
+``adv_frame`` pulse, the presentation 16 cycles after it, the commit of the
+update within 14 cycles of the window's last sample and the 13th cycle of
+the restart and join rules are the same at 4, 6 and 8.
+
+For example, take ``TEMPLATE_LENGTH`` 2 with ``h[0]`` = 0, and ``p`` at its
+lowest. The window is then samples 32 to ``LAGS + 32`` at every value, and
+``S[j] = x[33 + j] * h[1]``. Let word ``i`` after the mark carry ``~i`` and
+``i`` as its two samples, so that samples 32 to 40 read -17, 16, -18, 17,
+-19, 18, -20, 19 and -21. The sums are then ``h[1]`` times 16, -18, 17 and
+-19 at four lags, followed by 18 and -20 at six and by 19 and -21 at eight.
+The largest sum is at lag ``LAGS - 2``, so the first frame after a restart
+takes ``c`` = 2, 4 or 6. It records -18, 17 and -19 times ``h[1]`` as
+``s[c-1]``, ``s[c]`` and ``s[c+1]`` at four lags, -19, 18 and -20 at six and
+-20, 19 and -21 at eight, and presents ``fit_position`` 34, 36 or 38.
 
 Fit, weighting and loop (top)
 -----------------------------
