@@ -9,6 +9,10 @@ module ttp_lane_tb;
   localparam int  LOWEST_PREDICT = LAGS / 2 + 32;
   localparam int  ACCESS_LIMIT   = 16;
 
+  // With a template of two samples and the lowest PREDICT, the window is the
+  // samples 32 to LAGS + 32, and its last sample is the first of this word.
+  localparam int  WINDOW_WORD    = (LOWEST_PREDICT + LAGS / 2) / 2;
+
   localparam logic [8:0] DESKEW          = 9'h100;
   localparam logic [8:0] TEMPLATE_LENGTH = 9'h101;
   localparam logic [8:0] PREDICT         = 9'h102;
@@ -782,10 +786,8 @@ module ttp_lane_tb;
     check_reg("LANE_STATUS after steps in a lane reset", LANE_STATUS, 32'd0);
   endtask
 
-  // A frame from a full reset, up to the step that reads its one-word window
-  // (word 18 after the mark at LAGS 4, for the lowest PREDICT and an even template length).
+  // A frame from a full reset, up to the step that reads the window's word
   task automatic frame_to_window(input string name);
-    localparam int WINDOW_WORD = (LOWEST_PREDICT + LAGS / 2) / 2;
     int count;
     int window_step;
 
@@ -819,12 +821,37 @@ module ttp_lane_tb;
     if (steps != window_step) fail($sformatf("%s: step count %0d, expected %0d", name, steps, window_step));
   endtask
 
-  // Template word 0 holds {scale, 0}, so h[0] is 0 and h[1] is scale. With
-  // PREDICT 34 and the samples counted from the mark, the sums at LAGS 4 are scale times
-  // 16, -18, 17 and -19: the peak is at lag 2, and every frame records and
-  // gives a result.
+  // Sample n after a mark: word i carries ~i and then i.
+  function automatic int sample_at(input int n);
+    logic [11:0] value = (n % 2 == 0) ? ~12'(n / 2) : 12'(n / 2);
+    return int'($signed(value));
+  endfunction
+
+  // Template word 0 holds {scale, 0}, so h[0] is 0 and h[1] is scale, and at
+  // the lowest PREDICT s[j] is scale times sample 33 + j. The sums run 16, -18,
+  // 17, -19, 18, -20, 19, -21 times scale, so the peak is at lag LAGS - 2 (2,
+  // 4 or 6) and every frame records and gives a result.
+  function automatic int lag_sum(input int lag, input int scale);
+    return sample_at(LOWEST_PREDICT - LAGS / 2 + lag + 1) * scale;
+  endfunction
+
+  // lowest lag with the largest sum
+  function automatic int peak_lag();
+    int best = 0;
+    for (int j = 1; j < LAGS; j++) begin
+      if (lag_sum(j, 1) > lag_sum(best, 1)) best = j;
+    end
+    return best;
+  endfunction
+
+  function automatic int result_position();
+    return LOWEST_PREDICT - LAGS / 2 + peak_lag();
+  endfunction
+
   function automatic logic [63:0] record_for(input int scale);
-    return {4'd2, 20'(-19 * scale), 20'(17 * scale), 20'(-18 * scale)};
+    int centre_lag = peak_lag();
+    return {4'(centre_lag), 20'(lag_sum(centre_lag + 1, scale)), 20'(lag_sum(centre_lag, scale)),
+            20'(lag_sum(centre_lag - 1, scale))};
   endfunction
 
   task automatic read_record(input logic [7:0] index, output logic [63:0] record);
@@ -873,7 +900,7 @@ module ttp_lane_tb;
   // A presentation with no result (scale 0) or with the result of a frame
   function automatic void expect_shown(input string name, input int index, input int scale);
     logic [63:0] record = record_for(scale);
-    shown_t      wanted = '{1'b1, 16'(LOWEST_PREDICT), 28'($signed(record[19:0])), 28'($signed(record[39:20])),
+    shown_t      wanted = '{1'b1, 16'(result_position()), 28'($signed(record[19:0])), 28'($signed(record[39:20])),
                             28'($signed(record[59:40]))};
     checks++;
     if (index >= shown.size()) return;
@@ -882,7 +909,7 @@ module ttp_lane_tb;
     end else if (shown[index] !== wanted) begin
       fail($sformatf("%s: fit_valid %b, position %0d, sums %0d %0d %0d, expected 1, %0d, %0d %0d %0d", name,
                      shown[index].valid, shown[index].position, $signed(shown[index].early),
-                     $signed(shown[index].peak), $signed(shown[index].late), LOWEST_PREDICT,
+                     $signed(shown[index].peak), $signed(shown[index].late), result_position(),
                      $signed(wanted.early), $signed(wanted.peak), $signed(wanted.late)));
     end
   endfunction
@@ -893,7 +920,7 @@ module ttp_lane_tb;
   task automatic record_frames(input string name, input int scale);
     int first = frames_seen;
     write_reg(PREDICT, 32'(LOWEST_PREDICT));
-    start_lane(24);
+    start_lane(WINDOW_WORD + 6);
     wait_marks(name, first + 3);
     stop_lane();
     wait_shown(name, 3);
@@ -970,7 +997,7 @@ module ttp_lane_tb;
     expect_lane_up("after a core reset");
     write_reg(PREDICT, 32'(LOWEST_PREDICT));
     first = frames_seen;
-    start_lane(20);
+    start_lane(WINDOW_WORD + 2);
     wait_marks(name, first + 2);
     next_cycle();
     ctl_run = 1'b0;
@@ -995,7 +1022,7 @@ module ttp_lane_tb;
     cycles(40);
     stop_lane();
     check_reg("FRAME_INDEX after a window without a pulse", FRAME_INDEX, 32'd1);
-    check_reg("CENTRE after a window without a pulse", CENTRE, 32'h102);
+    check_reg("CENTRE after a window without a pulse", CENTRE, 32'h100 | 32'(peak_lag()));
     check_reg("LANE_STATUS after a window without a pulse", LANE_STATUS, 32'd0);
     read_record(8'd0, record);
     expect_value("HIST_DATA_LO after a window without a pulse", record[31:0], record_for(FIRST_SCALE)[31:0]);
@@ -1045,7 +1072,7 @@ module ttp_lane_tb;
       cycles(20);
       sample();
       checks++;
-      if (fit_valid !== !stop || (!stop && fit_position !== 16'(LOWEST_PREDICT)))
+      if (fit_valid !== !stop || (!stop && fit_position !== 16'(result_position())))
         fail($sformatf("%s: fit_valid %b, fit_position %0d", name, fit_valid, fit_position));
       stop_lane();
       cycles(4);
@@ -1071,7 +1098,7 @@ module ttp_lane_tb;
     expect_lane_up("after a core reset");
     write_reg(PREDICT, 32'(LOWEST_PREDICT));
     first = frames_seen;
-    start_lane(20);
+    start_lane(WINDOW_WORD + 2);
     wait_marks(name, first + 2);
     if (delay != 0) begin
       next_cycle();
