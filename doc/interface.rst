@@ -290,21 +290,29 @@ it falls in the cycles in which a window ends and its update follows.
 
 ``adv_reset`` is high from the fall until the third core clock edge after it.
 The lane's write side samples the core reset only at core clock edges, so it
-does not see the pulse and keeps its write pointer, while the read and credit
-pointers restart at word zero. The elastic buffer is therefore not emptied,
-and its credits are bounded but not exact. A member lane may credit again the
-words that the buffer still holds, which are those written since the last core
-reset of full length and not written over since (256 at most). Besides these
-it credits at most the words written after the pulse. It never credits a word
-that the buffer no longer holds, and words written after the pulse can go
-uncredited without being counted as lost. Only a core reset of the specified
-length restarts the buffer empty.
+does not see the pulse. Its write pointer goes on counting, modulo 512, the
+words written since the last core reset of the specified length, while the
+read and credit pointers restart at word zero. The elastic buffer is
+therefore not emptied. With ``w`` the write pointer at the pulse, a member
+lane credits as follows:
 
-For example, with fewer than 256 words written since the last full reset,
-the present design credits all of them again from word zero, one per cycle,
-and then the words that follow. With more, it credits nothing until its write
-pointer has come round to word zero, and the words written until then are
-lost.
+* If ``w`` is 256 or less, it credits the ``w`` words from word zero again,
+  one per cycle, and then every word written after the pulse. The buffer
+  still holds those ``w`` words, so the lane reads them a second time.
+* If ``w`` is above 256, it credits nothing until the write pointer comes
+  round to word zero, ``512 - w`` words after the pulse. Those words are
+  written but never credited, and they are not counted as lost. From the word
+  written at word zero on, every word is credited as usual.
+
+Either way the lane credits every word from at most 256 words after the
+pulse on, so it recovers without another reset, and it never credits a word
+that the buffer no longer holds. Only a core reset of the specified length
+restarts the buffer empty at once.
+
+For example, with 88 words written since the last full reset, a pulse makes
+the lane credit those 88 words again and then each new word. With 305
+written, the next 207 words go uncredited, and credits resume with the 513th
+word since the full reset, which the pointer writes at word zero.
 
 Elastic buffer and common step
 ------------------------------
