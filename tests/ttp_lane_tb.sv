@@ -660,6 +660,7 @@ module ttp_lane_tb;
   task automatic run_buffer();
     localparam int DEPTH     = 256;
     localparam int MAX_DROPS = 5;
+    localparam int RESUMED   = 40;
     int words_from;
     int credits_from;
     int frames_from;
@@ -706,9 +707,10 @@ module ttp_lane_tb;
     check_reg("LANE_OVERFLOW_COUNT after a core reset with words arriving", OVERFLOW_COUNT, 32'd0);
 
     // The write side does not see a pulse, so every word fed from here on is
-    // written and the buffer then holds all the words written since the full
-    // reset. The lane may credit those again, and the words that follow the
-    // pulse, but no more.
+    // written, and the write pointer keeps counting from the full reset. The
+    // credit pointer starts again at word 0. With fewer than 256 words written
+    // since the full reset the lane credits all of them again, and then every
+    // word fed after the pulse.
     words_at_fall = words;
     feed = 1'b1;
     cycles(30);
@@ -725,35 +727,49 @@ module ttp_lane_tb;
     feed = 1'b0;
     drain();
     checks++;
-    if (credits - credits_at_fall > held + words - words_at_fall)
-      fail($sformatf("%0d credits after a short pulse, with %0d words held and %0d fed after it: at most %0d allowed",
+    if (credits - credits_at_fall != held + words - words_at_fall)
+      fail($sformatf("%0d credits after a short pulse, with %0d words held and %0d fed after it: expected %0d",
                      credits - credits_at_fall, held, words - words_at_fall, held + words - words_at_fall));
     $display("NOTE %0d credits after a short pulse, %0d words held at it and %0d fed after it",
              credits - credits_at_fall, held, words - words_at_fall);
     check_reg("LANE_STATUS after a short pulse with words arriving", LANE_STATUS, 32'd0);
     check_reg("LANE_OVERFLOW_COUNT after a short pulse with words arriving", OVERFLOW_COUNT, 32'd0);
 
-    // A second pulse once more words have been written since the full reset
-    // than the buffer holds. Words that it has written over may not be
-    // credited again.
+    // A second pulse once more than 256 words have been written since the full
+    // reset. The lane credits nothing until the write pointer comes round to
+    // word 0 again, 512 words after the full reset, and from that word on it
+    // credits every word. The last word fed carries a mark, which must be read.
     feed = 1'b1;
     count = 0;
-    while (words - words_from < DEPTH + 48 && count < 400) begin
+    while (words - words_from - dropped < DEPTH + 48 && count < 400) begin
       count++;
       next_cycle();
     end
     short_pulse(credits_at_fall);
     words_at_fall = words;
-    cycles(40);
+    frames_from = frames_seen;
+    count = 0;
+    while (words - words_from - dropped < 2 * DEPTH + RESUMED - 1 && count < 400) begin
+      count++;
+      next_cycle();
+    end
+    mark_next = 1'b1;
+    @(posedge lane_clk);
+    #1.0;
     feed = 1'b0;
     drain();
-    checks++;
-    if (credits - credits_at_fall > DEPTH + words - words_at_fall)
-      fail($sformatf("%0d credits after a pulse with %0d words written since the full reset and %0d fed after it: at most %0d allowed",
-                     credits - credits_at_fall, words_at_fall - words_from, words - words_at_fall,
-                     DEPTH + words - words_at_fall));
+    checks += 2;
+    if (credits - credits_at_fall != words - words_from - dropped - 2 * DEPTH)
+      fail($sformatf("%0d credits after a pulse with %0d words written since the full reset and %0d fed after it: expected %0d",
+                     credits - credits_at_fall, words_at_fall - words_from - dropped, words - words_at_fall,
+                     words - words_from - dropped - 2 * DEPTH));
+    if (frames_seen != frames_from + 1)
+      fail($sformatf("%0d adv_frame pulses for the last word after the second pulse, expected 1",
+                     frames_seen - frames_from));
     $display("NOTE %0d credits after a pulse with %0d words written since the full reset and %0d fed after it",
-             credits - credits_at_fall, words_at_fall - words_from, words - words_at_fall);
+             credits - credits_at_fall, words_at_fall - words_from - dropped, words - words_at_fall);
+    check_reg("LANE_STATUS after the second pulse", LANE_STATUS, 32'd0);
+    check_reg("LANE_OVERFLOW_COUNT after the second pulse", OVERFLOW_COUNT, 32'd0);
 
     // Single steps while the lane's write side is in reset. Each one meets an
     // empty buffer, because both pointers are back at zero.
