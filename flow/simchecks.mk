@@ -352,13 +352,12 @@ state_cells = $$(grep -ohE '^ *sg13g2_(s?df|dl[hl]|s?lgcp|sighold)[a-z0-9_]*' $(
 lane_gate_run = cells="$(call state_cells,$(2))"; test -n "$$cells" || { echo "no sequential cells in $(2)"; exit 1; }; \
   $(call sim_gates_from,$(1),ttp_lane_tb,,$(3),$(4),$(5),$$cells $(SRAM_STATE_MODULES))
 
-# Every run from both starts at both periods into folder $(3); fails unless every log ends with the pass line.
+# Every run from both starts at both periods into folder $(3), each judged as the RTL runs are.
 lane_gate_runs = mkdir -p $(3); status=0; \
   for period in $(LANE_GATES_PERIODS); do for start in 0 1; do for run in $(LANE_BENCH_RUNS); do \
     log=$(3)/$$run-$$period-$$start.log; \
-    $(call lane_gate_run,$(1),$(2),+test=$$run +period_ns=$$period,$$log,$$start); \
-    last=$$(tail -n 1 $$log); echo "$$run at $$period ns from all $$start: $$last"; \
-    [ "$$last" = "BENCH PASS" ] || status=1; \
+    $(call lane_gate_run,$(1),$(2),+test=$$run +period_ns=$$period,$$log,$$start); exit_status=$$?; \
+    $(call bench_verdict,$$log,$$exit_status,$$run at $$period ns from all $$start); \
   done; done; done; exit $$status
 
 $(LANE_GATES)/final.f: $(SIMCHECKS)/netlist/ttp_lane.v $(LANE_PACKAGE) tests/ttp_lane_tb.sv
