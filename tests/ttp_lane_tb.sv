@@ -155,9 +155,9 @@ module ttp_lane_tb;
     end
   endtask
 
-  // register access
+  // register access, which waits longer where it meets the correlator or the update
   task automatic access(input logic write, input logic [8:0] addr, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output int latency);
+                        output logic [31:0] rdata, output int latency, input int limit = ACCESS_LIMIT);
     next_cycle();
     cfg_req   = 1'b1;
     cfg_write = write;
@@ -168,8 +168,8 @@ module ttp_lane_tb;
       sample();
       if (cfg_ack === 1'b1) break;
       latency++;
-      if (latency > ACCESS_LIMIT) begin
-        fail($sformatf("access to 0x%03h not acknowledged within %0d cycles", addr, ACCESS_LIMIT));
+      if (latency > limit) begin
+        fail($sformatf("access to 0x%03h not acknowledged within %0d cycles", addr, limit));
         break;
       end
       next_cycle();
@@ -611,7 +611,10 @@ module ttp_lane_tb;
         end
       end
     end
-    if (history) return;
+    if (history) begin
+      history_reads_in_updates();
+      return;
+    end
 
     // pulses just after an acknowledge
     for (int after = 0; after < 4; after++) begin
@@ -633,7 +636,114 @@ module ttp_lane_tb;
         write_reg(9'h0A5, 32'h600D_0001);
       end
     end
+
+    template_reads_in_windows();
   endtask
+
+  // HIST_DATA_LO reads of record 0 while the frames after it record in slots
+  // 1 and up. A read that meets a frame's own history access waits for it, so
+  // it may take up to the update's length longer than usual. Record 0 holds
+  // another scale than the frames, so a read that took the frame's SRAM word,
+  // or an update that took the read's, shows in the data.
+  task automatic history_reads_in_updates();
+    localparam int OLD_SCALE = 40;
+    localparam int NEW_SCALE = 72;
+    localparam int FRAMES    = 12;
+    logic [63:0] old_record = record_for(OLD_SCALE);
+    logic [31:0] rdata;
+    int          latency;
+    int          usual;
+    int          first;
+    int          reads = 0;
+    int          waited = 0;
+    int          longest = 0;
+
+    // record 0 from one frame
+    core_reset(16);
+    expect_lane_up("after a core reset");
+    write_reg(9'h000, 32'(OLD_SCALE) << 16);
+    write_reg(PREDICT, 32'(LOWEST_PREDICT));
+    first = frames_seen;
+    start_lane(WINDOW_WORD + 6);
+    wait_marks("record 0", first + 2);
+    stop_lane();
+    cycles(20);
+    check_reg("FRAME_INDEX after record 0", FRAME_INDEX, 32'd1);
+    write_reg(HIST_INDEX, 32'd0);
+    access(1'b0, HIST_DATA_LO, 32'd0, rdata, usual);
+    expect_value("record 0, low half", rdata, old_record[31:0]);
+
+    write_reg(9'h000, 32'(NEW_SCALE) << 16);
+    cycles(20);
+    first = frames_seen;
+    start_lane(WINDOW_WORD + 6);
+    while (frames_seen < first + FRAMES) begin
+      access(1'b0, HIST_DATA_LO, 32'd0, rdata, latency, ACCESS_LIMIT + 12);
+      expect_value("record 0, low half, read while frames record", rdata, old_record[31:0]);
+      reads++;
+      if (latency > usual) waited++;
+      if (latency > longest) longest = latency;
+      if (reads % 4 == 0) check_reg("record 0, high half, read while frames record", HIST_DATA_HI, old_record[63:32]);
+      cycles(reads % 3);
+    end
+    stop_lane();
+    wait_shown("history reads", FRAMES);
+    expect_shown("history reads, first frame after the start", 0, 0);
+    for (int i = 1; i < FRAMES; i++) expect_shown($sformatf("history reads, frame %0d", i), i, NEW_SCALE);
+    check_reg("FRAME_INDEX after history reads", FRAME_INDEX, 32'(FRAMES));
+    checks++;
+    if (waited == 0) fail($sformatf("history reads in updates: none of %0d waited for an update", reads));
+    $display("NOTE %0d history reads in %0d frames, %0d waited for an update, the longest acknowledged at edge %0d",
+             reads, FRAMES, waited, longest);
+  endtask
+
+  // Template reads while the correlator reads the template. A read waits for
+  // a cycle in which the correlator does not, so it may take up to a window's
+  // length longer than usual, and it must return the word asked for.
+  task automatic template_reads_in_windows();
+    localparam int WORDS  = 24;
+    localparam int FRAMES = 6;
+    logic [31:0] rdata;
+    int          latency;
+    int          usual;
+    int          first;
+    int          reads = 0;
+    int          waited = 0;
+    int          longest = 0;
+    int          word = 0;
+
+    core_reset(16);
+    expect_lane_up("after a core reset");
+    for (int n = 0; n < WORDS; n++) write_reg(9'(n), template_value(n));
+    access(1'b0, 9'(WORDS - 1), 32'd0, rdata, usual);
+    write_reg(TEMPLATE_LENGTH, 32'(2 * WORDS));
+    write_reg(PREDICT, 32'(LOWEST_PREDICT));
+    first = frames_seen;
+    start_lane(WINDOW_WORD + WORDS + 8);
+    while (frames_seen < first + FRAMES) begin
+      access(1'b0, 9'(word), 32'd0, rdata, latency, ACCESS_LIMIT + WORDS);
+      expect_value($sformatf("template word %0d read while the correlator runs", word), rdata, template_value(word));
+      reads++;
+      if (latency > usual) waited++;
+      if (latency > longest) longest = latency;
+      word = (word + 7) % WORDS;
+      cycles(reads % 3);
+    end
+    stop_lane();
+    checks++;
+    if (waited == 0) fail($sformatf("template reads in windows: none of %0d waited for the correlator", reads));
+    $display("NOTE %0d template reads in %0d frames, %0d waited for the correlator, the longest acknowledged at edge %0d",
+             reads, FRAMES, waited, longest);
+
+    // The sums of this template may peak at an edge lag, which sets edge and
+    // can set clamp, so only the other bits are held.
+    read_reg(LANE_STATUS, rdata);
+    expect_value("LANE_STATUS after template reads in windows, edge and clamp aside", rdata & ~32'hC, 32'd0);
+  endtask
+
+  function automatic logic [31:0] template_value(input int word);
+    return {16'(3 * word + 5), 16'(-7 * word - 2)};
+  endfunction
 
   // A pulse between two edges, at 0.3 of the cycle. Returns the credit count
   // at the fall, after the sample of the cycle before and ahead of the next.
