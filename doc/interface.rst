@@ -293,26 +293,28 @@ The lane's write side samples the core reset only at core clock edges, so it
 does not see the pulse. Its write pointer goes on counting, modulo 512, the
 words written since the last core reset of the specified length, while the
 read and credit pointers restart at word zero. The elastic buffer is
-therefore not emptied. With ``w`` the write pointer at the pulse, a member
-lane credits as follows:
+therefore not emptied, and the credits after the pulse are bounded rather
+than exact. With ``w`` the write pointer at the pulse, a member lane credits
+as follows:
 
-* If ``w`` is 256 or less, it credits the ``w`` words from word zero again,
-  one per cycle, and then every word written after the pulse. The buffer
-  still holds those ``w`` words, so the lane reads them a second time.
-* If ``w`` is above 256, it credits nothing until the write pointer comes
-  round to word zero, ``512 - w`` words after the pulse. Those words are
-  written but never credited, and they are not counted as lost. From the word
-  written at word zero on, every word is credited as usual.
+* If ``w`` is 256 or less, it credits every word written after the pulse.
+  If ``w`` is above 256, it credits every word from the one written when the
+  write pointer comes round to word zero, ``512 - w`` words after the pulse,
+  and the words written before that one can go uncredited without being
+  counted as lost. Either way the lane credits every word from at most 256
+  words after the pulse on, so it recovers without another reset.
+* Besides these, it may credit again the words that the buffer still holds,
+  which are those written since the last full reset and not written over
+  since (256 at most). It never credits a word that the buffer no longer
+  holds.
 
-Either way the lane credits every word from at most 256 words after the
-pulse on, so it recovers without another reset, and it never credits a word
-that the buffer no longer holds. Only a core reset of the specified length
-restarts the buffer empty at once.
+Only a core reset of the specified length restarts the buffer empty.
 
-For example, with 88 words written since the last full reset, a pulse makes
-the lane credit those 88 words again and then each new word. With 305
-written, the next 207 words go uncredited, and credits resume with the 513th
-word since the full reset, which the pointer writes at word zero.
+For example, with 88 words written since the last full reset, the present
+design credits those 88 words again from word zero, one per cycle, and then
+each new word. With 305 written, it credits nothing for the next 207 words,
+and resumes with the 513th word since the full reset, which the pointer
+writes at word zero.
 
 Elastic buffer and common step
 ------------------------------
