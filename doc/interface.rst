@@ -421,8 +421,9 @@ build setting of the partition, an even number from 4 to 8, and every rule
 on this page holds for each such value (see Number of lags below). The
 window is the samples from ``p - LAGS/2`` to
 ``p + LAGS/2 + TEMPLATE_LENGTH - 2``. A lane correlates when it is a member
-and running, from its first frame mark after both became true. If the next frame mark arrives before the window has ended, the frame
-gives no result and sets the ``short_frame`` bit.
+and running, from its first frame mark after both became true. If the next
+frame mark arrives before the window has ended, the frame gives no result
+and sets the ``short_frame`` bit.
 
 Each sum is scaled to 20 bits: ``s[j] = sat20(S[j] >>> SUM_SHIFT)``, with an
 arithmetic shift and saturation to the range -2^19 to 2^19 - 1. The frame's
