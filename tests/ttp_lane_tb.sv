@@ -9,6 +9,10 @@ module ttp_lane_tb;
   localparam int  LOWEST_PREDICT = LAGS / 2 + 32;
   localparam int  ACCESS_LIMIT   = 16;
 
+  // With a template of two samples and the lowest PREDICT, the window is the
+  // samples 32 to LAGS + 32, and its last sample is the first of this word.
+  localparam int  WINDOW_WORD    = (LOWEST_PREDICT + LAGS / 2) / 2;
+
   localparam logic [8:0] DESKEW          = 9'h100;
   localparam logic [8:0] TEMPLATE_LENGTH = 9'h101;
   localparam logic [8:0] PREDICT         = 9'h102;
@@ -151,9 +155,9 @@ module ttp_lane_tb;
     end
   endtask
 
-  // register access
+  // register access, which waits longer where it meets the correlator or the update
   task automatic access(input logic write, input logic [8:0] addr, input logic [31:0] wdata,
-                        output logic [31:0] rdata, output int latency);
+                        output logic [31:0] rdata, output int latency, input int limit = ACCESS_LIMIT);
     next_cycle();
     cfg_req   = 1'b1;
     cfg_write = write;
@@ -164,8 +168,8 @@ module ttp_lane_tb;
       sample();
       if (cfg_ack === 1'b1) break;
       latency++;
-      if (latency > ACCESS_LIMIT) begin
-        fail($sformatf("access to 0x%03h not acknowledged within %0d cycles", addr, ACCESS_LIMIT));
+      if (latency > limit) begin
+        fail($sformatf("access to 0x%03h not acknowledged within %0d cycles", addr, limit));
         break;
       end
       next_cycle();
@@ -607,7 +611,10 @@ module ttp_lane_tb;
         end
       end
     end
-    if (history) return;
+    if (history) begin
+      history_reads_in_updates();
+      return;
+    end
 
     // pulses just after an acknowledge
     for (int after = 0; after < 4; after++) begin
@@ -629,7 +636,114 @@ module ttp_lane_tb;
         write_reg(9'h0A5, 32'h600D_0001);
       end
     end
+
+    template_reads_in_windows();
   endtask
+
+  // HIST_DATA_LO reads of record 0 while the frames after it record in slots
+  // 1 and up. A read that meets a frame's own history access waits for it, so
+  // it may take up to the update's length longer than usual. Record 0 holds
+  // another scale than the frames, so a read that took the frame's SRAM word,
+  // or an update that took the read's, shows in the data.
+  task automatic history_reads_in_updates();
+    localparam int OLD_SCALE = 40;
+    localparam int NEW_SCALE = 72;
+    localparam int FRAMES    = 12;
+    logic [63:0] old_record = record_for(OLD_SCALE);
+    logic [31:0] rdata;
+    int          latency;
+    int          usual;
+    int          first;
+    int          reads = 0;
+    int          waited = 0;
+    int          longest = 0;
+
+    // record 0 from one frame
+    core_reset(16);
+    expect_lane_up("after a core reset");
+    write_reg(9'h000, 32'(OLD_SCALE) << 16);
+    write_reg(PREDICT, 32'(LOWEST_PREDICT));
+    first = frames_seen;
+    start_lane(WINDOW_WORD + 6);
+    wait_marks("record 0", first + 2);
+    stop_lane();
+    cycles(20);
+    check_reg("FRAME_INDEX after record 0", FRAME_INDEX, 32'd1);
+    write_reg(HIST_INDEX, 32'd0);
+    access(1'b0, HIST_DATA_LO, 32'd0, rdata, usual);
+    expect_value("record 0, low half", rdata, old_record[31:0]);
+
+    write_reg(9'h000, 32'(NEW_SCALE) << 16);
+    cycles(20);
+    first = frames_seen;
+    start_lane(WINDOW_WORD + 6);
+    while (frames_seen < first + FRAMES) begin
+      access(1'b0, HIST_DATA_LO, 32'd0, rdata, latency, ACCESS_LIMIT + 12);
+      expect_value("record 0, low half, read while frames record", rdata, old_record[31:0]);
+      reads++;
+      if (latency > usual) waited++;
+      if (latency > longest) longest = latency;
+      if (reads % 4 == 0) check_reg("record 0, high half, read while frames record", HIST_DATA_HI, old_record[63:32]);
+      cycles(reads % 3);
+    end
+    stop_lane();
+    wait_shown("history reads", FRAMES);
+    expect_shown("history reads, first frame after the start", 0, 0);
+    for (int i = 1; i < FRAMES; i++) expect_shown($sformatf("history reads, frame %0d", i), i, NEW_SCALE);
+    check_reg("FRAME_INDEX after history reads", FRAME_INDEX, 32'(FRAMES));
+    checks++;
+    if (waited == 0) fail($sformatf("history reads in updates: none of %0d waited for an update", reads));
+    $display("NOTE %0d history reads in %0d frames, %0d waited for an update, the longest acknowledged at edge %0d",
+             reads, FRAMES, waited, longest);
+  endtask
+
+  // Template reads while the correlator reads the template. A read waits for
+  // a cycle in which the correlator does not, so it may take up to a window's
+  // length longer than usual, and it must return the word asked for.
+  task automatic template_reads_in_windows();
+    localparam int WORDS  = 24;
+    localparam int FRAMES = 6;
+    logic [31:0] rdata;
+    int          latency;
+    int          usual;
+    int          first;
+    int          reads = 0;
+    int          waited = 0;
+    int          longest = 0;
+    int          word = 0;
+
+    core_reset(16);
+    expect_lane_up("after a core reset");
+    for (int n = 0; n < WORDS; n++) write_reg(9'(n), template_value(n));
+    access(1'b0, 9'(WORDS - 1), 32'd0, rdata, usual);
+    write_reg(TEMPLATE_LENGTH, 32'(2 * WORDS));
+    write_reg(PREDICT, 32'(LOWEST_PREDICT));
+    first = frames_seen;
+    start_lane(WINDOW_WORD + WORDS + 8);
+    while (frames_seen < first + FRAMES) begin
+      access(1'b0, 9'(word), 32'd0, rdata, latency, ACCESS_LIMIT + WORDS);
+      expect_value($sformatf("template word %0d read while the correlator runs", word), rdata, template_value(word));
+      reads++;
+      if (latency > usual) waited++;
+      if (latency > longest) longest = latency;
+      word = (word + 7) % WORDS;
+      cycles(reads % 3);
+    end
+    stop_lane();
+    checks++;
+    if (waited == 0) fail($sformatf("template reads in windows: none of %0d waited for the correlator", reads));
+    $display("NOTE %0d template reads in %0d frames, %0d waited for the correlator, the longest acknowledged at edge %0d",
+             reads, FRAMES, waited, longest);
+
+    // The sums of this template may peak at an edge lag, which sets edge and
+    // can set clamp, so only the other bits are held.
+    read_reg(LANE_STATUS, rdata);
+    expect_value("LANE_STATUS after template reads in windows, edge and clamp aside", rdata & ~32'hC, 32'd0);
+  endtask
+
+  function automatic logic [31:0] template_value(input int word);
+    return {16'(3 * word + 5), 16'(-7 * word - 2)};
+  endfunction
 
   // A pulse between two edges, at 0.3 of the cycle. Returns the credit count
   // at the fall, after the sample of the cycle before and ahead of the next.
@@ -656,6 +770,7 @@ module ttp_lane_tb;
   task automatic run_buffer();
     localparam int DEPTH     = 256;
     localparam int MAX_DROPS = 5;
+    localparam int RESUMED   = 40;
     int words_from;
     int credits_from;
     int frames_from;
@@ -702,9 +817,9 @@ module ttp_lane_tb;
     check_reg("LANE_OVERFLOW_COUNT after a core reset with words arriving", OVERFLOW_COUNT, 32'd0);
 
     // The write side does not see a pulse, so every word fed from here on is
-    // written and the buffer then holds all the words written since the full
-    // reset. The lane may credit those again, and the words that follow the
-    // pulse, but no more.
+    // written, and the write pointer keeps counting from the full reset. With
+    // fewer than 256 words written since then, the lane must credit every word
+    // fed after the pulse, and may credit the words held at it once more.
     words_at_fall = words;
     feed = 1'b1;
     cycles(30);
@@ -721,35 +836,51 @@ module ttp_lane_tb;
     feed = 1'b0;
     drain();
     checks++;
-    if (credits - credits_at_fall > held + words - words_at_fall)
-      fail($sformatf("%0d credits after a short pulse, with %0d words held and %0d fed after it: at most %0d allowed",
-                     credits - credits_at_fall, held, words - words_at_fall, held + words - words_at_fall));
+    if (credits - credits_at_fall < words - words_at_fall || credits - credits_at_fall > held + words - words_at_fall)
+      fail($sformatf("%0d credits after a short pulse, with %0d words held and %0d fed after it: expected %0d to %0d",
+                     credits - credits_at_fall, held, words - words_at_fall, words - words_at_fall,
+                     held + words - words_at_fall));
     $display("NOTE %0d credits after a short pulse, %0d words held at it and %0d fed after it",
              credits - credits_at_fall, held, words - words_at_fall);
     check_reg("LANE_STATUS after a short pulse with words arriving", LANE_STATUS, 32'd0);
     check_reg("LANE_OVERFLOW_COUNT after a short pulse with words arriving", OVERFLOW_COUNT, 32'd0);
 
-    // A second pulse once more words have been written since the full reset
-    // than the buffer holds. Words that it has written over may not be
-    // credited again.
+    // A second pulse once more than 256 words have been written since the full
+    // reset. The words fed until the write pointer comes round to word 0, 512
+    // words after the full reset, may go uncredited, and every word from there
+    // on must be credited. Besides these the lane may credit the 256 words held
+    // at the pulse once more. The last word fed carries a mark, which must be read.
     feed = 1'b1;
     count = 0;
-    while (words - words_from < DEPTH + 48 && count < 400) begin
+    while (words - words_from - dropped < DEPTH + 48 && count < 400) begin
       count++;
       next_cycle();
     end
     short_pulse(credits_at_fall);
     words_at_fall = words;
-    cycles(40);
+    frames_from = frames_seen;
+    count = 0;
+    while (words - words_from - dropped < 2 * DEPTH + RESUMED - 1 && count < 400) begin
+      count++;
+      next_cycle();
+    end
+    mark_next = 1'b1;
+    @(posedge lane_clk);
+    #1.0;
     feed = 1'b0;
     drain();
-    checks++;
-    if (credits - credits_at_fall > DEPTH + words - words_at_fall)
-      fail($sformatf("%0d credits after a pulse with %0d words written since the full reset and %0d fed after it: at most %0d allowed",
-                     credits - credits_at_fall, words_at_fall - words_from, words - words_at_fall,
-                     DEPTH + words - words_at_fall));
+    checks += 2;
+    if (credits - credits_at_fall < words - words_from - dropped - 2 * DEPTH ||
+        credits - credits_at_fall > DEPTH + words - words_at_fall)
+      fail($sformatf("%0d credits after a pulse with %0d words written since the full reset and %0d fed after it: expected %0d to %0d",
+                     credits - credits_at_fall, words_at_fall - words_from - dropped, words - words_at_fall,
+                     words - words_from - dropped - 2 * DEPTH, DEPTH + words - words_at_fall));
+    if (frames_seen == frames_from)
+      fail("no adv_frame for the last word after the second pulse");
     $display("NOTE %0d credits after a pulse with %0d words written since the full reset and %0d fed after it",
-             credits - credits_at_fall, words_at_fall - words_from, words - words_at_fall);
+             credits - credits_at_fall, words_at_fall - words_from - dropped, words - words_at_fall);
+    check_reg("LANE_STATUS after the second pulse", LANE_STATUS, 32'd0);
+    check_reg("LANE_OVERFLOW_COUNT after the second pulse", OVERFLOW_COUNT, 32'd0);
 
     // Single steps while the lane's write side is in reset. Each one meets an
     // empty buffer, because both pointers are back at zero.
@@ -782,10 +913,8 @@ module ttp_lane_tb;
     check_reg("LANE_STATUS after steps in a lane reset", LANE_STATUS, 32'd0);
   endtask
 
-  // A frame from a full reset, up to the step that reads its one-word window
-  // (word 18 after the mark at LAGS 4, for the lowest PREDICT and an even template length).
+  // A frame from a full reset, up to the step that reads the window's word
   task automatic frame_to_window(input string name);
-    localparam int WINDOW_WORD = (LOWEST_PREDICT + LAGS / 2) / 2;
     int count;
     int window_step;
 
@@ -819,12 +948,37 @@ module ttp_lane_tb;
     if (steps != window_step) fail($sformatf("%s: step count %0d, expected %0d", name, steps, window_step));
   endtask
 
-  // Template word 0 holds {scale, 0}, so h[0] is 0 and h[1] is scale. With
-  // PREDICT 34 and the samples counted from the mark, the sums at LAGS 4 are scale times
-  // 16, -18, 17 and -19: the peak is at lag 2, and every frame records and
-  // gives a result.
+  // Sample n after a mark: word i carries ~i and then i.
+  function automatic int sample_at(input int n);
+    logic [11:0] value = (n % 2 == 0) ? ~12'(n / 2) : 12'(n / 2);
+    return int'($signed(value));
+  endfunction
+
+  // Template word 0 holds {scale, 0}, so h[0] is 0 and h[1] is scale, and at
+  // the lowest PREDICT s[j] is scale times sample 33 + j. The sums run 16, -18,
+  // 17, -19, 18, -20, 19, -21 times scale, so the peak is at lag LAGS - 2 (2,
+  // 4 or 6) and every frame records and gives a result.
+  function automatic int lag_sum(input int lag, input int scale);
+    return sample_at(LOWEST_PREDICT - LAGS / 2 + lag + 1) * scale;
+  endfunction
+
+  // lowest lag with the largest sum
+  function automatic int peak_lag();
+    int best = 0;
+    for (int j = 1; j < LAGS; j++) begin
+      if (lag_sum(j, 1) > lag_sum(best, 1)) best = j;
+    end
+    return best;
+  endfunction
+
+  function automatic int result_position();
+    return LOWEST_PREDICT - LAGS / 2 + peak_lag();
+  endfunction
+
   function automatic logic [63:0] record_for(input int scale);
-    return {4'd2, 20'(-19 * scale), 20'(17 * scale), 20'(-18 * scale)};
+    int centre_lag = peak_lag();
+    return {4'(centre_lag), 20'(lag_sum(centre_lag + 1, scale)), 20'(lag_sum(centre_lag, scale)),
+            20'(lag_sum(centre_lag - 1, scale))};
   endfunction
 
   task automatic read_record(input logic [7:0] index, output logic [63:0] record);
@@ -873,7 +1027,7 @@ module ttp_lane_tb;
   // A presentation with no result (scale 0) or with the result of a frame
   function automatic void expect_shown(input string name, input int index, input int scale);
     logic [63:0] record = record_for(scale);
-    shown_t      wanted = '{1'b1, 16'(LOWEST_PREDICT), 28'($signed(record[19:0])), 28'($signed(record[39:20])),
+    shown_t      wanted = '{1'b1, 16'(result_position()), 28'($signed(record[19:0])), 28'($signed(record[39:20])),
                             28'($signed(record[59:40]))};
     checks++;
     if (index >= shown.size()) return;
@@ -882,7 +1036,7 @@ module ttp_lane_tb;
     end else if (shown[index] !== wanted) begin
       fail($sformatf("%s: fit_valid %b, position %0d, sums %0d %0d %0d, expected 1, %0d, %0d %0d %0d", name,
                      shown[index].valid, shown[index].position, $signed(shown[index].early),
-                     $signed(shown[index].peak), $signed(shown[index].late), LOWEST_PREDICT,
+                     $signed(shown[index].peak), $signed(shown[index].late), result_position(),
                      $signed(wanted.early), $signed(wanted.peak), $signed(wanted.late)));
     end
   endfunction
@@ -893,7 +1047,7 @@ module ttp_lane_tb;
   task automatic record_frames(input string name, input int scale);
     int first = frames_seen;
     write_reg(PREDICT, 32'(LOWEST_PREDICT));
-    start_lane(24);
+    start_lane(WINDOW_WORD + 6);
     wait_marks(name, first + 3);
     stop_lane();
     wait_shown(name, 3);
@@ -970,7 +1124,7 @@ module ttp_lane_tb;
     expect_lane_up("after a core reset");
     write_reg(PREDICT, 32'(LOWEST_PREDICT));
     first = frames_seen;
-    start_lane(20);
+    start_lane(WINDOW_WORD + 2);
     wait_marks(name, first + 2);
     next_cycle();
     ctl_run = 1'b0;
@@ -995,7 +1149,7 @@ module ttp_lane_tb;
     cycles(40);
     stop_lane();
     check_reg("FRAME_INDEX after a window without a pulse", FRAME_INDEX, 32'd1);
-    check_reg("CENTRE after a window without a pulse", CENTRE, 32'h102);
+    check_reg("CENTRE after a window without a pulse", CENTRE, 32'h100 | 32'(peak_lag()));
     check_reg("LANE_STATUS after a window without a pulse", LANE_STATUS, 32'd0);
     read_record(8'd0, record);
     expect_value("HIST_DATA_LO after a window without a pulse", record[31:0], record_for(FIRST_SCALE)[31:0]);
@@ -1045,7 +1199,7 @@ module ttp_lane_tb;
       cycles(20);
       sample();
       checks++;
-      if (fit_valid !== !stop || (!stop && fit_position !== 16'(LOWEST_PREDICT)))
+      if (fit_valid !== !stop || (!stop && fit_position !== 16'(result_position())))
         fail($sformatf("%s: fit_valid %b, fit_position %0d", name, fit_valid, fit_position));
       stop_lane();
       cycles(4);
@@ -1071,7 +1225,7 @@ module ttp_lane_tb;
     expect_lane_up("after a core reset");
     write_reg(PREDICT, 32'(LOWEST_PREDICT));
     first = frames_seen;
-    start_lane(20);
+    start_lane(WINDOW_WORD + 2);
     wait_marks(name, first + 2);
     if (delay != 0) begin
       next_cycle();
