@@ -1209,3 +1209,133 @@ survivor as drawn on that RTL.
        20 as S4).
      - mutants-08
      - closed
+
+Review of the release 1.7 testbench
+-----------------------------------
+
+Release 1.7's testbench (rows T1 to T7 answered, the lane latency figure bounded to the cycle, two
+assertions on the shared read registers, the partition bench extended, ``LAGS`` in one package) was
+read against the requirements, both specifications and release 1.6's bench. Release 1.8 answers the
+five rows below with bench and specification changes only. The RTL and both four-lag layouts are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - N1
+     - The lane latency figure counted from the first core edge at or after a word's capture at the
+       pins, so it dropped the part of a cycle before that edge, and simulation never shows the
+       metastable synchronizer cycle of the design specification's count. A copy with two more stages
+       before the correlator input would have read 10 and passed the limit.
+     - serious
+     - The figure counts from the crediting word's capture at the pins, rounded up to whole core
+       cycles, and adds the metastable cycle, so that it is an upper bound of the latency in silicon at
+       the phases run. The interface specification states the definition once.
+     - Interface specification (Elastic buffer and common step, Lane latency); ``workload`` and
+       ``latency`` with seeds 1 to 8 at 6.25, 6.9 and 7.518 ns, and at 7.518 ns at six lags
+       (latency-02). The figure reads 9 or 10 and equals the probe at the correlator input in all 64
+       runs. One more stage reads 11 and three read 12 or 13.
+     - fixed
+   * - N2
+     - At ``LAGS`` = 6 the partition bench's window, restart and join trials expected the four-lag
+       record and position, and the block bench's peak and saturation cases and the frames run's
+       window placement assumed four lags.
+     - moderate
+     - Every expected record, position and pulse placement follows ``LAGS``, and the interface
+       specification gives the arithmetic for any even ``LAGS`` from 4 to 8.
+     - Interface specification (Number of lags); both benches at ``LAGS`` 4, 6 and 8 (lags-02);
+       damaged copies at six lags fail each check that follows ``LAGS`` (lanetb-04, bench-04).
+     - fixed
+   * - N3
+     - The history sweep's guard failed only when no read was aimed at the access bound, not when none
+       landed one cycle past it, so with steps queued at the credit edge the access-one-cycle-late
+       copy of bench-03 passed.
+     - moderate
+     - Each sweep fails unless a read with no step queued was requested exactly one cycle past the
+       model's bound, and the collision case compares its bound with that cycle.
+     - ``average`` and ``registers`` with seeds 1 to 3 at 6.25, 6.9 and 7.518 ns (bench-04). The
+       access-one-cycle-late copy fails every one of them.
+     - fixed
+   * - N4
+     - After a core reset pulse shorter than the minimum, the buffer run checked only an upper bound on
+       the credits, so a lane that never credits again passed.
+     - moderate
+     - The interface specification states what restores a lane after such a pulse (every word after
+       the pulse, or every word from the write pointer's return to word zero when more than 256 were
+       written), and the buffer run holds the credits between that and the words held.
+     - Interface specification (Core reset pulses within one cycle); partition bench ``buffer`` run at
+       both grades (lanetb-04). A copy whose credit side stays stopped fails.
+     - fixed
+   * - N5
+     - In the team's simulator a failed assertion only printed, and the partition bench's ``BENCH
+       PASS`` did not count it.
+     - minor
+     - A run passes only on the simulator's exit status 0, a last line of ``BENCH PASS`` and a log with
+       no failed assertion or error, in both simulators and in the gate-level runs. The partition
+       bench's template and history runs now reach the shared read registers' arbitration.
+     - lanetb-04: the arbitration copies of rtl-assert-01 fail the partition bench in both simulators,
+       and a copy that only fires an assertion fails both benches.
+     - fixed
+
+Review of the six-lag derivative plan
+-------------------------------------
+
+The plan's section on the six-lag derivative and its locked limits were read against the
+requirements, the rest of the plan and the released project's records, specification, flow settings
+and file lists. No run was made for the review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - D1
+     - The first bounds allowed 169 rows (1,320,000 um2) against an estimate of 164, and the top
+       6,780,000 um2, so they would have admitted a partition near 50%. The plan's single growth factor
+       also scaled the scan swap and the fixed spares by area.
+     - serious
+     - Bounds of 165 rows (1,288,000 um2) and four such partitions in the top (6,621,000 um2). The rows
+       come from the derivative's own netlist, mapped at 7.518 ns, by the flow's core sizing, and the
+       floorplan check holds 52% within one row.
+     - The derivative's floorplan check (162 rows, 51.7% routed) and sign-off's outline goals (lags6-01)
+     - fixed
+   * - D2
+     - The four-lag build reads its RTL by globs, so a second package beside the first would have been
+       read by the release's synthesis and benches, and the partition's rows, views and GDS, which the
+       top and the floorplan check read, live in one build tree.
+     - serious
+     - The derivative's package is ``rtl/lags6/ttp_lane_pkg.sv``, named only by the derivative's design
+       descriptions and file lists. The derivative builds under ``build/lags6`` with the settings of
+       ``flow/lags6``. ``make signoff`` compares the four-lag netlists and DEFs with release 1.7's
+       hashes.
+     - ``make check-release-hashes`` in ``make signoff``, with a changed netlist refused; the release
+       run
+     - fixed
+   * - D3
+     - The bench time at six lags was taken from a loaded run, and CI with the derivative's checks added
+       would read about 24 minutes.
+     - moderate
+     - Sign-off's simulation time at six lags and 7.518 ns is measured on a quiet machine and kept near
+       30 s; CI keeps to about 20 minutes.
+     - Sign-off's bench figure at six lags; CI record
+     - open
+   * - D4
+     - Skew over all levels (0.464 ns of 0.6 at four lags) is set by the SRAM clock lead of 0.3 ns that
+       6.25 ns reads needed, and the plan checked only insertion.
+     - minor
+     - The derivative is built at 7.518 ns, where the reads have over a nanosecond to spare, so its SRAM
+       clock pins lead their read registers by nothing. Skew over all levels is read at each layout.
+     - The clock tree check on the derivative (lags6-01)
+     - open
