@@ -19,10 +19,11 @@
       return -1;
     endfunction
 
-    // With h = {-1, 0} every sum is minus one sample, s[j] = -x[p - 2 + j], so a pulse near p makes all four sums
-    // negative. Lanes 0 and 2 centre the pulse exactly between p - 1 and p, so s[3] equals s[0] and beats s[2]:
-    // the tie goes to lag 0, and a height is picked whose s[3] has bit 4 clear. Lanes 1 and 3 centre it 0.2 sample
-    // earlier, so the right half of the tree wins with a small negative value.
+    // With h = {-1, 0} every sum is minus one sample, s[j] = -x[p - LAGS/2 + j], so a pulse near p makes every sum
+    // negative. Lanes 0 and 2 centre the pulse exactly between p - 1 and p, so the last lag's sum equals s[0] and
+    // beats those between: the tie goes to lag 0, and a height is picked whose last sum has bit 4 clear. Lanes 1
+    // and 3 centre it 0.2 sample earlier, so the last lag wins with a small negative value. At four lags both
+    // lags lie in the tree's left half, and at six and eight the last one is in its right half.
     task lane_cases_peak();
       int first;
       int p [4];
@@ -36,7 +37,7 @@
         source[i].pulse_start = p[i] - offset;
         source[i].pulse_height = 1500.0;
         if (i % 2 == 0)
-          while (((-source[i].sample(0, p[i] + 1)) & 16) != 0) source[i].pulse_height += 1.0;
+          while (((-source[i].sample(0, p[i] + HALF_LAGS - 1)) & 16) != 0) source[i].pulse_height += 1.0;
         lane_write(i, L_TEMPLATE_LENGTH, 2);
         lane_write(i, 0, 32'h0000_FFFF);
         lane_write(i, L_SUM_SHIFT, 0);
@@ -50,23 +51,25 @@
           continue;
         end
         if (i % 2 == 0) begin
-          if (lane_result[i][g].scaled[3] != lane_result[i][g].scaled[0] || lane_result[i][g].peak_lag != 0
-              || (lane_result[i][g].scaled[3] & 16) != 0)
-            fail($sformatf("bench: lane %0d frame %0d is not a tie of lags 0 and 3 (lag %0d)", i, g,
+          if (lane_result[i][g].scaled[LAGS - 1] != lane_result[i][g].scaled[0] || lane_result[i][g].peak_lag != 0
+              || (lane_result[i][g].scaled[LAGS - 1] & 16) != 0)
+            fail($sformatf("bench: lane %0d frame %0d is not a tie of lags 0 and %0d (lag %0d)", i, g, LAGS - 1,
                            lane_result[i][g].peak_lag));
-        end else if (lane_result[i][g].peak_lag != 3 || lane_result[i][g].scaled[3] >= 0) begin
-          fail($sformatf("bench: lane %0d frame %0d does not peak at lag 3 below zero", i, g));
+        end else if (lane_result[i][g].peak_lag != LAGS - 1 || lane_result[i][g].scaled[LAGS - 1] >= 0) begin
+          fail($sformatf("bench: lane %0d frame %0d does not peak at lag %0d below zero", i, g, LAGS - 1));
         end
       end
     endtask
 
-    // Lane 1 correlates a flat top of 257 samples at 2,047 with 256 coefficients of -32,768 and one of -6,000.
-    // S[1] is -17,183,762,576, so with SUM_SHIFT 4 its shifted value is just below -2^30 and saturates to -2^19,
-    // as do the other lags. The four scaled sums tie and the frame peaks at lag 0.
+    // Lane 1 correlates a flat top of 257 samples at 2,047, from p - 1 to p + 255, with 256 coefficients of -32,768
+    // and one of -6,000. The lag LAGS/2 - 1 lies wholly on the top, so its sum is -17,183,762,576, and with
+    // SUM_SHIFT 4 its shifted value is just below -2^30 and saturates to -2^19. Every other lag takes a sample
+    // or more off the top's ends and saturates as well. The scaled sums tie and the frame peaks at lag 0.
     task lane_cases_saturation();
       int first, g;
       int p = 300;
       int length = 257;
+      int flat = HALF_LAGS - 1;
       real reach = 128.5;
       source[1].noise = 0;
       source[1].pulse_drift = 0.0;
@@ -87,9 +90,10 @@
       lane_cases_run(2, "saturation below -2^30", first);
       g = lane_cases_frame(1, first);
       if (g < 0) fail("bench: lane 1 closed no window in the saturation case");
-      else if (lane_result[1][g].sums[1] >>> 4 >= -(longint'(1) <<< 30) || lane_result[1][g].sums[1] >>> 4 < -(longint'(1) <<< 30) - (1 << 19)
+      else if (lane_result[1][g].sums[flat] >>> 4 >= -(longint'(1) <<< 30)
+               || lane_result[1][g].sums[flat] >>> 4 < -(longint'(1) <<< 30) - (1 << 19)
                || lane_result[1][g].peak_lag != 0)
-        fail($sformatf("bench: lane 1 frame %0d has S[1] %0d and lag %0d", g, lane_result[1][g].sums[1],
+        fail($sformatf("bench: lane 1 frame %0d has S[%0d] %0d and lag %0d", g, flat, lane_result[1][g].sums[flat],
                        lane_result[1][g].peak_lag));
     endtask
 

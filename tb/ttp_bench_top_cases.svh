@@ -27,7 +27,7 @@
 
       for (int i = 0; i < 4; i++) begin
         last_word[i] = 512 - 16 - (i % 2 == 0);
-        predict[i] = 2 * last_word[i] - 16 + i % 2;
+        predict[i] = 2 * last_word[i] - 14 - HALF_LAGS + i % 2;
         lane_write(i, L_PREDICT, predict[i]);
         source[i].pulse_drift = 0.0;
       end
