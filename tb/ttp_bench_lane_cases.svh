@@ -336,3 +336,41 @@
       stop_and_check("skipped frame and a move toward the late lag");
       check_history(2, "skipped frame", lane_model[2].frame_index - 2, 2);
     endtask
+
+    // --------------------------------------------------------------------------
+    // history reads with steps queued
+
+    // Reads one cycle past the access bound with steps queued at the crediting edge. Every lane's DESKEW rises to
+    // 32 for a frame, and falls back to 0 when the next window to end is some 80 words ahead of its lane's read
+    // position. The lanes then step at one word a cycle behind their credits, so the window's last word is
+    // stepped with about 30 steps queued, and the read aimed one cycle past the bound must return the frame's
+    // record. Each try takes two frames, and the case fails unless two such reads came exactly one cycle past
+    // the model's bound. A rise of DESKEW holds back the credits for 32 words, so STEP_TIMEOUT is raised meanwhile.
+    task history_reads_queued(string what);
+      int done = 0;
+      int idle = reg_idle_percent;
+      int timeout = step_timeout;
+      reg_write_word(A_STEP_TIMEOUT, 100);
+      for (int attempt = 0; attempt < 6 && done < 2; attempt++) begin
+        int lane = -1;
+        int queued_before = reads_at_bound - unqueued_at_bound;
+        wait_mid_frame(30, 200);
+        for (int i = 0; i < 4; i++) lane_write(i, L_DESKEW, 32);
+        wait_frames(1);
+        while (lane < 0) begin
+          @(negedge vif.core_clk);
+          for (int i = 0; i < 4; i++)
+            if (lane_model[i].collecting && !lane_model[i].window_done
+                && lane_model[i].window_end / 2 - lane_model[i].samples.size() / 2 == 80) lane = i;
+        end
+        reg_idle_percent = 0;
+        for (int i = 0; i < 4; i++) lane_write(i, L_DESKEW, 0);
+        reg_idle_percent = idle;
+        history_read_at_bound(lane, {what, ", steps queued"});
+        if (reads_at_bound - unqueued_at_bound > queued_before) done++;
+      end
+      reg_write_word(A_STEP_TIMEOUT, timeout);
+      note($sformatf("%s: %0d reads one cycle past the access bound with steps queued, at most %0d steps queued",
+                     what, done, most_queued));
+      if (done < 2) fail($sformatf("bench: %s, only %0d reads came one cycle past the access bound with steps queued", what, done));
+    endtask

@@ -19,6 +19,12 @@ package ttp_bench_pkg;
   // a member lane's buffer holds at most this many unread words, which bounds the steps queued at that edge
   localparam int  BUFFER_WORDS = 256;
 
+  // In this design a lane's credit for a word can come in the cycle after the first core edge after the buffer
+  // write of the word that credits it, or after a DESKEW write is performed, and the step follows the
+  // last member's credit 2 cycles later. The bench places steps with it to aim its reads and writes.
+  localparam int  CREDIT_AFTER_WRITE = 1;
+  localparam int  STEP_AFTER_CREDIT = 2;
+
   // register map
   localparam bit [11:0] A_ID = 12'h000, A_CTRL = 12'h001, A_STATUS = 12'h002, A_LANE_ENABLE = 12'h003,
                         A_ALIGN = 12'h004, A_LANE_STATE = 12'h005, A_LANE_FLAGS = 12'h006,
@@ -76,8 +82,10 @@ package ttp_bench_pkg;
     typedef struct {
       lane_word_t  w;
       longint      capture_ps;
+      longint      write_ps;      // exact, a lane cycle after the capture
     } lane_entry_t;
     lane_entry_t lane_fifo [4][$];
+    bit          write_open [4];
     int          lane_frame [4];
     longint      mark_credit_ps [4][int];     // capture of the word that credits the mark
     longint      last_credit_ps [4][int];     // capture of the word that credits the frame's last word
@@ -93,15 +101,22 @@ package ttp_bench_pkg;
     int          predict_frame [4] = '{default: -1};   // a PREDICT write that the model takes at this frame's mark
     int          predict_value [4];
 
-    // steps the block still owes, one a cycle, and the last request cycle of a HIST_DATA_LO read that may
-    // return a record as it stood before its frame's access
+    // the cycle of the block's last step, each lane's DESKEW before its last write and the first cycle with the
+    // written value, and the last request cycle of a HIST_DATA_LO read that may return a record as it stood before
+    // its frame's access, with the steps queued at that frame's crediting edge
+    longint      step_cycle = 0;
     int          step_queue = 0;
+    bit          step_members [4];
+    int          deskew_before [4];
+    longint      deskew_from [4] = '{default: -1};
     int          most_queued = 0;
     longint      step_credit_edge;
     longint      old_record_until [4][256];
+    int          old_record_queued [4][256];
     int          old_records_read = 0;
     int          reads_aimed = 0;
     int          reads_at_bound = 0;
+    int          unqueued_at_bound = 0;
 
     // frames at the top
     longint      frame_step_ps [int];      // model's time of the frame step that starts frame g
@@ -200,16 +215,23 @@ package ttp_bench_pkg;
     // --------------------------------------------------------------------------
     // lane driver: a word each lane cycle, captured at the next rising edge
 
-    function void lane_negedge(int i);
+    function void lane_negedge(int i, real at_ns);
       lane_word_t w;
       lane_entry_t e;
       int k;
+      longint at_ps = longint'(at_ns * 1000.0 + 0.5);
+
+      // the word captured at the last rising edge is written at the next one, which a stretch may have moved
+      if (write_open[i] && lane_fifo[i].size() > 0) lane_fifo[i][lane_fifo[i].size() - 1].write_ps = at_ps + longint'(LANE_PERIOD_NS * 500.0);
+      write_open[i] = 0;
       w = source[i].step();
       vif.lane_data[i] = w.data;
       if (w.valid) begin
         e.w = w;
         e.capture_ps = now_ps() + longint'(LANE_PERIOD_NS * 500.0);
+        e.write_ps = at_ps + longint'(LANE_PERIOD_NS * 1500.0);
         lane_fifo[i].push_back(e);
+        write_open[i] = 1;
         k = lane_fifo[i].size() - 1 - lane_model[i].deskew;
         if (k >= 0) begin
           if (lane_fifo[i][k].w.word == 0) begin
@@ -259,9 +281,11 @@ package ttp_bench_pkg;
         lane_model[i].push_sample(int'($signed(e.w.data[23:12])));
         if (!done && lane_model[i].window_done) begin
           window_done_ps[i] = now_ps();
-          if (lane_model[i].window_result.record_written)
+          if (lane_model[i].window_result.record_written) begin
             old_record_until[i][lane_model[i].window_result.record_address]
               = step_credit_edge + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES - 1;
+            old_record_queued[i][lane_model[i].window_result.record_address] = step_queue;
+          end
         end
       end
     endfunction
@@ -415,7 +439,8 @@ package ttp_bench_pkg;
         bit member [4];
         int members = 0;
         bit ready = 1;
-        longint credit_ps = 0;
+        longint write_ps = 0;
+        longint credit = 0;
         int last_lane = 0;
         for (int i = 0; i < 4; i++) begin
           member[i] = lane_state[i] != OUT;
@@ -426,24 +451,81 @@ package ttp_bench_pkg;
         end
         if (members == 0 || !ready) break;
 
-        // the block takes one step a cycle, so steps that become due together queue behind each other
+        // The block takes one step a cycle, so a step whose credits come sooner after the step before queues
+        // behind it. The steps queued at the crediting edge are the cycles that this step comes later than its
+        // own credits allow.
         for (int i = 0; i < 4; i++)
-          if (member[i] && lane_fifo[i][lane_model[i].deskew].capture_ps > credit_ps) begin
-            credit_ps = lane_fifo[i][lane_model[i].deskew].capture_ps;
-            last_lane = i;
+          if (member[i]) begin
+            longint lane_credit = credit_cycle(i, 0);
+            if (lane_credit > credit) credit = lane_credit;
+            if (lane_fifo[i][lane_model[i].deskew].write_ps > write_ps) begin
+              write_ps = lane_fifo[i][lane_model[i].deskew].write_ps;
+              last_lane = i;
+            end
           end
-        step_credit_edge = edge_index(credit_ps) + step_queue + steps;
+        step_cycle = step_cycle + 1 > credit + STEP_AFTER_CREDIT ? step_cycle + 1 : credit + STEP_AFTER_CREDIT;
+
+        // The bench does not time a change of the members to the cycle, so the first step after one is placed no
+        // earlier than the model sees it, which can only put the access later than the block's.
+        if (member != step_members && step_cycle < core_cycle + STEP_AFTER_CREDIT) step_cycle = core_cycle + STEP_AFTER_CREDIT;
+        step_members = member;
+        step_queue = int'(step_cycle - (edge_after(write_ps) + CREDIT_AFTER_WRITE + STEP_AFTER_CREDIT));
+        if (step_queue < 0) step_queue = 0;
+        step_credit_edge = edge_index(write_ps - longint'(LANE_PERIOD_NS * 1000.0)) + step_queue;
 
         // every queued step reads a word that the last lane's buffer still holds ahead of its crediting word
-        if (step_queue + steps > most_queued) most_queued = step_queue + steps;
-        if (step_queue + steps > BUFFER_WORDS - lane_model[last_lane].deskew)
+        if (step_queue > most_queued) most_queued = step_queue;
+        if (step_queue > BUFFER_WORDS - lane_model[last_lane].deskew)
           fail($sformatf("bench: %0d steps queued at a crediting edge, above the %0d that lane %0d's buffer allows",
-                         step_queue + steps, BUFFER_WORDS - lane_model[last_lane].deskew, last_lane));
-        steps++;
+                         step_queue, BUFFER_WORDS - lane_model[last_lane].deskew, last_lane));
         for (int i = 0; i < 4; i++) if (member[i]) e[i] = lane_fifo[i].pop_front();
         common_step(e, member);
       end
-      step_queue = step_queue + steps > 0 ? step_queue + steps - 1 : 0;
+    endfunction
+
+    // The first cycle in which lane i can credit the word at "offset" in its buffer, or -1 while the word that
+    // credits it is still to come. Around a DESKEW write, a word credited under the old value before the write
+    // keeps that credit, and the new value credits nothing before its first cycle.
+    function longint credit_cycle(int i, int offset);
+      int word = offset + lane_model[i].deskew;
+      int old_word = offset + deskew_before[i];
+      longint fresh;
+      if (word >= lane_fifo[i].size()) return -1;
+      fresh = edge_after(lane_fifo[i][word].write_ps) + CREDIT_AFTER_WRITE;
+      if (deskew_from[i] < 0) return fresh;
+      if (old_word < lane_fifo[i].size() && edge_after(lane_fifo[i][old_word].write_ps) + CREDIT_AFTER_WRITE < deskew_from[i])
+        return edge_after(lane_fifo[i][old_word].write_ps) + CREDIT_AFTER_WRITE;
+      if (old_word >= lane_fifo[i].size() && deskew_from[i] > core_cycle) return -1;
+      return fresh > deskew_from[i] ? fresh : deskew_from[i];
+    endfunction
+
+    // The step that reads the lane's window's last word, as core_step_1 will take it: its cycle, the core edge
+    // after the capture of the last word that credits it, and the steps queued there. It is known once every
+    // crediting word is in the buffers, and 0 is returned before.
+    function bit window_step(int lane, output longint step, output longint capture_edge, output int queue);
+      int last = lane_model[lane].window_end / 2 - lane_model[lane].samples.size() / 2;
+      step = step_cycle;
+      capture_edge = -1;
+      queue = 0;
+      if (!lane_model[lane].collecting || lane_model[lane].window_done || last < 0) return 0;
+      for (int m = 0; m <= last; m++) begin
+        longint write_ps = 0;
+        longint credit = 0;
+        for (int i = 0; i < 4; i++) begin
+          longint lane_credit;
+          if (lane_state[i] == OUT) continue;
+          lane_credit = credit_cycle(i, m);
+          if (lane_credit < 0) return 0;
+          if (lane_credit > credit) credit = lane_credit;
+          if (lane_fifo[i][m + lane_model[i].deskew].write_ps > write_ps) write_ps = lane_fifo[i][m + lane_model[i].deskew].write_ps;
+        end
+        if (write_ps == 0) return 0;
+        step = step + 1 > credit + STEP_AFTER_CREDIT ? step + 1 : credit + STEP_AFTER_CREDIT;
+        queue = int'(step - (edge_after(write_ps) + CREDIT_AFTER_WRITE + STEP_AFTER_CREDIT));
+        if (queue < 0) queue = 0;
+        capture_edge = edge_index(write_ps - longint'(LANE_PERIOD_NS * 1000.0));
+      end
+      return 1;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -633,7 +715,11 @@ package ttp_bench_pkg;
           if (run_phase == STOPPED) lane_model[lane].template_words[offset] = data;
         end else begin
           case (offset)
-            L_DESKEW: lane_model[lane].write_deskew(data);
+            L_DESKEW: begin
+              deskew_before[lane] = lane_model[lane].deskew;
+              deskew_from[lane] = reg_start_cycle + 4;
+              lane_model[lane].write_deskew(data);
+            end
             L_TEMPLATE_LENGTH: lane_model[lane].write_template_length(data);
             L_PREDICT: lane_model[lane].write_predict(data);
             L_AVERAGE_COUNT: lane_model[lane].write_average_count(data);
@@ -735,7 +821,9 @@ package ttp_bench_pkg;
       stop_seen_cycle = -1;
       remote_pending.delete();
       frame_done = 0;
+      step_cycle = 0;
       step_queue = 0;
+      for (int i = 0; i < 4; i++) deskew_from[i] = -1;
     endfunction
 
     task lane_reset(int lane, int lane_cycles = 8);
@@ -1061,11 +1149,12 @@ package ttp_bench_pkg;
     // Every record the model knows, through HIST_INDEX and the data registers. While the lanes run, a read
     // that reaches the SRAM before its frame's own access returns the record before it, and the model has
     // already written the new one, so the old record passes only for a request within the access bound.
-    // Between records, the record that the lane's running frame is about to write is read at that bound, and a
-    // sweep that spans two frames of a running lane without such a read fails.
+    // Between records, the record that the lane's running frame is about to write is read just past that
+    // bound. A sweep that spans two frames of a running lane fails unless one such read came exactly one cycle
+    // past the model's bound with no step queued.
     task check_history(int lane, string what, int first = 0, int count = 256);
       longint start = core_cycle;
-      int aimed = reads_aimed;
+      int unqueued = unqueued_at_bound;
       for (int n = first; n < first + count; n++) begin
         int address = n & 8'hFF;
         bit [31:0] low, high;
@@ -1078,13 +1167,13 @@ package ttp_bench_pkg;
         lane_read(lane, L_HIST_DATA_HI, high);
         judge_record(lane, address, {high, low}, request, what);
       end
-      if (lanes_running && lane_state[lane] != OUT && reads_aimed == aimed
+      if (lanes_running && lane_state[lane] != OUT && unqueued_at_bound == unqueued
           && (core_cycle - start) * period_ps() > 2 * longint'(source[0].current_words) * 8000)
-        fail($sformatf("bench: %s, lane %0d history checked over %0d cycles with no read at the access bound",
+        fail($sformatf("bench: %s, lane %0d history checked over %0d cycles with no read one cycle past the access bound and no step queued",
                        what, lane, core_cycle - start));
       if (lanes_running)
-        note($sformatf("%s: lane %0d history checked, %0d reads so far at the access bound, at most %0d steps queued",
-                       what, lane, reads_at_bound, most_queued));
+        note($sformatf("%s: lane %0d history checked, %0d reads so far one cycle past the access bound, %0d of them with no step queued, at most %0d steps queued",
+                       what, lane, reads_at_bound, unqueued_at_bound, most_queued));
     endtask
 
     function void judge_record(int lane, int address, bit [63:0] seen, longint request, string what);
@@ -1095,9 +1184,9 @@ package ttp_bench_pkg;
         note($sformatf("%s: lane %0d history %0d requested at cycle %0d, by %0d, gave the record before its frame",
                        what, lane, address, request, old_record_until[lane][address]));
       end else begin
-        fail($sformatf("%s: lane %0d history %0d is %016h, expected %016h (requested at cycle %0d, old record until %0d)",
+        fail($sformatf("%s: lane %0d history %0d is %016h, expected %016h (requested at cycle %0d, old record until %0d, %0d steps queued)",
                        what, lane, address, seen, lane_model[lane].history[address], request,
-                       old_record_until[lane][address]));
+                       old_record_until[lane][address], old_record_queued[lane][address]));
       end
     endfunction
 
@@ -1105,7 +1194,13 @@ package ttp_bench_pkg;
     // word, or -1 without an open window. Words not yet captured are placed one lane cycle apart after the
     // last one seen, which holds while no source holds or drops.
     function longint window_credit_edge(int lane);
+      longint credit_ps = window_credit_ps(lane);
+      return credit_ps < 0 ? -1 : edge_index(credit_ps);
+    endfunction
+
+    function longint window_credit_ps(int lane);
       int last = lane_model[lane].window_end / 2 - lane_model[lane].samples.size() / 2;
+      longint lane_ps = longint'(LANE_PERIOD_NS * 1000.0);
       longint credit_ps = 0;
       if (!lane_model[lane].collecting || lane_model[lane].window_done || last < 0) return -1;
       for (int i = 0; i < 4; i++) begin
@@ -1114,12 +1209,35 @@ package ttp_bench_pkg;
         longint capture_ps;
         if (lane_state[i] == OUT) continue;
         if (held == 0) return -1;
-        if (word < held) capture_ps = lane_fifo[i][word].capture_ps;
-        else capture_ps = lane_fifo[i][held - 1].capture_ps + longint'(word - held + 1) * longint'(LANE_PERIOD_NS * 1000.0);
+        if (word < held) capture_ps = lane_fifo[i][word].write_ps - lane_ps;
+        else capture_ps = lane_fifo[i][held - 1].write_ps - lane_ps + longint'(word - held + 1) * lane_ps;
         if (capture_ps > credit_ps) credit_ps = capture_ps;
       end
-      return edge_index(credit_ps);
+      return credit_ps;
     endfunction
+
+    // All lane clocks are stretched together so that the word crediting the lane's window's last word is
+    // captured less than a lane period less a core period before a core edge. Its buffer write then misses the
+    // next edge, and in this design the frame's history access takes the whole bound, so a read one cycle past
+    // the bound meets the access itself. The word must still be some lane cycles away.
+    task place_credit_late(int lane);
+      longint credit_ps = window_credit_ps(lane);
+      longint window_ps = longint'(LANE_PERIOD_NS * 1000.0) - period_ps();
+      longint before_edge, shift;
+      if (credit_ps < 0 || credit_ps < now_ps() + 4 * longint'(LANE_PERIOD_NS * 1000.0)) return;
+      before_edge = (2 * edge_index(credit_ps) - 1) * period_ps() / 2 - credit_ps;
+      shift = before_edge - window_ps / 2;
+      if (shift < 0) shift += period_ps();
+      stretch_lane_clocks(real'(shift) / 1000.0);
+    endtask
+
+    // the cycle, at a quarter past its rising edge, in which the exact bound of the lane's window is known
+    task wait_window_step(int lane, longint latest, output longint step, output longint capture_edge, output int queue);
+      while (!window_step(lane, step, capture_edge, queue) && core_cycle < latest) begin
+        @(posedge vif.core_clk);
+        #(period_ns / 4.0);
+      end
+    endtask
 
     // the next register request goes out at the falling edge of the cycle, so it is acknowledged two cycles on
     task wait_request_cycle(longint cycle);
@@ -1130,19 +1248,24 @@ package ttp_bench_pkg;
     endtask
 
     // A HIST_DATA_LO read of the record that the lane's running frame is about to write, requested in the first
-    // cycle past the access bound. Without queued steps it must return the new record. It runs only while that
-    // cycle is 14 to 60 cycles away, which leaves time for the HIST_INDEX write.
+    // cycle past the access bound, with the steps queued there, which the bench knows once the words that credit
+    // the window's last word are in the buffers. It must return the new record. It runs only while that cycle is
+    // 14 to 60 cycles away, which leaves time for the HIST_INDEX write.
     task history_read_at_bound(int lane, string what);
       int address = lane_model[lane].frame_index & 8'hFF;
-      longint credit_edge_at = window_credit_edge(lane);
-      longint target = credit_edge_at + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES;
-      longint request;
+      longint target = window_credit_edge(lane) + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES;
+      longint request, step, capture_edge;
+      int queue;
       int idle = reg_idle_percent;
       bit [31:0] low, high;
-      if (!lanes_running || lane_state[lane] == OUT || credit_edge_at < 0 || !lane_model[lane].history_known[address]) return;
+      if (!lanes_running || lane_state[lane] == OUT || window_credit_edge(lane) < 0 || !lane_model[lane].history_known[address]) return;
       if (target < core_cycle + 14 || target > core_cycle + 60) return;
       reads_aimed++;
+      place_credit_late(lane);
       lane_write(lane, L_HIST_INDEX, address);
+      target = window_credit_edge(lane) + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES;
+      wait_window_step(lane, target - 1, step, capture_edge, queue);
+      if (capture_edge >= 0) target = capture_edge + queue + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES;
       wait_request_cycle(target);
       reg_idle_percent = 0;
       lane_read(lane, L_HIST_DATA_LO, low);
@@ -1150,8 +1273,15 @@ package ttp_bench_pkg;
       reg_idle_percent = idle;
       lane_read(lane, L_HIST_DATA_HI, high);
       judge_record(lane, address, {high, low}, request, {what, ", read at the access bound"});
-      if (request == old_record_until[lane][address] + 1) reads_at_bound++;
+      count_read_at_bound(lane, address, request);
     endtask
+
+    // reads requested exactly one cycle past the model's bound, and those of them with no step queued
+    function void count_read_at_bound(int lane, int address, longint request);
+      if (request != old_record_until[lane][address] + 1) return;
+      reads_at_bound++;
+      if (old_record_queued[lane][address] == 0) unqueued_at_bound++;
+    endfunction
 
     // --------------------------------------------------------------------------
     // frame step probe: FRAME_NUMBER is read back to back across the step, then LOCAL_TIME_LO across the
@@ -1373,6 +1503,11 @@ package ttp_bench_pkg;
     function void record_for_frame(int g, longint not_before = 0);
       longint remote_time = longint'(source[0].true_position(g) * 65536.0) + random.range(-4096, 4096);
       send_record(frame_number_of(g), remote_time, not_before);
+    endfunction
+
+    // the first core edge after ps; a flop on that edge has not yet seen a lane flop that changes at ps
+    function longint edge_after(longint ps);
+      return edge_index(ps + 1);
     endfunction
 
     function longint edge_index(longint ps);
@@ -1966,6 +2101,7 @@ package ttp_bench_pkg;
       end
       start_run();
       average_frames(60, 0, "average, drift");
+      history_reads_queued("average, drift");
       stop_and_check("average, drift");
       lane_cases_skip_and_track();
     endtask
@@ -2752,12 +2888,14 @@ package ttp_bench_pkg;
     // 9 + offset cycles before the first cycle past the access bound, the second in that cycle, and the rest
     // a cycle after each acknowledge. Each read gives the old record's low word or the new one's, and the new
     // one once it has been seen; a read that waits for the frame's own access gives the new one. HIST_DATA_HI
-    // then gives the high word of the record that the last HIST_DATA_LO read.
+    // then gives the high word of the record that the last HIST_DATA_LO read. The read past the bound must come
+    // exactly one cycle past the bound that the model sets for the frame.
     task history_collision(int lane, int offset);
       int address, g, latency, plain = 1000;
       int index_before;
       int idle = reg_idle_percent;
-      longint request, target, at_bound = -1;
+      int queue;
+      longint request, target, at_bound = -1, step, capture_edge;
       bit [63:0] old_record, new_record;
       bit old_known, new_seen = 0;
       longint window_end_ps;
@@ -2773,6 +2911,7 @@ package ttp_bench_pkg;
       while (latest_frame <= g) @(negedge vif.core_clk);
       window_end_ps = frame_step_ps[latest_frame] + longint'(lane_model[lane].window_end + 1) * 4000;
       while (now_ps() < window_end_ps - 30 * period_ps()) @(negedge vif.core_clk);
+      place_credit_late(lane);
       target = window_credit_edge(lane) + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES;
       if (target - 9 - offset <= core_cycle)
         fail($sformatf("bench: lane %0d history %0d, the read at the access bound comes too late", lane, address));
@@ -2780,7 +2919,11 @@ package ttp_bench_pkg;
       unwritten_read = !old_known;
       reg_idle_percent = 0;
       while (now_ps() < window_end_ps + 30 * period_ps()) begin
-        if (at_bound < 0 && request + (plain < 1000 ? plain : 8) + 1 > target) request = target;
+        if (at_bound < 0 && request + (plain < 1000 ? plain : 8) + 1 > target) begin
+          wait_window_step(lane, target - 1, step, capture_edge, queue);
+          if (capture_edge >= 0) target = capture_edge + queue + HISTORY_ACCESS_CYCLES - HISTORY_READ_CYCLES;
+          request = target;
+        end
         wait_request_cycle(request);
         lane_read(lane, L_HIST_DATA_LO, low);
         request = reg_start_cycle;
@@ -2810,7 +2953,10 @@ package ttp_bench_pkg;
         fail($sformatf("lane %0d history %0d read %016h, expected %016h", lane, address, {high, low},
                        lane_model[lane].history[address]));
       if (at_bound < 0) fail($sformatf("bench: lane %0d history %0d had no read at the access bound", lane, address));
-      else if (at_bound == old_record_until[lane][address] + 1) reads_at_bound++;
+      else if (at_bound != old_record_until[lane][address] + 1)
+        fail($sformatf("bench: lane %0d history %0d read at cycle %0d, not one cycle past the model's bound %0d",
+                       lane, address, at_bound, old_record_until[lane][address]));
+      else count_read_at_bound(lane, address, at_bound);
     endtask
 
     // --------------------------------------------------------------------------

@@ -88,7 +88,7 @@ module ttp_tb;
       end
     end
 
-    always @(negedge pins.lane_clk[i]) bench.lane_negedge(i);
+    always @(negedge pins.lane_clk[i]) bench.lane_negedge(i, $realtime);
   end
 
 endmodule
