@@ -465,7 +465,8 @@ A write of ``PREDICT`` or ``AVERAGE_COUNT`` that lands after a window's last
 sample, before that frame's update, leaves the update's own arithmetic alone.
 The frame chooses its centre, writes its record, adds to the running sums and
 decides its result with ``k`` and ``AVERAGE_COUNT`` as they stood at its last
-window sample. The write then wins over what the update commits: ``p`` keeps
+window sample. A write that lands in the same cycle as the last window sample
+counts as after it. The write then wins over what the update commits: ``p`` keeps
 the written value and ``k`` is 0 after the update. Such a ``PREDICT`` write
 also keeps that frame's clamp from acting, so the frame does not set the
 ``clamp`` bit. For example, with ``k`` at 3 and ``c`` at 1, a ``PREDICT``

@@ -94,15 +94,16 @@
     endtask
 
     // AVERAGE_COUNT written between a window's last word and its frame's update, on lane 2's full average.
-    // The update must subtract the oldest record as the count stood at the window's last word. The last word
-    // reaches the correlator 6 or 7 cycles after the core edge that follows the last capture of the words that
-    // credit it (the access bound less the access's own cycle), so the write is requested to land 8 cycles
-    // after that edge, and the run fails unless it lands 1 to 4 cycles after the last word. A lane write
-    // requested in cycle n is performed in cycle n + 3. Lanes 0 and 1 weigh nothing meanwhile, so lane 2 is the
-    // reference and its peak time is the local time: as any other lane, it would sit more than 16 samples from
-    // the reference and be clamped away.
+    // The update must subtract the oldest record as the count stood at the window's last word, and a write that
+    // lands in the cycle of the last word is after it. The bench places the step that reads the last word from
+    // the capture times of the words that credit it, and the word reaches the correlator 2 cycles after its
+    // step. Writes land in turn in that cycle and in the one after, and the run fails unless each of the two
+    // came at least once. A lane write requested in cycle n is performed in cycle n + 3. Lanes 0 and 1 weigh
+    // nothing meanwhile, so lane 2 is the reference and its peak time is the local time: as any other lane, it
+    // would sit more than 16 samples from the reference and be clamped away.
     task average_count_in_update();
       int writes = 0;
+      int landed_at [2] = '{0, 0};
       wait_mid_frame(40, 40);
       reg_write_word(A_WEIGHT, 0);
       reg_write_word(A_WEIGHT + 1, 0);
@@ -112,8 +113,8 @@
       end
       for (int f = 0; f < 14; f++) begin
         int g = latest_frame;
-        int value;
-        longint credit_edge_at, last_early, last_late, landed;
+        int value, queue;
+        longint step, capture_edge, last_word, landing, landed;
         bit [31:0] unused;
         while (latest_frame <= g) @(negedge vif.core_clk);
         g = latest_frame;
@@ -122,30 +123,32 @@
             && lane_model[2].count == lane_model[2].average_count) begin
           value = lane_model[2].average_count == 3 ? 2 : 3;
           while (window_credit_edge(2) > core_cycle + 30 && latest_frame == g) @(negedge vif.core_clk);
-          credit_edge_at = window_credit_edge(2);
-          last_early = credit_edge_at + HISTORY_ACCESS_CYCLES - 2;
-          last_late = credit_edge_at + HISTORY_ACCESS_CYCLES - 1;
-          if (latest_frame == g && credit_edge_at > core_cycle + 8) begin
-            wait_request_cycle(last_late + 1 - 3);
+          wait_window_step(2, core_cycle + 40, step, capture_edge, queue);
+          last_word = step + 2;
+          landing = last_word + writes % 2;
+          if (latest_frame == g && capture_edge >= 0 && landing - 3 > core_cycle) begin
+            wait_request_cycle(landing - 3);
             reg_idle_percent = 0;
             reg_access(1'b1, lane_address(2, L_AVERAGE_COUNT), value, unused);
             reg_idle_percent = 30;
             landed = reg_start_cycle + 3;
-            if (!lane_model[2].window_done)
-              fail($sformatf("bench: AVERAGE_COUNT write of frame %0d acknowledged before the model's window end", g));
+            while (!lane_model[2].window_done) @(negedge vif.core_clk);
             update_shadow(lane_address(2, L_AVERAGE_COUNT), value);
-            note($sformatf("frame %0d: lane 2's last word at the correlator between cycles %0d and %0d, AVERAGE_COUNT written at cycle %0d",
-                           g, last_early, last_late, landed));
-            if (landed <= last_late || landed > last_early + 4)
-              fail($sformatf("AVERAGE_COUNT written at cycle %0d, not 1 to 4 cycles after lane 2's last word of frame %0d (cycle %0d to %0d)",
-                             landed, g, last_early, last_late));
+            note($sformatf("frame %0d: lane 2's last word at the correlator in cycle %0d, AVERAGE_COUNT written in cycle %0d",
+                           g, last_word, landed));
+            if (landed != landing)
+              fail($sformatf("bench: AVERAGE_COUNT written in cycle %0d, not in cycle %0d, %0d after lane 2's last word of frame %0d",
+                             landed, landing, landing - last_word, g));
+            else landed_at[landed - last_word]++;
             writes++;
           end
         end
         wait_mid_frame(100, 30);
         reg_expect(A_LOCAL_TIME_LO, top_model.read_register(A_LOCAL_TIME_LO), "LOCAL_TIME_LO after AVERAGE_COUNT in the update");
       end
-      if (writes < 2) fail($sformatf("bench: lane 2 had a full average for AVERAGE_COUNT in the update only %0d times", writes));
+      if (landed_at[0] == 0 || landed_at[1] == 0)
+        fail($sformatf("bench: lane 2's AVERAGE_COUNT writes landed %0d times in its last word's cycle and %0d times in the cycle after",
+                       landed_at[0], landed_at[1]));
       wait_mid_frame(40, 40);
       reg_write_word(A_WEIGHT, 64);
       reg_write_word(A_WEIGHT + 1, 64);
