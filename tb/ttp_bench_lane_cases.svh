@@ -374,3 +374,56 @@
                      what, done, most_queued));
       if (done < 2) fail($sformatf("bench: %s, only %0d reads came one cycle past the access bound with steps queued", what, done));
     endtask
+
+    // --------------------------------------------------------------------------
+    // FRAME_INDEX past 1,024
+
+    // Lane 3 records more than 1,024 frames, so FRAME_INDEX sets its bit 10. Its frames are as short as a
+    // window at the lowest PREDICT allows: with two coefficients the window ends on word 16 + LAGS/2 after the
+    // mark, and the next mark follows at the next even word. The template {1, 0} and a pulse on sample p give
+    // each frame a result at the centre lag, so every frame records and the average holds. The first short frame
+    // is one word longer, which puts every later mark of lane 3 an odd number of words after one of lanes 0 to 2.
+    // Lane 3 then stays pending, so the fit never waits on its frames, and the bench counts them as lane 3's own.
+    // After 1,025 records lane 3 goes back to frames of 512 words, and its registers are read once the window of
+    // such a frame has been committed.
+    task frame_index_past_1024();
+      int p = HALF_LAGS + 32;
+      int words = 17 + HALF_LAGS + (17 + HALF_LAGS) % 2;
+      int first, long_frame;
+      int index_before = lane_model[3].frame_index;
+      source[3].noise = 0;
+      source[3].pulse_drift = 0.0;
+      source[3].pulse_sigma = 1.0;
+      source[3].pulse_height = 1000.0;
+      source[3].template_centre = 0.0;
+      source[3].pulse_start = p;
+      lane_write(3, L_TEMPLATE_LENGTH, 2);
+      lane_write(3, 0, 32'h0000_0001);
+      lane_write(3, L_SUM_SHIFT, 0);
+      lane_write(3, L_AVERAGE_COUNT, 1);
+      lane_write(3, L_PREDICT, p);
+      start_run();
+      own_frames[3] = 1;
+      first = source[3].frame;
+      source[3].frame_words = words + 1;
+      while (source[3].frame == first) @(negedge vif.core_clk);
+      source[3].frame_words = words;
+      while (lane_model[3].frame_index < 1025) @(negedge vif.core_clk);
+      source[3].frame_words = 512;
+      long_frame = source[3].frame + 1;
+      while (!(lane_frame[3] >= long_frame && lane_model[3].window_done
+               && now_ps() - window_done_ps[3] > 40 * period_ps())) @(negedge vif.core_clk);
+      note($sformatf("lane 3 recorded %0d frames of %0d words, FRAME_INDEX %0d", lane_model[3].frame_index - index_before,
+                     words, lane_model[3].frame_index));
+      lane_read_expect(3, L_FRAME_INDEX, lane_model[3].frame_index, "FRAME_INDEX past 1,024");
+      lane_read_expect(3, L_CENTRE, lane_model[3].centre_register(), "CENTRE after frames past 1,024");
+      lane_read_expect(3, L_PREDICT, lane_model[3].predict, "PREDICT after frames past 1,024");
+      lane_read_expect(3, L_LANE_STATUS, lane_model[3].status, "LANE_STATUS after frames past 1,024");
+      check_lane_states("lane 3 pending on frames of its own");
+      reg_expect(A_LANE_FLAGS, flags_model, "LANE_FLAGS with lane 3 pending on frames of its own");
+      if (lane_model[3].frame_index < 1025 || lane_state[3] != PENDING)
+        fail($sformatf("bench: lane 3 has FRAME_INDEX %0d and state %0d", lane_model[3].frame_index, lane_state[3]));
+      reg_write_word(A_LANE_ENABLE, 32'h7);
+      wait_mid_frame(40, 40);
+      stop_and_check("FRAME_INDEX past 1,024");
+    endtask

@@ -86,6 +86,7 @@ package ttp_bench_pkg;
     } lane_entry_t;
     lane_entry_t lane_fifo [4][$];
     bit          write_open [4];
+    bit          own_frames [4];
     int          lane_frame [4];
     longint      mark_credit_ps [4][int];     // capture of the word that credits the mark
     longint      last_credit_ps [4][int];     // capture of the word that credits the frame's last word
@@ -290,7 +291,9 @@ package ttp_bench_pkg;
       end
     endfunction
 
-    function void note_mark(lane_entry_t e);
+    // a lane that runs frames of its own numbers them apart from the block's
+    function void note_mark(int i, lane_entry_t e);
+      if (own_frames[i]) return;
       if (e.w.word == 0 && !frame_step_ps.exists(e.w.frame)) begin
         frame_step_ps[e.w.frame] = now_ps();
         if (e.w.frame > latest_frame) latest_frame = e.w.frame;
@@ -306,7 +309,7 @@ package ttp_bench_pkg;
       int frame = -1;
       for (int i = 0; i < 4; i++) begin
         mark[i] = member[i] && e[i].w.word == 0;
-        if (member[i]) note_mark(e[i]);
+        if (member[i]) note_mark(i, e[i]);
         if (reference < 0 && lane_state[i] == ALIGNED) reference = i;
       end
       if (reference >= 0) begin
@@ -345,7 +348,7 @@ package ttp_bench_pkg;
 
     // a lane out of the step drains: its words pass by unread
     function void drain_word(int i, lane_entry_t e);
-      note_mark(e);
+      note_mark(i, e);
       lane_model[i].abandon_frame();
       lane_frame[i] = -1;
     endfunction
@@ -3241,6 +3244,7 @@ package ttp_bench_pkg;
       next_mid_frame(220, 40);
       stop_and_check("pairing");
       frames_end_after_commit();
+      frame_index_past_1024();
     endtask
 
     // --------------------------------------------------------------------------
@@ -3259,7 +3263,7 @@ package ttp_bench_pkg;
         "lanereset": limit_us = 600;
         "resets": limit_us = 600;
         "registers": limit_us = 1000;
-        "frames": limit_us = 600;
+        "frames": limit_us = 900;
         default: limit_us = 100;
       endcase
       fork
