@@ -511,7 +511,15 @@ package ttp_bench_pkg;
       capture_edge = -1;
       queue = 0;
       if (!lane_model[lane].collecting || lane_model[lane].window_done || last < 0) return 0;
-      for (int m = 0; m <= last; m++) begin
+      return step_at(last, step, capture_edge, queue);
+    endfunction
+
+    // the same for the step that reads the words at "offset" in the member lanes' buffers
+    function bit step_at(int offset, output longint step, output longint capture_edge, output int queue);
+      step = step_cycle;
+      capture_edge = -1;
+      queue = 0;
+      for (int m = 0; m <= offset; m++) begin
         longint write_ps = 0;
         longint credit = 0;
         for (int i = 0; i < 4; i++) begin
@@ -2270,6 +2278,7 @@ package ttp_bench_pkg;
         rejoin_lane(lane, $sformatf("lane %0d back after %0d words", lane, lengths[n]));
       end
       join_before_presentation();
+      join_before_commit();
       // lanes 0 and 1 out: lane 2 is the lowest aligned lane and decides the frame step
       reg_write_word(A_LANE_ENABLE, 32'hC);
       wait_frames(3);

@@ -280,3 +280,69 @@
       end
       if (!dropped) fail("bench: lane 0 had no result to drop in four joins");
     endtask
+
+    // Lane 0's window ends on the frame's last word, so its update commits 9 cycles after the adv_frame of the next
+    // mark, and lane 0 leaves and joins again as early as the join rule allows. The first of the three writes is
+    // requested 3 cycles after the step S that reads that mark, which the bench places from the capture times,
+    // so that the lane is still aligned at the frame step. The join's restart then reaches the lane in the
+    // cycle before the commit. The join drops the result, so the fit of the frame goes without lane 0. The
+    // lane leaves the step again after each try.
+    task join_before_commit();
+      int idle = reg_idle_percent;
+      int last_word = 512 - 1;
+      int p = 2 * 512 - lane_model[0].template_length - HALF_LAGS + 1;
+      bit dropped = 0;
+      lane_write(0, L_PREDICT, p);
+      source[0].pulse_drift = 0.0;
+      source[0].pulse_start = p + 0.3;
+
+      for (int trial = 0; trial < 4 && !dropped; trial++) begin
+        int h, offset;
+        longint step, capture_edge, first_request;
+        int queue;
+
+        rejoin_lane(0, "lane 0 back for a join before the commit");
+        wait_frames(1);
+        wait_mid_frame(60, 120);
+        h = latest_frame;
+        if (lane_state[0] != ALIGNED || !aligned_at_start[0].exists(h) || lane_model[0].window_end / 2 != last_word) begin
+          fail($sformatf("bench: lane 0 is not aligned in frame %0d, or its window does not end on word %0d", h, last_word));
+          return;
+        end
+        aligned_at_start[0].delete(h);
+
+        // the step that reads the mark of h + 1
+        forever begin
+          @(negedge vif.core_clk);
+          offset = -1;
+          foreach (lane_fifo[0][n]) if (offset < 0 && lane_fifo[0][n].w.word == 0 && lane_fifo[0][n].w.frame == h + 1) offset = n;
+          if (offset >= 0 && step_at(offset, step, capture_edge, queue)) break;
+        end
+
+        wait_request_cycle(step + 3);
+        reg_idle_percent = 0;
+        reg_write_word(A_LANE_ENABLE, 32'hE);
+        first_request = reg_start_cycle;
+        if (latest_frame != h + 1) fail($sformatf("bench: frame step of %0d not modelled before lane 0 left", h + 1));
+        reg_write_word(A_LANE_ENABLE, 32'hF);
+        reg_write_word(A_ALIGN, 32'h1);
+        reg_idle_percent = idle;
+        if (first_request != step + 3 || reg_start_cycle != first_request + 6)
+          fail($sformatf("bench: join writes requested at cycles %0d and %0d, for %0d and %0d", first_request,
+                         reg_start_cycle, step + 3, step + 9));
+
+        if (lane_result[0].exists(h) && lane_result[0][h].result) begin
+          if (lanes_with_result.exists(h)) lanes_with_result[h]--;
+          dropped = 1;
+        end
+        note($sformatf("lane 0 left 3 cycles after the step of mark %0d (cycle %0d) and joined again, its result %s", h + 1,
+                       step, (lane_result[0].exists(h) && lane_result[0][h].result) ? "dropped" : "absent"));
+
+        wait_mid_frame(100, 40);
+        reg_expect(A_LOCAL_TIME_LO, top_model.read_register(A_LOCAL_TIME_LO),
+                   $sformatf("LOCAL_TIME_LO of frame %0d after lane 0 joined before the commit", h));
+        check_lane_states("lane 0 joined before the commit");
+        reg_write_word(A_LANE_ENABLE, 32'hE);
+      end
+      if (!dropped) fail("bench: lane 0 had no result to drop in four joins before the commit");
+    endtask
