@@ -2124,7 +2124,8 @@ package ttp_bench_pkg;
       setup_t s = varied_setup(512, 32);
       int g;
       bring_up(s);
-      set_loop(16'h3000, 16'h1000, 16'h0200, 16'h0100, 48'h0000_0055_0000);
+      // every gain has a low nibble, whose partial product the other runs' gains leave at zero
+      set_loop(16'h3009, 16'h1003, 16'h0205, 16'h010B, 48'h0000_0055_0000);
 
       // lane 1 dark for 10 frames
       start_run();
