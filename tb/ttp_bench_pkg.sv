@@ -486,6 +486,11 @@ package ttp_bench_pkg;
       end
     endfunction
 
+    // the first core edge after ps; a flop on that edge has not yet seen a lane flop that changes at ps
+    function longint edge_after(longint ps);
+      return edge_index(ps + 1);
+    endfunction
+
     // The first cycle in which lane i can credit the word at "offset" in its buffer, or -1 while the word that
     // credits it is still to come. Around a DESKEW write, a word credited under the old value before the write
     // keeps that credit, and the new value credits nothing before its first cycle.
@@ -1514,11 +1519,6 @@ package ttp_bench_pkg;
     function void record_for_frame(int g, longint not_before = 0);
       longint remote_time = longint'(source[0].true_position(g) * 65536.0) + random.range(-4096, 4096);
       send_record(frame_number_of(g), remote_time, not_before);
-    endfunction
-
-    // the first core edge after ps; a flop on that edge has not yet seen a lane flop that changes at ps
-    function longint edge_after(longint ps);
-      return edge_index(ps + 1);
     endfunction
 
     function longint edge_index(longint ps);
