@@ -19,10 +19,11 @@
       return -1;
     endfunction
 
-    // With h = {-1, 0} every sum is minus one sample, s[j] = -x[p - 2 + j], so a pulse near p makes all four sums
-    // negative. Lanes 0 and 2 centre the pulse exactly between p - 1 and p, so s[3] equals s[0] and beats s[2]:
-    // the tie goes to lag 0, and a height is picked whose s[3] has bit 4 clear. Lanes 1 and 3 centre it 0.2 sample
-    // earlier, so the right half of the tree wins with a small negative value.
+    // With h = {-1, 0} every sum is minus one sample, s[j] = -x[p - LAGS/2 + j], so a pulse near p makes every sum
+    // negative. Lanes 0 and 2 centre the pulse exactly between p - 1 and p, so the last lag's sum equals s[0] and
+    // beats those between: the tie goes to lag 0, and a height is picked whose last sum has bit 4 clear. Lanes 1
+    // and 3 centre it 0.2 sample earlier, so the last lag wins with a small negative value. At four lags both
+    // lags lie in the tree's left half, and at six and eight the last one is in its right half.
     task lane_cases_peak();
       int first;
       int p [4];
@@ -36,7 +37,7 @@
         source[i].pulse_start = p[i] - offset;
         source[i].pulse_height = 1500.0;
         if (i % 2 == 0)
-          while (((-source[i].sample(0, p[i] + 1)) & 16) != 0) source[i].pulse_height += 1.0;
+          while (((-source[i].sample(0, p[i] + HALF_LAGS - 1)) & 16) != 0) source[i].pulse_height += 1.0;
         lane_write(i, L_TEMPLATE_LENGTH, 2);
         lane_write(i, 0, 32'h0000_FFFF);
         lane_write(i, L_SUM_SHIFT, 0);
@@ -50,23 +51,25 @@
           continue;
         end
         if (i % 2 == 0) begin
-          if (lane_result[i][g].scaled[3] != lane_result[i][g].scaled[0] || lane_result[i][g].peak_lag != 0
-              || (lane_result[i][g].scaled[3] & 16) != 0)
-            fail($sformatf("bench: lane %0d frame %0d is not a tie of lags 0 and 3 (lag %0d)", i, g,
+          if (lane_result[i][g].scaled[LAGS - 1] != lane_result[i][g].scaled[0] || lane_result[i][g].peak_lag != 0
+              || (lane_result[i][g].scaled[LAGS - 1] & 16) != 0)
+            fail($sformatf("bench: lane %0d frame %0d is not a tie of lags 0 and %0d (lag %0d)", i, g, LAGS - 1,
                            lane_result[i][g].peak_lag));
-        end else if (lane_result[i][g].peak_lag != 3 || lane_result[i][g].scaled[3] >= 0) begin
-          fail($sformatf("bench: lane %0d frame %0d does not peak at lag 3 below zero", i, g));
+        end else if (lane_result[i][g].peak_lag != LAGS - 1 || lane_result[i][g].scaled[LAGS - 1] >= 0) begin
+          fail($sformatf("bench: lane %0d frame %0d does not peak at lag %0d below zero", i, g, LAGS - 1));
         end
       end
     endtask
 
-    // Lane 1 correlates a flat top of 257 samples at 2,047 with 256 coefficients of -32,768 and one of -6,000.
-    // S[1] is -17,183,762,576, so with SUM_SHIFT 4 its shifted value is just below -2^30 and saturates to -2^19,
-    // as do the other lags. The four scaled sums tie and the frame peaks at lag 0.
+    // Lane 1 correlates a flat top of 257 samples at 2,047, from p - 1 to p + 255, with 256 coefficients of -32,768
+    // and one of -6,000. The lag LAGS/2 - 1 lies wholly on the top, so its sum is -17,183,762,576, and with
+    // SUM_SHIFT 4 its shifted value is just below -2^30 and saturates to -2^19. Every other lag takes a sample
+    // or more off the top's ends and saturates as well. The scaled sums tie and the frame peaks at lag 0.
     task lane_cases_saturation();
       int first, g;
       int p = 300;
       int length = 257;
+      int flat = HALF_LAGS - 1;
       real reach = 128.5;
       source[1].noise = 0;
       source[1].pulse_drift = 0.0;
@@ -87,9 +90,10 @@
       lane_cases_run(2, "saturation below -2^30", first);
       g = lane_cases_frame(1, first);
       if (g < 0) fail("bench: lane 1 closed no window in the saturation case");
-      else if (lane_result[1][g].sums[1] >>> 4 >= -(longint'(1) <<< 30) || lane_result[1][g].sums[1] >>> 4 < -(longint'(1) <<< 30) - (1 << 19)
+      else if (lane_result[1][g].sums[flat] >>> 4 >= -(longint'(1) <<< 30)
+               || lane_result[1][g].sums[flat] >>> 4 < -(longint'(1) <<< 30) - (1 << 19)
                || lane_result[1][g].peak_lag != 0)
-        fail($sformatf("bench: lane 1 frame %0d has S[1] %0d and lag %0d", g, lane_result[1][g].sums[1],
+        fail($sformatf("bench: lane 1 frame %0d has S[%0d] %0d and lag %0d", g, flat, lane_result[1][g].sums[flat],
                        lane_result[1][g].peak_lag));
     endtask
 
@@ -331,4 +335,95 @@
       wait_mid_frame(40, 40);
       stop_and_check("skipped frame and a move toward the late lag");
       check_history(2, "skipped frame", lane_model[2].frame_index - 2, 2);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // history reads with steps queued
+
+    // Reads one cycle past the access bound with steps queued at the crediting edge. Every lane's DESKEW rises to
+    // 32 for a frame, and falls back to 0 when the next window to end is some 80 words ahead of its lane's read
+    // position. The lanes then step at one word a cycle behind their credits, so the window's last word is
+    // stepped with about 30 steps queued, and the read aimed one cycle past the bound must return the frame's
+    // record. Each try takes two frames, and the case fails unless two such reads came exactly one cycle past
+    // the model's bound. A rise of DESKEW holds back the credits for 32 words, so STEP_TIMEOUT is raised meanwhile.
+    task history_reads_queued(string what);
+      int done = 0;
+      int idle = reg_idle_percent;
+      int timeout = step_timeout;
+      reg_write_word(A_STEP_TIMEOUT, 100);
+      for (int attempt = 0; attempt < 6 && done < 2; attempt++) begin
+        int lane = -1;
+        int queued_before = reads_at_bound - unqueued_at_bound;
+        wait_mid_frame(30, 200);
+        for (int i = 0; i < 4; i++) lane_write(i, L_DESKEW, 32);
+        wait_frames(1);
+        while (lane < 0) begin
+          @(negedge vif.core_clk);
+          for (int i = 0; i < 4; i++)
+            if (lane_model[i].collecting && !lane_model[i].window_done
+                && lane_model[i].window_end / 2 - lane_model[i].samples.size() / 2 == 80) lane = i;
+        end
+        reg_idle_percent = 0;
+        for (int i = 0; i < 4; i++) lane_write(i, L_DESKEW, 0);
+        reg_idle_percent = idle;
+        history_read_at_bound(lane, {what, ", steps queued"});
+        if (reads_at_bound - unqueued_at_bound > queued_before) done++;
+      end
+      reg_write_word(A_STEP_TIMEOUT, timeout);
+      note($sformatf("%s: %0d reads one cycle past the access bound with steps queued, at most %0d steps queued",
+                     what, done, most_queued));
+      if (done < 2) fail($sformatf("bench: %s, only %0d reads came one cycle past the access bound with steps queued", what, done));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // FRAME_INDEX past 1,024
+
+    // Lane 3 records more than 1,024 frames, so FRAME_INDEX sets its bit 10. Its frames are as short as a
+    // window at the lowest PREDICT allows: with two coefficients the window ends on word 16 + LAGS/2 after the
+    // mark, and the next mark follows at the next even word. The template {1, 0} and a pulse on sample p give
+    // each frame a result at the centre lag, so every frame records and the average holds. The first short frame
+    // is one word longer, which puts every later mark of lane 3 an odd number of words after one of lanes 0 to 2.
+    // Lane 3 then stays pending, so the fit never waits on its frames, and the bench counts them as lane 3's own.
+    // After 1,025 records lane 3 goes back to frames of 512 words, and its registers are read once the window of
+    // such a frame has been committed.
+    task frame_index_past_1024();
+      int p = HALF_LAGS + 32;
+      int words = 17 + HALF_LAGS + (17 + HALF_LAGS) % 2;
+      int first, long_frame;
+      int index_before = lane_model[3].frame_index;
+      source[3].noise = 0;
+      source[3].pulse_drift = 0.0;
+      source[3].pulse_sigma = 1.0;
+      source[3].pulse_height = 1000.0;
+      source[3].template_centre = 0.0;
+      source[3].pulse_start = p;
+      lane_write(3, L_TEMPLATE_LENGTH, 2);
+      lane_write(3, 0, 32'h0000_0001);
+      lane_write(3, L_SUM_SHIFT, 0);
+      lane_write(3, L_AVERAGE_COUNT, 1);
+      lane_write(3, L_PREDICT, p);
+      start_run();
+      own_frames[3] = 1;
+      first = source[3].frame;
+      source[3].frame_words = words + 1;
+      while (source[3].frame == first) @(negedge vif.core_clk);
+      source[3].frame_words = words;
+      while (lane_model[3].frame_index < 1025) @(negedge vif.core_clk);
+      source[3].frame_words = 512;
+      long_frame = source[3].frame + 1;
+      while (!(lane_frame[3] >= long_frame && lane_model[3].window_done
+               && now_ps() - window_done_ps[3] > 40 * period_ps())) @(negedge vif.core_clk);
+      note($sformatf("lane 3 recorded %0d frames of %0d words, FRAME_INDEX %0d", lane_model[3].frame_index - index_before,
+                     words, lane_model[3].frame_index));
+      lane_read_expect(3, L_FRAME_INDEX, lane_model[3].frame_index, "FRAME_INDEX past 1,024");
+      lane_read_expect(3, L_CENTRE, lane_model[3].centre_register(), "CENTRE after frames past 1,024");
+      lane_read_expect(3, L_PREDICT, lane_model[3].predict, "PREDICT after frames past 1,024");
+      lane_read_expect(3, L_LANE_STATUS, lane_model[3].status, "LANE_STATUS after frames past 1,024");
+      check_lane_states("lane 3 pending on frames of its own");
+      reg_expect(A_LANE_FLAGS, flags_model, "LANE_FLAGS with lane 3 pending on frames of its own");
+      if (lane_model[3].frame_index < 1025 || lane_state[3] != PENDING)
+        fail($sformatf("bench: lane 3 has FRAME_INDEX %0d and state %0d", lane_model[3].frame_index, lane_state[3]));
+      reg_write_word(A_LANE_ENABLE, 32'h7);
+      wait_mid_frame(40, 40);
+      stop_and_check("FRAME_INDEX past 1,024");
     endtask
