@@ -134,3 +134,5 @@ release-1.7,2026-12-26,75711cc,ttp_lane,release from a clean clone (make signoff
 release-1.7,2026-12-26,75711cc,ttp_lane_160,release from a clean clone (signoff --release PASS at 160 MHz),0.248,0.000,0.076,,0,317095,22219
 release-1.7,2026-12-26,75711cc,ttp_top,release from a clean clone (make signoff with --record; signoff --release PASS at 133 MHz; make handoff),1.808,0.000,0.086,,0,408342,27092
 release-1.7,2026-12-26,75711cc,ttp_top_160,release from a clean clone (signoff --release PASS at 160 MHz),0.584,0.000,0.086,,0,408342,27092
+lags6-01,2026-12-26,3d04809,ttp_lane_lags6,first layout (flow final; sign-off layout checks 25 of 25),0.757,0.000,0.080,0,0,403999,29037
+lags6-01,2026-12-26,3d04809,ttp_top_lags6,first layout (flow final; sign-off layout checks),0.900,0.000,0.064,0,0,,25455
