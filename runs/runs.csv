@@ -136,3 +136,4 @@ release-1.7,2026-12-26,75711cc,ttp_top,release from a clean clone (make signoff 
 release-1.7,2026-12-26,75711cc,ttp_top_160,release from a clean clone (signoff --release PASS at 160 MHz),0.584,0.000,0.086,,0,408342,27092
 lags6-01,2026-12-26,3d04809,ttp_lane_lags6,first layout (flow final; sign-off layout checks 25 of 25),0.757,0.000,0.080,0,0,403999,29037
 lags6-01,2026-12-26,3d04809,ttp_top_lags6,first layout (flow final; sign-off layout checks),0.900,0.000,0.064,0,0,,25455
+lags-02,2026-12-26,bdbf954,ttp_lane,both benches at LAGS 4 6 8 (seed 1; 7.518 and 6.25 ns; 36 of 36 block and 36 of 36 partition runs pass),,,,,,336959,25401
