@@ -1597,6 +1597,90 @@ corner, inside the spread of the other sinks, so the ``core_clk`` skew over
 all levels stays 0.234 ns. Their leaf buffer stands 65 um from the island,
 where the spares-01 case above took a leaf 370 um away.
 
+Six-lag derivative
+------------------
+
+The derivative builds the same RTL with ``LAGS`` = 6, for a terminal that wants the wider tracking
+window. Only its lane package differs (``rtl/lags6/ttp_lane_pkg.sv``). No four-lag file list reads that
+folder, so the four-lag release builds byte for byte beside it, which ``make signoff`` checks against
+release 1.7's hashes. The derivative has its own flow settings (``flow/lags6``), builds under
+``build/lags6`` (``make layout-lags6``, ``make signoff-lags6``, ``make handoff-lags6``) and is signed
+off at the 133 MHz grade alone, as ``ttp_lane_lags6`` and ``ttp_top_lags6``. Both benches judge it
+with the same files and no parameter override. Modules, instances, clocks, modes, ports and the
+partition's port budgets are the four-lag design's.
+
+The two added lags widen the correlator's multiply-accumulate and its sums, and the peak, averaging
+and history logic carry two more lags' sums. Mapped at 7.518 ns, the partition has 25,330 cells
+(335,095 um2 and 2,469 flops), against 18,864 at four lags. The flow builds and repairs the derivative
+at 7.518 ns, so synthesis maps it there too.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The width stays 2,040 um, set by the SRAM row, and the rows come from the netlist by the flow's core
+sizing, as at four lags:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivative
+     - Derivation
+   * - Cells after the scan swap
+     - 371,042 um2
+     - The netlist's cells with every plain flop counted as its scan twin
+   * - Growth to the routed layout
+     - 28,941 um2
+     - 7.8%, the four-lag partition's growth from netlist to routed layout (signoff-06)
+   * - Spare islands
+     - 6,532 um2
+     - 40 islands of 163.3 um2 at most; placement made 33
+   * - SRAMs
+     - 238,936 um2
+     - As at four lags
+   * - Rows
+     - 162
+     - 645,451 / 0.52 over the 2,030.4 um core is 161.7 rows of 3.78 um
+   * - Outline
+     - 2,040 x 619.92 um (1,264,637 um2)
+     - 162 rows and a row of margin at each edge, within the specification's 165 rows
+       (1,288,000 um2)
+   * - Utilization, routed
+     - 51.7%
+     - 642,935 um2 of cells and SRAMs over the core (lags6-01), which 52% fits in 161.1 rows
+
+The floorplan keeps the four-lag arrangement. The SRAM row lies along the south edge at the same
+places (the elastic buffer's at x = 44.8 um, the template's at 787.6 um, the history's at 1,244.3 um,
+each mirrored with its pins facing north and a 40 um halo), and the crossing region stands in the
+same place above the buffer SRAM's clock and address pins. The added correlator area sits above the
+buffer and template SRAMs, and the band of logic over the SRAMs is 87 um taller than at four lags,
+so the spare lattice has four lines in place of three. The lane pins are on the west edge and every
+other pin on the east edge, 2.5 um apart at least, with ``core_clk`` at the middle of the east edge
+(y = 310.0 um). Their places are those that the flow's pin placement gave the first layout, kept in
+``flow/lags6/lane/pin_places.tcl``.
+
+Top outline
+~~~~~~~~~~~
+
+The top stacks the four derivative partitions on its west edge, ``u_lane0`` at the north, with
+20 um channels between them and 20 um margins, beside the four-lag top's 440 um column. The column is
+348 um taller than at four lags, so its cells would fit in about 390 um at 41%, but every vertical net
+between partitions is longer by as much, and the four-lag column already needed placement's
+routability target at its middle. The column is filled to 35%. The die is 2,520 x 2,581.74 um
+(6,505,985 um2, within the specification's 6,621,000 um2). The register port, remote stream and
+steering word are on the east edge and each lane's ports beside its partition on the west edge, at
+the places of the first layout (``flow/lags6/top/pin_places.tcl``).
+
+Clock trees
+~~~~~~~~~~~
+
+At 7.518 ns an SRAM read's 5.3 to 5.9 ns leave over a nanosecond, so the derivative's SRAM clock pins
+do not lead their read registers (``SRAM_CLOCK_LEAD_NS`` = 0). The tree reaches all three earlier than
+their read registers' mean anyway, the template SRAM by 0.14 ns. Over both levels the ``core_clk``
+insertion is 2.348 ns and the skew 0.553 ns at the slow corner (lags6-01), against 1.915 and 0.464 ns
+at four lags with the lead of 0.3 ns. The skew runs from the template SRAM's clock pin to the top's own
+registers, whose tree reaches further to the taller stack.
+
 Targets
 -------
 
