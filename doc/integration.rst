@@ -23,6 +23,50 @@ changed in the metal layers alone (see Release 1.3 below), release 1.2
 (commit 028970c) lowered the idle power, and release 1.0 (commit fdf4c49) was
 the first hand-off.
 
+Release 1.8 and the six-lag derivative
+--------------------------------------
+
+Release 1.8 hands off two designs. The four-lag design is release 1.7's, byte for byte in its
+netlists and DEFs, signed off again with the testbench that release 1.8 changed. The six-lag
+derivative is the same RTL built with ``LAGS`` = 6, for a terminal that wants the wider tracking
+window, signed off at the 133 MHz grade alone. Its modules, instances, clocks, modes, port names and
+port budgets are the four-lag design's, and the notes below hold for it unless this section says
+otherwise. Its hand-off is written by ``make handoff-lags6`` under ``build/lags6/handoff``, with the
+same kinds of files (GDS, abstract, Liberty for the slow, typical and fast corners, netlist, sign-off's
+parasitics of each corner, plain SDC of each mode and corner, and the spare list) and one set of SDC
+for the 133 MHz grade (``ttp_top_lags6.MODE.CORNER.sdc``).
+
+The derivative's outlines and pins differ from the four-lag design's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Four-lag design
+     - Six-lag derivative
+   * - Partition outline
+     - 2,040 x 532.98 um, 139 rows
+     - 2,040 x 619.92 um, 162 rows
+   * - Top die
+     - 2,520 x 2,233.98 um
+     - 2,520 x 2,581.74 um
+   * - Partitions in the top
+     - x = 20 um, 20 um channels
+     - x = 20 um, 20 um channels, tops at y = 2,561.7, 1,921.8, 1,281.9 and 642.0 um
+   * - Top pins
+     - release 1.3's places (``flow/top/pin_places.tcl``)
+     - the derivative's own (``flow/lags6/top/pin_places.tcl``), on the same edges: each lane's
+       ports beside its partition on the west edge, everything else on the east edge, ``core_clk``
+       at its middle (y = 1,291.1 um)
+   * - Core clock grades
+     - 133 and 160 MHz
+     - 133 MHz only
+
+The lane latency, steering latency and fit figures of the bench are at the same limits, and the
+interface specification's arithmetic of the window is given for any even ``LAGS`` from 4 to 8
+(Number of lags). The history records, ``CENTRE`` and the ``fit_`` outputs keep their widths at six
+lags; the chosen centre ranges over 1 to 4 in place of 1 and 2, and the lowest ``PREDICT`` is 35.
+
 Release 1.7
 -----------
 
