@@ -803,10 +803,12 @@ the survivors of release 1.3 that were still standing, and the other draws
        1,025 recorded frames of 512 words, about 4.2 ms simulated. Frames
        of about 20 words still record at the lowest ``PREDICT`` with a
        two-coefficient template, so 1,025 of them take about 0.16 ms, near
-       a second of bench time (mutants-09, by reading, not simulated). A
-       case for it is left to the next bench change.
-     - mutants-04, mutants-09
-     - open: reachable in the bench's time
+       a second of bench time (mutants-09, by reading, not simulated).
+       Release 1.8's ``frames`` run keeps lane 3 pending on 20-word frames
+       until it has recorded 1,025 and then reads ``FRAME_INDEX``.
+     - mutants-04, mutants-09; ``frames`` (bench-04): the copy with bit 10
+       stuck at 0 fails at 6.25 and 7.518 ns
+     - fixed
    * - S9
      - ``end_seen`` set by a restart instead of cleared (lane-s3 105).
      - moderate
@@ -822,8 +824,16 @@ the survivors of release 1.3 that were still standing, and the other draws
        with the partition bench. The block bench alone does not: a join at
        the top whose restart reaches the lane before the commit of a window
        that ends on the frame's last words might show it, by one cycle on
-       a reading of the RTL (mutants-09), and no block case tries it.
-     - fixed at the partition's ports; open for the block bench
+       a reading of the RTL (mutants-09). Release 1.8's ``lanereset`` run
+       makes that join (bench-04): the earliest join that keeps the lane in
+       the fit restarts it in the commit's own cycle, where the restart
+       wins in this RTL and in the mutant alike, and an earlier one lands
+       in the frame step's own cycle and leaves the lane out of the fit.
+       A rise of ``ctl_run`` at the top only follows a stop, whose frame is
+       not fitted. A copy in which the commit wins over a restart of the
+       same cycle fails the new case.
+     - fixed at the partition's ports; closed for the block bench: no
+       sequence at the top's ports shows it
 
 Review of release 1.5's area and idle power
 -------------------------------------------
@@ -1033,8 +1043,10 @@ byte for byte.
        ``AVERAGE_COUNT`` write must land 1 to 4 cycles after the last word.
        A copy that commits 3 cycles later fails ``frames``, and one that
        takes ``k`` and ``AVERAGE_COUNT`` 2 cycles late fails ``registers``.
-     - fixed. A copy that takes them one cycle late is not caught, and
-       the late-latch copy passes at 6.9 ns with seed 1 (bench-03)
+     - fixed. Release 1.8 lands the ``AVERAGE_COUNT`` writes in turn in
+       the cycle of the window's last word and in the cycle after, and the
+       copies that take them one and two cycles late fail ``registers`` at
+       6.25, 6.9 and 7.518 ns with seeds 1 to 3 (bench-04)
    * - T5
      - The interface specification (Core reset pulses within one cycle)
        makes a partition's replay of every word written since the last
@@ -1339,3 +1351,72 @@ and file lists. No run was made for the review itself.
        clock pins lead their read registers by nothing. Skew over all levels is read at each layout.
      - The clock tree check on the derivative (lags6-01)
      - open
+
+Survivors of the ``--seed 1`` draw outside the history logic
+------------------------------------------------------------
+
+Release 1.8 read the ``--seed 1`` draw's survivors at the top that lie outside the history logic
+(bench-04). That draw is not the standard one, and after release 1.8's cases it reads 25 of 30 over all
+modules and 17 of 20 in control logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - K1
+     - top 18: the multiplier's operand bit 46 stuck at 1 in its first partial product.
+     - moderate
+     - The ``dark`` run's loop gains now have a nonzero low nibble, which no run had, so that partial
+       product is used.
+     - ``dark`` (bench-04)
+     - fixed
+   * - K2
+     - top 0: ``busy_hold`` stuck at 0.
+     - minor
+     - None. The only pulse that needs the edge after ``busy`` falls is ``steer_valid``, and updates
+       end while the loop runs.
+     - bench-04
+     - closed
+   * - K3
+     - top 8: bit 2 of the remote queue's write index ignored.
+     - minor
+     - None. Bit 2 is set only with four records queued, when ``rmt_ready`` is low.
+     - bench-04
+     - closed
+   * - K4
+     - top 12: lane 2's lost-word synchronizer output without its reset.
+     - minor
+     - None at the top's pins, as S3.
+     - bench-04
+     - stands
+   * - K5
+     - top 30: lane 2's ``s4_valid`` stuck at 1 in ``active``.
+     - minor
+     - Power only, as S2.
+     - bench-04
+     - stands
+   * - K6
+     - top 95: a take while ``ack_d2`` is high.
+     - minor
+     - None. The top clears ``cfg_req`` after ``cfg_ack``, so the request is low two cycles after the
+       acknowledge and a new one rises no earlier than five.
+     - bench-04
+     - closed
+   * - K7
+     - top 97: lane 0's ``drop_event`` stuck at 1.
+     - minor
+     - Power only, as S2: the lost-word registers reload their own values.
+     - bench-04
+     - stands
+   * - K8
+     - top 108: lane 0's request register without its reset.
+     - minor
+     - None at the top's pins, as S3.
+     - bench-04
+     - stands
