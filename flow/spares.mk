@@ -42,6 +42,8 @@ SPARES_BAD_INPUT = spare_regs_nand2_0/A
 # pin of the NAND on another net, with a patch that names a pin the NAND lacks or has a row without a net, and as the
 # patched copy of the moved island, whose cells were out of reach before the change.
 SPARES_PATCH = tests/cases/spares_patch
+# The patch cases name nets of the four-lag partition, so the six-lag derivative leaves them out.
+SPARES_PATCH_CASES ?= yes
 SPARES_PATCH_STRAY = spare_grid09_nand2_0/B _07376_
 patched_check = $(call spare_check,lane,$(SPARES_BAD)/$(1).def,$(SPARE_SCOPE_lane),--patch $(SPARES_PATCH)/$(2).patch \
   --base $(3))
@@ -59,6 +61,7 @@ check-spares-bad: $(BUILD_ROOT)/lane/final/ttp_lane.gds $(SPARE_RUNS) scripts/ch
 	$(call spare_check,lane,$(BUILD_ROOT)/lane/final/ttp_lane.def,$(SPARE_SCOPE_lane),--saif idle=$(SPARES_BAD)/missing.saif) \
 	  > $(SPARES_BAD)/missing.txt; test $$? -eq 2
 	grep "^ERROR .*can't be checked: .*missing.saif" $(SPARES_BAD)/missing.txt
+ifeq ($(SPARES_PATCH_CASES),yes)
 	$(SPARES_PATCH)/make_case.py $(BUILD_ROOT)/lane/final/ttp_lane.def $(SPARES_PATCH)/good.patch $(SPARES_BAD)/patched.def
 	$(SPARES_PATCH)/make_case.py $(BUILD_ROOT)/lane/final/ttp_lane.def $(SPARES_PATCH)/good.patch $(SPARES_BAD)/stray.def \
 	  --stray $(SPARES_PATCH_STRAY)
@@ -79,3 +82,7 @@ check-spares-bad: $(BUILD_ROOT)/lane/final/ttp_lane.gds $(SPARE_RUNS) scripts/ch
 	@echo "check_spares.py refused a moved island, a floating spare input and a missing activity file, passed a"
 	@echo "correct patch, and refused a pin off the patch's net, a pin that the cell lacks, a short row in the patch"
 	@echo "and a patched layout with cells out of reach before the change"
+else
+	@echo "check_spares.py refused a moved island, a floating spare input and a missing activity file; the patch"
+	@echo "cases name the four-lag partition's nets and run in its make signoff"
+endif

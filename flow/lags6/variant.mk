@@ -17,3 +17,5 @@ BENCH_DIR = build/lags6/bench
 LANE_BENCH_DIR = build/lags6/bench-lane
 # The partition's rows come from its own netlist, within the outline's bound of 165 rows.
 PARTITION_FLOORPLAN_ARGS = --rows-at-most 165
+# The spare check's patch cases name the four-lag partition's nets (flow/spares.mk).
+SPARES_PATCH_CASES = no
