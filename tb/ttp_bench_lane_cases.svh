@@ -59,6 +59,32 @@
           fail($sformatf("bench: lane %0d frame %0d does not peak at lag %0d below zero", i, g, LAGS - 1));
         end
       end
+
+      // With h = {66, 0} and a pulse 0.2 sample after lag 2's sample, lag 2 peaks between 2^16 and 2^17 and lag 1
+      // comes next, less than 2^16 below it. Lags 2 and 3 are the tree's second pair at every LAGS, so the
+      // comparison of the first two pairs must read bit 16 of the winner.
+      for (int i = 0; i < 4; i++) begin
+        source[i].pulse_start = p[i] - HALF_LAGS + 2.2;
+        source[i].pulse_height = 1500.0;
+        lane_write(i, 0, 32'h0000_0042);
+        lane_write(i, L_PREDICT, p[i]);
+      end
+      lane_cases_run(2, "peak above 2^16", first);
+      for (int i = 0; i < 4; i++) begin
+        int g = lane_cases_frame(i, first);
+        int lower;
+        if (g < 0) begin
+          fail($sformatf("bench: lane %0d closed no window in the case of a peak above 2^16", i));
+          continue;
+        end
+        lower = (lane_result[i][g].scaled[1] > lane_result[i][g].scaled[0]) ? lane_result[i][g].scaled[1]
+                                                                               : lane_result[i][g].scaled[0];
+        if (lane_result[i][g].peak_lag != 2 || lane_result[i][g].scaled[2] < (1 << 16)
+            || lane_result[i][g].scaled[2] >= (1 << 17) || lane_result[i][g].scaled[2] - lower >= (1 << 16))
+          fail($sformatf("bench: lane %0d frame %0d peaks at lag %0d, lag 2 at %0d and lags 0 and 1 at %0d at most, %s",
+                         i, g, lane_result[i][g].peak_lag, lane_result[i][g].scaled[2], lower,
+                         "where lag 2 must peak from 2^16 to 2^17 - 1 and less than 2^16 above them"));
+      end
     endtask
 
     // Lane 1 correlates a flat top of 257 samples at 2,047, from p - 1 to p + 255, with 256 coefficients of -32,768
