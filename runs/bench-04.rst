@@ -1,15 +1,23 @@
-bench-04a: the block bench at six and eight lags, the history bound with queued steps, and the open rows S8, S9 and T4
-======================================================================================================================
+bench-04: the testbench of release 1.8
+======================================
 
-The block bench now judges a build at any even ``LAGS`` from 4 to 8, aims its history reads and its
-``AVERAGE_COUNT`` writes to the cycle, records more than 1,024 frames in one lane, and makes a join that
-meets a frame's commit. The RTL is release 1.7's and was not changed. The bench commits are 6ce4ead (N2),
-f61c1b9 (N3), cded095 (T4, with the sentence it needs in the interface specification), dd203bd (S8),
-f0ece97 (S9) and 9c1cd6c (a survivor of the ``--seed 1`` draw), and 450a80b only moves a function. The
-runs below are on 9c1cd6c unless stated. Every run passes with seeds 1 to 3 at
-6.25, 6.9 and 7.518 ns at ``LAGS`` 4 (108 of 108), and with seed 1 at 6.25 and 7.518 ns at 6 and 8 (48 of
-48), all in Verilator as sign-off builds it. Sign-off's ``design`` and ``bench`` checks pass on commit
-9c1cd6c, in 23 s, with the figures unchanged (fit 75, steering 94, lane 7 cycles).
+Release 1.8 changes the testbench and the specifications only. The block bench now judges a build at any
+even ``LAGS`` from 4 to 8, aims its history reads and its ``AVERAGE_COUNT`` writes to the cycle, records
+more than 1,024 frames in one lane, makes a join that meets a frame's commit, and puts a peak above 2^16 at
+lag 2. Its lane latency figure is an upper bound of the latency in silicon (latency-02), and the partition
+bench follows ``LAGS`` and holds a lane's recovery after a short core reset pulse (lanetb-04). A run of
+either bench now fails on any failed assertion or error message in either simulator (lanetb-04). The RTL is
+release 1.7's and was not changed.
+
+The block bench commits are 6ce4ead (N2), f61c1b9 (N3), cded095 (T4, with the sentence it needs in the
+interface specification), dd203bd (S8), f0ece97 (S9), 9c1cd6c (a survivor of the ``--seed 1`` draw) and
+11e7498 (a survivor of the six-lag draws, mutants-10), and 450a80b only moves a function. The sections up
+to the bench's own checks were written on 9c1cd6c and hold on the merged bench. Every run passes with seeds
+1 to 3 at 6.25, 6.9 and 7.518 ns at ``LAGS`` 4 (108 of 108), and with seed 1 at 6.25 and 7.518 ns at 6 and
+8 (48 of 48), all in Verilator as sign-off builds it, on 9c1cd6c. On 11e7498 the changed ``template`` run
+passes the same, and sign-off's mutant check found every run passing with no mutant at ``LAGS`` 4 at both
+grades and at ``LAGS`` 6 at 7.518 ns. Sign-off's ``design`` and ``bench`` checks pass on 11e7498 at both
+grades and at six lags, with the figures fit 75, steering 94 and lane latency 9 cycles.
 
 Each damaged copy below holds all of ``rtl/*.sv`` with one fault, built outside the repository, and ran on
 the bench of the commit that added its case or a later one. The unchanged RTL passes the same runs at the
@@ -293,6 +301,31 @@ The counts go from 24 / 17 to 25 / 17, so this draw still misses its bar over al
 (83% against 85%). The other survivors in that count are 0, 8, 12, 30 and 28 (H5 in the design review).
 The draw took 465 s.
 
+A peak above 2^16
+-----------------
+
+The six-lag top's ``--seed 2`` draw left one survivor that a test can reach (mutants-10, number 28): the
+peak search's comparison of its first two pairs drops bit 16 of the second pair's winner (lags 2 and 3), so
+lags 0 and 1 win whenever the second pair's value has that bit set and lies less than 2^16 above theirs.
+The negative peak at the last lag tests this comparison at four lags, where lag 3 is in the second pair,
+but at six lags the last lag is in the tree's right half. The peak case of ``template`` now ends with a
+second run of two frames in which every lane takes the template ``{66, 0}`` and a pulse 0.2 sample after
+lag 2's sample. Lag 2 then peaks at 98,538, with lag 1 at 82,698, and the case fails unless the peak is at
+lag 2, from 2^16 to 2^17 - 1 and less than 2^16 above lags 0 and 1. The second pair holds lags 2 and 3 at
+every ``LAGS``.
+
+A copy with the fault in every lane (``bad-half-bit16``) passed ``template`` at six lags and 7.518 ns
+before. It now fails the new case at 6.25 and 7.518 ns, at six lags and at four, where the negative peak
+already caught it:
+
+.. code-block:: text
+
+   MISMATCH t=320793.060 ns cycle 42670: lane 1 peak above 2^16 CENTRE: register b08 read 00000002, expected 00000102 (mask ffffffff)
+
+The unchanged RTL passes ``template`` with seeds 1 to 3 at the three periods at four lags, with seed 1 at
+6.25 and 7.518 ns at six and eight lags, and in the simulator at 7.518 ns at four and six lags. The case
+adds 8 to 9 us of simulated time.
+
 Checks of the bench seen to fail
 --------------------------------
 
@@ -333,26 +366,191 @@ at 7.518 ns with seed 1 and the unchanged RTL:
    * - Join writes at S + 3
      - Requested at S + 2
      - ``bench: join writes requested at cycles 23148 and 23154, for 23149 and 23155``
+   * - Peak above 2^16
+     - Pulse of 700 in place of 1,500
+     - ``bench: lane 0 frame 77 peaks at lag 2, lag 2 at 46002 and lags 0 and 1 at 38610 at most, where lag 2
+       must peak from 2^16 to 2^17 - 1 and less than 2^16 above them``
 
 Release 1.7's damaged copies
 ----------------------------
 
-At four lags every damaged copy of bench-03, rtl-assert-01 and latency-01 that the block bench judges
-still fails, or still raises its figure, with seed 1: the history access one cycle late (above), the
-template write performed after ``reg_ack`` (``resets``, ``template word 5 is 05a9087c after a core reset 6
-edges after reg_req, reg_ack at edge 6, point 10``), copy A (``frames``) and copy B (above) of T4, the
-three copies with a wait of the register block removed (``template``, ``average`` and ``registers``, the
-same assertions as rtl-assert-01), and one more register stage before the correlator input (``workload``
-with seed 8 prints ``FIGURE lane_latency_cycles 9`` at both periods, against 8). The copies of lanetb-03
-are judged by the partition bench, which this work did not change.
+At four lags the bench must judge release 1.7's RTL at least as strictly as before. Every damaged copy
+listed in bench-03, lanetb-03, rtl-assert-01 and latency-01 was made again from the unchanged RTL with the
+fault of its record, and ran on commit 87ee91a, the merged bench, in the runs and at the seeds and periods
+that its record names. The block bench ran in Verilator as sign-off builds it, and the partition bench in
+the simulator (``make bench-lane``, all six runs at both periods). Every copy still fails, or still raises
+the lane latency figure above the limit of 10. There is no miss. Commit 11e7498 only adds a case near the
+end of ``template``. Template-busy is the one copy that fails that run, and it fails at 222 us, before the
+peak cases begin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 14 25 18 30
+
+   * - Copy
+     - Record, row
+     - Fault
+     - Runs (seed, ns)
+     - Result now
+   * - access-late
+     - bench-03, T1
+     - history access one cycle late
+     - ``registers``, ``average`` (1; 6.25, 7.518)
+     - all four fail, 10 and 40 mismatches
+   * - template-late
+     - bench-03, T2
+     - template write performed a cycle after ``reg_ack``
+     - ``resets``, ``template`` (1; 6.25, 7.518)
+     - ``resets`` fails at both periods, ``template`` passes, as in bench-03
+   * - late-commit
+     - bench-03, T4 copy A
+     - the update commits 3 cycles later
+     - ``frames`` (1; 6.25, 7.518)
+     - fails at both, 19 and 23 mismatches
+   * - k-late2
+     - bench-03, T4 copy B
+     - ``k`` and ``AVERAGE_COUNT`` taken at ``old_ready``
+     - ``registers`` (1; 6.25, 6.9, 7.518)
+     - fails at all three, where bench-03 passed 6.9 ns
+   * - credit2, credit1
+     - lanetb-03, T3
+     - credit pointer restarts at word 2 or word 1
+     - partition ``buffer`` (1; both)
+     - fail at both periods
+   * - replay
+     - lanetb-03, T5
+     - the 256-word term dropped from the credit
+     - partition ``buffer`` (1; both)
+     - fails at both, 552 and 551 credits after the second pulse
+   * - req
+     - lanetb-03, T5
+     - ``u_regs.req`` without reset
+     - partition ``template``, ``history`` (1; both)
+     - both fail at both periods
+   * - halfready, peakready
+     - lanetb-03, T7
+     - ``u_peak.half_ready`` or ``peak_ready`` without reset
+     - partition ``window`` (1; both)
+     - fail at both periods
+   * - endseen
+     - lanetb-03, S9
+     - ``end_seen`` set by a restart
+     - partition ``window`` (1; both)
+     - fails at both periods
+   * - template-busy
+     - rtl-assert-01, L1
+     - the register block's template wait removed
+     - all twelve (1; 7.518), ``template`` (1; 6.25), ``template`` in the simulator (1; 7.518), the
+       partition bench
+     - ``template`` fails in all three, the other eleven pass. The partition bench's ``template`` fails at
+       both periods, where it passed in rtl-assert-01
+   * - history-busy, history-span
+     - rtl-assert-01, L1
+     - the register block's history wait removed, or the update's span cut short
+     - as template-busy, with ``average`` and ``registers``
+     - ``average`` and ``registers`` fail in all three, the other ten pass. The partition bench's
+       ``history`` fails at both periods, where it passed in rtl-assert-01
+   * - stage1
+     - latency-01, T6
+     - one more register stage before the correlator input
+     - ``workload``, ``latency`` (8; 6.25, 7.518)
+     - figures 11 / 11 at 6.25 ns and 10 / 11 at 7.518 ns, against 10 / 10 and 9 / 10 for the unchanged RTL
+   * - stage3
+     - latency-01, T6
+     - three more stages
+     - as stage1
+     - figures 13 / 13 and 12 / 13
+
+The first failure of each copy at 7.518 ns:
+
+.. code-block:: text
+
+   access-late    MISMATCH t=188776.980 ns cycle 25110: lane 0 history 34 gave its old low word 00000000 for a read requested at cycle 25102, after 25101
+   template-late  MISMATCH t=292848.654 ns cycle 38953: template word 5 is 05a9087c after a core reset 6 edges after reg_req, reg_ack at edge 6, point 10 (new fa56f783)
+   late-commit    MISMATCH t=249762.996 ns cycle 33222: steering word 38: expected freq 00000effffbe phase ffffff27, seen freq 00000effffc0 phase ffffffd8
+   k-late2        MISMATCH t=136842.636 ns cycle 18202: steering word 22: expected freq 123456782a60 phase ffca26b6, seen freq 123456782a5f phase ffca2656
+   credit2        ERROR 1335197 56 credits for 62 words after a core reset: 6 dropped, expected 0 to 5
+   credit1        ERROR 1335197 0 adv_frame pulses for the last word before the drain, expected 1
+   replay         ERROR 8590067 552 credits after a pulse with 305 words written since the full reset and 247 fed after it: expected 40 to 503
+   req            ERROR 3130119 template read, pulse in cycle 1 at 0.20 of the period: cfg_ack high 4 cycles on, read data 0xxxxxxxxx
+   halfready      ERROR 24633479 window, pulse 8 cycles after the window word's step at 0.20 of the period: FRAME_INDEX: read 0x00000001, expected 0x00000000
+   peakready      ERROR 27437693 window, pulse 9 cycles after the window word's step at 0.20 of the period: record 0 reads 0x0ffa3c0052000000, neither the old 0x2fed0001100fee00 nor the new 0x2ff9ea00572ffa3c
+   endseen        ERROR 66659099 ctl_run high again 3 cycles after adv_frame at a window's end, stopped frame: fit_valid 1, expected 0
+   template-busy  [222116000] %Error: ttp_lane.sv:408: Assertion failed in ttp_tb.dut.u_lane0.template_word_turns: template_word loaded by the correlator and the register port at one edge
+   history-busy   [188758000] %Error: ttp_lane.sv:412: Assertion failed in ttp_tb.dut.u_lane0.record_low_turns: record_low loaded by the register port in the update's span or on its load edge
+   history-span   [188766000] %Error: ttp_lane.sv:412: Assertion failed in ttp_tb.dut.u_lane0.record_low_turns: record_low loaded by the register port in the update's span or on its load edge
+   stage1         FIGURE lane_latency_cycles 11    (latency, seed 8)
+   stage3         FIGURE lane_latency_cycles 13    (latency, seed 8)
+
+The unchanged RTL passes all twelve block runs with seed 1 at 6.25 and 7.518 ns, ``registers`` at 6.9 ns,
+``workload`` and ``latency`` with seed 8 at both periods, and all six partition runs at both periods. The
+later copy-B line of bench-03 (``LOCAL_TIME_LO after AVERAGE_COUNT in the update``) still follows its first
+failure. The simulator now stops at the first failed assertion, so its logs of the three arbitration copies
+end with the assertion's message, where rtl-assert-01 let them run on. The latency copies pass the bench
+itself, as before, and fail through sign-off's limit on ``bench_max_lane_latency_cycles``.
+
+Mutant figures at four lags
+---------------------------
+
+Sign-off's standard draw ran at both levels and grades on commit 11e7498::
+
+   signoff run signoff/CONFIG.toml --only design,mutants -j 4 --out build/mut/CONFIG
+
+Each ended SIGNOFF PARTIAL with its mutant check passed, and with no mutant on every run of both benches
+passed. The figures equal release 1.7's. Counts are mutants caught over all modules and in control logic,
+without those proved equivalent (lane 9, top 19 and 100). The partition bench, which sign-off counts for
+the partition outside a release, caught nothing that the block bench missed, and sign-off's note on the
+block bench alone agrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Block bench alone
+     - Release 1.7
+     - Survivors
+     - Run time
+   * - ``ttp_lane``
+     - 28 / 19
+     - 28 / 19
+     - 28 / 19
+     - 13, 15, 99
+     - 280 s
+   * - ``ttp_lane_160``
+     - 28 / 19
+     - 28 / 19
+     - 28 / 19
+     - 13, 15, 99
+     - 264 s
+   * - ``ttp_top``
+     - 27 / 19
+     - 27 / 19
+     - 27 / 19
+     - 4, 15, 17, 105
+     - 410 s
+   * - ``ttp_top_160``
+     - 27 / 19
+     - 27 / 19
+     - 27 / 19
+     - 4, 15, 17, 105
+     - 434 s
+
+The 160 MHz draws hold the same mutants as the 133 MHz ones with the same verdicts. The survivors are those
+of the release, with the rows of the design review: lane 13 and 15 (O1 and O2), lane 99 (``u_regs.run``
+without reset, signoff-12 and mutants-10), top 4 and 15 (O5 and the settings gate's test pin of
+mutants-06), top 17 (O6) and top 105 (R1). The same draws on commit 87ee91a, before the peak case, gave the
+same figures and survivors at 133 MHz.
 
 Bench time
 ----------
 
-The figures are Verilator's wall time of each run with seed 1, the least of two passes, each run side by
-side with the same run of the other bench, on a machine that took 40 s for release 1.7's twelve runs
-where earlier records measured 24 s. Before is release 1.7's bench (commit 519e35d), after is commit
-9c1cd6c. At six lags release 1.7's ``template`` fails.
+Before is release 1.7's bench (commit 75711cc) and after is commit 11e7498, both built as sign-off builds
+them, with the same RTL and seed 1. Each figure is Verilator's wall time of the run, the least of two
+passes in which the runs went one at a time. The machine took 43 s for release 1.7's twelve runs at four
+lags, where release 1.7's record measured 24.3 s, and its load rose during the second pass. Unchanged runs
+moved by up to 0.6 s between the columns, and the six-lag ``latency`` before is a slow pass. At six lags
+release 1.7's ``template`` fails, so its time there is that of a failing run.
 
 .. list-table::
    :header-rows: 1
@@ -365,102 +563,133 @@ where earlier records measured 24 s. Before is release 1.7's bench (commit 519e3
      - 6.25 ns, 4 lags, before
      - After
    * - ``workload``
-     - 1.06
-     - 1.00
-     - 1.07
-     - 1.00
-     - 1.05
-     - 1.09
-   * - ``idle``
      - 1.58
-     - 1.72
-     - 1.63
-     - 1.50
-     - 1.14
-     - 1.14
-   * - ``latency``
-     - 6.99
-     - 6.96
-     - 7.11
-     - 7.50
-     - 7.75
-     - 7.77
-   * - ``gaps``
-     - 0.82
-     - 0.87
-     - 1.23
-     - 0.89
-     - 0.96
-     - 0.97
-   * - ``runstop``
-     - 6.92
-     - 6.94
-     - 7.49
-     - 7.33
-     - 7.73
-     - 7.75
-   * - ``template``
-     - 2.15
-     - 1.97
-     - 1.89
-     - 2.05
-     - 1.70
-     - 1.68
-   * - ``average``
-     - 9.46
-     - 9.51
-     - 10.56
-     - 10.18
-     - 9.79
-     - 9.66
-   * - ``dark``
-     - 3.15
-     - 3.00
-     - 3.04
-     - 3.25
-     - 3.44
-     - 3.59
-   * - ``lanereset``
-     - 0.92
-     - 1.03
-     - 0.93
-     - 1.06
-     - 0.97
+     - 1.44
+     - 1.16
+     - 1.16
      - 1.15
+     - 1.11
+   * - ``idle``
+     - 1.64
+     - 1.54
+     - 1.97
+     - 1.60
+     - 1.32
+     - 1.24
+   * - ``latency``
+     - 7.51
+     - 7.65
+     - 9.34
+     - 7.55
+     - 8.20
+     - 7.90
+   * - ``gaps``
+     - 0.91
+     - 0.99
+     - 0.97
+     - 1.06
+     - 0.94
+     - 0.95
+   * - ``runstop``
+     - 7.47
+     - 7.16
+     - 7.11
+     - 7.78
+     - 7.77
+     - 8.27
+   * - ``template``
+     - 2.02
+     - 1.87
+     - 1.93
+     - 2.47
+     - 2.13
+     - 1.99
+   * - ``average``
+     - 10.07
+     - 9.91
+     - 9.96
+     - 11.13
+     - 11.07
+     - 10.69
+   * - ``dark``
+     - 3.22
+     - 3.17
+     - 3.27
+     - 3.44
+     - 3.22
+     - 4.07
+   * - ``lanereset``
+     - 0.96
+     - 1.30
+     - 0.90
+     - 1.13
+     - 1.10
+     - 1.11
    * - ``resets``
-     - 2.33
      - 2.35
-     - 2.23
-     - 2.33
-     - 2.29
-     - 2.34
+     - 2.58
+     - 2.35
+     - 2.70
+     - 2.81
+     - 2.96
    * - ``registers``
-     - 3.29
-     - 3.66
-     - 3.68
-     - 3.69
-     - 3.32
-     - 3.24
+     - 3.48
+     - 3.41
+     - 3.63
+     - 3.55
+     - 3.36
+     - 3.54
    * - ``frames``
-     - 1.61
-     - 3.19
-     - 1.57
-     - 2.72
-     - 1.59
-     - 2.69
+     - 1.73
+     - 3.32
+     - 2.09
+     - 2.71
+     - 1.91
+     - 2.73
    * - Total
-     - 40.3
-     - 42.2
-     - 42.4
-     - 43.5
-     - 41.7
-     - 43.1
+     - 42.9
+     - 44.3
+     - 44.7
+     - 46.3
+     - 45.0
+     - 46.6
+   * - Simulated, us
+     - 7,631
+     - 7,837
+     - 7,596
+     - 7,805
+     - 7,387
+     - 7,592
 
-Unchanged runs moved by up to 0.4 s between the columns. ``frames`` grows by about 1.1 s with the S8
-case, and ``average``, ``registers`` and ``lanereset`` by well under a second between them. At the rate of
-release 1.7's record (24 s for the twelve runs) the bench grows by about 1.1 s, to about 25 s at four lags
-and about 26 s at six, on the reading that the machines differ by a constant factor. Sign-off's bench check
-took 23 s for its twelve runs at 7.518 ns on commit 9c1cd6c.
+The simulated time, which every pass gave alike, grows by 2.7 to 2.8% at both periods and both ``LAGS``:
+164 to 168 us in ``frames`` (the case past 1,024 frames), 21 us in ``lanereset`` (the join at the commit),
+12 us in ``average`` (reads with steps queued) and 8 to 9 us in ``template`` (the peak above 2^16). The wall
+times grow by 3 to 4%, within their noise of the same. At the rate of release 1.7's record the twelve runs
+take about 25 s at four lags and about 26 s at six lags, on the reading that the machines differ by a
+constant factor.
+
+Sign-off's bench check on commit 11e7498 (``--only design,bench``) passed all 19 items at each grade and
+at six lags, with the figures fit 75, steering 94 and lane latency 9 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Check
+     - Runs' wall time added up
+   * - ``ttp_top``
+     - 21 s
+     - 25.6 s
+   * - ``ttp_top_160``
+     - 23 s
+     - 31.9 s
+   * - ``ttp_top_lags6``
+     - 26 s
+     - 37.0 s
+
+Sign-off runs the twelve runs side by side, so their added wall times depend on how they split the
+machine, and the six-lag check ran first, just after the timing runs above. None of these is the quiet
+machine's figure at six lags that the design review asks for (D3).
 
 Not checked
 -----------
@@ -469,8 +698,11 @@ The placement of steps is this design's, read from its RTL and confirmed by the 
 meets the interface specification with a later correlator input would fail ``registers`` here, since its
 ``AVERAGE_COUNT`` write would land before the last word, and it would not meet the bench's 8-cycle history
 bound either. The history aims use that placement only to aim, and every verdict on a record keeps to the
-model's bound. Only seed 1 ran at six and eight lags, and only at 6.25 and 7.518 ns. The simulator ran
-all twelve runs at 7.518 ns and the six changed runs (``template``, ``average``, ``dark``, ``lanereset``,
-``registers`` and ``frames``) at 6.25 ns, with seed 1 at four lags, and all passed. The damaged copies
-ran in Verilator only. No gate-level run, no other draw and no whole sign-off ran on these commits. Whether the
-top can raise ``ctl_run`` again within 13 cycles of a stopping frame's ``adv_frame`` was not tried.
+model's bound. Only seed 1 ran at six and eight lags, and only at 6.25 and 7.518 ns. On 9c1cd6c the
+simulator ran all twelve runs at 7.518 ns and the six changed runs (``template``, ``average``, ``dark``,
+``lanereset``, ``registers`` and ``frames``) at 6.25 ns, with seed 1 at four lags, and all passed. On
+11e7498 it ran only ``template``, at 7.518 ns at four and six lags. Release 1.7's damaged copies ran with
+the seeds of their records only, and the copies of this record ran in Verilator only. No gate-level run
+and no whole sign-off ran on these commits, and the four-lag draws with seeds 2 and 3 were not run again.
+Whether the top can raise ``ctl_run`` again within 13 cycles of a stopping frame's ``adv_frame`` was not
+tried. The ``--seed 1`` draw above still misses its bar over all modules by one mutant.
