@@ -679,9 +679,9 @@ the survivors of release 1.3 that were still standing, and the other draws
      - Release 1.3's survivor: ``centre_chosen[3]`` stuck at 0 in the
        partition.
      - minor
-     - None. With ``LAGS`` = 4 the chosen centre is at most 2, so bit 3 is
-       never set.
-     - mutants-04
+     - None. The chosen centre is at most ``LAGS`` - 2 (2 at four lags, 4
+       at six), so bit 3 is never set.
+     - mutants-04; mutants-10 (the six-lag partition's standard draw, 13)
      - stands
    * - O2
      - Release 1.3's survivor: the peak-ready condition of the centre
@@ -714,20 +714,24 @@ the survivors of release 1.3 that were still standing, and the other draws
      - stands
    * - O5
      - Release 1.3's survivor: the reset term of a partition's settings
-       branch enable stuck in the top's draw.
+       branch enable stuck in the top's draw. Since release 1.6 also the
+       settings gate's test pin inverted (top 15), which holds the gate
+       open in functional mode.
      - minor
      - None. The gate then opens more often, and every register on the
        branch loads only under a condition that opens it anyway, or takes
        back its own value.
-     - mutants-04
+     - mutants-04, mutants-06; both in the top's standard draw at four and
+       six lags (bench-04, mutants-10)
      - stands
    * - O6
      - Release 1.3's survivor: bit 62 of a top history record stuck at 0.
      - minor
-     - None. It is bit 2 of the record's centre, at most 2 with ``LAGS`` =
-       4.
-     - mutants-04
-     - stands
+     - None at four lags: it is bit 2 of the record's centre, at most 2
+       with ``LAGS`` = 4. At six lags the centre reaches 4 and sets it.
+     - mutants-04; at six lags the top's standard draw catches it (17,
+       ``template``, mutants-10)
+     - stands at four lags; caught at six
    * - S1
      - Draws with ``--seed 2`` and ``3``: the history SRAM's read enable
        held high during its writes (lane-s2 12, lane-s3 10, top-s3 21).
@@ -807,7 +811,8 @@ the survivors of release 1.3 that were still standing, and the other draws
        Release 1.8's ``frames`` run keeps lane 3 pending on 20-word frames
        until it has recorded 1,025 and then reads ``FRAME_INDEX``.
      - mutants-04, mutants-09; ``frames`` (bench-04): the copy with bit 10
-       stuck at 0 fails at 6.25 and 7.518 ns
+       stuck at 0 fails at 6.25 and 7.518 ns, and the six-lag partition's
+       ``--seed 2`` draw catches the mutant (16, mutants-10)
      - fixed
    * - S9
      - ``end_seen`` set by a restart instead of cleared (lane-s3 105).
@@ -1420,3 +1425,52 @@ modules and 17 of 20 in control logic.
      - None at the top's pins, as S3.
      - bench-04
      - stands
+
+Survivors of the six-lag draws
+------------------------------
+
+Sign-off's standard, ``--seed 2`` and ``--seed 3`` draws at both levels of the six-lag derivative
+(mutants-10) meet both bars with the block bench alone. Their survivors that no earlier row covers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 20 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - M1
+     - top-s2 28: lane 1's peak search drops bit 16 of the second pair's winner where it compares the
+       first two pairs. At four lags the negative peak at lag 3 tests that comparison; at six it sits
+       at lag 5.
+     - moderate
+     - A second peak case in ``template`` puts every lane's peak at lag 2, from 2^16 to 2^17 - 1 and
+       less than 2^16 above lags 0 and 1.
+     - ``template`` at 6.25 and 7.518 ns at four and six lags; the copy fails and the draw drawn again
+       catches 28 (bench-04, mutants-10)
+     - fixed
+   * - M2
+     - lane-s3 20: ``frame_predict`` without its reset.
+     - minor
+     - None. It is loaded at the first word of every window and read only by that window's commit,
+       and a core reset leaves no update pending.
+     - mutants-10
+     - closed
+   * - M3
+     - top-s3 23: lane 1's ``pick_early`` gives 0x100 where its lag matches none.
+     - minor
+     - None. Only a centre of 0 does that, and only a frame skipped on an edge peak picks 0, which
+       neither writes its record nor adds to the sums.
+     - mutants-10
+     - closed
+   * - M4
+     - lane 99 of the standard draw, at four and six lags: ``u_regs.run`` without its reset.
+     - minor
+     - None at the top's pins, where ``ctl_run`` is low through every core reset and the open control
+       gate loads 0 at each edge. With ``ctl_run`` high through a reset at the partition's pins,
+       ``restart`` rises one cycle early, while everything that it clears still holds its reset value.
+     - signoff-12, mutants-10
+     - closed

@@ -137,3 +137,16 @@ release-1.7,2026-12-26,75711cc,ttp_top_160,release from a clean clone (signoff -
 lags6-01,2026-12-26,3d04809,ttp_lane_lags6,first layout (flow final; sign-off layout checks 25 of 25),0.757,0.000,0.080,0,0,403999,29037
 lags6-01,2026-12-26,3d04809,ttp_top_lags6,first layout (flow final; sign-off layout checks),0.900,0.000,0.064,0,0,,25455
 lags-02,2026-12-26,bdbf954,ttp_lane,both benches at LAGS 4 6 8 (seed 1; 7.518 and 6.25 ns; 36 of 36 block and 36 of 36 partition runs pass),,,,,,336959,25401
+bench-04,2026-12-27,87ee91a,ttp_top,release 1.7's damaged copies of bench-03 lanetb-03 rtl-assert-01 and latency-01 on the merged bench at four lags (16 of 16 still fail; no miss),,,,,,,
+bench-04,2026-12-27,11e7498,ttp_lane,mutant check standard draw on the release 1.8 bench (28/19; block bench alone 28/19; as release 1.7),,,,,,,
+bench-04,2026-12-27,11e7498,ttp_lane_160,mutant check standard draw on the release 1.8 bench (28/19; same verdicts as at 133 MHz),,,,,,,
+bench-04,2026-12-27,11e7498,ttp_top,mutant check standard draw on the release 1.8 bench (27/19; as release 1.7),,,,,,,
+bench-04,2026-12-27,11e7498,ttp_top_160,mutant check standard draw on the release 1.8 bench (27/19; same verdicts as at 133 MHz),,,,,,,
+mutants-10,2026-12-27,11e7498,ttp_lane_lags6,mutant check standard draw at six lags (28/19; block bench alone 28/19),,,,,,,
+mutants-10,2026-12-27,11e7498,ttp_lane_lags6,mutant check --seed 2 at six lags (28/19; block bench alone 28/18),,,,,,,
+mutants-10,2026-12-27,11e7498,ttp_lane_lags6,mutant check --seed 3 at six lags (28/18; block bench alone 27/17),,,,,,,
+mutants-10,2026-12-27,11e7498,ttp_top_lags6,mutant check standard draw at six lags (28/19),,,,,,,
+mutants-10,2026-12-27,11e7498,ttp_top_lags6,mutant check --seed 2 at six lags (27/17; number 28 caught by the new peak case; 26/17 before it),,,,,,,
+mutants-10,2026-12-27,11e7498,ttp_top_lags6,mutant check --seed 3 at six lags (27/17; every survivor mapped to a design review row),,,,,,,
+latency-02,2026-12-26,c4c046f,ttp_top,lane latency from the capture at the pins rounded up plus one metastable cycle (workload 9 or 10 and latency 10 at seeds 1 to 8 at three periods; six lags 9 and 10; figure equal to the probe in all 64 runs; one and three extra stages read 11 and 13),,,,,,,
+lanetb-04,2026-12-26,08a3ebc,ttp_lane,partition bench expected values follow LAGS (passes at 4 6 8 at both grades); recovery after a short core reset pulse bounded; runs fail on any assertion or error in both simulators (six copies at LAGS 6 and the credit and arbitration copies fail),,,,,,,
