@@ -69,7 +69,8 @@ activity cases pass.
      - 161.8 um
      - 176.9 um
 
-The idle ratio is lower than the four-lag design's 11.3% because the workload's power grows with the
-correlator's two added lags while the idle run, whose correlator is stopped, grows little. On a quiet
+The idle ratio is lower than the four-lag design's because the workload's standard-cell power grows
+by 18% (84.858 against 71.675 mW at the typical corner, this checkout's four-lag check) while the idle
+run's grows by 2% (8.075 against 7.915 mW). On a quiet
 machine, sign-off's ``--only design,bench`` read the block bench's twelve runs at six lags and
 7.518 ns at 28.8, 35.2 and 29.0 s, and at four lags at 33.1, 32.6 and 29.0 s, on commit f465da1.
