@@ -151,3 +151,4 @@ mutants-10,2026-12-27,11e7498,ttp_top_lags6,mutant check --seed 3 at six lags (2
 latency-02,2026-12-26,c4c046f,ttp_top,lane latency from the capture at the pins rounded up plus one metastable cycle (workload 9 or 10 and latency 10 at seeds 1 to 8 at three periods; six lags 9 and 10; figure equal to the probe in all 64 runs; one and three extra stages read 11 and 13),,,,,,,
 lanetb-04,2026-12-26,08a3ebc,ttp_lane,partition bench expected values follow LAGS (passes at 4 6 8 at both grades); recovery after a short core reset pulse bounded; runs fail on any assertion or error in both simulators (six copies at LAGS 6 and the credit and arbitration copies fail),,,,,,,
 lags6-02,2026-12-27,bdbf954,ttp_top_lags6,make signoff-lags6 (12 of 15; both sign-off runs fail only on record and levels; spares bad-input patch cases fixed in af83193),0.900,0.000,0.064,,0,,25455
+ci-12,2026-12-27,f465da1,all,CI gate from a clean clone with JOBS=4 beside the release run (15 of 15 in 20 min 5 s),,,,,,,
