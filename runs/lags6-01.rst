@@ -75,8 +75,8 @@ does not write. The own checks on the flow's final netlists and parasitics:
        ``u_lane1`` at 1.795 ns to a top register at 2.348 ns
    * - Lane clocks, slow
      - insertion 0.538 ns, skew 0.122 ns
-   * - Gray buses
-     - delay at most 0.351 ns, spread at most 0.165 ns
+   * - Gray buses, slow / fast corner
+     - delay at most 0.888 / 0.351 ns, spread at most 0.388 / 0.165 ns
    * - Floorplan and scan targets, routed
      - pass; chains of 1,201, 1,202 and 66 flops in the partition, 1,495 and 1,495 in the top
    * - Scan shift, unknown outputs, TopMetal2, spares
