@@ -1346,16 +1346,21 @@ and file lists. No run was made for the review itself.
      - moderate
      - Sign-off's simulation time at six lags and 7.518 ns is measured on a quiet machine and kept near
        30 s; CI keeps to about 20 minutes.
-     - Sign-off's bench figure at six lags; CI record
-     - open
+     - On a quiet machine sign-off's ``--only design,bench`` read the twelve runs at six lags and
+       7.518 ns at 28.8, 35.2 and 29.0 s (lags6-02). In the release run, beside the CI gate, the
+       partition's run read 37.0 s of its 40 s (release-1.8). The CI gate took 20.1 minutes with the
+       derivative's steps (ci-12).
+     - open: near 30 s alone, but a loaded run comes within 3 s of the limit
    * - D4
      - Skew over all levels (0.464 ns of 0.6 at four lags) is set by the SRAM clock lead of 0.3 ns that
        6.25 ns reads needed, and the plan checked only insertion.
      - minor
      - The derivative is built at 7.518 ns, where the reads have over a nanosecond to spare, so its SRAM
        clock pins lead their read registers by nothing. Skew over all levels is read at each layout.
-     - The clock tree check on the derivative (lags6-01)
-     - open
+     - The clock tree check on the derivative (lags6-01, release-1.8): 0.553 ns over all levels at
+       the slow corner, from the template SRAM's clock pin, which the tree itself reaches 0.14 ns
+       before its read registers, to the top's own registers
+     - fixed
 
 Survivors of the ``--seed 1`` draw outside the history logic
 ------------------------------------------------------------
