@@ -152,3 +152,4 @@ latency-02,2026-12-26,c4c046f,ttp_top,lane latency from the capture at the pins 
 lanetb-04,2026-12-26,08a3ebc,ttp_lane,partition bench expected values follow LAGS (passes at 4 6 8 at both grades); recovery after a short core reset pulse bounded; runs fail on any assertion or error in both simulators (six copies at LAGS 6 and the credit and arbitration copies fail),,,,,,,
 lags6-02,2026-12-27,bdbf954,ttp_top_lags6,make signoff-lags6 (12 of 15; both sign-off runs fail only on record and levels; spares bad-input patch cases fixed in af83193),0.900,0.000,0.064,,0,,25455
 ci-12,2026-12-27,f465da1,all,CI gate from a clean clone with JOBS=4 beside the release run (15 of 15 in 20 min 5 s),,,,,,,
+release-1.8,2026-12-27,6d759b0,all,release run from a clean clone: make signoff-lags6 15/15; make signoff 22/22 with release 1.7 hashes equal; signoff --release PASS on all six configurations; both hand-offs; block bench sum 36.9 to 44.7 s (40.7 s alone on this machine),,,,,,,
