@@ -563,9 +563,11 @@ findings of the review of release 1.3 that the grade's work took up.
      - moderate
      - The cost is measured and recovered on paths with slack: synthesis at
        7.518 ns, area recovery after the tree's repair, 139 rows kept.
-     - grade-01, grade-04, the floorplan check (signoff-10)
-     - open: 54.4% (signoff-11); the read registers and the coefficient
-       selection took the rest (grade-04)
+     - grade-01, grade-04, the floorplan check (signoff-10, area-02,
+       release-1.6)
+     - fixed in release 1.6: 52.1% in 139 rows (area-02); release 1.5
+       read 54.4% (signoff-11), where the read registers and the
+       coefficient selection took the rest (grade-04)
    * - V1
      - After release 1.3's change, 648 registers and gates of the top's
        column lay beyond 200 um of a complete island (316.7 um at worst).
@@ -1347,10 +1349,14 @@ and file lists. No run was made for the review itself.
      - Sign-off's simulation time at six lags and 7.518 ns is measured on a quiet machine and kept near
        30 s; CI keeps to about 20 minutes.
      - On a quiet machine sign-off's ``--only design,bench`` read the twelve runs at six lags and
-       7.518 ns at 28.8, 35.2 and 29.0 s (lags6-02). In the release run, beside the CI gate, the
-       partition's run read 37.0 s of its 40 s (release-1.8). The CI gate took 20.1 minutes with the
-       derivative's steps (ci-12).
-     - open: near 30 s alone, but a loaded run comes within 3 s of the limit
+       7.518 ns at 28.8, 35.2 and 29.0 s (lags6-02). The release run's machine was slower throughout
+       (its antenna check took 1,427 against 908 s): there the same command, alone after the release
+       run, read 40.7 s at six lags and 39.1 s for the four-lag top at 133 MHz, and the whole sign-off
+       runs read 36.9 to 41.5 s, and 44.7 s once (the four-lag partition at 160 MHz in ``make
+       signoff``). Sign-off notes each sum over 40 s and passes its check (release-1.8). The CI gate
+       took 20.1 minutes with the derivative's steps (ci-12).
+     - open: near 30 s alone on one machine, but 39 to 41 s alone on another, over the 40 s that
+       sign-off's guide sets for the sum
    * - D4
      - Skew over all levels (0.464 ns of 0.6 at four lags) is set by the SRAM clock lead of 0.3 ns that
        6.25 ns reads needed, and the plan checked only insertion.

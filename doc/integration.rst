@@ -67,6 +67,11 @@ interface specification's arithmetic of the window is given for any even ``LAGS`
 (Number of lags). The history records, ``CENTRE`` and the ``fit_`` outputs keep their widths at six
 lags; the chosen centre ranges over 1 to 4 in place of 1 and 2, and the lowest ``PREDICT`` is 35.
 
+In run release-1.8 the derivative's partition met 7.518 ns with +0.757 / +0.080 ns of setup and hold
+slack and its top with +0.900 / +0.064 ns; its standard cells drew 84.858 mW in the workload run and
+8.075 mW idle at the typical corner (the four-lag design's, in the same run, 71.306 and 7.915 mW); the
+static IR drop is 0.075% in the partition and 0.055% in the top.
+
 Release 1.7
 -----------
 
