@@ -1353,8 +1353,10 @@ and file lists. No run was made for the review itself.
        (its antenna check took 1,427 against 908 s): there the same command, alone after the release
        run, read 40.7 s at six lags and 39.1 s for the four-lag top at 133 MHz, and the whole sign-off
        runs read 36.9 to 41.5 s, and 44.7 s once (the four-lag partition at 160 MHz in ``make
-       signoff``). Sign-off notes each sum over 40 s and passes its check (release-1.8). The CI gate
-       took 20.1 minutes with the derivative's steps (ci-12).
+       signoff``). Sign-off notes each sum over 40 s and passes its check (release-1.8). Each run's
+       time is its processor time; ``average`` (2 ms simulated), ``latency`` and ``runstop`` (1 ms
+       each) take 23 of the 40.7 s at six lags. The CI gate took 20.1 minutes with the derivative's
+       steps (ci-12).
      - open: near 30 s alone on one machine, but 39 to 41 s alone on another, over the 40 s that
        sign-off's guide sets for the sum
    * - D4

@@ -324,7 +324,36 @@ After the release run, with nothing else running, ``signoff run signoff/NAME.tom
 -j 8`` with its own ``--out`` read the block bench's sum at 40.7 s for ``ttp_top_lags6`` and 39.1 s for
 ``ttp_top`` in the same clone, against 28.8 to 35.2 s and 29.0 to 33.1 s on the machine of lags6-02. The
 sum is over the 40 s that sign-off's guide sets on this machine even alone, and design review D3 stays
-open.
+open. Each run's time equals its processor time to within 0.1 s, so the sum is the simulator's work on
+one core, not waiting. Three runs take most of it (seconds, six lags / four-lag top; simulated time):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``ttp_top_lags6``
+     - ``ttp_top``
+     - Simulated
+   * - ``average``
+     - 9.6 s
+     - 8.1 s
+     - 2 ms
+   * - ``latency``
+     - 7.0 s
+     - 7.8 s
+     - 1 ms
+   * - ``runstop``
+     - 6.6 s
+     - 6.6 s
+     - 1 ms
+   * - the other nine
+     - 17.5 s
+     - 16.6 s
+     - 0.17 to 0.63 ms each
+   * - Sum
+     - 40.7 s
+     - 39.2 s
+     -
 
 - No layout picture is new: the derivative's layouts are those of lags6-01's pictures, and the four-lag
   layouts are release 1.6's (signoff-12).
