@@ -153,3 +153,4 @@ lanetb-04,2026-12-26,08a3ebc,ttp_lane,partition bench expected values follow LAG
 lags6-02,2026-12-27,bdbf954,ttp_top_lags6,make signoff-lags6 (12 of 15; both sign-off runs fail only on record and levels; spares bad-input patch cases fixed in af83193),0.900,0.000,0.064,,0,,25455
 ci-12,2026-12-27,f465da1,all,CI gate from a clean clone with JOBS=4 beside the release run (15 of 15 in 20 min 5 s),,,,,,,
 release-1.8,2026-12-27,6d759b0,all,release run from a clean clone: make signoff-lags6 15/15; make signoff 22/22 with release 1.7 hashes equal; signoff --release PASS on all six configurations; both hand-offs; block bench sum 36.9 to 44.7 s (40.7 s alone on this machine),,,,,,,
+ci-13,2026-12-27,c1c41dc,all,CI gate from a clean clone with an empty HOME and JOBS=4 alone on the release machine (15 of 15 in 29 min 45 s; block bench sums 42 to 45 s),,,,,,,
