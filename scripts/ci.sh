@@ -4,13 +4,25 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 
-# Sign-off's source checks and early checks run for both core-clock grades, 133 and 160 MHz, and the
-# partition's own testbench at both, in RTL and on the synthesized netlist. The six-lag derivative adds its
-# lock, design and bench checks and the partition bench in RTL.
-steps=(
+# Three chains run at once, so each step takes four threads unless told otherwise
+export JOBS=${JOBS:-4}
+export NUM_CORES=${NUM_CORES:-4}
+
+# Sign-off's source checks run for both core-clock grades, 133 and 160 MHz, and for the six-lag derivative,
+# with the partition's own testbench in RTL at both designs. They need no build, so the two grades' checks,
+# which hold the mutants, run beside each other and beside the flow's chain: the flow through global
+# placement, equivalence, the early checks at both grades and the partition bench on the synthesized
+# netlist. Each chain runs its steps in order, JOBS threads a step.
+sources=(
   "sources:make bench-signoff"
-  "sources-160:make bench-signoff-160"
   "partition-bench:make bench-lane"
+  "sources-lags6:make bench-signoff-lags6"
+  "partition-bench-lags6:make bench-lane-lags6"
+)
+sources_160=(
+  "sources-160:make bench-signoff-160"
+)
+flow=(
   "flow:make ci-flow"
   "equivalence:make eq-lane"
   "equivalence-refuses-bad:make eq-lane-bad"
@@ -21,25 +33,44 @@ steps=(
   "early-top-160:make early-top-160"
   "floorplan:make check-floorplan"
   "antenna-refuses-bad:make check-antenna-bad"
-  "sources-lags6:make bench-signoff-lags6"
-  "partition-bench-lags6:make bench-lane-lags6"
 )
+
+# One line per step in build/ci/NAME.result: PASS or FAIL and its time
+run_chain() {
+  for step in "$@"; do
+    name=${step%%:*}
+    command=${step#*:}
+    start=$(date +%s)
+    if $command > build/ci/$name.log 2>&1; then
+      echo "PASS $name ($(( $(date +%s) - start )) s)" > build/ci/$name.result
+    else
+      echo "FAIL $name ($(( $(date +%s) - start )) s)" > build/ci/$name.result
+    fi
+  done
+}
+
+rm -f build/ci/*.result
+run_chain "${sources[@]}" &
+run_chain "${sources_160[@]}" &
+run_chain "${flow[@]}"
+wait
 
 passed=0
 failed=0
-for step in "${steps[@]}"; do
+for step in "${sources[@]}" "${sources_160[@]}" "${flow[@]}"; do
   name=${step%%:*}
-  command=${step#*:}
-  echo "=== $name: $command"
-  start=$(date +%s)
-  if $command > build/ci/$name.log 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($(( $(date +%s) - start )) s)"
-  else
+  echo "=== $name: ${step#*:}"
+  if [ ! -f build/ci/$name.result ]; then
+    echo "FAIL $name (no result)"
     failed=$((failed + 1))
-    echo "FAIL $name ($(( $(date +%s) - start )) s)"
+  elif grep -q '^PASS' build/ci/$name.result; then
+    cat build/ci/$name.result
+    passed=$((passed + 1))
+  else
+    cat build/ci/$name.result
+    failed=$((failed + 1))
   fi
-  tail -n 15 build/ci/$name.log
+  tail -n 15 build/ci/$name.log 2>/dev/null
 done
 
 echo "ci: $passed passed, $failed failed"
