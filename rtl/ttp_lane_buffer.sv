@@ -2,13 +2,14 @@
 // The synchronized write pointer feeds the credit pointer, which pulses
 // adv_ready once per word that is more than DESKEW words old. A member lane
 // reads one word at each adv_step, and the word reaches the correlator input
-// register two cycles later. A lane that is not a member keeps its read
-// pointer DESKEW words behind the write pointer with its read port disabled.
-// Only the frame mark of each word is needed while the correlator is stopped,
-// so the sample bits are loaded on a clock of their own. The word register
-// takes the read data with no logic in front of it: each half has a clock gate
-// that opens for the load alone. The lost-word count runs on the settings
-// branch's clock, opened by drop_event.
+// register two cycles later. A lane that is not a member drains with its read
+// port disabled: its read pointer moves one word a cycle until it is DESKEW
+// words behind the write pointer, so its Gray code never changes more than one
+// bit at a time. Only the frame mark of each word is needed while the
+// correlator is stopped, so the sample bits are loaded on a clock of their
+// own. The word register takes the read data with no logic in front of it:
+// each half has a clock gate that opens for the load alone. The lost-word
+// count runs on the settings branch's clock, opened by drop_event.
 module ttp_lane_buffer (
   input  logic        clk,
   input  logic        word_clk,
@@ -55,7 +56,7 @@ module ttp_lane_buffer (
   logic [8:0] credit_bin;
   logic [8:0] credit_ahead;
   logic [8:0] held;
-  logic [8:0] drain_bin;
+  logic       drain;
   logic [8:0] read_rest;
   logic [8:0] read_inc;
   logic [8:0] read_next;
@@ -134,16 +135,17 @@ module ttp_lane_buffer (
   assign credit_ahead = write_bin - credit_bin;
   assign credit = member & ~lane_down & (credit_ahead <= 9'd256) & (credit_ahead > {1'b0, deskew});
 
-  // drain target
+  // Drain one word a cycle. The jump to zero in a lane reset comes while the
+  // lane side's synchronizer of this pointer is itself held in reset.
   assign held      = write_bin - read_bin;
-  assign drain_bin = (held > {1'b0, deskew}) ? write_bin - {1'b0, deskew} : read_bin;
-  assign read_rest = lane_down ? 9'd0 : (member ? read_bin : drain_bin);
+  assign drain     = !member && (held > {1'b0, deskew});
+  assign read_inc  = read_bin + 9'd1;
+  assign read_rest = lane_down ? 9'd0 : (drain ? read_inc : read_bin);
 
   // The step arrives late from the top, so it only selects the last mux.
   assign step      = adv_step & member;
   assign read_en   = step;
   assign read_addr = read_bin[7:0];
-  assign read_inc  = read_bin + 9'd1;
   assign read_next = step ? read_inc : read_rest;
 
   always_ff @(posedge clk or negedge rst_n) begin

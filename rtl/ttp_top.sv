@@ -61,7 +61,7 @@ module ttp_top (
   logic         ctl_run;
   logic [3:0]   adv_member;
   logic [3:0]   adv_ready;
-  logic         adv_step;
+  logic [3:0]   adv_step;
   logic [3:0]   adv_frame;
   logic [3:0]   adv_reset;
   logic [3:0]   fit_valid;
@@ -164,7 +164,7 @@ module ttp_top (
     .ctl_run       (ctl_run),
     .adv_member    (adv_member[0]),
     .adv_ready     (adv_ready[0]),
-    .adv_step      (adv_step),
+    .adv_step      (adv_step[0]),
     .adv_frame     (adv_frame[0]),
     .adv_reset     (adv_reset[0]),
     .fit_valid     (fit_valid[0]),
@@ -193,7 +193,7 @@ module ttp_top (
     .ctl_run       (ctl_run),
     .adv_member    (adv_member[1]),
     .adv_ready     (adv_ready[1]),
-    .adv_step      (adv_step),
+    .adv_step      (adv_step[1]),
     .adv_frame     (adv_frame[1]),
     .adv_reset     (adv_reset[1]),
     .fit_valid     (fit_valid[1]),
@@ -222,7 +222,7 @@ module ttp_top (
     .ctl_run       (ctl_run),
     .adv_member    (adv_member[2]),
     .adv_ready     (adv_ready[2]),
-    .adv_step      (adv_step),
+    .adv_step      (adv_step[2]),
     .adv_frame     (adv_frame[2]),
     .adv_reset     (adv_reset[2]),
     .fit_valid     (fit_valid[2]),
@@ -251,7 +251,7 @@ module ttp_top (
     .ctl_run       (ctl_run),
     .adv_member    (adv_member[3]),
     .adv_ready     (adv_ready[3]),
-    .adv_step      (adv_step),
+    .adv_step      (adv_step[3]),
     .adv_frame     (adv_frame[3]),
     .adv_reset     (adv_reset[3]),
     .fit_valid     (fit_valid[3]),

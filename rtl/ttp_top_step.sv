@@ -1,12 +1,15 @@
 // Common step of the lanes and their membership
 //
-// We count the credits of every member lane and raise adv_step for one cycle
-// whenever each member holds one, so the members read their elastic buffers
-// in lockstep. The frame marks that return on adv_frame decide the frame step
-// and move lanes between pending and aligned. A lane leaves the step when it
-// is disabled, in reset or without a credit for longer than the timeout. The
-// timeout counters, the flags and the frame number change only on a missing
-// credit, a mark or a write, so they run on a clock of their own.
+// We count the credits of every member lane and raise a lane's adv_step for
+// one cycle whenever each settled member holds one, so the members read their
+// elastic buffers in lockstep. A lane that joins a group already stepping
+// first sits out as many steps as the group had credited and not yet read
+// when the lane's pointers were set, so that it reads the same sample index.
+// The frame marks that return on adv_frame decide the frame step and move
+// lanes between pending and aligned. A lane leaves the step when it is
+// disabled, in reset or without a credit pulse for longer than the timeout.
+// The timeout counters, the flags and the frame number change only on a
+// missing credit, a mark or a write, so they run on a clock of their own.
 module ttp_top_step (
   input  logic        clk,
   input  logic        event_clk,
@@ -17,7 +20,7 @@ module ttp_top_step (
   input  logic [3:0]  adv_ready,
   input  logic [3:0]  adv_frame,
   input  logic [3:0]  adv_reset,
-  output logic        adv_step,
+  output logic [3:0]  adv_step,
   output logic [3:0]  adv_member,
 
   // registers
@@ -43,7 +46,13 @@ module ttp_top_step (
   logic [3:0] reset_seen;
   logic [3:0] credit_nonzero;
   logic [3:0] has_credit;
+  logic [3:0] settled;
+  logic [3:0] settle;
+  logic [3:0] take;
   logic       step_next;
+  logic [8:0] credit_count [4];
+  logic [1:0] reference;
+  logic [9:0] reference_debt;
   logic [3:0] expired;
   logic [3:0] missing;
   logic [3:0] counting;
@@ -61,35 +70,67 @@ module ttp_top_step (
 
   // step: the late adv_ready passes one OR and one AND before the register
   assign has_credit = credit_nonzero | adv_ready;
-  assign step_next  = (adv_member != 4'd0) && ((has_credit | ~adv_member) == 4'hF);
+  assign step_next  = (settled != 4'd0) && ((has_credit | ~settled) == 4'hF);
+  assign take       = {4{step_next}} & settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      adv_step <= 1'b0;
+      adv_step <= '0;
     end else begin
-      adv_step <= step_next;
+      adv_step <= take;
+    end
+  end
+
+  // The lowest settled lane is the reference for a joining lane. In the
+  // joining lane's second cycle its pointers are set, and the reference's
+  // credits in the counter and in flight are the steps it must sit out.
+  always_comb begin
+    if (settled[0]) begin
+      reference = 2'd0;
+    end else if (settled[1]) begin
+      reference = 2'd1;
+    end else if (settled[2]) begin
+      reference = 2'd2;
+    end else begin
+      reference = 2'd3;
+    end
+  end
+
+  assign reference_debt = {1'b0, credit_count[reference]} + {9'd0, adv_ready[reference]};
+
+  // A member settles at once when no lane is settled, as in a bootstrap.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= '0;
+    end else begin
+      settled <= member_next & (settled | settle | {4{settled == 4'd0}});
     end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic [8:0]  credits;
     logic [8:0]  credits_next;
-    logic        take;
     logic        nonzero;
     logic        credit_seen;
     logic [15:0] idle_cycles;
+    logic        joining;
+    logic        pointers_set;
+    logic        skipping;
+    logic [9:0]  debt;
+    logic [9:0]  debt_base;
+    logic [9:0]  debt_left;
 
     // credits, 0 to 511
-    assign take = step_next && adv_member[lane];
-
     always_comb begin
       credits_next = credits;
-      if (adv_ready[lane] && !take && credits != 9'd511) begin
+      if (adv_ready[lane] && !take[lane] && credits != 9'd511) begin
         credits_next = credits + 9'd1;
-      end else if (!adv_ready[lane] && take) begin
+      end else if (!adv_ready[lane] && take[lane]) begin
         credits_next = credits - 9'd1;
       end
     end
+
+    assign credit_count[lane] = credits;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -106,12 +147,42 @@ module ttp_top_step (
 
     assign credit_nonzero[lane] = nonzero;
 
-    // consecutive cycles without a credit, seen one cycle late
+    // Steps to sit out after a join. The lane's read and credit pointers are
+    // set at the drain position at the end of its first cycle as a member,
+    // while the group's read pointers trail their credit pointers by the
+    // reference's debt. The reference has no credit when that debt is zero, so
+    // no step can come in the cycle the lane settles.
+    assign skipping  = adv_member[lane] && !settled[lane] && !joining && !pointers_set;
+    assign debt_base = pointers_set ? reference_debt : debt;
+    assign debt_left = debt_base - {9'd0, step_next};
+    assign settle[lane] = (pointers_set || skipping) && (debt_left == 10'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        joining      <= 1'b0;
+        pointers_set <= 1'b0;
+      end else begin
+        joining      <= member_next[lane] && !adv_member[lane];
+        pointers_set <= member_next[lane] && joining;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        debt <= '0;
+      end else if (pointers_set || skipping) begin
+        debt <= debt_left;
+      end
+    end
+
+    // Consecutive cycles without a credit pulse, seen one cycle late. A credit
+    // held in the counter does not count, so members that fall silent together
+    // time out together.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         credit_seen <= 1'b0;
       end else begin
-        credit_seen <= has_credit[lane];
+        credit_seen <= adv_ready[lane];
       end
     end
 
