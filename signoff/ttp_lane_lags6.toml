@@ -79,7 +79,7 @@ reason = "scan chains are stitched after the first global placement"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_buffer.read_gray", "u_capture.write_gray", "u_capture.drop_gray"]
-reason = "Gray-coded read, write and lost-word pointers, each bit into a two-stage synchronizer; each moves one count a cycle, so one bit changes at a time, and a reset clears them only while the far side ignores them or holds its synchronizer in reset"
+reason = "Gray-coded read, write and lost-word pointers, each bit into a two-stage synchronizer; each moves one count a cycle, so one bit changes at a time, and a reset clears them only while the far side ignores them, holds its synchronizer in reset or is cleared by the same reset"
 
 [[crossing]]
 scheme = "reset"
