@@ -22,13 +22,14 @@ export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 
 # Floorplan. The height is the four partitions with 20 um between them and at the edges, in whole rows
 # of 3.78 um. The width is 20 um of margin, the partition, a 20 um channel and the column of the top's
-# logic, whose width follows the netlist: its cells after the scan swap, grown by what the tree, hold
-# repair, buffering and diodes added in run signoff-02 (351,236 to 387,380 um2, 10.3%), and the most spare
-# islands that placement may add fill 41% of it. flow/scripts/size_core.py writes that die and core into
-# the size file.
+# logic, held at 440 um, the width that the outline's die area and the chip's pin places assume. Its cells
+# after the scan swap, grown by what the tree, hold repair, buffering and diodes added in run signoff-02
+# (351,236 to 387,380 um2, 10.3%), and the most spare islands that placement may add fill about 41% of it.
+# flow/scripts/size_core.py writes that die and core into the size file and reports how full the column is.
 export FLOORPLAN_PARTITIONS = 4
 export FLOORPLAN_GAP = 20
 export FLOORPLAN_UTILIZATION = 0.41
+export FLOORPLAN_COLUMN = 440
 export FLOORPLAN_MARGIN = 0.103
 include build/top/size.mk
 export MAKE_TRACKS = flow/scripts/tracks.tcl
