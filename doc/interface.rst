@@ -402,9 +402,16 @@ The top keeps each lane in one of three states.
      - a mark that disagrees: to ``pending``
 
 Any state goes to ``out`` when the lane's ``LANE_ENABLE`` bit is cleared,
-when ``adv_reset`` is high, or when the lane has had no credit for more than
-``STEP_TIMEOUT`` consecutive cycles while a member (the ``timeout`` bit of the
-lane is then set).
+when ``adv_reset`` is high, or on the step timeout. A member lane that gives
+no credit pulse on ``adv_ready`` for ``STEP_TIMEOUT`` consecutive cycles is
+taken out ``STEP_TIMEOUT + 3`` cycles after the cycle of its last pulse,
+whatever the other lanes do, and its ``timeout`` bit is set. Members that
+fall silent together therefore leave together. A joining lane counts from the
+cycle in which ``adv_member`` rises, the cycle of its ``ALIGN`` write's
+``reg_ack``. Holding at least ``DESKEW`` words, it gives its first credit
+pulse two or three cycles later, or one more where the write pointer's
+synchronizer goes metastable. ``STEP_TIMEOUT`` must be above that time, or a
+joining lane is taken out at once.
 
 The frame step is a step whose words carry a frame mark in every aligned
 lane. The top sees the marks on ``adv_frame``. When the aligned lanes
@@ -413,6 +420,11 @@ from it goes to ``pending`` and sets its ``misaligned`` bit. A pending lane
 whose mark falls on a step that is not a frame step also sets
 ``misaligned``, and stays pending. With no aligned lane, every pending lane
 that shows a mark at one step becomes aligned, and that step is a frame step.
+
+A join takes each lane's read position at one core clock edge, so lanes whose
+words of one index arrive less than a lane cycle apart can come out one word
+apart. Such a lane stays pending and sets ``misaligned`` at its marks.
+Software then takes it out and writes its ``ALIGN`` bit again.
 
 ``FRAME_NUMBER`` advances by one at every frame step, also while stopped.
 Member lanes keep reading their elastic buffers at every step while stopped,
@@ -442,7 +454,9 @@ window is the samples from ``p - LAGS/2`` to
 ``p + LAGS/2 + TEMPLATE_LENGTH - 2``. A lane correlates when it is a member
 and running, from its first frame mark after both became true. If the next
 frame mark arrives before the window has ended, the frame gives no result
-and sets the ``short_frame`` bit.
+and sets the ``short_frame`` bit. A ``PREDICT`` write that moves the window's
+first sample to one already read leaves the frame without a window, so it is
+short too.
 
 Each sum is scaled to 20 bits: ``s[j] = sat20(S[j] >>> SUM_SHIFT)``, with an
 arithmetic shift and saturation to the range -2^19 to 2^19 - 1. The frame's
@@ -453,9 +467,10 @@ Averaging
 
 The lane keeps a centre lag ``c``, a count ``k`` of frames in the average
 (0 after a restart) and three running sums ``A_e``, ``A_p`` and ``A_l`` of 28
-bits. The history SRAM holds one 64-bit record per frame at address
-``FRAME_INDEX`` (the lane's count of correlated frames, modulo 256):
-bits 19:0 ``s[c-1]``, 39:20 ``s[c]``, 59:40 ``s[c+1]``, 63:60 ``c``.
+bits. The history SRAM holds one 64-bit record per frame at the address that
+``FRAME_INDEX`` (the lane's count of correlated frames, modulo 256) held
+before the frame, so the first record after a reset goes to address 0. It
+holds bits 19:0 ``s[c-1]``, 39:20 ``s[c]``, 59:40 ``s[c+1]``, 63:60 ``c``.
 
 At the end of each correlated frame, in this order:
 
@@ -464,9 +479,9 @@ At the end of each correlated frame, in this order:
    skipped (no record is written and ``FRAME_INDEX`` does not advance).
    Otherwise ``c`` becomes ``m``.
 #. The record for the frame is written. The running sums add ``s[c-1]``,
-   ``s[c]`` and ``s[c+1]``. If ``k`` equals ``AVERAGE_COUNT``, the record
-   written ``AVERAGE_COUNT`` frames earlier is subtracted; otherwise ``k``
-   grows by one.
+   ``s[c]`` and ``s[c+1]``, or start again from them when ``k`` is 0. If ``k``
+   equals ``AVERAGE_COUNT``, the record written ``AVERAGE_COUNT`` frames
+   earlier is subtracted; otherwise ``k`` grows by one.
 #. If ``A_e`` or ``A_l`` is larger than ``A_p``, the centre moves one lag
    toward the larger of them (toward ``A_e`` on a tie). If the new centre
    would be an edge lag, ``p`` moves one sample in that direction instead.
@@ -480,13 +495,20 @@ At the end of each correlated frame, in this order:
    previous frame's update is committed within 14 cycles of its last window
    sample, so it is always in place when the next window opens.
 
+A short frame writes no record and leaves ``p``, ``c``, ``k``, the running
+sums and ``FRAME_INDEX`` as they are.
+
 A write to ``PREDICT`` replaces ``p`` at once and sets ``k`` to 0. Writes
 below ``LAGS/2 + 32`` store ``LAGS/2 + 32``, so a window never opens inside
 the guard band, and writes above 65,535 store 65,535. A write of ``PREDICT``
 or ``TEMPLATE_LENGTH`` that lands within 4 cycles before a window opens may
 apply to that window or to the next one; software that needs a known outcome
-writes them while the lane is stopped or out of the step. A write to ``AVERAGE_COUNT`` also sets ``k`` to
-0. Register writes are clamped on the whole 32-bit value.
+writes them while the lane is stopped or out of the step. A write of
+``SUM_SHIFT`` or ``FRAME_WORDS`` applies to the update of every frame whose
+last window sample comes after it, and one that lands within 14 cycles after
+a window's last sample may apply to that frame or the next. A write to
+``AVERAGE_COUNT`` also sets ``k`` to 0. Register writes are clamped on the
+whole 32-bit value, compared as an unsigned number.
 
 A write of ``TEMPLATE_LENGTH`` that lands while a window is open leaves that
 window alone. Its sums run over the length that stood when it opened, and the
@@ -507,16 +529,16 @@ the centre again at the written ``p``.
 
 The frame gives a result when ``m`` is not an edge lag, ``k`` is at least 1
 after step 2, and step 3 did not restart the average. The lane then presents
-``fit_valid`` = 1, ``fit_position = p - LAGS/2 + c`` and the three running
-sums. Otherwise it presents ``fit_valid`` = 0, and the other outputs keep
-their previous values. The presentation that follows the first frame mark
-after the lane starts (a join or a rise of ``ctl_run``) closes no frame and
-has ``fit_valid`` = 0. So does the presentation after a frame whose window
-was cut by a fall of ``ctl_run`` or of ``adv_member``. A frame whose window
-was complete when the lane stopped or left the step still writes its record,
-counts in ``FRAME_INDEX`` and updates ``p``, but presents ``fit_valid`` = 0.
-A rise of ``ctl_run`` and a rise of ``adv_member`` (a join) both restart the
-average.
+``fit_valid`` = 1, ``fit_position = p - LAGS/2 + c`` with ``p`` as it stood
+when the window opened, and the three running sums. Otherwise it presents
+``fit_valid`` = 0, and the other outputs keep their previous values. The
+presentation that follows the first frame mark after the lane starts (a join or
+a rise of ``ctl_run``) closes no frame and has ``fit_valid`` = 0. So does the
+presentation after a frame whose window was cut by a fall of ``ctl_run`` or of
+``adv_member``. A frame whose window was complete when the lane stopped or left
+the step still writes its record, counts in ``FRAME_INDEX`` and updates ``p``,
+but presents ``fit_valid`` = 0. A rise of ``ctl_run`` and a rise of
+``adv_member`` (a join) both restart the average.
 
 A restart also drops a result that is still waiting to be presented. When
 ``ctl_run`` falls after the ``adv_frame`` of a mark that ends a complete
@@ -524,8 +546,10 @@ window, that frame's result is presented 16 cycles after the ``adv_frame``,
 as at any stop. If ``ctl_run`` is high again in the 13th cycle after the
 ``adv_frame`` or earlier, the restart drops the result, and that presentation
 has ``fit_valid`` = 0 with the other ``fit_`` outputs unchanged. A later rise
-leaves the result presented. The top cannot restart so soon after a stop, so
-only a bench at the partition's ports sees this.
+leaves the result presented. The top can restart that soon, since a
+``CTRL.run`` write made as soon as ``STATUS`` reads stopped raises ``ctl_run``
+within these cycles, but it does not fit the stopping frame, so the dropped
+result is seen only at a partition's ports.
 
 A join drops the result in the same way while ``ctl_run`` stays high. When
 ``adv_member`` falls after that ``adv_frame`` and is high again in the 13th
@@ -599,10 +623,12 @@ Peak time of a lane
 ~~~~~~~~~~~~~~~~~~~
 
 The top uses a lane's result for a frame only if the lane was aligned and the
-block running at the frame step that started the frame, and still aligned,
-with an agreeing mark, at the frame step that ended it. The top latches the
-results of all lanes in the cycle they are presented. Weights are taken at
-that cycle; gains and ``FREQ_BASE`` are read when the loop uses them.
+block running at the frame step that started the frame, and still aligned, with
+an agreeing mark, at the frame step that ended it. A lane that becomes aligned
+at a frame step counts as aligned at that step, and still aligned means aligned
+without a break from the one frame step to the other. The top latches the
+results of all lanes in the cycle they are presented. Weights are taken at that
+cycle; gains and ``FREQ_BASE`` are read when the loop uses them.
 
 For such a lane with ``fit_valid`` = 1, with ``a``, ``b``, ``c`` the early,
 peak and late running sums, ``D = a - 2b + c`` and ``N = a - c``. The lane is
@@ -624,20 +650,32 @@ lowest-numbered valid lane, ``d[i] = t[i] - t[r]`` clamped to
 
 ``L = t[r] + sign(S) * floor(|S| / W)``
 
+Frames shorter than the fit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In normal operation a frame is at least 512 words long, and its fit ends
+before the next frame's results are presented. Shorter frames are allowed
+input, and an extra frame mark in the lowest-numbered aligned lane makes one.
+The top does not fit a frame whose results are presented while the fit still
+holds an earlier frame, which it does until the loop takes that frame's local
+time. Such a frame gets no local time and no done event, and
+``FRAME_DONE_COUNT`` does not count it.
+
 Pairing with remote records
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top keeps the local peak times of the last four frames that gave one,
-each with its frame number (the value ``FRAME_NUMBER`` held while the frame
-was received, before the frame step that ended it) and a used flag. A remote record is taken from the
-queue when the loop is idle. If its frame number matches an unused local
-entry, the loop updates with that pair and marks the entry used. If its frame
-number is later than the newest frame that the loop has finished (by the
-signed 16-bit difference), the record stays at the head of the queue until
-that frame is finished. Any other record is dropped and counted in
-``RMT_DROPPED``. So a record for a dark frame is dropped once the loop has
-finished that frame. After a reset or a restart, until the loop has finished
-its first frame, every record waits at the head.
+The top keeps the local peak times of the last four frames that gave one, each
+with its frame number (the value ``FRAME_NUMBER`` held while the frame was
+received, before the frame step that ended it) and a used flag. A remote record
+is taken from the queue when the loop is idle, also while the fit works on a
+frame, and it is then judged against the frames finished before that one. If
+its frame number matches an unused local entry, the loop updates with that pair
+and marks the entry used. If its frame number is later than the newest frame
+that the loop has finished (by the signed 16-bit difference), the record stays
+at the head of the queue until that frame is finished. Any other record is
+dropped and counted in ``RMT_DROPPED``. So a record for a dark frame is dropped
+once the loop has finished that frame. After a reset or a restart, until the
+loop has finished its first frame, every record waits at the head.
 
 Loop update
 ~~~~~~~~~~~
@@ -671,7 +709,12 @@ record after its next done event, so no update is in flight at the stop.
 ``STATUS.stopped`` then rises and ``ctl_run`` falls, and records still in the
 queue are discarded and counted in ``RMT_DISCARDED``. While stopped, the
 remote queue accepts records, counts them in ``RMT_DISCARDED`` and discards
-them.
+them. Setting ``run`` again before the stop has come cancels the stop.
+
+A frame's done event comes in the cycle after the loop takes the frame's
+local time, or at the end of the update that a record matching in that cycle
+starts. A record at the head of the queue in that cycle is still judged, so
+it is used or dropped, or it waits and is discarded at the stop.
 
 The frame that ends at the stopping frame step still completes in every lane
 (its record is written, ``FRAME_INDEX`` counts it and its result is
@@ -679,7 +722,8 @@ presented), but the top does not fit it. The frame that starts there is
 abandoned without a trace. When ``CTRL.run`` is set again, the loop
 restarts (its first update is a first update), the queue and the local table
 are emptied, each lane starts at its next frame mark and every average
-restarts.
+restarts. The frame that ends at the first frame step after a start is
+finished by the loop without an update and counted in ``FRAME_DONE_COUNT``.
 
 Frames may be shorter than the time the fit takes from a frame step to its
 local time, about 80 core cycles with four lanes. The fit can then still be
@@ -716,7 +760,7 @@ Top registers
    * - 0x002
      - ``STATUS``
      - R
-     - 0
+     - 1
      - Bit 0 ``stopped`` (1 after reset), bit 1 ``lane_flags`` (1 while any bit of ``LANE_FLAGS`` is set; no state of its own), bits 7:4 lanes aligned
    * - 0x003
      - ``LANE_ENABLE``
@@ -727,7 +771,7 @@ Top registers
      - ``ALIGN``
      - W
      - 
-     - Writing 1 to bit N moves an enabled lane N in state ``out`` to ``pending``
+     - Writing 1 to bit N moves an enabled lane N in state ``out`` to ``pending`` (reads 0)
    * - 0x005
      - ``LANE_STATE``
      - R
@@ -742,7 +786,7 @@ Top registers
      - ``STEP_TIMEOUT``
      - RW
      - 32
-     - Cycles without a credit before a member leaves the step, 16 bits
+     - Cycles without a credit pulse before a member leaves the step (see Membership), 16 bits
    * - 0x008
      - ``FRAME_NUMBER``
      - RW
@@ -879,7 +923,7 @@ template words; offsets 0x100 and up hold the registers.
      - ``LANE_STATUS``
      - R, W1C
      - 0
-     - Sticky bits: 0 ``overflow``, 1 ``underflow``, 2 ``clamp``, 3 ``edge``, 4 ``short_frame``, 5 ``template_rejected``, 6 ``deskew_clamped``
+     - Sticky bits: 0 ``overflow``, 1 ``underflow``, 2 ``clamp``, 3 ``edge`` (set by every correlated frame whose largest sum is at an edge lag, whatever ``k``), 4 ``short_frame``, 5 ``template_rejected``, 6 ``deskew_clamped``
    * - 0x107
      - ``LANE_OVERFLOW_COUNT``
      - R

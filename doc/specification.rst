@@ -166,9 +166,13 @@ pointer less the deskew, its credit pointer follows the read pointer, and its
 SRAM read port stays disabled. It can never overflow, and it is ready to
 rejoin at any time. The partition raises ``adv_reset`` while its write side is
 in reset, and the top takes the lane out in the next cycle without waiting
-for the step timeout. A member lane that gives no credit for more than
-``STEP_TIMEOUT`` cycles is also taken out, so that one silent lane cannot stall
-the other three.
+for the step timeout. A member lane that gives no credit pulse on
+``adv_ready`` for ``STEP_TIMEOUT`` consecutive cycles is taken out
+``STEP_TIMEOUT + 3`` cycles after the cycle of its last pulse, whatever the
+other lanes do, so members that fall silent together leave together. A
+credit held in the top's counter does not stop the count. A joining lane
+counts from its join, so ``STEP_TIMEOUT`` must be above the time to its first
+credit pulse (interface specification, Membership).
 
 ``adv_member`` is registered on both sides and reaches the lane two cycles
 after the top's state changes. A lane that has just joined gives its first
@@ -406,9 +410,9 @@ The loop forms the time of flight and the clock offset from each pair and
 updates its two states, clock offset (48 bits) and range rate (32 bits), with
 the programmed gains on the same multiplier. Each update writes a new
 steering word (a 48-bit frequency word and a 32-bit phase word) to
-``steer_word`` with a one-cycle ``steer_valid``. Every frame ends with a done
-event of the loop, whether a steering word came of it or not, and run and
-stop key on these events.
+``steer_word`` with a one-cycle ``steer_valid``. Every frame that the top fits
+ends with a done event of the loop, whether a steering word came of it or
+not, and run and stop key on these events.
 
 Frame budget
 ~~~~~~~~~~~~
@@ -443,9 +447,11 @@ data register.
      - 105
 
 The fit and loop take 84 cycles, 85 with the steering word register, against
-the limit of 100. The end-to-end figure is 105 cycles against 120. A frame is
-at least 1,024 samples (512 steps) long, so the fit always ends before the next
-frame's results are presented.
+the limit of 100. The end-to-end figure is 105 cycles against 120. In normal
+operation a frame is at least 1,024 samples (512 steps) long, so the fit ends
+before the next frame's results are presented. A shorter frame whose results
+come while the fit still holds the frame before is not fitted (interface
+specification, Frames shorter than the fit).
 
 .. list-table::
    :header-rows: 1
@@ -485,10 +491,10 @@ Run, stop and idle
 ``CTRL.run`` starts the correlators, history, fit and loop. When it is cleared,
 the top stops at the first frame step after a done event of the loop, or at
 once when no lane is aligned and the loop is idle. It then raises
-``STATUS.stopped`` and lowers ``ctl_run``. Because every frame ends with a done
-event, a block whose lanes are all dark still stops within a frame. With the
-link lost, every frame is dark and no steering word ever comes, so a stop that
-waited for one would never end.
+``STATUS.stopped`` and lowers ``ctl_run``. Because every fitted frame ends with
+a done event, a block whose lanes are all dark still stops within a frame. With
+the link lost, every frame is dark and no steering word ever comes, so a stop
+that waited for one would never end.
 
 While the terminal waits for link, ``run`` is low and most of the logic stands
 still. The core clock of each partition and of the top splits into two
@@ -695,13 +701,17 @@ core reset also holds every lane's write side at pointer zero, through a flag
 that a ``ttp_sync`` carries onto each lane clock. Each partition synchronizes
 its own ``lane_rst_n`` on ``lane_clk``.
 
-A lane reset also enters the partition's core side through a
-``ttp_reset_sync`` of its own, which asserts at once and releases on
-``core_clk``. The core side's pointer synchronizer and credit logic are then in
-reset from the moment the pin falls, and ``adv_reset`` tells the top in the
-next cycle. We do it this way because a write pointer forced to zero changes
-many Gray bits at once, and a synchronizer that is not held would see a mix
-of old and new bits for a cycle.
+A lane reset reaches the partition's core side only through the write side's
+live flag, which the reset clears at once and a ``ttp_sync`` (``u_live_sync``)
+carries onto ``core_clk``, so ``adv_reset`` rises at the third core clock edge
+after the pin falls. The write side clears its Gray pointers at the third lane
+clock edge after the pin falls, once its accept flag has fallen through a
+synchronizer of its own (``u_accept_sync``, ``pointer_clear``). The core side
+thus sees the lane down before the pointers jump, and still sees it down when
+the jump arrives, which relies on the lane reset's minimum of 8 lane clock
+cycles. While the lane is down the core side ignores the write pointer. We do
+it this way because a pointer forced to zero changes many Gray bits at once,
+and a synchronized copy taken during the jump can mix old and new bits.
 
 What each reset clears and each reset's minimum length are given in the
 interface specification (Clocks and resets). In ``test_mode`` the reset
