@@ -137,10 +137,11 @@ Review of the plan
        corrupt state. One lane with valid low for 1 us stopped the common
        step, and the other three overflowed at deskew 192.
      - serious
-     - A lane out of the step drains, with its read pointer following the
-       write pointer less the deskew and the SRAM disabled. A lane without
-       credits past ``STEP_TIMEOUT`` leaves the step with a status bit. It
-       rejoins at a frame mark on the top's frame step.
+     - A lane out of the step drains, with its read pointer moving one word
+       a cycle to the write pointer less the deskew and the SRAM disabled. A
+       lane without a credit pulse for ``STEP_TIMEOUT`` cycles leaves the
+       step with a status bit. It rejoins at a frame mark on the top's frame
+       step.
      - ``+test=lanereset``, lane 2 reset alone at the minimum length and
        silent for 1, 10, 100 and 1,000 words, the other lanes against the
        model with no overflow.
@@ -216,7 +217,8 @@ Review of the interface changes
      - serious
      - ``adv_ready`` is a credit pulse, one per word that becomes available
        beyond the deskew. The top counts credits per lane, steps when every
-       member has one, and takes the credits in the cycle that it decides.
+       member that takes part in the step has one, and takes the credits in
+       the cycle that it decides.
      - ``+test=gaps``, no read past the write pointer and every correlator
        input sample against the model.
      - fixed in the specification. The bench run passes
@@ -493,6 +495,32 @@ Findings from the runs
        with a copy that has one inverter moved, which it must refuse.
      - fixed: only Via1, Metal2, Via2, Metal3, Via3 and Metal4 differ
        (signoff-09)
+   * - F15
+     - Three faults of the membership and the elastic buffer, found by tests
+       at the top's ports and by reading the crossings. A lane that joined a
+       group already stepping started at its drain position, while the
+       others' read pointers trailed theirs by the credits in flight, so it
+       read about two words ahead and set ``misaligned`` at every mark. A
+       member's timeout counted only while it held no credit, so two members
+       that fell silent together left one ``STEP_TIMEOUT`` after the other,
+       and at ``DESKEW`` 148 and 149 with ``STEP_TIMEOUT`` 92 lane 0 lost 76
+       words. A
+       draining lane's read pointer jumped to its drain position in one
+       cycle (from 69 to 255 when ``DESKEW`` went from 186 to 0, six Gray bits
+       at once), so the lane side could take a mixed value for ``full`` and
+       drop a word.
+     - serious
+     - The top has a step register per lane, and a joining lane sits out the
+       steps that the others had credited and not yet read when its pointers
+       were set. The timeout counts cycles without a credit pulse, so members
+       that fall silent together leave together, ``STEP_TIMEOUT + 3`` cycles
+       after their last pulse. A lane out of the step drains one word a cycle
+       and never moves back, and its clear to zero in a lane reset comes
+       while the lane side's synchronizer of the read pointer is held in
+       reset.
+     - No bench case of its own yet.
+     - fixed in the RTL and the specifications, not yet laid out or signed
+       off
 
 Review of the 160 MHz grade plan
 --------------------------------

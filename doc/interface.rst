@@ -339,23 +339,30 @@ Credits and the step
 A member lane keeps a credit pointer. In each core cycle in which the
 synchronized write pointer is more than ``DESKEW`` words ahead of the credit
 pointer, the credit pointer advances by one and the lane pulses ``adv_ready``.
-So each word is credited once, ``DESKEW`` words after it has been seen. The
-top counts the credits of each member lane (a counter of 0 to 511). In every
-cycle in which each member lane has a credit, counting a pulse that arrives
-in that cycle, the top issues ``adv_step`` in the next cycle and takes one
-credit from each member. A member lane reads one word at each ``adv_step``,
-so no read can pass the write pointer, whatever the deskew and however the
-pointers' delays line up. A read that would pass the synchronized write
-pointer is still detected in the lane and sets the ``underflow`` status bit.
-A step while the lane's write side is in reset passes no word on and never
-sets ``underflow``, although the buffer is then empty. The core side sees
-that reset one cycle before ``adv_reset`` rises until one cycle before it
-falls, so this holds in every cycle of high ``adv_reset`` but the last.
+So each word is credited once, ``DESKEW`` words after it has been seen. The top
+counts the credits of each member lane (a counter of 0 to 511). In every cycle
+in which each settled member lane (see Membership) has a credit, counting a
+pulse that arrives in that cycle, the top issues ``adv_step`` to the settled
+members in the next cycle and takes one credit from each of them. A member lane
+reads one word at each ``adv_step``, so no read can pass the write pointer,
+whatever the deskew and however the pointers' delays line up. A read that would
+pass the synchronized write pointer is still detected in the lane and sets the
+``underflow`` status bit. A step while the lane's write side is in reset passes
+no word on and never sets ``underflow``, although the buffer is then empty. The
+core side sees that reset one cycle before ``adv_reset`` rises until one cycle
+before it falls, so this holds in every cycle of high ``adv_reset`` but the
+last.
 
-With no member lane the top issues no step. A lane that is not a member
-drains: in each cycle in which it holds more than ``DESKEW`` words, its read
-pointer is set to the synchronized write pointer less ``DESKEW``; otherwise
-the read pointer stays where it is. The read port of its SRAM stays disabled.
+With no settled member the top issues no step. A lane that is not a member
+drains, with the read port of its SRAM disabled. In each core cycle in which
+it holds more than ``DESKEW`` words its read pointer moves forward one word,
+and otherwise it stays, so it never moves back. Its credit pointer follows
+the read pointer. Because words keep arriving, a lane whose ``DESKEW`` is
+lowered by N words, or that leaves the step with N words queued beyond
+``DESKEW``, reaches its drain position only after about
+``N / (1 - T / 8 ns)`` core cycles of period ``T``. That is about 16.6 cycles
+a word at 7.518 ns and 4.6 at 6.25 ns, so 186 words take about 3,100 cycles
+(23 us) at 7.518 ns.
 
 Lane latency
 ~~~~~~~~~~~~
@@ -401,17 +408,29 @@ The top keeps each lane in one of three states.
      - yes
      - a mark that disagrees: to ``pending``
 
-Any state goes to ``out`` when the lane's ``LANE_ENABLE`` bit is cleared,
-when ``adv_reset`` is high, or on the step timeout. A member lane that gives
-no credit pulse on ``adv_ready`` for ``STEP_TIMEOUT`` consecutive cycles is
-taken out ``STEP_TIMEOUT + 3`` cycles after the cycle of its last pulse,
-whatever the other lanes do, and its ``timeout`` bit is set. Members that
-fall silent together therefore leave together. A joining lane counts from the
-cycle in which ``adv_member`` rises, the cycle of its ``ALIGN`` write's
-``reg_ack``. Holding at least ``DESKEW`` words, it gives its first credit
-pulse two or three cycles later, or one more where the write pointer's
-synchronizer goes metastable. ``STEP_TIMEOUT`` must be above that time, or a
-joining lane is taken out at once.
+A lane joins the step when software writes its ``ALIGN`` bit. Its read and
+credit pointers are set at its drain position, ``DESKEW`` words behind its
+synchronized write pointer, at the end of its first cycle as a member (the
+first cycle in which ``adv_member`` is high). When other members are already
+stepping, the joining lane then sits out as many steps as they had credited and
+not yet read at that edge, which the top takes as the credits of the
+lowest-numbered settled member in its counter and on ``adv_ready``. A lane that
+sits out gets no ``adv_step`` and does not hold up the step. After that the
+lane is settled: it takes part in and holds up every step, and reads the same
+sample index as the others. With no settled member (a bootstrap, or every other
+lane out), joining lanes are settled at once.
+
+Any state goes to ``out`` when the lane's ``LANE_ENABLE`` bit is cleared, when
+``adv_reset`` is high, or on the step timeout. A member lane that gives no
+credit pulse on ``adv_ready`` for ``STEP_TIMEOUT`` consecutive cycles is taken
+out ``STEP_TIMEOUT + 3`` cycles after the cycle of its last pulse, whatever the
+other lanes do, and its ``timeout`` bit is set. Members that fall silent
+together therefore leave together. The count also runs while a lane sits out
+steps. A joining lane counts from its first cycle as a member, which is the
+cycle of its ``ALIGN`` write's ``reg_ack``. Holding at least ``DESKEW`` words,
+it gives its first credit pulse two or three cycles later, or one more where
+the write pointer's synchronizer goes metastable. ``STEP_TIMEOUT`` must be
+above that time, or a joining lane is taken out at once.
 
 The frame step is a step whose words carry a frame mark in every aligned
 lane. The top sees the marks on ``adv_frame``. When the aligned lanes
@@ -421,10 +440,19 @@ whose mark falls on a step that is not a frame step also sets
 ``misaligned``, and stays pending. With no aligned lane, every pending lane
 that shows a mark at one step becomes aligned, and that step is a frame step.
 
-A join takes each lane's read position at one core clock edge, so lanes whose
-words of one index arrive less than a lane cycle apart can come out one word
-apart. Such a lane stays pending and sets ``misaligned`` at its marks.
-Software then takes it out and writes its ``ALIGN`` bit again.
+A lane aligns at its join only if, when its pointers are set, it holds at least
+``DESKEW`` words and has drained to its drain position. One that holds fewer,
+in the first ``DESKEW`` words after a lane reset or the first N words after
+``DESKEW`` is raised by N, starts as many words ahead of the others as it
+lacks. It gives its first credit only once it holds more than ``DESKEW`` words,
+and can leave on the timeout before that. One that has not finished draining
+starts behind the others, so after lowering ``DESKEW`` or taking a lane out,
+software waits for the drain (Credits and the step) before it writes ``ALIGN``.
+Since a join takes the read positions at one core clock edge, lanes whose words
+of one index arrive less than a lane cycle apart can also come out one word
+apart, at a join as at a bootstrap. A lane that comes out ahead or behind stays
+pending and sets ``misaligned`` at its marks. Software then takes it out and
+writes its ``ALIGN`` bit again.
 
 ``FRAME_NUMBER`` advances by one at every frame step, also while stopped.
 Member lanes keep reading their elastic buffers at every step while stopped,
@@ -432,8 +460,9 @@ so the frame marks are still seen.
 
 Software must keep ``STEP_TIMEOUT`` below the time the other lanes' buffers
 can absorb, about ``(256 - DESKEW - 5) * 8 / 7.518 - 3`` core cycles (60 at
-a deskew of 192), or a silent lane makes the others overflow before it
-leaves the step.
+a deskew of 192), or the lanes that keep sending overflow before the silent
+ones leave the step. The limit holds for any number of lanes that fall silent
+together.
 
 Correlator, peak and history
 ----------------------------

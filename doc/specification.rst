@@ -120,11 +120,12 @@ In steady state a lane holds its deskew plus about five words, which are the
 words still in the pointer synchronizer and in the credit and step registers.
 At the largest deskew of 192 that is about 197 of the 256 words. The common
 step may then stop for about 59 words (63 core cycles) before that lane
-overflows. A silent member lane stops the step until the top takes it out
-after ``STEP_TIMEOUT`` cycles, and the timeout and restart take about three
-more cycles, so at deskew 192 ``STEP_TIMEOUT`` must stay below about 60 to
-keep the other lanes from overflowing (an estimate from the pipeline counts
-above). At deskew 0 the same reasoning allows about 264 cycles.
+overflows. Members that fall silent stop the step until the top takes them
+out, ``STEP_TIMEOUT + 3`` cycles after each one's last credit pulse (see
+Membership). So at deskew 192 ``STEP_TIMEOUT`` must stay below about 60 to
+keep the other lanes from overflowing, for any number of lanes that fall
+silent together (an estimate from the pipeline counts above). At deskew 0 the
+same reasoning allows about 264 cycles.
 
 Credits and the common step
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,49 +136,62 @@ pointer, the credit pointer advances by one and ``adv_ready`` pulses for one
 cycle. Each word is therefore credited once, ``DESKEW`` words after the lane
 has seen it.
 
-The top keeps a credit counter for each lane. In a cycle in which every
-member lane has a credit, counting a pulse that arrives in that cycle, the
-top sets its step register for the next cycle and takes one credit from each
-member in the same cycle. The decision and the deduction happen together, so
-one credit can never pay for two steps, whatever the delays on the two
-boundary paths. A member lane reads one word at each ``adv_step``, and no
-read can pass the write pointer. The lane still compares each read with the
-synchronized write pointer and flags an underflow, as a check on the scheme.
+The top keeps a credit counter for each lane. In a cycle in which every settled
+member lane has a credit, counting a pulse that arrives in that cycle, the top
+sets the settled members' step registers for the next cycle and takes one
+credit from each of them in the same cycle. The decision and the deduction
+happen together, so one credit can never pay for two steps, whatever the delays
+on the two boundary paths. A member lane reads one word at each ``adv_step``,
+and no read can pass the write pointer. The lane still compares each read with
+the synchronized write pointer and flags an underflow, as a check on the
+scheme.
 
-One step register in the top drives ``adv_step`` of all four partitions, with
-no logic after it. The plan had one register per lane, but a single register
-meets timing at every partition (see Boundary paths). Each lane gates the step
-with its registered copy of ``adv_member``. That copy lags the top's membership
-by one cycle, just as ``adv_step`` lags the decision, so a lane takes the
-steps decided while it was a member and no others. In the lane, the gated step
-drives the read port's ``B_MEN`` and ``B_REN`` and the increment of the read
-pointer. The credit register drives ``adv_ready`` directly.
+The top has one step register for each lane, which drives that partition's
+``adv_step`` with no logic after it, because a lane that joins a group already
+stepping must sit out some of the others' steps (see Membership). Each lane
+gates the step with its registered copy of ``adv_member``. That copy lags the
+top's membership by one cycle, just as ``adv_step`` lags the decision, so a
+lane takes the steps decided while it was a member and no others. In the lane,
+the gated step drives the read port's ``B_MEN`` and ``B_REN`` and the increment
+of the read pointer. The credit register drives ``adv_ready`` directly.
 
 Membership
 ~~~~~~~~~~
 
 The top owns membership. Each lane is ``out``, ``pending`` or ``aligned``, with
-the transitions given in the interface specification (Membership). A pending
-or aligned lane is a member, takes part in the step and is told so on
-``adv_member``.
+the transitions given in the interface specification (Membership). A pending or
+aligned lane is a member, takes part in the step once it has settled (see
+below) and is told so on ``adv_member``.
 
-A lane that is out drains. Its read pointer follows the synchronized write
-pointer less the deskew, its credit pointer follows the read pointer, and its
-SRAM read port stays disabled. It can never overflow, and it is ready to
-rejoin at any time. The partition raises ``adv_reset`` while its write side is
-in reset, and the top takes the lane out in the next cycle without waiting
-for the step timeout. A member lane that gives no credit pulse on
-``adv_ready`` for ``STEP_TIMEOUT`` consecutive cycles is taken out
-``STEP_TIMEOUT + 3`` cycles after the cycle of its last pulse, whatever the
-other lanes do, so members that fall silent together leave together. A
-credit held in the top's counter does not stop the count. A joining lane
-counts from its join, so ``STEP_TIMEOUT`` must be above the time to its first
-credit pulse (interface specification, Membership).
+A lane that is out drains, with its SRAM read port disabled. Its read pointer
+moves forward one word a core cycle while the lane holds more than the deskew,
+never moves back, and its credit pointer follows it. The read pointer's Gray
+code therefore changes by at most one bit a cycle, apart from its clear to zero
+in a reset (see Resets). The lane reads faster than words arrive and can never
+overflow, but it takes long to reach its new drain position after the deskew
+is lowered (interface specification, Credits and the step). A member that
+leaves with words queued drains the same way.
+
+The partition raises ``adv_reset`` while its write side is in reset, and the
+top takes the lane out in the next cycle without waiting for the step timeout.
+A member lane that gives no credit pulse on ``adv_ready`` for ``STEP_TIMEOUT``
+consecutive cycles is taken out ``STEP_TIMEOUT + 3`` cycles after the cycle of
+its last pulse, whatever the other lanes do, so members that fall silent
+together leave together. A credit held in the top's counter does not stop the
+count. A joining lane counts from its join, so ``STEP_TIMEOUT`` must be above
+the time to its first credit pulse (interface specification, Membership).
 
 ``adv_member`` is registered on both sides and reaches the lane two cycles
-after the top's state changes. A lane that has just joined gives its first
-credit a few cycles later, and the other lanes' counters keep their credits
-meanwhile. A lane that leaves is dropped from the decision and its counter is
+after the top's state changes. A joining lane's read and credit pointers are
+set at its drain position at the end of its first cycle as a member. At that
+edge the other members' read pointers trail their credit pointers by the
+credits in the top's counter and on ``adv_ready``. The top takes that count
+from the lowest-numbered settled member, and the joining lane sits out that
+many steps, with no ``adv_step`` and without holding up the step. It then
+settles, takes part in and holds up every step, and reads the same sample index
+as the others. With no settled member, in a bootstrap or with every other lane
+out, joining lanes settle at once, since all of them start from an empty
+pipeline. A lane that leaves is dropped from the decision and its counter is
 cleared in the same cycle. Its copy of ``adv_member`` falls in time to block
 the first step decided without it.
 
@@ -262,7 +276,7 @@ The synchronized core reset also crosses the boundary unregistered, but it is
 a reset tree, timed for recovery and removal. Each of the two paths was
 estimated at about 2.7 mm for ``u_lane0`` and ``u_lane3`` (see Floorplan), so
 the logic between the partition's credit register and its pin, and between
-the top's step register and the pins, is kept to wire and buffers.
+the top's step registers and the pins, is kept to wire and buffers.
 
 Of the 7.27 ns that remain after the setup uncertainty, each path is given
 4.0 ns inside the partition, where about 1.8 mm of it runs, and 3.27 ns in the
@@ -709,9 +723,13 @@ clock edge after the pin falls, once its accept flag has fallen through a
 synchronizer of its own (``u_accept_sync``, ``pointer_clear``). The core side
 thus sees the lane down before the pointers jump, and still sees it down when
 the jump arrives, which relies on the lane reset's minimum of 8 lane clock
-cycles. While the lane is down the core side ignores the write pointer. We do
-it this way because a pointer forced to zero changes many Gray bits at once,
-and a synchronized copy taken during the jump can mix old and new bits.
+cycles. While the lane is down the core side ignores the write pointer and
+clears its read and credit pointers to zero. That clear comes while the lane
+reset, with the same minimum, holds the lane side's synchronizer of the read
+pointer in reset. A core reset clears the read pointer too, and empties the
+lane side's buffer with it. We do it this way because a pointer forced to zero
+changes many Gray bits at once, and a synchronized copy taken during the jump
+can mix old and new bits.
 
 What each reset clears and each reset's minimum length are given in the
 interface specification (Clocks and resets). In ``test_mode`` the reset
