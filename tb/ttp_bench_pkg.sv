@@ -85,6 +85,7 @@ package ttp_bench_pkg;
       longint      write_ps;      // exact, a lane cycle after the capture
     } lane_entry_t;
     lane_entry_t lane_fifo [4][$];
+    logic [25:0] lane_data_out [4];        // driven on the pins by ttp_tb
     bit          write_open [4];
     bit          own_frames [4];
     int          lane_frame [4];
@@ -227,7 +228,7 @@ package ttp_bench_pkg;
       if (write_open[i] && lane_fifo[i].size() > 0) lane_fifo[i][lane_fifo[i].size() - 1].write_ps = at_ps + longint'(LANE_PERIOD_NS * 500.0);
       write_open[i] = 0;
       w = source[i].step();
-      vif.lane_data[i] = w.data;
+      lane_data_out[i] = w.data;
       if (w.valid) begin
         e.w = w;
         e.capture_ps = now_ps() + longint'(LANE_PERIOD_NS * 500.0);

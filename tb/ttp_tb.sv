@@ -88,7 +88,12 @@ module ttp_tb;
       end
     end
 
-    always @(negedge pins.lane_clk[i]) bench.lane_negedge(i, $realtime);
+    // The word goes to the pins from here, not through the bench's virtual interface, where each write would
+    // cost the simulator another evaluation pass at every lane edge.
+    always @(negedge pins.lane_clk[i]) begin
+      bench.lane_negedge(i, $realtime);
+      pins.lane_data[i] = bench.lane_data_out[i];
+    end
   end
 
 endmodule
