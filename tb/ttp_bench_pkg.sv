@@ -796,6 +796,29 @@ package ttp_bench_pkg;
       repeat (n) @(negedge vif.core_clk);
     endtask
 
+    // A long wait on core edges costs the simulator a check of the virtual interface in every evaluation pass,
+    // so the loops that poll an edge first sleep until a time before which their condition cannot hold.
+    task sleep_until(longint ps);
+      if (ps > now_ps()) #(real'(ps - now_ps()) / 1000.0);
+    endtask
+
+    // The earliest time at which a lane's source can put out the mark of frame f. It gives at most one word a
+    // lane cycle, and holds, gaps and stretched clocks only delay it.
+    function longint mark_out_ps(int lane, int f);
+      longint words;
+      if (source[lane].frame >= f) return now_ps();
+      words = longint'(source[lane].current_words - source[lane].word)
+              + longint'(f - source[lane].frame - 1) * source[lane].frame_words;
+      return now_ps() + words * longint'(LANE_PERIOD_NS * 1000.0);
+    endfunction
+
+    // no frame step of frame f comes before some source has put out its mark
+    task sleep_to_frame(int f);
+      longint earliest = mark_out_ps(0, f);
+      for (int i = 1; i < 4; i++) if (mark_out_ps(i, f) < earliest) earliest = mark_out_ps(i, f);
+      sleep_until(earliest - 2 * period_ps());
+    endtask
+
     // --------------------------------------------------------------------------
     // resets
 
@@ -904,6 +927,8 @@ package ttp_bench_pkg;
 
     // wait until the correlator is at least "after" cycles past a frame step and "earlier" cycles before the next
     task wait_mid_frame(int after = 40, int earlier = 40);
+      if (latest_frame >= 0 && frame_step_ps.exists(latest_frame))
+        sleep_until(frame_step_ps[latest_frame] + (after - 2) * period_ps());
       forever begin
         @(negedge vif.core_clk);
         if (latest_frame >= 0) begin
@@ -916,12 +941,14 @@ package ttp_bench_pkg;
 
     task next_mid_frame(int after = 40, int earlier = 40);
       int g = latest_frame;
+      sleep_to_frame(g + 1);
       while (latest_frame <= g) @(negedge vif.core_clk);
       wait_mid_frame(after, earlier);
     endtask
 
     task wait_frames(int n);
       int target = latest_frame + n;
+      sleep_to_frame(target);
       wait (latest_frame >= target);
     endtask
 
@@ -1747,6 +1774,7 @@ package ttp_bench_pkg;
     task probe_next_step(int lead_cycles = 12);
       int g = latest_frame;
       longint expected = frame_step_ps[g] + longint'(source[0].current_words) * 8000 - (EST_CYCLES + lead_cycles) * period_ps();
+      sleep_until(expected - 2 * period_ps());
       while (now_ps() < expected) @(negedge vif.core_clk);
       probe_frame_step(g + 1);
     endtask
@@ -1980,7 +2008,10 @@ package ttp_bench_pkg;
         if (random.chance(50)) send_record(frame_number_of(latest_frame) - 6, 64'd5);
         record_for_frame(g);
         send_record(frame_number_of(g) + 1, 64'd77);
+        sleep_to_frame(g);
         wait (latest_frame >= g);
+        // the word that credits frame g's last word comes no earlier than the next mark
+        sleep_until(mark_out_ps(0, g + 1) - 2 * period_ps());
         while (!last_credit_ps[0].exists(g)) @(negedge vif.core_clk);
         for (int i = 0; i < 4; i++) if (last_credit_ps[i].exists(g) && last_credit_ps[i][g] > last_ps) last_ps = last_credit_ps[i][g];
         clear_at = edge_index(last_ps) + offsets[n] - 2;
