@@ -51,6 +51,7 @@ package ttp_bench_pkg;
     string       test_name = "workload";
     longint      seed = 1;
     real         period_ns = 7.518;
+    longint      core_period_ps = 7518;
     real         lane_period_ns = LANE_PERIOD_NS;
     bit          configured = 0;
     ttp_random   random;
@@ -211,8 +212,9 @@ package ttp_bench_pkg;
       return longint'($realtime * 1000.0);
     endfunction
 
+    // taken once from period_ns, since the model asks for it many times a cycle
     function longint period_ps();
-      return longint'(period_ns * 1000.0);
+      return core_period_ps;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -3409,6 +3411,7 @@ package ttp_bench_pkg;
       if ($value$plusargs("test=%s", name)) test_name = name;
       if (!$value$plusargs("seed=%d", seed)) seed = 1;
       if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.518;
+      core_period_ps = longint'(period_ns * 1000.0);
       random = new(seed * 131 + test_name.len());
       for (int i = 0; i < 4; i++) begin
         lane_model[i] = new();
