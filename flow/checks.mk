@@ -217,16 +217,16 @@ area-split-bad:
 	@echo "area_split.py refused a cut DEF and a DEF with masters missing from its LEFs"
 
 # Four-lag release
-# The four-lag design keeps building release 1.7's synthesized netlists and routed DEFs byte for byte
-# while the six-lag derivative is added beside it. flow/release_hashes.txt holds their hashes, written by
-# make release-hashes from a clean build of release 1.7 (commit 75711cc).
+# A clean build must give the four-lag design's netlists and routed DEFs byte for byte.
+# flow/release_hashes.txt holds their hashes, written by make release-hashes from a build of the RTL,
+# constraints and flow of release 1.9.
 RELEASE_HASHES = flow/release_hashes.txt
 RELEASE_FILES = build/lane/synth/ttp_lane.v build/top/synth/ttp_top.v build/lane/final/ttp_lane.def build/top/final/ttp_top.def
 
 .PHONY: release-hashes check-release-hashes check-release-hashes-bad
 release-hashes: $(RELEASE_FILES)
 	{ echo "# SHA-256 of the four-lag design's netlists and DEFs, written by make release-hashes"; \
-	  echo "# from a clean build of release 1.7 (commit 75711cc)"; sha256sum $(RELEASE_FILES); } > $(RELEASE_HASHES)
+	  echo "# from a build of commit $$(git rev-parse --short HEAD)"; sha256sum $(RELEASE_FILES); } > $(RELEASE_HASHES)
 
 check-release-hashes: check-release-hashes-bad $(RELEASE_FILES)
 	scripts/check_hashes.py $(RELEASE_HASHES)
