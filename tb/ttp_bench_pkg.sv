@@ -19,6 +19,10 @@ package ttp_bench_pkg;
   // a member lane's buffer holds at most this many unread words, which bounds the steps queued at that edge
   localparam int  BUFFER_WORDS = 256;
 
+  // A member whose lane goes silent must read out in LANE_STATE within STEP_TIMEOUT and this many core cycles
+  // of the capture of its last valid word.
+  localparam int  SILENT_OUT_CYCLES = 16;
+
   // In this design a lane's credit for a word can come in the cycle after the first core edge after the buffer
   // write of the word that credits it, or after a DESKEW write is performed, and the step follows the
   // last member's credit 2 cycles later. The bench places steps with it to aim its reads and writes.
@@ -91,6 +95,7 @@ package ttp_bench_pkg;
     longint      mark_credit_ps [4][int];     // capture of the word that credits the mark
     longint      last_credit_ps [4][int];     // capture of the word that credits the frame's last word
     longint      previous_credit_ps [4];
+    longint      last_valid_ps [4];           // capture of the lane's last valid word, exact
     lane_frame_t lane_result [4][int];
     bit          aligned_at_start [4][int];
     longint      window_done_ps [4];
@@ -111,6 +116,7 @@ package ttp_bench_pkg;
     int          deskew_before [4];
     longint      deskew_from [4] = '{default: -1};
     int          most_queued = 0;
+    bit          queue_over = 0;
     longint      step_credit_edge;
     longint      old_record_until [4][256];
     int          old_record_queued [4][256];
@@ -229,6 +235,7 @@ package ttp_bench_pkg;
       w = source[i].step();
       vif.lane_data[i] = w.data;
       if (w.valid) begin
+        last_valid_ps[i] = at_ps + longint'(LANE_PERIOD_NS * 500.0);
         e.w = w;
         e.capture_ps = now_ps() + longint'(LANE_PERIOD_NS * 500.0);
         e.write_ps = at_ps + longint'(LANE_PERIOD_NS * 1500.0);
@@ -477,11 +484,18 @@ package ttp_bench_pkg;
         if (step_queue < 0) step_queue = 0;
         step_credit_edge = edge_index(write_ps - longint'(LANE_PERIOD_NS * 1000.0)) + step_queue;
 
-        // every queued step reads a word that the last lane's buffer still holds ahead of its crediting word
+        // Every queued step reads a word that the last lane's buffer still holds ahead of its crediting word. The
+        // lane writes a word each lane cycle while the steps queue, so the room is counted in lane cycles. Of
+        // consecutive steps over it only the first is printed.
         if (step_queue > most_queued) most_queued = step_queue;
-        if (step_queue > BUFFER_WORDS - lane_model[last_lane].deskew)
-          fail($sformatf("bench: %0d steps queued at a crediting edge, above the %0d that lane %0d's buffer allows",
-                         step_queue, BUFFER_WORDS - lane_model[last_lane].deskew, last_lane));
+        if (step_queue * period_ns > (BUFFER_WORDS - lane_model[last_lane].deskew) * LANE_PERIOD_NS) begin
+          if (queue_over) errors++;
+          else fail($sformatf("bench: %0d steps queued at a crediting edge, above the %0d words that lane %0d's buffer allows",
+                              step_queue, BUFFER_WORDS - lane_model[last_lane].deskew, last_lane));
+          queue_over = 1;
+        end else begin
+          queue_over = 0;
+        end
         for (int i = 0; i < 4; i++) if (member[i]) e[i] = lane_fifo[i].pop_front();
         common_step(e, member);
       end
@@ -2269,7 +2283,8 @@ package ttp_bench_pkg;
     endtask
 
     // --------------------------------------------------------------------------
-    // +test=lanereset: lane 2 reset or silent for 1 to 1,000 words, lanes 0 and 3 timed out, while the others go on
+    // +test=lanereset: lane 2 reset or silent for 1 to 1,000 words, lanes 0 and 3 timed out, while the others go on;
+    // then joins and silent members at equal lane phases
 
     task rejoin_lane(int lane, string what);
       reg_write_word(A_LANE_ENABLE, 32'hF & ~(32'd1 << lane));
@@ -2349,6 +2364,7 @@ package ttp_bench_pkg;
       stop_and_check("lanereset");
       read_overflow_counts(total);
       if (total != 0) fail($sformatf("lanereset: %0d words lost to overflow", total));
+      membership_at_equal_phases();
     endtask
 
     // --------------------------------------------------------------------------

@@ -1,4 +1,5 @@
-// Bench cases of the frame-end slots, the loop's table, the fit's multiplier requests and a restart after a stop
+// Bench cases of the frame-end slots, the loop's table, the fit's multiplier requests, a restart after a stop and
+// the step's membership
 
     // Windows whose next mark reaches the lane anywhere in its frame-end update, also in the cycle after the
     // commit, where the result moves from the next slot to the due one. Lane 1 ends its window 16 words before
@@ -345,4 +346,169 @@
         reg_write_word(A_LANE_ENABLE, 32'hE);
       end
       if (!dropped) fail("bench: lane 0 had no result to drop in four joins before the commit");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // joins and silent members at equal lane phases
+
+    // Every lane clock takes the latest lane's phase. The sources hold no skew, so the lanes then capture each word
+    // together and their buffers hold the same words in every cycle. Each lane takes its stretch after its own
+    // falling edge.
+    task equal_lane_phases();
+      real latest = 0.0;
+      int done = 0;
+      for (int i = 0; i < 4; i++) if (lane_phase_ns[i] > latest) latest = lane_phase_ns[i];
+      for (int i = 0; i < 4; i++)
+        fork
+          automatic int lane = i;
+          begin
+            lane_edge(lane, 0);
+            lane_stretch_ns[lane] = latest - lane_phase_ns[lane];
+            lane_phase_ns[lane] = latest;
+            done++;
+          end
+        join_none
+      wait (done == 4);
+      repeat (2) lane_edge(0, 1);
+      for (int i = 1; i < 4; i++)
+        if (source[i].cycle != source[0].cycle || source[i].frame != source[0].frame || source[i].word != source[0].word)
+          fail($sformatf("bench: lane %0d's source is at cycle %0d, word %0d of frame %0d, and lane 0's at %0d, %0d of %0d",
+                         i, source[i].cycle, source[i].word, source[i].frame, source[0].cycle, source[0].word,
+                         source[0].frame));
+    endtask
+
+    // Every lane leaves the step, takes DESKEW "deskew" and joins in the middle of a frame with no lane aligned, so
+    // all four are aligned at their first mark. A lane that drains may move one word a core cycle, barely faster
+    // than its words arrive, so after lanes left with words queued or DESKEW fell, every source holds for as
+    // many lane cycles as a buffer can hold words beyond the new DESKEW ("drain"). The lanes take their DESKEW
+    // writes one after another, so they join only once each buffer holds DESKEW words again.
+    task join_together(int deskew, string what, bit drain = 0);
+      longint written;
+      reg_write_word(A_LANE_ENABLE, 32'h0);
+      reg_write_word(A_LANE_FLAGS, 32'hFF);
+      for (int i = 0; i < 4; i++) lane_write(i, L_DESKEW, deskew);
+      written = common_cycle(2);
+      if (drain) begin
+        for (int i = 0; i < 4; i++) source[i].add_hold(written, BUFFER_WORDS - deskew + 8);
+        written += BUFFER_WORDS - deskew + 8;
+      end
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      while (source_cycle_min() < written + deskew + 8) @(negedge vif.core_clk);
+      wait_mid_frame(40, 40);
+      reg_write_word(A_ALIGN, 32'hF);
+      wait_frames(1);
+      wait_mid_frame(20, 20);
+      check_lane_states(what);
+      reg_expect(A_LANE_FLAGS, 0, {what, ", LANE_FLAGS"});
+    endtask
+
+    // Lane "lane" leaves the step, by LANE_ENABLE or by a lane reset, and joins again in the middle of a frame a
+    // few hundred cycles later. At equal phases and equal DESKEW it drains in step with the members, so it must be
+    // aligned at its first mark, as the lanes were when they joined together, and its misaligned flag stays clear.
+    task rejoin_at_first_mark(int lane, bit by_reset);
+      string way = by_reset ? "a lane reset" : "leaving";
+      string what = $sformatf("lane %0d back after %s at DESKEW 35", lane, way);
+      join_together(35, {"lanes joined together before ", what});
+      wait_mid_frame(40, 40);
+      if (by_reset) lane_reset(lane, 8);
+      else reg_write_word(A_LANE_ENABLE, 32'hF & ~(32'd1 << lane));
+      wait_cycles(300);
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      wait_mid_frame(40, 40);
+      reg_write_word(A_ALIGN, 32'd1 << lane);
+      wait_frames(1);
+      wait_mid_frame(20, 20);
+      if (lane_state[lane] != ALIGNED) fail($sformatf("bench: %s, the model does not align the lane at its first mark", what));
+      reg_expect(A_LANE_STATE, 32'hAA, {what, ", LANE_STATE at its first mark"});
+      reg_expect(A_LANE_FLAGS, 0, {what, ", LANE_FLAGS at its first mark"});
+    endtask
+
+    // STEP_TIMEOUT at 7/8 of the interface specification's limit for this DESKEW and core period
+    function int timeout_inside_limit(int deskew);
+      return $rtoi((real'(BUFFER_WORDS - deskew - 5) * LANE_PERIOD_NS / period_ns - 3.0) * 7.0 / 8.0);
+    endfunction
+
+    // Lanes 1 and 3 drive valid low from words "apart" words apart and stay silent, while lanes 0 and 2 go on.
+    // Each silent lane must read out in LANE_STATE by the core edge STEP_TIMEOUT + SILENT_OUT_CYCLES edges after
+    // the capture of its own last valid word, so LANE_STATE is read back to back and every read requested from
+    // that edge on must show the lane out. Lanes 0 and 2 must lose no word while the step waits.
+    task silent_members(int deskew, int timeout, int apart);
+      string what = $sformatf("lanes 1 and 3 silent %0d words apart at DESKEW %0d and STEP_TIMEOUT %0d", apart, deskew,
+                              timeout);
+      int silent [2] = '{1, 3};
+      int words = 2 * timeout + 32;
+      longint at, deadline = 0;
+      longint last_edge [4], bound [4], last_in [4], first_out [4];
+      bit [31:0] state;
+      bit [31:0] lost_before [4];
+
+      join_together(deskew, {what, ", joined"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, timeout);
+      for (int i = 0; i < 4; i += 2) begin
+        lane_read(i, L_OVERFLOW_COUNT, lost_before[i]);
+        lane_write(i, L_LANE_STATUS, 32'h1);
+      end
+      wait_mid_frame(40, 40);
+      at = common_cycle(4);
+      source[1].add_drop(at, words);
+      source[3].add_drop(at + apart, words);
+      while (source_cycle_min() <= at + apart) @(negedge vif.core_clk);
+      foreach (silent[n]) begin
+        int lane = silent[n];
+        last_edge[lane] = edge_after(last_valid_ps[lane]);
+        bound[lane] = last_edge[lane] + timeout + SILENT_OUT_CYCLES;
+        last_in[lane] = -1;
+        first_out[lane] = -1;
+        if (bound[lane] > deadline) deadline = bound[lane];
+      end
+
+      reg_idle_percent = 0;
+      while ((first_out[1] < 0 || first_out[3] < 0) && core_cycle < deadline + 2 * timeout) begin
+        reg_read_word(A_LANE_STATE, state);
+        foreach (silent[n]) begin
+          int lane = silent[n];
+          if (first_out[lane] >= 0) continue;
+          if (state[2 * lane +: 2] == 2'(OUT)) begin
+            first_out[lane] = reg_ack_cycle;
+            lane_state[lane] = OUT;
+            flags_model[lane] = 1;
+          end else begin
+            if (reg_start_cycle >= bound[lane] && last_in[lane] < bound[lane])
+              fail($sformatf("%s: lane %0d in the step at a LANE_STATE read requested %0d cycles after the core edge that follows its last word's capture, the bound being %0d",
+                             what, lane, reg_start_cycle - last_edge[lane], timeout + SILENT_OUT_CYCLES));
+            last_in[lane] = reg_start_cycle;
+          end
+        end
+      end
+      reg_idle_percent = 30;
+      foreach (silent[n]) begin
+        int lane = silent[n];
+        if (first_out[lane] < 0)
+          fail($sformatf("%s: lane %0d still in the step %0d cycles after its last word", what, lane, core_cycle - last_edge[lane]));
+        else
+          note($sformatf("%s: lane %0d in the step at a read requested %0d cycles after the core edge that follows its last word's capture, out at a read acknowledged %0d cycles after it (bound %0d)",
+                         what, lane, last_in[lane] - last_edge[lane], first_out[lane] - last_edge[lane],
+                         timeout + SILENT_OUT_CYCLES));
+      end
+
+      for (int i = 0; i < 4; i += 2) begin
+        lane_read_expect(i, L_OVERFLOW_COUNT, lost_before[i], {what, ", LANE_OVERFLOW_COUNT of a lane that went on"});
+        lane_read_expect(i, L_LANE_STATUS, 0, {what, ", overflow bit of a lane that went on"}, 32'h1);
+      end
+      check_lane_states({what, ", the silent lanes out"});
+      reg_expect(A_LANE_FLAGS, flags_model, {what, ", LANE_FLAGS"});
+      while (source_cycle_min() < at + apart + words + 2) @(negedge vif.core_clk);
+    endtask
+
+    // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
+    task membership_at_equal_phases();
+      for (int i = 0; i < 4; i++) source[i].frame_words = 128;
+      equal_lane_phases();
+      rejoin_at_first_mark(3, 0);
+      rejoin_at_first_mark(0, 0);
+      rejoin_at_first_mark(3, 1);
+      silent_members(149, timeout_inside_limit(149), 0);
+      silent_members(149, timeout_inside_limit(149), 1);
+      silent_members(2, 119, 4);
+      join_together(0, "lanes joined together after the silent members", 1);
     endtask

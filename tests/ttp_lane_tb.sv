@@ -397,11 +397,24 @@ module ttp_lane_tb;
     end
   end
 
-  // one lane in the step: a step in the cycle after each credit
+  // one lane in the step: a step in the cycle after each credit, none while held
+  bit          hold_steps = 0;
+
   always @(posedge core_clk) begin
     #(period_ns * 0.1);
-    adv_step = adv_member & (credit_seen | extra_step);
+    adv_step = adv_member & ((credit_seen & ~hold_steps) | extra_step);
   end
+
+  // read pointer to the lane clock, at most one bit of its Gray code a cycle, where the RTL is simulated
+`ifndef NETLIST
+  // the lane side's synchronizer is held in reset while the lane is down, so a jump to zero is allowed then
+  read_gray_steps: assert property (@(posedge core_clk) disable iff (!core_rst_n)
+    $past(dut.u_buffer.lane_down) || adv_reset || $countones(dut.read_gray ^ $past(dut.read_gray)) <= 1)
+    else begin
+      errors++;
+      $error("read pointer Gray code went from %03h to %03h in one core cycle", $past(dut.read_gray), dut.read_gray);
+    end
+`endif
 
   // steps counted up to each of the last three edges
   always @(posedge core_clk) begin
@@ -911,6 +924,54 @@ module ttp_lane_tb;
     expect_lane_up("after a lane reset with steps");
     cycles(8);
     check_reg("LANE_STATUS after steps in a lane reset", LANE_STATUS, 32'd0);
+    drain_moves();
+  endtask
+
+  // The drain's read pointer must cross in Gray code like the step's, one bit a cycle, where it has far to
+  // go: a lane out of the step whose DESKEW falls from 186 to 0 with its write pointer well past 186, and a
+  // member that leaves with words credited and not yet read. The lane must then join and credit every word
+  // fed after the join.
+  task automatic drain_moves();
+    int words_from;
+    int credits_from;
+
+    core_reset(16);
+    expect_lane_up("after a core reset");
+    write_reg(DESKEW, 32'd186);
+    next_cycle();
+    adv_member = 1'b0;
+    feed = 1'b1;
+    cycles(300);
+    write_reg(DESKEW, 32'd0);
+    cycles(20);
+    feed = 1'b0;
+    cycles(300);
+
+    hold_steps = 1'b1;
+    feed = 1'b1;
+    next_cycle();
+    adv_member = 1'b1;
+    cycles(60);
+    adv_member = 1'b0;
+    cycles(20);
+    feed = 1'b0;
+    hold_steps = 1'b0;
+    cycles(100);
+
+    words_from = words;
+    credits_from = credits;
+    adv_member = 1'b1;
+    feed = 1'b1;
+    cycles(40);
+    feed = 1'b0;
+    drain();
+    checks++;
+    if (credits - credits_from != words - words_from)
+      fail($sformatf("%0d credits for %0d words fed after a join that followed the drains", credits - credits_from,
+                     words - words_from));
+    check_reg("LANE_STATUS after the drains", LANE_STATUS, 32'd0);
+    check_reg("LANE_OVERFLOW_COUNT after the drains", OVERFLOW_COUNT, 32'd0);
+    adv_member = 1'b0;
   endtask
 
   // A frame from a full reset, up to the step that reads the window's word
