@@ -25,13 +25,15 @@ export LAYER_PARASITICS_FILE = flow/scripts/layer_rc.tcl
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_rc.tcl
 
 # Floorplan. The SRAM row sets the width as in the four-lag partition: a 40 um halo, 1,904 um of SRAMs
-# and two 40 um gaps fit the 2,030 um core. The height follows the derivative's own netlist: size_core.py
-# takes its cells after the scan swap, grows them by what the tree, hold repair, buffering and diodes
-# added to the four-lag partition (7.8%, run signoff-06), adds the most spare islands and the SRAMs, and
-# gives the rows that hold that at 52%, the specification's utilization.
+# and two 40 um gaps fit the 2,030 um core. The height followed the derivative's own netlist: its cells
+# after the scan swap, grown by what the tree, hold repair, buffering and diodes added to the four-lag
+# partition (7.8%, run signoff-06), with the most spare islands and the SRAMs, at 52%, the specification's
+# utilization, rounded up to whole rows. That gave 162 rows, which the routed partition of the mended step
+# logic fills to 51.5% only, more than a row under 52% (member-02), so the height is held at 161 rows.
 export FLOORPLAN_WIDTH = 2040.00
 export FLOORPLAN_UTILIZATION = 0.52
 export FLOORPLAN_MARGIN = 0.078
+export FLOORPLAN_ROWS = 161
 include build/lags6/lane/size.mk
 export MAKE_TRACKS = flow/scripts/tracks.tcl
 export FASTROUTE_TCL = flow/scripts/fastroute.tcl
