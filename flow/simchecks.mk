@@ -226,27 +226,27 @@ check-idle-power: $(POWER)/workload.saif $(POWER)/idle.saif scripts/idle_power.t
 	  $(call power_ratio,$(POWER),$(POWER_CORNERS),typ-signoff,$(POWER)/idle.pins); \
 	  test $$drivers -eq 0 && exit $$status || exit $$drivers
 
-# The top's netlist from its clock tree stage, before the router's repairs, for a pair of layouts that
-# do not match
-$(SIMCHECKS)/netlist/ttp_top_cts.v: $(FINAL_top)/4_cts.odb flow/scripts/write_netlist.tcl \
-  $(if $(filter $(TOP_RESULTS),$(FINAL_top)),$(BUILD_ROOT)/top/final/ttp_top.gds)
-	$(write_final_netlist)
+# The top's final netlist with two buffers that the layout does not hold hanging off the net of u_lane0's
+# adv_step pin, for a netlist that its parasitics do not match. A netlist from an earlier stage of the flow
+# served until a layout whose repairs after the clock tree changed none of its nets.
+$(SIMCHECKS)/netlist/ttp_top_buffered.v: $(SIMCHECKS)/netlist/ttp_top.v scripts/edit_netlist.py
+	scripts/edit_netlist.py $< $@ --hang-buffer u_lane0 adv_step
 
 # Two bad inputs must be refused. The workload's activity given for both runs must give 100% at every
-# corner. The top's netlist after its clock tree, read with the final parasitics at the typical corner, must
-# leave drivers without parasitics that the netlists do not predict.
+# corner. The top's netlist with the added buffers, read with the final parasitics at the typical corner,
+# must leave drivers without parasitics that the netlists do not predict.
 check-idle-power-bad: $(POWER)/workload.saif scripts/idle_power.tcl scripts/idle_ratio.py \
-  scripts/idle_power_drivers.py $(SIMCHECKS)/netlist/ttp_top_cts.v $$(call power_spefs,$(POWER_CORNERS))
+  scripts/idle_power_drivers.py $(SIMCHECKS)/netlist/ttp_top_buffered.v $$(call power_spefs,$(POWER_CORNERS))
 	rm -rf $(POWER)/bad
-	($(call power_session,$(POWER)/bad/stale/typ,typ,$(POWER)/workload.saif,$(SIMCHECKS)/netlist/ttp_top_cts.v)) & \
+	($(call power_session,$(POWER)/bad/stale/typ,typ,$(POWER)/workload.saif,$(SIMCHECKS)/netlist/ttp_top_buffered.v)) & \
 	  $(call power_sessions,$(POWER)/bad,$(POWER_CORNERS),$(POWER)/workload.saif)
 	$(call power_ratio,$(POWER)/bad,$(POWER_CORNERS),,$(POWER)/workload.pins); test $$status -eq 1
 	for corner in $(POWER_CORNERS); do grep -qx "idle_ratio_pct $$corner 100.0" $(POWER)/bad/ratio.txt || exit 1; done
-	$(call power_drivers,$(POWER)/bad/stale,typ,$(SIMCHECKS)/netlist/ttp_lane.v $(SIMCHECKS)/netlist/ttp_top_cts.v); \
+	$(call power_drivers,$(POWER)/bad/stale,typ,$(SIMCHECKS)/netlist/ttp_lane.v $(SIMCHECKS)/netlist/ttp_top_buffered.v); \
 	  test $$drivers -eq 1
 	grep -q "^typ: [0-9]* not predicted" $(POWER)/bad/stale/drivers.txt
 	@echo "the idle power check refused the workload's activity given as idle at every corner, and the top's"
-	@echo "netlist after its clock tree read with its final parasitics"
+	@echo "netlist with two buffers added read with its final parasitics"
 
 # --------------------------------------------------------------------------
 # The idle power check's two runs split by clock branch and by unit. A session on the check's netlists,

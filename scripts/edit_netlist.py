@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies a flat Verilog netlist, with outputs turned into wires or one cell swapped for another."""
+"""Copies a flat Verilog netlist, with outputs turned into wires, one cell swapped for another or buffers added."""
 
 import argparse
 import re
@@ -67,6 +67,26 @@ def swap_driver(text, register):
     return text[: match.start(2)] + new + text[match.end(2) : match.start(5)] + pins_text + text[match.end(5) :]
 
 
+def hang_buffer(text, instance, pin):
+    """Two buffers that the layout does not hold hang off the net on PIN of INSTANCE, the second loading the
+    first, so that the first drives a net with a load and no parasitics."""
+    blocks = [match for match in re.finditer(r"^\s*(\\\S+|\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.M | re.S)
+              if match.group(2) == instance]
+    if len(blocks) != 1:
+        sys.exit(f"{len(blocks)} instances named {instance} found, 1 expected")
+    found = re.search(r"\." + re.escape(pin) + r"\(\s*(\w+)\s*\)", blocks[0].group(3))
+    if not found:
+        sys.exit(f"{instance} has no pin {pin} on a plain net")
+    net = found.group(1)
+    header = re.search(r"^module\s+\S+\s*\(.*?\);\n", text[: blocks[0].start()], re.M | re.S)
+    if not header:
+        sys.exit(f"no module header ahead of {instance}")
+    cells = (f" wire {net}_hung;\n sg13g2_buf_1 unplaced_buffer (.A({net}), .X({net}_hung));\n"
+             f" sg13g2_buf_1 unplaced_load (.A({net}_hung));\n")
+    print(f"unplaced_buffer and unplaced_load hang off {net}, the net on {instance}/{pin}")
+    return text[: header.end()] + cells + text[header.end() :]
+
+
 def output_pin(kind):
     return "Y" if kind.endswith("i") or kind.startswith(("nand", "nor", "inv")) else "X"
 
@@ -79,6 +99,8 @@ def main():
     parser.add_argument("--swap-first", nargs=2, metavar=("OLD", "NEW"), help="the first instance of cell OLD becomes NEW")
     parser.add_argument("--swap-driver", metavar="REGISTER",
                         help="the cell that drives the D pin of REGISTER becomes one of another function")
+    parser.add_argument("--hang-buffer", nargs=2, metavar=("INSTANCE", "PIN"),
+                        help="two buffers that the layout does not hold hang off the net on PIN of INSTANCE")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -90,6 +112,8 @@ def main():
         text = swap_first(text, *args.swap_first)
     if args.swap_driver:
         text = swap_driver(text, args.swap_driver)
+    if args.hang_buffer:
+        text = hang_buffer(text, *args.hang_buffer)
     with open(args.copy, "w") as copy:
         copy.write(text)
 
