@@ -347,10 +347,9 @@ LANE_SYNTH_NETLIST ?= $(BUILD_ROOT)/lane/synth/ttp_lane.v
 SRAM_STATE_MODULES = SRAM_1P_behavioral_bm_bist SRAM_2P_behavioral_bm_bist
 state_cells = $$(grep -ohE '^ *sg13g2_(s?df|dl[hl]|s?lgcp|sighold)[a-z0-9_]*' $(1) | sort -u)
 
-# One run of the partition bench from a start: $(1) file list, $(2) netlist, $(3) plusargs, $(4) log, $(5) 0 or 1.
-# NETLIST leaves out the bench's assertion on the buffer's read pointer, which a flat netlist does not name.
+# One run of the partition bench from a start: $(1) file list, $(2) netlist, $(3) plusargs, $(4) log, $(5) 0 or 1
 lane_gate_run = cells="$(call state_cells,$(2))"; test -n "$$cells" || { echo "no sequential cells in $(2)"; exit 1; }; \
-  $(call sim_gates_from,$(1),ttp_lane_tb,NETLIST,$(3),$(4),$(5),$$cells $(SRAM_STATE_MODULES))
+  $(call sim_gates_from,$(1),ttp_lane_tb,,$(3),$(4),$(5),$$cells $(SRAM_STATE_MODULES))
 
 # Every run from both starts at both periods into folder $(3), each judged as the RTL runs are.
 lane_gate_runs = mkdir -p $(3); status=0; \

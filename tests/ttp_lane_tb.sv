@@ -405,8 +405,10 @@ module ttp_lane_tb;
     adv_step = adv_member & ((credit_seen & ~hold_steps) | extra_step);
   end
 
-  // read pointer to the lane clock, at most one bit of its Gray code a cycle, where the RTL is simulated
-`ifndef NETLIST
+  // Read pointer to the lane clock, at most one bit of its Gray code a cycle. The project's own RTL runs
+  // define BENCH_INTERNALS; sign-off's mutant check and the netlist runs build this bench on flat models
+  // that name neither signal.
+`ifdef BENCH_INTERNALS
   // the lane side's synchronizer is held in reset while the lane is down, so a jump to zero is allowed then
   read_gray_steps: assert property (@(posedge core_clk) disable iff (!core_rst_n)
     $past(dut.u_buffer.lane_down) || adv_reset || $countones(dut.read_gray ^ $past(dut.read_gray)) <= 1)
