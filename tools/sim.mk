@@ -89,6 +89,8 @@ bench-verilator: $(BENCH_DIR)/verilator/bench
 LANE_BENCH_DIR  ?= build/bench-lane
 LANE_BENCH_RUNS := access reset template history buffer window
 LANE_PERIODS    ?= 7.518 6.25
+# The project's own RTL runs also hold the bench's assertions on the partition's internal signals.
+LANE_BENCH_DEFINES := $(BENCH_DEFINES) -DBENCH_INTERNALS
 LANE_RTL        := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/ttp_lane$(CONFIG_SUFFIX).json"))["files"]))')
 
 .PHONY: bench-lane bench-lane-verilator
@@ -100,7 +102,7 @@ $(LANE_BENCH_DIR)/files.f: $(LANE_RTL) tests/ttp_lane_tb.sv
 bench-lane: $(LANE_BENCH_DIR)/files.f
 	@status=0; for period in $(LANE_PERIODS); do for run in $(LANE_BENCH_RUNS); do \
 	  log=$(LANE_BENCH_DIR)/logs/$$run-$$period.poppy.log; \
-	  poppy sim -f $(LANE_BENCH_DIR)/files.f $(BENCH_DEFINES) $(POPPY_STOP) --timescale 1ns/1ps --top ttp_lane_tb \
+	  poppy sim -f $(LANE_BENCH_DIR)/files.f $(LANE_BENCH_DEFINES) $(POPPY_STOP) --timescale 1ns/1ps --top ttp_lane_tb \
 	    --seed $(SEED) +test=$$run +period_ns=$$period > $$log 2>&1; exit_status=$$?; \
 	  $(call bench_verdict,$$log,$$exit_status,$$run at $$period ns); \
 	done; done; exit $$status
@@ -108,7 +110,7 @@ bench-lane: $(LANE_BENCH_DIR)/files.f
 $(LANE_BENCH_DIR)/verilator/bench: $(LANE_BENCH_DIR)/files.f
 	verilator --binary --timing --timescale 1ns/1ps --x-initial unique --x-assign unique \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
-	  $(BENCH_DEFINES) --top-module ttp_lane_tb --Mdir $(LANE_BENCH_DIR)/verilator -o bench -j 4 -O1 \
+	  $(LANE_BENCH_DEFINES) --top-module ttp_lane_tb --Mdir $(LANE_BENCH_DIR)/verilator -o bench -j 4 -O1 \
 	  -f $(LANE_BENCH_DIR)/files.f > $(LANE_BENCH_DIR)/logs/verilator-build.log 2>&1
 
 bench-lane-verilator: $(LANE_BENCH_DIR)/verilator/bench
