@@ -196,6 +196,7 @@ proc ::padding_above {gate} {
 
 set hoisted 0
 set chained 0
+set unpadded {}
 foreach gate [$block getInsts] {
   if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
     continue
@@ -217,6 +218,16 @@ foreach gate [$block getInsts] {
   set farthest [lindex $chain end]
   set into [[$nearest findITerm X] getNet]
   set root [[$farthest findITerm A] getNet]
+
+  # A gate named in UNPADDED_CLOCK_GATES has the longest branch of the tree behind it, so its chain goes.
+  if {[info exists ::env(UNPADDED_CLOCK_GATES)] && [lsearch -exact $::env(UNPADDED_CLOCK_GATES) [$gate getName]] >= 0} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $root
+    lappend unpadded {*}$chain
+    utl::info FLW 921 "[$gate getName]: the [llength $chain] buffers in front of it removed."
+    continue
+  }
+
   set behind [odb::dbNet_create $block "clknet_behind_$hoisted"]
   $behind setSigType CLOCK
   [$gate findITerm CLK] disconnect
@@ -230,6 +241,11 @@ foreach gate [$block getInsts] {
   odb::dbNet_destroy $into
   incr hoisted
   incr chained [llength $chain]
+}
+foreach buffer $unpadded {
+  set net [[$buffer findITerm X] getNet]
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
 }
 utl::info FLW 920 "$hoisted clock gates moved ahead of the $chained buffers in front of them."
 estimate_parasitics -placement

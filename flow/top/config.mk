@@ -76,6 +76,10 @@ export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
+# The tree builder pads the fit's root gate up to the other sinks' latency, though the gate's own branch is
+# the deepest: its registers then came 0.4 ns after the partitions' SRAM clock pins' lead allows (skew over
+# all levels 0.741 ns, member-02). The padding in front of that gate is removed, not moved behind it.
+export UNPADDED_CLOCK_GATES = u_fit_clock_gate.u_cell
 
 # Global routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
