@@ -127,12 +127,13 @@ BAD = $(CHECKS)/bad$(GRADE_SUFFIX)
 missing_spef = $(call flat_check,scripts/$(1),func,slow,$(BAD)/$(2)_missing.rpt,LANE_SPEF=$(BAD)/missing.spef) \
   > $(BAD)/$(2)_missing.log 2>&1; test $$? -eq 2 && grep -q "^ERROR  can't be checked: .*missing.spef" $(BAD)/$(2)_missing.log
 
-# The step's net at u_lane0's pin at a hundred times its load. Which partitions share that net depends on
-# the top's buffering, so any partition's read pointer logic may report it. On release 1.6's layouts
-# thirty times left the read pointer with 0.385 ns of setup at 133 MHz, and a hundred give -6.6 ns.
+# The step's net at u_lane0's pin at a thousand times its load. Any partition's read pointer logic may
+# report it. On release 1.6's layouts the shared step register's net at thirty times left the read pointer
+# with 0.385 ns of setup at 133 MHz, and a hundred gave -6.6 ns. Each partition has a step register of its
+# own since release 1.9, on a far shorter net, which a hundred times left with 2.4 ns (member-02).
 check-flat-timing-bad:
 	mkdir -p $(BAD); rm -f $(BAD)/missing.spef
-	scripts/scale_spef_net.py $(call flat_spef,top,slow) $(BAD)/step.spef --pin u_lane0:adv_step --factor 100
+	scripts/scale_spef_net.py $(call flat_spef,top,slow) $(BAD)/step.spef --pin u_lane0:adv_step --factor 1000
 	@$(call flat_check,scripts/check_flat_timing.tcl,func,slow,$(BAD)/flat_timing.rpt,TOP_SPEF=$(BAD)/step.spef) \
 	  > $(BAD)/flat_timing.log 2>&1; test $$? -eq 1
 	grep '^FAIL  setup slack' $(BAD)/flat_timing.log
