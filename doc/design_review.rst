@@ -518,9 +518,11 @@ Findings from the runs
        and never moves back, and its clear to zero in a lane reset comes
        while the lane side's synchronizer of the read pointer is held in
        reset.
-     - No bench case of its own yet.
-     - fixed in the RTL and the specifications, not yet laid out or signed
-       off
+     - ``+test=lanereset``: lanes 3 and 0 rejoin and lane 3 after a reset at
+       one lane clock phase, lanes 1 and 3 silent together and apart; the
+       partition bench's assertion on ``read_gray`` and its ``buffer`` drains.
+       Each fails on the RTL before the fix (member-01).
+     - fixed (member-01, release-1.9)
 
 Review of the 160 MHz grade plan
 --------------------------------

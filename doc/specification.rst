@@ -850,8 +850,11 @@ else is on the east edge, with ``core_clk`` at its middle.
 
 The plan's column was 300 um wide, sized for 13,000 cells. With the top's
 logic at about 20,500 cells, the first global routes overflowed by up to
-2,379 tracks, nearly all vertical, in the column (top-03). The column now
-follows the netlist at the plan's 41%, as the partition's height does. The
+2,379 tracks, nearly all vertical, in the column (top-03). The column was
+then sized from the netlist at the plan's 41%, and is now held at the 440 um
+that this gave, since the outline's die area and the chip's pin places assume
+it. With the per-lane step registers and join counters the top's cells after
+the scan swap are 358,814 um2, which fill about 41% of it (member-01). The
 channel east of the stack holds no rows, because cells placed there sat right
 where the partitions' east pins enter. Placement chose where the top's logic
 goes inside the column. It put the ``adv_step`` register at the column's west
@@ -871,7 +874,7 @@ die, and the boundary paths still meet (see Boundary paths).
      - 352,303 um2 of the top's cells after the scan swap, plus 10.3% (the
        growth measured in signoff-02), plus 5,225 um2 for the most spare
        islands that placement may add (32), at 41% of the column's rows,
-       rounded up to 10 um
+       rounded up to 10 um; held at 440 um since member-01
    * - Width
      - 2,380 um
      - 2,520 um

@@ -154,3 +154,10 @@ lags6-02,2026-12-27,bdbf954,ttp_top_lags6,make signoff-lags6 (12 of 15; both sig
 ci-12,2026-12-27,f465da1,all,CI gate from a clean clone with JOBS=4 beside the release run (15 of 15 in 20 min 5 s),,,,,,,
 release-1.8,2026-12-27,6d759b0,all,release run from a clean clone: make signoff-lags6 15/15; make signoff 22/22 with release 1.7 hashes equal; signoff --release PASS on all six configurations; both hand-offs; block bench sum 36.9 to 44.7 s (40.7 s alone on this machine),,,,,,,
 ci-13,2026-12-27,c1c41dc,all,CI gate from a clean clone with an empty HOME and JOBS=4 alone on the release machine (15 of 15 in 29 min 45 s; block bench sums 42 to 45 s),,,,,,,
+member-01,2026-12-27,1d2fc42,ttp_top,bench cases of da1a2cd on release 1.8's RTL (rejoin reads 0x6A; silent one word apart loses 75 and 76 words; read pointer jumps six Gray bits) and on the mend (all runs pass at 4 and 6 lags and both periods),,,,,,,
+member-01,2026-12-27,c396bf5,ttp_top,sign-off --record on the first layout of the mend: goals fail (die 5.652e6 um2 with a 450 um column),1.648,0.000,0.085,,0,420080,21044
+member-01,2026-12-27,7b3e67c,ttp_lane,sign-off --record on the mend's layout (SIGNOFF PASS at 7.518 and 6.25 ns; +0.123 ns at 6.25),1.231,0.000,0.087,,0,316430,18781
+member-01,2026-12-27,7b3e67c,ttp_top,sign-off --record with the column held at 440 um (SIGNOFF PASS at 7.518 and 6.25 ns; +0.396 ns at 6.25),1.664,0.000,0.093,,0,419050,21044
+member-01,2026-12-27,7b3e67c,ttp_lane_lags6,sign-off --record on the derivative's layout of the mend (SIGNOFF PASS),0.641,0.000,0.056,,0,401430,25250
+member-01,2026-12-27,7b3e67c,ttp_top_lags6,sign-off --record on the derivative's layout of the mend (SIGNOFF PASS),0.833,0.000,0.097,,0,397170,21046
+bench-05,2026-12-27,0d1c889,ttp_top,block bench with cheaper lane drive and waits (11% fewer instructions in the long runs; output identical; mutants 27/19 top and 28/19 partition as before),,,,,,,
