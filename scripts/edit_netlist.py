@@ -36,8 +36,9 @@ def swap_first(text, old, new):
 # Cells with the same pins and another function, for a damaged copy
 OPPOSITE = {"nand2": "nor2", "and2": "or2", "o21ai": "a21oi", "nand3": "nor3", "and3": "or3"}
 OPPOSITE.update({value: key for key, value in OPPOSITE.items()})
-# An AND-OR has no OR-AND twin in the library, so it becomes its inverse.
+# An AND-OR has no OR-AND twin in the library, so it becomes its inverse, and a buffer an inverter.
 OPPOSITE["a21o"] = "a21oi"
+OPPOSITE["buf"] = "inv"
 
 
 def swap_driver(text, register):
