@@ -1234,7 +1234,7 @@ counts as complete. Registers and gates that only such an island kept within
 200 um are listed with their distances, for the release notes, and do not fail
 the check. A cell that was already farther away before the change still fails
 it. Given the patch, the check's spare list marks each used cell in a last
-column, ``used``, with its new connections (``A=_07376_;B=_07378_;Y=eco_case_nand``).
+column, ``used``, with its new connections (``A=_09282_;B=_09284_;Y=eco_case_nand``).
 
 ``make check-spares-bad`` gives the check a copy of the partition with one
 island moved 400 um east, a copy with one spare input taken off its tie, and a

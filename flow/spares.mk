@@ -44,7 +44,7 @@ SPARES_BAD_INPUT = spare_regs_nand2_0/A
 SPARES_PATCH = tests/cases/spares_patch
 # The patch cases name nets of the four-lag partition, so the six-lag derivative leaves them out.
 SPARES_PATCH_CASES ?= yes
-SPARES_PATCH_STRAY = spare_grid09_nand2_0/B _07376_
+SPARES_PATCH_STRAY = spare_grid09_nand2_0/B _09282_
 patched_check = $(call spare_check,lane,$(SPARES_BAD)/$(1).def,$(SPARE_SCOPE_lane),--patch $(SPARES_PATCH)/$(2).patch \
   --base $(3))
 
@@ -72,7 +72,7 @@ ifeq ($(SPARES_PATCH_CASES),yes)
 	  $(SPARES_BAD)/patched.txt
 	$(call patched_check,stray,good,$(BUILD_ROOT)/lane/final/ttp_lane.def) > $(SPARES_BAD)/stray.txt; test $$? -eq 1
 	grep '^FAIL  patch: ' $(SPARES_BAD)/stray.txt
-	grep '^      not as patched: line 5: spare_grid09_nand2_0 pin B on _07376_, expected _07378_$$' $(SPARES_BAD)/stray.txt
+	grep '^      not as patched: line 5: spare_grid09_nand2_0 pin B on _09282_, expected _09284_$$' $(SPARES_BAD)/stray.txt
 	$(call patched_check,patched,no_pin,$(BUILD_ROOT)/lane/final/ttp_lane.def) > $(SPARES_BAD)/no_pin.txt; test $$? -eq 1
 	grep '^      not as patched: line 5: spare_grid09_nand2_0 (sg13g2_nand2_1) has no pin C$$' $(SPARES_BAD)/no_pin.txt
 	$(call patched_check,patched,unparsed,$(BUILD_ROOT)/lane/final/ttp_lane.def) > $(SPARES_BAD)/unparsed.txt; test $$? -eq 2
