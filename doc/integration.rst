@@ -46,18 +46,18 @@ The derivative's outlines and pins differ from the four-lag design's:
      - Six-lag derivative
    * - Partition outline
      - 2,040 x 532.98 um, 139 rows
-     - 2,040 x 619.92 um, 162 rows
+     - 2,040 x 616.14 um, 161 rows
    * - Top die
      - 2,520 x 2,233.98 um
-     - 2,520 x 2,581.74 um
+     - 2,520 x 2,566.62 um
    * - Partitions in the top
      - x = 20 um, 20 um channels
-     - x = 20 um, 20 um channels, tops at y = 2,561.7, 1,921.8, 1,281.9 and 642.0 um
+     - x = 20 um, 20 um channels, tops at y = 2,546.6, 1,910.5, 1,274.3 and 638.2 um
    * - Top pins
      - release 1.3's places (``flow/top/pin_places.tcl``)
      - the derivative's own (``flow/lags6/top/pin_places.tcl``), on the same edges: each lane's
        ports beside its partition on the west edge, everything else on the east edge, ``core_clk``
-       at its middle (y = 1,291.1 um)
+       at its middle (y = 1,283.5 um)
    * - Core clock grades
      - 133 and 160 MHz
      - 133 MHz only

@@ -1641,15 +1641,15 @@ with the same files and no parameter override. Modules, instances, clocks, modes
 partition's port budgets are the four-lag design's.
 
 The two added lags widen the correlator's multiply-accumulate and its sums, and the peak, averaging
-and history logic carry two more lags' sums. Mapped at 7.518 ns, the partition has 25,330 cells
-(335,095 um2 and 2,469 flops), against 18,864 at four lags. The flow builds and repairs the derivative
+and history logic carry two more lags' sums. Mapped at 7.518 ns, the partition has 25,250 cells
+and 2,469 flops, against 18,781 at four lags (member-01). The flow builds and repairs the derivative
 at 7.518 ns, so synthesis maps it there too.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
 
-The width stays 2,040 um, set by the SRAM row, and the rows come from the netlist by the flow's core
-sizing, as at four lags:
+The width stays 2,040 um, set by the SRAM row. The rows came from the netlist by the flow's core
+sizing, and are now held at the 161 that the routed partition fills to 52% (member-02):
 
 .. list-table::
    :header-rows: 1
@@ -1658,10 +1658,10 @@ sizing, as at four lags:
      - Derivative
      - Derivation
    * - Cells after the scan swap
-     - 371,042 um2
+     - 370,225 um2
      - The netlist's cells with every plain flop counted as its scan twin
    * - Growth to the routed layout
-     - 28,941 um2
+     - 28,878 um2
      - 7.8%, the four-lag partition's growth from netlist to routed layout (signoff-06)
    * - Spare islands
      - 6,532 um2
@@ -1670,15 +1670,16 @@ sizing, as at four lags:
      - 238,936 um2
      - As at four lags
    * - Rows
-     - 162
-     - 645,451 / 0.52 over the 2,030.4 um core is 161.7 rows of 3.78 um
+     - 161
+     - 644,571 / 0.52 over the 2,030.4 um core is 161.5 rows of 3.78 um, which rounded up gave 162; the
+       routed partition of the mended step logic filled 162 rows to 51.5% only, so 161 are given
    * - Outline
-     - 2,040 x 619.92 um (1,264,637 um2)
-     - 162 rows and a row of margin at each edge, within the specification's 165 rows
+     - 2,040 x 616.14 um (1,256,926 um2)
+     - 161 rows and a row of margin at each edge, within the specification's 165 rows
        (1,288,000 um2)
    * - Utilization, routed
-     - 51.7%
-     - 642,935 um2 of cells and SRAMs over the core (lags6-01), which 52% fits in 161.1 rows
+     - 52.0%
+     - 642,055 um2 of cells and SRAMs over the core (member-02), which 52% fits in 160.9 rows
 
 The floorplan keeps the four-lag arrangement. The SRAM row lies along the south edge at the same
 places (the elastic buffer's at x = 44.8 um, the template's at 787.6 um, the history's at 1,244.3 um,
@@ -1687,8 +1688,8 @@ same place above the buffer SRAM's clock and address pins. The added correlator 
 buffer and template SRAMs, and the band of logic over the SRAMs is 87 um taller than at four lags,
 so the spare lattice has four lines in place of three. The lane pins are on the west edge and every
 other pin on the east edge, 2.5 um apart at least, with ``core_clk`` at the middle of the east edge
-(y = 310.0 um). Their places are those that the flow's pin placement gave the first layout, kept in
-``flow/lags6/lane/pin_places.tcl``.
+(y = 310.0 um). Their places are those that the flow's pin placement gave the first layout of 161 rows,
+kept in ``flow/lags6/lane/pin_places.tcl``.
 
 Top outline
 ~~~~~~~~~~~
@@ -1697,10 +1698,10 @@ The top stacks the four derivative partitions on its west edge, ``u_lane0`` at t
 20 um channels between them and 20 um margins, beside the four-lag top's 440 um column. The column is
 348 um taller than at four lags, so its cells would fit in about 390 um at 41%, but every vertical net
 between partitions is longer by as much, and the four-lag column already needed placement's
-routability target at its middle. The column is filled to 35%. The die is 2,520 x 2,581.74 um
-(6,505,985 um2, within the specification's 6,621,000 um2). The register port, remote stream and
+routability target at its middle. The column is filled to 36%. The die is 2,520 x 2,566.62 um
+(6,467,882 um2, within the specification's 6,621,000 um2). The register port, remote stream and
 steering word are on the east edge and each lane's ports beside its partition on the west edge, at
-the places of the first layout (``flow/lags6/top/pin_places.tcl``).
+the places of the first layout of the 161-row partition (``flow/lags6/top/pin_places.tcl``).
 
 Clock trees
 ~~~~~~~~~~~
