@@ -1358,7 +1358,9 @@ and file lists. No run was made for the review itself.
      - Bounds of 165 rows (1,288,000 um2) and four such partitions in the top (6,621,000 um2). The rows
        come from the derivative's own netlist, mapped at 7.518 ns, by the flow's core sizing, and the
        floorplan check holds 52% within one row.
-     - The derivative's floorplan check (162 rows, 51.7% routed) and sign-off's outline goals (lags6-01)
+     - The derivative's floorplan check (162 rows, 51.7% routed, lags6-01) and sign-off's outline
+       goals. The mended step logic's partition filled 162 rows to 51.5% only, and the check failed; 161
+       rows are now given, filled to 52.0% (member-02)
      - fixed
    * - D2
      - The four-lag build reads its RTL by globs, so a second package beside the first would have been
@@ -1386,9 +1388,12 @@ and file lists. No run was made for the review itself.
        signoff``). Sign-off notes each sum over 40 s and passes its check (release-1.8). Each run's
        time is its processor time; ``average`` (2 ms simulated), ``latency`` and ``runstop`` (1 ms
        each) take 23 of the 40.7 s at six lags. The CI gate took 20.1 minutes with the derivative's
-       steps (ci-12).
-     - open: near 30 s alone on one machine, but 39 to 41 s alone on another, over the 40 s that
-       sign-off's guide sets for the sum
+       steps (ci-12). The bench then drove its lane words and slept through its long waits more cheaply,
+       11% fewer instructions in its long runs with every output unchanged (bench-05), and the CI gate
+       runs its two mutant-bearing source checks beside each other. In release-1.9's whole sign-off runs
+       the sum read 20.1 to 21.5 s over the six configurations on the machine of that run.
+     - fixed on the machine of release-1.9: the bench's sum at 20.1 to 21.5 s, and the CI gate at
+       6 minutes 43 seconds beside a sign-off run (ci-14)
    * - D4
      - Skew over all levels (0.464 ns of 0.6 at four lags) is set by the SRAM clock lead of 0.3 ns that
        6.25 ns reads needed, and the plan checked only insertion.
@@ -1397,7 +1402,7 @@ and file lists. No run was made for the review itself.
        clock pins lead their read registers by nothing. Skew over all levels is read at each layout.
      - The clock tree check on the derivative (lags6-01, release-1.8): 0.553 ns over all levels at
        the slow corner, from the template SRAM's clock pin, which the tree itself reaches 0.14 ns
-       before its read registers, to the top's own registers
+       before its read registers, to the top's own registers; 0.356 ns on the layouts of release-1.9
      - fixed
 
 Survivors of the ``--seed 1`` draw outside the history logic

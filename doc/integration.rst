@@ -23,6 +23,25 @@ changed in the metal layers alone (see Release 1.3 below), release 1.2
 (commit 028970c) lowered the idle power, and release 1.0 (commit fdf4c49) was
 the first hand-off.
 
+Release 1.9
+-----------
+
+Release 1.9 (commit 69329a2, run release-1.9) is a new layout of both levels of both designs for a
+mend of the lane membership and the elastic buffer's drain. The four-lag design keeps its outlines,
+its top die and every pin place, so the chip's floorplan stands; its GDS, netlists, views and
+parasitics are new. The derivative's partition is one row lower (2,040 x 616.14 um) and its
+partition and top pins are placed anew (table below). Software sees three changes, which the
+interface specification states under Membership and Credits and the step:
+
+- A lane that joins a group already stepping reads the same sample index as the others, if it holds
+  at least ``DESKEW`` words and has drained. After ``DESKEW`` is lowered by N words, or a lane is taken
+  out with words queued, the drain needs about N / (1 - T / 8 ns) core cycles of period T before
+  ``ALIGN`` is written (about 16.6 cycles a word at 133 MHz and 4.6 at 160 MHz).
+- A member lane leaves the step ``STEP_TIMEOUT + 3`` cycles after its last credit pulse, whatever the
+  other lanes do, so members that fall silent together leave together. ``STEP_TIMEOUT`` must stay above
+  a joining lane's two or three cycles to its first credit.
+- The read pointer's Gray code changes one bit at a time, which the crossing's sign-off waiver states.
+
 Release 1.8 and the six-lag derivative
 --------------------------------------
 
@@ -67,10 +86,10 @@ interface specification's arithmetic of the window is given for any even ``LAGS`
 (Number of lags). The history records, ``CENTRE`` and the ``fit_`` outputs keep their widths at six
 lags; the chosen centre ranges over 1 to 4 in place of 1 and 2, and the lowest ``PREDICT`` is 35.
 
-In run release-1.8 the derivative's partition met 7.518 ns with +0.757 / +0.080 ns of setup and hold
-slack and its top with +0.900 / +0.064 ns; its standard cells drew 84.858 mW in the workload run and
-8.075 mW idle at the typical corner (the four-lag design's, in the same run, 71.306 and 7.915 mW); the
-static IR drop is 0.075% in the partition and 0.055% in the top.
+In run release-1.9 the derivative's partition met 7.518 ns with +0.696 / +0.086 ns of setup and hold
+slack and its top with +0.781 / +0.096 ns; its standard cells drew 85.509 mW in the workload run and
+8.623 mW idle at the typical corner (the four-lag design's, in the same run, 72.073 and 8.544 mW); the
+static IR drop is 0.079% in the partition and 0.048% in the top.
 
 Release 1.7
 -----------
@@ -628,19 +647,19 @@ chip can take either grade without new views.
      - Sign-off
    * - 133 MHz
      - 7.518 ns
-     - +1.427 / +0.076 ns
-     - +1.808 / +0.086 ns
-     - +1.516 / +0.068 ns
-     - SIGNOFF PASS at both levels (releases 1.4 to 1.6)
+     - +1.231 / +0.087 ns
+     - +1.690 / +0.088 ns
+     - +1.387 / +0.088 ns
+     - SIGNOFF PASS at both levels (releases 1.4 to 1.9)
    * - 160 MHz
      - 6.25 ns
-     - +0.248 / +0.076 ns
-     - +0.584 / +0.086 ns
-     - +0.248 / +0.068 ns
-     - SIGNOFF PASS at both levels (releases 1.5 and 1.6)
+     - +0.123 / +0.087 ns
+     - +0.590 / +0.088 ns
+     - +0.119 / +0.088 ns
+     - SIGNOFF PASS at both levels (releases 1.5 to 1.9)
 
 The slack is the worst over both modes at the slow and fast corners with 5%
-OCV (release-1.6). Release 1.4 left the 160 MHz grade open on three cases
+OCV (release-1.9). Release 1.4 left the 160 MHz grade open on three cases
 that its testbench judged wrongly at 6.25 ns. Release 1.5 changed only the
 testbench and added a partition bench, and both grades passed sign-off on
 release 1.4's files. Release 1.6 is a new layout, so a chip team takes every

@@ -1,5 +1,5 @@
 member-01: a lane joining a stepping group, members silent together, and the drain's Gray code
-=============================================================================================
+==============================================================================================
 
 Tests at the top's ports and a reading of the pointer crossings found three faults of release 1.8's lane
 membership and elastic buffer, shared by the four-lag design and the six-lag derivative:

@@ -162,3 +162,4 @@ member-01,2026-12-27,7b3e67c,ttp_lane_lags6,sign-off --record on the derivative'
 member-01,2026-12-27,7b3e67c,ttp_top_lags6,sign-off --record on the derivative's layout of the mend (SIGNOFF PASS),0.833,0.000,0.097,,0,397170,21046
 bench-05,2026-12-27,0d1c889,ttp_top,block bench with cheaper lane drive and waits (11% fewer instructions in the long runs; output identical; mutants 27/19 top and 28/19 partition as before),,,,,,,
 ci-14,2026-12-27,f36d2b1,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 6 min 43 s beside a sign-off run),,,,,,,
+release-1.9,2026-12-27,69329a2,all,release run from a clean clone: make signoff-lags6 15/15 and make signoff 22/22 with --release (SIGNOFF PASS on all six configurations; layouts equal member-02's records and the committed hashes); both hand-offs; 62 min 43 s,,,,,,,
