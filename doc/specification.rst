@@ -185,9 +185,11 @@ the time to its first credit pulse (interface specification, Membership).
 after the top's state changes. A joining lane's read and credit pointers are
 set at its drain position at the end of its first cycle as a member. At that
 edge the other members' read pointers trail their credit pointers by the
-credits in the top's counter and on ``adv_ready``. The top takes that count
-from the lowest-numbered settled member, and the joining lane sits out that
-many steps, with no ``adv_step`` and without holding up the step. It then
+credits in the top's counter and on ``adv_ready``. A member on which the step
+waits holds fewer than the others, so the top takes the largest count among the
+aligned settled members (among all settled members when none is aligned), and
+the joining lane sits out that many steps, with no ``adv_step`` and without
+holding up the step. It then
 settles, takes part in and holds up every step, and reads the same sample index
 as the others. With no settled member, in a bootstrap or with every other lane
 out, joining lanes settle at once, since all of them start from an empty

@@ -51,8 +51,13 @@ module ttp_top_step (
   logic [3:0] take;
   logic       step_next;
   logic [8:0] credit_count [4];
-  logic [1:0] reference;
-  logic [9:0] reference_debt;
+  logic [3:0] debt_source;
+  logic [8:0] source_credits [4];
+  logic [8:0] credits_low;
+  logic [8:0] credits_high;
+  logic [8:0] most_credits;
+  logic [3:0] at_most;
+  logic [9:0] group_debt;
   logic [3:0] expired;
   logic [3:0] missing;
   logic [3:0] counting;
@@ -81,22 +86,31 @@ module ttp_top_step (
     end
   end
 
-  // The lowest settled lane is the reference for a joining lane. In the
-  // joining lane's second cycle its pointers are set, and the reference's
-  // credits in the counter and in flight are the steps it must sit out.
+  // In the joining lane's second cycle its pointers are set, and the group
+  // has credited and not yet read as many words as its most up-to-date member
+  // holds in the counter and in flight. A member that the step waits on holds
+  // fewer, so we take the largest count of the aligned settled members, or of
+  // every settled member when none is aligned. The late adv_ready only picks
+  // between that count and one more.
+  assign debt_source = ((settled & aligned) != 4'd0) ? (settled & aligned) : settled;
+
   always_comb begin
-    if (settled[0]) begin
-      reference = 2'd0;
-    end else if (settled[1]) begin
-      reference = 2'd1;
-    end else if (settled[2]) begin
-      reference = 2'd2;
-    end else begin
-      reference = 2'd3;
+    for (int i = 0; i < 4; i++) begin
+      source_credits[i] = debt_source[i] ? credit_count[i] : 9'd0;
     end
   end
 
-  assign reference_debt = {1'b0, credit_count[reference]} + {9'd0, adv_ready[reference]};
+  assign credits_low  = (source_credits[0] >= source_credits[1]) ? source_credits[0] : source_credits[1];
+  assign credits_high = (source_credits[2] >= source_credits[3]) ? source_credits[2] : source_credits[3];
+  assign most_credits = (credits_low >= credits_high) ? credits_low : credits_high;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      at_most[i] = debt_source[i] && (credit_count[i] == most_credits);
+    end
+  end
+
+  assign group_debt = {1'b0, most_credits} + {9'd0, (at_most & adv_ready) != 4'd0};
 
   // A member settles at once when no lane is settled, as in a bootstrap.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,10 +164,10 @@ module ttp_top_step (
     // Steps to sit out after a join. The lane's read and credit pointers are
     // set at the drain position at the end of its first cycle as a member,
     // while the group's read pointers trail their credit pointers by the
-    // reference's debt. The reference has no credit when that debt is zero, so
-    // no step can come in the cycle the lane settles.
+    // group's debt. Some member has no credit when that debt is zero, so no
+    // step can come in the cycle the lane settles.
     assign skipping  = adv_member[lane] && !settled[lane] && !joining && !pointers_set;
-    assign debt_base = pointers_set ? reference_debt : debt;
+    assign debt_base = pointers_set ? group_debt : debt;
     assign debt_left = debt_base - {9'd0, step_next};
     assign settle[lane] = (pointers_set || skipping) && (debt_left == 10'd0);
 
