@@ -414,9 +414,11 @@ synchronized write pointer, at the end of its first cycle as a member (the
 first cycle in which ``adv_member`` is high). When other members are already
 stepping, the joining lane then sits out as many steps as they had credited and
 not yet read at that edge. The top takes that count as the largest number of
-credits, in its counter and on ``adv_ready``, held by an aligned settled member,
-or by any settled member when none is aligned, so that a member on which the
-step waits does not lower it. A lane that
+credits, in its counter and on ``adv_ready``, held at that edge by one of the
+lanes that were aligned and settled in the joining lane's first cycle as a
+member (by one of the settled lanes when none was aligned). A member on which
+the step waits holds fewer credits than the others and does not lower the
+count. A lane that
 sits out gets no ``adv_step`` and does not hold up the step. After that the
 lane is settled: it takes part in and holds up every step, and reads the same
 sample index as the others. With no settled member (a bootstrap, or every other

@@ -187,9 +187,12 @@ set at its drain position at the end of its first cycle as a member. At that
 edge the other members' read pointers trail their credit pointers by the
 credits in the top's counter and on ``adv_ready``. A member on which the step
 waits holds fewer than the others, so the top takes the largest count among the
-aligned settled members (among all settled members when none is aligned), and
-the joining lane sits out that many steps, with no ``adv_step`` and without
-holding up the step. It then
+lanes that were aligned and settled in the joining lane's first cycle (among the
+settled lanes when none was aligned), and the joining lane sits out that many
+steps, with no ``adv_step`` and without holding up the step. The top finds the
+largest count in that first cycle and adds the step and the credit pulses of
+both cycles in the second, so that the compare tree stays off the late
+``adv_ready``. It then
 settles, takes part in and holds up every step, and reads the same sample index
 as the others. With no settled member, in a bootstrap or with every other lane
 out, joining lanes settle at once, since all of them start from an empty

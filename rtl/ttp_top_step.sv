@@ -57,6 +57,14 @@ module ttp_top_step (
   logic [8:0] credits_high;
   logic [8:0] most_credits;
   logic [3:0] at_most;
+  logic [3:0] below_most;
+  logic [8:0] most_seen;
+  logic [3:0] at_most_seen;
+  logic [3:0] below_most_seen;
+  logic [3:0] ready_seen;
+  logic       stepped;
+  logic       two_more;
+  logic       one_more;
   logic [9:0] group_debt;
   logic [3:0] expired;
   logic [3:0] missing;
@@ -90,8 +98,11 @@ module ttp_top_step (
   // has credited and not yet read as many words as its most up-to-date member
   // holds in the counter and in flight. A member that the step waits on holds
   // fewer, so we take the largest count of the aligned settled members, or of
-  // every settled member when none is aligned. The late adv_ready only picks
-  // between that count and one more.
+  // every settled member when none is aligned. The largest count is found a
+  // cycle early, in the joining cycle, to keep the compare tree off the late
+  // adv_ready. The cycle's step lowers every settled count by one, and the
+  // pulses of both cycles can raise the lanes that held the most, or one less,
+  // by up to two.
   assign debt_source = ((settled & aligned) != 4'd0) ? (settled & aligned) : settled;
 
   always_comb begin
@@ -106,11 +117,28 @@ module ttp_top_step (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      at_most[i] = debt_source[i] && (credit_count[i] == most_credits);
+      at_most[i]    = debt_source[i] && (credit_count[i] == most_credits);
+      below_most[i] = debt_source[i] && (credit_count[i] == most_credits - 9'd1);
     end
   end
 
-  assign group_debt = {1'b0, most_credits} + {9'd0, (at_most & adv_ready) != 4'd0};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      most_seen       <= '0;
+      at_most_seen    <= '0;
+      below_most_seen <= '0;
+    end else begin
+      most_seen       <= most_credits;
+      at_most_seen    <= at_most;
+      below_most_seen <= below_most;
+    end
+  end
+
+  assign stepped    = (adv_step != 4'd0);
+  assign two_more   = (at_most_seen & ready_seen & adv_ready) != 4'd0;
+  assign one_more   = ((at_most_seen & (ready_seen | adv_ready)) != 4'd0) ||
+                      ((below_most_seen & ready_seen & adv_ready) != 4'd0);
+  assign group_debt = {1'b0, most_seen} - {9'd0, stepped} + (two_more ? 10'd2 : {9'd0, one_more});
 
   // A member settles at once when no lane is settled, as in a bootstrap.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,9 +240,10 @@ module ttp_top_step (
       end
     end
 
-    assign missing[lane]  = adv_member[lane] && !credit_seen;
-    assign counting[lane] = (idle_cycles != 16'd0);
-    assign expired[lane]  = missing[lane] && (idle_cycles >= step_timeout);
+    assign ready_seen[lane] = credit_seen;
+    assign missing[lane]    = adv_member[lane] && !credit_seen;
+    assign counting[lane]   = (idle_cycles != 16'd0);
+    assign expired[lane]    = missing[lane] && (idle_cycles >= step_timeout);
   end
 
   // frame marks, 4 cycles after their step
