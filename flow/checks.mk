@@ -220,7 +220,7 @@ area-split-bad:
 # Four-lag release
 # A clean build must give the four-lag design's netlists and routed DEFs byte for byte.
 # flow/release_hashes.txt holds their hashes, written by make release-hashes from a build of the RTL,
-# constraints and flow of release 1.9.
+# constraints and flow of release 1.10.
 RELEASE_HASHES = flow/release_hashes.txt
 RELEASE_FILES = build/lane/synth/ttp_lane.v build/top/synth/ttp_top.v build/lane/final/ttp_lane.def build/top/final/ttp_top.def
 
