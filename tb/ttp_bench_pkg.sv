@@ -78,6 +78,7 @@ package ttp_bench_pkg;
     bit          checks_on = 0;
     int          lane_state [4];
     bit          lane_enabled [4];
+    bit          sitting [4];          // joined while others stepped, not yet settled
     int          run_phase = STOPPED;
     bit          lanes_running = 0;
     bit          fn_known = 0;
@@ -276,6 +277,35 @@ package ttp_bench_pkg;
       return 0;
     endfunction
 
+    function bit stepping(int i);
+      return lane_state[i] != OUT && !sitting[i];
+    endfunction
+
+    function longint word_position(lane_entry_t e);
+      return longint'(e.w.frame) * 65536 + e.w.word;
+    endfunction
+
+    // A lane that joins while others step sits out their steps until they reach its first word. At one lane phase
+    // that is as many steps as they had credited and not read. The model drains a few words later than the block,
+    // so its first word can be an earlier one, but the lanes read the same index either way. The members' next
+    // word is taken from an aligned member where there is one.
+    function void settle_joins();
+      int reference = -1;
+      bit others = 0;
+      for (int i = 0; i < 4; i++)
+        if (stepping(i)) begin
+          others = 1;
+          if (lane_fifo[i].size() > 0 && (reference < 0 || (lane_state[i] == ALIGNED && lane_state[reference] != ALIGNED)))
+            reference = i;
+        end
+      for (int i = 0; i < 4; i++) begin
+        if (lane_state[i] == OUT || !sitting[i]) continue;
+        if (!others) sitting[i] = 0;
+        else if (reference >= 0 && lane_fifo[i].size() > 0
+                 && word_position(lane_fifo[reference][0]) >= word_position(lane_fifo[i][0])) sitting[i] = 0;
+      end
+    endfunction
+
     // a lane's own frame handling at a word it reads
     function void lane_word(int i, lane_entry_t e);
       if (e.w.word == 0) begin
@@ -456,8 +486,9 @@ package ttp_bench_pkg;
         longint write_ps = 0;
         longint credit = 0;
         int last_lane = 0;
+        settle_joins();
         for (int i = 0; i < 4; i++) begin
-          member[i] = lane_state[i] != OUT;
+          member[i] = stepping(i);
           if (member[i]) begin
             members++;
             if (!word_ready(i, now)) ready = 0;
@@ -547,7 +578,7 @@ package ttp_bench_pkg;
         longint credit = 0;
         for (int i = 0; i < 4; i++) begin
           longint lane_credit;
-          if (lane_state[i] == OUT) continue;
+          if (!stepping(i)) continue;
           lane_credit = credit_cycle(i, m);
           if (lane_credit < 0) return 0;
           if (lane_credit > credit) credit = lane_credit;
@@ -790,9 +821,12 @@ package ttp_bench_pkg;
           end
         end
         A_ALIGN: begin
+          bit others = 0;
+          for (int i = 0; i < 4; i++) if (stepping(i)) others = 1;
           for (int i = 0; i < 4; i++)
             if (data[i] && lane_enabled[i] && lane_state[i] == OUT) begin
               lane_state[i] = PENDING;
+              sitting[i] = others;
               lane_model[i].count = 0;
             end
         end
@@ -1268,7 +1302,7 @@ package ttp_bench_pkg;
         int word = last + lane_model[i].deskew;
         int held = lane_fifo[i].size();
         longint capture_ps;
-        if (lane_state[i] == OUT) continue;
+        if (!stepping(i)) continue;
         if (held == 0) return -1;
         if (word < held) capture_ps = lane_fifo[i][word].write_ps - lane_ps;
         else capture_ps = lane_fifo[i][held - 1].write_ps - lane_ps + longint'(word - held + 1) * lane_ps;
@@ -2318,7 +2352,7 @@ package ttp_bench_pkg;
 
     // --------------------------------------------------------------------------
     // +test=lanereset: lane 2 reset or silent for 1 to 1,000 words, lanes 0 and 3 timed out, while the others go on;
-    // then joins and silent members at equal lane phases
+    // then joins, silent members and joins while the step waits on a member, at equal lane phases
 
     task rejoin_lane(int lane, string what);
       reg_write_word(A_LANE_ENABLE, 32'hF & ~(32'd1 << lane));

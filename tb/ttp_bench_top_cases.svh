@@ -500,6 +500,57 @@
       while (source_cycle_min() < at + apart + words + 2) @(negedge vif.core_clk);
     endtask
 
+    // Lane 3 leaves and is enabled again, so it drains to DESKEW words behind its writes. Lane 0's source stops on
+    // word 24 of a frame, and 40 cycles after the core edge that follows lane 0's last word, while the step
+    // waits on lane 0, lane 3's ALIGN bit is written. Lanes 1 and 2 then hold about 40 credited words that lane
+    // 0 lacks, and lane 3 must sit out that many steps, so that it is aligned at its first mark with its
+    // misaligned flag clear. Lane 0 is the lowest settled lane and holds no credit. Either it stays silent and
+    // leaves on the timeout with its timeout flag, or its source holds for 80 lane cycles, less than STEP_TIMEOUT
+    // at every period run, and it stays aligned. After the hold lane 0's source stays 80 words behind the others.
+    task join_while_waiting(bit resume);
+      string what = resume ? "lane 3 joined while lane 0 held the step" : "lane 3 joined while lane 0 was silent";
+      int timeout = 136;
+      int words = resume ? 80 : 2 * timeout + 32;
+      bit [31:0] state = resume ? 32'hAA : 32'hA8;
+      bit [31:0] flags = resume ? 32'h0 : 32'h1;
+      longint at, last_edge;
+
+      join_together(9, {what, ", the four joined together"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, timeout);
+      reg_write_word(A_LANE_ENABLE, 32'h7);
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      at = source[0].cycle + 1 + source[0].current_words - source[0].word + 24;
+      if (resume) source[0].add_hold(at, words);
+      else source[0].add_drop(at, words);
+      while (source[0].cycle <= at) @(negedge vif.core_clk);
+      last_edge = edge_after(last_valid_ps[0]);
+
+      wait_request_cycle(last_edge + 40);
+      reg_write_word(A_ALIGN, 32'h8);
+      note($sformatf("%s: ALIGN written %0d cycles after lane 0's last word, with lane 1 holding %0d words past DESKEW",
+                     what, reg_start_cycle - last_edge, lane_fifo[1].size() - lane_model[1].deskew));
+      reg_expect(A_LANE_STATE, 32'h6A, {what, ", LANE_STATE while the step waits on lane 0"});
+      if (!resume) begin
+        wait_request_cycle(last_edge + timeout + SILENT_OUT_CYCLES);
+        lane_state[0] = OUT;
+        flags_model[0] = 1;
+      end
+
+      // Lane 3's first mark, and two frames on. The model reads a backlog at once, where the block takes a step a
+      // cycle, so each check waits for the cycle of the model's last step.
+      wait_frames(1);
+      wait_request_cycle(step_cycle + 12);
+      if (lane_state[3] != ALIGNED) fail($sformatf("bench: %s, the model does not align lane 3 at its first mark", what));
+      reg_expect(A_LANE_STATE, state, {what, ", LANE_STATE at lane 3's first mark"});
+      reg_expect(A_LANE_FLAGS, flags, {what, ", LANE_FLAGS at lane 3's first mark"});
+      check_lane_states({what, ", at lane 3's first mark"});
+      wait_frames(2);
+      wait_request_cycle(step_cycle + 12);
+      reg_expect(A_LANE_STATE, state, {what, ", LANE_STATE two frames later"});
+      reg_expect(A_LANE_FLAGS, flags, {what, ", LANE_FLAGS two frames later"});
+      while (source[0].cycle < at + words + 2) @(negedge vif.core_clk);
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -511,4 +562,6 @@
       silent_members(149, timeout_inside_limit(149), 1);
       silent_members(2, 119, 4);
       join_together(0, "lanes joined together after the silent members", 1);
+      join_while_waiting(0);
+      join_while_waiting(1);
     endtask
