@@ -500,55 +500,73 @@
       while (source_cycle_min() < at + apart + words + 2) @(negedge vif.core_clk);
     endtask
 
-    // Lane 3 leaves and is enabled again, so it drains to DESKEW words behind its writes. Lane 0's source stops on
-    // word 24 of a frame, and 40 cycles after the core edge that follows lane 0's last word, while the step
-    // waits on lane 0, lane 3's ALIGN bit is written. Lanes 1 and 2 then hold about 40 credited words that lane
-    // 0 lacks, and lane 3 must sit out that many steps, so that it is aligned at its first mark with its
-    // misaligned flag clear. Lane 0 is the lowest settled lane and holds no credit. Either it stays silent and
-    // leaves on the timeout with its timeout flag, or its source holds for 80 lane cycles, less than STEP_TIMEOUT
-    // at every period run, and it stays aligned. After the hold lane 0's source stays 80 words behind the others.
-    task join_while_waiting(bit resume);
-      string what = resume ? "lane 3 joined while lane 0 held the step" : "lane 3 joined while lane 0 was silent";
+    // Lane "lane" leaves and is enabled again, so it drains to DESKEW words behind its writes. The source of lane
+    // "waited" stops on word 24 of a frame, and 40 cycles after the core edge that follows that lane's last word,
+    // while the step waits on it, the ALIGN bit of "lane" is written. The other two lanes then hold about 40
+    // credited words that the waited lane lacks, and the joining lane must sit out that many steps, so that it is
+    // aligned at its first mark with its misaligned flag clear. The waited lane is the lowest settled lane and holds
+    // no credit. Either it stays silent and leaves on the timeout with its timeout flag, or its source holds for 80
+    // lane cycles, less than STEP_TIMEOUT at every period run, and it stays aligned. The other sources then hold
+    // as long, so that the four send equal words again. We run lane 3 joining while the step waits on lane 0, and
+    // lane 0 joining while it waits on lane 1. In the second only lanes 2 and 3 hold credits, so the largest count
+    // lies in the upper pair of lanes.
+    task join_while_waiting(int lane, int waited, bit resume);
+      string how [2] = '{"was silent", "held the step"};
+      string what = $sformatf("lane %0d joined while lane %0d %s", lane, waited, how[resume]);
+      string mark = $sformatf("lane %0d's first mark", lane);
       int timeout = 136;
       int words = resume ? 80 : 2 * timeout + 32;
-      bit [31:0] state = resume ? 32'hAA : 32'hA8;
-      bit [31:0] flags = resume ? 32'h0 : 32'h1;
+      int other = 0;
+      bit [31:0] joining_state = 32'hAA ^ (32'h3 << 2 * lane);
+      bit [31:0] state = resume ? 32'hAA : 32'hAA & ~(32'h3 << 2 * waited);
+      bit [31:0] flags = resume ? 32'h0 : 32'h1 << waited;
       longint at, last_edge;
 
+      while (other == lane || other == waited) other++;
       join_together(9, {what, ", the four joined together"}, 1);
       reg_write_word(A_STEP_TIMEOUT, timeout);
-      reg_write_word(A_LANE_ENABLE, 32'h7);
+      reg_write_word(A_LANE_ENABLE, 32'hF & ~(32'h1 << lane));
       reg_write_word(A_LANE_ENABLE, 32'hF);
-      at = source[0].cycle + 1 + source[0].current_words - source[0].word + 24;
-      if (resume) source[0].add_hold(at, words);
-      else source[0].add_drop(at, words);
-      while (source[0].cycle <= at) @(negedge vif.core_clk);
-      last_edge = edge_after(last_valid_ps[0]);
+      at = source[waited].cycle + 1 + source[waited].current_words - source[waited].word + 24;
+      if (resume) source[waited].add_hold(at, words);
+      else source[waited].add_drop(at, words);
+      while (source[waited].cycle <= at) @(negedge vif.core_clk);
+      last_edge = edge_after(last_valid_ps[waited]);
 
       wait_request_cycle(last_edge + 40);
-      reg_write_word(A_ALIGN, 32'h8);
-      note($sformatf("%s: ALIGN written %0d cycles after lane 0's last word, with lane 1 holding %0d words past DESKEW",
-                     what, reg_start_cycle - last_edge, lane_fifo[1].size() - lane_model[1].deskew));
-      reg_expect(A_LANE_STATE, 32'h6A, {what, ", LANE_STATE while the step waits on lane 0"});
+      reg_write_word(A_ALIGN, 32'h1 << lane);
+      note($sformatf("%s: ALIGN written %0d cycles after lane %0d's last word, with lane %0d holding %0d words past DESKEW",
+                     what, reg_start_cycle - last_edge, waited, other,
+                     lane_fifo[other].size() - lane_model[other].deskew));
+      reg_expect(A_LANE_STATE, joining_state,
+                 $sformatf("%s, LANE_STATE while the step waits on lane %0d", what, waited));
       if (!resume) begin
         wait_request_cycle(last_edge + timeout + SILENT_OUT_CYCLES);
-        lane_state[0] = OUT;
-        flags_model[0] = 1;
+        lane_state[waited] = OUT;
+        flags_model[waited] = 1;
       end
 
-      // Lane 3's first mark, and two frames on. The model reads a backlog at once, where the block takes a step a
-      // cycle, so each check waits for the cycle of the model's last step.
+      // The joining lane's first mark, and two frames on. The model reads a backlog at once, where the block takes a
+      // step a cycle, so each check waits for the cycle of the model's last step.
       wait_frames(1);
       wait_request_cycle(step_cycle + 12);
-      if (lane_state[3] != ALIGNED) fail($sformatf("bench: %s, the model does not align lane 3 at its first mark", what));
-      reg_expect(A_LANE_STATE, state, {what, ", LANE_STATE at lane 3's first mark"});
-      reg_expect(A_LANE_FLAGS, flags, {what, ", LANE_FLAGS at lane 3's first mark"});
-      check_lane_states({what, ", at lane 3's first mark"});
+      if (lane_state[lane] != ALIGNED)
+        fail($sformatf("bench: %s, the model does not align lane %0d at its first mark", what, lane));
+      reg_expect(A_LANE_STATE, state, {what, ", LANE_STATE at ", mark});
+      reg_expect(A_LANE_FLAGS, flags, {what, ", LANE_FLAGS at ", mark});
+      check_lane_states({what, ", at ", mark});
       wait_frames(2);
       wait_request_cycle(step_cycle + 12);
       reg_expect(A_LANE_STATE, state, {what, ", LANE_STATE two frames later"});
       reg_expect(A_LANE_FLAGS, flags, {what, ", LANE_FLAGS two frames later"});
-      while (source[0].cycle < at + words + 2) @(negedge vif.core_clk);
+      while (source[waited].cycle < at + words + 2) @(negedge vif.core_clk);
+
+      // realign the sources after a hold
+      if (resume) begin
+        at = common_cycle(4);
+        for (int i = 0; i < 4; i++) if (i != waited) source[i].add_hold(at, words);
+        while (source_cycle_min() < at + words + 2) @(negedge vif.core_clk);
+      end
     endtask
 
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
@@ -562,6 +580,7 @@
       silent_members(149, timeout_inside_limit(149), 1);
       silent_members(2, 119, 4);
       join_together(0, "lanes joined together after the silent members", 1);
-      join_while_waiting(0);
-      join_while_waiting(1);
+      join_while_waiting(3, 0, 0);
+      join_while_waiting(3, 0, 1);
+      join_while_waiting(0, 1, 1);
     endtask
