@@ -523,6 +523,23 @@ Findings from the runs
        partition bench's assertion on ``read_gray`` and its ``buffer`` drains.
        Each fails on the RTL before the fix (member-01).
      - fixed (member-01, release-1.9)
+   * - F16
+     - Release 1.9's join took the steps to sit out from the lowest-numbered
+       settled member's credits. A member on which the step waits, silent
+       until its timeout or held for less, holds fewer credits than the
+       others, so a lane that joined then started ahead of the group, stayed
+       pending with ``misaligned`` set, and while it was a member the others
+       kept the stall's backlog (119 words at ``DESKEW`` 9), far over the lane
+       latency limit.
+     - serious
+     - The top takes the largest count of the aligned settled members, or of
+       every settled member when none is aligned. The count is found in the
+       joining lane's first cycle and brought up to the pointer edge in its
+       second, so that the compare tree stays off the late ``adv_ready``.
+     - ``+test=lanereset``: lane 3 joins while the step waits on lane 0,
+       silent and held, and lane 0 joins while it waits on lane 1 with the
+       credits on lanes 2 and 3. Each fails on release 1.9's RTL (member-03).
+     - fixed (member-03, release-1.10)
 
 Review of the 160 MHz grade plan
 --------------------------------

@@ -418,11 +418,10 @@ credits, in its counter and on ``adv_ready``, held at that edge by one of the
 lanes that were aligned and settled in the joining lane's first cycle as a
 member (by one of the settled lanes when none was aligned). A member on which
 the step waits holds fewer credits than the others and does not lower the
-count. A lane that
-sits out gets no ``adv_step`` and does not hold up the step. After that the
-lane is settled: it takes part in and holds up every step, and reads the same
-sample index as the others. With no settled member (a bootstrap, or every other
-lane out), joining lanes are settled at once.
+count. A lane that sits out gets no ``adv_step`` and does not hold up the step.
+After that the lane is settled: it takes part in and holds up every step, and
+reads the same sample index as the others. With no settled member (a bootstrap,
+or every other lane out), joining lanes are settled at once.
 
 Any state goes to ``out`` when the lane's ``LANE_ENABLE`` bit is cleared, when
 ``adv_reset`` is high, or on the step timeout. A member lane that gives no

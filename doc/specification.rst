@@ -190,11 +190,10 @@ waits holds fewer than the others, so the top takes the largest count among the
 lanes that were aligned and settled in the joining lane's first cycle (among the
 settled lanes when none was aligned), and the joining lane sits out that many
 steps, with no ``adv_step`` and without holding up the step. The top finds the
-largest count in that first cycle and adds the step and the credit pulses of
-both cycles in the second, so that the compare tree stays off the late
-``adv_ready``. It then
-settles, takes part in and holds up every step, and reads the same sample index
-as the others. With no settled member, in a bootstrap or with every other lane
+largest count in that first cycle, and in the second takes off the first
+cycle's step and adds the credit pulses of both cycles, so that the compare tree
+stays off the late ``adv_ready``. It then settles, takes part in and holds up
+every step, and reads the same sample index as the others. With no settled member, in a bootstrap or with every other lane
 out, joining lanes settle at once, since all of them start from an empty
 pipeline. A lane that leaves is dropped from the decision and its counter is
 cleared in the same cycle. Its copy of ``adv_member`` falls in time to block
