@@ -71,3 +71,50 @@ with a limit of 600 us.
 
 Sign-off's mutant check on the top with the bench of 5299dd0 caught 27 of 30 and 19 of 20 in control
 logic, as release 1.9; the survivors are O5 (two), O6 and R1's ``deliver_template`` of the design review.
+
+Layout and sign-off
+-------------------
+
+Both designs were laid out from e29900c (``make layout``, ``make layout-lags6``, 8 threads, under 2
+minutes each). Neither partition's RTL changed, and both partitions' netlists and DEFs are release 1.9's
+byte for byte; the tops are new. A whole ``make signoff`` of the four-lag design on a630792 (the bench of
+424dd69 without the third case) passed every sign-off check and every own check, and failed only
+``record`` at both tops, against release 1.9's recorded figures:
+
+.. code-block:: text
+
+   fail cell_area_um2: 4.1701e+05, recorded as 4.0736e+05 (within 8.15e+03)
+   fail setup_slack_ns: 0.45371, recorded as 0.58999 (within 0.125)      (ttp_top_160)
+
+The top's cells grew by 305 synthesized cells (21,349) and 2.4% of cell area for the compare tree, its
+registers and the repair around them. The four sign-off runs with ``--record`` on 5299dd0 then passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1.9
+     - member-03
+   * - ``ttp_top`` setup / hold at 7.518 ns
+     - +1.690 / +0.088 ns
+     - +1.563 / +0.101 ns
+   * - ``ttp_top_160`` setup at 6.25 ns
+     - +0.590 ns
+     - +0.454 ns
+   * - Top cells, synthesized / placed without fill
+     - 21,044 / 26,327
+     - 21,349 / 27,191
+   * - Top mutants, all / control
+     - 27 / 19
+     - 27 / 19
+   * - Partition figures
+     - 
+     - unchanged at both grades
+
+The own checks of that run read a core clock skew over all levels of 0.543 ns (limit 0.6 ns; release 1.9
+read 0.460 ns), insertion 2.108 ns, and an idle ratio of 12.6%, 12.3% and 12.3% at 133 MHz (12.2%,
+11.9% and 11.9% in release 1.9). At the typical corner the idle run's sequential, combinational and clock
+power rose by 0.10, 0.12 and 0.10 mW. A trial that fed the compare tree zeros outside a joining cycle
+left the idle run's combinational power where it was (1.625 against 1.609 mW typical) and the ratio at
+12.6%, so the tree does not toggle in the idle run, and the trial was dropped; the rise is not split
+further.
