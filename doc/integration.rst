@@ -23,6 +23,17 @@ changed in the metal layers alone (see Release 1.3 below), release 1.2
 (commit 028970c) lowered the idle power, and release 1.0 (commit fdf4c49) was
 the first hand-off.
 
+Release 1.10
+------------
+
+Release 1.10 (commit 0d9bb6c, run release-1.10) is a new layout of both designs' tops for a mend of
+the join. Both partitions, their views and their pins are release 1.9's byte for byte, and the tops keep
+their dies and pin places, so the chip's floorplan stands; the tops' GDS, netlists, views and parasitics
+are new. Software sees one change, which the interface specification states under Membership: a lane
+that joins while the step waits on a member, silent or held, now reads the same sample index as the
+others. Release 1.9 started it ahead of the group in that case, and the lane stayed pending with
+``misaligned`` set.
+
 Release 1.9
 -----------
 

@@ -107,11 +107,16 @@ registers and the repair around them. The four sign-off runs with ``--record`` o
    * - Top mutants, all / control
      - 27 / 19
      - 27 / 19
-   * - Partition figures
-     - 
-     - unchanged at both grades
+   * - Partition figures at both grades
+     - release 1.9's
+     - the same
 
-The own checks of that run read a core clock skew over all levels of 0.543 ns (limit 0.6 ns; release 1.9
+``make signoff-lags6 SIGNOFF_ARGS=--record`` on the same sources then passed 15 of 15 steps: the
+derivative's top reads +0.695 / +0.099 ns (+0.781 / +0.096 ns in release 1.9), 21,327 synthesized
+cells, a skew over all levels of 0.380 ns and an idle ratio of 10.5% at the slow corner (10.3%); its
+partition's figures are unchanged.
+
+The own checks of the four-lag run read a core clock skew over all levels of 0.543 ns (limit 0.6 ns; release 1.9
 read 0.460 ns), insertion 2.108 ns, and an idle ratio of 12.6%, 12.3% and 12.3% at 133 MHz (12.2%,
 11.9% and 11.9% in release 1.9). At the typical corner the idle run's sequential, combinational and clock
 power rose by 0.10, 0.12 and 0.10 mW. A trial that fed the compare tree zeros outside a joining cycle
