@@ -167,3 +167,4 @@ member-03,2026-12-27,e29900c,ttp_top,flow final timing at 6.25 ns of the pipelin
 member-03,2026-12-27,5299dd0,ttp_top,sign-off --record on the new top with the join cases (SIGNOFF PASS at 7.518 and 6.25 ns; +0.454 ns at 6.25),1.563,0.000,0.101,,0,417011,21349
 member-03,2026-12-27,5299dd0,ttp_top_lags6,sign-off --record on the derivative's new top (SIGNOFF PASS; make signoff-lags6 15/15),0.695,0.000,0.099,,0,407075,21327
 release-1.10,2026-12-27,0d9bb6c,all,release run from a clean clone: make signoff-lags6 15/15 and make signoff 22/22 with --release (SIGNOFF PASS on all six configurations; layouts equal member-03's and the committed hashes); both hand-offs; 64 min 22 s,,,,,,,
+ci-15,2026-12-27,79548e2,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 6 min 0 s; no other run on the machine),,,,,,,
