@@ -29,6 +29,10 @@ package ttp_bench_pkg;
   localparam int  CREDIT_AFTER_WRITE = 1;
   localparam int  STEP_AFTER_CREDIT = 2;
 
+  // The model passes a draining lane's words some cycles later than the block, so a join that finds no more than
+  // this many words still to pass is taken as drained.
+  localparam int  DRAIN_SLACK = 4;
+
   // register map
   localparam bit [11:0] A_ID = 12'h000, A_CTRL = 12'h001, A_STATUS = 12'h002, A_LANE_ENABLE = 12'h003,
                         A_ALIGN = 12'h004, A_LANE_STATE = 12'h005, A_LANE_FLAGS = 12'h006,
@@ -91,6 +95,7 @@ package ttp_bench_pkg;
       longint      write_ps;      // exact, a lane cycle after the capture
     } lane_entry_t;
     lane_entry_t lane_fifo [4][$];
+    lane_entry_t undrained [4][$];     // passed by the model, not yet by the block's drain
     logic [25:0] lane_data_out [4];        // driven on the pins by ttp_tb
     bit          write_open [4];
     bit          own_frames [4];
@@ -475,9 +480,18 @@ package ttp_bench_pkg;
       longint now = now_ps();
       int steps = 0;
       if (run_phase == RUNNING) service_queue();
+      // The block's read pointer passes one word a cycle, so a lane that left with words queued or whose DESKEW
+      // fell keeps the words that the model has passed in "undrained" until the block has passed them too. A
+      // join before then starts with them.
       for (int i = 0; i < 4; i++)
-        if (lane_state[i] == OUT)
-          while (word_ready(i, now)) drain_word(i, lane_fifo[i].pop_front());
+        if (lane_state[i] == OUT) begin
+          while (word_ready(i, now)) begin
+            lane_entry_t e = lane_fifo[i].pop_front();
+            drain_word(i, e);
+            undrained[i].push_back(e);
+          end
+          if (undrained[i].size() > 0) void'(undrained[i].pop_front());
+        end
       forever begin
         lane_entry_t e [4];
         bit member [4];
@@ -825,6 +839,9 @@ package ttp_bench_pkg;
           for (int i = 0; i < 4; i++) if (stepping(i)) others = 1;
           for (int i = 0; i < 4; i++)
             if (data[i] && lane_enabled[i] && lane_state[i] == OUT) begin
+              if (undrained[i].size() > DRAIN_SLACK)
+                while (undrained[i].size() > 0) lane_fifo[i].push_front(undrained[i].pop_back());
+              undrained[i].delete();
               lane_state[i] = PENDING;
               sitting[i] = others;
               lane_model[i].count = 0;
@@ -893,6 +910,7 @@ package ttp_bench_pkg;
         lane_enabled[i] = 0;
         lane_frame[i] = -1;
         lane_fifo[i].delete();
+        undrained[i].delete();
       end
       top_model.reset();
       flags_model = 0;
@@ -922,6 +940,7 @@ package ttp_bench_pkg;
       #(1.3);
       vif.lane_rst_n[lane] = 1'b0;
       lane_state[lane] = OUT;
+      undrained[lane].delete();
       repeat (lane_cycles) lane_edge(lane, 0);
       #(1.3);
       vif.lane_rst_n[lane] = 1'b1;
