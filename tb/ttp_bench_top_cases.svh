@@ -569,6 +569,113 @@
       end
     endtask
 
+    // Sources that held are behind the others by the words they held. The others then hold as long, so that the
+    // four send the same words again.
+    task even_sources(int behind [4]);
+      int most = 0;
+      longint at;
+      for (int i = 0; i < 4; i++)
+        while (source[i].hold_left > 0 || source[i].hold_at.size() > 0) @(negedge vif.core_clk);
+      at = common_cycle(4);
+      for (int i = 0; i < 4; i++) if (behind[i] > most) most = behind[i];
+      for (int i = 0; i < 4; i++) if (behind[i] < most) source[i].add_hold(at, most - behind[i]);
+      while (source_cycle_min() < at + most + 2) @(negedge vif.core_clk);
+    endtask
+
+    // Lanes leave the step and every source holds for 24 lane cycles, so that the lanes that left pass the words
+    // they had queued, at one a cycle, before they are enabled again. At 7.518 ns they would otherwise take 16
+    // cycles a word.
+    task leave_and_drain(bit [3:0] leaving);
+      longint at;
+      reg_write_word(A_LANE_ENABLE, 32'(~leaving));
+      at = common_cycle(2);
+      for (int i = 0; i < 4; i++) source[i].add_hold(at, 24);
+      while (source_cycle_min() < at + 26) @(negedge vif.core_clk);
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+    endtask
+
+    // LANE_STATE and LANE_FLAGS at the first marks of the lanes that joined last, in the model and in the block.
+    // The model reads a backlog at once, where the block takes a step a cycle, so the reads wait for the cycle of
+    // the model's last step.
+    task expect_first_marks(string what, bit [31:0] state, bit [31:0] flags);
+      bit [31:0] modelled = 0;
+      wait_frames(1);
+      wait_request_cycle(step_cycle + 12);
+      for (int i = 0; i < 4; i++) modelled[2 * i +: 2] = 2'(lane_state[i]);
+      if (modelled != state || flags_model != flags[7:0])
+        fail($sformatf("bench: %s, the model holds LANE_STATE %02h and LANE_FLAGS %02h at the first marks, not %02h and %02h",
+                       what, modelled, flags_model, state, flags));
+      reg_expect(A_LANE_STATE, state, {what, ", LANE_STATE at the first marks"});
+      reg_expect(A_LANE_FLAGS, flags, {what, ", LANE_FLAGS at the first marks"});
+      check_lane_states({what, ", at the first marks"});
+    endtask
+
+    // words past DESKEW in a lane's buffer, as the model holds them
+    function int words_past(int lane);
+      return lane_fifo[lane].size() - lane_model[lane].deskew;
+    endfunction
+
+    // Lanes 0 and 2 leave and drain, lane 0 joins well before a mark, and 10 to 20 cycles later the sources of lanes
+    // 1 and 3 hold for 48 lane cycles, less than STEP_TIMEOUT 111 by 25 cycles or more at every period run. About
+    // 22 cycles into the hold lane 2 joins. The aligned members then hold no credit, while lane 0, settled but
+    // pending until its first mark, keeps crediting its words. Lane 2 must sit out as many steps as lane 0 holds
+    // credits, so that both are aligned at their first mark.
+    task join_beside_pending_lane();
+      string what = "lane 2 joined while lanes 1 and 3 held the step beside lane 0, pending";
+      int hold = 48;
+      int behind [4] = '{0, hold, 0, hold};
+      longint at, last_edge;
+
+      join_together(20, {what, ", the four joined together"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, 111);
+      leave_and_drain(4'h5);
+      wait_mid_frame(20, 100);
+      reg_write_word(A_ALIGN, 32'h1);
+      wait_request_cycle(reg_ack_cycle + 10);
+      at = common_cycle(2);
+      source[1].add_hold(at, hold);
+      source[3].add_hold(at, hold);
+      while (source[1].cycle <= at) @(negedge vif.core_clk);
+      last_edge = edge_after(last_valid_ps[1]);
+
+      wait_request_cycle(last_edge + 22);
+      reg_write_word(A_ALIGN, 32'h4);
+      note($sformatf("%s: ALIGN written %0d cycles into the hold, with lane 0 holding %0d words past DESKEW and lane 1 %0d",
+                     what, reg_start_cycle - last_edge, words_past(0), words_past(1)));
+      expect_first_marks(what, 32'hAA, 32'h0);
+      even_sources(behind);
+    endtask
+
+    // Lane 2's DESKEW is lowered from 49 to 33 while it steps, so it credits 16 more words than the others and
+    // holds them. Lane 3 leaves, drains and joins again twice. Each time it must sit out the group's count, which
+    // counts lane 2 as at its old DESKEW, and be aligned at its first mark. Lane 2's DESKEW then goes back to 49, so
+    // that it gives no credit pulse for 16 words, well inside STEP_TIMEOUT.
+    task rejoin_beside_lowered_deskew();
+      string what = "lane 3 joined again with lane 2's DESKEW lowered from 49 to 33";
+
+      join_together(49, {what, ", the four joined together"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, 100);
+      wait_mid_frame(40, 40);
+      lane_write(2, L_DESKEW, 33);
+
+      // lane 2 credits the 16 words at one a cycle beside the words that keep coming
+      wait_cycles($rtoi(16.0 / (1.0 - period_ns / LANE_PERIOD_NS)) + 40);
+      for (int n = 0; n < 2; n++) begin
+        string attempt = $sformatf("%s, join %0d", what, n + 1);
+        leave_and_drain(4'h8);
+        wait_mid_frame(20, 100);
+        reg_write_word(A_ALIGN, 32'h8);
+        note($sformatf("%s: lane 2 holds %0d words past DESKEW and lane 0 %0d", attempt, words_past(2), words_past(0)));
+        expect_first_marks(attempt, 32'hAA, 32'h0);
+      end
+
+      lane_write(2, L_DESKEW, 49);
+      wait_frames(1);
+      wait_mid_frame(20, 20);
+      check_lane_states({what, ", lane 2's DESKEW back at 49"});
+      reg_expect(A_LANE_FLAGS, 0, {what, ", LANE_FLAGS with lane 2's DESKEW back at 49"});
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -583,4 +690,6 @@
       join_while_waiting(3, 0, 0);
       join_while_waiting(3, 0, 1);
       join_while_waiting(0, 1, 1);
+      join_beside_pending_lane();
+      rejoin_beside_lowered_deskew();
     endtask
