@@ -676,6 +676,73 @@
       reg_expect(A_LANE_FLAGS, 0, {what, ", LANE_FLAGS with lane 2's DESKEW back at 49"});
     endtask
 
+    // Lanes 2 and 3 leave and drain. Lane 1's source holds for 80 lane cycles, so the step waits on it, and 20
+    // cycles on lane 2 joins and sits out the steps that lane 0 has credited. The group does not step while it
+    // sits out. Lane 0's source then holds too, for 48 lane cycles, and lane 3 joins inside both holds. Lane 2 has
+    // kept crediting its words, so its credits and the steps it still has to sit out are the group's count, while
+    // lanes 0 and 1 hold fewer. Lanes 2 and 3 must both be aligned at their first mark.
+    task join_beside_sitting_lane();
+      string what = "lane 3 joined while lanes 0 and 1 held the step and lane 2 sat out steps";
+      int behind [4] = '{48, 80, 0, 0};
+      longint at, edge_0, edge_1;
+
+      join_together(9, {what, ", the four joined together"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, 136);
+      leave_and_drain(4'hC);
+      wait_mid_frame(20, 100);
+      at = common_cycle(2);
+      source[1].add_hold(at, behind[1]);
+      while (source[1].cycle <= at) @(negedge vif.core_clk);
+      edge_1 = edge_after(last_valid_ps[1]);
+
+      wait_request_cycle(edge_1 + 20);
+      reg_write_word(A_ALIGN, 32'h4);
+      note($sformatf("%s: lane 2 joined %0d cycles after lane 1's last word, with lane 0 holding %0d words past DESKEW",
+                     what, reg_start_cycle - edge_1, words_past(0)));
+      wait_request_cycle(edge_1 + 32);
+      at = common_cycle(2);
+      source[0].add_hold(at, behind[0]);
+      while (source[0].cycle <= at) @(negedge vif.core_clk);
+      edge_0 = edge_after(last_valid_ps[0]);
+
+      wait_request_cycle(edge_0 + 20);
+      reg_write_word(A_ALIGN, 32'h8);
+      note($sformatf("%s: lane 3 joined %0d cycles after lane 0's last word, with lane 0 holding %0d words past DESKEW and lane 2 %0d",
+                     what, reg_start_cycle - edge_0, words_past(0), words_past(2)));
+      expect_first_marks(what, 32'hAA, 32'h0);
+      even_sources(behind);
+    endtask
+
+    // Lane 1 leaves, takes DESKEW 49 until it holds 49 words, and DESKEW 9 again, and joins at once, with about 40
+    // words still to drain. It starts that far behind the others, so its first mark falls between frame steps and
+    // it stays pending with misaligned set. While it is still a member lane 3 leaves, drains and joins again. Lane 1
+    // holds about 40 credits more than the others, so the group's count must leave it out, and lane 3 must be aligned
+    // at its first mark.
+    task rejoin_beside_misaligned_lane();
+      string what = "lane 3 joined again while lane 1, joined behind, was pending and misaligned";
+
+      join_together(9, {what, ", the four joined together"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, 136);
+      reg_write_word(A_LANE_ENABLE, 32'hD);
+      lane_write(1, L_DESKEW, 49);
+      wait_cycles(60);
+      lane_write(1, L_DESKEW, 9);
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      reg_write_word(A_ALIGN, 32'h2);
+      note($sformatf("%s: lane 1 joined with %0d words past DESKEW in the model", what, words_past(1)));
+      while (!flags_model[5]) @(negedge vif.core_clk);
+      wait_request_cycle(step_cycle + 12);
+      if (lane_state[1] != PENDING) fail($sformatf("bench: %s, the model does not keep lane 1 pending", what));
+      reg_expect(A_LANE_STATE, 32'hA6, {what, ", LANE_STATE at lane 1's first mark"});
+      reg_expect(A_LANE_FLAGS, 32'h20, {what, ", LANE_FLAGS at lane 1's first mark"});
+
+      leave_and_drain(4'h8);
+      wait_mid_frame(20, 100);
+      reg_write_word(A_ALIGN, 32'h8);
+      note($sformatf("%s: lane 1 holds %0d words past DESKEW and lane 0 %0d", what, words_past(1), words_past(0)));
+      expect_first_marks(what, 32'hA6, 32'h20);
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -692,4 +759,6 @@
       join_while_waiting(0, 1, 1);
       join_beside_pending_lane();
       rejoin_beside_lowered_deskew();
+      join_beside_sitting_lane();
+      rejoin_beside_misaligned_lane();
     endtask
