@@ -743,6 +743,120 @@
       expect_first_marks(what, 32'hA6, 32'h20);
     endtask
 
+    // The credits that the top counts for a member lane at the end of the cycle after "cycle": the lane's credit
+    // reaches adv_ready a cycle after the lane finds it. They are counted from the model's next word, which is
+    // the block's while the step waits on a lane whose words have run out.
+    function int credits_by(int lane, longint cycle);
+      int count = 0;
+      while (credit_cycle(lane, count) >= 0 && credit_cycle(lane, count) <= cycle) count++;
+      return count;
+    endfunction
+
+    // Lanes 2 and 3 leave and drain. Lane 0's source holds for 64 lane cycles, and lane 3 joins while the step waits
+    // on it, to sit out the steps that lane 1 has credited. Lane 1's source then holds for 40 lane cycles, and
+    // LANE_ENABLE takes lane 0 out, so that the group steps once a cycle on lane 1's credits and lane 3 finishes
+    // sitting out at the last of as many steps as it owes. Lane 2's ALIGN write is requested "offset" cycles from the
+    // one that the bench reckons makes lane 2's first cycle as a member that cycle. Lane 3 has kept crediting its
+    // words, so its credits and the steps it has left are the group's count, while lane 1 holds fewer. Lanes 2 and 3
+    // must be aligned at their first mark. Lane 0 then joins again.
+    task join_as_sitting_out_ends(int offset);
+      string what = $sformatf("lane 2 joined %0d cycles from the end of lane 3's sitting out", offset);
+      int behind [4] = '{64, 40, 0, 0};
+      int debt;
+      longint at, edge_0, edge_1, first_cycle, request;
+
+      leave_and_drain(4'hC);
+      reg_write_word(A_LANE_FLAGS, 32'hFF);
+      wait_mid_frame(20, 100);
+      at = common_cycle(2);
+      source[0].add_hold(at, behind[0]);
+      while (source[0].cycle <= at) @(negedge vif.core_clk);
+      edge_0 = edge_after(last_valid_ps[0]);
+      wait_request_cycle(edge_0 + 12);
+      reg_write_word(A_ALIGN, 32'h8);
+      first_cycle = reg_ack_cycle;
+
+      wait_request_cycle(edge_0 + 20);
+      at = common_cycle(2);
+      source[1].add_hold(at, behind[1]);
+      while (source[1].cycle <= at) @(negedge vif.core_clk);
+      edge_1 = edge_after(last_valid_ps[1]);
+      debt = credits_by(1, first_cycle);
+      wait_request_cycle(edge_1 + 10);
+      reg_write_word(A_LANE_ENABLE, 32'hE);
+      request = reg_start_cycle;
+
+      // Lane 0 leaves in the cycle after the write's acknowledge, and the group steps from the next. Lane 3 owes
+      // "debt" steps and finishes sitting out at the last of them, debt + 2 cycles after the request.
+      wait_request_cycle(request + debt + offset);
+      reg_write_word(A_ALIGN, 32'h4);
+      note($sformatf("%s: lane 3 owed %0d steps, lane 2's first cycle as a member %0d cycles after lane 0's LANE_ENABLE request, with lane 1 holding %0d words past DESKEW and lane 3 %0d",
+                     what, debt, reg_ack_cycle - request, words_past(1), words_past(3)));
+      expect_first_marks(what, 32'hA8, 32'h0);
+
+      even_sources(behind);
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      wait_mid_frame(20, 100);
+      reg_write_word(A_ALIGN, 32'h1);
+      expect_first_marks({what, ", lane 0 back"}, 32'hAA, 32'h0);
+    endtask
+
+    // Lanes 1 to 3 leave and drain, and lanes 1 and 2 join again beside lane 0 at STEP_TIMEOUT 40. While they are
+    // still pending, before the next mark, lane 0's source goes silent. Lane 0 is taken out STEP_TIMEOUT + 3 cycles
+    // after its last credit pulse, and lane 3's ALIGN write is requested "offset" cycles from the one that makes
+    // lane 3's first cycle as a member that cycle. Until then lane 0 is the only aligned lane, and the group's count
+    // lies in the pending lanes 1 and 2. Lanes 1 to 3 must be aligned at their first mark. Then every source holds
+    // long enough for lanes 1 and 2 to read the words that they queued while the step waited, and lane 0 joins
+    // again.
+    task join_as_member_times_out(int offset);
+      string what = $sformatf("lane 3 joined %0d cycles from lane 0's timeout", offset);
+      int timeout = 40;
+      int words = 2 * timeout + 32;
+      longint at, pulse, out;
+
+      leave_and_drain(4'hE);
+      reg_write_word(A_LANE_FLAGS, 32'hFF);
+      reg_write_word(A_STEP_TIMEOUT, timeout);
+      wait_mid_frame(20, 100);
+      reg_write_word(A_ALIGN, 32'h6);
+      wait_request_cycle(reg_ack_cycle + 8);
+      at = common_cycle(2);
+      source[0].add_drop(at, words);
+      while (source[0].cycle <= at) @(negedge vif.core_clk);
+      pulse = edge_after(last_valid_ps[0] + longint'(LANE_PERIOD_NS * 1000.0)) + CREDIT_AFTER_WRITE;
+      out = pulse + timeout + 3;
+      wait_request_cycle(out - 2 + offset);
+      reg_write_word(A_ALIGN, 32'h8);
+      note($sformatf("%s: lane 3's first cycle as a member %0d cycles after lane 0's last credit pulse, STEP_TIMEOUT %0d, with lane 1 holding %0d words past DESKEW",
+                     what, reg_ack_cycle - pulse, timeout, words_past(1)));
+      wait_request_cycle(edge_after(last_valid_ps[0]) + timeout + SILENT_OUT_CYCLES);
+      lane_state[0] = OUT;
+      flags_model[0] = 1;
+      expect_first_marks(what, 32'hA8, 32'h1);
+
+      reg_write_word(A_LANE_FLAGS, 32'hFF);
+      reg_write_word(A_STEP_TIMEOUT, 136);
+      at = common_cycle(4);
+      for (int i = 0; i < 4; i++) source[i].add_hold(at, timeout + 16);
+      while (source[0].hold_at.size() > 0 || source[0].hold_left > 0 || source[0].drop_at.size() > 0
+             || source[0].drop_left > 0) @(negedge vif.core_clk);
+      at = source[0].cycle;
+      while (source_cycle_min() < at + lane_model[0].deskew + 8) @(negedge vif.core_clk);
+      wait_mid_frame(20, 100);
+      reg_write_word(A_ALIGN, 32'h1);
+      expect_first_marks({what, ", lane 0 back"}, 32'hAA, 32'h0);
+    endtask
+
+    // The joins above, swept across the cycle in which a lane finishes sitting out and the one in which a silent
+    // member is taken out
+    task joins_at_cycle_boundaries();
+      join_together(9, "joins at cycle boundaries, the four joined together", 1);
+      reg_write_word(A_STEP_TIMEOUT, 136);
+      note("joins at cycle boundaries: offset 0 of each sweep is the cycle by the bench's count, and the sweep spans two cycles either side of it");
+      for (int offset = -2; offset <= 2; offset++) join_as_sitting_out_ends(offset);
+      for (int offset = -2; offset <= 2; offset++) join_as_member_times_out(offset);
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -761,4 +875,5 @@
       rejoin_beside_lowered_deskew();
       join_beside_sitting_lane();
       rejoin_beside_misaligned_lane();
+      joins_at_cycle_boundaries();
     endtask
