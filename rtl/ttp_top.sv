@@ -84,6 +84,8 @@ module ttp_top (
   logic         flags_write;
   logic         frame_number_write;
   logic [15:0]  write_data;
+  logic [3:0]   deskew_write;
+  logic [7:0]   deskew_value;
 
   // step and control
   logic [3:0]   aligned;
@@ -298,6 +300,8 @@ module ttp_top (
     .flags_write        (flags_write),
     .frame_number_write (frame_number_write),
     .write_data         (write_data),
+    .deskew_write       (deskew_write),
+    .deskew_value       (deskew_value),
     .running            (ctl_run),
     .aligned            (aligned),
     .lane_state         (lane_state),
@@ -331,6 +335,8 @@ module ttp_top (
     .flags_write        (flags_write),
     .frame_number_write (frame_number_write),
     .write_data         (write_data),
+    .deskew_write       (deskew_write),
+    .deskew_value       (deskew_value),
     .run_settled        (run_settled),
     .aligned            (aligned),
     .lane_state         (lane_state),

@@ -47,6 +47,8 @@ module ttp_top_regs (
   output logic         flags_write,
   output logic         frame_number_write,
   output logic [15:0]  write_data,
+  output logic [3:0]   deskew_write,
+  output logic [7:0]   deskew_value,
 
   // read-back
   input  logic         running,
@@ -194,6 +196,10 @@ module ttp_top_regs (
   assign flags_write        = write_enable && (offset == ADDR_LANE_FLAGS);
   assign frame_number_write = write_enable && (offset == ADDR_FRAME_NUMBER);
   assign write_data         = request_wdata[15:0];
+
+  // A lane's DESKEW write, at its acknowledge, with the value the lane stores
+  assign deskew_write = cfg_req & cfg_ack & {4{request_write && request_addr[8] && (request_addr[7:0] == 8'h00)}};
+  assign deskew_value = (request_wdata > 32'd192) ? 8'd192 : request_wdata[7:0];
 
   always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -8,8 +8,9 @@
 // The frame marks that return on adv_frame decide the frame step and move
 // lanes between pending and aligned. A lane leaves the step when it is
 // disabled, in reset or without a credit pulse for longer than the timeout.
-// The timeout counters, the flags and the frame number change only on a
-// missing credit, a mark or a write, so they run on a clock of their own.
+// The timeout counters, the flags, the frame number and the join count's
+// inputs change only on a missing credit, a mark, a join or a write, so they
+// run on a clock of their own.
 module ttp_top_step (
   input  logic        clk,
   input  logic        event_clk,
@@ -30,6 +31,8 @@ module ttp_top_step (
   input  logic        flags_write,
   input  logic        frame_number_write,
   input  logic [15:0] write_data,
+  input  logic [3:0]  deskew_write,
+  input  logic [7:0]  deskew_value,
   input  logic        run_settled,
 
   output logic [3:0]  aligned,
@@ -50,21 +53,25 @@ module ttp_top_step (
   logic [3:0] settle;
   logic [3:0] take;
   logic       step_next;
-  logic [8:0] credit_count [4];
+  logic signed [11:0] lane_count [4];
+  logic [3:0] sitting;
+  logic [3:0] joining_lanes;
+  logic [3:0] strayed;
   logic [3:0] debt_source;
-  logic [8:0] source_credits [4];
-  logic [8:0] credits_low;
-  logic [8:0] credits_high;
-  logic [8:0] most_credits;
+  logic signed [11:0] source_count [4];
+  logic signed [11:0] count_low;
+  logic signed [11:0] count_high;
+  logic signed [11:0] most_count;
   logic [3:0] at_most;
   logic [3:0] below_most;
-  logic [8:0] most_seen;
+  logic signed [11:0] most_seen;
   logic [3:0] at_most_seen;
   logic [3:0] below_most_seen;
   logic [3:0] ready_seen;
   logic       stepped;
   logic       two_more;
   logic       one_more;
+  logic signed [12:0] debt_sum;
   logic [9:0] group_debt;
   logic [3:0] expired;
   logic [3:0] missing;
@@ -95,50 +102,64 @@ module ttp_top_step (
   end
 
   // In the joining lane's second cycle its pointers are set, and the group
-  // has credited and not yet read as many words as its most up-to-date member
-  // holds in the counter and in flight. A member that the step waits on holds
-  // fewer, so we take the largest count of the aligned settled members, or of
-  // every settled member when none is aligned. The largest count is found a
-  // cycle early, in the joining cycle, to keep the compare tree off the late
-  // adv_ready. The cycle's step lowers every settled count by one, and the
-  // pulses of both cycles can raise the lanes that held the most, or one less,
-  // by up to two.
-  assign debt_source = ((settled & aligned) != 4'd0) ? (settled & aligned) : settled;
+  // has credited and not yet read as many words as a member whose credits
+  // keep up with the joining lane's holds in the counter and in flight. A
+  // member that the step waits on holds fewer, so we take the largest count.
+  // A lane still sitting out counts the steps it has left, and a lane whose
+  // DESKEW was written since its join counts as at its old DESKEW, since the
+  // write moves its credits and not its read position. A lane whose mark has
+  // shown that it reads another index is left out. The largest count is found
+  // a cycle early, in the joining cycle, to keep the compare tree off the late
+  // adv_ready. The cycle's step lowers every count by one, and the pulses of
+  // both cycles can raise the lanes that held the most, or one less, by up to
+  // two.
+  assign debt_source = (settled | sitting) & ~strayed;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      source_credits[i] = debt_source[i] ? credit_count[i] : 9'd0;
+      source_count[i] = debt_source[i] ? lane_count[i] : 12'sd0;
     end
   end
 
-  assign credits_low  = (source_credits[0] >= source_credits[1]) ? source_credits[0] : source_credits[1];
-  assign credits_high = (source_credits[2] >= source_credits[3]) ? source_credits[2] : source_credits[3];
-  assign most_credits = (credits_low >= credits_high) ? credits_low : credits_high;
+  assign count_low  = (source_count[0] >= source_count[1]) ? source_count[0] : source_count[1];
+  assign count_high = (source_count[2] >= source_count[3]) ? source_count[2] : source_count[3];
+  assign most_count = (count_low >= count_high) ? count_low : count_high;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      at_most[i]    = debt_source[i] && (credit_count[i] == most_credits);
-      below_most[i] = debt_source[i] && (credit_count[i] == most_credits - 9'd1);
+      at_most[i]    = debt_source[i] && (lane_count[i] == most_count);
+      below_most[i] = debt_source[i] && (lane_count[i] == most_count - 12'sd1);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       most_seen       <= '0;
       at_most_seen    <= '0;
       below_most_seen <= '0;
     end else begin
-      most_seen       <= most_credits;
+      most_seen       <= most_count;
       at_most_seen    <= at_most;
       below_most_seen <= below_most;
     end
   end
 
+  // A count below zero, from a DESKEW lowered just before the join, sits out no step.
   assign stepped    = (adv_step != 4'd0);
   assign two_more   = (at_most_seen & ready_seen & adv_ready) != 4'd0;
   assign one_more   = ((at_most_seen & (ready_seen | adv_ready)) != 4'd0) ||
                       ((below_most_seen & ready_seen & adv_ready) != 4'd0);
-  assign group_debt = {1'b0, most_seen} - {9'd0, stepped} + (two_more ? 10'd2 : {9'd0, one_more});
+  assign debt_sum   = 13'(most_seen) - 13'(stepped) + (two_more ? 13'sd2 : 13'(one_more));
+  assign group_debt = debt_sum[12] ? 10'd0 : debt_sum[9:0];
+
+  // lanes whose marks disagreed since they joined or were aligned
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strayed <= '0;
+    end else begin
+      strayed <= ~enter & ~promote & (strayed | disagree | stray);
+    end
+  end
 
   // A member settles at once when no lane is settled, as in a bootstrap.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -161,6 +182,8 @@ module ttp_top_step (
     logic [9:0]  debt;
     logic [9:0]  debt_base;
     logic [9:0]  debt_left;
+    logic [7:0]  deskew;
+    logic signed [8:0] deskew_change;
 
     // credits, 0 to 511
     always_comb begin
@@ -171,8 +194,6 @@ module ttp_top_step (
         credits_next = credits - 9'd1;
       end
     end
-
-    assign credit_count[lane] = credits;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -216,6 +237,28 @@ module ttp_top_step (
         debt <= debt_left;
       end
     end
+
+    assign sitting[lane]       = skipping;
+    assign joining_lanes[lane] = joining;
+
+    // the lane's DESKEW, and how far it moved since the lane joined
+    always_ff @(posedge event_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        deskew        <= '0;
+        deskew_change <= '0;
+      end else begin
+        if (deskew_write[lane]) begin
+          deskew <= deskew_value;
+        end
+        if (enter[lane]) begin
+          deskew_change <= '0;
+        end else if (deskew_write[lane]) begin
+          deskew_change <= deskew_change + 9'(deskew_value) - 9'(deskew);
+        end
+      end
+    end
+
+    assign lane_count[lane] = 12'(credits) + (skipping ? 12'(debt) : 12'sd0) + 12'(deskew_change);
 
     // Consecutive cycles without a credit pulse, seen one cycle late. A credit
     // held in the counter does not count, so members that fall silent together
@@ -325,8 +368,9 @@ module ttp_top_step (
   end
 
   // Event clock: a member without a credit or a counter to clear, a mark (the
-  // frame step, a disagreement or a stray mark), or a write of the flags or
-  // the frame number.
-  assign event_load = (missing != 4'd0) || (counting != 4'd0) || (marks != 4'd0) || flags_write || frame_number_write;
+  // frame step, a disagreement or a stray mark), a joining lane's first cycle,
+  // or a write of the flags, the frame number, ALIGN or a lane's DESKEW.
+  assign event_load = (missing != 4'd0) || (counting != 4'd0) || (marks != 4'd0) || flags_write || frame_number_write ||
+                      align_write || (deskew_write != 4'd0) || (joining_lanes != 4'd0);
 
 endmodule
