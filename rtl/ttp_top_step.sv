@@ -71,8 +71,12 @@ module ttp_top_step (
   logic       stepped;
   logic       two_more;
   logic       one_more;
-  logic signed [12:0] debt_sum;
-  logic [9:0] group_debt;
+  logic signed [12:0] debt_base;
+  logic signed [12:0] debt_option [4];
+  logic [3:0] option_done;
+  logic [1:0] debt_pick;
+  logic [9:0] group_left;
+  logic       group_done;
   logic [3:0] expired;
   logic [3:0] missing;
   logic [3:0] counting;
@@ -144,13 +148,26 @@ module ttp_top_step (
     end
   end
 
-  // A count below zero, from a DESKEW lowered just before the join, sits out no step.
-  assign stepped    = (adv_step != 4'd0);
-  assign two_more   = (at_most_seen & ready_seen & adv_ready) != 4'd0;
-  assign one_more   = ((at_most_seen & (ready_seen | adv_ready)) != 4'd0) ||
-                      ((below_most_seen & ready_seen & adv_ready) != 4'd0);
-  assign debt_sum   = 13'(most_seen) - 13'(stepped) + (two_more ? 13'sd2 : 13'(one_more));
-  assign group_debt = debt_sum[12] ? 10'd0 : debt_sum[9:0];
+  // At the pointer edge the four counts that the pulses and the cycle's step
+  // can leave are summed from registers, and the late adv_ready only picks
+  // one. A count of zero or below, which a DESKEW lowered just before the
+  // join can give, sits out no step.
+  assign stepped   = (adv_step != 4'd0);
+  assign two_more  = (at_most_seen & ready_seen & adv_ready) != 4'd0;
+  assign one_more  = ((at_most_seen & (ready_seen | adv_ready)) != 4'd0) ||
+                     ((below_most_seen & ready_seen & adv_ready) != 4'd0);
+  assign debt_base = 13'(most_seen) - 13'(stepped);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      debt_option[i] = debt_base + 13'(i) - 13'sd1;
+      option_done[i] = debt_option[i] <= 13'sd0;
+    end
+  end
+
+  assign debt_pick  = (two_more ? 2'd3 : {1'b0, one_more} + 2'd1) - {1'b0, step_next};
+  assign group_left = debt_option[debt_pick][9:0];
+  assign group_done = option_done[debt_pick];
 
   // lanes whose marks disagreed since they joined or were aligned
   always_ff @(posedge event_clk or negedge rst_n) begin
@@ -180,7 +197,6 @@ module ttp_top_step (
     logic        pointers_set;
     logic        skipping;
     logic [9:0]  debt;
-    logic [9:0]  debt_base;
     logic [9:0]  debt_left;
     logic [7:0]  deskew;
     logic signed [8:0] deskew_change;
@@ -216,9 +232,8 @@ module ttp_top_step (
     // group's debt. Some member has no credit when that debt is zero, so no
     // step can come in the cycle the lane settles.
     assign skipping  = adv_member[lane] && !settled[lane] && !joining && !pointers_set;
-    assign debt_base = pointers_set ? group_debt : debt;
-    assign debt_left = debt_base - {9'd0, step_next};
-    assign settle[lane] = (pointers_set || skipping) && (debt_left == 10'd0);
+    assign debt_left    = pointers_set ? group_left : debt - {9'd0, step_next};
+    assign settle[lane] = pointers_set ? group_done : (skipping && (debt_left == 10'd0));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
