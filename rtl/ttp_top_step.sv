@@ -111,13 +111,14 @@ module ttp_top_step (
   // member that the step waits on holds fewer, so we take the largest count.
   // A lane still sitting out counts the steps it has left, and a lane whose
   // DESKEW was written since its join counts as at its old DESKEW, since the
-  // write moves its credits and not its read position. A lane whose mark has
-  // shown that it reads another index is left out. The largest count is found
-  // a cycle early, in the joining cycle, to keep the compare tree off the late
-  // adv_ready. The cycle's step lowers every count by one, and the pulses of
-  // both cycles can raise the lanes that held the most, or one less, by up to
-  // two.
-  assign debt_source = (settled | sitting) & ~strayed;
+  // write moves its credits and not its read position. While a lane is
+  // aligned, a lane whose mark has shown that it reads another index is left
+  // out; with none aligned, the lanes that disagreed may hold the group's
+  // index again. The largest count is found a cycle early, in the joining
+  // cycle, to keep the compare tree off the late adv_ready. The cycle's step
+  // lowers every count by one, and the pulses of both cycles can raise the
+  // lanes that held the most, or one less, by up to two.
+  assign debt_source = (settled | sitting) & ~(strayed & {4{aligned != 4'd0}});
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
