@@ -413,15 +413,32 @@ credit pointers are set at its drain position, ``DESKEW`` words behind its
 synchronized write pointer, at the end of its first cycle as a member (the
 first cycle in which ``adv_member`` is high). When other members are already
 stepping, the joining lane then sits out as many steps as they had credited and
-not yet read at that edge. The top takes that count as the largest number of
-credits, in its counter and on ``adv_ready``, held at that edge by one of the
-lanes that were aligned and settled in the joining lane's first cycle as a
-member (by one of the settled lanes when none was aligned). A member on which
-the step waits holds fewer credits than the others and does not lower the
-count. A lane that sits out gets no ``adv_step`` and does not hold up the step.
-After that the lane is settled: it takes part in and holds up every step, and
-reads the same sample index as the others. With no settled member (a bootstrap,
-or every other lane out), joining lanes are settled at once.
+not yet read at that edge. The top takes that count as the largest count, at
+that edge, of the members that were settled or sitting out in the joining
+lane's first cycle as a member, aligned or pending. A member's count is its
+credits, in the top's counter and on ``adv_ready``, plus the steps it still has
+to sit out, plus the amount by which its ``DESKEW`` was raised since its own
+join, less the amount by which it was lowered. While any lane is aligned, a
+lane whose frame mark has set ``misaligned`` since it joined or was last
+aligned is not counted. A member on
+which the step waits holds fewer credits than the others and does not lower the
+count. When no member is counted, or the count is zero or less, the joining
+lane settles at once. A lane that sits out gets no ``adv_step`` and does not
+hold up the step. After that the lane is settled: it takes part in and holds up
+every step, and reads the same sample index as the others. With no settled
+member (a bootstrap, or every other lane out), joining lanes are settled at
+once.
+
+A ``DESKEW`` written to a member moves its credit pointer and not its read
+position. The lane goes on reading the group's sample index and holds the
+difference as credits beyond the others' (after a cut) or as fewer (after a
+raise), and a lane that joins later is lined up with the members as at the
+``DESKEW`` they had at their own joins. The top follows each lane's ``DESKEW``
+from the writes that the lane acknowledges. After a cut of N words the member's
+credits reach their new level over about ``N / (1 - T / 8 ns)`` core cycles,
+and after a raise of N once N more words have come, so software waits that
+long before it writes ``ALIGN``, as it waits for a drain. A join in that time
+starts off by the credits still to come.
 
 Any state goes to ``out`` when the lane's ``LANE_ENABLE`` bit is cleared, when
 ``adv_reset`` is high, or on the step timeout. A member lane that gives no
@@ -451,9 +468,14 @@ lacks. It gives its first credit only once it holds more than ``DESKEW`` words,
 and can leave on the timeout before that. One that has not finished draining
 starts behind the others, so after lowering ``DESKEW`` or taking a lane out,
 software waits for the drain (Credits and the step) before it writes ``ALIGN``.
-Since a join takes the read positions at one core clock edge, lanes whose words
-of one index arrive less than a lane cycle apart can also come out one word
-apart, at a join as at a bootstrap. A lane that comes out ahead or behind stays
+A member lane that lags, because its source was held or silent while the
+joining lane's words kept coming, holds fewer credits and is outweighed by a
+member that keeps up. When every counted member lags the joining lane, the
+count cannot show it, and the joining lane starts ahead by the smallest lag.
+A pending member that came out behind the others raises the count until its
+first mark sets ``misaligned``. Since a join takes the read positions at one
+core clock edge, lanes whose words of one index arrive less than a lane cycle
+apart can also come out one word apart, at a join as at a bootstrap. A lane that comes out ahead or behind stays
 pending and sets ``misaligned`` at its marks. Software then takes it out and
 writes its ``ALIGN`` bit again.
 

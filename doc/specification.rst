@@ -185,19 +185,30 @@ the time to its first credit pulse (interface specification, Membership).
 after the top's state changes. A joining lane's read and credit pointers are
 set at its drain position at the end of its first cycle as a member. At that
 edge the other members' read pointers trail their credit pointers by the
-credits in the top's counter and on ``adv_ready``. A member on which the step
-waits holds fewer than the others, so the top takes the largest count among the
-lanes that were aligned and settled in the joining lane's first cycle (among the
-settled lanes when none was aligned), and the joining lane sits out that many
-steps, with no ``adv_step`` and without holding up the step. The top finds the
-largest count in that first cycle, and in the second takes off the first
-cycle's step and adds the credit pulses of both cycles, so that the compare tree
-stays off the late ``adv_ready``. It then settles, takes part in and holds up
-every step, and reads the same sample index as the others. With no settled member, in a bootstrap or with every other lane
-out, joining lanes settle at once, since all of them start from an empty
-pipeline. A lane that leaves is dropped from the decision and its counter is
-cleared in the same cycle. Its copy of ``adv_member`` falls in time to block
-the first step decided without it.
+credits in the top's counter and on ``adv_ready``, and the joining lane must
+sit out as many steps as a member whose credits keep pace with its own. A
+member on which the step waits holds fewer than the others, so the top takes
+the largest count. Every member that is settled or sitting out is counted,
+aligned or pending, and a lane that sits out counts the steps it has left. A
+``DESKEW`` written to a member moves its credit pointer and not its read
+position, so the top keeps a copy of each lane's ``DESKEW``, taken from the
+writes that the lane acknowledges, and counts the member as at the ``DESKEW``
+it had when it joined. While any lane is aligned, a lane whose mark has set
+``misaligned`` since it joined or was aligned reads another index and is left
+out. The top finds the
+largest count in the joining lane's first cycle and registers it with the lanes
+that hold it or one less. In the second cycle it sums from registers the four
+counts that the first cycle's step and the credit pulses of both cycles can
+leave, and the late ``adv_ready`` and step decision only pick one, so that
+neither the compare tree nor an adder lies behind them. A count of zero or
+less settles the lane at once. Otherwise it sits out that many steps, with no
+``adv_step`` and without holding up the step, and then settles, takes part in
+and holds up every step, and reads the same sample index as the others. With
+no settled member, in a bootstrap or with every other lane out, joining lanes
+settle at once, since all of them start from an empty pipeline. A lane that
+leaves is dropped from the decision and its counter is cleared in the same
+cycle. Its copy of ``adv_member`` falls in time to block the first step decided
+without it.
 
 The word read at each step takes its frame mark into the read data register,
 and the lane shows it on ``adv_frame`` three cycles after the step. A frame
@@ -531,8 +542,9 @@ changes or not. The register block of each level sits on two branches, split
 by what loads its registers, and each of their gates opens only in the cycles
 that can load one of its registers. The remote queue's entries open their
 gate only for a record at the port or one queued while running, and the
-step's timeout counters, flags and frame number open theirs on a missing
-credit, a frame mark or a write. The pointers crossing between the clocks are
+step's timeout counters, flags, frame number and the join count's registers
+open theirs on a missing credit, a frame mark, a joining lane's first cycle or
+a write (of the flags, the frame number, ``ALIGN`` or a lane's ``DESKEW``). The pointers crossing between the clocks are
 kept in Gray code only, and decoded where they are used. The root gate
 stands 24.1 um from the ``core_clk`` pin in both levels (signoff-08).
 
