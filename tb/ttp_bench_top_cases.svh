@@ -857,6 +857,57 @@
       for (int offset = -2; offset <= 2; offset++) join_as_member_times_out(offset);
     endtask
 
+    // Lane 3 leaves and drains, and lane 0's source loses 10 words. Lane 0 then reads 10 words ahead of lanes 1 and
+    // 2, so at its next mark, which decides the frame step, both go pending with misaligned set. Lane 0's source
+    // holds and LANE_ENABLE takes lane 0 out, and lane 3 joins while no lane is aligned and lanes 1 and 2 still hold
+    // the words they credited while the step waited on lane 0. Their count is the group's again, so lane 3 must sit
+    // out as many steps and come out at their index, and at the next marks the three must be aligned with no new
+    // misaligned bit. A lost word does not move a source, so only lane 0's hold of 64 lane cycles, well inside
+    // STEP_TIMEOUT, is evened out before lane 0 joins again.
+    task join_beside_lanes_that_disagreed();
+      string what = "lane 3 joined beside lanes 1 and 2, pending after lane 0 decided and left";
+      int lost = 10;
+      int hold = 64;
+      int behind [4] = '{hold, 0, 0, 0};
+      longint at, edge_0, request;
+
+      join_together(9, {what, ", the four joined together"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, 136);
+      leave_and_drain(4'h8);
+      wait_mid_frame(20, 60);
+      at = common_cycle(2);
+      source[0].add_drop(at, lost);
+
+      // lane 0's mark
+      while (!flags_model[5] || !flags_model[6]) @(negedge vif.core_clk);
+      wait_request_cycle(step_cycle + 12);
+      if (lane_state[1] != PENDING || lane_state[2] != PENDING)
+        fail($sformatf("bench: %s, the model does not take lanes 1 and 2 to pending at lane 0's mark", what));
+      reg_expect(A_LANE_STATE, 32'h16, {what, ", LANE_STATE at lane 0's mark"});
+      reg_expect(A_LANE_FLAGS, 32'h60, {what, ", LANE_FLAGS at lane 0's mark"});
+
+      // lane 0 out, lane 3 joins
+      at = common_cycle(2);
+      source[0].add_hold(at, hold);
+      while (source[0].cycle <= at) @(negedge vif.core_clk);
+      edge_0 = edge_after(last_valid_ps[0]);
+      wait_request_cycle(edge_0 + 12);
+      reg_write_word(A_LANE_ENABLE, 32'hE);
+      request = reg_start_cycle;
+      reg_write_word(A_ALIGN, 32'h8);
+      note($sformatf("%s: lane 3's first cycle as a member %0d cycles after lane 0's last word and %0d after lane 0's LANE_ENABLE request",
+                     what, reg_ack_cycle - edge_0, reg_ack_cycle - request));
+      expect_first_marks(what, 32'hA8, 32'h60);
+
+      // lane 0 back
+      even_sources(behind);
+      reg_write_word(A_LANE_FLAGS, 32'hFF);
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      wait_mid_frame(20, 100);
+      reg_write_word(A_ALIGN, 32'h1);
+      expect_first_marks({what, ", lane 0 back"}, 32'hAA, 32'h0);
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -876,4 +927,5 @@
       join_beside_sitting_lane();
       rejoin_beside_misaligned_lane();
       joins_at_cycle_boundaries();
+      join_beside_lanes_that_disagreed();
     endtask
