@@ -83,6 +83,9 @@ package ttp_bench_pkg;
     int          lane_state [4];
     bit          lane_enabled [4];
     bit          sitting [4];          // joined while others stepped, not yet settled
+    int          sit_steps [4] = '{default: -1};   // steps a sitting lane has left by a count the case gave, or -1
+    bit          buffer_limit = 0;     // member buffers lose the words beyond BUFFER_WORDS
+    int          words_lost [4] = '{default: 0};
     int          run_phase = STOPPED;
     bit          lanes_running = 0;
     bit          fn_known = 0;
@@ -243,7 +246,10 @@ package ttp_bench_pkg;
       write_open[i] = 0;
       w = source[i].step();
       lane_data_out[i] = w.data;
-      if (w.valid) begin
+      if (w.valid && buffer_limit && lane_state[i] != OUT && lane_fifo[i].size() >= BUFFER_WORDS) begin
+        last_valid_ps[i] = at_ps + longint'(LANE_PERIOD_NS * 500.0);
+        words_lost[i]++;
+      end else if (w.valid) begin
         last_valid_ps[i] = at_ps + longint'(LANE_PERIOD_NS * 500.0);
         e.w = w;
         e.capture_ps = now_ps() + longint'(LANE_PERIOD_NS * 500.0);
@@ -293,7 +299,8 @@ package ttp_bench_pkg;
     // A lane that joins while others step sits out their steps until they reach its first word. At one lane phase
     // that is as many steps as they had credited and not read. The model drains a few words later than the block,
     // so its first word can be an earlier one, but the lanes read the same index either way. The members' next
-    // word is taken from an aligned member where there is one.
+    // word is taken from an aligned member where there is one. A case that gives the lane's count in sit_steps
+    // settles it after that many steps instead.
     function void settle_joins();
       int reference = -1;
       bit others = 0;
@@ -306,6 +313,7 @@ package ttp_bench_pkg;
       for (int i = 0; i < 4; i++) begin
         if (lane_state[i] == OUT || !sitting[i]) continue;
         if (!others) sitting[i] = 0;
+        else if (sit_steps[i] >= 0) sitting[i] = sit_steps[i] > 0;
         else if (reference >= 0 && lane_fifo[i].size() > 0
                  && word_position(lane_fifo[reference][0]) >= word_position(lane_fifo[i][0])) sitting[i] = 0;
       end
@@ -545,6 +553,7 @@ package ttp_bench_pkg;
           queue_over = 0;
         end
         for (int i = 0; i < 4; i++) if (member[i]) e[i] = lane_fifo[i].pop_front();
+        for (int i = 0; i < 4; i++) if (lane_state[i] != OUT && sitting[i] && sit_steps[i] > 0) sit_steps[i]--;
         common_step(e, member);
       end
     endfunction
@@ -844,6 +853,7 @@ package ttp_bench_pkg;
               undrained[i].delete();
               lane_state[i] = PENDING;
               sitting[i] = others;
+              sit_steps[i] = -1;
               lane_model[i].count = 0;
             end
         end
@@ -2371,7 +2381,8 @@ package ttp_bench_pkg;
 
     // --------------------------------------------------------------------------
     // +test=lanereset: lane 2 reset or silent for 1 to 1,000 words, lanes 0 and 3 timed out, while the others go on;
-    // then joins, silent members and joins while the step waits on a member, at equal lane phases
+    // then joins, silent members, joins while the step waits on a member and a join after a member's DESKEW rose, at
+    // equal lane phases
 
     task rejoin_lane(int lane, string what);
       reg_write_word(A_LANE_ENABLE, 32'hF & ~(32'd1 << lane));

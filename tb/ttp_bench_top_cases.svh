@@ -908,6 +908,84 @@
       expect_first_marks({what, ", lane 0 back"}, 32'hAA, 32'h0);
     endtask
 
+    // The words of lane "lane" that the top had credited before its last DESKEW write took effect, under the
+    // DESKEW before it, and that the model has not read
+    function int credits_before_write(int lane);
+      int count = 0;
+      for (int k = deskew_before[lane]; k < lane_fifo[lane].size(); k++)
+        if (edge_after(lane_fifo[lane][k].write_ps) + CREDIT_AFTER_WRITE < deskew_from[lane]) count++;
+      return count;
+    endfunction
+
+    // At DESKEW 0 lane 0 leaves and drains, and lane 2's source holds for 100 lane cycles, so lanes 1 and 3 keep
+    // about 100 credits past it. Lane 1's DESKEW then rises to 192, and lane 0's ALIGN write follows its
+    // acknowledge, inside the window in which a join starts off. Lane 1 keeps its credits and the raise counts as
+    // 192 more, so lane 0 must sit out near 290 steps, more words than its buffer holds. It overflows, and comes
+    // out behind by the raise less the words it lost, so it stays pending with misaligned set at its marks.
+    // STEP_TIMEOUT is 7/8 of the limit at DESKEW 0, above the 192 words in which lane 1 gives no credit pulse.
+    task join_after_deskew_raise();
+      string what = "lane 0 joined at once after lane 1's DESKEW rose from 0 to 192";
+      int raise = 192;
+      int hold = 100;
+      int behind [4] = '{0, 0, hold, 0};
+      int credits, count;
+      bit [31:0] lost;
+      longint at;
+
+      join_together(0, {what, ", the four joined together"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, timeout_inside_limit(0));
+      leave_and_drain(4'h1);
+      wait_mid_frame(20, 100);
+      at = common_cycle(2);
+      source[2].add_hold(at, hold);
+      while (source[2].hold_at.size() > 0 || source[2].hold_left > 0) @(negedge vif.core_clk);
+
+      // Lane 0's first word falls in the middle of a frame, so that its first mark does not hang on the few words
+      // by which the model's drain trails the block's.
+      while (source[0].word != 50) @(negedge vif.core_clk);
+      lane_write(1, L_DESKEW, raise);
+      reg_write_word(A_ALIGN, 32'h1);
+      credits = credits_before_write(1);
+      count = credits + raise;
+      sit_steps[0] = count;
+      buffer_limit = 1;
+      note($sformatf("%s: lane 1 held %0d credits and lane 3 %0d words past DESKEW, so lane 0 sits out %0d steps",
+                     what, credits, words_past(3), count));
+      if (count < BUFFER_WORDS + 16)
+        fail($sformatf("bench: %s, a count of %0d leaves no margin over the %0d words of a buffer", what, count,
+                       BUFFER_WORDS));
+
+      // lane 0's first mark
+      while ((sitting[0] || !flags_model[4]) && lane_state[0] == PENDING) @(negedge vif.core_clk);
+      wait_request_cycle(step_cycle + 40);
+      if (lane_state[0] != PENDING || words_lost[0] < 32)
+        fail($sformatf("bench: %s, the model holds lane 0 in state %0d with %0d words lost", what, lane_state[0],
+                       words_lost[0]));
+      reg_expect(A_LANE_STATE, 32'hA9, {what, ", LANE_STATE at lane 0's first mark"});
+      reg_expect(A_LANE_FLAGS, 32'h10, {what, ", LANE_FLAGS at lane 0's first mark"});
+      check_lane_states({what, ", at lane 0's first mark"});
+      reg_expect(lane_address(0, L_LANE_STATUS), 1, {what, ", lane 0's overflow bit"}, 32'h1);
+
+      // The model's drain leaves a few more words in lane 0's buffer at the join than the block's, so it loses a
+      // few more. The count is held to 24 words of it.
+      lane_read(0, L_OVERFLOW_COUNT, lost);
+      note($sformatf("%s: lane 0 lost %0d words, the model %0d", what, lost, words_lost[0]));
+      if (lost + 24 < words_lost[0] || lost > words_lost[0] + 24)
+        fail($sformatf("%s: lane 0 LANE_OVERFLOW_COUNT %0d, the model losing %0d", what, lost, words_lost[0]));
+      wait_frames(1);
+      wait_mid_frame(20, 20);
+      reg_expect(A_LANE_STATE, 32'hA9, {what, ", LANE_STATE a frame later"});
+      reg_expect(A_LANE_FLAGS, 32'h10, {what, ", LANE_FLAGS a frame later"});
+
+      // every lane out, the sources even and lane 0's overflow bit cleared, then the four join again at DESKEW 0
+      reg_write_word(A_LANE_ENABLE, 32'h0);
+      buffer_limit = 0;
+      lane_write(0, L_LANE_STATUS, 32'h1);
+      reg_expect(lane_address(0, L_LANE_STATUS), 0, {what, ", lane 0's overflow bit cleared"}, 32'h1);
+      even_sources(behind);
+      join_together(0, {what, ", the four joined again"}, 1);
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -928,4 +1006,5 @@
       rejoin_beside_misaligned_lane();
       joins_at_cycle_boundaries();
       join_beside_lanes_that_disagreed();
+      join_after_deskew_raise();
     endtask
