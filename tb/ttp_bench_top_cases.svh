@@ -986,6 +986,49 @@
       join_together(0, {what, ", the four joined again"}, 1);
     endtask
 
+    // Lane 2's DESKEW is lowered from 49 to 33 while it steps, and once it has credited the 16 words, lane 3 leaves
+    // and drains. The sources of lanes 0 and 1 then hold for 64 lane cycles, well inside STEP_TIMEOUT, so the step
+    // waits on them while lane 2 keeps crediting its words, and lane 3 joins 24 cycles into the hold. Lane 2's
+    // credits less the 16 of the cut are the group's count, while lanes 0 and 1 hold fewer, so lane 3 must sit out
+    // that many steps and be aligned at its first mark. Lane 2's DESKEW then goes back to 49, the sources are evened
+    // and the four join again at DESKEW 0.
+    task join_beside_held_lanes_and_lowered_deskew();
+      string what = "lane 3 joined while lanes 0 and 1 held the step and lane 2 kept up at DESKEW lowered from 49 to 33";
+      int hold = 64;
+      int behind [4] = '{hold, hold, 0, 0};
+      longint at, last_edge;
+
+      join_together(49, {what, ", the four joined together"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, 136);
+      wait_mid_frame(40, 40);
+      lane_write(2, L_DESKEW, 33);
+      wait_cycles($rtoi(16.0 / (1.0 - period_ns / LANE_PERIOD_NS)) + 40);
+      leave_and_drain(4'h8);
+
+      // lanes 0 and 1 hold, lane 3 joins
+      wait_mid_frame(20, 100);
+      at = common_cycle(2);
+      source[0].add_hold(at, hold);
+      source[1].add_hold(at, hold);
+      while (source[0].cycle <= at) @(negedge vif.core_clk);
+      last_edge = edge_after(last_valid_ps[0]);
+      wait_request_cycle(last_edge + 24);
+      reg_write_word(A_ALIGN, 32'h8);
+      note($sformatf("%s: lane 3 joined %0d cycles after lane 0's last word, with lane 2 holding %0d words past DESKEW and lane 0 %0d",
+                     what, reg_start_cycle - last_edge, words_past(2), words_past(0)));
+      expect_first_marks(what, 32'hAA, 32'h0);
+
+      // lane 2's DESKEW back, then the four again at DESKEW 0
+      even_sources(behind);
+      lane_write(2, L_DESKEW, 49);
+      wait_frames(1);
+      wait_mid_frame(20, 20);
+      check_lane_states({what, ", lane 2's DESKEW back at 49"});
+      reg_expect(A_LANE_FLAGS, 0, {what, ", LANE_FLAGS with lane 2's DESKEW back at 49"});
+      reg_write_word(A_STEP_TIMEOUT, timeout_inside_limit(0));
+      join_together(0, {what, ", the four joined again"}, 1);
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -1007,4 +1050,5 @@
       joins_at_cycle_boundaries();
       join_beside_lanes_that_disagreed();
       join_after_deskew_raise();
+      join_beside_held_lanes_and_lowered_deskew();
     endtask
