@@ -29,10 +29,6 @@ package ttp_bench_pkg;
   localparam int  CREDIT_AFTER_WRITE = 1;
   localparam int  STEP_AFTER_CREDIT = 2;
 
-  // The model passes a draining lane's words some cycles later than the block, so a join that finds no more than
-  // this many words still to pass is taken as drained.
-  localparam int  DRAIN_SLACK = 4;
-
   // register map
   localparam bit [11:0] A_ID = 12'h000, A_CTRL = 12'h001, A_STATUS = 12'h002, A_LANE_ENABLE = 12'h003,
                         A_ALIGN = 12'h004, A_LANE_STATE = 12'h005, A_LANE_FLAGS = 12'h006,
@@ -98,7 +94,15 @@ package ttp_bench_pkg;
       longint      write_ps;      // exact, a lane cycle after the capture
     } lane_entry_t;
     lane_entry_t lane_fifo [4][$];
-    lane_entry_t undrained [4][$];     // passed by the model, not yet by the block's drain
+    lane_entry_t drained [4][$];       // an out lane's words that the model has passed, the latest last
+    int          drain_lead [4];       // words passed by the model and not yet by the block's drain, or less than 0
+    typedef struct {
+      longint      cycle;
+      int          lead;               // before the model's own passing in the cycle
+      int          passed;
+      int          seen;
+    } drain_cycle_t;
+    drain_cycle_t drain_history [4][$];
     logic [25:0] lane_data_out [4];        // driven on the pins by ttp_tb
     bit          write_open [4];
     bit          own_frames [4];
@@ -400,6 +404,43 @@ package ttp_bench_pkg;
              && lane_fifo[i][lane_model[i].deskew].capture_ps + EST_CYCLES * period_ps() <= now;
     endfunction
 
+    // the words at the end of lane i's queue whose write the block has seen in this cycle
+    function int words_seen(int i);
+      int n = lane_fifo[i].size();
+      while (n > 0 && edge_after(lane_fifo[i][n - 1].write_ps) + CREDIT_AFTER_WRITE > core_cycle) n--;
+      return n;
+    endfunction
+
+    function int words_old_enough(int i, longint now);
+      int n = lane_fifo[i].size();
+      while (n > 0 && lane_fifo[i][n - 1].capture_ps + EST_CYCLES * period_ps() > now) n--;
+      return n;
+    endfunction
+
+    // the steps that the block has taken by the given cycle and the model has still to take
+    function int steps_taken(longint cycle);
+      longint step, capture_edge;
+      int queue;
+      int n = 0;
+      while (step_at(n, step, capture_edge, queue) && step <= cycle) n++;
+      return n;
+    endfunction
+
+    // The model learns a DESKEW write at its acknowledge, some cycles after the block has used it, so an out
+    // lane's drain is followed again from the cycle that the write took effect.
+    function void redo_drain(int i, longint from);
+      int first = -1;
+      for (int n = 0; n < drain_history[i].size() && first < 0; n++)
+        if (drain_history[i][n].cycle >= from) first = n;
+      if (first < 0) return;
+      drain_lead[i] = drain_history[i][first].lead;
+      for (int n = first; n < drain_history[i].size(); n++) begin
+        drain_history[i][n].lead = drain_lead[i];
+        drain_lead[i] += drain_history[i][n].passed;
+        if (drain_lead[i] + drain_history[i][n].seen > lane_model[i].deskew) drain_lead[i]--;
+      end
+    endfunction
+
     // a lane out of the step drains: its words pass by unread
     function void drain_word(int i, lane_entry_t e);
       note_mark(i, e);
@@ -488,17 +529,27 @@ package ttp_bench_pkg;
       longint now = now_ps();
       int steps = 0;
       if (run_phase == RUNNING) service_queue();
-      // The block's read pointer passes one word a cycle, so a lane that left with words queued or whose DESKEW
-      // fell keeps the words that the model has passed in "undrained" until the block has passed them too. A
-      // join before then starts with them.
+      // An out lane's read pointer moves one word in each cycle in which the block has seen more than DESKEW
+      // words written past it. The model passes words once they are old enough, which is later, so it counts how
+      // far it leads the block's pointer and keeps the words it passed, for a join to start from.
       for (int i = 0; i < 4; i++)
         if (lane_state[i] == OUT) begin
+          drain_cycle_t h = '{core_cycle, drain_lead[i], 0, 0};
           while (word_ready(i, now)) begin
             lane_entry_t e = lane_fifo[i].pop_front();
             drain_word(i, e);
-            undrained[i].push_back(e);
+            drained[i].push_back(e);
+            drain_lead[i]++;
+            h.passed++;
           end
-          if (undrained[i].size() > 0) void'(undrained[i].pop_front());
+          h.seen = words_seen(i);
+          if (drain_lead[i] + h.seen > lane_model[i].deskew) drain_lead[i]--;
+          drain_history[i].push_back(h);
+          if (drain_history[i].size() > 32) void'(drain_history[i].pop_front());
+
+          // a join takes back at most the block's words not yet passed and those that the model has still to see
+          while (drained[i].size() > 0 && drained[i].size() > drain_lead[i] + 2 * EST_CYCLES)
+            void'(drained[i].pop_front());
         end
       forever begin
         lane_entry_t e [4];
@@ -807,6 +858,7 @@ package ttp_bench_pkg;
               deskew_before[lane] = lane_model[lane].deskew;
               deskew_from[lane] = reg_start_cycle + 4;
               lane_model[lane].write_deskew(data);
+              if (lane_state[lane] == OUT) redo_drain(lane, deskew_from[lane]);
             end
             L_TEMPLATE_LENGTH: lane_model[lane].write_template_length(data);
             L_PREDICT: lane_model[lane].write_predict(data);
@@ -837,10 +889,18 @@ package ttp_bench_pkg;
             fn_current_frame = latest_frame;
           end
         end
+        // A member that leaves has read the words of the steps that the block took up to the acknowledge and
+        // the model is still to take, so its drain starts that many words ahead of the model's.
         A_LANE_ENABLE: begin
+          int read_ahead = steps_taken(reg_ack_cycle);
           for (int i = 0; i < 4; i++) begin
             lane_enabled[i] = data[i];
-            if (!data[i]) lane_state[i] = OUT;
+            if (!data[i] && lane_state[i] != OUT) begin
+              drain_lead[i] = stepping(i) ? -read_ahead : 0;
+              drained[i].delete();
+              drain_history[i].delete();
+              lane_state[i] = OUT;
+            end
           end
         end
         A_ALIGN: begin
@@ -848,9 +908,7 @@ package ttp_bench_pkg;
           for (int i = 0; i < 4; i++) if (stepping(i)) others = 1;
           for (int i = 0; i < 4; i++)
             if (data[i] && lane_enabled[i] && lane_state[i] == OUT) begin
-              if (undrained[i].size() > DRAIN_SLACK)
-                while (undrained[i].size() > 0) lane_fifo[i].push_front(undrained[i].pop_back());
-              undrained[i].delete();
+              join_drained(i);
               lane_state[i] = PENDING;
               sitting[i] = others;
               sit_steps[i] = -1;
@@ -859,6 +917,20 @@ package ttp_bench_pkg;
         end
         default: ;
       endcase
+    endfunction
+
+    // A lane that joins before the block's drain has ended starts behind by the words that the block holds beyond
+    // DESKEW. The model's queue then holds no more than DESKEW words old enough to take, and the block has also
+    // seen some later words that are not yet old enough, so the lane takes back as many words as the block holds
+    // beyond the model's old enough ones.
+    function void join_drained(int i);
+      int held = drain_lead[i] + words_seen(i);
+      int behind = held > lane_model[i].deskew ? held - words_old_enough(i, now_ps()) : 0;
+      if (behind > drained[i].size()) fail($sformatf("bench: lane %0d joins %0d words behind, more than the model kept", i, behind));
+      for (int n = 0; n < behind && drained[i].size() > 0; n++) lane_fifo[i].push_front(drained[i].pop_back());
+      drained[i].delete();
+      drain_lead[i] = 0;
+      drain_history[i].delete();
     endfunction
 
     task lane_write(int lane, int offset, bit [31:0] data);
@@ -920,7 +992,9 @@ package ttp_bench_pkg;
         lane_enabled[i] = 0;
         lane_frame[i] = -1;
         lane_fifo[i].delete();
-        undrained[i].delete();
+        drained[i].delete();
+        drain_lead[i] = 0;
+        drain_history[i].delete();
       end
       top_model.reset();
       flags_model = 0;
@@ -950,7 +1024,9 @@ package ttp_bench_pkg;
       #(1.3);
       vif.lane_rst_n[lane] = 1'b0;
       lane_state[lane] = OUT;
-      undrained[lane].delete();
+      drained[lane].delete();
+      drain_lead[lane] = 0;
+      drain_history[lane].delete();
       repeat (lane_cycles) lane_edge(lane, 0);
       #(1.3);
       vif.lane_rst_n[lane] = 1'b1;
