@@ -1029,6 +1029,73 @@
       join_together(0, {what, ", the four joined again"}, 1);
     endtask
 
+    // Lane 3 leaves, and the sources hold 24 lane cycles while it drains, those of lanes 2 and 3 "lead" cycles longer,
+    // so that lanes 0 and 1 send each word a lane cycle before lanes 2 and 3 and hold one credit more than lane 2.
+    // Lanes 0 and 1 then stop for "hold" lane cycles, after a word picked so that lane 2's next two credit pulses come
+    // in consecutive cycles, "first" and the one after. Lane 3's ALIGN write is requested so that its first cycle as a
+    // member is first + "offset". At first lane 2 holds one credit fewer than lanes 0 and 1 and pulses in that cycle
+    // and the next, while they pulse in neither, so the count at the pointer edge is lane 2's, one above theirs. At
+    // every offset run lanes 0 and 1 give their last credit pulse no later than lane 3's first cycle, so they count
+    // no more than lane 2, which keeps up with lane 3, and lane 3 must be aligned at its first mark.
+    task join_one_credit_below(int offset, int lead, int hold, inout int met);
+      string what = $sformatf("lane 3 joined %0d cycles from lane 2's first credit pulse after lanes 0 and 1 stopped",
+                              offset);
+      longint at, stop, last, first, second, capture, joined;
+      longint lane_ps = longint'(LANE_PERIOD_NS * 1000.0);
+
+      reg_write_word(A_LANE_ENABLE, 32'h7);
+      reg_write_word(A_LANE_FLAGS, 32'hFF);
+      at = common_cycle(2);
+      for (int i = 0; i < 4; i++) source[i].add_hold(at, i < 2 ? 24 : 24 + lead);
+      while (source_cycle_min() < at + 24 + lead + 2) @(negedge vif.core_clk);
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      wait_mid_frame(20, 100);
+
+      // The word captured at lane 0's next rising edge comes from source cycle source[0].cycle, and the later ones a
+      // lane cycle apart. A credit reaches adv_ready a cycle after the lane finds it.
+      @(negedge vif.core_clk);
+      stop = source[0].cycle + 8;
+      forever begin
+        capture = last_valid_ps[0] + (stop - 1 - source[0].cycle) * lane_ps;
+        first = edge_after(capture + 2 * lane_ps) + CREDIT_AFTER_WRITE + 1;
+        second = edge_after(capture + 3 * lane_ps) + CREDIT_AFTER_WRITE + 1;
+        if (second == first + 1) break;
+        stop++;
+      end
+      last = edge_after(capture + lane_ps) + CREDIT_AFTER_WRITE + 1;
+      source[0].add_hold(stop, hold);
+      source[1].add_hold(stop, hold);
+      wait_request_cycle(first + offset - 2);
+      reg_write_word(A_ALIGN, 32'h8);
+      joined = reg_ack_cycle;
+      if (last_valid_ps[0] != capture || last_valid_ps[1] != capture || last_valid_ps[2] <= capture
+          || (last_valid_ps[2] - capture) % lane_ps != 0)
+        fail($sformatf("bench: %s, the last words of lanes 0, 1 and 2 captured at %0d, %0d and %0d ps, where lanes 0 and 1 stop at %0d",
+                       what, last_valid_ps[0], last_valid_ps[1], last_valid_ps[2], capture));
+      if (joined < last)
+        fail($sformatf("bench: %s, lane 3's first cycle as a member comes before the last credit pulse of lanes 0 and 1", what));
+      if (joined == first) met++;
+      note($sformatf("%s: lane 3's first cycle as a member %0d cycles after the last credit pulse of lanes 0 and 1, %0s, with lane 2 holding %0d words past DESKEW and lane 0 %0d; lane 3 must be aligned",
+                     what, joined - last,
+                     joined == first ? "lane 2 one credit below them and pulsing in it and the next"
+                                     : "lane 2 not one credit below them with two pulses",
+                     words_past(2), words_past(0)));
+      expect_first_marks(what, 32'hAA, 32'h0);
+    endtask
+
+    // Three joins swept across the cycle in which lane 2 holds one credit fewer than the lanes with the most and ends
+    // one above them. After each join lanes 0 and 1 are behind by the hold less a word, so the next one leads by
+    // the hold.
+    task joins_one_credit_below();
+      int hold = 24;
+      int met = 0;
+      join_together(9, "joins one credit below, the four joined together", 1);
+      reg_write_word(A_STEP_TIMEOUT, 136);
+      for (int offset = -1; offset <= 1; offset++) join_one_credit_below(offset, offset == -1 ? 1 : hold, hold, met);
+      if (met == 0) fail("bench: joins one credit below, no join came in the cycle of lane 2's first credit pulse");
+      even_sources('{hold, hold, 1, 1});
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -1051,4 +1118,5 @@
       join_beside_lanes_that_disagreed();
       join_after_deskew_raise();
       join_beside_held_lanes_and_lowered_deskew();
+      joins_one_credit_below();
     endtask
