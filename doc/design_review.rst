@@ -540,6 +540,31 @@ Findings from the runs
        silent and held, and lane 0 joins while it waits on lane 1 with the
        credits on lanes 2 and 3. Each fails on release 1.9's RTL (member-03).
      - fixed (member-03, release-1.10)
+   * - F17
+     - Release 1.10's join took the largest count of the aligned settled
+       members. When the step waited on every aligned member, a pending
+       member that kept up was left out, and the joining lane started ahead
+       of the group (``LANE_STATE`` 0x9A). A member whose ``DESKEW`` was
+       lowered while it stepped held the cut as credits beyond the others'
+       for as long as it stayed, and every later rejoin took them and started
+       behind (0x6A), where release 1.9 had aligned such rejoins unless that
+       member was the lowest-numbered. A lane still sitting out was not
+       counted at all.
+     - serious
+     - The top counts every member that is settled or sitting out, aligned
+       or pending, and a lane sitting out adds the steps it has left. It
+       keeps a copy of each lane's ``DESKEW`` from the writes that the lane
+       acknowledges and counts a member as at the ``DESKEW`` it had when it
+       joined. While a lane is aligned, a lane whose mark has disagreed since
+       it joined is left out. At the pointer edge the late ``adv_ready``
+       picks one of four sums found from registers.
+     - ``+test=lanereset``: joins beside a pending member while every
+       aligned one is held, after a member's ``DESKEW`` is lowered, beside a
+       lane sitting out, beside a lane that came out behind, across the end
+       of a sitting out and across a timeout, and beside lanes that disagreed
+       with a deciding lane that then left. Each fails on release 1.10's RTL
+       or on a copy of the mend without the part that it tests (member-04).
+     - fixed (member-04, release-1.11)
 
 Review of the 160 MHz grade plan
 --------------------------------
@@ -838,7 +863,14 @@ the survivors of release 1.3 that were still standing, and the other draws
      - minor
      - None. The stale sign is read only with ``s2_valid``, which falls with
        it. The core side sees the lane down no later than either pointer
-       jump and ignores both from then on.
+       jump and ignores both from then on. Read in the RTL, not simulated:
+       the changed clear holds the pointers at zero only for two lane edges
+       after the accept falls, not for as long as it stays low, so at
+       power-up, with both registers of the accept synchronizer (which has
+       no reset) at 0, the pointers would never be cleared. The mutant check
+       starts from all ones, which clears them at the first lane edge, or
+       from zeros, where they are already zero, so no run and no pin
+       reaches that start (member-04).
      - mutants-04
      - stands
    * - S7

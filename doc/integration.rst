@@ -23,6 +23,19 @@ changed in the metal layers alone (see Release 1.3 below), release 1.2
 (commit 028970c) lowered the idle power, and release 1.0 (commit fdf4c49) was
 the first hand-off.
 
+Release 1.11
+------------
+
+Release 1.11 (commit 5a9e8c4, run release-1.11) is a new layout of both designs' tops for a second
+mend of the join. Both partitions, their views and their pins are release 1.9's byte for byte, and the
+tops keep their dies and pin places, so the chip's floorplan stands; the tops' GDS, netlists, views and
+parasitics are new. Software sees the change that the interface specification states under Membership.
+A lane that joins reads the same sample index as the others when the step waits on every aligned member
+while a pending one keeps up, beside a lane that is still sitting out, and after a member's ``DESKEW``
+was written while it stepped. A ``DESKEW`` written to a member moves only its credits, and software waits
+about N / (1 - T / 8 ns) core cycles after a cut of N words, or N words after a raise, before it writes
+an ``ALIGN`` bit, as it waits for a drain.
+
 Release 1.10
 ------------
 
@@ -97,10 +110,10 @@ interface specification's arithmetic of the window is given for any even ``LAGS`
 (Number of lags). The history records, ``CENTRE`` and the ``fit_`` outputs keep their widths at six
 lags; the chosen centre ranges over 1 to 4 in place of 1 and 2, and the lowest ``PREDICT`` is 35.
 
-In run release-1.9 the derivative's partition met 7.518 ns with +0.696 / +0.086 ns of setup and hold
-slack and its top with +0.781 / +0.096 ns; its standard cells drew 85.509 mW in the workload run and
-8.623 mW idle at the typical corner (the four-lag design's, in the same run, 72.073 and 8.544 mW); the
-static IR drop is 0.079% in the partition and 0.048% in the top.
+In run release-1.11 the derivative's partition met 7.518 ns with +0.696 / +0.086 ns of setup and hold
+slack and its top with +0.652 / +0.098 ns; its standard cells drew 85.863 mW in the workload run and
+9.050 mW idle at the typical corner (the four-lag design's, in the same run, 72.172 and 8.905 mW); the
+static IR drop is 0.079% in the partition and 0.044% in the top.
 
 Release 1.7
 -----------
@@ -659,25 +672,25 @@ chip can take either grade without new views.
    * - 133 MHz
      - 7.518 ns
      - +1.231 / +0.087 ns
-     - +1.690 / +0.088 ns
-     - +1.387 / +0.088 ns
-     - SIGNOFF PASS at both levels (releases 1.4 to 1.9)
+     - +1.493 / +0.109 ns
+     - +1.387 / +0.090 ns
+     - SIGNOFF PASS at both levels (releases 1.4 to 1.11)
    * - 160 MHz
      - 6.25 ns
      - +0.123 / +0.087 ns
-     - +0.590 / +0.088 ns
-     - +0.119 / +0.088 ns
-     - SIGNOFF PASS at both levels (releases 1.5 to 1.9)
+     - +0.225 / +0.109 ns
+     - +0.119 / +0.090 ns
+     - SIGNOFF PASS at both levels (releases 1.5 to 1.11)
 
 The slack is the worst over both modes at the slow and fast corners with 5%
-OCV (release-1.9). Release 1.4 left the 160 MHz grade open on three cases
+OCV (release-1.11). Release 1.4 left the 160 MHz grade open on three cases
 that its testbench judged wrongly at 6.25 ns. Release 1.5 changed only the
 testbench and added a partition bench, and both grades passed sign-off on
 release 1.4's files. Release 1.6 is a new layout, so a chip team takes every
 hand-off file again. Each SRAM's clock pin leads the registers that take its
-read data, so the SRAMs are the earliest ``core_clk`` sinks: 1.451 ns at the
-slow corner against 1.915 ns for the latest register, 0.464 ns of skew over
-all levels with the SRAM pins.
+read data, so the SRAMs are the earliest ``core_clk`` sinks: 1.696 ns at the
+slow corner against 2.079 ns for the latest register, 0.383 ns of skew over
+all levels with the SRAM pins (release-1.11).
 
 The hand-off carries plain SDC for each grade: ``ttp_LEVEL.MODE.CORNER.sdc``
 at 133 MHz and ``ttp_LEVEL_160.MODE.CORNER.sdc`` at 160 MHz, each checked
