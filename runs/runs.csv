@@ -172,3 +172,4 @@ member-04,2026-12-28,41f3de7,ttp_top,flow final timing at 6.25 ns of the join co
 member-04,2026-12-28,e21dec8,ttp_top,sign-off --record on the new top with join cases A to 5 (SIGNOFF PASS at 7.518 and 6.25 ns; +0.225 ns at 6.25; make signoff 21/22 with the old release hashes),1.493,0.000,0.109,,0,436142,22659
 member-04,2026-12-28,71ad1f0,ttp_top_lags6,sign-off --record on the derivative's new top with every join case and the model's drain to the word (SIGNOFF PASS; the run on e21dec8 failed the bench at six lags),0.652,0.000,0.098,,0,420948,22652
 release-1.11,2026-12-28,5a9e8c4,all,release run from a clean clone: make signoff-lags6 15/15 and make signoff 22/22 with --release (SIGNOFF PASS on all six configurations; layouts equal member-04's and the committed hashes); both hand-offs; 70 min 12 s,,,,,,,
+ci-16,2026-12-28,77232e8,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 6 min 52 s; no other run on the machine; an attempt just before with every environment variable cleared failed the flow steps for want of the installed flow's location and was not counted),,,,,,,
