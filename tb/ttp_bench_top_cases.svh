@@ -1096,6 +1096,64 @@
       even_sources('{hold, hold, 1, 1});
     endtask
 
+    // Lanes 0 to 2 step at DESKEW 9 with lane 3 out and drained, and lane 2 leaves, drains and joins again three
+    // times: after lane 3's DESKEW is raised to 49, after lane 1's HIST_INDEX is written with 120, and after lane 1's
+    // DESKEW is read back while the step waits on lane 0. For the last, the sources of lanes 0 and 3 hold for 64
+    // lane cycles, well inside STEP_TIMEOUT, so that lane 1 keeps crediting. Lane 3 holds too, since its drain would
+    // otherwise pass the next mark before the members do and end the wait for the first marks early. The top follows
+    // a lane's DESKEW only from that lane's acknowledged DESKEW writes, so none of these accesses moves a member's
+    // count, and lane 2 must be aligned at each first mark.
+    task joins_after_other_lane_accesses();
+      string what = "lane 2 joined again";
+      string attempt;
+      int hold = 64;
+      int behind [4] = '{hold, 0, 0, hold};
+      longint at, last_edge;
+
+      join_together(9, {what, " after other lane accesses, the four joined together"}, 1);
+      reg_write_word(A_STEP_TIMEOUT, 136);
+      leave_and_drain(4'h8);
+
+      // a DESKEW write to lane 3, out
+      attempt = {what, " after lane 3's DESKEW rose from 9 to 49"};
+      lane_write(3, L_DESKEW, 49);
+      leave_and_drain(4'h4);
+      wait_mid_frame(20, 100);
+      reg_write_word(A_ALIGN, 32'h4);
+      note($sformatf("%s: lane 0 holds %0d words past DESKEW and lane 1 %0d", attempt, words_past(0), words_past(1)));
+      expect_first_marks(attempt, 32'h2A, 32'h0);
+
+      // another register of member lane 1
+      attempt = {what, " after a write of 120 to lane 1's HIST_INDEX"};
+      lane_write(1, L_HIST_INDEX, 120);
+      leave_and_drain(4'h4);
+      wait_mid_frame(20, 100);
+      reg_write_word(A_ALIGN, 32'h4);
+      note($sformatf("%s: lane 0 holds %0d words past DESKEW and lane 1 %0d", attempt, words_past(0), words_past(1)));
+      expect_first_marks(attempt, 32'h2A, 32'h0);
+
+      // a read of lane 1's DESKEW while the step waits on lane 0
+      attempt = {what, " after a read of lane 1's DESKEW while lane 0 held the step"};
+      leave_and_drain(4'h4);
+      wait_mid_frame(20, 100);
+      at = common_cycle(2);
+      source[0].add_hold(at, hold);
+      source[3].add_hold(at, hold);
+      while (source[0].cycle <= at) @(negedge vif.core_clk);
+      last_edge = edge_after(last_valid_ps[0]);
+      wait_request_cycle(last_edge + 24);
+      lane_read_expect(1, L_DESKEW, 9, {attempt, ", DESKEW"});
+      reg_write_word(A_ALIGN, 32'h4);
+      note($sformatf("%s: lane 2 joined %0d cycles after lane 0's last word, with lane 1 holding %0d words past DESKEW",
+                     attempt, reg_start_cycle - last_edge, words_past(1)));
+      expect_first_marks(attempt, 32'h2A, 32'h0);
+
+      // HIST_INDEX back, then the four again at DESKEW 9
+      even_sources(behind);
+      lane_write(1, L_HIST_INDEX, 0);
+      join_together(9, {what, " after other lane accesses, the four joined again"}, 1);
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -1119,4 +1177,5 @@
       join_after_deskew_raise();
       join_beside_held_lanes_and_lowered_deskew();
       joins_one_credit_below();
+      joins_after_other_lane_accesses();
     endtask
