@@ -564,6 +564,9 @@ Findings from the runs
        of a sitting out and across a timeout, and beside lanes that disagreed
        with a deciding lane that then left. Each fails on release 1.10's RTL
        or on a copy of the mend without the part that it tests (member-04).
+       Joins after a ``DESKEW`` write to another lane, a write to another
+       lane register and a read, which fail on a copy that loads the copies
+       from those accesses (bench-06).
      - fixed (member-04, release-1.11)
 
 Review of the 160 MHz grade plan
@@ -1442,7 +1445,8 @@ and file lists. No run was made for the review itself.
        runs its two mutant-bearing source checks beside each other. In release-1.9's whole sign-off runs
        the sum read 20.1 to 21.5 s over the six configurations on the machine of that run.
      - fixed on the machine of release-1.9: the bench's sum at 20.1 to 21.5 s, and the CI gate at
-       6 minutes 43 seconds beside a sign-off run (ci-14)
+       6 minutes 43 seconds beside a sign-off run (ci-14). In bench-06's whole sign-off runs the sum
+       read 32.1 to 40.4 s, over 40 s at 160 MHz, and 21.6 to 24.6 s alone on the same machine
    * - D4
      - Skew over all levels (0.464 ns of 0.6 at four lags) is set by the SRAM clock lead of 0.3 ns that
        6.25 ns reads needed, and the plan checked only insertion.

@@ -173,3 +173,5 @@ member-04,2026-12-28,e21dec8,ttp_top,sign-off --record on the new top with join 
 member-04,2026-12-28,71ad1f0,ttp_top_lags6,sign-off --record on the derivative's new top with every join case and the model's drain to the word (SIGNOFF PASS; the run on e21dec8 failed the bench at six lags),0.652,0.000,0.098,,0,420948,22652
 release-1.11,2026-12-28,5a9e8c4,all,release run from a clean clone: make signoff-lags6 15/15 and make signoff 22/22 with --release (SIGNOFF PASS on all six configurations; layouts equal member-04's and the committed hashes); both hand-offs; 70 min 12 s,,,,,,,
 ci-16,2026-12-28,77232e8,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 6 min 52 s; no other run on the machine; an attempt just before with every environment variable cleared failed the flow steps for want of the installed flow's location and was not counted),,,,,,,
+bench-06,2026-12-28,8f3f1b7,ttp_top,lanereset case: joins after a DESKEW write to another lane and after other lane accesses (fails on a copy that loads the DESKEW copies from them; passes at both periods and lag counts),,,,,,,
+bench-06,2026-12-28,8f3f1b7,all,sign-off from a clean clone: make signoff-lags6 15/15 and make signoff 22/22 with --release (SIGNOFF PASS on all six configurations; figures and layouts equal release-1.11's; bench sum 32.1 to 40.4 s); 134 min,,,,,,,
