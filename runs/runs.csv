@@ -175,3 +175,4 @@ release-1.11,2026-12-28,5a9e8c4,all,release run from a clean clone: make signoff
 ci-16,2026-12-28,77232e8,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 6 min 52 s; no other run on the machine; an attempt just before with every environment variable cleared failed the flow steps for want of the installed flow's location and was not counted),,,,,,,
 bench-06,2026-12-28,8f3f1b7,ttp_top,lanereset case: joins after a DESKEW write to another lane and after other lane accesses (fails on a copy that loads the DESKEW copies from them; passes at both periods and lag counts),,,,,,,
 bench-06,2026-12-28,8f3f1b7,all,sign-off from a clean clone: make signoff-lags6 15/15 and make signoff 22/22 with --release (SIGNOFF PASS on all six configurations; figures and layouts equal release-1.11's; bench sum 32.1 to 40.4 s); 134 min,,,,,,,
+ci-17,2026-12-28,dc25fce,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 8 min 25 s; no other run on the machine),,,,,,,
