@@ -4,7 +4,9 @@
 // one cycle whenever each settled member holds one, so the members read their
 // elastic buffers in lockstep. A lane that joins a group already stepping
 // first sits out as many steps as the group had credited and not yet read
-// when the lane's pointers were set, so that it reads the same sample index.
+// when the lane's pointers were set, or, when the group has read past the
+// lane's first word, reads those words alone while the group holds, so that
+// it reads the same sample index.
 // The frame marks that return on adv_frame decide the frame step and move
 // lanes between pending and aligned. A lane leaves the step when it is
 // disabled, in reset or without a credit pulse for longer than the timeout.
@@ -51,6 +53,10 @@ module ttp_top_step (
   logic [3:0] has_credit;
   logic [3:0] settled;
   logic [3:0] settle;
+  logic [3:0] leading;
+  logic [3:0] lead_take;
+  logic [3:0] lead_step;
+  logic [3:0] lead_mark;
   logic [3:0] take;
   logic       step_next;
   logic signed [11:0] lane_count [4];
@@ -69,14 +75,17 @@ module ttp_top_step (
   logic [3:0] below_most_seen;
   logic [3:0] ready_seen;
   logic       stepped;
+  logic       group_stepped;
   logic       two_more;
   logic       one_more;
   logic signed [12:0] debt_base;
   logic signed [12:0] debt_option [4];
   logic [3:0] option_done;
+  logic [3:0] option_ahead;
   logic [1:0] debt_pick;
-  logic [9:0] group_left;
+  logic [10:0] group_left;
   logic       group_done;
+  logic       group_ahead;
   logic [3:0] expired;
   logic [3:0] missing;
   logic [3:0] counting;
@@ -92,16 +101,21 @@ module ttp_top_step (
   logic [3:0] aligned_next;
   logic [3:0] armed;
 
-  // step: the late adv_ready passes one OR and one AND before the register
+  // Step: the late adv_ready passes one OR and one AND before the register.
+  // While a lane reads ahead alone the group holds, and that lane steps on
+  // each of its own credits.
   assign has_credit = credit_nonzero | adv_ready;
-  assign step_next  = (settled != 4'd0) && ((has_credit | ~settled) == 4'hF);
-  assign take       = {4{step_next}} & settled;
+  assign step_next  = (leading == 4'd0) && (settled != 4'd0) && ((has_credit | ~settled) == 4'hF);
+  assign lead_take  = leading & has_credit;
+  assign take       = ({4{step_next}} & settled) | lead_take;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      adv_step <= '0;
+      adv_step      <= '0;
+      group_stepped <= 1'b0;
     end else begin
-      adv_step <= take;
+      adv_step      <= take;
+      group_stepped <= step_next;
     end
   end
 
@@ -111,7 +125,8 @@ module ttp_top_step (
   // member that the step waits on holds fewer, so we take the largest count.
   // A lane still sitting out counts the steps it has left, and a lane whose
   // DESKEW was written since its join counts as at its old DESKEW, since the
-  // write moves its credits and not its read position. While a lane is
+  // write moves its credits and not its read position. A lane reading ahead
+  // alone counts the words it still has to read as below zero. While a lane is
   // aligned, a lane whose mark has shown that it reads another index is left
   // out; with none aligned, the lanes that disagreed may hold the group's
   // index again. The largest count is found a cycle early, in the joining
@@ -151,9 +166,11 @@ module ttp_top_step (
 
   // At the pointer edge the four counts that the pulses and the cycle's step
   // can leave are summed from registers, and the late adv_ready only picks
-  // one. A count of zero or below, which a DESKEW lowered just before the
-  // join can give, sits out no step.
-  assign stepped   = (adv_step != 4'd0);
+  // one. A count of zero sits out no step. A count below zero means the
+  // group has read that many words past the joining lane's first word, as it
+  // does once every counted member's DESKEW is below the one it joined at,
+  // so the lane reads them alone.
+  assign stepped   = group_stepped;
   assign two_more  = (at_most_seen & ready_seen & adv_ready) != 4'd0;
   assign one_more  = ((at_most_seen & (ready_seen | adv_ready)) != 4'd0) ||
                      ((below_most_seen & ready_seen & adv_ready) != 4'd0);
@@ -161,14 +178,16 @@ module ttp_top_step (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      debt_option[i] = debt_base + 13'(i) - 13'sd1;
-      option_done[i] = debt_option[i] <= 13'sd0;
+      debt_option[i]  = debt_base + 13'(i) - 13'sd1;
+      option_done[i]  = debt_option[i] <= 13'sd0;
+      option_ahead[i] = debt_option[i] < 13'sd0;
     end
   end
 
-  assign debt_pick  = (two_more ? 2'd3 : {1'b0, one_more} + 2'd1) - {1'b0, step_next};
-  assign group_left = debt_option[debt_pick][9:0];
-  assign group_done = option_done[debt_pick];
+  assign debt_pick   = (two_more ? 2'd3 : {1'b0, one_more} + 2'd1) - {1'b0, step_next};
+  assign group_left  = debt_option[debt_pick][10:0];
+  assign group_done  = option_done[debt_pick];
+  assign group_ahead = option_ahead[debt_pick] && (settled != 4'd0);
 
   // lanes whose marks disagreed since they joined or were aligned
   always_ff @(posedge event_clk or negedge rst_n) begin
@@ -197,8 +216,10 @@ module ttp_top_step (
     logic        joining;
     logic        pointers_set;
     logic        skipping;
-    logic [9:0]  debt;
-    logic [9:0]  debt_left;
+    logic signed [10:0] debt;
+    logic signed [10:0] debt_left;
+    logic        lead_done;
+    logic [3:0]  lead_marks;
     logic [7:0]  deskew;
     logic signed [8:0] deskew_change;
 
@@ -227,14 +248,16 @@ module ttp_top_step (
 
     assign credit_nonzero[lane] = nonzero;
 
-    // Steps to sit out after a join. The lane's read and credit pointers are
-    // set at the drain position at the end of its first cycle as a member,
-    // while the group's read pointers trail their credit pointers by the
-    // group's debt. Some member has no credit when that debt is zero, so no
-    // step can come in the cycle the lane settles.
-    assign skipping  = adv_member[lane] && !settled[lane] && !joining && !pointers_set;
-    assign debt_left    = pointers_set ? group_left : debt - {9'd0, step_next};
-    assign settle[lane] = pointers_set ? group_done : (skipping && (debt_left == 10'd0));
+    // Steps to sit out after a join, or below zero the words to read alone.
+    // The lane's read and credit pointers are set at the drain position at
+    // the end of its first cycle as a member, while the group's read pointers
+    // trail their credit pointers by the group's debt. Some member has no
+    // credit when that debt is zero, so no step can come in the cycle the
+    // lane settles.
+    assign skipping     = adv_member[lane] && !settled[lane] && !joining && !pointers_set;
+    assign debt_left    = pointers_set ? group_left : debt - 11'(step_next);
+    assign settle[lane] = pointers_set ? group_done : (skipping && (debt_left == 11'sd0));
+    assign lead_done    = lead_take[lane] && (debt == -11'sd1);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -251,8 +274,32 @@ module ttp_top_step (
         debt <= '0;
       end else if (pointers_set || skipping) begin
         debt <= debt_left;
+      end else if (lead_take[lane]) begin
+        debt <= debt + 11'sd1;
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        leading[lane] <= 1'b0;
+      end else begin
+        leading[lane] <= member_next[lane] && ((pointers_set && group_ahead) || (leading[lane] && !lead_done));
+      end
+    end
+
+    // The marks of the words read alone come back four cycles after their
+    // steps and are not the group's, so they are dropped.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lead_step[lane] <= 1'b0;
+        lead_marks      <= '0;
+      end else begin
+        lead_step[lane] <= lead_take[lane];
+        lead_marks      <= {lead_marks[2:0], lead_step[lane]};
+      end
+    end
+
+    assign lead_mark[lane] = lead_marks[3];
 
     assign sitting[lane]       = skipping;
     assign joining_lanes[lane] = joining;
@@ -274,7 +321,7 @@ module ttp_top_step (
       end
     end
 
-    assign lane_count[lane] = 12'(credits) + (skipping ? 12'(debt) : 12'sd0) + 12'(deskew_change);
+    assign lane_count[lane] = 12'(credits) + ((skipping || leading[lane]) ? 12'(debt) : 12'sd0) + 12'(deskew_change);
 
     // Consecutive cycles without a credit pulse, seen one cycle late. A credit
     // held in the counter does not count, so members that fall silent together
@@ -316,7 +363,7 @@ module ttp_top_step (
     end
   end
 
-  assign marks = frame_seen & adv_member;
+  assign marks = frame_seen & adv_member & ~lead_mark;
 
   // the lowest aligned lane decides
   always_comb begin
