@@ -71,6 +71,7 @@ module ttp_top_step (
   logic [3:0] at_most;
   logic [3:0] below_most;
   logic signed [11:0] most_seen;
+  logic       counted_seen;
   logic [3:0] at_most_seen;
   logic [3:0] below_most_seen;
   logic [3:0] ready_seen;
@@ -132,12 +133,13 @@ module ttp_top_step (
   // index again. The largest count is found a cycle early, in the joining
   // cycle, to keep the compare tree off the late adv_ready. The cycle's step
   // lowers every count by one, and the pulses of both cycles can raise the
-  // lanes that held the most, or one less, by up to two.
+  // lanes that held the most, or one less, by up to two. A lane left out
+  // takes the lowest count, since the members' counts can all be below zero.
   assign debt_source = (settled | sitting) & ~(strayed & {4{aligned != 4'd0}});
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      source_count[i] = debt_source[i] ? lane_count[i] : 12'sd0;
+      source_count[i] = debt_source[i] ? lane_count[i] : -12'sd2048;
     end
   end
 
@@ -155,10 +157,12 @@ module ttp_top_step (
   always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       most_seen       <= '0;
+      counted_seen    <= 1'b0;
       at_most_seen    <= '0;
       below_most_seen <= '0;
     end else begin
       most_seen       <= most_count;
+      counted_seen    <= (debt_source != 4'd0);
       at_most_seen    <= at_most;
       below_most_seen <= below_most;
     end
@@ -187,7 +191,7 @@ module ttp_top_step (
   assign debt_pick   = (two_more ? 2'd3 : {1'b0, one_more} + 2'd1) - {1'b0, step_next};
   assign group_left  = debt_option[debt_pick][10:0];
   assign group_done  = option_done[debt_pick];
-  assign group_ahead = option_ahead[debt_pick] && (settled != 4'd0);
+  assign group_ahead = option_ahead[debt_pick] && counted_seen && (settled != 4'd0);
 
   // lanes whose marks disagreed since they joined or were aligned
   always_ff @(posedge event_clk or negedge rst_n) begin
