@@ -1154,6 +1154,90 @@
       join_together(9, {what, " after other lane accesses, the four joined again"}, 1);
     endtask
 
+    // Lane 0 leaves, drains and joins again at DESKEW 40 beside lanes 1 to 3, whose DESKEW was cut since their
+    // join. With lane 0 out they step on until the smallest cut, 8 words, is used up, so each member's credits less
+    // its cut leave a count below zero and the group reads past lane 0's drain position. Lane 0 must then read the
+    // words up to the group's alone, at its own credits while the others wait, and be aligned at its first mark
+    // (LANE_STATE 0xAA, LANE_FLAGS 0x00), with FRAME_NUMBER one up for each frame. With "after_mark" the ALIGN
+    // write is requested 2 cycles after the group's step of a mark, so that the mark is among those words and
+    // must set no misaligned bit and make no frame step. The bench places that step from the crediting words.
+    task rejoin_past_cut_members(string what, bit after_mark);
+      string attempt = {what, ", in the middle of a frame"};
+      string among;
+      bit [31:0] number_before, number;
+      int frame_before, mark, queue;
+      longint step, capture_edge;
+
+      if (after_mark) attempt = {what, ", just after a frame step"};
+      reg_write_word(A_LANE_FLAGS, 32'hFF);
+      reg_write_word(A_LANE_ENABLE, 32'hE);
+      wait_cycles(200);
+      reg_write_word(A_LANE_ENABLE, 32'hF);
+      wait_mid_frame(20, 100);
+      reg_read_word(A_FRAME_NUMBER, number_before);
+      frame_before = latest_frame;
+
+      // the step that reads the next mark, known once its crediting words are in the buffers
+      if (after_mark) begin
+        do begin
+          @(negedge vif.core_clk);
+          mark = -1;
+          foreach (lane_fifo[1][k])
+            if (mark < 0 && lane_fifo[1][k].w.frame == frame_before + 1 && lane_fifo[1][k].w.word == 0) mark = k;
+        end while (mark < 0 || !step_at(mark, step, capture_edge, queue));
+        wait_request_cycle(step + 2);
+      end
+
+      reg_write_word(A_ALIGN, 32'h1);
+      wait_cycles(2);
+      while (alone_left[0] > 0) @(negedge vif.core_clk);
+      among = "";
+      if (mark_alone[0]) among = ", a frame mark among them";
+      note($sformatf("%s: lane 0 read %0d words alone in the model%s, with lane 2 holding %0d words past DESKEW",
+                     attempt, read_alone[0], among, words_past(2)));
+      if (read_alone[0] == 0 || mark_alone[0] != after_mark)
+        fail($sformatf("bench: %s, the model's lane 0 read %0d words alone%s", attempt, read_alone[0], among));
+      expect_first_marks(attempt, 32'hAA, 32'h0);
+      reg_read_word(A_FRAME_NUMBER, number);
+      if (number[15:0] !== 16'(number_before + latest_frame - frame_before))
+        fail($sformatf("%s: FRAME_NUMBER went from %0d to %0d over %0d frames", attempt, number_before[15:0],
+                       number[15:0], latest_frame - frame_before));
+    endtask
+
+    // The four join at DESKEW 40 and STEP_TIMEOUT 100, and while they step the DESKEW of lanes 1, 2 and 3 is cut to
+    // 30, 32 and 28, about 30 cycles apart. Once the cuts are credited the four must still be aligned. Lane 0 then
+    // leaves and joins again three times, the last just after a frame step, and the three others go back to
+    // DESKEW 40.
+    task joins_past_cut_members();
+      string what = "lane 0 joined again at DESKEW 40 with the others cut to 30, 32 and 28";
+      int cut [4] = '{0, 10, 8, 12};
+
+      join_together(40, {what, ", the four joined together"});
+      reg_write_word(A_STEP_TIMEOUT, 100);
+      for (int i = 1; i < 4; i++) begin
+        if (i > 1) wait_request_cycle(reg_start_cycle + 30);
+        lane_write(i, L_DESKEW, 40 - cut[i]);
+      end
+
+      // lane 3 credits its 12 words beside the words that keep coming
+      wait_cycles($rtoi(12.0 / (1.0 - period_ns / LANE_PERIOD_NS)) + 40);
+      wait_frames(1);
+      wait_mid_frame(20, 20);
+      check_lane_states({what, ", the cuts credited"});
+      reg_expect(A_LANE_FLAGS, 0, {what, ", LANE_FLAGS with the cuts credited"});
+
+      rejoin_past_cut_members({what, ", join 1"}, 0);
+      rejoin_past_cut_members({what, ", join 2"}, 0);
+      rejoin_past_cut_members({what, ", join 3"}, 1);
+
+      // DESKEW back at 40
+      for (int i = 1; i < 4; i++) lane_write(i, L_DESKEW, 40);
+      wait_frames(1);
+      wait_mid_frame(20, 20);
+      check_lane_states({what, ", DESKEW back at 40"});
+      reg_expect(A_LANE_FLAGS, 0, {what, ", LANE_FLAGS with DESKEW back at 40"});
+    endtask
+
     // Frames of 128 words keep the cases short; the block is stopped, so no lane correlates.
     task membership_at_equal_phases();
       for (int i = 0; i < 4; i++) source[i].frame_words = 128;
@@ -1178,4 +1262,5 @@
       join_beside_held_lanes_and_lowered_deskew();
       joins_one_credit_below();
       joins_after_other_lane_accesses();
+      joins_past_cut_members();
     endtask
