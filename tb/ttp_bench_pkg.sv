@@ -80,10 +80,8 @@ package ttp_bench_pkg;
     bit          lane_enabled [4];
     bit          sitting [4];          // joined while others stepped, not yet settled
     int          sit_steps [4] = '{default: -1};   // steps a sitting lane has left by a count the case gave, or -1
-    int          join_behind [4];      // words a lane had still to drain at its join
     int          join_deskew [4];      // its DESKEW at its join
-    int          alone_left [4];       // words a joining lane may still read alone, up to the group's word
-    longint      alone_to [4];         // the group's word
+    int          alone_left [4];       // words a joining lane has still to read alone
     int          read_alone [4];       // words it read alone
     bit          mark_alone [4];       // a frame mark among them
     bit          buffer_limit = 0;     // member buffers lose the words beyond BUFFER_WORDS
@@ -308,10 +306,10 @@ package ttp_bench_pkg;
 
     // A lane that joins while others step sits out their steps until they reach its first word. At one lane phase
     // that is as many steps as they had credited and not read. The model drains a few words later than the block,
-    // so its first word can be an earlier one, but the lanes read the same index either way. Where the members
-    // have already read past its drain position, because each of them had its DESKEW cut since its own join, the
-    // lane reads up to their word alone (read_up_to). The members' next word is taken from an aligned member where
-    // there is one. A case that gives the lane's count in sit_steps settles it after that many steps instead.
+    // so its first word can be an earlier one, but the lanes read the same index either way. A lane whose join
+    // count is below zero was settled at its join and reads words alone (read_alone_words). The members' next word
+    // is taken from an aligned member where there is one. A case that gives the lane's count in sit_steps settles
+    // it after that many steps instead.
     function void settle_joins();
       int reference = -1;
       bit others = 0;
@@ -326,41 +324,40 @@ package ttp_bench_pkg;
         if (!others) sitting[i] = 0;
         else if (sit_steps[i] >= 0) sitting[i] = sit_steps[i] > 0;
         else if (reference >= 0 && lane_fifo[i].size() > 0
-                 && word_position(lane_fifo[reference][0]) >= word_position(lane_fifo[i][0])) begin
-          sitting[i] = 0;
-          alone_left[i] = smallest_cut(i);
-          alone_to[i] = word_position(lane_fifo[reference][0]);
-        end
+                 && word_position(lane_fifo[reference][0]) >= word_position(lane_fifo[i][0])) sitting[i] = 0;
       end
-      for (int i = 0; i < 4; i++) if (lane_state[i] != OUT && alone_left[i] > 0) read_up_to(i);
+      for (int i = 0; i < 4; i++) if (lane_state[i] != OUT && alone_left[i] > 0) read_alone_words(i);
     endfunction
 
-    // The members run ahead of a joining lane's drain position by their smallest DESKEW cut since their own joins,
-    // and no further: a group that is ahead for another reason, such as words lost to an overflow, keeps the lane
-    // behind.
-    function int smallest_cut(int i);
-      int cut = BUFFER_WORDS;
+    // The block's count for a joining lane, the largest of the stepping members' credits less the DESKEW cut each
+    // has had since its own join, or zero with none stepping. Below zero it is the number of words by which the
+    // group has read past the position that the members' join DESKEW gives. The block counts credits and DESKEW
+    // writes, not words, so a group that is ahead for another reason, such as words lost to an overflow, does not
+    // lower the count, and a lane whose words arrive just ahead of the members' can come out one word ahead.
+    function int join_count(int i);
+      int count = 0;
+      bit counted = 0;
       for (int j = 0; j < 4; j++)
-        if (j != i && stepping(j) && join_deskew[j] - lane_model[j].deskew < cut)
-          cut = join_deskew[j] - lane_model[j].deskew;
-      return cut;
+        if (j != i && stepping(j)) begin
+          int credits = words_old_enough(j, now_ps()) - lane_model[j].deskew;
+          int lane_count = (credits > 0 ? credits : 0) - (join_deskew[j] - lane_model[j].deskew);
+          if (!counted || lane_count > count) count = lane_count;
+          counted = 1;
+        end
+      return count;
     endfunction
 
-    // The lane reads the words from its drain position up to the group's alone, one at each of its own credits,
-    // while the members hold their step. The top takes no mark from them. Words still to drain at the join come
-    // first and count among them, so a lane that joined before its drain ended stays behind by those.
-    function void read_up_to(int i);
-      while (alone_left[i] > 0 && lane_fifo[i].size() > join_behind[i]
-             && word_position(lane_fifo[i][join_behind[i]]) < alone_to[i]) begin
-        lane_entry_t e;
-        if (!word_ready(i, now_ps())) return;
-        e = lane_fifo[i].pop_front();
+    // The lane reads its words alone, one at each of its own credits, while the members hold their step. The top
+    // takes no mark from them. Words still to drain at the join come first and count among them, so a lane that
+    // joined before its drain ended stays behind by those.
+    function void read_alone_words(int i);
+      while (alone_left[i] > 0 && word_ready(i, now_ps())) begin
+        lane_entry_t e = lane_fifo[i].pop_front();
         if (e.w.word == 0) mark_alone[i] = 1;
         lane_word(i, e);
         read_alone[i]++;
         alone_left[i]--;
       end
-      if (lane_fifo[i].size() > join_behind[i]) alone_left[i] = 0;
     endfunction
 
     // a lane's own frame handling at a word it reads
@@ -945,14 +942,18 @@ package ttp_bench_pkg;
         end
         A_ALIGN: begin
           bit others = 0;
-          for (int i = 0; i < 4; i++) if (stepping(i)) others = 1;
+          int count [4];
+          for (int i = 0; i < 4; i++) begin
+            if (stepping(i)) others = 1;
+            count[i] = join_count(i);
+          end
           for (int i = 0; i < 4; i++)
             if (data[i] && lane_enabled[i] && lane_state[i] == OUT) begin
               join_drained(i);
               lane_state[i] = PENDING;
-              sitting[i] = others;
+              sitting[i] = others && count[i] >= 0;
               sit_steps[i] = -1;
-              alone_left[i] = 0;
+              alone_left[i] = count[i] < 0 ? -count[i] : 0;
               read_alone[i] = 0;
               mark_alone[i] = 0;
               join_deskew[i] = lane_model[i].deskew;
@@ -971,11 +972,7 @@ package ttp_bench_pkg;
       int held = drain_lead[i] + words_seen(i);
       int behind = held > lane_model[i].deskew ? held - words_old_enough(i, now_ps()) : 0;
       if (behind > drained[i].size()) fail($sformatf("bench: lane %0d joins %0d words behind, more than the model kept", i, behind));
-      join_behind[i] = 0;
-      for (int n = 0; n < behind && drained[i].size() > 0; n++) begin
-        lane_fifo[i].push_front(drained[i].pop_back());
-        join_behind[i]++;
-      end
+      for (int n = 0; n < behind && drained[i].size() > 0; n++) lane_fifo[i].push_front(drained[i].pop_back());
       drained[i].delete();
       drain_lead[i] = 0;
       drain_history[i].delete();
