@@ -3153,13 +3153,19 @@ package ttp_bench_pkg;
       reg_write_word(A_STEP_TIMEOUT, 16'hFFFF);
       reg_write_word(A_LANE_ENABLE, 32'h9);
       reg_write_word(A_ALIGN, 32'h8);
+
+      // Lane 0's DESKEW was cut from 128 to 0 since its join, so lane 3 joins by reading 128 words alone at its
+      // own credits, and lane 0 then holds 128 credits beyond lane 3's. Lane 3 fills only once it steps with
+      // lane 0 and lane 0 has used them up, so the hold waits for the join, and lane 3's source sends as many
+      // more words as lane 0 holds past its DESKEW.
+      while (alone_left[3] > 0) @(negedge vif.core_clk);
       wait_mid_frame(30, 60);
       source[0].add_hold(source[0].cycle + 2, 100000);
 
       // Lane 3's losses end with its hold, which counts lane cycles, so the count is read a few lane cycles
       // after the hold has begun and some core cycles more for the count to cross. The words that top it up
       // are waited for the same way.
-      quiet_at = source[3].cycle + 320;
+      quiet_at = source[3].cycle + 320 + words_past(0);
       source[3].add_hold(quiet_at, 100000);
       while (source[3].cycle < quiet_at + 4) @(negedge vif.core_clk);
       wait_cycles(12);
