@@ -80,6 +80,10 @@ package ttp_bench_pkg;
     bit          lane_enabled [4];
     bit          sitting [4];          // joined while others stepped, not yet settled
     int          sit_steps [4] = '{default: -1};   // steps a sitting lane has left by a count the case gave, or -1
+    int          join_deskew [4];      // its DESKEW at its join
+    int          alone_left [4];       // words a joining lane has still to read alone
+    int          read_alone [4];       // words it read alone
+    bit          mark_alone [4];       // a frame mark among them
     bit          buffer_limit = 0;     // member buffers lose the words beyond BUFFER_WORDS
     int          words_lost [4] = '{default: 0};
     int          run_phase = STOPPED;
@@ -302,9 +306,10 @@ package ttp_bench_pkg;
 
     // A lane that joins while others step sits out their steps until they reach its first word. At one lane phase
     // that is as many steps as they had credited and not read. The model drains a few words later than the block,
-    // so its first word can be an earlier one, but the lanes read the same index either way. The members' next
-    // word is taken from an aligned member where there is one. A case that gives the lane's count in sit_steps
-    // settles it after that many steps instead.
+    // so its first word can be an earlier one, but the lanes read the same index either way. A lane whose join
+    // count is below zero was settled at its join and reads words alone (read_alone_words). The members' next word
+    // is taken from an aligned member where there is one. A case that gives the lane's count in sit_steps settles
+    // it after that many steps instead.
     function void settle_joins();
       int reference = -1;
       bit others = 0;
@@ -320,6 +325,38 @@ package ttp_bench_pkg;
         else if (sit_steps[i] >= 0) sitting[i] = sit_steps[i] > 0;
         else if (reference >= 0 && lane_fifo[i].size() > 0
                  && word_position(lane_fifo[reference][0]) >= word_position(lane_fifo[i][0])) sitting[i] = 0;
+      end
+      for (int i = 0; i < 4; i++) if (lane_state[i] != OUT && alone_left[i] > 0) read_alone_words(i);
+    endfunction
+
+    // The block's count for a joining lane, the largest of the stepping members' credits less the DESKEW cut each
+    // has had since its own join, or zero with none stepping. Below zero it is the number of words by which the
+    // group has read past the position that the members' join DESKEW gives. The block counts credits and DESKEW
+    // writes, not words, so a group that is ahead for another reason, such as words lost to an overflow, does not
+    // lower the count, and a lane whose words arrive just ahead of the members' can come out one word ahead.
+    function int join_count(int i);
+      int count = 0;
+      bit counted = 0;
+      for (int j = 0; j < 4; j++)
+        if (j != i && stepping(j)) begin
+          int credits = words_old_enough(j, now_ps()) - lane_model[j].deskew;
+          int lane_count = (credits > 0 ? credits : 0) - (join_deskew[j] - lane_model[j].deskew);
+          if (!counted || lane_count > count) count = lane_count;
+          counted = 1;
+        end
+      return count;
+    endfunction
+
+    // The lane reads its words alone, one at each of its own credits, while the members hold their step. The top
+    // takes no mark from them. Words still to drain at the join come first and count among them, so a lane that
+    // joined before its drain ended stays behind by those.
+    function void read_alone_words(int i);
+      while (alone_left[i] > 0 && word_ready(i, now_ps())) begin
+        lane_entry_t e = lane_fifo[i].pop_front();
+        if (e.w.word == 0) mark_alone[i] = 1;
+        lane_word(i, e);
+        read_alone[i]++;
+        alone_left[i]--;
       end
     endfunction
 
@@ -564,7 +601,7 @@ package ttp_bench_pkg;
           member[i] = stepping(i);
           if (member[i]) begin
             members++;
-            if (!word_ready(i, now)) ready = 0;
+            if (!word_ready(i, now) || alone_left[i] > 0) ready = 0;
           end
         end
         if (members == 0 || !ready) break;
@@ -905,13 +942,21 @@ package ttp_bench_pkg;
         end
         A_ALIGN: begin
           bit others = 0;
-          for (int i = 0; i < 4; i++) if (stepping(i)) others = 1;
+          int count [4];
+          for (int i = 0; i < 4; i++) begin
+            if (stepping(i)) others = 1;
+            count[i] = join_count(i);
+          end
           for (int i = 0; i < 4; i++)
             if (data[i] && lane_enabled[i] && lane_state[i] == OUT) begin
               join_drained(i);
               lane_state[i] = PENDING;
-              sitting[i] = others;
+              sitting[i] = others && count[i] >= 0;
               sit_steps[i] = -1;
+              alone_left[i] = count[i] < 0 ? -count[i] : 0;
+              read_alone[i] = 0;
+              mark_alone[i] = 0;
+              join_deskew[i] = lane_model[i].deskew;
               lane_model[i].count = 0;
             end
         end
@@ -3108,13 +3153,19 @@ package ttp_bench_pkg;
       reg_write_word(A_STEP_TIMEOUT, 16'hFFFF);
       reg_write_word(A_LANE_ENABLE, 32'h9);
       reg_write_word(A_ALIGN, 32'h8);
+
+      // Lane 0's DESKEW was cut from 128 to 0 since its join, so lane 3 joins by reading 128 words alone at its
+      // own credits, and lane 0 then holds 128 credits beyond lane 3's. Lane 3 fills only once it steps with
+      // lane 0 and lane 0 has used them up, so the hold waits for the join, and lane 3's source sends as many
+      // more words as lane 0 holds past its DESKEW.
+      while (alone_left[3] > 0) @(negedge vif.core_clk);
       wait_mid_frame(30, 60);
       source[0].add_hold(source[0].cycle + 2, 100000);
 
       // Lane 3's losses end with its hold, which counts lane cycles, so the count is read a few lane cycles
       // after the hold has begun and some core cycles more for the count to cross. The words that top it up
       // are waited for the same way.
-      quiet_at = source[3].cycle + 320;
+      quiet_at = source[3].cycle + 320 + words_past(0);
       source[3].add_hold(quiet_at, 100000);
       while (source[3].cycle < quiet_at + 4) @(negedge vif.core_clk);
       wait_cycles(12);
