@@ -197,6 +197,7 @@ proc ::padding_above {gate} {
 set hoisted 0
 set chained 0
 set unpadded {}
+set moved {}
 foreach gate [$block getInsts] {
   if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
     continue
@@ -239,6 +240,7 @@ foreach gate [$block getInsts] {
   [$nearest findITerm X] disconnect
   [$nearest findITerm X] connect $branch
   odb::dbNet_destroy $into
+  dict set moved [$gate getName] [list $chain $branch]
   incr hoisted
   incr chained [llength $chain]
 }
@@ -249,6 +251,81 @@ foreach buffer $unpadded {
 }
 utl::info FLW 920 "$hoisted clock gates moved ahead of the $chained buffers in front of them."
 estimate_parasitics -placement
+
+# Gated branches left late
+# The tree builder balances a gate's clock pin with the other sinks, and the gate's own branch then adds
+# to that, so the registers behind a padded gate can come well after the rest (0.6 ns behind the
+# derivative top's queue gate, member-05). For a gate named in TRIMMED_CLOCK_GATES, the chain moved behind
+# it loses a buffer at a time, the one next to the gate, while that brings its registers' mean clock
+# arrival nearer the mean of every register of TRIMMED_CLOCK.
+proc ::registers_below {net} {
+  set pins {}
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set pins [concat $pins [::registers_below [[$inst findITerm [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]] getNet]]]
+    } elseif {[[$inst getMaster] isSequential] && [[$sink getMTerm] getName] eq "CLK"} {
+      lappend pins [$inst getName]/CLK
+    }
+  }
+  return $pins
+}
+
+proc ::mean_arrival {pins} {
+  set times [lmap pin $pins {::clock_arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+if {[info exists ::env(TRIMMED_CLOCK_GATES)]} {
+  set clock [get_clocks $::env(TRIMMED_CLOCK)]
+  set everyone [lmap pin [all_registers -rise_clock $clock -clock_pins] {
+    set master [[$block findInst [get_full_name [get_property $pin instance]]] getMaster]
+    expr {[$master isBlock] || [string match *lgcp* [$master getName]] ? [continue] : [get_full_name $pin]}
+  }]
+  set all_mean [::mean_arrival $everyone]
+  foreach name $::env(TRIMMED_CLOCK_GATES) {
+    if {![dict exists $moved $name]} {
+      utl::info FLW 923 "$name: no chain behind it to trim."
+      continue
+    }
+    lassign [dict get $moved $name] chain branch
+    set registers [::registers_below $branch]
+    set before [::mean_arrival $registers]
+    set trimmed 0
+    set gclk [[$block findInst $name] findITerm GCLK]
+    while {[llength $chain]} {
+      set first [lindex $chain end]
+      set behind [$gclk getNet]
+      set below [[$first findITerm X] getNet]
+      set late [expr {[::mean_arrival $registers] - $all_mean}]
+      if {$late <= 0} {
+        break
+      }
+      [$first findITerm X] disconnect
+      $gclk disconnect
+      $gclk connect $below
+      estimate_parasitics -placement
+      # A step that leaves the registers further from the mean than before goes back.
+      if {abs([::mean_arrival $registers] - $all_mean) > $late} {
+        $gclk disconnect
+        $gclk connect $behind
+        [$first findITerm X] connect $below
+        estimate_parasitics -placement
+        break
+      }
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $behind
+      set chain [lrange $chain 0 end-1]
+      incr trimmed
+    }
+    utl::info FLW 922 [format "%s: registers at %.3f ns, now %.3f ns after %d buffers trimmed, all at %.3f ns" \
+      $name $before [::mean_arrival $registers] $trimmed $all_mean]
+  }
+}
 
 repair_timing_helper
 

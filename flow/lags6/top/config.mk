@@ -78,6 +78,12 @@ export SETUP_SLACK_MARGIN = 0.15
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/scripts/post_cts.tcl
+# The tree builder pads the gates of the register port and the remote stream's queue to the other sinks'
+# latency, and with the padding moved behind them their registers came up to 0.6 ns after the rest (skew
+# 0.725 ns, member-05). Each chain behind these gates is trimmed while that brings their registers nearer
+# the mean.
+export TRIMMED_CLOCK_GATES = u_access_gate.u_cell u_settings_gate.u_cell u_queue_gate.u_cell u_step_gate.u_cell
+export TRIMMED_CLOCK = core_clk
 
 # Global routing
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
