@@ -422,18 +422,30 @@ join, less the amount by which it was lowered. While any lane is aligned, a
 lane whose frame mark has set ``misaligned`` since it joined or was last
 aligned is not counted. A member on
 which the step waits holds fewer credits than the others and does not lower the
-count. When no member is counted, or the count is zero or less, the joining
-lane settles at once. A lane that sits out gets no ``adv_step`` and does not
-hold up the step. After that the lane is settled: it takes part in and holds up
-every step, and reads the same sample index as the others. With no settled
-member (a bootstrap, or every other lane out), joining lanes are settled at
-once.
+count. When no member is counted, or the count is zero, the joining lane
+settles at once. A lane that sits out gets no ``adv_step`` and does not hold up
+the step. A count below zero is the number of words that the group has already
+read past the joining lane's first word. The lane then settles at once and
+reads those words alone, one at each of its own credits, while the other
+members hold their step, and the frame marks of those words are ignored. After
+that the lane is settled: it takes part in and holds up every step, and reads
+the same sample index as the others. With no settled member (a bootstrap, or
+every other lane out), joining lanes are settled at once.
 
 A ``DESKEW`` written to a member moves its credit pointer and not its read
 position. The lane goes on reading the group's sample index and holds the
 difference as credits beyond the others' (after a cut) or as fewer (after a
-raise), and a lane that joins later is lined up with the members as at the
-``DESKEW`` they had at their own joins. The top follows each lane's ``DESKEW``
+raise). The group reads as far as its members' credits allow, so a raise holds
+its read position back by the raise, and once every member's ``DESKEW`` is
+below the one it joined at, the group reads ahead of that position by the
+smallest cut. A lane that joins later is lined up with the members as at the
+``DESKEW`` they had at their own joins: it sits out the steps by which the
+group trails that position, or reads alone the words by which the group is
+past it, so that the group then reads at that position again. For example,
+with four members joined at ``DESKEW`` 40 and three of them lowered to 30, 32
+and 28, the group reads 8 words ahead once the fourth leaves. When that lane
+joins again at 40, it reads 8 words alone while the others hold, and all four
+then read the sample index that ``DESKEW`` 40 gives. The top follows each lane's ``DESKEW``
 from the writes that the lane acknowledges. After a cut of N words the member's
 credits reach their new level over about ``N / (1 - T / 8 ns)`` core cycles,
 and after a raise of N once N more words have come, so software waits that

@@ -200,10 +200,18 @@ largest count in the joining lane's first cycle and registers it with the lanes
 that hold it or one less. In the second cycle it sums from registers the four
 counts that the first cycle's step and the credit pulses of both cycles can
 leave, and the late ``adv_ready`` and step decision only pick one, so that
-neither the compare tree nor an adder lies behind them. A count of zero or
-less settles the lane at once. Otherwise it sits out that many steps, with no
-``adv_step`` and without holding up the step, and then settles, takes part in
-and holds up every step, and reads the same sample index as the others. With
+neither the compare tree nor an adder lies behind them. A count of zero
+settles the lane at once. Above zero it sits out that many steps, with no
+``adv_step`` and without holding up the step, and then settles. Below zero the
+group has read that many words past the lane's first word, which happens once
+every counted member's ``DESKEW`` is below the one it joined at, since the step
+then runs ahead by the smallest cut. The lane then settles and takes one
+``adv_step`` at each of its own credits while the other settled members get
+none, until it has read those words. The marks of these words come back four
+cycles after their steps and the top drops them. The group's pause is as many
+lane words as it had read ahead, so the members' buffers hold no more than at
+their join. Either way the lane then takes part in and holds up every step, and
+reads the same sample index as the others. With
 no settled member, in a bootstrap or with every other lane out, joining lanes
 settle at once, since all of them start from an empty pipeline. A lane that
 leaves is dropped from the decision and its counter is cleared in the same
