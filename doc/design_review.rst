@@ -568,6 +568,24 @@ Findings from the runs
        lane register and a read, which fail on a copy that loads the copies
        from those accesses (bench-06).
      - fixed (member-04, release-1.11)
+   * - F18
+     - Release 1.11 counted each member as at its join ``DESKEW`` and settled
+       a joining lane at once on a count of zero or below. Once every
+       counted member's ``DESKEW`` was below its join value, the step had
+       read ahead by the smallest cut and every member counted below zero,
+       so a lane that joined at the members' join ``DESKEW`` started that
+       many words behind (cuts of 10, 8 and 12 at ``DESKEW`` 40: 8 words,
+       ``LANE_STATE`` 0xA9), and every retry did the same.
+     - serious
+     - A count below zero settles the lane as leading. It takes one step at
+       each of its own credits while the other settled members hold, until
+       it has read the words by which the group was ahead, and the top drops
+       the marks of those words. A leading lane counts the words it still
+       has to read as below zero for a later join.
+     - ``+test=lanereset``: lane 0 joins three times at ``DESKEW`` 40 beside
+       lanes 1 to 3 lowered to 30, 32 and 28, the last with a frame mark in
+       the words it reads alone. Fails on release 1.11's RTL (member-05).
+     - fixed (member-05, release-1.12)
 
 Review of the 160 MHz grade plan
 --------------------------------

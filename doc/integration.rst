@@ -23,6 +23,18 @@ changed in the metal layers alone (see Release 1.3 below), release 1.2
 (commit 028970c) lowered the idle power, and release 1.0 (commit fdf4c49) was
 the first hand-off.
 
+Release 1.12
+------------
+
+Release 1.12 is a new layout of both designs' tops for a third mend of the join. Both partitions, their
+views and their pins are release 1.9's byte for byte, and the tops keep their dies and pin places, so
+the chip's floorplan stands; the tops' GDS, netlists, views and parasitics are new. Software sees the
+change that the interface specification states under Membership. Once every member's ``DESKEW`` is
+below the one it joined at, the group reads ahead of the members' join position by the smallest cut. A
+lane that then joins at the members' join ``DESKEW`` reads those words alone while the others hold, and
+reads the same sample index as they do from then on. The group pauses for as many lane words as the
+cut, which leaves the members' buffers no fuller than at their join.
+
 Release 1.11
 ------------
 
