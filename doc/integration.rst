@@ -26,7 +26,7 @@ the first hand-off.
 Release 1.12
 ------------
 
-Release 1.12 is a new layout of both designs' tops for a third mend of the join. Both partitions, their
+Release 1.12 (commit 8af0c60, run release-1.12) is a new layout of both designs' tops for a third mend of the join. Both partitions, their
 views and their pins are release 1.9's byte for byte, and the tops keep their dies and pin places, so
 the chip's floorplan stands; the tops' GDS, netlists, views and parasitics are new. Software sees the
 change that the interface specification states under Membership. Once every member's ``DESKEW`` is
@@ -122,10 +122,10 @@ interface specification's arithmetic of the window is given for any even ``LAGS`
 (Number of lags). The history records, ``CENTRE`` and the ``fit_`` outputs keep their widths at six
 lags; the chosen centre ranges over 1 to 4 in place of 1 and 2, and the lowest ``PREDICT`` is 35.
 
-In run release-1.11 the derivative's partition met 7.518 ns with +0.696 / +0.086 ns of setup and hold
-slack and its top with +0.652 / +0.098 ns; its standard cells drew 85.863 mW in the workload run and
-9.050 mW idle at the typical corner (the four-lag design's, in the same run, 72.172 and 8.905 mW); the
-static IR drop is 0.079% in the partition and 0.044% in the top.
+In run release-1.12 the derivative's partition met 7.518 ns with +0.696 / +0.086 ns of setup and hold
+slack and its top with +0.653 / +0.092 ns; its standard cells drew 86.239 mW in the workload run and
+9.291 mW idle at the typical corner (the four-lag design's, in the same run, 72.494 and 9.138 mW); the
+static IR drop is 0.079% in the partition and 0.051% in the top.
 
 Release 1.7
 -----------
@@ -684,25 +684,25 @@ chip can take either grade without new views.
    * - 133 MHz
      - 7.518 ns
      - +1.231 / +0.087 ns
-     - +1.493 / +0.109 ns
-     - +1.387 / +0.090 ns
-     - SIGNOFF PASS at both levels (releases 1.4 to 1.11)
+     - +1.382 / +0.094 ns
+     - +1.381 / +0.090 ns
+     - SIGNOFF PASS at both levels (releases 1.4 to 1.12)
    * - 160 MHz
      - 6.25 ns
      - +0.123 / +0.087 ns
-     - +0.225 / +0.109 ns
-     - +0.119 / +0.090 ns
-     - SIGNOFF PASS at both levels (releases 1.5 to 1.11)
+     - +0.114 / +0.094 ns
+     - +0.113 / +0.090 ns
+     - SIGNOFF PASS at both levels (releases 1.5 to 1.12)
 
 The slack is the worst over both modes at the slow and fast corners with 5%
-OCV (release-1.11). Release 1.4 left the 160 MHz grade open on three cases
+OCV (release-1.12). Release 1.4 left the 160 MHz grade open on three cases
 that its testbench judged wrongly at 6.25 ns. Release 1.5 changed only the
 testbench and added a partition bench, and both grades passed sign-off on
 release 1.4's files. Release 1.6 is a new layout, so a chip team takes every
 hand-off file again. Each SRAM's clock pin leads the registers that take its
-read data, so the SRAMs are the earliest ``core_clk`` sinks: 1.696 ns at the
-slow corner against 2.079 ns for the latest register, 0.383 ns of skew over
-all levels with the SRAM pins (release-1.11).
+read data, so the SRAMs are the earliest ``core_clk`` sinks: 1.637 ns at the
+slow corner against 1.993 ns for the latest register, 0.356 ns of skew over
+all levels with the SRAM pins (release-1.12).
 
 The hand-off carries plain SDC for each grade: ``ttp_LEVEL.MODE.CORNER.sdc``
 at 133 MHz and ``ttp_LEVEL_160.MODE.CORNER.sdc`` at 160 MHz, each checked

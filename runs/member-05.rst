@@ -111,3 +111,54 @@ while that brings the gate's registers nearer the clock's mean, and puts back a 
 The derivative top's skew then reads 0.310 ns in the flow and 0.476 ns over all levels
 (``make check-clock-tree-lags6``), with +0.657 ns of setup at the slow corner. The four-lag top and both
 partitions name no such gate and build byte for byte as before the stage was added.
+
+Mutant draws
+------------
+
+Sign-off's mutant check on the four-lag top, with ``--only lock,design,bench,mutants`` on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - RTL and bench
+     - All / control
+     - Survivors in the new logic
+   * - standard
+     - e277ef4, release 1.11's bench
+     - 26 of 30 / 19 of 20
+     - ``leading == 4'd0`` stuck at 1 in ``step_next`` (the group steps during a lead): the new case kills it
+   * - standard
+     - f52a375, the new bench
+     - 27 of 30 / 19 of 20
+     - none
+   * - ``--seed 1``
+     - f52a375, the new bench
+     - 26 of 30 / 17 of 20
+     - none
+   * - ``--seed 2``
+     - f52a375, the new bench
+     - 28 of 30 / 17 of 20
+     - none
+   * - ``--seed 3``
+     - f52a375, the new bench
+     - 28 of 30 / 17 of 20
+     - none
+
+The standard draw's survivors are release 1.11's (numbers 4, 15, 17 and 106), and at six lags it leaves
+4, 15 and 106 (28 of 30, 19 of 20), read from the log of a whole sign-off run that was stopped during its
+DRC. The seeded draws' survivors are release 1.11's, numbered one higher where a mutant of the new logic
+was drawn ahead of them: ``--seed 1`` 0, 9, 12, 29, 96, 98 and 109 (K2 to K8, H5), ``--seed 2`` 14, 31,
+94, 105 and 107 (S7, S3, S3, S4, S6), ``--seed 3`` 1, 20, 99, 102 and 105 (S6, S1, S5, S5, S5). The mapping was
+read from the mutants' lines and the design review, not simulated. The seeded draws were not run on the
+partitions or at six lags.
+
+Recorded figures
+----------------
+
+Commit 8e6e5e8 renews the three tops' figures in ``runs/signoff.csv`` from sign-off runs with ``--record``
+and ``--only`` of every group but power, IR drop, gate simulation, coverage, mutants, DRC, LVS and levels.
+The top's power figure counts each partition's power from the partition's own sign-off run of the same
+GDS, and a run without those (the partitions' GDS carry their build's date) counts none and reads 18 to
+23 mW in place of 94 to 105. The power figures therefore stay release 1.11's, and the release run's
+``record`` check compares the new tops' power with them.

@@ -176,3 +176,11 @@ ci-16,2026-12-28,77232e8,all,CI gate from a clean clone with an empty HOME and t
 bench-06,2026-12-28,8f3f1b7,ttp_top,lanereset case: joins after a DESKEW write to another lane and after other lane accesses (fails on a copy that loads the DESKEW copies from them; passes at both periods and lag counts),,,,,,,
 bench-06,2026-12-28,8f3f1b7,all,sign-off from a clean clone: make signoff-lags6 15/15 and make signoff 22/22 with --release (SIGNOFF PASS on all six configurations; figures and layouts equal release-1.11's; bench sum 32.1 to 40.4 s); 134 min,,,,,,,
 ci-17,2026-12-28,dc25fce,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 8 min 25 s; no other run on the machine),,,,,,,
+member-05,2026-12-28,f52a375,ttp_top,lanereset case: lane 0 joins three times at DESKEW 40 beside lanes 1 to 3 cut to 30/32/28 (fails on release 1.11 with LANE_STATE 0xA9 and on e277ef4; passes on f52a375 at both periods and lag counts; registers case given the 128 words read alone),,,,,,,
+member-05,2026-12-28,f52a375,ttp_top,layout of the four-lag top from the mend (flow final timing at 6.25 ns slow corner),0.113,0.000,0.351,,,,
+member-05,2026-12-28,f52a375,ttp_top_lags6,layout of the derivative top from the mend: core clock skew 0.725 ns in the flow and port skew 0.569 ns against 0.5 in sign-off (padding behind four clock gates),0.634,0.000,0.256,,,,
+member-05,2026-12-28,329dad4,ttp_top_lags6,layout with the chains behind the named clock gates trimmed: skew 0.310 ns in the flow and 0.476 ns over all levels,0.657,0.000,0.262,,,,
+member-05,2026-12-28,8e6e5e8,all,sign-off --record --only on the three tops (every group but power/IR/gate simulation/coverage/mutants/DRC/LVS/levels): figures renewed; power kept as release 1.11's,,,,,,,
+ci-18,2026-12-28,8af0c60,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 10 min 0 s; beside the release run's first sign-off runs),,,,,,,
+member-05,2026-12-28,f52a375,ttp_top,seeded mutant draws on the four-lag top with the new bench (--seed 1/2/3: 26/17, 28/17, 28/17 of 30/20; no survivor in the new logic),,,,,,,
+release-1.12,2026-12-28,8af0c60,all,release run from a clean clone: make signoff-lags6 15/15 and make signoff 22/22 with --release (SIGNOFF PASS on all six configurations; four-lag netlists and DEFs equal the committed hashes); both hand-offs; 138 min 28 s,,,,,,,
