@@ -184,3 +184,4 @@ member-05,2026-12-28,8e6e5e8,all,sign-off --record --only on the three tops (eve
 ci-18,2026-12-28,8af0c60,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 10 min 0 s; beside the release run's first sign-off runs),,,,,,,
 member-05,2026-12-28,f52a375,ttp_top,seeded mutant draws on the four-lag top with the new bench (--seed 1/2/3: 26/17, 28/17, 28/17 of 30/20; no survivor in the new logic),,,,,,,
 release-1.12,2026-12-28,8af0c60,all,release run from a clean clone: make signoff-lags6 15/15 and make signoff 22/22 with --release (SIGNOFF PASS on all six configurations; four-lag netlists and DEFs equal the committed hashes); both hand-offs; 138 min 28 s,,,,,,,
+ci-19,2026-12-28,c959927,all,CI gate from a clean clone with an empty HOME and three chains of four threads side by side (15 of 15 in 7 min 50 s; no other run on the machine),,,,,,,
